@@ -1,0 +1,428 @@
+.. ============================================================================
+.. interface.rst : ports, words, registers and ordering of the CCU
+.. ============================================================================
+
+=====================================
+Manihiki-CCU interface specification
+=====================================
+
+1 Overview
+==========
+
+Manihiki-CCU paces fabric requests for the 4,096 virtual output queues of one
+switch ingress pipe. It takes latency returns from the traffic manager, keeps a
+moving average of fabric delay for each queue, adjusts each queue's pacing
+interval by additive increase and multiplicative decrease (AIMD) against a
+per-class delay target, and releases paced requests from a 1,024-slot rate
+wheel. The level is ``ccu``. ``RELEASE_LANES`` (L) sets the number of request
+lanes and wheel lanes and is 2.
+
+A queue number q is {port[8:0], class[2:0]}, so its class is q[2:0]. Its record
+lives in state bank q[3:0] ^ q[7:4] ^ q[11:8] at word q[11:4].
+
+2 Ports
+=======
+
+The ports are listed below. Every port is a scalar or packed vector. Inputs are
+sampled and outputs launched on the rising edge of the clock shown.
+
+===========  ===  =====  =======  ==========================================
+Port         Dir  Width  Clock    Function
+===========  ===  =====  =======  ==========================================
+clk          in   1               Core clock, 850 MHz
+rst_n        in   1      async    Core reset, active low
+ret_valid    in   2      clk      Return record valid, one bit per lane
+ret_data     in   128    clk      Lane 0 in [63:0], lane 1 in [127:64]
+ret_credit   out  2      clk      One-cycle pulse returns one credit of a lane
+enq_valid    in   1      clk      Enqueue event valid
+enq_ready    out  1      clk      Enqueue event accepted when both are high
+enq_data     in   32     clk      Enqueue event
+req_valid    out  L      clk      Request or response valid, per lane
+req_ready    in   L      clk      Lane accepts when both are high
+req_data     out  32L    clk      Lane i in [32i+31:32i]
+ts_clk       in   1               Time-sync clock, 312.5 MHz, asynchronous
+ts_rst_n     in   1      async    Time-sync reset, active low
+ts_time      in   24     ts_clk   Gray-coded time, one count per ts_clk cycle
+scan_en      in   1               Scan shift enable, 0 in functional mode
+test_mode    in   1               Static test mode, bypasses reset synchronizers
+scan_in      in   16              Scan chain inputs
+scan_out     out  16              Scan chain outputs
+===========  ===  =====  =======  ==========================================
+
+3 Words
+=======
+
+3.1 Return records
+------------------
+
+A return record is 64 bits. Its type is in [63:62].
+
+====  =========  =======================================================
+Type  Name       Action
+====  =========  =======================================================
+00    null       Dropped without a count
+01    latency    Updates the average delay of its queue
+10    config     Register read or write, answered on the request lanes
+11    reserved   Dropped and counted in CNT_RESERVED
+====  =========  =======================================================
+
+The latency record carries the following fields.
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+[61:50]    Queue
+[49:26]    Send stamp, ts counts
+[25:2]     Egress arrival stamp, ts counts
+[1:0]      Zero, ignored
+=========  ====================================================
+
+The config record carries the following fields. Other bits are ignored.
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+[61]       1 for a write, 0 for a read
+[60:48]    Register address
+[15:0]     Write data
+=========  ====================================================
+
+3.2 Enqueue events
+------------------
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+[31:30]    Kind: 01 mark active, 10 mark idle, others dropped
+           and counted in CNT_ENQ_DROP
+[11:0]     Queue
+=========  ====================================================
+
+3.3 Request lane words
+----------------------
+
+A paced request and a config response share the request lanes. A paced request
+carries the following fields.
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+[31:30]    01
+[29:18]    Queue
+[17:10]    Count, 1 to 63
+[9:6]      Lateness in slots, 0 to 15
+[5:0]      Zero
+=========  ====================================================
+
+A config response carries the following fields.
+
+=========  ====================================================
+Bits       Field
+=========  ====================================================
+[31:30]    10
+[29]       1 for a write acknowledge, 0 for a read
+[28:16]    Register address
+[15:0]     Register value after the access
+=========  ====================================================
+
+4 Credit link
+=============
+
+Each return lane has 8 credits, held by the traffic manager. The traffic
+manager sends a record only while it holds a credit of that lane, and the CCU
+pulses ret_credit for one cycle each time an entry of that lane's intake FIFO
+frees. The traffic manager clears its credit counters on rst_n. After a core
+reset and the initialization sweep, the CCU pulses ret_credit on each lane in 8
+consecutive cycles. A record that arrives with no credit outstanding is a
+protocol error and is dropped.
+
+Null and reserved records free their entry in the cycle after capture. Config
+records wait in the intake while the response FIFO (8 entries) is full.
+
+5 Registers
+===========
+
+5.1 Map
+-------
+
+The registers are reached by config records. A read returns the value shown
+below, zero-extended to 16 bits. A write to an unlisted address, or to a
+read-only field, changes nothing and is still acknowledged.
+
+===========  ==================  ====  =========  ==============================
+Address      Name                Bits  Reset      Function
+===========  ==================  ====  =========  ==============================
+8c + 0       TARGET[c]           16    0x0640     Delay target, 12.4 ts counts
+8c + 1       WEIGHT[c]           4     3          EWMA weight shift w
+8c + 2       ADD_STEP[c]         8     16         Additive step a
+8c + 3       DEC_GAIN[c]         8     16         Decrease gain g
+8c + 4       BURST[c]            6     8          Token bucket depth
+8c + 5       IMIN[c]             16    0x0080     Minimum interval, 12.4 slots
+8c + 6       IMAX[c]             16    0xFFFF     Maximum interval, 12.4 slots
+0x040        RATE_CTRL           16    0x0021     See below
+0x041        STALE_LIMIT         16    0xFFFF     Oldest usable return, ts counts
+0x042        STATUS              3     0          See below
+0x043        CNT_RESERVED        16    0          Reserved-type records dropped
+0x044        CNT_STALE           16    0          Stale returns dropped
+0x045        CNT_PARITY          16    0          Records read with bad parity
+0x046        CNT_ENQ_DROP        16    0          Enqueue events of other kinds
+0x047        CNT_DEFER           16    0          Releases deferred
+0x048        TIME_LO             16    0          Time [15:0], read only
+0x049        TIME_HI             8     0          Time [23:16], read only
+0x04A        SLOT_NOW            14    0          Slot counter N, read only
+0x04F        ID                  16    0xCC01     Block identifier, read only
+===========  ==================  ====  =========  ==============================
+
+c is the class, 0 to 7, so the class registers fill 0x000 to 0x03F and
+addresses 8c + 7 are unlisted.
+
+RATE_CTRL holds the following fields.
+
+=========  ================  =====  ==========================================
+Bits       Field             Reset  Function
+=========  ================  =====  ==========================================
+[0]        AIMD_EN           1      Interval adjustment enabled
+[7:4]      SLOT_CYCLES       2      Core cycles per slot, 1 to 15
+[15:12]    (reserved)        0      Read as zero, written values ignored
+=========  ================  =====  ==========================================
+
+Other bits read as zero. A write of 0 to SLOT_CYCLES stores 1.
+
+STATUS holds the following fields.
+
+=========  ================  ==========================================
+Bits       Field             Function
+=========  ================  ==========================================
+[0]        PARITY_ERR        Sticky, set by a parity error, cleared by
+                             writing 1
+[1]        TS_RUNNING        Time sync running, read only
+[2]        READY             Initialization sweep done, read only
+=========  ================  ==========================================
+
+Each counter saturates at 0xFFFF and is cleared by any write.
+
+5.2 Legal ranges
+----------------
+
+The rate law is defined for the register values below. Other values give an
+unspecified rate but never lose or double a queue.
+
+==============  =========================================
+Register        Legal values
+==============  =========================================
+WEIGHT          0 to 8; larger values act as 8
+BURST           1 to 63; 0 stops requests of that class
+IMIN            0x0080 (8 slots) to IMAX
+IMAX            IMIN to 0xFFFF
+ADD_STEP        0 to 255
+DEC_GAIN        0 to 255
+TARGET          0 to 0xFFFF
+SLOT_CYCLES     1 to 15
+==============  =========================================
+
+6 Operation
+===========
+
+6.1 Time
+--------
+
+ts_time is registered in the ts_clk domain, passes to clk through a two-stage
+synchronizer on each bit, and is converted from Gray to binary. The result is
+the time T (24 bits) used by the stale check and shown in TIME_LO and TIME_HI.
+A TS_RUNNING flag rises two ts_clk cycles after the first capture that follows
+the end of a time-sync reset and reaches clk through a two-stage synchronizer.
+
+6.2 Returns
+-----------
+
+For a latency record, the sample is the arrival stamp minus the send stamp,
+modulo 2^24, saturated at 4,095 counts, and taken as 12.4 fixed point (the
+count shifted left by 4). The return is stale when TS_RUNNING is 1 and T minus
+the arrival stamp, modulo 2^24, exceeds STALE_LIMIT. A stale return is dropped
+and counted in CNT_STALE. Otherwise the average A of its queue becomes
+
+    A = A + ((sample - A) >>> w)
+
+with w = min(WEIGHT[c], 8) and an arithmetic shift (rounding towards minus
+infinity). Returns change no other field.
+
+6.3 Records
+-----------
+
+Each queue has one 64-bit record.
+
+=========  ================================================================
+Bits       Field
+=========  ================================================================
+[15:0]     Average delay A, 12.4 ts counts
+[31:16]    Interval I, 12.4 slots
+[49:32]    Next eligible time NE, 14.4 slots, modulo 16,384 slots
+[55:50]    Tokens, 0 to 63
+[58:56]    Active, three copies
+[61:59]    Scheduled, three copies
+[62]       Zero
+[63]       Even parity over [62:0]
+=========  ================================================================
+
+After a core reset every record is written with A = 0, I = 0x0400 (64 slots),
+NE = 0, tokens 0, and active and scheduled clear. When a record is read with
+bad parity, CNT_PARITY counts it and STATUS.PARITY_ERR is set. The operation
+then continues on that default record, except that active and scheduled are
+taken by majority vote of their three copies, so that no queue is lost or
+doubled.
+
+6.4 Enqueue events
+------------------
+
+A mark-active event sets active. If the queue is not scheduled, it also sets
+scheduled, sets NE to N (the slot counter, as 14.4), and inserts the queue into
+the wheel at the first insertable slot with lateness 0. A mark-idle event
+clears active. A queue that is active but unscheduled cannot occur.
+
+6.5 Slots and the wheel
+-----------------------
+
+The slot counter N is 14 bits wide and advances every SLOT_CYCLES core cycles.
+The wheel holds 1,024 slots of up to four entries, each a queue and a carried
+lateness. Slot s is the wheel position N mod 1,024 reached when N = s. A slot
+comes due in the cycle in which N first equals it. The release pointer takes
+due slots in order, as fast as the wheel lanes accept entries. N stops while
+the pointer trails it by 64 slots or more, so the wheel never laps itself.
+
+An insert names a target slot. It takes a free entry of the first slot at or
+after the target, searching circularly, that is insertable. A slot is not
+insertable from the start of its prefetch until its release has cleared it,
+and at most one turn lies between the pointer and an inserted entry. An insert
+that finds no free entry is kept and retried every cycle, so no queue is ever
+dropped. Two inserts into one slot in one cycle take consecutive entries in one
+masked write. A queue is in the wheel at most once, which its scheduled bit
+records.
+
+6.6 Visits
+----------
+
+A visit is the release of a queue from its slot. At a visit at slot counter
+value N, with c the queue's class and N16 = N * 16 (14.4), the wheel lane does
+the following, in order.
+
+1. Eligibility. The visit is eligible when NE - N16, taken modulo 2^18 as a
+   signed number, is at most 0. An eligible visit sets
+   tokens = min(BURST[c], tokens + 1) and NE = NE + I. If NE then lies more
+   than 1,024 slots behind N16 (N16 - NE, signed modulo 2^18, above 16,384), NE
+   becomes N16 - 16,384. This keeps a queue that is served slower than its
+   interval from wrapping NE into the future.
+2. Request. If the queue is active and tokens is at least 1, a request leaves
+   with count = tokens and tokens becomes 0.
+3. AIMD. If the queue is active and AIMD_EN is 1, the interval is adjusted
+   with the average A and the target T = TARGET[c]. The interval is used as a
+   16-bit integer of 1/16 slots, and the dither r is a 20-bit number (below).
+
+   - A < T: step = (ADD_STEP[c] * I * I + r) >> 20, limited to I >> 1, and
+     I = max(IMIN[c], I - step). The rate 1/I rises by about
+     ADD_STEP / 65,536 per visit and at most doubles.
+   - A >= T: step = (DEC_GAIN[c] * I * (A - T) + (r >> 4)) >> 16, and
+     I = min(IMAX[c], I + step). The interval grows by
+     DEC_GAIN * (A - T) / 1,048,576 of itself, with A - T in 1/16 counts.
+
+   The dither makes small steps right on average. It is
+   r = {(N * 10,125) mod 16,384, q[5:0]}, a Weyl sequence over the visits of a
+   queue.
+4. Reschedule. If the queue is active, or tokens is below BURST[c], it is
+   rescheduled. The target slot is ceil(NE / 16) modulo 16,384. If that lies
+   at or before N (signed modulo 16,384) the queue goes to the first
+   insertable slot, and if it lies more than 1,023 slots after N it goes to
+   N + 1,023. Otherwise scheduled is cleared in all three copies and the queue
+   leaves the wheel.
+
+An interval longer than the wheel is reached by hops of at most 1,023 slots
+that issue nothing. The lateness of a visit is N minus the slot that released
+it, plus the lateness carried in its entry, saturated at 15. It is reported in
+the request.
+
+A release that gets no bank within 16 cycles of entering its wheel window is
+deferred. It leaves the window without a visit and is inserted at the first
+insertable slot with its lateness carried, and CNT_DEFER counts it.
+
+6.7 Config records
+------------------
+
+Every config record gets exactly one response, in arrival order, lane 0 before
+lane 1 within a cycle. A response takes a request lane in a cycle in which that
+lane has no request ready, or lane 0 after it has waited 16 cycles. A register
+write takes effect for operations whose compute stage follows it.
+
+7 Ordering
+==========
+
+The rules below decide every case in which two operations meet on one record,
+bank, slot, wheel macro, lane or FIFO.
+
+=================================  =============================================
+Case                               Outcome
+=================================  =============================================
+Intake operations of one queue     Applied in arrival order, lane 0 before lane
+                                   1 within a cycle. Enqueue events are intake
+                                   operations.
+Intake operations of one queue     The younger uses the newest unwritten result
+in flight together                 of either intake lane, so the result equals
+                                   applying them one after another.
+Intake and wheel operation on one  The later one waits until the earlier one is
+queue                              written. Which goes first is free.
+Intake and wheel operation on one  The intake operation wins. Among wheel
+bank in one cycle                  operations the one with the larger lateness
+                                   wins, lane 0 on a tie.
+Return and enqueue event waiting   The return goes first. An enqueue event that
+for one intake lane                has waited 8 cycles goes next.
+Two inserts into one slot          Both are written, in consecutive entries,
+                                   lane 0 first; with one free entry lane 1
+                                   takes a later slot.
+Two inserts into one wheel macro   One write per macro per cycle; the other
+                                   insert retries in the next cycle.
+Insert into a slot being released  Not allowed: the slot is not insertable.
+Request and response on one lane   The request goes first, except that a
+                                   response waiting 16 cycles takes lane 0.
+Config write and an operation      The operation uses the register values at
+                                   its compute stage.
+Two config records, one cycle      Lane 0 first, for both effect and response.
+=================================  =============================================
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+rst_n asserts asynchronously and deasserts through a two-stage synchronizer on
+clk. It must stay low for at least 4 clk cycles. While it is low, and during the
+initialization sweep that follows it (256 cycles), ret_credit, enq_ready and
+req_valid are low and no port accepts a transfer. The sweep writes the default
+record into all 16 banks. The CCU then pulses 8 credits on each lane, raises
+enq_ready and STATUS.READY, and every register, counter and the wheel are at
+their reset values, so every queue is idle and unscheduled. The time-sync
+domain is not disturbed, and TS_RUNNING reappears in the core two clk cycles
+after the sweep starts.
+
+8.2 Time-sync reset
+-------------------
+
+ts_rst_n asserts asynchronously and deasserts through a two-stage synchronizer
+on ts_clk. It must stay low for at least 4 ts_clk cycles. It clears the ts_time
+input register and TS_RUNNING. The core carries on, and while it sees
+TS_RUNNING low the stale check is off and returns still update averages, since
+their latency uses the two stamps alone. TS_RUNNING rises again two ts_clk
+cycles after the first capture that follows the reset.
+
+8.3 Both resets
+---------------
+
+The two resets are independent, and may overlap in any way. After both have
+ended, the CCU behaves as after a core reset with time sync restarted.
+
+9 Performance
+=============
+
+Under uniform traffic the CCU takes two returns and issues two requests per
+cycle, and at least 1.8 of each on average. Without bank contention, a record
+is written within 10 cycles of the cycle in which its return is captured, and
+a request is valid at its lane within 7 cycles of its slot coming due, with
+SLOT_CYCLES of 2 or more.
