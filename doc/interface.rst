@@ -146,8 +146,10 @@ records wait in the intake while the response FIFO (8 entries) is full.
 -------
 
 The registers are reached by config records. A read returns the value shown
-below, zero-extended to 16 bits. A write to an unlisted address, or to a
-read-only field, changes nothing and is still acknowledged.
+below, zero-extended to 16 bits, and an unlisted address reads as zero. A
+write stores the low bits of its data that the register holds. A write to an
+unlisted address, or to a read-only field, changes nothing and is still
+acknowledged.
 
 ===========  ==================  ====  =========  ==============================
 Address      Name                Bits  Reset      Function
@@ -199,7 +201,8 @@ Bits       Field             Function
 [2]        READY             Initialization sweep done, read only
 =========  ================  ==========================================
 
-Each counter saturates at 0xFFFF and is cleared by any write.
+Each counter saturates at 0xFFFF and is cleared by any write. An event in the
+cycle of the clearing write may or may not be counted.
 
 5.2 Legal ranges
 ----------------
@@ -269,7 +272,10 @@ NE = 0, tokens 0, and active and scheduled clear. When a record is read with
 bad parity, CNT_PARITY counts it and STATUS.PARITY_ERR is set. The operation
 then continues on that default record, except that active and scheduled are
 taken by majority vote of their three copies, so that no queue is lost or
-doubled.
+doubled. In that record NE is taken as N16, so that the queue is eligible at
+its next visit and does not hop for most of a wheel period. Active and
+scheduled are always read by majority vote. A read whose
+data is replaced by a forwarded result may or may not be counted.
 
 6.4 Enqueue events
 ------------------
@@ -324,20 +330,28 @@ the following, in order.
      I = min(IMAX[c], I + step). The interval grows by
      DEC_GAIN * (A - T) / 1,048,576 of itself, with A - T in 1/16 counts.
 
-   The dither makes small steps right on average. It is
-   r = {(N * 10,125) mod 16,384, q[5:0]}, a Weyl sequence over the visits of a
-   queue.
+   The dither r = {(N * 10,125) mod 16,384, q[5:0]} makes small steps right
+   on average over N. Visits spaced by 2^k slots see only 2^(14-k) values of
+   r, so a step below 2^(k-14) of one LSB can round to zero for some queues
+   (for example ADD_STEP = 1 at I = 8 slots in a full wheel).
 4. Reschedule. If the queue is active, or tokens is below BURST[c], it is
-   rescheduled. The target slot is ceil(NE / 16) modulo 16,384. If that lies
-   at or before N (signed modulo 16,384) the queue goes to the first
-   insertable slot, and if it lies more than 1,023 slots after N it goes to
-   N + 1,023. Otherwise scheduled is cleared in all three copies and the queue
-   leaves the wheel.
+   reinserted. Its target slot is ceil(NE / 16) modulo 16,384. If the target
+   lies at or before N (signed modulo 16,384) the queue goes to the first
+   insertable slot, if it lies more than 1,023 slots after N it goes to
+   N + 1,023, and otherwise it goes to the target. If the queue is neither
+   active nor short of tokens, scheduled is cleared in all three copies and
+   the queue leaves the wheel.
+
+All sums and products of a visit are computed at full width, so that no step
+wraps before its clamp. AIMD applies at every visit of an active queue,
+including hops that issue nothing, so a queue whose interval exceeds 1,023
+slots is adjusted more than once per interval.
 
 An interval longer than the wheel is reached by hops of at most 1,023 slots
 that issue nothing. The lateness of a visit is N minus the slot that released
 it, plus the lateness carried in its entry, saturated at 15. It is reported in
-the request.
+the request. A deferred release carries N minus its due slot plus its carried
+lateness, saturated at 15.
 
 A release that gets no bank within 16 cycles of entering its wheel window is
 deferred. It leaves the window without a visit and is inserted at the first
@@ -347,7 +361,8 @@ insertable slot with its lateness carried, and CNT_DEFER counts it.
 ------------------
 
 Every config record gets exactly one response, in arrival order, lane 0 before
-lane 1 within a cycle. A response takes a request lane in a cycle in which that
+lane 1 within a cycle. When two responses leave in one cycle, lane 0 carries
+the older. A response takes a request lane in a cycle in which that
 lane has no request ready, or lane 0 after it has waited 16 cycles. A register
 write takes effect for operations whose compute stage follows it.
 

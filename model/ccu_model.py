@@ -1,0 +1,666 @@
+# ============================================================================
+# ccu_model.py : transaction-level reference model of the CCU
+# ============================================================================
+"""Bit-exact reference model of the CCU at the level of its ports.
+
+Order that the model cannot know is left to the caller. Where the
+specification leaves an order free, the docstring of the method says so, and a
+checker must accept every outcome listed there.
+"""
+
+from __future__ import annotations
+
+import bisect
+from dataclasses import dataclass, replace
+from typing import Optional
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+QUEUES          = 4096
+CLASSES         = 8
+BANKS           = 16
+BANK_WORDS      = 256
+WHEEL_SLOTS     = 1024
+SLOT_ENTRIES    = 4
+SLOT_MODULUS    = 1 << 14
+NE_MODULUS      = 1 << 18
+TIME_MODULUS    = 1 << 24
+MAX_SAMPLE      = 4095
+MAX_HOP         = 1023
+MAX_LATENESS    = 15
+MAX_WEIGHT      = 8
+CLAMP_BEHIND    = 1024 * 16
+DITHER_STRIDE   = 10125
+
+# ----------------------------------------------------------------------------
+# Word types
+# ----------------------------------------------------------------------------
+RET_NULL        = 0b00
+RET_LATENCY     = 0b01
+RET_CONFIG      = 0b10
+RET_RESERVED    = 0b11
+
+ENQ_ACTIVE      = 0b01
+ENQ_IDLE        = 0b10
+
+REQ_TAG         = 0b01
+RESP_TAG        = 0b10
+
+# ----------------------------------------------------------------------------
+# Register addresses
+# ----------------------------------------------------------------------------
+REG_TARGET      = 0
+REG_WEIGHT      = 1
+REG_ADD_STEP    = 2
+REG_DEC_GAIN    = 3
+REG_BURST       = 4
+REG_IMIN        = 5
+REG_IMAX        = 6
+
+ADDR_RATE_CTRL    = 0x040
+ADDR_STALE_LIMIT  = 0x041
+ADDR_STATUS       = 0x042
+ADDR_CNT_RESERVED = 0x043
+ADDR_CNT_STALE    = 0x044
+ADDR_CNT_PARITY   = 0x045
+ADDR_CNT_ENQ_DROP = 0x046
+ADDR_CNT_DEFER    = 0x047
+ADDR_TIME_LO      = 0x048
+ADDR_TIME_HI      = 0x049
+ADDR_SLOT_NOW     = 0x04A
+ADDR_ID           = 0x04F
+
+BLOCK_ID        = 0xCC01
+COUNTER_MAX     = 0xFFFF
+
+# width and reset value of each class register, by offset
+CLASS_FIELDS = {
+    REG_TARGET:   (16, 0x0640),
+    REG_WEIGHT:   (4,  3),
+    REG_ADD_STEP: (8,  16),
+    REG_DEC_GAIN: (8,  16),
+    REG_BURST:    (6,  8),
+    REG_IMIN:     (16, 0x0080),
+    REG_IMAX:     (16, 0xFFFF),
+}
+
+COUNTER_NAMES = {
+    ADDR_CNT_RESERVED: "reserved",
+    ADDR_CNT_STALE:    "stale",
+    ADDR_CNT_PARITY:   "parity",
+    ADDR_CNT_ENQ_DROP: "enq_drop",
+    ADDR_CNT_DEFER:    "defer",
+}
+
+
+def field(word: int, high: int, low: int) -> int:
+    return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def signed(value: int, bits: int) -> int:
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# ----------------------------------------------------------------------------
+# Queue placement
+# ----------------------------------------------------------------------------
+def queue_class(queue: int) -> int:
+    return queue & 0x7
+
+
+def bank_of(queue: int) -> int:
+    return (queue ^ (queue >> 4) ^ (queue >> 8)) & 0xF
+
+
+def word_of(queue: int) -> int:
+    return (queue >> 4) & 0xFF
+
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+DEFAULT_INTERVAL = 0x0400
+
+
+@dataclass(frozen=True)
+class Record:
+    average: int = 0
+    interval: int = DEFAULT_INTERVAL
+    next_eligible: int = 0
+    tokens: int = 0
+    active: int = 0
+    scheduled: int = 0
+
+
+def majority(copies: int) -> int:
+    a, b, c = copies & 1, (copies >> 1) & 1, (copies >> 2) & 1
+    return (a & b) | (a & c) | (b & c)
+
+
+def parity(word: int) -> int:
+    return bin(word & ((1 << 63) - 1)).count("1") & 1
+
+
+def pack(record: Record) -> int:
+    word = record.average & 0xFFFF
+    word |= (record.interval & 0xFFFF) << 16
+    word |= (record.next_eligible & (NE_MODULUS - 1)) << 32
+    word |= (record.tokens & 0x3F) << 50
+    word |= (0b111 if record.active else 0) << 56
+    word |= (0b111 if record.scheduled else 0) << 59
+    return word | (parity(word) << 63)
+
+
+def parity_ok(word: int) -> bool:
+    return parity(word) == field(word, 63, 63)
+
+
+def unpack(word: int, slot_now: int = 0) -> tuple[Record, bool]:
+    """Decode a stored word and report whether its parity was good.
+
+    Active and scheduled are always taken by majority vote of their copies.
+    With bad parity every other field takes its default value, except NE,
+    which is taken as the slot counter so that the queue is eligible at once.
+    """
+    active = majority(field(word, 58, 56))
+    scheduled = majority(field(word, 61, 59))
+    if not parity_ok(word):
+        next_eligible = (slot_now << 4) % NE_MODULUS
+        return Record(active=active, scheduled=scheduled,
+                      next_eligible=next_eligible), False
+    record = Record(
+        average=field(word, 15, 0),
+        interval=field(word, 31, 16),
+        next_eligible=field(word, 49, 32),
+        tokens=field(word, 55, 50),
+        active=active,
+        scheduled=scheduled,
+    )
+    return record, True
+
+
+DEFAULT_WORD = pack(Record())
+
+# ----------------------------------------------------------------------------
+# Returns and the average
+# ----------------------------------------------------------------------------
+def latency_sample(send: int, arrival: int) -> int:
+    counts = (arrival - send) % TIME_MODULUS
+    return min(counts, MAX_SAMPLE) << 4
+
+
+def is_stale(time_now: int, arrival: int, stale_limit: int, ts_running: bool) -> bool:
+    if not ts_running:
+        return False
+    return (time_now - arrival) % TIME_MODULUS > stale_limit
+
+
+def effective_weight(weight: int) -> int:
+    return min(weight, MAX_WEIGHT)
+
+
+def ewma(average: int, sample: int, weight: int) -> int:
+    # Python's >> on a negative int rounds towards minus infinity, as the
+    # arithmetic shift does
+    return average + ((sample - average) >> effective_weight(weight))
+
+
+# ----------------------------------------------------------------------------
+# Rate law
+# ----------------------------------------------------------------------------
+def dither(slot: int, queue: int) -> int:
+    return (((slot * DITHER_STRIDE) % SLOT_MODULUS) << 6) | (queue & 0x3F)
+
+
+def is_eligible(next_eligible: int, slot: int) -> bool:
+    return signed(next_eligible - (slot << 4), 18) <= 0
+
+
+def advance_next_eligible(next_eligible: int, interval: int, slot: int) -> int:
+    slot16 = slot << 4
+    value = (next_eligible + interval) % NE_MODULUS
+    if signed(slot16 - value, 18) > CLAMP_BEHIND:
+        value = (slot16 - CLAMP_BEHIND) % NE_MODULUS
+    return value
+
+
+def increase_step(add_step: int, interval: int, r: int) -> int:
+    step = (add_step * interval * interval + r) >> 20
+    return min(step, interval >> 1)
+
+
+def decrease_step(dec_gain: int, interval: int, overshoot: int, r: int) -> int:
+    return (dec_gain * interval * overshoot + (r >> 4)) >> 16
+
+
+def aimd(interval: int, average: int, target: int, add_step: int,
+         dec_gain: int, imin: int, imax: int, r: int) -> int:
+    """New interval after one AIMD step.
+
+    Both bounds are applied at full width. I + step can pass 16 bits before
+    the IMAX bound brings it back.
+    """
+    if average < target:
+        return max(imin, interval - increase_step(add_step, interval, r))
+    step = decrease_step(dec_gain, interval, average - target, r)
+    return min(imax, interval + step)
+
+
+FIRST_INSERTABLE = None
+
+
+def reschedule_target(next_eligible: int, slot: int) -> Optional[int]:
+    """Target slot of a reinsert, or FIRST_INSERTABLE."""
+    target = ((next_eligible + 15) >> 4) % SLOT_MODULUS
+    ahead = signed(target - slot, 14)
+    if ahead <= 0:
+        return FIRST_INSERTABLE
+    if ahead > MAX_HOP:
+        return (slot + MAX_HOP) % SLOT_MODULUS
+    return target
+
+
+def lateness(slot: int, due_slot: int, carried: int) -> int:
+    return min(MAX_LATENESS, (slot - due_slot) % SLOT_MODULUS + carried)
+
+
+# ----------------------------------------------------------------------------
+# Port words
+# ----------------------------------------------------------------------------
+def request_word(queue: int, count: int, late: int) -> int:
+    assert 1 <= count <= 63 and 0 <= late <= MAX_LATENESS
+    return (REQ_TAG << 30) | (queue << 18) | (count << 10) | (late << 6)
+
+
+def response_word(write: bool, address: int, value: int) -> int:
+    return (RESP_TAG << 30) | (int(write) << 29) | (address << 16) | (value & 0xFFFF)
+
+
+def latency_record(queue: int, send: int, arrival: int) -> int:
+    return ((RET_LATENCY << 62) | (queue << 50)
+            | ((send % TIME_MODULUS) << 26) | ((arrival % TIME_MODULUS) << 2))
+
+
+def config_record(write: bool, address: int, data: int = 0) -> int:
+    return (RET_CONFIG << 62) | (int(write) << 61) | (address << 48) | (data & 0xFFFF)
+
+
+def enqueue_word(kind: int, queue: int) -> int:
+    return (kind << 30) | queue
+
+
+@dataclass(frozen=True)
+class Request:
+    queue: int
+    count: int
+    lateness: int
+
+
+def decode_request(word: int) -> Request:
+    assert field(word, 31, 30) == REQ_TAG and field(word, 5, 0) == 0
+    return Request(field(word, 29, 18), field(word, 17, 10), field(word, 9, 6))
+
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+class Registers:
+    """Register map with its read and write rules.
+
+    An unlisted address reads as zero. Counter events and a write that
+    clears the counter in one cycle are applied in the order the caller
+    gives, because the specification does not fix it.
+    """
+
+    def __init__(self) -> None:
+        self.classes = [{offset: reset for offset, (_, reset) in CLASS_FIELDS.items()}
+                        for _ in range(CLASSES)]
+        self.aimd_en = 1
+        self.slot_cycles = 2
+        self.stale_limit = 0xFFFF
+        self.parity_err = 0
+        self.counters = {name: 0 for name in COUNTER_NAMES.values()}
+        self.time_now = 0
+        self.ts_running = False
+        self.ready = True
+        self.slot_now = 0
+
+    # per-class values used by the rate law
+    def target(self, c: int) -> int:
+        return self.classes[c][REG_TARGET]
+
+    def weight(self, c: int) -> int:
+        return effective_weight(self.classes[c][REG_WEIGHT])
+
+    def add_step(self, c: int) -> int:
+        return self.classes[c][REG_ADD_STEP]
+
+    def dec_gain(self, c: int) -> int:
+        return self.classes[c][REG_DEC_GAIN]
+
+    def burst(self, c: int) -> int:
+        return self.classes[c][REG_BURST]
+
+    def imin(self, c: int) -> int:
+        return self.classes[c][REG_IMIN]
+
+    def imax(self, c: int) -> int:
+        return self.classes[c][REG_IMAX]
+
+    def count(self, name: str, events: int = 1) -> None:
+        self.counters[name] = min(COUNTER_MAX, self.counters[name] + events)
+
+    def read(self, address: int) -> int:
+        if address < 8 * CLASSES:
+            offset = address & 0x7
+            if offset == 7:
+                return 0
+            return self.classes[address >> 3][offset]
+        if address == ADDR_RATE_CTRL:
+            return self.aimd_en | (self.slot_cycles << 4)
+        if address == ADDR_STALE_LIMIT:
+            return self.stale_limit
+        if address == ADDR_STATUS:
+            return self.parity_err | (int(self.ts_running) << 1) | (int(self.ready) << 2)
+        if address in COUNTER_NAMES:
+            return self.counters[COUNTER_NAMES[address]]
+        if address == ADDR_TIME_LO:
+            return self.time_now & 0xFFFF
+        if address == ADDR_TIME_HI:
+            return (self.time_now >> 16) & 0xFF
+        if address == ADDR_SLOT_NOW:
+            return self.slot_now & (SLOT_MODULUS - 1)
+        if address == ADDR_ID:
+            return BLOCK_ID
+        return 0
+
+    def write(self, address: int, data: int) -> None:
+        data &= 0xFFFF
+        if address < 8 * CLASSES:
+            offset = address & 0x7
+            if offset in CLASS_FIELDS:
+                width = CLASS_FIELDS[offset][0]
+                self.classes[address >> 3][offset] = data & ((1 << width) - 1)
+        elif address == ADDR_RATE_CTRL:
+            self.aimd_en = data & 1
+            self.slot_cycles = field(data, 7, 4) or 1
+        elif address == ADDR_STALE_LIMIT:
+            self.stale_limit = data
+        elif address == ADDR_STATUS:
+            if data & 1:
+                self.parity_err = 0
+        elif address in COUNTER_NAMES:
+            self.counters[COUNTER_NAMES[address]] = 0
+
+    def access(self, write: bool, address: int, data: int) -> int:
+        """Apply one config record and return its response word."""
+        if write:
+            self.write(address, data)
+        return response_word(write, address, self.read(address))
+
+
+# ----------------------------------------------------------------------------
+# Visits
+# ----------------------------------------------------------------------------
+@dataclass(frozen=True)
+class Insert:
+    queue: int
+    target: Optional[int]
+    lateness: int = 0
+
+
+@dataclass(frozen=True)
+class Visit:
+    record: Record
+    eligible: bool
+    request: Optional[int]
+    insert: Optional[Insert]
+
+
+def visit_record(record: Record, registers: Registers, queue: int,
+                 slot: int, late: int) -> Visit:
+    """Apply the four visit steps to a record that has already been read."""
+    slot %= SLOT_MODULUS
+    c = queue_class(queue)
+    burst = registers.burst(c)
+    tokens = record.tokens
+    next_eligible = record.next_eligible
+    interval = record.interval
+
+    # eligibility
+    eligible = is_eligible(next_eligible, slot)
+    if eligible:
+        tokens = min(burst, tokens + 1)
+        next_eligible = advance_next_eligible(next_eligible, interval, slot)
+
+    # request
+    request = None
+    if record.active and tokens >= 1:
+        request = request_word(queue, tokens, late)
+        tokens = 0
+
+    # AIMD
+    if record.active and registers.aimd_en:
+        interval = aimd(interval, record.average, registers.target(c),
+                        registers.add_step(c), registers.dec_gain(c),
+                        registers.imin(c), registers.imax(c),
+                        dither(slot, queue))
+
+    # reschedule or leave
+    insert = None
+    scheduled = 0
+    if record.active or tokens < burst:
+        insert = Insert(queue, reschedule_target(next_eligible, slot), 0)
+        scheduled = 1
+
+    record = replace(record, interval=interval, next_eligible=next_eligible,
+                     tokens=tokens, scheduled=scheduled)
+    return Visit(record, eligible, request, insert)
+
+
+# ----------------------------------------------------------------------------
+# Block
+# ----------------------------------------------------------------------------
+class CcuModel:
+    """The CCU as seen at its ports, one operation at a time.
+
+    The caller applies intake operations (returns, enqueue events and config
+    records) in arrival order, lane 0 before lane 1 within a cycle, and wheel
+    operations (visits and deferrals) where it sees them. The model then gives
+    every average exactly, and the interval, tokens, NE and request of every
+    visit.
+
+    The following orders are free, and a checker must accept either outcome:
+
+    * An intake operation and a visit of one queue. The RTL serializes them
+      in either order, so a visit may see the average before or after a
+      return, and a mark-active event may meet a queue that is leaving the
+      wheel (no insert) or has already left it (new insert, NE = N).
+      ``visit_record`` on a copy of the record gives both outcomes.
+    * A return and an enqueue event of one queue. They write disjoint fields,
+      so either order gives the same record.
+    * The lane of a request or a config response. Only the order of
+      responses is fixed.
+    * Whether a register write reaches an operation already in flight. An
+      operation uses the values at its compute stage, a few cycles after
+      capture.
+    * The stale check of a return whose age lies within a few cycles of
+      STALE_LIMIT, and the time and slot values of TIME_LO, TIME_HI and
+      SLOT_NOW. The caller sets ``registers.time_now``, ``ts_running`` and
+      ``slot_now`` as the RTL sees them.
+    """
+
+    def __init__(self) -> None:
+        self.reset()
+
+    def reset(self) -> None:
+        self.registers = Registers()
+        self.banks = [[DEFAULT_WORD] * BANK_WORDS for _ in range(BANKS)]
+        self.responses: list[int] = []
+
+    # state access
+    def stored_word(self, queue: int) -> int:
+        return self.banks[bank_of(queue)][word_of(queue)]
+
+    def peek(self, queue: int) -> Record:
+        return unpack(self.stored_word(queue))[0]
+
+    def flip(self, queue: int, mask: int) -> None:
+        self.banks[bank_of(queue)][word_of(queue)] ^= mask
+
+    def read_record(self, queue: int) -> Record:
+        record, good = unpack(self.stored_word(queue), self.registers.slot_now)
+        if not good:
+            self.registers.count("parity")
+            self.registers.parity_err = 1
+        return record
+
+    def write_record(self, queue: int, record: Record) -> None:
+        self.banks[bank_of(queue)][word_of(queue)] = pack(record)
+
+    # intake
+    def return_record(self, word: int) -> Optional[int]:
+        """Take one 64-bit return record; a config record gives its response."""
+        kind = field(word, 63, 62)
+        registers = self.registers
+
+        if kind == RET_RESERVED:
+            registers.count("reserved")
+            return None
+
+        if kind == RET_CONFIG:
+            response = registers.access(bool(field(word, 61, 61)),
+                                        field(word, 60, 48), field(word, 15, 0))
+            self.responses.append(response)
+            return response
+
+        if kind == RET_LATENCY:
+            queue = field(word, 61, 50)
+            send = field(word, 49, 26)
+            arrival = field(word, 25, 2)
+            if is_stale(registers.time_now, arrival, registers.stale_limit,
+                        registers.ts_running):
+                registers.count("stale")
+                return None
+            record = self.read_record(queue)
+            average = ewma(record.average, latency_sample(send, arrival),
+                           registers.weight(queue_class(queue)))
+            self.write_record(queue, replace(record, average=average))
+
+        return None
+
+    def enqueue(self, word: int) -> Optional[Insert]:
+        """Take one enqueue event at slot counter ``registers.slot_now``.
+
+        A mark-active event of an unscheduled queue returns the activation
+        insert, which goes to the first insertable slot with lateness 0.
+        """
+        kind = field(word, 31, 30)
+        queue = field(word, 11, 0)
+        if kind not in (ENQ_ACTIVE, ENQ_IDLE):
+            self.registers.count("enq_drop")
+            return None
+
+        record = self.read_record(queue)
+        insert = None
+        if kind == ENQ_IDLE:
+            record = replace(record, active=0)
+        elif record.scheduled:
+            record = replace(record, active=1)
+        else:
+            slot16 = (self.registers.slot_now % SLOT_MODULUS) << 4
+            record = replace(record, active=1, scheduled=1, next_eligible=slot16)
+            insert = Insert(queue, FIRST_INSERTABLE, 0)
+        self.write_record(queue, record)
+        return insert
+
+    # wheel
+    def visit(self, queue: int, slot: int, late: int) -> Visit:
+        """Visit a queue released from the wheel at slot counter ``slot``."""
+        result = visit_record(self.read_record(queue), self.registers,
+                              queue, slot, late)
+        self.write_record(queue, result.record)
+        return result
+
+    def defer(self, queue: int, late: int) -> Insert:
+        """A release that got no bank in time. The record is untouched."""
+        self.registers.count("defer")
+        return Insert(queue, FIRST_INSERTABLE, min(late, MAX_LATENESS))
+
+
+# ----------------------------------------------------------------------------
+# Slot-level wheel
+# ----------------------------------------------------------------------------
+class SlotWheel:
+    """A wheel stepped one slot at a time, for rate studies.
+
+    Every entry of slot N is visited at N, and reinserts are placed at once.
+    The first insertable slot is N + ``lead``, standing in for the prefetch
+    window of the RTL, whose exact place depends on SLOT_CYCLES and
+    pipeline depth. Entries are released in entry order. An insert that finds
+    no free entry waits and is retried at the next slot, ahead of new ones.
+    """
+
+    def __init__(self, model: CcuModel, lead: int = 3) -> None:
+        self.model = model
+        self.lead = lead
+        self.slot = 0
+        self.entries: list[list[tuple[int, int]]] = [[] for _ in range(WHEEL_SLOTS)]
+        self.free = list(range(WHEEL_SLOTS))
+        self.placed: dict[int, int] = {}
+        self.waiting: list[Insert] = []
+
+    def _distance(self, position: int) -> int:
+        return (position - self.slot) % WHEEL_SLOTS or WHEEL_SLOTS
+
+    def _search(self, request: Insert) -> Optional[int]:
+        start = self.lead
+        if request.target is not FIRST_INSERTABLE:
+            start = max(self.lead, signed(request.target - self.slot, 14))
+        first = (self.slot + start) % WHEEL_SLOTS
+        index = bisect.bisect_left(self.free, first)
+        for step in range(len(self.free)):
+            position = self.free[(index + step) % len(self.free)]
+            if self._distance(position) >= self.lead:
+                return position
+        return None
+
+    def insert(self, request: Insert) -> Optional[int]:
+        """Place an insert and return its absolute slot, or None if it waits."""
+        assert request.queue not in self.placed, "queue inserted twice"
+        position = self._search(request)
+        if position is None:
+            self.waiting.append(request)
+            return None
+
+        entries = self.entries[position]
+        entries.append((request.queue, request.lateness))
+        if len(entries) == SLOT_ENTRIES:
+            self.free.remove(position)
+        due = (self.slot + self._distance(position)) % SLOT_MODULUS
+        self.placed[request.queue] = due
+        return due
+
+    def step(self) -> list[Visit]:
+        """Advance N by one slot and visit every entry of the new slot."""
+        self.slot = (self.slot + 1) % SLOT_MODULUS
+        self.model.registers.slot_now = self.slot
+        position = self.slot % WHEEL_SLOTS
+        released, self.entries[position] = self.entries[position], []
+        if len(released) == SLOT_ENTRIES:
+            bisect.insort(self.free, position)
+
+        waiting, self.waiting = self.waiting, []
+        for request in waiting:
+            self.insert(request)
+
+        visits = []
+        for queue, carried in released:
+            due = self.placed.pop(queue)
+            result = self.model.visit(queue, self.slot, lateness(self.slot, due, carried))
+            if result.insert is not None:
+                self.insert(result.insert)
+            visits.append(result)
+        return visits
