@@ -136,8 +136,16 @@ reset and the initialization sweep, the CCU pulses ret_credit on each lane in 8
 consecutive cycles. A record that arrives with no credit outstanding is a
 protocol error and is dropped.
 
-Null and reserved records free their entry in the cycle after capture. Config
-records wait in the intake while the response FIFO (8 entries) is full.
+A null, reserved or stale record captured in cycle t returns its credit in
+cycle t + 2, and a record handed to its intake lane at once returns it in
+t + 3. Two credits freed in one cycle leave on consecutive cycles. Config
+records wait in the intake while the response FIFO (8 entries) is full, and
+hold the returns behind them on their lane.
+
+Enqueue events pass through a 4-entry FIFO. enq_ready is low while that FIFO
+cannot take a transfer. An event goes to an intake lane that has no return to
+offer in that cycle, and one that has waited 8 cycles takes lane 0 ahead of
+its return, so under saturated returns events flow at one per 9 cycles.
 
 5 Registers
 ===========
@@ -414,8 +422,9 @@ req_valid are low and no port accepts a transfer. The sweep writes the default
 record into all 16 banks. The CCU then pulses 8 credits on each lane, raises
 enq_ready and STATUS.READY, and every register, counter and the wheel are at
 their reset values, so every queue is idle and unscheduled. The time-sync
-domain is not disturbed, and TS_RUNNING reappears in the core two clk cycles
-after the sweep starts.
+domain is not disturbed. T and TS_RUNNING read as zero while the core reset is
+asserted and return within three clk cycles after it ends, well before the
+sweep is over.
 
 8.2 Time-sync reset
 -------------------

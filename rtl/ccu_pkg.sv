@@ -6,25 +6,29 @@ package ccu_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int QUEUE_W       = 12;
-  localparam int QUEUES        = 4096;
-  localparam int CLASSES       = 8;
-  localparam int BANKS         = 16;
-  localparam int BANK_WORDS    = 256;
-  localparam int SLOTS         = 1024;
-  localparam int WHEEL_MACROS  = 8;
-  localparam int WHEEL_WORDS   = 128;
-  localparam int SLOT_W        = 14;
-  localparam int TIME_W        = 24;
-  localparam int INTAKE_LANES  = 2;
-  localparam int CREDITS       = 8;
-  localparam int WINDOW        = 4;
-  localparam int INTAKE_D      = 5;
-  localparam int WHEEL_D       = 8;
-  localparam int DEFER_CYCLES  = 16;
-  localparam int REQ_FIFO_DEPTH = 12;
-  localparam int RESP_FIFO_DEPTH = 8;
-  localparam int SCAN_CHAINS   = 16;
+  localparam int QUEUE_W           = 12;
+  localparam int QUEUES            = 4096;
+  localparam int CLASSES           = 8;
+  localparam int BANKS             = 16;
+  localparam int BANK_WORDS        = 256;
+  localparam int SLOTS             = 1024;
+  localparam int WHEEL_MACROS      = 8;
+  localparam int WHEEL_WORDS       = 128;
+  localparam int SLOT_W            = 14;
+  localparam int TIME_W            = 24;
+  localparam int INTAKE_LANES      = 2;
+  localparam int CREDITS           = 8;
+  localparam int WINDOW            = 4;
+  localparam int INTAKE_D          = 5;
+  localparam int WHEEL_D           = 8;
+  localparam int DEFER_CYCLES      = 16;
+  localparam int REQ_FIFO_DEPTH    = 12;
+  localparam int RESP_FIFO_DEPTH   = 8;
+  localparam int SCAN_CHAINS       = 16;
+  localparam int FORWARD_DEPTH     = INTAKE_D - 1;
+  localparam int FORWARD_SOURCES   = INTAKE_LANES * FORWARD_DEPTH;
+  localparam int ACT_FIFO_DEPTH    = 4;
+  localparam int INSERT_FIFO_DEPTH = 12;
 
   // --------------------------------------------------------------------------
   // State record
@@ -41,6 +45,14 @@ package ccu_pkg;
   } record_t;
 
   localparam logic [15:0] DEFAULT_INTERVAL = 16'h0400;
+
+  // Fields that an intake op can change, passed between intake lanes
+  typedef struct packed {
+    logic        active;
+    logic        scheduled;
+    logic [17:0] next_elig;
+    logic [15:0] average;
+  } forward_t;
 
   // --------------------------------------------------------------------------
   // Intake operations
@@ -124,6 +136,18 @@ package ccu_pkg;
 
   function automatic logic majority(input logic [2:0] copies);
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
+  endfunction
+
+  function automatic logic record_parity(input record_t rec);
+    return ^rec[62:0];
+  endfunction
+
+  function automatic record_t default_record();
+    record_t rec;
+    rec          = '0;
+    rec.interval = DEFAULT_INTERVAL;
+    rec.parity   = record_parity(rec);
+    return rec;
   endfunction
 
 endpackage

@@ -1,0 +1,256 @@
+// ============================================================================
+// ccu_bank_alloc.sv : bank allocator, scoreboard and in-flight table
+// ============================================================================
+module ccu_bank_alloc
+  import ccu_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                                            clk,
+  input  logic                                            rst_n,
+
+  input  logic [INTAKE_LANES-1:0][WINDOW-1:0]             in_req,
+  input  logic [INTAKE_LANES-1:0][WINDOW-1:0][11:0]       in_queue,
+  input  logic [INTAKE_LANES-1:0][WINDOW-1:0][3:0]        in_bank,
+  input  logic [INTAKE_LANES-1:0][WINDOW-1:0][WINDOW-1:0] in_older,
+  output logic [INTAKE_LANES-1:0][WINDOW-1:0]             in_grant,
+  output logic [INTAKE_LANES-1:0][FORWARD_SOURCES-1:0]    in_forward,
+
+  input  logic [LANES-1:0][WINDOW-1:0]                    wh_req,
+  input  logic [LANES-1:0][WINDOW-1:0][11:0]              wh_queue,
+  input  logic [LANES-1:0][WINDOW-1:0][3:0]               wh_bank,
+  input  logic [LANES-1:0][WINDOW-1:0][3:0]               wh_late,
+  input  logic [LANES-1:0][WINDOW-1:0][WINDOW-1:0]        wh_older,
+  output logic [LANES-1:0][WINDOW-1:0]                    wh_grant
+);
+
+  localparam int IN_FLIGHT = INTAKE_D;
+  localparam int WH_FLIGHT = WHEEL_D;
+  localparam int HORIZON   = WHEEL_D;
+
+  function automatic logic [WINDOW-1:0] oldest(
+    input logic [WINDOW-1:0]             eligible,
+    input logic [WINDOW-1:0][WINDOW-1:0] older
+  );
+    logic [WINDOW-1:0] pick;
+    for (int e = 0; e < WINDOW; e++)
+      pick[e] = eligible[e] && !(|(eligible & older[e]));
+    return pick;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Scoreboard
+  // --------------------------------------------------------------------------
+  // write_busy[b][k] marks a write into bank b k cycles ahead. Reads are
+  // never booked: a read takes the cycle right after its grant.
+  logic [BANKS-1:0][HORIZON:1] write_busy;
+  logic [BANKS-1:0]            in_free;
+  logic [BANKS-1:0]            wh_free;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      in_free[b] = !write_busy[b][1] && !write_busy[b][INTAKE_D + 1];
+      wh_free[b] = !write_busy[b][1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // In-flight table
+  // --------------------------------------------------------------------------
+  logic [INTAKE_LANES-1:0][IN_FLIGHT:1]       in_flight_valid;
+  logic [INTAKE_LANES-1:0][IN_FLIGHT:1][11:0] in_flight_queue;
+  logic [LANES-1:0][WH_FLIGHT:1]              wh_flight_valid;
+  logic [LANES-1:0][WH_FLIGHT:1][11:0]        wh_flight_queue;
+
+  // --------------------------------------------------------------------------
+  // Holds and forward selects
+  // --------------------------------------------------------------------------
+  logic [INTAKE_LANES-1:0][WINDOW-1:0]                  in_hold;
+  logic [LANES-1:0][WINDOW-1:0]                         wh_hold;
+  logic [INTAKE_LANES-1:0][WINDOW-1:0][FORWARD_SOURCES-1:0] entry_forward;
+
+  always_comb begin
+    for (int l = 0; l < INTAKE_LANES; l++)
+      for (int e = 0; e < WINDOW; e++) begin
+        in_hold[l][e] = 1'b0;
+        for (int m = 0; m < LANES; m++)
+          for (int d = 1; d <= WH_FLIGHT; d++)
+            if (wh_flight_valid[m][d] && wh_flight_queue[m][d] == in_queue[l][e])
+              in_hold[l][e] = 1'b1;
+      end
+
+    for (int l = 0; l < LANES; l++)
+      for (int e = 0; e < WINDOW; e++) begin
+        wh_hold[l][e] = 1'b0;
+        for (int m = 0; m < INTAKE_LANES; m++)
+          for (int d = 1; d <= IN_FLIGHT; d++)
+            if (in_flight_valid[m][d] && in_flight_queue[m][d] == wh_queue[l][e])
+              wh_hold[l][e] = 1'b1;
+      end
+  end
+
+  // The newest unwritten intake result of the same queue wins. Two intake
+  // ops of one queue are never granted in one cycle, so one lane at most
+  // matches at each distance.
+  always_comb begin
+    for (int l = 0; l < INTAKE_LANES; l++)
+      for (int e = 0; e < WINDOW; e++) begin
+        logic found;
+        found               = 1'b0;
+        entry_forward[l][e] = '0;
+        for (int d = 1; d <= FORWARD_DEPTH; d++)
+          for (int m = 0; m < INTAKE_LANES; m++)
+            if (!found && in_flight_valid[m][d] && in_flight_queue[m][d] == in_queue[l][e]) begin
+              found                                          = 1'b1;
+              entry_forward[l][e][m * FORWARD_DEPTH + d - 1] = 1'b1;
+            end
+      end
+  end
+
+  // --------------------------------------------------------------------------
+  // Intake picks
+  // --------------------------------------------------------------------------
+  logic [INTAKE_LANES-1:0][WINDOW-1:0] in_eligible;
+  logic [WINDOW-1:0]                   lane1_clear;
+  logic [BANKS-1:0]                    intake_claim;
+
+  always_comb begin
+    for (int l = 0; l < INTAKE_LANES; l++)
+      for (int e = 0; e < WINDOW; e++)
+        in_eligible[l][e] = in_req[l][e] && !in_hold[l][e] && in_free[in_bank[l][e]];
+
+    in_grant[0] = oldest(in_eligible[0], in_older[0]);
+
+    for (int e = 0; e < WINDOW; e++) begin
+      lane1_clear[e] = 1'b1;
+      for (int f = 0; f < WINDOW; f++)
+        if (in_grant[0][f] && in_bank[0][f] == in_bank[1][e])
+          lane1_clear[e] = 1'b0;
+    end
+    in_grant[1] = oldest(in_eligible[1] & lane1_clear, in_older[1]);
+
+    // Intake ops win a contested bank
+    intake_claim = '0;
+    for (int l = 0; l < INTAKE_LANES; l++)
+      for (int e = 0; e < WINDOW; e++)
+        if (in_grant[l][e])
+          intake_claim[in_bank[l][e]] = 1'b1;
+
+    for (int l = 0; l < INTAKE_LANES; l++) begin
+      in_forward[l] = '0;
+      for (int e = 0; e < WINDOW; e++)
+        if (in_grant[l][e])
+          in_forward[l] = in_forward[l] | entry_forward[l][e];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Wheel picks
+  // --------------------------------------------------------------------------
+  logic [LANES-1:0][WINDOW-1:0] wh_eligible;
+  logic [LANES-1:0][WINDOW-1:0] wh_first;
+  logic [LANES-1:0]             first_valid;
+  logic [LANES-1:0][3:0]        first_bank;
+  logic [LANES-1:0][3:0]        first_late;
+  logic [LANES-1:0]             first_loses;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < WINDOW; e++)
+        wh_eligible[l][e] = wh_req[l][e] && !wh_hold[l][e] && wh_free[wh_bank[l][e]]
+                            && !intake_claim[wh_bank[l][e]];
+      wh_first[l]    = oldest(wh_eligible[l], wh_older[l]);
+      first_valid[l] = |wh_first[l];
+      first_bank[l]  = '0;
+      first_late[l]  = '0;
+      for (int e = 0; e < WINDOW; e++)
+        if (wh_first[l][e]) begin
+          first_bank[l] = wh_bank[l][e];
+          first_late[l] = wh_late[l][e];
+        end
+    end
+
+    // The later release wins a bank, the lower lane on a tie
+    for (int l = 0; l < LANES; l++) begin
+      first_loses[l] = 1'b0;
+      for (int m = 0; m < LANES; m++)
+        if (m != l && first_valid[m] && first_bank[m] == first_bank[l]
+            && (first_late[m] > first_late[l] || (first_late[m] == first_late[l] && m < l)))
+          first_loses[l] = 1'b1;
+      wh_grant[l] = first_loses[l] ? '0 : wh_first[l];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table and scoreboard update
+  // --------------------------------------------------------------------------
+  logic [INTAKE_LANES-1:0]       in_granted;
+  logic [INTAKE_LANES-1:0][11:0] in_granted_queue;
+  logic [LANES-1:0]              wh_granted;
+  logic [LANES-1:0][11:0]        wh_granted_queue;
+  logic [BANKS-1:0]              in_write_booked;
+  logic [BANKS-1:0]              wh_write_booked;
+
+  always_comb begin
+    in_write_booked = '0;
+    wh_write_booked = '0;
+    for (int l = 0; l < INTAKE_LANES; l++) begin
+      in_granted[l]       = |in_grant[l];
+      in_granted_queue[l] = '0;
+      for (int e = 0; e < WINDOW; e++)
+        if (in_grant[l][e]) begin
+          in_granted_queue[l]            = in_queue[l][e];
+          in_write_booked[in_bank[l][e]] = 1'b1;
+        end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      wh_granted[l]       = |wh_grant[l];
+      wh_granted_queue[l] = '0;
+      for (int e = 0; e < WINDOW; e++)
+        if (wh_grant[l][e]) begin
+          wh_granted_queue[l]            = wh_queue[l][e];
+          wh_write_booked[wh_bank[l][e]] = 1'b1;
+        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_busy      <= '0;
+      in_flight_valid <= '0;
+      wh_flight_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 1; k < HORIZON; k++)
+          write_busy[b][k] <= write_busy[b][k + 1];
+        write_busy[b][HORIZON] <= wh_write_booked[b];
+        if (in_write_booked[b])
+          write_busy[b][INTAKE_D] <= 1'b1;
+      end
+      for (int l = 0; l < INTAKE_LANES; l++) begin
+        in_flight_valid[l][1] <= in_granted[l];
+        for (int d = 2; d <= IN_FLIGHT; d++)
+          in_flight_valid[l][d] <= in_flight_valid[l][d - 1];
+      end
+      for (int l = 0; l < LANES; l++) begin
+        wh_flight_valid[l][1] <= wh_granted[l];
+        for (int d = 2; d <= WH_FLIGHT; d++)
+          wh_flight_valid[l][d] <= wh_flight_valid[l][d - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < INTAKE_LANES; l++) begin
+      in_flight_queue[l][1] <= in_granted_queue[l];
+      for (int d = 2; d <= IN_FLIGHT; d++)
+        in_flight_queue[l][d] <= in_flight_queue[l][d - 1];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      wh_flight_queue[l][1] <= wh_granted_queue[l];
+      for (int d = 2; d <= WH_FLIGHT; d++)
+        wh_flight_queue[l][d] <= wh_flight_queue[l][d - 1];
+    end
+  end
+
+endmodule

@@ -1,0 +1,102 @@
+// ============================================================================
+// ccu_bank_array.sv : sixteen bank ports and the read select
+// ============================================================================
+module ccu_bank_array
+  import ccu_pkg::*;
+#(
+  parameter int REQUESTORS = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        sweep_valid,
+  input  logic [7:0]                  sweep_word,
+
+  input  logic [REQUESTORS-1:0]       rd_valid,
+  input  logic [REQUESTORS-1:0][3:0]  rd_bank,
+  input  logic [REQUESTORS-1:0][7:0]  rd_word,
+
+  input  logic [REQUESTORS-1:0]       wr_valid,
+  input  logic [REQUESTORS-1:0][3:0]  wr_bank,
+  input  logic [REQUESTORS-1:0][7:0]  wr_word,
+  input  logic [REQUESTORS-1:0][63:0] wr_data,
+
+  input  logic [REQUESTORS-1:0]       sel_valid,
+  input  logic [REQUESTORS-1:0][3:0]  sel_bank,
+  output record_t [REQUESTORS-1:0]    rd_record,
+  output logic [2:0]                  parity_events
+);
+
+  // --------------------------------------------------------------------------
+  // Bank ports
+  // --------------------------------------------------------------------------
+  logic [BANKS-1:0][63:0] bank_data;
+  logic [BANKS-1:0]       bank_parity_ok;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    ccu_bank_port #(
+      .BANK       (b),
+      .REQUESTORS (REQUESTORS)
+    ) u_port (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .sweep_valid  (sweep_valid),
+      .sweep_word   (sweep_word),
+      .rd_valid     (rd_valid),
+      .rd_bank      (rd_bank),
+      .rd_word      (rd_word),
+      .wr_valid     (wr_valid),
+      .wr_bank      (wr_bank),
+      .wr_word      (wr_word),
+      .wr_data      (wr_data),
+      .rd_data      (bank_data[b]),
+      .rd_parity_ok (bank_parity_ok[b])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Read select and recovery
+  // --------------------------------------------------------------------------
+  record_t [REQUESTORS-1:0] selected;
+  record_t [REQUESTORS-1:0] repaired;
+  logic [REQUESTORS-1:0]    selected_ok;
+  logic [REQUESTORS-1:0]    rd_error;
+
+  // A record with bad parity is replaced by the default record. Only the
+  // active and scheduled flags survive, by vote of their copies.
+  always_comb begin
+    for (int r = 0; r < REQUESTORS; r++) begin
+      selected[r]    = record_t'(bank_data[sel_bank[r]]);
+      selected_ok[r] = bank_parity_ok[sel_bank[r]];
+      repaired[r]    = selected[r];
+      if (!selected_ok[r]) begin
+        repaired[r]           = default_record();
+        repaired[r].active    = {3{majority(selected[r].active)}};
+        repaired[r].scheduled = {3{majority(selected[r].scheduled)}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < REQUESTORS; r++)
+      if (sel_valid[r])
+        rd_record[r] <= repaired[r];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rd_error <= '0;
+    else
+      rd_error <= sel_valid & ~selected_ok;
+  end
+
+  // --------------------------------------------------------------------------
+  // Parity events
+  // --------------------------------------------------------------------------
+  always_comb begin
+    parity_events = '0;
+    for (int r = 0; r < REQUESTORS; r++)
+      parity_events = parity_events + 3'(rd_error[r]);
+  end
+
+endmodule

@@ -1,0 +1,119 @@
+// ============================================================================
+// ccu_bank_port.sv : access register and read register of one bank
+// ============================================================================
+module ccu_bank_port
+  import ccu_pkg::*;
+#(
+  parameter int BANK       = 0,
+  parameter int REQUESTORS = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        sweep_valid,
+  input  logic [7:0]                  sweep_word,
+
+  input  logic [REQUESTORS-1:0]       rd_valid,
+  input  logic [REQUESTORS-1:0][3:0]  rd_bank,
+  input  logic [REQUESTORS-1:0][7:0]  rd_word,
+
+  input  logic [REQUESTORS-1:0]       wr_valid,
+  input  logic [REQUESTORS-1:0][3:0]  wr_bank,
+  input  logic [REQUESTORS-1:0][7:0]  wr_word,
+  input  logic [REQUESTORS-1:0][63:0] wr_data,
+
+  output logic [63:0]                 rd_data,
+  output logic                        rd_parity_ok
+);
+
+  // --------------------------------------------------------------------------
+  // Requestor match
+  // --------------------------------------------------------------------------
+  logic [REQUESTORS-1:0] rd_hit;
+  logic [REQUESTORS-1:0] wr_hit;
+  logic                  read_now;
+  logic [7:0]            read_word;
+  logic                  write_in;
+  logic [7:0]            write_word_in;
+  logic [63:0]           write_data_in;
+
+  always_comb begin
+    read_word     = '0;
+    write_word_in = '0;
+    write_data_in = '0;
+    for (int r = 0; r < REQUESTORS; r++) begin
+      rd_hit[r] = rd_valid[r] && rd_bank[r] == 4'(BANK);
+      wr_hit[r] = wr_valid[r] && wr_bank[r] == 4'(BANK);
+      read_word     = read_word | ({8{rd_hit[r]}} & rd_word[r]);
+      write_word_in = write_word_in | ({8{wr_hit[r]}} & wr_word[r]);
+      write_data_in = write_data_in | ({64{wr_hit[r]}} & wr_data[r]);
+    end
+    read_now = |rd_hit;
+    write_in = |wr_hit;
+  end
+
+  // --------------------------------------------------------------------------
+  // Write register
+  // --------------------------------------------------------------------------
+  logic        write_pending;
+  logic [7:0]  write_word;
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_pending <= 1'b0;
+    else
+      write_pending <= write_in || sweep_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_valid) begin
+      write_word <= sweep_word;
+      write_data <= default_record();
+    end else if (write_in) begin
+      write_word <= write_word_in;
+      write_data <= write_data_in;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro
+  // --------------------------------------------------------------------------
+  logic        macro_ce;
+  logic [7:0]  macro_addr;
+  logic [63:0] macro_rdata;
+
+  // The allocator never grants a read into a cycle that holds a write, so
+  // the write simply takes the address when it is pending.
+  assign macro_ce   = write_pending || read_now;
+  assign macro_addr = write_pending ? write_word : read_word;
+
+  ccu_state_bank u_bank (
+    .clk   (clk),
+    .ce    (macro_ce),
+    .we    (write_pending),
+    .addr  (macro_addr),
+    .wdata (write_data),
+    .rdata (macro_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read register and parity
+  // --------------------------------------------------------------------------
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= read_now && !write_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rd_data      <= macro_rdata;
+      rd_parity_ok <= ~^macro_rdata;
+    end
+  end
+
+endmodule
