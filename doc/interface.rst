@@ -280,8 +280,9 @@ NE = 0, tokens 0, and active and scheduled clear. When a record is read with
 bad parity, CNT_PARITY counts it and STATUS.PARITY_ERR is set. The operation
 then continues on that default record, except that active and scheduled are
 taken by majority vote of their three copies, so that no queue is lost or
-doubled. In that record NE is taken as N16, so that the queue is eligible at
-its next visit and does not hop for most of a wheel period. Active and
+doubled. In that record NE is taken as four slots before the slot counter at
+the read, so that the queue is eligible at its next visit and does not hop for
+most of a wheel period. Active and
 scheduled are always read by majority vote. A read whose
 data is replaced by a forwarded result may or may not be counted.
 

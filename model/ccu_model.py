@@ -162,12 +162,13 @@ def unpack(word: int, slot_now: int = 0) -> tuple[Record, bool]:
 
     Active and scheduled are always taken by majority vote of their copies.
     With bad parity every other field takes its default value, except NE,
-    which is taken as the slot counter so that the queue is eligible at once.
+    which is taken as four slots before the slot counter so that the queue
+    is eligible at its next visit.
     """
     active = majority(field(word, 58, 56))
     scheduled = majority(field(word, 61, 59))
     if not parity_ok(word):
-        next_eligible = (slot_now << 4) % NE_MODULUS
+        next_eligible = ((slot_now - 4) << 4) % NE_MODULUS
         return Record(active=active, scheduled=scheduled,
                       next_eligible=next_eligible), False
     record = Record(

@@ -100,7 +100,9 @@ def test_parity_error_keeps_flags(bit):
         record = Record(0x55AA, 0x0123, 0x1F00F, 17, active, scheduled)
         model.write_record(9, record)
         model.flip(9, 1 << bit)
-        assert model.read_record(9) == Record(active=active, scheduled=scheduled)
+        recovered = Record(active=active, scheduled=scheduled,
+                           next_eligible=((0 - 4) << 4) % (1 << 18))
+        assert model.read_record(9) == recovered
     assert model.registers.read(ADDR_CNT_PARITY) == 3
     assert model.registers.read(ADDR_STATUS) & 1 == 1
 

@@ -344,6 +344,7 @@ module ccu
     .REQUESTORS (REQUESTORS)
   ) u_bank_array (
     .clk           (clk),
+    .slot_now      (slot_now),
     .rst_n         (core_rst_n),
     .sweep_valid   (sweep_valid),
     .sweep_word    (sweep_word),

@@ -9,6 +9,8 @@ module ccu_bank_array
   input  logic                        clk,
   input  logic                        rst_n,
 
+  input  logic [SLOT_W-1:0]           slot_now,
+
   input  logic                        sweep_valid,
   input  logic [7:0]                  sweep_word,
 
@@ -63,7 +65,14 @@ module ccu_bank_array
   logic [REQUESTORS-1:0]    rd_error;
 
   // A record with bad parity is replaced by the default record. Only the
-  // active and scheduled flags survive, by vote of their copies.
+  // active and scheduled flags survive, by vote of their copies. NE is put
+  // four slots behind the slot counter so that the next visit is eligible
+  // even if the counter moved since the grant; NE = 0 would hop for up to a
+  // wheel period.
+  logic [SLOT_W-1:0] recovery_slot;
+
+  assign recovery_slot = slot_now - SLOT_W'(4);
+
   always_comb begin
     for (int r = 0; r < REQUESTORS; r++) begin
       selected[r]    = record_t'(bank_data[sel_bank[r]]);
@@ -71,6 +80,7 @@ module ccu_bank_array
       repaired[r]    = selected[r];
       if (!selected_ok[r]) begin
         repaired[r]           = default_record();
+        repaired[r].next_elig = {recovery_slot, 4'd0};
         repaired[r].active    = {3{majority(selected[r].active)}};
         repaired[r].scheduled = {3{majority(selected[r].scheduled)}};
       end
