@@ -81,6 +81,7 @@ module ccu_bank_port
   // --------------------------------------------------------------------------
   logic        macro_ce;
   logic [7:0]  macro_addr;
+  logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
 
   // The allocator never grants a read into a cycle that holds a write, so
@@ -88,12 +89,16 @@ module ccu_bank_port
   assign macro_ce   = write_pending || read_now;
   assign macro_addr = write_pending ? write_word : read_word;
 
+  // Parity is formed here, after the write register, because the requestors'
+  // write data leaves their result registers late and crosses the die.
+  assign macro_wdata = {^write_data[62:0], write_data[62:0]};
+
   ccu_state_bank u_bank (
     .clk   (clk),
     .ce    (macro_ce),
     .we    (write_pending),
     .addr  (macro_addr),
-    .wdata (write_data),
+    .wdata (macro_wdata),
     .rdata (macro_rdata)
   );
 

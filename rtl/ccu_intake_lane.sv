@@ -283,11 +283,10 @@ module ccu_intake_lane
 
   assign history = {earlier, newest};
 
-  // Parity is added on the way to the bank port
+  // Parity is added at the bank port
   always_comb begin
     wr_valid    = result_valid;
     wr_data     = result;
-    wr_data[63] = record_parity(result);
   end
 
   // ==========================================================================

@@ -238,13 +238,12 @@ module ccu_wheel_lane
 
   assign push_valid = request_valid;
 
-  // Write-back, parity added on the way to the bank port
+  // Write-back, parity added at the bank port
   always_comb begin
     wr_valid    = done_valid;
     wr_bank     = bank_of(done_queue);
     wr_word     = word_of(done_queue);
     wr_data     = done_record;
-    wr_data[63] = record_parity(done_record);
   end
 
   // ==========================================================================
