@@ -1,0 +1,15 @@
+# ============================================================================
+# picture.tcl : image of a placed layout
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Supply nets hide the cells, so they are left out of the picture.
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(LAYOUT_IMAGE)

@@ -1,0 +1,81 @@
+# ============================================================================
+# scan_enable.tcl : buffer tree for scan_en
+# ============================================================================
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_size     32
+set branch_size   16
+
+# Sinks grouped by place: sorted into columns, then cut into runs along y
+# (lsort is stable, so the order along y holds within each column)
+proc groups_of {points size column} {
+  set keyed [lmap point $points { list [expr {[lindex $point 0] / $column}] [lindex $point 1] $point }]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set groups {}
+  set group {}
+  set last_column ""
+  foreach entry $keyed {
+    if {[llength $group] == $size || ([llength $group] && [lindex $entry 0] ne $last_column)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group [lindex $entry 2]
+    set last_column [lindex $entry 0]
+  }
+  if {[llength $group]} { lappend groups $group }
+  return $groups
+}
+
+# One buffer at the middle of its group, driving the group on a new net
+proc drive_group {block master group prefix index} {
+  set x 0
+  set y 0
+  foreach point $group {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set count [llength $group]
+  set name  ${prefix}_$index
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block $name]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach point $group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  list [expr {$x / $count}] [expr {$y / $count}] [$buffer findITerm A]
+}
+
+set port_net [[$block findBTerm scan_en] getNet]
+unset_dont_touch $port_net
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  lappend sinks [list [$box xMin] [$box yMin] $iterm]
+}
+
+# ----------------------------------------------------------------------------
+# Leaves, then branches, then the port
+# ----------------------------------------------------------------------------
+set column [expr {20 * $dbu}]
+set leaves {}
+set index 0
+foreach group [groups_of $sinks $leaf_size $column] {
+  lappend leaves [drive_group $block $buffer_master $group scan_en_leaf $index]
+  incr index
+}
+
+set index 0
+foreach group [groups_of $leaves $branch_size [expr {4 * $column}]] {
+  set branch [drive_group $block $buffer_master $group scan_en_branch $index]
+  [lindex $branch 2] connect $port_net
+  incr index
+}
+
+set_dont_touch [get_cells scan_en_*]
+set_dont_touch [get_nets scan_en*]
+puts "scan: scan_en drives [llength $sinks] pins through [llength $leaves] leaf and $index branch buffers"
