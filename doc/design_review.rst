@@ -1,0 +1,176 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and what covers them
+.. ============================================================================
+
+============================
+Manihiki-CCU design review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by readers who had no part in it.
+Each finding below gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Runs of the top-level testbench
+are named by their +test plusarg (tb/ccu_tb.sv). Internal checks run in
+tests/ccu_internal_tb.sv, which wraps the same bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes pick one op each and banks settle conflicts a cycle later, so a
+       lane that loses wastes its cycle: 1.88 returns and 1.55 releases per
+       cycle against 1.8.
+     - High
+     - One allocator grants all requestors against all 16 banks in one cycle.
+     - workload (FIGURE returns_per_cycle, requests_per_cycle)
+   * - R2
+     - Two queues of one slot with equal intervals are reinserted together,
+       both take entry 3, and one is lost.
+     - High
+     - Lane 1 searches from the slot after lane 0's target, one write per
+       macro per cycle, and two inserts into one slot share one masked write.
+     - wheel; internal wheel-entry check
+   * - R3
+     - An insert lands in a slot whose prefetch is in the same cycle, so the
+       entry is counted but never read.
+     - High
+     - A slot is not insertable from the start of its prefetch.
+     - wheel (SLOT_CYCLES 1, 2 and 3); internal wheel-entry check
+   * - R4
+     - A wheel write and a return write meet on one bank in one cycle.
+     - High
+     - A grant needs both its read and its write cycle free.
+     - internal bank-access check under every run
+   * - R5
+     - Two returns of one queue granted two cycles apart lose a sample when
+       only the previous cycle is forwarded.
+     - Medium
+     - The younger takes the newest unwritten result of either intake lane.
+     - average (hot queue, both lanes, gaps 1 to 6)
+   * - R6
+     - Enqueue events and config responses push the last request of a slot
+       past 7 cycles.
+     - Medium
+     - Events use the intake lanes, entries are prefetched, responses take
+       only idle lanes.
+     - internal request-latency check; config (read burst with full slots)
+   * - R7
+     - With every queue active and every delay above target the block still
+       issues 2 requests per cycle.
+     - High
+     - Visits issue only when eligible, intervals reach 4,095 slots by hops.
+     - ratelaw
+   * - R8
+     - A leaving release and a mark-active event on one queue strand it as
+       scheduled but in no slot.
+     - High
+     - Ops of one queue from different requestor kinds are serialized.
+     - ratelaw (mark-active at offsets 0 to 12); internal wheel-entry check
+   * - R9
+     - Returns at full rate into one bank stop every release.
+     - High
+     - A release not granted within 16 cycles is deferred, and the slot
+       counter stops 64 slots ahead of the pointer.
+     - incast
+   * - R10
+     - A return that meets a parity error clears scheduled of a queue in the
+       wheel, and a later mark-active inserts it twice.
+     - High
+     - Active and scheduled in three copies, taken by majority vote.
+     - internal parity run (bit flips in the bank model)
+   * - R11
+     - With a 16-bit integer average and w = 10 the average freezes.
+     - High
+     - 12.4 fixed point, w from 0 to 8.
+     - average (extreme weights); model tests
+   * - R12
+     - The late change would need lateness before the grant.
+     - Medium
+     - Every wheel op carries its lateness into the allocator and the request.
+     - incast (lateness field of requests)
+   * - R13
+     - A stall on the request port drops requests already granted.
+     - Medium
+     - Request FIFO entries are reserved at dispatch.
+     - stalls
+   * - R14
+     - A time-sync reset flips many Gray bits at once.
+     - Low
+     - ts_running rises two ts_clk cycles after the first capture.
+     - resets (time-sync reset in mid-traffic and at every crossing phase)
+   * - R15
+     - Static drop over the bank array exceeds 2% with 40 um feeds.
+     - High
+     - Feed points on a 30 um pitch, M8 and M9 mesh.
+     - ir check of sign-off (not yet run)
+   * - R16
+     - The wheel is undercounted, so the sizing rule picks one lane.
+     - High
+     - RELEASE_LANES is 2 or 3, and the planned size follows the count.
+     - cell count tables in the implementation specification
+   * - R17
+     - Dependent insert searches take about 1,410 ps.
+     - Medium
+     - Independent, pipelined searches.
+     - placed timing at SS
+   * - R18
+     - Wheel write-back with D = 7 leaves no transport cycle.
+     - Low
+     - D = 8 for wheel ops.
+     - placed timing at SS
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A queue served slower than its interval wraps NE into the future and
+       stops issuing.
+     - High
+     - NE is clamped to no earlier than 1,024 slots behind N.
+     - fullwheel; model test of 4,096 queues at 8 slots
+   * - S2
+     - An insert finds no usable entry when the only hole is in a slot being
+       prefetched, and its queue is lost.
+     - High
+     - Slots being prefetched are not insertable, and a failed insert is
+       retried until it finds an entry.
+     - fullwheel; internal wheel-entry check
+   * - S3
+     - No fixed shift gives an additive rate rise over the whole interval
+       range.
+     - Medium
+     - 40-bit products, dithered rounding and a step limit of half the
+       interval.
+     - ratelaw; model tests of mean steps
+   * - S4
+     - With every queue scheduled, a fast queue among slow hopping ones gets
+       one visit per wheel turn.
+     - Medium
+     - None in this revision: it needs queues far from eligibility kept off
+       the wheel by a sweep of the state banks. Listed as open.
+     - fastqueue (expected to miss); model test (expected to miss)
+   * - S5
+     - In a full wheel both lanes' inserts meet in one slot and one retries
+       every cycle, halving throughput.
+     - High
+     - Two inserts into one slot share one masked write.
+     - fullwheel

@@ -1,0 +1,2089 @@
+// ============================================================================
+// ccu_tb.sv : self-checking top-level testbench of the CCU
+// ============================================================================
+`timescale 1ns/1ps
+
+module ccu_tb;
+  import ccu_tb_pkg::*;
+
+  localparam int LANES = 2;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+  logic                  clk;
+  logic                  rst_n;
+  logic [1:0]            ret_valid;
+  logic [127:0]          ret_data;
+  logic [1:0]            ret_credit;
+  logic                  enq_valid;
+  logic                  enq_ready;
+  logic [31:0]           enq_data;
+  logic [LANES-1:0]      req_valid;
+  logic [LANES-1:0]      req_ready;
+  logic [32*LANES-1:0]   req_data;
+  logic                  ts_clk;
+  logic                  ts_rst_n;
+  logic [23:0]           ts_time;
+  logic                  scan_en;
+  logic                  test_mode;
+  logic [15:0]           scan_in;
+  logic [15:0]           scan_out;
+
+  ccu dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ret_valid  (ret_valid),
+    .ret_data   (ret_data),
+    .ret_credit (ret_credit),
+    .enq_valid  (enq_valid),
+    .enq_ready  (enq_ready),
+    .enq_data   (enq_data),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data),
+    .ts_clk     (ts_clk),
+    .ts_rst_n   (ts_rst_n),
+    .ts_time    (ts_time),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real clk_period = 1.17647;
+  real ts_period  = 3.2;
+
+  initial begin
+    clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // Started off the clk grid so that the two clocks drift through every phase
+  initial begin
+    ts_clk = 1'b0;
+    #0.37;
+    forever #(ts_period / 2.0) ts_clk = ~ts_clk;
+  end
+
+  // ==========================================================================
+  // Time-sync source
+  // ==========================================================================
+  bit [23:0] ts_count;
+
+  always @(negedge ts_clk)
+    ts_count <= ts_count + 24'd1;
+
+  assign ts_time = to_gray(ts_count);
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  localparam int K_LATENCY  = 0;
+  localparam int K_CONFIG   = 1;
+  localparam int K_NULL     = 2;
+  localparam int K_RESERVED = 3;
+
+  typedef struct {
+    int         kind;
+    bit [11:0]  queue;
+    int         delay;
+    int         age;
+    bit         write;
+    bit [12:0]  addr;
+    bit [15:0]  data;
+    int         tag;
+  } ret_item_t;
+
+  typedef struct {
+    bit         write;
+    bit [12:0]  addr;
+    bit [15:0]  value;
+    bit         check;
+    int         tag;
+    longint     sent;
+  } response_t;
+
+  typedef struct {
+    bit [1:0]   kind;
+    bit [11:0]  queue;
+  } enq_item_t;
+
+  longint     cycle;
+  longint     stall_cycles;
+
+  // Traffic manager credits
+  int         credits [2];
+  int         credits_new [2];
+  int         outstanding [2];
+  ret_item_t  send_q [2][$];
+  longint     returns_sent;
+
+  // Enqueue events
+  enq_item_t  enq_q [$];
+
+  // Config responses
+  response_t  expect_q [$];
+  bit [15:0]  reply_value [int];
+  int         next_tag;
+  int         config_queued;
+  bit [15:0]  shadow [0:127];
+  int         counter [5];
+  bit         counter_known [5];
+  longint     counter_event;
+  int         burst_allow [8];
+
+  // Queues
+  bit [15:0]  avg_model [QUEUES];
+  bit         active [QUEUES];
+  bit         ever_active [QUEUES];
+  longint     active_at [QUEUES];
+  longint     idle_at [QUEUES];
+  longint     idle_stall [QUEUES];
+  longint     last_request [QUEUES];
+  int         request_count [QUEUES];
+  int         token_sum [QUEUES];
+  int         max_late [QUEUES];
+  bit         watch [QUEUES];
+  longint     request_log [int][$];
+  int         count_log [int][$];
+
+  longint     requests_seen;
+  longint     responses_seen;
+  int         late_seen;
+  int         late_histogram [16];
+  int         idle_grace = 160;
+
+  // Request port behaviour
+  int         ready_mode [LANES];
+  int         ready_percent = 50;
+
+  // Background traffic
+  bit         return_traffic;
+  int         return_bank = -1;
+  int         return_delay_min = 100;
+  int         return_delay_max = 2000;
+  bit         enq_traffic;
+  int         enq_percent = 25;
+  int         enq_pool [$];
+
+  // Liveness
+  int         live_bound;
+  int         live_skip_bank = -1;
+
+  // Reset tracking
+  bit         armed;
+  bit         in_reset;
+  int         reset_low_cycles;
+  bit         sweeping;
+  int         since_release;
+  longint     first_credit [2];
+  int         credit_run [2];
+  bit         ready_up;
+  bit         enq_ready_seen;
+
+  // Time-sync tracking
+  longint     ts_edge_cycle;
+  bit         ts_in_reset;
+
+  // Set by a wrapping bench that drives the test itself or flips stored bits
+  bit         external_done;
+  bit         parity_flag;
+
+  // First-cycle accesses after a reset
+  bit         probe_enq_after_reset;
+  enq_item_t  probe_enq;
+  bit         probe_ret_after_reset;
+  int         probe_tag;
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+  int errors;
+  int error_limit = 20;
+  string test_name;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= error_limit) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $error("%s: %0d mismatches", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register and queue model
+  // ==========================================================================
+  function automatic void model_reset();
+    for (int a = 0; a < 128; a++)
+      shadow[a] = reset_value(13'(a));
+    for (int k = 0; k < 5; k++) begin
+      counter[k] = 0;
+      counter_known[k] = 1'b1;
+    end
+
+    for (int c = 0; c < 8; c++)
+      burst_allow[c] = 8;
+    parity_flag = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      avg_model[q] = '0;
+      active[q] = 1'b0;
+      ever_active[q] = 1'b0;
+      last_request[q] = 0;
+      request_count[q] = 0;
+      token_sum[q] = 0;
+      max_late[q] = 0;
+    end
+    expect_q.delete();
+  endfunction
+
+  function automatic int weight_of(int c);
+    return shadow[8 * c + F_WEIGHT];
+  endfunction
+
+  // TS_RUNNING as the core sees it: 0, 1, or 2 while it may be changing
+  function automatic int ts_state();
+    if (ts_in_reset)
+      return (cycle - ts_edge_cycle > 8) ? 0 : 2;
+    return (cycle - ts_edge_cycle > 48) ? 1 : 2;
+  endfunction
+
+  function automatic void count_event(int index);
+    if (counter[index] < 16'hFFFF)
+      counter[index]++;
+    counter_event = cycle;
+  endfunction
+
+  // Value that a config record sees, applied in arrival order
+  function automatic response_t config_apply(ret_item_t item);
+    response_t r;
+    bit [12:0] addr;
+    bit [15:0] value;
+    addr = item.addr;
+    r.write = item.write;
+    r.addr = addr;
+    r.tag = item.tag;
+    r.sent = cycle;
+    r.check = 1'b1;
+    value = '0;
+    if (!listed(addr)) begin
+      value = '0;
+    end else if (addr < 13'h040 || addr == RATE_CTRL || addr == STALE_LIMIT) begin
+      if (item.write) begin
+        shadow[addr] = (shadow[addr] & ~write_mask(addr)) | (item.data & write_mask(addr));
+        if (addr == RATE_CTRL && shadow[addr][7:4] == 4'd0)
+          shadow[addr][7:4] = 4'd1;
+        if (addr < 13'h040 && addr[2:0] == F_BURST && shadow[addr] > burst_allow[addr[5:3]])
+          burst_allow[addr[5:3]] = shadow[addr];
+      end
+      value = shadow[addr];
+    end else if (is_counter(addr)) begin
+      int index;
+      index = addr - CNT_RESERVED;
+      if (item.write) begin
+        counter[index] = 0;
+        counter_known[index] = index != 4;
+      end
+      value = 16'(counter[index]);
+      r.check = counter_known[index] && (cycle - counter_event) > 40;
+    end else if (addr == STATUS) begin
+      if (item.write && item.data[0])
+        parity_flag = 1'b0;
+      value = {13'd0, 1'b1, ts_state() == 1, parity_flag};
+      r.check = ts_state() != 2;
+    end else if (addr == ID) begin
+      value = 16'hCC01;
+    end else begin
+      r.check = 1'b0;
+    end
+    r.value = value;
+    return r;
+  endfunction
+
+  // ==========================================================================
+  // Request lane words
+  // ==========================================================================
+  // Exact: word format, count range and BURST, queue ever marked active,
+  // response order, address and value. Within a margin: no request for a
+  // queue idle longer than idle_grace ready cycles, since a visit already in
+  // flight may still issue.
+  function automatic void take_word(int lane, bit [31:0] word);
+    if (word[31:30] == 2'b01) begin
+      bit [11:0] queue;
+      int count;
+      int late;
+      int c;
+      queue = word[29:18];
+      count = word[17:10];
+      late = word[9:6];
+      c = queue[2:0];
+      requests_seen++;
+      if (word[5:0] != 6'd0)
+        fail($sformatf("lane %0d request 0x%08h: bits [5:0] not zero", lane, word));
+      if (count < 1 || count > 63)
+        fail($sformatf("lane %0d request 0x%08h: count %0d out of 1..63", lane, word, count));
+      if (count > burst_allow[c])
+        fail($sformatf("lane %0d request for queue %0d: count %0d above BURST %0d", lane, queue, count, burst_allow[c]));
+      if (!ever_active[queue])
+        fail($sformatf("lane %0d request for queue %0d, never marked active since reset", lane, queue));
+      else if (!active[queue]) begin
+        longint free_cycles;
+        free_cycles = (cycle - idle_at[queue]) - (stall_cycles - idle_stall[queue]);
+        if (free_cycles > idle_grace)
+          fail($sformatf("lane %0d request for queue %0d, %0d cycles after its mark-idle event", lane, queue, free_cycles));
+      end
+      last_request[queue] = cycle;
+      request_count[queue]++;
+      token_sum[queue] += count;
+      if (late > max_late[queue])
+        max_late[queue] = late;
+      if (late > 0)
+        late_seen++;
+      late_histogram[late]++;
+      if (watch[queue]) begin
+        request_log[queue].push_back(cycle);
+        count_log[queue].push_back(count);
+      end
+    end else if (word[31:30] == 2'b10) begin
+      response_t e;
+      responses_seen++;
+      if (expect_q.size() == 0) begin
+        fail($sformatf("lane %0d unexpected config response 0x%08h", lane, word));
+        return;
+      end
+      e = expect_q.pop_front();
+      if (word[29] != e.write || word[28:16] != e.addr)
+        fail($sformatf("lane %0d response 0x%08h out of order: expected %s of 0x%03h",
+                       lane, word, e.write ? "write" : "read", e.addr));
+      else if (e.check && word[15:0] != e.value)
+        fail($sformatf("lane %0d response for 0x%03h: value 0x%04h, expected 0x%04h",
+                       lane, e.addr, word[15:0], e.value));
+      reply_value[e.tag] = word[15:0];
+    end else begin
+      fail($sformatf("lane %0d word 0x%08h has type %0b", lane, word, word[31:30]));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Background traffic
+  // ==========================================================================
+  function automatic bit [11:0] random_queue_in_bank(int bank);
+    bit [11:0] q;
+    q = 12'($urandom);
+    q[3:0] = 4'(bank) ^ q[7:4] ^ q[11:8];
+    return q;
+  endfunction
+
+  function automatic ret_item_t latency_item(bit [11:0] queue, int delay);
+    ret_item_t item;
+    item.kind = K_LATENCY;
+    item.queue = queue;
+    item.delay = delay;
+    item.age = 8;
+    item.tag = -1;
+    return item;
+  endfunction
+
+  function automatic void top_up();
+    if (return_traffic) begin
+      for (int l = 0; l < 2; l++) begin
+        while (send_q[l].size() < 3) begin
+          bit [11:0] q;
+          q = (return_bank >= 0) ? random_queue_in_bank(return_bank) : 12'($urandom);
+          send_q[l].push_back(latency_item(q, $urandom_range(return_delay_max, return_delay_min)));
+        end
+      end
+    end
+    if (enq_traffic && enq_q.size() == 0 && enq_pool.size() > 0 && $urandom_range(99) < enq_percent) begin
+      enq_item_t e;
+      e.queue = 12'(enq_pool[$urandom_range(enq_pool.size() - 1)]);
+      e.kind = 2'b01;
+      enq_q.push_back(e);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cycle process: monitors first, then drives for the next edge
+  // ==========================================================================
+  // Outputs mean nothing until the first reset has acted
+  always @(negedge clk) begin
+    cycle++;
+    if (rst_n === 1'b0)
+      armed = 1'b1;
+    if (!armed) begin
+      ret_valid = 2'b00;
+      enq_valid = 1'b0;
+      req_ready = '1;
+    end else begin
+      tick();
+    end
+  end
+
+  task automatic tick();
+    check_reset_state();
+    monitor_credits();
+    drive_requests();
+    drive_enqueue();
+    drive_returns();
+    top_up();
+    if (live_bound > 0 && cycle % 256 == 0)
+      check_liveness();
+  endtask
+
+  task automatic check_reset_state();
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_low_cycles = 0;
+        bench_core_reset();
+      end
+      reset_low_cycles++;
+      if (reset_low_cycles >= 2 && (ret_credit !== 2'b00 || enq_ready !== 1'b0 || req_valid !== '0))
+        fail($sformatf("port open in reset: ret_credit %b enq_ready %b req_valid %b", ret_credit, enq_ready, req_valid));
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 1'b0;
+      sweeping = 1'b1;
+      since_release = 0;
+      first_credit[0] = -1;
+      first_credit[1] = -1;
+      credit_run[0] = 0;
+      credit_run[1] = 0;
+      enq_ready_seen = 1'b0;
+    end
+    if (sweeping) begin
+      since_release++;
+      if (since_release <= SWEEP) begin
+        if (enq_ready !== 1'b0 || req_valid !== '0)
+          fail($sformatf("port open in the initialization sweep, %0d cycles after reset: enq_ready %b req_valid %b",
+                         since_release, enq_ready, req_valid));
+        if (ret_credit !== 2'b00)
+          fail($sformatf("credit %b only %0d cycles after reset, before the sweep ends", ret_credit, since_release));
+      end
+      for (int l = 0; l < 2; l++) begin
+        if (ret_credit[l] === 1'b1) begin
+          if (first_credit[l] < 0)
+            first_credit[l] = cycle;
+          if (cycle != first_credit[l] + credit_run[l])
+            fail($sformatf("lane %0d reset credits not in consecutive cycles", l));
+          credit_run[l]++;
+        end
+      end
+      if (enq_ready === 1'b1)
+        enq_ready_seen = 1'b1;
+      if (credit_run[0] == CREDITS && credit_run[1] == CREDITS) begin
+        sweeping = 1'b0;
+        ready_up = 1'b1;
+      end else if (since_release > SWEEP + 400) begin
+        fail($sformatf("reset credits not returned %0d cycles after reset: %0d and %0d",
+                       since_release, credit_run[0], credit_run[1]));
+        sweeping = 1'b0;
+      end
+    end
+    if (ready_up && !sweeping && (^{ret_credit, enq_ready, req_valid}) === 1'bx)
+      fail($sformatf("unknown output after reset: ret_credit %b enq_ready %b req_valid %b", ret_credit, enq_ready, req_valid));
+  endtask
+
+  task automatic bench_core_reset();
+    for (int l = 0; l < 2; l++) begin
+      credits[l] = 0;
+      credits_new[l] = 0;
+      outstanding[l] = CREDITS;
+    end
+    ready_up = 1'b0;
+    model_reset();
+    config_queued = 0;
+    enq_q.delete();
+    send_q[0].delete();
+    send_q[1].delete();
+    ret_valid = 2'b00;
+    enq_valid = 1'b0;
+  endtask
+
+  task automatic monitor_credits();
+    if (in_reset)
+      return;
+    for (int l = 0; l < 2; l++) begin
+      if (ret_credit[l] === 1'b1) begin
+        if (outstanding[l] == 0)
+          fail($sformatf("lane %0d credit with no record outstanding", l));
+        else
+          outstanding[l]--;
+        credits_new[l]++;
+      end
+    end
+  endtask
+
+  task automatic drive_requests();
+    bit [LANES-1:0] ready;
+    for (int l = 0; l < LANES; l++) begin
+      case (ready_mode[l])
+        0:       ready[l] = 1'b1;
+        1:       ready[l] = $urandom_range(99) < ready_percent;
+        default: ready[l] = 1'b0;
+      endcase
+    end
+    if (ready != '1)
+      stall_cycles++;
+    req_ready = ready;
+    if (in_reset)
+      return;
+    for (int l = 0; l < LANES; l++) begin
+      if (req_valid[l] === 1'bx && ready_up)
+        fail($sformatf("lane %0d req_valid unknown", l));
+      if (req_valid[l] === 1'b1 && ready[l]) begin
+        if ($isunknown(req_data[32*l +: 32]))
+          fail($sformatf("lane %0d req_data unknown: %h", l, req_data[32*l +: 32]));
+        take_word(l, req_data[32*l +: 32]);
+      end
+    end
+  endtask
+
+  task automatic drive_enqueue();
+    enq_item_t e;
+    if (in_reset) begin
+      enq_valid = 1'b0;
+      return;
+    end
+    if (probe_enq_after_reset) begin
+      enq_valid = 1'b1;
+      enq_data = enqueue_word(probe_enq.kind, probe_enq.queue);
+      if (enq_ready === 1'b1) begin
+        probe_enq_after_reset = 1'b0;
+        accept_enqueue(probe_enq);
+      end
+      return;
+    end
+    if (enq_q.size() == 0) begin
+      enq_valid = 1'b0;
+      enq_data = $urandom;
+      return;
+    end
+    e = enq_q[0];
+    enq_valid = 1'b1;
+    enq_data = enqueue_word(e.kind, e.queue);
+    if (enq_ready === 1'b1) begin
+      void'(enq_q.pop_front());
+      accept_enqueue(e);
+    end
+  endtask
+
+  function automatic void accept_enqueue(enq_item_t e);
+    case (e.kind)
+      2'b01: begin
+        // Deferrals depend on bank timing, so CNT_DEFER is exact only until the wheel runs
+        counter_known[4] = 1'b0;
+        if (!active[e.queue])
+          active_at[e.queue] = cycle;
+        active[e.queue] = 1'b1;
+        ever_active[e.queue] = 1'b1;
+      end
+      2'b10: begin
+        if (active[e.queue]) begin
+          idle_at[e.queue] = cycle;
+          idle_stall[e.queue] = stall_cycles;
+        end
+        active[e.queue] = 1'b0;
+      end
+      default: count_event(3);
+    endcase
+  endfunction
+
+  task automatic drive_returns();
+    bit [1:0] valid;
+    if (in_reset) begin
+      ret_valid = 2'b00;
+      return;
+    end
+    valid = 2'b00;
+    for (int l = 0; l < 2; l++) begin
+      ret_data[64*l +: 64] = {$urandom, $urandom};
+      if (l == 0 && probe_ret_after_reset) begin
+        // Record sent with no credit held: it must be dropped
+        probe_ret_after_reset = 1'b0;
+        valid[0] = 1'b1;
+        ret_data[63:0] = config_record(1'b0, ID, 16'd0);
+        continue;
+      end
+      if (credits[l] > 0 && send_q[l].size() > 0) begin
+        ret_item_t item;
+        item = send_q[l].pop_front();
+        credits[l]--;
+        outstanding[l]++;
+        valid[l] = 1'b1;
+        returns_sent++;
+        ret_data[64*l +: 64] = build_record(item);
+      end
+    end
+    ret_valid = valid;
+    for (int l = 0; l < 2; l++) begin
+      credits[l] += credits_new[l];
+      credits_new[l] = 0;
+      if (credits[l] + outstanding[l] != CREDITS)
+        fail($sformatf("lane %0d credits not conserved: %0d held, %0d outstanding", l, credits[l], outstanding[l]));
+    end
+  endtask
+
+  function automatic bit [63:0] build_record(ret_item_t item);
+    bit [23:0] arrival;
+    bit [23:0] send;
+    case (item.kind)
+      K_LATENCY: begin
+        int c;
+        arrival = ts_count - 24'(item.age);
+        send = arrival - 24'(item.delay);
+        c = item.queue[2:0];
+        if (item.age > 1000) begin
+          if (ts_state() == 2) begin
+            counter_known[1] = 1'b0;
+            return latency_record(item.queue, send, arrival);
+          end else if (ts_state() == 1 && item.age > shadow[STALE_LIMIT]) begin
+            count_event(1);
+            return latency_record(item.queue, send, arrival);
+          end
+        end
+        avg_model[item.queue] = ewma(avg_model[item.queue], sample_of(send, arrival), weight_of(c));
+        return latency_record(item.queue, send, arrival);
+      end
+      K_CONFIG: begin
+        config_queued--;
+        expect_q.push_back(config_apply(item));
+        return config_record(item.write, item.addr, item.data);
+      end
+      K_RESERVED: begin
+        count_event(0);
+        return {2'b11, 30'($urandom), 32'($urandom)};
+      end
+      default:
+        return {2'b00, 30'($urandom), 32'($urandom)};
+    endcase
+  endfunction
+
+  // A bound in cycles, set by each test well above its longest interval
+  function automatic void check_liveness();
+    int late_queues;
+    late_queues = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (active[q] && bank_of(12'(q)) != live_skip_bank &&
+          cycle - active_at[q] > live_bound && cycle - last_request[q] > live_bound) begin
+        if (late_queues < 3)
+          fail($sformatf("active queue %0d (bank %0d) has had no request for %0d cycles",
+                         q, bank_of(12'(q)), cycle - (last_request[q] > active_at[q] ? last_request[q] : active_at[q])));
+        late_queues++;
+        last_request[q] = cycle;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Helpers for the tests
+  // ==========================================================================
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic config_send(bit write, bit [12:0] addr, bit [15:0] data, int lane, output int tag);
+    ret_item_t item;
+    item.kind = K_CONFIG;
+    item.write = write;
+    item.addr = addr;
+    item.data = data;
+    item.tag = next_tag++;
+    tag = item.tag;
+    config_queued++;
+    if (lane < 0)
+      lane = $urandom_range(1);
+    send_q[lane].push_back(item);
+  endtask
+
+  task automatic config_wait(int tag, output bit [15:0] value);
+    int waited;
+    waited = 0;
+    while (!reply_value.exists(tag)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("no response to config record %0d after %0d cycles", tag, waited));
+        value = '0;
+        return;
+      end
+    end
+    value = reply_value[tag];
+    reply_value.delete(tag);
+  endtask
+
+  task automatic config_write(bit [12:0] addr, bit [15:0] data);
+    int tag;
+    bit [15:0] value;
+    config_send(1'b1, addr, data, -1, tag);
+    config_wait(tag, value);
+  endtask
+
+  task automatic config_read(bit [12:0] addr, output bit [15:0] value);
+    int tag;
+    config_send(1'b0, addr, 16'd0, -1, tag);
+    config_wait(tag, value);
+  endtask
+
+  task automatic set_class(int c, int field, bit [15:0] value);
+    config_write(class_addr(c, field), value);
+  endtask
+
+  task automatic set_all_classes(int field, bit [15:0] value);
+    int tag;
+    bit [15:0] reply;
+    for (int c = 0; c < 8; c++)
+      config_send(1'b1, class_addr(c, field), value, -1, tag);
+    config_wait(tag, reply);
+  endtask
+
+  task automatic set_slot_cycles(int slot_cycles);
+    config_write(RATE_CTRL, {shadow[RATE_CTRL][15:8], 4'(slot_cycles), shadow[RATE_CTRL][3:0]});
+  endtask
+
+  task automatic read_slot(output int slot);
+    bit [15:0] value;
+    config_read(SLOT_NOW, value);
+    slot = value[13:0];
+  endtask
+
+  task automatic enqueue(bit [1:0] kind, int queue);
+    enq_item_t e;
+    e.kind = kind;
+    e.queue = 12'(queue);
+    enq_q.push_back(e);
+  endtask
+
+  task automatic wait_enqueue_drained();
+    int waited;
+    waited = 0;
+    while (enq_q.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000) begin
+        fail("enqueue events not accepted");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_returns_drained();
+    int waited;
+    int limit;
+    waited = 0;
+    limit = 2000 + 2 * (send_q[0].size() + send_q[1].size());
+    while (send_q[0].size() > 0 || send_q[1].size() > 0 || outstanding[0] > 0 || outstanding[1] > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("returns not drained: %0d and %0d credits outstanding", outstanding[0], outstanding[1]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_responses_drained();
+    int waited;
+    waited = 0;
+    while (expect_q.size() > 0 || config_queued > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%0d config responses missing", expect_q.size()));
+        expect_q.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!ready_up || sweeping) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("block not ready after reset");
+        return;
+      end
+    end
+    @(posedge clk);
+    if (!enq_ready_seen && enq_ready !== 1'b1)
+      fail("enq_ready not raised after the initialization sweep");
+  endtask
+
+  // Core reset held for a whole number of clk periods from an arbitrary phase
+  task automatic pulse_core_reset(int periods);
+    #($urandom_range(999) * clk_period / 1000.0);
+    rst_n = 1'b0;
+    #(periods * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ts_reset(int periods);
+    #($urandom_range(999) * ts_period / 1000.0);
+    ts_reset_assert();
+    #(periods * ts_period);
+    ts_reset_release();
+  endtask
+
+  // Returns in flight while T clears may be counted stale before TS_RUNNING falls
+  function automatic void ts_reset_assert();
+    if (return_traffic || outstanding[0] != 0 || outstanding[1] != 0)
+      counter_known[1] = 1'b0;
+    ts_rst_n = 1'b0;
+    ts_in_reset = 1'b1;
+    ts_edge_cycle = cycle;
+  endfunction
+
+  function automatic void ts_reset_release();
+    ts_rst_n = 1'b1;
+    ts_in_reset = 1'b0;
+    ts_edge_cycle = cycle;
+  endfunction
+
+  task automatic full_reset();
+    fork
+      pulse_core_reset(6);
+      pulse_ts_reset(6);
+    join
+    wait_ready();
+    wait_cycles(60);
+  endtask
+
+  task automatic mark_active(int queues [$]);
+    foreach (queues[i])
+      enqueue(2'b01, queues[i]);
+    wait_enqueue_drained();
+  endtask
+
+  task automatic mark_idle(int queues [$]);
+    foreach (queues[i])
+      enqueue(2'b10, queues[i]);
+    wait_enqueue_drained();
+  endtask
+
+  function automatic void clear_stats();
+    for (int q = 0; q < QUEUES; q++) begin
+      request_count[q] = 0;
+      token_sum[q] = 0;
+      max_late[q] = 0;
+    end
+    requests_seen = 0;
+    late_seen = 0;
+    for (int k = 0; k < 16; k++)
+      late_histogram[k] = 0;
+  endfunction
+
+  // Queue spread over banks and classes: an odd multiplier permutes 0..4095
+  function automatic int spread_queue(int k);
+    return (k * 1237 + 411) % QUEUES;
+  endfunction
+
+  function automatic real per_cycle(longint events, longint cycles);
+    return real'(events) / real'(cycles);
+  endfunction
+
+  // Ideal request slots of an always-active queue, visited on time from its second request
+  // Hops report the visits that issue nothing; their slot counter value is free, so each adds slack
+  function automatic void predict_spacing(bit [11:0] queue, bit [15:0] average, int c, int slot0, int visits,
+                                          ref int slots [$], ref int hops [$]);
+    int hop_count;
+    bit [17:0] next_elig;
+    bit [15:0] interval;
+    int n;
+    interval = DEFAULT_INTERVAL;
+    next_elig = 18'(slot0) << 4;
+    n = slot0;
+    hop_count = 0;
+    slots.delete();
+    hops.delete();
+    for (int v = 0; slots.size() < visits && v < 4 * visits + 16; v++) begin
+      int target;
+      if (ring_diff(next_elig, n << 4, 18) <= 0) begin
+        slots.push_back(n);
+        hops.push_back(hop_count);
+        next_elig = next_elig + 18'(interval);
+      end else begin
+        hop_count++;
+      end
+      interval = aimd(interval, average, shadow[8 * c + F_TARGET], 8'(shadow[8 * c + F_ADD_STEP]),
+                      8'(shadow[8 * c + F_DEC_GAIN]), shadow[8 * c + F_IMIN], shadow[8 * c + F_IMAX],
+                      dither(14'(n), queue));
+      target = (int'(next_elig) + 15) >> 4;
+      if (ring_diff(target, n, 14) > 1023)
+        target = n + 1023;
+      n = target;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Test: uniform traffic at full offered load
+  // ==========================================================================
+  task automatic test_workload();
+    int queues [$];
+    int extra [$];
+    longint start;
+    longint returns0;
+    longint requests0;
+    real returns_rate;
+    real requests_rate;
+    int warm = 3000;
+    int window = 4000;
+
+    // 1,024 queues at 192 slots offer 2.7 releases per cycle at the reset SLOT_CYCLES of 2
+    full_reset();
+    set_all_classes(F_IMIN, 16'h0C00);
+    set_all_classes(F_IMAX, 16'h0C00);
+
+    for (int k = 0; k < 1024; k++)
+      queues.push_back(spread_queue(k));
+    for (int k = 1024; k < 1056; k++)
+      extra.push_back(spread_queue(k));
+    mark_active(queues);
+
+    // Full load on both interfaces, with enqueue events on a side set
+    live_bound = 6000;
+    return_traffic = 1'b1;
+    enq_pool = queues;
+    enq_traffic = 1'b1;
+    enq_percent = 20;
+    for (int round = 0; round < (warm + window) / 200; round++) begin
+      if (round == warm / 200) begin
+        start = cycle;
+        returns0 = returns_sent;
+        requests0 = requests_seen;
+      end
+      foreach (extra[i])
+        if ($urandom_range(3) == 0)
+          enqueue(active[extra[i]] ? 2'b10 : 2'b01, extra[i]);
+      wait_cycles(200);
+    end
+    returns_rate = per_cycle(returns_sent - returns0, cycle - start);
+    requests_rate = per_cycle(requests_seen - requests0, cycle - start);
+    $display("FIGURE returns_per_cycle %0.3f", returns_rate);
+    $display("FIGURE requests_per_cycle %0.3f", requests_rate);
+    $display("FIGURE cycles %0d", cycle);
+    if (returns_rate < 1.8)
+      fail($sformatf("returns per cycle %0.3f below 1.8", returns_rate));
+    if (requests_rate < 1.8)
+      fail($sformatf("requests per cycle %0.3f below 1.8", requests_rate));
+
+    // Drain and quiesce
+    return_traffic = 1'b0;
+    enq_traffic = 1'b0;
+    wait_enqueue_drained();
+    wait_returns_drained();
+    live_bound = 0;
+    mark_idle(queues);
+    mark_idle(extra);
+    wait_cycles(400);
+    check_counters_quiet();
+  endtask
+
+  task automatic check_counters_quiet();
+    int tag;
+    bit [15:0] value;
+    for (int a = CNT_RESERVED; a <= CNT_ENQ_DROP; a++)
+      config_send(1'b0, 13'(a), 16'd0, -1, tag);
+    config_wait(tag, value);
+    wait_responses_drained();
+  endtask
+
+  // ==========================================================================
+  // Test: registers, counters and responses
+  // ==========================================================================
+  task automatic test_config();
+    int tag;
+    bit [15:0] value;
+    int slot_a;
+    int slot_b;
+    longint at_a;
+    int queues [$];
+    longint start;
+    longint requests0;
+
+    full_reset();
+
+    // Reset values of the whole map and beyond
+    for (int a = 0; a < 13'h058; a++)
+      config_send(1'b0, 13'(a), 16'd0, -1, tag);
+    config_send(1'b0, 13'h0FFF, 16'd0, -1, tag);
+    config_send(1'b0, 13'h1FFF, 16'd0, -1, tag);
+    config_send(1'b0, 13'h1040, 16'd0, -1, tag);
+    wait_responses_drained();
+
+    // Random writes everywhere, mixed with reads, on both lanes
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int k = 0; k < 120; k++) begin
+        bit [12:0] addr;
+        addr = 13'($urandom_range(13'h05F));
+        if ($urandom_range(7) == 0)
+          addr = 13'($urandom);
+        if (addr == RATE_CTRL)
+          config_send(1'b1, addr, 16'($urandom) & 16'hF0F1 | 16'h0010, -1, tag);
+        else
+          config_send($urandom_range(2) != 0, addr, 16'($urandom), -1, tag);
+      end
+      wait_responses_drained();
+    end
+    for (int a = 0; a < 13'h058; a++)
+      config_send(1'b0, 13'(a), 16'd0, -1, tag);
+    wait_responses_drained();
+
+    // SLOT_CYCLES write of zero stores one, late-change field stays zero
+    config_write(RATE_CTRL, 16'hF001);
+    config_read(RATE_CTRL, value);
+    config_write(RATE_CTRL, 16'h0021);
+
+    // STATUS: parity flag clear, write of one keeps it clear
+    config_write(STATUS, 16'hFFFF);
+    config_read(STATUS, value);
+
+    // Counters of dropped records and events
+    test_counters();
+
+    // Time and slot counter
+    check_time("config");
+    read_slot(slot_a);
+    at_a = cycle;
+    wait_cycles(400);
+    read_slot(slot_b);
+    if (ring_diff(slot_b, slot_a, 14) < 195 || ring_diff(slot_b, slot_a, 14) > 205)
+      fail($sformatf("SLOT_NOW advanced %0d slots in %0d cycles at SLOT_CYCLES 2",
+                     ring_diff(slot_b, slot_a, 14), cycle - at_a));
+    set_slot_cycles(5);
+    read_slot(slot_a);
+    wait_cycles(500);
+    read_slot(slot_b);
+    if (ring_diff(slot_b, slot_a, 14) < 98 || ring_diff(slot_b, slot_a, 14) > 103)
+      fail($sformatf("SLOT_NOW advanced %0d slots in 500 cycles at SLOT_CYCLES 5", ring_diff(slot_b, slot_a, 14)));
+    set_slot_cycles(2);
+
+    // Responses held while req_ready is low on both lanes
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    for (int k = 0; k < 40; k++)
+      config_send($urandom_range(1), 13'($urandom_range(13'h04F)), 16'($urandom), -1, tag);
+    wait_cycles(600);
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_responses_drained();
+
+    // One lane stalled at a time; a response may wait for the stalled lane
+    ready_mode[0] = 2;
+    for (int k = 0; k < 24; k++)
+      config_send(1'b0, 13'(k), 16'd0, -1, tag);
+    wait_cycles(300);
+    ready_mode[0] = 0;
+    wait_responses_drained();
+    ready_mode[1] = 2;
+    for (int k = 0; k < 24; k++)
+      config_send(1'b0, 13'($urandom_range(13'h03F)), 16'd0, -1, tag);
+    wait_cycles(300);
+    ready_mode[1] = 0;
+    wait_responses_drained();
+
+    // Config-read burst while full slots keep both lanes busy
+    set_all_classes(F_IMIN, 16'h0C00);
+    set_all_classes(F_IMAX, 16'h0C00);
+    for (int k = 0; k < 1024; k++)
+      queues.push_back(spread_queue(k));
+    mark_active(queues);
+    return_traffic = 1'b1;
+    wait_cycles(2500);
+    start = cycle;
+    requests0 = requests_seen;
+    for (int k = 0; k < 32; k++)
+      config_send(1'b0, 13'($urandom_range(13'h04F)), 16'd0, k % 2, tag);
+    wait_responses_drained();
+    $display("INFO 32 reads answered in %0d cycles under full slots, %0.3f requests per cycle meanwhile",
+             cycle - start, per_cycle(requests_seen - requests0, cycle - start));
+    if (cycle - start > 32 * 20 + 200)
+      fail($sformatf("32 config reads took %0d cycles under full slots", cycle - start));
+
+    // Same with stalls on the request lanes
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    for (int k = 0; k < 32; k++)
+      config_send(1'b0, 13'($urandom_range(13'h04F)), 16'd0, -1, tag);
+    wait_cycles(300);
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_responses_drained();
+    return_traffic = 1'b0;
+    wait_returns_drained();
+    mark_idle(queues);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_counters();
+    int tag;
+    bit [15:0] value;
+    bit [15:0] stale_limit;
+
+    // Reserved and null records
+    for (int k = 0; k < 37; k++) begin
+      ret_item_t item;
+      item.kind = (k % 3 == 2) ? K_NULL : K_RESERVED;
+      item.tag = -1;
+      send_q[k % 2].push_back(item);
+    end
+
+    // Enqueue events of unused kinds
+    for (int k = 0; k < 11; k++)
+      enqueue((k % 2) ? 2'b11 : 2'b00, $urandom_range(QUEUES - 1));
+    wait_enqueue_drained();
+
+    // Stale and fresh returns
+    config_write(STALE_LIMIT, 16'd100);
+    for (int k = 0; k < 23; k++) begin
+      ret_item_t item;
+      item = latency_item(12'($urandom), 500);
+      if (k % 3 == 0)
+        item.age = 5000;
+      send_q[k % 2].push_back(item);
+    end
+    wait_returns_drained();
+    wait_cycles(60);
+    for (int a = CNT_RESERVED; a <= CNT_DEFER; a++)
+      config_send(1'b0, 13'(a), 16'd0, -1, tag);
+    wait_responses_drained();
+
+    // Any write clears a counter
+    for (int a = CNT_RESERVED; a <= CNT_DEFER; a++)
+      config_send(1'b1, 13'(a), 16'h1234, -1, tag);
+    for (int a = CNT_RESERVED; a <= CNT_DEFER; a++)
+      config_send(1'b0, 13'(a), 16'd0, -1, tag);
+    wait_responses_drained();
+    config_write(STALE_LIMIT, 16'hFFFF);
+
+    // Saturation of CNT_RESERVED
+    for (int k = 0; k < 65540; k++) begin
+      ret_item_t item;
+      item.kind = K_RESERVED;
+      item.tag = -1;
+      send_q[k % 2].push_back(item);
+    end
+    wait_returns_drained();
+    wait_cycles(60);
+    config_read(CNT_RESERVED, value);
+    if (value != 16'hFFFF)
+      fail($sformatf("CNT_RESERVED 0x%04h after 65,540 reserved records", value));
+    config_write(CNT_RESERVED, 16'd0);
+
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+  task automatic test_resets();
+    int queues [$];
+    bit [15:0] value;
+    int waited;
+
+    // Both resets at minimum length from the power-up state
+    fork
+      pulse_core_reset(4);
+      pulse_ts_reset(4);
+    join
+    wait_ready();
+    wait_cycles(60);
+    check_after_reset("both resets from power-up");
+
+    // Core reset alone in mid-traffic, with an access in the first cycle after it
+    start_random_traffic(queues);
+    wait_cycles(700);
+    #($urandom_range(999) * clk_period / 1000.0);
+    rst_n = 1'b0;
+    #(4 * clk_period);
+    rst_n = 1'b1;
+    return_traffic = 1'b0;
+    enq_traffic = 1'b0;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    probe_enq.kind = 2'b01;
+    probe_enq.queue = 12'd77;
+    probe_enq_after_reset = 1'b1;
+    probe_ret_after_reset = 1'b1;
+    config_send(1'b0, ID, 16'd0, 0, probe_tag);
+    first_request_wait(77, 1200, waited);
+    if (waited < 0)
+      fail("mark-active event held through the core reset was not applied");
+    config_wait(probe_tag, value);
+    check_after_reset("core reset in mid-traffic");
+    queues = {77};
+    mark_idle(queues);
+
+    // Time-sync reset alone in mid-traffic, released near 0x5A5A5A
+    start_random_traffic(queues);
+    config_write(STALE_LIMIT, 16'd40);
+    config_write(CNT_STALE, 16'd0);
+    wait_cycles(300);
+    quiet_returns();
+    ts_reset_assert();
+    wait_cycles(20);
+    return_traffic = 1'b1;
+    wait_cycles(80);
+    config_read(STATUS, value);
+    if (value[1] !== 1'b0)
+      fail($sformatf("STATUS 0x%04h: TS_RUNNING set during a time-sync reset", value));
+    send_stale_returns(6);
+    wait_cycles(40);
+    @(posedge ts_clk);
+    ts_count = 24'h5A5A59;
+    ts_reset_release();
+    wait_cycles(120);
+    config_read(STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%04h: TS_RUNNING not back after the time-sync reset", value));
+    check_time("after release at 0x5A5A5A");
+    send_stale_returns(5);
+    wait_cycles(200);
+    stop_random_traffic(queues);
+    config_read(CNT_STALE, value);
+    if (value != 16'(counter[1]) || counter[1] != 5)
+      fail($sformatf("CNT_STALE %0d after the time-sync reset, expected %0d", value, counter[1]));
+
+    // Minimum-length resets from a random state, alone and together
+    for (int k = 0; k < 6; k++) begin
+      start_random_traffic(queues);
+      wait_cycles($urandom_range(600, 100));
+      case (k)
+        0: pulse_core_reset(4);
+        1: pulse_ts_reset(4);
+        2: fork pulse_core_reset(4); pulse_ts_reset(4); join
+        3: fork pulse_core_reset(4); begin #(2 * clk_period); pulse_ts_reset(4); end join
+        4: fork begin #(3 * ts_period); pulse_core_reset(4); end pulse_ts_reset(4); join
+        5: fork pulse_core_reset(40); begin #(10 * clk_period); pulse_ts_reset(4); end join
+      endcase
+      if (k == 1) begin
+        wait_cycles(80);
+        check_time("after a minimum time-sync reset");
+        stop_random_traffic(queues);
+      end else begin
+        return_traffic = 1'b0;
+        enq_traffic = 1'b0;
+        ready_mode[0] = 0;
+        ready_mode[1] = 0;
+        wait_ready();
+        wait_cycles(60);
+        check_after_reset($sformatf("minimum-length reset case %0d", k));
+      end
+    end
+
+    // Time-sync reset in each clk cycle of a crossing, fresh returns throughout
+    config_write(STALE_LIMIT, 16'd40);
+    config_write(CNT_STALE, 16'd0);
+    for (int k = 0; k < 12; k++) begin
+      quiet_returns();
+      @(posedge ts_clk);
+      #(k * clk_period + 0.05);
+      ts_reset_assert();
+      fork
+        begin
+          #(4 * ts_period);
+          ts_reset_release();
+        end
+        begin
+          wait_cycles(9);
+          return_traffic = 1'b1;
+        end
+      join
+      wait_cycles(70);
+      check_time($sformatf("time-sync reset at offset %0d", k));
+      send_stale_returns(1);
+    end
+    quiet_returns();
+    wait_cycles(60);
+    config_read(CNT_STALE, value);
+    if (value != 16'(counter[1]) || counter[1] != 12)
+      fail($sformatf("CNT_STALE %0d after time-sync resets across a crossing, expected %0d", value, counter[1]));
+
+    // Core reset in each clk cycle of the TS_RUNNING crossing
+    for (int k = 0; k < 12; k++) begin
+      @(posedge ts_clk);
+      #0.3;
+      ts_reset_assert();
+      fork
+        begin
+          #(4 * ts_period);
+          ts_reset_release();
+        end
+        begin
+          #(4 * ts_period + (8 + k) * clk_period);
+          rst_n = 1'b0;
+          #(4 * clk_period);
+          rst_n = 1'b1;
+        end
+      join
+      wait_ready();
+      wait_cycles(60);
+      check_after_reset($sformatf("core reset at offset %0d of the TS_RUNNING crossing", k));
+    end
+  endtask
+
+  task automatic quiet_returns();
+    return_traffic = 1'b0;
+    wait_returns_drained();
+  endtask
+
+  task automatic check_after_reset(string where);
+    bit [15:0] value;
+    int tag;
+    int queues [$];
+    int waited;
+    for (int a = 13'h000; a < 13'h050; a++)
+      if (a != TIME_LO && a != TIME_HI && a != SLOT_NOW)
+        config_send(1'b0, 13'(a), 16'd0, -1, tag);
+    wait_responses_drained();
+    config_read(STATUS, value);
+    if (value != 16'h0006)
+      fail($sformatf("%s: STATUS 0x%04h, expected READY and TS_RUNNING", where, value));
+    check_time(where);
+
+    // Every queue is idle after a reset, so only a newly activated one may request
+    queues.push_back($urandom_range(QUEUES - 1));
+    mark_active(queues);
+    first_request_wait(queues[0], 400, waited);
+    if (waited < 0)
+      fail($sformatf("%s: queue %0d activated after the reset got no request", where, queues[0]));
+    mark_idle(queues);
+    wait_cycles(100);
+  endtask
+
+  task automatic check_time(string where);
+    bit [15:0] lo;
+    bit [15:0] hi;
+    bit [23:0] source;
+    int lag;
+    config_read(TIME_LO, lo);
+    source = ts_count;
+    config_read(TIME_HI, hi);
+    lag = int'(16'(source[15:0] - lo));
+    if (lag > 32768)
+      lag = lag - 65536;
+    if (lag < -2 || lag > 40)
+      fail($sformatf("%s: TIME_LO 0x%04h, source time 0x%06h", where, lo, source));
+    if (hi[15:8] != 8'd0 || (hi[7:0] != source[23:16] && hi[7:0] != 8'(source[23:16] - 8'd1)))
+      fail($sformatf("%s: TIME_HI 0x%04h, source time 0x%06h", where, hi, source));
+  endtask
+
+  task automatic first_request_wait(int queue, int limit, output int waited);
+    int count0;
+    count0 = request_count[queue];
+    waited = 0;
+    while (request_count[queue] == count0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        waited = -1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_random_traffic(ref int queues [$]);
+    queues.delete();
+    for (int k = 0; k < 64; k++)
+      queues.push_back($urandom_range(QUEUES - 1));
+    foreach (queues[i])
+      enqueue(2'b01, queues[i]);
+    return_traffic = 1'b1;
+    enq_pool = queues;
+    enq_traffic = 1'b1;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    ready_percent = 80;
+  endtask
+
+  task automatic stop_random_traffic(ref int queues [$]);
+    return_traffic = 1'b0;
+    enq_traffic = 1'b0;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_enqueue_drained();
+    wait_returns_drained();
+    mark_idle(queues);
+    wait_responses_drained();
+    wait_cycles(200);
+  endtask
+
+  task automatic send_stale_returns(int n);
+    for (int k = 0; k < n; k++) begin
+      ret_item_t item;
+      item = latency_item(12'($urandom), 300);
+      item.age = 3000;
+      send_q[k % 2].push_back(item);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: exact averages through the target probe
+  // ==========================================================================
+  // A queue whose class target equals its average keeps its interval exactly,
+  // because the increase step is then the dither alone, which is below one LSB.
+  // One LSB of average more makes the interval grow by about 4/16 slot per
+  // visit, one LSB less makes it shrink by a quarter at once.
+  task automatic test_average();
+    int weights [8] = '{0, 1, 3, 4, 7, 8, 9, 15};
+    int probes [$];
+    int fillers [$];
+    bit [15:0] targets [8];
+
+    full_reset();
+    set_slot_cycles(1);
+    set_all_classes(F_ADD_STEP, 16'd255);
+    set_all_classes(F_DEC_GAIN, 16'd255);
+
+    for (int round = 0; round < 3; round++) begin
+      probes.delete();
+      for (int c = 0; c < 8; c++) begin
+        set_class(c, F_WEIGHT, 16'(weights[(c + 3 * round) % 8]));
+        probes.push_back({$urandom_range(511), 3'(c)});
+      end
+      fillers.delete();
+      for (int k = 0; k < 16; k++)
+        fillers.push_back(random_queue_in_bank(bank_of(12'(probes[k % 8]))));
+
+      // Hot queue: both lanes at gaps of 0 to 6 cycles, then a random mix
+      for (int k = 0; k < 42; k++) begin
+        int gap;
+        gap = k % 7;
+        send_q[k % 2].push_back(latency_item(12'(probes[round]), $urandom_range(4095, 1)));
+        repeat (gap) begin
+          @(posedge clk);
+          if ($urandom_range(1))
+            send_q[(k + 1) % 2].push_back(latency_item(12'(fillers[$urandom_range(15)]), $urandom_range(3000, 50)));
+        end
+      end
+      for (int t = 0; t < 400; t++) begin
+        for (int l = 0; l < 2; l++) begin
+          int pick;
+          pick = $urandom_range(99);
+          if (pick < 40)
+            send_q[l].push_back(latency_item(12'(probes[$urandom_range(7)]), $urandom_range(4200, 0)));
+          else if (pick < 70)
+            send_q[l].push_back(latency_item(12'(fillers[$urandom_range(15)]), $urandom_range(4095, 0)));
+        end
+        @(posedge clk);
+      end
+      wait_returns_drained();
+      wait_cycles(100);
+
+      // Target of each class set to the model average of its probe queue
+      for (int c = 0; c < 8; c++) begin
+        targets[c] = avg_model[probes[c]];
+        set_class(c, F_TARGET, targets[c]);
+      end
+      foreach (probes[i]) begin
+        watch[probes[i]] = 1'b1;
+        request_log[probes[i]].delete();
+      end
+      mark_active(probes);
+      wait_cycles(18 * 64 + 200);
+      foreach (probes[i]) begin
+        check_steady(probes[i], targets[i], weights[(i + 3 * round) % 8]);
+        watch[probes[i]] = 1'b0;
+      end
+      mark_idle(probes);
+      wait_cycles(300);
+    end
+  endtask
+
+  task automatic check_steady(int queue, bit [15:0] target, int weight);
+    int n;
+    longint first;
+    longint last;
+    n = request_log[queue].size();
+    if (n < 17) begin
+      fail($sformatf("probe queue %0d (average 0x%04h, weight %0d): %0d requests, expected 17 or more",
+                     queue, target, weight, n));
+      return;
+    end
+    for (int k = 2; k < 17; k++) begin
+      longint gap;
+      gap = request_log[queue][k] - request_log[queue][k - 1];
+      if (gap < 60 || gap > 68) begin
+        fail($sformatf("probe queue %0d (model average 0x%04h, weight %0d): request gap %0d cycles after visit %0d, expected 64; average differs from the model",
+                       queue, target, weight, gap, k));
+        return;
+      end
+    end
+    first = request_log[queue][1];
+    last = request_log[queue][16];
+    if (last - first < 15 * 64 - 4 || last - first > 15 * 64 + 4)
+      fail($sformatf("probe queue %0d (model average 0x%04h, weight %0d): 15 intervals took %0d cycles, expected 960; average differs from the model",
+                     queue, target, weight, last - first));
+  endtask
+
+  // ==========================================================================
+  // Test: rate law at the extreme register values
+  // ==========================================================================
+  task automatic test_ratelaw();
+    int probes [8];
+    int list [$];
+    int slots [$];
+    int hops [$];
+    int waited;
+
+    full_reset();
+    set_slot_cycles(1);
+    for (int c = 0; c < 8; c++)
+      probes[c] = {$urandom_range(511), 3'(c)};
+
+    // Burst refill while idle, at BURST 63 and 1
+    for (int c = 6; c < 8; c++) begin
+      set_class(c, F_TARGET, 16'd0);
+      set_class(c, F_IMIN, 16'h0080);
+      set_class(c, F_IMAX, 16'h0080);
+      set_class(c, F_BURST, c == 6 ? 16'd63 : 16'd1);
+    end
+    for (int c = 6; c < 8; c++)
+      watch[probes[c]] = 1'b1;
+    list = {probes[6], probes[7]};
+    mark_active(list);
+    for (int c = 6; c < 8; c++) begin
+      first_request_wait(probes[c], 200, waited);
+      if (waited < 0 && request_count[probes[c]] == 0)
+        fail($sformatf("queue %0d: no first request", probes[c]));
+    end
+    mark_idle(list);
+    wait_cycles(1200);
+    for (int c = 6; c < 8; c++) begin
+      request_log[probes[c]].delete();
+      count_log[probes[c]].delete();
+    end
+    mark_active(list);
+    wait_cycles(300);
+    check_burst_counts(probes[6], 63);
+    check_burst_counts(probes[7], 1);
+    mark_idle(list);
+
+    // Additive and multiplicative steps at their extremes
+    set_class(0, F_ADD_STEP, 16'd1);
+    set_class(0, F_TARGET, 16'hFFFF);
+    // At one cycle per slot the reinsertion takes longer than 8 slots, so the floor is 16
+    set_class(1, F_ADD_STEP, 16'd255);
+    set_class(1, F_TARGET, 16'hFFFF);
+    set_class(1, F_IMIN, 16'h0100);
+    set_class(2, F_ADD_STEP, 16'd0);
+    set_class(2, F_TARGET, 16'hFFFF);
+    set_class(3, F_DEC_GAIN, 16'd255);
+    set_class(3, F_TARGET, 16'd0);
+    set_class(4, F_DEC_GAIN, 16'd1);
+    set_class(4, F_TARGET, 16'd0);
+    set_class(4, F_IMAX, 16'h3C00);
+    set_class(5, F_DEC_GAIN, 16'd0);
+    set_class(5, F_TARGET, 16'd0);
+    for (int c = 3; c < 6; c++) begin
+      set_class(c, F_WEIGHT, 16'd0);
+      send_q[c % 2].push_back(latency_item(12'(probes[c]), 5000));
+    end
+    wait_returns_drained();
+    wait_cycles(60);
+    list.delete();
+    for (int c = 0; c < 6; c++) begin
+      list.push_back(probes[c]);
+      watch[probes[c]] = 1'b1;
+      request_log[probes[c]].delete();
+    end
+    mark_active(list);
+    wait_cycles(4600);
+    for (int c = 0; c < 6; c++) begin
+      int visits;
+      visits = c == 3 ? 2 : (c == 4 ? 7 : 24);
+      predict_spacing(12'(probes[c]), avg_model[probes[c]], c, 0, visits + 1, slots, hops);
+      check_against_prediction(probes[c], c, slots, hops, visits);
+    end
+    mark_idle(list);
+    wait_cycles(200);
+  endtask
+
+  task automatic check_burst_counts(int queue, int burst);
+    if (count_log[queue].size() < 2) begin
+      fail($sformatf("queue %0d at BURST %0d: %0d requests after reactivation, expected 2 or more",
+                     queue, burst, count_log[queue].size()));
+      return;
+    end
+    if (count_log[queue][0] != burst || count_log[queue][1] != 1)
+      fail($sformatf("queue %0d at BURST %0d: counts %0d then %0d after an idle time, expected %0d then 1",
+                     queue, burst, count_log[queue][0], count_log[queue][1], burst));
+  endtask
+
+  // Predicted and seen request times, both taken from the second request
+  task automatic check_against_prediction(int queue, int c, ref int slots [$], ref int hops [$], input int visits);
+    int n;
+    n = request_log[queue].size();
+    if (n < visits + 1) begin
+      fail($sformatf("class %0d queue %0d: %0d requests, the rate law predicts %0d in this time", c, queue, n, visits + 1));
+      return;
+    end
+    for (int k = 2; k <= visits; k++) begin
+      longint seen;
+      int predicted;
+      int tolerance;
+      seen = request_log[queue][k] - request_log[queue][1];
+      predicted = slots[k] - slots[1];
+      tolerance = 4 + k / 4 + 24 * (hops[k] - hops[1]);
+      if (seen < predicted - tolerance || seen > predicted + tolerance) begin
+        fail($sformatf("class %0d queue %0d: request %0d at %0d cycles after the second, the rate law gives %0d slots",
+                       c, queue, k, seen, predicted));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: wheel inserts
+  // ==========================================================================
+  task automatic test_wheel();
+    int list [$];
+    int group [$];
+    int used [int];
+    int waited;
+    longint start;
+
+    full_reset();
+
+    // Activation inserts at the first insertable slot, at every phase of the slot period
+    for (int slot_cycles = 1; slot_cycles <= 3; slot_cycles++) begin
+      set_slot_cycles(slot_cycles);
+      list.delete();
+      for (int k = 0; k < 8 * slot_cycles + 8; k++) begin
+        int q;
+        do q = $urandom_range(QUEUES - 1); while (used.exists(q));
+        used[q] = 1;
+        list.push_back(q);
+        wait_cycles($urandom_range(2 * slot_cycles));
+        enqueue(2'b01, q);
+        first_request_wait(q, 150, waited);
+        if (waited < 0)
+          fail($sformatf("SLOT_CYCLES %0d: queue %0d activated, no request within 150 cycles", slot_cycles, q));
+      end
+      mark_idle(list);
+      wait_cycles(200);
+    end
+
+    // Equal intervals leaving one slot together
+    set_slot_cycles(15);
+    set_class(5, F_TARGET, 16'd0);
+    set_class(5, F_IMIN, 16'h0100);
+    set_class(5, F_IMAX, 16'h0100);
+    list.delete();
+    for (int g = 0; g < 4; g++) begin
+      group.delete();
+      for (int k = 0; k < (g == 3 ? 6 : 4); k++) begin
+        int q;
+        do q = {$urandom_range(511), 3'd5}; while (used.exists(q));
+        used[q] = 1;
+        group.push_back(q);
+        list.push_back(q);
+      end
+      mark_active(group);
+      wait_cycles(40);
+    end
+    wait_cycles(300);
+    set_slot_cycles(2);
+    wait_cycles(400);
+    foreach (list[i])
+      request_count[list[i]] = 0;
+    start = cycle;
+    wait_cycles(3200);
+    foreach (list[i])
+      if (request_count[list[i]] < 3200 / 32 - 6)
+        fail($sformatf("equal-interval queue %0d: %0d requests in 3,200 cycles, expected 100", list[i], request_count[list[i]]));
+    mark_idle(list);
+    wait_cycles(300);
+
+    // Mark-active event against a leaving release, at offsets around it
+    set_class(6, F_TARGET, 16'd0);
+    set_class(6, F_IMIN, 16'h0100);
+    set_class(6, F_IMAX, 16'h0100);
+    set_class(6, F_BURST, 16'd1);
+    for (int offset = -8; offset <= 14; offset++) begin
+      int q;
+      longint t1;
+      int count;
+      do q = {$urandom_range(511), 3'd6}; while (used.exists(q));
+      used[q] = 1;
+      group = {q};
+      mark_active(group);
+      first_request_wait(q, 200, waited);
+      t1 = cycle;
+      enqueue(2'b10, q);
+      // The next visit, due 64 slots after the first, leaves the wheel
+      while (cycle < t1 + 118 + offset)
+        @(posedge clk);
+      enqueue(2'b01, q);
+      wait_enqueue_drained();
+      count = request_count[q];
+      wait_cycles(260);
+      if (request_count[q] - count < 3)
+        fail($sformatf("queue %0d re-activated %0d cycles from its leaving release: %0d requests in 260 cycles",
+                       q, offset, request_count[q] - count));
+      mark_idle(group);
+    end
+    wait_cycles(200);
+  endtask
+
+  // ==========================================================================
+  // Test: incast into one bank
+  // ==========================================================================
+  task automatic test_incast();
+    int list [$];
+    int hot [$];
+    int starved;
+    int deferred;
+    int hot_late;
+    bit [15:0] value;
+
+    full_reset();
+    set_slot_cycles(1);
+    for (int c = 0; c < 7; c++) begin
+      set_class(c, F_IMIN, 16'h0400);
+      set_class(c, F_IMAX, 16'h0400);
+    end
+    set_class(7, F_TARGET, 16'd0);
+    set_class(7, F_IMIN, 16'h0080);
+    set_class(7, F_IMAX, 16'h0080);
+    for (int k = 0; k < 64; k++) begin
+      int q;
+      q = spread_queue(k);
+      if (q[2:0] == 3'd7)
+        q[2:0] = 3'd6;
+      list.push_back(q);
+      if (bank_of(12'(q)) == 4'd5)
+        hot.push_back(q);
+    end
+    do
+      starved = {$urandom_range(511), 3'd7};
+    while (bank_of(12'(starved)) != 4'd5);
+    list.push_back(starved);
+    hot.push_back(starved);
+    mark_active(list);
+    wait_cycles(600);
+
+    // Returns at full rate into bank 5 in ten bursts of 900 cycles (900 slots each).
+    // The busy bank's queues fall behind by about 900 slots a burst, so without
+    // the NE clamp their NE would wrap into the future before the last pause.
+    config_write(CNT_DEFER, 16'd0);
+    clear_stats();
+    live_bound = 400;
+    live_skip_bank = 5;
+    for (int round = 0; round < 10; round++) begin
+      int counts [$];
+      return_bank = 5;
+      return_traffic = 1'b1;
+      wait_cycles(900);
+      return_traffic = 1'b0;
+      return_bank = -1;
+      wait_returns_drained();
+      foreach (hot[i])
+        counts.push_back(request_count[hot[i]]);
+      wait_cycles(250);
+      foreach (hot[i])
+        if (request_count[hot[i]] == counts[i])
+          fail($sformatf("queue %0d of the busy bank: no request in the pause after burst %0d", hot[i], round));
+    end
+    live_skip_bank = -1;
+    wait_cycles(600);
+    config_read(CNT_DEFER, value);
+    deferred = value;
+    hot_late = 0;
+    foreach (hot[i])
+      if (max_late[hot[i]] > hot_late)
+        hot_late = max_late[hot[i]];
+    $display("INFO incast: CNT_DEFER %0d, largest lateness in the busy bank %0d, %0d requests with lateness",
+             deferred, hot_late, late_seen);
+    if (deferred > 0 && hot_late == 0)
+      fail($sformatf("%0d releases deferred, yet no request of the busy bank reports lateness", deferred));
+    live_bound = 0;
+    mark_idle(list);
+    wait_cycles(300);
+  endtask
+
+  // ==========================================================================
+  // Test: request port stalls
+  // ==========================================================================
+  // Every eligible visit of an active queue adds one token and the request
+  // takes them all, so with a fixed interval the counts of a queue add up to
+  // the visits due between its activation and its idle event.
+  task automatic test_stalls();
+    int list [$];
+    int slot0;
+    longint cycle0;
+    longint accepted [int];
+    int slot1;
+    longint cycle1;
+    int tag;
+    int total_low;
+    int total_high;
+    int total;
+
+    full_reset();
+    set_all_classes(F_IMIN, 16'h0400);
+    set_all_classes(F_IMAX, 16'h0400);
+    for (int k = 0; k < 100; k++)
+      list.push_back(spread_queue(3 * k + 7));
+    read_slot(slot0);
+    cycle0 = cycle;
+    foreach (list[i]) begin
+      enqueue(2'b01, list[i]);
+      wait_enqueue_drained();
+      accepted[list[i]] = cycle;
+    end
+
+    // Random stalls, long stalls on both lanes and on one
+    return_traffic = 1'b1;
+    return_delay_max = 400;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    ready_percent = 50;
+    wait_cycles(2000);
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    for (int k = 0; k < 12; k++)
+      config_send(1'b0, 13'($urandom_range(13'h04F)), 16'd0, -1, tag);
+    wait_cycles(1000);
+    ready_mode[1] = 0;
+    wait_cycles(1500);
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    ready_percent = 70;
+    for (int k = 0; k < 12; k++)
+      config_send(1'b0, 13'($urandom_range(13'h04F)), 16'd0, -1, tag);
+    wait_cycles(1000);
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    return_traffic = 1'b0;
+    wait_returns_drained();
+    wait_responses_drained();
+    wait_cycles(2000);
+
+    // Idle events in a quiet phase, with the slot counter read just before
+    read_slot(slot1);
+    cycle1 = cycle;
+    total = 0;
+    total_low = 0;
+    total_high = 0;
+    foreach (list[i]) begin
+      int q;
+      int slot_active;
+      int slot_idle;
+      int low;
+      int high;
+      q = list[i];
+      enqueue(2'b10, q);
+      wait_enqueue_drained();
+      slot_active = int'(accepted[q] - cycle0) / 2;
+      slot_idle = ring_diff(slot1, slot0, 14) + int'(cycle - cycle1) / 2;
+      low = (slot_idle - slot_active - 16) / 64 + 1;
+      high = (slot_idle - slot_active + 8) / 64 + 1;
+      total += token_sum[q];
+      total_low += low;
+      total_high += high;
+      if (token_sum[q] < low || token_sum[q] > high)
+        fail($sformatf("queue %0d: counts add up to %0d, visits due %0d to %0d", q, token_sum[q], low, high));
+    end
+    $display("INFO stalls: %0d tokens issued, %0d to %0d due", total, total_low, total_high);
+    wait_cycles(300);
+  endtask
+
+  // ==========================================================================
+  // Test: every queue scheduled, full wheel
+  // ==========================================================================
+  task automatic test_fullwheel();
+    int list [$];
+    longint start;
+    longint requests0;
+    real rate;
+    int missing;
+
+    full_reset();
+    set_all_classes(F_TARGET, 16'd0);
+    set_all_classes(F_IMIN, 16'h0080);
+    set_all_classes(F_IMAX, 16'h0080);
+    set_slot_cycles(15);
+    for (int q = 0; q < QUEUES; q++)
+      list.push_back(spread_queue(q));
+    mark_active(list);
+    wait_cycles(6000);
+
+    // Inserts into the slot just released, at full rate
+    set_slot_cycles(1);
+    wait_cycles(2000);
+    clear_stats();
+    start = cycle;
+    requests0 = requests_seen;
+    wait_cycles(6000);
+    rate = per_cycle(requests_seen - requests0, cycle - start);
+    $display("INFO full wheel: %0.3f requests per cycle", rate);
+    if (rate < 1.8)
+      fail($sformatf("full wheel: %0.3f requests per cycle, below 1.8", rate));
+    missing = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (request_count[q] < 2) begin
+        if (missing < 5)
+          fail($sformatf("full wheel: queue %0d has %0d requests in 6,000 cycles, expected 2 or more", q, request_count[q]));
+        missing++;
+      end
+    end
+    if (missing > 0)
+      $display("INFO full wheel: %0d queues served fewer than twice", missing);
+  endtask
+
+  // ==========================================================================
+  // Test: rate falls under congestion; a fast queue in a full wheel
+  // ==========================================================================
+  task automatic test_fastqueue();
+    int list [$];
+    int others [$];
+    int fast;
+    longint start;
+    longint requests0;
+    real rate;
+    int waited;
+    longint first;
+
+    full_reset();
+    set_all_classes(F_TARGET, 16'd0);
+    set_all_classes(F_WEIGHT, 16'd0);
+    set_all_classes(F_DEC_GAIN, 16'd255);
+
+    // Every queue far above target, then active
+    for (int q = 0; q < QUEUES; q++)
+      send_q[q % 2].push_back(latency_item(12'(q), 5000));
+    wait_returns_drained();
+    for (int q = 0; q < QUEUES; q++)
+      list.push_back(spread_queue(q));
+    mark_active(list);
+    wait_cycles(600);
+    start = cycle;
+    requests0 = requests_seen;
+    wait_cycles(8192);
+    rate = per_cycle(requests_seen - requests0, cycle - start);
+    $display("INFO congestion: %0.3f requests per cycle with every queue above target", rate);
+    if (rate >= 0.6)
+      fail($sformatf("every queue above target: %0.3f requests per cycle, expected below 0.6", rate));
+
+    // One fast queue among 4,095 scheduled slow ones
+    fast = 12'h123;
+    foreach (list[i])
+      if (list[i] != fast)
+        others.push_back(list[i]);
+    mark_idle(others);
+    set_class(3, F_IMIN, 16'h0080);
+    set_class(3, F_IMAX, 16'h0080);
+    watch[fast] = 1'b1;
+    request_log[fast].delete();
+    first_request_wait(fast, 12000, waited);
+    if (waited < 0) begin
+      fail($sformatf("fast queue %0d: no request within 12,000 cycles", fast));
+      return;
+    end
+    // The visit that takes the new interval may still add the old one to NE
+    first_request_wait(fast, 12000, waited);
+    if (waited < 0) begin
+      fail($sformatf("fast queue %0d: one request, then none within 12,000 cycles", fast));
+      return;
+    end
+    request_log[fast].delete();
+    request_log[fast].push_back(cycle);
+    first = cycle;
+    for (int k = 0; k < 8; k++) begin
+      first_request_wait(fast, 3000, waited);
+      if (waited < 0)
+        break;
+    end
+    $display("INFO fast queue: %0d requests in %0d cycles after its first eligible visit, interval 8 slots",
+             request_log[fast].size() - 1, cycle - first);
+    if (request_log[fast].size() < 9 || cycle - first > 8 * 64)
+      fail($sformatf("fast queue %0d (8-slot interval, 4,095 slow queues scheduled): %0d requests in %0d cycles, expected one per 16 cycles",
+                     fast, request_log[fast].size() - 1, cycle - first));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    int seed;
+    rst_n = 1'b1;
+    ts_rst_n = 1'b1;
+    ret_valid = 2'b00;
+    ret_data = '0;
+    enq_valid = 1'b0;
+    enq_data = '0;
+    req_ready = '1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    ts_count = 24'h000100;
+    model_reset();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    run_test();
+    finish_bench();
+  end
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "config":   test_config();
+      "resets":    test_resets();
+      "average":   test_average();
+      "ratelaw":   test_ratelaw();
+      "wheel":     test_wheel();
+      "incast":    test_incast();
+      "stalls":    test_stalls();
+      "fullwheel": test_fullwheel();
+      "fastqueue": test_fastqueue();
+      "external":  wait (external_done);
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Watchdog at about twice the cycles of the longest passing run of each test
+  initial begin
+    real limit;
+    #1;
+    case (test_name)
+      "config", "fastqueue": limit = 160000.0;
+      "external":            limit = 400000.0;
+      default:               limit = 60000.0;
+    endcase
+    #(clk_period * limit);
+    fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+    finish_bench();
+  end
+
+  event ending;
+
+  task automatic finish_bench();
+    -> ending;
+    wait_cycles(20);
+    if (expect_q.size() != 0)
+      fail($sformatf("%0d config responses never arrived", expect_q.size()));
+    $display("INFO %s: %0d cycles, %0d requests, %0d responses, %0d returns",
+             test_name, cycle, requests_seen, responses_seen, returns_sent);
+    $display("INFO lateness of requests, 0 to 15: %p", late_histogram);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%s: %0d mismatches", test_name, errors);
+    end
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,400 @@
+// ============================================================================
+// ccu_internal_tb.sv : latency, bank and wheel checks inside the CCU
+// ============================================================================
+// Relies on these nets of the top level ccu, all in the clk domain:
+//   ready, sweep_valid, slot_now, cfg.slot_cycles
+//   rd_valid, rd_bank, wr_valid, wr_bank, wr_word, wr_data (requestors 0 and 1
+//   are the intake lanes, 2 and up the wheel lanes; a write reaches the macro
+//   one cycle after it is on these nets, a read in the same cycle)
+//   act_valid, act_queue, act_ready, rel_valid, rel_entry, rel_ready,
+//   ins_valid, ins_entry, ins_ready
+// and, for the parity run only, the memory array mem of the state-bank model
+// under u_bank_array.g_bank[b].u_port.u_bank.u_macro.
+`timescale 1ns/1ps
+
+module ccu_internal_tb;
+  import ccu_tb_pkg::*;
+
+  ccu_tb bench ();
+
+  localparam int REQUESTORS = 4;
+  localparam int LANES      = 2;
+
+  // ==========================================================================
+  // Sampling
+  // ==========================================================================
+  logic clk;
+  assign clk = bench.clk;
+
+  longint cycle;
+  string  mode;
+
+  function automatic void report(string message);
+    bench.fail({"internal: ", message});
+  endfunction
+
+  // Queue from bank and word: bank = q[3:0] ^ q[7:4] ^ q[11:8], word = q[11:4]
+  function automatic bit [11:0] queue_at(bit [3:0] bank, bit [7:0] word);
+    return {word, bank ^ word[3:0] ^ word[7:4]};
+  endfunction
+
+  function automatic bit majority3(bit [2:0] copies);
+    return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
+  endfunction
+
+  // ==========================================================================
+  // Bank accesses (R4)
+  // ==========================================================================
+  // A macro cycle holds the reads on the bus now and the writes on the bus one
+  // cycle ago. The bank port drops a read that meets a pending write, so every
+  // such meeting is a lost access.
+  bit [15:0]  writes_before;
+  longint     bank_used [16][REQUESTORS];
+  bit [7:0]   bank_word [16][REQUESTORS];
+
+  int         bank_conflicts;
+
+  task automatic check_banks();
+    int reads [16];
+    int writes [16];
+    for (int b = 0; b < 16; b++) begin
+      reads[b] = 0;
+      writes[b] = 0;
+    end
+    for (int r = 0; r < REQUESTORS; r++) begin
+      if (bench.dut.rd_valid[r] === 1'b1) begin
+        reads[bench.dut.rd_bank[r]]++;
+        bank_used[bench.dut.rd_bank[r]][r] = cycle;
+        bank_word[bench.dut.rd_bank[r]][r] = bench.dut.rd_word[r];
+      end
+      if (bench.dut.wr_valid[r] === 1'b1) begin
+        writes[bench.dut.wr_bank[r]]++;
+        bank_used[bench.dut.wr_bank[r]][r] = cycle;
+        bank_word[bench.dut.wr_bank[r]][r] = bench.dut.wr_word[r];
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (reads[b] + int'(writes_before[b]) > 1 || writes[b] > 1) begin
+        bank_conflicts++;
+        report($sformatf("bank %0d: %0d reads with %0d writes pending, %0d new writes in one cycle",
+                         b, reads[b], writes_before[b], writes[b]));
+      end
+      writes_before[b] = writes[b] != 0;
+    end
+  endtask
+
+  // Another requestor, or another word, used this bank since the given cycle
+  function automatic bit bank_contended(int bank, int requestor, bit [7:0] word, longint since);
+    for (int r = 0; r < REQUESTORS; r++)
+      if (bank_used[bank][r] >= since && (r != requestor || bank_word[bank][r] != word))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Return latency: record written within 10 cycles of capture
+  // ==========================================================================
+  longint     captured [QUEUES];
+  bit         capture_clean [QUEUES];
+  longint     lane_last_capture [2];
+  int         return_judged;
+  int         return_worst;
+
+  task automatic check_returns();
+    // Capture at the port register happens at the coming edge (cycle 0)
+    for (int l = 0; l < 2; l++) begin
+      bit [63:0] word;
+      word = bench.ret_data[64 * l +: 64];
+      if (bench.ret_valid[l] === 1'b1 && word[63:62] == 2'b01) begin
+        captured[word[61:50]] = cycle + 1;
+        capture_clean[word[61:50]] = cycle + 1 - lane_last_capture[l] > 10;
+        lane_last_capture[l] = cycle + 1;
+      end
+    end
+
+    // An intake write on the bus now reaches the macro two edges on
+    for (int r = 0; r < 2; r++) begin
+      if (bench.dut.wr_valid[r] === 1'b1) begin
+        bit [11:0] queue;
+        longint latency;
+        queue = queue_at(bench.dut.wr_bank[r], bench.dut.wr_word[r]);
+        if (captured[queue] > 0) begin
+          latency = cycle + 1 - captured[queue];
+          if (capture_clean[queue] && latency < 40 &&
+              !bank_contended(bench.dut.wr_bank[r], r, bench.dut.wr_word[r], captured[queue])) begin
+            return_judged++;
+            if (latency > return_worst)
+              return_worst = latency;
+            if (latency > 10)
+              report($sformatf("queue %0d: record written %0d cycles after its return was captured, without bank contention",
+                               queue, latency));
+          end
+          captured[queue] = 0;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Release latency: request valid within 7 cycles of its slot coming due
+  // ==========================================================================
+  longint     due_cycle [16384];
+  int         last_slot = -1;
+  longint     release_due [QUEUES];
+  longint     released_at [QUEUES];
+  bit         release_clean [QUEUES];
+  bit [LANES-1:0] seen_valid;
+  longint     ready_low_at [LANES];
+  int         release_judged;
+  int         release_worst;
+
+  task automatic check_releases();
+    int slot;
+    slot = bench.dut.slot_now;
+    if (slot != last_slot) begin
+      due_cycle[slot] = cycle;
+      last_slot = slot;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      if (bench.dut.rel_valid[l] === 1'b1 && bench.dut.rel_ready[l] === 1'b1) begin
+        bit [11:0] queue;
+        queue = bench.dut.rel_entry[l].queue;
+        release_due[queue] = bench.dut.rel_entry[l].due_slot;
+        released_at[queue] = cycle;
+        release_clean[queue] = bench.dut.rel_entry[l].late == 4'd0 && bench.dut.cfg.slot_cycles >= 4'd2;
+      end
+      if (bench.req_ready[l] !== 1'b1)
+        ready_low_at[l] = cycle;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      bit [31:0] word;
+      word = bench.req_data[32 * l +: 32];
+      if (bench.req_valid[l] === 1'b1 && !seen_valid[l] && word[31:30] == 2'b01) begin
+        bit [11:0] queue;
+        longint due;
+        longint latency;
+        queue = word[29:18];
+        due = due_cycle[release_due[queue]];
+        latency = cycle - due;
+        // Judged only when the wheel handed the entry over by the due cycle
+        if (release_clean[queue] && latency >= 0 && released_at[queue] <= due && ready_low_at[l] < due &&
+            !bank_contended(bank_of(queue), 2 + l, queue[11:4], due - 1)) begin
+          release_judged++;
+          if (latency > release_worst)
+            release_worst = latency;
+          if (latency > 7)
+            report($sformatf("queue %0d: request valid on lane %0d %0d cycles after slot %0d came due, released to the lane %0d cycles before, without bank contention",
+                             queue, l, latency, release_due[queue], due - released_at[queue]));
+        end
+      end
+      seen_valid[l] = bench.req_valid[l] === 1'b1 && bench.req_ready[l] !== 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Scheduled queues: each in exactly one wheel entry or in flight (R2, R8)
+  // ==========================================================================
+  localparam int OUT   = 0;
+  localparam int WHEEL = 1;
+  localparam int LANE  = 2;
+
+  int         place [QUEUES];
+  int         entered_slot [QUEUES];
+  longint     entered_cycle [QUEUES];
+  longint     owed_since [QUEUES];
+  int         wheel_moves;
+
+  function automatic void enter_wheel(bit [11:0] queue, string how);
+    if (place[queue] == WHEEL)
+      report($sformatf("queue %0d %s while it already has a wheel entry", queue, how));
+    place[queue] = WHEEL;
+    entered_slot[queue] = bench.dut.slot_now;
+    entered_cycle[queue] = cycle;
+    owed_since[queue] = 0;
+    wheel_moves++;
+  endfunction
+
+  task automatic check_wheel();
+    if (bench.dut.ready !== 1'b1) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        place[q] = OUT;
+        owed_since[q] = 0;
+      end
+      return;
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      if (bench.dut.act_valid[i] === 1'b1 && bench.dut.act_ready[i] === 1'b1) begin
+        bit [11:0] queue;
+        queue = bench.dut.act_queue[i];
+        if (place[queue] == LANE)
+          report($sformatf("queue %0d activated while its release is in flight", queue));
+        enter_wheel(queue, "activated");
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      if (bench.dut.rel_valid[l] === 1'b1 && bench.dut.rel_ready[l] === 1'b1) begin
+        bit [11:0] queue;
+        queue = bench.dut.rel_entry[l].queue;
+        if (place[queue] != WHEEL)
+          report($sformatf("queue %0d released on lane %0d without a wheel entry", queue, l));
+        place[queue] = LANE;
+        entered_cycle[queue] = cycle;
+      end
+      if (bench.dut.ins_valid[l] === 1'b1 && bench.dut.ins_ready[l] === 1'b1) begin
+        bit [11:0] queue;
+        queue = bench.dut.ins_entry[l].queue;
+        if (place[queue] != LANE)
+          report($sformatf("queue %0d reinserted on lane %0d without being released", queue, l));
+        enter_wheel(queue, "reinserted");
+      end
+    end
+
+    // Record writes: a wheel lane clears scheduled when a queue leaves; an
+    // intake lane sets it together with an activation insert
+    for (int r = 0; r < REQUESTORS; r++) begin
+      if (bench.dut.wr_valid[r] === 1'b1) begin
+        bit [11:0] queue;
+        bit [63:0] data;
+        bit scheduled;
+        queue = queue_at(bench.dut.wr_bank[r], bench.dut.wr_word[r]);
+        data = bench.dut.wr_data[r];
+        scheduled = majority3(data[61:59]);
+        if (r >= 2 && !scheduled) begin
+          if (place[queue] != LANE)
+            report($sformatf("queue %0d left the wheel without a release in flight", queue));
+          place[queue] = OUT;
+        end
+        if (r < 2 && scheduled && place[queue] == OUT && owed_since[queue] == 0)
+          owed_since[queue] = cycle;
+        if (r < 2 && !scheduled && place[queue] != OUT)
+          report($sformatf("queue %0d: intake write clears scheduled while the queue is in the wheel", queue));
+      end
+    end
+  endtask
+
+  // Periodic sweep for entries held too long
+  task automatic check_held();
+    int now;
+    now = bench.dut.slot_now;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (place[q] == WHEEL && ring_diff(now, entered_slot[q], 14) > 1100) begin
+        report($sformatf("queue %0d entered the wheel at slot %0d and is not released at slot %0d",
+                         q, entered_slot[q], now));
+        entered_slot[q] = now;
+      end
+      if (place[q] == LANE && cycle - entered_cycle[q] > 400) begin
+        report($sformatf("queue %0d released %0d cycles ago, neither reinserted nor left", q, cycle - entered_cycle[q]));
+        entered_cycle[q] = cycle;
+      end
+      if (owed_since[q] != 0 && place[q] == OUT && cycle - owed_since[q] > 400) begin
+        report($sformatf("queue %0d marked scheduled in its record %0d cycles ago, in no wheel entry",
+                         q, cycle - owed_since[q]));
+        owed_since[q] = 0;
+      end
+    end
+  endtask
+
+  // Sampled just after the bench has driven its inputs for the coming edge
+  always @(negedge clk) begin
+    #0.05;
+    cycle++;
+    if (bench.dut.ready === 1'b1 && bench.dut.sweep_valid !== 1'b1)
+      check_banks();
+    check_returns();
+    check_releases();
+    check_wheel();
+    if (cycle % 512 == 0)
+      check_held();
+  end
+
+  // ==========================================================================
+  // Parity recovery (R10): bit flips in stored records
+  // ==========================================================================
+  task automatic flip_bit(int bank, int word, int bit_index);
+    case (bank)
+      0:  bench.dut.u_bank_array.g_bank[0].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      1:  bench.dut.u_bank_array.g_bank[1].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      2:  bench.dut.u_bank_array.g_bank[2].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      3:  bench.dut.u_bank_array.g_bank[3].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      4:  bench.dut.u_bank_array.g_bank[4].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      5:  bench.dut.u_bank_array.g_bank[5].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      6:  bench.dut.u_bank_array.g_bank[6].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      7:  bench.dut.u_bank_array.g_bank[7].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      8:  bench.dut.u_bank_array.g_bank[8].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      9:  bench.dut.u_bank_array.g_bank[9].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      10: bench.dut.u_bank_array.g_bank[10].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      11: bench.dut.u_bank_array.g_bank[11].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      12: bench.dut.u_bank_array.g_bank[12].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      13: bench.dut.u_bank_array.g_bank[13].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      14: bench.dut.u_bank_array.g_bank[14].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+      default: bench.dut.u_bank_array.g_bank[15].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
+    endcase
+  endtask
+
+  // One flip per field: average, interval, NE, tokens, active and scheduled
+  // copies, the zero bit and the parity bit itself
+  int flip_bits [9] = '{3, 20, 40, 52, 56, 58, 60, 62, 63};
+
+  task automatic test_parity();
+    int queues [$];
+    bit [15:0] value;
+    int waited;
+
+    bench.full_reset();
+    bench.set_slot_cycles(2);
+    for (int k = 0; k < 9; k++)
+      queues.push_back(bench.spread_queue(5 * k + 1));
+    bench.mark_active(queues);
+    bench.wait_cycles(300);
+
+    // Flip each record shortly after a visit has written it back
+    bench.counter_known[2] = 1'b0;
+    bench.parity_flag = 1'b1;
+    foreach (queues[i]) begin
+      bench.first_request_wait(queues[i], 400, waited);
+      bench.wait_cycles(12);
+      flip_bit(bank_of(12'(queues[i])), queues[i] >> 4, flip_bits[i]);
+    end
+
+    // Every flipped record is read again within a wheel turn
+    bench.wait_cycles(2400);
+    bench.config_read(CNT_PARITY, value);
+    if (value != 16'd9)
+      report($sformatf("CNT_PARITY %0d after 9 flipped records, expected 9", value));
+    bench.config_read(STATUS, value);
+    if (value[0] !== 1'b1)
+      report($sformatf("STATUS 0x%04h: PARITY_ERR not set", value));
+    bench.config_write(STATUS, 16'h0001);
+    bench.config_read(STATUS, value);
+    if (value[0] !== 1'b0)
+      report($sformatf("STATUS 0x%04h: PARITY_ERR not cleared by writing 1", value));
+
+    // No queue lost: all still scheduled and active ones still released
+    foreach (queues[i])
+      if (place[queues[i]] == OUT)
+        report($sformatf("queue %0d (bit %0d flipped) is no longer scheduled", queues[i], flip_bits[i]));
+    bench.mark_idle(queues);
+    bench.wait_cycles(200);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("inject=%s", mode))
+      mode = "";
+    if (mode == "parity") begin
+      test_parity();
+      bench.external_done = 1'b1;
+    end
+  end
+
+  always @(bench.ending)
+    $display("INFO internal: %0d returns judged, worst %0d cycles; %0d releases judged, worst %0d cycles; %0d bank conflicts; %0d wheel moves",
+             return_judged, return_worst, release_judged, release_worst, bank_conflicts, wheel_moves);
+
+endmodule
