@@ -16,7 +16,7 @@ SYNTH_RUN      = gatesyn $(SYNTH_SCRIPT)
 # The router takes OpenROAD's command line and scripts.
 PNR_EXE  = /usr/local/bin/laypnr
 PNR_RUN  = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
-PNR_HOOK =
+PNR_HOOK = tools/pnr_hooks.tcl
 
 # Pictures are drawn by OpenROAD itself, from DEF.
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -26,3 +26,9 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads
 # ----------------------------------------------------------------------------
 EQUIV_PREPARE = tools/equiv_prepare.sh
 EQUIV_RUN     = eqcheck --config
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Four-state simulation of the testbench; one thread so that runs repeat.
+SIM_RUN = poppy sim --threads 1
