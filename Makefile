@@ -14,9 +14,17 @@ NETLIST     = $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN   = $(RESULTS_DIR)/2_floorplan.odb
 FIRST_PLACE = $(RESULTS_DIR)/3_1_scan.odb
 PLACED      = $(RESULTS_DIR)/3_2_place.odb
+CLOCKED     = $(RESULTS_DIR)/4_cts.odb
+GLOBAL      = $(RESULTS_DIR)/5_1_grt.odb
+ROUTED      = $(RESULTS_DIR)/5_2_route.odb
+REPAIRED    = $(RESULTS_DIR)/5_3_eco.odb
+FINAL       = $(RESULTS_DIR)/6_final.odb
+FINAL_GDS   = $(RESULTS_DIR)/6_final.gds
+REPORTS     = $(RESULTS_DIR)/reports
 export SYNTH_DIR NETLIST PNR_HOOK
 
-.PHONY: synth floorplan place ci-flow equiv picture check-targets early clean-flow
+.PHONY: synth floorplan place cts route final signoff signoff-partial ci-flow equiv \
+        picture picture-routed check-targets early clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -36,7 +44,7 @@ floorplan: $(FLOORPLAN)
 $(FLOORPLAN): $(NETLIST) flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/config.mk $(SDC_FILE)
 	STAGE_OUT=$@ $(PNR_RUN) -log $(RESULTS_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
 
-$(FIRST_PLACE): $(FLOORPLAN) flow/place_first.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+$(FIRST_PLACE): $(FLOORPLAN) flow/place_first.tcl flow/fences.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 	STAGE_IN=$< STAGE_OUT=$@ $(PNR_RUN) -log $(RESULTS_DIR)/3_1_scan.log flow/place_first.tcl > /dev/null
 
 place: $(PLACED)
@@ -45,9 +53,82 @@ $(PLACED): $(FIRST_PLACE) flow/place.tcl flow/report.tcl
 	STAGE_IN=$< STAGE_OUT=$@ $(PNR_RUN) -log $(RESULTS_DIR)/3_2_place.log flow/place.tcl > /dev/null
 	python3 flow/cell_counts.py --netlist $(NETLIST) --def $(RESULTS_DIR)/3_2_place.def --top $(DESIGN) > $(RESULTS_DIR)/cells_place.txt
 
+# Stages after placement are timed at the slow and the fast corner.
+$(CLOCKED): $(PLACED) flow/cts.tcl flow/report.tcl $(PNR_HOOK)
+	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$< STAGE_OUT=$@ \
+	  $(PNR_RUN) -log $(RESULTS_DIR)/4_cts.log flow/cts.tcl > /dev/null
+
+cts: $(CLOCKED)
+	$(call check_clocks,$(CLOCKED),placement,cts)
+
+# Detailed routing starts only from a global route without overflow and
+# with timing nearly met.
+$(GLOBAL): $(CLOCKED) flow/global_route.tcl flow/report.tcl flow/route_gate.py
+	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$< STAGE_OUT=$@ \
+	  $(PNR_RUN) -log $(RESULTS_DIR)/5_1_grt.log flow/global_route.tcl > /dev/null
+	python3 flow/route_gate.py --congestion $(REPORTS)/congestion_repaired.rpt \
+	  --slack $(REPORTS)/global_route_slack.txt --setup $(ROUTE_GATE_SETUP) --hold $(ROUTE_GATE_HOLD) \
+	  || (mv $@ $(RESULTS_DIR)/5_1_grt_failed.odb; exit 1)
+
+$(ROUTED): $(GLOBAL) flow/route.tcl
+	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$< STAGE_OUT=$@ \
+	  $(PNR_RUN) -log $(RESULTS_DIR)/5_2_route.log flow/route.tcl > /dev/null
+
+route: $(ROUTED)
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout, hand-off views and GDS
+# ----------------------------------------------------------------------------
+$(REPAIRED): $(ROUTED) flow/eco.tcl flow/report.tcl $(PNR_HOOK)
+	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$< STAGE_OUT=$@ \
+	  $(PNR_RUN) -log $(RESULTS_DIR)/5_3_eco.log flow/eco.tcl > /dev/null
+
+$(FINAL): $(REPAIRED) flow/final.tcl flow/report.tcl $(PNR_HOOK)
+	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$< STAGE_OUT=$@ \
+	  $(PNR_RUN) -log $(RESULTS_DIR)/6_final.log flow/final.tcl > /dev/null
+	python3 flow/cell_counts.py --netlist $(NETLIST) --def $(RESULTS_DIR)/6_final.def --top $(DESIGN) \
+	  > $(RESULTS_DIR)/cells_final.txt
+
+$(FINAL_GDS): $(FINAL) flow/gds_merge.sh
+	$(GDS_MERGE) $(RESULTS_DIR)/6_final.def $@ > $(RESULTS_DIR)/6_gds.log 2>&1 \
+	  || (tail -20 $(RESULTS_DIR)/6_gds.log; exit 1)
+
+final: $(FINAL_GDS)
+	$(call check_clocks,$(FINAL),extracted,final)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From a clean checkout to GDS, then every check. The sign-off run needs up
+# to 36 GB, so nothing else heavy should run beside it.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml
+
+# Between layouts: timing, limits and clocks only, in a folder of their own
+SIGNOFF_PARTIAL = slack,electrical,clocks
+signoff-partial: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_PARTIAL) --out build/signoff_partial
+
+# Clock check of a stage at every corner: stage database, wires, name
+define check_clocks
+	failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  STAGE_CORNERS=$$corner STAGE_IN=$(1) STAGE_PARASITICS=$(2) CHECK_STAGE=$(3) \
+	    $(PNR_RUN) -log $(RESULTS_DIR)/clocks_$(3)_$$corner.log flow/clock_check.tcl > /dev/null || failed=1; \
+	  cat $(REPORTS)/$(3)_clocks_$$corner.txt; \
+	done; \
+	test $$failed = 0
+endef
+
 picture: $(PLACED)
 	LAYOUT_DEF=$(RESULTS_DIR)/3_2_place.def LAYOUT_IMAGE=$(RESULTS_DIR)/place.png \
 	  $(VIEW_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
+
+picture-routed: $(FINAL)
+	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(RESULTS_DIR)/final.png LAYOUT_RESOLUTION=0.6 \
+	  $(VIEW_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture_final.log 2>&1
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_2_place.def
@@ -74,3 +155,38 @@ equiv: $(FIRST_PLACE)
 
 clean-flow:
 	rm -rf $(RESULTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+BENCH_FILES = tb/ccu_tb_pkg.sv tb/ccu_tb.sv
+SIM_MODELS  = sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
+
+.PHONY: test model-test bench internal four-state mutants early-ci ci
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+internal:
+	bash tests/run_internal.sh
+
+# The testbench in four states: every output is checked for X once reset has
+# acted, so a control output left unknown fails the run.
+four-state:
+	mkdir -p build/four_state
+	$(SIM_RUN) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) --top ccu_tb +test=resets +seed=3 \
+	  +period_ns=1.17647 > build/four_state/resets.log 2>&1 || (tail -20 build/four_state/resets.log; exit 1)
+	grep -q '^BENCH PASS' build/four_state/resets.log
+
+test: model-test bench internal four-state
+
+mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants --out build/signoff/mutants
+
+early-ci: $(FIRST_PLACE)
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_1_scan.def --out build/signoff/early
+
+ci: test mutants ci-flow early-ci

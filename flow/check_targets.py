@@ -209,11 +209,17 @@ class Checker:
             for index in range(0, len(line) - 1, 2):
                 (west_x, west_o), (east_x, east_o) = line[index], line[index + 1]
                 gap = east_x - west_x - self.sizes["fakeram_256x64"][0]
-                if west_o != "FN" or east_o != "N" or abs(gap - channel) > 0.2:
+                # Each macro may move a few sites east so that no track of
+                # the layer above its pins crosses them, which widens or
+                # narrows the channel by up to half a micron.
+                if west_o != "FN" or east_o != "N" or abs(gap - channel) > 0.5:
                     self.fail("macros", "banks at x %.2f and %.2f do not face across a %.1f um channel" % (west_x, east_x, channel))
+        # The wheel row steps down to the next multiple of 2.16 um from the
+        # core edge, where its M4 pins meet the tracks.
         top = y1 - float(self.config["WHEEL_TOP_MARGIN"])
         for name, component in wheels.items():
-            if abs(component[2] + self.sizes["fakeregfile_128x64"][1] - top) > 0.3:
+            below = top - component[2] - self.sizes["fakeregfile_128x64"][1]
+            if below < -0.01 or below > 2.17:
                 self.fail("macros", "%s is not %.1f um below the north edge" % (name, float(self.config["WHEEL_TOP_MARGIN"])))
         line = sorted((c[1], c[3]) for c in wheels.values())
         if [o for _, o in line] != ["FN", "N"] * 4:

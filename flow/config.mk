@@ -3,29 +3,38 @@
 # ============================================================================
 
 export DESIGN       = ccu
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR  = build/flow
 
 # ----------------------------------------------------------------------------
-# Libraries, SS corner
+# Libraries by corner
 # ----------------------------------------------------------------------------
 LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR   = $(PLATFORM_DIR)/lef
-VT_LIBS   = $(foreach vt,LVT SLVT,\
-              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACROS    = fakeram_256x64 fakeregfile_128x64
 
-export SYNTH_LIBS = $(VT_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+# The macros have a typical view only, which every corner takes.
+corner_libs = $(foreach vt,LVT SLVT,\
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+export LIBS_SS    = $(call corner_libs,SS)
+export LIBS_TT    = $(call corner_libs,TT)
+export LIBS_FF    = $(call corner_libs,FF)
+export SYNTH_LIBS = $(LIBS_SS)
+
 export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS  = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                     $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                     $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RCX_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Fractional sizes crowd the pins, and DFFHQx4 has no scan twin.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
@@ -60,6 +69,8 @@ export BANK_CHANNEL     = 24.0
 export WHEEL_CHANNEL    = 18.4
 export WHEEL_TOP_MARGIN = 33.6
 export MACRO_HALO       = 2.0
+export MACRO_PIN_LAYER  = M4
+export MACRO_BACK_GAP   = 0.1
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -81,12 +92,81 @@ export SCAN_CHAINS = 16
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.65
-export PLACE_SEED    = 1
+# Each bank's port registers are fenced into the channel that its macro
+# faces. The fence ends BANK_MOUTH um past the north edge of the array, so
+# that the channel mouth is left to the wires that enter it.
+export BANK_MACRO       = fakeram_256x64
+export BANK_MOUTH       = 0.0
+
+export PLACE_DENSITY    = 0.65
+export PORT_BUFFER      = BUFx4_ASAP7_75t_L
+export PLACE_SEED       = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the trunk runs. The platform's own
+# clock estimate is 2.7 times its resistance.
+export CLOCK_WIRE_LAYER     = M5
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW         = 30
+export CTS_BUFFER_DISTANCE  = 60
+
+# Clock check. The SDC sets no clock-path slew limit, so the sign-off limit
+# of 60 ps at TT applies. Insertion and port-register skew are the plan's.
+export CLOCK_SLEW_LIMIT_TT  = 60
+export INSERTION_LIMIT_SS   = 350
+export PORT_SKEW_LIMIT      = 30
+export PORT_REGISTER_PORTS  = enq_* ret_* req_* ts_time*
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# From the clock tree on, setup is repaired at SS and hold at SS and FF. The
+# clock check reads each corner alone.
+export LATE_CORNERS  = SS FF
+export CHECK_CORNERS = SS TT FF
+export SETUP_MARGIN  = 10
+export HOLD_MARGIN   = 10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export MIN_CLK_ROUTING_LAYER   = M4
+export ROUTING_ITERATIONS      = 50
+export ROUTE_SEED              = 1
+
+# Share of tracks kept back from global routing for the detailed router. The
+# layers below ROUTING_SPLIT_LAYER give most of theirs to pin access, the
+# others carry through routes only.
+export ROUTING_ADJUSTMENT_LOW  = 0.25
+export ROUTING_ADJUSTMENT_HIGH = 0.10
+export ROUTING_SPLIT_LAYER     = M4
+
+# Gate to detailed routing, in ps
+export ROUTE_GATE_SETUP        = -25
+export ROUTE_GATE_HOLD         = -5
+
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+export ECO_ROUNDS       = 3
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS        = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                         $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_EMPTY_CELLS = fake.*
+GDS_MERGE              = sh flow/gds_merge.sh

@@ -8,8 +8,23 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(SYNTH_LIBS) {
-  read_liberty $lib
+
+# Corners of the stage, the slow one first
+set corners SS
+if {[info exists ::env(STAGE_CORNERS)]} {
+  set corners $::env(STAGE_CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIBS_$corners) {
+    read_liberty $lib
+  }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 

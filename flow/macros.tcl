@@ -26,24 +26,82 @@ proc on_grid {value origin step} {
   expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
 }
 
+# Where a track of the layer above crossed a macro pin, the router entered
+# the pin by a via whose M4 shape broke spacing to the macro's supply rail
+# next to it (wheel macros, hundreds of M4 markers). A macro is therefore
+# moved east by whole sites until no such track crosses its pins, so that
+# they are entered along M4. Pin spans are offsets from the macro's edge.
+proc clear_of_tracks {x span step} {
+  global via_track_origin via_track_pitch dbu
+  lassign $span low high
+  for {set tries 0} {$tries < 16} {incr tries} {
+    set from [expr {round(($x + $low) * $dbu)}]
+    set to   [expr {round(($x + $high) * $dbu)}]
+    set next [expr {$via_track_origin + int(ceil(($from - $via_track_origin) / double($via_track_pitch))) * $via_track_pitch}]
+    if {$next > $to} { return $x }
+    set x [expr {$x + $step}]
+  }
+  error "macros: no site near x = $x keeps the pins clear of the tracks above"
+}
+
 # West edges of the facing pairs from x0 on: each pair is a mirrored macro,
-# the channel and an upright macro, and the next pair abuts its back.
-proc pair_columns {x0 width channel pairs origin step} {
+# the channel and an upright macro, and the next pair stands back to back
+# with it. The macro widths are no multiple of the site, so backs that
+# nearly touch would leave a sliver of 0.02 um between their obstructions,
+# which breaks metal spacing. A gap of at least MACRO_BACK_GAP is kept instead.
+proc pair_columns {x0 width channel pairs origin step west_span east_span} {
   set columns {}
   set x $x0
   for {set pair 0} {$pair < $pairs} {incr pair} {
-    set west [on_grid $x $origin $step]
+    set west [clear_of_tracks [on_grid $x $origin $step] $west_span $step]
     set east [on_grid [expr {$west + $width + $channel}] $origin $step]
+    set east [clear_of_tracks $east $east_span $step]
     lappend columns $west $east
-    set x [expr {$east + $width}]
+    set x [expr {$east + $width + $::env(MACRO_BACK_GAP)}]
   }
   return $columns
+}
+
+# Span of the signal pins along x, upright and mirrored
+proc pin_spans {master dbu} {
+  set low  ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    set low  [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+    set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+  }
+  set width [$master getWidth]
+  list [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]] \
+       [list [expr {($width - $high) / double($dbu)}] [expr {($width - $low) / double($dbu)}]]
+}
+
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  expr {$a / $x * $b}
 }
 
 proc place_on_grid {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
+
+# Macro pins lie on M4 and are reached along its tracks only, so macros move
+# in steps of both the row height and the M4 pitch (2.16 um). The bottom row
+# of the core is such a step.
+set tech       [[$block getDataBase] getTech]
+set pin_layer  [$tech findLayer $::env(MACRO_PIN_LAYER)]
+set pin_tracks [[$block findTrackGrid $pin_layer] getGridY]
+set pin_pitch  [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]
+set macro_step [expr {[lcm [expr {round($row_h * $dbu)}] $pin_pitch] / double($dbu)}]
+
+set via_layer  [$tech findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+set via_tracks [[$block findTrackGrid $via_layer] getGridX]
+set via_track_origin [lindex $via_tracks 0]
+set via_track_pitch  [expr {[lindex $via_tracks 1] - [lindex $via_tracks 0]}]
 
 # ----------------------------------------------------------------------------
 # State banks
@@ -53,8 +111,9 @@ proc place_on_grid {inst x y orient} {
 set banks    [macros_of $block fakeram_256x64]
 set bank_w   16.72
 set bank_h   42.0
-set bank_columns [pair_columns $core_x0 $bank_w $::env(BANK_CHANNEL) 4 $core_x0 $site_w]
-set rows     [list $core_y0 [on_grid [expr {$core_y0 + $bank_h}] $core_y0 $row_h]]
+lassign [pin_spans [[lindex $banks 0 1] getMaster] $dbu] bank_upright bank_mirrored
+set bank_columns [pair_columns $core_x0 $bank_w $::env(BANK_CHANNEL) 4 $core_x0 $site_w $bank_mirrored $bank_upright]
+set rows     [list $core_y0 [on_grid [expr {$core_y0 + $bank_h}] $core_y0 $macro_step]]
 set bank_top [expr {[lindex $rows 1] + $bank_h}]
 
 foreach entry $banks {
@@ -68,17 +127,23 @@ foreach entry $banks {
 # ----------------------------------------------------------------------------
 # Wheel macros
 # ----------------------------------------------------------------------------
-# Four facing pairs, flush with the east edge of the core, with room above
-# them for the wheel lanes and the request output under the req_* pins.
+# Four facing pairs at the east edge of the core (less room for rounding to
+# sites, the back gaps and the moves off the tracks), with room above them
+# for the wheel lanes and the request output under the req_* pins.
 set wheels   [macros_of $block fakeregfile_128x64]
 set wheel_w  8.36
 set wheel_h  33.6
 set channel  $::env(WHEEL_CHANNEL)
-set wheel_x0 [expr {$core_x1 - 4 * (2 * $wheel_w + $channel) - 0.2}]
-set columns  [pair_columns $wheel_x0 $wheel_w $channel 4 $core_x0 $site_w]
+set slack_x  [expr {3 * $::env(MACRO_BACK_GAP) + 40 * $site_w}]
+set wheel_x0 [expr {$core_x1 - 4 * (2 * $wheel_w + $channel) - $slack_x}]
+lassign [pin_spans [[lindex $wheels 0 1] getMaster] $dbu] wheel_upright wheel_mirrored
+set columns  [pair_columns $wheel_x0 $wheel_w $channel 4 $core_x0 $site_w $wheel_mirrored $wheel_upright]
 set wheel_y  [expr {$core_y1 - $::env(WHEEL_TOP_MARGIN) - $wheel_h}]
-set wheel_y  [expr {$core_y0 + floor(($wheel_y - $core_y0) / $row_h) * $row_h}]
+set wheel_y  [expr {$core_y0 + floor(($wheel_y - $core_y0) / $macro_step) * $macro_step}]
 set wheel_x0 [lindex $columns 0]
+if {[lindex $columns end] + $wheel_w > $core_x1} {
+  error "macros: the wheel row ends at [expr {[lindex $columns end] + $wheel_w}], past the core at $core_x1"
+}
 if {$wheel_y < $bank_top + 2 * $::env(MACRO_HALO)} {
   error "macros: the wheel row at y = $wheel_y does not clear the bank array, which ends at $bank_top"
 }

@@ -10,13 +10,32 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Every switching port gets a buffer of its own, so that its pin sees one
+# known load. Constant ports and clocks are left out.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 estimate_parasitics -placement
 repair_design
+
+# Buffer trees built during global placement no longer fit where the fenced
+# port registers ended up, so setup is repaired once on ideal clocks.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 global_connect
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The channel fences have served once the placement is legal. They are
+# removed so that clock and repair buffers may enter the channels, which the
+# tree builder otherwise leaves to leaf buffers at the channel mouths.
+foreach region [$block getRegions] {
+  if {![string match bank_fence_* [$region getName]]} continue
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 write_db  $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

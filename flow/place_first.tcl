@@ -13,6 +13,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # chains, so repair must not buffer it here.
 set_dont_touch [get_nets scan_en]
 
+source flow/fences.tcl
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 source flow/scan_stitch.tcl

@@ -1,22 +1,44 @@
 # ============================================================================
-# report.tcl : timing, size and density at placement
+# report.tcl : timing, size and density of a stage
 # ============================================================================
 
+if {![info exists report_stage]} {
+  set report_stage place
+}
 set report_dir $::env(RESULTS_DIR)/reports
 file mkdir $report_dir
+set prefix $report_dir/$report_stage
 
-estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Slack by corner
+# ----------------------------------------------------------------------------
+set summary [open ${prefix}_slack.txt w]
+puts $summary [format "%-8s %10s %10s %10s %10s" Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
+foreach scene [sta::scenes] {
+  set values {}
+  foreach side {max min} {
+    lappend values [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+    lappend values [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+  }
+  puts $summary [format "%-8s %10.1f %10.1f %10.1f %10.1f" [$scene name] {*}$values]
+}
+close $summary
 
-report_wns                                   > $report_dir/place_wns.txt
-report_tns                                   > $report_dir/place_tns.txt
-report_worst_slack -min                      > $report_dir/place_hold.txt
-report_design_area                           > $report_dir/place_area.txt
-check_setup -verbose                         > $report_dir/place_check_setup.txt
+report_wns                                   > ${prefix}_wns.txt
+report_tns                                   > ${prefix}_tns.txt
+report_worst_slack -min                      > ${prefix}_hold.txt
+report_design_area                           > ${prefix}_area.txt
+check_setup -verbose                         > ${prefix}_check_setup.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
-                                             > $report_dir/place_paths.txt
-file delete $report_dir/place_unit_paths.txt
+                                             > ${prefix}_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+                                             > ${prefix}_hold_paths.txt
+file delete ${prefix}_unit_paths.txt
 
-# Worst endpoint of each unit, by the first level of the hierarchy
+# ----------------------------------------------------------------------------
+# Worst endpoint of each unit
+# ----------------------------------------------------------------------------
+# Units are the first level of the hierarchy, lanes folded together.
 set worst [dict create]
 foreach endpoint [concat [all_registers -data_pins] [all_outputs]] {
   set slack [get_property $endpoint slack_max]
@@ -29,10 +51,10 @@ foreach endpoint [concat [all_registers -data_pins] [all_outputs]] {
   }
 }
 
-set units [open $report_dir/place_units.txt w]
+set units [open ${prefix}_units.txt w]
 foreach {unit entry} [lsort -stride 2 -real -index {1 0} $worst] {
   lassign $entry slack name endpoint
   puts $units [format "%-16s %8.1f  %s" $unit $slack $name]
-  report_checks -path_delay max -to $endpoint -digits 1 >> $report_dir/place_unit_paths.txt
+  report_checks -path_delay max -to $endpoint -digits 1 >> ${prefix}_unit_paths.txt
 }
 close $units

@@ -3,8 +3,11 @@
 # ============================================================================
 
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trunk_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaf_size     32
 set branch_size   16
+set trunk_size    8
+set trunk_width   80
 
 # Sinks grouped by place: sorted into columns, then cut into runs along y
 # (lsort is stable, so the order along y holds within each column)
@@ -69,13 +72,29 @@ foreach group [groups_of $sinks $leaf_size $column] {
   incr index
 }
 
+set branches {}
 set index 0
 foreach group [groups_of $leaves $branch_size [expr {4 * $column}]] {
-  set branch [drive_group $block $buffer_master $group scan_en_branch $index]
-  [lindex $branch 2] connect $port_net
+  lappend branches [drive_group $block $buffer_master $group scan_en_branch $index]
   incr index
 }
 
+# The branches span the die, so the port drives them through one root
+# buffer beside it and a trunk buffer for each band of the die. Driven from
+# the port directly they saw over 1 ns of slew.
+set trunks {}
+set trunk_index 0
+foreach group [groups_of $branches $trunk_size [expr {$trunk_width * $dbu}]] {
+  lappend trunks [drive_group $block $trunk_master $group scan_en_trunk $trunk_index]
+  incr trunk_index
+}
+set root [drive_group $block $trunk_master $trunks scan_en_root 0]
+[lindex $root 2] connect $port_net
+
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set root_inst [$block findInst scan_en_root_0]
+$root_inst setLocation [expr {[$port_box xMax] + round(4 * $dbu)}] [$port_box yMin]
+
 set_dont_touch [get_cells scan_en_*]
 set_dont_touch [get_nets scan_en*]
-puts "scan: scan_en drives [llength $sinks] pins through [llength $leaves] leaf and $index branch buffers"
+puts "scan: scan_en drives [llength $sinks] pins through [llength $leaves] leaf, $index branch and $trunk_index trunk buffers and a root"

@@ -90,3 +90,11 @@ reason = "test_mode bypasses the reset synchronizers while the tester holds the 
 scheme = "synchroniser"
 from   = ["u_time_sync.time_gray", "u_time_sync.running"]
 reason = "Gray-coded time and ts_running, each bit through a two-stage ccu_sync, bounded to one ts_clk period"
+
+# ----------------------------------------------------------------------------
+# Faults for the project's own checks
+# ----------------------------------------------------------------------------
+[[fault]]
+patch   = "tests/cases/four_state_enq_ready_unreset.patch"
+command = "make four-state"
+says    = "port open in reset"

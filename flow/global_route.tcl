@@ -1,0 +1,50 @@
+# ============================================================================
+# global_route.tcl : global routes, repair on their wires
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/load.tcl
+set block [ord::get_db_block]
+
+set report_dir $::env(RESULTS_DIR)/reports
+file mkdir $report_dir
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set tech  [[ord::get_db] getTech]
+set split [[$tech findLayer $::env(ROUTING_SPLIT_LAYER)] getRoutingLevel]
+set below [[$tech findRoutingLayer [expr {$split - 1}]] getName]
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$below $::env(ROUTING_ADJUSTMENT_LOW)
+set_global_routing_layer_adjustment $::env(ROUTING_SPLIT_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT_HIGH)
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+# Overflow is accepted here and judged afterwards from the report, so that a
+# crowded channel is seen on the map rather than as a stopped run.
+global_route -allow_congestion \
+  -congestion_iterations $::env(ROUTING_ITERATIONS) \
+  -congestion_report_file $report_dir/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route wires
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+write_db  $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+
+estimate_parasitics -global_routing
+set report_stage global_route
+source flow/report.tcl

@@ -1,0 +1,58 @@
+.. ============================================================================
+.. runs.rst : table of the layout runs
+.. ============================================================================
+
+==============
+Layout runs
+==============
+
+1 Runs
+======
+
+Each layout run that decided something is listed below with the last stage
+it reached. Setup slack is the worst at SS and hold slack the worst at FF, in
+ps. Placements are timed at SS alone, on ideal clocks and estimated wires,
+and later stages on propagated clocks and extracted wires. Overflow counts the gcell edges of
+the global route above the adjusted capacity, and markers are those of the
+router's own check. Area is the standard-cell and macro area over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 9 9 9 9 9 9 10
+
+   * - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Markers
+     - Cells
+     - Area
+   * - First placement, parity in the intake lane
+     - place
+     - -89.2
+     - -592.1
+     - -9.1
+     - not run
+     - not run
+     - 78,294
+     - 53 %
+   * - Placement after the parity fix
+     - place
+     - 36.7
+     - 0
+     - -8.9
+     - not run
+     - not run
+     - 78,038
+     - 53 %
+   * - First route to GDS (layout_first_route.rst)
+     - final
+     - 31.7
+     - 0
+     - 11.5
+     - 269
+     - 0
+     - 86,164
+     - 55 %
