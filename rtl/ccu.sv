@@ -246,6 +246,7 @@ module ccu
   logic [LANES-1:0]        rel_valid;
   release_t [LANES-1:0]    rel_entry;
   logic [LANES-1:0]        rel_ready;
+  logic [LANES-1:0][2:0]   rel_load;
   logic [LANES-1:0]        ins_valid;
   insert_t [LANES-1:0]     ins_entry;
   logic [LANES-1:0]        ins_ready;
@@ -266,6 +267,7 @@ module ccu
     .rel_valid   (rel_valid),
     .rel_entry   (rel_entry),
     .rel_ready   (rel_ready),
+    .rel_load    (rel_load),
     .ins_valid   (ins_valid),
     .ins_entry   (ins_entry),
     .ins_ready   (ins_ready),
@@ -286,6 +288,7 @@ module ccu
       .rel_valid   (rel_valid[l]),
       .rel_entry   (rel_entry[l]),
       .rel_ready   (rel_ready[l]),
+      .rel_load    (rel_load[l]),
       .ins_valid   (ins_valid[l]),
       .ins_entry   (ins_entry[l]),
       .ins_ready   (ins_ready[l]),

@@ -147,37 +147,73 @@ module ccu_bank_alloc
   // --------------------------------------------------------------------------
   // Wheel picks
   // --------------------------------------------------------------------------
+  // Bank matches and lateness ranks between window entries of two lanes come
+  // from registers, so the clash test after the first picks is one AND-OR.
+  logic [LANES-1:0][LANES-1:0][WINDOW-1:0][WINDOW-1:0] same_bank;
+  logic [LANES-1:0][LANES-1:0][WINDOW-1:0][WINDOW-1:0] beaten;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      for (int m = 0; m < LANES; m++)
+        for (int e = 0; e < WINDOW; e++)
+          for (int f = 0; f < WINDOW; f++) begin
+            same_bank[l][m][e][f] = wh_bank[l][e] == wh_bank[m][f];
+            beaten[l][m][e][f]    = wh_late[m][f] > wh_late[l][e]
+                                    || (wh_late[m][f] == wh_late[l][e] && m < l);
+          end
+  end
+
   logic [LANES-1:0][WINDOW-1:0] wh_eligible;
   logic [LANES-1:0][WINDOW-1:0] wh_first;
-  logic [LANES-1:0]             first_valid;
-  logic [LANES-1:0][3:0]        first_bank;
-  logic [LANES-1:0][3:0]        first_late;
+  logic [LANES-1:0][WINDOW-1:0] wh_blocked;
+  logic [LANES-1:0][WINDOW-1:0] wh_second;
   logic [LANES-1:0]             first_loses;
+  logic [LANES-1:0]             second_loses;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int e = 0; e < WINDOW; e++)
         wh_eligible[l][e] = wh_req[l][e] && !wh_hold[l][e] && wh_free[wh_bank[l][e]]
                             && !intake_claim[wh_bank[l][e]];
-      wh_first[l]    = oldest(wh_eligible[l], wh_older[l]);
-      first_valid[l] = |wh_first[l];
-      first_bank[l]  = '0;
-      first_late[l]  = '0;
-      for (int e = 0; e < WINDOW; e++)
-        if (wh_first[l][e]) begin
-          first_bank[l] = wh_bank[l][e];
-          first_late[l] = wh_late[l][e];
-        end
+      wh_first[l] = oldest(wh_eligible[l], wh_older[l]);
     end
 
-    // The later release wins a bank, the lower lane on a tie
+    // The later release wins a bank, the lower lane on a tie. The loser
+    // takes its oldest entry in a bank that no other lane picked.
     for (int l = 0; l < LANES; l++) begin
       first_loses[l] = 1'b0;
+      wh_blocked[l]  = '0;
       for (int m = 0; m < LANES; m++)
-        if (m != l && first_valid[m] && first_bank[m] == first_bank[l]
-            && (first_late[m] > first_late[l] || (first_late[m] == first_late[l] && m < l)))
-          first_loses[l] = 1'b1;
-      wh_grant[l] = first_loses[l] ? '0 : wh_first[l];
+        if (m != l)
+          for (int e = 0; e < WINDOW; e++)
+            for (int f = 0; f < WINDOW; f++)
+              if (wh_first[m][f] && same_bank[l][m][e][f]) begin
+                wh_blocked[l][e] = 1'b1;
+                if (wh_first[l][e] && beaten[l][m][e][f])
+                  first_loses[l] = 1'b1;
+              end
+      wh_second[l] = oldest(wh_eligible[l] & ~wh_blocked[l], wh_older[l]);
+    end
+
+    // With three lanes two losers can meet again on their second picks
+    second_loses = '0;
+    if (LANES > 2)
+      for (int l = 0; l < LANES; l++)
+        for (int m = 0; m < LANES; m++)
+          if (m != l)
+            for (int e = 0; e < WINDOW; e++)
+              for (int f = 0; f < WINDOW; f++)
+                if (first_loses[l] && first_loses[m] && wh_second[l][e] && wh_second[m][f]
+                    && same_bank[l][m][e][f] && beaten[l][m][e][f])
+                  second_loses[l] = 1'b1;
+
+    for (int l = 0; l < LANES; l++) begin
+      if (!first_loses[l])
+        wh_grant[l] = wh_first[l];
+      else if (!second_loses[l])
+        wh_grant[l] = wh_second[l];
+      else
+        wh_grant[l] = '0;
     end
   end
 

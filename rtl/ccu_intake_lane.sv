@@ -80,7 +80,12 @@ module ccu_intake_lane
       if (!valid[e])
         free_slot = WINDOW'(1) << e;
 
-    op_ready = ready && !(&valid);
+    // A full window refills the place granted in this cycle, so that the
+    // allocator keeps four ops to choose from while the lane is busy
+    if (&valid)
+      free_slot = alloc_grant;
+
+    op_ready = ready && (!(&valid) || alloc_grant != '0);
     accept   = op_valid && op_ready;
     win_new  = accept ? free_slot : '0;
 

@@ -16,6 +16,7 @@ module ccu_wheel
   output logic [LANES-1:0]        rel_valid,
   output release_t [LANES-1:0]    rel_entry,
   input  logic [LANES-1:0]        rel_ready,
+  input  logic [LANES-1:0][2:0]   rel_load,
 
   input  logic [LANES-1:0]        ins_valid,
   input  insert_t [LANES-1:0]     ins_entry,
@@ -36,6 +37,8 @@ module ccu_wheel
   localparam int LEAD_CYCLES  = 3;
   localparam int FLOOR_REACH  = 5;
   localparam int ACT_PATIENCE = 8;
+  localparam int LANE_W       = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int ON_TIME_LOAD = 2;
 
   localparam logic signed [7:0] TRAIL_LIMIT = 8'sd64;
 
@@ -288,21 +291,53 @@ module ccu_wheel
 
   assign tail_valid = |tail_mask;
 
-  // Lane l is offered the l-th entry left in the head
+  // Lanes take the entries left in the head in turn, starting from the lane
+  // with the fewest entries. While the head slot is not yet late, a lane
+  // holding ON_TIME_LOAD entries takes no more, so an entry that is on time
+  // is granted within a cycle of coming due and the rest wait here for
+  // whichever lane frees first. Once the head is late, lanes fill their
+  // windows and spares to keep the grant rate up.
+  logic [SLOT_W-1:0] head_age;
+  logic              head_late;
+  logic [LANES-1:0]  lane_takes;
+  logic [LANE_W-1:0] start_lane;
+
+  assign head_age  = slot_now - head_slot;
+  assign head_late = head_age != '0 && !head_age[SLOT_W-1];
+
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      lane_takes[lane] = rel_ready[lane] && (rel_load[lane] < 3'(ON_TIME_LOAD) || head_late);
+
+    start_lane = '0;
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane_takes[lane] && (!lane_takes[start_lane] || rel_load[lane] < rel_load[start_lane]))
+        start_lane = LANE_W'(lane);
+  end
+
+  always_comb begin
+    int lane;
+    int rank;
     int seen;
-    seen        = 0;
+    rank        = 0;
     rel_valid   = '0;
     offer_index = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (head_mask[index]) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (seen == lane) begin
-            rel_valid[lane]   = 1'b1;
-            offer_index[lane] = 2'(index);
+    for (int step = 0; step < LANES; step++) begin
+      lane = int'(start_lane) + step;
+      if (lane >= LANES)
+        lane = lane - LANES;
+      seen = 0;
+      if (lane_takes[lane]) begin
+        for (int index = 0; index < ENTRIES; index++) begin
+          if (head_mask[index]) begin
+            if (seen == rank) begin
+              rel_valid[lane]   = 1'b1;
+              offer_index[lane] = 2'(index);
+            end
+            seen = seen + 1;
           end
         end
-        seen = seen + 1;
+        rank = rank + 1;
       end
     end
   end

@@ -13,6 +13,7 @@ module ccu_wheel_lane
   input  logic                          rel_valid,
   input  release_t                      rel_entry,
   output logic                          rel_ready,
+  output logic [2:0]                    rel_load,
 
   output logic                          ins_valid,
   output insert_t                       ins_entry,
@@ -61,20 +62,52 @@ module ccu_wheel_lane
   logic [INS_CREDIT_W-1:0]            ins_credit;
 
   logic                               accept;
+  logic [WINDOW-1:0]                  defer_pick;
   logic [WINDOW-1:0]                  free_slot;
+  logic [WINDOW-1:0]                  leave_slot;
+  logic [WINDOW-1:0]                  opening;
   logic [WINDOW-1:0]                  entry_new;
+  logic                               spare_valid;
+  release_t                           spare;
+  release_t                           incoming;
 
   always_comb begin
     free_slot = '0;
     for (int e = WINDOW - 1; e >= 0; e--)
       if (!valid[e])
         free_slot = WINDOW'(1) << e;
+
+    leave_slot = '0;
+    for (int e = WINDOW - 1; e >= 0; e--)
+      if (alloc_grant[e] || defer_pick[e])
+        leave_slot = WINDOW'(1) << e;
   end
 
-  // Every entry taken holds one request FIFO place until its visit ends
-  assign rel_ready = ready && !(&valid) && req_credit != '0;
+  // A full window still takes an entry, into the spare register. The spare
+  // moves into the place that a grant frees in the same cycle, so the
+  // allocator keeps seeing a full window while the lane is busy. The grant
+  // only steers that move and never reaches rel_ready. Every entry taken
+  // holds one request FIFO place until its visit ends.
+  assign rel_ready = ready && !spare_valid && req_credit != '0;
   assign accept    = rel_valid && rel_ready;
-  assign entry_new = accept ? free_slot : '0;
+  assign rel_load  = 3'($countones(valid)) + 3'(spare_valid);
+  assign opening   = (&valid) ? leave_slot : free_slot;
+  assign incoming  = spare_valid ? spare : rel_entry;
+  assign entry_new = (spare_valid || accept) ? opening : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      spare_valid <= 1'b0;
+    else if (spare_valid)
+      spare_valid <= opening == '0;
+    else
+      spare_valid <= accept && opening == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid)
+      spare <= rel_entry;
+  end
 
   // --------------------------------------------------------------------------
   // Due test and lateness
@@ -103,7 +136,6 @@ module ccu_wheel_lane
   // cycle after, so the deferral never waits on the grant. A grant needs two
   // insert credits so that a deferral in the same cycle still finds one.
   logic [WINDOW-1:0] expired;
-  logic [WINDOW-1:0] defer_pick;
   logic              defer_now;
   logic [3:0]        defer_late;
   logic [11:0]       defer_queue;
@@ -147,10 +179,10 @@ module ccu_wheel_lane
       if (valid[e] && is_due[e] && !expired[e])
         waited[e] <= waited[e] + 5'd1;
       if (entry_new[e]) begin
-        queue[e]    <= rel_entry.queue;
-        bank[e]     <= bank_of(rel_entry.queue);
-        carried[e]  <= rel_entry.late;
-        due_slot[e] <= rel_entry.due_slot;
+        queue[e]    <= incoming.queue;
+        bank[e]     <= bank_of(incoming.queue);
+        carried[e]  <= incoming.late;
+        due_slot[e] <= incoming.due_slot;
         waited[e]   <= '0;
         for (int f = 0; f < WINDOW; f++) begin
           older[e][f] <= f != e;
