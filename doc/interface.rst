@@ -290,7 +290,8 @@ data is replaced by a forwarded result may or may not be counted.
 ------------------
 
 A mark-active event sets active. If the queue is not scheduled, it also sets
-scheduled, sets NE to N (the slot counter, as 14.4), and inserts the queue into
+scheduled, sets NE to N (the slot counter in the event's compute cycle, as
+14.4), and inserts the queue into
 the wheel at the first insertable slot with lateness 0. A mark-idle event
 clears active. A queue that is active but unscheduled cannot occur.
 
@@ -304,6 +305,11 @@ comes due in the cycle in which N first equals it. The release pointer takes
 due slots in order, as fast as the wheel lanes accept entries. N stops while
 the pointer trails it by 64 slots or more, so the wheel never laps itself.
 
+A release reads and clears its slot when the slot's entries are fetched,
+three cycles before the slot comes due. The entries then wait in the wheel and
+the wheel lanes, and the slot takes new entries for its next turn at once.
+Inserts after a visit carry lateness 0.
+
 An insert names a target slot. It takes a free entry of the first slot at or
 after the target, searching circularly, that is insertable. A slot is not
 insertable from the start of its prefetch until its release has cleared it,
@@ -316,8 +322,10 @@ records.
 6.6 Visits
 ----------
 
-A visit is the release of a queue from its slot. At a visit at slot counter
-value N, with c the queue's class and N16 = N * 16 (14.4), the wheel lane does
+A visit is the release of a queue from its slot. The slot counter value N of
+a visit is the one in the cycle in which the visit is granted its bank, and
+eligibility, the NE clamp, the dither, the reschedule target and the lateness
+all use it. At a visit at slot counter value N, with c the queue's class and N16 = N * 16 (14.4), the wheel lane does
 the following, in order.
 
 1. Eligibility. The visit is eligible when NE - N16, taken modulo 2^18 as a
@@ -362,8 +370,8 @@ it, plus the lateness carried in its entry, saturated at 15. It is reported in
 the request. A deferred release carries N minus its due slot plus its carried
 lateness, saturated at 15.
 
-A release that gets no bank within 16 cycles of entering its wheel window is
-deferred. It leaves the window without a visit and is inserted at the first
+A release that gets no bank within 16 cycles of coming due, while it waits in
+its wheel window, is deferred. It leaves the window without a visit and is inserted at the first
 insertable slot with its lateness carried, and CNT_DEFER counts it.
 
 6.7 Config records

@@ -143,7 +143,47 @@ Cycle    Release path
 3.4 Measured size
 -----------------
 
-This section is filled from the first synthesis and the first placement.
+The cells of each unit at the first synthesis and after the first placement
+(scan flops, port buffers and repair included, taps excluded) are listed below
+for RELEASE_LANES = 2.
+
+=====================  ===========  ===========  ======
+Unit                   Synthesis    Placement    Flops
+=====================  ===========  ===========  ======
+ccu_wheel              23,054       25,228       3,686
+ccu_bank_array         12,418       13,445       2,422
+ccu_wheel_lane (2)     12,532       12,637       2,372
+ccu_bank_alloc         7,477        6,972        466
+ccu_config             4,164        4,232        1,007
+ccu_intake_lane (2)    4,421        4,127        1,204
+ccu_intake             3,828        3,855        897
+ccu_req_out            3,109        3,162        900
+ccu_time_sync          265          268          102
+Top level and flow     374          5,614        4
+Total                  71,683       79,585       13,070
+=====================  ===========  ===========  ======
+
+Two lanes are already well above 50,000 cells and three would add about
+7,000 more, so RELEASE_LANES is 2 and the planned size is corrected to the
+count: about 72,000 cells at synthesis and 80,000 to 86,000 placed. The
+function is whole. The wheel is the largest unit, mostly the multiplexing of
+the occupancy map for the release count read and the two insert searches. The
+plan's fallback, a full flag per slot with entry valid bits in the wheel
+words, would save about 4,000 cells and is not used.
+
+3.5 Allocation as built
+-----------------------
+
+Each requestor offers a window of four entries, and the allocator grants at
+most one per requestor in each cycle. A window refills the place freed by a
+grant in the same cycle, so that four candidates are offered in steady state.
+Each wheel lane holds one spare entry behind its window. When two wheel lanes
+want one bank, the one with the larger lateness wins (lane 0 on a tie) and
+the other takes its oldest entry in a bank that no other requestor picked.
+The wheel hands the entries of a slot to the least loaded lane, at most two
+per lane while the slot is on time, so that the first two requests of a full
+slot leave in cycle 5 and the next two in cycle 6. Once the head slot is late
+the lanes fill their windows for throughput.
 
 4 Memories
 ==========
@@ -171,8 +211,20 @@ The core is sized so that standard cells and macros fill 50% of it, with width
 1.6 times height and the long edge north. The macros take
 16 x 702.24 + 8 x 280.90 = 13,483 um2. With the plan's estimate of 8,000 um2
 of cells the core is (13,483 + 8,000) / 0.5 = 42,966 um2, so the height is
-sqrt(42,966 / 1.6) = 163.9 um and the width 262.2 um. The outline is set from
-the cell area of the first synthesis and frozen at RTL freeze.
+sqrt(42,966 / 1.6) = 163.9 um and the width 262.2 um.
+
+The first synthesis gave 10,239 um2 of cells, so the core is set as below.
+The outline is frozen at RTL freeze.
+
+=======================  ==========================  =====================
+Item                     Value                       Derivation
+=======================  ==========================  =====================
+Core needed              47,444 um2                  (10,239 + 13,483) / 0.5
+Core height              172.26 um                   sqrt(47,444 / 1.6), 638 rows
+Core width               275.67 um                   1.6 x height, 5,105 sites
+Die                      279.99 x 176.58 um          2.16 um margin
+Starting utilization     49.95%                      as the floorplan counts it
+=======================  ==========================  =====================
 
 5.2 Macro placement
 -------------------
@@ -199,7 +251,11 @@ without moving more than 1,000.
 The three wide interfaces are on the north edge, west to east: enq_*, ret_*,
 req_*. Within an interface the handshake pins come first, then data from bit 0,
 lane 0 before lane 1. This is the traffic manager's order and is frozen.
-ts_*, clk, rst_n, scan_* and test_mode are on the west edge.
+ts_*, clk, rst_n, scan_* and test_mode are on the west edge, north to south:
+ts_clk, ts_rst_n, ts_time[0] to [23], clk, rst_n, scan_en, scan_in[0] to [15],
+scan_out[0] to [15], test_mode. On the north edge the handshake pins of an
+interface go lane by lane (for example ret_valid[0], ret_credit[0],
+ret_valid[1], ret_credit[1]) ahead of its data.
 
 6 Power grid
 ============

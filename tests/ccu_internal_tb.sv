@@ -48,11 +48,24 @@ module ccu_internal_tb;
   // A macro cycle holds the reads on the bus now and the writes on the bus one
   // cycle ago. The bank port drops a read that meets a pending write, so every
   // such meeting is a lost access.
+  // Every access of the last HISTORY cycles is kept per bank, so that an
+  // access of the judged op itself cannot hide an earlier contending one.
+  localparam int HISTORY = 64;
+
   bit [15:0]  writes_before;
-  longint     bank_used [16][REQUESTORS];
-  bit [7:0]   bank_word [16][REQUESTORS];
+  longint     bank_cycle [16][HISTORY];
+  int         bank_user [16][HISTORY];
+  bit [7:0]   bank_word [16][HISTORY];
+  int         bank_next [16];
 
   int         bank_conflicts;
+
+  function automatic void note_access(int bank, int requestor, bit [7:0] word);
+    bank_cycle[bank][bank_next[bank]] = cycle;
+    bank_user[bank][bank_next[bank]]  = requestor;
+    bank_word[bank][bank_next[bank]]  = word;
+    bank_next[bank] = (bank_next[bank] + 1) % HISTORY;
+  endfunction
 
   task automatic check_banks();
     int reads [16];
@@ -64,13 +77,11 @@ module ccu_internal_tb;
     for (int r = 0; r < REQUESTORS; r++) begin
       if (bench.dut.rd_valid[r] === 1'b1) begin
         reads[bench.dut.rd_bank[r]]++;
-        bank_used[bench.dut.rd_bank[r]][r] = cycle;
-        bank_word[bench.dut.rd_bank[r]][r] = bench.dut.rd_word[r];
+        note_access(bench.dut.rd_bank[r], r, bench.dut.rd_word[r]);
       end
       if (bench.dut.wr_valid[r] === 1'b1) begin
         writes[bench.dut.wr_bank[r]]++;
-        bank_used[bench.dut.wr_bank[r]][r] = cycle;
-        bank_word[bench.dut.wr_bank[r]][r] = bench.dut.wr_word[r];
+        note_access(bench.dut.wr_bank[r], r, bench.dut.wr_word[r]);
       end
     end
     for (int b = 0; b < 16; b++) begin
@@ -85,8 +96,9 @@ module ccu_internal_tb;
 
   // Another requestor, or another word, used this bank since the given cycle
   function automatic bit bank_contended(int bank, int requestor, bit [7:0] word, longint since);
-    for (int r = 0; r < REQUESTORS; r++)
-      if (bank_used[bank][r] >= since && (r != requestor || bank_word[bank][r] != word))
+    for (int k = 0; k < HISTORY; k++)
+      if (bank_cycle[bank][k] >= since && bank_cycle[bank][k] > 0 &&
+          (bank_user[bank][k] != requestor || bank_word[bank][k] != word))
         return 1'b1;
     return 1'b0;
   endfunction
@@ -97,6 +109,7 @@ module ccu_internal_tb;
   longint     captured [QUEUES];
   bit         capture_clean [QUEUES];
   longint     lane_last_capture [2];
+  longint     last_config_capture;
   int         return_judged;
   int         return_worst;
 
@@ -105,9 +118,14 @@ module ccu_internal_tb;
     for (int l = 0; l < 2; l++) begin
       bit [63:0] word;
       word = bench.ret_data[64 * l +: 64];
+      // A return queued behind a config record that waits for the response
+      // FIFO meets contention outside the banks, so it is not judged.
+      if (bench.ret_valid[l] === 1'b1 && word[63:62] == 2'b10)
+        last_config_capture = cycle + 1;
       if (bench.ret_valid[l] === 1'b1 && word[63:62] == 2'b01) begin
         captured[word[61:50]] = cycle + 1;
-        capture_clean[word[61:50]] = cycle + 1 - lane_last_capture[l] > 10;
+        capture_clean[word[61:50]] = cycle + 1 - lane_last_capture[l] > 10 &&
+                                     (last_config_capture == 0 || cycle + 1 - last_config_capture > 64);
         lane_last_capture[l] = cycle + 1;
       end
     end
