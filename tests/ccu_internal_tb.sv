@@ -400,6 +400,36 @@ module ccu_internal_tb;
   endtask
 
   // ==========================================================================
+  // Isolated returns
+  // ==========================================================================
+  // Returns one at a time, 16 cycles apart on alternate lanes, to random
+  // queues, while 64 active queues keep the wheel lanes releasing. Each
+  // return meets no other intake op, so the latency check judges many of them
+  // (212 of 400 in the first run; the rest share a bank with a release).
+  task automatic test_returns();
+    int queues [$];
+    int judged_before;
+
+    bench.full_reset();
+    bench.set_slot_cycles(2);
+    for (int k = 0; k < 64; k++)
+      queues.push_back(bench.spread_queue(7 * k + 3));
+    bench.mark_active(queues);
+    bench.wait_cycles(200);
+
+    judged_before = return_judged;
+    for (int k = 0; k < 400; k++) begin
+      bench.send_q[k % 2].push_back(bench.latency_item(12'($urandom), $urandom_range(400, 20)));
+      bench.wait_cycles(16);
+    end
+    bench.wait_returns_drained();
+    if (return_judged - judged_before < 150)
+      report($sformatf("only %0d of 400 isolated returns judged for latency", return_judged - judged_before));
+    bench.mark_idle(queues);
+    bench.wait_cycles(200);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -407,6 +437,10 @@ module ccu_internal_tb;
       mode = "";
     if (mode == "parity") begin
       test_parity();
+      bench.external_done = 1'b1;
+    end
+    if (mode == "returns") begin
+      test_returns();
       bench.external_done = 1'b1;
     end
   end

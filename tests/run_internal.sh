@@ -22,6 +22,7 @@ fi
 # Runs and their plusargs
 runs=(
   "+test=external +inject=parity"
+  "+test=external +inject=returns"
   "+test=workload"
   "+test=wheel +seed=11"
   "+test=incast +seed=13"
