@@ -23,7 +23,7 @@ FINAL_GDS   = $(RESULTS_DIR)/6_final.gds
 REPORTS     = $(RESULTS_DIR)/reports
 export SYNTH_DIR NETLIST PNR_HOOK
 
-.PHONY: synth floorplan place cts route final signoff signoff-partial ci-flow equiv \
+.PHONY: synth floorplan place cts route final signoff signoff-partial ci-flow equiv equiv-negative \
         picture picture-routed check-targets early clean-flow
 
 # ----------------------------------------------------------------------------
@@ -66,7 +66,7 @@ cts: $(CLOCKED)
 $(GLOBAL): $(CLOCKED) flow/global_route.tcl flow/report.tcl flow/route_gate.py
 	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$< STAGE_OUT=$@ \
 	  $(PNR_RUN) -log $(RESULTS_DIR)/5_1_grt.log flow/global_route.tcl > /dev/null
-	python3 flow/route_gate.py --congestion $(REPORTS)/congestion_repaired.rpt \
+	python3 flow/route_gate.py --congestion $(REPORTS)/congestion_repaired.rpt --log $(RESULTS_DIR)/5_1_grt.log \
 	  --slack $(REPORTS)/global_route_slack.txt --setup $(ROUTE_GATE_SETUP) --hold $(ROUTE_GATE_HOLD) \
 	  || (mv $@ $(RESULTS_DIR)/5_1_grt_failed.odb; exit 1)
 
@@ -152,6 +152,11 @@ ci-flow: $(FIRST_PLACE)
 equiv: $(FIRST_PLACE)
 	$(EQUIV_PREPARE) $(FIRST_PLACE) $(RESULTS_DIR)/equiv
 	cd $(RESULTS_DIR)/equiv && $(EQUIV_RUN) job.yaml
+
+# The same check on a copy of the netlist with one gate changed must fail.
+equiv-negative: $(FIRST_PLACE)
+	EQUIV_PREPARE=$(EQUIV_PREPARE) EQUIV_RUN="$(EQUIV_RUN)" \
+	  sh tests/cases/equiv_flip_gate.sh $(FIRST_PLACE) $(RESULTS_DIR)/equiv_negative
 
 clean-flow:
 	rm -rf $(RESULTS_DIR)

@@ -53,20 +53,25 @@ export SDC_FILE       = constraints/func.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline follows from the first synthesis. Once it is frozen, set
-# CORE_WIDTH and CORE_HEIGHT here and the derivation is no longer used.
+# The outline followed from the first synthesis and is now held at its core
+# of 275.67 x 172.26 um (die 279.99 x 176.58 um), so that the floorplan no
+# longer moves with the cell area. Empty values derive it again.
 export CORE_UTILIZATION = 50
 export CORE_ASPECT      = 1.6
 export CORE_MARGIN      = 2.16
-export CORE_WIDTH      ?=
-export CORE_HEIGHT     ?=
+export CORE_WIDTH      ?= 275.67
+export CORE_HEIGHT     ?= 172.26
 export PLACE_SITE       = asap7sc7p5t
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The wheel channels carry the wheel logic's north-south nets as well as the
+# macro pins. At 18.4 um the easternmost one was left with no spare track.
+# Placement density in them is held to WHEEL_CHANNEL_DENSITY percent.
 export BANK_CHANNEL     = 24.0
-export WHEEL_CHANNEL    = 18.4
+export WHEEL_CHANNEL    = 22.0
+export WHEEL_CHANNEL_DENSITY = 20
 export WHEEL_TOP_MARGIN = 33.6
 export MACRO_HALO       = 2.0
 export MACRO_PIN_LAYER  = M4

@@ -62,13 +62,70 @@ foreach inst $banks {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# Only the registers of each port are fenced, by the bank in their names. The
-# gates between them follow by placement. Fencing gates by connectivity drew
-# the shared read select into one channel and cost a nanosecond.
-set member [dict create]
+# The registers of each port are found by the bank in their names.
+set bank_of [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] isBlock] || ![regexp {g_bank\\?\[(\d+)\\?\]\.u_port\.} $name -> bank]} continue
+  if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_port\.} $name -> bank]} continue
+  dict set bank_of $name $bank
+}
+
+# ----------------------------------------------------------------------------
+# Local gates of each bank
+# ----------------------------------------------------------------------------
+# A gate whose inputs all come from one bank (its macro, its port registers
+# or gates already found) joins that bank's fence. These are the load select
+# of the read register and the parity trees of both directions. Left free,
+# they were placed past the channel mouth, and each read bit crossed it three
+# times (macro to select, select to register, register to the read select).
+# Gates with inputs from several banks or from outside stay free, because
+# fencing every connected gate drew the shared read select into one channel
+# and cost a nanosecond.
+proc local_bank {gate bank_of} {
+  set found ""
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return "" }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [[$other getInst] getName]
+      if {![dict exists $bank_of $driver]} { return "" }
+      set bank [dict get $bank_of $driver]
+      if {$found ne "" && $bank != $found} { return "" }
+      set found $bank
+    }
+  }
+  return $found
+}
+
+set frontier [dict keys $bank_of]
+set local_gates 0
+while {[llength $frontier]} {
+  set next {}
+  foreach name $frontier {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        set gate [$sink getInst]
+        set master [$gate getMaster]
+        if {[dict exists $bank_of [$gate getName]] || [$master isBlock] || [$master isSequential]} continue
+        set bank [local_bank $gate $bank_of]
+        if {$bank eq ""} continue
+        dict set bank_of [$gate getName] $bank
+        lappend next [$gate getName]
+        incr local_gates
+      }
+    }
+  }
+  set frontier $next
+}
+puts "fences: $local_gates gates join the fence of their bank"
+
+set member [dict create]
+dict for {name bank} $bank_of {
+  if {[[[$block findInst $name] getMaster] isBlock]} continue
   dict set member $name [dict get $fence_of $bank]
 }
 

@@ -21,8 +21,11 @@ set_global_routing_layer_adjustment $::env(ROUTING_SPLIT_LAYER)-$::env(MAX_ROUTI
 # Routes
 # ----------------------------------------------------------------------------
 # Overflow is accepted here and judged afterwards from the report, so that a
-# crowded channel is seen on the map rather than as a stopped run.
-global_route -allow_congestion \
+# crowded channel is seen on the map rather than as a stopped run. No report
+# is written where no edge overflows, so an old one is removed first, and the
+# final congestion table in the log then shows the clean route.
+file delete $report_dir/congestion.rpt $report_dir/congestion_repaired.rpt
+global_route -verbose -allow_congestion \
   -congestion_iterations $::env(ROUTING_ITERATIONS) \
   -congestion_report_file $report_dir/congestion.rpt
 
@@ -38,7 +41,7 @@ repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+global_route -end_incremental -verbose -congestion_report_file $report_dir/congestion_repaired.rpt
 check_placement -verbose
 global_connect
 

@@ -179,3 +179,14 @@ foreach {x0 x1} $pieces {
     [expr {round($x1 * $dbu)}] [expr {round($wheel_y * $dbu)}]]
   $gap setSoft
 }
+
+# Timing-driven placement filled the wheel channels to the target density
+# with wheel logic that has no pin on these macros, and the nets between it
+# and the logic north and south of the row overflowed the channel ends. The
+# channels are held to a lower density to leave their tracks to the pins.
+foreach {west east} $columns {
+  set gap [odb::dbBlockage_create $block \
+    [expr {round(($west + $wheel_w) * $dbu)}] [expr {round($wheel_y * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round(($wheel_y + $wheel_h) * $dbu)}]]
+  $gap setMaxDensity $::env(WHEEL_CHANNEL_DENSITY)
+}

@@ -19,6 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
+# M6 and M8 both run east-west. Joined directly, every overlap became a via
+# bar across the whole core whose M7 landing cut every vertical M7 track in
+# that gcell row, and global routing overflowed along those rows. Narrow M7
+# straps carry the current between them instead, with vias only at crossings.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+
 # The mesh. Each M9 strap lies under a row of bumps on a 30 um pitch, VDD and
 # VSS in turn, so that the feed points fall on wide metal.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4  -pitch 10.0 -offset 2.5
@@ -29,9 +35,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Stock via arrays break the cut spacing of V6 to V8, so the cut pitches are
-# widened to the deck's 0.045 (V6, V7) and 0.057 (V8) plus a margin. V6 takes
-# its long cut class across the M6 strap, hence the wider first pitch.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# widened to the deck's 0.045 (V6, V7) and 0.057 (V8) plus a margin. V6 and V7
+# take their long cut class across the M7 strap, hence the wider first pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------

@@ -22,6 +22,15 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 global_connect
 
+# The density limits over the wheel channels have served global placement.
+# Legalization and the placement check take every blockage that is not soft
+# as a hard one, so the limits are removed first.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,12 +3,14 @@
 # route_gate.py : overflow and slack gate before detailed routing
 # ============================================================================
 import argparse
+import os
 import re
 import sys
 from collections import Counter
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--congestion", required=True)
+parser.add_argument("--log", required=True)
 parser.add_argument("--slack", required=True)
 parser.add_argument("--setup", type=float, required=True)
 parser.add_argument("--hold", type=float, required=True)
@@ -18,18 +20,24 @@ args = parser.parse_args()
 # Overflow
 # ----------------------------------------------------------------------------
 # The router writes one entry for each gcell edge whose usage passes its
-# capacity. A missing report is a failure, not a clean route.
+# capacity, and no report at all where none does. A missing report counts as
+# a clean route only if the last congestion table of the stage log says so.
 entry = re.compile(
     r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+) congestion:(\d+)"
     r"\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
     re.S,
 )
-try:
-    text = open(args.congestion).read()
-except OSError as error:
-    sys.exit(f"gate: no congestion report ({error})")
+table_total = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", re.M)
 
-edges = entry.findall(text)
+if os.path.exists(args.congestion):
+    edges = entry.findall(open(args.congestion).read())
+else:
+    totals = table_total.findall(open(args.log).read())
+    if not totals:
+        sys.exit("gate: no congestion report and no congestion table in the log")
+    if int(totals[-1][2]) != 0:
+        sys.exit(f"gate: no congestion report, but the log gives an overflow of {totals[-1][2]}")
+    edges = []
 overflow = sum(int(found[3]) for found in edges)
 failures = []
 if edges:

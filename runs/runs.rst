@@ -56,3 +56,21 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 0
      - 86,164
      - 55 %
+   * - Throughput RTL, flow of the first layout (layout_channel_overflow.rst)
+     - global route
+     - 32.6
+     - 0
+     - 10.0
+     - 219
+     - not run
+     - 81,268
+     - 55 %
+   * - M7 straps, bank gates fenced, wheel channels 22 um (layout_channel_overflow.rst)
+     - final
+     - 35.7
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 89,324
+     - 56 %
