@@ -214,7 +214,8 @@ of cells the core is (13,483 + 8,000) / 0.5 = 42,966 um2, so the height is
 sqrt(42,966 / 1.6) = 163.9 um and the width 262.2 um.
 
 The first synthesis gave 10,239 um2 of cells, so the core is set as below.
-The outline is frozen at RTL freeze.
+The core is now held at this size, so that the floorplan does not move with
+the cell area. The current RTL fills it to 50.2% at the floorplan.
 
 =======================  ==========================  =====================
 Item                     Value                       Derivation
@@ -241,6 +242,13 @@ north centre, between the pins and the channel mouths, with the wheel lanes and
 the request output towards the north-east. Soft blockages keep logic out of the
 macro gaps that carry no channel.
 
+The wheel channels are 22 um wide, because they carry the wheel logic's
+north-south nets as well as the macro pins, and at 18.4 um the easternmost
+one had no spare track. During global placement the cell density in them is
+held to 20%, and each bank's port registers and every gate fed from that bank
+alone are fenced beside its macro, so that read bits cross a channel mouth
+once. About 630 wires cross each mouth, against about 1,190 tracks.
+
 The allocator, the wheel lanes and the register block are held at 70%
 placement density or less, so that the late change (about 300 cells) fits
 without moving more than 1,000.
@@ -261,7 +269,10 @@ ret_valid[1], ret_credit[1]) ahead of its data.
 ============
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and
-an M8 and M9 mesh. Each macro gets its own strap connection to its supply
+an M8 and M9 mesh. M6 joins M8 through short M7 straps (0.288 um wide on a
+10.8 um pitch, 7% of the M7 tracks) placed only where the two cross. A direct
+M6 to M8 connection would put a via bar across the whole core under every M8
+strap, and its M7 landing blocks every vertical M7 track in that row. Each macro gets its own strap connection to its supply
 pins. The supplies are fed at bump sites on a 30 um pitch, VDD and VSS
 alternating, given to sign-off as source points along wide M9 straps under each
 pad.
@@ -277,6 +288,10 @@ M9, M8 mesh         5 mV      Feed points to the mesh crossings
 M7 to M5 straps     5 mV      Mesh to the rail and macro straps
 M2, M1 rails        4 mV      Straps to the cell supply pins
 ==================  ========  =============================================
+
+An estimate from the placed grid, with the cells at an activity of 0.1 and
+the macros at their stated power, gave 23.5 mV on VDD and 21.4 mV on VSS,
+above the 14 mV limit. The sign-off drop on the workload's power decides.
 
 7 Clock tree
 ============
