@@ -30,7 +30,9 @@ proc groups_of {points size column} {
   return $groups
 }
 
-# One buffer at the middle of its group, driving the group on a new net
+# One buffer at the middle of its group, driving the group on a new net. The
+# net is named apart from its buffer, because a netlist reader refuses a cell
+# and a wire of one name.
 proc drive_group {block master group prefix index} {
   set x 0
   set y 0
@@ -41,7 +43,7 @@ proc drive_group {block master group prefix index} {
   set count [llength $group]
   set name  ${prefix}_$index
   set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${prefix}_net_$index]
   $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
