@@ -98,10 +98,10 @@ set_input_delay {*}$core_clock -min   0 [get_ports rst_n]
 set_input_delay {*}$sync_clock -max 530 [get_ports ts_rst_n]
 set_input_delay {*}$sync_clock -min   0 [get_ports ts_rst_n]
 
-set_max_delay 1176.47 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold                        -from [get_ports rst_n]
-set_max_delay 3200.00 -ignore_clock_latency -from [get_ports ts_rst_n]
-set_false_path -hold                        -from [get_ports ts_rst_n]
+set_max_delay 1176.47 -ignore_clock_latency -from [get_ports rst_n]    ;# release within one clk cycle
+set_false_path -hold                        -from [get_ports rst_n]    ;# synchronizer absorbs hold
+set_max_delay 3200.00 -ignore_clock_latency -from [get_ports ts_rst_n] ;# release within one ts_clk cycle
+set_false_path -hold                        -from [get_ports ts_rst_n] ;# synchronizer absorbs hold
 
 # ----------------------------------------------------------------------------
 # Clock crossing
@@ -109,5 +109,5 @@ set_false_path -hold                        -from [get_ports ts_rst_n]
 # The Gray time and ts_running reach clk only through two-stage synchronizers.
 # One ts_clk period bounds the skew between bits, so that at most one Gray bit
 # is in flight, and the hold check is meaningless between unrelated clocks.
-set_max_delay 3200 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks clk]
-set_false_path -hold                     -from [get_clocks ts_clk] -to [get_clocks clk]
+set_max_delay 3200 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks clk] ;# one Gray bit in flight
+set_false_path -hold                     -from [get_clocks ts_clk] -to [get_clocks clk] ;# unrelated clocks, synchronized
