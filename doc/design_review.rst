@@ -110,7 +110,7 @@ tests/ccu_internal_tb.sv, which wraps the same bench.
      - Static drop over the bank array exceeds 2% with 40 um feeds.
      - High
      - Feed points on a 30 um pitch, M8 and M9 mesh.
-     - ir check of sign-off (not yet run)
+     - ir check of sign-off: 3.99% on VDD in run s01, open
    * - R16
      - The wheel is undercounted, so the sizing rule picks one lane.
      - High

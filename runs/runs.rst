@@ -74,3 +74,12 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 0
      - 89,324
      - 56 %
+   * - Whole sign-off run, timed by its own extraction (signoff_first.rst)
+     - sign-off
+     - 45.3
+     - 0
+     - 11.8
+     - 0
+     - not reported
+     - 89,324
+     - 56 %

@@ -20,7 +20,8 @@ and streamed to GDS, with setup and hold met on extracted wires. The whole
 sign-off command has not yet passed on it. The open items are listed in
 `signoff/pending` and below.
 
-Closed:
+Closed (the whole sign-off run passed slack, power, equiv, rtl, lvs, grid,
+macros, placement, parasitics and corners):
 - Throughput of at least 1.8 returns and 1.8 requests per cycle under uniform
   traffic, and both latency limits on uncontended operations.
 - Timing at SS and FF on the routed layout, clock slew, port-register skew
@@ -29,16 +30,21 @@ Closed:
   (flow/check_targets.py), and the equivalence of the scanned netlist with
   the RTL in functional mode.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 - A fast queue among 4,095 slow scheduled queues gets one visit per wheel turn
-  (review case S4 in doc/design_review.rst). The `fastqueue` run fails on it,
-  and for the same reason the mutants cannot be drawn yet, since every run
-  must pass with no mutant on.
-- Static IR drop: an estimate from the placed grid gives 23.5 mV on VDD and
-  21.4 mV on VSS against 14 mV (2%). The sign-off drop has not been read yet.
-- Not yet run to a result: the whole sign-off command (DRC, LVS, IR drop,
-  power, gate-level simulation, coverage), the scan shift simulation through
-  every chain, and the hand-off views other than GDS.
+  (review case S4 in doc/design_review.rst). The `fastqueue` run fails on it
+  in RTL and gate-level simulation, and for the same reason coverage and the
+  mutants cannot be measured yet, since every run must pass first.
+- Static IR drop: 3.99% on VDD and 2.03% on VSS against 2%, at the wheel
+  macros in the north-east (runs/signoff_first.rst). The feed sites are to
+  alternate in both directions.
+- The crossing check takes the time-sync input register as the first stage of
+  the ts_rst_n reset crossing; the crossing entries are to be split.
+- rst_n has no input buffer (electrical check).
+- Not yet reported: the whole sign-off run was stopped before drc, routing,
+  clocks, the constraint checks, goals, faults and record reported. The scan
+  shift simulation through every chain and the hand-off views other than GDS
+  are not built yet.
 - The design holds about 72,000 cells at synthesis and 89,000 placed, against
   the planned 50,000. The plan's rule corrects the planned size to the count
   (doc/plan.rst, section 3.4).
@@ -50,7 +56,8 @@ results. Run A is the testbench through the sign-off command at commit
 fa5d4e5, run B the internal-check bench at commit 95148e9, and run D the
 routed layout of runs/layout_channel_overflow.rst, built from the RTL of
 commit a241297 with the flow of commit 4df3881 and timed on the flow's own
-extraction. Run C is the first routed layout (runs/layout_first_route.rst,
+extraction. Run S is the whole sign-off run of runs/signoff_first.rst on
+the layout of commit 88b86d3. Run C is the first routed layout (runs/layout_first_route.rst,
 RTL of commit 7317b7b), whose shift-mode figures come from the sign-off
 command's own extraction.
 
@@ -60,9 +67,9 @@ command's own extraction.
 | Requests per cycle, uniform traffic | at least 1.8 | 1.841 | A |
 | Record written after its return | within 10 cycles | 8 cycles worst (212 judged) | B |
 | Request valid after its slot comes due | within 7 cycles | 7 cycles worst | B |
-| Core clock, setup at SS, func | 850 MHz, slack at least 0 | +35.7 ps | D |
-| Hold at FF, func | slack at least 0 | +11.8 ps | D |
-| Scan shift at 100 MHz, setup at SS | slack at least 0 | +3,050 ps | C |
+| Core clock, setup at SS, func | 850 MHz, slack at least 0 | +45.3 ps | S |
+| Hold at SS / FF, func | slack at least 0 | +18.8 / +11.8 ps | S |
+| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3,041 / +18.8 ps | S |
 | SLVT share | at most 35% | 2.9% | D |
 | Outline | 1.6:1, long edge north | core 275.67 x 172.26 um (1.600) | D |
 | Starting utilization | 50% | 50.2% | D |
@@ -73,7 +80,8 @@ command's own extraction.
 | Clock insertion at SS | at most 350 ps (own target) | 328.7 ps | D |
 | Global-route overflow between macros | none | 0 | D |
 | Router markers | none | 0 | D |
-| Static IR drop per rail | at most 2% (14 mV) | 23.5 mV estimate, not signed off | D |
+| Static IR drop per rail | at most 2% | VDD 3.99%, VSS 2.03% (open) | S |
+| Power at TT, workload run | | 156 mW | S |
 | Placed cells | about 50,000 | 89,324 | D |
 
 ## Building and testing
