@@ -9,7 +9,7 @@ Run s01: first whole sign-off run
 The whole sign-off command ran on the routed layout of commit bbcb403 (RTL of
 commit a241297, flow of commit 4df3881 with the scan_en net names of commit
 88b86d3 rebuilt from the scan stage at 8 threads), with -j 8. It was stopped
-by the end of the session before drc, routing, clocks, the constraint checks,
+by the end of the session before routing, clocks, the constraint checks,
 goals, faults and record reported, so it has no verdict. The checks that
 reported are listed below.
 
@@ -30,6 +30,7 @@ placement      pass
 macros         pass
 grid           pass
 lvs            pass      macros as black boxes; metal and vias traced to pins
+drc            pass      the flow's deck, no rule beyond a stock block's
 parasitics     pass
 corners        pass
 slack          pass      41 of 41 items

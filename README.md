@@ -20,8 +20,8 @@ and streamed to GDS, with setup and hold met on extracted wires. The whole
 sign-off command has not yet passed on it. The open items are listed in
 `signoff/pending` and below.
 
-Closed (the whole sign-off run passed slack, power, equiv, rtl, lvs, grid,
-macros, placement, parasitics and corners):
+Closed (the whole sign-off run passed slack, power, equiv, rtl, drc, lvs,
+grid, macros, placement, parasitics and corners):
 - Throughput of at least 1.8 returns and 1.8 requests per cycle under uniform
   traffic, and both latency limits on uncontended operations.
 - Timing at SS and FF on the routed layout, clock slew, port-register skew
@@ -41,7 +41,7 @@ Open (each in `signoff/pending` with its figure):
 - The crossing check takes the time-sync input register as the first stage of
   the ts_rst_n reset crossing; the crossing entries are to be split.
 - rst_n has no input buffer (electrical check).
-- Not yet reported: the whole sign-off run was stopped before drc, routing,
+- Not yet reported: the whole sign-off run was stopped before routing,
   clocks, the constraint checks, goals, faults and record reported. The scan
   shift simulation through every chain and the hand-off views other than GDS
   are not built yet.
