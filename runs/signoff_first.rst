@@ -9,8 +9,8 @@ Run s01: first whole sign-off run
 The whole sign-off command ran on the routed layout of commit bbcb403 (RTL of
 commit a241297, flow of commit 4df3881 with the scan_en net names of commit
 88b86d3 rebuilt from the scan stage at 8 threads), with -j 8. It was stopped
-by the end of the session before routing, clocks, the constraint checks,
-goals, faults and record reported, so it has no verdict. The checks that
+by the end of the session before routing, goals, faults and record
+reported, so it has no verdict. The checks that
 reported are listed below.
 
 =============  ========  ==========================================================
@@ -37,6 +37,10 @@ slack          pass      41 of 41 items
 power          pass      156 mW at TT on the workload run
 electrical     fail      rst_n has no input buffer
 ir             fail      VDD 3.99% (27.9 mV), VSS 2.03% (14.2 mV), limit 2%
+constrained    pass
+clocks         pass      16 of 16 items
+sdc            fail      shift resets bounded by 10 ns (limit 3.2); fixed in bbcb403
+exceptions     fail      reasons (fixed in bbcb403); 6 shift exceptions match no path
 =============  ========  ==========================================================
 
 The worst slack of each mode and corner, from the command's own timing
@@ -66,3 +70,10 @@ change. The crossing failure reads::
 The time register is cleared by the synchronized ts reset and feeds the Gray
 synchronizers, so the reset entry and the Gray entry meet on it. The entries
 are to be split so that each crossing is judged on its own.
+
+The run read the shift constraints from before commit bbcb403, which gives
+every exception its reason and holds the resets released in shift; the early
+run on the placed design passes sdc and exceptions with that file. Whether
+the shift mode's crossing bound (ts_clk to clk) matches a path was not judged
+again: with scan_en at 1 the synchronizers take their chain inputs, so it may
+match none and then has to go.

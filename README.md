@@ -40,9 +40,10 @@ Open (each in `signoff/pending` with its figure):
   alternate in both directions.
 - The crossing check takes the time-sync input register as the first stage of
   the ts_rst_n reset crossing; the crossing entries are to be split.
-- rst_n has no input buffer (electrical check).
+- rst_n has no input buffer (electrical check), and the shift mode's crossing
+  bound may match no path (exceptions check).
 - Not yet reported: the whole sign-off run was stopped before routing,
-  clocks, the constraint checks, goals, faults and record reported. The scan
+  goals, faults and record reported (clocks and constrained passed). The scan
   shift simulation through every chain and the hand-off views other than GDS
   are not built yet.
 - The design holds about 72,000 cells at synthesis and 89,000 placed, against
