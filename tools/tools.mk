@@ -21,6 +21,9 @@ PNR_HOOK = tools/pnr_hooks.tcl
 # Pictures are drawn by OpenROAD itself, from DEF.
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# Hand-off views are read back by OpenSTA.
+TIMER_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -32,3 +35,6 @@ EQUIV_RUN     = eqcheck --config
 # ----------------------------------------------------------------------------
 # Four-state simulation of the testbench; one thread so that runs repeat.
 SIM_RUN = poppy sim --threads 1
+
+# Netlists run with the kit's cell models, whose timing checks are left out.
+NETLIST_SIM_RUN = $(SIM_RUN) -nospecify
