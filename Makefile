@@ -195,3 +195,90 @@ early-ci: $(FIRST_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_1_scan.def --out build/signoff/early
 
 ci: test mutants ci-flow early-ci
+
+# ----------------------------------------------------------------------------
+# Scan shift on the final netlist
+# ----------------------------------------------------------------------------
+# The kit's cell models are read where they lie. They carry the RVT names,
+# so scan_shift.py writes a module under each cell name of the netlist that
+# instantiates the model of the same function.
+FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
+SCAN_DIR     ?= $(RESULTS_DIR)/scan
+CELL_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_MODELS   = sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
+SCAN_BENCH    = tests/scan_shift_tb.sv
+
+.PHONY: scan-shift scan-shift-negative
+
+# Chains of a netlist, then the shift bench on them: netlist, folder
+define scan_shift
+	python3 flow/scan_shift.py --netlist $(1) --top $(DESIGN) --chains $(SCAN_CHAINS) \
+	  --cell-models $(CELL_MODELS) --models $(SCAN_MODELS) --bench $(SCAN_BENCH) --out $(2)
+	cat $(2)/chains.txt
+	$(NETLIST_SIM_RUN) -f $(2)/files.f --top scan_shift_tb > $(2)/shift.log 2>&1
+endef
+
+scan-shift: $(FINAL)
+	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_DIR)) || (tail -30 $(SCAN_DIR)/shift.log; exit 1)
+	grep '^chain\|^SCAN' $(SCAN_DIR)/shift.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
+
+# A copy of the netlist in which one flop no longer shifts must fail in
+# exactly that flop's chain.
+scan-shift-negative: $(FINAL)
+	mkdir -p $(SCAN_DIR)_negative
+	python3 tests/cases/scan_enable_low.py $(FINAL_NETLIST) $(SCAN_DIR)_negative/$(DESIGN).v
+	$(call scan_shift,$(SCAN_DIR)_negative/$(DESIGN).v,$(SCAN_DIR)_negative); \
+	  status=$$?; grep '^SCAN' $(SCAN_DIR)_negative/shift.log; \
+	  test $$status -ne 0 && grep -q '^ERROR.*SCAN FAIL: 1 of $(SCAN_CHAINS) chains' $(SCAN_DIR)_negative/shift.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view comes from the final database. Each corner's Liberty is written
+# in a session of its own, from the functional SDC without its driving cells,
+# which would otherwise be counted into every arc of the model.
+VIEWS_DIR     ?= $(RESULTS_DIR)/views
+VIEW_CORNERS   = SS TT FF
+VIEW_MODES     = func shift
+VIEW_SDC       = $(VIEWS_DIR)/func_undriven.sdc
+VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_MODE_SDC  = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_LAYOUT    = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v \
+                 $(VIEWS_DIR)/$(DESIGN).spef
+VIEW_GDS       = $(VIEWS_DIR)/$(DESIGN).gds
+export VIEWS_DIR
+
+.PHONY: views
+
+views: $(VIEW_GDS) $(VIEW_LAYOUT) $(VIEW_LIBERTY) $(VIEW_MODE_SDC) flow/views_check.tcl
+	$(TIMER_RUN) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 || (tail -20 $(VIEWS_DIR)/check.log; exit 1)
+	grep '^views:' $(VIEWS_DIR)/check.log
+	python3 -c "import klayout.db as db; layout = db.Layout(); layout.read('$(VIEW_GDS)'); \
+	  top = layout.top_cell().name; print('views: gds top cell', top + ',', layout.cells(), 'cells'); exit(top != '$(DESIGN)')"
+	ls -lL $(VIEWS_DIR) | grep -v '\.log$$'
+
+$(VIEW_GDS): $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(VIEW_LAYOUT) &: $(FINAL) flow/views.tcl flow/load.tcl
+	mkdir -p $(VIEWS_DIR)
+	STAGE_IN=$(FINAL) $(PNR_RUN) -log $(VIEWS_DIR)/views.log flow/views.tcl > /dev/null \
+	  || (tail -5 $(VIEWS_DIR)/views.log; exit 1)
+	grep '^views:' $(VIEWS_DIR)/views.log
+
+$(VIEW_SDC): $(SDC_FILE)
+	mkdir -p $(VIEWS_DIR)
+	grep -v 'set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL) $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SDC) flow/views_liberty.tcl flow/load.tcl
+	STAGE_CORNERS=$* STAGE_IN=$(FINAL) SDC_FILE=$(VIEW_SDC) VIEW_CORNER=$* \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/liberty_$*.log flow/views_liberty.tcl > /dev/null \
+	  || (tail -5 $(VIEWS_DIR)/liberty_$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL) constraints/%.sdc flow/views_sdc.tcl flow/load.tcl
+	mkdir -p $(VIEWS_DIR)
+	STAGE_IN=$(FINAL) SDC_FILE=constraints/$*.sdc VIEW_SDC_OUT=$@ \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/sdc_$*.log flow/views_sdc.tcl > /dev/null \
+	  || (tail -5 $(VIEWS_DIR)/sdc_$*.log; exit 1)
