@@ -24,7 +24,8 @@ REPORTS     = $(RESULTS_DIR)/reports
 export SYNTH_DIR NETLIST PNR_HOOK
 
 .PHONY: synth floorplan place cts route final signoff signoff-partial ci-flow equiv equiv-negative \
-        picture picture-routed check-targets early clean-flow
+        picture picture-routed check-targets early clean-flow own-checks check-final checks-negative \
+        check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -99,12 +100,32 @@ final: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# From a clean checkout to GDS, then every check. The sign-off run needs up
-# to 36 GB, so nothing else heavy should run beside it.
+# From a clean checkout to GDS, then the project's own checks, the hand-off
+# views and every check of the sign-off command. A failing step does not stop
+# the later ones once the GDS exists, and the target fails if any step did.
+# The layout is built at a fixed thread count, at which runs repeat exactly.
+# The sign-off run needs up to 36 GB, so nothing else heavy should run beside
+# it.
+SIGNOFF_THREADS = 8
+
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml
+	status=0; \
+	$(MAKE) final THREADS=$(SIGNOFF_THREADS) || status=1; \
+	test -f $(FINAL_GDS) || exit 1; \
+	$(MAKE) -k own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) views THREADS=$(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status
+
+# Targets that the sign-off command does not judge, on the final layout, and
+# each of the project's checks on an input that must fail it
+own-checks: check-final four-state internal scan-shift checks-negative
+
+check-final: $(FINAL)
+	python3 flow/check_targets.py $(RESULTS_DIR)/6_final.def --lef $(CELL_LEFS)
+
+checks-negative: check-targets-negative route-gate-negative scan-shift-negative equiv-negative
 
 # Between layouts: timing, limits and clocks only, in a folder of their own
 SIGNOFF_PARTIAL = slack,electrical,clocks
@@ -135,6 +156,21 @@ early: $(PLACED)
 
 check-targets: $(PLACED)
 	python3 flow/check_targets.py $(RESULTS_DIR)/3_2_place.def --lef $(CELL_LEFS)
+
+# Each bad input must fail its check, and with the expected message.
+check-targets-negative:
+	! python3 flow/check_targets.py tests/cases/pins_out_of_order.def --lef $(CELL_LEFS) --only pins \
+	  > build/check_pins_negative.log
+	grep -q '^FAIL pins: north edge' build/check_pins_negative.log
+	! python3 flow/check_targets.py tests/cases/slvt_share.def --lef $(CELL_LEFS) --only vt \
+	  > build/check_vt_negative.log
+	grep -q '^FAIL vt: SLVT share' build/check_vt_negative.log
+
+route-gate-negative:
+	! python3 flow/route_gate.py --congestion tests/cases/congestion_overflow.rpt --log /dev/null \
+	  --slack tests/cases/route_slack_met.txt --setup $(ROUTE_GATE_SETUP) --hold $(ROUTE_GATE_HOLD) \
+	  > build/route_gate_negative.log
+	grep -q '^gate: FAIL 3 gcell edges overflow by 6 tracks' build/route_gate_negative.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -194,7 +230,7 @@ mutants:
 early-ci: $(FIRST_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_1_scan.def --out build/signoff/early
 
-ci: test mutants ci-flow early-ci
+ci: test mutants ci-flow early-ci check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
 # Scan shift on the final netlist

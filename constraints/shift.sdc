@@ -103,8 +103,6 @@ set_case_analysis 1 [get_ports ts_rst_n] ;# tester holds reset released in shift
 # ----------------------------------------------------------------------------
 # Clock crossing
 # ----------------------------------------------------------------------------
-# The Gray time and ts_running reach clk only through two-stage synchronizers.
-# The functional bound of one ts_clk period is kept, and the hold check is cut
-# because the two tester clocks are still treated as unrelated.
-set_max_delay 3200 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks clk] ;# one Gray bit in flight
-set_false_path -hold                     -from [get_clocks ts_clk] -to [get_clocks clk] ;# unrelated clocks, synchronized
+# No exception is needed here. With scan_en at 1 every synchronizer stage
+# takes its chain input from a clk flop, so no path runs from ts_clk to clk,
+# and chain 15 keeps the ts_clk flops apart.

@@ -95,6 +95,7 @@ Bits       Field
 =========  ====================================================
 [31:30]    Kind: 01 mark active, 10 mark idle, others dropped
            and counted in CNT_ENQ_DROP
+[29:12]    Ignored
 [11:0]     Queue
 =========  ====================================================
 

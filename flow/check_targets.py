@@ -7,9 +7,10 @@ import collections
 import re
 import sys
 
-CHECKS = ("outline", "keepouts", "pins", "macros", "chains", "layers", "density")
+CHECKS = ("outline", "keepouts", "pins", "macros", "chains", "layers", "density", "vt")
 DENSE_UNITS = ("u_bank_alloc", "g_wheel_lane", "u_config")
 DENSITY_LIMIT = 0.70
+SLVT_LIMIT = 0.35
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -139,7 +140,9 @@ class Checker:
         aspect = float(self.config["CORE_ASPECT"])
         if abs(width / height - aspect) > 0.01 * aspect:
             self.fail("outline", "core is %.2f x %.2f um, not %.2f:1" % (width, height, aspect))
-        area = sum(self.sizes[c[0]][0] * self.sizes[c[0]][1] for c in self.layout.components.values())
+        # Filler and decap cells of a finished layout take no part in utilization.
+        area = sum(self.sizes[c[0]][0] * self.sizes[c[0]][1] for c in self.layout.components.values()
+                   if not c[0].startswith(("FILLER", "DECAP")))
         use = area / (width * height)
         print("outline   core %.2f x %.2f um, %.1f%% used" % (width, height, 100 * use))
         if not 0.45 < use < 0.65:
@@ -259,7 +262,17 @@ class Checker:
             return False
 
         scan_cells = {n for n, c in components.items() if c[0].startswith("SDFH")}
-        ts_net = port_net.get("ts_clk")
+
+        # Nets of the ts_clk tree, which buffers split after the clock tree
+        ts_nets = {port_net.get("ts_clk")}
+        pending = list(ts_nets)
+        while pending:
+            for component, pin in self.layout.nets.get(pending.pop(), []):
+                if pin == "A" and components.get(component, ("",))[0].startswith(("BUF", "INV")):
+                    output = pins_of[component].get("Y")
+                    if output not in ts_nets:
+                        ts_nets.add(output)
+                        pending.append(output)
         count = int(self.config["SCAN_CHAINS"])
         seen = set()
         for chain in range(count):
@@ -278,7 +291,7 @@ class Checker:
                 net = pins_of[cell].get("QN")
             if not reaches(net, "scan_out[%d]" % chain):
                 self.fail("chains", "chain %d does not reach scan_out[%d]" % (chain, chain))
-            on_ts = [pins_of[c].get("CLK") == ts_net for c in cells]
+            on_ts = [pins_of[c].get("CLK") in ts_nets for c in cells]
             if chain == count - 1 and not all(on_ts):
                 self.fail("chains", "chain %d holds cells that ts_clk does not clock" % chain)
             if chain < count - 1 and any(on_ts):
@@ -329,7 +342,7 @@ class Checker:
                     overlap = max(0, min(bx1, cx0 + step) - max(bx0, cx0)) * max(0, min(by1, cy0 + step) - max(by0, cy0))
                     free[(i, j)] -= overlap
         for name, component in self.layout.components.items():
-            if component[0].startswith("fake"):
+            if component[0].startswith(("fake", "FILLER", "DECAP")):
                 continue
             width, height = self.sizes[component[0]]
             key = (int((component[1] - x0) // step), int((component[2] - y0) // step))
@@ -350,6 +363,17 @@ class Checker:
                 self.fail("density", "%s sits at %.2f, above %.2f" % (prefix, seen, DENSITY_LIMIT))
 
 
+    def vt(self):
+        cells = [c[0] for c in self.layout.components.values() if not c[0].startswith(("fake",) + PHYSICAL)]
+        slvt = sum(master.endswith("_SL") for master in cells)
+        share = slvt / max(len(cells), 1)
+        print("vt        %d of %d cells SLVT (%.1f%%)" % (slvt, len(cells), 100 * share))
+        if not cells:
+            self.fail("vt", "no standard cells")
+        elif share > SLVT_LIMIT:
+            self.fail("vt", "SLVT share %.1f%% is above %.0f%%" % (100 * share, 100 * SLVT_LIMIT))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="placed DEF")
@@ -361,7 +385,7 @@ def main():
     checker = Checker(Layout(args.layout), settings(args.config), lef_sizes(args.lef))
     run = {"outline": checker.outline, "keepouts": checker.keepouts, "pins": checker.pins,
            "macros": checker.macros_placed, "chains": checker.chains, "layers": checker.layers,
-           "density": checker.density}
+           "density": checker.density, "vt": checker.vt}
     for check in args.only:
         run[check]()
     for failure in checker.failures:

@@ -47,7 +47,7 @@ export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 export SYNTH_SDC      = constraints/func.sdc
 export SYNTH_KEEP_MODULES = ccu_intake ccu_config ccu_time_sync ccu_init_sweep \
                             ccu_intake_lane ccu_bank_alloc ccu_bank_array \
-                            ccu_wheel ccu_wheel_lane ccu_req_out
+                            ccu_wheel ccu_wheel_lane ccu_req_out ccu_reset_sync
 export SDC_FILE       = constraints/func.sdc
 
 # ----------------------------------------------------------------------------
@@ -136,6 +136,7 @@ export LATE_CORNERS  = SS FF
 export CHECK_CORNERS = SS TT FF
 export SETUP_MARGIN  = 10
 export HOLD_MARGIN   = 10
+export SLEW_MARGIN   = 5
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -35,7 +35,9 @@ global_route -verbose -allow_congestion \
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 
-repair_design
+# Extraction after detailed routing adds a little to every slew, and the
+# scan enable leaves ended 0.1 ps over the limit without a margin here.
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 

@@ -14,6 +14,16 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -ran
 # known load. Constant ports and clocks are left out.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# buffer_ports passes over rst_n, which then meets the reset synchronizer
+# and the test bypass directly. Either reset left unbuffered gets one here.
+foreach port_name {rst_n ts_rst_n} {
+  set loads [[$block findNet $port_name] getITerms]
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] != 1 || [$master getName] ne $::env(PORT_BUFFER)} {
+    insert_buffer -net $port_name -buffer_cell $::env(PORT_BUFFER) -buffer_name input_$port_name
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

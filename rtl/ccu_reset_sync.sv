@@ -23,6 +23,10 @@ module ccu_reset_sync (
     end
   end
 
-  assign rst_n_sync = test_mode ? rst_n_async : stage2;
+  // Test bypass. In test mode stage2 is held clear while the pin is low, so
+  // an OR with the gated pin passes the pin. Written as a multiplexer, the
+  // mapping added a consensus term through which the pin still reached the
+  // reset logic with test_mode at 0.
+  assign rst_n_sync = stage2 | (test_mode & rst_n_async);
 
 endmodule

@@ -72,6 +72,18 @@ stage  = "layout"
 reason = "scan flops replace the functional ones after the floorplan and are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+    "enq_data[12]", "enq_data[13]", "enq_data[14]", "enq_data[15]", "enq_data[16]", "enq_data[17]",
+    "enq_data[18]", "enq_data[19]", "enq_data[20]", "enq_data[21]", "enq_data[22]", "enq_data[23]",
+    "enq_data[24]", "enq_data[25]", "enq_data[26]", "enq_data[27]", "enq_data[28]", "enq_data[29]",
+]
+reason = "bits 29 to 12 of an enqueue event carry no field and are ignored (specification, section 3.2)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -79,12 +91,6 @@ scheme = "reset"
 from   = ["rst_n", "ts_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous pins, released through ccu_reset_sync in their own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ts_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers while the tester holds the resets"
 
 [[crossing]]
 scheme = "synchroniser"
