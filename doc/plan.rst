@@ -58,15 +58,15 @@ The traffic manager abuts the north edge, so most of each cycle is spent
 outside. The budgets below count from the mean clock arrival at the port
 registers, and every port has one register stage right behind it.
 
-=================  =========  ===========  ==================================
-Ports              External   Internal     Note
-=================  =========  ===========  ==================================
-ret_*, enq_* in    530 ps     611 ps       Period less external and setup
-                                           uncertainty
-req_*, ret_credit, 470 ps     671 ps       Period less external and setup
-enq_ready out                              uncertainty
-ts_time            1,600 ps   1,565 ps     On ts_clk
-=================  =========  ===========  ==================================
+===================  =========  ===========  ==================================
+Ports                External   Internal     Note
+===================  =========  ===========  ==================================
+ret_*, enq_* in      530 ps     611 ps       Period less external and setup
+                                             uncertainty
+req_*, ret_credit,   470 ps     671 ps       Period less external and setup
+enq_ready out                                uncertainty
+ts_time              1,600 ps   1,565 ps     On ts_clk
+===================  =========  ===========  ==================================
 
 3 Units and pipeline
 ====================
