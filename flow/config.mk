@@ -111,10 +111,12 @@ export PLACE_SEED       = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the trunk runs. The platform's own
-# clock estimate is 2.7 times its resistance.
+# clock estimate is 2.7 times its resistance. The tree is built of SLVT
+# buffers: with LVT ones, insertion at SS ended 1 to 4 ps over the plan's
+# 350 ps once the design had grown to 13,400 sinks.
 export CLOCK_WIRE_LAYER     = M5
-export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW         = 30
