@@ -48,11 +48,29 @@ config record gets exactly one response.
 5 Power
 =======
 
-The block has one supply, VDD and VSS, fed from the top of the stack. The
-supplies are fed at bump sites on a 30 um pitch, VDD and VSS alternating, onto
-the M9 straps of the block's mesh. The static-drop limit of 2% per rail holds
-for the block alone with feed points at those sites. M8 and M9 belong to the
-block's grid, and signals cross the block on M7 and below only.
+The block has one supply, VDD and VSS, fed from the top of the stack at bump
+sites of 16 um. The sites lie on a 30 um grid centred on the die, with VDD and
+VSS in a checkerboard, so that every column of sites holds both rails. Each
+bump lands on the M9 strap of its own rail. Under every column a VSS strap and
+a VDD strap, 4 um wide and 2 um apart, run the height of the core inside the
+bump footprint. The rule for the sites is given below, with x and y from the
+lower-left corner of the die.
+
+=================  ==================================================
+Item               Rule
+=================  ==================================================
+Columns            9, at x = 19.995 + 30 i um (i = 0 to 8)
+Rows               6, at y = 13.29 + 30 j um (j = 0 to 5)
+Rail of a site     VDD where i + j is even, VSS where it is odd
+VSS strap          Centred 3 um west of its column
+VDD strap          Centred 3 um east of its column
+=================  ==================================================
+
+The static-drop limit of 2% per rail holds for the block alone with feed
+points at those sites, each taken over the bump footprint on its own strap.
+The sites follow the frozen outline, and the floorplan script writes them
+for sign-off. M8 and M9 belong to the block's grid, and signals cross the
+block on M7 and below only.
 
 6 Test
 ======
@@ -60,3 +78,36 @@ block's grid, and signals cross the block on M7 and below only.
 The block has 16 scan chains (scan_in and scan_out on the west edge) with
 scan_en as shift enable and test_mode as static test mode. The ts_clk flops
 form chain 15 alone. Both clocks shift at 100 MHz.
+
+7 Hand-off views
+================
+
+``make views`` writes the views below from the final database into
+build/flow/views and reads each one back before it ends. The timing models
+are written one corner per session, from the functional constraints without
+their driving cells, so that the integrating level adds its own drive. The
+kit's extraction rules hold a single process model, so one SPEF serves all
+three corners.
+
+The views are listed below.
+
+=====================  ==================================================
+File                   Content
+=====================  ==================================================
+ccu.gds                Layout, the same file as the final GDS
+ccu.lef                Abstract: pins and supply straps, with every
+                       layer in use blocked over the whole block
+ccu.v                  Netlist without fillers, taps or supply pins
+ccu_pg.v               Netlist with every cell and the supply pins
+ccu.spef               Parasitics of the routed layout
+ccu_SS.lib             Timing model at SS, 0.63 V, 100 C
+ccu_TT.lib             Timing model at TT
+ccu_FF.lib             Timing model at FF
+ccu_func.sdc           Functional constraints after the clock tree
+ccu_shift.sdc          Shift constraints after the clock tree
+=====================  ==================================================
+
+The read-back links ccu.v with the SPEF and both constraint files in OpenSTA,
+loads the three timing models and the GDS, and reads the abstract into the
+router. Outputs that drive no load (unused adder carries) have no
+parasitics, and are the only drivers the check passes over.

@@ -269,29 +269,86 @@ ret_valid[1], ret_credit[1]) ahead of its data.
 ============
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and
-an M8 and M9 mesh. M6 joins M8 through short M7 straps (0.288 um wide on a
-10.8 um pitch, 7% of the M7 tracks) placed only where the two cross. A direct
-M6 to M8 connection would put a via bar across the whole core under every M8
-strap, and its M7 landing blocks every vertical M7 track in that row. Each macro gets its own strap connection to its supply
-pins. The supplies are fed at bump sites on a 30 um pitch, VDD and VSS
-alternating, given to sign-off as source points along wide M9 straps under each
-pad.
+an M8 and M9 mesh. M6 joins M8 through short M7 straps placed only where the
+two cross. A direct M6 to M8 connection would put a via bar across the whole
+core under every M8 strap, and its M7 landing blocks every vertical M7 track
+in that row. Each macro brings VDD and VSS as M4 rails across its width, and
+M5 straps over the macro pick them up and reach the core grid on M6. The
+straps of each layer are listed below, with the width of one strap and the
+pitch of a VDD and VSS pair.
 
-Static drop is held to 2% of 0.7 V (14 mV) per rail at TT, with 2.5 mW per
-state bank and 1.5 mW per wheel macro. The budget is split between the layers
-as below.
+=====  =========  ===========  ==========  ===================================
+Layer  Direction  Width (um)   Pitch (um)  Joins
+=====  =========  ===========  ==========  ===================================
+M1     E-W        0.018        0.54        Cell supply pins, follow the rows
+M2     E-W        0.018        0.54        M1 rails to M5
+M5     N-S        0.12         2.16        M2 rails and macro M4 rails to M6
+M6     E-W        0.288        4.32        M5 to M7
+M7     N-S        0.288        10.8        M6 to M8, 7% of the M7 tracks
+M8     E-W        2.0          6.0         M7 to M9
+M9     N-S        4.0          30.0        Bumps to M8, one pair per column
+=====  =========  ===========  ==========  ===================================
 
-==================  ========  =============================================
+6.1 Bump sites
+--------------
+
+The supplies are fed at bump sites on a 30 um grid centred on the die, with
+VDD and VSS in a checkerboard. Every column and every row of sites therefore
+holds both rails. Under each column a VSS strap and a VDD strap on M9, 4 um wide and 2 um
+apart, run the height of the core inside the footprint of a 16 um bump, and
+each bump lands on the strap of its own rail. Sign-off takes each site as
+four points 4 um apart along that strap, which together cover the footprint.
+The floorplan script finds the straps under each site and writes these
+points, and the sign-off configuration carries them. The site grid is
+given in the integration notes.
+
+6.2 Static drop
+---------------
+
+Static drop is held to 2% of 0.7 V (14 mV) per rail at TT. Sign-off adds the
+stated 2.5 mW per state bank and 1.5 mW per wheel macro to the macros' own
+Liberty power, so on the workload the banks draw 4.9 mW and the wheel macros
+6.2 mW each. The block then draws 158 mW, or 225 mA per rail, and the eight
+wheel macros put 71 mA into a row 34 um tall. That row is the hot spot of
+both rails.
+
+Each rail has 27 sites, which carry 8.3 mA on average and about 16 mA next to
+the wheel row. Per rail, M9 gives 3.0 ohm per square north to south (4 um in
+30 um at 0.4 ohm per square) and M8 gives 1.2 ohm per square east to west
+(2 um in 6 um). A site of 16 mA feeding its 1,800 um2 share through this mesh
+from a 16 um bump drops about (I R / 2 pi) (ln(24 / 8) - 1/2) = 2.9 mV, with R
+the mean of the two sheets (1.9 ohm per square). The easternmost wheel macro
+lies 8 to 16 um beyond the last column and is fed from the west only, which
+about doubles that, so the mesh is given 6 mV. Below the mesh, a wheel
+macro's 8.9 mA enters M7 at the five or six M8 crossings of each rail over
+it (V7 arrays of 25 cuts, 0.33 ohm each) and reaches the macro's M5 straps
+along M6, because at most one M7 strap of each rail lies over its 8.4 um
+width. That path is given 5 mV, and the cell rails the remaining 3 mV. The
+budget is listed below.
+
+==================  ========  ===================================================
 Layers              Budget    Carries
-==================  ========  =============================================
-M9, M8 mesh         5 mV      Feed points to the mesh crossings
-M7 to M5 straps     5 mV      Mesh to the rail and macro straps
-M2, M1 rails        4 mV      Straps to the cell supply pins
-==================  ========  =============================================
+==================  ========  ===================================================
+M9, M8 mesh         6 mV      Bumps to the mesh above each macro and cell row
+M7 to M4            5 mV      Mesh to the macro rails and the cell-rail straps
+M2, M1 rails        3 mV      Straps to the cell supply pins
+==================  ========  ===================================================
 
-An estimate from the placed grid, with the cells at an activity of 0.1 and
-the macros at their stated power, gave 23.5 mV on VDD and 21.4 mV on VSS,
-above the 14 mV limit. The sign-off drop on the workload's power decides.
+The drop that sign-off read at the workload's power in the grid trial (run G1,
+runs/grid_checkerboard.rst) is listed below.
+
+=====  =========  ========  ================================================
+Rail   Drop (mV)  Drop (%)  Worst place
+=====  =========  ========  ================================================
+VDD    7.33       1.05      Wheel macro 2 (u_wheel/g_bank[2])
+VSS    8.11       1.16      Wheel macro 7, the easternmost (u_wheel/g_bank[7])
+=====  =========  ========  ================================================
+
+At wheel macro 7 the VSS drop is 5.7 mV in the mesh, 0.6 mV from M8 to M7
+and 1.8 mV from M7 down to the macro's M4 rails. The cell rails add about
+1 mV below their straps. The earlier grid, with VDD and VSS in alternate
+columns 60 um apart, read 27.9 mV on VDD, most of it along M8 between the
+last VDD column and the east wheel macro.
 
 7 Clock tree
 ============
@@ -317,6 +374,22 @@ All functional flops are scan flops, in 16 chains stitched by location after
 global placement. The ts_clk flops form chain 15 alone, so that no chain mixes
 clocks. Synchronizer stages stay consecutive in their chain, and no chain ends
 on a first stage. scan_en is buffered as a tree.
+
+The chains are checked on the netlist that the router writes at the final
+stage (``make scan-shift``). Each chain is traced back from its scan_out port
+through scan flops, buffers and inverters to its scan_in port. The trace fails
+on a chain that is empty, passes through other logic or mixes clocks, and on a
+scan flop that lies in no chain. Every SDFH flop inverts, because it has only
+QN, and hold repair adds inverter pairs to some links, so the length and
+polarity of each chain are taken from the cells found. The simulation then
+holds test_mode, scan_en, rst_n and ts_rst_n at 1, runs both clocks at
+100 MHz and shifts 88 bits into every chain at once: 16 alternating bits, then
+walking ones and walking zeros with gaps of 0 to 7 bits, each chain starting
+at its own offset in that sequence. Every scan_out must give the bits back
+after exactly its chain length, inverted where the polarity says so, and is
+never unknown once the chain has been flushed. ``make scan-shift-negative``
+ties the scan enable of one config register low in a copy of the netlist and
+passes only if that chain alone fails.
 
 9 Late change
 =============

@@ -83,3 +83,21 @@ router's own check. Area is the standard-cell and macro area over the core.
      - not reported
      - 89,324
      - 56 %
+   * - Reset bypass, rst_n buffer, shift bound, 3 threads (reset_bypass.rst)
+     - final
+     - 43.2
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 89,199
+     - not read
+   * - Checkerboard bump sites, first parking RTL (grid_checkerboard.rst)
+     - final
+     - 43.6
+     - 0
+     - 12.1
+     - 8
+     - 0
+     - 85,397
+     - not read

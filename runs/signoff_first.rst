@@ -8,10 +8,9 @@ Run s01: first whole sign-off run
 
 The whole sign-off command ran on the routed layout of commit bbcb403 (RTL of
 commit a241297, flow of commit 4df3881 with the scan_en net names of commit
-88b86d3 rebuilt from the scan stage at 8 threads), with -j 8. It was stopped
-by the end of the session before routing, goals, faults and record
-reported, so it has no verdict. The checks that
-reported are listed below.
+88b86d3 rebuilt from the scan stage at 8 threads), with -j 8. It finished
+after the first version of this record was written, with the verdict
+SIGNOFF FAIL. Its checks are listed below.
 
 =============  ========  ==========================================================
 Check          Result    Figure or reason
@@ -39,6 +38,12 @@ electrical     fail      rst_n has no input buffer
 ir             fail      VDD 3.99% (27.9 mV), VSS 2.03% (14.2 mV), limit 2%
 constrained    pass
 clocks         pass      16 of 16 items
+routing        pass
+antenna        n/a
+goals          pass      1.845 returns and 1.841 requests per cycle
+faults         pass      the four-state fault case fails its run as it must
+record         error     runs/signoff.csv had no row yet
+structure      fail      18 unread inputs, enq_data[29:12], not yet listed
 sdc            fail      shift resets bounded by 10 ns (limit 3.2); fixed in bbcb403
 exceptions     fail      reasons (fixed in bbcb403); 6 shift exceptions match no path
 =============  ========  ==========================================================
@@ -67,9 +72,11 @@ change. The crossing failure reads::
   ts_rst_n to u_time_sync.time_gray[0]: stage 1 of 2 (u_time_sync.time_gray[0])
   must feed one flip-flop of its own clock and nothing else
 
-The time register is cleared by the synchronized ts reset and feeds the Gray
-synchronizers, so the reset entry and the Gray entry meet on it. The entries
-are to be split so that each crossing is judged on its own.
+The first reading of this failure, that the reset entry and the Gray entry
+meet on the time register, was wrong. The crossing table of a later run
+(runs/reset_bypass.rst) shows the raw ts_rst_n reaching the time register
+itself through the test bypass of its reset synchronizer, which synthesis had
+mapped with a consensus term.
 
 The run read the shift constraints from before commit bbcb403, which gives
 every exception its reason and holds the resets released in shift; the early

@@ -36,30 +36,67 @@ model = ["sim/fakeregfile_128x64.v"]
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Bump sites on a 30 um pitch, VDD and VSS in alternate columns, each over the
-# middle of a 4 um M9 strap. The positions follow the frozen outline.
+# Bump sites on a 30 um grid, VDD and VSS in a checkerboard, each given as
+# four points along its own rail's 4 um M9 strap under the 16 um bump. The
+# positions follow the frozen outline.
 [power]
 sources.VDD = [
-    ["M9", 223.160, 15.000], ["M9", 223.160, 45.000], ["M9", 223.160, 75.000],
-    ["M9", 223.160, 105.000], ["M9", 223.160, 135.000], ["M9", 223.160, 165.000],
-    ["M9", 163.160, 15.000], ["M9", 163.160, 45.000], ["M9", 163.160, 75.000],
-    ["M9", 163.160, 105.000], ["M9", 163.160, 135.000], ["M9", 163.160, 165.000],
-    ["M9", 103.160, 15.000], ["M9", 103.160, 45.000], ["M9", 103.160, 75.000],
-    ["M9", 103.160, 105.000], ["M9", 103.160, 135.000], ["M9", 103.160, 165.000],
-    ["M9", 43.160, 15.000], ["M9", 43.160, 45.000], ["M9", 43.160, 75.000],
-    ["M9", 43.160, 105.000], ["M9", 43.160, 135.000], ["M9", 43.160, 165.000],
+    ["M9", 22.995, 8.160], ["M9", 22.995, 11.290], ["M9", 22.995, 15.290], ["M9", 22.995, 19.290],
+    ["M9", 82.995, 8.160], ["M9", 82.995, 11.290], ["M9", 82.995, 15.290], ["M9", 82.995, 19.290],
+    ["M9", 142.995, 8.160], ["M9", 142.995, 11.290], ["M9", 142.995, 15.290], ["M9", 142.995, 19.290],
+    ["M9", 202.995, 8.160], ["M9", 202.995, 11.290], ["M9", 202.995, 15.290], ["M9", 202.995, 19.290],
+    ["M9", 262.995, 8.160], ["M9", 262.995, 11.290], ["M9", 262.995, 15.290], ["M9", 262.995, 19.290],
+    ["M9", 52.995, 37.290], ["M9", 52.995, 41.290], ["M9", 52.995, 45.290], ["M9", 52.995, 49.290],
+    ["M9", 112.995, 37.290], ["M9", 112.995, 41.290], ["M9", 112.995, 45.290], ["M9", 112.995, 49.290],
+    ["M9", 172.995, 37.290], ["M9", 172.995, 41.290], ["M9", 172.995, 45.290], ["M9", 172.995, 49.290],
+    ["M9", 232.995, 37.290], ["M9", 232.995, 41.290], ["M9", 232.995, 45.290], ["M9", 232.995, 49.290],
+    ["M9", 22.995, 67.290], ["M9", 22.995, 71.290], ["M9", 22.995, 75.290], ["M9", 22.995, 79.290],
+    ["M9", 82.995, 67.290], ["M9", 82.995, 71.290], ["M9", 82.995, 75.290], ["M9", 82.995, 79.290],
+    ["M9", 142.995, 67.290], ["M9", 142.995, 71.290], ["M9", 142.995, 75.290], ["M9", 142.995, 79.290],
+    ["M9", 202.995, 67.290], ["M9", 202.995, 71.290], ["M9", 202.995, 75.290], ["M9", 202.995, 79.290],
+    ["M9", 262.995, 67.290], ["M9", 262.995, 71.290], ["M9", 262.995, 75.290], ["M9", 262.995, 79.290],
+    ["M9", 52.995, 97.290], ["M9", 52.995, 101.290], ["M9", 52.995, 105.290], ["M9", 52.995, 109.290],
+    ["M9", 112.995, 97.290], ["M9", 112.995, 101.290], ["M9", 112.995, 105.290], ["M9", 112.995, 109.290],
+    ["M9", 172.995, 97.290], ["M9", 172.995, 101.290], ["M9", 172.995, 105.290], ["M9", 172.995, 109.290],
+    ["M9", 232.995, 97.290], ["M9", 232.995, 101.290], ["M9", 232.995, 105.290], ["M9", 232.995, 109.290],
+    ["M9", 22.995, 127.290], ["M9", 22.995, 131.290], ["M9", 22.995, 135.290], ["M9", 22.995, 139.290],
+    ["M9", 82.995, 127.290], ["M9", 82.995, 131.290], ["M9", 82.995, 135.290], ["M9", 82.995, 139.290],
+    ["M9", 142.995, 127.290], ["M9", 142.995, 131.290], ["M9", 142.995, 135.290], ["M9", 142.995, 139.290],
+    ["M9", 202.995, 127.290], ["M9", 202.995, 131.290], ["M9", 202.995, 135.290], ["M9", 202.995, 139.290],
+    ["M9", 262.995, 127.290], ["M9", 262.995, 131.290], ["M9", 262.995, 135.290], ["M9", 262.995, 139.290],
+    ["M9", 52.995, 157.290], ["M9", 52.995, 161.290], ["M9", 52.995, 165.290], ["M9", 52.995, 168.160],
+    ["M9", 112.995, 157.290], ["M9", 112.995, 161.290], ["M9", 112.995, 165.290], ["M9", 112.995, 168.160],
+    ["M9", 172.995, 157.290], ["M9", 172.995, 161.290], ["M9", 172.995, 165.290], ["M9", 172.995, 168.160],
+    ["M9", 232.995, 157.290], ["M9", 232.995, 161.290], ["M9", 232.995, 165.290], ["M9", 232.995, 168.160],
 ]
 sources.VSS = [
-    ["M9", 253.160, 15.000], ["M9", 253.160, 45.000], ["M9", 253.160, 75.000],
-    ["M9", 253.160, 105.000], ["M9", 253.160, 135.000], ["M9", 253.160, 165.000],
-    ["M9", 193.160, 15.000], ["M9", 193.160, 45.000], ["M9", 193.160, 75.000],
-    ["M9", 193.160, 105.000], ["M9", 193.160, 135.000], ["M9", 193.160, 165.000],
-    ["M9", 133.160, 15.000], ["M9", 133.160, 45.000], ["M9", 133.160, 75.000],
-    ["M9", 133.160, 105.000], ["M9", 133.160, 135.000], ["M9", 133.160, 165.000],
-    ["M9", 73.160, 15.000], ["M9", 73.160, 45.000], ["M9", 73.160, 75.000],
-    ["M9", 73.160, 105.000], ["M9", 73.160, 135.000], ["M9", 73.160, 165.000],
-    ["M9", 13.160, 15.000], ["M9", 13.160, 45.000], ["M9", 13.160, 75.000],
-    ["M9", 13.160, 105.000], ["M9", 13.160, 135.000], ["M9", 13.160, 165.000],
+    ["M9", 46.995, 7.290], ["M9", 46.995, 11.290], ["M9", 46.995, 15.290], ["M9", 46.995, 19.290],
+    ["M9", 106.995, 7.290], ["M9", 106.995, 11.290], ["M9", 106.995, 15.290], ["M9", 106.995, 19.290],
+    ["M9", 166.995, 7.290], ["M9", 166.995, 11.290], ["M9", 166.995, 15.290], ["M9", 166.995, 19.290],
+    ["M9", 226.995, 7.290], ["M9", 226.995, 11.290], ["M9", 226.995, 15.290], ["M9", 226.995, 19.290],
+    ["M9", 16.995, 37.290], ["M9", 16.995, 41.290], ["M9", 16.995, 45.290], ["M9", 16.995, 49.290],
+    ["M9", 76.995, 37.290], ["M9", 76.995, 41.290], ["M9", 76.995, 45.290], ["M9", 76.995, 49.290],
+    ["M9", 136.995, 37.290], ["M9", 136.995, 41.290], ["M9", 136.995, 45.290], ["M9", 136.995, 49.290],
+    ["M9", 196.995, 37.290], ["M9", 196.995, 41.290], ["M9", 196.995, 45.290], ["M9", 196.995, 49.290],
+    ["M9", 256.995, 37.290], ["M9", 256.995, 41.290], ["M9", 256.995, 45.290], ["M9", 256.995, 49.290],
+    ["M9", 46.995, 67.290], ["M9", 46.995, 71.290], ["M9", 46.995, 75.290], ["M9", 46.995, 79.290],
+    ["M9", 106.995, 67.290], ["M9", 106.995, 71.290], ["M9", 106.995, 75.290], ["M9", 106.995, 79.290],
+    ["M9", 166.995, 67.290], ["M9", 166.995, 71.290], ["M9", 166.995, 75.290], ["M9", 166.995, 79.290],
+    ["M9", 226.995, 67.290], ["M9", 226.995, 71.290], ["M9", 226.995, 75.290], ["M9", 226.995, 79.290],
+    ["M9", 16.995, 97.290], ["M9", 16.995, 101.290], ["M9", 16.995, 105.290], ["M9", 16.995, 109.290],
+    ["M9", 76.995, 97.290], ["M9", 76.995, 101.290], ["M9", 76.995, 105.290], ["M9", 76.995, 109.290],
+    ["M9", 136.995, 97.290], ["M9", 136.995, 101.290], ["M9", 136.995, 105.290], ["M9", 136.995, 109.290],
+    ["M9", 196.995, 97.290], ["M9", 196.995, 101.290], ["M9", 196.995, 105.290], ["M9", 196.995, 109.290],
+    ["M9", 256.995, 97.290], ["M9", 256.995, 101.290], ["M9", 256.995, 105.290], ["M9", 256.995, 109.290],
+    ["M9", 46.995, 127.290], ["M9", 46.995, 131.290], ["M9", 46.995, 135.290], ["M9", 46.995, 139.290],
+    ["M9", 106.995, 127.290], ["M9", 106.995, 131.290], ["M9", 106.995, 135.290], ["M9", 106.995, 139.290],
+    ["M9", 166.995, 127.290], ["M9", 166.995, 131.290], ["M9", 166.995, 135.290], ["M9", 166.995, 139.290],
+    ["M9", 226.995, 127.290], ["M9", 226.995, 131.290], ["M9", 226.995, 135.290], ["M9", 226.995, 139.290],
+    ["M9", 16.995, 157.290], ["M9", 16.995, 161.290], ["M9", 16.995, 165.290], ["M9", 16.995, 169.290],
+    ["M9", 76.995, 157.290], ["M9", 76.995, 161.290], ["M9", 76.995, 165.290], ["M9", 76.995, 169.290],
+    ["M9", 136.995, 157.290], ["M9", 136.995, 161.290], ["M9", 136.995, 165.290], ["M9", 136.995, 169.290],
+    ["M9", 196.995, 157.290], ["M9", 196.995, 161.290], ["M9", 196.995, 165.290], ["M9", 196.995, 169.290],
+    ["M9", 256.995, 157.290], ["M9", 256.995, 161.290], ["M9", 256.995, 165.290], ["M9", 256.995, 169.290],
 ]
 
 # ----------------------------------------------------------------------------
