@@ -11,12 +11,14 @@
     "rtl/ccu_init_sweep.sv",
     "rtl/ccu_intake.sv",
     "rtl/ccu_intake_lane.sv",
+    "rtl/ccu_park_sweep.sv",
     "rtl/ccu_rate_law.sv",
     "rtl/ccu_req_out.sv",
     "rtl/ccu_reset_sync.sv",
     "rtl/ccu_state_bank.sv",
     "rtl/ccu_sync.sv",
     "rtl/ccu_time_sync.sv",
+    "rtl/ccu_wake_select.sv",
     "rtl/ccu_wheel.sv",
     "rtl/ccu_wheel_bank.sv",
     "rtl/ccu_wheel_lane.sv"

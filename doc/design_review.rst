@@ -66,7 +66,8 @@ tests/ccu_internal_tb.sv, which wraps the same bench.
      - With every queue active and every delay above target the block still
        issues 2 requests per cycle.
      - High
-     - Visits issue only when eligible, intervals reach 4,095 slots by hops.
+     - Visits issue only when eligible, and intervals reach 4,095 slots
+       (by hops at first, now by parking, as in S4).
      - ratelaw
    * - R8
      - A leaving release and a mark-active event on one queue strand it as
@@ -165,12 +166,91 @@ A second reading of the plan found the cases below.
      - With every queue scheduled, a fast queue among slow hopping ones gets
        one visit per wheel turn.
      - Medium
-     - None in this revision: it needs queues far from eligibility kept off
-       the wheel by a sweep of the state banks. Listed as open.
-     - fastqueue (expected to miss); model test (expected to miss)
+     - A queue whose target lies more than 1,023 slots ahead is parked off
+       the wheel instead of hopping, and a sweep of the state banks wakes it
+       once its target is within 512 slots. The parking change was reviewed
+       again (section 3).
+     - fastqueue; parking; model tests of case 4, parking and wakes
    * - S5
      - In a full wheel both lanes' inserts meet in one slot and one retries
        every cycle, halving throughput.
      - High
      - Two inserts into one slot share one masked write.
      - fullwheel
+
+3 Review of the parking change
+==============================
+
+The parking change of S4 was reviewed on its own, by hand and with a
+slot-level model. The cases found, and the single-copy parked bit, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S6
+     - Parking every target beyond 512 slots makes each wake a whole
+       wheel-lane op. 2,048 queues at 569 slots fall from 1.80 to 1.60
+       requests per cycle, and 4,096 at 1,138 slots from 1.80 to 1.50.
+     - High
+     - Park only targets beyond 1,023 slots, where the base revision hopped,
+       so that each wake replaces a hop. The wake window stays 512 slots.
+     - model test_park_threshold and test_visit_parks_a_far_queue; workload
+       variants at 569 and 1,138 slots to be named
+   * - S7
+     - Wakes start only in a lane with no release offered. Under the
+       workload's load a 1,250-slot queue never wakes (0 requests against
+       20 in 50,000 cycles).
+     - High
+     - An offer not taken within 16 cycles is urgent, and the lanes take no
+       release until one has a free place for it. In the window a wake is
+       offered to the allocator like a release.
+     - to be named (workload with one 1,250-slot queue)
+   * - S8
+     - A bank busy in every cycle is never peeked, so in an incast its
+       parked queues stay silent, and in the second stepping they lose to
+       the late releases that beat returns.
+     - Medium
+     - A bank with an access in 16 cycles in a row gets a cycle for its
+       peek, booked like a write, and a wake ranks among wheel ops by the
+       lateness of its target.
+     - parking (bursts into one bank); incast with parked queues to be
+       named
+   * - S9
+     - A wake without a bank deferred like a release, or granted while a
+       visit of its queue is unwritten, gives the queue two wheel entries.
+     - Medium
+     - A wake is dropped after 16 cycles without a bank, never deferred.
+       Every visit and every inserting mark-active writes P, and a wake is
+       held against every unwritten op of its queue.
+     - internal wheel-entry check under parking (seeds 19 and 21)
+   * - S10
+     - Without hops AIMD runs once per interval, so a queue at IMAX
+       recovers more slowly: its tenth request comes at slot 10,327
+       against 7,055.
+     - Low
+     - None. It is the intended rate law: one step per visit, stated in
+       the specification.
+     - ratelaw; model test_aimd_once_per_visit_without_hops
+   * - S11
+     - The sweep reads every idle bank in every cycle, 16 macro reads per
+       cycle in an idle block with nothing parked.
+     - Low
+     - A parked flag per bank, set by a write with P set and cleared by a
+       pass that finds no parked word, stops the bank's peeks.
+     - power check of sign-off on the workload activity; a bench check of
+       peeks in an idle block to be named
+   * - S12
+     - P has one copy, so a flip of P loses a parked queue or doubles a
+       queue in the wheel.
+     - Medium
+     - Any read with bad parity other than a visit writes the record back
+       parked with its target 1,536 slots ahead and inserts nothing, and a
+       peek raises every word with bad parity.
+     - internal parity and parked_bit runs; model test_d7_single_flip_of_p_never_loses_or_doubles

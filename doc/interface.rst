@@ -272,29 +272,54 @@ Bits       Field
 [55:50]    Tokens, 0 to 63
 [58:56]    Active, three copies
 [61:59]    Scheduled, three copies
-[62]       Zero
+[62]       Parked P, one copy
 [63]       Even parity over [62:0]
 =========  ================================================================
 
 After a core reset every record is written with A = 0, I = 0x0400 (64 slots),
-NE = 0, tokens 0, and active and scheduled clear. When a record is read with
-bad parity, CNT_PARITY counts it and STATUS.PARITY_ERR is set. The operation
-then continues on that default record, except that active and scheduled are
-taken by majority vote of their three copies, so that no queue is lost or
-doubled. In that record NE is taken as four slots before the slot counter at
-the read, so that the queue is eligible at its next visit and does not hop for
-most of a wheel period. Active and
-scheduled are always read by majority vote. A read whose
-data is replaced by a forwarded result may or may not be counted.
+NE = 0, tokens 0, and active, scheduled and P clear. Active and scheduled are
+always read by majority vote of their three copies.
+
+When a record is read with bad parity, CNT_PARITY counts it and
+STATUS.PARITY_ERR is set, and the operation continues on the default record
+with active and scheduled taken by majority vote. A read whose data is
+replaced by a forwarded result may or may not be counted. What the operation
+then writes depends on its kind, as listed below, with N the slot counter of
+the operation (section 6.6 for a visit, the compute cycle for an intake
+operation, the grant for a wake).
+
+==================  ==========================================================
+Operation           Record written after a read with bad parity
+==================  ==========================================================
+Visit               NE is taken as four slots before the slot counter at the
+                    read, so the visit is eligible, and the visit proceeds and
+                    writes P from its own decision
+Return              The average is updated from the default, P is set and NE
+                    is set to (N + 1,536) * 16, so the target lies 1,536
+                    slots after N
+Mark-active event   Active and scheduled are set, P and NE as for a return,
+                    and the queue is not inserted
+Mark-idle event     Active is cleared, P and NE as for a return
+Wake                P and NE as for a return, and the queue is not inserted
+==================  ==========================================================
+
+A queue that was in the wheel when one of the last four operations parked its
+record finds its target far at its next visit and parks there, and a queue
+that was parked is woken by the sweep once its new target is within 512
+slots. A single flipped bit, P included, therefore neither loses nor doubles
+a queue. It delays the queue by up to about 1,536 slots. This holds while the
+entry of a queue in the wheel is visited within 1,024 slots of the parking
+write, which a release deferred again and again for that long would break.
 
 6.4 Enqueue events
 ------------------
 
 A mark-active event sets active. If the queue is not scheduled, it also sets
-scheduled, sets NE to N (the slot counter in the event's compute cycle, as
-14.4), and inserts the queue into
-the wheel at the first insertable slot with lateness 0. A mark-idle event
-clears active. A queue that is active but unscheduled cannot occur.
+scheduled, writes P = 0, sets NE to N (the slot counter in the event's compute
+cycle, as 14.4), and inserts the queue into the wheel at the first insertable
+slot with lateness 0. A parked queue is scheduled, so a mark-active event
+leaves it parked. A mark-idle event clears active. A queue that is active but
+unscheduled cannot occur.
 
 6.5 Slots and the wheel
 -----------------------
@@ -309,7 +334,8 @@ the pointer trails it by 64 slots or more, so the wheel never laps itself.
 A release reads and clears its slot when the slot's entries are fetched,
 three cycles before the slot comes due. The entries then wait in the wheel and
 the wheel lanes, and the slot takes new entries for its next turn at once.
-Inserts after a visit carry lateness 0.
+Inserts after a visit carry lateness 0, and the insert of a wake carries the
+lateness given in section 6.7.
 
 An insert names a target slot. It takes a free entry of the first slot at or
 after the target, searching circularly, that is insertable. A slot is not
@@ -317,8 +343,8 @@ insertable from the start of its prefetch until its release has cleared it,
 and at most one turn lies between the pointer and an inserted entry. An insert
 that finds no free entry is kept and retried every cycle, so no queue is ever
 dropped. Two inserts into one slot in one cycle take consecutive entries in one
-masked write. A queue is in the wheel at most once, which its scheduled bit
-records.
+masked write. A queue has at most one wheel entry. A scheduled queue has one
+unless it is parked (section 6.7).
 
 6.6 Visits
 ----------
@@ -352,30 +378,104 @@ the following, in order.
    on average over N. Visits spaced by 2^k slots see only 2^(14-k) values of
    r, so a step below 2^(k-14) of one LSB can round to zero for some queues
    (for example ADD_STEP = 1 at I = 8 slots in a full wheel).
-4. Reschedule. If the queue is active, or tokens is below BURST[c], it is
-   reinserted. Its target slot is ceil(NE / 16) modulo 16,384. If the target
-   lies at or before N (signed modulo 16,384) the queue goes to the first
-   insertable slot, if it lies more than 1,023 slots after N it goes to
-   N + 1,023, and otherwise it goes to the target. If the queue is neither
-   active nor short of tokens, scheduled is cleared in all three copies and
-   the queue leaves the wheel.
+4. Reschedule. If the queue is active, or tokens is below BURST[c], it stays
+   scheduled. Its target slot is ceil(NE / 16) modulo 16,384, and the target
+   is placed against N as a signed difference modulo 16,384 (-8,192 to
+   8,191). A target at or before N sends the queue to the first insertable
+   slot, and a target up to 1,023 slots after N sends it to the target, with
+   P written as 0. A target further ahead parks the queue: P is set,
+   scheduled stays set, and the queue is not inserted (section 6.7). If the
+   queue is neither active nor short of tokens, scheduled is cleared in all
+   three copies, P is cleared, and the queue leaves the wheel.
 
 All sums and products of a visit are computed at full width, so that no step
-wraps before its clamp. AIMD applies at every visit of an active queue,
-including hops that issue nothing, so a queue whose interval exceeds 1,023
-slots is adjusted more than once per interval.
+wraps before its clamp. AIMD runs once at every visit of an active queue,
+and a parked queue is not visited between its visits. A queue visited on time
+therefore takes one step per interval, whatever the interval. For example, a
+queue at IMAX = 0xFFFF whose delay falls below target with ADD_STEP = 16
+issues its tenth request about 10,300 slots after its first.
 
-An interval longer than the wheel is reached by hops of at most 1,023 slots
-that issue nothing. The lateness of a visit is N minus the slot that released
-it, plus the lateness carried in its entry, saturated at 15. It is reported in
-the request. A deferred release carries N minus its due slot plus its carried
+The lateness of a visit is N minus the slot that released it, plus the
+lateness carried in its entry, saturated at 15. It is reported in the
+request. A deferred release carries N minus its due slot plus its carried
 lateness, saturated at 15.
 
 A release that gets no bank within 16 cycles of coming due, while it waits in
 its wheel window, is deferred. It leaves the window without a visit and is inserted at the first
 insertable slot with its lateness carried, and CNT_DEFER counts it.
 
-6.7 Config records
+6.7 Parking and the sweep
+-------------------------
+
+A queue whose next target lies more than 1,023 slots ahead, where a hop would
+otherwise be needed, is kept off the wheel, so that a fast queue finds free
+entries near its target even when every queue is scheduled. Such a queue is
+parked: its record has scheduled and P set and it has no wheel entry. A
+background sweep of the state banks finds parked queues as their targets
+approach, and a wake operation inserts each one again. A wake takes the
+place of the hop that the queue would otherwise need, so parking adds no
+wheel-lane operation.
+
+Each state bank has its own sweep with a word counter and a parked flag. The
+flag is clear after a core reset, is set by every write of a record with P
+set into that bank, and is cleared when a pass over words 0 to 255 in order
+finds no parked word (one with scheduled and P set, or with bad parity). A
+write with P set during a pass counts as found. While the flag is set, in
+every cycle in which the bank's port has no read or write of any requestor,
+the sweep reads the word that its counter names (a peek), and the counter
+advances, wrapping after word 255. While the flag is clear the bank is not
+peeked. A peek never delays an access, takes no part in the holds and
+forwarding of section 7, can read a record whose write is still in flight,
+and is not counted in CNT_PARITY.
+
+A bank with an access in each of 16 cycles in a row, whose sweep wants to
+peek, is given a cycle without access: the allocator books the cycle after
+next like a write and grants no read into it, once that cycle holds no write.
+The sweep therefore peeks at least once in every 24 cycles, and a pass takes
+at most 6,144 cycles, fewer than the 8,192 slots after which a passed target
+would read as far ahead.
+
+A peeked word raises a wake candidate for its queue when its parity is bad,
+or when it is scheduled (majority of the copies), P is set, and its target
+lies at most 512 slots after N, where a target that has passed by up to
+8,192 slots counts as within. The sweep compares the target and N in groups
+of 16 slots, so it always raises the candidate once the target is at most 496
+slots after N, may raise it from 512 slots, and never raises it earlier. A
+bank holds one candidate, and its peeks pause until a wheel lane has taken
+it. Peeks that were in flight when the candidate was raised are read again
+afterwards.
+
+Candidates are offered to the wheel lanes one at a time, round robin over the
+banks, at most one every two cycles. A lane holds at most one wake in its
+window. It takes the offer into a free place of its window in a cycle in
+which it is offered no release, lane 0 first. An offer that no lane has taken
+for 16 cycles is urgent: the lanes then take no release until one of them has
+a free place, and that lane takes the wake. In the window a wake is offered
+to the bank allocator like a release. Its rank against other wheel
+operations is the lateness min(15, max(0, N - floor(NE / 16))), with NE as
+its peek read it, and it is held against every unwritten intake or wheel
+operation of its queue, so it reads the current record.
+
+At the wake's slot counter value N (the one of its grant), if the record is
+still scheduled and parked and its target lies at most 512 slots after N, P
+is cleared, the record is written with no other change, and the queue is
+inserted at its target, or at the first insertable slot if the target lies at
+or before N. The insert carries the lateness min(15, max(0, N - target)).
+Otherwise the wake writes nothing and inserts nothing, unless it read bad
+parity (section 6.3). A wake issues no request, adds no tokens, applies no
+AIMD and is not counted in CNT_DEFER. A wake is never deferred. One that gets
+no bank within 16 cycles of entering the window is dropped, and the sweep
+finds its queue again on a later pass.
+
+The time of a wake is free within these bounds. Under the full workload the
+banks are idle about 60% of the time and a pass takes about 410 cycles, so
+at SLOT_CYCLES of 2 or more a parked queue is woken before its target and
+visited on time. A wake finds its target passed, and carries the lateness,
+when the sweep is slower than that: at SLOT_CYCLES = 1 under load, or in a
+bank that is busy in almost every cycle. The rank of a wake raised by a word
+with bad parity is free.
+
+6.8 Config records
 ------------------
 
 Every config record gets exactly one response, in arrival order, lane 0 before
@@ -412,6 +512,32 @@ Two inserts into one slot          Both are written, in consecutive entries,
 Two inserts into one wheel macro   One write per macro per cycle; the other
                                    insert retries in the next cycle.
 Insert into a slot being released  Not allowed: the slot is not insertable.
+Peek and an access on one bank     The access takes the cycle and the peek
+                                   waits, except that a bank with an access
+                                   in 16 cycles in a row leaves a cycle to
+                                   its peek. A peek may read a record before
+                                   a write in flight, and the wake reads it
+                                   again.
+Wake and release offered to one    The release goes first, unless the wake
+lane                               is urgent. An urgent wake stops every lane
+                                   from taking releases until one lane takes
+                                   it.
+Wake and release in one window     As two entries of the window: the older
+                                   eligible one is granted first.
+Wake and visit on one bank in one  As two wheel operations: the larger
+cycle                              lateness wins, a wake ranks with the
+                                   lateness of section 6.7, and lane 0 wins a
+                                   tie. An intake operation beats both.
+Wake and intake operation on one   The later one waits until the earlier one
+queue                              is written, as for a visit. Which goes
+                                   first is free, and a wake writes only P,
+                                   so either order gives the same record.
+Wake and wheel operation of one    The wake waits until the other is
+queue                              written. A parked queue has no wheel
+                                   entry, and a second wake of a woken queue
+                                   finds P clear and changes nothing.
+Candidates of several banks        Taken round robin over the banks, one at a
+                                   time.
 Request and response on one lane   The request goes first, except that a
                                    response waiting 16 cycles takes lane 0.
 Config write and an operation      The operation uses the register values at

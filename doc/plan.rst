@@ -86,7 +86,9 @@ Time sync              ccu_time_sync, ccu_sync             300
 Intake lanes (2)       ccu_intake_lane                     5,000
 Bank allocator         ccu_bank_alloc                      6,000
 Bank ports (16)        ccu_bank_port, ccu_state_bank       8,000
+Park sweeps (16)       ccu_park_sweep                      2,000
 Read return            ccu_bank_array                      3,000
+Wake select            ccu_wake_select                     600
 Rate wheel             ccu_wheel, ccu_wheel_bank           20,000
 Wheel lanes (2)        ccu_wheel_lane, ccu_rate_law        14,000
 Request output         ccu_req_out                         1,500
@@ -95,6 +97,27 @@ Request output         ccu_req_out                         1,500
 One release lane cannot issue 1.8 requests per cycle, so RELEASE_LANES is 2 or
 3, whichever comes nearer 50,000 placed cells. Each lane adds about 7,000
 cells.
+
+Parking (interface specification, section 6.7) was added after the first
+placement. Its cost at synthesis, against the same flow on the revision
+without it, is listed below. The wheel, which parking does not touch, came
+out 1,964 cells smaller in the same run, so the total grew by 3,776 cells
+(74,272 to 78,048) and 555 um2. The measured counts of section 3.4 predate
+parking.
+
+=====================  ======  ======  =============================================
+Unit                   Cells   Flops   Parts
+=====================  ======  ======  =============================================
+ccu_bank_array         +2,817  +532    16 sweeps (word counter, parked flag, target
+                                       of the candidate, 10-bit group compare), peek
+                                       address, bad-parity flag to the lanes
+ccu_bank_alloc         +1,705  +96     Wake hold against wheel ops of its queue,
+                                       busy counters and peek bookings of 16 banks
+ccu_wake_select        about   +47     Round robin, 16:1 word and target select,
+                       +580            urgency count (flattened into the top level)
+ccu_wheel_lane (2)     +381    +42     Wake entries, wake rank, recovery writes
+ccu_intake_lane (2)    +157    0       Recovery writes
+=====================  ======  ======  =============================================
 
 3.2 Return path
 ---------------
@@ -184,6 +207,58 @@ The wheel hands the entries of a slot to the least loaded lane, at most two
 per lane while the slot is on time, so that the first two requests of a full
 slot leave in cycle 5 and the next two in cycle 6. Once the head slot is late
 the lanes fill their windows for throughput.
+
+3.6 Park sweep
+--------------
+
+Each bank port holds its own sweep, fenced with the port beside its macro. A
+peek takes the cycles in which the port has neither a read nor a pending
+write, and only while the bank's parked flag is set. The port sets the flag
+when it writes a record with P set, so the flag needs no wire from the lanes,
+and the sweep clears it at the end of a pass that found no parked word. An
+idle block with nothing parked therefore makes no macro reads. The peek
+address needs no third input at the macro, because the port's write-word
+register loads the sweep's next word whenever no write comes in, and the
+macro takes that register unless a read is granted. A peek then runs in four
+steps, listed below.
+
+=====  ======================================================================
+Cycle  Peek path
+=====  ======================================================================
+0      Address of the word that the counter names at the macro
+1      Macro read into the read register, shared with the requestors' reads
+2      Compare of the target group with the negated group of N
+3      Match register, which raises the candidate and winds the counter back
+=====  ======================================================================
+
+The read register can be shared because read data is selected in the cycle
+after it lands, before a later peek can land. N reaches the sweeps from one
+register beside the array, a cycle late. At the compare the sweep also keeps
+the 14-bit target of the word, which gives the wake its rank at the
+allocator. The wake select takes one candidate every two cycles and clears it
+at its bank a cycle later by a registered bank number, so no path runs from
+the lanes to the banks in one cycle.
+
+A bank that is busy in every cycle would never be peeked. Each port sends its
+sweep's request to the allocator through a register, and the allocator counts
+the cycles in a row in which it has given the bank an access. After 16, it
+books the cycle after next as a peek cycle, in which it grants no read, once
+no write is booked there. The booking is a register beside the scoreboard and
+adds one term to the bank-free test of the grant.
+
+A wake waits in the wake select's offer register. After 16 cycles there the
+offer is urgent, and every lane stops taking releases until one has a free
+place, which takes the wake. The urgency is a register, so the lanes' ready
+terms gain no path from the grant. In the window a wake is offered to the
+allocator like a release. Its hold against unwritten wheel ops of its queue
+uses one 12-bit compare per lane against the 16 wheel entries of the in-flight
+table, since a window holds one wake at most.
+
+A record read with bad parity reaches the lanes with a flag beside the read
+data. A visit goes on with the recovered record, and every other operation
+writes the record back parked with its target 1,536 slots ahead and inserts
+nothing. The sweep raises every word with bad parity, so that its wake does
+the same for a parked queue whose P has flipped.
 
 4 Memories
 ==========

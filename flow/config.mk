@@ -47,7 +47,8 @@ export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
 export SYNTH_SDC      = constraints/func.sdc
 export SYNTH_KEEP_MODULES = ccu_intake ccu_config ccu_time_sync ccu_init_sweep \
                             ccu_intake_lane ccu_bank_alloc ccu_bank_array \
-                            ccu_wheel ccu_wheel_lane ccu_req_out ccu_reset_sync
+                            ccu_wheel ccu_wheel_lane ccu_req_out ccu_reset_sync \
+                            ccu_wake_select
 export SDC_FILE       = constraints/func.sdc
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,9 @@ SLOT_MODULUS    = 1 << 14
 NE_MODULUS      = 1 << 18
 TIME_MODULUS    = 1 << 24
 MAX_SAMPLE      = 4095
-MAX_HOP         = 1023
+PARK_SLOTS      = 1023
+WAKE_SLOTS      = 512
+RECOVER_SLOTS   = 1536
 MAX_LATENESS    = 15
 MAX_WEIGHT      = 8
 CLAMP_BEHIND    = 1024 * 16
@@ -132,6 +134,7 @@ class Record:
     tokens: int = 0
     active: int = 0
     scheduled: int = 0
+    parked: int = 0
 
 
 def majority(copies: int) -> int:
@@ -150,6 +153,7 @@ def pack(record: Record) -> int:
     word |= (record.tokens & 0x3F) << 50
     word |= (0b111 if record.active else 0) << 56
     word |= (0b111 if record.scheduled else 0) << 59
+    word |= (record.parked & 1) << 62
     return word | (parity(word) << 63)
 
 
@@ -162,11 +166,12 @@ def unpack(word: int, slot_now: int = 0) -> tuple[Record, bool]:
 
     Active and scheduled are always taken by majority vote of their copies.
     With bad parity every other field takes its default value, except NE,
-    which is taken as four slots before the slot counter so that the queue
-    is eligible at its next visit.
+    which is taken as four slots before the slot counter so that a visit is
+    eligible. Every other operation parks the record instead (``recover``).
     """
     active = majority(field(word, 58, 56))
     scheduled = majority(field(word, 61, 59))
+    parked = field(word, 62, 62)
     if not parity_ok(word):
         next_eligible = ((slot_now - 4) << 4) % NE_MODULUS
         return Record(active=active, scheduled=scheduled,
@@ -178,6 +183,7 @@ def unpack(word: int, slot_now: int = 0) -> tuple[Record, bool]:
         tokens=field(word, 55, 50),
         active=active,
         scheduled=scheduled,
+        parked=parked,
     )
     return record, True
 
@@ -252,15 +258,39 @@ def aimd(interval: int, average: int, target: int, add_step: int,
 FIRST_INSERTABLE = None
 
 
+def due_slot(next_eligible: int) -> int:
+    """The slot in which NE falls due, ceil(NE / 16)."""
+    return ((next_eligible + 15) >> 4) % SLOT_MODULUS
+
+
+def target_ahead(next_eligible: int, slot: int) -> int:
+    """Slots from N to the target, signed modulo 16,384 (-8,192 to 8,191)."""
+    return signed(due_slot(next_eligible) - slot, 14)
+
+
+def parks(next_eligible: int, slot: int) -> bool:
+    """A target more than PARK_SLOTS after N keeps the queue off the wheel."""
+    return target_ahead(next_eligible, slot) > PARK_SLOTS
+
+
+def recover(record: Record, slot: int) -> Record:
+    """The record that an operation other than a visit writes after reading
+    bad parity: parked, with its target RECOVER_SLOTS after N."""
+    next_eligible = ((slot + RECOVER_SLOTS) % SLOT_MODULUS) << 4
+    return replace(record, parked=1, next_eligible=next_eligible)
+
+
 def reschedule_target(next_eligible: int, slot: int) -> Optional[int]:
-    """Target slot of a reinsert, or FIRST_INSERTABLE."""
-    target = ((next_eligible + 15) >> 4) % SLOT_MODULUS
-    ahead = signed(target - slot, 14)
-    if ahead <= 0:
+    """Target slot of an insert, or FIRST_INSERTABLE for a target at or
+    before N. The caller parks the queue instead where ``parks`` holds."""
+    if target_ahead(next_eligible, slot) <= 0:
         return FIRST_INSERTABLE
-    if ahead > MAX_HOP:
-        return (slot + MAX_HOP) % SLOT_MODULUS
-    return target
+    return due_slot(next_eligible)
+
+
+def wake_lateness(next_eligible: int, slot: int) -> int:
+    """Lateness carried by a wake: how far its target has passed."""
+    return min(MAX_LATENESS, max(0, -target_ahead(next_eligible, slot)))
 
 
 def lateness(slot: int, due_slot: int, carried: int) -> int:
@@ -449,16 +479,55 @@ def visit_record(record: Record, registers: Registers, queue: int,
                         registers.imin(c), registers.imax(c),
                         dither(slot, queue))
 
-    # reschedule or leave
+    # reschedule, park or leave
     insert = None
     scheduled = 0
+    parked = 0
     if record.active or tokens < burst:
-        insert = Insert(queue, reschedule_target(next_eligible, slot), 0)
         scheduled = 1
+        if parks(next_eligible, slot):
+            parked = 1
+        else:
+            insert = Insert(queue, reschedule_target(next_eligible, slot), 0)
 
     record = replace(record, interval=interval, next_eligible=next_eligible,
-                     tokens=tokens, scheduled=scheduled)
+                     tokens=tokens, scheduled=scheduled, parked=parked)
     return Visit(record, eligible, request, insert)
+
+
+def wake_due(record: Record, slot: int) -> bool:
+    """Whether the sweep raises a wake candidate for a record read at N.
+
+    The record must be scheduled and parked, and its target at most
+    WAKE_SLOTS after N. A target that has passed counts, back to 8,192 slots
+    before N.
+    """
+    return (bool(record.scheduled) and bool(record.parked)
+            and target_ahead(record.next_eligible, slot) <= WAKE_SLOTS)
+
+
+def sweep_raises(word: int, slot: int) -> bool:
+    """Whether a peek of a stored word raises a wake candidate at N. A word
+    with bad parity is raised whatever it holds, so that its wake repairs
+    it."""
+    record, good = unpack(word, slot)
+    return not good or wake_due(record, slot)
+
+
+def wake_record(record: Record, queue: int, slot: int) -> Optional[tuple[Record, Insert]]:
+    """Apply a wake at slot counter ``slot`` to a record that has been read.
+
+    A wake changes nothing, and writes nothing, unless the record is due to
+    wake. Otherwise P is cleared and the queue is inserted at its target, or
+    at the first insertable slot with its lateness if the target has passed.
+    No request, token, NE or AIMD change comes with it.
+    """
+    slot %= SLOT_MODULUS
+    if not wake_due(record, slot):
+        return None
+    insert = Insert(queue, reschedule_target(record.next_eligible, slot),
+                    wake_lateness(record.next_eligible, slot))
+    return replace(record, parked=0), insert
 
 
 # ----------------------------------------------------------------------------
@@ -482,6 +551,20 @@ class CcuModel:
       ``visit_record`` on a copy of the record gives both outcomes.
     * A return and an enqueue event of one queue. They write disjoint fields,
       so either order gives the same record.
+    * The slot of a wake. The sweep reads each word in the state banks' idle
+      cycles, so a parked queue is woken at some slot from its target less
+      WAKE_SLOTS on, typically well before its target, and late if the banks
+      stay busy. ``SlotWheel`` wakes at exactly target less WAKE_SLOTS.
+    * A wake and an intake operation of one queue, as for a visit. A wake
+      writes only P, so either order gives the same record.
+
+    AIMD runs once per visit. A queue whose interval exceeds PARK_SLOTS is
+    parked between its visits and is not visited in between, so it takes one
+    AIMD step per interval, whatever the interval.
+
+    An operation other than a visit that reads bad parity parks the queue
+    (``recover``) and inserts nothing, so that a flipped bit, P included,
+    never loses or doubles a queue.
     * The lane of a request or a config response. Only the order of
       responses is fixed.
     * Whether a register write reaches an operation already in flight. An
@@ -512,11 +595,14 @@ class CcuModel:
         self.banks[bank_of(queue)][word_of(queue)] ^= mask
 
     def read_record(self, queue: int) -> Record:
+        return self.read_checked(queue)[0]
+
+    def read_checked(self, queue: int) -> tuple[Record, bool]:
         record, good = unpack(self.stored_word(queue), self.registers.slot_now)
         if not good:
             self.registers.count("parity")
             self.registers.parity_err = 1
-        return record
+        return record, good
 
     def write_record(self, queue: int, record: Record) -> None:
         self.banks[bank_of(queue)][word_of(queue)] = pack(record)
@@ -545,10 +631,13 @@ class CcuModel:
                         registers.ts_running):
                 registers.count("stale")
                 return None
-            record = self.read_record(queue)
+            record, good = self.read_checked(queue)
             average = ewma(record.average, latency_sample(send, arrival),
                            registers.weight(queue_class(queue)))
-            self.write_record(queue, replace(record, average=average))
+            record = replace(record, average=average)
+            if not good:
+                record = recover(record, registers.slot_now)
+            self.write_record(queue, record)
 
         return None
 
@@ -556,7 +645,8 @@ class CcuModel:
         """Take one enqueue event at slot counter ``registers.slot_now``.
 
         A mark-active event of an unscheduled queue returns the activation
-        insert, which goes to the first insertable slot with lateness 0.
+        insert, which goes to the first insertable slot with lateness 0. One
+        that reads bad parity inserts nothing and parks the queue instead.
         """
         kind = field(word, 31, 30)
         queue = field(word, 11, 0)
@@ -564,16 +654,21 @@ class CcuModel:
             self.registers.count("enq_drop")
             return None
 
-        record = self.read_record(queue)
+        record, good = self.read_checked(queue)
         insert = None
         if kind == ENQ_IDLE:
             record = replace(record, active=0)
+        elif not good:
+            record = replace(record, active=1, scheduled=1)
         elif record.scheduled:
             record = replace(record, active=1)
         else:
             slot16 = (self.registers.slot_now % SLOT_MODULUS) << 4
-            record = replace(record, active=1, scheduled=1, next_eligible=slot16)
+            record = replace(record, active=1, scheduled=1, next_eligible=slot16,
+                             parked=0)
             insert = Insert(queue, FIRST_INSERTABLE, 0)
+        if not good:
+            record = recover(record, self.registers.slot_now)
         self.write_record(queue, record)
         return insert
 
@@ -584,6 +679,21 @@ class CcuModel:
                               queue, slot, late)
         self.write_record(queue, result.record)
         return result
+
+    def wake(self, queue: int, slot: int) -> Optional[Insert]:
+        """Wake a parked queue at slot counter ``slot``; None if the wake
+        inserts nothing. A wake that reads bad parity parks the queue again
+        with a far target."""
+        record, good = self.read_checked(queue)
+        if not good:
+            self.write_record(queue, recover(record, slot))
+            return None
+        result = wake_record(record, queue, slot)
+        if result is None:
+            return None
+        record, insert = result
+        self.write_record(queue, record)
+        return insert
 
     def defer(self, queue: int, late: int) -> Insert:
         """A release that got no bank in time. The record is untouched."""
@@ -602,6 +712,8 @@ class SlotWheel:
     window of the RTL, whose exact place depends on SLOT_CYCLES and
     pipeline depth. Entries are released in entry order. An insert that finds
     no free entry waits and is retried at the next slot, ahead of new ones.
+    A parked queue is woken when N reaches its target less WAKE_SLOTS, ahead
+    of the visits of that slot.
     """
 
     def __init__(self, model: CcuModel, lead: int = 3) -> None:
@@ -612,6 +724,7 @@ class SlotWheel:
         self.free = list(range(WHEEL_SLOTS))
         self.placed: dict[int, int] = {}
         self.waiting: list[Insert] = []
+        self.parked: dict[int, list[int]] = {}
 
     def _distance(self, position: int) -> int:
         return (position - self.slot) % WHEEL_SLOTS or WHEEL_SLOTS
@@ -657,11 +770,19 @@ class SlotWheel:
         for request in waiting:
             self.insert(request)
 
+        for queue in self.parked.pop(self.slot, []):
+            insert = self.model.wake(queue, self.slot)
+            if insert is not None:
+                self.insert(insert)
+
         visits = []
         for queue, carried in released:
             due = self.placed.pop(queue)
             result = self.model.visit(queue, self.slot, lateness(self.slot, due, carried))
             if result.insert is not None:
                 self.insert(result.insert)
+            elif result.record.parked:
+                wake = (due_slot(result.record.next_eligible) - WAKE_SLOTS) % SLOT_MODULUS
+                self.parked.setdefault(wake, []).append(queue)
             visits.append(result)
         return visits

@@ -164,6 +164,7 @@ module ccu
   logic [REQUESTORS-1:0]        sel_valid;
   logic [REQUESTORS-1:0][3:0]   sel_bank;
   record_t [REQUESTORS-1:0]     rd_record;
+  logic [REQUESTORS-1:0]        rd_bad;
   logic [REQUESTORS-1:0]        wr_valid;
   logic [REQUESTORS-1:0][3:0]   wr_bank;
   logic [REQUESTORS-1:0][7:0]   wr_word;
@@ -181,6 +182,7 @@ module ccu
   logic [LANES-1:0][WINDOW-1:0][3:0]        wh_bank;
   logic [LANES-1:0][WINDOW-1:0][3:0]        wh_late;
   logic [LANES-1:0][WINDOW-1:0][WINDOW-1:0] wh_older;
+  logic [LANES-1:0][WINDOW-1:0]             wh_wake;
   logic [LANES-1:0][WINDOW-1:0]             wh_grant;
 
   // ==========================================================================
@@ -226,6 +228,7 @@ module ccu
       .sel_valid       (sel_valid[i]),
       .sel_bank        (sel_bank[i]),
       .rd_record       (rd_record[i]),
+      .rd_bad          (rd_bad[i]),
       .wr_valid        (wr_valid[i]),
       .wr_bank         (wr_bank[i]),
       .wr_word         (wr_word[i]),
@@ -254,6 +257,12 @@ module ccu
   logic [LANES-1:0][31:0]  push_data;
   logic [LANES-1:0]        entry_free;
   logic [LANES-1:0]        defer_event;
+  logic                    wake_valid;
+  logic                    wake_urgent;
+  logic [11:0]             wake_queue;
+  logic [SLOT_W-1:0]       wake_target;
+  logic [LANES-1:0]        wake_ready;
+  logic [LANES-1:0]        wake_take;
 
   ccu_wheel #(
     .LANES (LANES)
@@ -292,11 +301,17 @@ module ccu
       .ins_valid   (ins_valid[l]),
       .ins_entry   (ins_entry[l]),
       .ins_ready   (ins_ready[l]),
+      .wake_queue  (wake_queue),
+      .wake_target (wake_target),
+      .wake_urgent (wake_urgent),
+      .wake_ready  (wake_ready[l]),
+      .wake_take   (wake_take[l]),
       .alloc_req   (wh_req[l]),
       .alloc_queue (wh_queue[l]),
       .alloc_bank  (wh_bank[l]),
       .alloc_late  (wh_late[l]),
       .alloc_older (wh_older[l]),
+      .alloc_wake  (wh_wake[l]),
       .alloc_grant (wh_grant[l]),
       .rd_valid    (rd_valid[R]),
       .rd_bank     (rd_bank[R]),
@@ -304,6 +319,7 @@ module ccu
       .sel_valid   (sel_valid[R]),
       .sel_bank    (sel_bank[R]),
       .rd_record   (rd_record[R]),
+      .rd_bad      (rd_bad[R]),
       .wr_valid    (wr_valid[R]),
       .wr_bank     (wr_bank[R]),
       .wr_word     (wr_word[R]),
@@ -322,8 +338,15 @@ module ccu
   end
 
   // ==========================================================================
-  // Bank allocator and bank array
+  // Bank allocator, bank array and wakes
   // ==========================================================================
+  logic [BANKS-1:0]             candidate_valid;
+  logic [BANKS-1:0][7:0]        candidate_word;
+  logic [BANKS-1:0][SLOT_W-1:0] candidate_target;
+  logic                         candidate_taken;
+  logic [3:0]                   candidate_bank;
+  logic [BANKS-1:0]             sweep_want;
+
   ccu_bank_alloc #(
     .LANES (LANES)
   ) u_bank_alloc (
@@ -340,7 +363,9 @@ module ccu
     .wh_bank    (wh_bank),
     .wh_late    (wh_late),
     .wh_older   (wh_older),
-    .wh_grant   (wh_grant)
+    .wh_wake    (wh_wake),
+    .wh_grant   (wh_grant),
+    .sweep_want (sweep_want)
   );
 
   ccu_bank_array #(
@@ -361,7 +386,32 @@ module ccu
     .sel_valid     (sel_valid),
     .sel_bank      (sel_bank),
     .rd_record     (rd_record),
-    .parity_events (ev_parity)
+    .rd_bad        (rd_bad),
+    .parity_events (ev_parity),
+    .wake_valid    (candidate_valid),
+    .wake_word     (candidate_word),
+    .wake_target   (candidate_target),
+    .wake_taken    (candidate_taken),
+    .wake_bank     (candidate_bank),
+    .sweep_want    (sweep_want)
+  );
+
+  ccu_wake_select #(
+    .LANES (LANES)
+  ) u_wake_select (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .candidate_valid  (candidate_valid),
+    .candidate_word   (candidate_word),
+    .candidate_target (candidate_target),
+    .candidate_taken  (candidate_taken),
+    .candidate_bank   (candidate_bank),
+    .wake_valid       (wake_valid),
+    .wake_urgent      (wake_urgent),
+    .wake_queue       (wake_queue),
+    .wake_target      (wake_target),
+    .wake_ready       (wake_ready),
+    .wake_take        (wake_take)
   );
 
   // ==========================================================================

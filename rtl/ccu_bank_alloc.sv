@@ -21,7 +21,10 @@ module ccu_bank_alloc
   input  logic [LANES-1:0][WINDOW-1:0][3:0]               wh_bank,
   input  logic [LANES-1:0][WINDOW-1:0][3:0]               wh_late,
   input  logic [LANES-1:0][WINDOW-1:0][WINDOW-1:0]        wh_older,
-  output logic [LANES-1:0][WINDOW-1:0]                    wh_grant
+  input  logic [LANES-1:0][WINDOW-1:0]                    wh_wake,
+  output logic [LANES-1:0][WINDOW-1:0]                    wh_grant,
+
+  input  logic [BANKS-1:0]                                sweep_want
 );
 
   localparam int IN_FLIGHT = INTAKE_D;
@@ -42,15 +45,17 @@ module ccu_bank_alloc
   // Scoreboard
   // --------------------------------------------------------------------------
   // write_busy[b][k] marks a write into bank b k cycles ahead. Reads are
-  // never booked: a read takes the cycle right after its grant.
+  // never booked: a read takes the cycle right after its grant. peek_hold[b]
+  // keeps the next cycle of bank b free for its sweep.
   logic [BANKS-1:0][HORIZON:1] write_busy;
+  logic [BANKS-1:0]            peek_hold;
   logic [BANKS-1:0]            in_free;
   logic [BANKS-1:0]            wh_free;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      in_free[b] = !write_busy[b][1] && !write_busy[b][INTAKE_D + 1];
-      wh_free[b] = !write_busy[b][1];
+      in_free[b] = !write_busy[b][1] && !peek_hold[b] && !write_busy[b][INTAKE_D + 1];
+      wh_free[b] = !write_busy[b][1] && !peek_hold[b];
     end
   end
 
@@ -65,6 +70,24 @@ module ccu_bank_alloc
   // --------------------------------------------------------------------------
   // Holds and forward selects
   // --------------------------------------------------------------------------
+  // A wake is also held against the unwritten wheel ops of its queue. A
+  // window holds one wake at most, so one compare per lane serves it.
+  logic [LANES-1:0][11:0] wake_queue;
+  logic [LANES-1:0]       wake_busy;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      wake_queue[l] = '0;
+      for (int e = 0; e < WINDOW; e++)
+        wake_queue[l] = wake_queue[l] | ({12{wh_wake[l][e]}} & wh_queue[l][e]);
+      wake_busy[l] = 1'b0;
+      for (int m = 0; m < LANES; m++)
+        for (int d = 1; d <= WH_FLIGHT; d++)
+          if (wh_flight_valid[m][d] && wh_flight_queue[m][d] == wake_queue[l])
+            wake_busy[l] = 1'b1;
+    end
+  end
+
   logic [INTAKE_LANES-1:0][WINDOW-1:0]                  in_hold;
   logic [LANES-1:0][WINDOW-1:0]                         wh_hold;
   logic [INTAKE_LANES-1:0][WINDOW-1:0][FORWARD_SOURCES-1:0] entry_forward;
@@ -86,6 +109,8 @@ module ccu_bank_alloc
           for (int d = 1; d <= IN_FLIGHT; d++)
             if (in_flight_valid[m][d] && in_flight_queue[m][d] == wh_queue[l][e])
               wh_hold[l][e] = 1'b1;
+        if (wh_wake[l][e] && wake_busy[l])
+          wh_hold[l][e] = 1'b1;
       end
   end
 
@@ -247,6 +272,39 @@ module ccu_bank_alloc
           wh_granted_queue[l]            = wh_queue[l][e];
           wh_write_booked[wh_bank[l][e]] = 1'b1;
         end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweep cycles of busy banks
+  // --------------------------------------------------------------------------
+  // A bank accessed in SWEEP_BUSY_LIMIT cycles in a row, whose sweep wants
+  // to peek, gets a free cycle. It is booked two cycles ahead, where no
+  // write is booked and no read has been granted yet.
+  logic [BANKS-1:0]      bank_used;
+  logic [BANKS-1:0][4:0] busy_run;
+  logic [BANKS-1:0]      peek_book;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_used[b] = in_write_booked[b] || wh_write_booked[b] || write_busy[b][1];
+      peek_book[b] = busy_run[b] >= 5'(SWEEP_BUSY_LIMIT) && sweep_want[b] && !peek_hold[b]
+                     && !write_busy[b][2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_run  <= '0;
+      peek_hold <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (!bank_used[b])
+          busy_run[b] <= '0;
+        else if (busy_run[b] != 5'(SWEEP_BUSY_LIMIT))
+          busy_run[b] <= busy_run[b] + 5'd1;
+      end
+      peek_hold <= peek_book;
     end
   end
 

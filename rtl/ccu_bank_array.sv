@@ -6,28 +6,47 @@ module ccu_bank_array
 #(
   parameter int REQUESTORS = 4
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
-  input  logic [SLOT_W-1:0]           slot_now,
+  input  logic [SLOT_W-1:0]            slot_now,
 
-  input  logic                        sweep_valid,
-  input  logic [7:0]                  sweep_word,
+  input  logic                         sweep_valid,
+  input  logic [7:0]                   sweep_word,
 
-  input  logic [REQUESTORS-1:0]       rd_valid,
-  input  logic [REQUESTORS-1:0][3:0]  rd_bank,
-  input  logic [REQUESTORS-1:0][7:0]  rd_word,
+  input  logic [REQUESTORS-1:0]        rd_valid,
+  input  logic [REQUESTORS-1:0][3:0]   rd_bank,
+  input  logic [REQUESTORS-1:0][7:0]   rd_word,
 
-  input  logic [REQUESTORS-1:0]       wr_valid,
-  input  logic [REQUESTORS-1:0][3:0]  wr_bank,
-  input  logic [REQUESTORS-1:0][7:0]  wr_word,
-  input  logic [REQUESTORS-1:0][63:0] wr_data,
+  input  logic [REQUESTORS-1:0]        wr_valid,
+  input  logic [REQUESTORS-1:0][3:0]   wr_bank,
+  input  logic [REQUESTORS-1:0][7:0]   wr_word,
+  input  logic [REQUESTORS-1:0][63:0]  wr_data,
 
-  input  logic [REQUESTORS-1:0]       sel_valid,
-  input  logic [REQUESTORS-1:0][3:0]  sel_bank,
-  output record_t [REQUESTORS-1:0]    rd_record,
-  output logic [2:0]                  parity_events
+  input  logic [REQUESTORS-1:0]        sel_valid,
+  input  logic [REQUESTORS-1:0][3:0]   sel_bank,
+  output record_t [REQUESTORS-1:0]     rd_record,
+  output logic [REQUESTORS-1:0]        rd_bad,
+  output logic [2:0]                   parity_events,
+
+  output logic [BANKS-1:0]             wake_valid,
+  output logic [BANKS-1:0][7:0]        wake_word,
+  output logic [BANKS-1:0][SLOT_W-1:0] wake_target,
+  input  logic                         wake_taken,
+  input  logic [3:0]                   wake_bank,
+  output logic [BANKS-1:0]             sweep_want
 );
+
+  // --------------------------------------------------------------------------
+  // Slot group for the sweeps
+  // --------------------------------------------------------------------------
+  // The sweeps compare in groups of 16 slots against the group of N, taken
+  // from a register a cycle late. N only grows, so a late N can only delay
+  // a wake.
+  logic [9:0] slot_group;
+
+  always_ff @(posedge clk)
+    slot_group <= slot_now[SLOT_W-1:4];
 
   // --------------------------------------------------------------------------
   // Bank ports
@@ -40,19 +59,25 @@ module ccu_bank_array
       .BANK       (b),
       .REQUESTORS (REQUESTORS)
     ) u_port (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .sweep_valid  (sweep_valid),
-      .sweep_word   (sweep_word),
-      .rd_valid     (rd_valid),
-      .rd_bank      (rd_bank),
-      .rd_word      (rd_word),
-      .wr_valid     (wr_valid),
-      .wr_bank      (wr_bank),
-      .wr_word      (wr_word),
-      .wr_data      (wr_data),
-      .rd_data      (bank_data[b]),
-      .rd_parity_ok (bank_parity_ok[b])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .sweep_valid        (sweep_valid),
+      .sweep_word         (sweep_word),
+      .rd_valid           (rd_valid),
+      .rd_bank            (rd_bank),
+      .rd_word            (rd_word),
+      .wr_valid           (wr_valid),
+      .wr_bank            (wr_bank),
+      .wr_word            (wr_word),
+      .wr_data            (wr_data),
+      .rd_data            (bank_data[b]),
+      .rd_parity_ok       (bank_parity_ok[b]),
+      .slot_group         (slot_group),
+      .wake_valid         (wake_valid[b]),
+      .wake_word          (wake_word[b]),
+      .wake_target        (wake_target[b]),
+      .wake_taken         (wake_taken && wake_bank == 4'(b)),
+      .sweep_want         (sweep_want[b])
     );
   end
 
@@ -66,9 +91,9 @@ module ccu_bank_array
 
   // A record with bad parity is replaced by the default record. Only the
   // active and scheduled flags survive, by vote of their copies. NE is put
-  // four slots behind the slot counter so that the next visit is eligible
-  // even if the counter moved since the grant; NE = 0 would hop for up to a
-  // wheel period.
+  // four slots behind the slot counter so that a visit stays eligible even
+  // if the counter moved since the grant. rd_bad tells the requestor, since
+  // every kind other than a visit parks the queue instead.
   logic [SLOT_W-1:0] recovery_slot;
 
   assign recovery_slot = slot_now - SLOT_W'(4);
@@ -99,6 +124,8 @@ module ccu_bank_array
     else
       rd_error <= sel_valid & ~selected_ok;
   end
+
+  assign rd_bad = rd_error;
 
   // --------------------------------------------------------------------------
   // Parity events

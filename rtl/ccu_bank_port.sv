@@ -12,6 +12,7 @@ module ccu_bank_port
 
   input  logic                        sweep_valid,
   input  logic [7:0]                  sweep_word,
+  input  logic [9:0]                  slot_group,
 
   input  logic [REQUESTORS-1:0]       rd_valid,
   input  logic [REQUESTORS-1:0][3:0]  rd_bank,
@@ -23,7 +24,13 @@ module ccu_bank_port
   input  logic [REQUESTORS-1:0][63:0] wr_data,
 
   output logic [63:0]                 rd_data,
-  output logic                        rd_parity_ok
+  output logic                        rd_parity_ok,
+
+  output logic                        wake_valid,
+  output logic [7:0]                  wake_word,
+  output logic [SLOT_W-1:0]           wake_target,
+  input  logic                        wake_taken,
+  output logic                        sweep_want
 );
 
   // --------------------------------------------------------------------------
@@ -53,10 +60,47 @@ module ccu_bank_port
   end
 
   // --------------------------------------------------------------------------
+  // Park sweep
+  // --------------------------------------------------------------------------
+  logic       peek_want;
+  logic [7:0] peek_word_next;
+  logic       peek_go;
+  logic       peek_capture;
+  logic       park_written;
+
+  ccu_park_sweep u_sweep (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .run          (!sweep_valid),
+    .slot_group   (slot_group),
+    .park_written (park_written),
+    .peek_want    (peek_want),
+    .peek_word    (peek_word_next),
+    .peek_go      (peek_go),
+    .peek_capture (peek_capture),
+    .peek_data    (rd_data),
+    .peek_ok      (rd_parity_ok),
+    .wake_valid   (wake_valid),
+    .wake_word    (wake_word),
+    .wake_target  (wake_target),
+    .wake_taken   (wake_taken)
+  );
+
+  // The allocator learns a cycle late that the sweep wants a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sweep_want <= 1'b0;
+    else
+      sweep_want <= peek_want;
+  end
+
+  // --------------------------------------------------------------------------
   // Write register
   // --------------------------------------------------------------------------
+  // held_word holds the word of the pending write, and otherwise the word of
+  // the next peek, so that a peek adds no third address to the macro.
   logic        write_pending;
-  logic [7:0]  write_word;
+  logic [7:0]  held_word;
   logic [63:0] write_data;
 
   always_ff @(posedge clk) begin
@@ -67,13 +111,19 @@ module ccu_bank_port
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_valid) begin
-      write_word <= sweep_word;
+    if (sweep_valid)
+      held_word <= sweep_word;
+    else if (write_in)
+      held_word <= write_word_in;
+    else
+      held_word <= peek_word_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_valid)
       write_data <= default_record();
-    end else if (write_in) begin
-      write_word <= write_word_in;
+    else if (write_in)
       write_data <= write_data_in;
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -84,14 +134,17 @@ module ccu_bank_port
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
 
-  // The allocator never grants a read into a cycle that holds a write, so
-  // the write simply takes the address when it is pending.
-  assign macro_ce   = write_pending || read_now;
-  assign macro_addr = write_pending ? write_word : read_word;
+  // The allocator never grants a read into a cycle that holds a write, and
+  // a pending write keeps its address if one ever does. A peek takes the
+  // cycles that neither uses.
+  assign peek_go    = peek_want && !write_pending && !read_now;
+  assign macro_ce   = write_pending || read_now || peek_want;
+  assign macro_addr = (read_now && !write_pending) ? read_word : held_word;
 
   // Parity is formed here, after the write register, because the requestors'
   // write data leaves their result registers late and crosses the die.
-  assign macro_wdata = {^write_data[62:0], write_data[62:0]};
+  assign macro_wdata  = {^write_data[62:0], write_data[62:0]};
+  assign park_written = write_pending && write_data[62];
 
   ccu_state_bank u_bank (
     .clk   (clk),
@@ -114,8 +167,10 @@ module ccu_bank_port
       read_pending <= read_now && !write_pending;
   end
 
+  // A peek shares the read register. Read data is selected in the cycle
+  // after it lands, before a peek that follows it can land.
   always_ff @(posedge clk) begin
-    if (read_pending) begin
+    if (read_pending || peek_capture) begin
       rd_data      <= macro_rdata;
       rd_parity_ok <= ~^macro_rdata;
     end

@@ -36,6 +36,7 @@ module ccu_intake_lane
   output logic                                 sel_valid,
   output logic [3:0]                           sel_bank,
   input  record_t                              rd_record,
+  input  logic                                 rd_bad,
   output logic                                 wr_valid,
   output logic [3:0]                           wr_bank,
   output logic [7:0]                           wr_word,
@@ -227,7 +228,6 @@ module ccu_intake_lane
     activation = 1'b0;
 
     updated           = rd_record;
-    updated.zero      = 1'b0;
     updated.parity    = 1'b0;
     updated.average   = base.average;
     updated.next_elig = base.next_elig;
@@ -242,6 +242,7 @@ module ccu_intake_lane
         updated.active = 3'b111;
         if (!base.scheduled) begin
           updated.scheduled = 3'b111;
+          updated.parked    = 1'b0;
           updated.next_elig = {slot_now, 4'b0000};
           activation        = 1'b1;
         end
@@ -251,6 +252,17 @@ module ccu_intake_lane
       end
       default: ;
     endcase
+
+    // A record read with bad parity may belong to a parked queue or to one
+    // in the wheel. Parking it with a far target is safe in both cases: a
+    // wheel entry parks at its visit, and the sweep wakes a parked queue.
+    if (rd_bad) begin
+      updated.parked    = 1'b1;
+      updated.next_elig = {slot_now + SLOT_W'(RECOVER_SLOTS), 4'b0000};
+      activation        = 1'b0;
+      if (op_now.kind == OP_ACTIVE)
+        updated.scheduled = 3'b111;
+    end
   end
 
   // --------------------------------------------------------------------------

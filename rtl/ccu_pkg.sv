@@ -29,13 +29,18 @@ package ccu_pkg;
   localparam int FORWARD_SOURCES   = INTAKE_LANES * FORWARD_DEPTH;
   localparam int ACT_FIFO_DEPTH    = 4;
   localparam int INSERT_FIFO_DEPTH = 12;
+  localparam int PARK_SLOTS        = 1023;
+  localparam int WAKE_SLOTS        = 512;
+  localparam int RECOVER_SLOTS     = 1536;
+  localparam int SWEEP_BUSY_LIMIT  = 16;
+  localparam int WAKE_URGENT       = 16;
 
   // --------------------------------------------------------------------------
   // State record
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic        parity;
-    logic        zero;
+    logic        parked;
     logic [2:0]  scheduled;
     logic [2:0]  active;
     logic [5:0]  tokens;
