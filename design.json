@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=config",
@@ -67,7 +67,8 @@
       "+test=incast +seed=13",
       "+test=stalls +seed=17",
       "+test=fullwheel",
-      "+test=fastqueue"
+      "+test=fastqueue",
+      "+test=parking +seed=19"
     ],
     "timescale": "1ns/1ps"
   },

@@ -129,6 +129,7 @@ module ccu_tb;
   // Config responses
   response_t  expect_q [$];
   bit [15:0]  reply_value [int];
+  longint     reply_sent [int];
   int         next_tag;
   int         config_queued;
   bit [15:0]  shadow [0:127];
@@ -151,12 +152,34 @@ module ccu_tb;
   bit         watch [QUEUES];
   longint     request_log [int][$];
   int         count_log [int][$];
+  int         late_log [int][$];
 
   longint     requests_seen;
   longint     responses_seen;
   int         late_seen;
   int         late_histogram [16];
   int         idle_grace = 160;
+
+  // Schedule of queues with a fixed interval, from a reference request on
+  bit         track [QUEUES];
+  bit         track_gaps [QUEUES];
+  int         track_interval [QUEUES];
+  int         track_skip [QUEUES];
+  longint     track_ref [QUEUES];
+  longint     track_step [QUEUES];
+  int         track_cycles = 2;
+  int         track_early = 6;
+  int         track_slack = 12;
+  longint     track_stall;
+  longint     track_miss = 64;
+  int         track_requests;
+  int         track_late;
+  int         track_late_worst;
+  int         track_worst;
+  int         track_first = 1 << 30;
+  int         track_excess;
+  int         track_overdue;
+  bit         track_quiet;
 
   // Request port behaviour
   int         ready_mode [LANES];
@@ -350,7 +373,10 @@ module ccu_tb;
       if (watch[queue]) begin
         request_log[queue].push_back(cycle);
         count_log[queue].push_back(count);
+        late_log[queue].push_back(late);
       end
+      if (track[queue])
+        track_request(queue, late);
     end else if (word[31:30] == 2'b10) begin
       response_t e;
       responses_seen++;
@@ -366,6 +392,7 @@ module ccu_tb;
         fail($sformatf("lane %0d response for 0x%03h: value 0x%04h, expected 0x%04h",
                        lane, e.addr, word[15:0], e.value));
       reply_value[e.tag] = word[15:0];
+      reply_sent[e.tag] = e.sent;
     end else begin
       fail($sformatf("lane %0d word 0x%08h has type %0b", lane, word, word[31:30]));
     end
@@ -396,7 +423,9 @@ module ccu_tb;
       for (int l = 0; l < 2; l++) begin
         while (send_q[l].size() < 3) begin
           bit [11:0] q;
-          q = (return_bank >= 0) ? random_queue_in_bank(return_bank) : 12'($urandom);
+          do
+            q = (return_bank >= 0) ? random_queue_in_bank(return_bank) : 12'($urandom);
+          while (track[q] && track_quiet);
           send_q[l].push_back(latency_item(q, $urandom_range(return_delay_max, return_delay_min)));
         end
       end
@@ -435,6 +464,8 @@ module ccu_tb;
     top_up();
     if (live_bound > 0 && cycle % 256 == 0)
       check_liveness();
+    if (cycle % 256 == 128)
+      check_tracked();
   endtask
 
   task automatic check_reset_state();
@@ -684,6 +715,107 @@ module ccu_tb;
   endfunction
 
   // ==========================================================================
+  // Request schedule of a queue with a fixed interval
+  // ==========================================================================
+  // NE grows by exactly the interval at each eligible visit, however late the
+  // visit was, so request k after the reference is due in the slot
+  // ceil(k * I / 16) slots after it. A request is never early. It may trail
+  // that slot by the lateness it reports, by track_slack cycles (insert search
+  // and the wheel lanes) and by any time the slot counter stood still. At
+  // lateness 15 the delay is not bounded by the word.
+  function automatic longint track_due(bit [11:0] queue, longint step);
+    return track_ref[queue] + longint'(track_cycles) * ((step * track_interval[queue] + 15) / 16);
+  endfunction
+
+  function automatic void track_start(bit [11:0] queue, int interval, int skip, bit gaps);
+    track[queue] = 1'b1;
+    track_gaps[queue] = gaps;
+    track_interval[queue] = interval;
+    track_skip[queue] = skip;
+    track_ref[queue] = -1;
+    track_step[queue] = 0;
+  endfunction
+
+  function automatic void track_request(bit [11:0] queue, int late);
+    longint step;
+    longint due;
+    longint delay;
+    if (track_skip[queue] > 0) begin
+      track_skip[queue]--;
+      return;
+    end
+    if (track_ref[queue] < 0) begin
+      track_ref[queue] = cycle;
+      track_step[queue] = 0;
+      return;
+    end
+
+    // Idle time may leave visits without a request; the nearest due slot is taken then
+    step = track_step[queue] + 1;
+    if (track_gaps[queue]) begin
+      longint span;
+      span = longint'(track_cycles) * track_interval[queue];
+      step = ((cycle - track_ref[queue]) * 16 + span / 2) / span;
+      if (step <= track_step[queue]) begin
+        fail($sformatf("queue %0d (interval 0x%04h): second request within one interval, %0d cycles after the reference",
+                       queue, track_interval[queue], cycle - track_ref[queue]));
+        step = track_step[queue] + 1;
+      end
+    end
+    track_step[queue] = step;
+    due = track_due(queue, step);
+    delay = cycle - due;
+    track_requests++;
+    if (late > 0)
+      track_late++;
+    if (late > track_late_worst)
+      track_late_worst = late;
+    if (delay > track_worst)
+      track_worst = delay;
+    if (delay < track_first)
+      track_first = delay;
+    if (late < 15 && delay - longint'(track_cycles) * late > track_excess)
+      track_excess = delay - longint'(track_cycles) * late;
+    if (delay < -track_early)
+      fail($sformatf("queue %0d (interval 0x%04h): request %0d is %0d cycles early",
+                     queue, track_interval[queue], step, -delay));
+    else if (late < 15 && delay > longint'(track_cycles) * late + track_slack + track_stall)
+      fail($sformatf("queue %0d (interval 0x%04h): request %0d is %0d cycles late and reports lateness %0d",
+                     queue, track_interval[queue], step, delay, late));
+  endfunction
+
+  // A due request that never came
+  function automatic void check_tracked();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (track[q] && !track_gaps[q] && track_ref[q] >= 0 && active[q]) begin
+        longint due;
+        due = track_due(12'(q), track_step[q] + 1);
+        if (cycle > due + track_miss + track_stall) begin
+          if (track_overdue < 5)
+            fail($sformatf("queue %0d (interval 0x%04h): request %0d due at cycle %0d has not come",
+                           q, track_interval[q], track_step[q] + 1, due));
+          track_overdue++;
+          track_step[q]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void track_stop();
+    $display("INFO tracked: %0d requests, %0d with lateness, delay %0d to %0d cycles, %0d beyond lateness, slot counter stood %0d cycles",
+             track_requests, track_late, track_first, track_worst, track_excess, track_stall);
+    for (int q = 0; q < QUEUES; q++)
+      track[q] = 1'b0;
+    track_requests = 0;
+    track_late = 0;
+    track_late_worst = 0;
+    track_worst = 0;
+    track_first = 1 << 30;
+    track_excess = 0;
+    track_stall = 0;
+  endfunction
+
+  // ==========================================================================
   // Helpers for the tests
   // ==========================================================================
   task automatic wait_cycles(int n);
@@ -892,36 +1024,25 @@ module ccu_tb;
     return real'(events) / real'(cycles);
   endfunction
 
-  // Ideal request slots of an always-active queue, visited on time from its second request
-  // Hops report the visits that issue nothing; their slot counter value is free, so each adds slack
+  // Ideal request slots of an always-active queue, visited on time from its second request.
+  // A queue whose target lies more than 1,023 slots ahead is parked and woken for that
+  // target, so every visit is eligible and no hop is modelled.
   function automatic void predict_spacing(bit [11:0] queue, bit [15:0] average, int c, int slot0, int visits,
-                                          ref int slots [$], ref int hops [$]);
-    int hop_count;
+                                          ref int slots [$]);
     bit [17:0] next_elig;
     bit [15:0] interval;
     int n;
     interval = DEFAULT_INTERVAL;
     next_elig = 18'(slot0) << 4;
     n = slot0;
-    hop_count = 0;
     slots.delete();
-    hops.delete();
-    for (int v = 0; slots.size() < visits && v < 4 * visits + 16; v++) begin
-      int target;
-      if (ring_diff(next_elig, n << 4, 18) <= 0) begin
-        slots.push_back(n);
-        hops.push_back(hop_count);
-        next_elig = next_elig + 18'(interval);
-      end else begin
-        hop_count++;
-      end
+    for (int v = 0; v < visits; v++) begin
+      slots.push_back(n);
+      next_elig = next_elig + 18'(interval);
       interval = aimd(interval, average, shadow[8 * c + F_TARGET], 8'(shadow[8 * c + F_ADD_STEP]),
                       8'(shadow[8 * c + F_DEC_GAIN]), shadow[8 * c + F_IMIN], shadow[8 * c + F_IMAX],
                       dither(14'(n), queue));
-      target = (int'(next_elig) + 15) >> 4;
-      if (ring_diff(target, n, 14) > 1023)
-        target = n + 1023;
-      n = target;
+      n = (int'(next_elig) + 15) >> 4;
     end
   endfunction
 
@@ -931,6 +1052,9 @@ module ccu_tb;
   task automatic test_workload();
     int queues [$];
     int extra [$];
+    int slow [$];
+    int slot0;
+    int slot1;
     longint start;
     longint returns0;
     longint requests0;
@@ -939,15 +1063,27 @@ module ccu_tb;
     int warm = 3000;
     int window = 4000;
 
-    // 1,024 queues at 192 slots offer 2.7 releases per cycle at the reset SLOT_CYCLES of 2
+    // 1,024 queues at 192 slots offer 2.7 releases per cycle at the reset
+    // SLOT_CYCLES of 2. Eight queues of class 7 at 1,250 slots are parked
+    // between visits and must still be woken under that load.
     full_reset();
     set_all_classes(F_IMIN, 16'h0C00);
     set_all_classes(F_IMAX, 16'h0C00);
+    set_class(7, F_IMIN, 16'h4E20);
+    set_class(7, F_IMAX, 16'h4E20);
 
-    for (int k = 0; k < 1024; k++)
-      queues.push_back(spread_queue(k));
-    for (int k = 1024; k < 1056; k++)
-      extra.push_back(spread_queue(k));
+    for (int k = 0; queues.size() + extra.size() < 1056; k++) begin
+      if (spread_queue(k) % 8 == 7)
+        continue;
+      if (queues.size() < 1024)
+        queues.push_back(spread_queue(k));
+      else
+        extra.push_back(spread_queue(k));
+    end
+    for (int k = 0; k < 8; k++)
+      slow.push_back(fresh_queue(7, 2 * k));
+    read_slot(slot0);
+    mark_active(slow);
     mark_active(queues);
 
     // Full load on both interfaces, with enqueue events on a side set
@@ -977,6 +1113,16 @@ module ccu_tb;
     if (requests_rate < 1.8)
       fail($sformatf("requests per cycle %0.3f below 1.8", requests_rate));
 
+    // One request per 1,250 slots of the slot counter, which stands at times under this load
+    read_slot(slot1);
+    foreach (slow[i]) begin
+      int expected;
+      expected = ring_diff(slot1, slot0, 14) / 1250;
+      if (request_count[slow[i]] < expected)
+        fail($sformatf("parked queue %0d at 1,250 slots: %0d requests in %0d slots under full load, expected %0d",
+                       slow[i], request_count[slow[i]], ring_diff(slot1, slot0, 14), expected + 1));
+    end
+
     // Drain and quiesce
     return_traffic = 1'b0;
     enq_traffic = 1'b0;
@@ -985,6 +1131,7 @@ module ccu_tb;
     live_bound = 0;
     mark_idle(queues);
     mark_idle(extra);
+    mark_idle(slow);
     wait_cycles(400);
     check_counters_quiet();
   endtask
@@ -1532,7 +1679,6 @@ module ccu_tb;
     int probes [8];
     int list [$];
     int slots [$];
-    int hops [$];
     int waited;
 
     full_reset();
@@ -1601,8 +1747,8 @@ module ccu_tb;
     for (int c = 0; c < 6; c++) begin
       int visits;
       visits = c == 3 ? 2 : (c == 4 ? 7 : 24);
-      predict_spacing(12'(probes[c]), avg_model[probes[c]], c, 0, visits + 1, slots, hops);
-      check_against_prediction(probes[c], c, slots, hops, visits);
+      predict_spacing(12'(probes[c]), avg_model[probes[c]], c, 0, visits + 1, slots);
+      check_against_prediction(probes[c], c, slots, visits);
     end
     mark_idle(list);
     wait_cycles(200);
@@ -1620,7 +1766,7 @@ module ccu_tb;
   endtask
 
   // Predicted and seen request times, both taken from the second request
-  task automatic check_against_prediction(int queue, int c, ref int slots [$], ref int hops [$], input int visits);
+  task automatic check_against_prediction(int queue, int c, ref int slots [$], input int visits);
     int n;
     n = request_log[queue].size();
     if (n < visits + 1) begin
@@ -1633,7 +1779,7 @@ module ccu_tb;
       int tolerance;
       seen = request_log[queue][k] - request_log[queue][1];
       predicted = slots[k] - slots[1];
-      tolerance = 4 + k / 4 + 24 * (hops[k] - hops[1]);
+      tolerance = 4 + k / 4;
       if (seen < predicted - tolerance || seen > predicted + tolerance) begin
         fail($sformatf("class %0d queue %0d: request %0d at %0d cycles after the second, the rate law gives %0d slots",
                        c, queue, k, seen, predicted));
@@ -1779,8 +1925,15 @@ module ccu_tb;
     clear_stats();
     live_bound = 400;
     live_skip_bank = 5;
+    foreach (hot[i]) begin
+      watch[hot[i]] = 1'b1;
+      request_log[hot[i]].delete();
+      late_log[hot[i]].delete();
+    end
     for (int round = 0; round < 10; round++) begin
       int counts [$];
+      longint burst;
+      burst = cycle;
       return_bank = 5;
       return_traffic = 1'b1;
       wait_cycles(900);
@@ -1793,6 +1946,22 @@ module ccu_tb;
       foreach (hot[i])
         if (request_count[hot[i]] == counts[i])
           fail($sformatf("queue %0d of the busy bank: no request in the pause after burst %0d", hot[i], round));
+
+      // The release due in the burst was deferred at least once, 16 slots late
+      foreach (hot[i]) begin
+        int q;
+        q = hot[i];
+        foreach (request_log[q][k]) begin
+          if (request_log[q][k] >= burst + 100) begin
+            if (late_log[q][k] != 15)
+              fail($sformatf("queue %0d of the busy bank: first request after burst %0d reports lateness %0d, expected 15",
+                             q, round, late_log[q][k]));
+            break;
+          end
+        end
+        request_log[q].delete();
+        late_log[q].delete();
+      end
     end
     live_skip_bank = -1;
     wait_cycles(600);
@@ -1807,8 +1976,49 @@ module ccu_tb;
     if (deferred > 0 && hot_late == 0)
       fail($sformatf("%0d releases deferred, yet no request of the busy bank reports lateness", deferred));
     live_bound = 0;
+    incast_short_bursts(hot);
+    foreach (hot[i])
+      watch[hot[i]] = 1'b0;
     mark_idle(list);
     wait_cycles(300);
+  endtask
+
+  // Short bursts at two cycles per slot. A visit that waited less than 16
+  // cycles reports at most 7 slots of its own, so a request that reports 8
+  // or more had its release deferred at least once, and CNT_DEFER counts at
+  // least one deferral for each.
+  task automatic incast_short_bursts(int hot [$]);
+    bit [15:0] value;
+    int deferred_requests;
+
+    set_slot_cycles(2);
+    wait_cycles(600);
+    config_write(CNT_DEFER, 16'd0);
+    foreach (hot[i]) begin
+      request_log[hot[i]].delete();
+      late_log[hot[i]].delete();
+    end
+    for (int round = 0; round < 20; round++) begin
+      return_bank = 5;
+      return_traffic = 1'b1;
+      wait_cycles(12);
+      return_traffic = 1'b0;
+      return_bank = -1;
+      wait_cycles(288);
+    end
+    wait_returns_drained();
+    wait_cycles(200);
+    config_read(CNT_DEFER, value);
+    deferred_requests = 0;
+    foreach (hot[i])
+      foreach (late_log[hot[i]][k])
+        if (late_log[hot[i]][k] >= 8)
+          deferred_requests++;
+    $display("INFO incast: %0d requests of the busy bank report 8 or more after short bursts, CNT_DEFER %0d",
+             deferred_requests, value);
+    if (deferred_requests == 0 || value < deferred_requests)
+      fail($sformatf("CNT_DEFER %0d after short bursts, below the %0d requests that report a deferral",
+                     value, deferred_requests));
   endtask
 
   // ==========================================================================
@@ -2012,6 +2222,383 @@ module ccu_tb;
   endtask
 
   // ==========================================================================
+  // Test: parked queues
+  // ==========================================================================
+  // Queues whose targets lie more than 1,023 slots ahead leave the wheel
+  // between visits and are woken by the bank sweep. The phases run without a
+  // reset between them, so the slot counter and NE wrap on the way.
+  int used_queues [int];
+
+  function automatic int fresh_queue(int c, int bank);
+    int q;
+    do begin
+      q = {$urandom_range(511), 3'(c)};
+      if (bank >= 0)
+        q[7:4] = 4'(bank) ^ q[3:0] ^ q[11:8];
+    end while (used_queues.exists(q));
+    used_queues[q] = 1;
+    return q;
+  endfunction
+
+  task automatic wait_requests(int queues [$], int n, int limit);
+    int waited;
+    waited = 0;
+    foreach (queues[i]) begin
+      while (request_log[queues[i]].size() < n) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("queue %0d: %0d requests, %0d expected within %0d cycles",
+                         queues[i], request_log[queues[i]].size(), n, limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_parking();
+    full_reset();
+    parking_periods();
+    parking_idle();
+    parking_returns();
+    parking_contention();
+    parking_alone();
+  endtask
+
+  // Intervals on both sides of the parking distance of 1,023 slots, up to
+  // the largest
+  task automatic parking_periods();
+    bit [15:0] intervals [8] = '{16'h2588, 16'h3FF0, 16'h3FFC, 16'h4000, 16'h4010, 16'h5DC0, 16'hAAAB, 16'hFFFF};
+    int list [$];
+    longint start;
+
+    set_slot_cycles(1);
+    for (int c = 0; c < 8; c++) begin
+      set_class(c, F_IMIN, intervals[c]);
+      set_class(c, F_IMAX, intervals[c]);
+    end
+    for (int k = 0; k < 48; k++) begin
+      int q;
+      q = fresh_queue(k % 8, k % 16);
+      list.push_back(q);
+      track_start(12'(q), intervals[k % 8], 1, 1'b0);
+    end
+    track_cycles = 1;
+    track_early = 3;
+    track_slack = 4;
+    track_miss = 64;
+    mark_active(list);
+    start = cycle;
+    wait_cycles(3 * 4096 + 400);
+
+    // A quiet bank is swept every 256 cycles, so each wake comes before its
+    // target. At one cycle per slot a grant one cycle late still reports 1.
+    foreach (list[i]) begin
+      longint expected;
+      expected = ((cycle - start - 200) * 16) / intervals[i % 8];
+      if (track_step[list[i]] < expected - 1)
+        fail($sformatf("queue %0d (interval 0x%04h): %0d requests after the reference, expected %0d",
+                       list[i], intervals[i % 8], track_step[list[i]], expected));
+    end
+    if (track_late_worst > 1)
+      fail($sformatf("a request of a parked queue in a quiet wheel reports lateness %0d", track_late_worst));
+    track_stop();
+    mark_idle(list);
+  endtask
+
+  // Idle and active events while a queue is parked
+  task automatic parking_idle();
+    localparam bit [15:0] INTERVAL = 16'h5DC0;
+    int idle_then_active [$];
+    int idle_one_visit [$];
+    int idle_until_left [$];
+    int all [$];
+    longint base;
+
+    set_slot_cycles(2);
+    set_class(2, F_IMIN, INTERVAL);
+    set_class(2, F_IMAX, INTERVAL);
+    set_class(2, F_BURST, 16'd2);
+    for (int k = 0; k < 10; k++)
+      idle_then_active.push_back(fresh_queue(2, k));
+    for (int k = 0; k < 6; k++) begin
+      idle_one_visit.push_back(fresh_queue(2, k + 10));
+      idle_until_left.push_back(fresh_queue(2, (k + 3) % 16));
+    end
+    all = {idle_then_active, idle_one_visit, idle_until_left};
+    foreach (all[i]) begin
+      watch[all[i]] = 1'b1;
+      request_log[all[i]].delete();
+      count_log[all[i]].delete();
+      track_start(12'(all[i]), INTERVAL, 1, 1'b1);
+    end
+    track_cycles = 2;
+    track_early = 3;
+    track_slack = 6;
+    mark_active(all);
+    wait_requests(all, 2, 600);
+    base = 0;
+    foreach (all[i])
+      if (request_log[all[i]][1] > base)
+        base = request_log[all[i]][1];
+
+    // All parked now, next visit 3,000 cycles after the second request
+    mark_idle(all);
+    for (int k = 0; k < 10; k++) begin
+      int group [$];
+      while (cycle < base + 100 + 270 * k)
+        @(posedge clk);
+      group = {idle_then_active[k]};
+      mark_active(group);
+    end
+    while (cycle < base + 3400)
+      @(posedge clk);
+    foreach (idle_then_active[i]) begin
+      int q;
+      q = idle_then_active[i];
+      if (request_log[q].size() != 3 || count_log[q][2] != 1)
+        fail($sformatf("queue %0d marked idle and active while parked: %0d requests, last count %0d, expected 3 and 1",
+                       q, request_log[q].size(), count_log[q][count_log[q].size() - 1]));
+    end
+    mark_idle(idle_then_active);
+
+    // One idle visit adds a token and keeps the queue parked
+    mark_active(idle_one_visit);
+    while (cycle < base + 6400)
+      @(posedge clk);
+    foreach (idle_one_visit[i]) begin
+      int q;
+      q = idle_one_visit[i];
+      if (request_log[q].size() != 3 || count_log[q][2] != 2)
+        fail($sformatf("queue %0d active again after one idle visit: %0d requests, last count %0d, expected 3 and 2",
+                       q, request_log[q].size(), count_log[q][count_log[q].size() - 1]));
+    end
+    mark_idle(idle_one_visit);
+
+    // Two idle visits fill BURST, so the queue has left and is inserted at once
+    foreach (idle_until_left[i]) begin
+      int q;
+      int waited;
+      int group [$];
+      q = idle_until_left[i];
+      track[q] = 1'b0;
+      if (request_log[q].size() != 2)
+        fail($sformatf("idle queue %0d: %0d requests, expected 2", q, request_log[q].size()));
+      group = {q};
+      mark_active(group);
+      first_request_wait(q, 100, waited);
+      if (waited < 0 || count_log[q][count_log[q].size() - 1] != 2)
+        fail($sformatf("queue %0d active again after leaving the wheel: no request with count 2 within 100 cycles", q));
+    end
+    mark_idle(idle_until_left);
+    foreach (all[i])
+      watch[all[i]] = 1'b0;
+    track_stop();
+  endtask
+
+  // Returns to parked queues, before and across their wake. At WEIGHT 8
+  // every sample moves the average by about a 256th of the distance, so a
+  // sample lost to a wake written over it shows in the next interval.
+  task automatic parking_returns();
+    localparam bit [15:0] TARGET = 16'h0100;
+    localparam bit [15:0] INTERVAL = 16'h44C0;
+    localparam int RETURNS = 24;
+    int list [$];
+    longint second [int];
+    longint last;
+
+    set_slot_cycles(1);
+    set_class(5, F_WEIGHT, 16'd8);
+    set_class(5, F_TARGET, TARGET);
+    set_class(5, F_DEC_GAIN, 16'd4);
+    set_class(5, F_IMIN, INTERVAL);
+    set_class(5, F_IMAX, 16'hFA00);
+    for (int k = 0; k < 16; k++)
+      list.push_back(fresh_queue(5, k));
+    foreach (list[i]) begin
+      watch[list[i]] = 1'b1;
+      request_log[list[i]].delete();
+    end
+    mark_active(list);
+    wait_requests(list, 2, 400);
+    last = 0;
+    foreach (list[i]) begin
+      second[list[i]] = request_log[list[i]][1];
+      if (second[list[i]] > last)
+        last = second[list[i]];
+    end
+
+    // Samples of 4,095 counts from 300 to 1,036 cycles after the second
+    // request, across the wake that comes about 500 slots before the target
+    while (cycle < last + 1050) begin
+      foreach (list[i]) begin
+        longint offset;
+        offset = cycle - second[list[i]] - 300;
+        if (offset >= 0 && offset % 32 == 0 && offset / 32 < RETURNS)
+          send_q[i % 2].push_back(latency_item(12'(list[i]), 4095));
+      end
+      @(posedge clk);
+    end
+    wait_requests(list, 5, 5000);
+
+    // 1,100 slots twice, then the interval that the raised average gives
+    foreach (list[i]) begin
+      int q;
+      bit [15:0] low;
+      bit [15:0] high;
+      longint gaps [3];
+      q = list[i];
+      if (request_log[q].size() < 5)
+        continue;
+      for (int k = 0; k < 3; k++)
+        gaps[k] = request_log[q][k + 2] - request_log[q][k + 1];
+      low = aimd(INTERVAL, avg_model[q], TARGET, 8'(shadow[8 * 5 + F_ADD_STEP]), 8'd4, INTERVAL, 16'hFA00, 20'd0);
+      high = aimd(INTERVAL, avg_model[q], TARGET, 8'(shadow[8 * 5 + F_ADD_STEP]), 8'd4, INTERVAL, 16'hFA00, 20'hFFFFF);
+      if (gaps[0] < 1100 - 6 || gaps[0] > 1100 + 6 || gaps[1] < 1100 - 6 || gaps[1] > 1100 + 6)
+        fail($sformatf("queue %0d: request gaps %0d and %0d cycles while parked, expected 1,100", q, gaps[0], gaps[1]));
+      else if (gaps[2] < (int'(low) >> 4) - 6 || gaps[2] > ((int'(high) + 15) >> 4) + 6)
+        fail($sformatf("queue %0d: gap %0d cycles after %0d returns while parked, the model average 0x%04h gives interval 0x%04h",
+                       q, gaps[2], RETURNS, avg_model[q], low));
+    end
+    mark_idle(list);
+    foreach (list[i])
+      watch[list[i]] = 1'b0;
+  endtask
+
+  // Parked queues under full return traffic. Bursts into one bank keep its
+  // port busy for 800 slots, so its sweep wakes some queues after their
+  // targets and their requests carry the lateness.
+  task automatic parking_contention();
+    int intervals [8] = '{1100, 1300, 1600, 2000, 2400, 2800, 3400, 4000};
+    int list [$];
+    bit done;
+
+    set_slot_cycles(2);
+    for (int c = 0; c < 8; c++) begin
+      set_class(c, F_IMIN, 16'(intervals[c] * 16));
+      set_class(c, F_IMAX, 16'(intervals[c] * 16));
+      set_class(c, F_BURST, 16'd8);
+    end
+    for (int k = 0; k < 256; k++) begin
+      int q;
+      q = fresh_queue(k % 8, k % 16);
+      list.push_back(q);
+      track_start(12'(q), intervals[k % 8] * 16, 1, 1'b0);
+    end
+    track_cycles = 2;
+    track_early = 4;
+    track_slack = 24;
+    track_miss = 3000;
+    mark_active(list);
+    wait_cycles(400);
+
+    return_traffic = 1'b1;
+    enq_pool = list;
+    enq_traffic = 1'b1;
+    enq_percent = 20;
+    done = 1'b0;
+    fork
+      begin
+        for (int round = 0; round < 4; round++) begin
+          wait_cycles(2500);
+          return_bank = (round * 7 + 3) % 16;
+          wait_cycles(1600);
+          return_bank = -1;
+        end
+        done = 1'b1;
+      end
+      watch_slot_counter(done);
+    join
+    return_traffic = 1'b0;
+    enq_traffic = 1'b0;
+    wait_enqueue_drained();
+    wait_returns_drained();
+    foreach (list[i]) begin
+      int expected;
+      expected = (4 * 4100 / 2) / intervals[i % 8];
+      if (track_step[list[i]] < expected - 1)
+        fail($sformatf("queue %0d (interval %0d slots): %0d requests under traffic, expected %0d",
+                       list[i], intervals[i % 8], track_step[list[i]], expected));
+    end
+    if (track_late == 0)
+      fail("no request of a parked queue reports lateness, though its bank was held busy");
+    track_stop();
+    mark_idle(list);
+    wait_cycles(200);
+  endtask
+
+  // One parked queue in each bank, which no other write parks, under
+  // returns to other queues that keep every bank busy at times. Each sweep
+  // must stay on through its passes for the one queue it holds.
+  task automatic parking_alone();
+    int list [$];
+    bit done;
+
+    full_reset();
+    set_slot_cycles(1);
+    set_class(6, F_IMIN, 16'h7D00);
+    set_class(6, F_IMAX, 16'h7D00);
+    for (int b = 0; b < 16; b++) begin
+      int q;
+      q = fresh_queue(6, b);
+      list.push_back(q);
+      track_start(12'(q), 16'h7D00, 1, 1'b0);
+    end
+    track_cycles = 1;
+    track_early = 4;
+    track_slack = 32;
+    track_miss = 1200;
+    track_quiet = 1'b1;
+    mark_active(list);
+    wait_cycles(200);
+    return_traffic = 1'b1;
+    done = 1'b0;
+    fork
+      begin
+        wait_cycles(6 * 2000 + 600);
+        done = 1'b1;
+      end
+      watch_slot_counter(done);
+    join
+    return_traffic = 1'b0;
+    wait_returns_drained();
+    foreach (list[i])
+      if (track_step[list[i]] < 5)
+        fail($sformatf("queue %0d, alone parked in bank %0d: %0d requests after the reference, expected 6",
+                       list[i], bank_of(12'(list[i])), track_step[list[i]]));
+    track_quiet = 1'b0;
+    track_stop();
+    mark_idle(list);
+  endtask
+
+  // Time that the slot counter stood still, from SLOT_NOW read every 256 cycles.
+  // A read waits a few cycles in the intake behind returns, so four slots of
+  // difference are taken as noise.
+  task automatic watch_slot_counter(ref bit done);
+    int tag;
+    bit [15:0] value;
+    int slot0;
+    int advanced;
+    longint sent0;
+    config_send(1'b0, SLOT_NOW, 16'd0, 0, tag);
+    config_wait(tag, value);
+    slot0 = value[13:0];
+    sent0 = reply_sent[tag];
+    advanced = 0;
+    while (!done) begin
+      int behind;
+      wait_cycles(256);
+      config_send(1'b0, SLOT_NOW, 16'd0, 0, tag);
+      config_wait(tag, value);
+      advanced += ring_diff(value[13:0], slot0, 14);
+      slot0 = value[13:0];
+      behind = int'(reply_sent[tag] - sent0) / track_cycles - advanced;
+      if (behind > 4 && behind * track_cycles > track_stall)
+        track_stall = behind * track_cycles;
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2032,6 +2619,7 @@ module ccu_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    void'($value$plusargs("errors=%d", error_limit));
     run_test();
     finish_bench();
   end
@@ -2048,6 +2636,7 @@ module ccu_tb;
       "stalls":    test_stalls();
       "fullwheel": test_fullwheel();
       "fastqueue": test_fastqueue();
+      "parking":   test_parking();
       "external":  wait (external_done);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2059,6 +2648,7 @@ module ccu_tb;
     #1;
     case (test_name)
       "config", "fastqueue": limit = 160000.0;
+      "parking":             limit = 120000.0;
       "external":            limit = 400000.0;
       default:               limit = 60000.0;
     endcase

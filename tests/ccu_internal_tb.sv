@@ -7,7 +7,7 @@
 //   are the intake lanes, 2 and up the wheel lanes; a write reaches the macro
 //   one cycle after it is on these nets, a read in the same cycle)
 //   act_valid, act_queue, act_ready, rel_valid, rel_entry, rel_ready,
-//   ins_valid, ins_entry, ins_ready
+//   ins_valid, ins_entry, ins_ready (wake inserts included)
 // and, for the parity run only, the memory array mem of the state-bank model
 // under u_bank_array.g_bank[b].u_port.u_bank.u_macro.
 `timescale 1ns/1ps
@@ -119,12 +119,13 @@ module ccu_internal_tb;
       bit [63:0] word;
       word = bench.ret_data[64 * l +: 64];
       // A return queued behind a config record that waits for the response
-      // FIFO meets contention outside the banks, so it is not judged.
+      // FIFO, or behind older records in its intake FIFO, meets contention
+      // outside the banks, so it is not judged.
       if (bench.ret_valid[l] === 1'b1 && word[63:62] == 2'b10)
         last_config_capture = cycle + 1;
       if (bench.ret_valid[l] === 1'b1 && word[63:62] == 2'b01) begin
         captured[word[61:50]] = cycle + 1;
-        capture_clean[word[61:50]] = cycle + 1 - lane_last_capture[l] > 10 &&
+        capture_clean[word[61:50]] = cycle + 1 - lane_last_capture[l] > 10 && bench.outstanding[l] <= 1 &&
                                      (last_config_capture == 0 || cycle + 1 - last_config_capture > 64);
         lane_last_capture[l] = cycle + 1;
       end
@@ -212,21 +213,40 @@ module ccu_internal_tb;
   endtask
 
   // ==========================================================================
-  // Scheduled queues: each in exactly one wheel entry or in flight (R2, R8)
+  // Scheduled queues: each in exactly one wheel entry, in flight or parked
   // ==========================================================================
-  localparam int OUT   = 0;
-  localparam int WHEEL = 1;
-  localparam int LANE  = 2;
+  localparam int OUT    = 0;
+  localparam int WHEEL  = 1;
+  localparam int LANE   = 2;
+  localparam int PARKED = 3;
+
+  localparam int PARK_SLOTS = 512;
 
   int         place [QUEUES];
   int         entered_slot [QUEUES];
   longint     entered_cycle [QUEUES];
   longint     owed_since [QUEUES];
+  int         park_target [QUEUES];
   int         wheel_moves;
+  int         parks;
+  int         wakes;
+  int         wakes_late;
+
+  // A queue found out of place is reported once and then no longer followed
+  bit         lost_track [QUEUES];
+
+  // Records with a flipped bit, until they are written again
+  bit         flipped [QUEUES];
+
+  function automatic void wheel_fault(bit [11:0] queue, string message);
+    if (!lost_track[queue])
+      report(message);
+    lost_track[queue] = 1'b1;
+  endfunction
 
   function automatic void enter_wheel(bit [11:0] queue, string how);
     if (place[queue] == WHEEL)
-      report($sformatf("queue %0d %s while it already has a wheel entry", queue, how));
+      wheel_fault(queue, $sformatf("queue %0d %s while it already has a wheel entry", queue, how));
     place[queue] = WHEEL;
     entered_slot[queue] = bench.dut.slot_now;
     entered_cycle[queue] = cycle;
@@ -239,6 +259,7 @@ module ccu_internal_tb;
       for (int q = 0; q < QUEUES; q++) begin
         place[q] = OUT;
         owed_since[q] = 0;
+        lost_track[q] = 1'b0;
       end
       return;
     end
@@ -248,7 +269,9 @@ module ccu_internal_tb;
         bit [11:0] queue;
         queue = bench.dut.act_queue[i];
         if (place[queue] == LANE)
-          report($sformatf("queue %0d activated while its release is in flight", queue));
+          wheel_fault(queue, $sformatf("queue %0d activated while its release is in flight", queue));
+        if (place[queue] == PARKED)
+          wheel_fault(queue, $sformatf("queue %0d activated while it is parked", queue));
         enter_wheel(queue, "activated");
       end
     end
@@ -258,15 +281,18 @@ module ccu_internal_tb;
         bit [11:0] queue;
         queue = bench.dut.rel_entry[l].queue;
         if (place[queue] != WHEEL)
-          report($sformatf("queue %0d released on lane %0d without a wheel entry", queue, l));
+          wheel_fault(queue, $sformatf("queue %0d released on lane %0d without a wheel entry", queue, l));
         place[queue] = LANE;
+        flipped[queue] = 1'b0;
         entered_cycle[queue] = cycle;
       end
       if (bench.dut.ins_valid[l] === 1'b1 && bench.dut.ins_ready[l] === 1'b1) begin
         bit [11:0] queue;
         queue = bench.dut.ins_entry[l].queue;
-        if (place[queue] != LANE)
-          report($sformatf("queue %0d reinserted on lane %0d without being released", queue, l));
+        if (place[queue] == PARKED)
+          check_wake(queue, bench.dut.ins_entry[l]);
+        else if (place[queue] != LANE)
+          wheel_fault(queue, $sformatf("queue %0d reinserted on lane %0d without being released", queue, l));
         enter_wheel(queue, "reinserted");
       end
     end
@@ -278,38 +304,88 @@ module ccu_internal_tb;
         bit [11:0] queue;
         bit [63:0] data;
         bit scheduled;
+        bit repaired;
         queue = queue_at(bench.dut.wr_bank[r], bench.dut.wr_word[r]);
         data = bench.dut.wr_data[r];
         scheduled = majority3(data[61:59]);
+        repaired = scheduled && data[62] && flipped[queue] && place[queue] != LANE;
         if (r >= 2 && !scheduled) begin
           if (place[queue] != LANE)
-            report($sformatf("queue %0d left the wheel without a release in flight", queue));
+            wheel_fault(queue, $sformatf("queue %0d left the wheel without a release in flight", queue));
           place[queue] = OUT;
+        end
+        // A read with bad parity other than a visit parks the record in place
+        if (repaired) begin
+          flipped[queue] = 1'b0;
+          if (place[queue] == PARKED)
+            park_target[queue] = int'((data[49:32] + 18'd15) >> 4) & 16'h3FFF;
+        end else if (r >= 2 && scheduled && data[62]) begin
+          if (place[queue] != LANE)
+            wheel_fault(queue, $sformatf("queue %0d parked without a release in flight", queue));
+          place[queue] = PARKED;
+          park_target[queue] = int'((data[49:32] + 18'd15) >> 4) & 16'h3FFF;
+          entered_slot[queue] = bench.dut.slot_now;
+          parks++;
         end
         if (r < 2 && scheduled && place[queue] == OUT && owed_since[queue] == 0)
           owed_since[queue] = cycle;
         if (r < 2 && !scheduled && place[queue] != OUT)
-          report($sformatf("queue %0d: intake write clears scheduled while the queue is in the wheel", queue));
+          wheel_fault(queue, $sformatf("queue %0d: intake write clears scheduled while the queue is in the wheel", queue));
+        if (r < 2 && place[queue] == PARKED)
+          park_target[queue] = int'((data[49:32] + 18'd15) >> 4) & 16'h3FFF;
+        if (r < 2 && place[queue] == PARKED && !data[62])
+          wheel_fault(queue, $sformatf("queue %0d: intake write clears P while the queue is parked", queue));
+        if (r < 2 && place[queue] != PARKED && scheduled && data[62] && !repaired)
+          wheel_fault(queue, $sformatf("queue %0d: intake write sets P while the queue is not parked", queue));
       end
     end
   endtask
+
+  // A wake inserts at the target, or with the lateness of a passed target,
+  // and only once the target is within PARK_SLOTS. A wake that read bad
+  // parity inserts nothing, so a flipped record is not judged here.
+  function automatic void check_wake(bit [11:0] queue, ccu_pkg::insert_t entry);
+    int ahead;
+    ahead = ring_diff(park_target[queue], bench.dut.slot_now, 14);
+    wakes++;
+    if (flipped[queue]) begin
+      flipped[queue] = 1'b0;
+      return;
+    end
+    if (ahead > PARK_SLOTS)
+      wheel_fault(queue, $sformatf("queue %0d woken %0d slots before its target %0d", queue, ahead, park_target[queue]));
+    if (ahead > 16 && (entry.target != 14'(park_target[queue]) || entry.late != 4'd0))
+      wheel_fault(queue, $sformatf("queue %0d woken %0d slots ahead: insert at %0d with lateness %0d, target %0d",
+                       queue, ahead, entry.target, entry.late, park_target[queue]));
+    if (ahead < -32 && entry.late < (-ahead - 32 > 15 ? 15 : -ahead - 32))
+      wheel_fault(queue, $sformatf("queue %0d woken %0d slots after its target with lateness %0d", queue, -ahead, entry.late));
+    if (int'(entry.late) > (ahead < 0 ? -ahead : 0))
+      wheel_fault(queue, $sformatf("queue %0d woken %0d slots from its target with lateness %0d", queue, -ahead, entry.late));
+    if (ahead < 0)
+      wakes_late++;
+  endfunction
 
   // Periodic sweep for entries held too long
   task automatic check_held();
     int now;
     now = bench.dut.slot_now;
     for (int q = 0; q < QUEUES; q++) begin
+      if (place[q] == PARKED && ring_diff(now, park_target[q], 14) > 1100) begin
+        wheel_fault(12'(q), $sformatf("queue %0d parked at slot %0d for target %0d is not woken at slot %0d",
+                         q, entered_slot[q], park_target[q], now));
+        park_target[q] = now;
+      end
       if (place[q] == WHEEL && ring_diff(now, entered_slot[q], 14) > 1100) begin
-        report($sformatf("queue %0d entered the wheel at slot %0d and is not released at slot %0d",
+        wheel_fault(12'(q), $sformatf("queue %0d entered the wheel at slot %0d and is not released at slot %0d",
                          q, entered_slot[q], now));
         entered_slot[q] = now;
       end
       if (place[q] == LANE && cycle - entered_cycle[q] > 400) begin
-        report($sformatf("queue %0d released %0d cycles ago, neither reinserted nor left", q, cycle - entered_cycle[q]));
+        wheel_fault(12'(q), $sformatf("queue %0d released %0d cycles ago, neither reinserted nor left", q, cycle - entered_cycle[q]));
         entered_cycle[q] = cycle;
       end
       if (owed_since[q] != 0 && place[q] == OUT && cycle - owed_since[q] > 400) begin
-        report($sformatf("queue %0d marked scheduled in its record %0d cycles ago, in no wheel entry",
+        wheel_fault(12'(q), $sformatf("queue %0d marked scheduled in its record %0d cycles ago, in no wheel entry",
                          q, cycle - owed_since[q]));
         owed_since[q] = 0;
       end
@@ -333,6 +409,7 @@ module ccu_internal_tb;
   // Parity recovery (R10): bit flips in stored records
   // ==========================================================================
   task automatic flip_bit(int bank, int word, int bit_index);
+    flipped[queue_at(4'(bank), 8'(word))] = 1'b1;
     case (bank)
       0:  bench.dut.u_bank_array.g_bank[0].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
       1:  bench.dut.u_bank_array.g_bank[1].u_port.u_bank.u_macro.mem[word][bit_index] ^= 1'b1;
@@ -354,8 +431,9 @@ module ccu_internal_tb;
   endtask
 
   // One flip per field: average, interval, NE, tokens, active and scheduled
-  // copies, the zero bit and the parity bit itself
-  int flip_bits [9] = '{3, 20, 40, 52, 56, 58, 60, 62, 63};
+  // copies and the parity bit itself. P has one copy and is flipped in a run
+  // of its own.
+  int flip_bits [8] = '{3, 20, 40, 52, 56, 58, 60, 63};
 
   task automatic test_parity();
     int queues [$];
@@ -364,7 +442,7 @@ module ccu_internal_tb;
 
     bench.full_reset();
     bench.set_slot_cycles(2);
-    for (int k = 0; k < 9; k++)
+    for (int k = 0; k < 8; k++)
       queues.push_back(bench.spread_queue(5 * k + 1));
     bench.mark_active(queues);
     bench.wait_cycles(300);
@@ -381,8 +459,8 @@ module ccu_internal_tb;
     // Every flipped record is read again within a wheel turn
     bench.wait_cycles(2400);
     bench.config_read(CNT_PARITY, value);
-    if (value != 16'd9)
-      report($sformatf("CNT_PARITY %0d after 9 flipped records, expected 9", value));
+    if (value != 16'd8)
+      report($sformatf("CNT_PARITY %0d after 8 flipped records, expected 8", value));
     bench.config_read(STATUS, value);
     if (value[0] !== 1'b1)
       report($sformatf("STATUS 0x%04h: PARITY_ERR not set", value));
@@ -396,6 +474,88 @@ module ccu_internal_tb;
       if (place[queues[i]] == OUT)
         report($sformatf("queue %0d (bit %0d flipped) is no longer scheduled", queues[i], flip_bits[i]));
     bench.mark_idle(queues);
+    bench.wait_cycles(200);
+    test_parity_parked();
+  endtask
+
+  // Flips in the records of parked queues, which only the sweep reads
+  int parked_flip_bits [3] = '{3, 40, 63};
+
+  task automatic test_parity_parked();
+    int parked [$];
+    int counts [int];
+
+    bench.set_slot_cycles(1);
+    bench.set_class(2, F_IMIN, 16'h5DC0);
+    bench.set_class(2, F_IMAX, 16'h5DC0);
+    for (int k = 0; k < 3; k++)
+      parked.push_back(bench.fresh_queue(2, 3 * k + 1));
+    park_queues(parked);
+    foreach (parked[i]) begin
+      flip_bit(bank_of(12'(parked[i])), parked[i] >> 4, parked_flip_bits[i]);
+      counts[parked[i]] = bench.request_count[parked[i]];
+    end
+    bench.parity_flag = 1'b1;
+    check_still_served(counts, 4400);
+    bench.mark_idle(parked);
+    bench.wait_cycles(200);
+  endtask
+
+  // 1,500-slot queues, parked after their second visit
+  task automatic park_queues(int queues [$]);
+    foreach (queues[i]) begin
+      bench.watch[queues[i]] = 1'b1;
+      bench.request_log[queues[i]].delete();
+    end
+    bench.mark_active(queues);
+    bench.wait_requests(queues, 2, 600);
+    bench.wait_cycles(40);
+    foreach (queues[i])
+      if (place[queues[i]] != PARKED)
+        report($sformatf("queue %0d with a 1,500-slot interval is not parked after its second visit", queues[i]));
+  endtask
+
+  // Every queue still requests once per interval, from one wheel entry
+  task automatic check_still_served(int counts [int], int cycles);
+    bench.wait_cycles(cycles);
+    foreach (counts[q])
+      if (bench.request_count[q] - counts[q] < 2)
+        report($sformatf("queue %0d: %0d requests in %0d cycles after a bit flip in its record, expected 2 or more",
+                         q, bench.request_count[q] - counts[q], cycles));
+  endtask
+
+  // ==========================================================================
+  // Single-copy P: a flip in a parked queue and in a queue in the wheel
+  // ==========================================================================
+  task automatic test_parked_bit();
+    int parked [$];
+    int wheel [$];
+    int counts [int];
+    int waited;
+
+    bench.full_reset();
+    bench.set_slot_cycles(1);
+    bench.counter_known[2] = 1'b0;
+    bench.set_class(2, F_IMIN, 16'h5DC0);
+    bench.set_class(2, F_IMAX, 16'h5DC0);
+    bench.set_class(3, F_IMIN, 16'h1900);
+    bench.set_class(3, F_IMAX, 16'h1900);
+    parked.push_back(bench.fresh_queue(2, 7));
+    wheel.push_back(bench.fresh_queue(3, 5));
+    bench.mark_active(wheel);
+    park_queues(parked);
+    flip_bit(bank_of(12'(parked[0])), parked[0] >> 4, 62);
+    counts[parked[0]] = bench.request_count[parked[0]];
+
+    // The 400-slot queue stays in the wheel, and no visit reads it for 400 cycles
+    bench.first_request_wait(wheel[0], 500, waited);
+    bench.wait_cycles(12);
+    flip_bit(bank_of(12'(wheel[0])), wheel[0] >> 4, 62);
+    counts[wheel[0]] = bench.request_count[wheel[0]];
+    bench.parity_flag = 1'b1;
+    check_still_served(counts, 4400);
+    bench.mark_idle(parked);
+    bench.mark_idle(wheel);
     bench.wait_cycles(200);
   endtask
 
@@ -439,6 +599,10 @@ module ccu_internal_tb;
       test_parity();
       bench.external_done = 1'b1;
     end
+    if (mode == "parked_bit") begin
+      test_parked_bit();
+      bench.external_done = 1'b1;
+    end
     if (mode == "returns") begin
       test_returns();
       bench.external_done = 1'b1;
@@ -446,7 +610,7 @@ module ccu_internal_tb;
   end
 
   always @(bench.ending)
-    $display("INFO internal: %0d returns judged, worst %0d cycles; %0d releases judged, worst %0d cycles; %0d bank conflicts; %0d wheel moves",
-             return_judged, return_worst, release_judged, release_worst, bank_conflicts, wheel_moves);
+    $display("INFO internal: %0d returns judged, worst %0d cycles; %0d releases judged, worst %0d cycles; %0d bank conflicts; %0d wheel moves; %0d parks, %0d wakes, %0d after the target",
+             return_judged, return_worst, release_judged, release_worst, bank_conflicts, wheel_moves, parks, wakes, wakes_late);
 
 endmodule

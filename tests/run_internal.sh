@@ -22,12 +22,15 @@ fi
 # Runs and their plusargs
 runs=(
   "+test=external +inject=parity"
+  "+test=external +inject=parked_bit"
   "+test=external +inject=returns"
   "+test=workload"
   "+test=wheel +seed=11"
   "+test=incast +seed=13"
   "+test=stalls +seed=17"
   "+test=fullwheel"
+  "+test=parking +seed=19"
+  "+test=parking +seed=21"
 )
 
 # A run listed in signoff/pending under internal/NAME is a known miss: it is
