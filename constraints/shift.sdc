@@ -103,6 +103,9 @@ set_case_analysis 1 [get_ports ts_rst_n] ;# tester holds reset released in shift
 # ----------------------------------------------------------------------------
 # Clock crossing
 # ----------------------------------------------------------------------------
-# No exception is needed here. With scan_en at 1 every synchronizer stage
-# takes its chain input from a clk flop, so no path runs from ts_clk to clk,
-# and chain 15 keeps the ts_clk flops apart.
+# With scan_en at 1 each first synchronizer stage takes its chain input, but
+# the timer still checks its D pin against the ts_clk time register. The
+# functional bound is kept, and the hold check is cut, because the two
+# tester clocks are unrelated and the crossing goes through synchronizers.
+set_max_delay 3200 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks clk] ;# one Gray bit in flight, as in func
+set_false_path -hold                     -from [get_clocks ts_clk] -to [get_clocks clk] ;# unrelated tester clocks, synchronized

@@ -189,6 +189,8 @@ Total                  71,683       79,585       13,070
 Two lanes are already well above 50,000 cells and three would add about
 7,000 more, so RELEASE_LANES is 2 and the planned size is corrected to the
 count: about 72,000 cells at synthesis and 80,000 to 86,000 placed. The
+frozen RTL, with the park sweep, has 76,832 cells at synthesis, 85,558 after
+placement and 92,013 in the routed layout (run F1 in runs/). The
 function is whole. The wheel is the largest unit, mostly the multiplexing of
 the occupancy map for the release count read and the two insert searches. The
 plan's fallback, a full flag per slot with entry valid bits in the wheel
@@ -290,7 +292,9 @@ sqrt(42,966 / 1.6) = 163.9 um and the width 262.2 um.
 
 The first synthesis gave 10,239 um2 of cells, so the core is set as below.
 The core is now held at this size, so that the floorplan does not move with
-the cell area. The current RTL fills it to 50.2% at the floorplan.
+the cell area. The frozen RTL has 10,824 um2 of cells at synthesis and fills
+the core to 51.2% at the floorplan, because the parking sweep came after the
+outline was set.
 
 =======================  ==========================  =====================
 Item                     Value                       Derivation
@@ -301,6 +305,10 @@ Core width               275.67 um                   1.6 x height, 5,105 sites
 Die                      279.99 x 176.58 um          2.16 um margin
 Starting utilization     49.95%                      as the floorplan counts it
 =======================  ==========================  =====================
+
+The RTL is frozen at this outline: a die of 279.99 x 176.58 um and a core of
+275.67 x 172.26 um. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 5.2 Macro placement
 -------------------

@@ -101,3 +101,21 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 0
      - 85,397
      - not read
+   * - Park sweep, first full build at 8 threads, and its sign-off run (scan_enable_slew.rst)
+     - sign-off
+     - 59.0
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 92,013
+     - 57 %
+   * - Placement trials for the scan enable tree, P1 to P6 (scan_enable_slew.rst)
+     - global route
+     - 33.8 to 49.9
+     - 0
+     - 10.0
+     - 1 to 6
+     - not run
+     - not read
+     - not read
