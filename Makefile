@@ -107,6 +107,7 @@ final: $(FINAL_GDS)
 # The sign-off run needs up to 36 GB, so nothing else heavy should run beside
 # it.
 SIGNOFF_THREADS = 8
+SIGNOFF_FLAGS  ?=
 
 signoff:
 	$(MAKE) clean-flow
@@ -115,7 +116,7 @@ signoff:
 	test -f $(FINAL_GDS) || exit 1; \
 	$(MAKE) -k own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) views THREADS=$(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Targets that the sign-off command does not judge, on the final layout, and

@@ -2263,6 +2263,61 @@ module ccu_tb;
     parking_returns();
     parking_contention();
     parking_alone();
+    full_reset();
+    parking_flag();
+  endtask
+
+  // Returns at full rate into one bank, the same records every time
+  task automatic bank_burst(int bank, output longint cycles);
+    longint start;
+    for (int k = 0; k < 192; k++) begin
+      bit [11:0] q;
+      q[11:4] = 8'(k % 24 + 16);
+      q[3:0] = 4'(bank) ^ q[7:4] ^ q[11:8];
+      used_queues[int'(q)] = 1;
+      send_q[k % 2].push_back(latency_item(q, 300 + k));
+    end
+    start = cycle;
+    wait_returns_drained();
+    cycles = cycle - start;
+  endtask
+
+  // The parked flag of a bank must clear once its parked queue has left and
+  // a pass has found nothing. A bank whose flag is clear is not peeked, so it
+  // serves a saturating burst exactly as fast as before anything parked there.
+  task automatic parking_flag();
+    localparam int C = 5;
+    int banks [2] = '{12, 7};
+    int parked [$];
+    longint first_burst [2];
+    longint last_burst [2];
+
+    set_slot_cycles(1);
+    set_class(C, F_BURST, 16'd1);
+    set_class(C, F_IMIN, 16'h4100);
+    set_class(C, F_IMAX, 16'h4100);
+    foreach (banks[i]) begin
+      bank_burst(banks[i], first_burst[i]);
+      wait_cycles(100);
+    end
+
+    // Parked at the second visit, 1,040 slots ahead, and gone after the wake
+    foreach (banks[i])
+      parked.push_back(fresh_queue(C, banks[i]));
+    mark_active(parked);
+    wait_cycles(300);
+    mark_idle(parked);
+    wait_cycles(2000);
+
+    foreach (banks[i]) begin
+      bank_burst(banks[i], last_burst[i]);
+      wait_cycles(100);
+      if (last_burst[i] != first_burst[i])
+        fail($sformatf("bank %0d: burst took %0d cycles after its parked queue left, %0d before any queue parked",
+                       banks[i], last_burst[i], first_burst[i]));
+    end
+    $display("INFO parked flag: bursts of banks 12 and 7 took %0d and %0d cycles", last_burst[0], last_burst[1]);
+    set_class(C, F_BURST, 16'd8);
   endtask
 
   // Intervals on both sides of the parking distance of 1,023 slots, up to
