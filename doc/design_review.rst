@@ -201,8 +201,10 @@ below.
      - High
      - Park only targets beyond 1,023 slots, where the base revision hopped,
        so that each wake replaces a hop. The wake window stays 512 slots.
-     - model test_park_threshold and test_visit_parks_a_far_queue; workload
-       variants at 569 and 1,138 slots to be named
+     - parking (intervals of 600 to 4,096 slots, 1,023 to 1,025 included,
+       each on time); model test_park_threshold and
+       test_visit_parks_a_far_queue. Workload variants at 569 and 1,138 slots
+       are not run.
    * - S7
      - Wakes start only in a lane with no release offered. Under the
        workload's load a 1,250-slot queue never wakes (0 requests against
@@ -211,7 +213,8 @@ below.
      - An offer not taken within 16 cycles is urgent, and the lanes take no
        release until one has a free place for it. In the window a wake is
        offered to the allocator like a release.
-     - to be named (workload with one 1,250-slot queue)
+     - workload (eight parked queues at 1,250 slots beside the uniform
+       traffic)
    * - S8
      - A bank busy in every cycle is never peeked, so in an incast its
        parked queues stay silent, and in the second stepping they lose to
@@ -220,8 +223,9 @@ below.
      - A bank with an access in 16 cycles in a row gets a cycle for its
        peek, booked like a write, and a wake ranks among wheel ops by the
        lateness of its target.
-     - parking (bursts into one bank); incast with parked queues to be
-       named
+     - parking (four bursts into one bank force late wakes, each checked
+       against its reported lateness). An incast with parked queues is not
+       run.
    * - S9
      - A wake without a bank deferred like a release, or granted while a
        visit of its queue is unwritten, gives the queue two wheel entries.
@@ -244,8 +248,9 @@ below.
      - Low
      - A parked flag per bank, set by a write with P set and cleared by a
        pass that finds no parked word, stops the bank's peeks.
-     - power check of sign-off on the workload activity; a bench check of
-       peeks in an idle block to be named
+     - parking (a burst into a bank takes the same 377 cycles before any
+       queue of that bank parked and after its parked queue has left); the
+       power check of sign-off on the workload
    * - S12
      - P has one copy, so a flip of P loses a parked queue or doubles a
        queue in the wheel.
@@ -254,3 +259,9 @@ below.
        parked with its target 1,536 slots ahead and inserts nothing, and a
        peek raises every word with bad parity.
      - internal parity and parked_bit runs; model test_d7_single_flip_of_p_never_loses_or_doubles
+   * - S13
+     - Wakes could fill a lane's window, which then holds releases; with
+       parking a request left 10 cycles after its slot came due.
+     - Medium
+     - A window holds one wake at most.
+     - internal release-latency check in the parking runs (seeds 19 and 21)
