@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-# equiv_flip_gate.sh : one OR turned AND must fail equivalence
+# equiv_flip_gate.sh : one AND or OR turned round must fail equivalence
 # ============================================================================
 # Usage: equiv_flip_gate.sh STAGE.odb FOLDER, with EQUIV_PREPARE, EQUIV_RUN
 # and the flow's settings in the environment, as make equiv-negative sets
@@ -15,20 +15,23 @@ import re, sys
 path = sys.argv[1]
 text = open(path).read()
 
-# The first two-input OR of the reset sweep that feeds no scan input. The
-# sweep counts from the end of reset on, so a fault in it reaches the macro
-# address pins within a few cycles, where a trace is short.
-gate = re.compile(r"^ OR2(x\d+_ASAP7_75t_S?L) (\\u_init_sweep/\S+)\s+\(\.A\([^)]*\),\s*\.B\([^)]*\),\s*\.Y\(([^)]*)\)\);", re.M)
+# The first two-input AND or OR of the reset sweep that feeds no scan input
+# is turned into the other. The sweep counts from the end of reset on, so a
+# fault in it reaches the macro address pins within a few cycles, where a
+# trace is short.
+dual = {"AND2": "OR2", "OR2": "AND2"}
+gate = re.compile(r"^ (AND2|OR2)(x\d+_ASAP7_75t_S?L) (\\u_init_sweep/\S+)\s+\(\.A\([^)]*\),\s*\.B\([^)]*\),\s*\.Y\(([^)]*)\)\);", re.M)
 for match in gate.finditer(text):
-    output = match.group(3).strip()
+    output = match.group(4).strip()
     if re.search(r"\.SI\(" + re.escape(output) + r"\s*\)", text) is None:
         break
 else:
-    sys.exit("equiv_flip_gate: no OR2 in u_init_sweep")
+    sys.exit("equiv_flip_gate: no AND2 or OR2 in u_init_sweep")
 
-text = text[:match.start()] + " AND2" + text[match.start() + len(" OR2"):]
+kind = match.group(1)
+text = text[:match.start()] + " " + dual[kind] + text[match.start() + 1 + len(kind):]
 open(path, "w").write(text)
-print("changed to AND2:", match.group(2))
+print("changed %s to %s: %s" % (kind, dual[kind], match.group(3)))
 PYTHON
 
 # Check
