@@ -119,3 +119,12 @@ router's own check. Area is the standard-cell and macro area over the core.
      - not run
      - not read
      - not read
+   * - make signoff from a clean checkout (signoff_second.rst)
+     - sign-off
+     - 59.0
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 92,018
+     - 57 %

@@ -6,84 +6,101 @@ ports by 8 classes): it takes two latency returns per cycle from the traffic
 manager, keeps a moving average of fabric delay for each queue in sixteen
 single-port state banks, adjusts each queue's pacing interval by AIMD against
 a per-class delay target, and releases paced requests from a 1,024-slot rate
-wheel held in eight two-port macros. It is one flat block, `ccu`, implemented
-on ASAP7 at 850 MHz with 24 SRAM macros.
+wheel held in eight two-port macros. Queues whose next visit lies more than
+1,023 slots ahead are parked off the wheel and woken by a sweep of the state
+banks. It is one flat block, `ccu`, implemented on ASAP7 at 850 MHz with 24
+SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
+The picture is the routed layout of run S2 below, drawn by `make
+picture-routed`.
+
 ## Status
 
-The block is **not signed off**. The full RTL with all 24 macros passes its
-testbench apart from one listed case, and the current RTL has been placed,
-clock-tree built, routed with no global-route overflow and no router markers,
-and streamed to GDS, with setup and hold met on extracted wires. The whole
-sign-off command has not yet passed on it. The open items are listed in
-`signoff/pending` and below.
+The block is **not signed off**: the whole sign-off run S2 ended with
+SIGNOFF FAIL, with 28 checks passed, four not
+applicable and one failed: the mutants check met both of its bars (26 of 30
+and 20 of 20 caught) but failed because its row in `signoff/pending` no
+longer matched a failure. That row is removed in a later commit, which
+leaves `signoff/pending` empty. A second whole run from a clean checkout
+(run S3, `make signoff` at commit c9a5054) was started to confirm SIGNOFF
+PASS; its verdict is not part of this README. The project's own checks in
+run S2 all passed except the equivalence fault case, which found no gate to
+change in the new netlist; it was fixed in commit bd22bea and then failed
+as it must (the equivalence checker answers not equivalent).
 
-Closed (the whole sign-off run passed slack, power, equiv, rtl, drc, lvs,
-grid, macros, placement, parasitics and corners):
-- Throughput of at least 1.8 returns and 1.8 requests per cycle under uniform
-  traffic, and both latency limits on uncontended operations.
-- Timing at SS and FF on the routed layout, clock slew, port-register skew
-  and insertion delay, global-route overflow and router markers.
-- Floorplan, pin, macro, routing-layer and scan-chain targets
-  (flow/check_targets.py), and the equivalence of the scanned netlist with
-  the RTL in functional mode.
+The RTL is frozen at the outline given below (doc/plan.rst, section 5.1).
+Later RTL changes need a reason from a report, a review or a failing test.
+The late change (LATE_SLOTS) and its ECO revision are not built yet.
+
+Closed in run S2:
+- Function: all 11 testbench runs on RTL and on both netlists from four
+  start states, coverage (99.7% of lines, 99.5% of branches), mutants,
+  equivalence with the RTL (scan held off), the RTL comparison, crossings,
+  structure, and the four-state run with no control output unknown after
+  reset.
+- Timing in both modes at SS, TT and FF on extracted parasitics, clock slew,
+  port skew and insertion, constraints, exceptions (each with its reason)
+  and electrical limits.
+- Layout: placement, macros, grid, routing, DRC, LVS (macros as black
+  boxes), parasitics, static IR drop and power; global routing with no
+  overflow between the macros and no router markers.
+- Own checks on the final layout: floorplan, pins, macros, chains, layers,
+  utilization and SLVT share, the scan shift through all 16 chains, both
+  latency limits, and the hand-off views (GDS, LEF, netlists, SPEF, Liberty
+  for SS, TT and FF, SDC for both modes), each check also seen to fail on a
+  bad input.
 
 Open (each in `signoff/pending` with its figure):
-- A fast queue among 4,095 slow scheduled queues gets one visit per wheel turn
-  (review case S4 in doc/design_review.rst). The `fastqueue` run fails on it
-  in RTL and gate-level simulation, and for the same reason coverage and the
-  mutants cannot be measured yet, since every run must pass first.
-- Static IR drop: 3.99% on VDD and 2.03% on VSS against 2%, at the wheel
-  macros in the north-east (runs/signoff_first.rst). The feed sites are to
-  alternate in both directions.
-- The crossing check takes the time-sync input register as the first stage of
-  the ts_rst_n reset crossing; the crossing entries are to be split.
-- rst_n has no input buffer (electrical check), and the shift mode's crossing
-  bound may match no path (exceptions check).
-- Not yet reported: the whole sign-off run was stopped before routing,
-  goals, faults and record reported (clocks and constrained passed). The scan
-  shift simulation through every chain and the hand-off views other than GDS
-  are not built yet.
-- The design holds about 72,000 cells at synthesis and 89,000 placed, against
-  the planned 50,000. The plan's rule corrects the planned size to the count
-  (doc/plan.rst, section 3.4).
+- Nothing is listed in `signoff/pending` after run S2's stale mutants row.
+- The late change (a release beats a return when more than LATE_SLOTS
+  late) and its ECO revision with its own sign-off are not built.
+- Weaknesses kept in the documents: four mutants survive (26 of 30 caught;
+  runs/signoff_second.rst gives the reasons), the
+  throughput of many queues at 569 and 1,138 slots is not measured (review
+  row S6), an incast with parked queues is not run (S8), the macros have
+  typical-only timing views so paths through them are estimates, and the
+  placed size is about 92,000 cells against the planned 50,000 (the plan
+  corrects the planned size to the count, doc/plan.rst section 3.4).
+- The flow is the team's own OpenROAD Tcl run by the router, not the
+  OpenROAD-flow-scripts Makefile.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
-results. Run A is the testbench through the sign-off command at commit
-fa5d4e5, run B the internal-check bench at commit 95148e9, and run D the
-routed layout of runs/layout_channel_overflow.rst, built from the RTL of
-commit a241297 with the flow of commit 4df3881 and timed on the flow's own
-extraction. Run S is the whole sign-off run of runs/signoff_first.rst on
-the layout of commit 88b86d3. Run C is the first routed layout (runs/layout_first_route.rst,
-RTL of commit 7317b7b), whose shift-mode figures come from the sign-off
-command's own extraction.
+results. Run S2 is `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit eeda6d7, whose RTL, constraints and flow are those of
+the later commits too; its layout was rebuilt from synthesis at 8 threads,
+and the sign-off command timed it on its own extraction. Run B is the
+internal-check bench of the same commit (`make internal`, part of run S2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Returns per cycle, uniform traffic | at least 1.8 | 1.845 | A |
-| Requests per cycle, uniform traffic | at least 1.8 | 1.841 | A |
+| Returns per cycle, uniform traffic | at least 1.8 | 1.843 | S2 |
+| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | S2 |
 | Record written after its return | within 10 cycles | 8 cycles worst (212 judged) | B |
 | Request valid after its slot comes due | within 7 cycles | 7 cycles worst | B |
-| Core clock, setup at SS, func | 850 MHz, slack at least 0 | +45.3 ps | S |
-| Hold at SS / FF, func | slack at least 0 | +18.8 / +11.8 ps | S |
-| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3,041 / +18.8 ps | S |
-| SLVT share | at most 35% | 2.9% | D |
-| Outline | 1.6:1, long edge north | core 275.67 x 172.26 um (1.600) | D |
-| Starting utilization | 50% | 50.2% | D |
-| Routing layers | signals to M7, M8 and M9 power | met | D |
-| Pins | wide interfaces north in frozen order, time sync and scan west | met | D |
-| Clock-pin slew at TT | at most 60 ps | 46.9 ps | D |
-| Port registers from the mean clock arrival | at most 30 ps | 9.2 ps | D |
-| Clock insertion at SS | at most 350 ps (own target) | 328.7 ps | D |
-| Global-route overflow between macros | none | 0 | D |
-| Router markers | none | 0 | D |
-| Static IR drop per rail | at most 2% | VDD 3.99%, VSS 2.03% (open) | S |
-| Power at TT, workload run | | 156 mW | S |
-| Placed cells | about 50,000 | 89,324 | D |
+| Fast queue among 4,095 slow ones (review S4) | one request per 16 cycles | 8 requests in 130 cycles | S2 |
+| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +59.0 / +278.9 / +353.6 ps | S2 |
+| Hold at SS / TT / FF, func | slack at least 0 | +31.7 / +20.5 / +12.3 ps | S2 |
+| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3,037 / +31.7 ps | S2 |
+| TNS, every mode and corner | 0 | 0 | S2 |
+| SLVT share | at most 35% | 6.2% | S2 |
+| Die and core | 1.6:1, long edge north | die 279.99 x 176.58 um, core 275.67 x 172.26 um | S2 |
+| Utilization at the floorplan / final | 50% starting | 51.2% / 56.8% | S2 |
+| Routing layers | signals to M7, M8 and M9 power | met | S2 |
+| Pins | wide interfaces north in frozen order, time sync and scan west | met | S2 |
+| Clock-pin slew at TT | at most 60 ps | 30.2 ps (sign-off), 49.5 ps at tree pins (own check) | S2 |
+| Port registers from the mean clock arrival | at most 30 ps | 7.2 ps | S2 |
+| Clock insertion at SS | at most 350 ps (own target) | 301.1 ps mean, 314.4 ps worst | S2 |
+| Global-route overflow between macros | none | 0 | S2 |
+| Router markers / DRC violations | none | 0 / 0 | S2 |
+| Static IR drop VDD / VSS | at most 2% | 1.05% / 1.16% | S2 |
+| Power at TT, workload run | | 158.1 mW | S2 |
+| Coverage, lines / branches | at least 90% | 99.7% / 99.5% | S2 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S2 |
+| Cells at synthesis / placed / routed | about 50,000 | 76,832 / 85,558 / 92,018 | S2 |
 
 ## Building and testing
 
@@ -98,15 +115,23 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 | `make ci` | The test command: everything that continuous integration runs (below) |
 | `make test` | Model tests, the testbench through the sign-off command, the internal checks, the four-state run |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
-| `make final` | Clock tree, routing, repair on the routed layout and the GDS |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off |
+| `make final` | Clock tree, routing, repair on the routed layout, the GDS and the clock checks |
+| `make views` | Hand-off views of the final layout: GDS, LEF, netlists, SPEF, Liberty per corner, SDC per mode |
+| `make signoff` | From a clean checkout to GDS at 8 threads, the project's own checks, the views and the whole sign-off |
 
 `make ci` runs the model's tests, `signoff run signoff/ccu.toml --only
 lock,design,bench`, the internal-check bench, the four-state simulation, the
 mutants, the flow through global placement with its constraint, macro, supply,
 floorplan and scan checks, the equivalence check of that netlist against the
-RTL, and `signoff run --early` on the placed design. Build results go to
-`build/`, which may be a link to a cache folder.
+RTL, `signoff run --early` on the placed design, and the pin-order, SLVT and
+channel-overflow checks on inputs that must fail them. `make signoff` adds
+the checks that the sign-off command does not make: utilization, SLVT share,
+pin sides and order, macros, chains and layers on the final layout
+(flow/check_targets.py), the four-state run, both latency limits (internal
+bench), the scan shift simulation through every chain on the final netlist,
+channel overflow at the global-route gate, insertion, port skew and clock
+slew at every corner (flow/clock_check.tcl), and each of these checks on a bad
+input. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Repository
 
@@ -115,11 +140,11 @@ RTL, and `signoff run --early` on the placed design. Build results go to
 | `rtl/` | SystemVerilog of every unit, one module per file |
 | `sim/` | Behavioural models of the two macros and the clock-gate cell |
 | `tb/` | Self-checking top-level testbench |
-| `tests/` | Internal-check bench, its runner and the project's own test cases |
+| `tests/` | Internal-check bench, scan shift bench, their runners and the project's own test cases |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Floorplan, macro, pin, grid, scan, placement, clock, routing and ECO scripts |
+| `flow/` | Floorplan, macro, pin, grid, scan, placement, clock, routing, repair and view scripts |
 | `tools/` | Bindings of the installed tools, the synthesis script and their versions |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, implementation plan, integration notes and design review |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs, a record of each run that decided something, and the sign-off figures (runs/signoff.csv, written by the sign-off command) |
