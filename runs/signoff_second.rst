@@ -52,5 +52,9 @@ deferred release in one window place) is probably observable, but no test
 of it was written.
 
 The pending row was removed after this run (commit 33a74e9). Run S3, the
-same ``make signoff`` at commit c9a5054 without --record, was started so
-that a whole run from a clean checkout gives the verdict.
+same ``make signoff`` at commit c9a5054 without --record, rebuilt the same
+layout (SS setup +50.5 ps and FF hold +12.3 ps on the flow's extraction),
+passed all of the project's own checks and the 21 sign-off checks that
+reported, and was stopped at the end of the session before ir, drc,
+mutants, routing, exceptions, goals, faults and record reported. It has no
+verdict.

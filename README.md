@@ -24,8 +24,12 @@ applicable and one failed: the mutants check met both of its bars (26 of 30
 and 20 of 20 caught) but failed because its row in `signoff/pending` no
 longer matched a failure. That row is removed in a later commit, which
 leaves `signoff/pending` empty. A second whole run from a clean checkout
-(run S3, `make signoff` at commit c9a5054) was started to confirm SIGNOFF
-PASS; its verdict is not part of this README. The project's own checks in
+(run S3, `make signoff` at commit c9a5054) rebuilt the same layout, passed
+its own checks, the equivalence fault case included, and passed 21 sign-off
+checks (every one that reported), but it was stopped at the end of the
+session before ir, drc, mutants, routing and exceptions reported, so it has
+no verdict. No whole run has yet given SIGNOFF PASS. The CI run of commit
+321470d on a fresh clone with an empty HOME passed, mutants included. The project's own checks in
 run S2 all passed except the equivalence fault case, which found no gate to
 change in the new netlist; it was fixed in commit bd22bea and then failed
 as it must (the equivalence checker answers not equivalent).
