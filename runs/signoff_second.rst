@@ -54,7 +54,7 @@ of it was written.
 The pending row was removed after this run (commit 33a74e9). Run S3, the
 same ``make signoff`` at commit c9a5054 without --record, rebuilt the same
 layout (SS setup +50.5 ps and FF hold +12.3 ps on the flow's extraction),
-passed all of the project's own checks and the 21 sign-off checks that
+passed all of the project's own checks and the 20 sign-off checks that
 reported, and was stopped at the end of the session before ir, drc,
 mutants, routing, exceptions, goals, faults and record reported. It has no
 verdict.

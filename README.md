@@ -25,7 +25,7 @@ and 20 of 20 caught) but failed because its row in `signoff/pending` no
 longer matched a failure. That row is removed in a later commit, which
 leaves `signoff/pending` empty. A second whole run from a clean checkout
 (run S3, `make signoff` at commit c9a5054) rebuilt the same layout, passed
-its own checks, the equivalence fault case included, and passed 21 sign-off
+its own checks, the equivalence fault case included, and passed 20 sign-off
 checks (every one that reported), but it was stopped at the end of the
 session before ir, drc, mutants, routing and exceptions reported, so it has
 no verdict. No whole run has yet given SIGNOFF PASS. The CI run of commit
