@@ -128,3 +128,12 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 0
      - 92,018
      - 57 %
+   * - S4, make signoff from a clean checkout, SIGNOFF PASS (signoff_third.rst)
+     - sign-off
+     - 59.0
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 92,018
+     - 57 %

@@ -18,27 +18,20 @@ picture-routed`.
 
 ## Status
 
-The block is **not signed off**: the whole sign-off run S2 ended with
-SIGNOFF FAIL, with 28 checks passed, four not
-applicable and one failed: the mutants check met both of its bars (26 of 30
-and 20 of 20 caught) but failed because its row in `signoff/pending` no
-longer matched a failure. That row is removed in a later commit, which
-leaves `signoff/pending` empty. A second whole run from a clean checkout
-(run S3, `make signoff` at commit c9a5054) rebuilt the same layout, passed
-its own checks, the equivalence fault case included, and passed 20 sign-off
-checks (every one that reported), but it was stopped at the end of the
-session before ir, drc, mutants, routing and exceptions reported, so it has
-no verdict. No whole run has yet given SIGNOFF PASS. The CI run of commit
-321470d on a fresh clone with an empty HOME passed, mutants included. The project's own checks in
-run S2 all passed except the equivalence fault case, which found no gate to
-change in the new netlist; it was fixed in commit bd22bea and then failed
-as it must (the equivalence checker answers not equivalent).
+The base stepping is **signed off**: run S4, `make signoff` from a clean
+checkout of commit 81c0f6a, ended with SIGNOFF PASS (30 checks passed, four
+not applicable: frozen, antenna, rebuilt and levels) and exit status 0, with
+every one of the project's own checks passed (runs/signoff_third.rst). Its
+layout is the one of run S2, whose figures the table below gives, and the
+record check found every main figure within 2% of them. The CI run of
+commit 321470d on a fresh clone with an empty HOME passed, mutants
+included.
 
 The RTL is frozen at the outline given below (doc/plan.rst, section 5.1).
 Later RTL changes need a reason from a report, a review or a failing test.
 The late change (LATE_SLOTS) and its ECO revision are not built yet.
 
-Closed in run S2:
+Closed in runs S2 and S4:
 - Function: all 11 testbench runs on RTL and on both netlists from four
   start states, coverage (99.7% of lines, 99.5% of branches), mutants,
   equivalence with the RTL (scan held off), the RTL comparison, crossings,
@@ -57,7 +50,7 @@ Closed in run S2:
   bad input.
 
 Open (each in `signoff/pending` with its figure):
-- Nothing is listed in `signoff/pending` after run S2's stale mutants row.
+- Nothing is listed in `signoff/pending`.
 - The late change (a release beats a return when more than LATE_SLOTS
   late) and its ECO revision with its own sign-off are not built.
 - Weaknesses kept in the documents: four mutants survive (26 of 30 caught;
