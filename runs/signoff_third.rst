@@ -2,9 +2,9 @@
 .. signoff_third.rst : make signoff from a clean checkout, first pass
 .. ============================================================================
 
-=====================================================
+========================================================
 Run S4: make signoff from a clean checkout, SIGNOFF PASS
-=====================================================
+========================================================
 
 ``make signoff`` ran on a clean checkout of commit 81c0f6a, with its build
 folder on a fresh link, from 10:05 to 11:29. It rebuilt the layout from
