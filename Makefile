@@ -101,8 +101,9 @@ final: $(FINAL_GDS)
 # Sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout to GDS, then the project's own checks, the hand-off
-# views and every check of the sign-off command. A failing step does not stop
-# the later ones once the GDS exists, and the target fails if any step did.
+# views and every check of the sign-off command, for the base stepping and
+# then for the second. A failing step does not stop the later ones once the
+# GDS exists, and the target fails if any step did.
 # The layout is built at a fixed thread count, at which runs repeat exactly.
 # The sign-off run needs up to 36 GB, so nothing else heavy should run beside
 # it.
@@ -117,6 +118,11 @@ signoff:
 	$(MAKE) -k own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) views THREADS=$(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco THREADS=$(SIGNOFF_THREADS) || status=1; \
+	test -f $(ECO_GDS) || exit 1; \
+	$(MAKE) -k eco-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) eco-views THREADS=$(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Targets that the sign-off command does not judge, on the final layout, and
@@ -196,7 +202,7 @@ equiv-negative: $(FIRST_PLACE)
 	  sh tests/cases/equiv_flip_gate.sh $(FIRST_PLACE) $(RESULTS_DIR)/equiv_negative
 
 clean-flow:
-	rm -rf $(RESULTS_DIR)
+	rm -rf $(RESULTS_DIR) $(ECO_DIR)
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -268,6 +274,90 @@ scan-shift-negative: $(FINAL)
 	$(call scan_shift,$(SCAN_DIR)_negative/$(DESIGN).v,$(SCAN_DIR)_negative); \
 	  status=$$?; grep '^SCAN' $(SCAN_DIR)_negative/shift.log; \
 	  test $$status -ne 0 && grep -q '^ERROR.*SCAN FAIL: 1 of $(SCAN_CHAINS) chains' $(SCAN_DIR)_negative/shift.log
+
+# ----------------------------------------------------------------------------
+# Second stepping: the late change on the routed layout
+# ----------------------------------------------------------------------------
+# The frozen base stays as it is. Its sources are copied and patched, the
+# patched RTL is synthesized for the equivalence check only, and the change
+# is made by script on the base's final database.
+ECO_DIR      = build/eco
+ECO_SRC      = $(ECO_DIR)/src
+ECO_PATCH    = eco/late_slots.patch
+ECO_STAMP    = $(ECO_SRC)/patched.stamp
+ECO_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))" 2>/dev/null)
+ECO_NETLIST  = $(ECO_DIR)/1_synth/$(DESIGN).v
+ECO_POINTS   = $(ECO_DIR)/points.tcl
+ECO_FINAL    = $(ECO_DIR)/6_final.odb
+ECO_GDS      = $(ECO_DIR)/6_final.gds
+ECO_REPORTS  = $(ECO_DIR)/reports
+
+.PHONY: eco eco-src eco-checks eco-check-final eco-scan-shift eco-four-state eco-internal eco-views
+
+eco-src: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES) tests/ccu_internal_tb.sv tests/run_internal.sh
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/signoff
+	cp -r rtl tb tests sim design.json $(ECO_SRC)/
+	cp signoff/pending $(ECO_SRC)/signoff/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(ECO_NETLIST): $(ECO_STAMP) $(SYNTH_SCRIPT) $(SYNTH_SDC)
+	mkdir -p $(ECO_DIR)/1_synth
+	SYNTH_DIR=$(ECO_DIR)/1_synth RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) > $(ECO_DIR)/1_synth/synth.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/1_synth/synth.log; exit 1)
+
+$(ECO_POINTS): $(FINAL) $(NETLIST) flow/eco_points.py
+	mkdir -p $(ECO_DIR)
+	python3 flow/eco_points.py --synth $(NETLIST) --layout $(FINAL_NETLIST) --top $(DESIGN) --out $@
+
+$(ECO_FINAL): $(FINAL) $(ECO_POINTS) flow/eco_late.tcl flow/report.tcl $(PNR_HOOK)
+	mkdir -p $(ECO_REPORTS)
+	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$(FINAL) STAGE_OUT=$@ ECO_POINTS=$(ECO_POINTS) \
+	  ECO_DIR=$(ECO_DIR) RESULTS_DIR=$(ECO_DIR) \
+	  $(PNR_RUN) -log $(ECO_DIR)/6_eco.log flow/eco_late.tcl > /dev/null
+	grep '^eco:' $(ECO_DIR)/6_eco.log
+	cat $(ECO_REPORTS)/eco_late_slack.txt
+
+$(ECO_GDS): $(ECO_FINAL) flow/gds_merge.sh
+	$(GDS_MERGE) $(ECO_DIR)/6_final.def $@ > $(ECO_DIR)/6_gds.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/6_gds.log; exit 1)
+
+eco: $(ECO_GDS) $(ECO_NETLIST)
+	failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  STAGE_CORNERS=$$corner STAGE_IN=$(ECO_FINAL) STAGE_PARASITICS=extracted CHECK_STAGE=eco \
+	    RESULTS_DIR=$(ECO_DIR) $(PNR_RUN) -log $(ECO_DIR)/clocks_$$corner.log flow/clock_check.tcl > /dev/null \
+	    || failed=1; \
+	  cat $(ECO_REPORTS)/eco_clocks_$$corner.txt; \
+	done; \
+	test $$failed = 0
+
+# The project's own checks on the second stepping
+eco-checks: eco-check-final eco-four-state eco-internal eco-scan-shift
+
+eco-check-final: $(ECO_FINAL)
+	python3 flow/check_targets.py $(ECO_DIR)/6_final.def --lef $(CELL_LEFS)
+
+eco-four-state: $(ECO_STAMP)
+	mkdir -p $(ECO_DIR)/four_state
+	$(SIM_RUN) $(ECO_RTL) $(SIM_MODELS) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)) --top ccu_tb +test=resets +seed=3 \
+	  +period_ns=1.17647 > $(ECO_DIR)/four_state/resets.log 2>&1 || (tail -20 $(ECO_DIR)/four_state/resets.log; exit 1)
+	grep -q '^BENCH PASS' $(ECO_DIR)/four_state/resets.log
+
+eco-internal: $(ECO_STAMP)
+	bash $(ECO_SRC)/tests/run_internal.sh
+
+eco-scan-shift: $(ECO_FINAL)
+	$(call scan_shift,$(ECO_DIR)/6_final.v,$(ECO_DIR)/scan) || (tail -30 $(ECO_DIR)/scan/shift.log; exit 1)
+	grep '^chain\|^SCAN' $(ECO_DIR)/scan/shift.log
+	grep -q '^SCAN PASS' $(ECO_DIR)/scan/shift.log
+
+# Hand-off views of the second stepping, from its own database
+eco-views: $(ECO_GDS)
+	$(MAKE) views FINAL=$(ECO_FINAL) FINAL_GDS=$(ECO_GDS) VIEWS_DIR=$(ECO_DIR)/views -o $(ECO_FINAL) -o $(ECO_GDS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -265,3 +265,78 @@ below.
      - Medium
      - A window holds one wake at most.
      - internal release-latency check in the parking runs (seeds 19 and 21)
+
+4 Review of the late change
+===========================
+
+The second stepping's rule was reviewed before it was built into the layout,
+against the requirements and the plan, by hand and with a cycle-level model
+of the allocator that keeps every window full and leaves out holds, peeks
+and slot timing. The findings below refer to the rule of the draft, which
+closed a bank only when the lane was granted nothing. Runs named here belong
+to the second stepping's bench (eco/late_slots.patch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A late release loses whenever its lane has other work: intake keeps
+       its bank busy, the lane is granted a younger entry elsewhere, no bank
+       is closed, and the release is deferred as in the base. In the model
+       two thirds of the late releases to a busy bank were still deferred.
+     - High
+     - The pick is the lane's oldest asking entry, and its bank is closed
+       whenever it is more than LATE_SLOTS late, whatever the lane is
+       granted. The lane's grant settles too late in the cycle to be
+       consulted, so a pick that was granted also closes its bank for one
+       cycle.
+     - late (LATE_SLOTS 0: no deferral, 124 requests of the busy bank
+       against 1 at LATE_SLOTS 15); internal late run, which checks every
+       closing
+   * - L2
+     - With a low LATE_SLOTS and many fast queues in one bank, the bank is
+       closed in every cycle, its returns never get a grant, the credit link
+       stops, and a config write can no longer reach LATE_SLOTS.
+     - High
+     - No bank is closed in the first cycle after the core reset and in
+       every fourth cycle after it, so intake operations keep one cycle in
+       four on every bank. A guard that only forbade two closed cycles in a
+       row locked into step with the intake writes in simulation, and the
+       late releases lost again.
+     - late (returns per cycle into the busy bank at LATE_SLOTS 0: 0.40);
+       internal late run. The all-fast-queues case itself is not run.
+   * - L3
+     - Software written for the base writes RATE_CTRL[15:12] as zero, which
+       sets LATE_SLOTS to its most aggressive value.
+     - Medium
+     - None in the design: the plan fixes the reset value 15. The
+       specification (section 10) tells software to read RATE_CTRL and write
+       the field back.
+     - late (register reset value and read back)
+   * - L4
+     - The draft did not say whether wakes close banks, what "asks" means,
+       or when a write of LATE_SLOTS applies.
+     - Low
+     - Section 10 of the specification states all three.
+     - late; internal late run
+   * - L5
+     - The change takes 234 cells and 24 registers against the plan's
+       estimate of about 80 gates and four flops, which leaves little of the
+       300-cell budget.
+     - Low
+     - None. The registered pick needs the bank and flag registers, and the
+       bank registers are duplicated for timing (doc/plan.rst, section 9.1).
+     - sign-off goal cells_added of the second stepping
+   * - L6
+     - In the base, with both intake lanes full of returns for one saturated
+       bank, lane 0 always takes the bank and lane 1 can wait without limit.
+     - Medium
+     - None yet. The base RTL is frozen and signed off; the case needs more
+       than half of a bank's service rate from both lanes at once.
+     - Not run

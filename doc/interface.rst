@@ -160,9 +160,9 @@ write stores the low bits of its data that the register holds. A write to an
 unlisted address, or to a read-only field, changes nothing and is still
 acknowledged.
 
-===========  ==================  ====  =========  ==============================
+===========  ==================  ====  =========  ===================================
 Address      Name                Bits  Reset      Function
-===========  ==================  ====  =========  ==============================
+===========  ==================  ====  =========  ===================================
 8c + 0       TARGET[c]           16    0x0640     Delay target, 12.4 ts counts
 8c + 1       WEIGHT[c]           4     3          EWMA weight shift w
 8c + 2       ADD_STEP[c]         8     16         Additive step a
@@ -170,7 +170,7 @@ Address      Name                Bits  Reset      Function
 8c + 4       BURST[c]            6     8          Token bucket depth
 8c + 5       IMIN[c]             16    0x0080     Minimum interval, 12.4 slots
 8c + 6       IMAX[c]             16    0xFFFF     Maximum interval, 12.4 slots
-0x040        RATE_CTRL           16    0x0021     See below
+0x040        RATE_CTRL           16    0x0021     See below (0xF021 in stepping 2)
 0x041        STALE_LIMIT         16    0xFFFF     Oldest usable return, ts counts
 0x042        STATUS              3     0          See below
 0x043        CNT_RESERVED        16    0          Reserved-type records dropped
@@ -182,19 +182,24 @@ Address      Name                Bits  Reset      Function
 0x049        TIME_HI             8     0          Time [23:16], read only
 0x04A        SLOT_NOW            14    0          Slot counter N, read only
 0x04F        ID                  16    0xCC01     Block identifier, read only
-===========  ==================  ====  =========  ==============================
+===========  ==================  ====  =========  ===================================
 
 c is the class, 0 to 7, so the class registers fill 0x000 to 0x03F and
 addresses 8c + 7 are unlisted.
 
-RATE_CTRL holds the following fields.
+RATE_CTRL holds the following fields. LATE_SLOTS exists in the second stepping
+only (section 10). In the base stepping bits [15:12] are reserved.
 
 =========  ================  =====  ==========================================
 Bits       Field             Reset  Function
 =========  ================  =====  ==========================================
 [0]        AIMD_EN           1      Interval adjustment enabled
 [7:4]      SLOT_CYCLES       2      Core cycles per slot, 1 to 15
-[15:12]    (reserved)        0      Read as zero, written values ignored
+[15:12]    LATE_SLOTS        15     Lateness above which a waiting wheel
+                                    operation closes its bank to intake
+                                    operations (second stepping). Reserved
+                                    in the base: reads as zero, and written
+                                    values are ignored.
 =========  ================  =====  ==========================================
 
 Other bits read as zero. A write of 0 to SLOT_CYCLES stores 1.
@@ -501,8 +506,10 @@ in flight together                 of either intake lane, so the result equals
                                    applying them one after another.
 Intake and wheel operation on one  The later one waits until the earlier one is
 queue                              written. Which goes first is free.
-Intake and wheel operation on one  The intake operation wins. Among wheel
-bank in one cycle                  operations the one with the larger lateness
+Intake and wheel operation on one  The intake operation wins, unless the bank
+bank in one cycle                  is closed to intake operations in that cycle
+                                   (second stepping, section 10). Among wheel
+                                   operations the one with the larger lateness
                                    wins, lane 0 on a tie.
 Return and enqueue event waiting   The return goes first. An enqueue event that
 for one intake lane                has waited 8 cycles goes next.
@@ -586,3 +593,41 @@ cycle, and at least 1.8 of each on average. Without bank contention, a record
 is written within 10 cycles of the cycle in which its return is captured, and
 a request is valid at its lane within 7 cycles of its slot coming due, with
 SLOT_CYCLES of 2 or more.
+
+10 Second stepping
+==================
+
+The second stepping lets a late release win a state bank against returns. It
+differs from the base only in RATE_CTRL, whose field LATE_SLOTS resets to 15,
+and in the rule below. Ports, words, the other registers and the other
+ordering rules are unchanged.
+
+In every cycle each wheel lane takes the oldest entry of its window that asks
+the allocator for a grant. An entry asks in every cycle in which it is due,
+has waited fewer than 16 cycles and its lane holds at least two insert
+credits. A held entry still asks, and a wake is an entry like a release, with
+the lateness given in section 6.7. If that oldest asking entry is more than
+LATE_SLOTS slots late, its bank is closed to intake operations in the next
+cycle, whether or not the entry or another entry of its lane is granted in
+the cycle in which it was taken. Returns and enqueue events for that bank
+then wait for one cycle, and the wheel operations of both lanes can take the
+bank as in the base. The lateness is the one reported in the request word
+(section 3.3).
+
+Each lane closes at most one bank in a cycle, and a bank is closed for one
+cycle at a time. No bank is closed in the first cycle after the core reset
+and in every fourth cycle after it, so intake operations keep at least one
+cycle in four on every bank. If no wheel operation takes a closed bank,
+because its entry was already granted, lost the bank to the other lane, is
+held by an unwritten operation of its queue, stopped asking, meets an intake
+write already booked in that cycle, or an older entry of its lane became
+eligible, the bank stays unused by intake operations in that cycle.
+
+Lateness saturates at 15, so LATE_SLOTS = 15 closes no bank and the second
+stepping then behaves exactly as the base. A write to LATE_SLOTS applies from
+the second cycle after its access. Note that a bank is closed one cycle after
+the lateness is seen, because lateness settles too late in a cycle to rank
+against intake operations of the same cycle. Software written for the base
+stepping must not write zero into RATE_CTRL[15:12], because that enables the
+rule at its lowest threshold. Such software should read RATE_CTRL and write
+the field back.

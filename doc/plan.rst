@@ -479,8 +479,64 @@ passes only if that chain alone fails.
 
 In the second stepping a release wins a bank against a return when its
 lateness exceeds LATE_SLOTS, a new 4-bit field in RATE_CTRL[15:12] with reset
-value 15. The base revision already carries each wheel operation's lateness
+value 15. The base stepping already carries each wheel operation's lateness
 into the allocator, which ranks wheel operations by it, and into the request
-word. RATE_CTRL[15:12] is reserved and reads as zero. The change therefore
-adds four flops, a comparator per wheel lane and a priority term per bank in
-the allocator.
+word, and it keeps RATE_CTRL[15:12] reserved. Both steppings are built from
+one routed database: the second is a scripted change on the base's final
+layout, and its RTL is the base RTL with a patch.
+
+9.1 Timing of the priority
+--------------------------
+
+The plan ranked the late release against intake operations in the cycle in
+which its lateness is seen. The base layout rules that out. Lateness is a
+14-bit subtract and a saturating add in the wheel lane and reaches the
+allocator about 550 ps after the clock edge at SS, while the intake requests
+settle about 200 ps after it and feed the allocator's longest paths, which
+leave about 60 ps of slack. The comparison is therefore registered. In each
+cycle every wheel lane takes its oldest asking entry, and the allocator
+stores that entry's bank and whether it is more than LATE_SLOTS late. In the
+next cycle intake requests for a stored bank are withheld from the intake
+picks. The lane's grant settles later still (about 870 ps), so it is not
+consulted, and a pick that was granted also closes its bank for a cycle. A
+two-bit phase from the core reset keeps one cycle in four free of closings,
+so that intake operations are never shut out of a bank (design review, L2).
+The intake requests meet the closing in one AND gate, and everything behind
+that gate is built from registers.
+
+The change costs the cells below. The bank registers are duplicated, one copy
+for each intake lane, so that each drives four compares.
+
+==================================  =======  ======================================
+Part                                Cells    Function
+==================================  =======  ======================================
+LATE_SLOTS and its read back        32       4 registers, write and read decode
+Lateness compare                    42       Carry out of lateness plus the
+                                             inverted threshold, 8 entries, and
+                                             two request taps
+Oldest asking entry, bank, phase    64       20 registers
+Closed bank against intake          96       Compare, enable and gate, 8 entries
+Total                               234      24 registers
+==================================  =======  ======================================
+
+9.2 Change on the routed layout
+-------------------------------
+
+``flow/eco_points.py`` finds the nets that the change taps in the base's
+final netlist, from the port maps of the synthesized netlist. Where layout
+optimization merged a port's gate into its neighbour, the net is taken at an
+inverter behind it, or the driving gate is built again from its inputs.
+``flow/eco_late.tcl`` then adds the cells to the base's final database. The
+new registers are placed beside their logic, take the clock leaf and scan
+enable of the nearest register of their unit, and join the scan chain of a
+neighbouring register. Filler cells are taken out, the new cells are
+legalized with every other cell locked, the touched nets are routed again
+incrementally, and fillers are placed again. The macros, the grid and the
+clock tree are not touched, and no existing cell moves.
+
+The change is judged by its own sign-off configuration,
+``signoff/ccu_eco.toml``, with the same limits as the base, the base's final
+layout as its frozen start, and goals of at most 300 cells added and 1,000
+moved. The second stepping's RTL and testbench are the base sources with
+``eco/late_slots.patch`` applied, and its synthesized netlist serves only for
+the equivalence check.

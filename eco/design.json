@@ -1,0 +1,95 @@
+{
+  "top": "ccu",
+  "files": [
+    "build/eco/src/rtl/ccu_pkg.sv",
+    "build/eco/src/rtl/ccu.sv",
+    "build/eco/src/rtl/ccu_bank_alloc.sv",
+    "build/eco/src/rtl/ccu_bank_array.sv",
+    "build/eco/src/rtl/ccu_bank_port.sv",
+    "build/eco/src/rtl/ccu_clock_gate.sv",
+    "build/eco/src/rtl/ccu_config.sv",
+    "build/eco/src/rtl/ccu_init_sweep.sv",
+    "build/eco/src/rtl/ccu_intake.sv",
+    "build/eco/src/rtl/ccu_intake_lane.sv",
+    "build/eco/src/rtl/ccu_park_sweep.sv",
+    "build/eco/src/rtl/ccu_rate_law.sv",
+    "build/eco/src/rtl/ccu_req_out.sv",
+    "build/eco/src/rtl/ccu_reset_sync.sv",
+    "build/eco/src/rtl/ccu_state_bank.sv",
+    "build/eco/src/rtl/ccu_sync.sv",
+    "build/eco/src/rtl/ccu_time_sync.sv",
+    "build/eco/src/rtl/ccu_wake_select.sv",
+    "build/eco/src/rtl/ccu_wheel.sv",
+    "build/eco/src/rtl/ccu_wheel_bank.sv",
+    "build/eco/src/rtl/ccu_wheel_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    },
+    {
+      "port": "ts_clk",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ts_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ccu_tb",
+    "files": [
+      "build/eco/src/tb/ccu_tb_pkg.sv",
+      "build/eco/src/tb/ccu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 32,
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=average +seed=5",
+      "+test=ratelaw +seed=7",
+      "+test=wheel +seed=11",
+      "+test=incast +seed=13",
+      "+test=stalls +seed=17",
+      "+test=fullwheel",
+      "+test=fastqueue",
+      "+test=parking +seed=19",
+      "+test=late +seed=23"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ccu_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

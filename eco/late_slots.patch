@@ -1,0 +1,567 @@
+diff -ruN a/rtl/ccu.sv b/rtl/ccu.sv
+--- a/rtl/ccu.sv
++++ b/rtl/ccu.sv
+@@ -132,6 +132,8 @@
+     .ev_enq_drop (ev_enq_drop)
+   );
+ 
++  logic [3:0] late_slots;
++
+   ccu_config u_config (
+     .clk         (clk),
+     .rst_n       (core_rst_n),
+@@ -152,7 +154,8 @@
+     .ts_running  (ts_running),
+     .time_now    (time_now),
+     .slot_now    (slot_now),
+-    .ready       (ready)
++    .ready       (ready),
++    .late_slots  (late_slots)
+   );
+ 
+   // ==========================================================================
+@@ -365,6 +368,7 @@
+     .wh_older   (wh_older),
+     .wh_wake    (wh_wake),
+     .wh_grant   (wh_grant),
++    .late_slots (late_slots),
+     .sweep_want (sweep_want)
+   );
+ 
+diff -ruN a/rtl/ccu_bank_alloc.sv b/rtl/ccu_bank_alloc.sv
+--- a/rtl/ccu_bank_alloc.sv
++++ b/rtl/ccu_bank_alloc.sv
+@@ -23,6 +23,7 @@
+   input  logic [LANES-1:0][WINDOW-1:0][WINDOW-1:0]        wh_older,
+   input  logic [LANES-1:0][WINDOW-1:0]                    wh_wake,
+   output logic [LANES-1:0][WINDOW-1:0]                    wh_grant,
++  input  logic [3:0]                                      late_slots,
+ 
+   input  logic [BANKS-1:0]                                sweep_want
+ );
+@@ -133,6 +134,59 @@
+   end
+ 
+   // --------------------------------------------------------------------------
++  // Late wheel ops
++  // --------------------------------------------------------------------------
++  // Each lane's oldest asking op, if more than late_slots late, closes its
++  // bank to intake ops in the next cycle. Lateness settles too late in the
++  // cycle to rank against intake ops in the same cycle, so the choice is
++  // registered, and the lane's grant, which settles later still, is not
++  // consulted. No bank is closed in one cycle of every four, so intake ops
++  // are never shut out of a bank.
++  logic [LANES-1:0][WINDOW-1:0]        late_pick;
++  logic [LANES-1:0]                    late_found;
++  logic [LANES-1:0][3:0]               late_pick_bank;
++  logic [LANES-1:0]                    late_valid;
++  logic [LANES-1:0][3:0]               late_bank;
++  logic [1:0]                          late_phase;
++  logic [INTAKE_LANES-1:0][WINDOW-1:0] late_closed;
++
++  always_comb begin
++    for (int l = 0; l < LANES; l++) begin
++      late_pick[l]      = oldest(wh_req[l], wh_older[l]);
++      late_found[l]     = 1'b0;
++      late_pick_bank[l] = '0;
++      for (int e = 0; e < WINDOW; e++) begin
++        late_pick_bank[l] = late_pick_bank[l] | ({4{late_pick[l][e]}} & wh_bank[l][e]);
++        late_found[l]     = late_found[l] | (late_pick[l][e] && wh_late[l][e] > late_slots);
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      late_valid <= '0;
++      late_phase <= '0;
++    end else begin
++      late_valid <= late_found & {LANES{late_phase != 2'd3}};
++      late_phase <= late_phase + 2'd1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    late_bank <= late_pick_bank;
++  end
++
++  always_comb begin
++    for (int l = 0; l < INTAKE_LANES; l++)
++      for (int e = 0; e < WINDOW; e++) begin
++        late_closed[l][e] = 1'b0;
++        for (int m = 0; m < LANES; m++)
++          if (late_valid[m] && late_bank[m] == in_bank[l][e])
++            late_closed[l][e] = 1'b1;
++      end
++  end
++
++  // --------------------------------------------------------------------------
+   // Intake picks
+   // --------------------------------------------------------------------------
+   logic [INTAKE_LANES-1:0][WINDOW-1:0] in_eligible;
+@@ -142,7 +196,8 @@
+   always_comb begin
+     for (int l = 0; l < INTAKE_LANES; l++)
+       for (int e = 0; e < WINDOW; e++)
+-        in_eligible[l][e] = in_req[l][e] && !in_hold[l][e] && in_free[in_bank[l][e]];
++        in_eligible[l][e] = in_req[l][e] && !late_closed[l][e] && !in_hold[l][e]
++                            && in_free[in_bank[l][e]];
+ 
+     in_grant[0] = oldest(in_eligible[0], in_older[0]);
+ 
+diff -ruN a/rtl/ccu_config.sv b/rtl/ccu_config.sv
+--- a/rtl/ccu_config.sv
++++ b/rtl/ccu_config.sv
+@@ -27,7 +27,9 @@
+   input  logic              ts_running,
+   input  logic [TIME_W-1:0] time_now,
+   input  logic [SLOT_W-1:0] slot_now,
+-  input  logic              ready
++  input  logic              ready,
++
++  output logic [3:0]        late_slots
+ );
+ 
+   // --------------------------------------------------------------------------
+@@ -43,6 +45,7 @@
+   localparam logic        RESET_AIMD_ENABLE = 1'b1;
+   localparam logic [3:0]  RESET_SLOT_CYCLES = 4'd2;
+   localparam logic [15:0] RESET_STALE_LIMIT = 16'hFFFF;
++  localparam logic [3:0]  RESET_LATE_SLOTS  = 4'd15;
+ 
+   localparam int COUNTERS     = 5;
+   localparam int CNT_RESERVED = 0;
+@@ -161,6 +164,13 @@
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      late_slots <= RESET_LATE_SLOTS;
++    else if (write_rate_ctrl)
++      late_slots <= access_wdata[15:12];
++  end
++
+   // --------------------------------------------------------------------------
+   // Status and counters
+   // --------------------------------------------------------------------------
+@@ -244,8 +254,7 @@
+   assign reply_class_hit = reply_addr <= ADDR_CLASS_LAST;
+   assign reply_class     = reply_addr[5:3];
+ 
+-  // RATE_CTRL[15:12] reads zero until the lateness threshold is added there
+-  assign rate_ctrl_value = {4'd0, 4'd0, cfg.slot_cycles, 3'd0, cfg.aimd_enable};
++  assign rate_ctrl_value = {late_slots, 4'd0, cfg.slot_cycles, 3'd0, cfg.aimd_enable};
+   assign status_value    = {13'd0, ready_q, ts_running_q, parity_error};
+ 
+   always_comb begin
+diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
+--- a/tb/ccu_tb.sv
++++ b/tb/ccu_tb.sv
+@@ -1186,10 +1186,10 @@
+       config_send(1'b0, 13'(a), 16'd0, -1, tag);
+     wait_responses_drained();
+ 
+-    // SLOT_CYCLES write of zero stores one, late-change field stays zero
++    // SLOT_CYCLES write of zero stores one, LATE_SLOTS reads back
+     config_write(RATE_CTRL, 16'hF001);
+     config_read(RATE_CTRL, value);
+-    config_write(RATE_CTRL, 16'h0021);
++    config_write(RATE_CTRL, 16'hF021);
+ 
+     // STATUS: parity flag clear, write of one keeps it clear
+     config_write(STATUS, 16'hFFFF);
+@@ -2654,6 +2654,162 @@
+   endtask
+ 
+   // ==========================================================================
++  // Test: late releases against intake in a busy bank
++  // ==========================================================================
++  // Returns at full rate into one bank keep its port busy, so in the first
++  // phase (LATE_SLOTS = 15) the releases of that bank lose it to intake
++  // until they are deferred, as in the base stepping. In the second phase a
++  // low LATE_SLOTS lets them close the bank, so they are visited a few slots
++  // late and nothing is deferred. At two cycles per slot a release is
++  // deferred 8 slots after it comes due, so a request that reports 8 or more
++  // was deferred at least once, and LATE_SLOTS must stay well below 8.
++  localparam int LATE_BANK  = 9;
++  localparam int LATE_BURST = 2000;
++
++  typedef struct {
++    int     deferred;
++    int     hot_requests;
++    int     hot_late;
++    int     cold_requests;
++    real    returns_rate;
++  } late_phase_t;
++
++  task automatic test_late();
++    int low;
++    int hot [$];
++    int cold [$];
++    int expected;
++    late_phase_t at_limit;
++    late_phase_t at_low;
++
++    low = 2;
++    void'($value$plusargs("late_slots=%d", low));
++    if (low < 0 || low > 2)
++      fail($sformatf("late_slots=%0d: a low LATE_SLOTS of 0 to 2 is needed", low));
++
++    full_reset();
++    late_register();
++
++    // Eight queues in the busy bank and eight elsewhere, one request per 128 cycles
++    set_all_classes(F_IMIN, 16'h0400);
++    set_all_classes(F_IMAX, 16'h0400);
++    for (int c = 0; c < 8; c++) begin
++      hot.push_back(fresh_queue(c, LATE_BANK));
++      cold.push_back(fresh_queue(c, (LATE_BANK + 1 + 2 * c) % 16));
++    end
++    // Activated 16 cycles apart, so that their slots lie 8 slots apart
++    foreach (hot[i]) begin
++      watch[hot[i]] = 1'b1;
++      enqueue(2'b01, hot[i]);
++      enqueue(2'b01, cold[i]);
++      wait_enqueue_drained();
++      wait_cycles(16);
++    end
++    wait_cycles(300);
++
++    late_phase(15, hot, cold, at_limit);
++    late_phase(low, hot, cold, at_low);
++
++    // Visits due in the burst, per group of eight
++    expected = 8 * LATE_BURST / 128;
++    if (at_limit.deferred < expected / 2)
++      fail($sformatf("LATE_SLOTS 15: CNT_DEFER %0d after a %0d-cycle burst into bank %0d, expected %0d or more",
++                     at_limit.deferred, LATE_BURST, LATE_BANK, expected / 2));
++    if (at_limit.hot_requests > expected / 4)
++      fail($sformatf("LATE_SLOTS 15: %0d requests of the busy bank in the burst, expected %0d at most",
++                     at_limit.hot_requests, expected / 4));
++    if (at_limit.hot_late < hot.size() / 2)
++      fail($sformatf("LATE_SLOTS 15: %0d requests of the busy bank report lateness 8 or more, expected %0d or more",
++                     at_limit.hot_late, hot.size() / 2));
++    if (at_low.deferred > expected / 16)
++      fail($sformatf("LATE_SLOTS %0d: CNT_DEFER %0d after the burst, expected %0d at most",
++                     low, at_low.deferred, expected / 16));
++    if (at_low.hot_requests < expected * 3 / 4)
++      fail($sformatf("LATE_SLOTS %0d: %0d requests of the busy bank in the burst, expected %0d or more",
++                     low, at_low.hot_requests, expected * 3 / 4));
++    if (at_low.hot_late > expected / 32)
++      fail($sformatf("LATE_SLOTS %0d: %0d requests of the busy bank report lateness 8 or more, expected %0d at most",
++                     low, at_low.hot_late, expected / 32));
++    if (at_limit.cold_requests < expected * 3 / 4 || at_low.cold_requests < expected * 3 / 4)
++      fail($sformatf("requests of the other banks in the burst: %0d and %0d, expected %0d or more",
++                     at_limit.cold_requests, at_low.cold_requests, expected * 3 / 4));
++    if (at_low.returns_rate < 0.25)
++      fail($sformatf("LATE_SLOTS %0d: %0.3f returns per cycle into the busy bank", low, at_low.returns_rate));
++
++    foreach (hot[i])
++      watch[hot[i]] = 1'b0;
++    mark_idle(hot);
++    mark_idle(cold);
++    wait_cycles(200);
++  endtask
++
++  // Reset value, the stored bits and a return to the reset value
++  task automatic late_register();
++    bit [15:0] written [3] = '{16'h7051, 16'hAFFF, 16'hF021};
++    bit [15:0] stored  [3] = '{16'h7051, 16'hA0F1, 16'hF021};
++    bit [15:0] value;
++
++    config_read(RATE_CTRL, value);
++    if (value != 16'hF021)
++      fail($sformatf("RATE_CTRL reads 0x%04h after reset, expected 0xF021", value));
++    foreach (written[i]) begin
++      config_write(RATE_CTRL, written[i]);
++      config_read(RATE_CTRL, value);
++      if (value != stored[i])
++        fail($sformatf("RATE_CTRL reads 0x%04h after a write of 0x%04h, expected 0x%04h",
++                       value, written[i], stored[i]));
++    end
++  endtask
++
++  task automatic late_phase(int late_slots, int hot [$], int cold [$], output late_phase_t figures);
++    bit [15:0] value;
++    longint start;
++    longint returns0;
++    int histogram [16];
++
++    config_write(RATE_CTRL, {4'(late_slots), shadow[RATE_CTRL][11:0]});
++    config_write(CNT_DEFER, 16'd0);
++    clear_stats();
++    foreach (hot[i]) begin
++      request_log[hot[i]].delete();
++      late_log[hot[i]].delete();
++    end
++
++    start = cycle;
++    returns0 = returns_sent;
++    return_bank = LATE_BANK;
++    return_traffic = 1'b1;
++    wait_cycles(LATE_BURST);
++    return_traffic = 1'b0;
++    return_bank = -1;
++    figures.returns_rate = per_cycle(returns_sent - returns0, cycle - start);
++
++    // Requests counted over the burst alone, lateness over every hot request of the phase
++    figures.hot_requests = 0;
++    figures.cold_requests = 0;
++    foreach (hot[i])
++      figures.hot_requests += request_count[hot[i]];
++    foreach (cold[i])
++      figures.cold_requests += request_count[cold[i]];
++    wait_returns_drained();
++    wait_cycles(300);
++    config_read(CNT_DEFER, value);
++    figures.deferred = value;
++    figures.hot_late = 0;
++    for (int k = 0; k < 16; k++)
++      histogram[k] = 0;
++    foreach (hot[i])
++      foreach (late_log[hot[i]][k]) begin
++        histogram[late_log[hot[i]][k]]++;
++        if (late_log[hot[i]][k] >= 8)
++          figures.hot_late++;
++      end
++    $display("INFO late: LATE_SLOTS %0d, CNT_DEFER %0d, %0d requests of the busy bank and %0d of the others in the burst, %0.3f returns per cycle",
++             late_slots, figures.deferred, figures.hot_requests, figures.cold_requests, figures.returns_rate);
++    $display("INFO late: LATE_SLOTS %0d, lateness of the busy bank's requests, 0 to 15: %p", late_slots, histogram);
++  endtask
++
++  // ==========================================================================
+   // Main
+   // ==========================================================================
+   initial begin
+@@ -2692,6 +2848,7 @@
+       "fullwheel": test_fullwheel();
+       "fastqueue": test_fastqueue();
+       "parking":   test_parking();
++      "late":      test_late();
+       "external":  wait (external_done);
+       default:    fail($sformatf("unknown test %s", test_name));
+     endcase
+@@ -2704,6 +2861,7 @@
+     case (test_name)
+       "config", "fastqueue": limit = 160000.0;
+       "parking":             limit = 120000.0;
++      "late":                limit = 12000.0;
+       "external":            limit = 400000.0;
+       default:               limit = 60000.0;
+     endcase
+diff -ruN a/tb/ccu_tb_pkg.sv b/tb/ccu_tb_pkg.sv
+--- a/tb/ccu_tb_pkg.sv
++++ b/tb/ccu_tb_pkg.sv
+@@ -58,7 +58,7 @@
+       endcase
+     end
+     case (addr)
+-      RATE_CTRL:   return 16'h0021;
++      RATE_CTRL:   return 16'hF021;
+       STALE_LIMIT: return 16'hFFFF;
+       ID:          return 16'hCC01;
+       default:     return 16'h0000;
+@@ -77,7 +77,7 @@
+       endcase
+     end
+     case (addr)
+-      RATE_CTRL:   return 16'h00F1;
++      RATE_CTRL:   return 16'hF0F1;
+       STALE_LIMIT: return 16'hFFFF;
+       default:     return 16'h0000;
+     endcase
+diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
+--- a/tests/ccu_internal_tb.sv
++++ b/tests/ccu_internal_tb.sv
+@@ -8,6 +8,8 @@
+ //   one cycle after it is on these nets, a read in the same cycle)
+ //   act_valid, act_queue, act_ready, rel_valid, rel_entry, rel_ready,
+ //   ins_valid, ins_entry, ins_ready (wake inserts included)
++// and the ports of u_bank_alloc: in_req, in_bank, in_grant, wh_req, wh_bank,
++// wh_late, wh_older, wh_wake and wh_grant.
+ // and, for the parity run only, the memory array mem of the state-bank model
+ // under u_bank_array.g_bank[b].u_port.u_bank.u_macro.
+ `timescale 1ns/1ps
+@@ -17,8 +19,10 @@
+ 
+   ccu_tb bench ();
+ 
+-  localparam int REQUESTORS = 4;
+-  localparam int LANES      = 2;
++  localparam int REQUESTORS   = 4;
++  localparam int LANES        = 2;
++  localparam int INTAKE_LANES = ccu_pkg::INTAKE_LANES;
++  localparam int WINDOW       = ccu_pkg::WINDOW;
+ 
+   // ==========================================================================
+   // Sampling
+@@ -392,6 +396,132 @@
+     end
+   endtask
+ 
++  // ==========================================================================
++  // Late wheel entries close their bank to intake
++  // ==========================================================================
++  // In every cycle the oldest asking entry of each wheel lane, if more than
++  // LATE_SLOTS late, closes its bank, and no intake op may be granted on that
++  // bank in the next cycle. No bank is closed in the first cycle after the
++  // core reset and in every fourth cycle after it. LATE_SLOTS is taken
++  // from the writes of RATE_CTRL at the return port. While a write is on its
++  // way, and for a few cycles after its response, the larger of the old and
++  // new values is used, since the block may already apply either.
++  int         late_now = 15;
++  int         late_before = 15;
++  longint     late_changed;
++  int         late_written [$];
++
++  int         closed_bank [LANES];
++  bit [11:0]  closed_queue [LANES];
++  int         closed_run [LANES];
++  int         closings;
++  int         closings_by_wake;
++  int         intake_held;
++  int         closed_run_worst;
++  int         late_violations;
++  int         late_phase;
++  bit         late_reset_seen = 1'b1;
++
++  function automatic int late_limit();
++    int limit;
++    limit = late_now;
++    if (cycle - late_changed <= 3 && late_before > limit)
++      limit = late_before;
++    foreach (late_written[i])
++      if (late_written[i] > limit)
++        limit = late_written[i];
++    return limit;
++  endfunction
++
++  task automatic track_late_slots();
++    for (int l = 0; l < 2; l++) begin
++      bit [63:0] word;
++      word = bench.ret_data[64 * l +: 64];
++      if (bench.ret_valid[l] === 1'b1 && word[63:61] == 3'b101 && word[60:48] == RATE_CTRL)
++        late_written.push_back(word[15:12]);
++    end
++    for (int l = 0; l < LANES; l++) begin
++      bit [31:0] word;
++      word = bench.req_data[32 * l +: 32];
++      if (bench.req_valid[l] === 1'b1 && bench.req_ready[l] === 1'b1 && word[31:29] == 3'b101 &&
++          word[28:16] == RATE_CTRL && late_written.size() > 0) begin
++        late_before = late_now;
++        late_now = late_written.pop_front();
++        late_changed = cycle;
++      end
++    end
++  endtask
++
++  task automatic check_late_close();
++    int limit;
++
++    // Phase of this cycle from the end of the core reset
++    late_phase = late_reset_seen ? 0 : (late_phase + 1) % 4;
++    late_reset_seen = bench.dut.u_bank_alloc.rst_n !== 1'b1;
++
++    if (bench.dut.ready !== 1'b1) begin
++      late_now = 15;
++      late_before = 15;
++      late_written.delete();
++      for (int l = 0; l < LANES; l++) begin
++        closed_bank[l] = -1;
++        closed_run[l] = 0;
++      end
++      return;
++    end
++
++    // Closings of the last cycle against the intake grants of this one
++    for (int l = 0; l < LANES; l++) begin
++      if (closed_bank[l] < 0)
++        continue;
++      for (int i = 0; i < INTAKE_LANES; i++)
++        for (int e = 0; e < WINDOW; e++) begin
++          if (bench.dut.u_bank_alloc.in_bank[i][e] != 4'(closed_bank[l]))
++            continue;
++          if (bench.dut.u_bank_alloc.in_grant[i][e] === 1'b1) begin
++            late_violations++;
++            report($sformatf("intake lane %0d granted bank %0d, which wheel lane %0d closed for queue %0d at LATE_SLOTS %0d",
++                             i, closed_bank[l], l, closed_queue[l], late_limit()));
++          end else if (bench.dut.u_bank_alloc.in_req[i][e] === 1'b1) begin
++            intake_held++;
++          end
++        end
++    end
++
++    // Closings of this cycle
++    limit = late_limit();
++    for (int l = 0; l < LANES; l++) begin
++      logic [WINDOW-1:0] asking;
++      int oldest;
++      for (int e = 0; e < WINDOW; e++)
++        asking[e] = bench.dut.u_bank_alloc.wh_req[l][e] === 1'b1;
++      oldest = -1;
++      for (int e = 0; e < WINDOW; e++)
++        if (asking[e] && (asking & bench.dut.u_bank_alloc.wh_older[l][e]) == '0)
++          oldest = e;
++      if (oldest >= 0 && int'(bench.dut.u_bank_alloc.wh_late[l][oldest]) <= limit)
++        oldest = -1;
++      if (late_phase == 3)
++        oldest = -1;
++      if (oldest < 0) begin
++        closed_bank[l] = -1;
++        closed_run[l] = 0;
++        continue;
++      end
++      if (closed_run[l] > 0 && closed_queue[l] == bench.dut.u_bank_alloc.wh_queue[l][oldest])
++        closed_run[l]++;
++      else
++        closed_run[l] = 1;
++      if (closed_run[l] > closed_run_worst)
++        closed_run_worst = closed_run[l];
++      closed_bank[l] = bench.dut.u_bank_alloc.wh_bank[l][oldest];
++      closed_queue[l] = bench.dut.u_bank_alloc.wh_queue[l][oldest];
++      closings++;
++      if (bench.dut.u_bank_alloc.wh_wake[l][oldest] === 1'b1)
++        closings_by_wake++;
++    end
++  endtask
++
+   // Sampled just after the bench has driven its inputs for the coming edge
+   always @(negedge clk) begin
+     #0.05;
+@@ -401,6 +531,8 @@
+     check_returns();
+     check_releases();
+     check_wheel();
++    check_late_close();
++    track_late_slots();
+     if (cycle % 512 == 0)
+       check_held();
+   end
+@@ -609,6 +741,15 @@
+     end
+   end
+ 
++  // A run of the late test must exercise the rule
++  always @(bench.ending) begin
++    $display("INFO internal: %0d bank closings by late wheel entries (%0d by wakes), %0d intake requests held by them, longest closing %0d cycles, %0d intake grants into a closed bank",
++             closings, closings_by_wake, intake_held, closed_run_worst, late_violations);
++    if (bench.test_name == "late" && (closings < 100 || intake_held < 100))
++      report($sformatf("late test closed a bank %0d times and held %0d intake requests, expected 100 or more of each",
++                       closings, intake_held));
++  end
++
+   always @(bench.ending)
+     $display("INFO internal: %0d returns judged, worst %0d cycles; %0d releases judged, worst %0d cycles; %0d bank conflicts; %0d wheel moves; %0d parks, %0d wakes, %0d after the target",
+              return_judged, return_worst, release_judged, release_worst, bank_conflicts, wheel_moves, parks, wakes, wakes_late);
+diff -ruN a/tests/run_internal.sh b/tests/run_internal.sh
+--- a/tests/run_internal.sh
++++ b/tests/run_internal.sh
+@@ -31,6 +31,7 @@
+   "+test=fullwheel"
+   "+test=parking +seed=19"
+   "+test=parking +seed=21"
++  "+test=late +seed=23 +late_slots=0"
+ )
+ 
+ # A run listed in signoff/pending under internal/NAME is a known miss: it is

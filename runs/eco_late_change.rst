@@ -1,0 +1,63 @@
+.. ============================================================================
+.. eco_late_change.rst : the late change on the routed layout
+.. ============================================================================
+
+==========================================
+Runs E1 to E9: the late change on the base
+==========================================
+
+Each run applied ``flow/eco_late.tcl`` to the final database of run S2 (the
+same layout as the signed-off run S4) at 4 threads, and took about a minute
+to a routed, filled and extracted database. Every run routed with no router
+violation and moved no existing cell. The slack figures are the flow's own
+timing at SS and FF on its extraction, which read 8.5 ps below the sign-off
+command's on the base (+50.5 against +59.0 ps).
+
+=====  =======================================================  ======  ========  =======
+Run    Change against the run before                            Cells   SS setup  FF hold
+=====  =======================================================  ======  ========  =======
+E1     First build: the closing gates the intake requests       226     -145.5    +11.7
+E2     SLVT gates and a stronger register on the closing side   226     -54.4     +11.5
+E3     Compare taken from the intake bank registers, not the    226     -43.4     +8.8
+       request nets, which pass through two slow inverters
+E4     Lane-granted flag buffered off its critical register     226     -45.4     +10.1
+E5     Bank registers duplicated, gates placed at their load    234     -36.2     +6.4
+E6     Registers on the nearest clock leaf of their unit        234     -11.8     +11.2
+E7     Five-input AND of double drive                           234     +4.4      +11.6
+E8     Rule after review: close unless the lane's grant is      246     -196.1    +12.2
+       on the bank, read from the lane's grant register inputs
+E9     Rule as built: no grant term, closing phase of 3 in 4    234     +8.8      +12.0
+=====  =======================================================  ======  ========  =======
+
+The first runs showed the cause plainly. The late side of E1 reads::
+
+  161.0  505.3 v u_bank_alloc/late_bank[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   62.7  568.0 v u_bank_alloc/eco_late_331/Y (XOR2x1_ASAP7_75t_L)
+   54.3  622.3 v u_bank_alloc/eco_late_333/Y (AND5x1_ASAP7_75t_L)
+   43.6  666.0 ^ u_bank_alloc/eco_late_335/Y (NOR2x1_ASAP7_75t_L)
+   47.9  713.9 ^ u_bank_alloc/eco_late_338/Y (AND2x2_ASAP7_75t_L)
+
+The intake request that this gate meets is on the allocator's longest paths,
+so every picosecond behind it counts. E2 to E7 shortened that side from
+registers to the last gate, and added 22 ps of clock arrival back by moving
+the new registers off the one clock leaf of the allocator's anchor register.
+
+The review of the rule (design review, section 4) asked for the lane's
+grant to be consulted, so that a late release that its lane passes over
+still wins its bank. E8 read the grant at the inputs of the lane's read
+stage, which settle 1,070 ps after the clock, and missed by 196 ps on the
+new flag register. The grant is therefore not consulted (E9), and a phase
+counter keeps one cycle in four free of closings.
+
+The equivalence of E9's netlist with the resynthesized second-stepping RTL
+is not shown. The sign-off command's equivalence check (run with only the
+logic checks) reported 1,201 of 13,878 register next states as differing,
+the new registers and the intake lanes' among them, and found no
+counterexample, and the equivalence checker's own run on the same pair ended
+inconclusive at its wall budget, naming the request output's holding
+register as a suspect. The read-back taps were checked by hand: each feeds
+only the eight response entries of its bit. The bench of the second
+stepping passes on its RTL (12 runs), and the internal late run found 471
+closings and no intake grant into a closed bank. No gate-level simulation of
+the changed netlist, and no whole sign-off run of the second stepping, has
+been made.

@@ -1,0 +1,29 @@
+# ============================================================================
+# ccu_eco.toml : sign-off of the ccu block, second stepping
+# ============================================================================
+include = ["signoff/ccu.limits.toml", "signoff/ccu.common.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/1_synth/ccu.v"
+def   = "build/eco/6_final.def"
+gds   = "build/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Change against the base layout
+# ----------------------------------------------------------------------------
+# The new registers hang on existing clock leaves, so they are the only new
+# sinks of the clock tree.
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config/late_slots*", "u_bank_alloc/late_valid*", "u_bank_alloc/late_bank*", "u_bank_alloc/late_phase*"]
+reason = "the registers of the change are new sinks of the clock tree"
+
+[[goal]]
+figure = "cells_added"
+max    = 300
+
+[[goal]]
+figure = "cells_moved"
+max    = 1000

@@ -29,7 +29,24 @@ included.
 
 The RTL is frozen at the outline given below (doc/plan.rst, section 5.1).
 Later RTL changes need a reason from a report, a review or a failing test.
-The late change (LATE_SLOTS) and its ECO revision are not built yet.
+
+The second stepping (the late change, LATE_SLOTS in RATE_CTRL[15:12]) is
+built but **not signed off**. Its RTL and testbench are the base sources with
+`eco/late_slots.patch`, and `make eco` makes it by script on the base's final
+database (doc/plan.rst, section 9; runs/eco_late_change.rst). Run E9, the
+layout that `make eco` builds from the committed scripts, added 234 cells, moved none, routed with no
+violation, and timed at +8.8 ps setup at SS and +12.0 ps hold at FF on the
+flow's extraction. The second stepping's testbench (the base's 11 runs and
+the run `late`) passed through the sign-off command's design and bench
+checks, with 1.843 returns and 1.842 requests per cycle, and the run `late`
+also passed in the four-state simulator. Its own checks passed on that database (final-layout
+targets, clock check at SS, TT and FF, scan shift through 16 chains of 27 to
+939 flops, hand-off views), the internal late run passed with 471 closings
+and no intake grant into a closed bank, and the sign-off command's frozen
+check found only the new registers as new clock sinks. The equivalence of
+the changed netlist with the second stepping's RTL is not shown (listed in
+`signoff/pending`), and no whole sign-off run of the second stepping has
+been made.
 
 Closed in runs S2 and S4:
 - Function: all 11 testbench runs on RTL and on both netlists from four
@@ -49,10 +66,13 @@ Closed in runs S2 and S4:
   for SS, TT and FF, SDC for both modes), each check also seen to fail on a
   bad input.
 
-Open (each in `signoff/pending` with its figure):
-- Nothing is listed in `signoff/pending`.
-- The late change (a release beats a return when more than LATE_SLOTS
-  late) and its ECO revision with its own sign-off are not built.
+Open (each miss in `signoff/pending` with its figure):
+- Second stepping: equivalence of the changed netlist with its RTL not
+  shown (1,201 of 13,878 register next states unproved, no counterexample);
+  no whole `signoff run signoff/ccu_eco.toml`; no gate-level simulation of
+  the changed netlist; the second stepping's bench is not in CI. Review findings L2 (the all-fast-queues case) and L6
+  (intake lane 1 behind lane 0 on one saturated bank, base) are not run
+  (doc/design_review.rst, section 4).
 - Weaknesses kept in the documents: four mutants survive (26 of 30 caught;
   runs/signoff_second.rst gives the reasons), the
   throughput of many queues at 569 and 1,138 slots is not measured (review
@@ -114,7 +134,9 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 | `make place` | Synthesis, floorplan, scan insertion and placement |
 | `make final` | Clock tree, routing, repair on the routed layout, the GDS and the clock checks |
 | `make views` | Hand-off views of the final layout: GDS, LEF, netlists, SPEF, Liberty per corner, SDC per mode |
-| `make signoff` | From a clean checkout to GDS at 8 threads, the project's own checks, the views and the whole sign-off |
+| `make eco` | Second stepping: patched sources, their synthesis for the equivalence check, the change on the final layout, its GDS and clock checks |
+| `make eco-checks`, `make eco-views` | The project's own checks and the hand-off views of the second stepping |
+| `make signoff` | From a clean checkout to GDS at 8 threads, the project's own checks, the views and the whole sign-off, for the base stepping and then the second |
 
 `make ci` runs the model's tests, `signoff run signoff/ccu.toml --only
 lock,design,bench`, the internal-check bench, the four-state simulation, the
