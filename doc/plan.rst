@@ -511,21 +511,28 @@ for each intake lane, so that each drives four compares.
 Part                                Cells    Function
 ==================================  =======  ======================================
 LATE_SLOTS and its read back        32       4 registers, write and read decode
-Lateness compare                    42       Carry out of lateness plus the
+Lateness compare                    50       Carry out of lateness plus the
                                              inverted threshold, 8 entries, and
-                                             two request taps
+                                             the taps of ten request and bank
+                                             bits
 Oldest asking entry, bank, phase    64       20 registers
 Closed bank against intake          96       Compare, enable and gate, 8 entries
-Total                               234      24 registers
+Scan path                           24       A buffer after each new register
+Total                               266      24 registers
 ==================================  =======  ======================================
 
 9.2 Change on the routed layout
 -------------------------------
 
 ``flow/eco_points.py`` finds the nets that the change taps in the base's
-final netlist, from the port maps of the synthesized netlist. Where layout
-optimization merged a port's gate into its neighbour, the net is taken at an
-inverter behind it, or the driving gate is built again from its inputs.
+final netlist, from the port maps of the synthesized netlist. Layout
+optimization removed inverter pairs and left some nets under their old names
+with the opposite sense, so each tapped net is traced back through inverters
+and buffers to the gate that drives it in both netlists, and an inverter is
+added where the senses differ. Where a port's gate was merged into its
+neighbour, the net is taken at an inverter behind it, or the driving gate is
+built again from its inputs. Five tapped nets are driven by restructured
+gates and cannot be traced, and their sense is taken as kept.
 ``flow/eco_late.tcl`` then adds the cells to the base's final database. The
 new registers are placed beside their logic, take the clock leaf and scan
 enable of the nearest register of their unit, and join the scan chain of a

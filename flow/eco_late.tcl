@@ -189,7 +189,7 @@ set write  [gate $unit AND4x1 [list A $low B $middle C $high D $hit]]
 set hold   [gate $unit INVx1 [list A $write]]
 
 # Registers with a synchronous reset to 15
-set reset [point config_reset $unit]
+set reset [point core_reset $unit]
 set late_n {}
 foreach bit {0 1 2 3} {
   set name [format {u_config/late_slots[%d]$_SDFFE_PP1P_} $bit]
@@ -272,7 +272,7 @@ for {set lane 0} {$lane < 2} {incr lane} {
 }
 
 # Phase of the closing cycles: no bank is closed in the cycle after phase 3
-set reset [point alloc_reset $unit]
+set reset [point core_reset $unit]
 foreach bit {0 1} {
   set flop [register [format {u_bank_alloc/late_phase[%d]$_SDFF_PP0_} $bit] "" $alloc_anchor]
   set phase_flop($bit) $flop
@@ -359,7 +359,9 @@ for {set index 0} {$index < 8} {incr index} {
 # Scan
 # ----------------------------------------------------------------------------
 # The new registers join the chain of a register beside them, right after
-# it, so that chain lengths change by a few cells.
+# it, so that chain lengths change by a few cells. A buffer after each new
+# register holds the shift path, since neighbouring registers of the change
+# sit on different clock leaves.
 proc splice {flops after} {
   set net [[$after findITerm QN] getNet]
   set next_si ""
@@ -387,9 +389,10 @@ proc splice {flops after} {
   set previous [$next_si getNet]
   $next_si disconnect
   touch $previous
+  set unit [lindex [split [$after getName] /] 0]
   foreach flop $flops {
     attach $flop SI $previous
-    set previous [[$flop findITerm QN] getNet]
+    set previous [gate $unit BUFx2 [list A [[$flop findITerm QN] getNet]]]
   }
   $next_si connect $previous
   touch $previous

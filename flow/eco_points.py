@@ -94,6 +94,65 @@ class Design:
         raise PointError(f"no unit {instance} at the top of the synthesized netlist")
 
 
+def layout_root(layout, net):
+    """First driver behind a net that is no inverter or buffer, and the number
+    of inverters passed."""
+    inverters = 0
+    for _ in range(16):
+        if net not in layout.driver:
+            return None, inverters
+        cell, _pin = layout.driver[net]
+        master, pins = layout.cells[cell]
+        if not master.startswith(("INV", "BUF")) or "A" not in pins:
+            return cell, inverters
+        inverters += master.startswith("INV")
+        net = pins["A"]
+    return None, inverters
+
+
+def design_root(design, net):
+    """The same for a net of the synthesized top, across unit ports."""
+    inverters = 0
+    scope = design.top
+    prefix = ""
+    for _ in range(32):
+        found = None
+        for master, name, pins in design.modules[scope]:
+            for pin, nets in pins.items():
+                for index, candidate in enumerate(nets):
+                    if candidate != net:
+                        continue
+                    if master in design.modules:
+                        inner = f"{pin}[{index}]" if len(nets) > 1 else pin
+                        if any(cell_nets[0] == inner and cell_pin in DRIVER_PINS
+                               for _m, _n, cell_pins in design.modules[master]
+                               for cell_pin, cell_nets in cell_pins.items()):
+                            found = ("unit", master, f"{prefix}{name}/", inner)
+                    elif pin in DRIVER_PINS:
+                        found = ("cell", master, f"{prefix}{name}", pins)
+        if found is None:
+            return None, inverters
+        if found[0] == "unit":
+            _, scope, prefix, net = found
+            continue
+        _, master, name, pins = found
+        if not master.startswith(("INV", "BUF")) or "A" not in pins:
+            return name, inverters
+        inverters += master.startswith("INV")
+        net = pins["A"][0]
+    return None, inverters
+
+
+def checked(design, layout, net, top_net):
+    """Whether a net kept under its synthesized name still carries the same
+    sense: both are traced to the same driving gate."""
+    root, layout_inverters = layout_root(layout, net)
+    origin, design_inverters = design_root(design, top_net)
+    if root is None or origin is None or root != origin:
+        return None
+    return (layout_inverters - design_inverters) % 2 == 1
+
+
 def resolve(design, layout, instance, port, bit):
     """Net of the layout that carries bit 'bit' of port 'port' of a unit, and
     whether it carries the complement."""
@@ -102,7 +161,11 @@ def resolve(design, layout, instance, port, bit):
         raise PointError(f"{instance}.{port}[{bit}] is not connected in the synthesized netlist")
     top_net = pins[port][bit]
     if layout.driven(top_net):
-        return top_net, False
+        inverted = checked(design, layout, top_net, top_net)
+        if inverted is None:
+            print(f"eco points: {instance}.{port}[{bit}] on {top_net}: driver not traced", file=sys.stderr)
+            return top_net, False
+        return top_net, inverted
 
     # The top net was renamed in layout: take the net at a pin that it
     # reaches inside any unit or at the top, or the output of an inverter on
@@ -202,10 +265,12 @@ def main():
     port_bits("in_bank", INTAKE_LANES * WINDOW * 4, "in_bank")
     port_bits("in_req", INTAKE_LANES * WINDOW, "in_req")
 
-    points.append(("alloc_reset",) + resolve(design, layout, "u_bank_alloc", "rst_n", 0))
 
     # Register block
-    points.append(("config_reset",) + resolve(design, layout, "u_config", "rst_n", 0))
+    # The core reset from its synchronizer. The units' own reset nets are not
+    # used, because layout optimization removed inverter pairs on them and
+    # left nets of the old names with the opposite sense.
+    points.append(("core_reset",) + resolve(design, layout, "u_core_reset", "rst_n_sync", 0))
     points.append(("access_valid_n", register_output(layout, r"u_config/access_valid\$\w+"), False))
     points.append(("access_write_n", register_output(layout, r"u_config/access_write\$\w+"), False))
     for bit in range(13):

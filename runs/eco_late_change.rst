@@ -2,9 +2,9 @@
 .. eco_late_change.rst : the late change on the routed layout
 .. ============================================================================
 
-==========================================
-Runs E1 to E9: the late change on the base
-==========================================
+===========================================
+Runs E1 to E11: the late change on the base
+===========================================
 
 Each run applied ``flow/eco_late.tcl`` to the final database of run S2 (the
 same layout as the signed-off run S4) at 4 threads, and took about a minute
@@ -27,6 +27,9 @@ E7     Five-input AND of double drive                           234     +4.4    
 E8     Rule after review: close unless the lane's grant is      246     -196.1    +12.2
        on the bank, read from the lane's grant register inputs
 E9     Rule as built: no grant term, closing phase of 3 in 4    234     +8.8      +12.0
+E10    Reset from the synchronizer; taps checked for sense,     242     +9.5      -1.2
+       eight inverters added
+E11    A buffer after each new register on the scan path        266     +13.7     +12.3
 =====  =======================================================  ======  ========  =======
 
 The first runs showed the cause plainly. The late side of E1 reads::
@@ -49,15 +52,25 @@ stage, which settle 1,070 ps after the clock, and missed by 196 ps on the
 new flag register. The grant is therefore not consulted (E9), and a phase
 counter keeps one cycle in four free of closings.
 
-The equivalence of E9's netlist with the resynthesized second-stepping RTL
-is not shown. The sign-off command's equivalence check (run with only the
-logic checks) reported 1,201 of 13,878 register next states as differing,
-the new registers and the intake lanes' among them, and found no
-counterexample, and the equivalence checker's own run on the same pair ended
-inconclusive at its wall budget, naming the request output's holding
-register as a suspect. The read-back taps were checked by hand: each feeds
-only the eight response entries of its bit. The bench of the second
-stepping passes on its RTL (12 runs), and the internal late run found 471
-closings and no intake grant into a closed bank. No gate-level simulation of
-the changed netlist, and no whole sign-off run of the second stepping, has
-been made.
+The equivalence check of E9's netlist with the resynthesized second-stepping
+RTL (the sign-off command with only the logic checks) reported 1,201 of
+13,878 register next states as differing, LATE_SLOTS among them, and the
+gate-level runs of the bench on that netlist then failed the register
+read back (``response for 0x040: value 0xf031, expected 0x8031``): LATE_SLOTS
+never took a write. The reset net that the script had taken by its
+synthesized name had lost an inverter pair in layout optimization and
+carried the opposite sense, so the registers were held at their reset
+value. A check of every tapped net against the synthesized netlist, tracing
+both back to the gate that drives them, then found eight more nets of the
+opposite sense (one request and seven bank bits). E10 takes the reset from
+its synchronizer and adds an inverter where a sense differs. Its new
+registers, chained one after another on different clock leaves, missed
+hold on the shift path by 1.2 ps at FF, which E11 mends with a buffer after
+each.
+
+E11's results are given in the README. The read-back taps were checked by
+hand: each feeds only the eight response entries of its bit. The bench of
+the second stepping passes on its RTL (12 runs), and the internal late run
+found 471 closings and no intake grant into a closed bank. Five tapped nets
+are driven by restructured gates and could not be traced, so their sense
+rests on the equivalence check and the gate-level runs.

@@ -33,20 +33,23 @@ Later RTL changes need a reason from a report, a review or a failing test.
 The second stepping (the late change, LATE_SLOTS in RATE_CTRL[15:12]) is
 built but **not signed off**. Its RTL and testbench are the base sources with
 `eco/late_slots.patch`, and `make eco` makes it by script on the base's final
-database (doc/plan.rst, section 9; runs/eco_late_change.rst). Run E9, the
-layout that `make eco` builds from the committed scripts, added 234 cells, moved none, routed with no
-violation, and timed at +8.8 ps setup at SS and +12.0 ps hold at FF on the
-flow's extraction. The second stepping's testbench (the base's 11 runs and
-the run `late`) passed through the sign-off command's design and bench
-checks, with 1.843 returns and 1.842 requests per cycle, and the run `late`
-also passed in the four-state simulator. Its own checks passed on that database (final-layout
-targets, clock check at SS, TT and FF, scan shift through 16 chains of 27 to
-939 flops, hand-off views), the internal late run passed with 471 closings
-and no intake grant into a closed bank, and the sign-off command's frozen
-check found only the new registers as new clock sinks. The equivalence of
-the changed netlist with the second stepping's RTL is not shown (listed in
-`signoff/pending`), and no whole sign-off run of the second stepping has
-been made.
+database (doc/plan.rst, section 9). Run E11 (runs/eco_late_change.rst), the
+layout that `make eco` builds from the committed scripts, added 266 cells,
+moved and resized none, rerouted 693 nets with no router violation, and
+timed at +13.7 ps setup at SS and +12.3 ps hold at FF on the flow's
+extraction. On that layout the sign-off command passed its checks frozen
+(only the 24 new registers are new clock sinks), gatesim (the second
+stepping's 12 bench runs on its synthesized and its changed netlist, from
+four start states, 24 of 24) and the goals of at most 300 cells added and
+1,000 moved. The second stepping's bench passed through the design and bench
+checks with 1.843 returns and 1.842 requests per cycle, and its run `late`
+also passed in the four-state simulator. Its own checks passed (final-layout
+targets, clock check at SS, TT and FF, scan shift through 16 chains, the
+internal late run with 471 closings and no intake grant into a closed bank,
+the four-state run, hand-off views). The equivalence check found no
+counterexample but left 1,195 of 13,878 register next states unproved, which
+is listed in `signoff/pending`, and no whole sign-off run of the second
+stepping has been made.
 
 Closed in runs S2 and S4:
 - Function: all 11 testbench runs on RTL and on both netlists from four
@@ -68,9 +71,10 @@ Closed in runs S2 and S4:
 
 Open (each miss in `signoff/pending` with its figure):
 - Second stepping: equivalence of the changed netlist with its RTL not
-  shown (1,201 of 13,878 register next states unproved, no counterexample);
-  no whole `signoff run signoff/ccu_eco.toml`; no gate-level simulation of
-  the changed netlist; the second stepping's bench is not in CI. Review findings L2 (the all-fast-queues case) and L6
+  proved (1,195 of 13,878 register next states open, no counterexample); no
+  whole `signoff run signoff/ccu_eco.toml`; its bench is not in CI. Five
+  tapped nets are driven by restructured gates, and their sense rests on the
+  gate-level runs. Review findings L2 (the all-fast-queues case) and L6
   (intake lane 1 behind lane 0 on one saturated bank, base) are not run
   (doc/design_review.rst, section 4).
 - Weaknesses kept in the documents: four mutants survive (26 of 30 caught;
