@@ -34,7 +34,8 @@ The second stepping (the late change, LATE_SLOTS in RATE_CTRL[15:12]) is
 built but **not signed off**. Its RTL and testbench are the base sources with
 `eco/late_slots.patch`, and `make eco` makes it by script on the base's final
 database (doc/plan.rst, section 9). Run E11 (runs/eco_late_change.rst), the
-layout that `make eco` builds from the committed scripts, added 266 cells,
+layout that `make eco` builds from the scripts of commit 23d9663 on the
+layout of run S2, added 266 cells,
 moved and resized none, rerouted 693 nets with no router violation, and
 timed at +13.7 ps setup at SS and +12.3 ps hold at FF on the flow's
 extraction. On that layout the sign-off command passed its checks frozen
