@@ -311,7 +311,8 @@ $(ECO_NETLIST): $(ECO_STAMP) $(SYNTH_SCRIPT) $(SYNTH_SDC)
 
 $(ECO_POINTS): $(FINAL) $(NETLIST) flow/eco_points.py
 	mkdir -p $(ECO_DIR)
-	python3 flow/eco_points.py --synth $(NETLIST) --layout $(FINAL_NETLIST) --top $(DESIGN) --out $@
+	python3 flow/eco_points.py --synth $(NETLIST) --layout $(FINAL_NETLIST) --liberty $(LIBS_SS) \
+	  --top $(DESIGN) --out $@
 
 $(ECO_FINAL): $(FINAL) $(ECO_POINTS) flow/eco_late.tcl flow/report.tcl $(PNR_HOOK)
 	mkdir -p $(ECO_REPORTS)

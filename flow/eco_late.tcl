@@ -84,8 +84,13 @@ proc point {key unit} {
   if {[info exists ::eco_rebuilt($key)]} {
     lassign $::eco_rebuilt($key) master pin pairs
     set inputs {}
-    foreach {input name} $pairs {
-      lappend inputs $input [find_net $name]
+    foreach {input source} $pairs {
+      lassign $source name inverted
+      set net [find_net $name]
+      if {$inverted} {
+        set net [gate $unit INVx1 [list A $net]]
+      }
+      lappend inputs $input $net
     }
     regexp {^(.*)_ASAP7_75t_\w+$} $master -> kind
     set net [gate $unit $kind $inputs $pin]

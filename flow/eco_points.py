@@ -3,13 +3,15 @@
 # eco_points.py : nets of the routed layout that the late change taps
 # ============================================================================
 import argparse
+import gzip
+import random
 import re
 import sys
 
 STATEMENT = re.compile(r"(?:\\\S*\s|[^;\\])*;")
 INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]+)?\s*\)")
-DRIVER_PINS = {"Y", "QN", "Q", "CON", "SN"}
+CONNECTION = re.compile(r"\.(\\\S+|\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]+)?\s*\)")
+DECLARATION = re.compile(r"\b(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|[\w$]+)\s*;")
 
 WINDOW = 4
 LANES = 2
@@ -37,175 +39,282 @@ def split_bits(text):
 
 
 def read_modules(path):
-    """Module -> list of (master, instance, {pin: [nets, bit 0 first]})."""
+    """(module -> [(master, instance, {pin: [nets, bit 0 first]})],
+    module -> {port: width, 0 for a scalar})."""
     with open(path) as source:
         text = re.sub(r"//[^\n]*", "", source.read())
     modules = {}
+    ports = {}
     for found in re.finditer(r"\bmodule\s+(\\\S+|[\w$]+)\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S):
         cells = []
+        declared = {}
         for statement in STATEMENT.findall(found.group(3)):
+            declaration = DECLARATION.match(statement.strip())
+            if declaration:
+                high, low = declaration.group(1), declaration.group(2)
+                declared[plain(declaration.group(3))] = abs(int(high) - int(low)) + 1 if high else 0
+                continue
             match = INSTANCE.match(statement)
             if not match or match.group(1) in ("input", "output", "inout", "wire", "assign", "reg"):
                 continue
-            pins = {pin: split_bits(nets) for pin, nets in CONNECTION.findall(match.group(3)) if nets}
+            pins = {plain(pin): split_bits(nets) for pin, nets in CONNECTION.findall(match.group(3)) if nets}
             cells.append((match.group(1), plain(match.group(2)), pins))
         modules[plain(found.group(1))] = cells
-    return modules
+        ports[plain(found.group(1))] = declared
+    return modules, ports
 
 
-class Layout:
-    """The flat netlist of the routed layout."""
+# ----------------------------------------------------------------------------
+# Cell functions
+# ----------------------------------------------------------------------------
+class Liberty:
+    """Output pins and functions of the library cells. A cell without a
+    function (register, clock gate, macro) starts the nets that it drives."""
 
-    def __init__(self, path, top):
-        modules = read_modules(path)
-        if top not in modules:
-            raise PointError(f"no module {top} in {path}")
-        self.cells = {}
+    def __init__(self, paths):
+        self.functions = {}
+        self.outputs = {}
+        for path in paths:
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as source:
+                self._read(source.read())
+        if not self.functions:
+            raise PointError("no cell in the Liberty files")
+
+    def _read(self, text):
+        for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = chunk[:chunk.index(")")].strip().strip('"')
+            sequential = re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b", chunk) is not None
+            functions = {}
+            outputs = set()
+            for pin_chunk in re.split(r"\n\s*(?=(?:pin|bus)\s*\()", chunk)[1:]:
+                pin = re.match(r"(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)", pin_chunk).group(1)
+                direction = re.search(r"direction\s*:\s*(\w+)", pin_chunk)
+                if not direction or direction.group(1) != "output":
+                    continue
+                outputs.add(pin)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_chunk)
+                if function and not sequential:
+                    functions[pin] = self._compile(function.group(1))
+            self.functions[name] = functions
+            self.outputs[name] = outputs
+
+    @staticmethod
+    def _compile(expression):
+        text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+        text = re.sub(r"\b([01])\b", lambda found: "ONES" if found.group(1) == "1" else "0", text)
+        return compile(text, expression, "eval")
+
+
+# ----------------------------------------------------------------------------
+# Flat netlists
+# ----------------------------------------------------------------------------
+class Netlist:
+    """cell -> (master, {pin: [nets, bit 0 first]}), with the driver of each
+    net."""
+
+    def __init__(self, cells, liberty):
+        self.cells = cells
+        self.liberty = liberty
         self.driver = {}
         self.loads = {}
-        for master, name, pins in modules[top]:
-            self.cells[name] = (master, {pin: nets[0] for pin, nets in pins.items()})
+        for name, (master, pins) in cells.items():
+            outputs = liberty.outputs.get(master, ())
             for pin, nets in pins.items():
-                if pin in DRIVER_PINS:
-                    self.driver[nets[0]] = (name, pin)
+                if pin in outputs:
+                    for index, net in enumerate(nets):
+                        self.driver[net] = (name, pin, index)
                 else:
-                    self.loads.setdefault(nets[0], []).append((name, pin))
+                    for net in nets:
+                        self.loads.setdefault(net, []).append((name, pin))
 
     def net_of(self, cell, pin):
         if cell not in self.cells:
             return None
-        return self.cells[cell][1].get(pin)
+        nets = self.cells[cell][1].get(pin)
+        return nets[0] if nets else None
 
     def driven(self, net):
         return net in self.driver
 
+    def master(self, cell):
+        return self.cells[cell][0] if cell in self.cells else None
 
-class Design:
-    """The hierarchical netlist from synthesis, which names the ports of every unit."""
 
-    def __init__(self, path, top):
-        self.modules = read_modules(path)
-        self.top = top
+def read_layout(path, top, liberty):
+    modules, _ports = read_modules(path)
+    if top not in modules:
+        raise PointError(f"no module {top} in {path}")
+    return Netlist({name: (master, pins) for master, name, pins in modules[top]}, liberty)
 
-    def unit(self, instance):
-        for master, name, pins in self.modules[self.top]:
-            if name == instance:
-                return master, pins
+
+def read_synthesized(path, top, liberty):
+    """The hierarchical netlist from synthesis, flattened with the names that
+    the layout gives (unit/cell, unit/net)."""
+    modules, ports = read_modules(path)
+    if top not in modules:
+        raise PointError(f"no module {top} in {path}")
+    cells = {}
+
+    def walk(module, prefix, outer):
+        for master, name, pins in modules[module]:
+            if master in modules:
+                inner = {}
+                for pin, nets in pins.items():
+                    wide = ports[master].get(pin, 0) > 0
+                    for index, net in enumerate(nets):
+                        inner[f"{pin}[{index}]" if wide else pin] = outer.get(net, prefix + net)
+                walk(master, f"{prefix}{name}/", inner)
+            else:
+                cells[prefix + name] = (master, {pin: [outer.get(net, prefix + net) for net in nets]
+                                                 for pin, nets in pins.items()})
+
+    walk(top, "", {})
+    netlist = Netlist(cells, liberty)
+    netlist.units = {name: (master, pins) for master, name, pins in modules[top] if master in modules}
+    return netlist
+
+
+# ----------------------------------------------------------------------------
+# Signatures
+# ----------------------------------------------------------------------------
+# Every source (input port, register or macro output) gets the same random
+# word in both netlists, so a net of the layout and a net of synthesis that
+# carry one function get one value. Word width 4096.
+class Signatures:
+    def __init__(self, liberty, width=4096, seed=1):
+        self.liberty = liberty
+        self.ones = (1 << width) - 1
+        self.width = width
+        self.random = random.Random(seed)
+        self.sources = {}
+
+    def source(self, key):
+        if key not in self.sources:
+            self.sources[key] = self.random.getrandbits(self.width)
+        return self.sources[key]
+
+
+class Values:
+    """Signature of each net of one netlist, computed on demand."""
+
+    def __init__(self, signatures, netlist):
+        self.signatures = signatures
+        self.netlist = netlist
+        self.values = {}
+
+    def _function(self, net):
+        driver = self.netlist.driver.get(net)
+        if not driver:
+            return None, None
+        name, pin, _index = driver
+        master, pins = self.netlist.cells[name]
+        outputs = self.signatures.liberty.outputs.get(master, ())
+        inputs = {other: nets[0] for other, nets in pins.items() if other not in outputs}
+        return self.signatures.liberty.functions.get(master, {}).get(pin), inputs
+
+    def __call__(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            function, inputs = self._function(current)
+            if function is None:
+                driver = self.netlist.driver.get(current)
+                key = f"{driver[0]}:{driver[1]}[{driver[2]}]" if driver else f"net:{current}"
+                self.values[current] = self.signatures.source(key)
+                stack.pop()
+                continue
+            missing = [input_net for input_net in inputs.values() if input_net not in self.values]
+            if missing:
+                if len(stack) > 200000:
+                    raise PointError(f"no end to the logic behind {net}")
+                stack.extend(missing)
+                continue
+            scope = {pin: self.values[input_net] for pin, input_net in inputs.items()}
+            scope["ONES"] = self.signatures.ones
+            self.values[current] = eval(function, {}, scope) & self.signatures.ones
+            stack.pop()
+        return self.values[net]
+
+
+# ----------------------------------------------------------------------------
+# Points
+# ----------------------------------------------------------------------------
+class Matcher:
+    """Finds the net of the layout that carries a net of synthesis, or its
+    complement. Candidates come from names first; the signature decides."""
+
+    def __init__(self, design, layout, signatures):
+        self.design = design
+        self.layout = layout
+        self.design_values = Values(signatures, design)
+        self.layout_values = Values(signatures, layout)
+        self.ones = signatures.ones
+        self.by_value = None
+
+    def _candidates(self, net):
+        yield net
+        driver = self.design.driver.get(net)
+        if driver:
+            yield self.layout.net_of(driver[0], driver[1])
+        for cell, pin in self.design.loads.get(net, []):
+            master = self.layout.master(cell)
+            if master and master.startswith(("INV", "BUF")):
+                yield self.layout.net_of(cell, "A")
+                yield self.layout.net_of(cell, "Y")
+
+    def _index(self):
+        # Every driven net of the layout, by signature, for the nets that no
+        # name leads to
+        self.by_value = {}
+        for net in sorted(self.layout.driver):
+            self.by_value.setdefault(self.layout_values(net), []).append(net)
+
+    def find(self, net, unit):
+        wanted = self.design_values(net)
+        if wanted in (0, self.ones):
+            raise PointError(f"{net} is constant under random sources, so no net can be matched to it")
+        for candidate in self._candidates(net):
+            if candidate and self.layout.driven(candidate):
+                value = self.layout_values(candidate)
+                if value == wanted:
+                    return candidate, False
+                if value == wanted ^ self.ones:
+                    return candidate, True
+        if self.by_value is None:
+            self._index()
+        for inverted, value in ((False, wanted), (True, wanted ^ self.ones)):
+            found = self.by_value.get(value, [])
+            found.sort(key=lambda name: (not name.startswith(f"{unit}/"), "/" in name, name))
+            if found:
+                return found[0], inverted
+        raise PointError(f"no net of the layout carries {net} or its complement")
+
+    def find_or_rebuild(self, net, unit):
+        """A net of the layout, or else the gate of synthesis that drives the
+        net, with a net of the layout for each input."""
+        try:
+            return self.find(net, unit)
+        except PointError:
+            driver = self.design.driver.get(net)
+            if not driver:
+                raise
+            master, pins = self.design.cells[driver[0]]
+            outputs = self.design.liberty.outputs.get(master, ())
+            inputs = {pin: self.find(nets[0], unit) for pin, nets in pins.items() if pin not in outputs}
+            return (master, driver[1], inputs), False
+
+
+def unit_port(design, instance, port, bit):
+    if instance not in design.units:
         raise PointError(f"no unit {instance} at the top of the synthesized netlist")
-
-
-def layout_root(layout, net):
-    """First driver behind a net that is no inverter or buffer, and the number
-    of inverters passed."""
-    inverters = 0
-    for _ in range(16):
-        if net not in layout.driver:
-            return None, inverters
-        cell, _pin = layout.driver[net]
-        master, pins = layout.cells[cell]
-        if not master.startswith(("INV", "BUF")) or "A" not in pins:
-            return cell, inverters
-        inverters += master.startswith("INV")
-        net = pins["A"]
-    return None, inverters
-
-
-def design_root(design, net):
-    """The same for a net of the synthesized top, across unit ports."""
-    inverters = 0
-    scope = design.top
-    prefix = ""
-    for _ in range(32):
-        found = None
-        for master, name, pins in design.modules[scope]:
-            for pin, nets in pins.items():
-                for index, candidate in enumerate(nets):
-                    if candidate != net:
-                        continue
-                    if master in design.modules:
-                        inner = f"{pin}[{index}]" if len(nets) > 1 else pin
-                        if any(cell_nets[0] == inner and cell_pin in DRIVER_PINS
-                               for _m, _n, cell_pins in design.modules[master]
-                               for cell_pin, cell_nets in cell_pins.items()):
-                            found = ("unit", master, f"{prefix}{name}/", inner)
-                    elif pin in DRIVER_PINS:
-                        found = ("cell", master, f"{prefix}{name}", pins)
-        if found is None:
-            return None, inverters
-        if found[0] == "unit":
-            _, scope, prefix, net = found
-            continue
-        _, master, name, pins = found
-        if not master.startswith(("INV", "BUF")) or "A" not in pins:
-            return name, inverters
-        inverters += master.startswith("INV")
-        net = pins["A"][0]
-    return None, inverters
-
-
-def checked(design, layout, net, top_net):
-    """Whether a net kept under its synthesized name still carries the same
-    sense: both are traced to the same driving gate."""
-    root, layout_inverters = layout_root(layout, net)
-    origin, design_inverters = design_root(design, top_net)
-    if root is None or origin is None or root != origin:
-        return None
-    return (layout_inverters - design_inverters) % 2 == 1
-
-
-def resolve(design, layout, instance, port, bit):
-    """Net of the layout that carries bit 'bit' of port 'port' of a unit, and
-    whether it carries the complement."""
-    master, pins = design.unit(instance)
+    _master, pins = design.units[instance]
     if port not in pins or bit >= len(pins[port]):
         raise PointError(f"{instance}.{port}[{bit}] is not connected in the synthesized netlist")
-    top_net = pins[port][bit]
-    if layout.driven(top_net):
-        inverted = checked(design, layout, top_net, top_net)
-        if inverted is None:
-            print(f"eco points: {instance}.{port}[{bit}] on {top_net}: driver not traced", file=sys.stderr)
-            return top_net, False
-        return top_net, inverted
-
-    # The top net was renamed in layout: take the net at a pin that it
-    # reaches inside any unit or at the top, or the output of an inverter on
-    # it, which layout optimization may have merged with the gate ahead.
-    direct = []
-    inverted = []
-    rebuilt = []
-    for unit_master, unit_name, unit_pins in design.modules[design.top]:
-        for unit_port, nets in unit_pins.items():
-            for index, net in enumerate(nets):
-                if net != top_net:
-                    continue
-                if unit_master not in design.modules:
-                    direct.append((unit_port in DRIVER_PINS, unit_name, unit_port))
-                    continue
-                inner = f"{unit_port}[{index}]" if len(nets) > 1 else unit_port
-                for cell_master, name, cell_pins in design.modules[unit_master]:
-                    for pin, cell_nets in cell_pins.items():
-                        if cell_nets[0] != inner:
-                            continue
-                        direct.append((pin in DRIVER_PINS, f"{unit_name}/{name}", pin))
-                        if pin in DRIVER_PINS:
-                            inputs = {other: f"{unit_name}/{nets_in[0]}"
-                                      for other, nets_in in cell_pins.items() if other not in DRIVER_PINS}
-                            rebuilt.append((cell_master, pin, inputs))
-                        if cell_master.startswith("INV") and "Y" in cell_pins:
-                            inverted.append(f"{unit_name}/{cell_pins['Y'][0]}")
-    for _, cell, pin in sorted(direct, reverse=True):
-        net = layout.net_of(cell, pin)
-        if net and layout.driven(net):
-            return net, False
-    for net in inverted:
-        if layout.driven(net):
-            return net, True
-
-    # Last, the gate that drove it, built again from its inputs
-    for cell_master, pin, inputs in rebuilt:
-        if all(layout.driven(net) for net in inputs.values()):
-            return (cell_master, pin, inputs), False
-    raise PointError(f"no net of the layout carries {instance}.{port}[{bit}]")
+    return pins[port][bit]
 
 
 def register_output(layout, pattern):
@@ -226,8 +335,8 @@ def read_value_net(layout, bit):
         d_net = layout.net_of(name, "D")
         if not d_net or d_net not in layout.driver:
             raise PointError(f"no data input of {name}")
-        cell, _ = layout.driver[d_net]
-        return {net for pin, net in layout.cells[cell][1].items() if pin not in DRIVER_PINS}
+        cell = layout.driver[d_net][0]
+        return {nets[0] for pin, nets in layout.cells[cell][1].items() if nets[0] != d_net}
 
     common = inputs(0, bit)
     for entry in range(1, RESP_DEPTH):
@@ -245,18 +354,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--top", default="ccu")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    design = Design(args.synth, args.top)
-    layout = Layout(args.layout, args.top)
+    liberty = Liberty(args.liberty)
+    design = read_synthesized(args.synth, args.top, liberty)
+    layout = read_layout(args.layout, args.top, liberty)
+    matcher = Matcher(design, layout, Signatures(liberty))
     points = []
 
     # Allocator ports
     def port_bits(port, count, name):
         for index in range(count):
-            points.append((f"{name}({index})",) + resolve(design, layout, "u_bank_alloc", port, index))
+            net, inverted = matcher.find_or_rebuild(unit_port(design, "u_bank_alloc", port, index), "u_bank_alloc")
+            points.append((f"{name}({index})", net, inverted))
 
     port_bits("wh_req", LANES * WINDOW, "wh_req")
     port_bits("wh_late", LANES * WINDOW * 4, "wh_late")
@@ -265,12 +378,12 @@ def main():
     port_bits("in_bank", INTAKE_LANES * WINDOW * 4, "in_bank")
     port_bits("in_req", INTAKE_LANES * WINDOW, "in_req")
 
-
     # Register block
     # The core reset from its synchronizer. The units' own reset nets are not
     # used, because layout optimization removed inverter pairs on them and
     # left nets of the old names with the opposite sense.
-    points.append(("core_reset",) + resolve(design, layout, "u_core_reset", "rst_n_sync", 0))
+    reset = unit_port(design, "u_core_reset", "rst_n_sync", 0)
+    points.append(("core_reset",) + matcher.find(reset, "u_config"))
     points.append(("access_valid_n", register_output(layout, r"u_config/access_valid\$\w+"), False))
     points.append(("access_write_n", register_output(layout, r"u_config/access_write\$\w+"), False))
     for bit in range(13):
@@ -285,12 +398,14 @@ def main():
         for key, net, inverted in points:
             if isinstance(net, tuple):
                 master, pin, inputs = net
-                pairs = " ".join(f"{name} {{{value}}}" for name, value in sorted(inputs.items()))
+                pairs = " ".join(f"{name} {{{value} {int(flip)}}}" for name, (value, flip) in sorted(inputs.items()))
                 out.write(f"set eco_rebuilt({key}) [list {master} {pin} [list {pairs}]]\n")
                 net = ""
             out.write(f"set eco_net({key}) {{{net}}}\n")
             out.write(f"set eco_inverted({key}) {int(inverted)}\n")
-    print(f"eco points: {len(points)} nets written to {args.out}")
+    rebuilt = sum(isinstance(point[1], tuple) for point in points)
+    inverted = sum(point[2] for point in points)
+    print(f"eco points: {len(points)} points written to {args.out}, {inverted} inverted, {rebuilt} rebuilt")
 
 
 if __name__ == "__main__":

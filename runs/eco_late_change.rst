@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===========================================
-Runs E1 to E11: the late change on the base
+Runs E1 to E12: the late change on the base
 ===========================================
 
 Each run applied ``flow/eco_late.tcl`` to the final database of run S2 (the
@@ -30,6 +30,7 @@ E9     Rule as built: no grant term, closing phase of 3 in 4    234     +8.8    
 E10    Reset from the synchronizer; taps checked for sense,     242     +9.5      -1.2
        eight inverters added
 E11    A buffer after each new register on the scan path        266     +13.7     +12.3
+E12    Every tapped net matched by simulation signature         275     +12.1     +12.2
 =====  =======================================================  ======  ========  =======
 
 The first runs showed the cause plainly. The late side of E1 reads::
@@ -68,9 +69,42 @@ registers, chained one after another on different clock leaves, missed
 hold on the shift path by 1.2 ps at FF, which E11 mends with a buffer after
 each.
 
-E11's results are given in the README. The read-back taps were checked by
-hand: each feeds only the eight response entries of its bit. The bench of
-the second stepping passes on its RTL (12 runs), and the internal late run
-found 471 closings and no intake grant into a closed bank. Five tapped nets
-are driven by restructured gates and could not be traced, so their sense
-rests on the equivalence check and the gate-level runs.
+E11's equivalence check with the resynthesized RTL still reported 1,195 of
+13,878 register next states as differing, with no counterexample in the
+proof log. The list held the registers of both intake lanes, both wheel
+lanes and the allocator's scoreboard, and of the new registers only
+late_valid[0] and late_bank[3:0] (lane 0). The bench passed, so the
+difference lay in states that the runs do not reach. Two tapped nets were
+wrong. The script had taken the wheel's age bit wh_older[14] and the intake
+bank bit in_bank[8] from an input pin of a gate that reads them in the
+synthesized netlist, and timing repair had swapped that pin with its
+partner, so both nets carried another signal::
+
+  synthesis   AOI22x1 u_bank_alloc/_16789_  B1 = wh_older[14]  B2 = _08422_
+  layout      AOI22x1 u_bank_alloc/_16789_  B1 = _08422_
+
+E12 chooses every tapped net by its function instead of its name. Both
+netlists are evaluated, gate by gate from the library's functions, on 4,096
+random values of every input port, register output and macro output, which
+have the same names in both. A net of the layout is taken only where its
+word equals that of the synthesized port bit, or its complement (then
+behind an inverter). Candidates come from the names first and then from
+every net of the layout; 18 of the 181 points are complements and one
+(wh_req[3], which layout optimization had merged into its loads) is built
+again from its synthesized gate with matched inputs. The script stops where
+no net matches.
+
+With E12 the sign-off command's equivalence check proved every register
+next state, output and macro input of the changed netlist equal to the
+resynthesized RTL (run with only the equiv and frozen checks, 320 s)::
+
+  PASS  frozen       7 of 7 items passed, 308 s
+  FAIL  equiv        6 of 7 items passed, 320 s
+          fail pending/*: nothing fails under the pending row ccu_eco:equiv: remove the row
+
+The pending row was removed. E12 added 275 cells, moved and resized none,
+rerouted 676 nets and routed with no router violation. The project's own
+checks of the second stepping passed: the final-layout targets, the clock
+checks at SS, TT and FF and the scan shift through 16 chains on E12's
+layout, and the internal bench (11 runs, the late run among them) and the
+four-state run on the second stepping's RTL.
