@@ -511,28 +511,32 @@ for each intake lane, so that each drives four compares.
 Part                                Cells    Function
 ==================================  =======  ======================================
 LATE_SLOTS and its read back        32       4 registers, write and read decode
-Lateness compare                    50       Carry out of lateness plus the
+Lateness compare                    51       Carry out of lateness plus the
                                              inverted threshold, 8 entries, and
-                                             the taps of ten request and bank
-                                             bits
+                                             the taps of eleven request, bank
+                                             and age bits
 Oldest asking entry, bank, phase    64       20 registers
 Closed bank against intake          96       Compare, enable and gate, 8 entries
 Scan path                           24       A buffer after each new register
-Total                               266      24 registers
+Total                               267      24 registers
 ==================================  =======  ======================================
 
 9.2 Change on the routed layout
 -------------------------------
 
 ``flow/eco_points.py`` finds the nets that the change taps in the base's
-final netlist, from the port maps of the synthesized netlist. Layout
-optimization removed inverter pairs and left some nets under their old names
-with the opposite sense, so each tapped net is traced back through inverters
-and buffers to the gate that drives it in both netlists, and an inverter is
-added where the senses differ. Where a port's gate was merged into its
-neighbour, the net is taken at an inverter behind it, or the driving gate is
-built again from its inputs. Five tapped nets are driven by restructured
-gates and cannot be traced, and their sense is taken as kept.
+final netlist. Names alone are not safe there: layout optimization removed
+inverter pairs and left nets under their old names with the opposite sense,
+and timing repair swapped the inputs of gates. Each tapped net is therefore
+chosen by its function. The synthesized and the final netlist are both
+evaluated from the library's cell functions on 4,096 random values of every
+input port, register output and macro output, which carry the same names in
+both, and a net of the final netlist is taken only where its values equal
+those of the synthesized port bit. A net that carries the complement is
+taken behind a new inverter. Where no net matches, because the port's gate
+was merged into its loads, that gate is built again from matched inputs,
+and where its inputs do not match either, the script stops. The sign-off
+command's equivalence check then proves the changed netlist.
 ``flow/eco_late.tcl`` then adds the cells to the base's final database. The
 new registers are placed beside their logic, take the clock leaf and scan
 enable of the nearest register of their unit, and join the scan chain of a

@@ -171,7 +171,7 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
  
      // STATUS: parity flag clear, write of one keeps it clear
      config_write(STATUS, 16'hFFFF);
-@@ -2654,6 +2654,162 @@
+@@ -2654,6 +2654,196 @@
    endtask
  
    // ==========================================================================
@@ -184,7 +184,14 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +  // late and nothing is deferred. At two cycles per slot a release is
 +  // deferred 8 slots after it comes due, so a request that reports 8 or more
 +  // was deferred at least once, and LATE_SLOTS must stay well below 8.
-+  localparam int LATE_BANK  = 9;
++  //
++  // A second case runs the low phase on bank 6, so that each bank bit is
++  // seen at 0 and 1. Request lane 1 is stalled there and the busy bank has
++  // twice the queues, so that wheel lane 0 alone closes the bank. Both
++  // request lanes are stalled for the first 400 cycles, and the backlog that
++  // this leaves keeps lane 0's window full, so that its oldest late entry
++  // takes every place in turn. The backlog's requests report the stall in
++  // their lateness, which is therefore not judged there.
 +  localparam int LATE_BURST = 2000;
 +
 +  typedef struct {
@@ -197,11 +204,6 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +
 +  task automatic test_late();
 +    int low;
-+    int hot [$];
-+    int cold [$];
-+    int expected;
-+    late_phase_t at_limit;
-+    late_phase_t at_low;
 +
 +    low = 2;
 +    void'($value$plusargs("late_slots=%d", low));
@@ -211,51 +213,75 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +    full_reset();
 +    late_register();
 +
-+    // Eight queues in the busy bank and eight elsewhere, one request per 128 cycles
++    // One request per 128 cycles
 +    set_all_classes(F_IMIN, 16'h0400);
 +    set_all_classes(F_IMAX, 16'h0400);
-+    for (int c = 0; c < 8; c++) begin
-+      hot.push_back(fresh_queue(c, LATE_BANK));
-+      cold.push_back(fresh_queue(c, (LATE_BANK + 1 + 2 * c) % 16));
++    late_bank_case(9, low, 1);
++    late_bank_case(6, low, 2);
++  endtask
++
++  // Eight queues a group in the busy bank and as many elsewhere
++  task automatic late_bank_case(int busy_bank, int low, int groups);
++    int hot [$];
++    int cold [$];
++    int expected;
++    bit one_lane;
++    late_phase_t at_limit;
++    late_phase_t at_low;
++
++    one_lane = groups > 1;
++    for (int k = 0; k < 8 * groups; k++) begin
++      hot.push_back(fresh_queue(k % 8, busy_bank));
++      cold.push_back(fresh_queue(k % 8, (busy_bank + 1 + 2 * k) % 16));
 +    end
-+    // Activated 16 cycles apart, so that their slots lie 8 slots apart
++    // Each group's queues activated together, 16 cycles after the group
++    // before, so that their slots lie 8 slots apart
 +    foreach (hot[i]) begin
 +      watch[hot[i]] = 1'b1;
 +      enqueue(2'b01, hot[i]);
 +      enqueue(2'b01, cold[i]);
-+      wait_enqueue_drained();
-+      wait_cycles(16);
++      if (i % groups == groups - 1) begin
++        wait_enqueue_drained();
++        wait_cycles(16);
++      end
 +    end
 +    wait_cycles(300);
 +
-+    late_phase(15, hot, cold, at_limit);
-+    late_phase(low, hot, cold, at_low);
++    // Visits due in the burst, per set of queues
++    expected = 8 * groups * LATE_BURST / 128;
++    if (!one_lane) begin
++      late_phase(15, busy_bank, one_lane, hot, cold, at_limit);
++      if (at_limit.deferred < expected / 2)
++        fail($sformatf("LATE_SLOTS 15: CNT_DEFER %0d after a %0d-cycle burst into bank %0d, expected %0d or more",
++                       at_limit.deferred, LATE_BURST, busy_bank, expected / 2));
++      if (at_limit.hot_requests > expected / 4)
++        fail($sformatf("LATE_SLOTS 15: %0d requests of busy bank %0d in the burst, expected %0d at most",
++                       at_limit.hot_requests, busy_bank, expected / 4));
++      if (at_limit.hot_late < hot.size() / 2)
++        fail($sformatf("LATE_SLOTS 15: %0d requests of busy bank %0d report lateness 8 or more, expected %0d or more",
++                       at_limit.hot_late, busy_bank, hot.size() / 2));
++      if (at_limit.cold_requests < expected * 3 / 4)
++        fail($sformatf("LATE_SLOTS 15: %0d requests of the other banks in the burst into bank %0d, expected %0d or more",
++                       at_limit.cold_requests, busy_bank, expected * 3 / 4));
++    end
 +
-+    // Visits due in the burst, per group of eight
-+    expected = 8 * LATE_BURST / 128;
-+    if (at_limit.deferred < expected / 2)
-+      fail($sformatf("LATE_SLOTS 15: CNT_DEFER %0d after a %0d-cycle burst into bank %0d, expected %0d or more",
-+                     at_limit.deferred, LATE_BURST, LATE_BANK, expected / 2));
-+    if (at_limit.hot_requests > expected / 4)
-+      fail($sformatf("LATE_SLOTS 15: %0d requests of the busy bank in the burst, expected %0d at most",
-+                     at_limit.hot_requests, expected / 4));
-+    if (at_limit.hot_late < hot.size() / 2)
-+      fail($sformatf("LATE_SLOTS 15: %0d requests of the busy bank report lateness 8 or more, expected %0d or more",
-+                     at_limit.hot_late, hot.size() / 2));
-+    if (at_low.deferred > expected / 16)
-+      fail($sformatf("LATE_SLOTS %0d: CNT_DEFER %0d after the burst, expected %0d at most",
-+                     low, at_low.deferred, expected / 16));
++    late_phase(low, busy_bank, one_lane, hot, cold, at_low);
++    // With one lane closing, its oldest late entry always has the bank
++    // within a few cycles, so none waits until it is deferred.
++    if (at_low.deferred > (one_lane ? 0 : expected / 16))
++      fail($sformatf("LATE_SLOTS %0d: CNT_DEFER %0d after the burst into bank %0d, expected %0d at most",
++                     low, at_low.deferred, busy_bank, one_lane ? 0 : expected / 16));
 +    if (at_low.hot_requests < expected * 3 / 4)
-+      fail($sformatf("LATE_SLOTS %0d: %0d requests of the busy bank in the burst, expected %0d or more",
-+                     low, at_low.hot_requests, expected * 3 / 4));
-+    if (at_low.hot_late > expected / 32)
-+      fail($sformatf("LATE_SLOTS %0d: %0d requests of the busy bank report lateness 8 or more, expected %0d at most",
-+                     low, at_low.hot_late, expected / 32));
-+    if (at_limit.cold_requests < expected * 3 / 4 || at_low.cold_requests < expected * 3 / 4)
-+      fail($sformatf("requests of the other banks in the burst: %0d and %0d, expected %0d or more",
-+                     at_limit.cold_requests, at_low.cold_requests, expected * 3 / 4));
++      fail($sformatf("LATE_SLOTS %0d: %0d requests of busy bank %0d in the burst, expected %0d or more",
++                     low, at_low.hot_requests, busy_bank, expected * 3 / 4));
++    if (!one_lane && at_low.hot_late > expected / 32)
++      fail($sformatf("LATE_SLOTS %0d: %0d requests of busy bank %0d report lateness 8 or more, expected %0d at most",
++                     low, at_low.hot_late, busy_bank, expected / 32));
++    if (at_low.cold_requests < expected * 3 / 4)
++      fail($sformatf("LATE_SLOTS %0d: %0d requests of the other banks in the burst into bank %0d, expected %0d or more",
++                     low, at_low.cold_requests, busy_bank, expected * 3 / 4));
 +    if (at_low.returns_rate < 0.25)
-+      fail($sformatf("LATE_SLOTS %0d: %0.3f returns per cycle into the busy bank", low, at_low.returns_rate));
++      fail($sformatf("LATE_SLOTS %0d: %0.3f returns per cycle into busy bank %0d", low, at_low.returns_rate, busy_bank));
 +
 +    foreach (hot[i])
 +      watch[hot[i]] = 1'b0;
@@ -282,7 +308,8 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +    end
 +  endtask
 +
-+  task automatic late_phase(int late_slots, int hot [$], int cold [$], output late_phase_t figures);
++  task automatic late_phase(int late_slots, int busy_bank, bit one_lane, int hot [$], int cold [$],
++                            output late_phase_t figures);
 +    bit [15:0] value;
 +    longint start;
 +    longint returns0;
@@ -298,9 +325,16 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +
 +    start = cycle;
 +    returns0 = returns_sent;
-+    return_bank = LATE_BANK;
++    return_bank = busy_bank;
 +    return_traffic = 1'b1;
-+    wait_cycles(LATE_BURST);
++    if (one_lane) begin
++      ready_mode = '{2, 2};
++      wait_cycles(400);
++      ready_mode[0] = 0;
++      wait_cycles(LATE_BURST - 400);
++    end else
++      wait_cycles(LATE_BURST);
++    ready_mode = '{0, 0};
 +    return_traffic = 1'b0;
 +    return_bank = -1;
 +    figures.returns_rate = per_cycle(returns_sent - returns0, cycle - start);
@@ -325,16 +359,16 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +        if (late_log[hot[i]][k] >= 8)
 +          figures.hot_late++;
 +      end
-+    $display("INFO late: LATE_SLOTS %0d, CNT_DEFER %0d, %0d requests of the busy bank and %0d of the others in the burst, %0.3f returns per cycle",
-+             late_slots, figures.deferred, figures.hot_requests, figures.cold_requests, figures.returns_rate);
-+    $display("INFO late: LATE_SLOTS %0d, lateness of the busy bank's requests, 0 to 15: %p", late_slots, histogram);
++    $display("INFO late: bank %0d, LATE_SLOTS %0d, CNT_DEFER %0d, %0d requests of the busy bank and %0d of the others in the burst, %0.3f returns per cycle",
++             busy_bank, late_slots, figures.deferred, figures.hot_requests, figures.cold_requests, figures.returns_rate);
++    $display("INFO late: bank %0d, LATE_SLOTS %0d, lateness of the busy bank's requests, 0 to 15: %p", busy_bank, late_slots, histogram);
 +  endtask
 +
 +  // ==========================================================================
    // Main
    // ==========================================================================
    initial begin
-@@ -2692,6 +2848,7 @@
+@@ -2692,6 +2882,7 @@
        "fullwheel": test_fullwheel();
        "fastqueue": test_fastqueue();
        "parking":   test_parking();
@@ -342,11 +376,11 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
        "external":  wait (external_done);
        default:    fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -2704,6 +2861,7 @@
+@@ -2704,6 +2895,7 @@
      case (test_name)
        "config", "fastqueue": limit = 160000.0;
        "parking":             limit = 120000.0;
-+      "late":                limit = 12000.0;
++      "late":                limit = 24000.0;
        "external":            limit = 400000.0;
        default:               limit = 60000.0;
      endcase

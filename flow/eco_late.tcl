@@ -129,6 +129,16 @@ proc register_source {net} {
   return [list $net 0]
 }
 
+# The register output behind a point, and whether it carries the point's
+# complement. No inverter is added for a point of the opposite sense.
+proc point_source {key} {
+  if {[info exists ::eco_rebuilt($key)]} {
+    error "eco: $key is no net of the layout"
+  }
+  lassign [register_source [find_net $::eco_net($key)]] source inverted
+  return [list $source [expr {$inverted ^ $::eco_inverted($key)}]]
+}
+
 # Moves the loads of 'net' whose cells belong to 'unit' onto 'to', and
 # returns one of them
 proc move_loads {net unit to} {
@@ -197,7 +207,7 @@ set hold   [gate $unit INVx1 [list A $write]]
 set reset [point core_reset $unit]
 set late_n {}
 foreach bit {0 1 2 3} {
-  set name [format {u_config/late_slots[%d]$_SDFFE_PP1P_} $bit]
+  set name [format {u_config/late_slots\[%d\]$_SDFFE_PP1P_} $bit]
   set flop [odb::dbInst_create $block [master_of SDFHx1_ASAP7_75t_L] $name]
   lappend new_cells $flop
   set q_n [odb::dbNet_create $block "u_config/eco_late_slots_n$bit"]
@@ -260,12 +270,12 @@ if {$alloc_anchor eq "NULL"} {
 }
 set alloc_flops {}
 for {set lane 0} {$lane < 2} {incr lane} {
-  set flop [register [format {u_bank_alloc/late_valid[%d]$_SDFF_PP0_} $lane] "" $alloc_anchor]
+  set flop [register [format {u_bank_alloc/late_valid\[%d\]$_SDFF_PP0_} $lane] "" $alloc_anchor]
   set late_valid_n($lane) [[$flop findITerm QN] getNet]
   set valid_flop($lane) $flop
   lappend alloc_flops $flop
   foreach bit {0 1 2 3} {
-    set name [format {u_bank_alloc/late_bank[%d]$_DFF_P_} [expr {$lane * 4 + $bit}]]
+    set name [format {u_bank_alloc/late_bank\[%d\]$_DFF_P_} [expr {$lane * 4 + $bit}]]
     foreach copy {0 1} suffix {"" _copy} {
       set flop [register $name$suffix "" $alloc_anchor]
       set late_bank_n($copy,$lane,$bit) [[$flop findITerm QN] getNet]
@@ -279,7 +289,7 @@ for {set lane 0} {$lane < 2} {incr lane} {
 # Phase of the closing cycles: no bank is closed in the cycle after phase 3
 set reset [point core_reset $unit]
 foreach bit {0 1} {
-  set flop [register [format {u_bank_alloc/late_phase[%d]$_SDFF_PP0_} $bit] "" $alloc_anchor]
+  set flop [register [format {u_bank_alloc/late_phase\[%d\]$_SDFF_PP0_} $bit] "" $alloc_anchor]
   set phase_flop($bit) $flop
   set phase_n($bit) [[$flop findITerm QN] getNet]
   lappend alloc_flops $flop
@@ -334,7 +344,7 @@ for {set index 0} {$index < 8} {incr index} {
   for {set lane 0} {$lane < 2} {incr lane} {
     set inputs {}
     foreach bit {0 1 2 3} pin {A B C D} {
-      lassign [register_source [point "in_bank([expr {$index * 4 + $bit}])" $unit]] bank inverted
+      lassign [point_source "in_bank([expr {$index * 4 + $bit}])"] bank inverted
       set kind [expr {$inverted ? "XNOR2x1" : "XOR2x1"}]
       set copy [expr {$index / 4}]
       lappend inputs $pin [gate $unit $kind [list A $bank B $late_bank_n($copy,$lane,$bit)] Y SL]

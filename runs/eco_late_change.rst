@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===========================================
-Runs E1 to E12: the late change on the base
+Runs E1 to E13: the late change on the base
 ===========================================
 
 Each run applied ``flow/eco_late.tcl`` to the final database of run S2 (the
@@ -31,6 +31,8 @@ E10    Reset from the synchronizer; taps checked for sense,     242     +9.5    
        eight inverters added
 E11    A buffer after each new register on the scan path        266     +13.7     +12.3
 E12    Every tapped net matched by simulation signature         275     +12.1     +12.2
+E13    No inverter on bank taps of the opposite sense; new      267     +13.6     +12.3
+       register names escaped as the base's are
 =====  =======================================================  ======  ========  =======
 
 The first runs showed the cause plainly. The late side of E1 reads::
@@ -108,3 +110,43 @@ checks of the second stepping passed: the final-layout targets, the clock
 checks at SS, TT and FF and the scan shift through 16 chains on E12's
 layout, and the internal bench (11 runs, the late run among them) and the
 four-state run on the second stepping's RTL.
+
+The first whole sign-off run of the second stepping, on E12, passed 25
+checks and failed four (run directory eco_whole, commit 9cd0f93 with the
+pending row removed)::
+
+  FAIL  parasitics   0 of 3 items passed, 1357 s
+          fail SS: 77 of 95113 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_262_clk, ...
+  ERROR power        0 of 1 items passed, 1592 s
+          error run: the parasitics do not fit the layout (net u_bank_alloc/late_bank\[1\]$_DFF_P_ not found)
+  FAIL  mutants      1 of 2 items passed, 2538 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+The base database stores the brackets of a register name escaped
+(``wh_flight_queue\[100\]$_DFF_P_``), but the script had created the new
+registers with plain brackets, which a DEF reader takes as a bus bit. The
+extracted parasitics and the netlist then named the new registers
+differently, so every net on one of their pins (the clock leaves, the scan
+enable, the data and the outputs, 77 in all) lost its parasitics, and the
+power and IR checks stopped (ir failed with power). E13 creates the names
+escaped. A count of the loads of every new cell also showed that E12's
+inverters on the eight intake bank taps of the opposite sense drove
+nothing, since the compare reads the bank register behind the tap and
+takes its sense from there. E13 adds no cell for them (267 cells, every
+one with a load).
+
+Of the five surviving mutants, four are the base's survivors (runs
+signoff_second.rst). The fifth held bit 3 of a bank that wheel lane 0
+offers from window place 3 at 1, so that a late release there closed bank
+14 in place of bank 6. The ``late`` run only used bank 9, whose bit 3 is
+set, and with two wheel lanes the other lane closes the same bank and hides
+a wrong closing. The run now has a second case on bank 6, with request lane
+1 stalled so that wheel lane 0 alone closes the bank, and both lanes
+stalled for the first 400 cycles so that the backlog keeps lane 0's window
+full and its oldest late entry takes every place in turn. With one closing
+lane no release should wait until it is deferred, and the case requires
+CNT_DEFER to stay 0. On a copy of the RTL with that mutation written in,
+the run failed for seeds 1 to 7 and 23 (1 to 6 deferrals). On the second
+stepping's RTL it passed for the same seeds (0 deferrals), and for seed 23
+also in the four-state simulator.
+
