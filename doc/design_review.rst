@@ -326,7 +326,7 @@ to the second stepping's bench (eco/late_slots.patch).
      - Section 10 of the specification states all three.
      - late; internal late run
    * - L5
-     - The change takes 267 cells and 24 registers against the plan's
+     - The change takes 271 cells and 24 registers against the plan's
        estimate of about 80 gates and four flops, which leaves little of the
        300-cell budget.
      - Low

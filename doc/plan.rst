@@ -510,7 +510,9 @@ for each intake lane, so that each drives four compares.
 ==================================  =======  ======================================
 Part                                Cells    Function
 ==================================  =======  ======================================
-LATE_SLOTS and its read back        32       4 registers, write and read decode
+LATE_SLOTS and its read back        36       4 registers, write and read decode,
+                                             a buffer for each bit at the
+                                             allocator
 Lateness compare                    51       Carry out of lateness plus the
                                              inverted threshold, 8 entries, and
                                              the taps of eleven request, bank
@@ -518,7 +520,7 @@ Lateness compare                    51       Carry out of lateness plus the
 Oldest asking entry, bank, phase    64       20 registers
 Closed bank against intake          96       Compare, enable and gate, 8 entries
 Scan path                           24       A buffer after each new register
-Total                               267      24 registers
+Total                               271      24 registers
 ==================================  =======  ======================================
 
 9.2 Change on the routed layout

@@ -208,7 +208,7 @@ set reset [point core_reset $unit]
 set late_n {}
 foreach bit {0 1 2 3} {
   set name [format {u_config/late_slots\[%d\]$_SDFFE_PP1P_} $bit]
-  set flop [odb::dbInst_create $block [master_of SDFHx1_ASAP7_75t_L] $name]
+  set flop [odb::dbInst_create $block [master_of SDFHx3_ASAP7_75t_L] $name]
   lappend new_cells $flop
   set q_n [odb::dbNet_create $block "u_config/eco_late_slots_n$bit"]
   attach $flop QN $q_n
@@ -248,15 +248,21 @@ foreach bit {12 13 14 15} {
 set unit u_bank_alloc
 
 # Lateness above LATE_SLOTS: the carry out of lateness plus the inverted
-# threshold
+# threshold. Each threshold bit reaches the allocator's eight compare gates
+# through a buffer of its own, which keeps the long net from the register
+# block within the slew limit.
+set threshold_n {}
+foreach net $late_n {
+  lappend threshold_n [gate $unit BUFx4f [list A $net]]
+}
 for {set index 0} {$index < 8} {incr index} {
   set late {}
   foreach bit {0 1 2 3} {
     lappend late [point "wh_late([expr {$index * 4 + $bit}])" $unit]
   }
-  set carry [gate $unit AND2x2 [list A [lindex $late 0] B [lindex $late_n 0]]]
+  set carry [gate $unit AND2x2 [list A [lindex $late 0] B [lindex $threshold_n 0]]]
   foreach bit {1 2 3} {
-    set carry [gate $unit MAJx2 [list A [lindex $late $bit] B [lindex $late_n $bit] C $carry]]
+    set carry [gate $unit MAJx2 [list A [lindex $late $bit] B [lindex $threshold_n $bit] C $carry]]
   }
   set over($index)      $carry
   set asking($index)    [point "wh_req($index)" $unit]
@@ -555,3 +561,6 @@ write_spef $stem.spef
 read_spef $stem.spef
 set report_stage eco_late
 source flow/report.tcl
+
+# Slew and capacitance of the changed nets
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_late_electrical.txt

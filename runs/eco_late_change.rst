@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===========================================
-Runs E1 to E13: the late change on the base
+Runs E1 to E14: the late change on the base
 ===========================================
 
 Each run applied ``flow/eco_late.tcl`` to the final database of run S2 (the
@@ -33,6 +33,8 @@ E11    A buffer after each new register on the scan path        266     +13.7   
 E12    Every tapped net matched by simulation signature         275     +12.1     +12.2
 E13    No inverter on bank taps of the opposite sense; new      267     +13.6     +12.3
        register names escaped as the base's are
+E14    LATE_SLOTS registers of triple drive, a buffer for each  271     +12.6     +12.3
+       threshold bit at the allocator
 =====  =======================================================  ======  ========  =======
 
 The first runs showed the cause plainly. The late side of E1 reads::
@@ -149,4 +151,22 @@ CNT_DEFER to stay 0. On a copy of the RTL with that mutation written in,
 the run failed for seeds 1 to 7 and 23 (1 to 6 deferrals). On the second
 stepping's RTL it passed for the same seeds (0 deferrals), and for seed 23
 also in the four-state simulator.
+
+The whole sign-off run on E13 (run directory eco_whole2, commit 826c756)
+passed every check but one, mutants included (the new case caught the
+fifth survivor). With the parasitics now complete, the electrical check
+found the LATE_SLOTS outputs over the slew limit::
+
+  FAIL  electrical   9 of 13 items passed, 1182 s
+          fail slew/func/SS: 46 pins over; worst u_bank_alloc/eco_late_83/B 0.4304 ns (at most 0.32), ...
+
+Each of the four registers, a single-drive flop in the register block,
+drove its read back, its own hold gate and eight compare gates in the
+allocator over the length of the block. E14 gives the registers triple
+drive and puts a buffer in front of each bit's eight compare gates, which
+the placement step sets among them. The script now also writes the slew
+and capacitance violators of the changed layout
+(``eco_late_electrical.txt``). That report listed the same pins on E13
+(worst 458.8 ps against 320 ps, on the flow's extraction) and is empty for
+E14.
 
