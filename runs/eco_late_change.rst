@@ -170,3 +170,6 @@ and capacitance violators of the changed layout
 (worst 458.8 ps against 320 ps, on the flow's extraction) and is empty for
 E14.
 
+E14 is the layout that ``make signoff`` builds. Run S5 (signoff_fourth.rst)
+rebuilt it from a clean checkout and the sign-off command passed every
+check of the second stepping on it.

@@ -137,3 +137,39 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 0
      - 92,018
      - 57 %
+   * - E1 to E11, the late change on the base layout (eco_late_change.rst)
+     - ECO, final
+     - -196.1 to 13.7
+     - not read
+     - -1.2 to 12.3
+     - not read
+     - 0
+     - 92,244 to 92,284
+     - not read
+   * - E12 to E14, tapped nets by function, escaped names, LATE_SLOTS buffers (eco_late_change.rst)
+     - ECO, final
+     - 12.1 to 13.6
+     - 0
+     - 12.2 to 12.3
+     - not read
+     - 0
+     - 92,285 to 92,293
+     - not read
+   * - E13, whole sign-off run of the second stepping, electrical failed (eco_late_change.rst)
+     - sign-off
+     - 26.0
+     - 0
+     - 12.3
+     - not read
+     - 0
+     - 92,285
+     - 57 %
+   * - S5, make signoff of both steppings from a clean checkout, SIGNOFF PASS for both (signoff_fourth.rst)
+     - sign-off
+     - 59.0 / 25.6
+     - 0
+     - 12.3 / 11.7
+     - 0
+     - 0
+     - 92,018 / 92,289
+     - 57 %

@@ -18,73 +18,63 @@ picture-routed`.
 
 ## Status
 
-The base stepping is **signed off**: run S4, `make signoff` from a clean
-checkout of commit 81c0f6a, ended with SIGNOFF PASS (30 checks passed, four
-not applicable: frozen, antenna, rebuilt and levels) and exit status 0, with
-every one of the project's own checks passed (runs/signoff_third.rst). Its
-layout is the one of run S2, whose figures the table below gives, and the
-record check found every main figure within 2% of them. The CI run of
-commit 321470d on a fresh clone with an empty HOME passed, mutants
-included.
+Both steppings are **signed off**. Run S5, `make signoff` from a clean
+checkout of commit f2fb1bd, rebuilt the base layout from synthesis, made the
+late change on it by script, and ended with SIGNOFF PASS at both levels and
+every one of the project's own checks passed (runs/signoff_fourth.rst):
 
-The RTL is frozen at the outline given below (doc/plan.rst, section 5.1).
-Later RTL changes need a reason from a report, a review or a failing test.
+| Stepping | Configuration | Verdict |
+|---|---|---|
+| Base | signoff/ccu.toml | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
-The second stepping (the late change, LATE_SLOTS in RATE_CTRL[15:12]) is
-built but **not signed off**. Its RTL and testbench are the base sources with
-`eco/late_slots.patch`, and `make eco` makes it by script on the base's final
-database (doc/plan.rst, section 9). Run E11 (runs/eco_late_change.rst), the
-layout that `make eco` builds from the scripts of commit 23d9663 on the
-layout of run S2, added 266 cells,
-moved and resized none, rerouted 693 nets with no router violation, and
-timed at +13.7 ps setup at SS and +12.3 ps hold at FF on the flow's
-extraction. On that layout the sign-off command passed its checks frozen
-(only the 24 new registers are new clock sinks), gatesim (the second
-stepping's 12 bench runs on its synthesized and its changed netlist, from
-four start states, 24 of 24) and the goals of at most 300 cells added and
-1,000 moved. The second stepping's bench passed through the design and bench
-checks with 1.843 returns and 1.842 requests per cycle, and its run `late`
-also passed in the four-state simulator. Its own checks passed (final-layout
-targets, clock check at SS, TT and FF, scan shift through 16 chains, the
-internal late run with 471 closings and no intake grant into a closed bank,
-the four-state run, hand-off views). The equivalence check found no
-counterexample but left 1,195 of 13,878 register next states unproved, which
-is listed in `signoff/pending`, and no whole sign-off run of the second
-stepping has been made.
+The base layout is the one of runs S2 and S4, as the flow repeats exactly at
+a fixed thread count, and the base figures in the table below are S2's,
+which S5 matched. The RTL is frozen at the outline given below
+(doc/plan.rst, section 5.1). Later RTL changes need a reason from a report,
+a review or a failing test.
 
-Closed in runs S2 and S4:
+The second stepping (the late change, LATE_SLOTS in RATE_CTRL[15:12]) has
+its RTL and testbench as the base sources with `eco/late_slots.patch`, and
+`make eco` makes it by script on the base's final database (doc/plan.rst,
+section 9). Its layout, run E14 (runs/eco_late_change.rst), added 271 cells,
+moved and resized none, and routed with no router violation; its figures
+are given in the second table below.
+
+Closed in runs S2, S4 and S5:
 - Function: all 11 testbench runs on RTL and on both netlists from four
   start states, coverage (99.7% of lines, 99.5% of branches), mutants,
   equivalence with the RTL (scan held off), the RTL comparison, crossings,
   structure, and the four-state run with no control output unknown after
-  reset.
+  reset. The same for the second stepping with its 12 runs.
 - Timing in both modes at SS, TT and FF on extracted parasitics, clock slew,
   port skew and insertion, constraints, exceptions (each with its reason)
   and electrical limits.
 - Layout: placement, macros, grid, routing, DRC, LVS (macros as black
   boxes), parasitics, static IR drop and power; global routing with no
-  overflow between the macros and no router markers.
-- Own checks on the final layout: floorplan, pins, macros, chains, layers,
+  overflow between the macros and no router markers. For the second
+  stepping also the frozen check against the base layout (only its 24 new
+  registers are new clock sinks) and its goals of at most 300 cells added
+  and 1,000 moved.
+- Own checks on the final layouts: floorplan, pins, macros, chains, layers,
   utilization and SLVT share, the scan shift through all 16 chains, both
-  latency limits, and the hand-off views (GDS, LEF, netlists, SPEF, Liberty
-  for SS, TT and FF, SDC for both modes), each check also seen to fail on a
-  bad input.
+  latency limits, the clock checks at every corner, and the hand-off views
+  (GDS, LEF, netlists, SPEF, Liberty for SS, TT and FF, SDC for both modes),
+  each check also seen to fail on a bad input.
 
-Open (each miss in `signoff/pending` with its figure):
-- Second stepping: equivalence of the changed netlist with its RTL not
-  proved (1,195 of 13,878 register next states open, no counterexample); no
-  whole `signoff run signoff/ccu_eco.toml`; its bench is not in CI. Five
-  tapped nets are driven by restructured gates, and their sense rests on the
-  gate-level runs. Review findings L2 (the all-fast-queues case) and L6
+Open (no row is left in `signoff/pending`):
+- Weaknesses kept in the documents: four mutants of the base survive (26 of
+  30 caught; runs/signoff_second.rst gives the reasons, and mutant 7, the
+  lateness carried by a deferred release, has no test yet), the throughput
+  of many queues at 569 and 1,138 slots is not measured (review row S6), an
+  incast with parked queues is not run (S8), the macros have typical-only
+  timing views so paths through them are estimates, and the placed size is
+  about 92,000 cells against the planned 50,000 (the plan corrects the
+  planned size to the count, doc/plan.rst section 3.4).
+- Second stepping: review findings L2 (the all-fast-queues case) and L6
   (intake lane 1 behind lane 0 on one saturated bank, base) are not run
-  (doc/design_review.rst, section 4).
-- Weaknesses kept in the documents: four mutants survive (26 of 30 caught;
-  runs/signoff_second.rst gives the reasons), the
-  throughput of many queues at 569 and 1,138 slots is not measured (review
-  row S6), an incast with parked queues is not run (S8), the macros have
-  typical-only timing views so paths through them are estimates, and the
-  placed size is about 92,000 cells against the planned 50,000 (the plan
-  corrects the planned size to the count, doc/plan.rst section 3.4).
+  (doc/design_review.rst, section 4). Its mutants run in `make signoff`
+  only, not in CI.
 - The flow is the team's own OpenROAD Tcl run by the router, not the
   OpenROAD-flow-scripts Makefile.
 
@@ -124,6 +114,22 @@ internal-check bench of the same commit (`make internal`, part of run S2).
 | Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S2 |
 | Cells at synthesis / placed / routed | about 50,000 | 76,832 / 85,558 / 92,018 | S2 |
 
+The second stepping's figures come from run S5 (`make signoff` from a clean
+checkout of commit f2fb1bd), whose layout is run E14, made by
+`flow/eco_late.tcl` on the base layout of S2. Its other targets (throughput,
+coverage, IR drop, outline, pins, layers) are met as for the base; runs/signoff_fourth.rst lists them.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added / moved | at most 300 / 1,000 | 271 / 0 (none resized or removed) | S5 |
+| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged; the 24 new registers are the only new clock sinks | S5 |
+| Setup at SS / TT / FF, func | slack at least 0 | +25.6 / +278.6 / +353.6 ps | S5 |
+| Hold at SS / TT / FF, func | slack at least 0 | +31.6 / +19.4 / +11.7 ps | S5 |
+| Equivalence with the resynthesized RTL | proved | every register next state, output and macro input proved | S5 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S5 |
+| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 44.0 ps / 6.8 ps | S5 |
+| Router markers / DRC violations | none | 0 / 0 | S5 |
+
 ## Building and testing
 
 The block builds from this checkout with the installed tools: the synthesis,
@@ -145,7 +151,8 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 
 `make ci` runs the model's tests, `signoff run signoff/ccu.toml --only
 lock,design,bench`, the internal-check bench, the four-state simulation, the
-mutants, the flow through global placement with its constraint, macro, supply,
+mutants, the second stepping's bench on its patched sources (`make
+eco-bench`), the flow through global placement with its constraint, macro, supply,
 floorplan and scan checks, the equivalence check of that netlist against the
 RTL, `signoff run --early` on the placed design, and the pin-order, SLVT and
 channel-overflow checks on inputs that must fail them. `make signoff` adds
