@@ -235,7 +235,7 @@ mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants --out build/signoff/mutants
 
 # The second stepping's bench on its patched sources
-eco-bench: $(ECO_STAMP)
+eco-bench: eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/eco_bench
 
 early-ci: $(FIRST_PLACE)
