@@ -28,6 +28,10 @@ every one of the project's own checks passed (runs/signoff_fourth.rst):
 | Base | signoff/ccu.toml | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
 | Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
+Later commits change only the documents, the run records and the CI rule of
+the second stepping's bench. CI (`.ci/run`) passed on a fresh clone of
+commit 740c383 with an empty HOME in 16 minutes.
+
 The base layout is the one of runs S2 and S4, as the flow repeats exactly at
 a fixed thread count, and the base figures in the table below are S2's,
 which S5 matched. The RTL is frozen at the outline given below
