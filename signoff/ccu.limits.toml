@@ -70,3 +70,9 @@ min = 1.8
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 1.8
+
+# Outline frozen at RTL freeze: 279.99 x 176.58 um die, 50% starting
+# utilization of the 1.6:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 49441
