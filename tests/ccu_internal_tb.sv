@@ -164,6 +164,7 @@ module ccu_internal_tb;
   bit         release_clean [QUEUES];
   bit [LANES-1:0] seen_valid;
   longint     ready_low_at [LANES];
+  longint     last_stall;
   int         release_judged;
   int         release_worst;
 
@@ -185,6 +186,8 @@ module ccu_internal_tb;
       end
       if (bench.req_ready[l] !== 1'b1)
         ready_low_at[l] = cycle;
+      if (ready_low_at[l] > last_stall)
+        last_stall = ready_low_at[l];
     end
 
     for (int l = 0; l < LANES; l++) begin
@@ -198,7 +201,9 @@ module ccu_internal_tb;
         due = due_cycle[release_due[queue]];
         latency = cycle - due;
         // Judged only when the wheel handed the entry over by the due cycle
-        if (release_clean[queue] && latency >= 0 && released_at[queue] <= due && ready_low_at[l] < due &&
+        // and no request lane was stalled since. A stall on either lane
+        // sends every release to the other, whose words then queue.
+        if (release_clean[queue] && latency >= 0 && released_at[queue] <= due && last_stall < due &&
             !bank_contended(bank_of(queue), 2 + l, queue[11:4], due - 1)) begin
           release_judged++;
           if (latency > release_worst)
