@@ -511,6 +511,14 @@ bank in one cycle                  is closed to intake operations in that cycle
                                    (second stepping, section 10). Among wheel
                                    operations the one with the larger lateness
                                    wins, lane 0 on a tie.
+Intake operations of the two      Lane 0 wins, unless the bank is lane 1's
+lanes on one bank in one cycle     turn. A bank that lane 0 takes while an
+                                   operation of lane 1 that waits for no other
+                                   operation wants it becomes lane 1's turn,
+                                   and lane 0 stays off it until lane 1 has
+                                   taken it or no longer asks for it. A
+                                   saturated bank therefore alternates
+                                   between the lanes.
 Return and enqueue event waiting   The return goes first. An enqueue event that
 for one intake lane                has waited 8 cycles goes next.
 Two inserts into one slot          Both are written, in consecutive entries,
@@ -593,6 +601,13 @@ cycle, and at least 1.8 of each on average. Without bank contention, a record
 is written within 10 cycles of the cycle in which its return is captured, and
 a request is valid at its lane within 7 cycles of its slot coming due, with
 SLOT_CYCLES of 2 or more.
+
+When both intake lanes offer more operations for one bank than it can serve,
+each lane takes between 40% and 60% of the bank's intake grants. Lane 0
+takes a bank at most once while an operation of lane 1 that waits for no
+other operation wants it, so such an operation is granted no later than the
+second cycle in which the bank can take an intake operation, unless an older
+operation of its own lane is granted first.
 
 10 Second stepping
 ==================

@@ -14,7 +14,7 @@ a record for each of 4,096 virtual output queues in sixteen single-port state
 banks, folds latency returns into a per-queue moving average, adjusts each
 queue's pacing interval by AIMD, and releases paced requests from a rate wheel
 of 1,024 slots held in eight two-port macros. Its ports, words, registers and
-ordering rules are given in the interface specification (doc/interface.rst).
+ordering rules are given in the interface specification.
 This document gives the implementation: units, pipeline budgets, memories,
 floorplan, power grid, clocks and test.
 
@@ -205,6 +205,11 @@ grant in the same cycle, so that four candidates are offered in steady state.
 Each wheel lane holds one spare entry behind its window. When two wheel lanes
 want one bank, the one with the larger lateness wins (lane 0 on a tie) and
 the other takes its oldest entry in a bank that no other requestor picked.
+The intake lanes pick in turn: lane 0 first, lane 1 in a bank that lane 0 did
+not take. When lane 0 takes the bank of lane 1's oldest eligible entry, a
+register records that bank and keeps lane 0 off it until lane 1 has taken it.
+The register is compared with lane 0's registered entry banks, in parallel
+with the hold compares, so the forwarding path is not lengthened.
 The wheel hands the entries of a slot to the least loaded lane, at most two
 per lane while the slot is on time, so that the first two requests of a full
 slot leave in cycle 5 and the next two in cycle 6. Once the head slot is late
@@ -308,7 +313,15 @@ Starting utilization     49.95%                      as the floorplan counts it
 
 The RTL is frozen at this outline: a die of 279.99 x 176.58 um and a core of
 275.67 x 172.26 um. Later RTL changes need a reason from a report, a review
-or a failing test.
+or a failing test. The changes made since the freeze are listed below.
+
+=========================  ==========================================  ============
+Change                     Reason                                      Unit
+=========================  ==========================================  ============
+Turn of intake lane 1 on   Review row L6: with both intake lanes       Bank
+a contested bank           saturating one bank, lane 0 always won it   allocator
+                           and lane 1 could wait without limit.
+=========================  ==========================================  ============
 
 5.2 Macro placement
 -------------------
@@ -417,8 +430,7 @@ M7 to M4            5 mV      Mesh to the macro rails and the cell-rail straps
 M2, M1 rails        3 mV      Straps to the cell supply pins
 ==================  ========  ===================================================
 
-The drop that sign-off read at the workload's power in the grid trial (run G1,
-runs/grid_checkerboard.rst) is listed below.
+The drop that sign-off read at the workload's power in the grid trial (run G1) is listed below.
 
 =====  =========  ========  ================================================
 Rail   Drop (mV)  Drop (%)  Worst place

@@ -98,17 +98,20 @@ diff -ruN a/rtl/ccu_bank_alloc.sv b/rtl/ccu_bank_alloc.sv
 +  // --------------------------------------------------------------------------
    // Intake picks
    // --------------------------------------------------------------------------
-   logic [INTAKE_LANES-1:0][WINDOW-1:0] in_eligible;
-@@ -142,7 +196,8 @@
+   // Lane 0 picks first. A bank that it took from a waiting eligible op of
+@@ -147,8 +201,10 @@
    always_comb begin
-     for (int l = 0; l < INTAKE_LANES; l++)
-       for (int e = 0; e < WINDOW; e++)
--        in_eligible[l][e] = in_req[l][e] && !in_hold[l][e] && in_free[in_bank[l][e]];
-+        in_eligible[l][e] = in_req[l][e] && !late_closed[l][e] && !in_hold[l][e]
-+                            && in_free[in_bank[l][e]];
+     lane0_free = in_free & ~lane1_turn;
+     for (int e = 0; e < WINDOW; e++) begin
+-      in_eligible[0][e] = in_req[0][e] && !in_hold[0][e] && lane0_free[in_bank[0][e]];
+-      in_eligible[1][e] = in_req[1][e] && !in_hold[1][e] && in_free[in_bank[1][e]];
++      in_eligible[0][e] = in_req[0][e] && !late_closed[0][e] && !in_hold[0][e]
++                          && lane0_free[in_bank[0][e]];
++      in_eligible[1][e] = in_req[1][e] && !late_closed[1][e] && !in_hold[1][e]
++                          && in_free[in_bank[1][e]];
+     end
  
      in_grant[0] = oldest(in_eligible[0], in_older[0]);
- 
 diff -ruN a/rtl/ccu_config.sv b/rtl/ccu_config.sv
 --- a/rtl/ccu_config.sv
 +++ b/rtl/ccu_config.sv
@@ -430,7 +433,7 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
  
    // ==========================================================================
    // Sampling
-@@ -392,6 +396,132 @@
+@@ -397,6 +401,132 @@
      end
    endtask
  
@@ -563,7 +566,7 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
    // Sampled just after the bench has driven its inputs for the coming edge
    always @(negedge clk) begin
      #0.05;
-@@ -401,6 +531,8 @@
+@@ -406,6 +536,8 @@
      check_returns();
      check_releases();
      check_wheel();
@@ -572,7 +575,7 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
      if (cycle % 512 == 0)
        check_held();
    end
-@@ -609,6 +741,15 @@
+@@ -614,6 +746,15 @@
      end
    end
  

@@ -135,14 +135,21 @@ module ccu_bank_alloc
   // --------------------------------------------------------------------------
   // Intake picks
   // --------------------------------------------------------------------------
+  // Lane 0 picks first. A bank that it took from a waiting eligible op of
+  // lane 1 becomes lane 1's turn, and lane 0 stays off it until lane 1 has
+  // taken it or no longer asks for it, so a saturated bank alternates.
   logic [INTAKE_LANES-1:0][WINDOW-1:0] in_eligible;
   logic [WINDOW-1:0]                   lane1_clear;
   logic [BANKS-1:0]                    intake_claim;
+  logic [BANKS-1:0]                    lane1_turn;
+  logic [BANKS-1:0]                    lane0_free;
 
   always_comb begin
-    for (int l = 0; l < INTAKE_LANES; l++)
-      for (int e = 0; e < WINDOW; e++)
-        in_eligible[l][e] = in_req[l][e] && !in_hold[l][e] && in_free[in_bank[l][e]];
+    lane0_free = in_free & ~lane1_turn;
+    for (int e = 0; e < WINDOW; e++) begin
+      in_eligible[0][e] = in_req[0][e] && !in_hold[0][e] && lane0_free[in_bank[0][e]];
+      in_eligible[1][e] = in_req[1][e] && !in_hold[1][e] && in_free[in_bank[1][e]];
+    end
 
     in_grant[0] = oldest(in_eligible[0], in_older[0]);
 
@@ -167,6 +174,38 @@ module ccu_bank_alloc
         if (in_grant[l][e])
           in_forward[l] = in_forward[l] | entry_forward[l][e];
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Turns of lane 1
+  // --------------------------------------------------------------------------
+  logic [BANKS-1:0] lane0_took;
+  logic [BANKS-1:0] lane1_took;
+  logic [BANKS-1:0] lane1_wants;
+  logic [BANKS-1:0] lane1_asks;
+
+  always_comb begin
+    lane0_took  = '0;
+    lane1_took  = '0;
+    lane1_wants = '0;
+    lane1_asks  = '0;
+    for (int e = 0; e < WINDOW; e++) begin
+      if (in_grant[0][e])
+        lane0_took[in_bank[0][e]] = 1'b1;
+      if (in_grant[1][e])
+        lane1_took[in_bank[1][e]] = 1'b1;
+      if (in_eligible[1][e])
+        lane1_wants[in_bank[1][e]] = 1'b1;
+      if (in_req[1][e])
+        lane1_asks[in_bank[1][e]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane1_turn <= '0;
+    else
+      lane1_turn <= (lane1_turn | (lane0_took & lane1_wants)) & ~lane1_took & lane1_asks;
   end
 
   // --------------------------------------------------------------------------
