@@ -331,7 +331,7 @@ to the second stepping's bench (eco/late_slots.patch).
        300-cell budget.
      - Low
      - None. The registered pick needs the bank and flag registers, and the
-       bank registers are duplicated for timing (doc/plan.rst, section 9.1).
+       bank registers are duplicated for timing (implementation specification, section 9.1).
      - sign-off goal cells_added of the second stepping
    * - L6
      - In the base, with both intake lanes full of returns for one saturated
