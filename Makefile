@@ -296,7 +296,8 @@ ECO_FINAL    = $(ECO_DIR)/6_final.odb
 ECO_GDS      = $(ECO_DIR)/6_final.gds
 ECO_REPORTS  = $(ECO_DIR)/reports
 
-.PHONY: eco eco-src eco-checks eco-check-final eco-scan-shift eco-four-state eco-internal eco-views
+.PHONY: eco eco-src eco-checks eco-check-final eco-check-grid check-grid-negative eco-scan-shift eco-four-state \
+        eco-internal eco-views
 
 eco-src: $(ECO_STAMP)
 
@@ -341,10 +342,24 @@ eco: $(ECO_GDS) $(ECO_NETLIST)
 	test $$failed = 0
 
 # The project's own checks on the second stepping
-eco-checks: eco-check-final eco-four-state eco-internal eco-scan-shift
+eco-checks: eco-check-final eco-check-grid eco-four-state eco-internal eco-scan-shift check-grid-negative
 
 eco-check-final: $(ECO_FINAL)
 	python3 flow/check_targets.py $(ECO_DIR)/6_final.def --lef $(CELL_LEFS)
+
+# Every special wire and via of the base grid, on every layer
+eco-check-grid: $(ECO_FINAL)
+	python3 flow/check_grid.py $(RESULTS_DIR)/6_final.def $(ECO_DIR)/6_final.def
+
+# A copy of the base layout with one M8 strap moved must fail the same check.
+check-grid-negative: $(FINAL)
+	mkdir -p $(ECO_DIR)/grid_negative
+	python3 tests/cases/grid_move_strap.py $(RESULTS_DIR)/6_final.def $(ECO_DIR)/grid_negative/6_final.def
+	! python3 flow/check_grid.py $(RESULTS_DIR)/6_final.def $(ECO_DIR)/grid_negative/6_final.def \
+	  > $(ECO_DIR)/grid_negative/check.log
+	rm $(ECO_DIR)/grid_negative/6_final.def
+	grep '^FAIL' $(ECO_DIR)/grid_negative/check.log
+	grep -q '^FAIL grid: VDD: 1 of [0-9]* wires and vias removed, 1 added' $(ECO_DIR)/grid_negative/check.log
 
 eco-four-state: $(ECO_STAMP)
 	mkdir -p $(ECO_DIR)/four_state

@@ -550,6 +550,10 @@ clock tree are not touched, and no existing cell moves.
 The change is judged by its own sign-off configuration,
 ``signoff/ccu_eco.toml``, with the same limits as the base, the base's final
 layout as its frozen start, and goals of at most 300 cells added and 1,000
-moved. The second stepping's RTL and testbench are the base sources with
+moved. Signal routing ends at M7, so the layers M8 and M9 and the cuts V7 and
+V8 carry supply alone and are frozen whole in that configuration. The
+supply wires below them share their layers with signal routing, so
+``flow/check_grid.py`` (``make eco-check-grid``) compares every special wire
+and via of the two final layouts and fails on any difference. The second stepping's RTL and testbench are the base sources with
 ``eco/late_slots.patch`` applied, and its synthesized netlist serves only for
 the equivalence check.

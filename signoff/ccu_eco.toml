@@ -13,10 +13,14 @@ gds   = "build/eco/6_final.gds"
 # Change against the base layout
 # ----------------------------------------------------------------------------
 # The new registers hang on existing clock leaves, so they are the only new
-# sinks of the clock tree.
+# sinks of the clock tree. Signals route up to M7, so M8, M9 and the cuts
+# V7 and V8 carry supply alone and are frozen whole. The supply wires below
+# them share their layers with signals and are compared by
+# flow/check_grid.py instead.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
 except = ["u_config/late_slots*", "u_bank_alloc/late_valid*", "u_bank_alloc/late_bank*", "u_bank_alloc/late_phase*"]
 reason = "the registers of the change are new sinks of the clock tree"
 

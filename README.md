@@ -165,8 +165,9 @@ pin sides and order, macros, chains and layers on the final layout
 (flow/check_targets.py), the four-state run, both latency limits (internal
 bench), the scan shift simulation through every chain on the final netlist,
 channel overflow at the global-route gate, insertion, port skew and clock
-slew at every corner (flow/clock_check.tcl), and each of these checks on a bad
-input. Build results go to `build/`, which may be a link to a cache folder.
+slew at every corner (flow/clock_check.tcl), the second stepping's supply
+grid against the base's, wire by wire (flow/check_grid.py), and each of these
+checks on a bad input. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Repository
 
