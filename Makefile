@@ -24,7 +24,7 @@ REPORTS     = $(RESULTS_DIR)/reports
 export SYNTH_DIR NETLIST PNR_HOOK
 
 .PHONY: synth floorplan place cts route final signoff signoff-partial ci-flow equiv equiv-negative \
-        picture picture-routed check-targets early clean-flow own-checks check-final checks-negative \
+        picture picture-routed picture-floorplan check-targets early clean-flow own-checks check-final checks-negative \
         check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
@@ -157,6 +157,14 @@ picture: $(PLACED)
 picture-routed: $(FINAL)
 	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(RESULTS_DIR)/final.png LAYOUT_RESOLUTION=0.6 \
 	  $(VIEW_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture_final.log 2>&1
+
+# The README picture: the floorplan of the final layout, with the routing
+# left out. Colours are reduced to keep the file small.
+picture-floorplan: $(FINAL)
+	rm -f $(RESULTS_DIR)/floorplan_full.png
+	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(RESULTS_DIR)/floorplan_full.png LAYOUT_WIDTH=1200 \
+	  $(VIEW_RUN) -gui flow/picture_floorplan.tcl > $(RESULTS_DIR)/picture_floorplan.log 2>&1
+	convert $(RESULTS_DIR)/floorplan_full.png -colors 32 PNG8:$(RESULTS_DIR)/floorplan.png
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_2_place.def

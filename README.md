@@ -11,10 +11,16 @@ wheel held in eight two-port macros. Queues whose next visit lies more than
 banks. It is one flat block, `ccu`, implemented on ASAP7 at 850 MHz with 24
 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the final layout](doc/layout.png)
 
-The picture is the routed layout of run S2 below, drawn by `make
-picture-routed`.
+The picture is the floorplan of the final base layout with the routing left
+out. The sixteen state banks (S0 to S15, green) stand in two rows along the
+south edge and the eight rate-wheel macros (W0 to W7, yellow) in one row
+above them, each pair facing across a channel. Standard cells are drawn as
+grey outlines, and the markers on the north and west edges are the pins.
+It was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from
+the layout that `make final THREADS=4` built from commit 72cf4e4, which has
+the 92,018 routed cells of run S2.
 
 ## Status
 
