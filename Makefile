@@ -218,7 +218,7 @@ clean-flow:
 BENCH_FILES = tb/ccu_tb_pkg.sv tb/ccu_tb.sv
 SIM_MODELS  = sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
 
-.PHONY: test model-test bench internal four-state mutants eco-bench early-ci ci
+.PHONY: test model-test bench internal four-state mutants coverage eco-bench early-ci ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -242,6 +242,9 @@ test: model-test bench internal four-state
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants --out build/signoff/mutants
 
+coverage:
+	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage
+
 # The second stepping's bench on its patched sources
 eco-bench: eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/eco_bench
@@ -249,7 +252,7 @@ eco-bench: eco-src
 early-ci: $(FIRST_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_1_scan.def --out build/signoff/early
 
-ci: test mutants eco-bench ci-flow early-ci check-targets-negative route-gate-negative
+ci: test mutants coverage eco-bench ci-flow early-ci check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
 # Scan shift on the final netlist

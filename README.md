@@ -161,11 +161,12 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 
 `make ci` runs the model's tests, `signoff run signoff/ccu.toml --only
 lock,design,bench`, the internal-check bench, the four-state simulation, the
-mutants, the second stepping's bench on its patched sources (`make
-eco-bench`), the flow through global placement with its constraint, macro, supply,
-floorplan and scan checks, the equivalence check of that netlist against the
-RTL, `signoff run --early` on the placed design, and the pin-order, SLVT and
-channel-overflow checks on inputs that must fail them. `make signoff` adds
+mutants, the coverage check (`make coverage`), the second stepping's bench on
+its patched sources (`make eco-bench`), the flow through global placement
+with its constraint, macro, supply, floorplan and scan checks, the
+equivalence check of that netlist against the RTL, `signoff run --early` on
+the placed design, and the pin-order, SLVT and channel-overflow checks on
+inputs that must fail them. `make signoff` adds
 the checks that the sign-off command does not make: utilization, SLVT share,
 pin sides and order, macros, chains and layers on the final layout
 (flow/check_targets.py), the four-state run, both latency limits (internal
