@@ -24,7 +24,7 @@ REPORTS     = $(RESULTS_DIR)/reports
 export SYNTH_DIR NETLIST PNR_HOOK
 
 .PHONY: synth floorplan place cts route final signoff signoff-partial ci-flow equiv equiv-negative \
-        picture picture-routed check-targets early clean-flow own-checks check-final checks-negative \
+        picture picture-routed picture-floorplan check-targets early clean-flow own-checks check-final checks-negative \
         check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
@@ -158,6 +158,14 @@ picture-routed: $(FINAL)
 	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(RESULTS_DIR)/final.png LAYOUT_RESOLUTION=0.6 \
 	  $(VIEW_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture_final.log 2>&1
 
+# The README picture: the floorplan of the final layout, with the routing
+# left out. Colours are reduced to keep the file small.
+picture-floorplan: $(FINAL)
+	rm -f $(RESULTS_DIR)/floorplan_full.png
+	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(RESULTS_DIR)/floorplan_full.png LAYOUT_WIDTH=1200 \
+	  $(VIEW_RUN) -gui flow/picture_floorplan.tcl > $(RESULTS_DIR)/picture_floorplan.log 2>&1
+	convert $(RESULTS_DIR)/floorplan_full.png -colors 32 PNG8:$(RESULTS_DIR)/floorplan.png
+
 early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_2_place.def
 
@@ -210,7 +218,7 @@ clean-flow:
 BENCH_FILES = tb/ccu_tb_pkg.sv tb/ccu_tb.sv
 SIM_MODELS  = sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
 
-.PHONY: test model-test bench internal four-state mutants eco-bench early-ci ci
+.PHONY: test model-test bench internal four-state mutants coverage eco-bench early-ci ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -234,6 +242,9 @@ test: model-test bench internal four-state
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants --out build/signoff/mutants
 
+coverage:
+	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage
+
 # The second stepping's bench on its patched sources
 eco-bench: eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/eco_bench
@@ -241,7 +252,7 @@ eco-bench: eco-src
 early-ci: $(FIRST_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_1_scan.def --out build/signoff/early
 
-ci: test mutants eco-bench ci-flow early-ci check-targets-negative route-gate-negative
+ci: test mutants coverage eco-bench ci-flow early-ci check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
 # Scan shift on the final netlist
@@ -296,7 +307,8 @@ ECO_FINAL    = $(ECO_DIR)/6_final.odb
 ECO_GDS      = $(ECO_DIR)/6_final.gds
 ECO_REPORTS  = $(ECO_DIR)/reports
 
-.PHONY: eco eco-src eco-checks eco-check-final eco-scan-shift eco-four-state eco-internal eco-views
+.PHONY: eco eco-src eco-checks eco-check-final eco-check-grid check-grid-negative eco-scan-shift eco-four-state \
+        eco-internal eco-views
 
 eco-src: $(ECO_STAMP)
 
@@ -341,10 +353,24 @@ eco: $(ECO_GDS) $(ECO_NETLIST)
 	test $$failed = 0
 
 # The project's own checks on the second stepping
-eco-checks: eco-check-final eco-four-state eco-internal eco-scan-shift
+eco-checks: eco-check-final eco-check-grid eco-four-state eco-internal eco-scan-shift check-grid-negative
 
 eco-check-final: $(ECO_FINAL)
 	python3 flow/check_targets.py $(ECO_DIR)/6_final.def --lef $(CELL_LEFS)
+
+# Every special wire and via of the base grid, on every layer
+eco-check-grid: $(ECO_FINAL)
+	python3 flow/check_grid.py $(RESULTS_DIR)/6_final.def $(ECO_DIR)/6_final.def
+
+# A copy of the base layout with one M8 strap moved must fail the same check.
+check-grid-negative: $(FINAL)
+	mkdir -p $(ECO_DIR)/grid_negative
+	python3 tests/cases/grid_move_strap.py $(RESULTS_DIR)/6_final.def $(ECO_DIR)/grid_negative/6_final.def
+	! python3 flow/check_grid.py $(RESULTS_DIR)/6_final.def $(ECO_DIR)/grid_negative/6_final.def \
+	  > $(ECO_DIR)/grid_negative/check.log
+	rm $(ECO_DIR)/grid_negative/6_final.def
+	grep '^FAIL' $(ECO_DIR)/grid_negative/check.log
+	grep -q '^FAIL grid: VDD: 1 of [0-9]* wires and vias removed, 1 added' $(ECO_DIR)/grid_negative/check.log
 
 eco-four-state: $(ECO_STAMP)
 	mkdir -p $(ECO_DIR)/four_state

@@ -11,10 +11,16 @@ wheel held in eight two-port macros. Queues whose next visit lies more than
 banks. It is one flat block, `ccu`, implemented on ASAP7 at 850 MHz with 24
 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the final layout](doc/layout.png)
 
-The picture is the routed layout of run S2 below, drawn by `make
-picture-routed`.
+The picture is the floorplan of the final base layout with the routing left
+out. The sixteen state banks (S0 to S15, green) stand in two rows along the
+south edge and the eight rate-wheel macros (W0 to W7, yellow) in one row
+above them, each pair facing across a channel. Standard cells are drawn as
+grey outlines, and the markers on the north and west edges are the pins.
+It was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from
+the layout that `make final THREADS=4` built from commit 72cf4e4, which has
+the 92,018 routed cells of run S2.
 
 ## Status
 
@@ -155,18 +161,20 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 
 `make ci` runs the model's tests, `signoff run signoff/ccu.toml --only
 lock,design,bench`, the internal-check bench, the four-state simulation, the
-mutants, the second stepping's bench on its patched sources (`make
-eco-bench`), the flow through global placement with its constraint, macro, supply,
-floorplan and scan checks, the equivalence check of that netlist against the
-RTL, `signoff run --early` on the placed design, and the pin-order, SLVT and
-channel-overflow checks on inputs that must fail them. `make signoff` adds
+mutants, the coverage check (`make coverage`), the second stepping's bench on
+its patched sources (`make eco-bench`), the flow through global placement
+with its constraint, macro, supply, floorplan and scan checks, the
+equivalence check of that netlist against the RTL, `signoff run --early` on
+the placed design, and the pin-order, SLVT and channel-overflow checks on
+inputs that must fail them. `make signoff` adds
 the checks that the sign-off command does not make: utilization, SLVT share,
 pin sides and order, macros, chains and layers on the final layout
 (flow/check_targets.py), the four-state run, both latency limits (internal
 bench), the scan shift simulation through every chain on the final netlist,
 channel overflow at the global-route gate, insertion, port skew and clock
-slew at every corner (flow/clock_check.tcl), and each of these checks on a bad
-input. Build results go to `build/`, which may be a link to a cache folder.
+slew at every corner (flow/clock_check.tcl), the second stepping's supply
+grid against the base's, wire by wire (flow/check_grid.py), and each of these
+checks on a bad input. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Repository
 
