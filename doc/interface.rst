@@ -493,7 +493,10 @@ write takes effect for operations whose compute stage follows it.
 ==========
 
 The rules below decide every case in which two operations meet on one record,
-bank, slot, wheel macro, lane or FIFO.
+bank, slot, wheel macro, lane or FIFO. An intake operation in a lane's window
+is eligible in a cycle when it waits for no earlier operation of its queue,
+its queue has no wheel operation in flight, and its bank can take an intake
+operation in that cycle.
 
 =================================  =============================================
 Case                               Outcome
@@ -512,13 +515,14 @@ bank in one cycle                  is closed to intake operations in that cycle
                                    operations the one with the larger lateness
                                    wins, lane 0 on a tie.
 Intake operations of the two      Lane 0 wins, unless the bank is lane 1's
-lanes on one bank in one cycle     turn. A bank that lane 0 takes while an
-                                   operation of lane 1 that waits for no other
-                                   operation wants it becomes lane 1's turn,
-                                   and lane 0 stays off it until lane 1 has
-                                   taken it or no longer asks for it. A
-                                   saturated bank therefore alternates
-                                   between the lanes.
+lanes on one bank in one cycle     turn. A bank becomes lane 1's turn when
+                                   lane 0 takes it while lane 1 holds an
+                                   eligible operation for it. During the turn
+                                   neither lane 0 nor a wheel operation takes
+                                   the bank while lane 0 holds an eligible
+                                   operation for it. The turn ends when lane 1
+                                   takes the bank or holds no eligible
+                                   operation for it.
 Return and enqueue event waiting   The return goes first. An enqueue event that
 for one intake lane                has waited 8 cycles goes next.
 Two inserts into one slot          Both are written, in consecutive entries,
@@ -602,12 +606,12 @@ is written within 10 cycles of the cycle in which its return is captured, and
 a request is valid at its lane within 7 cycles of its slot coming due, with
 SLOT_CYCLES of 2 or more.
 
-When both intake lanes offer more operations for one bank than it can serve,
-each lane takes between 40% and 60% of the bank's intake grants. Lane 0
-takes a bank at most once while an operation of lane 1 that waits for no
-other operation wants it, so such an operation is granted no later than the
-second cycle in which the bank can take an intake operation, unless an older
-operation of its own lane is granted first.
+When both intake lanes offer operations for one bank only, faster than the
+bank can serve them, each lane takes between 40% and 60% of its grants. Lane 0
+never takes a bank twice while lane 1 holds an eligible operation for it, so
+an operation of lane 1 that stays the oldest eligible operation of its lane is
+granted no later than the second cycle in which its bank can take an intake
+operation.
 
 10 Second stepping
 ==================

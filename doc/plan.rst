@@ -206,10 +206,11 @@ Each wheel lane holds one spare entry behind its window. When two wheel lanes
 want one bank, the one with the larger lateness wins (lane 0 on a tie) and
 the other takes its oldest entry in a bank that no other requestor picked.
 The intake lanes pick in turn: lane 0 first, lane 1 in a bank that lane 0 did
-not take. When lane 0 takes the bank of lane 1's oldest eligible entry, a
-register records that bank and keeps lane 0 off it until lane 1 has taken it.
-The register is compared with lane 0's registered entry banks, in parallel
-with the hold compares, so the forwarding path is not lengthened.
+not take. A register bit per bank marks a bank that lane 0 took while lane 1
+held an eligible entry for it. The bit clears the bank's free flag for lane 0
+before the bank select of each entry, so the forwarding path is not
+lengthened, and it also keeps wheel entries off the bank while lane 0 waits
+for it, so that a return still beats a release.
 The wheel hands the entries of a slot to the least loaded lane, at most two
 per lane while the slot is on time, so that the first two requests of a full
 slot leave in cycle 5 and the next two in cycle 6. Once the head slot is late

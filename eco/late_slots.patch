@@ -98,10 +98,10 @@ diff -ruN a/rtl/ccu_bank_alloc.sv b/rtl/ccu_bank_alloc.sv
 +  // --------------------------------------------------------------------------
    // Intake picks
    // --------------------------------------------------------------------------
-   // Lane 0 picks first. A bank that it took from a waiting eligible op of
-@@ -147,8 +201,10 @@
-   always_comb begin
+   // Lane 0 picks first. A bank that it took from an eligible op of lane 1
+@@ -149,8 +203,10 @@
      lane0_free = in_free & ~lane1_turn;
+     lane0_kept = in_free & lane1_turn;
      for (int e = 0; e < WINDOW; e++) begin
 -      in_eligible[0][e] = in_req[0][e] && !in_hold[0][e] && lane0_free[in_bank[0][e]];
 -      in_eligible[1][e] = in_req[1][e] && !in_hold[1][e] && in_free[in_bank[1][e]];
@@ -112,6 +112,15 @@ diff -ruN a/rtl/ccu_bank_alloc.sv b/rtl/ccu_bank_alloc.sv
      end
  
      in_grant[0] = oldest(in_eligible[0], in_older[0]);
+@@ -168,7 +224,7 @@
+     // release there.
+     intake_claim = '0;
+     for (int e = 0; e < WINDOW; e++)
+-      if (in_req[0][e] && !in_hold[0][e] && lane0_kept[in_bank[0][e]])
++      if (in_req[0][e] && !late_closed[0][e] && !in_hold[0][e] && lane0_kept[in_bank[0][e]])
+         intake_claim[in_bank[0][e]] = 1'b1;
+     for (int l = 0; l < INTAKE_LANES; l++)
+       for (int e = 0; e < WINDOW; e++)
 diff -ruN a/rtl/ccu_config.sv b/rtl/ccu_config.sv
 --- a/rtl/ccu_config.sv
 +++ b/rtl/ccu_config.sv

@@ -559,9 +559,11 @@ class CcuModel:
       writes only P, so either order gives the same record.
 
     Two intake operations of different lanes that want one bank in one cycle
-    write different records, so which lane takes the bank changes only when
-    a record is written, never its value. Lane 0 wins unless the bank is lane
-    1's turn, and a saturated bank alternates between the lanes.
+    belong to different queues, so which lane takes the bank changes only the
+    cycle in which each is applied, and with it only values taken from the
+    time (the NE of a mark-active event) or from registers written meanwhile.
+    Lane 0 wins unless the bank is lane 1's turn, and a saturated bank
+    alternates between the lanes.
 
     AIMD runs once per visit. A queue whose interval exceeds PARK_SLOTS is
     parked between its visits and is not visited in between, so it takes one

@@ -135,17 +135,19 @@ module ccu_bank_alloc
   // --------------------------------------------------------------------------
   // Intake picks
   // --------------------------------------------------------------------------
-  // Lane 0 picks first. A bank that it took from a waiting eligible op of
-  // lane 1 becomes lane 1's turn, and lane 0 stays off it until lane 1 has
-  // taken it or no longer asks for it, so a saturated bank alternates.
+  // Lane 0 picks first. A bank that it took from an eligible op of lane 1
+  // becomes lane 1's turn, and lane 0 stays off it until lane 1 has taken it
+  // or holds no eligible op for it, so a saturated bank alternates.
   logic [INTAKE_LANES-1:0][WINDOW-1:0] in_eligible;
   logic [WINDOW-1:0]                   lane1_clear;
   logic [BANKS-1:0]                    intake_claim;
   logic [BANKS-1:0]                    lane1_turn;
   logic [BANKS-1:0]                    lane0_free;
+  logic [BANKS-1:0]                    lane0_kept;
 
   always_comb begin
     lane0_free = in_free & ~lane1_turn;
+    lane0_kept = in_free & lane1_turn;
     for (int e = 0; e < WINDOW; e++) begin
       in_eligible[0][e] = in_req[0][e] && !in_hold[0][e] && lane0_free[in_bank[0][e]];
       in_eligible[1][e] = in_req[1][e] && !in_hold[1][e] && in_free[in_bank[1][e]];
@@ -161,8 +163,13 @@ module ccu_bank_alloc
     end
     in_grant[1] = oldest(in_eligible[1] & lane1_clear, in_older[1]);
 
-    // Intake ops win a contested bank
+    // Intake ops win a contested bank. A bank that lane 0 leaves to lane 1
+    // is not given to a wheel op either, so that a return still beats a
+    // release there.
     intake_claim = '0;
+    for (int e = 0; e < WINDOW; e++)
+      if (in_req[0][e] && !in_hold[0][e] && lane0_kept[in_bank[0][e]])
+        intake_claim[in_bank[0][e]] = 1'b1;
     for (int l = 0; l < INTAKE_LANES; l++)
       for (int e = 0; e < WINDOW; e++)
         if (in_grant[l][e])
@@ -196,7 +203,7 @@ module ccu_bank_alloc
         lane1_took[in_bank[1][e]] = 1'b1;
       if (in_eligible[1][e])
         lane1_wants[in_bank[1][e]] = 1'b1;
-      if (in_req[1][e])
+      if (in_req[1][e] && !in_hold[1][e])
         lane1_asks[in_bank[1][e]] = 1'b1;
     end
   end
