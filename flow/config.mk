@@ -105,6 +105,11 @@ export BANK_MACRO       = fakeram_256x64
 export BANK_MOUTH       = 0.0
 
 export PLACE_DENSITY    = 0.65
+
+# Cells swell where the global routes of a placement would fill more than
+# this share of the tracks. At 1.0 the mouth of the second bank channel was
+# left one track short in global routing after the allocator change.
+export PLACE_ROUTE_DEMAND = 0.9
 export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export PLACE_SEED       = 1
 

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -timing_driven -routability_driven \
+  -routability_target_rc_metric $::env(PLACE_ROUTE_DEMAND) -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Every switching port gets a buffer of its own, so that its pin sees one
 # known load. Constant ports and clocks are left out.

@@ -15,7 +15,8 @@ set_dont_touch [get_nets scan_en]
 
 source flow/fences.tcl
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -timing_driven -routability_driven \
+  -routability_target_rc_metric $::env(PLACE_ROUTE_DEMAND) -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 source flow/scan_stitch.tcl
 source flow/scan_enable.tcl
