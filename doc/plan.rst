@@ -329,9 +329,9 @@ a contested bank           saturating one bank, lane 0 always won it   allocator
 
 The state banks stand upright in two rows of eight along the south edge. In
 each row they form four pairs, mirrored so that the pin edges of a pair face
-each other across a 24 um channel, while the backs of neighbouring pairs abut.
-A row is then 4 x (2 x 16.72 + 24) = 229.8 um wide and the two rows are 84 um
-tall. The four channels run north through both rows and hold the bank ports
+each other across a 25.2 um channel, while the backs of neighbouring pairs
+abut. A row is then 4 x (2 x 16.72 + 25.2) = 234.6 um wide and the two rows
+are 84 um tall. The four channels run north through both rows and hold the bank ports
 and read registers, four banks to a channel. The wheel macros form four facing
 pairs in the north-east, 33.6 um below the north edge, with the occupancy map
 to their west. The intake, intake lanes, allocator and registers lie in the

@@ -70,7 +70,9 @@ export PLACE_SITE       = asap7sc7p5t
 # The wheel channels carry the wheel logic's north-south nets as well as the
 # macro pins. At 18.4 um the easternmost one was left with no spare track.
 # Placement density in them is held to WHEEL_CHANNEL_DENSITY percent.
-export BANK_CHANNEL     = 24.0
+# At 24 um the mouth of the second bank channel was left one or two tracks
+# short in global routing once the allocator had grown.
+export BANK_CHANNEL     = 25.2
 export WHEEL_CHANNEL    = 22.0
 export WHEEL_CHANNEL_DENSITY = 20
 export WHEEL_TOP_MARGIN = 33.6
