@@ -165,6 +165,7 @@ module ccu_internal_tb;
   bit [LANES-1:0] seen_valid;
   longint     ready_low_at [LANES];
   longint     last_stall;
+  longint     pushed_at [QUEUES];
   int         release_judged;
   int         release_worst;
 
@@ -184,6 +185,8 @@ module ccu_internal_tb;
         released_at[queue] = cycle;
         release_clean[queue] = bench.dut.rel_entry[l].late == 4'd0 && bench.dut.cfg.slot_cycles >= 4'd2;
       end
+      if (bench.dut.u_req_out.push_valid[l] === 1'b1 && bench.dut.u_req_out.push_data[l][31:30] == 2'b01)
+        pushed_at[bench.dut.u_req_out.push_data[l][29:18]] = cycle;
       if (bench.req_ready[l] !== 1'b1)
         ready_low_at[l] = cycle;
       if (ready_low_at[l] > last_stall)
@@ -200,10 +203,12 @@ module ccu_internal_tb;
         queue = word[29:18];
         due = due_cycle[release_due[queue]];
         latency = cycle - due;
-        // Judged only when the wheel handed the entry over by the due cycle
-        // and no request lane was stalled since. A stall on either lane
-        // sends every release to the other, whose words then queue.
+        // Judged only when the wheel handed the entry over by the due cycle,
+        // no request lane was stalled since, and the word did not queue
+        // behind older words of its lane. A stall on either lane sends every
+        // release to the other, whose words then queue.
         if (release_clean[queue] && latency >= 0 && released_at[queue] <= due && last_stall < due &&
+            cycle - pushed_at[queue] <= 1 &&
             !bank_contended(bank_of(queue), 2 + l, queue[11:4], due - 1)) begin
           release_judged++;
           if (latency > release_worst)
