@@ -82,30 +82,53 @@ form chain 15 alone. Both clocks shift at 100 MHz.
 7 Hand-off views
 ================
 
-``make views`` writes the views below from the final database into
-build/flow/views and reads each one back before it ends. The timing models
-are written one corner per session, from the functional constraints without
-their driving cells, so that the integrating level adds its own drive. The
-kit's extraction rules hold a single process model, so one SPEF serves all
-three corners.
+``make views`` writes the views of the base stepping from its final database
+into build/flow/views, and ``make eco-views`` those of the second stepping
+into build/eco/views. Both read each view back before they end. The timing
+models are written one corner per session, from the functional constraints
+without their driving cells, so that the integrating level adds its own
+drive. The kit's extraction rules hold a single process model, so one SPEF
+serves all three corners.
 
-The views are listed below.
+The views are listed below with their use, corner and mode.
 
-=====================  ==================================================
-File                   Content
-=====================  ==================================================
-ccu.gds                Layout, the same file as the final GDS
-ccu.lef                Abstract: pins and supply straps, with every
-                       layer in use blocked over the whole block
-ccu.v                  Netlist without fillers, taps or supply pins
-ccu_pg.v               Netlist with every cell and the supply pins
-ccu.spef               Parasitics of the routed layout
-ccu_SS.lib             Timing model at SS, 0.63 V, 100 C
-ccu_TT.lib             Timing model at TT
-ccu_FF.lib             Timing model at FF
-ccu_func.sdc           Functional constraints after the clock tree
-ccu_shift.sdc          Shift constraints after the clock tree
-=====================  ==================================================
+=================  ==============================  ==========  ==========
+File               Use                             Corner      Mode
+=================  ==============================  ==========  ==========
+ccu.gds            Layout for the chip's GDS       all         all
+                   merge; the same file as the
+                   final GDS
+ccu.lef            Abstract for placement and      all         all
+                   routing at the top: pins and
+                   supply straps, every layer in
+                   use blocked over the block
+ccu.v              Netlist for simulation and      all         all
+                   equivalence, without fillers,
+                   taps or supply pins
+ccu_pg.v           Netlist with every cell and     all         all
+                   the supply pins, for LVS and
+                   power-aware checks
+ccu.spef           Parasitics of the routed        all         all
+                   layout, for flat timing
+ccu_SS.lib         Timing model for setup at the   SS, 0.63 V  func
+                   top                             100 C
+ccu_TT.lib         Timing model for power and      TT          func
+                   typical timing
+ccu_FF.lib         Timing model for hold at the    FF          func
+                   top
+ccu_func.sdc       Functional constraints after    all         func
+                   the clock tree
+ccu_shift.sdc      Scan shift constraints after    all         shift
+                   the clock tree
+=================  ==============================  ==========  ==========
+
+The 24 SRAM macros have typical timing only, also at SS and FF. Every figure
+on a path that starts or ends at a macro pin is therefore an estimate: the
+arcs of ccu_SS.lib and ccu_FF.lib that pass through the state banks and the
+wheel macros, setup and hold of paths through them in the sign-off reports,
+and the power of the macros, which the specification gives as 2.5 mW per
+256x64 and 1.5 mW per 128x64 macro. Paths between standard cells are timed at
+each corner's own Liberty.
 
 The read-back links ccu.v with the SPEF and both constraint files in OpenSTA,
 loads the three timing models and the GDS, and reads the abstract into the
