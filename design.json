@@ -68,7 +68,8 @@
       "+test=stalls +seed=17",
       "+test=fullwheel",
       "+test=fastqueue",
-      "+test=parking +seed=19"
+      "+test=parking +seed=19",
+      "+test=sharing +seed=29"
     ],
     "timescale": "1ns/1ps"
   },

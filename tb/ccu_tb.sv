@@ -194,6 +194,21 @@ module ccu_tb;
   int         enq_percent = 25;
   int         enq_pool [$];
 
+  // Credit waits of the intake lanes, in port order
+  typedef struct {
+    longint     sent;
+    bit         contested;
+  } lane_record_t;
+
+  bit           lane_watch;
+  int           contested_bank;
+  longint       share_start;
+  longint       share_end;
+  lane_record_t lane_sent [2][$];
+  int           contested_credits [2];
+  longint       longest_wait [2];
+  longint       longest_other_wait;
+
   // Liveness
   int         live_bound;
   int         live_skip_bank = -1;
@@ -462,6 +477,8 @@ module ccu_tb;
     drive_enqueue();
     drive_returns();
     top_up();
+    if (lane_watch)
+      watch_lanes();
     if (live_bound > 0 && cycle % 256 == 0)
       check_liveness();
     if (cycle % 256 == 128)
@@ -696,6 +713,33 @@ module ccu_tb;
       default:
         return {2'b00, 30'($urandom), 32'($urandom)};
     endcase
+  endfunction
+
+  // Returns only, so each credit frees the oldest record of its lane. A
+  // credit seen now belongs to a record sent at least three cycles ago.
+  function automatic void watch_lanes();
+    for (int l = 0; l < 2; l++) begin
+      if (ret_credit[l] === 1'b1 && lane_sent[l].size() > 0) begin
+        lane_record_t r;
+        r = lane_sent[l].pop_front();
+        note_wait(l, r, cycle - r.sent);
+        if (r.contested && cycle >= share_start && cycle < share_end)
+          contested_credits[l]++;
+      end
+      if (ret_valid[l]) begin
+        lane_record_t r;
+        r.sent = cycle;
+        r.contested = bank_of(ret_data[64 * l + 50 +: 12]) == 4'(contested_bank);
+        lane_sent[l].push_back(r);
+      end
+    end
+  endfunction
+
+  function automatic void note_wait(int lane, lane_record_t r, longint waited);
+    if (waited > longest_wait[lane])
+      longest_wait[lane] = waited;
+    if (lane == 1 && !r.contested && waited > longest_other_wait)
+      longest_other_wait = waited;
   endfunction
 
   // A bound in cycles, set by each test well above its longest interval
@@ -2022,6 +2066,100 @@ module ccu_tb;
   endtask
 
   // ==========================================================================
+  // Test: both intake lanes on one bank
+  // ==========================================================================
+  // Lane 0 carries returns for the contested bank only. Lane 1 carries three
+  // for that bank and then one for another bank, which waits behind them.
+  // Each lane sends whenever it holds a credit, far above the bank's rate of
+  // one operation in two cycles, and the lanes use disjoint queues so that
+  // no return waits for one of its own queue. The lanes must take turns on
+  // the bank, so lane 1 takes 40% to 60% of its grants. A credit marks the
+  // record's entry into its intake window, and a full window refills only
+  // the place that was granted, so the credits of contested records count
+  // the bank's grants to within a window.
+  //
+  // With turns lane 1 takes the bank once in four cycles and frees four
+  // records in three turns, so a record that finds seven ahead of it waits
+  // about 24 cycles plus the credit path. SHARE_WAIT leaves two records of
+  // margin.
+  localparam int SHARE_WARM   = 200;
+  localparam int SHARE_WINDOW = 2000;
+  localparam int SHARE_WAIT   = 32;
+
+  task automatic test_sharing();
+    int other;
+    int total;
+    real share;
+    longint outstanding_age;
+
+    full_reset();
+    contested_bank = 9;
+    contested_credits = '{0, 0};
+    longest_wait = '{0, 0};
+    longest_other_wait = 0;
+    lane_sent[0].delete();
+    lane_sent[1].delete();
+    lane_watch = 1'b1;
+
+    share_start = cycle + SHARE_WARM;
+    share_end = share_start + SHARE_WINDOW;
+    other = 0;
+    while (cycle < share_end) begin
+      while (send_q[0].size() < 3)
+        send_q[0].push_back(latency_item(lane_queue(0, contested_bank), $urandom_range(2000, 100)));
+      while (send_q[1].size() < 3) begin
+        int bank;
+        bank = contested_bank;
+        if (other == 3)
+          bank = (contested_bank + 1 + $urandom_range(14)) % 16;
+        other = (other + 1) % 4;
+        send_q[1].push_back(latency_item(lane_queue(1, bank), $urandom_range(2000, 100)));
+      end
+      @(posedge clk);
+    end
+
+    // Records still waiting at the end of the window count with their age
+    outstanding_age = 0;
+    foreach (lane_sent[1][i])
+      if (cycle - lane_sent[1][i].sent > outstanding_age)
+        outstanding_age = cycle - lane_sent[1][i].sent;
+    if (outstanding_age > longest_wait[1])
+      longest_wait[1] = outstanding_age;
+    foreach (lane_sent[1][i])
+      if (!lane_sent[1][i].contested && cycle - lane_sent[1][i].sent > longest_other_wait)
+        longest_other_wait = cycle - lane_sent[1][i].sent;
+
+    total = contested_credits[0] + contested_credits[1];
+    share = total > 0 ? real'(contested_credits[1]) / real'(total) : 0.0;
+    $display("FIGURE lane1_contested_share %0.3f", share);
+    $display("FIGURE lane1_longest_wait %0d", longest_wait[1]);
+    $display("FIGURE lane1_other_bank_longest_wait %0d", longest_other_wait);
+    $display("INFO sharing: bank %0d took %0d and %0d records of lanes 0 and 1 in %0d cycles (%0.3f per cycle), longest wait of lane 0 %0d cycles",
+             contested_bank, contested_credits[0], contested_credits[1], SHARE_WINDOW,
+             per_cycle(total, SHARE_WINDOW), longest_wait[0]);
+    if (share < 0.4 || share > 0.6)
+      fail($sformatf("lane 1 took %0d of %0d grants of saturated bank %0d (%0.3f), expected 40%% to 60%%",
+                     contested_credits[1], total, contested_bank, share));
+    if (longest_wait[1] > SHARE_WAIT)
+      fail($sformatf("a return of lane 1 waited %0d cycles for its credit with bank %0d saturated, expected %0d at most",
+                     longest_wait[1], contested_bank, SHARE_WAIT));
+
+    send_q[0].delete();
+    send_q[1].delete();
+    wait_returns_drained();
+    lane_watch = 1'b0;
+  endtask
+
+  // Lane 0 uses queues with bit 11 clear, lane 1 those with it set
+  function automatic bit [11:0] lane_queue(int lane, int bank);
+    bit [11:0] q;
+    q = 12'($urandom);
+    q[11] = 1'(lane);
+    q[3:0] = 4'(bank) ^ q[7:4] ^ q[11:8];
+    return q;
+  endfunction
+
+  // ==========================================================================
   // Test: request port stalls
   // ==========================================================================
   // Every eligible visit of an active queue adds one token and the request
@@ -2689,6 +2827,7 @@ module ccu_tb;
       "wheel":     test_wheel();
       "incast":    test_incast();
       "stalls":    test_stalls();
+      "sharing":   test_sharing();
       "fullwheel": test_fullwheel();
       "fastqueue": test_fastqueue();
       "parking":   test_parking();
