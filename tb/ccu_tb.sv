@@ -2025,6 +2025,9 @@ module ccu_tb;
       watch[hot[i]] = 1'b0;
     mark_idle(list);
     wait_cycles(300);
+    foreach (list[i])
+      used_queues[list[i]] = 1;
+    incast_parked();
   endtask
 
   // Short bursts at two cycles per slot. A visit that waited less than 16
@@ -2063,6 +2066,117 @@ module ccu_tb;
     if (deferred_requests == 0 || value < deferred_requests)
       fail($sformatf("CNT_DEFER %0d after short bursts, below the %0d requests that report a deferral",
                      value, deferred_requests));
+  endtask
+
+  // Parked queues of one bank under an incast into it. The returns start
+  // before the wake window of the parked queues opens and last a whole pass
+  // of a busy bank's sweep (6,144 cycles) beyond their targets, and fast
+  // queues of the bank add releases that fall late. LATE_SLOTS is written
+  // low, which the base stepping ignores. In the base the returns beat every
+  // wake, so the parked queues wake within a pass after the incast. In the
+  // second stepping a wake past its target closes the bank like a late
+  // release, so every parked queue must wake within the incast.
+  //
+  // A queue woken more than an interval late catches up with visits that
+  // report lateness 0, so only the visit after the wake is judged. Its
+  // reported lateness must cover its delay, less the slots from the wake to
+  // the visit and any time that the slot counter stood.
+  task automatic incast_parked();
+    localparam int BANK = 11;
+    localparam int PARKED_SLOTS = 1100;
+    localparam int PASS_CYCLES = 6144;
+    localparam int WAKE_TO_VISIT = 8;
+    int parked [$];
+    int fast [$];
+    bit [15:0] value;
+    bit second;
+    int slot0;
+    int slot1;
+    longint slot0_cycle;
+    longint due;
+    longint burst_end;
+    longint woken_last;
+    int stood;
+    int slots_late;
+    int reported_late;
+
+    config_write(RATE_CTRL, {4'd2, shadow[RATE_CTRL][11:0]});
+    config_read(RATE_CTRL, value);
+    second = value[15:12] == 4'd2;
+    set_class(7, F_TARGET, reset_value(class_addr(7, F_TARGET)));
+    set_class(7, F_IMIN, 16'(PARKED_SLOTS * 16));
+    set_class(7, F_IMAX, 16'(PARKED_SLOTS * 16));
+    for (int k = 0; k < 8; k++)
+      parked.push_back(fresh_queue(7, BANK));
+    for (int k = 0; k < 4; k++)
+      fast.push_back(fresh_queue(k, BANK));
+    foreach (parked[i]) begin
+      watch[parked[i]] = 1'b1;
+      request_log[parked[i]].delete();
+      late_log[parked[i]].delete();
+    end
+
+    // The first visit still adds the reset interval of 64 slots, so the
+    // second is the one that parks each queue
+    mark_active(fast);
+    mark_active(parked);
+    wait_requests(parked, 2, 600);
+    read_slot(slot0);
+    slot0_cycle = cycle;
+    due = 0;
+    foreach (parked[i])
+      if (request_log[parked[i]][1] > due)
+        due = request_log[parked[i]][1];
+    due += 2 * PARKED_SLOTS;
+    burst_end = due + PASS_CYCLES + 400;
+
+    return_bank = BANK;
+    return_traffic = 1'b1;
+    while (cycle < burst_end)
+      @(posedge clk);
+    return_traffic = 1'b0;
+    return_bank = -1;
+    wait_requests(parked, 3, PASS_CYCLES);
+    wait_returns_drained();
+    read_slot(slot1);
+    stood = int'(cycle - slot0_cycle) / 2 - ring_diff(slot1, slot0, 14);
+
+    woken_last = 0;
+    slots_late = 0;
+    reported_late = 0;
+    foreach (parked[i]) begin
+      int q;
+      int delay;
+      q = parked[i];
+      if (request_log[q].size() < 3)
+        continue;
+      delay = int'(request_log[q][2] - request_log[q][1]) / 2 - PARKED_SLOTS;
+      if (delay < -3)
+        fail($sformatf("parked queue %0d of bank %0d: visited %0d slots before its target", q, BANK, -delay));
+      if (late_log[q][2] < 15 && late_log[q][2] < delay - WAKE_TO_VISIT - stood)
+        fail($sformatf("parked queue %0d of bank %0d: visited %0d slots after its target, reports lateness %0d",
+                       q, BANK, delay, late_log[q][2]));
+      if (request_log[q][2] > woken_last)
+        woken_last = request_log[q][2];
+      if (delay > slots_late)
+        slots_late = delay;
+      if (late_log[q][2] > reported_late)
+        reported_late = late_log[q][2];
+    end
+    config_read(CNT_DEFER, value);
+    $display("FIGURE incast_parked_slots_late %0d", slots_late);
+    $display("INFO incast parked: stepping %0d, last parked queue visited %0d cycles after the incast ended, up to %0d slots late, lateness reported up to %0d, slot counter stood %0d slots, CNT_DEFER %0d",
+             second ? 2 : 1, woken_last - burst_end, slots_late, reported_late, stood, value);
+    if (second && woken_last > burst_end)
+      fail($sformatf("a parked queue of bank %0d was visited %0d cycles after the incast ended, with LATE_SLOTS 2",
+                     BANK, woken_last - burst_end));
+
+    foreach (parked[i])
+      watch[parked[i]] = 1'b0;
+    mark_idle(fast);
+    mark_idle(parked);
+    config_write(RATE_CTRL, reset_value(RATE_CTRL));
+    wait_cycles(300);
   endtask
 
   // ==========================================================================
