@@ -2075,17 +2075,20 @@ module ccu_tb;
   // low, which the base stepping ignores. In the base the returns beat every
   // wake, so the parked queues wake within a pass after the incast. In the
   // second stepping a wake past its target closes the bank like a late
-  // release, so every parked queue must wake within the incast.
+  // release, so every parked queue must wake within the incast. Eight
+  // cycles per slot keep a pass within 768 slots, so that no queue is woken
+  // more than an interval after its target.
   //
-  // A queue woken more than an interval late catches up with visits that
-  // report lateness 0, so only the visit after the wake is judged. Its
+  // A queue woken more than an interval late would catch up with visits
+  // that report lateness 0, so only the visit after the wake is judged. Its
   // reported lateness must cover its delay, less the slots from the wake to
   // the visit and any time that the slot counter stood.
   task automatic incast_parked();
     localparam int BANK = 11;
-    localparam int PARKED_SLOTS = 1100;
+    localparam int SLOT_CYCLES = 8;
+    localparam int PARKED_SLOTS = 1030;
     localparam int PASS_CYCLES = 6144;
-    localparam int WAKE_TO_VISIT = 8;
+    localparam int WAKE_TO_VISIT = 4;
     int parked [$];
     int fast [$];
     bit [15:0] value;
@@ -2094,15 +2097,17 @@ module ccu_tb;
     int slot1;
     longint slot0_cycle;
     longint due;
+    longint burst_start;
     longint burst_end;
     longint woken_last;
     int stood;
     int slots_late;
     int reported_late;
 
-    config_write(RATE_CTRL, {4'd2, shadow[RATE_CTRL][11:0]});
+    set_slot_cycles(SLOT_CYCLES);
+    config_write(RATE_CTRL, {4'd1, shadow[RATE_CTRL][11:0]});
     config_read(RATE_CTRL, value);
-    second = value[15:12] == 4'd2;
+    second = value[15:12] == 4'd1;
     set_class(7, F_TARGET, reset_value(class_addr(7, F_TARGET)));
     set_class(7, F_IMIN, 16'(PARKED_SLOTS * 16));
     set_class(7, F_IMAX, 16'(PARKED_SLOTS * 16));
@@ -2120,16 +2125,19 @@ module ccu_tb;
     // second is the one that parks each queue
     mark_active(fast);
     mark_active(parked);
-    wait_requests(parked, 2, 600);
+    wait_requests(parked, 2, 80 * SLOT_CYCLES);
     read_slot(slot0);
     slot0_cycle = cycle;
     due = 0;
     foreach (parked[i])
       if (request_log[parked[i]][1] > due)
         due = request_log[parked[i]][1];
-    due += 2 * PARKED_SLOTS;
-    burst_end = due + PASS_CYCLES + 400;
+    due += SLOT_CYCLES * PARKED_SLOTS;
+    burst_start = due - SLOT_CYCLES * (512 + 16);
+    burst_end = due + PASS_CYCLES + 30 * SLOT_CYCLES;
 
+    while (cycle < burst_start)
+      @(posedge clk);
     return_bank = BANK;
     return_traffic = 1'b1;
     while (cycle < burst_end)
@@ -2139,7 +2147,9 @@ module ccu_tb;
     wait_requests(parked, 3, PASS_CYCLES);
     wait_returns_drained();
     read_slot(slot1);
-    stood = int'(cycle - slot0_cycle) / 2 - ring_diff(slot1, slot0, 14);
+    stood = int'(cycle - slot0_cycle) / SLOT_CYCLES - ring_diff(slot1, slot0, 14);
+    if (stood < 0)
+      stood = 0;
 
     woken_last = 0;
     slots_late = 0;
@@ -2150,8 +2160,8 @@ module ccu_tb;
       q = parked[i];
       if (request_log[q].size() < 3)
         continue;
-      delay = int'(request_log[q][2] - request_log[q][1]) / 2 - PARKED_SLOTS;
-      if (delay < -3)
+      delay = int'(request_log[q][2] - request_log[q][1]) / SLOT_CYCLES - PARKED_SLOTS;
+      if (delay < -1)
         fail($sformatf("parked queue %0d of bank %0d: visited %0d slots before its target", q, BANK, -delay));
       if (late_log[q][2] < 15 && late_log[q][2] < delay - WAKE_TO_VISIT - stood)
         fail($sformatf("parked queue %0d of bank %0d: visited %0d slots after its target, reports lateness %0d",
@@ -2168,7 +2178,7 @@ module ccu_tb;
     $display("INFO incast parked: stepping %0d, last parked queue visited %0d cycles after the incast ended, up to %0d slots late, lateness reported up to %0d, slot counter stood %0d slots, CNT_DEFER %0d",
              second ? 2 : 1, woken_last - burst_end, slots_late, reported_late, stood, value);
     if (second && woken_last > burst_end)
-      fail($sformatf("a parked queue of bank %0d was visited %0d cycles after the incast ended, with LATE_SLOTS 2",
+      fail($sformatf("a parked queue of bank %0d was visited %0d cycles after the incast ended, with LATE_SLOTS 1",
                      BANK, woken_last - burst_end));
 
     foreach (parked[i])
