@@ -28,6 +28,8 @@ runs=(
   "+test=wheel +seed=11"
   "+test=incast +seed=13"
   "+test=stalls +seed=17"
+  "+test=intervals +queues=2048"
+  "+test=intervals +queues=4096 +errors=10000"
   "+test=fullwheel"
   "+test=parking +seed=19"
   "+test=parking +seed=21"
