@@ -203,8 +203,11 @@ below.
        so that each wake replaces a hop. The wake window stays 512 slots.
      - parking (intervals of 600 to 4,096 slots, 1,023 to 1,025 included,
        each on time); model test_park_threshold and
-       test_visit_parks_a_far_queue. Workload variants at 569 and 1,138 slots
-       are not run.
+       test_visit_parks_a_far_queue; internal runs of intervals, which
+       measure the workload at 569 and 1,138 slots. The 1,138-slot case is
+       open: it gives 1.159 requests per cycle (run
+       test=intervals,queues=4096), since every visit parks its queue and
+       wakes are offered at most one every two cycles.
    * - S7
      - Wakes start only in a lane with no release offered. Under the
        workload's load a 1,250-slot queue never wakes (0 requests against
@@ -224,8 +227,10 @@ below.
        peek, booked like a write, and a wake ranks among wheel ops by the
        lateness of its target.
      - parking (four bursts into one bank force late wakes, each checked
-       against its reported lateness). An incast with parked queues is not
-       run.
+       against its reported lateness); incast (eight parked queues of one
+       bank under returns at full rate from before their wake window to a
+       sweep pass past their targets, in both steppings, woken after the
+       incast in the base and within it in the second stepping)
    * - S9
      - A wake without a bank deferred like a release, or granted while a
        visit of its queue is unwritten, gives the queue two wheel entries.
@@ -337,6 +342,8 @@ to the second stepping's bench (eco/late_slots.patch).
      - In the base, with both intake lanes full of returns for one saturated
        bank, lane 0 always takes the bank and lane 1 can wait without limit.
      - Medium
-     - None yet. The base RTL is frozen and signed off; the case needs more
-       than half of a bank's service rate from both lanes at once.
-     - Not run
+     - A bank that lane 0 takes from a waiting op of lane 1 becomes lane
+       1's turn, and lane 0 stays off it until lane 1 has taken it or no
+       longer asks for it (interface specification, sections 7 and 9).
+     - sharing (lane 1 takes 40% to 60% of a saturated bank's grants and
+       waits at most 32 cycles for a credit)
