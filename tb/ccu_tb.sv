@@ -194,6 +194,21 @@ module ccu_tb;
   int         enq_percent = 25;
   int         enq_pool [$];
 
+  // Credit waits of the intake lanes, in port order
+  typedef struct {
+    longint     sent;
+    bit         contested;
+  } lane_record_t;
+
+  bit           lane_watch;
+  int           contested_bank;
+  longint       share_start;
+  longint       share_end;
+  lane_record_t lane_sent [2][$];
+  int           contested_credits [2];
+  longint       longest_wait [2];
+  longint       longest_other_wait;
+
   // Liveness
   int         live_bound;
   int         live_skip_bank = -1;
@@ -462,6 +477,8 @@ module ccu_tb;
     drive_enqueue();
     drive_returns();
     top_up();
+    if (lane_watch)
+      watch_lanes();
     if (live_bound > 0 && cycle % 256 == 0)
       check_liveness();
     if (cycle % 256 == 128)
@@ -696,6 +713,33 @@ module ccu_tb;
       default:
         return {2'b00, 30'($urandom), 32'($urandom)};
     endcase
+  endfunction
+
+  // Returns only, so each credit frees the oldest record of its lane. A
+  // credit seen now belongs to a record sent at least three cycles ago.
+  function automatic void watch_lanes();
+    for (int l = 0; l < 2; l++) begin
+      if (ret_credit[l] === 1'b1 && lane_sent[l].size() > 0) begin
+        lane_record_t r;
+        r = lane_sent[l].pop_front();
+        note_wait(l, r, cycle - r.sent);
+        if (r.contested && cycle >= share_start && cycle < share_end)
+          contested_credits[l]++;
+      end
+      if (ret_valid[l]) begin
+        lane_record_t r;
+        r.sent = cycle;
+        r.contested = bank_of(ret_data[64 * l + 50 +: 12]) == 4'(contested_bank);
+        lane_sent[l].push_back(r);
+      end
+    end
+  endfunction
+
+  function automatic void note_wait(int lane, lane_record_t r, longint waited);
+    if (waited > longest_wait[lane])
+      longest_wait[lane] = waited;
+    if (lane == 1 && !r.contested && waited > longest_other_wait)
+      longest_other_wait = waited;
   endfunction
 
   // A bound in cycles, set by each test well above its longest interval
@@ -1981,6 +2025,9 @@ module ccu_tb;
       watch[hot[i]] = 1'b0;
     mark_idle(list);
     wait_cycles(300);
+    foreach (list[i])
+      used_queues[list[i]] = 1;
+    incast_parked();
   endtask
 
   // Short bursts at two cycles per slot. A visit that waited less than 16
@@ -2020,6 +2067,221 @@ module ccu_tb;
       fail($sformatf("CNT_DEFER %0d after short bursts, below the %0d requests that report a deferral",
                      value, deferred_requests));
   endtask
+
+  // Parked queues of one bank under an incast into it. The returns start
+  // before the wake window of the parked queues opens and last a whole pass
+  // of a busy bank's sweep (6,144 cycles) beyond their targets, and fast
+  // queues of the bank add releases that fall late. LATE_SLOTS is written
+  // low, which the base stepping ignores. In the base the returns beat every
+  // wake, so the parked queues wake within a pass after the incast. In the
+  // second stepping a wake past its target closes the bank like a late
+  // release, so every parked queue must wake within the incast. Eight
+  // cycles per slot keep a pass within 768 slots, so that no queue is woken
+  // more than an interval after its target.
+  //
+  // A queue woken more than an interval late would catch up with visits
+  // that report lateness 0, so only the visit after the wake is judged. Its
+  // reported lateness must cover its delay, less the slots from the wake to
+  // the visit and any time that the slot counter stood.
+  task automatic incast_parked();
+    localparam int BANK = 11;
+    localparam int SLOT_CYCLES = 8;
+    localparam int PARKED_SLOTS = 1030;
+    localparam int PASS_CYCLES = 6144;
+    localparam int WAKE_TO_VISIT = 4;
+    int parked [$];
+    int fast [$];
+    bit [15:0] value;
+    bit second;
+    int slot0;
+    int slot1;
+    longint slot0_cycle;
+    longint due;
+    longint burst_start;
+    longint burst_end;
+    longint woken_last;
+    int stood;
+    int slots_late;
+    int reported_late;
+
+    set_slot_cycles(SLOT_CYCLES);
+    config_write(RATE_CTRL, {4'd1, shadow[RATE_CTRL][11:0]});
+    config_read(RATE_CTRL, value);
+    second = value[15:12] == 4'd1;
+    set_class(7, F_TARGET, reset_value(class_addr(7, F_TARGET)));
+    set_class(7, F_IMIN, 16'(PARKED_SLOTS * 16));
+    set_class(7, F_IMAX, 16'(PARKED_SLOTS * 16));
+    for (int k = 0; k < 8; k++)
+      parked.push_back(fresh_queue(7, BANK));
+    for (int k = 0; k < 4; k++)
+      fast.push_back(fresh_queue(k, BANK));
+    foreach (parked[i]) begin
+      watch[parked[i]] = 1'b1;
+      request_log[parked[i]].delete();
+      late_log[parked[i]].delete();
+    end
+
+    // The first visit still adds the reset interval of 64 slots, so the
+    // second is the one that parks each queue
+    mark_active(fast);
+    mark_active(parked);
+    wait_requests(parked, 2, 80 * SLOT_CYCLES);
+    read_slot(slot0);
+    slot0_cycle = cycle;
+    due = 0;
+    foreach (parked[i])
+      if (request_log[parked[i]][1] > due)
+        due = request_log[parked[i]][1];
+    due += SLOT_CYCLES * PARKED_SLOTS;
+    burst_start = due - SLOT_CYCLES * (512 + 16);
+    burst_end = due + PASS_CYCLES + 30 * SLOT_CYCLES;
+
+    while (cycle < burst_start)
+      @(posedge clk);
+    return_bank = BANK;
+    return_traffic = 1'b1;
+    while (cycle < burst_end)
+      @(posedge clk);
+    return_traffic = 1'b0;
+    return_bank = -1;
+    wait_requests(parked, 3, PASS_CYCLES);
+    wait_returns_drained();
+    read_slot(slot1);
+    stood = int'(cycle - slot0_cycle) / SLOT_CYCLES - ring_diff(slot1, slot0, 14);
+    if (stood < 0)
+      stood = 0;
+
+    woken_last = 0;
+    slots_late = 0;
+    reported_late = 0;
+    foreach (parked[i]) begin
+      int q;
+      int delay;
+      q = parked[i];
+      if (request_log[q].size() < 3)
+        continue;
+      delay = int'(request_log[q][2] - request_log[q][1]) / SLOT_CYCLES - PARKED_SLOTS;
+      if (delay < -1)
+        fail($sformatf("parked queue %0d of bank %0d: visited %0d slots before its target", q, BANK, -delay));
+      if (late_log[q][2] < 15 && late_log[q][2] < delay - WAKE_TO_VISIT - stood)
+        fail($sformatf("parked queue %0d of bank %0d: visited %0d slots after its target, reports lateness %0d",
+                       q, BANK, delay, late_log[q][2]));
+      if (request_log[q][2] > woken_last)
+        woken_last = request_log[q][2];
+      if (delay > slots_late)
+        slots_late = delay;
+      if (late_log[q][2] > reported_late)
+        reported_late = late_log[q][2];
+    end
+    config_read(CNT_DEFER, value);
+    $display("FIGURE incast_parked_slots_late %0d", slots_late);
+    $display("INFO incast parked: stepping %0d, last parked queue visited %0d cycles after the incast ended, up to %0d slots late, lateness reported up to %0d, slot counter stood %0d slots, CNT_DEFER %0d",
+             second ? 2 : 1, woken_last - burst_end, slots_late, reported_late, stood, value);
+    if (second && woken_last > burst_end)
+      fail($sformatf("a parked queue of bank %0d was visited %0d cycles after the incast ended, with LATE_SLOTS 1",
+                     BANK, woken_last - burst_end));
+
+    foreach (parked[i])
+      watch[parked[i]] = 1'b0;
+    mark_idle(fast);
+    mark_idle(parked);
+    config_write(RATE_CTRL, reset_value(RATE_CTRL));
+    wait_cycles(300);
+  endtask
+
+  // ==========================================================================
+  // Test: both intake lanes on one bank
+  // ==========================================================================
+  // Lane 0 carries returns for the contested bank only. Lane 1 carries three
+  // for that bank and then one for another bank, which waits behind them.
+  // Each lane sends whenever it holds a credit, far above the bank's rate of
+  // one operation in two cycles, and the lanes use disjoint queues so that
+  // no return waits for one of its own queue. The lanes must take turns on
+  // the bank, so lane 1 takes 40% to 60% of its grants. A credit marks the
+  // record's entry into its intake window, and a full window refills only
+  // the place that was granted, so the credits of contested records count
+  // the bank's grants to within a window.
+  //
+  // With turns lane 1 takes the bank once in four cycles and frees four
+  // records in three turns, so a record that finds seven ahead of it waits
+  // about 24 cycles plus the credit path. SHARE_WAIT leaves two records of
+  // margin.
+  localparam int SHARE_WARM   = 200;
+  localparam int SHARE_WINDOW = 2000;
+  localparam int SHARE_WAIT   = 32;
+
+  task automatic test_sharing();
+    int other;
+    int total;
+    real share;
+    longint outstanding_age;
+
+    full_reset();
+    contested_bank = 9;
+    contested_credits = '{0, 0};
+    longest_wait = '{0, 0};
+    longest_other_wait = 0;
+    lane_sent[0].delete();
+    lane_sent[1].delete();
+    lane_watch = 1'b1;
+
+    share_start = cycle + SHARE_WARM;
+    share_end = share_start + SHARE_WINDOW;
+    other = 0;
+    while (cycle < share_end) begin
+      while (send_q[0].size() < 3)
+        send_q[0].push_back(latency_item(lane_queue(0, contested_bank), $urandom_range(2000, 100)));
+      while (send_q[1].size() < 3) begin
+        int bank;
+        bank = contested_bank;
+        if (other == 3)
+          bank = (contested_bank + 1 + $urandom_range(14)) % 16;
+        other = (other + 1) % 4;
+        send_q[1].push_back(latency_item(lane_queue(1, bank), $urandom_range(2000, 100)));
+      end
+      @(posedge clk);
+    end
+
+    // Records still waiting at the end of the window count with their age
+    outstanding_age = 0;
+    foreach (lane_sent[1][i])
+      if (cycle - lane_sent[1][i].sent > outstanding_age)
+        outstanding_age = cycle - lane_sent[1][i].sent;
+    if (outstanding_age > longest_wait[1])
+      longest_wait[1] = outstanding_age;
+    foreach (lane_sent[1][i])
+      if (!lane_sent[1][i].contested && cycle - lane_sent[1][i].sent > longest_other_wait)
+        longest_other_wait = cycle - lane_sent[1][i].sent;
+
+    total = contested_credits[0] + contested_credits[1];
+    share = total > 0 ? real'(contested_credits[1]) / real'(total) : 0.0;
+    $display("FIGURE lane1_contested_share %0.3f", share);
+    $display("FIGURE lane1_longest_wait %0d", longest_wait[1]);
+    $display("FIGURE lane1_other_bank_longest_wait %0d", longest_other_wait);
+    $display("INFO sharing: bank %0d took %0d and %0d records of lanes 0 and 1 in %0d cycles (%0.3f per cycle), longest wait of lane 0 %0d cycles",
+             contested_bank, contested_credits[0], contested_credits[1], SHARE_WINDOW,
+             per_cycle(total, SHARE_WINDOW), longest_wait[0]);
+    if (share < 0.4 || share > 0.6)
+      fail($sformatf("lane 1 took %0d of %0d grants of saturated bank %0d (%0.3f), expected 40%% to 60%%",
+                     contested_credits[1], total, contested_bank, share));
+    if (longest_wait[1] > SHARE_WAIT)
+      fail($sformatf("a return of lane 1 waited %0d cycles for its credit with bank %0d saturated, expected %0d at most",
+                     longest_wait[1], contested_bank, SHARE_WAIT));
+
+    send_q[0].delete();
+    send_q[1].delete();
+    wait_returns_drained();
+    lane_watch = 1'b0;
+  endtask
+
+  // Lane 0 uses queues with bit 11 clear, lane 1 those with it set
+  function automatic bit [11:0] lane_queue(int lane, int bank);
+    bit [11:0] q;
+    q = 12'($urandom);
+    q[11] = 1'(lane);
+    q[3:0] = 4'(bank) ^ q[7:4] ^ q[11:8];
+    return q;
+  endfunction
 
   // ==========================================================================
   // Test: request port stalls
@@ -2149,6 +2411,85 @@ module ccu_tb;
     end
     if (missing > 0)
       $display("INFO full wheel: %0d queues served fewer than twice", missing);
+  endtask
+
+  // ==========================================================================
+  // Test: uniform traffic at the parking distance
+  // ==========================================================================
+  // 2,048 queues at 569 slots and 4,096 queues at 1,138 slots offer 2,048 /
+  // 1,138 = 1.7996 releases per cycle at two cycles per slot, so requests
+  // are held to the 1.8 of the requirement at two decimals (1.795). At 569 slots every target lies
+  // in the wheel. At 1,138 slots every visit on time parks its queue and a
+  // wake inserts it again. Activation at one event per cycle spreads the
+  // queues unevenly over an interval, so warm-up and window are whole
+  // intervals. +queues=2048 or +queues=4096 runs one case alone.
+  task automatic test_intervals();
+    int queues;
+
+    queues = 0;
+    void'($value$plusargs("queues=%d", queues));
+    if (queues != 4096)
+      interval_load(2048, 569, "queues_2048_at_569");
+    if (queues != 2048)
+      interval_load(4096, 1138, "queues_4096_at_1138");
+  endtask
+
+  task automatic interval_load(int count, int slots, string name);
+    int queues [$];
+    int period;
+    int window;
+    int starved;
+    longint start;
+    longint returns0;
+    longint requests0;
+    real returns_rate;
+    real requests_rate;
+
+    full_reset();
+    set_all_classes(F_IMIN, 16'(slots * 16));
+    set_all_classes(F_IMAX, 16'(slots * 16));
+    for (int k = 0; k < count; k++)
+      queues.push_back(spread_queue(k));
+    mark_active(queues);
+
+    // Returns and events as in the workload
+    period = 2 * slots;
+    window = 4 * 1138;
+    return_traffic = 1'b1;
+    enq_pool = queues;
+    enq_traffic = 1'b1;
+    enq_percent = 20;
+    wait_cycles(2 * period);
+    clear_stats();
+    start = cycle;
+    returns0 = returns_sent;
+    requests0 = requests_seen;
+    wait_cycles(window);
+    returns_rate = per_cycle(returns_sent - returns0, cycle - start);
+    requests_rate = per_cycle(requests_seen - requests0, cycle - start);
+    $display("FIGURE %s_returns_per_cycle %0.3f", name, returns_rate);
+    $display("FIGURE %s_requests_per_cycle %0.3f", name, requests_rate);
+
+    starved = 0;
+    foreach (queues[i])
+      if (request_count[queues[i]] == 0)
+        starved++;
+    $display("INFO intervals: %0d queues at %0d slots, %0d without a request in %0d cycles, lateness 0 to 15: %p",
+             count, slots, starved, window, late_histogram);
+    if (returns_rate < 1.8)
+      fail($sformatf("%0d queues at %0d slots: returns per cycle %0.3f below 1.8", count, slots, returns_rate));
+    if (requests_rate < 1.795)
+      fail($sformatf("%0d queues at %0d slots: requests per cycle %0.3f below 1.8", count, slots, requests_rate));
+    if (starved > 0)
+      fail($sformatf("%0d queues at %0d slots: %0d queues without a request in %0d cycles, two intervals or more",
+                     count, slots, starved, window));
+
+    return_traffic = 1'b0;
+    enq_traffic = 1'b0;
+    wait_enqueue_drained();
+    wait_returns_drained();
+    mark_idle(queues);
+    wait_cycles(400);
   endtask
 
   // ==========================================================================
@@ -2689,6 +3030,8 @@ module ccu_tb;
       "wheel":     test_wheel();
       "incast":    test_incast();
       "stalls":    test_stalls();
+      "intervals": test_intervals();
+      "sharing":   test_sharing();
       "fullwheel": test_fullwheel();
       "fastqueue": test_fastqueue();
       "parking":   test_parking();
