@@ -1977,6 +1977,7 @@ module ccu_tb;
       fail($sformatf("%0d releases deferred, yet no request of the busy bank reports lateness", deferred));
     live_bound = 0;
     incast_short_bursts(hot);
+    incast_slow_end(hot);
     foreach (hot[i])
       watch[hot[i]] = 1'b0;
     mark_idle(list);
@@ -2019,6 +2020,77 @@ module ccu_tb;
     if (deferred_requests == 0 || value < deferred_requests)
       fail($sformatf("CNT_DEFER %0d after short bursts, below the %0d requests that report a deferral",
                      value, deferred_requests));
+  endtask
+
+  // Bursts that begin at one cycle per slot and end at eight. A release of
+  // the busy bank deferred in the first part is 16 slots or more late, so it
+  // carries lateness 15 through every later deferral, and its first visit
+  // after the burst reports 15 even though that visit is on time. Sixteen
+  // more queues in the bank keep every place of the release windows in use.
+  task automatic incast_slow_end(int hot [$]);
+    int extra [$];
+    int busy [$];
+    int short_count;
+
+    busy = hot;
+    while (extra.size() < 16) begin
+      int q;
+      q = {$urandom_range(511), 3'($urandom_range(6))};
+      q[7:4] = 4'd5 ^ q[3:0] ^ q[11:8];
+      if (!(q inside {busy})) begin
+        extra.push_back(q);
+        busy.push_back(q);
+        watch[q] = 1'b1;
+      end
+    end
+    mark_active(extra);
+
+    short_count = 0;
+    for (int round = 0; round < 6; round++) begin
+      longint burst;
+
+      set_slot_cycles(1);
+      wait_cycles(100);
+      foreach (busy[i]) begin
+        request_log[busy[i]].delete();
+        late_log[busy[i]].delete();
+      end
+      burst = cycle;
+      return_bank = 5;
+      return_traffic = 1'b1;
+      wait_cycles(300);
+      set_slot_cycles(8);
+      wait_cycles(300);
+      return_traffic = 1'b0;
+      return_bank = -1;
+      wait_returns_drained();
+      wait_cycles(400);
+
+      foreach (busy[i]) begin
+        int q;
+        bit seen;
+        q = busy[i];
+        seen = 1'b0;
+        foreach (request_log[q][k]) begin
+          if (request_log[q][k] >= burst + 100) begin
+            seen = 1'b1;
+            if (late_log[q][k] != 15) begin
+              short_count++;
+              fail($sformatf("queue %0d of the busy bank: first request after slow-ending burst %0d reports lateness %0d, expected 15",
+                             q, round, late_log[q][k]));
+            end
+            break;
+          end
+        end
+        if (!seen)
+          fail($sformatf("queue %0d of the busy bank: no request after slow-ending burst %0d", q, round));
+      end
+    end
+    $display("INFO incast: %0d first requests after slow-ending bursts, %0d below lateness 15",
+             6 * busy.size(), short_count);
+    mark_idle(extra);
+    foreach (extra[i])
+      watch[extra[i]] = 1'b0;
   endtask
 
   // ==========================================================================
