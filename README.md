@@ -67,14 +67,14 @@ Closed in runs S2, S4 and S5:
   each check also seen to fail on a bad input.
 
 Open (no row is left in `signoff/pending`):
-- Weaknesses kept in the documents: four mutants of the base survive (26 of
-  30 caught; runs/signoff_second.rst gives the reasons, and mutant 7, the
-  lateness carried by a deferred release, has no test yet), the throughput
-  of many queues at 569 and 1,138 slots is not measured (review row S6), an
-  incast with parked queues is not run (S8), the macros have typical-only
-  timing views so paths through them are estimates, and the placed size is
-  about 92,000 cells against the planned 50,000 (the plan corrects the
-  planned size to the count, doc/plan.rst section 3.4).
+- Weaknesses kept in the documents: three mutants of the base survive (27
+  of 30 caught in run M1, whose record runs/bench_mutants.rst gives the
+  reasons), the throughput of many queues at 569 and 1,138 slots is not
+  measured (review row S6), an incast with parked queues is not run (S8),
+  the macros have typical-only timing views so paths through them are
+  estimates, and the placed size is about 92,000 cells against the planned
+  50,000 (the plan corrects the planned size to the count, doc/plan.rst
+  section 3.4).
 - Second stepping: review findings L2 (the all-fast-queues case) and L6
   (intake lane 1 behind lane 0 on one saturated bank, base) are not run
   (doc/design_review.rst, section 4). Its mutants run in `make signoff`
@@ -115,7 +115,7 @@ internal-check bench of the same commit (`make internal`, part of run S2).
 | Static IR drop VDD / VSS | at most 2% | 1.05% / 1.16% | S2 |
 | Power at TT, workload run | | 158.1 mW | S2 |
 | Coverage, lines / branches | at least 90% | 99.7% / 99.5% | S2 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S2 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 20 of 20 | M1 |
 | Cells at synthesis / placed / routed | about 50,000 | 76,832 / 85,558 / 92,018 | S2 |
 
 The second stepping's figures come from run S5 (`make signoff` from a clean
