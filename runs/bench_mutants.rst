@@ -20,9 +20,9 @@ The mutants check then ran once on commit dd4ad68 with
 ``signoff run signoff/ccu.toml --only mutants -j 4``, with the same draw::
 
   PASS  mutants      2 of 2 items passed, 401 s
-          note: survivor 4 (all): rtl/ccu_req_out.sv:165: u_init_sweep.ready stuck at 1 ...
-          note: survivor 10 (all): rtl/ccu_pkg.sv:143: ... u_rate_law.visit_record[56] stuck at 0 ...
-          note: survivor 22 (all): rtl/ccu_wheel.sv:437: u_wheel.floor_base[0] stuck at 0 ...
+        note: survivor 4 (all): rtl/ccu_req_out.sv:165: u_init_sweep.ready stuck at 1 in 'hold_valid && ready', in the logic of u_req_out.resp_load
+        note: survivor 10 (all): rtl/ccu_pkg.sv:143: g_wheel_lane[0].u_lane.u_rate_law.visit_record[56] stuck at 0 in 'copies[0] & copies[2]', in the logic of g_wheel_lane[0].u_lane.u_rate_law.active
+        note: survivor 22 (all): rtl/ccu_wheel.sv:437: u_wheel.floor_base[0] stuck at 0 (Yosys's $dff, pin Q, bit 0 of 10)
 
   all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
