@@ -314,8 +314,12 @@ to the second stepping's bench (eco/late_slots.patch).
        four on every bank. A guard that only forbade two closed cycles in a
        row locked into step with the intake writes in simulation, and the
        late releases lost again.
-     - late (returns per cycle into the busy bank at LATE_SLOTS 0: 0.40);
-       internal late run. The all-fast-queues case itself is not run.
+     - late (32 fast queues of bank 12 at LATE_SLOTS 0 and SLOT_CYCLES 2:
+       0.123 credits per cycle on each lane, longest credit wait 83 cycles,
+       a LATE_SLOTS write answered after 60 cycles). Open at SLOT_CYCLES 1:
+       the open cycle is lost to intake when a wheel write is booked into
+       it, and no credit returns for over 2,192 cycles (internal run
+       late, seed 6, listed as a miss).
    * - L3
      - Software written for the base writes RATE_CTRL[15:12] as zero, which
        sets LATE_SLOTS to its most aggressive value.
@@ -352,4 +356,70 @@ to the second stepping's bench (eco/late_slots.patch).
        of them and waited 2,194 cycles)
 
 5 Review of the lane 1 turn
-====================
+===========================
+
+The fix of L6 was reviewed against the specification and the change alone,
+before the layout that is signed off was built. The review drove the
+allocator directly from a unit bench in five scenarios, ran the top-level and
+internal benches, 40 random seeds of 20,000 cycles with a monitor of the
+bound, and a synthesis of the allocator alone. The findings are listed below
+with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - During lane 1's turn a wheel op took the bank while lane 0 held an
+       eligible return for it, so a release beat a return in the base, which
+       the requirements forbid.
+     - Medium
+     - A wheel op is kept off a bank that lane 0 leaves to lane 1 while lane
+       0 holds an eligible op for it; the bank may then stay idle for a
+       cycle.
+     - Unit scenario 4 of the review, which is not kept in the benches
+   * - T2
+     - A lane 1 op that became held by a wheel op of its queue kept the turn,
+       so lane 0 was kept off an open bank for up to 12 cycles.
+     - Medium
+     - The turn ends when lane 1 holds no eligible op for the bank; held ops
+       no longer count.
+     - Unit scenario 3 of the review, which is not kept in the benches
+   * - T3
+     - The bound of section 9 said lane 0 takes a bank at most once while an
+       op of lane 1 waits, which older ops of lane 1 break in the L6 case
+       itself.
+     - Medium
+     - Section 9 states the bank-level rule that the RTL keeps and the bound
+       for an op that stays the oldest eligible one of its lane.
+     - sharing (lane 1's longest wait, share of the bank)
+   * - T4
+     - "Eligible" and the window of the 40% to 60% share were not defined.
+     - Low
+     - Section 7 defines an eligible intake op, and section 9 gives the share
+       for both lanes offering one bank only.
+     - Specification
+   * - T5
+     - The plan and row L6 still described the first version of the change.
+     - Low
+     - Both updated.
+     - Documents
+   * - T6
+     - No run failed on the base: the incast run passes with or without the
+       change.
+     - Low
+     - The sharing run asserts the share and the wait and fails on the base.
+     - sharing
+   * - T7
+     - The model said the lane order never changes a value, but a
+       mark-active event takes NE from the time, and register writes apply
+       from the compute stage.
+     - Low
+     - The model's docstring says that only values taken from the time or
+       from registers written meanwhile can change.
+     - Model docstring
