@@ -170,7 +170,7 @@ diff -ruN a/rtl/ccu_config.sv b/rtl/ccu_config.sv
 diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 --- a/tb/ccu_tb.sv
 +++ b/tb/ccu_tb.sv
-@@ -1186,10 +1186,10 @@
+@@ -1230,10 +1230,10 @@
        config_send(1'b0, 13'(a), 16'd0, -1, tag);
      wait_responses_drained();
  
@@ -183,7 +183,7 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
  
      // STATUS: parity flag clear, write of one keeps it clear
      config_write(STATUS, 16'hFFFF);
-@@ -2654,6 +2654,196 @@
+@@ -3067,6 +3067,397 @@
    endtask
  
    // ==========================================================================
@@ -230,6 +230,7 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +    set_all_classes(F_IMAX, 16'h0400);
 +    late_bank_case(9, low, 1);
 +    late_bank_case(6, low, 2);
++    closed_bank_case(12);
 +  endtask
 +
 +  // Eight queues a group in the busy bank and as many elsewhere
@@ -377,10 +378,210 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +  endtask
 +
 +  // ==========================================================================
++  // Test: returns and config through a bank that late releases keep closing
++  // ==========================================================================
++  // Fast queues of one bank at the shortest interval offer more releases
++  // than the bank can serve, so at LATE_SLOTS = 0 a late entry asks for it
++  // in nearly every cycle. Returns for that bank on both lanes must still
++  // pass in the cycle in four that is never closed, and a write of
++  // LATE_SLOTS queued behind them must take effect while the bank stays
++  // saturated.
++  //
++  // A wheel write booked into the open cycle also keeps intake out of it.
++  // In some seeds the wheel ops settle into a pattern that does so in every
++  // second open cycle, and intake then gets one cycle in eight. The bounds
++  // below are the worst of seeds 1 to 96 at the reset SLOT_CYCLES, with a
++  // margin of 10 to 15%. At SLOT_CYCLES = 1 (+closed_slot_cycles=1) the
++  // pattern can take every open cycle: with +seed=6 the credit link stops
++  // and the write never arrives, so that case is not run here.
++  localparam int  CLOSED_QUEUES     = 32;
++  localparam int  CLOSED_WINDOW     = 2000;
++  localparam int  CLOSED_AFTER      = 1000;
++  localparam real CLOSED_MIN_RATE   = 0.055;
++  localparam real CLOSED_MIN_WHEEL  = 0.22;
++  localparam int  CLOSED_MAX_WAIT   = 190;
++  localparam int  CLOSED_MAX_GAP    = 64;
++  localparam int  CLOSED_MAX_CONFIG = 130;
++  localparam real CLOSED_MIN_RISE   = 1.8;
++
++  typedef struct {
++    int     credits [2];
++    longint longest_wait [2];
++    longint longest_gap [2];
++  } link_watch_t;
++
++  link_watch_t link;
++  bit          link_stuck;
++
++  // Each credit is matched to the oldest record of its lane still without
++  // one. Records may leave the intake out of order, so the wait found is
++  // never longer than the longest true one. Waits and gaps still open count
++  // in every cycle, so a link that stops is seen at once.
++  task automatic watch_link(ref bit done);
++    longint sent [2][$];
++    longint last [2];
++
++    for (int l = 0; l < 2; l++) begin
++      link.credits[l] = 0;
++      link.longest_wait[l] = 0;
++      link.longest_gap[l] = 0;
++      last[l] = cycle;
++    end
++    link_stuck = 1'b0;
++    while (!done) begin
++      // A quarter period after the edge, the record captured there and the
++      // credit launched there are both settled
++      @(posedge clk);
++      #(clk_period / 4.0);
++      for (int l = 0; l < 2; l++) begin
++        if (ret_valid[l] === 1'b1)
++          sent[l].push_back(cycle);
++        if (sent[l].size() == 0) begin
++          last[l] = cycle;
++          continue;
++        end
++        if (cycle - sent[l][0] > link.longest_wait[l])
++          link.longest_wait[l] = cycle - sent[l][0];
++        if (cycle - last[l] > link.longest_gap[l])
++          link.longest_gap[l] = cycle - last[l];
++        if (!link_stuck && cycle - sent[l][0] > CLOSED_MAX_WAIT) begin
++          fail($sformatf("closed bank: lane %0d record sent in cycle %0d has had no credit for %0d cycles",
++                         l, sent[l][0], CLOSED_MAX_WAIT));
++          link_stuck = 1'b1;
++        end
++        if (ret_credit[l] === 1'b1) begin
++          link.credits[l]++;
++          void'(sent[l].pop_front());
++          last[l] = cycle;
++        end
++      end
++    end
++  endtask
++
++  // Cycles from the record's send to its response, or -1 past the bound.
++  // The record first waits for a credit behind the returns queued before it.
++  task automatic config_behind_returns(bit write, bit [15:0] data, int lane, output bit [15:0] value, output longint waited);
++    int tag;
++    config_send(write, RATE_CTRL, data, lane, tag);
++    for (int k = 0; k < CLOSED_MAX_WAIT + CLOSED_MAX_CONFIG && !reply_value.exists(tag); k++)
++      @(posedge clk);
++    if (reply_value.exists(tag))
++      waited = cycle - reply_sent[tag];
++    if (!reply_value.exists(tag) || waited > CLOSED_MAX_CONFIG) begin
++      fail($sformatf("closed bank: RATE_CTRL %s on lane %0d behind returns of the bank not answered within %0d cycles",
++                     write ? "write" : "read", lane, CLOSED_MAX_CONFIG));
++      waited = -1;
++      return;
++    end
++    value = reply_value[tag];
++    reply_value.delete(tag);
++  endtask
++
++  task automatic closed_bank_case(int busy_bank);
++    int hot [$];
++    int slot_cycles;
++    bit done;
++    bit [15:0] value;
++    longint start;
++    longint queued;
++    longint hot_requests;
++    longint write_wait;
++    longint read_wait;
++    link_watch_t window_start;
++    real closed_rate [2];
++    real open_rate [2];
++    real hot_rate;
++
++    slot_cycles = 2;
++    void'($value$plusargs("closed_slot_cycles=%d", slot_cycles));
++    set_all_classes(F_IMIN, 16'h0080);
++    set_all_classes(F_IMAX, 16'h0080);
++    config_write(RATE_CTRL, {4'd0, shadow[RATE_CTRL][11:8], 4'(slot_cycles), shadow[RATE_CTRL][3:0]});
++    for (int k = 0; k < CLOSED_QUEUES; k++)
++      hot.push_back(fresh_queue(k % 8, busy_bank));
++    mark_active(hot);
++    wait_cycles(400);
++    wait_returns_drained();
++
++    done = 1'b0;
++    fork
++      watch_link(done);
++      begin
++        // Returns for the busy bank alone, on both lanes
++        return_bank = busy_bank;
++        return_traffic = 1'b1;
++        wait_cycles(200);
++        window_start = link;
++        start = cycle;
++        hot_requests = 0;
++        foreach (hot[i])
++          hot_requests -= request_count[hot[i]];
++        wait_cycles(CLOSED_WINDOW);
++        foreach (hot[i])
++          hot_requests += request_count[hot[i]];
++        hot_rate = per_cycle(hot_requests, cycle - start);
++        for (int l = 0; l < 2; l++)
++          closed_rate[l] = per_cycle(link.credits[l] - window_start.credits[l], cycle - start);
++        $display("INFO late: closed bank %0d, LATE_SLOTS 0, %0d fast queues: %0.3f and %0.3f credits per cycle, %0.3f requests per cycle of the fast queues",
++                 busy_bank, CLOSED_QUEUES, closed_rate[0], closed_rate[1], hot_rate);
++        $display("INFO late: closed bank %0d, LATE_SLOTS 0: longest credit wait %0d and %0d cycles, longest gap between credits %0d and %0d cycles",
++                 busy_bank, link.longest_wait[0], link.longest_wait[1], link.longest_gap[0], link.longest_gap[1]);
++        if (hot_rate < CLOSED_MIN_WHEEL)
++          fail($sformatf("closed bank %0d: %0.3f requests per cycle of its fast queues, expected %0.2f or more",
++                         busy_bank, hot_rate, CLOSED_MIN_WHEEL));
++        for (int l = 0; l < 2; l++) begin
++          if (closed_rate[l] < CLOSED_MIN_RATE)
++            fail($sformatf("closed bank %0d: lane %0d returns %0.3f credits per cycle, expected %0.3f or more",
++                           busy_bank, l, closed_rate[l], CLOSED_MIN_RATE));
++          if (link.longest_gap[l] > CLOSED_MAX_GAP)
++            fail($sformatf("closed bank %0d: lane %0d had no credit for %0d cycles with records outstanding, expected %0d at most",
++                           busy_bank, l, link.longest_gap[l], CLOSED_MAX_GAP));
++        end
++
++        // LATE_SLOTS back to 15 on lane 0, then a read on lane 1
++        queued = cycle;
++        read_wait = -1;
++        config_behind_returns(1'b1, {4'd15, shadow[RATE_CTRL][11:0]}, 0, value, write_wait);
++        if (write_wait >= 0) begin
++          queued = cycle - queued;
++          config_behind_returns(1'b0, 16'd0, 1, value, read_wait);
++        end
++        if (write_wait >= 0 && read_wait >= 0) begin
++          $display("INFO late: closed bank %0d: RATE_CTRL write acknowledged %0d cycles after it was sent (%0d after it was queued), read back 0x%04h after %0d cycles",
++                   busy_bank, write_wait, queued, value, read_wait);
++          if (value[15:12] != 4'd15)
++            fail($sformatf("closed bank %0d: LATE_SLOTS reads %0d after a write of 15", busy_bank, value[15:12]));
++
++          // Intake now wins the bank as in the base
++          window_start = link;
++          start = cycle;
++          wait_cycles(CLOSED_AFTER);
++          for (int l = 0; l < 2; l++)
++            open_rate[l] = per_cycle(link.credits[l] - window_start.credits[l], cycle - start);
++          $display("INFO late: closed bank %0d, LATE_SLOTS 15: %0.3f and %0.3f credits per cycle",
++                   busy_bank, open_rate[0], open_rate[1]);
++          if (open_rate[0] + open_rate[1] < CLOSED_MIN_RISE * (closed_rate[0] + closed_rate[1]))
++            fail($sformatf("closed bank %0d: %0.3f credits per cycle after LATE_SLOTS went to 15, %0.3f at 0",
++                           busy_bank, open_rate[0] + open_rate[1], closed_rate[0] + closed_rate[1]));
++        end
++
++        return_traffic = 1'b0;
++        return_bank = -1;
++        if (!link_stuck)
++          wait_returns_drained();
++        done = 1'b1;
++      end
++    join
++    if (!link_stuck)
++      mark_idle(hot);
++    wait_cycles(200);
++  endtask
++
++  // ==========================================================================
    // Main
    // ==========================================================================
    initial begin
-@@ -2692,6 +2882,7 @@
+@@ -3107,6 +3498,7 @@
        "fullwheel": test_fullwheel();
        "fastqueue": test_fastqueue();
        "parking":   test_parking();
@@ -388,11 +589,11 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
        "external":  wait (external_done);
        default:    fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -2704,6 +2895,7 @@
+@@ -3119,6 +3511,7 @@
      case (test_name)
        "config", "fastqueue": limit = 160000.0;
        "parking":             limit = 120000.0;
-+      "late":                limit = 24000.0;
++      "late":                limit = 26000.0;
        "external":            limit = 400000.0;
        default:               limit = 60000.0;
      endcase
@@ -442,7 +643,7 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
  
    // ==========================================================================
    // Sampling
-@@ -397,6 +401,132 @@
+@@ -402,6 +406,132 @@
      end
    endtask
  
@@ -575,7 +776,7 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
    // Sampled just after the bench has driven its inputs for the coming edge
    always @(negedge clk) begin
      #0.05;
-@@ -406,6 +536,8 @@
+@@ -411,6 +541,8 @@
      check_returns();
      check_releases();
      check_wheel();
@@ -584,7 +785,7 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
      if (cycle % 512 == 0)
        check_held();
    end
-@@ -614,6 +746,15 @@
+@@ -619,6 +751,15 @@
      end
    end
  
@@ -603,11 +804,12 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
 diff -ruN a/tests/run_internal.sh b/tests/run_internal.sh
 --- a/tests/run_internal.sh
 +++ b/tests/run_internal.sh
-@@ -31,6 +31,7 @@
+@@ -33,6 +33,8 @@
    "+test=fullwheel"
    "+test=parking +seed=19"
    "+test=parking +seed=21"
 +  "+test=late +seed=23 +late_slots=0"
++  "+test=late +seed=6 +closed_slot_cycles=1"
  )
  
  # A run listed in signoff/pending under internal/NAME is a known miss: it is
