@@ -12,13 +12,15 @@ Layout runs
 Each layout run that decided something is listed below with the last stage
 it reached. Setup slack is the worst at SS and hold slack the worst at FF, in
 ps. Placements are timed at SS alone, on ideal clocks and estimated wires,
-and later stages on propagated clocks and extracted wires. Overflow counts the gcell edges of
-the global route above the adjusted capacity, and markers are those of the
-router's own check. Area is the standard-cell and macro area over the core.
+and later stages on propagated clocks and extracted wires. Overflow counts
+the gcell edges of the global route above the adjusted capacity, markers are
+those of the router's own check, and DRC counts the violations of the
+sign-off command's deck. Area is the standard-cell and macro area over the
+core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 9 9 9 9 9 9 10
+   :widths: 24 9 9 8 8 8 8 8 9 9
 
    * - Run
      - Stage
@@ -27,6 +29,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - Hold
      - Overflow
      - Markers
+     - DRC
      - Cells
      - Area
    * - First placement, parity in the intake lane
@@ -34,6 +37,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - -89.2
      - -592.1
      - -9.1
+     - not run
      - not run
      - not run
      - 78,294
@@ -45,6 +49,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - -8.9
      - not run
      - not run
+     - not run
      - 78,038
      - 53 %
    * - First route to GDS (layout_first_route.rst)
@@ -54,6 +59,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 11.5
      - 269
      - 0
+     - not run
      - 86,164
      - 55 %
    * - Throughput RTL, flow of the first layout (layout_channel_overflow.rst)
@@ -62,6 +68,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 0
      - 10.0
      - 219
+     - not run
      - not run
      - 81,268
      - 55 %
@@ -72,6 +79,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 11.8
      - 0
      - 0
+     - not run
      - 89,324
      - 56 %
    * - Whole sign-off run, timed by its own extraction (signoff_first.rst)
@@ -81,6 +89,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 11.8
      - 0
      - not reported
+     - 0
      - 89,324
      - 56 %
    * - Reset bypass, rst_n buffer, shift bound, 3 threads (reset_bypass.rst)
@@ -90,6 +99,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 12.1
      - 0
      - 0
+     - not run
      - 89,199
      - not read
    * - Checkerboard bump sites, first parking RTL (grid_checkerboard.rst)
@@ -99,6 +109,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 12.1
      - 8
      - 0
+     - not run
      - 85,397
      - not read
    * - Park sweep, first full build at 8 threads, and its sign-off run (scan_enable_slew.rst)
@@ -108,6 +119,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 12.3
      - 0
      - 0
+     - not run
      - 92,013
      - 57 %
    * - Placement trials for the scan enable tree, P1 to P6 (scan_enable_slew.rst)
@@ -117,6 +129,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 10.0
      - 1 to 6
      - not run
+     - not run
      - not read
      - not read
    * - make signoff from a clean checkout (signoff_second.rst)
@@ -124,6 +137,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 59.0
      - 0
      - 12.3
+     - 0
      - 0
      - 0
      - 92,018
@@ -135,6 +149,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 12.3
      - 0
      - 0
+     - 0
      - 92,018
      - 57 %
    * - E1 to E11, the late change on the base layout (eco_late_change.rst)
@@ -144,6 +159,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - -1.2 to 12.3
      - not read
      - 0
+     - not run
      - 92,244 to 92,284
      - not read
    * - E12 to E14, tapped nets by function, escaped names, LATE_SLOTS buffers (eco_late_change.rst)
@@ -153,6 +169,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 12.2 to 12.3
      - not read
      - 0
+     - not run
      - 92,285 to 92,293
      - not read
    * - E13, whole sign-off run of the second stepping, electrical failed (eco_late_change.rst)
@@ -162,6 +179,7 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 12.3
      - not read
      - 0
+     - not read
      - 92,285
      - 57 %
    * - S5, make signoff of both steppings from a clean checkout, SIGNOFF PASS for both (signoff_fourth.rst)
@@ -171,5 +189,36 @@ router's own check. Area is the standard-cell and macro area over the core.
      - 12.3 / 11.7
      - 0
      - 0
+     - 0 / 0
      - 92,018 / 92,289
      - 57 %
+   * - R1 to R7, R9: lane turn RTL, placement and channel trials (layout_lane_turn.rst)
+     - global route
+     - 28.1 to 54.8
+     - 0
+     - 10.0 to 10.1
+     - 0 to 2
+     - not run
+     - not run
+     - not read
+     - not read
+   * - R8, bank channels 25.2 um, flow timing (layout_lane_turn.rst)
+     - final
+     - 46.2
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - not run
+     - 91,528
+     - not read
+   * - E15, second stepping on R8, flow timing (layout_lane_turn.rst)
+     - ECO, final
+     - 37.2
+     - 0
+     - 12.1
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
