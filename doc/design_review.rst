@@ -205,7 +205,7 @@ below.
        each on time); model test_park_threshold and
        test_visit_parks_a_far_queue; internal runs of intervals, which
        measure the workload at 569 and 1,138 slots. The 1,138-slot case is
-       open: it gives 1.159 requests per cycle (run
+       open: it gives 1.167 requests per cycle (run
        test=intervals,queues=4096), since every visit parks its queue and
        wakes are offered at most one every two cycles.
    * - S7
@@ -314,12 +314,11 @@ to the second stepping's bench (eco/late_slots.patch).
        four on every bank. A guard that only forbade two closed cycles in a
        row locked into step with the intake writes in simulation, and the
        late releases lost again.
-     - late (32 fast queues of bank 12 at LATE_SLOTS 0 and SLOT_CYCLES 2:
-       0.123 credits per cycle on each lane, longest credit wait 83 cycles,
-       a LATE_SLOTS write answered after 60 cycles). Open at SLOT_CYCLES 1:
-       the open cycle is lost to intake when a wheel write is booked into
-       it, and no credit returns for over 2,192 cycles (internal run
-       late, seed 6, listed as a miss).
+     - late (the late run's cases at LATE_SLOTS 0 to 2). The case with
+       returns for the closed bank on both lanes is open: lane 1 gets no
+       credit for 190 cycles and more at SLOT_CYCLES 2, and none for over
+       2,192 cycles at SLOT_CYCLES 1 (internal runs late with closed_bank,
+       listed as misses; see T8).
    * - L3
      - Software written for the base writes RATE_CTRL[15:12] as zero, which
        sets LATE_SLOTS to its most aggressive value.
@@ -363,7 +362,8 @@ before the layout that is signed off was built. The review drove the
 allocator directly from a unit bench in five scenarios, ran the top-level and
 internal benches, 40 random seeds of 20,000 cycles with a monitor of the
 bound, and a synthesis of the allocator alone. The findings are listed below
-with their fixes.
+with their fixes. Row T8 was found later, by the equivalence check of the
+second stepping in run S6.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +423,17 @@ with their fixes.
      - The model's docstring says that only values taken from the time or
        from registers written meanwhile can change.
      - Model docstring
+   * - T8
+     - In the second stepping the change's layout withholds the intake
+       requests of a closed bank from the whole allocator, and the turn
+       reads the same requests, so closing a bank ends lane 1's turn. The
+       patch's RTL kept the turn, and equivalence failed on all 16 turn
+       registers in run S6.
+     - Medium
+     - The patch's RTL now ends the turn on a closed bank, as the layout
+       does, and section 10 of the specification says so. Holding the turns
+       while a bank is closed needs about 34 cells against the 28 left of
+       the change's 300-cell budget, so lane 1 can still wait without limit
+       on a bank that late releases keep closing.
+     - Equivalence of the second stepping; internal runs late with
+       closed_bank, listed as misses

@@ -494,9 +494,9 @@ write takes effect for operations whose compute stage follows it.
 
 The rules below decide every case in which two operations meet on one record,
 bank, slot, wheel macro, lane or FIFO. An intake operation in a lane's window
-is eligible in a cycle when it waits for no earlier operation of its queue,
-its queue has no wheel operation in flight, and its bank can take an intake
-operation in that cycle.
+is ready in a cycle when it waits for no earlier operation of its queue and
+its queue has no wheel operation in flight. It is eligible when it is ready
+and its bank can take an intake operation in that cycle.
 
 =================================  =============================================
 Case                               Outcome
@@ -521,8 +521,8 @@ lanes on one bank in one cycle     turn. A bank becomes lane 1's turn when
                                    neither lane 0 nor a wheel operation takes
                                    the bank while lane 0 holds an eligible
                                    operation for it. The turn ends when lane 1
-                                   takes the bank or holds no eligible
-                                   operation for it.
+                                   takes the bank or holds no ready operation
+                                   for it.
 Return and enqueue event waiting   The return goes first. An enqueue event that
 for one intake lane                has waited 8 cycles goes next.
 Two inserts into one slot          Both are written, in consecutive entries,
@@ -634,7 +634,11 @@ bank as in the base. The lateness is the one reported in the request word
 (section 3.3).
 
 Each lane closes at most one bank in a cycle, and a bank is closed for one
-cycle at a time. No bank is closed in the first cycle after the core reset
+cycle at a time. While a bank is closed, the intake operations for it count as
+not ready (section 7), so closing a bank also ends lane 1's turn on it. While
+late releases keep a bank closed, lane 0 therefore takes every open cycle in
+which it has an operation for that bank, and lane 1's operations for it can
+wait without limit. No bank is closed in the first cycle after the core reset
 and in every fourth cycle after it, so intake operations keep at least one
 cycle in four on every bank. If no wheel operation takes a closed bank,
 because its entry was already granted, lost the bank to the other lane, is
