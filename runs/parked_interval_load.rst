@@ -37,6 +37,12 @@ its target::
   internal: queue 23 parked at slot 624 for target 1758 is not woken at slot 2938
   ERROR ... 4096 queues at 1138 slots: requests per cycle 1.159 below 1.8
 
+The same run on commit a414c78, which has the turn of intake lane 1 and the
+internal bench's filter of queued request words, gives 1.167 requests per
+cycle with 2,160 queues without a request. In that run three requests are
+also valid 8 cycles after their slot came due, against the specification's
+7, with no bank contention that the check can see.
+
 The 1,138-slot run is listed as open. No fix was tried. The testbench run
 of the same test was not added to the listed bench runs, since a run that
 fails there would also fail the gate-level and mutant checks.

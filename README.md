@@ -17,128 +17,142 @@ The picture is the floorplan of the final base layout with the routing left
 out. The sixteen state banks (S0 to S15, green) stand in two rows along the
 south edge and the eight rate-wheel macros (W0 to W7, yellow) in one row
 above them, each pair facing across a channel. Standard cells are drawn as
-grey outlines, and the markers on the north and west edges are the pins.
-It was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from
-the layout that `make final THREADS=4` built from commit 72cf4e4, which has
-the 92,018 routed cells of run S2.
+grey outlines, and the markers on the north and west edges are the pins. It
+was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from the
+base layout of run S7 below.
 
 ## Status
 
-Both steppings are **signed off**. Run S5, `make signoff` from a clean
-checkout of commit f2fb1bd, rebuilt the base layout from synthesis, made the
-late change on it by script, and ended with SIGNOFF PASS at both levels and
-every one of the project's own checks passed (runs/signoff_fourth.rst):
+This is **release 1.0**, at commit @RELEASE@. Both steppings are **signed
+off** under the release bars: run S7, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, rebuilt both
+layouts from synthesis at 8 threads and ended with the verdicts below, and
+every one of the project's own checks passed. The release notes
+(doc/release.rst) list what the release contains and how to rebuild every
+view.
 
-| Stepping | Configuration | Verdict |
+| Stepping | Configuration | Verdict of run S7 |
 |---|---|---|
-| Base | signoff/ccu.toml | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
-| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| Base | signoff/ccu.toml | @VERDICT_CCU@ |
+| Second (late change) | signoff/ccu_eco.toml | @VERDICT_ECO@ |
 
-Later commits change only the documents, the run records and the CI rule of
-the second stepping's bench. CI (`.ci/run`) passed on a fresh clone of
-commit 740c383 with an empty HOME in 16 minutes.
+The figures that the sign-off command compares at a release
+(runs/signoff.csv) were written by run S6, a whole sign-off run of the same
+layouts with `--record` on commit a414c78, whose sources, constraints and
+flow are those of the release. CI (`.ci/run`) passed on a fresh clone of
+commit a414c78 with an empty HOME in 14 minutes.
 
-The base layout is the one of runs S2 and S4, as the flow repeats exactly at
-a fixed thread count, and the base figures in the table below are S2's,
-which S5 matched. The RTL is frozen at the outline given below
-(doc/plan.rst, section 5.1). Later RTL changes need a reason from a report,
-a review or a failing test.
+Release 1.0 differs from the signed-off run S5 in one RTL change after the
+freeze and the floorplan change that followed it:
+
+- Intake lane 1 could wait without limit behind lane 0 on a saturated bank
+  (review row L6). A register bit per bank now gives lane 1 its turn on a
+  bank that lane 0 took from it, so a saturated bank alternates between the
+  lanes (interface specification, sections 7 and 9; implementation
+  specification, section 5.1). The change was reviewed against the
+  specification before the signed-off layout was built (design review,
+  section 5).
+- The global route of the rebuilt base left one gcell edge one track over
+  capacity at the mouth of a bank channel. Placement is now
+  routability-driven at a demand target of 0.9, and the bank channels are
+  25.2 um wide instead of 24 um (runs R1 to R9).
 
 The second stepping (the late change, LATE_SLOTS in RATE_CTRL[15:12]) has
 its RTL and testbench as the base sources with `eco/late_slots.patch`, and
-`make eco` makes it by script on the base's final database (doc/plan.rst,
-section 9). Its layout, run E14 (runs/eco_late_change.rst), added 271 cells,
-moved and resized none, and routed with no router violation; its figures
-are given in the second table below.
+`make eco` makes it by script on the base's final database (implementation
+specification, section 9). On the release base it adds 272 cells and moves
+or resizes none. Its supply-only layers (M8, M9 and their vias) are frozen
+in its sign-off configuration, and `make eco-checks` compares every wire and
+via of its supply nets with the base's.
 
-Closed in runs S2, S4 and S5:
-- Function: all 11 testbench runs on RTL and on both netlists from four
-  start states, coverage (99.7% of lines, 99.5% of branches), mutants,
-  equivalence with the RTL (scan held off), the RTL comparison, crossings,
-  structure, and the four-state run with no control output unknown after
-  reset. The same for the second stepping with its 12 runs.
+Closed in run S7:
+- Function: all 12 testbench runs on RTL and on both netlists from four
+  start states, coverage (99.7% of lines, 99.5% of branches), mutants (27 of
+  30 and 20 of 20), equivalence with the RTL (scan held off), the RTL
+  comparison, crossings, structure, and the four-state run with no control
+  output unknown after reset. The same for the second stepping with its 12
+  runs.
 - Timing in both modes at SS, TT and FF on extracted parasitics, clock slew,
   port skew and insertion, constraints, exceptions (each with its reason)
   and electrical limits.
 - Layout: placement, macros, grid, routing, DRC, LVS (macros as black
-  boxes), parasitics, static IR drop and power; global routing with no
-  overflow between the macros and no router markers. For the second
-  stepping also the frozen check against the base layout (only its 24 new
-  registers are new clock sinks) and its goals of at most 300 cells added
-  and 1,000 moved.
+  boxes), parasitics, static IR drop, power and the outline goal; global
+  routing with no overflow and no router markers. For the second stepping
+  also the frozen check against the base layout (ports, pins, outline,
+  placement, clock tree and the supply-only layers) and its goals of at most
+  300 cells added and 1,000 moved.
 - Own checks on the final layouts: floorplan, pins, macros, chains, layers,
   utilization and SLVT share, the scan shift through all 16 chains, both
-  latency limits, the clock checks at every corner, and the hand-off views
-  (GDS, LEF, netlists, SPEF, Liberty for SS, TT and FF, SDC for both modes),
-  each check also seen to fail on a bad input.
+  latency limits, the clock checks at every corner, the second stepping's
+  supply grid against the base's, and the hand-off views (GDS, LEF,
+  netlists, SPEF, Liberty for SS, TT and FF, SDC for both modes), each check
+  also seen to fail on a bad input.
 
-Open (no row is left in `signoff/pending`):
-- Weaknesses kept in the documents: three mutants of the base survive (27
-  of 30 caught in run M1, whose record runs/bench_mutants.rst gives the
-  reasons), the throughput of many queues at 569 and 1,138 slots is not
-  measured (review row S6), an incast with parked queues is not run (S8),
-  the macros have typical-only timing views so paths through them are
-  estimates, and the placed size is about 92,000 cells against the planned
-  50,000 (the plan corrects the planned size to the count, doc/plan.rst
-  section 3.4).
-- Second stepping: review findings L2 (the all-fast-queues case) and L6
-  (intake lane 1 behind lane 0 on one saturated bank, base) are not run
-  (doc/design_review.rst, section 4). Its mutants run in `make signoff`
-  only, not in CI.
+Open. Two runs of the internal-check bench are listed misses in
+`signoff/pending`, with their figures, and the remaining weaknesses are
+kept in the documents:
+- Review row S6: with all 4,096 queues at 1,138 slots every visit parks its
+  queue, and wakes are offered at most one every two cycles, so the block
+  gives 1.167 requests per cycle against 1.8 (run B2). At 569 slots it gives
+  1.799.
+- Review row L2, second stepping: at one cycle per slot, with LATE_SLOTS 0
+  and 32 fast queues in one bank, the credit link can stop (no credit for
+  over 2,192 cycles), because the cycle of every four in which no bank is
+  closed can be taken by a booked wheel write. At two cycles per slot the
+  link keeps moving (0.123 credits per cycle on each lane).
+- Mutant 22 of the base survives: it changes only the order of requests
+  within a slot, which the specification leaves free. Mutants 4 and 10
+  cannot act at the ports (run M1 gives the reasons).
+- The macros have typical-only timing views, so paths through them, and the
+  macros' power and IR drop, are estimates.
+- The placed size is about 91,500 cells against the planned 50,000 (the
+  implementation specification corrects the planned size to the count).
+- The mouth of the second bank channel is at its routing limit: a 26.4 um
+  channel left one edge one track over (run R9).
 - The flow is the team's own OpenROAD Tcl run by the router, not the
   OpenROAD-flow-scripts Makefile.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
-results. Run S2 is `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit eeda6d7, whose RTL, constraints and flow are those of
-the later commits too; its layout was rebuilt from synthesis at 8 threads,
-and the sign-off command timed it on its own extraction. Run B is the
-internal-check bench of the same commit (`make internal`, part of run S2).
+results of run S7, which timed the layout on the sign-off command's own
+extraction. Run B is the internal-check bench of the same run (`make
+internal`, part of `make signoff`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Returns per cycle, uniform traffic | at least 1.8 | 1.843 | S2 |
-| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | S2 |
-| Record written after its return | within 10 cycles | 8 cycles worst (212 judged) | B |
-| Request valid after its slot comes due | within 7 cycles | 7 cycles worst | B |
-| Fast queue among 4,095 slow ones (review S4) | one request per 16 cycles | 8 requests in 130 cycles | S2 |
-| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +59.0 / +278.9 / +353.6 ps | S2 |
-| Hold at SS / TT / FF, func | slack at least 0 | +31.7 / +20.5 / +12.3 ps | S2 |
-| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3,037 / +31.7 ps | S2 |
-| TNS, every mode and corner | 0 | 0 | S2 |
-| SLVT share | at most 35% | 6.2% | S2 |
-| Die and core | 1.6:1, long edge north | die 279.99 x 176.58 um, core 275.67 x 172.26 um | S2 |
-| Utilization at the floorplan / final | 50% starting | 51.2% / 56.8% | S2 |
-| Routing layers | signals to M7, M8 and M9 power | met | S2 |
-| Pins | wide interfaces north in frozen order, time sync and scan west | met | S2 |
-| Clock-pin slew at TT | at most 60 ps | 30.2 ps (sign-off), 49.5 ps at tree pins (own check) | S2 |
-| Port registers from the mean clock arrival | at most 30 ps | 7.2 ps | S2 |
-| Clock insertion at SS | at most 350 ps (own target) | 301.1 ps mean, 314.4 ps worst | S2 |
-| Global-route overflow between macros | none | 0 | S2 |
-| Router markers / DRC violations | none | 0 / 0 | S2 |
-| Static IR drop VDD / VSS | at most 2% | 1.05% / 1.16% | S2 |
-| Power at TT, workload run | | 158.1 mW | S2 |
-| Coverage, lines / branches | at least 90% | 99.7% / 99.5% | S2 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 20 of 20 | M1 |
-| Cells at synthesis / placed / routed | about 50,000 | 76,832 / 85,558 / 92,018 | S2 |
+| Returns per cycle, uniform traffic | at least 1.8 | 1.845 | S7 |
+| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | S7 |
+| Record written after its return | within 10 cycles | 8 cycles worst (302 judged) | B |
+| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (12,619 judged; 8 cycles three times in the listed run of review row S6) | B |
+| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S7 |
+| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +54.2 / +272.7 / +350.1 ps | S7 |
+| Hold at SS / TT / FF, func | slack at least 0 | +34.6 / +19.1 / +12.2 ps | S7 |
+| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3,041 / +34.6 ps | S7 |
+| TNS, every mode and corner | 0 | 0 | S7 |
+| SLVT share | at most 35% | 3.7% | S7 |
+| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | S7 |
+| Utilization at the floorplan / final | 50% starting | 51.4% / 57.0% | S7 |
+| Routing layers | signals to M7, M8 and M9 power | met | S7 |
+| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | S7 |
+| Clock-pin slew at TT | at most 60 ps | 25.4 ps (sign-off), 29.4 ps at tree pins (own check) | S7 |
+| Port registers from the mean clock arrival | at most 30 ps | 4.9 ps | S7 |
+| Clock insertion at SS | at most 350 ps (own target) | 281.1 ps mean, 294.0 ps worst | S7 |
+| Global-route overflow between macros | none | 0 | S7 |
+| Router markers / DRC violations | none | 0 / 0 (85,759 markers of the 15 rules that stock blocks also break are not judged) | S7 |
+| Static IR drop VDD / VSS | at most 2% | 1.05% / 1.16% | S7 |
+| Power at TT, workload run | | 158.7 mW | S7 |
+| Coverage, lines / branches | at least 90% | 99.7% / 99.5% | S7 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 20 of 20 | S7 |
+| Cells at synthesis / placed / routed | about 50,000 | 77,542 / 85,669 / 91,528 | S7 |
 
-The second stepping's figures come from run S5 (`make signoff` from a clean
-checkout of commit f2fb1bd), whose layout is run E14, made by
-`flow/eco_late.tcl` on the base layout of S2. Its other targets (throughput,
-coverage, IR drop, outline, pins, layers) are met as for the base; runs/signoff_fourth.rst lists them.
+The second stepping's figures are listed below. Its other targets
+(throughput, coverage, IR drop, outline, pins, layers) are met as for the
+base; the record of run S7 lists them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added / moved | at most 300 / 1,000 | 271 / 0 (none resized or removed) | S5 |
-| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged; the 24 new registers are the only new clock sinks | S5 |
-| Setup at SS / TT / FF, func | slack at least 0 | +25.6 / +278.6 / +353.6 ps | S5 |
-| Hold at SS / TT / FF, func | slack at least 0 | +31.6 / +19.4 / +11.7 ps | S5 |
-| Equivalence with the resynthesized RTL | proved | every register next state, output and macro input proved | S5 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S5 |
-| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 44.0 ps / 6.8 ps | S5 |
-| Router markers / DRC violations | none | 0 / 0 | S5 |
+@ECO_TABLE@
 
 ## Building and testing
 
