@@ -189,8 +189,9 @@ Total                  71,683       79,585       13,070
 Two lanes are already well above 50,000 cells and three would add about
 7,000 more, so RELEASE_LANES is 2 and the planned size is corrected to the
 count: about 72,000 cells at synthesis and 80,000 to 86,000 placed. The
-frozen RTL, with the park sweep, has 76,832 cells at synthesis, 85,558 after
-placement and 92,013 in the routed layout (run F1 in runs/). The
+frozen RTL, with the park sweep, had 76,832 cells at synthesis, 85,558 after
+placement and 92,013 in the routed layout (run F1). With the turn of intake
+lane 1 (section 5.1) the release has 77,542, 85,669 and 91,528 (run S6). The
 function is whole. The wheel is the largest unit, mostly the multiplexing of
 the occupancy map for the release count read and the two insert searches. The
 plan's fallback, a full flag per slot with entry valid bits in the wheel
@@ -344,7 +345,11 @@ north-south nets as well as the macro pins, and at 18.4 um the easternmost
 one had no spare track. During global placement the cell density in them is
 held to 20%, and each bank's port registers and every gate fed from that bank
 alone are fenced beside its macro, so that read bits cross a channel mouth
-once. About 630 wires cross each mouth, against about 1,190 tracks.
+once. About 630 wires crossed each mouth of the 24 um channels, against
+about 1,190 tracks. One mouth was still left a track short in global routing
+after the allocator change, so the channels are now 25.2 um wide (runs R1
+to R9). Both global placements are routability-driven, and swell the cells
+where the routes would fill more than 90% of the tracks.
 
 The allocator, the wheel lanes and the register block are held at 70%
 placement density or less, so that the late change (about 300 cells) fits
