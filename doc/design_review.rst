@@ -110,8 +110,11 @@ tests/ccu_internal_tb.sv, which wraps the same bench.
    * - R15
      - Static drop over the bank array exceeds 2% with 40 um feeds.
      - High
-     - Feed points on a 30 um pitch, M8 and M9 mesh.
-     - ir check of sign-off: 3.99% on VDD in run s01, open
+     - Feed points on a 30 um pitch, M8 and M9 mesh, and bump sites in a
+       checkerboard on that grid, so that every column and row of the mesh
+       has both rails fed (run G1).
+     - ir check of sign-off: 3.99% on VDD in run s01; 1.05% on VDD and
+       1.16% on VSS since run G1, and in the release run S7
    * - R16
      - The wheel is undercounted, so the sizing rule picks one lane.
      - High

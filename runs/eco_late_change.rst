@@ -137,8 +137,8 @@ nothing, since the compare reads the bank register behind the tap and
 takes its sense from there. E13 adds no cell for them (267 cells, every
 one with a load).
 
-Of the five surviving mutants, four are the base's survivors (runs
-signoff_second.rst). The fifth held bit 3 of a bank that wheel lane 0
+Of the five surviving mutants, four are the base's survivors (run
+S2). The fifth held bit 3 of a bank that wheel lane 0
 offers from window place 3 at 1, so that a late release there closed bank
 14 in place of bank 6. The ``late`` run only used bank 9, whose bit 3 is
 set, and with two wheel lanes the other lane closes the same bank and hides
@@ -170,6 +170,6 @@ and capacitance violators of the changed layout
 (worst 458.8 ps against 320 ps, on the flow's extraction) and is empty for
 E14.
 
-E14 is the layout that ``make signoff`` builds. Run S5 (signoff_fourth.rst)
+E14 is the layout that ``make signoff`` builds. Run S5
 rebuilt it from a clean checkout and the sign-off command passed every
 check of the second stepping on it.

@@ -9,14 +9,14 @@ Layout runs
 1 Runs
 ======
 
-Each layout run that decided something is listed below with the last stage
-it reached. Setup slack is the worst at SS and hold slack the worst at FF, in
-ps. Placements are timed at SS alone, on ideal clocks and estimated wires,
-and later stages on propagated clocks and extracted wires. Overflow counts
-the gcell edges of the global route above the adjusted capacity, markers are
-those of the router's own check, and DRC counts the violations of the
-sign-off command's deck. Area is the standard-cell and macro area over the
-core.
+Each layout run that decided something is listed below with the last stage it
+reached. The record of each is titled by the runs it covers. Setup slack is
+the worst at SS and hold slack the worst at FF, in ps. Placements are timed at
+SS alone, on ideal clocks and estimated wires, and later stages on propagated
+clocks and extracted wires. Overflow counts the gcell edges of the global
+route above the adjusted capacity, markers are those of the router's own
+check, and DRC counts the violations of the sign-off command's deck. Area is
+the standard-cell and macro area over the core.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ core.
      - not run
      - 78,038
      - 53 %
-   * - First route to GDS (layout_first_route.rst)
+   * - First route to GDS
      - final
      - 31.7
      - 0
@@ -62,7 +62,7 @@ core.
      - not run
      - 86,164
      - 55 %
-   * - Throughput RTL, flow of the first layout (layout_channel_overflow.rst)
+   * - Throughput RTL, flow of the first layout
      - global route
      - 32.6
      - 0
@@ -72,7 +72,7 @@ core.
      - not run
      - 81,268
      - 55 %
-   * - M7 straps, bank gates fenced, wheel channels 22 um (layout_channel_overflow.rst)
+   * - M7 straps, bank gates fenced, wheel channels 22 um
      - final
      - 35.7
      - 0
@@ -82,7 +82,7 @@ core.
      - not run
      - 89,324
      - 56 %
-   * - Whole sign-off run, timed by its own extraction (signoff_first.rst)
+   * - Whole sign-off run, timed by its own extraction
      - sign-off
      - 45.3
      - 0
@@ -92,7 +92,7 @@ core.
      - 0
      - 89,324
      - 56 %
-   * - Reset bypass, rst_n buffer, shift bound, 3 threads (reset_bypass.rst)
+   * - Reset bypass, rst_n buffer, shift bound, 3 threads
      - final
      - 43.2
      - 0
@@ -102,7 +102,7 @@ core.
      - not run
      - 89,199
      - not read
-   * - Checkerboard bump sites, first parking RTL (grid_checkerboard.rst)
+   * - Checkerboard bump sites, first parking RTL
      - final
      - 43.6
      - 0
@@ -112,7 +112,7 @@ core.
      - not run
      - 85,397
      - not read
-   * - Park sweep, first full build at 8 threads, and its sign-off run (scan_enable_slew.rst)
+   * - Park sweep, first full build at 8 threads, and its sign-off run
      - sign-off
      - 59.0
      - 0
@@ -122,7 +122,7 @@ core.
      - not run
      - 92,013
      - 57 %
-   * - Placement trials for the scan enable tree, P1 to P6 (scan_enable_slew.rst)
+   * - Placement trials for the scan enable tree, P1 to P6
      - global route
      - 33.8 to 49.9
      - 0
@@ -132,7 +132,7 @@ core.
      - not run
      - not read
      - not read
-   * - make signoff from a clean checkout (signoff_second.rst)
+   * - make signoff from a clean checkout
      - sign-off
      - 59.0
      - 0
@@ -142,7 +142,7 @@ core.
      - 0
      - 92,018
      - 57 %
-   * - S4, make signoff from a clean checkout, SIGNOFF PASS (signoff_third.rst)
+   * - S4, make signoff from a clean checkout, SIGNOFF PASS
      - sign-off
      - 59.0
      - 0
@@ -152,7 +152,7 @@ core.
      - 0
      - 92,018
      - 57 %
-   * - E1 to E11, the late change on the base layout (eco_late_change.rst)
+   * - E1 to E11, the late change on the base layout
      - ECO, final
      - -196.1 to 13.7
      - not read
@@ -162,7 +162,7 @@ core.
      - not run
      - 92,244 to 92,284
      - not read
-   * - E12 to E14, tapped nets by function, escaped names, LATE_SLOTS buffers (eco_late_change.rst)
+   * - E12 to E14, tapped nets by function, escaped names, LATE_SLOTS buffers
      - ECO, final
      - 12.1 to 13.6
      - 0
@@ -172,7 +172,7 @@ core.
      - not run
      - 92,285 to 92,293
      - not read
-   * - E13, whole sign-off run of the second stepping, electrical failed (eco_late_change.rst)
+   * - E13, whole sign-off run of the second stepping, electrical failed
      - sign-off
      - 26.0
      - 0
@@ -182,7 +182,7 @@ core.
      - not read
      - 92,285
      - 57 %
-   * - S5, make signoff of both steppings from a clean checkout, SIGNOFF PASS for both (signoff_fourth.rst)
+   * - S5, make signoff of both steppings from a clean checkout, SIGNOFF PASS for both
      - sign-off
      - 59.0 / 25.6
      - 0
@@ -192,7 +192,7 @@ core.
      - 0 / 0
      - 92,018 / 92,289
      - 57 %
-   * - R1 to R7, R9: lane turn RTL, placement and channel trials (layout_lane_turn.rst)
+   * - R1 to R7, R9: lane turn RTL, placement and channel trials
      - global route
      - 28.1 to 54.8
      - 0
@@ -202,7 +202,7 @@ core.
      - not run
      - not read
      - not read
-   * - R8, bank channels 25.2 um, flow timing (layout_lane_turn.rst)
+   * - R8, bank channels 25.2 um, flow timing
      - final
      - 46.2
      - 0
@@ -212,7 +212,7 @@ core.
      - not run
      - 91,528
      - not read
-   * - E15, second stepping on R8, flow timing (layout_lane_turn.rst)
+   * - E15, second stepping on R8, flow timing
      - ECO, final
      - 37.2
      - 0
@@ -222,3 +222,29 @@ core.
      - not run
      - not read
      - not read
+   * - S6, sign-off runs with --record of both steppings, SIGNOFF PASS for both after the patch fix
+     - sign-off
+     - 54.2 / 52.8
+     - 0
+     - 12.2 / 12.2
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 91,528 / 91,800
+     - 57 %
+   * - S7, release 1.0: make signoff with the release bars from a clean checkout
+     - sign-off
+     - 54.2 / 52.8
+     - 0
+     - 12.2 / 12.2
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 91,528 / 91,800
+     - 57 %
+
+The DRC count is the deck's judged violations. In runs S6 and S7 the deck ran
+on a sample of 101 of the die's 504 windows, and it also found 85,759 (base)
+and 86,174 (second stepping) markers in 15 rules that stock blocks break too,
+which it does not judge. The router's own check reported no marker in
+either layout.

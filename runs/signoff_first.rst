@@ -74,7 +74,7 @@ change. The crossing failure reads::
 
 The first reading of this failure, that the reset entry and the Gray entry
 meet on the time register, was wrong. The crossing table of a later run
-(runs/reset_bypass.rst) shows the raw ts_rst_n reaching the time register
+(run L1) shows the raw ts_rst_n reaching the time register
 itself through the test bypass of its reset synchronizer, which synthesis had
 mapped with a consensus term.
 

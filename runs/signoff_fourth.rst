@@ -10,7 +10,7 @@ Run S5: make signoff of both steppings from a clean checkout, SIGNOFF PASS
 folder on a fresh link, from 18:19 to 20:33. It rebuilt the base layout from
 synthesis at 8 threads, ran the project's own checks, the hand-off views and
 the whole sign-off of the base, then made the late change on that layout
-(run E14 of eco_late_change.rst), ran the second stepping's own checks and
+(run E14), ran the second stepping's own checks and
 views and its whole sign-off. The target ended with exit status 0. The last
 lines of the two sign-off runs read::
 
@@ -24,7 +24,7 @@ lines of the two sign-off runs read::
 The base layout is the one of runs S2 and S4 (the same figures to the last
 digit), and its record check compared with S2's figures in runs/signoff.csv.
 The second stepping's record check compared with the figures of the whole
-run on E13 (eco_late_change.rst), which E14 differs from by four buffers.
+run on E13, which E14 differs from by four buffers.
 Selected figures of both reports are listed below.
 
 ==============================  ===========================  ===========================
@@ -56,5 +56,5 @@ clock checks at SS, TT and FF, and for the base also the route gate and
 every fault case. The hand-off views of both were written.
 
 The four surviving mutants of each stepping are the base's (mutants 4, 7,
-10 and 22 of runs/signoff_second.rst, numbered 5, 7, 10 and 22 in the
+10 and 22 of run S2, numbered 5, 7, 10 and 22 in the
 second stepping's sample). Mutant 7 still has no test.

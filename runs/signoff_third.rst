@@ -40,6 +40,6 @@ route), and every fault case, the equivalence fault case included (the
 checker answered not equivalent on the changed netlist). The hand-off views
 were written.
 
-The surviving mutants are the four of run S2 (signoff_second.rst), mutant 7
+The surviving mutants are the four of run S2, mutant 7
 among them, for which no test has been written. The run covers the base
 stepping only. The late change was not part of this commit.

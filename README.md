@@ -27,9 +27,9 @@ This is **release 1.0**, at commit @RELEASE@. Both steppings are **signed
 off** under the release bars: run S7, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, rebuilt both
 layouts from synthesis at 8 threads and ended with the verdicts below, and
-every one of the project's own checks passed. The release notes
-(doc/release.rst) list what the release contains and how to rebuild every
-view.
+every one of the project's own checks passed. The
+[release notes](doc/release.rst) list what the release contains, its known
+limitations and how to rebuild every view.
 
 | Stepping | Configuration | Verdict of run S7 |
 |---|---|---|
@@ -37,10 +37,11 @@ view.
 | Second (late change) | signoff/ccu_eco.toml | @VERDICT_ECO@ |
 
 The figures that the sign-off command compares at a release
-(runs/signoff.csv) were written by run S6, a whole sign-off run of the same
-layouts with `--record` on commit a414c78, whose sources, constraints and
-flow are those of the release. CI (`.ci/run`) passed on a fresh clone of
-commit a414c78 with an empty HOME in 14 minutes.
+(runs/signoff.csv) were written by run S6, a whole sign-off run with
+`--record` of the same layouts: the base on commit a414c78 and the second
+stepping on commit afbd11c, whose sources, constraints and flow are those of
+the release. CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
+2cbe038 with an empty HOME in 14 minutes, coverage included.
 
 Release 1.0 differs from the signed-off run S5 in one RTL change after the
 freeze and the floorplan change that followed it:
@@ -56,6 +57,9 @@ freeze and the floorplan change that followed it:
   capacity at the mouth of a bank channel. Placement is now
   routability-driven at a demand target of 0.9, and the bank channels are
   25.2 um wide instead of 24 um (runs R1 to R9).
+- In the second stepping a bank closed by a late release ends lane 1's turn
+  on it, as the change's layout gates the intake requests that the turn
+  reads (design review, row T8).
 
 The second stepping (the late change, LATE_SLOTS in RATE_CTRL[15:12]) has
 its RTL and testbench as the base sources with `eco/late_slots.patch`, and
@@ -102,7 +106,10 @@ kept in the documents:
   link keeps moving (0.123 credits per cycle on each lane).
 - Mutant 22 of the base survives: it changes only the order of requests
   within a slot, which the specification leaves free. Mutants 4 and 10
-  cannot act at the ports (run M1 gives the reasons).
+  cannot act at the ports (run M1 gives the reasons). The second stepping
+  keeps these three and mutant 2, a bank bit of the change's own pick,
+  which no bench run catches since the closed-bank case runs only in the
+  internal bench (26 of 30).
 - The macros have typical-only timing views, so paths through them, and the
   macros' power and IR drop, are estimates.
 - The placed size is about 91,500 cells against the planned 50,000 (the
@@ -152,12 +159,20 @@ base; the record of run S7 lists them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-@ECO_TABLE@
+| Cells added / moved | at most 300 / 1,000 | 272 / 0 (none resized or removed) | S7 |
+| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged, M8, M9 and their vias included; the 24 new registers are the only new clock sinks | S7 |
+| Supply nets against the base, wire by wire (own check) | identical | identical | S7 |
+| Setup at SS / TT / FF, func | slack at least 0 | +52.8 / +272.4 / +349.7 ps | S7 |
+| Hold at SS / TT / FF, func | slack at least 0 | +34.6 / +19.1 / +12.2 ps | S7 |
+| Equivalence with the resynthesized RTL | proved | every register next state, output and macro input proved | S7 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S7 |
+| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 29.3 ps / 4.9 ps | S7 |
+| Router markers / DRC violations | none | 0 / 0 | S7 |
 
 ## Building and testing
 
 The block builds from this checkout with the installed tools: the synthesis,
-layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+layout, simulation and equivalence tools named in the [tool notes](tools/README.rst),
 OpenROAD and its flow scripts, Yosys, Verilator, KLayout, Python 3 with
 pytest, and the machine's sign-off command `signoff`, which is the project's
 sign-off and is needed for `make bench`, `make ci` and `make signoff`.
