@@ -514,7 +514,7 @@ bank in one cycle                  is closed to intake operations in that cycle
                                    (second stepping, section 10). Among wheel
                                    operations the one with the larger lateness
                                    wins, lane 0 on a tie.
-Intake operations of the two      Lane 0 wins, unless the bank is lane 1's
+Intake operations of the two       Lane 0 wins, unless the bank is lane 1's
 lanes on one bank in one cycle     turn. A bank becomes lane 1's turn when
                                    lane 0 takes it while lane 1 holds an
                                    eligible operation for it. During the turn

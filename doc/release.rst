@@ -10,7 +10,7 @@ Manihiki-CCU release 1.0
 ==========
 
 Release 1.0 is the hand-off of the CCU block to chip integration, at commit
-@COMMIT@. It holds two steppings of one block, ``ccu``, built from the same
+2cbe038. It holds two steppings of one block, ``ccu``, built from the same
 sources:
 
 * The base stepping, in which a return beats a release on a state bank.
@@ -31,13 +31,23 @@ view is committed; every one is rebuilt as section 5 describes.
 2 Verdicts
 ==========
 
-The release run @RUN@ was ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of commit @COMMIT@, at 8 threads. It rebuilt both layouts from
+The release run S7 was ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit 2cbe038, at 8 threads. It rebuilt both layouts from
 synthesis, ran the project's own checks and wrote the views, and applied the
 release bars of the sign-off command to both steppings. The verdicts are
 listed below.
 
-@VERDICTS@
+=================  ======================  ==========================================
+Stepping           Configuration           Verdict under the release bars
+=================  ======================  ==========================================
+Base               signoff/ccu.toml        SIGNOFF PASS: 30 passed; not applicable:
+                                           frozen, antenna, rebuilt, levels
+Second stepping    signoff/ccu_eco.toml    SIGNOFF PASS: 30 passed; not applicable:
+                                           antenna, rebuilt, levels, faults
+=================  ======================  ==========================================
+
+Every one of the project's own checks passed, with three runs of the
+internal-check bench listed as misses in signoff/pending (section 4).
 
 3 Main figures
 ==============

@@ -10,13 +10,20 @@ Runs S6 and S7: release 1.0 of both steppings
 =========
 
 Run S7 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of commit @COMMIT@ at 8 threads. It rebuilt the base layout
+clean checkout of commit 2cbe038 at 8 threads. It rebuilt the base layout
 from synthesis (the layout of run R8), made the second stepping on it by
 ``flow/eco_late.tcl``, ran every own check and wrote the views of both, and
 judged both steppings under the release bars. It ended with exit status
-@RC@:
+0::
 
-@S7_VERDICTS@
+  SIGNOFF PASS ccu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS ccu_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults
+
+Both record checks found every main figure equal to run S6's, as the flow
+repeats exactly at 8 threads. The RTL comparison of both steppings passed,
+but is not a full proof: 174 of 44,032 compare points of the base and 402 of
+44,350 of the second stepping rest on 20,000 random cycles.
 
 A release compares its main figures with runs/signoff.csv, which only a run
 of its own may write. Run S6 wrote it: ``signoff run signoff/ccu.toml -j 8
@@ -25,7 +32,8 @@ signoff/ccu_eco.toml -j 8 --record`` on the second stepping of commit
 afbd11c, whose layout is the same. The first second-stepping run of S6, on
 the patch of a414c78, failed equivalence on the 16 turn registers of the
 allocator (design review, row T8), and failed the late run on the final
-netlist, with the same symptom as the RTL run of the later patch::
+netlist, with the same symptom as the RTL run of the later patch. It was
+stopped before its last checks::
 
   FAIL  equiv        5 of 6 items passed, 1787 s
         fail registers: 16 of 13894 registers' next states differ from the
@@ -35,7 +43,7 @@ netlist, with the same symptom as the RTL run of the later patch::
         in cycle 9533 has had no credit for 190 cycles
 
 The patch was corrected in commit 7aab75b and the second stepping's S6 run
-was made again on it:
+was made again on it::
 
   SIGNOFF PASS ccu_eco: 29 passed; not applicable: antenna, rebuilt, levels,
   faults, record

@@ -23,18 +23,18 @@ base layout of run S7 below.
 
 ## Status
 
-This is **release 1.0**, at commit @RELEASE@. Both steppings are **signed
+This is **release 1.0**, at commit 2cbe038. Both steppings are **signed
 off** under the release bars: run S7, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit, rebuilt both
 layouts from synthesis at 8 threads and ended with the verdicts below, and
-every one of the project's own checks passed. The
+every one of the project's own checks passed, with the listed misses below. The
 [release notes](doc/release.rst) list what the release contains, its known
 limitations and how to rebuild every view.
 
 | Stepping | Configuration | Verdict of run S7 |
 |---|---|---|
-| Base | signoff/ccu.toml | @VERDICT_CCU@ |
-| Second (late change) | signoff/ccu_eco.toml | @VERDICT_ECO@ |
+| Base | signoff/ccu.toml | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
 The figures that the sign-off command compares at a release
 (runs/signoff.csv) were written by run S6, a whole sign-off run with
@@ -75,7 +75,9 @@ Closed in run S7:
   30 and 20 of 20), equivalence with the RTL (scan held off), the RTL
   comparison, crossings, structure, and the four-state run with no control
   output unknown after reset. The same for the second stepping with its 12
-  runs.
+  runs. The incast with parked queues (review row S8) wakes every parked
+  queue, whose next visit comes at most 866 slots after its target in the
+  base and 526 in the second stepping.
 - Timing in both modes at SS, TT and FF on extracted parasitics, clock slew,
   port skew and insertion, constraints, exceptions (each with its reason)
   and electrical limits.
@@ -92,18 +94,19 @@ Closed in run S7:
   netlists, SPEF, Liberty for SS, TT and FF, SDC for both modes), each check
   also seen to fail on a bad input.
 
-Open. Two runs of the internal-check bench are listed misses in
+Open. Three runs of the internal-check bench are listed misses in
 `signoff/pending`, with their figures, and the remaining weaknesses are
 kept in the documents:
 - Review row S6: with all 4,096 queues at 1,138 slots every visit parks its
   queue, and wakes are offered at most one every two cycles, so the block
   gives 1.167 requests per cycle against 1.8 (run B2). At 569 slots it gives
   1.799.
-- Review row L2, second stepping: at one cycle per slot, with LATE_SLOTS 0
-  and 32 fast queues in one bank, the credit link can stop (no credit for
-  over 2,192 cycles), because the cycle of every four in which no bank is
-  closed can be taken by a booked wheel write. At two cycles per slot the
-  link keeps moving (0.123 credits per cycle on each lane).
+- Review rows L2 and T8, second stepping: with LATE_SLOTS 0, 32 fast queues
+  in one bank and returns for that bank on both lanes, closing the bank ends
+  lane 1's turn, lane 0 takes every open cycle and lane 1 gets no credit for
+  190 cycles and more at two cycles per slot (over 2,192 cycles at one).
+  Holding the turns while a bank is closed needs about 34 cells, against
+  the 28 left of the change's 300-cell budget.
 - Mutant 22 of the base survives: it changes only the order of requests
   within a slot, which the specification leaves free. Mutants 4 and 10
   cannot act at the ports (run M1 gives the reasons). The second stepping
