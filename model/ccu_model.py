@@ -12,7 +12,7 @@ from __future__ import annotations
 
 import bisect
 from dataclasses import dataclass, replace
-from typing import Optional
+from typing import NamedTuple, Optional
 
 # ----------------------------------------------------------------------------
 # Sizes
@@ -793,3 +793,108 @@ class SlotWheel:
                 self.parked.setdefault(wake, []).append(queue)
             visits.append(result)
         return visits
+
+
+# ----------------------------------------------------------------------------
+# Bank port of the second stepping
+# ----------------------------------------------------------------------------
+INTAKE_WRITE     = 6
+WHEEL_WRITE      = 9
+SWEEP_BUSY_LIMIT = 16
+PEEK_AHEAD       = 2
+PHASES           = 4
+
+LANE0            = "lane 0"
+LANE1            = "lane 1"
+WHEEL            = "wheel"
+
+READ             = "read"
+WRITE            = "write"
+PEEK             = "peek"
+
+
+def late_mark(late: int, late_slots: int) -> bool:
+    """Whether a lane's oldest asking entry marks its bank for the next cycle."""
+    return min(late, MAX_LATENESS) > late_slots
+
+
+class MarkedBank(NamedTuple):
+    """One state bank's port in the second stepping, stepped one cycle at a time.
+
+    A grant reads the bank in the next cycle. An intake operation writes it
+    INTAKE_WRITE cycles after its grant and a wheel operation WHEEL_WRITE
+    cycles after, and an operation is granted only where its read and write
+    cycles are free. A bank with an access in each of the last
+    SWEEP_BUSY_LIMIT cycles, whose sweep wants to peek, books the cycle after
+    next for its peek if no write is booked there, and no read is granted into
+    it.
+
+    Cycles are numbered in phases 0 to 3 from phase 0 in the first cycle after
+    the core reset. A marked bank takes intake operations in phase 0 only and
+    wheel operations in phases 2 and 3 only. An unmarked bank follows the base
+    rules.
+
+    Lane 0 takes the bank unless it is lane 1's turn. The turn starts after a
+    cycle in which lane 0 takes the bank while lane 1 holds an eligible
+    operation for it, and ends after a cycle in which lane 1 takes the bank or
+    holds no ready operation for it, so it lasts across the cycles in which
+    the bank is closed. A wheel operation takes the bank when no intake
+    operation does, except in a turn while lane 0 holds an eligible operation.
+
+    ``step`` takes the mark of the cycle, whether each intake lane holds a
+    ready operation for the bank, whether a wheel operation asks for it and
+    whether the sweep wants to peek. It returns the next state and the grant
+    (LANE0, LANE1, WHEEL or None). ``port[k]`` is the use of the bank k
+    cycles from now. The state is immutable and hashable, so that tests can
+    enumerate it.
+    """
+
+    phase: int = 0
+    port: tuple = (None,) * (WHEEL_WRITE + 1)
+    run: int = 0
+    turn: bool = False
+
+    def intake_open(self, mark: bool) -> bool:
+        if mark and self.phase != 0:
+            return False
+        return self.port[1] is None and self.port[INTAKE_WRITE] is None
+
+    def wheel_open(self, mark: bool) -> bool:
+        if mark and self.phase < 2:
+            return False
+        return self.port[1] is None and self.port[WHEEL_WRITE] is None
+
+    def step(self, mark: bool, ready0: bool, ready1: bool, wheel_asks: bool,
+             sweep_wants: bool) -> tuple["MarkedBank", Optional[str]]:
+        port = list(self.port)
+
+        # run of accessed cycles, this one included
+        used = port[0] not in (None, PEEK)
+        run = min(SWEEP_BUSY_LIMIT, self.run + 1) if used else 0
+
+        # peek of a busy bank
+        booked = PEEK in port or port[PEEK_AHEAD] is not None
+        if run >= SWEEP_BUSY_LIMIT and sweep_wants and not booked:
+            port[PEEK_AHEAD] = PEEK
+
+        # intake picks, then the wheel
+        intake = self.intake_open(mark)
+        kept = self.turn and intake and ready0
+        grant = None
+        if intake and ready0 and not self.turn:
+            grant = LANE0
+        elif intake and ready1:
+            grant = LANE1
+        elif wheel_asks and self.wheel_open(mark) and not kept:
+            grant = WHEEL
+        next_turn = (self.turn or (grant == LANE0 and ready1)) and grant != LANE1 and ready1
+
+        # book the read and the write
+        if grant is not None:
+            write = WHEEL_WRITE if grant == WHEEL else INTAKE_WRITE
+            assert port[1] is None and port[write] is None
+            port[1] = READ
+            port[write] = WRITE
+
+        bank = MarkedBank((self.phase + 1) % PHASES, tuple(port[1:]) + (None,), run, next_turn)
+        return bank, grant
