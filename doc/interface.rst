@@ -436,9 +436,10 @@ and is not counted in CNT_PARITY.
 A bank with an access in each of 16 cycles in a row, whose sweep wants to
 peek, is given a cycle without access: the allocator books the cycle after
 next like a write and grants no read into it, once that cycle holds no write.
-The sweep therefore peeks at least once in every 24 cycles, and a pass takes
-at most 6,144 cycles, fewer than the 8,192 slots after which a passed target
-would read as far ahead.
+A write booked before the run reached 16 cycles can hold the peek back for up
+to 8 more cycles, so the sweep peeks at least once in every 26 cycles, and a
+pass takes at most 6,656 cycles, fewer than the 8,192 slots after which a
+passed target would read as far ahead.
 
 A peeked word raises a wake candidate for its queue when its parity is bad,
 or when it is scheduled (majority of the copies), P is set, and its target
@@ -520,9 +521,10 @@ lanes on one bank in one cycle     turn. A bank becomes lane 1's turn when
                                    eligible operation for it. During the turn
                                    neither lane 0 nor a wheel operation takes
                                    the bank while lane 0 holds an eligible
-                                   operation for it. The turn ends when lane 1
-                                   takes the bank or holds no ready operation
-                                   for it.
+                                   operation for it. The turn ends from the
+                                   cycle after the one in which lane 1 takes
+                                   the bank or holds no ready operation for
+                                   it.
 Return and enqueue event waiting   The return goes first. An enqueue event that
 for one intake lane                has waited 8 cycles goes next.
 Two inserts into one slot          Both are written, in consecutive entries,
@@ -626,29 +628,50 @@ the allocator for a grant. An entry asks in every cycle in which it is due,
 has waited fewer than 16 cycles and its lane holds at least two insert
 credits. A held entry still asks, and a wake is an entry like a release, with
 the lateness given in section 6.7. If that oldest asking entry is more than
-LATE_SLOTS slots late, its bank is closed to intake operations in the next
-cycle, whether or not the entry or another entry of its lane is granted in
-the cycle in which it was taken. Returns and enqueue events for that bank
-then wait for one cycle, and the wheel operations of both lanes can take the
-bank as in the base. The lateness is the one reported in the request word
-(section 3.3).
+LATE_SLOTS slots late, its bank is marked in the next cycle, whether or not
+the entry or another entry of its lane is granted in the cycle in which it
+was taken. The lateness is the one reported in the request word (section
+3.3). Each lane marks at most one bank in a cycle, and a mark lasts one cycle.
 
-Each lane closes at most one bank in a cycle, and a bank is closed for one
-cycle at a time. While a bank is closed, the intake operations for it count as
-not ready (section 7), so closing a bank also ends lane 1's turn on it. While
-late releases keep a bank closed, lane 0 therefore takes every open cycle in
-which it has an operation for that bank, and lane 1's operations for it can
-wait without limit. No bank is closed in the first cycle after the core reset
-and in every fourth cycle after it, so intake operations keep at least one
-cycle in four on every bank. If no wheel operation takes a closed bank,
-because its entry was already granted, lost the bank to the other lane, is
-held by an unwritten operation of its queue, stopped asking, meets an intake
-write already booked in that cycle, or an older entry of its lane became
-eligible, the bank stays unused by intake operations in that cycle.
+Cycles are numbered in phases 0 to 3, from phase 0 in the first cycle after
+the core reset. The mark acts on a bank as follows.
 
-Lateness saturates at 15, so LATE_SLOTS = 15 closes no bank and the second
+=======  ==============================  ===================================
+Phase    Intake operations               Wheel operations
+=======  ==============================  ===================================
+0        Open, as in the base            Not taken
+1        Closed                          Not taken
+2        Closed                          As in the base
+3        Closed                          As in the base
+=======  ==============================  ===================================
+
+An intake operation granted in phase 0 reads its record in phase 1 and writes
+it in phase 2, and a wheel operation that a marked bank takes reads and
+writes its record in phases 3 and 0. Neither the mark nor a wheel operation
+of a marked bank therefore takes the cycles that an intake operation of
+phase 0 needs. A bank that has been marked in each of the 8 cycles before a
+phase-0 cycle and in that cycle can take an intake operation in it, unless
+the bank's peek holds it (section 7), which happens in at most one of any 18
+consecutive cycles. In a cycle in which a bank is not marked, the base rules
+apply to it.
+
+A closed bank leaves its intake operations ready (section 7), so lane 1's turn
+on it lasts across the closed cycles, and the lanes alternate in the open
+cycles as in section 9. An intake operation that stays the oldest ready
+operation of its lane, for a bank that has been marked in every cycle from 8
+cycles before the operation became so, is granted within 11 cycles: the
+second usable phase-0 cycle comes at most 11 cycles later, with one lost to
+a peek. On such a bank each lane thus takes at least one operation in 12
+cycles. The bank takes at most one intake operation in 4 cycles, and wheel
+operations at most one in 4 cycles on average, since each takes two of its
+cycles of phases 3 and 0. A return therefore gets its credit within 87 cycles of its
+send, and a config record behind returns for such a bank is answered within
+91 cycles of its send, when both lanes carry only returns for that bank and
+no enqueue events (derived in the implementation specification, section 9.3).
+
+Lateness saturates at 15, so LATE_SLOTS = 15 marks no bank and the second
 stepping then behaves exactly as the base. A write to LATE_SLOTS applies from
-the second cycle after its access. Note that a bank is closed one cycle after
+the second cycle after its access. Note that a bank is marked one cycle after
 the lateness is seen, because lateness settles too late in a cycle to rank
 against intake operations of the same cycle. Software written for the base
 stepping must not write zero into RATE_CTRL[15:12], because that enables the

@@ -513,17 +513,31 @@ allocator about 550 ps after the clock edge at SS, while the intake requests
 settle about 200 ps after it and feed the allocator's longest paths, which
 leave about 60 ps of slack. The comparison is therefore registered. In each
 cycle every wheel lane takes its oldest asking entry, and the allocator
-stores that entry's bank and whether it is more than LATE_SLOTS late. In the
-next cycle intake requests for a stored bank are withheld from the intake
-picks. The lane's grant settles later still (about 870 ps), so it is not
-consulted, and a pick that was granted also closes its bank for a cycle. A
-two-bit phase from the core reset keeps one cycle in four free of closings,
-so that intake operations are never shut out of a bank (design review, L2).
-The intake requests meet the closing in one AND gate, and everything behind
-that gate is built from registers.
+decodes that entry's bank, if it is more than LATE_SLOTS late, into a mark
+register per bank. The lane's grant settles later still (about 870 ps), so it
+is not consulted, and a pick that was granted also marks its bank for a
+cycle.
 
-The change costs the cells below. The bank registers are duplicated, one copy
-for each intake lane, so that each drives four compares.
+The mark acts through the scoreboard's per-bank terms, which come from
+registers and settle early: in_free, which the intake picks read, and
+wh_free, which the wheel picks read. A two-bit phase from the core reset
+decides which of them a mark clears (specification, section 10). The intake
+requests are not touched, so lane 1's turn, which reads them, lasts across a
+closing, and no gate is added on the allocator's longest paths. The first
+build of the change had withheld the requests themselves, which ended the
+turn and let wheel write-backs take the one open cycle (design review, T8).
+
+The phases follow from the access distances. A grant reads its bank in the
+next cycle. An intake operation writes INTAKE_D + 1 = 6 cycles after its
+grant and a wheel operation WHEEL_D + 1 = 9 cycles after, so modulo 4 an
+intake operation granted in phase 0 uses the bank in phases 1 and 2, and a
+wheel operation granted in phase p uses it twice in phase p + 1. A marked
+bank gives intake operations phase 0 and wheel operations phases 2 and 3,
+so the two never meet in the bank's cycles.
+
+The change costs the cells below, counted on the final netlist of run E16.
+The threshold bits and the phase each have a buffer or a copy near their
+loads, because they fan out across the allocator.
 
 ==================================  =======  ======================================
 Part                                Cells    Function
@@ -531,15 +545,26 @@ Part                                Cells    Function
 LATE_SLOTS and its read back        36       4 registers, write and read decode,
                                              a buffer for each bit at the
                                              allocator
-Lateness compare                    51       Carry out of lateness plus the
+Lateness compare                    52       Carry out of lateness plus the
                                              inverted threshold, 8 entries, and
-                                             the taps of eleven request, bank
+                                             the taps of twelve request, bank
                                              and age bits
-Oldest asking entry, bank, phase    64       20 registers
-Closed bank against intake          96       Compare, enable and gate, 8 entries
-Scan path                           24       A buffer after each new register
-Total                               271      24 registers
+Oldest asking entry and bank        62       Pick, lateness and bank of the
+                                             oldest asking entry of each lane,
+                                             the bank decoded in two halves
+Phase                               11       6 registers: the count and two
+                                             copies each of phase 0 and bit 1
+Marks                               32       16 registers, one per bank
+Scoreboard terms                    32       in_free and wh_free of 16 banks
+Scan path                           26       A buffer after each new register
+Total                               251      26 registers
 ==================================  =======  ======================================
+
+The first build, which withheld the intake requests, cost 272 cells, 96 of
+them in 16 four-bit compares of the pick's bank against the intake window's
+banks (runs E1 to E14 and S5 to S7). Decoding the bank once into marks and
+acting on the scoreboard's per-bank terms replaces the compares and the
+duplicated bank registers.
 
 9.2 Change on the routed layout
 -------------------------------
@@ -575,3 +600,42 @@ supply wires below them share their layers with signal routing, so
 and via of the two final layouts and fails on any difference. The second stepping's RTL and testbench are the base sources with
 ``eco/late_slots.patch`` applied, and its synthesized netlist serves only for
 the equivalence check.
+
+9.3 Bounds on a marked bank
+---------------------------
+
+The specification's bounds for a bank that late releases keep marked follow
+from the access distances above, the phase, the two lanes and the sweep's
+peeks. A phase-0 cycle c of a marked bank can take an intake operation when
+no write falls in c + 1 or c + 6 and no peek holds c. A write in c + 1 comes
+from a wheel grant in c - 8 (phase 0) or an intake grant in c - 5 (phase 3),
+and a write in c + 6 from a wheel grant in c - 3 (phase 1). None of these
+is granted while the bank is marked, so a bank marked in each of the 8
+cycles before c can take an intake operation in c unless its peek holds c.
+A peek holds the cycle after it is booked, so no grant reads the bank in
+the cycle after that, the bank's run of accessed cycles restarts, and the
+next peek is booked after 16 more accessed cycles. Peek holds of one bank are therefore at least 18 cycles
+apart, and at most one of any three successive phase-0 cycles is lost.
+
+An intake operation that stays the oldest ready operation of its lane is its
+lane's pick in every usable phase-0 cycle, and by the turn rule it is
+granted in the first or the second of them. Three successive phase-0 cycles
+start at most 3 cycles after it became so and span 8 more, so it is granted
+within 11 cycles. Between two grants of a lane that always holds a ready
+operation for the bank there is at most one grant of the other lane and one
+lost phase-0 cycle, which gives the gap of at most 12 cycles.
+
+A return waits for its credit while the records ahead of it in its lane's
+FIFO enter the intake window, one for each grant of its lane once the window
+is full. With 8 credits a lane at most 7 records are ahead, so the return is
+handed over at its lane's 8th grant at the latest, which comes with the 16th
+usable phase-0 cycle. Sixteen usable cycles and the peeks among them take at
+most 21 phase-0 cycles (5 peeks in 81 cycles), the last of them at most 3 +
+80 = 83 cycles after the return reached its FIFO. The credit then follows as
+for a return handed over at once, so the wait is the uncontended credit
+latency plus 83 cycles. A config record behind at most 7 returns reaches the
+head of its FIFO one cycle after the 7th grant, which comes with the 14th
+usable phase-0 cycle, at most 3 + 68 = 71 cycles after it arrived (4 peeks in
+69 cycles). It then waits at most 16 cycles for a request lane for its
+response. Its answer therefore takes the uncontended config latency plus
+71 + 1 + 16 = 88 cycles.
