@@ -39,25 +39,57 @@ diff -ruN a/rtl/ccu_bank_alloc.sv b/rtl/ccu_bank_alloc.sv
  
    input  logic [BANKS-1:0]                                sweep_want
  );
-@@ -133,6 +134,59 @@
+@@ -52,10 +53,21 @@
+   logic [BANKS-1:0]            in_free;
+   logic [BANKS-1:0]            wh_free;
+ 
++  // A bank marked by a late wheel op (below) takes no intake op in phases 1
++  // to 3 and no wheel op in phases 0 and 1. The two phase flags have a copy
++  // for each half of the banks, which LATE_HALF gives, to keep their loads
++  // close.
++  localparam logic [BANKS-1:0] LATE_HALF = 16'hF330;
++
++  logic [BANKS-1:0] late_mark;
++  logic [1:0]       late_intake_shut;
++  logic [1:0]       late_wheel_shut;
++
+   always_comb begin
+     for (int b = 0; b < BANKS; b++) begin
+-      in_free[b] = !write_busy[b][1] && !peek_hold[b] && !write_busy[b][INTAKE_D + 1];
+-      wh_free[b] = !write_busy[b][1] && !peek_hold[b];
++      in_free[b] = !write_busy[b][1] && !peek_hold[b] && !write_busy[b][INTAKE_D + 1]
++                   && !(late_mark[b] && late_intake_shut[LATE_HALF[b]]);
++      wh_free[b] = !write_busy[b][1] && !peek_hold[b] && !(late_mark[b] && late_wheel_shut[LATE_HALF[b]]);
+     end
+   end
+ 
+@@ -133,6 +145,61 @@
    end
  
    // --------------------------------------------------------------------------
 +  // Late wheel ops
 +  // --------------------------------------------------------------------------
-+  // Each lane's oldest asking op, if more than late_slots late, closes its
-+  // bank to intake ops in the next cycle. Lateness settles too late in the
-+  // cycle to rank against intake ops in the same cycle, so the choice is
-+  // registered, and the lane's grant, which settles later still, is not
-+  // consulted. No bank is closed in one cycle of every four, so intake ops
-+  // are never shut out of a bank.
-+  logic [LANES-1:0][WINDOW-1:0]        late_pick;
-+  logic [LANES-1:0]                    late_found;
-+  logic [LANES-1:0][3:0]               late_pick_bank;
-+  logic [LANES-1:0]                    late_valid;
-+  logic [LANES-1:0][3:0]               late_bank;
-+  logic [1:0]                          late_phase;
-+  logic [INTAKE_LANES-1:0][WINDOW-1:0] late_closed;
++  // Each lane's oldest asking op, if more than late_slots late, marks its
++  // bank for the next cycle. Lateness settles too late in the cycle to rank
++  // against intake ops in the same cycle, so the mark is registered, and the
++  // lane's grant, which settles later still, is not consulted.
++  //
++  // late_phase counts cycles from the core reset, and the two flags hold
++  // whether the cycle is in phases 1 to 3 and in phases 0 and 1. A marked
++  // bank is closed to intake ops in phases 1, 2 and 3 and open to them in
++  // phase 0, and takes no wheel op in phases 0 and 1. An intake op granted
++  // in phase 0 reads the bank in phase 1 and writes it INTAKE_D + 1 = 6
++  // cycles after its grant, in phase 2. A wheel op granted in phase p reads
++  // in p + 1 and writes WHEEL_D + 1 = 9 cycles after its grant, again in
++  // phase p + 1, so the wheel ops that a marked bank takes (phases 2 and 3)
++  // use only its cycles of phases 3 and 0, never the read or write cycle of
++  // an intake op granted in phase 0. Closing leaves the intake ops ready, so
++  // it ends no turn of lane 1.
++  logic [LANES-1:0][WINDOW-1:0] late_pick;
++  logic [LANES-1:0]             late_found;
++  logic [LANES-1:0][3:0]        late_pick_bank;
++  logic [BANKS-1:0]             late_mark_next;
++  logic [1:0]                   late_phase;
 +
 +  always_comb begin
 +    for (int l = 0; l < LANES; l++) begin
@@ -69,67 +101,30 @@ diff -ruN a/rtl/ccu_bank_alloc.sv b/rtl/ccu_bank_alloc.sv
 +        late_found[l]     = late_found[l] | (late_pick[l][e] && wh_late[l][e] > late_slots);
 +      end
 +    end
++    late_mark_next = '0;
++    for (int l = 0; l < LANES; l++)
++      if (late_found[l])
++        late_mark_next[late_pick_bank[l]] = 1'b1;
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      late_valid <= '0;
-+      late_phase <= '0;
++      late_mark        <= '0;
++      late_phase       <= '0;
++      late_intake_shut <= '0;
++      late_wheel_shut  <= '1;
 +    end else begin
-+      late_valid <= late_found & {LANES{late_phase != 2'd3}};
-+      late_phase <= late_phase + 2'd1;
++      late_mark        <= late_mark_next;
++      late_phase       <= late_phase + 2'd1;
++      late_intake_shut <= {2{late_phase != 2'd3}};
++      late_wheel_shut  <= {2{late_phase[0] == late_phase[1]}};
 +    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    late_bank <= late_pick_bank;
-+  end
-+
-+  always_comb begin
-+    for (int l = 0; l < INTAKE_LANES; l++)
-+      for (int e = 0; e < WINDOW; e++) begin
-+        late_closed[l][e] = 1'b0;
-+        for (int m = 0; m < LANES; m++)
-+          if (late_valid[m] && late_bank[m] == in_bank[l][e])
-+            late_closed[l][e] = 1'b1;
-+      end
 +  end
 +
 +  // --------------------------------------------------------------------------
    // Intake picks
    // --------------------------------------------------------------------------
    // Lane 0 picks first. A bank that it took from an eligible op of lane 1
-@@ -149,8 +203,10 @@
-     lane0_free = in_free & ~lane1_turn;
-     lane0_kept = in_free & lane1_turn;
-     for (int e = 0; e < WINDOW; e++) begin
--      in_eligible[0][e] = in_req[0][e] && !in_hold[0][e] && lane0_free[in_bank[0][e]];
--      in_eligible[1][e] = in_req[1][e] && !in_hold[1][e] && in_free[in_bank[1][e]];
-+      in_eligible[0][e] = in_req[0][e] && !late_closed[0][e] && !in_hold[0][e]
-+                          && lane0_free[in_bank[0][e]];
-+      in_eligible[1][e] = in_req[1][e] && !late_closed[1][e] && !in_hold[1][e]
-+                          && in_free[in_bank[1][e]];
-     end
- 
-     in_grant[0] = oldest(in_eligible[0], in_older[0]);
-@@ -168,7 +224,7 @@
-     // release there.
-     intake_claim = '0;
-     for (int e = 0; e < WINDOW; e++)
--      if (in_req[0][e] && !in_hold[0][e] && lane0_kept[in_bank[0][e]])
-+      if (in_req[0][e] && !late_closed[0][e] && !in_hold[0][e] && lane0_kept[in_bank[0][e]])
-         intake_claim[in_bank[0][e]] = 1'b1;
-     for (int l = 0; l < INTAKE_LANES; l++)
-       for (int e = 0; e < WINDOW; e++)
-@@ -203,7 +259,7 @@
-         lane1_took[in_bank[1][e]] = 1'b1;
-       if (in_eligible[1][e])
-         lane1_wants[in_bank[1][e]] = 1'b1;
--      if (in_req[1][e] && !in_hold[1][e])
-+      if (in_req[1][e] && !late_closed[1][e] && !in_hold[1][e])
-         lane1_asks[in_bank[1][e]] = 1'b1;
-     end
-   end
 diff -ruN a/rtl/ccu_config.sv b/rtl/ccu_config.sv
 --- a/rtl/ccu_config.sv
 +++ b/rtl/ccu_config.sv

@@ -104,41 +104,6 @@ proc point {key unit} {
   return $net
 }
 
-# The register output behind a net, through inverters and buffers, and
-# whether the net carries its complement
-proc register_source {net} {
-  set source $net
-  set inverted 0
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver ""
-    foreach iterm [$source getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} break
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return [list $source $inverted]
-    }
-    if {[string match INV* $master]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
-      break
-    }
-    set source [[[$driver getInst] findITerm A] getNet]
-  }
-  return [list $net 0]
-}
-
-# The register output behind a point, and whether it carries the point's
-# complement. No inverter is added for a point of the opposite sense.
-proc point_source {key} {
-  if {[info exists ::eco_rebuilt($key)]} {
-    error "eco: $key is no net of the layout"
-  }
-  lassign [register_source [find_net $::eco_net($key)]] source inverted
-  return [list $source [expr {$inverted ^ $::eco_inverted($key)}]]
-}
-
 # Moves the loads of 'net' whose cells belong to 'unit' onto 'to', and
 # returns one of them
 proc move_loads {net unit to} {
@@ -160,6 +125,11 @@ proc move_loads {net unit to} {
   touch $net
   touch $to
   return $first
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Cells that start beside a given cell and keep that place in the rounds
@@ -275,24 +245,8 @@ if {$alloc_anchor eq "NULL"} {
   error "eco: no in-flight register in the allocator"
 }
 set alloc_flops {}
-for {set lane 0} {$lane < 2} {incr lane} {
-  set flop [register [format {u_bank_alloc/late_valid\[%d\]$_SDFF_PP0_} $lane] "" $alloc_anchor]
-  set late_valid_n($lane) [[$flop findITerm QN] getNet]
-  set valid_flop($lane) $flop
-  lappend alloc_flops $flop
-  foreach bit {0 1 2 3} {
-    set name [format {u_bank_alloc/late_bank\[%d\]$_DFF_P_} [expr {$lane * 4 + $bit}]]
-    foreach copy {0 1} suffix {"" _copy} {
-      set flop [register $name$suffix "" $alloc_anchor]
-      set late_bank_n($copy,$lane,$bit) [[$flop findITerm QN] getNet]
-      set bank_flop($copy,$lane,$bit) $flop
-      lappend alloc_flops $flop
-    }
-  }
-  set valid($lane) [gate $unit INVx2 [list A $late_valid_n($lane)] Y SL]
-}
 
-# Phase of the closing cycles: no bank is closed in the cycle after phase 3
+# Phase of the cycle, counted from the core reset
 set reset [point core_reset $unit]
 foreach bit {0 1} {
   set flop [register [format {u_bank_alloc/late_phase\[%d\]$_SDFF_PP0_} $bit] "" $alloc_anchor]
@@ -303,10 +257,27 @@ foreach bit {0 1} {
 attach $phase_flop(0) D [gate $unit AND2x2 [list A $reset B $phase_n(0)]]
 set carry [gate $unit XOR2x1 [list A $phase_n(0) B $phase_n(1)]]
 attach $phase_flop(1) D [gate $unit AND2x2 [list A $reset B $carry]]
-set quiet [gate $unit OR2x2 [list A $phase_n(0) B $phase_n(1)]]
 
-# Oldest asking op of each lane, whether it is late, and its bank. The
-# requests settle late, so this side is in SLVT too.
+# The phase flags of intake and wheel ops come straight from registers of
+# their own, one copy for each half of the banks, so that the scoreboard
+# terms that they gate start from a clock edge. The halves follow the place
+# of each bank's terms in the base layout, and the RTL's LATE_HALF names the
+# same. A register's output is inverted, so the intake flag's output is high
+# in phase 0 and the wheel flag's in phases 2 and 3.
+set bank_half_mask 0xF330
+set intake_shut_next [gate $unit OA21x2 [list A1 $phase_n(0) A2 $phase_n(1) B $reset]]
+set wheel_shut_next  [gate $unit NAND2x1 [list A $reset B $carry]]
+foreach half {0 1} {
+  set flop [register [format {u_bank_alloc/late_intake_shut\[%d\]$_SDFF_PP0_} $half] $intake_shut_next $alloc_anchor]
+  set intake_open($half) [[$flop findITerm QN] getNet]
+  lappend alloc_flops $flop
+  set flop [register [format {u_bank_alloc/late_wheel_shut\[%d\]$_SDFF_PP1_} $half] $wheel_shut_next $alloc_anchor]
+  set wheel_open($half) [[$flop findITerm QN] getNet]
+  lappend alloc_flops $flop
+}
+
+# Oldest asking op of each lane, whether it is late, and its bank, decoded
+# in two halves. The requests settle late, so this side is in SLVT.
 for {set lane 0} {$lane < 2} {incr lane} {
   for {set entry 0} {$entry < 4} {incr entry} {
     set index [expr {$lane * 4 + $entry}]
@@ -325,6 +296,7 @@ for {set lane 0} {$lane < 2} {incr lane} {
   set first [gate $unit AO222x2 [list A1 $pick(0) A2 $over($base) B1 $pick(1) B2 $over([expr {$base + 1}]) \
                                       C1 $pick(2) C2 $over([expr {$base + 2}])] Y SL]
   set found [gate $unit AO21x2 [list A1 $pick(3) A2 $over([expr {$base + 3}]) B $first] Y SL]
+  set found_live [gate $unit AND2x2 [list A $reset B $found] Y SL]
 
   foreach bit {0 1 2 3} {
     set bank {}
@@ -333,47 +305,60 @@ for {set lane 0} {$lane < 2} {incr lane} {
     }
     set first [gate $unit AO222x2 [list A1 $pick(0) A2 [lindex $bank 0] B1 $pick(1) B2 [lindex $bank 1] \
                                         C1 $pick(2) C2 [lindex $bank 2]] Y SL]
-    set chosen [gate $unit AO21x2 [list A1 $pick(3) A2 [lindex $bank 3] B $first] Y SL]
-    foreach copy {0 1} {
-      attach $bank_flop($copy,$lane,$bit) D $chosen
-    }
+    set chosen(1,$bit) [gate $unit AO21x2 [list A1 $pick(3) A2 [lindex $bank 3] B $first] Y SL]
+    set chosen(0,$bit) [gate $unit INVx1 [list A $chosen(1,$bit)] Y SL]
   }
-  attach $valid_flop($lane) D [gate $unit AND3x2 [list A $reset B $found C $quiet] Y SL]
+  for {set value 0} {$value < 4} {incr value} {
+    set low  [list $chosen([expr {$value & 1}],0) $chosen([expr {$value >> 1}],1)]
+    set high [list $chosen([expr {$value & 1}],2) $chosen([expr {$value >> 1}],3)]
+    set low_half($lane,$value)  [gate $unit AND3x1 [list A $found_live B [lindex $low 0] C [lindex $low 1]] Y SL]
+    set high_half($lane,$value) [gate $unit AND2x2 [list A [lindex $high 0] B [lindex $high 1]] Y SL]
+  }
 }
 
-# Intake requests into a closed bank are withheld from the picks. The
-# request settles early in the cycle and feeds the allocator's longest
-# paths, so this side is built from registers alone and in SLVT, and the
-# request meets it at the last gate.
-for {set index 0} {$index < 8} {incr index} {
-  set matches {}
-  for {set lane 0} {$lane < 2} {incr lane} {
-    set inputs {}
-    foreach bit {0 1 2 3} pin {A B C D} {
-      lassign [point_source "in_bank([expr {$index * 4 + $bit}])"] bank inverted
-      set kind [expr {$inverted ? "XNOR2x1" : "XOR2x1"}]
-      set copy [expr {$index / 4}]
-      lappend inputs $pin [gate $unit $kind [list A $bank B $late_bank_n($copy,$lane,$bit)] Y SL]
+# Mark of each bank for the next cycle
+for {set bank 0} {$bank < 16} {incr bank} {
+  set flop [register [format {u_bank_alloc/late_mark\[%d\]$_SDFF_PP0_} $bank] "" $alloc_anchor]
+  set low  [expr {$bank & 3}]
+  set high [expr {$bank >> 2}]
+  attach $flop D [gate $unit AO22x1 [list A1 $low_half(0,$low) A2 $high_half(0,$high) \
+                                          B1 $low_half(1,$low) B2 $high_half(1,$high)] Y SL]
+  set mark_n($bank) [[$flop findITerm QN] getNet]
+  lappend alloc_flops $flop
+}
+
+# A marked bank takes no intake op outside phase 0 and no wheel op in
+# phases 0 and 1. Both terms enter the scoreboard's per-bank terms, which
+# come from registers, so the intake requests keep their paths.
+proc move_pins {pairs from to} {
+  set first ""
+  foreach {name pin} $pairs {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name"
     }
-    lappend inputs E $valid($lane)
-    lappend matches [gate $unit AND5x2 $inputs Y SL]
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $from} {
+      error "eco: $name/$pin is not on [$from getName]"
+    }
+    $iterm disconnect
+    $iterm connect $to
+    if {$first eq ""} {
+      set first $inst
+    }
   }
-  set open [gate $unit NOR2x1 [list A [lindex $matches 0] B [lindex $matches 1]] Y SL]
-  set open_gate [lindex $new_cells end]
-  set key "in_req($index)"
-  set request [find_net $eco_net($key)]
-  if {$eco_inverted($key) || [info exists eco_rebuilt($key)]} {
-    error "eco: in_req($index) is not a plain net of the layout"
+  touch $from
+  touch $to
+  return $first
+}
+for {set bank 0} {$bank < 16} {incr bank} {
+  set half [expr {($bank_half_mask >> $bank) & 1}]
+  foreach side {intake wheel} open [list $intake_open($half) $wheel_open($half)] {
+    set term [find_net [set eco_${side}_net($bank)]]
+    set gated [gate $unit OA21x2 [list A1 $mark_n($bank) A2 $open B $term] Y SL]
+    set inst [lindex $new_cells end]
+    dict set pinned $inst [move_pins [set eco_${side}_loads($bank)] $term $gated]
   }
-  set gated [new_net $unit]
-  set load [move_loads $request $unit $gated]
-  set inst [odb::dbInst_create $block [master_of AND2x2_ASAP7_75t_SL] "$unit/eco_late_[incr serial]"]
-  lappend new_cells $inst
-  dict set pinned $inst $load
-  dict set pinned $open_gate $load
-  attach $inst A $request
-  attach $inst B $open
-  attach $inst Y $gated
 }
 
 # ----------------------------------------------------------------------------
@@ -428,10 +413,6 @@ puts "eco: [llength $new_cells] cells added, [dict size $touched] nets touched"
 # ----------------------------------------------------------------------------
 # Each new cell starts at the mean of the cells it connects to, new ones
 # included, and is then legalized with every other cell locked.
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 foreach inst $new_cells {
   if {[dict exists $pinned $inst]} {
     $inst setLocation {*}[cell_centre [dict get $pinned $inst]]

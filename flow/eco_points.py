@@ -18,6 +18,9 @@ LANES = 2
 INTAKE_LANES = 2
 RESP_DEPTH = 8
 RESP_WIDTH = 30
+BANKS = 16
+HORIZON = 8
+INTAKE_D = 5
 
 
 class PointError(Exception):
@@ -350,6 +353,93 @@ def read_value_net(layout, bit):
     return common.pop()
 
 
+def register_cell(layout, pattern):
+    found = [name for name in layout.cells if re.fullmatch(pattern, name)]
+    if len(found) != 1:
+        raise PointError(f"{len(found)} registers match {pattern}")
+    return found[0]
+
+
+def inputs_of(layout, cell):
+    master, pins = layout.cells[cell]
+    outputs = layout.liberty.outputs.get(master, ())
+    return {pin: nets[0] for pin, nets in pins.items() if pin not in outputs}
+
+
+def output_of(layout, cell):
+    master, pins = layout.cells[cell]
+    outputs = layout.liberty.outputs.get(master, ())
+    found = [nets[0] for pin, nets in pins.items() if pin in outputs]
+    if len(found) != 1:
+        raise PointError(f"{cell} has {len(found)} outputs")
+    return found[0]
+
+
+def scan_only(layout, net, depth=0):
+    """Whether a net reaches nothing but scan inputs, through buffers."""
+    for cell, pin in layout.loads.get(net, []):
+        master = layout.master(cell)
+        if pin == "SI":
+            continue
+        if master.startswith("BUF") and depth < 4 and scan_only(layout, output_of(layout, cell), depth + 1):
+            continue
+        return False
+    return True
+
+
+def bank_terms(layout, bank):
+    """Loads to move for one bank: the intake side's loads of the register
+    of the write INTAKE_D + 1 cycles ahead, and the wheel side's loads of
+    wh_free."""
+    nearest = register_cell(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON}\]\$\w+")
+    intake = register_cell(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON + INTAKE_D}\]\$\w+")
+    shifted = register_cell(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON + INTAKE_D - 1}\]\$\w+")
+    peek = register_cell(layout, rf"u_bank_alloc/peek_hold\[{bank}\]\$\w+")
+    nearest_net = layout.net_of(nearest, "QN")
+    intake_net = layout.net_of(intake, "QN")
+    peek_net = layout.net_of(peek, "QN")
+
+    # Next state of the shift register behind the intake register
+    next_state = set()
+    net = layout.net_of(shifted, "D")
+    for _depth in range(3):
+        driver = layout.driver.get(net)
+        if not driver:
+            break
+        next_state.add(driver[0])
+        if not layout.master(driver[0]).startswith(("INV", "BUF")):
+            break
+        net = inputs_of(layout, driver[0])["A"]
+
+    intake_loads = []
+    for cell, pin in layout.loads.get(intake_net, []):
+        master = layout.master(cell)
+        if pin == "SI" or cell in next_state:
+            continue
+        if master.startswith("BUF") and scan_only(layout, output_of(layout, cell)):
+            continue
+        if master.startswith(("BUF", "INV")) or master.startswith("SDF"):
+            raise PointError(f"bank {bank}: {cell} ({master}) on the intake register is neither logic nor scan")
+        intake_loads.append((cell, pin))
+    if not intake_loads:
+        raise PointError(f"bank {bank}: no intake-side load of {intake_net}")
+
+    gates = [cell for cell, _pin in layout.loads.get(nearest_net, [])
+             if set(inputs_of(layout, cell).values()) == {nearest_net, peek_net}]
+    if len(gates) != 1:
+        raise PointError(f"bank {bank}: {len(gates)} gates of wh_free")
+    wheel_net = output_of(layout, gates[0])
+    wheel_loads = [(cell, pin) for cell, pin in layout.loads.get(wheel_net, [])
+                   if intake_net not in inputs_of(layout, cell).values()]
+    if len(wheel_loads) != LANES * WINDOW:
+        raise PointError(f"bank {bank}: {len(wheel_loads)} wheel-side loads of {wheel_net}, {LANES * WINDOW} expected")
+    return intake_net, intake_loads, wheel_net, wheel_loads
+
+
+def tcl_pairs(pairs):
+    return " ".join(f"{{{cell}}} {pin}" for cell, pin in pairs)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True)
@@ -364,6 +454,7 @@ def main():
     layout = read_layout(args.layout, args.top, liberty)
     matcher = Matcher(design, layout, Signatures(liberty))
     points = []
+    scoreboard = []
 
     # Allocator ports
     def port_bits(port, count, name):
@@ -375,8 +466,15 @@ def main():
     port_bits("wh_late", LANES * WINDOW * 4, "wh_late")
     port_bits("wh_bank", LANES * WINDOW * 4, "wh_bank")
     port_bits("wh_older", LANES * WINDOW * WINDOW, "wh_older")
-    port_bits("in_bank", INTAKE_LANES * WINDOW * 4, "in_bank")
-    port_bits("in_req", INTAKE_LANES * WINDOW, "in_req")
+
+    # Scoreboard terms of each bank. The intake side reads the register of
+    # a write booked INTAKE_D + 1 cycles ahead only through in_free, and the
+    # wheel side reads wh_free, the AND of the nearest write and the peek.
+    # Loads of wh_free that also read that register belong to the intake
+    # side.
+    for bank in range(BANKS):
+        intake_net, intake_loads, wheel_net, wheel_loads = bank_terms(layout, bank)
+        scoreboard.append((bank, intake_net, intake_loads, wheel_net, wheel_loads))
 
     # Register block
     # The core reset from its synchronizer. The units' own reset nets are not
@@ -403,6 +501,11 @@ def main():
                 net = ""
             out.write(f"set eco_net({key}) {{{net}}}\n")
             out.write(f"set eco_inverted({key}) {int(inverted)}\n")
+        for bank, intake_net, intake_loads, wheel_net, wheel_loads in scoreboard:
+            out.write(f"set eco_intake_net({bank}) {{{intake_net}}}\n")
+            out.write(f"set eco_intake_loads({bank}) [list {tcl_pairs(intake_loads)}]\n")
+            out.write(f"set eco_wheel_net({bank}) {{{wheel_net}}}\n")
+            out.write(f"set eco_wheel_loads({bank}) [list {tcl_pairs(wheel_loads)}]\n")
     rebuilt = sum(isinstance(point[1], tuple) for point in points)
     inverted = sum(point[2] for point in points)
     print(f"eco points: {len(points)} points written to {args.out}, {inverted} inverted, {rebuilt} rebuilt")

@@ -21,7 +21,8 @@ gds   = "build/eco/6_final.gds"
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["u_config/late_slots*", "u_bank_alloc/late_valid*", "u_bank_alloc/late_bank*", "u_bank_alloc/late_phase*"]
+except = ["u_config/late_slots*", "u_bank_alloc/late_mark*", "u_bank_alloc/late_phase*",
+          "u_bank_alloc/late_intake_shut*", "u_bank_alloc/late_wheel_shut*"]
 reason = "the registers of the change are new sinks of the clock tree"
 
 [[goal]]
