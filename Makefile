@@ -308,7 +308,7 @@ ECO_GDS      = $(ECO_DIR)/6_final.gds
 ECO_REPORTS  = $(ECO_DIR)/reports
 
 .PHONY: eco eco-src eco-checks eco-check-final eco-check-grid check-grid-negative eco-scan-shift eco-four-state \
-        eco-internal eco-views
+        eco-internal eco-views eco-late-sweep eco-late-sweep-netlists late-sweep-negative
 
 eco-src: $(ECO_STAMP)
 
@@ -353,7 +353,8 @@ eco: $(ECO_GDS) $(ECO_NETLIST)
 	test $$failed = 0
 
 # The project's own checks on the second stepping
-eco-checks: eco-check-final eco-check-grid eco-four-state eco-internal eco-scan-shift check-grid-negative
+eco-checks: eco-check-final eco-check-grid eco-four-state eco-internal eco-late-sweep eco-late-sweep-netlists \
+            eco-scan-shift check-grid-negative late-sweep-negative
 
 eco-check-final: $(ECO_FINAL)
 	python3 flow/check_targets.py $(ECO_DIR)/6_final.def --lef $(CELL_LEFS)
@@ -380,6 +381,39 @@ eco-four-state: $(ECO_STAMP)
 
 eco-internal: $(ECO_STAMP)
 	bash $(ECO_SRC)/tests/run_internal.sh
+
+# The late run over 32 seeds: on the RTL in the internal bench, and in the
+# testbench on the synthesized and the final netlist. Each sweep prints the
+# worst figure of every bound and fails on any failed, missing or unfinished
+# seed.
+LATE_SWEEP_RUN = $(NETLIST_SIM_RUN) --top ccu_tb +test=late +period_ns=1.17647
+
+eco-late-sweep: $(ECO_STAMP)
+	bash $(ECO_SRC)/tests/run_late_sweep.sh
+
+eco-late-sweep-netlists: $(ECO_FINAL) $(ECO_NETLIST)
+	status=0; \
+	for pair in synth:$(ECO_NETLIST) final:$(ECO_DIR)/6_final.v; do \
+	  netlist=$${pair#*:}; out=$(ECO_DIR)/late_sweep/$${pair%%:*}; \
+	  rm -rf $$out; \
+	  python3 flow/netlist_bench.py --netlist $$netlist --cell-models $(CELL_MODELS) --models $(SCAN_MODELS) \
+	    --bench $(addprefix $(ECO_SRC)/,$(BENCH_FILES)) --out $$out || { status=1; continue; }; \
+	  seq 1 32 | xargs -P 2 -I {} sh -c \
+	    "timeout 600 $(LATE_SWEEP_RUN) -f $$out/files.f +seed={} > $$out/seed_{}.log 2>&1; echo \$$? > $$out/seed_{}.rc"; \
+	  echo "late sweep on $$netlist"; \
+	  python3 $(ECO_SRC)/tests/late_sweep_report.py $$out ccu_tb || status=1; \
+	done; \
+	test $$status = 0
+
+# The report of a sweep with one seed's figures removed must fail on it.
+late-sweep-negative: eco-late-sweep
+	rm -rf $(ECO_DIR)/late_sweep/negative
+	cp -r $(ECO_SRC)/build/late_sweep $(ECO_DIR)/late_sweep/negative
+	rm -rf $(ECO_DIR)/late_sweep/negative/obj
+	sed -i '/^INFO closed: case=b /d' $(ECO_DIR)/late_sweep/negative/seed_7.log
+	! python3 $(ECO_SRC)/tests/late_sweep_report.py $(ECO_DIR)/late_sweep/negative ccu_internal_tb \
+	  > $(ECO_DIR)/late_sweep/negative.log
+	grep -q '^seed  7  FAIL  no figures of case b' $(ECO_DIR)/late_sweep/negative.log
 
 eco-scan-shift: $(ECO_FINAL)
 	$(call scan_shift,$(ECO_DIR)/6_final.v,$(ECO_DIR)/scan) || (tail -30 $(ECO_DIR)/scan/shift.log; exit 1)

@@ -664,10 +664,31 @@ second usable phase-0 cycle comes at most 11 cycles later, with one lost to
 a peek. On such a bank each lane thus takes at least one operation in 12
 cycles. The bank takes at most one intake operation in 4 cycles, and wheel
 operations at most one in 4 cycles on average, since each takes two of its
-cycles of phases 3 and 0. A return therefore gets its credit within 87 cycles of its
-send, and a config record behind returns for such a bank is answered within
-91 cycles of its send, when both lanes carry only returns for that bank and
-no enqueue events (derived in the implementation specification, section 9.3).
+cycles of phases 3 and 0.
+
+The following bounds hold for a bank marked in every cycle, when both return
+lanes carry only returns for that bank, each ready when it enters its
+window, and no enqueue events arrive (derived in the implementation
+specification, section 9.3).
+
+=======================================  ====================================
+Figure                                   Bound
+=======================================  ====================================
+Wait of an intake operation that stays   11 cycles
+the oldest ready one of its lane
+Gap between two credits of a lane with   12 cycles
+returns outstanding
+Credit of a return                       83 cycles later than for a return
+                                         handed to its lane at once (section
+                                         4)
+Response to a config record behind such  88 cycles later than for a config
+returns                                  record that meets no wait
+=======================================  ====================================
+
+Neither the phases nor the access distances depend on LATE_SLOTS or
+SLOT_CYCLES, so the rule and these bounds hold for every LATE_SLOTS from 0
+to 14 and every legal SLOT_CYCLES. LATE_SLOTS only decides which wheel
+entries mark a bank, and SLOT_CYCLES how fast they become late.
 
 Lateness saturates at 15, so LATE_SLOTS = 15 marks no bank and the second
 stepping then behaves exactly as the base. A write to LATE_SLOTS applies from

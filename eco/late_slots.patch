@@ -174,7 +174,34 @@ diff -ruN a/rtl/ccu_config.sv b/rtl/ccu_config.sv
 diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 --- a/tb/ccu_tb.sv
 +++ b/tb/ccu_tb.sv
-@@ -1230,10 +1230,10 @@
+@@ -188,6 +188,8 @@
+   // Background traffic
+   bit         return_traffic;
+   int         return_bank = -1;
++  int         return_pool [$];
++  int         return_next;
+   int         return_delay_min = 100;
+   int         return_delay_max = 2000;
+   bit         enq_traffic;
+@@ -438,9 +440,14 @@
+       for (int l = 0; l < 2; l++) begin
+         while (send_q[l].size() < 3) begin
+           bit [11:0] q;
+-          do
+-            q = (return_bank >= 0) ? random_queue_in_bank(return_bank) : 12'($urandom);
+-          while (track[q] && track_quiet);
++          if (return_pool.size() > 0) begin
++            q = 12'(return_pool[return_next]);
++            return_next = (return_next + 1) % return_pool.size();
++          end else begin
++            do
++              q = (return_bank >= 0) ? random_queue_in_bank(return_bank) : 12'($urandom);
++            while (track[q] && track_quiet);
++          end
+           send_q[l].push_back(latency_item(q, $urandom_range(return_delay_max, return_delay_min)));
+         end
+       end
+@@ -1230,10 +1237,10 @@
        config_send(1'b0, 13'(a), 16'd0, -1, tag);
      wait_responses_drained();
  
@@ -187,7 +214,7 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
  
      // STATUS: parity flag clear, write of one keeps it clear
      config_write(STATUS, 16'hFFFF);
-@@ -3067,6 +3067,403 @@
+@@ -3067,6 +3074,475 @@
    endtask
  
    // ==========================================================================
@@ -197,7 +224,7 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +  // phase (LATE_SLOTS = 15) the releases of that bank lose it to intake
 +  // until they are deferred, as in the base stepping. In the second phase a
 +  // low LATE_SLOTS lets them close the bank, so they are visited a few slots
-+  // late and nothing is deferred. At two cycles per slot a release is
++  // late and few are deferred. At two cycles per slot a release is
 +  // deferred 8 slots after it comes due, so a request that reports 8 or more
 +  // was deferred at least once, and LATE_SLOTS must stay well below 8.
 +  //
@@ -235,18 +262,34 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +    late_bank_case(9, low, 1);
 +    late_bank_case(6, low, 2);
 +
-+    // Review row L2 with returns for the closed bank on both lanes. Closing
-+    // a bank ends lane 1's turn on it, so lane 0 takes every open cycle and
-+    // the case fails; it runs in the internal bench as a listed miss.
-+    if ($test$plusargs("closed_bank"))
-+      closed_bank_case(12);
++    closed_reference();
++    closed_bank_case("a", 12, 2, 0);
++    closed_bank_case("b", 3, 1, 1);
 +  endtask
++
++  // Smallest count that a Poisson count of the given mean exceeds with a
++  // probability below risk
++  function automatic int poisson_limit(real mean, real risk);
++    real term;
++    real below;
++    int  count;
++    term  = $exp(-mean);
++    below = term;
++    count = 0;
++    while (1.0 - below > risk) begin
++      count++;
++      term  = term * mean / count;
++      below = below + term;
++    end
++    return count;
++  endfunction
 +
 +  // Eight queues a group in the busy bank and as many elsewhere
 +  task automatic late_bank_case(int busy_bank, int low, int groups);
 +    int hot [$];
 +    int cold [$];
 +    int expected;
++    int defer_limit;
 +    bit one_lane;
 +    late_phase_t at_limit;
 +    late_phase_t at_low;
@@ -287,12 +330,21 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +                       at_limit.cold_requests, busy_bank, expected * 3 / 4));
 +    end
 +
++    // A closed bank still takes intake ops in phase 0, and an op of the
++    // release's own queue holds the release until it is written (interface
++    // specification, sections 7 and 10). The bank closes at the latest 7
++    // cycles after the release comes due, and the intake writes booked
++    // before that end 5 cycles later. The phase 2 and 3 cycles among the
++    // last 4 asking cycles then serve the release and one other of its
++    // bank, and only an op granted in one of the 2 phase 0 cycles after the
++    // closing can hold it through them. Each return names one of the bank's
++    // 256 queues at random, so such deferrals number expected * 2 / 256 on
++    // average at most, with one closing lane as with two.
 +    late_phase(low, busy_bank, one_lane, hot, cold, at_low);
-+    // With one lane closing, its oldest late entry always has the bank
-+    // within a few cycles, so none waits until it is deferred.
-+    if (at_low.deferred > (one_lane ? 0 : expected / 16))
++    defer_limit = poisson_limit(expected * 2.0 / 256.0, 0.001);
++    if (at_low.deferred > defer_limit)
 +      fail($sformatf("LATE_SLOTS %0d: CNT_DEFER %0d after the burst into bank %0d, expected %0d at most",
-+                     low, at_low.deferred, busy_bank, one_lane ? 0 : expected / 16));
++                     low, at_low.deferred, busy_bank, defer_limit));
 +    if (at_low.hot_requests < expected * 3 / 4)
 +      fail($sformatf("LATE_SLOTS %0d: %0d requests of busy bank %0d in the burst, expected %0d or more",
 +                     low, at_low.hot_requests, busy_bank, expected * 3 / 4));
@@ -390,29 +442,32 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +  // Test: returns and config through a bank that late releases keep closing
 +  // ==========================================================================
 +  // Fast queues of one bank at the shortest interval offer more releases
-+  // than the bank can serve, so at LATE_SLOTS = 0 a late entry asks for it
-+  // in nearly every cycle. Returns for that bank on both lanes must still
-+  // pass in the cycle in four that is never closed, and a write of
-+  // LATE_SLOTS queued behind them must take effect while the bank stays
-+  // saturated.
++  // than the bank can serve, so at LATE_SLOTS = 0 a late entry marks the
++  // bank in every cycle. A marked bank takes intake ops in phase 0 alone,
++  // and an op that is the oldest ready op of its lane is granted within 11
++  // cycles. A lane with records waiting therefore gets a credit at least
++  // every 12 cycles, and its 7th and 8th grants after a record is sent come
++  // within 71 and 83 cycles. A config record leaves its FIFO one cycle after
++  // the 7th, and its response then waits up to 16 cycles
++  // for a request lane. The wheel takes at most 2 ops in 8 cycles of a
++  // marked bank, and its floor lies below that.
 +  //
-+  // A wheel write booked into the open cycle also keeps intake out of it.
-+  // In some seeds the wheel ops settle into a pattern that does so in every
-+  // second open cycle, and intake then gets one cycle in eight. The bounds
-+  // below are the worst of seeds 1 to 96 at the reset SLOT_CYCLES, with a
-+  // margin of 10 to 15%, taken before a closed bank ended lane 1's turn.
-+  // At SLOT_CYCLES = 1 (+closed_slot_cycles=1) the pattern can take every
-+  // open cycle: with +seed=6 the credit link stops and the write never
-+  // arrives.
++  // Case a runs at SLOT_CYCLES 2 in bank 12, case b at SLOT_CYCLES 1 in bank
++  // 3. Each ends with a write of LATE_SLOTS back to 15 sent behind the
++  // returns, a read of it on the other lane, and a check that intake then
++  // takes the bank as in the base.
 +  localparam int  CLOSED_QUEUES     = 32;
 +  localparam int  CLOSED_WINDOW     = 2000;
 +  localparam int  CLOSED_AFTER      = 1000;
-+  localparam real CLOSED_MIN_RATE   = 0.055;
-+  localparam real CLOSED_MIN_WHEEL  = 0.22;
-+  localparam int  CLOSED_MAX_WAIT   = 190;
-+  localparam int  CLOSED_MAX_GAP    = 64;
-+  localparam int  CLOSED_MAX_CONFIG = 130;
++  localparam int  CLOSED_CREDIT_0   = 2;
++  localparam int  CLOSED_CONFIG_0   = 7;
++  localparam int  CLOSED_MAX_GAP    = 12;
++  localparam int  CLOSED_MAX_WAIT   = 85;     // CLOSED_CREDIT_0 + 83
++  localparam int  CLOSED_MAX_CONFIG = 95;     // CLOSED_CONFIG_0 + 71 + 1 + 16
++  localparam real CLOSED_MIN_RATE   = 0.083;  // 1 / 12
++  localparam real CLOSED_MIN_WHEEL  = 0.20;
 +  localparam real CLOSED_MIN_RISE   = 1.8;
++  localparam int  CLOSED_CONFIG_CAP = 2000;
 +
 +  typedef struct {
 +    int     credits [2];
@@ -421,14 +476,17 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +  } link_watch_t;
 +
 +  link_watch_t link;
++  bit          link_judged;
 +  bit          link_stuck;
 +
-+  // Each credit is matched to the oldest record of its lane still without
-+  // one. Records may leave the intake out of order, so the wait found is
-+  // never longer than the longest true one. Waits and gaps still open count
-+  // in every cycle, so a link that stops is seen at once.
++  // Each credit frees the oldest record of its lane, since a lane's intake
++  // FIFO keeps its order. Records sent while link_judged is clear are
++  // matched but not judged, and a gap counts only while a judged record
++  // waits. Open waits and gaps count in every cycle, so that a link that
++  // stops is seen at once.
 +  task automatic watch_link(ref bit done);
 +    longint sent [2][$];
++    bit     judged [2][$];
 +    longint last [2];
 +
 +    for (int l = 0; l < 2; l++) begin
@@ -444,56 +502,85 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +      @(posedge clk);
 +      #(clk_period / 4.0);
 +      for (int l = 0; l < 2; l++) begin
-+        if (ret_valid[l] === 1'b1)
++        if (ret_valid[l] === 1'b1) begin
 +          sent[l].push_back(cycle);
-+        if (sent[l].size() == 0) begin
-+          last[l] = cycle;
-+          continue;
++          judged[l].push_back(link_judged);
 +        end
-+        if (cycle - sent[l][0] > link.longest_wait[l])
-+          link.longest_wait[l] = cycle - sent[l][0];
-+        if (cycle - last[l] > link.longest_gap[l])
-+          link.longest_gap[l] = cycle - last[l];
-+        if (!link_stuck && cycle - sent[l][0] > CLOSED_MAX_WAIT) begin
-+          fail($sformatf("closed bank: lane %0d record sent in cycle %0d has had no credit for %0d cycles",
-+                         l, sent[l][0], CLOSED_MAX_WAIT));
-+          link_stuck = 1'b1;
++        if (sent[l].size() == 0 || !judged[l][0]) begin
++          last[l] = cycle;
++        end else begin
++          if (cycle - sent[l][0] > link.longest_wait[l])
++            link.longest_wait[l] = cycle - sent[l][0];
++          if (cycle - last[l] > link.longest_gap[l])
++            link.longest_gap[l] = cycle - last[l];
++          if (!link_stuck && cycle - sent[l][0] > CLOSED_MAX_WAIT) begin
++            fail($sformatf("closed bank: lane %0d record sent in cycle %0d has had no credit for %0d cycles",
++                           l, sent[l][0], CLOSED_MAX_WAIT));
++            link_stuck = 1'b1;
++          end
 +        end
 +        if (ret_credit[l] === 1'b1) begin
 +          link.credits[l]++;
-+          void'(sent[l].pop_front());
++          if (sent[l].size() > 0) begin
++            void'(sent[l].pop_front());
++            void'(judged[l].pop_front());
++          end
 +          last[l] = cycle;
 +        end
 +      end
 +    end
 +  endtask
 +
-+  // Cycles from the record's send to its response, or -1 past the bound.
-+  // The record first waits for a credit behind the returns queued before it.
-+  task automatic config_behind_returns(bit write, bit [15:0] data, int lane, output bit [15:0] value, output longint waited);
++  // Cycles from the send of a RATE_CTRL access to its response, or -1
++  task automatic config_timed(bit write, bit [15:0] data, int lane, output bit [15:0] value, output longint waited);
 +    int tag;
 +    config_send(write, RATE_CTRL, data, lane, tag);
-+    for (int k = 0; k < CLOSED_MAX_WAIT + CLOSED_MAX_CONFIG && !reply_value.exists(tag); k++)
++    for (int k = 0; k < CLOSED_CONFIG_CAP && !reply_value.exists(tag); k++)
 +      @(posedge clk);
-+    if (reply_value.exists(tag))
-+      waited = cycle - reply_sent[tag];
-+    if (!reply_value.exists(tag) || waited > CLOSED_MAX_CONFIG) begin
-+      fail($sformatf("closed bank: RATE_CTRL %s on lane %0d behind returns of the bank not answered within %0d cycles",
-+                     write ? "write" : "read", lane, CLOSED_MAX_CONFIG));
++    if (!reply_value.exists(tag)) begin
++      fail($sformatf("closed bank: RATE_CTRL %s on lane %0d not answered within %0d cycles",
++                     write ? "write" : "read", lane, CLOSED_CONFIG_CAP));
 +      waited = -1;
++      value = '0;
 +      return;
 +    end
++    waited = cycle - reply_sent[tag];
 +    value = reply_value[tag];
 +    reply_value.delete(tag);
 +  endtask
 +
-+  task automatic closed_bank_case(int busy_bank);
++  // Uncontended send to credit and send to response, counted as above
++  task automatic closed_reference();
++    bit done;
++    bit [15:0] value;
++    longint config_cycles;
++    longint credit_cycles;
++
++    done = 1'b0;
++    link_judged = 1'b1;
++    fork
++      watch_link(done);
++      begin
++        send_q[0].push_back(latency_item(12'(fresh_queue(0, 12)), 300));
++        for (int k = 0; k < 100 && link.credits[0] == 0; k++)
++          @(posedge clk);
++        wait_cycles(2);
++        done = 1'b1;
++      end
++    join
++    credit_cycles = link.credits[0] == 1 ? link.longest_wait[0] : -1;
++    config_timed(1'b0, 16'd0, 0, value, config_cycles);
++    $display("INFO closed: uncontended credit=%0d config=%0d", credit_cycles, config_cycles);
++    if (credit_cycles != CLOSED_CREDIT_0 || config_cycles != CLOSED_CONFIG_0)
++      fail($sformatf("uncontended credit after %0d cycles and response after %0d, the closed-bank bounds assume %0d and %0d",
++                     credit_cycles, config_cycles, CLOSED_CREDIT_0, CLOSED_CONFIG_0));
++  endtask
++
++  task automatic closed_bank_case(string name, int busy_bank, int slot_cycles, int write_lane);
 +    int hot [$];
-+    int slot_cycles;
 +    bit done;
 +    bit [15:0] value;
 +    longint start;
-+    longint queued;
 +    longint hot_requests;
 +    longint write_wait;
 +    longint read_wait;
@@ -502,8 +589,6 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +    real open_rate [2];
 +    real hot_rate;
 +
-+    slot_cycles = 2;
-+    void'($value$plusargs("closed_slot_cycles=%d", slot_cycles));
 +    set_all_classes(F_IMIN, 16'h0080);
 +    set_all_classes(F_IMAX, 16'h0080);
 +    config_write(RATE_CTRL, {4'd0, shadow[RATE_CTRL][11:8], 4'(slot_cycles), shadow[RATE_CTRL][3:0]});
@@ -513,14 +598,30 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +    wait_cycles(400);
 +    wait_returns_drained();
 +
++    // Returns go to queues of the bank that were never active, so that no
++    // wheel op holds them, in turn from a pool of about 220. At most about
++    // 40 records fit between the send queue and the write, so no queue has
++    // two in flight, and every return is ready when it enters its window.
++    return_pool.delete();
++    for (int q = 0; q < QUEUES; q++)
++      if (bank_of(12'(q)) == 4'(busy_bank) && !ever_active[q] && !used_queues.exists(q))
++        return_pool.push_back(q);
++    return_pool.shuffle();
++    return_next = 0;
++
++    // Records sent in the first 200 cycles are not judged, while the wheel
++    // lanes settle into marking the bank in every cycle.
 +    done = 1'b0;
++    link_judged = 1'b0;
++    write_wait = -1;
++    read_wait = -1;
 +    fork
 +      watch_link(done);
 +      begin
-+        // Returns for the busy bank alone, on both lanes
 +        return_bank = busy_bank;
 +        return_traffic = 1'b1;
 +        wait_cycles(200);
++        link_judged = 1'b1;
 +        window_start = link;
 +        start = cycle;
 +        hot_requests = 0;
@@ -532,48 +633,20 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +        hot_rate = per_cycle(hot_requests, cycle - start);
 +        for (int l = 0; l < 2; l++)
 +          closed_rate[l] = per_cycle(link.credits[l] - window_start.credits[l], cycle - start);
-+        $display("INFO late: closed bank %0d, LATE_SLOTS 0, %0d fast queues: %0.3f and %0.3f credits per cycle, %0.3f requests per cycle of the fast queues",
-+                 busy_bank, CLOSED_QUEUES, closed_rate[0], closed_rate[1], hot_rate);
-+        $display("INFO late: closed bank %0d, LATE_SLOTS 0: longest credit wait %0d and %0d cycles, longest gap between credits %0d and %0d cycles",
-+                 busy_bank, link.longest_wait[0], link.longest_wait[1], link.longest_gap[0], link.longest_gap[1]);
-+        if (hot_rate < CLOSED_MIN_WHEEL)
-+          fail($sformatf("closed bank %0d: %0.3f requests per cycle of its fast queues, expected %0.2f or more",
-+                         busy_bank, hot_rate, CLOSED_MIN_WHEEL));
-+        for (int l = 0; l < 2; l++) begin
-+          if (closed_rate[l] < CLOSED_MIN_RATE)
-+            fail($sformatf("closed bank %0d: lane %0d returns %0.3f credits per cycle, expected %0.3f or more",
-+                           busy_bank, l, closed_rate[l], CLOSED_MIN_RATE));
-+          if (link.longest_gap[l] > CLOSED_MAX_GAP)
-+            fail($sformatf("closed bank %0d: lane %0d had no credit for %0d cycles with records outstanding, expected %0d at most",
-+                           busy_bank, l, link.longest_gap[l], CLOSED_MAX_GAP));
-+        end
 +
-+        // LATE_SLOTS back to 15 on lane 0, then a read on lane 1
-+        queued = cycle;
-+        read_wait = -1;
-+        config_behind_returns(1'b1, {4'd15, shadow[RATE_CTRL][11:0]}, 0, value, write_wait);
-+        if (write_wait >= 0) begin
-+          queued = cycle - queued;
-+          config_behind_returns(1'b0, 16'd0, 1, value, read_wait);
-+        end
-+        if (write_wait >= 0 && read_wait >= 0) begin
-+          $display("INFO late: closed bank %0d: RATE_CTRL write acknowledged %0d cycles after it was sent (%0d after it was queued), read back 0x%04h after %0d cycles",
-+                   busy_bank, write_wait, queued, value, read_wait);
-+          if (value[15:12] != 4'd15)
-+            fail($sformatf("closed bank %0d: LATE_SLOTS reads %0d after a write of 15", busy_bank, value[15:12]));
++        // Records sent from here on may meet the opened bank
++        link_judged = 1'b0;
++        config_timed(1'b1, {4'd15, shadow[RATE_CTRL][11:0]}, write_lane, value, write_wait);
++        if (write_wait >= 0)
++          config_timed(1'b0, 16'd0, 1 - write_lane, value, read_wait);
++        if (read_wait >= 0 && value[15:12] != 4'd15)
++          fail($sformatf("closed bank %0d: LATE_SLOTS reads %0d after a write of 15", busy_bank, value[15:12]));
 +
-+          // Intake now wins the bank as in the base
-+          window_start = link;
-+          start = cycle;
-+          wait_cycles(CLOSED_AFTER);
-+          for (int l = 0; l < 2; l++)
-+            open_rate[l] = per_cycle(link.credits[l] - window_start.credits[l], cycle - start);
-+          $display("INFO late: closed bank %0d, LATE_SLOTS 15: %0.3f and %0.3f credits per cycle",
-+                   busy_bank, open_rate[0], open_rate[1]);
-+          if (open_rate[0] + open_rate[1] < CLOSED_MIN_RISE * (closed_rate[0] + closed_rate[1]))
-+            fail($sformatf("closed bank %0d: %0.3f credits per cycle after LATE_SLOTS went to 15, %0.3f at 0",
-+                           busy_bank, open_rate[0] + open_rate[1], closed_rate[0] + closed_rate[1]));
-+        end
++        window_start = link;
++        start = cycle;
++        wait_cycles(CLOSED_AFTER);
++        for (int l = 0; l < 2; l++)
++          open_rate[l] = per_cycle(link.credits[l] - window_start.credits[l], cycle - start);
 +
 +        return_traffic = 1'b0;
 +        return_bank = -1;
@@ -582,6 +655,32 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
 +        done = 1'b1;
 +      end
 +    join
++    return_pool.delete();
++
++    $display("INFO closed: case=%s bank=%0d slot_cycles=%0d gap0=%0d gap1=%0d wait0=%0d wait1=%0d config=%0d read=%0d rate0=%0.3f rate1=%0.3f wheel=%0.3f open0=%0.3f open1=%0.3f",
++             name, busy_bank, slot_cycles, link.longest_gap[0], link.longest_gap[1],
++             link.longest_wait[0], link.longest_wait[1], write_wait, read_wait,
++             closed_rate[0], closed_rate[1], hot_rate, open_rate[0], open_rate[1]);
++
++    // Bounds
++    for (int l = 0; l < 2; l++) begin
++      if (link.longest_gap[l] > CLOSED_MAX_GAP)
++        fail($sformatf("closed bank %0d: lane %0d had no credit for %0d cycles with records outstanding, expected %0d at most",
++                       busy_bank, l, link.longest_gap[l], CLOSED_MAX_GAP));
++      if (closed_rate[l] < CLOSED_MIN_RATE)
++        fail($sformatf("closed bank %0d: lane %0d returns %0.3f credits per cycle, expected %0.3f or more",
++                       busy_bank, l, closed_rate[l], CLOSED_MIN_RATE));
++    end
++    if (hot_rate < CLOSED_MIN_WHEEL)
++      fail($sformatf("closed bank %0d: %0.3f requests per cycle of its fast queues, expected %0.2f or more",
++                     busy_bank, hot_rate, CLOSED_MIN_WHEEL));
++    if (write_wait > CLOSED_MAX_CONFIG)
++      fail($sformatf("closed bank %0d: RATE_CTRL write on lane %0d behind returns answered after %0d cycles, expected %0d at most",
++                     busy_bank, write_lane, write_wait, CLOSED_MAX_CONFIG));
++    if (read_wait >= 0 && open_rate[0] + open_rate[1] < CLOSED_MIN_RISE * (closed_rate[0] + closed_rate[1]))
++      fail($sformatf("closed bank %0d: %0.3f credits per cycle after LATE_SLOTS went to 15, %0.3f at 0",
++                     busy_bank, open_rate[0] + open_rate[1], closed_rate[0] + closed_rate[1]));
++
 +    if (!link_stuck)
 +      mark_idle(hot);
 +    wait_cycles(200);
@@ -591,7 +690,7 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
    // Main
    // ==========================================================================
    initial begin
-@@ -3107,6 +3504,7 @@
+@@ -3107,6 +3583,7 @@
        "fullwheel": test_fullwheel();
        "fastqueue": test_fastqueue();
        "parking":   test_parking();
@@ -599,11 +698,11 @@ diff -ruN a/tb/ccu_tb.sv b/tb/ccu_tb.sv
        "external":  wait (external_done);
        default:    fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -3119,6 +3517,7 @@
+@@ -3119,6 +3596,7 @@
      case (test_name)
        "config", "fastqueue": limit = 160000.0;
        "parking":             limit = 120000.0;
-+      "late":                limit = 26000.0;
++      "late":                limit = 35000.0;
        "external":            limit = 400000.0;
        default:               limit = 60000.0;
      endcase
@@ -631,16 +730,17 @@ diff -ruN a/tb/ccu_tb_pkg.sv b/tb/ccu_tb_pkg.sv
 diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
 --- a/tests/ccu_internal_tb.sv
 +++ b/tests/ccu_internal_tb.sv
-@@ -8,6 +8,8 @@
+@@ -8,6 +8,9 @@
  //   one cycle after it is on these nets, a read in the same cycle)
  //   act_valid, act_queue, act_ready, rel_valid, rel_entry, rel_ready,
  //   ins_valid, ins_entry, ins_ready (wake inserts included)
-+// and the ports of u_bank_alloc: in_req, in_bank, in_grant, wh_req, wh_bank,
-+// wh_late, wh_older, wh_wake and wh_grant.
++// and the ports of u_bank_alloc: in_req, in_queue, in_bank, in_older,
++// in_grant, wh_req, wh_bank, wh_late, wh_older and wh_grant, with its nets
++// rst_n, late_mark, late_phase, in_hold, in_free, peek_hold and lane1_turn.
  // and, for the parity run only, the memory array mem of the state-bank model
  // under u_bank_array.g_bank[b].u_port.u_bank.u_macro.
  `timescale 1ns/1ps
-@@ -17,8 +19,10 @@
+@@ -17,8 +20,10 @@
  
    ccu_tb bench ();
  
@@ -653,45 +753,44 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
  
    // ==========================================================================
    // Sampling
-@@ -402,6 +406,132 @@
+@@ -402,6 +407,289 @@
      end
    endtask
  
 +  // ==========================================================================
-+  // Late wheel entries close their bank to intake
++  // Banks marked by late wheel entries
 +  // ==========================================================================
-+  // In every cycle the oldest asking entry of each wheel lane, if more than
-+  // LATE_SLOTS late, closes its bank, and no intake op may be granted on that
-+  // bank in the next cycle. No bank is closed in the first cycle after the
-+  // core reset and in every fourth cycle after it. LATE_SLOTS is taken
-+  // from the writes of RATE_CTRL at the return port. While a write is on its
-+  // way, and for a few cycles after its response, the larger of the old and
-+  // new values is used, since the block may already apply either.
++  // A bank is marked in a cycle when, in the cycle before, the oldest asking
++  // entry of a wheel lane was for it and more than LATE_SLOTS slots late. A
++  // marked bank takes no intake op in phases 1 to 3 and no wheel op in
++  // phases 0 and 1, with phase 0 the first cycle after the core reset.
++  // LATE_SLOTS is taken from the writes of RATE_CTRL at the return port.
++  // While a write is on its way, and for a few cycles after its response,
++  // either the old or the new value may apply.
++  localparam int OP_BOUND     = 11;
++  localparam int INTAKE_WRITE = 6;
++  localparam int WHEEL_WRITE  = 9;
++
 +  int         late_now = 15;
 +  int         late_before = 15;
 +  longint     late_changed;
 +  int         late_written [$];
 +
-+  int         closed_bank [LANES];
-+  bit [11:0]  closed_queue [LANES];
-+  int         closed_run [LANES];
-+  int         closings;
-+  int         closings_by_wake;
-+  int         intake_held;
-+  int         closed_run_worst;
-+  int         late_violations;
-+  int         late_phase;
-+  bit         late_reset_seen = 1'b1;
-+
-+  function automatic int late_limit();
-+    int limit;
-+    limit = late_now;
-+    if (cycle - late_changed <= 3 && late_before > limit)
-+      limit = late_before;
-+    foreach (late_written[i])
-+      if (late_written[i] > limit)
-+        limit = late_written[i];
-+    return limit;
++  function automatic void late_range(output int low, output int high);
++    low = late_now;
++    high = late_now;
++    if (cycle - late_changed <= 3) begin
++      if (late_before < low)
++        low = late_before;
++      if (late_before > high)
++        high = late_before;
++    end
++    foreach (late_written[i]) begin
++      if (late_written[i] < low)
++        low = late_written[i];
++      if (late_written[i] > high)
++        high = late_written[i];
++    end
 +  endfunction
 +
 +  task automatic track_late_slots();
@@ -713,114 +812,412 @@ diff -ruN a/tests/ccu_internal_tb.sv b/tests/ccu_internal_tb.sv
 +    end
 +  endtask
 +
-+  task automatic check_late_close();
-+    int limit;
++  // Rule state, cleared by the core reset
++  int         phase_model;
++  bit         reset_before = 1'b1;
++  bit         marks_known;
++  bit [15:0]  marks_must;
++  bit [15:0]  marks_may;
++  longint     marked_from [16];
++  bit [15:0]  booked [16];
++  bit         turns_known;
++  bit [15:0]  turns_next;
++  int         op_entry [INTAKE_LANES];
++  bit [11:0]  op_queue [INTAKE_LANES];
++  int         op_bank [INTAKE_LANES];
++  longint     op_since [INTAKE_LANES];
++  bit         op_judged [INTAKE_LANES];
++  bit         op_reported [INTAKE_LANES];
 +
-+    // Phase of this cycle from the end of the core reset
-+    late_phase = late_reset_seen ? 0 : (late_phase + 1) % 4;
-+    late_reset_seen = bench.dut.u_bank_alloc.rst_n !== 1'b1;
++  // Counts and worst figures
++  int         phase_errors;
++  int         mark_errors;
++  longint     marked_cycles;
++  int         closed_intake_grants;
++  int         closed_wheel_grants;
++  int         open_judged;
++  int         open_shut;
++  int         turn_judged;
++  int         turn_errors;
++  int         ops_judged;
++  int         ops_over;
++  int         op_worst;
++  int         closed_cycles;
++  int         closed_unmarked;
 +
-+    if (bench.dut.ready !== 1'b1) begin
-+      late_now = 15;
-+      late_before = 15;
-+      late_written.delete();
-+      for (int l = 0; l < LANES; l++) begin
-+        closed_bank[l] = -1;
-+        closed_run[l] = 0;
-+      end
++  function automatic void late_rule_reset();
++    late_now = 15;
++    late_before = 15;
++    late_written.delete();
++    marks_known = 1'b0;
++    turns_known = 1'b0;
++    for (int b = 0; b < 16; b++) begin
++      marked_from[b] = -1;
++      booked[b] = '0;
++    end
++    for (int l = 0; l < INTAKE_LANES; l++)
++      op_entry[l] = -1;
++  endfunction
++
++  task automatic check_late_rule();
++    bit [15:0] mark;
++    bit [15:0] turn;
++    bit [15:0] lane1_ready;
++    bit [15:0] lane0_took;
++    bit [15:0] lane1_took;
++    int phase;
++    int low;
++    int high;
++
++    phase_model = reset_before ? 0 : (phase_model + 1) % 4;
++    reset_before = bench.dut.u_bank_alloc.rst_n !== 1'b1;
++    if (reset_before) begin
++      late_rule_reset();
 +      return;
 +    end
++    phase = phase_model;
++    mark = bench.dut.u_bank_alloc.late_mark;
++    turn = bench.dut.u_bank_alloc.lane1_turn;
 +
-+    // Closings of the last cycle against the intake grants of this one
-+    for (int l = 0; l < LANES; l++) begin
-+      if (closed_bank[l] < 0)
-+        continue;
-+      for (int i = 0; i < INTAKE_LANES; i++)
-+        for (int e = 0; e < WINDOW; e++) begin
-+          if (bench.dut.u_bank_alloc.in_bank[i][e] != 4'(closed_bank[l]))
-+            continue;
-+          if (bench.dut.u_bank_alloc.in_grant[i][e] === 1'b1) begin
-+            late_violations++;
-+            report($sformatf("intake lane %0d granted bank %0d, which wheel lane %0d closed for queue %0d at LATE_SLOTS %0d",
-+                             i, closed_bank[l], l, closed_queue[l], late_limit()));
-+          end else if (bench.dut.u_bank_alloc.in_req[i][e] === 1'b1) begin
-+            intake_held++;
++    // Phase
++    if (bench.dut.u_bank_alloc.late_phase !== 2'(phase)) begin
++      phase_errors++;
++      report($sformatf("late_phase %0d, expected %0d counted from the core reset",
++                       bench.dut.u_bank_alloc.late_phase, phase));
++    end
++
++    // Marks against the oldest asking entries of the cycle before
++    if (marks_known && ((marks_must & ~mark) != '0 || (mark & ~marks_may) != '0)) begin
++      mark_errors++;
++      report($sformatf("banks marked %04h, expected at least %04h and at most %04h from the oldest asking wheel entries",
++                       mark, marks_must, marks_may));
++    end
++    for (int b = 0; b < 16; b++) begin
++      if (!mark[b])
++        marked_from[b] = -1;
++      else begin
++        marked_cycles++;
++        if (marked_from[b] < 0)
++          marked_from[b] = cycle;
++      end
++    end
++
++    // The closed-bank bounds of the testbench hold for a bank marked throughout
++    if (bench.link_judged && bench.return_pool.size() > 0) begin
++      closed_cycles++;
++      if (!mark[bench.return_bank])
++        closed_unmarked++;
++    end
++
++    // No intake grant on a marked bank in phases 1 to 3, no wheel grant in phases 0 and 1
++    for (int l = 0; l < INTAKE_LANES; l++)
++      for (int e = 0; e < WINDOW; e++)
++        if (bench.dut.u_bank_alloc.in_grant[l][e] === 1'b1 && mark[bench.dut.u_bank_alloc.in_bank[l][e]] && phase != 0) begin
++          closed_intake_grants++;
++          report($sformatf("intake lane %0d granted marked bank %0d in phase %0d",
++                           l, bench.dut.u_bank_alloc.in_bank[l][e], phase));
++        end
++    for (int l = 0; l < LANES; l++)
++      for (int e = 0; e < WINDOW; e++)
++        if (bench.dut.u_bank_alloc.wh_grant[l][e] === 1'b1 && mark[bench.dut.u_bank_alloc.wh_bank[l][e]] && phase < 2) begin
++          closed_wheel_grants++;
++          report($sformatf("wheel lane %0d granted marked bank %0d in phase %0d",
++                           l, bench.dut.u_bank_alloc.wh_bank[l][e], phase));
++        end
++
++    // A bank marked in each of the last 9 cycles is open to intake in phase
++    // 0 unless its sweep peeks. Earlier grants, as booked here, leave its
++    // read and write cycles free.
++    if (phase == 0)
++      for (int b = 0; b < 16; b++)
++        if (mark[b] && marked_from[b] >= 0 && marked_from[b] <= cycle - 8 &&
++            bench.dut.u_bank_alloc.peek_hold[b] !== 1'b1) begin
++          open_judged++;
++          if (bench.dut.u_bank_alloc.in_free[b] !== 1'b1 || booked[(cycle + 1) % 16][b] || booked[(cycle + INTAKE_WRITE) % 16][b]) begin
++            open_shut++;
++            report($sformatf("bank %0d, marked since cycle %0d, shut to intake in phase 0: in_free %b, writes booked %b in 1 and %b in 6 cycles",
++                             b, marked_from[b], bench.dut.u_bank_alloc.in_free[b],
++                             booked[(cycle + 1) % 16][b], booked[(cycle + INTAKE_WRITE) % 16][b]));
 +          end
 +        end
-+    end
 +
-+    // Closings of this cycle
-+    limit = late_limit();
-+    for (int l = 0; l < LANES; l++) begin
-+      logic [WINDOW-1:0] asking;
++    // Turns of lane 1 against the cycle before: set when lane 0 takes a bank
++    // for which lane 1 holds an eligible op, kept until lane 1 takes it or
++    // holds no ready op for it
++    if (turns_known && turn !== turns_next) begin
++      turn_errors++;
++      report($sformatf("turns of lane 1 %04h, expected %04h", turn, turns_next));
++    end
++    lane1_ready = '0;
++    lane0_took = '0;
++    lane1_took = '0;
++    for (int e = 0; e < WINDOW; e++) begin
++      bit [3:0] bank0;
++      bit [3:0] bank1;
++      bank0 = bench.dut.u_bank_alloc.in_bank[0][e];
++      bank1 = bench.dut.u_bank_alloc.in_bank[1][e];
++      if (bench.dut.u_bank_alloc.in_req[1][e] === 1'b1 && bench.dut.u_bank_alloc.in_hold[1][e] !== 1'b1)
++        lane1_ready[bank1] = 1'b1;
++      if (bench.dut.u_bank_alloc.in_grant[0][e] === 1'b1)
++        lane0_took[bank0] = 1'b1;
++      if (bench.dut.u_bank_alloc.in_grant[1][e] === 1'b1)
++        lane1_took[bank1] = 1'b1;
++    end
++    for (int b = 0; b < 16; b++)
++      if (turn[b] && lane1_ready[b] && !lane1_took[b])
++        turn_judged++;
++    turns_next = (turn & lane1_ready & ~lane1_took) |
++                 (lane0_took & lane1_ready & bench.dut.u_bank_alloc.in_free);
++    turns_known = 1'b1;
++
++    // The oldest ready op of each intake lane, for a bank marked from 8
++    // cycles before it became so, is granted within OP_BOUND cycles
++    for (int l = 0; l < INTAKE_LANES; l++) begin
++      logic [WINDOW-1:0] ready;
 +      int oldest;
 +      for (int e = 0; e < WINDOW; e++)
-+        asking[e] = bench.dut.u_bank_alloc.wh_req[l][e] === 1'b1;
++        ready[e] = bench.dut.u_bank_alloc.in_req[l][e] === 1'b1 && bench.dut.u_bank_alloc.in_hold[l][e] !== 1'b1;
 +      oldest = -1;
 +      for (int e = 0; e < WINDOW; e++)
-+        if (asking[e] && (asking & bench.dut.u_bank_alloc.wh_older[l][e]) == '0)
++        if (ready[e] && (ready & bench.dut.u_bank_alloc.in_older[l][e]) == '0)
 +          oldest = e;
-+      if (oldest >= 0 && int'(bench.dut.u_bank_alloc.wh_late[l][oldest]) <= limit)
-+        oldest = -1;
-+      if (late_phase == 3)
-+        oldest = -1;
-+      if (oldest < 0) begin
-+        closed_bank[l] = -1;
-+        closed_run[l] = 0;
-+        continue;
++      if (oldest != op_entry[l] || (oldest >= 0 && bench.dut.u_bank_alloc.in_queue[l][oldest] != op_queue[l])) begin
++        op_entry[l] = oldest;
++        if (oldest >= 0) begin
++          op_queue[l] = bench.dut.u_bank_alloc.in_queue[l][oldest];
++          op_bank[l] = bench.dut.u_bank_alloc.in_bank[l][oldest];
++          op_since[l] = cycle;
++          op_judged[l] = marked_from[op_bank[l]] >= 0 && marked_from[op_bank[l]] <= cycle - 8;
++          op_reported[l] = 1'b0;
++        end
 +      end
-+      if (closed_run[l] > 0 && closed_queue[l] == bench.dut.u_bank_alloc.wh_queue[l][oldest])
-+        closed_run[l]++;
-+      else
-+        closed_run[l] = 1;
-+      if (closed_run[l] > closed_run_worst)
-+        closed_run_worst = closed_run[l];
-+      closed_bank[l] = bench.dut.u_bank_alloc.wh_bank[l][oldest];
-+      closed_queue[l] = bench.dut.u_bank_alloc.wh_queue[l][oldest];
-+      closings++;
-+      if (bench.dut.u_bank_alloc.wh_wake[l][oldest] === 1'b1)
-+        closings_by_wake++;
++      if (op_entry[l] < 0)
++        continue;
++      if (!mark[op_bank[l]])
++        op_judged[l] = 1'b0;
++      if (bench.dut.u_bank_alloc.in_grant[l][op_entry[l]] === 1'b1) begin
++        if (op_judged[l]) begin
++          ops_judged++;
++          if (cycle - op_since[l] > op_worst)
++            op_worst = cycle - op_since[l];
++        end
++        op_entry[l] = -1;
++      end else if (op_judged[l] && !op_reported[l] && cycle - op_since[l] >= OP_BOUND) begin
++        ops_over++;
++        op_reported[l] = 1'b1;
++        report($sformatf("intake lane %0d: op of queue %0d, oldest ready op of its lane since cycle %0d, not granted marked bank %0d within %0d cycles",
++                         l, op_queue[l], op_since[l], op_bank[l], OP_BOUND));
++      end
 +    end
++
++    // Marks expected in the next cycle
++    late_range(low, high);
++    marks_must = '0;
++    marks_may = '0;
++    for (int l = 0; l < LANES; l++) begin
++      logic [WINDOW-1:0] asking;
++      for (int e = 0; e < WINDOW; e++)
++        asking[e] = bench.dut.u_bank_alloc.wh_req[l][e] === 1'b1;
++      for (int e = 0; e < WINDOW; e++)
++        if (asking[e] && (asking & bench.dut.u_bank_alloc.wh_older[l][e]) == '0) begin
++          if (int'(bench.dut.u_bank_alloc.wh_late[l][e]) > high)
++            marks_must[bench.dut.u_bank_alloc.wh_bank[l][e]] = 1'b1;
++          if (int'(bench.dut.u_bank_alloc.wh_late[l][e]) > low)
++            marks_may[bench.dut.u_bank_alloc.wh_bank[l][e]] = 1'b1;
++        end
++    end
++    marks_known = 1'b1;
++
++    // Bank writes of this cycle's grants
++    booked[cycle % 16] = '0;
++    for (int l = 0; l < INTAKE_LANES; l++)
++      for (int e = 0; e < WINDOW; e++)
++        if (bench.dut.u_bank_alloc.in_grant[l][e] === 1'b1)
++          booked[(cycle + INTAKE_WRITE) % 16][bench.dut.u_bank_alloc.in_bank[l][e]] = 1'b1;
++    for (int l = 0; l < LANES; l++)
++      for (int e = 0; e < WINDOW; e++)
++        if (bench.dut.u_bank_alloc.wh_grant[l][e] === 1'b1)
++          booked[(cycle + WHEEL_WRITE) % 16][bench.dut.u_bank_alloc.wh_bank[l][e]] = 1'b1;
 +  endtask
 +
    // Sampled just after the bench has driven its inputs for the coming edge
    always @(negedge clk) begin
      #0.05;
-@@ -411,6 +541,8 @@
+@@ -411,6 +699,8 @@
      check_returns();
      check_releases();
      check_wheel();
-+    check_late_close();
++    check_late_rule();
 +    track_late_slots();
      if (cycle % 512 == 0)
        check_held();
    end
-@@ -619,6 +751,15 @@
+@@ -619,6 +909,19 @@
      end
    end
  
 +  // A run of the late test must exercise the rule
 +  always @(bench.ending) begin
-+    $display("INFO internal: %0d bank closings by late wheel entries (%0d by wakes), %0d intake requests held by them, longest closing %0d cycles, %0d intake grants into a closed bank",
-+             closings, closings_by_wake, intake_held, closed_run_worst, late_violations);
-+    if (bench.test_name == "late" && (closings < 100 || intake_held < 100))
-+      report($sformatf("late test closed a bank %0d times and held %0d intake requests, expected 100 or more of each",
-+                       closings, intake_held));
++    $display("INFO internal late: marked=%0d closed_intake=%0d closed_wheel=%0d open_judged=%0d open_shut=%0d turn_judged=%0d turn_errors=%0d ops_judged=%0d op_worst=%0d ops_over=%0d mark_errors=%0d phase_errors=%0d closed_cycles=%0d closed_unmarked=%0d",
++             marked_cycles, closed_intake_grants, closed_wheel_grants, open_judged, open_shut,
++             turn_judged, turn_errors, ops_judged, op_worst, ops_over, mark_errors, phase_errors,
++             closed_cycles, closed_unmarked);
++    if (bench.test_name == "late" && (marked_cycles < 100 || open_judged < 100 || ops_judged < 100))
++      report($sformatf("late test marked banks in %0d cycles, judged %0d open cycles and %0d ops, expected 100 or more of each",
++                       marked_cycles, open_judged, ops_judged));
++    if (closed_unmarked > 0)
++      report($sformatf("closed-bank bounds judged in %0d cycles in which their bank was not marked", closed_unmarked));
 +  end
 +
    always @(bench.ending)
      $display("INFO internal: %0d returns judged, worst %0d cycles; %0d releases judged, worst %0d cycles; %0d bank conflicts; %0d wheel moves; %0d parks, %0d wakes, %0d after the target",
               return_judged, return_worst, release_judged, release_worst, bank_conflicts, wheel_moves, parks, wakes, wakes_late);
+diff -ruN a/tests/late_sweep_report.py b/tests/late_sweep_report.py
+--- a/tests/late_sweep_report.py
++++ b/tests/late_sweep_report.py
+@@ -0,0 +1,88 @@
++#!/usr/bin/env python3
++# ============================================================================
++# late_sweep_report.py : results and worst figures of a late-test sweep
++# ============================================================================
++import os
++import re
++import sys
++
++out, top = sys.argv[1], sys.argv[2]
++seeds = sorted(int(name[5:-3]) for name in os.listdir(out) if re.fullmatch(r"seed_\d+\.rc", name))
++if len(seeds) < 32:
++    print(f"late sweep: {len(seeds)} seeds run, 32 expected")
++    sys.exit(1)
++cases = ["a", "b"]
++failed = 0
++missing = 0
++worst = {}
++
++
++def note(bound, value, seed, where, lowest=False):
++    old = worst.get(bound)
++    if old is None or (value < old[0] if lowest else value > old[0]):
++        worst[bound] = [value, seed, where, {seed}]
++    elif value == old[0]:
++        old[3].add(seed)
++
++
++for seed in seeds:
++    try:
++        log = open(f"{out}/seed_{seed}.log", errors="replace").read()
++        rc = open(f"{out}/seed_{seed}.rc").read().strip()
++    except OSError:
++        log, rc = "", "missing"
++    problems = []
++    if rc == "124":
++        problems.append("timed out")
++    elif rc != "0":
++        problems.append(f"exit status {rc}")
++    if not re.search(r"^BENCH PASS", log, re.M) or re.search(r"BENCH FAIL", log):
++        problems.append("no BENCH PASS")
++
++    figures = {}
++    for case in cases:
++        line = re.search(rf"^INFO closed: case={case} (.*)$", log, re.M)
++        if line:
++            figures[case] = dict(pair.split("=") for pair in line.group(1).split())
++        else:
++            problems.append(f"no figures of case {case}")
++    rule = re.search(r"^INFO internal late: (.*)$", log, re.M)
++    if top == "ccu_internal_tb" and not rule:
++        problems.append("no figures of the internal bench")
++
++    for case, f in figures.items():
++        for lane in "01":
++            note("CLOSED_MAX_GAP", int(f["gap" + lane]), seed, f"case {case} lane {lane}")
++            note("CLOSED_MAX_WAIT", int(f["wait" + lane]), seed, f"case {case} lane {lane}")
++            note("CLOSED_MIN_RATE", float(f["rate" + lane]), seed, f"case {case} lane {lane}", lowest=True)
++        note("CLOSED_MAX_CONFIG", int(f["config"]), seed, f"case {case}")
++        note("CLOSED_MIN_WHEEL", float(f["wheel"]), seed, f"case {case}", lowest=True)
++    if rule:
++        r = dict(pair.split("=") for pair in rule.group(1).split())
++        note("OP_BOUND", int(r["op_worst"]), seed, f"{r['ops_judged']} ops judged")
++
++    for bank, late_slots, deferred in re.findall(r"^INFO late: bank (\d+), LATE_SLOTS (\d+), CNT_DEFER (\d+),", log, re.M):
++        if late_slots != "15":
++            note(f"CNT_DEFER_BANK_{bank}", int(deferred), seed, f"LATE_SLOTS {late_slots}")
++
++    errors = re.findall(r"^ERROR.*$", log, re.M)
++    if problems or errors:
++        failed += 1
++        print(f"seed {seed:2d}  FAIL  {', '.join(problems)}")
++        for e in errors[:5]:
++            print(f"          {e[:220]}")
++    else:
++        print(f"seed {seed:2d}  pass")
++
++print()
++for bound in ["CLOSED_MAX_GAP", "CLOSED_MAX_WAIT", "CLOSED_MAX_CONFIG", "CLOSED_MIN_RATE",
++              "CLOSED_MIN_WHEEL", "OP_BOUND", "CNT_DEFER_BANK_9", "CNT_DEFER_BANK_6"]:
++    if bound in worst:
++        value, seed, where, at = worst[bound]
++        print(f"{bound:18s}  worst {value:<8}  seed {seed:2d}  {where:22s}  {len(at)} seeds at this figure")
++    elif bound != "OP_BOUND" or top == "ccu_internal_tb":
++        print(f"{bound:18s}  no figure")
++        missing += 1
++
++print(f"late sweep: {len(seeds) - failed} of {len(seeds)} seeds passed")
++sys.exit(1 if failed or missing else 0)
 diff -ruN a/tests/run_internal.sh b/tests/run_internal.sh
 --- a/tests/run_internal.sh
 +++ b/tests/run_internal.sh
-@@ -33,6 +33,9 @@
+@@ -33,6 +33,8 @@
    "+test=fullwheel"
    "+test=parking +seed=19"
    "+test=parking +seed=21"
++  "+test=late +seed=23"
 +  "+test=late +seed=23 +late_slots=0"
-+  "+test=late +seed=23 +closed_bank"
-+  "+test=late +seed=6 +closed_bank +closed_slot_cycles=1"
  )
  
  # A run listed in signoff/pending under internal/NAME is a known miss: it is
+diff -ruN a/tests/run_late_sweep.sh b/tests/run_late_sweep.sh
+--- a/tests/run_late_sweep.sh
++++ b/tests/run_late_sweep.sh
+@@ -0,0 +1,41 @@
++#!/bin/bash
++# ============================================================================
++# run_late_sweep.sh : late test over 32 seeds, with worst figures
++# ============================================================================
++set -u
++list=${1:+$(realpath "$1")}
++cd "$(dirname "$0")/.."
++
++out=build/late_sweep
++mkdir -p "$out"
++rm -f "$out"/seed_*.log "$out"/seed_*.rc
++
++# An optional file list, one path a line from the top of the tree, replaces
++# the RTL and the memory models (a netlist with its cell models). The
++# internal bench probes nets of the RTL, so a netlist runs in the testbench
++# alone, without the per-op figure.
++if [ -n "$list" ]; then
++  design=$(grep -v '^[[:space:]]*\(#\|$\)' "$list" | tr '\n' ' ')
++  top=ccu_tb
++  bench="tb/ccu_tb_pkg.sv tb/ccu_tb.sv"
++else
++  design="$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
++          sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v"
++  top=ccu_internal_tb
++  bench="tb/ccu_tb_pkg.sv tb/ccu_tb.sv tests/ccu_internal_tb.sv"
++fi
++
++# Build
++if ! verilator --binary --timing -Wno-fatal -j 4 --top-module $top \
++       -Mdir "$out/obj" -o late_sweep $design $bench > "$out/build.log" 2>&1; then
++  tail -20 "$out/build.log"
++  echo "late sweep: build failed"
++  exit 1
++fi
++
++# Seeds, four at a time
++seq 1 32 | xargs -P 4 -I {} sh -c \
++  "timeout 300 $out/obj/late_sweep +test=late +seed={} +period_ns=1.17647 > $out/seed_{}.log 2>&1; echo \$? > $out/seed_{}.rc"
++
++# Results and worst figures
++python3 tests/late_sweep_report.py "$out" $top
