@@ -252,7 +252,7 @@ eco-bench: eco-src
 early-ci: $(FIRST_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_1_scan.def --out build/signoff/early
 
-ci: test mutants coverage eco-bench ci-flow early-ci check-targets-negative route-gate-negative
+ci: test mutants coverage eco-bench eco-late-starve ci-flow early-ci check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
 # Scan shift on the final netlist
@@ -308,7 +308,7 @@ ECO_GDS      = $(ECO_DIR)/6_final.gds
 ECO_REPORTS  = $(ECO_DIR)/reports
 
 .PHONY: eco eco-src eco-checks eco-check-final eco-check-grid check-grid-negative eco-scan-shift eco-four-state \
-        eco-internal eco-views eco-late-sweep eco-late-sweep-netlists late-sweep-negative
+        eco-internal eco-views eco-late-sweep eco-late-sweep-netlists late-sweep-negative eco-late-starve
 
 eco-src: $(ECO_STAMP)
 
@@ -353,8 +353,8 @@ eco: $(ECO_GDS) $(ECO_NETLIST)
 	test $$failed = 0
 
 # The project's own checks on the second stepping
-eco-checks: eco-check-final eco-check-grid eco-four-state eco-internal eco-late-sweep eco-late-sweep-netlists \
-            eco-scan-shift check-grid-negative late-sweep-negative
+eco-checks: eco-check-final eco-check-grid eco-four-state eco-internal eco-late-starve eco-late-sweep \
+            eco-late-sweep-netlists eco-scan-shift check-grid-negative late-sweep-negative
 
 eco-check-final: $(ECO_FINAL)
 	python3 flow/check_targets.py $(ECO_DIR)/6_final.def --lef $(CELL_LEFS)
@@ -404,6 +404,14 @@ eco-late-sweep-netlists: $(ECO_FINAL) $(ECO_NETLIST)
 	  python3 $(ECO_SRC)/tests/late_sweep_report.py $$out ccu_tb || status=1; \
 	done; \
 	test $$status = 0
+
+# The allocator alone, with late and timely wheel ops to one bank
+eco-late-starve: $(ECO_STAMP)
+	mkdir -p $(ECO_DIR)/late_starve
+	$(SIM_RUN) $(ECO_RTL) $(ECO_SRC)/tests/late_starve_tb.sv --top late_starve_tb \
+	  > $(ECO_DIR)/late_starve/run.log 2>&1 || (tail -20 $(ECO_DIR)/late_starve/run.log; exit 1)
+	grep 'INFO starve: longest\|STARVE' $(ECO_DIR)/late_starve/run.log
+	grep -q '^STARVE PASS' $(ECO_DIR)/late_starve/run.log
 
 # The report of a sweep with one seed's figures removed must fail on it.
 late-sweep-negative: eco-late-sweep

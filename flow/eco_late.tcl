@@ -316,14 +316,21 @@ for {set lane 0} {$lane < 2} {incr lane} {
   }
 }
 
-# Mark of each bank for the next cycle
+# Mark of each bank for the next cycle. A mark is held through phases 3, 0
+# and 1, so it is dropped after phase 1, the one cycle in which both flags
+# are set and both flag outputs are low, and in reset.
+foreach half {0 1} {
+  set drop($half) [gate $unit OAI21x1 [list A1 $intake_open($half) A2 $wheel_open($half) B $reset]]
+}
 for {set bank 0} {$bank < 16} {incr bank} {
+  set half [expr {($bank_half_mask >> $bank) & 1}]
   set flop [register [format {u_bank_alloc/late_mark\[%d\]$_SDFF_PP0_} $bank] "" $alloc_anchor]
+  set mark_n($bank) [[$flop findITerm QN] getNet]
+  set held [gate $unit NOR2x1 [list A $mark_n($bank) B $drop($half)]]
   set low  [expr {$bank & 3}]
   set high [expr {$bank >> 2}]
-  attach $flop D [gate $unit AO22x1 [list A1 $low_half(0,$low) A2 $high_half(0,$high) \
-                                          B1 $low_half(1,$low) B2 $high_half(1,$high)] Y SL]
-  set mark_n($bank) [[$flop findITerm QN] getNet]
+  attach $flop D [gate $unit AO221x1 [list A1 $low_half(0,$low) A2 $high_half(0,$high) \
+                                           B1 $low_half(1,$low) B2 $high_half(1,$high) C $held] Y SL]
   lappend alloc_flops $flop
 }
 
