@@ -814,7 +814,7 @@ PEEK             = "peek"
 
 
 def late_mark(late: int, late_slots: int) -> bool:
-    """Whether a lane's oldest asking entry marks its bank for the next cycle."""
+    """Whether a lane's oldest asking entry marks its bank from the next cycle."""
     return min(late, MAX_LATENESS) > late_slots
 
 
@@ -830,8 +830,12 @@ class MarkedBank(NamedTuple):
     it.
 
     Cycles are numbered in phases 0 to 3 from phase 0 in the first cycle after
-    the core reset. A marked bank takes intake operations in phase 0 only and
-    wheel operations in phases 2 and 3 only. An unmarked bank follows the base
+    the core reset. A cycle's pick is set when the oldest asking entry of some
+    wheel lane is for the bank and more than LATE_SLOTS late. The bank is
+    marked from the cycle after a pick up to the next cycle of phase 2, so a
+    mark set in a group of cycles in phases 2, 3, 0 and 1 lasts to the end of
+    the group. A marked bank takes intake operations in phase 0 only and wheel
+    operations in phases 2 and 3 only. An unmarked bank follows the base
     rules.
 
     Lane 0 takes the bank unless it is lane 1's turn. The turn starts after a
@@ -841,30 +845,34 @@ class MarkedBank(NamedTuple):
     the bank is closed. A wheel operation takes the bank when no intake
     operation does, except in a turn while lane 0 holds an eligible operation.
 
-    ``step`` takes the mark of the cycle, whether each intake lane holds a
+    ``step`` takes the pick of the cycle, whether each intake lane holds a
     ready operation for the bank, whether a wheel operation asks for it and
     whether the sweep wants to peek. It returns the next state and the grant
-    (LANE0, LANE1, WHEEL or None). ``port[k]`` is the use of the bank k
-    cycles from now. The state is immutable and hashable, so that tests can
-    enumerate it.
+    (LANE0, LANE1, WHEEL or None). ``mark`` is the mark of the current cycle
+    and ``port[k]`` the use of the bank k cycles from now. The state is
+    immutable and hashable, so that tests can enumerate it.
     """
 
     phase: int = 0
     port: tuple = (None,) * (WHEEL_WRITE + 1)
     run: int = 0
     turn: bool = False
+    mark: bool = False
 
-    def intake_open(self, mark: bool) -> bool:
-        if mark and self.phase != 0:
+    def intake_open(self) -> bool:
+        if self.mark and self.phase != 0:
             return False
         return self.port[1] is None and self.port[INTAKE_WRITE] is None
 
-    def wheel_open(self, mark: bool) -> bool:
-        if mark and self.phase < 2:
+    def wheel_open(self) -> bool:
+        if self.mark and self.phase < 2:
             return False
         return self.port[1] is None and self.port[WHEEL_WRITE] is None
 
-    def step(self, mark: bool, ready0: bool, ready1: bool, wheel_asks: bool,
+    def next_mark(self, pick: bool) -> bool:
+        return pick or (self.mark and self.phase != 1)
+
+    def step(self, pick: bool, ready0: bool, ready1: bool, wheel_asks: bool,
              sweep_wants: bool) -> tuple["MarkedBank", Optional[str]]:
         port = list(self.port)
 
@@ -878,14 +886,14 @@ class MarkedBank(NamedTuple):
             port[PEEK_AHEAD] = PEEK
 
         # intake picks, then the wheel
-        intake = self.intake_open(mark)
+        intake = self.intake_open()
         kept = self.turn and intake and ready0
         grant = None
         if intake and ready0 and not self.turn:
             grant = LANE0
         elif intake and ready1:
             grant = LANE1
-        elif wheel_asks and self.wheel_open(mark) and not kept:
+        elif wheel_asks and self.wheel_open() and not kept:
             grant = WHEEL
         next_turn = (self.turn or (grant == LANE0 and ready1)) and grant != LANE1 and ready1
 
@@ -896,5 +904,6 @@ class MarkedBank(NamedTuple):
             port[1] = READ
             port[write] = WRITE
 
-        bank = MarkedBank((self.phase + 1) % PHASES, tuple(port[1:]) + (None,), run, next_turn)
+        bank = self._replace(phase=(self.phase + 1) % PHASES, port=tuple(port[1:]) + (None,),
+                             run=run, turn=next_turn, mark=self.next_mark(pick))
         return bank, grant

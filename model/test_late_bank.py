@@ -2,6 +2,7 @@
 # test_late_bank.py : bank port of the second stepping
 # ============================================================================
 import itertools
+from array import array
 
 import pytest
 
@@ -13,16 +14,28 @@ from ccu_model import (
 # ----------------------------------------------------------------------------
 # Inputs and figures
 # ----------------------------------------------------------------------------
-# A cycle's inputs are (mark, lane 0 ready, lane 1 ready, wheel asks, sweep
+# A cycle's inputs are (pick, lane 0 ready, lane 1 ready, wheel asks, sweep
 # wants). The sweep stays free in the saturated case, so the search covers
 # every peek that the busy-run rule allows.
 INPUTS    = list(itertools.product((False, True), repeat=5))
-MARKED    = [inputs for inputs in INPUTS if inputs[0]]
-UNMARKED  = [inputs for inputs in INPUTS if not inputs[0]]
+PICKED    = [inputs for inputs in INPUTS if inputs[0]]
+UNPICKED  = [inputs for inputs in INPUTS if not inputs[0]]
 WANTING   = [inputs for inputs in INPUTS if inputs[4]]
 SATURATED = [(True, True, True, True, wants) for wants in (False, True)]
 LANES     = (LANE0, LANE1)
+GRANTS    = (None, LANE0, LANE1, WHEEL)
 
+# Any mix of picks under a wheel that always asks, with the sweep free
+MIXED          = [inputs for inputs in INPUTS if inputs[1] and inputs[2] and inputs[3]]
+MIXED_ONE_LANE = [[inputs for inputs in INPUTS if inputs[1 + lane] and not inputs[2 - lane] and inputs[3]]
+                  for lane in range(len(LANES))]
+
+# Everything free but the readiness of the lane under test
+LANE_READY = [[inputs for inputs in INPUTS if inputs[1 + lane]] for lane in range(len(LANES))]
+LANE_ALONE = [[inputs for inputs in INPUTS if inputs[1 + lane] and not inputs[2 - lane]]
+              for lane in range(len(LANES))]
+
+# bank marked in every cycle
 OP_WAIT       = 11
 LANE_GAP      = 12
 EIGHTH_GRANT  = 83
@@ -30,6 +43,29 @@ SEVENTH_GRANT = 71
 PEEK_SPACING  = 18
 SWEEP_GAP     = 26
 SEARCH_LIMIT  = 300
+
+# any mix of picks, by lane (lane 0, lane 1)
+MIXED_OP_WAIT          = (24, 31)
+MIXED_ONE_LANE_OP_WAIT = (24, 24)
+MIXED_LANE_GAP         = (25, 24)
+MIXED_SEVENTH_GRANT    = (168, 175)
+MIXED_EIGHTH_GRANT     = (192, 199)
+
+# Wheel traffic that shuts intake out of a bank with one-cycle marks, as
+# offsets in a repeating pattern whose offset 0 falls in a cycle of phase 3
+PATTERN_LENGTH = 16
+LATE_OFFSETS   = (6, 7, 10, 11)
+TIMELY_OFFSETS = (1, 13, 14)
+PATTERN_SHIFT  = 1
+
+
+class OneCycleBank(MarkedBank):
+    """Bank port under the earlier rule, in which a mark lasts one cycle."""
+
+    __slots__ = ()
+
+    def next_mark(self, pick: bool) -> bool:
+        return pick
 
 
 # ----------------------------------------------------------------------------
@@ -127,22 +163,145 @@ def has_cycle_above(banks, inputs, weight):
     return True
 
 
-@pytest.fixture(scope="module")
-def reachable():
-    return closure([MarkedBank()], INPUTS)
+# ----------------------------------------------------------------------------
+# Search over numbered states
+# ----------------------------------------------------------------------------
+class Graph:
+    """Every state reachable from one start, with its successor under each input."""
+
+    def __init__(self, start):
+        self.banks = [start]
+        index = {start: 0}
+        self.following = [array("i") for _ in INPUTS]
+        self.grant = [array("b") for _ in INPUTS]
+        number = 0
+        while number < len(self.banks):
+            bank = self.banks[number]
+            for input_number, cycle in enumerate(INPUTS):
+                following, grant = bank.step(*cycle)
+                if following not in index:
+                    index[following] = len(self.banks)
+                    self.banks.append(following)
+                self.following[input_number].append(index[following])
+                self.grant[input_number].append(GRANTS.index(grant))
+            number += 1
+
+    def transitions(self, inputs):
+        for cycle in inputs:
+            choice = INPUTS.index(cycle)
+            for number, bank in enumerate(self.banks):
+                following = self.banks[self.following[choice][number]]
+                yield bank, cycle, following, GRANTS[self.grant[choice][number]]
+
+
+def waits_or_loop(graph, inputs, lane):
+    # Worst number of cycles before the lane's next grant from each state,
+    # by depth-first search. A path back onto the search stack is a loop
+    # without that grant, returned as its (bank, inputs) steps instead.
+    code = GRANTS.index(LANES[lane])
+    numbers = [INPUTS.index(cycle) for cycle in inputs]
+    count = len(graph.banks)
+    waits = [0] * count
+    state = bytearray(count)
+    for root in range(count):
+        if state[root]:
+            continue
+        state[root] = 1
+        stack = [[root, 0]]
+        while stack:
+            top = stack[-1]
+            number, position = top
+            if position < len(numbers):
+                top[1] += 1
+                choice = numbers[position]
+                if graph.grant[choice][number] == code:
+                    continue
+                following = graph.following[choice][number]
+                if state[following] == 1:
+                    path = [entry[0] for entry in stack]
+                    start = path.index(following)
+                    return None, [(graph.banks[entry[0]], INPUTS[numbers[entry[1] - 1]])
+                                  for entry in stack[start:]]
+                if state[following] == 0:
+                    state[following] = 1
+                    stack.append([following, 0])
+                continue
+            worst = 0
+            for choice in numbers:
+                if graph.grant[choice][number] != code:
+                    worst = max(worst, 1 + waits[graph.following[choice][number]])
+            waits[number] = worst
+            state[number] = 2
+            stack.pop()
+    return waits, None
+
+
+def lane_gap(graph, inputs, lane, waits):
+    code = GRANTS.index(LANES[lane])
+    numbers = [INPUTS.index(cycle) for cycle in inputs]
+    return max(1 + waits[graph.following[choice][number]]
+               for choice in numbers for number in range(len(graph.banks))
+               if graph.grant[choice][number] == code)
+
+
+def grant_cycles(graph, inputs, lane, waits, count):
+    # Worst cycle of the lane's k-th grant from each state, k = 1 .. count.
+    # The wait falls along every edge without the grant, so states taken in
+    # order of wait come after their successors.
+    code = GRANTS.index(LANES[lane])
+    numbers = [INPUTS.index(cycle) for cycle in inputs]
+    order = sorted(range(len(graph.banks)), key=waits.__getitem__)
+    cycles = [None, waits]
+    for _ in range(2, count + 1):
+        previous = cycles[-1]
+        current = [0] * len(graph.banks)
+        for number in order:
+            for choice in numbers:
+                following = graph.following[choice][number]
+                grown = previous if graph.grant[choice][number] == code else current
+                current[number] = max(current[number], 1 + grown[following])
+        cycles.append(current)
+    return cycles
+
+
+def pattern_inputs(cycle_number, ready):
+    offset = (cycle_number + PATTERN_SHIFT) % PATTERN_LENGTH
+    late = offset in LATE_OFFSETS
+    return (late, ready[0], ready[1], late or offset in TIMELY_OFFSETS, False)
 
 
 @pytest.fixture(scope="module")
-def settled(reachable):
-    # every state of a bank marked in each of its last 8 cycles
-    banks = reachable
-    for _ in range(8):
-        banks = {bank.step(*cycle)[0] for bank in banks for cycle in MARKED}
-    return banks
+def graph():
+    return Graph(MarkedBank())
+
+
+@pytest.fixture(scope="module")
+def one_cycle_graph():
+    return Graph(OneCycleBank())
+
+
+@pytest.fixture(scope="module")
+def settled(graph):
+    # every state of a bank marked in this cycle and each of its last 8
+    numbers = range(len(graph.banks))
+    choices = [INPUTS.index(cycle) for cycle in PICKED]
+    for _ in range(9):
+        numbers = {graph.following[choice][number] for number in numbers for choice in choices}
+    return {graph.banks[number] for number in numbers}
+
+
+@pytest.fixture(scope="module")
+def mixed_waits(graph):
+    found = []
+    for lane in range(len(LANES)):
+        waits, loop = waits_or_loop(graph, MIXED, lane)
+        assert loop is None, loop
+        found.append(waits)
+    return found
 
 
 # ----------------------------------------------------------------------------
-# Phases
+# Phases and marks
 # ----------------------------------------------------------------------------
 def test_phase_counts_from_reset():
     bank = MarkedBank()
@@ -151,10 +310,23 @@ def test_phase_counts_from_reset():
         bank, _ = bank.step(False, False, False, False, False)
 
 
-def test_marked_bank_separates_intake_and_wheel(reachable):
+@pytest.mark.parametrize("phase", range(PHASES))
+def test_mark_lasts_to_next_phase_2(phase):
+    bank = MarkedBank()
+    marks = []
+    for cycle_number in range(12):
+        marks.append(bank.mark)
+        bank, _ = bank.step(cycle_number == phase, False, False, False, False)
+    last = next(number for number in range(phase + 1, 12) if number % PHASES == 1)
+    assert marks == [phase < cycle_number <= last for cycle_number in range(12)]
+
+
+def test_marked_bank_separates_intake_and_wheel(graph):
     intake_cycles = set()
     wheel_cycles = set()
-    for bank, _, _, grant in transitions(reachable, MARKED):
+    for bank, _, _, grant in graph.transitions(INPUTS):
+        if not bank.mark:
+            continue
         if grant in LANES:
             assert bank.phase == 0
             intake_cycles |= {(bank.phase + 1) % PHASES, (bank.phase + INTAKE_WRITE) % PHASES}
@@ -167,13 +339,14 @@ def test_marked_bank_separates_intake_and_wheel(reachable):
 
 def test_phase0_of_settled_bank_takes_intake_unless_peek(settled):
     assert {bank.phase for bank in settled} == set(range(PHASES))
+    assert all(bank.mark for bank in settled)
     held = 0
-    for bank, cycle, _, grant in transitions(settled, MARKED):
+    for bank, cycle, _, grant in transitions(settled, PICKED):
         if bank.phase != 0:
             continue
         peek = bank.port[1] == PEEK
         held += peek
-        assert bank.intake_open(True) != peek
+        assert bank.intake_open() != peek
         if cycle[2] or (cycle[1] and not bank.turn):
             assert (grant in LANES) != peek
     assert held
@@ -189,7 +362,7 @@ def test_peek_holds_of_marked_bank_are_18_apart(settled):
         held = bank.port[1] == PEEK
         assert not held or since >= PEEK_SPACING
         since = 1 if held else min(PEEK_SPACING, since + 1)
-        for cycle in MARKED:
+        for cycle in PICKED:
             state = (bank.step(*cycle)[0], since)
             if state not in seen:
                 seen.add(state)
@@ -218,12 +391,12 @@ def test_sweep_peeks_in_every_26_cycles():
 # ----------------------------------------------------------------------------
 # Turn of lane 1
 # ----------------------------------------------------------------------------
-def test_turn_rule(reachable):
-    for bank, cycle, following, grant in transitions(reachable, INPUTS):
+def test_turn_rule(graph):
+    for bank, cycle, following, grant in graph.transitions(INPUTS):
         _, ready0, ready1, _, _ = cycle
         if bank.turn:
             assert grant != LANE0
-            if ready0 and bank.intake_open(cycle[0]):
+            if ready0 and bank.intake_open():
                 assert grant != WHEEL
         if bank.turn and ready1 and grant != LANE1:
             assert following.turn
@@ -262,10 +435,70 @@ def test_marked_bank_eighth_and_seventh_grant(settled):
         assert worst[(lane, 7)] <= SEVENTH_GRANT, worst
 
 
-@pytest.mark.parametrize("inputs", [SATURATED, MARKED], ids=["saturated", "any"])
+@pytest.mark.parametrize("inputs", [SATURATED, PICKED], ids=["saturated", "any"])
 def test_marked_bank_serves_one_op_of_each_kind_per_4_cycles(settled, inputs):
     assert not has_cycle_above(settled, inputs, lambda grant: 4 * (grant == WHEEL) - 1)
     assert not has_cycle_above(settled, inputs, lambda grant: 4 * (grant in LANES) - 1)
+
+
+# ----------------------------------------------------------------------------
+# Bounds under any mix of picks
+# ----------------------------------------------------------------------------
+# An op becomes its lane's oldest ready op in any reachable state.
+@pytest.mark.parametrize("lane", range(len(LANES)))
+def test_no_reachable_loop_starves_a_ready_lane(graph, lane):
+    # A wheel that always asks gives the worst wait here too.
+    waits, loop = waits_or_loop(graph, LANE_READY[lane], lane)
+    assert loop is None, loop
+    assert max(waits) == MIXED_OP_WAIT[lane]
+
+
+@pytest.mark.parametrize("lane", range(len(LANES)))
+def test_mixed_op_wait_and_lane_gap(graph, mixed_waits, lane):
+    waits = mixed_waits[lane]
+    assert max(waits) == MIXED_OP_WAIT[lane]
+    assert lane_gap(graph, MIXED, lane, waits) == MIXED_LANE_GAP[lane]
+
+
+@pytest.mark.parametrize("lane", range(len(LANES)))
+def test_mixed_op_wait_of_one_lane(graph, lane):
+    waits, loop = waits_or_loop(graph, MIXED_ONE_LANE[lane], lane)
+    assert loop is None, loop
+    assert max(waits) == MIXED_ONE_LANE_OP_WAIT[lane]
+
+
+@pytest.mark.parametrize("lane", range(len(LANES)))
+def test_mixed_seventh_and_eighth_grant(graph, mixed_waits, lane):
+    cycles = grant_cycles(graph, MIXED, lane, mixed_waits[lane], 8)
+    assert max(cycles[7]) == MIXED_SEVENTH_GRANT[lane]
+    assert max(cycles[8]) == MIXED_EIGHTH_GRANT[lane]
+
+
+# ----------------------------------------------------------------------------
+# One-cycle marks
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("lane", range(len(LANES)))
+def test_one_cycle_marks_starve_a_lone_lane(one_cycle_graph, lane):
+    _, loop = waits_or_loop(one_cycle_graph, LANE_ALONE[lane], lane)
+    assert loop
+    for (bank, cycle), (following, _) in zip(loop, loop[1:] + loop[:1]):
+        successor, grant = bank.step(*cycle)
+        assert successor == following and grant not in LANES
+
+
+@pytest.mark.parametrize("ready", [(True, False), (False, True), (True, True)])
+def test_wheel_pattern_shuts_intake_out_only_with_one_cycle_marks(ready):
+    for start, starved in ((OneCycleBank(), True), (MarkedBank(), False)):
+        bank = start
+        states = []
+        grants = []
+        for cycle_number in range(6 * PATTERN_LENGTH):
+            states.append(bank)
+            bank, grant = bank.step(*pattern_inputs(cycle_number, ready))
+            grants.append(grant)
+        last = grants[-PATTERN_LENGTH:]
+        assert states[-PATTERN_LENGTH] == states[-2 * PATTERN_LENGTH]
+        assert any(grant in LANES for grant in last) != starved
 
 
 # ----------------------------------------------------------------------------
@@ -274,12 +507,15 @@ def test_marked_bank_serves_one_op_of_each_kind_per_4_cycles(settled, inputs):
 def test_late_slots_15_marks_no_bank():
     assert not any(late_mark(late, MAX_LATENESS) for late in range(64))
     assert late_mark(1, 0) and not late_mark(0, 0)
+    assert not any(bank.mark for bank in closure([MarkedBank()], UNPICKED))
 
 
-def test_unmarked_bank_gives_intake_every_cycle_it_can(reachable):
-    for bank, cycle, _, grant in transitions(reachable, UNMARKED):
+def test_unmarked_bank_gives_intake_every_cycle_it_can(graph):
+    for bank, cycle, _, grant in graph.transitions(INPUTS):
+        if bank.mark:
+            continue
         _, ready0, ready1, _, _ = cycle
-        intake = bank.intake_open(False)
+        intake = bank.intake_open()
         assert intake == (bank.port[1] is None and bank.port[INTAKE_WRITE] is None)
         if intake and (ready1 or (ready0 and not bank.turn)):
             assert grant in LANES
