@@ -318,10 +318,9 @@ to the second stepping's bench (eco/late_slots.patch).
        row locked into step with the intake writes in simulation, and the
        late releases lost again.
      - late (the late run's cases at LATE_SLOTS 0 to 2). The case with
-       returns for the closed bank on both lanes is open: lane 1 gets no
-       credit for 190 cycles and more at SLOT_CYCLES 2, and none for over
-       2,192 cycles at SLOT_CYCLES 1 (internal runs late with closed_bank,
-       listed as misses; see T8).
+       returns for the closed bank on both lanes failed in release 1.0 (see
+       T8) and is closed in release 1.1 by the rule of section 6 (rows U1
+       and U2).
    * - L3
      - Software written for the base writes RATE_CTRL[15:12] as zero, which
        sets LATE_SLOTS to its most aggressive value.
@@ -339,7 +338,8 @@ to the second stepping's bench (eco/late_slots.patch).
    * - L5
      - The change takes 271 cells and 24 registers against the plan's
        estimate of about 80 gates and four flops, which leaves little of the
-       300-cell budget.
+       300-cell budget. Release 1.1's change takes 269 cells and 26
+       registers.
      - Low
      - None. The registered pick needs the bank and flag registers, and the
        bank registers are duplicated for timing (implementation specification, section 9.1).
@@ -437,6 +437,150 @@ second stepping in run S6.
        does, and section 10 of the specification says so. Holding the turns
        while a bank is closed needs about 34 cells against the 28 left of
        the change's 300-cell budget, so lane 1 can still wait without limit
-       on a bank that late releases keep closing.
-     - Equivalence of the second stepping; internal runs late with
-       closed_bank, listed as misses
+       on a bank that late releases keep closing. Release 1.1 leaves the
+       requests alone and marks the bank instead (section 6).
+     - Equivalence of the second stepping; in release 1.1 the late run's
+       closed-bank cases
+
+6 Review of the marked-bank rule
+================================
+
+Release 1.1 replaces the closing of release 1.0 by a mark per bank that acts
+on the scoreboard's per-bank terms (specification, section 10). The rule,
+its bounds, the patched RTL and the layout script were read against the
+specification by a reader who had no part in the change, before the layout
+that is signed off was built. The reader checked the findings on the
+allocator alone in unit benches and in abstract models of one bank. Rows U1
+and U2 state the faults of release 1.0 that the rule mends, and U3 to U15
+what the reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Release 1.0: closing a bank ended lane 1's turn on it, so lane 0
+       took every open cycle (row T8).
+     - High
+     - The mark makes the bank unable to take intake operations and leaves
+       them ready, so the turn lasts across a closing.
+     - late, closed-bank cases a and b (credit gap at most 12 cycles on
+       each lane); internal late run, turn check
+   * - U2
+     - Release 1.0: wheel write-backs took the read or write cycle of the
+       one open cycle in four, and at SLOT_CYCLES 1 the credit link stopped.
+     - High
+     - A marked bank takes wheel operations in phases 2 and 3 only, whose
+       reads and writes fall in phases 3 and 0.
+     - late, case b at SLOT_CYCLES 1 with the LATE_SLOTS write behind the
+       returns; internal late run, open-cycle check
+   * - U3
+     - With marks of one cycle, a wheel operation granted in an unmarked
+       cycle of phase 0 or 1 books the read or write cycle of a later open
+       cycle. A 16-cycle mix of late and timely wheel operations for one
+       bank kept an always-ready return out of it for good in the
+       allocator's unit bench (no intake grant in 1,936 cycles at LATE_SLOTS
+       0, 964 at 15).
+     - High
+     - A mark lasts to the end of its group of phases 2, 3, 0 and 1
+       (18 cells). In the same bench the return then waits at most 8
+       cycles at every offset of the mix, and the model's search finds no
+       loop that keeps intake out, with waits of at most 24 and 31 cycles
+       (specification, section 10).
+     - eco-late-starve (the bench at all 16 offsets; it fails on the RTL
+       with marks of one cycle, longest wait 1,988 cycles); model search
+   * - U4
+     - A late release whose own queue's returns arrive about every 4 cycles
+       is held by each of them, so the mark halves the returns' share and
+       the release still gets nothing.
+     - Medium
+     - None in the design: section 7 leaves their order free. Section 10
+       states it.
+     - Specification only
+   * - U5
+     - The wait of 11 cycles and the gap of 12 hold for lane 0 only when
+       lane 1 holds no older ready operation for another bank, since lane
+       1's turn keeps lane 0 off the bank meanwhile (15 cycles in the unit
+       bench).
+     - Medium
+     - Section 10 gives the bounds for both lanes offering the one bank,
+       and for lane 1 alone otherwise.
+     - late, closed-bank cases (both lanes on one bank); internal per-op
+       check
+   * - U6
+     - The config bound of the draft (91 cycles) was below the derivation's
+       own sum, and the credit and config figures counted from different
+       cycles.
+     - Medium
+     - Both bounds are given against the uncontended figures (83 and 88
+       cycles more), and section 10 defines the answer as req_valid of the
+       response, 7 cycles after the record when uncontended.
+     - late, closed-bank cases (uncontended figures measured in each run)
+   * - U7
+     - The bounds rest on unstated conditions: returns of one queue on both
+       lanes, wheel operations in flight for a return's queue, the response
+       path being free, null records sharing the credit pulse.
+     - Low
+     - Section 10 lists the conditions: returns each ready when they enter
+       the window, no enqueue events, response FIFO empty, req_ready high,
+       one config record in flight.
+     - late, closed-bank cases, whose returns meet those conditions
+   * - U8
+     - "At most one wheel operation in 4 cycles" is an average; a marked
+       bank can take wheel operations in phase 2 and phase 3 of one group.
+     - Low
+     - Section 10 says on average.
+     - Model search
+   * - U9
+     - Phase 0 and the write of LATE_SLOTS are stated in internal terms.
+     - Low
+     - Section 10 says that the phase is not visible and that the bounds
+       hold whatever it is.
+     - Specification only
+   * - U10
+     - Wording: "takes" for the pick, the lateness of wakes, LATE_SLOTS 15
+       "exactly as the base" and the common ID.
+     - Low
+     - Section 10 reworded; it says how software tells the steppings apart.
+     - Specification only
+   * - U11
+     - The review rows of release 1.0 still described the first build.
+     - Low
+     - Rows L2, L5 and T8 updated.
+     - Documents
+   * - U12
+     - Register outputs that the layout script taps by name are assumed to
+       carry their register's true value.
+     - Low
+     - None. Synthesis keeps every register's polarity, and the sign-off
+       equivalence check of the changed layout would fail otherwise.
+     - Equivalence of the second stepping
+   * - U13
+     - The layout's copies of the phase flags had no partner in the RTL, so
+       a register-by-register equivalence check fails.
+     - Medium
+     - The RTL names the flags and their copies (late_intake_shut,
+       late_wheel_shut, LATE_HALF), and the script uses the same halves
+       (run E18).
+     - Equivalence of the second stepping
+   * - U14
+     - The layout script copies a neighbour's clock net without checking
+       that it is an ungated leaf, and its scan splice follows only buffers
+       named for hold.
+     - Low
+     - None; both fail safe or are caught later.
+     - Clock checks of the second stepping (every new register on an
+       ungated leaf), scan shift of its final netlist
+   * - U15
+     - The closed-bank case of release 1.0 gave the same figures on every
+       seed and asserted limits far above the specification's.
+     - Medium
+     - The cases assert the specified bounds. The sweep still gives the
+       same figures on every seed, since the pattern is fixed once the bank
+       is marked, and no peek falls in those banks.
+     - late sweep (32 seeds, RTL and both netlists)

@@ -623,18 +623,21 @@ differs from the base only in RATE_CTRL, whose field LATE_SLOTS resets to 15,
 and in the rule below. Ports, words, the other registers and the other
 ordering rules are unchanged.
 
-In every cycle each wheel lane takes the oldest entry of its window that asks
+In every cycle each wheel lane picks the oldest entry of its window that asks
 the allocator for a grant. An entry asks in every cycle in which it is due,
 has waited fewer than 16 cycles and its lane holds at least two insert
-credits. A held entry still asks, and a wake is an entry like a release, with
-the lateness given in section 6.7. If that oldest asking entry is more than
-LATE_SLOTS slots late, its bank is marked in the next cycle, whether or not
-the entry or another entry of its lane is granted in the cycle in which it
-was taken. The lateness is the one reported in the request word (section
-3.3). Each lane marks at most one bank in a cycle, and a mark lasts one cycle.
+credits. A held entry still asks, and a wake is an entry like a release. If
+that oldest asking entry is more than LATE_SLOTS slots late, its bank is
+marked from the next cycle on, whether or not the entry or another entry of
+its lane is granted in the cycle in which it was picked. The lateness is the
+one reported in the request word (section 3.3), and for a wake the one given
+in section 6.7. Each lane marks at most one bank in a cycle.
 
 Cycles are numbered in phases 0 to 3, from phase 0 in the first cycle after
-the core reset. The mark acts on a bank as follows.
+the core reset. A mark lasts until the next cycle of phase 2, so a bank
+marked in any cycle of a group of phases 2, 3, 0 and 1 stays marked to the
+end of that group. The phase is not visible at the ports, and the bounds
+below hold whatever it is. The mark acts on a bank as follows.
 
 =======  ==============================  ===================================
 Phase    Intake operations               Wheel operations
@@ -653,23 +656,40 @@ phase 0 needs. A bank that has been marked in each of the 8 cycles before a
 phase-0 cycle and in that cycle can take an intake operation in it, unless
 the bank's peek holds it (section 7), which happens in at most one of any 18
 consecutive cycles. In a cycle in which a bank is not marked, the base rules
-apply to it.
+apply to it. A mark of one cycle alone would not do: a wheel operation that
+takes an unmarked cycle of phase 0 or 1 would write into the read or write
+cycle of a later phase-0 cycle, and a mix of late and timely wheel
+operations for one bank could then keep intake operations out of it for
+good.
 
 A closed bank leaves its intake operations ready (section 7), so lane 1's turn
 on it lasts across the closed cycles, and the lanes alternate in the open
-cycles as in section 9. An intake operation that stays the oldest ready
-operation of its lane, for a bank that has been marked in every cycle from 8
-cycles before the operation became so, is granted within 11 cycles: the
-second usable phase-0 cycle comes at most 11 cycles later, with one lost to
-a peek. On such a bank each lane thus takes at least one operation in 12
-cycles. The bank takes at most one intake operation in 4 cycles, and wheel
-operations at most one in 4 cycles on average, since each takes two of its
-cycles of phases 3 and 0.
+cycles as in section 9. For a bank that has been marked in every cycle
+from 8 cycles before, when every ready intake operation of both lanes is for
+that bank, an intake operation that stays the oldest ready operation of its
+lane is granted within 11 cycles: the second usable phase-0 cycle comes at
+most 11 cycles later, with one lost to a peek. Each lane then takes at least
+one operation in 12 cycles. An operation of lane 1 keeps this bound when its
+lane also holds ready operations for other banks. One of lane 0 can wait
+longer then, because lane 1's turn keeps lane 0 off the bank while lane 1
+takes its older operations for other banks first. The bank takes at most
+one intake operation in 4 cycles, and wheel operations at most one in 4
+cycles on average, since each takes two of its cycles of phases 3 and 0.
+
+A late release waits for every return of its own queue that is granted
+before it (section 7 leaves their order free). When the returns of one
+queue arrive faster than one in 5 cycles, each holds the release until it
+is written, so the mark then halves the returns' share of the bank and
+the release still gets no grant. LATE_SLOTS does not help an incast into a
+single queue.
 
 The following bounds hold for a bank marked in every cycle, when both return
 lanes carry only returns for that bank, each ready when it enters its
-window, and no enqueue events arrive (derived in the implementation
-specification, section 9.3).
+window, no enqueue events arrive, the response FIFO is empty, req_ready is
+high and no other config record is in flight (derived in the implementation
+specification, section 9.3). A config record is answered when req_valid
+carries its response, which takes 7 cycles from the cycle in which the
+record is on ret_data when it meets no wait.
 
 =======================================  ====================================
 Figure                                   Bound
@@ -685,13 +705,32 @@ Response to a config record behind such  88 cycles later than for a config
 returns                                  record that meets no wait
 =======================================  ====================================
 
+When late and timely wheel operations for one bank mix, the bank is marked
+in some groups of phases and not in others. Intake operations then keep the
+bounds below, for the same conditions otherwise.
+
+=======================================  ====================================
+Figure                                   Bound, marks in any pattern
+=======================================  ====================================
+Wait of an intake operation that stays   24 cycles for lane 0, 31 for lane 1
+the oldest ready one of its lane
+Gap between two grants of a lane that    25 cycles
+always holds a ready operation
+Credit of a return                       199 cycles later than for a return
+                                         handed to its lane at once
+Response to a config record behind such  192 cycles later than for a config
+returns                                  record that meets no wait
+=======================================  ====================================
+
 Neither the phases nor the access distances depend on LATE_SLOTS or
 SLOT_CYCLES, so the rule and these bounds hold for every LATE_SLOTS from 0
 to 14 and every legal SLOT_CYCLES. LATE_SLOTS only decides which wheel
 entries mark a bank, and SLOT_CYCLES how fast they become late.
 
 Lateness saturates at 15, so LATE_SLOTS = 15 marks no bank and the second
-stepping then behaves exactly as the base. A write to LATE_SLOTS applies from
+stepping then behaves exactly as the base, except that RATE_CTRL[15:12]
+reads 15. Both steppings read the same ID, so software tells them apart by
+that field after a reset. A write to LATE_SLOTS applies from
 the second cycle after its access. Note that a bank is marked one cycle after
 the lateness is seen, because lateness settles too late in a cycle to rank
 against intake operations of the same cycle. Software written for the base

@@ -514,9 +514,9 @@ settle about 200 ps after it and feed the allocator's longest paths, which
 leave about 60 ps of slack. The comparison is therefore registered. In each
 cycle every wheel lane takes its oldest asking entry, and the allocator
 decodes that entry's bank, if it is more than LATE_SLOTS late, into a mark
-register per bank. The lane's grant settles later still (about 870 ps), so it
-is not consulted, and a pick that was granted also marks its bank for a
-cycle.
+register per bank, which holds the mark to the end of its group of phases
+2, 3, 0 and 1. The lane's grant settles later still (about 870 ps), so it
+is not consulted, and a pick that was granted also marks its bank.
 
 The mark acts through the scoreboard's per-bank terms, which come from
 registers and settle early: in_free, which the intake picks read, and
@@ -533,9 +533,15 @@ grant and a wheel operation WHEEL_D + 1 = 9 cycles after, so modulo 4 an
 intake operation granted in phase 0 uses the bank in phases 1 and 2, and a
 wheel operation granted in phase p uses it twice in phase p + 1. A marked
 bank gives intake operations phase 0 and wheel operations phases 2 and 3,
-so the two never meet in the bank's cycles.
+so the two never meet in the bank's cycles. A wheel operation granted in an
+unmarked cycle of phase 0 or 1 still writes into the read or the write
+cycle of a later phase-0 cycle, and with marks of one cycle a mix of late
+and timely wheel operations shut intake out of a bank for good in the
+allocator's unit bench (design review, section 6). Holding a mark to the end
+of its group leaves such a grant only to a group that was unmarked from its
+start.
 
-The change costs the cells below, counted on the final netlist of run E16.
+The change costs the cells below, counted on the final netlist of run E21.
 The threshold bits and the phase each have a buffer or a copy near their
 loads, because they fan out across the allocator.
 
@@ -554,10 +560,12 @@ Oldest asking entry and bank        62       Pick, lateness and bank of the
                                              the bank decoded in two halves
 Phase                               11       6 registers: the count and two
                                              copies each of phase 0 and bit 1
-Marks                               32       16 registers, one per bank
+Marks                               50       16 registers, one per bank,
+                                             each held to the end of its
+                                             group of phases
 Scoreboard terms                    32       in_free and wh_free of 16 banks
 Scan path                           26       A buffer after each new register
-Total                               251      26 registers
+Total                               269      26 registers
 ==================================  =======  ======================================
 
 The first build, which withheld the intake requests, cost 272 cells, 96 of
@@ -639,3 +647,20 @@ usable phase-0 cycle, at most 3 + 68 = 71 cycles after it arrived (4 peeks in
 69 cycles). It then waits at most 16 cycles for a request lane for its
 response. Its answer therefore takes the uncontended config latency plus
 71 + 1 + 16 = 88 cycles.
+
+The reference model's MarkedBank carries the rule for one bank, cycle by
+cycle, with the pick of each cycle, the readiness of each lane's oldest
+operation, the wheel's ask and the sweep's wish as free inputs. Its tests
+search every state that it can reach from reset. For a bank marked in every
+cycle the search gives a wait of 11 cycles, a gap of 12 and the 7th and 8th
+grants of a lane at most 67 and 79 cycles after an arbitrary start, within
+the figures above. With the pick free in every cycle, which covers any mix of
+late and timely wheel operations, no reachable cycle of states keeps an
+always-ready intake operation waiting, and the worst figures are a wait of
+24 cycles for lane 0 and 31 for lane 1, a gap of 25 cycles between grants of
+a lane, and a lane's 7th and 8th grants at most 175 and 199 cycles after an
+arbitrary start. These are the specification's bounds for marks in any
+pattern, with the config record's answer at 175 + 1 + 16 = 192 cycles over
+the uncontended figure. With marks of one cycle the same search finds a
+16-cycle loop in which intake is never granted.
+

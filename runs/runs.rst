@@ -242,6 +242,16 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 91,528 / 91,800
      - 57 %
+   * - E16 to E21, marks per bank in the second stepping, flow timing
+     - ECO, final
+     - -47.3 to 40.5
+     - 0 from E17 on
+     - 12.1
+     - not read
+     - 0
+     - not run
+     - 91,771 to 91,797
+     - not read
 
 The DRC count is the deck's judged violations. In runs S6 and S7 the deck ran
 on a sample of 101 of the die's 504 windows, and it also found 85,759 (base)
