@@ -452,7 +452,9 @@ specification by a reader who had no part in the change, before the layout
 that is signed off was built. The reader checked the findings on the
 allocator alone in unit benches and in abstract models of one bank. Rows U1
 and U2 state the faults of release 1.0 that the rule mends, and U3 to U15
-what the reading found.
+what the reading found. The hold of the marks that mends U3 was proposed in
+the reading and then checked by the reference model's search and the unit
+bench; the reader did not read the held version again.
 
 .. list-table::
    :header-rows: 1

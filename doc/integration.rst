@@ -90,6 +90,14 @@ without their driving cells, so that the integrating level adds its own
 drive. The kit's extraction rules hold a single process model, so one SPEF
 serves all three corners.
 
+In release 1.1 only the second stepping's views change. Its layout carries
+the reworked late change (269 cells added to the base, none moved), its
+ports, pins and outline are those of release 1.0, and its timing models
+differ only in their figures. The base's views are those of release
+1.0, rebuilt from the same final layout. Software that writes RATE_CTRL
+must keep its rule of section 10 of the specification: write LATE_SLOTS back
+as read, and set it low only for the behaviour that section describes.
+
 The views are listed below with their use, corner and mode.
 
 =================  ==============================  ==========  ==========

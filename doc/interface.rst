@@ -196,8 +196,9 @@ Bits       Field             Reset  Function
 [0]        AIMD_EN           1      Interval adjustment enabled
 [7:4]      SLOT_CYCLES       2      Core cycles per slot, 1 to 15
 [15:12]    LATE_SLOTS        15     Lateness above which a waiting wheel
-                                    operation closes its bank to intake
-                                    operations (second stepping). Reserved
+                                    operation marks its bank, which then
+                                    takes intake operations in one cycle
+                                    of four (second stepping). Reserved
                                     in the base: reads as zero, and written
                                     values are ignored.
 =========  ================  =====  ==========================================

@@ -123,3 +123,136 @@ wait of 1,988 cycles at 4 of the 16 offsets.
 The change's cells, counted on E21's final netlist, are in the
 implementation specification, section 9.1. It adds 269 cells and 26
 registers, moves or resizes none, and leaves 31 of the 300-cell budget.
+
+4 Tests of the rule
+===================
+
+The late run of the second stepping's testbench now holds both closed-bank
+cases of review row L2, with returns for the bank on both lanes and the bank
+marked by 32 fast queues at LATE_SLOTS 0: case a at SLOT_CYCLES 2 in bank 12
+and case b at SLOT_CYCLES 1 in bank 3, each with the write of LATE_SLOTS
+back to 15 sent behind the returns and read back on the other lane. The run
+measures the uncontended credit and config latencies first (2 and 7 cycles
+from the bench's send) and asserts the bounds of section 10 against them.
+It also sends returns to each of the 16 banks in turn at LATE_SLOTS 0 with
+no wheel operation, where no bank may be marked, and requires the base's
+rate; a copy of the RTL with bank 5 closed in phases 1 to 3 gave 0.25
+credits per cycle there against a floor of 0.42.
+
+``make eco-checks`` sweeps the late run over seeds 1 to 32 on the RTL in the
+internal bench, which also checks the rule cycle by cycle, and in the
+testbench on the synthesized and the final netlist. The worst figures of
+every sweep are listed below against their bounds (run S8's checkout, with
+E21's layout).
+
+====================================  ==========  ==========  ==========  =========
+Figure                                RTL         Synthesis   Final       Bound
+====================================  ==========  ==========  ==========  =========
+Longest gap between credits           8           8           8           12
+Longest credit wait                   62          62          62          85
+LATE_SLOTS write answered after       60          60          60          95
+Credits per cycle, each lane          0.125       0.125       0.125       0.083 min
+Fast queues' requests per cycle       0.25        0.25        0.25        0.20 min
+Wait of an oldest ready operation     7           not seen    not seen    11
+CNT_DEFER, bank 9 at LATE_SLOTS 2     1           1           1           5
+CNT_DEFER, bank 6 at LATE_SLOTS 2     1           0           0           7
+Seeds passed                          32 of 32    32 of 32    32 of 32
+====================================  ==========  ==========  ==========  =========
+
+Once the bank is marked the two cases settle into one pattern, intake in
+every phase-0 cycle and the lanes in turn, so every seed gives the same
+figures, and no peek of the sweep falls in those banks (design review,
+U15). The model's search covers the peeks.
+
+The CNT_DEFER check of the late run failed in 14 of seeds 1 to 96 on release
+1.0's RTL and in seeds 44 and 77 on the new one, always in the case with one
+closing lane, where it required no deferral at all. A trace of both seeds
+showed the cause: a return for the waiting release's own queue was granted
+in an open cycle, and the release, held until that return was written, used
+up its 16 cycles. Section 7 leaves the order of an intake and a wheel
+operation of one queue free, and no rule says that one closing lane never
+defers, so the check asked for more than the specification states. It now
+allows the deferrals that such holds give: the returns choose one of the
+bank's 256 queues at random, at most two open cycles fall in a release's
+last asking cycles, so such deferrals average at most the expected visits
+times 2 / 256, and the limit is the count that a Poisson count of that mean
+exceeds in fewer than one run in 1,000 (5 for bank 9 and 7 for bank 6). All
+96 seeds then pass, with at most 2 deferrals.
+
+The sign-off mutants of the second stepping on E18's RTL left survivors 5,
+10 and 22; mutant 2, a bank bit of the change's own pick, which release 1.0
+left uncaught, is caught by the closed-bank cases. On E21's RTL (run S8)
+the survivors are 5, 10, 22 and 24 (26 of 30). Mutant 24 inverts the held
+mark of bank 1, which then marks itself in phases 3 and 1 with no late
+entry. That leaves intake's rate unchanged, since intake then takes phases
+0 and 2, and costs the wheel its grants of phase 1 on that bank. A check of
+the fast queues' request rate of each bank with no returns caught it (0.375
+requests per cycle against a floor of 0.42), but a correct bank gave 0.420
+in one bank, and the floor could not be derived: the model gives at least
+91 wheel grants in any 200 cycles, and requests fall below that for reasons
+that the bounds do not cover. The check was therefore not kept, and mutant
+24 survives; the internal bench's mark check fails on it.
+
+5 Sign-off
+==========
+
+Run S8 was ``signoff run signoff/ccu_eco.toml --record`` at 8 threads on
+commit 17e7f5f, with the base layout of release 1.0 and E21 made from it by
+``make eco``. It passed every check (29 passed; not applicable: antenna,
+rebuilt, levels, faults, and record, which wrote the 17 figures of the
+second stepping into runs/signoff.csv) and took 34 minutes. The figures that
+changed against run S6 are listed below.
+
+===============================  ==========  ==========
+Figure                           S6          S8
+===============================  ==========  ==========
+Setup slack at SS (ns)           0.0528      0.0471
+Hold slack at FF (ns)            0.0122      0.0122
+Cell area (um2)                  13,429.6    13,422.2
+Power at TT (mW)                 158.85      158.82
+Cells at synthesis               80,305      80,038
+Timed endpoints                  60,509      60,517
+Parked queues, latest visit      526         371
+(slots after target)
+===============================  ==========  ==========
+
+The worst setup path at SS starts at a copy of the intake flag and ends in
+a wheel lane, through bank 10's in_free gate::
+
+  Startpoint: u_bank_alloc/late_intake_shut[0]$_SDFF_PP0_
+  Endpoint:   g_wheel_lane[0].u_lane/spare_valid$_SDFF_PP0_
+    0.0893  0.3950 v u_bank_alloc/late_intake_shut[0]$_SDFF_PP0_/QN (SDFHx3_ASAP7_75t_SL)
+    0.0434  0.4384 v u_bank_alloc/eco_late_433/Y (OA21x2_ASAP7_75t_SL)
+    0.0347  0.4731 v u_bank_alloc/_11234_/Y (AND3x2_ASAP7_75t_SL)
+    ...
+    0.0532  1.3492 ^ g_wheel_lane[0].u_lane/_11663_/Y (AND5x1_ASAP7_75t_L)
+                    0.0471   slack (MET)
+
+The worst hold path at FF is the base's, a scan link into the wheel lane::
+
+  Startpoint: u_bank_alloc/wh_flight_queue[1]$_DFF_P_
+  Endpoint:   g_wheel_lane[0].u_lane/queue[15]$_DFFE_PP_ (SI)
+                    0.0122   slack (MET)
+
+The change's cells by part, before and after, are listed below (release
+1.0 from run S7's final netlist, release 1.1 from E21's).
+
+==================================  ===========  ===========
+Part                                Release 1.0  Release 1.1
+==================================  ===========  ===========
+LATE_SLOTS and its read back        36           36
+Lateness compare and taps           52           52
+Oldest asking entry and bank        38           62
+Phase                               6            11
+Late valid and bank registers       20           none
+Marks                               none         50
+Closed bank against intake          96           none
+Scoreboard terms                    none         32
+Scan path                           24           26
+Total                               272          269
+==================================  ===========  ===========
+
+The two internal-bench rows of the closed-bank case,
+``internal/test=late,seed=23,closed_bank`` and
+``internal/test=late,seed=6,closed_bank,closed_slot_cycles=1``, were removed
+from signoff/pending: the cases now run in the late run itself and pass.
