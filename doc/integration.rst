@@ -92,11 +92,13 @@ serves all three corners.
 
 In release 1.1 only the second stepping's views change. Its layout carries
 the reworked late change (269 cells added to the base, none moved), its
-ports, pins and outline are those of release 1.0, and its timing models
-differ only in their figures. The base's views are those of release
-1.0, rebuilt from the same final layout. Software that writes RATE_CTRL
-must keep its rule of section 10 of the specification: write LATE_SLOTS back
-as read, and set it low only for the behaviour that section describes.
+abstract (ccu.lef) and constraint files are the same files as release
+1.0's, and its netlists, parasitics and timing models differ only where the
+change lies. The base's views other than the GDS are the same files as
+release 1.0's, and its GDS is the same layout.
+Software that writes RATE_CTRL must keep the rule of section 10 of the
+specification: write LATE_SLOTS back as read, and set it low only for the
+behaviour that section describes.
 
 The views are listed below with their use, corner and mode.
 

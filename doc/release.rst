@@ -10,7 +10,7 @@ Manihiki-CCU release 1.1
 ==========
 
 Release 1.1 is the hand-off of the CCU block to chip integration, at commit
-RELEASE_COMMIT. It holds two steppings of one block, ``ccu``, built from the
+47e1494. It holds two steppings of one block, ``ccu``, built from the
 same sources:
 
 * The base stepping, in which a return beats a release on a state bank. It
@@ -60,21 +60,55 @@ those of release 1.0, and its final DEF is the same file.
 3 Verdicts
 ==========
 
-The release run RELEASE_RUN was ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of commit RELEASE_COMMIT, at 8 threads. It rebuilt both
+The release run S9 was ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 47e1494, at 8 threads. It rebuilt both
 layouts from synthesis, ran the project's own checks and wrote the views,
 and applied the release bars of the sign-off command to both steppings. The
 verdicts are listed below.
 
-RELEASE_VERDICTS
+=================  ======================  ==========================================
+Stepping           Configuration           Verdict under the release bars
+=================  ======================  ==========================================
+Base               signoff/ccu.toml        SIGNOFF PASS: 30 passed; not applicable:
+                                           frozen, antenna, rebuilt, levels
+Second stepping    signoff/ccu_eco.toml    SIGNOFF PASS: 30 passed; not applicable:
+                                           antenna, rebuilt, levels, faults
+=================  ======================  ==========================================
+
+Every one of the project's own checks passed, with one run of the
+internal-check bench listed as a miss in signoff/pending (section 5). The run
+took 74 minutes. Its base DEF is the same file as release 1.0's (SHA-256
+930eec3ca22312be4b5e91d8a7eb4c4bc9ed70a24d38d4aff85d49ceeef3d513), and its
+base GDS is the same layout as release 1.0's by KLayout's comparison of
+cells, instances and shapes (flow/gds_same.py), since the file carries the
+date it was written. The base views other than the GDS, and the second
+stepping's abstract and constraint files, are the same files as release
+1.0's. CI passed on a fresh
+clone of the release commit with an empty HOME in 12 minutes.
 
 4 Main figures
 ==============
 
-The main figures are listed below, from run RELEASE_RUN. The record of runs
+The main figures are listed below, from run S9. The record of runs
 S8 and S9 gives the rest, with the worst paths of the second stepping.
 
-RELEASE_FIGURES
+========================================  ========================  ========================
+Figure                                    Base                      Second stepping
+========================================  ========================  ========================
+Setup slack at SS / TT / FF, func (ps)    +54.2 / +272.7 / +350.1   +47.1 / +271.7 / +349.4
+Hold slack at SS / TT / FF, func (ps)     +34.6 / +19.1 / +12.2     +34.6 / +19.1 / +12.2
+Returns / requests per cycle, workload    1.845 / 1.842             1.845 / 1.842
+Cells in the routed layout                91,528                    91,797
+Cells added / moved by the change         none                      269 / 0
+Static IR drop VDD / VSS                  1.05% / 1.16%             1.05% / 1.16%
+Power at TT, workload (mW)                158.7                     158.8
+Coverage, lines / branches                99.7% / 99.5%             99.7% / 99.5%
+Mutants caught, all / control             27 of 30 / 20 of 20       26 of 30 / 20 of 20
+Router markers / DRC violations           0 / 0                     0 / 0
+Closed-bank credit gap / wait / write     none                      8 / 62 / 60 cycles, 32
+answered, worst of the sweeps                                       seeds on RTL and both
+                                                                    netlists
+========================================  ========================  ========================
 
 5 Known limitations
 ===================
@@ -91,7 +125,13 @@ measured it.
   it gives 1.799. The internal run is listed as a miss.
 * Mutant 22 of the base survives (27 of 30 caught). It changes only the
   order of requests within a slot, which the specification leaves free.
-  Mutants 4 and 10 cannot act at the ports (run M1).
+  Mutants 4 and 10 cannot act at the ports (run M1). The second stepping
+  keeps these three as its mutants 5, 10 and 22, and its mutant 24 survives
+  too (26 of 30 caught, run S9): a bank that marks itself in phases 3 and 1
+  with no late entry, which costs only the wheel's grants on that bank, and
+  for the wheel's rate no floor could be derived (runs E16 to E21 and S8).
+  The second stepping's mutant 2, a bank bit of the change's pick, which
+  release 1.0 left uncaught, is caught by the late run.
 * Second stepping, review row U4: a late release whose own queue's returns
   keep arriving is held by each of them, so LATE_SLOTS does not help an
   incast into a single queue.

@@ -142,8 +142,7 @@ credits per cycle there against a floor of 0.42.
 ``make eco-checks`` sweeps the late run over seeds 1 to 32 on the RTL in the
 internal bench, which also checks the rule cycle by cycle, and in the
 testbench on the synthesized and the final netlist. The worst figures of
-every sweep are listed below against their bounds (run S8's checkout, with
-E21's layout).
+every sweep of the release run S9 are listed below against their bounds.
 
 ====================================  ==========  ==========  ==========  =========
 Figure                                RTL         Synthesis   Final       Bound
@@ -154,8 +153,8 @@ LATE_SLOTS write answered after       60          60          60          95
 Credits per cycle, each lane          0.125       0.125       0.125       0.083 min
 Fast queues' requests per cycle       0.25        0.25        0.25        0.20 min
 Wait of an oldest ready operation     7           not seen    not seen    11
-CNT_DEFER, bank 9 at LATE_SLOTS 2     1           1           1           5
-CNT_DEFER, bank 6 at LATE_SLOTS 2     1           0           0           7
+CNT_DEFER, bank 9 at LATE_SLOTS 2     3           2           2           5
+CNT_DEFER, bank 6 at LATE_SLOTS 2     0           0           0           7
 Seeds passed                          32 of 32    32 of 32    32 of 32
 ====================================  ==========  ==========  ==========  =========
 
@@ -256,3 +255,24 @@ The two internal-bench rows of the closed-bank case,
 ``internal/test=late,seed=23,closed_bank`` and
 ``internal/test=late,seed=6,closed_bank,closed_slot_cycles=1``, were removed
 from signoff/pending: the cases now run in the late run itself and pass.
+
+Run S9, release 1.1, was ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit 47e1494 at 8 threads, and took 74 minutes. Both
+steppings passed under the release bars::
+
+  SIGNOFF PASS ccu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS ccu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed, with the one listed miss of review row S6. The base
+was rebuilt to the same final DEF as release 1.0 (SHA-256
+930eec3ca22312be4b5e91d8a7eb4c4bc9ed70a24d38d4aff85d49ceeef3d513, also the
+file of run S7). The base GDS differs from run S7's as a file, since it
+carries the date it was written, and ``flow/gds_same.py`` found the same
+layout (208 cells); against the second stepping's GDS it reports a
+difference, as it must. The base views other than the GDS (netlists,
+SPEF, Liberty, LEF, SDC), and the second stepping's LEF and SDC files, are
+byte for byte those of run S7. The second stepping's figures
+equal run S8's (setup +47.1 ps at SS, hold +12.2 ps at FF, 269 cells added,
+none moved), and its mutants left survivors 5, 10, 22 and 24 (26 of 30, 20
+of 20 control). Mutant 2, bit 3 of the bank in wheel lane 0's window place 3
+held at 1 in the change's pick, was caught by the late run.

@@ -252,9 +252,29 @@ the standard-cell and macro area over the core.
      - not run
      - 91,771 to 91,797
      - not read
+   * - S8, sign-off run with --record of the second stepping (E21)
+     - sign-off
+     - 47.1
+     - 0
+     - 12.2
+     - not read
+     - 0
+     - 0
+     - 91,797
+     - 57 %
+   * - S9, release 1.1: make signoff with the release bars from a clean checkout
+     - sign-off
+     - 54.2 / 47.1
+     - 0
+     - 12.2 / 12.2
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 91,528 / 91,797
+     - 57 %
 
-The DRC count is the deck's judged violations. In runs S6 and S7 the deck ran
+The DRC count is the deck's judged violations. In runs S6 to S9 the deck ran
 on a sample of 101 of the die's 504 windows, and it also found 85,759 (base)
-and 86,174 (second stepping) markers in 15 rules that stock blocks break too,
-which it does not judge. The router's own check reported no marker in
+and 86,174 (second stepping, 86,095 from run S8 on) markers in 15 rules that
+stock blocks break too, which it does not judge. The router's own check reported no marker in
 either layout.
