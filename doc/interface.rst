@@ -292,7 +292,7 @@ with active and scheduled taken by majority vote. A read whose data is
 replaced by a forwarded result may or may not be counted. What the operation
 then writes depends on its kind, as listed below, with N the slot counter of
 the operation (section 6.6 for a visit, the compute cycle for an intake
-operation, the grant for a wake).
+operation, the compare of the peek for a wake).
 
 ==================  ==========================================================
 Operation           Record written after a read with bad parity
@@ -306,7 +306,9 @@ Return              The average is updated from the default, P is set and NE
 Mark-active event   Active and scheduled are set, P and NE as for a return,
                     and the queue is not inserted
 Mark-idle event     Active is cleared, P and NE as for a return
-Wake                P and NE as for a return, and the queue is not inserted
+Wake                P is set and NE is (16 * floor(N / 16) + 1,536) * 16,
+                    so the target lies 1,521 to 1,536 slots after N, and
+                    the queue is not inserted
 ==================  ==========================================================
 
 A queue that was in the wheel when one of the last four operations parked its
@@ -417,70 +419,99 @@ A queue whose next target lies more than 1,023 slots ahead, where a hop would
 otherwise be needed, is kept off the wheel, so that a fast queue finds free
 entries near its target even when every queue is scheduled. Such a queue is
 parked: its record has scheduled and P set and it has no wheel entry. A
-background sweep of the state banks finds parked queues as their targets
-approach, and a wake operation inserts each one again. A wake takes the
-place of the hop that the queue would otherwise need, so parking adds no
-wheel-lane operation.
+background sweep of each state bank finds its parked queues as their targets
+approach and wakes each one at the bank: it clears P and hands the queue to
+the wheel for an insert. A wake takes no wheel-lane operation, so a parked
+queue costs one visit per interval, as a queue in the wheel does.
 
 Each state bank has its own sweep with a word counter and a parked flag. The
 flag is clear after a core reset, is set by every write of a record with P
 set into that bank, and is cleared when a pass over words 0 to 255 in order
 finds no parked word (one with scheduled and P set, or with bad parity). A
 write with P set during a pass counts as found. While the flag is set, in
-every cycle in which the bank's port has no read or write of any requestor,
-the sweep reads the word that its counter names (a peek), and the counter
-advances, wrapping after word 255. While the flag is clear the bank is not
-peeked. A peek never delays an access, takes no part in the holds and
-forwarding of section 7, can read a record whose write is still in flight,
-and is not counted in CNT_PARITY.
+every cycle in which the bank's port has no read or write of any requestor
+and no wake to write, the sweep reads the word that its counter names (a
+peek), and the counter advances, wrapping after word 255. While the flag is
+clear the bank is not peeked. A peek never delays an access, can read a
+record whose write is still in flight, and is not counted in CNT_PARITY.
 
-A bank with an access in each of 16 cycles in a row, whose sweep wants to
-peek, is given a cycle without access: the allocator books the cycle after
-next like a write and grants no read into it, once that cycle holds no write.
-A write booked before the run reached 16 cycles can hold the peek back for up
-to 8 more cycles, so the sweep peeks at least once in every 26 cycles, and a
-pass takes at most 6,656 cycles, fewer than the 8,192 slots after which a
-passed target would read as far ahead.
+A bank with an access in each of 16 cycles in a row, whose sweep wants a
+cycle for a peek or a wake, is given a cycle without access: the allocator
+books the cycle after next like a write and grants no read into it, once
+that cycle holds no write. A write booked before the run reached 16 cycles
+can hold the booking back for up to 8 more cycles, so the sweep gets at
+least one cycle in every 26.
 
 A peeked word raises a wake candidate for its queue when its parity is bad,
 or when it is scheduled (majority of the copies), P is set, and its target
-lies at most 512 slots after N, where a target that has passed by up to
-8,192 slots counts as within. The sweep compares the target and N in groups
-of 16 slots, so it always raises the candidate once the target is at most 496
-slots after N, may raise it from 512 slots, and never raises it earlier. A
-bank holds one candidate, and its peeks pause until a wheel lane has taken
-it. Peeks that were in flight when the candidate was raised are read again
-afterwards.
+lies at most 512 slots after N or has passed. The sweep compares the target
+and N in groups of 16 slots. It always raises the candidate once the target
+is at most 496 slots after N, may raise it from 511 slots, and never raises
+a target that lies from 512 to 4,096 slots ahead. A parked target never lies
+more than 4,096 slots ahead (section 6.6, with I at most 0xFFFF), so every
+other target counts as passed, back to 12,272 slots before N.
 
-Candidates are offered to the wheel lanes one at a time, round robin over the
-banks, at most one every two cycles. A lane holds at most one wake in its
-window. It takes the offer into a free place of its window in a cycle in
-which it is offered no release, lane 0 first. An offer that no lane has taken
-for 16 cycles is urgent: the lanes then take no release until one of them has
-a free place, and that lane takes the wake. In the window a wake is offered
-to the bank allocator like a release. Its rank against other wheel
-operations is the lateness min(15, max(0, N - floor(NE / 16))), with NE as
-its peek read it, and it is held against every unwritten intake or wheel
-operation of its queue, so it reads the current record.
+A bank holds one candidate. The sweep goes on peeking while it holds one,
+and a peek that would raise a second candidate is dropped: the counter goes
+back to its word, and the peeks after it are read again. The candidate is
+written in the bank's first cycle without an access (the sweep's cycle),
+ahead of any peek, once the bank's insert stage is free. For a parked word
+the sweep writes the peeked record with P cleared, and the queue enters the
+insert stage. For a word with bad parity it writes the record given in
+section 6.3 for a wake, and nothing is inserted. A candidate whose record is
+written by a requestor between the peek and the candidate's write is dropped
+in the same way, and its word is peeked again.
 
-At the wake's slot counter value N (the one of its grant), if the record is
-still scheduled and parked and its target lies at most 512 slots after N, P
-is cleared, the record is written with no other change, and the queue is
-inserted at its target, or at the first insertable slot if the target lies at
-or before N. The insert carries the lateness min(15, max(0, N - target)).
-Otherwise the wake writes nothing and inserts nothing, unless it read bad
-parity (section 6.3). A wake issues no request, adds no tokens, applies no
-AIMD and is not counted in CNT_DEFER. A wake is never deferred. One that gets
-no bank within 16 cycles of entering the window is dropped, and the sweep
-finds its queue again on a later pass.
+A wake changes only P. An intake operation of the same queue that reads the
+record before the wake's write and writes it after writes P as 0, so the
+record is the same as if the two had been applied one after the other, in
+either order. A wake is not held against other operations and holds none.
+No wheel operation of the queue can meet it, because a parked queue has no
+wheel entry and the insert follows the wake's write.
 
-The time of a wake is free within these bounds. Under the full workload the
-banks are idle about 60% of the time and a pass takes about 410 cycles, so
-at SLOT_CYCLES of 2 or more a parked queue is woken before its target and
-visited on time. A wake finds its target passed, and carries the lateness,
-when the sweep is slower than that: at SLOT_CYCLES = 1 under load, or in a
-bank that is busy in almost every cycle. The rank of a wake raised by a word
-with bad parity is free.
+The insert stage of a bank holds one woken queue and its target. The stages
+are offered to the wheel round robin over the banks, up to two in a cycle,
+and each offer takes one of the two insert searches of section 6.5 in a cycle
+in which that search has no retry, no lane insert and no enqueue activation
+to take. An offer that has waited 16 cycles takes the search of lane 0 ahead
+of its lane insert. The queue is inserted at its target, with lateness 0, or,
+when the target lies at or before N (the slot counter when the offer is
+made), at the first insertable slot with lateness min(15, N - target). A
+wake issues no request, adds no tokens, applies no AIMD, writes no NE and is
+not counted in CNT_DEFER. A woken queue stays in its insert stage until the
+wheel takes it, so no wake is lost.
+
+Under the uniform workload with every queue parked, at SLOT_CYCLES 1 or 2
+and 1.8 requests per cycle, each bank spends about 48% of its cycles on
+returns and visits and 11% on wake writes, and a pass takes about 650
+cycles. At SLOT_CYCLES 2 or more a parked queue is then woken before its
+target and visited on time, and at SLOT_CYCLES 1 it is woken up to about 150
+slots after its target. A late wake does not lower the rate, because the
+next target is counted from NE, not from the time of the visit. The CCU
+therefore sustains the same request rate with every queue parked as with
+every queue in the wheel: two per cycle at most, and at least 1.8 under
+uniform traffic (derived in the implementation specification, section 3.6).
+
+The time of a wake is free within the following bound. A pass lasts at most
+26 x (256 + W) cycles, W being the number of wakes that the pass writes,
+while every woken queue of the bank leaves its insert stage within 26
+cycles. A parked queue is woken at most one pass after its target comes
+within 496 slots, so its wake follows its target by at most the number of
+slots in the table below, taken with W = 256.
+
+===========  ==========================================================
+SLOT_CYCLES  Longest time from a parked queue's target to its wake
+===========  ==========================================================
+1            12,816 slots (12,272 when W is at most 235)
+2            6,160 slots
+3 or more    13,312 / SLOT_CYCLES - 496 slots
+===========  ==========================================================
+
+At SLOT_CYCLES 1, a pass of more than 12,768 cycles, which needs a bank
+accessed in nearly every cycle for that long with more than 235 of its
+queues coming due, can let a target pass by more than 12,272 slots. That
+target then reads as ahead, and the queue waits until its target comes
+round again, up to 16,384 slots later. No queue is lost or doubled.
 
 6.8 Config records
 ------------------
@@ -537,29 +568,27 @@ Insert into a slot being released  Not allowed: the slot is not insertable.
 Peek and an access on one bank     The access takes the cycle and the peek
                                    waits, except that a bank with an access
                                    in 16 cycles in a row leaves a cycle to
-                                   its peek. A peek may read a record before
-                                   a write in flight, and the wake reads it
+                                   its sweep. A peek may read a record
+                                   before a write in flight.
+Wake write and an access or a      The access goes first. The wake is
+peek on one bank                   written in the bank's first cycle
+                                   without an access, ahead of any peek.
+Wake and intake operation on one   Either order. A wake changes only P, and
+queue                              an intake operation that reads the record
+                                   before the wake's write and writes it
+                                   after writes P as 0. A requestor write
+                                   between the peek and the wake's write
+                                   drops the wake, and the word is peeked
                                    again.
-Wake and release offered to one    The release goes first, unless the wake
-lane                               is urgent. An urgent wake stops every lane
-                                   from taking releases until one lane takes
-                                   it.
-Wake and release in one window     As two entries of the window: the older
-                                   eligible one is granted first.
-Wake and visit on one bank in one  As two wheel operations: the larger
-cycle                              lateness wins, a wake ranks with the
-                                   lateness of section 6.7, and lane 0 wins a
-                                   tie. An intake operation beats both.
-Wake and intake operation on one   The later one waits until the earlier one
-queue                              is written, as for a visit. Which goes
-                                   first is free, and a wake writes only P,
-                                   so either order gives the same record.
-Wake and wheel operation of one    The wake waits until the other is
-queue                              written. A parked queue has no wheel
-                                   entry, and a second wake of a woken queue
-                                   finds P clear and changes nothing.
-Candidates of several banks        Taken round robin over the banks, one at a
-                                   time.
+Wake and wheel operation of one    Cannot meet. A parked queue has no wheel
+queue                              entry, and the insert follows the wake's
+                                   write.
+Wakes of several banks             Offered round robin over the banks, up
+                                   to two in a cycle.
+Wake and another insert for one    The retry, the lane's insert and an
+insert search                      enqueue activation go first, in that
+                                   order. A wake that has waited 16 cycles
+                                   goes ahead of lane 0's insert.
 Request and response on one lane   The request goes first, except that a
                                    response waiting 16 cycles takes lane 0.
 Config write and an operation      The operation uses the register values at
@@ -609,6 +638,12 @@ is written within 10 cycles of the cycle in which its return is captured, and
 a request is valid at its lane within 7 cycles of its slot coming due, with
 SLOT_CYCLES of 2 or more.
 
+The rate holds whether the queues lie in the wheel or are parked. With every
+queue parked, each interval of a queue takes one visit and one wake, and
+the wake uses no wheel lane (section 6.7). Uniform traffic over 4,096 queues
+at 1.8 requests per cycle then needs intervals of about 2,276 cycles, which
+lie beyond the wheel at SLOT_CYCLES 1 and 2, and the CCU sustains it there.
+
 When both intake lanes offer operations for one bank only, faster than the
 bank can serve them, each lane takes between 40% and 60% of its grants. Lane 0
 never takes a bank twice while lane 1 holds an eligible operation for it, so
@@ -627,12 +662,12 @@ ordering rules are unchanged.
 In every cycle each wheel lane picks the oldest entry of its window that asks
 the allocator for a grant. An entry asks in every cycle in which it is due,
 has waited fewer than 16 cycles and its lane holds at least two insert
-credits. A held entry still asks, and a wake is an entry like a release. If
+credits. A held entry still asks. If
 that oldest asking entry is more than LATE_SLOTS slots late, its bank is
 marked from the next cycle on, whether or not the entry or another entry of
 its lane is granted in the cycle in which it was picked. The lateness is the
-one reported in the request word (section 3.3), and for a wake the one given
-in section 6.7. Each lane marks at most one bank in a cycle.
+one reported in the request word (section 3.3). Each lane marks at most one
+bank in a cycle.
 
 Cycles are numbered in phases 0 to 3, from phase 0 in the first cycle after
 the core reset. A mark lasts until the next cycle of phase 2, so a bank
@@ -655,8 +690,8 @@ writes its record in phases 3 and 0. Neither the mark nor a wheel operation
 of a marked bank therefore takes the cycles that an intake operation of
 phase 0 needs. A bank that has been marked in each of the 8 cycles before a
 phase-0 cycle and in that cycle can take an intake operation in it, unless
-the bank's peek holds it (section 7), which happens in at most one of any 18
-consecutive cycles. In a cycle in which a bank is not marked, the base rules
+the bank's sweep holds it for a peek or a wake (section 7), which happens in
+at most one of any 18 consecutive cycles. In a cycle in which a bank is not marked, the base rules
 apply to it. A mark of one cycle alone would not do: a wheel operation that
 takes an unmarked cycle of phase 0 or 1 would write into the read or write
 cycle of a later phase-0 cycle, and a mix of late and timely wheel
@@ -669,7 +704,7 @@ cycles as in section 9. For a bank that has been marked in every cycle
 from 8 cycles before, when every ready intake operation of both lanes is for
 that bank, an intake operation that stays the oldest ready operation of its
 lane is granted within 11 cycles: the second usable phase-0 cycle comes at
-most 11 cycles later, with one lost to a peek. Each lane then takes at least
+most 11 cycles later, with one lost to the sweep. Each lane then takes at least
 one operation in 12 cycles. An operation of lane 1 keeps this bound when its
 lane also holds ready operations for other banks. One of lane 0 can wait
 longer then, because lane 1's turn keeps lane 0 off the bank while lane 1

@@ -217,57 +217,140 @@ per lane while the slot is on time, so that the first two requests of a full
 slot leave in cycle 5 and the next two in cycle 6. Once the head slot is late
 the lanes fill their windows for throughput.
 
-3.6 Park sweep
---------------
+3.6 Park sweep and wakes
+------------------------
 
-Each bank port holds its own sweep, fenced with the port beside its macro. A
-peek takes the cycles in which the port has neither a read nor a pending
-write, and only while the bank's parked flag is set. The port sets the flag
-when it writes a record with P set, so the flag needs no wire from the lanes,
-and the sweep clears it at the end of a pass that found no parked word. An
-idle block with nothing parked therefore makes no macro reads. The peek
-address needs no third input at the macro, because the port's write-word
-register loads the sweep's next word whenever no write comes in, and the
-macro takes that register unless a read is granted. A peek then runs in four
-steps, listed below.
+Each bank port holds its own sweep, fenced with the port beside its macro,
+and the sweep both finds parked queues and wakes them, so a wake needs
+neither a wheel lane nor the allocator. A peek takes the cycles in which the
+port has neither a read nor a pending write, and only while the bank's parked
+flag is set. The port sets the flag when it writes a record with P set, so
+the flag needs no wire from the lanes, and the sweep clears it at the end of
+a pass that found no parked word. An idle block with nothing parked
+therefore makes no macro reads. The sweep's address needs no third input at
+the macro, because the port's write-word register loads the candidate's word
+or the sweep's next word whenever no write comes in, and the macro takes that
+register unless a read is granted. The wake path is listed below.
 
 =====  ======================================================================
-Cycle  Peek path
+Cycle  Wake path
 =====  ======================================================================
 0      Address of the word that the counter names at the macro
 1      Macro read into the read register, shared with the requestors' reads
-2      Compare of the target group with the negated group of N
-3      Match register, which raises the candidate and winds the counter back
+2      Compare of the target group with the group of N, candidate hold
+       register loaded with the record and P cleared
+3+     Candidate written in the port's first cycle without an access, once
+       the insert stage is free, then held in the insert stage
++1     Wake select: up to two insert stages picked round robin
++2     Offer register, one per insert search, with target and lateness
++3     Side input of a free insert search, then the search of section 3.3
 =====  ======================================================================
 
 The read register can be shared because read data is selected in the cycle
 after it lands, before a later peek can land. N reaches the sweeps from one
-register beside the array, a cycle late. At the compare the sweep also keeps
-the 14-bit target of the word, which gives the wake its rank at the
-allocator. The wake select takes one candidate every two cycles and clears it
-at its bank a cycle later by a registered bank number, so no path runs from
-the lanes to the banks in one cycle.
+register beside the array, a cycle late. Each stage of the peek pipeline
+keeps its word, and a write into that word while the peek is in flight or
+the candidate waits drops it. A drop, or a match while a candidate is held,
+sets the counter back to the dropped word.
 
-A bank that is busy in every cycle would never be peeked. Each port sends its
-sweep's request to the allocator through a register, and the allocator counts
-the cycles in a row in which it has given the bank an access. After 16, it
-books the cycle after next as a peek cycle, in which it grants no read, once
-no write is booked there. The booking is a register beside the scoreboard and
-adds one term to the bank-free test of the grant.
+The candidate's data waits in a hold register of 63 bits per bank, loaded
+through a clock gate, because the port's write register is taken by every
+requestor write and the candidate may wait for a cycle without an access.
+The macro's write data selects the hold register in the sweep's cycle, before
+the parity tree, so parity is formed once. A requestor write of the queue
+that read the record before the wake's write arrives at most 4 cycles after
+it, since an intake operation writes D = 5 access cycles after its read. For
+5 cycles after a wake the port therefore compares the word of each intake
+write with the woken word and clears P in the write register on a match. A
+wheel write is never changed: a parked queue has none in flight, and its
+visit comes after the insert.
 
-A wake waits in the wake select's offer register. After 16 cycles there the
-offer is urgent, and every lane stops taking releases until one has a free
-place, which takes the wake. The urgency is a register, so the lanes' ready
-terms gain no path from the grant. In the window a wake is offered to the
-allocator like a release. Its hold against unwritten wheel ops of its queue
-uses one 12-bit compare per lane against the 16 wheel entries of the in-flight
-table, since a window holds one wake at most.
+With the compare in groups of 16 slots, the group difference from N is
+taken modulo 1,024 groups, and a parked word is raised when it is at most 31
+or at least 257. An eligible visit leaves NE at most N + I with I at most
+0xFFFF in 1/16 slots, and every other write of NE puts it at most 1,536
+slots ahead, so a parked target never lies more than 256 groups ahead, and
+a difference of 257 or more is a target that has passed.
+
+Each insert stage holds the woken queue's word (8 bits) and target (14
+bits). The wake select keeps a start bank, picks the first two stages at or
+after it, and loads them into two offer registers as they empty, with the
+queue number formed from the bank and word, and the target and lateness
+taken against N there. A picked stage is cleared at its bank by a
+registered pulse, and the banks picked in one cycle are left out of the next
+pick. In the wheel, each insert search takes, in order, its retry, its
+lane's insert, an activation and an offer. An offer that has waited 16
+cycles holds lane 0's insert back for one search, as an activation that has
+waited 8 cycles does on lane 1, so neither can starve.
+
+A bank that is busy in every cycle would never be peeked. Each port sends
+its sweep's request, for a peek or for a candidate's write, to the allocator
+through a register, and the allocator counts the cycles in a row in which it
+has given the bank an access. After 16, it books the cycle after next as a
+sweep cycle, in which it grants no read, once no write is booked there. The
+booking is a register beside the scoreboard and adds one term to the
+bank-free test of the grant.
 
 A record read with bad parity reaches the lanes with a flag beside the read
 data. A visit goes on with the recovered record, and every other operation
 writes the record back parked with its target 1,536 slots ahead and inserts
-nothing. The sweep raises every word with bad parity, so that its wake does
-the same for a parked queue whose P has flipped.
+nothing. The sweep raises every word with bad parity and writes it back
+parked in the same way, with N taken as its group of 16 slots, so that a
+parked queue whose P has flipped is repaired.
+
+3.6.1 Rate with every queue parked
+----------------------------------
+
+With every queue parked, each interval of a queue needs one visit and one
+wake. The table below counts the resources per cycle at r returns and v
+requests per cycle, against what the block has.
+
+=============================  ==================  ==========  ===============
+Resource                       Use per cycle       Capacity    At r = 2,
+                                                               v = 1.8
+=============================  ==================  ==========  ===============
+Wheel lane grants              v                   2           1.8
+Bank accesses of requestors    2r + 2v             16          7.6
+Wake writes                    v                   16          1.8
+Insert searches                v, plus deferrals   2           1.8
+Wake offers                    v                   2           1.8
+Wake path of one bank          v / 16              1/3         0.11
+=============================  ==================  ==========  ===============
+
+The wake path of a bank takes at least three cycles per wake (compare, write,
+insert stage), so it caps nothing. The lanes and the insert searches cap the
+rate at 2 per cycle, as for queues in the wheel. What is left of each bank is
+1 - (2r + 3v) / 16 = 0.41 of its cycles for peeks, so a pass of 256 words
+takes about 620 cycles, plus the words read again after drops, about 650.
+A queue is found within one pass of its target coming within 496 slots, so
+at SLOT_CYCLES 2 a pass of about 325 slots wakes it before its target, and
+at SLOT_CYCLES 1 a pass of about 650 slots wakes it up to about 150 slots
+late. A late visit still advances NE from the old NE by I, and its next
+target, I - 150 slots ahead, parks it again, so the request rate is v
+whatever the lateness, while the lateness stays below the interval.
+
+In the old rule a wake took a place in a lane window and a lane grant, and
+was offered at most once in two cycles, so with every queue parked the lanes
+needed 2v operations per cycle and the wakes capped v at 0.5 (run B2).
+
+3.6.2 Size of the change
+------------------------
+
+The change is planned at about 3,400 cells more at synthesis, listed below,
+against the release's 80,038.
+
+=================================================  ================
+Part                                               Cells
+=================================================  ================
+Hold registers, 16 x 63 flops and a clock gate     1,030
+Write data select before the parity tree, 16 x 63  1,010
+Word registers and compares of peeks and force     900
+Insert stages, 16 x 23 flops and control           450
+Wake select with two offers                        450
+Side input of the insert searches                  250
+Wake logic removed from lanes, rate law, allocator -700
+Total                                              3,390
+=================================================  ================
 
 4 Memories
 ==========
