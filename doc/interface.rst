@@ -446,10 +446,10 @@ A peeked word raises a wake candidate for its queue when its parity is bad,
 or when it is scheduled (majority of the copies), P is set, and its target
 lies at most 512 slots after N or has passed. The sweep compares the target
 and N in groups of 16 slots. It always raises the candidate once the target
-is at most 496 slots after N, may raise it from 511 slots, and never raises
-a target that lies from 512 to 4,096 slots ahead. A parked target never lies
+is at most 496 slots after N, may raise it from 497 to 512 slots, and never
+raises a target that lies from 513 to 4,096 slots ahead. A parked target never lies
 more than 4,096 slots ahead (section 6.6, with I at most 0xFFFF), so every
-other target counts as passed, back to 12,272 slots before N.
+other target counts as passed, back to at least 12,271 slots before N.
 
 A bank holds one candidate. The sweep goes on peeking while it holds one,
 and a peek that would raise a second candidate is dropped: the counter goes
@@ -474,9 +474,10 @@ are offered to the wheel round robin over the banks, up to two in a cycle,
 and each offer takes one of the two insert searches of section 6.5 in a cycle
 in which that search has no retry, no lane insert and no enqueue activation
 to take. An offer that has waited 16 cycles takes the search of lane 0 ahead
-of its lane insert. The queue is inserted at its target, with lateness 0, or,
-when the target lies at or before N (the slot counter when the offer is
-made), at the first insertable slot with lateness min(15, N - target). A
+of its lane insert. The queue is inserted at its target, with lateness 0,
+when the target lies 1 to 4,096 slots after N (the slot counter when the
+offer is made). Otherwise the target has passed, and the queue goes to the
+first insertable slot with lateness min(15, N - target). A
 wake issues no request, adds no tokens, applies no AIMD, writes no NE and is
 not counted in CNT_DEFER. A woken queue stays in its insert stage until the
 wheel takes it, so no wake is lost.
@@ -502,14 +503,14 @@ slots in the table below, taken with W = 256.
 ===========  ==========================================================
 SLOT_CYCLES  Longest time from a parked queue's target to its wake
 ===========  ==========================================================
-1            12,816 slots (12,272 when W is at most 235)
+1            12,816 slots (12,271 when W is at most 235)
 2            6,160 slots
 3 or more    13,312 / SLOT_CYCLES - 496 slots
 ===========  ==========================================================
 
-At SLOT_CYCLES 1, a pass of more than 12,768 cycles, which needs a bank
+At SLOT_CYCLES 1, a pass of more than 12,767 cycles, which needs a bank
 accessed in nearly every cycle for that long with more than 235 of its
-queues coming due, can let a target pass by more than 12,272 slots. That
+queues coming due, can let a target pass by more than 12,271 slots. That
 target then reads as ahead, and the queue waits until its target comes
 round again, up to 16,384 slots later. No queue is lost or doubled.
 

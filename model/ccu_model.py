@@ -495,15 +495,30 @@ def visit_record(record: Record, registers: Registers, queue: int,
     return Visit(record, eligible, request, insert)
 
 
+WAKE_GROUPS     = 32
+WAKE_SURE       = WAKE_SLOTS - 16
+AHEAD_GROUPS    = 256
+GROUP_COUNT     = 1024
+MAX_AHEAD       = 4096
+
+
+def wake_group_difference(next_eligible: int, slot: int) -> int:
+    """Group of NE (floor(NE / 256)) less the group of N, modulo 1,024."""
+    return ((next_eligible >> 8) - (slot >> 4)) % GROUP_COUNT
+
+
 def wake_due(record: Record, slot: int) -> bool:
     """Whether the sweep raises a wake candidate for a record read at N.
 
-    The record must be scheduled and parked, and its target at most
-    WAKE_SLOTS after N. A target that has passed counts, back to 8,192 slots
-    before N.
+    The record must be scheduled and parked, and its target near or passed.
+    The compare is in groups of 16 slots: differences of 0 to 31 groups are
+    near, and 257 to 1,023 are targets that have passed. A parked target
+    never lies more than MAX_AHEAD slots ahead, so the groups between are
+    the only ones that wait.
     """
-    return (bool(record.scheduled) and bool(record.parked)
-            and target_ahead(record.next_eligible, slot) <= WAKE_SLOTS)
+    difference = wake_group_difference(record.next_eligible, slot)
+    near = difference < WAKE_GROUPS or difference > AHEAD_GROUPS
+    return bool(record.scheduled) and bool(record.parked) and near
 
 
 def sweep_raises(word: int, slot: int) -> bool:
@@ -514,20 +529,37 @@ def sweep_raises(word: int, slot: int) -> bool:
     return not good or wake_due(record, slot)
 
 
-def wake_record(record: Record, queue: int, slot: int) -> Optional[tuple[Record, Insert]]:
-    """Apply a wake at slot counter ``slot`` to a record that has been read.
+def wake_insert(queue: int, next_eligible: int, slot: int) -> Insert:
+    """The insert of a woken queue, offered at slot counter ``slot``.
 
-    A wake changes nothing, and writes nothing, unless the record is due to
-    wake. Otherwise P is cleared and the queue is inserted at its target, or
-    at the first insertable slot with its lateness if the target has passed.
-    No request, token, NE or AIMD change comes with it.
+    A target up to MAX_AHEAD slots after N is kept with lateness 0. Any other
+    target has passed, and the queue goes to the first insertable slot with
+    the lateness saturated at 15.
+    """
+    target = due_slot(next_eligible)
+    ahead = (target - slot) % SLOT_MODULUS
+    if 0 < ahead <= MAX_AHEAD:
+        return Insert(queue, target, 0)
+    return Insert(queue, FIRST_INSERTABLE, min(MAX_LATENESS, (slot - target) % SLOT_MODULUS))
+
+
+def wake_record(record: Record, queue: int, slot: int) -> Optional[tuple[Record, Insert]]:
+    """Apply a wake to a record that the sweep peeked at slot counter ``slot``.
+
+    A record that is not due to wake is left alone. Otherwise P is cleared
+    and the queue is inserted as ``wake_insert`` gives, with the offer taken
+    at the same N. No request, token, NE or AIMD change comes with it.
     """
     slot %= SLOT_MODULUS
     if not wake_due(record, slot):
         return None
-    insert = Insert(queue, reschedule_target(record.next_eligible, slot),
-                    wake_lateness(record.next_eligible, slot))
-    return replace(record, parked=0), insert
+    return replace(record, parked=0), wake_insert(queue, record.next_eligible, slot)
+
+
+def wake_repair(record: Record, slot: int) -> Record:
+    """The record that the sweep writes for a word with bad parity: parked,
+    with N taken as its group of 16 slots."""
+    return recover(record, slot & ~0xF)
 
 
 # ----------------------------------------------------------------------------
@@ -554,7 +586,7 @@ class CcuModel:
     * The slot of a wake. The sweep reads each word in the state banks' idle
       cycles, so a parked queue is woken at some slot from its target less
       WAKE_SLOTS on, typically well before its target, and late if the banks
-      stay busy. ``SlotWheel`` wakes at exactly target less WAKE_SLOTS.
+      stay busy. ``SlotWheel`` wakes at exactly target less WAKE_SURE.
     * A wake and an intake operation of one queue, as for a visit. A wake
       writes only P, so either order gives the same record.
 
@@ -688,12 +720,13 @@ class CcuModel:
         return result
 
     def wake(self, queue: int, slot: int) -> Optional[Insert]:
-        """Wake a parked queue at slot counter ``slot``; None if the wake
-        inserts nothing. A wake that reads bad parity parks the queue again
-        with a far target."""
-        record, good = self.read_checked(queue)
+        """Wake a parked queue whose word the sweep peeks at slot counter
+        ``slot``; None if the wake inserts nothing. A word with bad parity is
+        written back parked with a far target, and a peek is not counted in
+        CNT_PARITY."""
+        record, good = unpack(self.stored_word(queue), slot)
         if not good:
-            self.write_record(queue, recover(record, slot))
+            self.write_record(queue, wake_repair(record, slot))
             return None
         result = wake_record(record, queue, slot)
         if result is None:
@@ -719,7 +752,7 @@ class SlotWheel:
     window of the RTL, whose exact place depends on SLOT_CYCLES and
     pipeline depth. Entries are released in entry order. An insert that finds
     no free entry waits and is retried at the next slot, ahead of new ones.
-    A parked queue is woken when N reaches its target less WAKE_SLOTS, ahead
+    A parked queue is woken when N reaches its target less WAKE_SURE, ahead
     of the visits of that slot.
     """
 
@@ -789,7 +822,7 @@ class SlotWheel:
             if result.insert is not None:
                 self.insert(result.insert)
             elif result.record.parked:
-                wake = (due_slot(result.record.next_eligible) - WAKE_SLOTS) % SLOT_MODULUS
+                wake = (due_slot(result.record.next_eligible) - WAKE_SURE) % SLOT_MODULUS
                 self.parked.setdefault(wake, []).append(queue)
             visits.append(result)
         return visits
@@ -907,3 +940,98 @@ class MarkedBank(NamedTuple):
         bank = self._replace(phase=(self.phase + 1) % PHASES, port=tuple(port[1:]) + (None,),
                              run=run, turn=next_turn, mark=self.next_mark(pick))
         return bank, grant
+
+
+# ----------------------------------------------------------------------------
+# Wakes at the bank port
+# ----------------------------------------------------------------------------
+INTAKE_READ_TO_WRITE = 5
+FORCE_CYCLES         = 5
+COMPARE_AGE          = 2
+
+
+class WakePort:
+    """One state bank's port and sweep, cycle by cycle.
+
+    In each cycle the caller gives at most one access of a requestor, as the
+    allocator grants them: a read of a word, or a write of a word with the
+    data its operation computed and whether the operation is an intake one.
+    A cycle without an access is the sweep's. It writes the candidate when
+    there is one and the insert stage is free, and otherwise peeks the word
+    that the counter names. A peek is compared COMPARE_AGE cycles later, at
+    the slot counter of that cycle. A raised word becomes the candidate, or
+    is dropped with the counter set back to it when a candidate is held. A
+    requestor write into a word that a peek in flight or the candidate has
+    read drops it in the same way. After a wake, an intake write of the woken
+    word within FORCE_CYCLES cycles writes P as 0.
+    """
+
+    def __init__(self, words: list[int], force: bool = True) -> None:
+        self.words = list(words)
+        self.force_enabled = force
+        self.counter = 0
+        self.flight: list[list] = []
+        self.candidate: Optional[tuple[int, int, bool]] = None
+        self.stage: Optional[tuple[int, int]] = None
+        self.force_word = -1
+        self.force_left = 0
+        self.writes = 0
+
+    def _set_back(self, word: int) -> None:
+        # every peek still in flight is younger than the dropped word
+        self.counter = word
+        self.flight = []
+
+    def step(self, slot: int, access: Optional[tuple] = None) -> Optional[int]:
+        """Run one cycle; a read returns the stored word."""
+        for peek in self.flight:
+            peek[3] = peek[3] - 1 if peek[3] > 0 else peek[3]
+        result = None
+        if access is not None and access[0] == "read":
+            result = self.words[access[1]]
+        elif access is not None:
+            _, word, data, intake = access
+            if intake and self.force_enabled and self.force_left and word == self.force_word:
+                data = pack(replace(unpack(data)[0], parked=0))
+            self.words[word] = data
+            for peek in self.flight:
+                if peek[0] == word:
+                    peek[2] = True
+            if self.candidate is not None and self.candidate[0] == word:
+                dropped = self.candidate[0]
+                self.candidate = None
+                self._set_back(dropped)
+        elif self.candidate is not None and (self.candidate[2] or self.stage is None):
+            word, data, repair = self.candidate
+            self.words[word] = data
+            self.writes += 1
+            if not repair:
+                self.stage = (word, unpack(data)[0].next_eligible)
+                self.force_word, self.force_left = word, FORCE_CYCLES + 1
+            self.candidate = None
+        else:
+            self.flight.append([self.counter, self.words[self.counter], False, COMPARE_AGE])
+            self.counter = (self.counter + 1) % BANK_WORDS
+
+        for peek in list(self.flight):
+            if peek[3] != 0 or peek not in self.flight:
+                continue
+            self.flight.remove(peek)
+            word, data, stale = peek[0], peek[1], peek[2]
+            if not stale and not sweep_raises(data, slot):
+                continue
+            if stale or self.candidate is not None:
+                self._set_back(word)
+                break
+            record, good = unpack(data, slot)
+            if good:
+                self.candidate = (word, pack(replace(record, parked=0)), False)
+            else:
+                self.candidate = (word, pack(wake_repair(record, slot)), True)
+        if self.force_left:
+            self.force_left -= 1
+        return result
+
+    def take_insert(self) -> Optional[tuple[int, int]]:
+        stage, self.stage = self.stage, None
+        return stage

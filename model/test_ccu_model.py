@@ -11,7 +11,7 @@ from ccu_model import (
     ADDR_CNT_DEFER, ADDR_CNT_ENQ_DROP, ADDR_CNT_PARITY, ADDR_CNT_RESERVED,
     ADDR_CNT_STALE, ADDR_ID, ADDR_RATE_CTRL, ADDR_SLOT_NOW, ADDR_STALE_LIMIT,
     ADDR_STATUS, ADDR_TIME_HI, ADDR_TIME_LO, DEFAULT_WORD, ENQ_ACTIVE, ENQ_IDLE,
-    FIRST_INSERTABLE, PARK_SLOTS, QUEUES, RECOVER_SLOTS, WAKE_SLOTS, CcuModel,
+    FIRST_INSERTABLE, PARK_SLOTS, QUEUES, RECOVER_SLOTS, WAKE_SLOTS, WAKE_SURE, CcuModel,
     Insert, Record, Registers,
     SlotWheel, aimd, bank_of, config_record, decode_request, decrease_step,
     dither, due_slot, enqueue_word, ewma, increase_step, is_eligible, is_stale,
@@ -414,22 +414,27 @@ def test_wake_rule():
     parked = Record(next_eligible=(1000 << 4) + 3, active=1, scheduled=1, parked=1)
     assert due_slot(parked.next_eligible) == 1001
 
-    # not yet within WAKE_SLOTS of the target: nothing changes
+    # 513 to 4,096 slots ahead: never raised, whatever the slot in its group
     assert WAKE_SLOTS == 512
-    assert not wake_due(parked, 1001 - WAKE_SLOTS - 1)
-    assert wake_record(parked, 5, 1001 - WAKE_SLOTS - 1) is None
+    for ahead in (513, 520, 1024, 4000, 4096):
+        assert not wake_due(parked, (1001 - ahead) % 16384)
+        assert wake_record(parked, 5, (1001 - ahead) % 16384) is None
 
-    # within it: P cleared, inserted at the target with lateness 0
-    record, insert = wake_record(parked, 5, 1001 - WAKE_SLOTS)
-    assert record == Record(next_eligible=(1000 << 4) + 3, active=1, scheduled=1, parked=0)
-    assert insert == Insert(5, 1001, 0)
+    # 496 slots ahead or nearer: always raised, P cleared, inserted at the
+    # target with lateness 0
+    for ahead in (496, 300, 1):
+        record, insert = wake_record(parked, 5, 1001 - ahead)
+        assert record == Record(next_eligible=(1000 << 4) + 3, active=1, scheduled=1, parked=0)
+        assert insert == Insert(5, 1001, 0)
 
-    # passed: the first insertable slot, with the lateness saturated at 15
+    # passed: the first insertable slot, with the lateness saturated at 15,
+    # back to 12,271 slots before N
     assert wake_record(parked, 5, 1001)[1] == Insert(5, FIRST_INSERTABLE, 0)
     assert wake_record(parked, 5, 1007)[1] == Insert(5, FIRST_INSERTABLE, 6)
     assert wake_record(parked, 5, 1001 + 400)[1] == Insert(5, FIRST_INSERTABLE, 15)
-    assert wake_due(parked, 1001 + 8192)
-    assert not wake_due(parked, 1001 + 8193)
+    for passed in (8193, 12000, 12271):
+        assert wake_record(parked, 5, (1001 + passed) % 16384)[1] == Insert(5, FIRST_INSERTABLE, 15)
+    assert not wake_due(parked, 1001 + 12304)
 
     # neither an unparked nor an unscheduled record wakes
     assert wake_record(Record(next_eligible=1000 << 4, scheduled=1), 5, 1000) is None
@@ -454,7 +459,7 @@ def test_wake_in_the_block():
     assert model.stored_word(77) == word
 
     before = model.peek(77)
-    insert = model.wake(77, 1450 - WAKE_SLOTS)
+    insert = model.wake(77, 1450 - WAKE_SURE)
     assert insert == Insert(77, 1450, 0)
     assert model.peek(77) == replace(before, parked=0)
 
@@ -475,13 +480,15 @@ def test_parity_error_parks_a_parked_queue_again():
     assert model.wake(30, 700) is None
     recovered = model.peek(30)
     assert (recovered.scheduled, recovered.parked, recovered.active) == (1, 1, 1)
-    assert due_slot(recovered.next_eligible) == 700 + RECOVER_SLOTS
+    # N is taken as its group of 16 slots, and a peek is not counted
+    assert due_slot(recovered.next_eligible) == 688 + RECOVER_SLOTS
     assert parity_ok(model.stored_word(30))
-    assert model.registers.read(ADDR_CNT_PARITY) == 1
+    assert model.registers.read(ADDR_CNT_PARITY) == 0
 
     # woken normally once the target is within WAKE_SLOTS
-    assert not sweep_raises(model.stored_word(30), 700 + RECOVER_SLOTS - WAKE_SLOTS - 1)
-    assert model.wake(30, 700 + RECOVER_SLOTS - WAKE_SLOTS) == Insert(30, 700 + RECOVER_SLOTS, 0)
+    target = 688 + RECOVER_SLOTS
+    assert not sweep_raises(model.stored_word(30), target - WAKE_SLOTS - 1)
+    assert model.wake(30, target - WAKE_SURE) == Insert(30, target, 0)
 
 
 def wheel_entries(wheel, queue):
@@ -522,8 +529,8 @@ def test_d7_single_flip_of_p_never_loses_or_doubles():
         if 40 in slots:
             slots.remove(40)
     target = due_slot(model.peek(40).next_eligible)
-    wheel.parked.setdefault((target - WAKE_SLOTS) % 16384, []).append(40)
-    assert target == (wake_slot + RECOVER_SLOTS) % 16384
+    wheel.parked.setdefault((target - WAKE_SURE) % 16384, []).append(40)
+    assert target == ((wake_slot & ~0xF) + RECOVER_SLOTS) % 16384
 
     # P of the wheel queue flips: its visit reads bad parity, requests and
     # reinserts it once
@@ -532,7 +539,9 @@ def test_d7_single_flip_of_p_never_loses_or_doubles():
     assert run_until_requests(wheel, 41, 2, 1000)
     assert model.peek(41).parked == 0
     assert run_until_requests(wheel, 40, 2, 3000)
-    assert model.registers.read(ADDR_CNT_PARITY) == 2
+
+    # the visit counts its bad read, the sweep's peek does not
+    assert model.registers.read(ADDR_CNT_PARITY) == 1
 
 
 def test_d7_return_with_bad_parity_parks_a_wheel_queue():
@@ -615,10 +624,10 @@ def test_long_interval_parks():
         result = visit_alone(registers, record, 0, slot)
         assert result.request is not None and result.record.parked
         requests.append(slot)
-        wake = slot + (due_slot(result.record.next_eligible) - WAKE_SLOTS - slot) % 16384
+        wake = slot + (due_slot(result.record.next_eligible) - WAKE_SURE - slot) % 16384
         record, insert = wake_record(result.record, 0, wake)
         assert insert == Insert(0, due_slot(record.next_eligible), 0)
-        slot = wake + WAKE_SLOTS
+        slot = wake + WAKE_SURE
     gaps = [b - a for a, b in zip(requests, requests[1:])]
     assert gaps and all(4095 <= gap <= 4097 for gap in gaps)
 
