@@ -586,3 +586,114 @@ bench; the reader did not read the held version again.
        same figures on every seed, since the pattern is fixed once the bank
        is marked, and no peek falls in those banks.
      - late sweep (32 seeds, RTL and both netlists)
+
+7 Review of the wake at the bank
+================================
+
+The rule of interface section 6.7 that wakes a parked queue at its own bank
+was read before its RTL by a reader who had no part in it and got only the
+requirements, the specification and the plan. The reader worked row S6 at
+SLOT_CYCLES 2 and 1, a mix of parked and wheel-resident queues, bad parity
+on a parked word, a wake meeting a visit, a return or an enqueue event of
+its queue at every offset, and a core reset in the middle of a wake. The S6
+budget, the compare limits and the enqueue cases held. The findings below
+changed the specification, the plan and the reference model before the RTL
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A return reads the parked record before the wake's write, and a
+       second return takes its unwritten result after the wake and writes
+       6 cycles after it, outside a fixed 5-cycle window, so P is put back
+       and the queue is inserted twice.
+     - High
+     - Every intake write of the woken word in the window clears P and
+       opens the window for 5 more cycles. One window per bank, and a wake
+       of another word waits for it to close.
+     - Model test_forwarded_returns_around_the_wake; internal parked-queue
+       check
+   * - W2
+     - The rewrite of a word with bad parity opened the window, so a return
+       that read before it wrote P as 0 into a record with no wheel entry,
+       and the queue was lost.
+     - High
+     - The rewrite of a bad word is not a wake and opens no window.
+     - Model test_bad_parity_is_repaired_and_not_inserted
+   * - W3
+     - A return every 4 cycles into a parked, due queue drops each of its
+       candidates, and the counter goes back to it every time, so the rest
+       of the bank is never swept.
+     - High
+     - A requestor write into the candidate's or a captured peek's word
+       loads the hold register with the written record instead of dropping
+       it. Other wakes of the bank wait only while the window is open.
+     - Model test_returns_every_four_cycles
+   * - W4
+     - With the insert stage full the counter comes round to the
+       candidate's own word, and a peek of it issued before the wake's write
+       raises it again after, so it is inserted twice.
+     - High
+     - The sweep's write ends every peek of its word in flight.
+     - Model test_the_wake_ends_peeks_of_its_own_word
+   * - W5
+     - Passed targets counted back to 12,272 slots, but a wake more than
+       8,191 slots late gives a visit that is not eligible, which parks the
+       queue again in a loop. The SLOT_CYCLES 1 bound was beyond the window.
+     - Medium
+     - The window stays at 8,191 slots passed, as for a visit. The table
+       gives 8,191 slots with the number of wakes per pass that keeps it,
+       and the text says what happens beyond.
+     - Specification section 6.7; model test_wake_rule
+   * - W6
+     - The bound assumed a woken queue leaves its insert stage within 26
+       cycles. With lane inserts taking every search, one stage can wait
+       about 272 cycles.
+     - Medium
+     - Each offer goes ahead of its own lane's insert after 16 cycles, so
+       the wait is at most 144 cycles, and the bound carries it as U.
+     - Internal interval runs (longest target to wake)
+   * - W7
+     - A target 1 to 5 slots ahead, decided at the offer, could find its
+       slot prefetched for the next turn at the search and land a whole
+       turn late.
+     - Medium
+     - None needed: the search starts at the first insertable slot for any
+       target before it (section 6.5), as for a lane insert. The
+       specification now says so.
+     - Internal parked-queue check (lateness of every visit)
+   * - W8
+     - With N taken a cycle late, a target 496 slots ahead may not be
+       raised, against the text.
+     - Low
+     - The text says 495 slots.
+     - Model test_wake_rule
+   * - W9
+     - A write with P set in the last cycles of a pass might not count as
+       found.
+     - Low
+     - None: the write sets the flag in any cycle, ahead of the end of the
+       pass.
+     - Test parking
+   * - W10
+     - A core reset in the middle of a wake was not said to clear the
+       candidate, insert stage, offers and window.
+     - Low
+     - The specification says so. Their valid flags are reset, and the
+       clock-gated hold register needs none.
+     - Test resets
+   * - W11
+     - Plan section 3.1 listed parts of the first rule, the planned size
+       missed the wake select's two 16:1 selects, and the insert budget
+       left out retries.
+     - Low
+     - The plan notes the replaced parts, plans 3,740 cells and counts
+       retries.
+     - Measured size in the run record

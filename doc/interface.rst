@@ -444,43 +444,57 @@ least one cycle in every 26.
 
 A peeked word raises a wake candidate for its queue when its parity is bad,
 or when it is scheduled (majority of the copies), P is set, and its target
-lies at most 512 slots after N or has passed. The sweep compares the target
-and N in groups of 16 slots. It always raises the candidate once the target
-is at most 496 slots after N, may raise it from 497 to 512 slots, and never
-raises a target that lies from 513 to 4,096 slots ahead. A parked target never lies
-more than 4,096 slots ahead (section 6.6, with I at most 0xFFFF), so every
-other target counts as passed, back to at least 12,271 slots before N.
+lies at most 512 slots after N or has passed by up to 8,191 slots. The sweep
+compares the target and N in groups of 16 slots, with N taken up to one
+cycle late. It always raises the candidate once the target is at most 495
+slots after N, may raise it from 496 to 512 slots, and never raises a target
+that lies from 513 to 4,096 slots ahead, which is as far as a parked target
+can lie (section 6.6, with I at most 0xFFFF). A target that has passed by
+more than 8,191 slots reads as ahead, as it does for a visit.
 
-A bank holds one candidate. The sweep goes on peeking while it holds one,
-and a peek that would raise a second candidate is dropped: the counter goes
-back to its word, and the peeks after it are read again. The candidate is
+A bank holds one candidate, and a hold register keeps its record. The sweep
+goes on peeking while it holds one, and a peek that would raise a second
+candidate is dropped: the counter goes back to its word, and the peeks after
+it are read again. A requestor write into the candidate's word, or into the
+word of a peek in flight, replaces the held record by the written one, so
+the candidate always holds the newest record. A candidate raised for bad
+parity whose word a requestor writes is dropped without a new peek, since
+that write has parked the record again (section 6.3). The candidate is
 written in the bank's first cycle without an access (the sweep's cycle),
 ahead of any peek, once the bank's insert stage is free. For a parked word
-the sweep writes the peeked record with P cleared, and the queue enters the
-insert stage. For a word with bad parity it writes the record given in
-section 6.3 for a wake, and nothing is inserted. A candidate whose record is
-written by a requestor between the peek and the candidate's write is dropped
-in the same way, and its word is peeked again.
+the sweep writes the record with P cleared, and the queue enters the insert
+stage. This is a wake. For a word with bad parity it writes the record given
+in section 6.3, and nothing is inserted. The sweep's write ends every peek
+of the same word still in flight, which raises nothing.
 
-A wake changes only P. An intake operation of the same queue that reads the
-record before the wake's write and writes it after writes P as 0, so the
-record is the same as if the two had been applied one after the other, in
-either order. A wake is not held against other operations and holds none.
-No wheel operation of the queue can meet it, because a parked queue has no
-wheel entry and the insert follows the wake's write.
+A wake changes only P. An intake operation of the queue that is applied
+after the wake writes P as 0, even when it read the record, or took an
+unwritten result of another intake operation, from before the wake. The
+record is therefore the same as if the operations had been applied one
+after the other in either order. The port keeps this window open for 5
+cycles after the wake and after every intake write of the woken record in
+it. A bank keeps one window, and a wake of another word waits until it has
+closed, so a woken queue that goes on receiving intake operations less than
+5 cycles apart holds back the other wakes of its bank while that lasts. A
+wake is not held against other operations and holds none. The write
+of a word with bad parity is not a wake and opens no window.
 
 The insert stage of a bank holds one woken queue and its target. The stages
-are offered to the wheel round robin over the banks, up to two in a cycle,
-and each offer takes one of the two insert searches of section 6.5 in a cycle
-in which that search has no retry, no lane insert and no enqueue activation
-to take. An offer that has waited 16 cycles takes the search of lane 0 ahead
-of its lane insert. The queue is inserted at its target, with lateness 0,
-when the target lies 1 to 4,096 slots after N (the slot counter when the
-offer is made). Otherwise the target has passed, and the queue goes to the
-first insertable slot with lateness min(15, N - target). A
-wake issues no request, adds no tokens, applies no AIMD, writes no NE and is
-not counted in CNT_DEFER. A woken queue stays in its insert stage until the
-wheel takes it, so no wake is lost.
+are offered to the wheel round robin over the banks through two offer
+registers, each reloaded in the cycle in which its offer is taken. Each
+offer takes one of the two insert searches of section 6.5 in a cycle in
+which that search has no retry, no lane insert and no enqueue activation to
+take, offer 0 trying lane 0's search first. An offer that has waited 16
+cycles takes the search of its own lane ahead of that lane's insert, after
+an enqueue activation that has waited 8 cycles. The queue is inserted at the
+first insertable slot at or after its target (section 6.5), with lateness 0,
+when the target lies 1 to 8,192 slots after N (the slot counter when the
+offer is loaded). Otherwise the target has passed, and the queue goes to the
+first insertable slot with lateness min(15, N - target). A wake issues no
+request, adds no tokens, applies no AIMD, writes no NE and is not counted in
+CNT_DEFER. A woken queue stays in its insert stage until the wheel takes it,
+so no wake is lost. A core reset clears every candidate, insert stage, offer
+and window.
 
 Under the uniform workload with every queue parked, at SLOT_CYCLES 1 or 2
 and 1.8 requests per cycle, each bank spends about 48% of its cycles on
@@ -493,26 +507,30 @@ therefore sustains the same request rate with every queue parked as with
 every queue in the wheel: two per cycle at most, and at least 1.8 under
 uniform traffic (derived in the implementation specification, section 3.6).
 
-The time of a wake is free within the following bound. A pass lasts at most
-26 x (256 + W) cycles, W being the number of wakes that the pass writes,
-while every woken queue of the bank leaves its insert stage within 26
-cycles. A parked queue is woken at most one pass after its target comes
-within 496 slots, so its wake follows its target by at most the number of
-slots in the table below, taken with W = 256.
+The time of a wake is free within the following bound. The sweep gets a
+cycle in every 26 at least, no window stays open for more than 26 cycles,
+and a woken queue leaves its insert stage within U cycles. U is a few cycles while the insert searches have room, and at most
+144 cycles when lane inserts take every search (8 offers of at most 18
+cycles each). A pass then lasts at most 26 x (256 + W) + W x U cycles, W
+being the number of wakes that it writes. A parked queue is woken at most
+one pass after its target comes within 495 slots. With U at most 26 its
+wake therefore follows its target by at most the number of slots in the
+table below.
 
 ===========  ==========================================================
 SLOT_CYCLES  Longest time from a parked queue's target to its wake
 ===========  ==========================================================
-1            12,816 slots (12,271 when W is at most 235)
-2            6,160 slots
-3 or more    13,312 / SLOT_CYCLES - 496 slots
+1            8,191 slots while a pass writes at most 39 wakes
+2            8,191 slots while a pass writes at most 206 wakes
+3 or more    19,968 / SLOT_CYCLES - 495 slots, 6,161 at 3
 ===========  ==========================================================
 
-At SLOT_CYCLES 1, a pass of more than 12,767 cycles, which needs a bank
-accessed in nearly every cycle for that long with more than 235 of its
-queues coming due, can let a target pass by more than 12,271 slots. That
-target then reads as ahead, and the queue waits until its target comes
-round again, up to 16,384 slots later. No queue is lost or doubled.
+A pass that is longer than 8,686 slots, which needs a bank accessed in
+nearly every cycle for that long with more wakes than the table allows, can
+let a target pass by more than 8,191 slots. That target then reads as ahead,
+and the queue is not woken until the sweep finds it with its target at most
+512 slots ahead again, 16,384 slots later or, while passes that long go on,
+later still. No queue is lost or doubled.
 
 6.8 Config records
 ------------------
@@ -574,22 +592,22 @@ Peek and an access on one bank     The access takes the cycle and the peek
 Wake write and an access or a      The access goes first. The wake is
 peek on one bank                   written in the bank's first cycle
                                    without an access, ahead of any peek.
-Wake and intake operation on one   Either order. A wake changes only P, and
-queue                              an intake operation that reads the record
-                                   before the wake's write and writes it
-                                   after writes P as 0. A requestor write
-                                   between the peek and the wake's write
-                                   drops the wake, and the word is peeked
-                                   again.
+Wake and intake operation on one   Either order. A wake changes only P, an
+queue                              intake operation applied after it writes
+                                   P as 0, and a requestor write before it
+                                   gives the wake the written record
+                                   (section 6.7).
 Wake and wheel operation of one    Cannot meet. A parked queue has no wheel
 queue                              entry, and the insert follows the wake's
-                                   write.
+                                   write. A word with bad parity is raised
+                                   whatever it holds, and its rewrite parks
+                                   it as an intake operation would.
 Wakes of several banks             Offered round robin over the banks, up
                                    to two in a cycle.
 Wake and another insert for one    The retry, the lane's insert and an
 insert search                      enqueue activation go first, in that
-                                   order. A wake that has waited 16 cycles
-                                   goes ahead of lane 0's insert.
+                                   order. A wake offer that has waited 16
+                                   cycles goes ahead of its lane's insert.
 Request and response on one lane   The request goes first, except that a
                                    response waiting 16 cycles takes lane 0.
 Config write and an operation      The operation uses the register values at

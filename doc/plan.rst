@@ -119,6 +119,10 @@ ccu_wheel_lane (2)     +381    +42     Wake entries, wake rank, recovery writes
 ccu_intake_lane (2)    +157    0       Recovery writes
 =====================  ======  ======  =============================================
 
+The wake hold, the wake entries and rank in the lanes, and the urgency count
+of this table belong to the first parking rule. Section 3.6 replaces them
+by wakes at the bank.
+
 3.2 Return path
 ---------------
 
@@ -223,13 +227,13 @@ the lanes fill their windows for throughput.
 Each bank port holds its own sweep, fenced with the port beside its macro,
 and the sweep both finds parked queues and wakes them, so a wake needs
 neither a wheel lane nor the allocator. A peek takes the cycles in which the
-port has neither a read nor a pending write, and only while the bank's parked
-flag is set. The port sets the flag when it writes a record with P set, so
-the flag needs no wire from the lanes, and the sweep clears it at the end of
-a pass that found no parked word. An idle block with nothing parked
-therefore makes no macro reads. The sweep's address needs no third input at
-the macro, because the port's write-word register loads the candidate's word
-or the sweep's next word whenever no write comes in, and the macro takes that
+port has neither a read nor a write, and only while the bank's parked flag
+is set. The port sets the flag when it writes a record with P set, so the
+flag needs no wire from the lanes, and the sweep clears it at the end of a
+pass that found no parked word. An idle block with nothing parked therefore
+makes no macro reads. The sweep's address needs no third input at the macro,
+because the port's write-word register loads the candidate's word or the
+sweep's next word whenever no write comes in, and the macro takes that
 register unless a read is granted. The wake path is listed below.
 
 =====  ======================================================================
@@ -240,48 +244,54 @@ Cycle  Wake path
 2      Compare of the target group with the group of N, candidate hold
        register loaded with the record and P cleared
 3+     Candidate written in the port's first cycle without an access, once
-       the insert stage is free, then held in the insert stage
-+1     Wake select: up to two insert stages picked round robin
-+2     Offer register, one per insert search, with target and lateness
+       the insert stage is free and no other word's window is open, then
+       held in the insert stage
++1     Wake select: the first two insert stages at or after the start bank
++2     Offer registers, reloaded in the cycle in which their offer is taken
 +3     Side input of a free insert search, then the search of section 3.3
 =====  ======================================================================
 
 The read register can be shared because read data is selected in the cycle
 after it lands, before a later peek can land. N reaches the sweeps from one
 register beside the array, a cycle late. Each stage of the peek pipeline
-keeps its word, and a write into that word while the peek is in flight or
-the candidate waits drops it. A drop, or a match while a candidate is held,
-sets the counter back to the dropped word.
+keeps its word. A requestor write into the word of the captured peek or of
+the candidate loads the hold register from the port's write register, so
+the candidate holds the newest record. A raised peek whose word was written
+while the hold register was taken, or that meets a held candidate, is
+dropped and the counter set back to it. The sweep's own write ends every
+peek of its word in flight.
 
 The candidate's data waits in a hold register of 63 bits per bank, loaded
 through a clock gate, because the port's write register is taken by every
 requestor write and the candidate may wait for a cycle without an access.
 The macro's write data selects the hold register in the sweep's cycle, before
-the parity tree, so parity is formed once. A requestor write of the queue
-that read the record before the wake's write arrives at most 4 cycles after
-it, since an intake operation writes D = 5 access cycles after its read. For
-5 cycles after a wake the port therefore compares the word of each intake
-write with the woken word and clears P in the write register on a match. A
-wheel write is never changed: a parked queue has none in flight, and its
-visit comes after the insert.
+the parity tree, so parity is formed once. After a wake the port opens a
+window on the woken word for 5 cycles, and every intake write of that word
+in the window clears P in the write register and opens it for 5 cycles
+more. An intake operation writes D = 5 access cycles after its read, and
+one that takes the unwritten result of another writes at most 4 cycles
+after that one, so every intake write that carries P from before the wake
+falls in the window. A wheel write is never changed: a parked queue has
+none in flight, and its visit comes after the insert. The write of a word
+with bad parity opens no window.
 
 With the compare in groups of 16 slots, the group difference from N is
-taken modulo 1,024 groups, and a parked word is raised when it is at most 31
-or at least 257. An eligible visit leaves NE at most N + I with I at most
-0xFFFF in 1/16 slots, and every other write of NE puts it at most 1,536
-slots ahead, so a parked target never lies more than 256 groups ahead, and
-a difference of 257 or more is a target that has passed.
+taken modulo 1,024 groups, and a parked word is raised when it is below 32
+or at least 512, as in the release. An eligible visit leaves NE at most
+N + I with I at most 0xFFFF in 1/16 slots, and every other write of NE puts
+it at most 1,536 slots ahead, so a parked target never lies more than 4,096
+slots ahead.
 
 Each insert stage holds the woken queue's word (8 bits) and target (14
 bits). The wake select keeps a start bank, picks the first two stages at or
-after it, and loads them into two offer registers as they empty, with the
-queue number formed from the bank and word, and the target and lateness
+after it, and loads them into the two offer registers as they empty, with
+the queue number formed from the bank and word, and the target and lateness
 taken against N there. A picked stage is cleared at its bank by a
 registered pulse, and the banks picked in one cycle are left out of the next
 pick. In the wheel, each insert search takes, in order, its retry, its
 lane's insert, an activation and an offer. An offer that has waited 16
-cycles holds lane 0's insert back for one search, as an activation that has
-waited 8 cycles does on lane 1, so neither can starve.
+cycles holds its lane's insert back for one search, after an activation
+that has waited 8 cycles, which holds lane 1's, so neither can starve.
 
 A bank that is busy in every cycle would never be peeked. Each port sends
 its sweep's request, for a peek or for a candidate's write, to the allocator
@@ -312,7 +322,8 @@ Resource                       Use per cycle       Capacity    At r = 2,
 Wheel lane grants              v                   2           1.8
 Bank accesses of requestors    2r + 2v             16          7.6
 Wake writes                    v                   16          1.8
-Insert searches                v, plus deferrals   2           1.8
+Insert searches                v, deferrals and    2           1.8 and the
+                               retries                         retries
 Wake offers                    v                   2           1.8
 Wake path of one bank          v / 16              1/3         0.11
 =============================  ==================  ==========  ===============
@@ -336,8 +347,8 @@ needed 2v operations per cycle and the wakes capped v at 0.5 (run B2).
 3.6.2 Size of the change
 ------------------------
 
-The change is planned at about 3,400 cells more at synthesis, listed below,
-against the release's 80,038.
+The change is planned at about 3,800 cells more at synthesis, listed below,
+against the 80,038 of release 1.1 (run S9).
 
 =================================================  ================
 Part                                               Cells
@@ -346,10 +357,10 @@ Hold registers, 16 x 63 flops and a clock gate     1,030
 Write data select before the parity tree, 16 x 63  1,010
 Word registers and compares of peeks and force     900
 Insert stages, 16 x 23 flops and control           450
-Wake select with two offers                        450
+Wake select with two offers                        800
 Side input of the insert searches                  250
 Wake logic removed from lanes, rate law, allocator -700
-Total                                              3,390
+Total                                              3,740
 =================================================  ================
 
 4 Memories

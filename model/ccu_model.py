@@ -496,10 +496,10 @@ def visit_record(record: Record, registers: Registers, queue: int,
 
 
 WAKE_GROUPS     = 32
-WAKE_SURE       = WAKE_SLOTS - 16
-AHEAD_GROUPS    = 256
+WAKE_SURE       = WAKE_SLOTS - 17
+PASSED_GROUPS   = 512
 GROUP_COUNT     = 1024
-MAX_AHEAD       = 4096
+MAX_AHEAD       = 8192
 
 
 def wake_group_difference(next_eligible: int, slot: int) -> int:
@@ -512,12 +512,11 @@ def wake_due(record: Record, slot: int) -> bool:
 
     The record must be scheduled and parked, and its target near or passed.
     The compare is in groups of 16 slots: differences of 0 to 31 groups are
-    near, and 257 to 1,023 are targets that have passed. A parked target
-    never lies more than MAX_AHEAD slots ahead, so the groups between are
-    the only ones that wait.
+    near, and 512 to 1,023 are targets that have passed, by up to 8,191
+    slots at least.
     """
     difference = wake_group_difference(record.next_eligible, slot)
-    near = difference < WAKE_GROUPS or difference > AHEAD_GROUPS
+    near = difference < WAKE_GROUPS or difference >= PASSED_GROUPS
     return bool(record.scheduled) and bool(record.parked) and near
 
 
@@ -960,10 +959,16 @@ class WakePort:
     there is one and the insert stage is free, and otherwise peeks the word
     that the counter names. A peek is compared COMPARE_AGE cycles later, at
     the slot counter of that cycle. A raised word becomes the candidate, or
-    is dropped with the counter set back to it when a candidate is held. A
-    requestor write into a word that a peek in flight or the candidate has
-    read drops it in the same way. After a wake, an intake write of the woken
-    word within FORCE_CYCLES cycles writes P as 0.
+    is dropped with the counter set back to it when a candidate is held.
+
+    The candidate always holds the newest record of its word: a requestor
+    write into the word of a peek in flight or of the candidate replaces the
+    held record, and one into a candidate raised for bad parity drops it.
+    The sweep's own write ends every peek of its word in flight. After a
+    wake, and after every intake write of the woken word that follows it
+    within FORCE_CYCLES cycles, an intake write of that word writes P as 0.
+    A bank keeps one such window, and a wake of another word waits until it
+    has closed.
     """
 
     def __init__(self, words: list[int], force: bool = True) -> None:
@@ -971,7 +976,7 @@ class WakePort:
         self.force_enabled = force
         self.counter = 0
         self.flight: list[list] = []
-        self.candidate: Optional[tuple[int, int, bool]] = None
+        self.candidate: Optional[list] = None
         self.stage: Optional[tuple[int, int]] = None
         self.force_word = -1
         self.force_left = 0
@@ -985,52 +990,63 @@ class WakePort:
     def step(self, slot: int, access: Optional[tuple] = None) -> Optional[int]:
         """Run one cycle; a read returns the stored word."""
         for peek in self.flight:
-            peek[3] = peek[3] - 1 if peek[3] > 0 else peek[3]
+            peek[2] -= 1
         result = None
         if access is not None and access[0] == "read":
             result = self.words[access[1]]
         elif access is not None:
             _, word, data, intake = access
-            if intake and self.force_enabled and self.force_left and word == self.force_word:
-                data = pack(replace(unpack(data)[0], parked=0))
+            if intake and self.force_left and word == self.force_word:
+                if self.force_enabled:
+                    data = pack(replace(unpack(data)[0], parked=0))
+                self.force_left = FORCE_CYCLES + 1
             self.words[word] = data
             for peek in self.flight:
                 if peek[0] == word:
-                    peek[2] = True
+                    peek[1] = data
             if self.candidate is not None and self.candidate[0] == word:
-                dropped = self.candidate[0]
-                self.candidate = None
-                self._set_back(dropped)
-        elif self.candidate is not None and (self.candidate[2] or self.stage is None):
+                if self.candidate[2]:
+                    self.candidate = None
+                else:
+                    self.candidate[1] = pack(replace(unpack(data)[0], parked=0))
+        elif self.candidate is not None and self._may_write():
             word, data, repair = self.candidate
             self.words[word] = data
             self.writes += 1
+            self.flight = [peek for peek in self.flight if peek[0] != word]
             if not repair:
                 self.stage = (word, unpack(data)[0].next_eligible)
                 self.force_word, self.force_left = word, FORCE_CYCLES + 1
             self.candidate = None
         else:
-            self.flight.append([self.counter, self.words[self.counter], False, COMPARE_AGE])
+            self.flight.append([self.counter, self.words[self.counter], COMPARE_AGE])
             self.counter = (self.counter + 1) % BANK_WORDS
 
         for peek in list(self.flight):
-            if peek[3] != 0 or peek not in self.flight:
+            if peek[2] != 0 or peek not in self.flight:
                 continue
             self.flight.remove(peek)
-            word, data, stale = peek[0], peek[1], peek[2]
-            if not stale and not sweep_raises(data, slot):
+            word, data = peek[0], peek[1]
+            if not sweep_raises(data, slot):
                 continue
-            if stale or self.candidate is not None:
+            if self.candidate is not None:
                 self._set_back(word)
                 break
             record, good = unpack(data, slot)
             if good:
-                self.candidate = (word, pack(replace(record, parked=0)), False)
+                self.candidate = [word, pack(replace(record, parked=0)), False]
             else:
-                self.candidate = (word, pack(wake_repair(record, slot)), True)
+                self.candidate = [word, pack(wake_repair(record, slot)), True]
         if self.force_left:
             self.force_left -= 1
         return result
+
+    def _may_write(self) -> bool:
+        # one window per bank: a wake waits while another word's is open
+        word, _, repair = self.candidate
+        if repair:
+            return True
+        return self.stage is None and (self.force_left == 0 or self.force_word == word)
 
     def take_insert(self) -> Optional[tuple[int, int]]:
         stage, self.stage = self.stage, None

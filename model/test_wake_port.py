@@ -26,10 +26,12 @@ def bank(far_words=()):
     return words
 
 
-def run(port, reads, cycles, slot=SLOT):
+def run(port, reads, cycles, slot=SLOT, take_from=0):
     """Intake returns on the given words: each reads in its cycle and writes
     INTAKE_READ_TO_WRITE cycles later, adding 1 to the average of what it
-    read. The sweep takes every other cycle. Gives the inserts seen."""
+    read, or of the unwritten result of an earlier return of its word, as
+    the intake lanes forward it. The sweep takes every other cycle. The
+    insert stage is emptied from cycle take_from on. Gives the inserts."""
     writes = {}
     inserts = []
     for cycle in range(cycles):
@@ -40,13 +42,16 @@ def run(port, reads, cycles, slot=SLOT):
             access = ("read", reads[cycle])
         data = port.step(slot, access)
         if access is not None and access[0] == "read":
-            record = unpack(data)[0]
+            pending = [w for c, w in sorted(writes.items()) if w[1] == access[1]]
+            source = pending[-1][2] if pending else data
+            record = unpack(source)[0]
             written = pack(replace(record, average=record.average + 1))
             assert cycle + INTAKE_READ_TO_WRITE not in writes
             writes[cycle + INTAKE_READ_TO_WRITE] = ("write", access[1], written, True)
-        stage = port.take_insert()
-        if stage is not None:
-            inserts.append(stage)
+        if cycle >= take_from:
+            stage = port.take_insert()
+            if stage is not None:
+                inserts.append(stage)
     assert not writes
     return inserts
 
@@ -124,3 +129,39 @@ def test_far_target_waits_and_a_near_one_is_found_within_a_pass():
     assert run(port, {}, 2 * BANK_WORDS) == []
     inserts = run(port, {}, 2 * BANK_WORDS, slot=SLOT + 3000 - WAKE_SURE)
     assert [word for word, _ in inserts] == [WORD]
+
+
+def test_forwarded_returns_around_the_wake():
+    # back-to-back returns of WORD, each taking the unwritten result of the
+    # one before, keep P clear once the wake has written it
+    for start in range(20, 50):
+        reads = {start + 2 * k: WORD for k in range(6)}
+        port = WakePort(bank())
+        inserts = run(port, reads, 800)
+        record = unpack(port.words[WORD])[0]
+        assert record.average == 0x106, start
+        assert [word for word, _ in inserts] == [WORD], start
+        assert record.parked == 0, start
+
+
+def test_returns_every_four_cycles():
+    # a stream of returns into WORD, one every 4 cycles, writes the
+    # candidate's word between its peek and its write; the candidate takes
+    # the written record. Each return takes the unwritten result of the one
+    # before, so the window stays open while the stream lasts, and the other
+    # wakes of the bank wait for its end
+    reads = {cycle: WORD for cycle in range(3, 1600, 4)}
+    port = WakePort(bank(far_words=(3, 90, 200)))
+    inserts = run(port, reads, 2400, slot=SLOT + 3000 - WAKE_SURE)
+    assert [word for word, _ in inserts] == [3, WORD, 90, 200]
+    record = unpack(port.words[WORD])[0]
+    assert record.parked == 0 and record.average == 0x100 + len(reads)
+
+
+def test_the_wake_ends_peeks_of_its_own_word():
+    # with the insert stage full, the counter comes round to the candidate's
+    # own word; a peek of it that lands after the wake's write raises nothing
+    port = WakePort(bank(far_words=(WORD + 1,)))
+    port.stage = (200, 0)
+    inserts = run(port, {}, 1500, slot=SLOT + 3000 - WAKE_SURE, take_from=700)
+    assert sorted(word for word, _ in inserts) == sorted([200, WORD, WORD + 1])
