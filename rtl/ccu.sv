@@ -182,7 +182,6 @@ module ccu
   logic [LANES-1:0][WINDOW-1:0][3:0]        wh_bank;
   logic [LANES-1:0][WINDOW-1:0][3:0]        wh_late;
   logic [LANES-1:0][WINDOW-1:0][WINDOW-1:0] wh_older;
-  logic [LANES-1:0][WINDOW-1:0]             wh_wake;
   logic [LANES-1:0][WINDOW-1:0]             wh_grant;
 
   // ==========================================================================
@@ -257,12 +256,12 @@ module ccu
   logic [LANES-1:0][31:0]  push_data;
   logic [LANES-1:0]        entry_free;
   logic [LANES-1:0]        defer_event;
-  logic                    wake_valid;
-  logic                    wake_urgent;
-  logic [11:0]             wake_queue;
-  logic [SLOT_W-1:0]       wake_target;
-  logic [LANES-1:0]        wake_ready;
-  logic [LANES-1:0]        wake_take;
+  logic [1:0]              offer_valid;
+  logic [1:0]              offer_urgent;
+  logic [1:0][11:0]        offer_queue;
+  logic [1:0][SLOT_W-1:0]  offer_target;
+  logic [1:0][3:0]         offer_late;
+  logic [1:0]              offer_take;
 
   ccu_wheel #(
     .LANES (LANES)
@@ -282,7 +281,13 @@ module ccu
     .ins_ready   (ins_ready),
     .act_valid   (act_valid),
     .act_queue   (act_queue),
-    .act_ready   (act_ready)
+    .act_ready   (act_ready),
+    .wake_valid  (offer_valid),
+    .wake_urgent (offer_urgent),
+    .wake_queue  (offer_queue),
+    .wake_target (offer_target),
+    .wake_late   (offer_late),
+    .wake_take   (offer_take)
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_wheel_lane
@@ -301,17 +306,11 @@ module ccu
       .ins_valid   (ins_valid[l]),
       .ins_entry   (ins_entry[l]),
       .ins_ready   (ins_ready[l]),
-      .wake_queue  (wake_queue),
-      .wake_target (wake_target),
-      .wake_urgent (wake_urgent),
-      .wake_ready  (wake_ready[l]),
-      .wake_take   (wake_take[l]),
       .alloc_req   (wh_req[l]),
       .alloc_queue (wh_queue[l]),
       .alloc_bank  (wh_bank[l]),
       .alloc_late  (wh_late[l]),
       .alloc_older (wh_older[l]),
-      .alloc_wake  (wh_wake[l]),
       .alloc_grant (wh_grant[l]),
       .rd_valid    (rd_valid[R]),
       .rd_bank     (rd_bank[R]),
@@ -319,7 +318,6 @@ module ccu
       .sel_valid   (sel_valid[R]),
       .sel_bank    (sel_bank[R]),
       .rd_record   (rd_record[R]),
-      .rd_bad      (rd_bad[R]),
       .wr_valid    (wr_valid[R]),
       .wr_bank     (wr_bank[R]),
       .wr_word     (wr_word[R]),
@@ -340,11 +338,10 @@ module ccu
   // ==========================================================================
   // Bank allocator, bank array and wakes
   // ==========================================================================
-  logic [BANKS-1:0]             candidate_valid;
-  logic [BANKS-1:0][7:0]        candidate_word;
-  logic [BANKS-1:0][SLOT_W-1:0] candidate_target;
-  logic                         candidate_taken;
-  logic [3:0]                   candidate_bank;
+  logic [BANKS-1:0]             stage_valid;
+  logic [BANKS-1:0][7:0]        stage_word;
+  logic [BANKS-1:0][SLOT_W:0]   stage_target;
+  logic [BANKS-1:0]             stage_taken;
   logic [BANKS-1:0]             sweep_want;
 
   ccu_bank_alloc #(
@@ -363,7 +360,6 @@ module ccu
     .wh_bank    (wh_bank),
     .wh_late    (wh_late),
     .wh_older   (wh_older),
-    .wh_wake    (wh_wake),
     .wh_grant   (wh_grant),
     .sweep_want (sweep_want)
   );
@@ -374,6 +370,7 @@ module ccu
     .clk           (clk),
     .slot_now      (slot_now),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .sweep_valid   (sweep_valid),
     .sweep_word    (sweep_word),
     .rd_valid      (rd_valid),
@@ -388,30 +385,27 @@ module ccu
     .rd_record     (rd_record),
     .rd_bad        (rd_bad),
     .parity_events (ev_parity),
-    .wake_valid    (candidate_valid),
-    .wake_word     (candidate_word),
-    .wake_target   (candidate_target),
-    .wake_taken    (candidate_taken),
-    .wake_bank     (candidate_bank),
+    .stage_valid   (stage_valid),
+    .stage_word    (stage_word),
+    .stage_target  (stage_target),
+    .stage_taken   (stage_taken),
     .sweep_want    (sweep_want)
   );
 
-  ccu_wake_select #(
-    .LANES (LANES)
-  ) u_wake_select (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .candidate_valid  (candidate_valid),
-    .candidate_word   (candidate_word),
-    .candidate_target (candidate_target),
-    .candidate_taken  (candidate_taken),
-    .candidate_bank   (candidate_bank),
-    .wake_valid       (wake_valid),
-    .wake_urgent      (wake_urgent),
-    .wake_queue       (wake_queue),
-    .wake_target      (wake_target),
-    .wake_ready       (wake_ready),
-    .wake_take        (wake_take)
+  ccu_wake_select u_wake_select (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .slot_now     (slot_now),
+    .stage_valid  (stage_valid),
+    .stage_word   (stage_word),
+    .stage_target (stage_target),
+    .stage_taken  (stage_taken),
+    .offer_valid  (offer_valid),
+    .offer_urgent (offer_urgent),
+    .offer_queue  (offer_queue),
+    .offer_target (offer_target),
+    .offer_late   (offer_late),
+    .offer_take   (offer_take)
   );
 
   // ==========================================================================

@@ -21,7 +21,6 @@ module ccu_bank_alloc
   input  logic [LANES-1:0][WINDOW-1:0][3:0]               wh_bank,
   input  logic [LANES-1:0][WINDOW-1:0][3:0]               wh_late,
   input  logic [LANES-1:0][WINDOW-1:0][WINDOW-1:0]        wh_older,
-  input  logic [LANES-1:0][WINDOW-1:0]                    wh_wake,
   output logic [LANES-1:0][WINDOW-1:0]                    wh_grant,
 
   input  logic [BANKS-1:0]                                sweep_want
@@ -46,7 +45,7 @@ module ccu_bank_alloc
   // --------------------------------------------------------------------------
   // write_busy[b][k] marks a write into bank b k cycles ahead. Reads are
   // never booked: a read takes the cycle right after its grant. peek_hold[b]
-  // keeps the next cycle of bank b free for its sweep.
+  // keeps the next cycle of bank b free for its sweep, to peek or to wake.
   logic [BANKS-1:0][HORIZON:1] write_busy;
   logic [BANKS-1:0]            peek_hold;
   logic [BANKS-1:0]            in_free;
@@ -70,24 +69,6 @@ module ccu_bank_alloc
   // --------------------------------------------------------------------------
   // Holds and forward selects
   // --------------------------------------------------------------------------
-  // A wake is also held against the unwritten wheel ops of its queue. A
-  // window holds one wake at most, so one compare per lane serves it.
-  logic [LANES-1:0][11:0] wake_queue;
-  logic [LANES-1:0]       wake_busy;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      wake_queue[l] = '0;
-      for (int e = 0; e < WINDOW; e++)
-        wake_queue[l] = wake_queue[l] | ({12{wh_wake[l][e]}} & wh_queue[l][e]);
-      wake_busy[l] = 1'b0;
-      for (int m = 0; m < LANES; m++)
-        for (int d = 1; d <= WH_FLIGHT; d++)
-          if (wh_flight_valid[m][d] && wh_flight_queue[m][d] == wake_queue[l])
-            wake_busy[l] = 1'b1;
-    end
-  end
-
   logic [INTAKE_LANES-1:0][WINDOW-1:0]                  in_hold;
   logic [LANES-1:0][WINDOW-1:0]                         wh_hold;
   logic [INTAKE_LANES-1:0][WINDOW-1:0][FORWARD_SOURCES-1:0] entry_forward;
@@ -109,8 +90,6 @@ module ccu_bank_alloc
           for (int d = 1; d <= IN_FLIGHT; d++)
             if (in_flight_valid[m][d] && in_flight_queue[m][d] == wh_queue[l][e])
               wh_hold[l][e] = 1'b1;
-        if (wh_wake[l][e] && wake_busy[l])
-          wh_hold[l][e] = 1'b1;
       end
   end
 

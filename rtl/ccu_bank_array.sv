@@ -8,6 +8,7 @@ module ccu_bank_array
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [SLOT_W-1:0]            slot_now,
 
@@ -29,24 +30,12 @@ module ccu_bank_array
   output logic [REQUESTORS-1:0]        rd_bad,
   output logic [2:0]                   parity_events,
 
-  output logic [BANKS-1:0]             wake_valid,
-  output logic [BANKS-1:0][7:0]        wake_word,
-  output logic [BANKS-1:0][SLOT_W-1:0] wake_target,
-  input  logic                         wake_taken,
-  input  logic [3:0]                   wake_bank,
+  output logic [BANKS-1:0]             stage_valid,
+  output logic [BANKS-1:0][7:0]        stage_word,
+  output logic [BANKS-1:0][SLOT_W:0]   stage_target,
+  input  logic [BANKS-1:0]             stage_taken,
   output logic [BANKS-1:0]             sweep_want
 );
-
-  // --------------------------------------------------------------------------
-  // Slot group for the sweeps
-  // --------------------------------------------------------------------------
-  // The sweeps compare in groups of 16 slots against the group of N, taken
-  // from a register a cycle late. N only grows, so a late N can only delay
-  // a wake.
-  logic [9:0] slot_group;
-
-  always_ff @(posedge clk)
-    slot_group <= slot_now[SLOT_W-1:4];
 
   // --------------------------------------------------------------------------
   // Bank ports
@@ -61,6 +50,7 @@ module ccu_bank_array
     ) u_port (
       .clk                (clk),
       .rst_n              (rst_n),
+      .scan_en            (scan_en),
       .sweep_valid        (sweep_valid),
       .sweep_word         (sweep_word),
       .rd_valid           (rd_valid),
@@ -72,11 +62,11 @@ module ccu_bank_array
       .wr_data            (wr_data),
       .rd_data            (bank_data[b]),
       .rd_parity_ok       (bank_parity_ok[b]),
-      .slot_group         (slot_group),
-      .wake_valid         (wake_valid[b]),
-      .wake_word          (wake_word[b]),
-      .wake_target        (wake_target[b]),
-      .wake_taken         (wake_taken && wake_bank == 4'(b)),
+      .slot_group_in      (slot_now[SLOT_W-1:4]),
+      .stage_valid        (stage_valid[b]),
+      .stage_word         (stage_word[b]),
+      .stage_target       (stage_target[b]),
+      .stage_taken        (stage_taken[b]),
       .sweep_want         (sweep_want[b])
     );
   end

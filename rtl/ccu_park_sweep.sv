@@ -1,5 +1,5 @@
 // ============================================================================
-// ccu_park_sweep.sv : background peeks of one bank for parked queues
+// ccu_park_sweep.sv : peeks and wakes of parked queues in one bank
 // ============================================================================
 module ccu_park_sweep
   import ccu_pkg::*;
@@ -10,45 +10,61 @@ module ccu_park_sweep
   input  logic [9:0]        slot_group,
   input  logic              park_written,
 
-  output logic              peek_want,
-  output logic [7:0]        peek_word,
-  input  logic              peek_go,
+  input  logic              port_free,
+  input  logic              write_now,
+  input  logic [7:0]        write_word,
+  input  logic              window_open_next,
+  input  logic [7:0]        window_word_next,
+
+  output logic              sweep_want,
+  output logic [7:0]        access_word_next,
+  output logic              peek_go,
   output logic              peek_capture,
   input  logic [63:0]       peek_data,
   input  logic              peek_ok,
+  input  logic [17:0]       hold_next_elig,
 
-  output logic              wake_valid,
+  output logic              wake_go,
+  output logic              wake_done,
+  output logic              wake_repair,
   output logic [7:0]        wake_word,
-  output logic [SLOT_W-1:0] wake_target,
-  input  logic              wake_taken
+  output logic              hold_from_read,
+  output logic              hold_from_write,
+
+  output logic              stage_valid,
+  output logic [7:0]        stage_word,
+  output logic [SLOT_W:0]   stage_target,
+  input  logic              stage_taken
 );
 
   // --------------------------------------------------------------------------
-  // Peek pipeline
+  // State
   // --------------------------------------------------------------------------
-  // captured: the macro read of a peek is landing in the read register.
+  // captured: the macro read of a peek lands in the read register.
   // loaded:   the read register holds the peek, compared in this cycle.
-  // matched:  the peek compared true in the cycle before.
-  logic [7:0] next_word;
-  logic [7:0] word_next;
-  logic       captured;
-  logic       loaded;
-  logic       matched;
-  logic       candidate;
-  logic       armed;
-
-  assign peek_want    = run && armed && !candidate;
-  assign peek_word    = word_next;
-  assign peek_capture = captured;
-  assign wake_valid   = candidate;
-  assign wake_word    = next_word;
+  // The stale flag marks a word written after its peek without the hold
+  // register taking the write.
+  logic [7:0]        next_word;
+  logic              captured;
+  logic [7:0]        captured_word;
+  logic              loaded;
+  logic [7:0]        loaded_word;
+  logic              loaded_stale;
+  logic              fresh;
+  logic [7:0]        fresh_word;
+  logic              candidate;
+  logic [7:0]        candidate_word;
+  logic              candidate_repair;
+  logic              armed;
+  logic              back_pending;
+  logic [7:0]        back_word;
 
   // --------------------------------------------------------------------------
   // Compare
   // --------------------------------------------------------------------------
   // Target and N are compared in groups of 16 slots. A group difference of
   // -512 to 31 puts the target at most WAKE_SLOTS after N, and every target
-  // up to WAKE_SLOTS - 16 after N is found. The difference is formed in two
+  // up to WAKE_SLOTS - 17 after N is found. The difference is formed in two
   // halves of five bits, the upper one both with and without the borrow of
   // the lower, so that the halves can be formed side by side.
   record_t    peeked;
@@ -72,51 +88,170 @@ module ccu_park_sweep
   assign near          = high[4] || high == '0;
 
   // A word with bad parity may be a parked queue whose P flipped, so it is
-  // raised as well and the wake repairs it.
+  // raised as well and its rewrite repairs it.
   assign parked_word   = !peek_ok || (majority(peeked.scheduled) && peeked.parked);
   assign match         = !peek_ok || (parked_word && near);
 
   // --------------------------------------------------------------------------
-  // Candidate and word counter
+  // Port cycle
   // --------------------------------------------------------------------------
-  // A match becomes the candidate, and the counter is wound back to its word
-  // so that the counter names the candidate while the peeks pause. Peeks
-  // still in flight are dropped and read again after the wake is taken.
-  logic [7:0] match_word;
+  // The candidate is written in the first cycle that the port leaves free,
+  // once its queue has a place in the insert stage and no window of another
+  // word is open. Peeks take the other free cycles and go on while a
+  // candidate waits. Which of the two comes next is settled a cycle ahead,
+  // because the port's word register must hold its address. What follows a
+  // wake is done a cycle later from wake_done, since the free cycle is only
+  // known late from the requestors' reads; the candidate is held meanwhile,
+  // so a peek that read its word before the wake is dropped and read again.
+  logic wake_next;
+  logic peek_want;
 
-  assign match_word = next_word - 8'd1 - 8'(loaded) - 8'(captured);
+  assign peek_want       = run && armed;
+  assign wake_go         = wake_next && port_free;
+  assign peek_go         = peek_want && port_free && !wake_next;
+  assign wake_repair     = candidate_repair;
+  assign wake_word       = candidate_word;
+  assign peek_capture    = captured;
+  assign sweep_want      = run && (armed || candidate);
+
+  // --------------------------------------------------------------------------
+  // Raise, accept or drop
+  // --------------------------------------------------------------------------
+  // A raised word becomes the candidate when none is held. With one held,
+  // or when its word was written after the peek and the hold register could
+  // not take the write, it is dropped and the counter goes back to it in the
+  // next cycle, which also drops the younger peeks in flight. A bad word
+  // that a requestor has rewritten since is dropped for good, since the
+  // rewrite parked it again.
+  logic candidate_written;
+  logic loaded_written;
+  logic fresh_hit;
+  logic raise;
+  logic drop_quiet;
+  logic drop_back;
+  logic accept;
+  logic capture_fresh;
+
+  assign candidate_written = candidate && write_now && write_word == candidate_word;
+  assign loaded_written    = write_now && write_word == loaded_word;
+  assign fresh_hit         = fresh && fresh_word == loaded_word;
+  assign raise             = loaded && !back_pending && match;
+  assign drop_quiet        = raise && !peek_ok && (fresh_hit || loaded_written || loaded_stale);
+  assign drop_back         = raise && !drop_quiet && (candidate || (loaded_stale && !fresh_hit));
+  assign accept            = raise && !drop_quiet && !drop_back;
+  assign capture_fresh     = captured && write_now && write_word == captured_word
+                             && !candidate && !accept;
+
+  // Hold register: the newest record of the candidate's word
+  assign hold_from_write = (candidate_written && !candidate_repair)
+                           || (accept && loaded_written)
+                           || capture_fresh;
+  assign hold_from_read  = accept && !loaded_written && !fresh_hit;
+
+  // --------------------------------------------------------------------------
+  // Word counter and peek pipeline
+  // --------------------------------------------------------------------------
+  logic [7:0] word_next;
 
   always_comb begin
     word_next = next_word;
-    if (matched)
-      word_next = match_word;
-    else if (peek_go || wake_taken)
+    if (back_pending)
+      word_next = back_word;
+    else if (peek_go)
       word_next = next_word + 8'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_word <= '0;
-      captured  <= 1'b0;
-      loaded    <= 1'b0;
-      matched   <= 1'b0;
-      candidate <= 1'b0;
+      next_word    <= '0;
+      captured     <= 1'b0;
+      loaded       <= 1'b0;
+      fresh        <= 1'b0;
+      back_pending <= 1'b0;
     end else begin
-      next_word <= word_next;
-      captured  <= peek_go && !matched;
-      loaded    <= captured && !matched;
-      matched   <= loaded && match && !matched;
-      if (matched)
-        candidate <= 1'b1;
-      else if (wake_taken)
-        candidate <= 1'b0;
+      next_word    <= word_next;
+      captured     <= peek_go && !back_pending;
+      loaded       <= captured && !back_pending;
+      fresh        <= capture_fresh;
+      back_pending <= drop_back;
     end
   end
 
-  // The target of the candidate, for its rank at the allocator
   always_ff @(posedge clk) begin
-    if (loaded && !matched)
-      wake_target <= peeked.next_elig[17:4];
+    if (drop_back)
+      back_word <= loaded_word;
+  end
+
+  always_ff @(posedge clk) begin
+    captured_word <= next_word;
+    loaded_word   <= captured_word;
+    loaded_stale  <= write_now && write_word == captured_word && !capture_fresh;
+    if (capture_fresh)
+      fresh_word <= captured_word;
+  end
+
+  // --------------------------------------------------------------------------
+  // Candidate and insert stage
+  // --------------------------------------------------------------------------
+  // The target is taken from the held record as NE / 16 and a round-up bit,
+  // and the wake select forms ceil(NE / 16) from them.
+  logic candidate_next;
+  logic candidate_dropped;
+
+  assign candidate_dropped = candidate_written && candidate_repair;
+
+  always_comb begin
+    candidate_next = candidate;
+    if (accept)
+      candidate_next = 1'b1;
+    else if (wake_done || candidate_dropped)
+      candidate_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate   <= 1'b0;
+      stage_valid <= 1'b0;
+      wake_done   <= 1'b0;
+    end else begin
+      candidate <= candidate_next;
+      wake_done <= wake_go;
+      if (wake_done && !candidate_repair)
+        stage_valid <= 1'b1;
+      else if (stage_taken)
+        stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      candidate_word   <= loaded_word;
+      candidate_repair <= !peek_ok;
+    end
+    if (wake_done) begin
+      stage_word   <= candidate_word;
+      stage_target <= {hold_next_elig[17:4], hold_next_elig[3:0] != '0};
+    end
+  end
+
+  // The next access of the sweep, for the port's word register. A candidate
+  // accepted in this cycle is written from the cycle after next, which keeps
+  // the compare off the path to the word register.
+  logic stage_next;
+  logic wake_ready_next;
+
+  assign stage_next       = (stage_valid && !stage_taken) || (wake_done && !candidate_repair);
+  assign wake_ready_next  = candidate && !wake_go && !wake_done && !candidate_dropped
+                            && (candidate_repair
+                                || (!stage_next
+                                    && !(window_open_next && window_word_next != candidate_word)));
+  assign access_word_next = wake_ready_next ? candidate_word : word_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wake_next <= 1'b0;
+    else
+      wake_next <= wake_ready_next;
   end
 
   // --------------------------------------------------------------------------
@@ -126,23 +261,16 @@ module ccu_park_sweep
   // set arms it, and a pass over words 0 to 255 that finds no parked word
   // disarms it. A write during a pass counts as found, because the pass may
   // already have read that word.
-  logic captured_last;
-  logic loaded_last;
   logic pass_found;
   logic pass_end;
 
-  assign pass_end = loaded && loaded_last && !matched;
+  assign pass_end = loaded && !back_pending && loaded_word == 8'd255 && !drop_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed         <= 1'b0;
-      pass_found    <= 1'b0;
-      captured_last <= 1'b0;
-      loaded_last   <= 1'b0;
+      armed      <= 1'b0;
+      pass_found <= 1'b0;
     end else begin
-      captured_last <= next_word == 8'd255;
-      loaded_last   <= captured_last;
-
       if (park_written)
         armed <= 1'b1;
       else if (pass_end && !pass_found && !parked_word)
@@ -152,7 +280,7 @@ module ccu_park_sweep
         pass_found <= 1'b1;
       else if (pass_end)
         pass_found <= 1'b0;
-      else if (loaded && !matched && parked_word)
+      else if (loaded && !back_pending && parked_word)
         pass_found <= 1'b1;
     end
   end

@@ -33,7 +33,7 @@ package ccu_pkg;
   localparam int WAKE_SLOTS        = 512;
   localparam int RECOVER_SLOTS     = 1536;
   localparam int SWEEP_BUSY_LIMIT  = 16;
-  localparam int WAKE_URGENT       = 16;
+  localparam int WAKE_URGENT       = 4;
 
   // --------------------------------------------------------------------------
   // State record

@@ -8,12 +8,10 @@ module ccu_rate_law
   input  logic              rst_n,
 
   input  logic              visit_valid,
-  input  logic              visit_wake,
   input  logic [11:0]       visit_queue,
   input  logic [3:0]        visit_late,
   input  logic [SLOT_W-1:0] visit_slot,
   input  record_t           visit_record,
-  input  logic              visit_bad,
   input  config_t           cfg,
 
   output logic              request_valid,
@@ -39,9 +37,6 @@ module ccu_rate_law
   logic [6:0]  tokens_up;
   logic [5:0]  tokens_refill;
   logic        active;
-  logic        scheduled;
-  logic        recover;
-  logic        wakeable;
   logic        request;
   logic [5:0]  tokens_left;
   logic        stays;
@@ -53,10 +48,10 @@ module ccu_rate_law
   assign target_delay = cfg.target[class_id];
   assign slot_fixed   = {visit_slot, 4'b0000};
 
-  // Eligibility and token refill. A wake touches neither.
+  // Eligibility and token refill
   always_comb begin
     lead          = visit_record.next_elig - slot_fixed;
-    eligible      = (lead[17] || lead == '0) && !visit_wake;
+    eligible      = lead[17] || lead == '0;
     tokens_up     = {1'b0, visit_record.tokens} + 7'd1;
     tokens_refill = visit_record.tokens;
     if (eligible)
@@ -66,12 +61,9 @@ module ccu_rate_law
   // Request and reschedule decision
   always_comb begin
     active      = majority(visit_record.active);
-    scheduled   = majority(visit_record.scheduled);
-    recover     = visit_wake && visit_bad;
-    wakeable    = scheduled && visit_record.parked && !visit_bad;
-    request     = active && tokens_refill != '0 && !visit_wake;
+    request     = active && tokens_refill != '0;
     tokens_left = request ? 6'd0 : tokens_refill;
-    stays       = visit_wake ? scheduled : (active || tokens_left < burst);
+    stays       = active || tokens_left < burst;
     below       = visit_record.average < target_delay;
   end
 
@@ -82,9 +74,6 @@ module ccu_rate_law
   // Stage 1: next eligible time and first product
   // ==========================================================================
   typedef struct packed {
-    logic              wake;
-    logic              recover;
-    logic              wakeable;
     logic [11:0]       queue;
     logic [SLOT_W-1:0] slot;
     logic [15:0]       average;
@@ -113,9 +102,6 @@ module ccu_rate_law
 
   always_ff @(posedge clk) begin
     if (visit_valid) begin
-      first.wake      <= visit_wake;
-      first.recover   <= recover;
-      first.wakeable  <= wakeable;
       first.queue     <= visit_queue;
       first.slot      <= visit_slot;
       first.average   <= visit_record.average;
@@ -125,7 +111,7 @@ module ccu_rate_law
       first.tokens    <= tokens_left;
       first.active    <= active;
       first.stays     <= stays;
-      first.adjust    <= active && cfg.aimd_enable && !visit_wake;
+      first.adjust    <= active && cfg.aimd_enable;
       first.below     <= below;
       first.factor    <= below ? visit_record.interval : visit_record.average - target_delay;
       first.gain      <= below ? cfg.add_step[class_id] : cfg.dec_gain[class_id];
@@ -133,10 +119,7 @@ module ccu_rate_law
     end
   end
 
-  // NE = NE + I, held no more than 1,024 slots behind the visit. A wake
-  // that read bad parity puts the target RECOVER_SLOTS ahead instead, so
-  // that a queue still in the wheel parks at its next visit before the
-  // sweep can raise it again.
+  // NE = NE + I, held no more than 1,024 slots behind the visit
   logic [17:0]       first_slot_fixed;
   logic [17:0]       advanced;
   logic [17:0]       behind;
@@ -154,8 +137,6 @@ module ccu_rate_law
       if (!behind[17] && behind > 18'd16384)
         next_elig = first_slot_fixed - 18'd16384;
     end
-    if (first.recover)
-      next_elig = {first.slot + SLOT_W'(RECOVER_SLOTS), 4'b0000};
   end
 
   assign product = first.interval * first.factor;
@@ -165,9 +146,6 @@ module ccu_rate_law
   // Stage 2: gain product, dither and target
   // ==========================================================================
   typedef struct packed {
-    logic              wake;
-    logic              recover;
-    logic              wakeable;
     logic [11:0]       queue;
     logic [15:0]       average;
     logic [15:0]       interval;
@@ -196,9 +174,6 @@ module ccu_rate_law
 
   always_ff @(posedge clk) begin
     if (first_valid) begin
-      second.wake      <= first.wake;
-      second.recover   <= first.recover;
-      second.wakeable  <= first.wakeable;
       second.queue     <= first.queue;
       second.average   <= first.average;
       second.interval  <= first.interval;
@@ -218,29 +193,19 @@ module ccu_rate_law
 
   // Reschedule target: ceil(NE / 16). A target at or before the visit slot
   // asks the wheel for its first insertable slot, and one more than
-  // PARK_SLOTS ahead parks the queue. A wake inserts only a target within
-  // WAKE_SLOTS, and carries how far its target has passed as lateness.
+  // PARK_SLOTS ahead parks the queue.
   logic [SLOT_W-1:0] due_slot;
   logic [SLOT_W-1:0] ahead;
-  logic [SLOT_W-1:0] overdue;
   logic              passed;
   logic              far;
-  logic              near;
   logic [SLOT_W-1:0] target;
-  logic [3:0]        wake_late;
 
   always_comb begin
     due_slot = SLOT_W'((second.next_elig + 18'd15) >> 4);
     ahead    = due_slot - second.slot;
-    overdue  = second.slot - due_slot;
     passed   = ahead[SLOT_W-1] || ahead == '0;
     far      = !passed && ahead > SLOT_W'(PARK_SLOTS);
-    near     = passed || ahead <= SLOT_W'(WAKE_SLOTS);
     target   = passed ? second.slot : due_slot;
-
-    wake_late = '0;
-    if (passed)
-      wake_late = (overdue > SLOT_W'(15)) ? 4'd15 : overdue[3:0];
   end
 
   // The increase of I rounds at bit 20 and the decrease at bit 16, so the
@@ -255,10 +220,7 @@ module ccu_rate_law
   // Stage 3: step limits and new interval
   // ==========================================================================
   typedef struct packed {
-    logic              wake;
-    logic              woken;
     logic              parks;
-    logic [3:0]        late;
     logic [11:0]       queue;
     logic [15:0]       average;
     logic [15:0]       interval;
@@ -285,10 +247,7 @@ module ccu_rate_law
 
   always_ff @(posedge clk) begin
     if (second_valid) begin
-      third.wake      <= second.wake;
-      third.woken     <= second.wake && second.wakeable && near;
-      third.parks     <= second.recover || (!second.wake && second.stays && far);
-      third.late      <= second.wake ? wake_late : 4'd0;
+      third.parks     <= second.stays && far;
       third.queue     <= second.queue;
       third.average   <= second.average;
       third.interval  <= second.interval;
@@ -341,20 +300,18 @@ module ccu_rate_law
   // --------------------------------------------------------------------------
   // Reinsert and write-back
   // --------------------------------------------------------------------------
-  // A parked queue stays scheduled but is not inserted. A wake that finds
-  // its queue no longer parked, or not yet due, writes nothing, and one that
-  // read bad parity writes the record back parked.
+  // A parked queue stays scheduled but is not inserted
   assign reinsert_check  = third_valid;
-  assign reinsert_valid  = third_valid && (third.wake ? third.woken : third.stays && !third.parks);
+  assign reinsert_valid  = third_valid && third.stays && !third.parks;
   assign reinsert.queue  = third.queue;
-  assign reinsert.late   = third.late;
+  assign reinsert.late   = '0;
   assign reinsert.target = third.target;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       done_valid <= 1'b0;
     else
-      done_valid <= third_valid && (!third.wake || third.woken || third.parks);
+      done_valid <= third_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -1,26 +1,26 @@
 // ============================================================================
-// ccu_wake_select.sv : round robin of wake candidates to the wheel lanes
+// ccu_wake_select.sv : round robin of woken queues to the insert searches
 // ============================================================================
 module ccu_wake_select
   import ccu_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int OFFERS = 2
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic [SLOT_W-1:0]            slot_now,
 
-  input  logic [BANKS-1:0]             candidate_valid,
-  input  logic [BANKS-1:0][7:0]        candidate_word,
-  input  logic [BANKS-1:0][SLOT_W-1:0] candidate_target,
-  output logic                         candidate_taken,
-  output logic [3:0]                   candidate_bank,
+  input  logic [BANKS-1:0]             stage_valid,
+  input  logic [BANKS-1:0][7:0]        stage_word,
+  input  logic [BANKS-1:0][SLOT_W:0]   stage_target,
+  output logic [BANKS-1:0]             stage_taken,
 
-  output logic                         wake_valid,
-  output logic                         wake_urgent,
-  output logic [11:0]                  wake_queue,
-  output logic [SLOT_W-1:0]            wake_target,
-  input  logic [LANES-1:0]             wake_ready,
-  output logic [LANES-1:0]             wake_take
+  output logic [OFFERS-1:0]            offer_valid,
+  output logic [OFFERS-1:0]            offer_urgent,
+  output logic [OFFERS-1:0][11:0]      offer_queue,
+  output logic [OFFERS-1:0][SLOT_W-1:0] offer_target,
+  output logic [OFFERS-1:0][3:0]       offer_late,
+  input  logic [OFFERS-1:0]            offer_take
 );
 
   function automatic logic [3:0] lowest16(input logic [15:0] bits);
@@ -31,104 +31,115 @@ module ccu_wake_select
   endfunction
 
   // --------------------------------------------------------------------------
-  // Lanes
+  // Picks
   // --------------------------------------------------------------------------
+  // Each offer has a pick register in front of it. A bank is picked in one
+  // cycle, its stage is read into the offer in the next, and the stage is
+  // cleared at the bank a cycle later still by a registered pulse. Banks
+  // held in a pick register or being cleared are left out of the picks.
+  logic [OFFERS-1:0]      picked;
+  logic [OFFERS-1:0][3:0] picked_bank;
+  logic [OFFERS-1:0]      load;
+  logic [OFFERS-1:0]      pick_now;
+  logic [OFFERS-1:0][3:0] pick;
+  logic [3:0]             start_bank;
+
   always_comb begin
-    logic offered;
-    offered = wake_valid;
-    for (int lane = 0; lane < LANES; lane++) begin
-      wake_take[lane] = offered && wake_ready[lane];
-      offered         = offered && !wake_ready[lane];
+    logic [15:0] open;
+    logic [15:0] upper;
+
+    open = stage_valid & ~stage_taken;
+    for (int k = 0; k < OFFERS; k++) begin
+      load[k] = picked[k] && (!offer_valid[k] || offer_take[k]);
+      if (picked[k])
+        open[picked_bank[k]] = 1'b0;
     end
-  end
 
-  // --------------------------------------------------------------------------
-  // Round robin
-  // --------------------------------------------------------------------------
-  // The bank is picked in one cycle and its word fetched in the next, since
-  // the candidates lie across the bank array. A picked candidate stays valid
-  // at its bank until the registered clear arrives there, so the bank just
-  // taken is left out of the next pick.
-  logic        picked;
-  logic [3:0]  picked_bank;
-  logic [3:0]  start_bank;
-  logic [15:0] open;
-  logic [15:0] upper;
-  logic [3:0]  pick;
-  logic        pick_now;
-  logic        load;
-
-  always_comb begin
-    open = candidate_valid;
-    if (candidate_taken)
-      open[candidate_bank] = 1'b0;
-    upper    = open & ({BANKS{1'b1}} << start_bank);
-    pick     = (upper != '0) ? lowest16(upper) : lowest16(open);
-    pick_now = !picked && open != '0;
-    load     = picked && !wake_valid;
+    for (int k = 0; k < OFFERS; k++) begin
+      upper       = open & ({BANKS{1'b1}} << start_bank);
+      pick[k]     = (upper != '0) ? lowest16(upper) : lowest16(open);
+      pick_now[k] = (!picked[k] || load[k]) && open != '0;
+      if (pick_now[k])
+        open[pick[k]] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      picked          <= 1'b0;
-      start_bank      <= '0;
-      wake_valid      <= 1'b0;
-      candidate_taken <= 1'b0;
+      picked      <= '0;
+      start_bank  <= '0;
+      stage_taken <= '0;
     end else begin
-      if (pick_now) begin
-        picked     <= 1'b1;
-        start_bank <= pick + 4'd1;
-      end else if (load) begin
-        picked     <= 1'b0;
+      stage_taken <= '0;
+      for (int k = 0; k < OFFERS; k++) begin
+        if (pick_now[k]) begin
+          picked[k]  <= 1'b1;
+          start_bank <= pick[k] + 4'd1;
+        end else if (load[k]) begin
+          picked[k]  <= 1'b0;
+        end
+        if (load[k])
+          stage_taken[picked_bank[k]] <= 1'b1;
       end
-
-      if (load)
-        wake_valid <= 1'b1;
-      else if (wake_take != '0)
-        wake_valid <= 1'b0;
-
-      candidate_taken <= load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick_now)
-      picked_bank <= pick;
+    for (int k = 0; k < OFFERS; k++)
+      if (pick_now[k])
+        picked_bank[k] <= pick[k];
   end
 
   // --------------------------------------------------------------------------
-  // Offer
+  // Offers
   // --------------------------------------------------------------------------
-  logic [7:0] picked_word;
-
-  assign picked_word = candidate_word[picked_bank];
-
+  // The target is ceil(NE / 16). Against N it either lies 1 to 8,192 slots
+  // ahead, and is kept, or has passed, and the queue goes to the first
+  // insertable slot with the lateness saturated at 15.
   always_ff @(posedge clk) begin
-    if (load) begin
-      wake_queue     <= {picked_word, picked_bank ^ picked_word[3:0] ^ picked_word[7:4]};
-      wake_target    <= candidate_target[picked_bank];
-      candidate_bank <= picked_bank;
+    if (!rst_n)
+      offer_valid <= '0;
+    else
+      for (int k = 0; k < OFFERS; k++)
+        if (load[k])
+          offer_valid[k] <= 1'b1;
+        else if (offer_take[k])
+          offer_valid[k] <= 1'b0;
+  end
+
+  for (genvar k = 0; k < OFFERS; k++) begin : g_offer
+    logic [7:0]        word;
+    logic [SLOT_W:0]   stored;
+    logic [SLOT_W-1:0] target;
+    logic [SLOT_W-1:0] behind;
+    logic              passed;
+
+    assign word   = stage_word[picked_bank[k]];
+    assign stored = stage_target[picked_bank[k]];
+    assign target = stored[SLOT_W:1] + SLOT_W'(stored[0]);
+    assign behind = slot_now - target;
+    assign passed = !behind[SLOT_W-1];
+
+    always_ff @(posedge clk) begin
+      if (load[k]) begin
+        offer_queue[k]  <= {word, picked_bank[k] ^ word[3:0] ^ word[7:4]};
+        offer_target[k] <= passed ? slot_now : target;
+        offer_late[k]   <= !passed ? 4'd0 : (behind > SLOT_W'(15)) ? 4'd15 : behind[3:0];
+      end
     end
-  end
 
-  // --------------------------------------------------------------------------
-  // Urgency
-  // --------------------------------------------------------------------------
-  // An offer that no lane has taken for WAKE_URGENT cycles is urgent. The
-  // lanes then stop taking releases until one of them has a free place for
-  // it, so a wheel that is kept full cannot starve a parked queue.
-  logic [4:0] offered_for;
+    // An offer that no search has taken for WAKE_URGENT cycles is urgent,
+    // and holds back its lane's insert for a search.
+    logic [4:0] waited;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offered_for <= '0;
-      wake_urgent <= 1'b0;
-    end else if (!wake_valid || wake_take != '0) begin
-      offered_for <= '0;
-      wake_urgent <= 1'b0;
-    end else if (!wake_urgent) begin
-      offered_for <= offered_for + 5'd1;
-      wake_urgent <= offered_for == 5'(WAKE_URGENT - 1);
+    always_ff @(posedge clk) begin
+      if (!rst_n || load[k] || !offer_valid[k] || offer_take[k]) begin
+        waited          <= '0;
+        offer_urgent[k] <= 1'b0;
+      end else if (!offer_urgent[k]) begin
+        waited          <= waited + 5'd1;
+        offer_urgent[k] <= waited == 5'(WAKE_URGENT - 1);
+      end
     end
   end
 

@@ -24,7 +24,14 @@ module ccu_wheel
 
   input  logic [1:0]              act_valid,
   input  logic [1:0][11:0]        act_queue,
-  output logic [1:0]              act_ready
+  output logic [1:0]              act_ready,
+
+  input  logic [1:0]              wake_valid,
+  input  logic [1:0]              wake_urgent,
+  input  logic [1:0][11:0]        wake_queue,
+  input  logic [1:0][SLOT_W-1:0]  wake_target,
+  input  logic [1:0][3:0]         wake_late,
+  output logic [1:0]              wake_take
 );
 
   localparam int POS_W        = $clog2(SLOTS);
@@ -91,7 +98,7 @@ module ccu_wheel
   function automatic logic [GROUP_SLOTS-1:0] window_bits(
     input logic [GROUP_W-1:0] group,
     input logic [POS_W-1:0]   base,
-    input logic [2:0]         width
+    input logic [3:0]         width
   );
     logic [2*GROUP_SLOTS-1:0] span;
     logic [GROUP_W-1:0]       base_group;
@@ -132,7 +139,7 @@ module ccu_wheel
       else if (run && phase < period - 4'd1)
         phase <= phase + 4'd1;
 
-      lead_gap   <= lead_gap + 8'(lead_step) - 8'(read_go);
+      lead_gap   <= lead_gap + 8'(lead_step) - 8'(read_go) - 8'(second_go);
       step_delay <= {step_delay[LEAD_CYCLES-2:0], lead_step};
 
       if (step_delay[LEAD_CYCLES-1])
@@ -162,7 +169,8 @@ module ccu_wheel
     for (int group = 0; group < GROUPS; group++)
       clear_group[group] = !rst_n || (read_go && pointer[POS_W-1:4] == GROUP_W'(group));
     for (int offset = 0; offset < GROUP_SLOTS; offset++)
-      clear_offset[offset] = !rst_n || pointer[3:0] == 4'(offset);
+      clear_offset[offset] = !rst_n || pointer[3:0] == 4'(offset)
+                             || (second_go && pointer[3:0] + 4'd1 == 4'(offset));
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_map
@@ -213,83 +221,98 @@ module ccu_wheel
   // --------------------------------------------------------------------------
   // Release pointer and prefetch
   // --------------------------------------------------------------------------
+  logic [GROUP_SLOTS-1:0][2:0]   pointer_group;
   logic [2:0]                    pointer_count;
+  logic [2:0]                    second_count;
   logic                          read_hold;
-  logic                          buffer_room;
+  logic                          second_hold;
+  logic                          room_one;
+  logic                          room_two;
   logic                          read_word;
+  logic                          second_go;
+  logic                          second_word;
   logic [WHEEL_MACROS-1:0]       bank_read_enable;
+  logic [WHEEL_MACROS-1:0][WORD_W-1:0] bank_read_address;
   logic [WHEEL_MACROS-1:0][63:0] bank_read_data;
 
   // A slot is read once the lead counter has reached it, and the read clears
   // its count. An empty slot needs no macro read and passes even while the
-  // buffer is full.
-  assign pointer_count = count[pointer[POS_W-1:0]];
-  assign read_go       = !lead_gap[7] && !read_hold && (buffer_room || pointer_count == '0);
+  // buffer is full. The next slot of the same group is taken in the same
+  // cycle when the lead counter has reached it too, so that a pointer that
+  // has fallen behind catches up. Two slots in a row lie in different
+  // macros, and their counts come from one group of the map.
+  assign pointer_group = count[GROUP_SLOTS*pointer[POS_W-1:4] +: GROUP_SLOTS];
+  assign pointer_count = pointer_group[pointer[3:0]];
+  assign second_count  = pointer_group[pointer[3:0] + 4'd1];
+  assign read_go       = !lead_gap[7] && !read_hold && (room_one || pointer_count == '0);
   assign read_word     = read_go && pointer_count != '0;
+  assign second_go     = read_go && pointer[3:0] != 4'hF && lead_gap > 8'sd0 && !second_hold
+                         && (second_count == '0 || (read_word ? room_two : room_one));
+  assign second_word   = second_go && second_count != '0;
 
   always_comb begin
-    for (int macro = 0; macro < WHEEL_MACROS; macro++)
-      bank_read_enable[macro] = read_word && pointer[MACRO_W-1:0] == MACRO_W'(macro);
+    for (int macro = 0; macro < WHEEL_MACROS; macro++) begin
+      bank_read_enable[macro]  = (read_word && pointer[MACRO_W-1:0] == MACRO_W'(macro))
+                                 || (second_word && pointer[MACRO_W-1:0] + 1'b1 == MACRO_W'(macro));
+      bank_read_address[macro] = pointer[POS_W-1:MACRO_W] + WORD_W'(MACRO_W'(macro) < pointer[MACRO_W-1:0]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       pointer <= '0;
     else if (read_go)
-      pointer <= pointer + 1'b1;
+      pointer <= pointer + SLOT_W'(1) + SLOT_W'(second_go);
   end
 
-  // Landing cycle
-  logic               land_valid;
-  logic [SLOT_W-1:0]  land_slot;
-  logic [2:0]         land_count;
-  logic [63:0]        land_word;
-  logic [ENTRIES-1:0] land_mask;
+  // Landing cycle, for up to two words in slot order
+  logic [1:0]                          land_valid;
+  logic [1:0][SLOT_W-1:0]              land_slot;
+  logic [1:0][2:0]                     land_count;
+  logic [1:0][ENTRIES-1:0][15:0]       land_word;
+  logic [1:0][ENTRIES-1:0]             land_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      land_valid <= 1'b0;
+      land_valid <= '0;
     else
-      land_valid <= read_word;
+      land_valid <= {second_word && read_word, read_word || second_word};
   end
 
   always_ff @(posedge clk) begin
-    if (read_word) begin
-      land_slot  <= pointer;
-      land_count <= pointer_count;
-    end
+    land_slot[0]  <= read_word ? pointer : pointer + 1'b1;
+    land_count[0] <= read_word ? pointer_count : second_count;
+    land_slot[1]  <= pointer + 1'b1;
+    land_count[1] <= second_count;
   end
 
-  assign land_word = bank_read_data[land_slot[MACRO_W-1:0]];
-
   always_comb begin
-    case (land_count)
-      3'd1:    land_mask = 4'b0001;
-      3'd2:    land_mask = 4'b0011;
-      3'd3:    land_mask = 4'b0111;
-      default: land_mask = 4'b1111;
-    endcase
+    for (int k = 0; k < 2; k++) begin
+      land_word[k] = bank_read_data[land_slot[k][MACRO_W-1:0]];
+      case (land_count[k])
+        3'd1:    land_mask[k] = 4'b0001;
+        3'd2:    land_mask[k] = 4'b0011;
+        3'd3:    land_mask[k] = 4'b0111;
+        default: land_mask[k] = 4'b1111;
+      endcase
+    end
   end
 
   // --------------------------------------------------------------------------
   // Release buffer
   // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0]       head_mask;
-  logic [ENTRIES-1:0][15:0] head_entry;
-  logic [SLOT_W-1:0]        head_slot;
-  logic [ENTRIES-1:0]       tail_mask;
-  logic [ENTRIES-1:0][15:0] tail_entry;
-  logic [SLOT_W-1:0]        tail_slot;
-  logic                     tail_valid;
-  logic [LANES-1:0][1:0]    offer_index;
-  logic [ENTRIES-1:0]       taken;
-  logic [ENTRIES-1:0]       head_left;
-  logic                     head_free;
-  logic                     tail_to_head;
-  logic                     land_to_head;
-  logic                     land_to_tail;
+  // Slot words wait in order in a buffer of BUFFER_WORDS. The head is word 0.
+  localparam int BUFFER_WORDS = 4;
 
-  assign tail_valid = |tail_mask;
+  logic [BUFFER_WORDS-1:0][ENTRIES-1:0]       buffer_mask;
+  logic [BUFFER_WORDS-1:0][ENTRIES-1:0][15:0] buffer_entry;
+  logic [BUFFER_WORDS-1:0][SLOT_W-1:0]        buffer_slot;
+  logic [SLOT_W-1:0]                          head_slot;
+  logic [LANES-1:0][2:0]                      offer_index;
+  logic [1:0][ENTRIES-1:0]                    taken;
+  logic [1:0][ENTRIES-1:0]                    left;
+
+  assign head_slot = buffer_slot[0];
 
   // Lanes take the entries left in the head in turn, starting from the lane
   // with the fewest entries. While the head slot is not yet late, a lane
@@ -315,6 +338,17 @@ module ccu_wheel
         start_lane = LANE_W'(lane);
   end
 
+  // Once the head is late and the next word has come due too, the entries
+  // of the next word follow those of the head, so that a head with one
+  // entry left leaves no lane idle. Entries not yet due are never offered
+  // ahead of the head, which would keep the lanes full when it comes due.
+  logic [SLOT_W-1:0]    next_age;
+  logic [2*ENTRIES-1:0] offered;
+
+  assign next_age = slot_now - buffer_slot[1];
+  assign offered  = {(head_late && !next_age[SLOT_W-1] && lead_gap >= 8'sd4) ? buffer_mask[1] : '0,
+                     buffer_mask[0]};
+
   always_comb begin
     int lane;
     int rank;
@@ -328,11 +362,11 @@ module ccu_wheel
         lane = lane - LANES;
       seen = 0;
       if (lane_takes[lane]) begin
-        for (int index = 0; index < ENTRIES; index++) begin
-          if (head_mask[index]) begin
+        for (int index = 0; index < 2 * ENTRIES; index++) begin
+          if (offered[index]) begin
             if (seen == rank) begin
               rel_valid[lane]   = 1'b1;
-              offer_index[lane] = 2'(index);
+              offer_index[lane] = 3'(index);
             end
             seen = seen + 1;
           end
@@ -344,9 +378,11 @@ module ccu_wheel
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      rel_entry[lane].queue    = head_entry[offer_index[lane]][11:0];
-      rel_entry[lane].late     = head_entry[offer_index[lane]][15:12];
-      rel_entry[lane].due_slot = head_slot;
+      logic [15:0] entry;
+      entry = buffer_entry[offer_index[lane][2]][offer_index[lane][1:0]];
+      rel_entry[lane].queue    = entry[11:0];
+      rel_entry[lane].late     = entry[15:12];
+      rel_entry[lane].due_slot = buffer_slot[offer_index[lane][2]];
     end
   end
 
@@ -354,65 +390,81 @@ module ccu_wheel
     taken = '0;
     for (int lane = 0; lane < LANES; lane++)
       if (rel_valid[lane] && rel_ready[lane])
-        taken[offer_index[lane]] = 1'b1;
+        taken[offer_index[lane][2]][offer_index[lane][1:0]] = 1'b1;
+    for (int k = 0; k < 2; k++)
+      left[k] = buffer_mask[k] & ~taken[k];
   end
 
-  assign head_left    = head_mask & ~taken;
-  assign head_free    = head_left == '0;
-  assign tail_to_head = head_free && tail_valid;
-  assign land_to_head = head_free && !tail_valid && land_valid;
-  assign land_to_tail = land_valid && !land_to_head;
+  // The words left after the takes close up, and the landing words follow.
+  // A word of the second place is only taken in a cycle that empties the
+  // head, so the head moves up by one or two places.
+  logic [2:0] kept;
+  logic [2:0] drop;
 
-  // A word read now lands next cycle, when head and tail must not both be full
-  assign buffer_room = 2'(|head_left) + 2'(tail_valid) + 2'(land_valid) <= 2'd1;
+  always_comb begin
+    drop = (left[0] != '0) ? 3'd0 : (left[1] != '0) ? 3'd1 : 3'd2;
+    kept = '0;
+    for (int k = 0; k < BUFFER_WORDS; k++)
+      if (k >= int'(drop) && (k >= 2 ? buffer_mask[k] : left[k]) != '0)
+        kept = kept + 3'd1;
+  end
+
+  // A read issued now lands next cycle, after this cycle's landing words
+  assign room_one = kept + 3'(land_valid[0]) + 3'(land_valid[1]) <= 3'(BUFFER_WORDS - 1);
+  assign room_two = kept + 3'(land_valid[0]) + 3'(land_valid[1]) <= 3'(BUFFER_WORDS - 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_mask <= '0;
-      tail_mask <= '0;
+      buffer_mask <= '0;
     end else begin
-      if (tail_to_head)
-        head_mask <= tail_mask;
-      else if (land_to_head)
-        head_mask <= land_mask;
-      else
-        head_mask <= head_left;
-
-      if (land_to_tail)
-        tail_mask <= land_mask;
-      else if (tail_to_head)
-        tail_mask <= '0;
+      logic [BUFFER_WORDS-1:0][ENTRIES-1:0] masks;
+      int place;
+      masks = '0;
+      place = 0;
+      for (int k = 0; k < BUFFER_WORDS; k++)
+        if (k >= int'(drop) && (k >= 2 ? buffer_mask[k] : left[k]) != '0) begin
+          masks[place] = (k >= 2) ? buffer_mask[k] : left[k];
+          place = place + 1;
+        end
+      for (int k = 0; k < 2; k++)
+        if (land_valid[k] && place < BUFFER_WORDS) begin
+          masks[place] = land_mask[k];
+          place = place + 1;
+        end
+      buffer_mask <= masks;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tail_to_head) begin
-      head_entry <= tail_entry;
-      head_slot  <= tail_slot;
-    end else if (land_to_head) begin
-      head_entry <= land_word;
-      head_slot  <= land_slot;
-    end
-
-    if (land_to_tail) begin
-      tail_entry <= land_word;
-      tail_slot  <= land_slot;
-    end
+    int place;
+    place = 0;
+    for (int k = 0; k < BUFFER_WORDS; k++)
+      if (k >= int'(drop) && (k >= 2 ? buffer_mask[k] : left[k]) != '0) begin
+        buffer_entry[place] <= buffer_entry[k];
+        buffer_slot[place]  <= buffer_slot[k];
+        place = place + 1;
+      end
+    for (int k = 0; k < 2; k++)
+      if (land_valid[k] && place < BUFFER_WORDS) begin
+        buffer_entry[place] <= land_word[k];
+        buffer_slot[place]  <= land_slot[k];
+        place = place + 1;
+      end
   end
 
   // --------------------------------------------------------------------------
   // First insertable slot
   // --------------------------------------------------------------------------
   // Slots that may be read before an insert taken next cycle is written are
-  // closed to it. That covers the reads of this cycle and the next four, one
-  // slot each at most and never past the lead counter.
+  // closed to it. That covers the reads of this cycle and the next four, two
+  // slots each at most and never past the lead counter.
   logic [3:0]        wait_cycles;
   logic [2:0]        lead_steps;
   logic [3:0]        reach;
-  logic [2:0]        floor_width_next;
+  logic [3:0]        floor_width_next;
   logic [SLOT_W-1:0] floor_slot;
   logic [POS_W-1:0]  floor_base;
-  logic [2:0]        floor_width;
+  logic [3:0]        floor_width;
 
   assign wait_cycles = (phase >= period - 4'd1) ? 4'd0 : period - 4'd1 - phase;
 
@@ -426,12 +478,12 @@ module ccu_wheel
 
     if (lead_gap[7])
       reach = 4'(lead_steps);
-    else if (lead_gap >= 8'sd4)
-      reach = 4'(FLOOR_REACH);
+    else if (lead_gap >= 8'sd6)
+      reach = 4'(2 * FLOOR_REACH);
     else
-      reach = 4'(lead_gap[1:0]) + 4'd1 + 4'(lead_steps);
+      reach = 4'(lead_gap[2:0]) + 4'd1 + 4'(lead_steps);
 
-    floor_width_next = (reach >= 4'(FLOOR_REACH)) ? 3'(FLOOR_REACH) : reach[2:0];
+    floor_width_next = (reach >= 4'(2 * FLOOR_REACH)) ? 4'(2 * FLOOR_REACH) : reach;
   end
 
   always_ff @(posedge clk) begin
@@ -460,6 +512,8 @@ module ccu_wheel
   logic [LANES-1:0]             lane_open;
   logic [LANES-1:0]             take_act;
   logic [LANES-1:0]             act_pick;
+  logic [LANES-1:0]             take_wake;
+  logic [LANES-1:0]             wake_pick;
   logic [LANES-1:0]             new_valid;
   logic [LANES-1:0][11:0]       new_queue;
   logic [LANES-1:0][3:0]        new_late;
@@ -469,23 +523,36 @@ module ccu_wheel
 
   // Retries come first. An activation takes a search that no lane insert
   // needs, and after ACT_PATIENCE cycles of waiting it takes the last one
-  // ahead of that lane's insert.
+  // ahead of that lane's insert. A wake offer takes a search that neither
+  // needs, its own lane's first, and an urgent one holds back its own
+  // lane's insert.
   assign act_urgent = act_wait == WAIT_W'(ACT_PATIENCE);
 
   always_comb begin
     logic [1:0] pending;
+    logic [1:0] waking;
     pending   = act_valid;
+    waking    = wake_valid;
     act_ready = '0;
+    wake_take = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      ins_ready[lane] = !retry_valid[lane] && !(act_urgent && lane == LANES - 1);
+      ins_ready[lane] = !retry_valid[lane] && !(act_urgent && lane == LANES - 1)
+                        && !(wake_urgent[lane % 2] && wake_valid[lane % 2]);
       lane_open[lane] = !retry_valid[lane] && (!ins_valid[lane] || !ins_ready[lane]);
       take_act[lane]  = 1'b0;
       act_pick[lane]  = 1'b0;
+      take_wake[lane] = 1'b0;
+      wake_pick[lane] = 1'b0;
       if (lane_open[lane] && pending != '0) begin
         take_act[lane] = 1'b1;
         act_pick[lane] = !pending[0];
         act_ready[act_pick[lane]] = 1'b1;
         pending[act_pick[lane]]   = 1'b0;
+      end else if (lane_open[lane] && waking != '0) begin
+        take_wake[lane] = 1'b1;
+        wake_pick[lane] = waking[lane % 2] ? 1'(lane % 2) : !waking[0];
+        wake_take[wake_pick[lane]] = 1'b1;
+        waking[wake_pick[lane]]    = 1'b0;
       end
     end
   end
@@ -501,7 +568,8 @@ module ccu_wheel
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      new_valid[lane] = retry_valid[lane] || (ins_valid[lane] && ins_ready[lane]) || take_act[lane];
+      new_valid[lane] = retry_valid[lane] || (ins_valid[lane] && ins_ready[lane]) || take_act[lane]
+                        || take_wake[lane];
       if (retry_valid[lane]) begin
         new_queue[lane]  = retry_queue[lane];
         new_late[lane]   = retry_late[lane];
@@ -510,6 +578,10 @@ module ccu_wheel
         new_queue[lane]  = act_queue[act_pick[lane]];
         new_late[lane]   = '0;
         new_target[lane] = floor_slot;
+      end else if (take_wake[lane]) begin
+        new_queue[lane]  = wake_queue[wake_pick[lane]];
+        new_late[lane]   = wake_late[wake_pick[lane]];
+        new_target[lane] = wake_target[wake_pick[lane]];
       end else begin
         new_queue[lane]  = ins_entry[lane].queue;
         new_late[lane]   = ins_entry[lane].late;
@@ -542,7 +614,7 @@ module ccu_wheel
   logic [LANES-1:0][3:0]        s1_late;
   logic [LANES-1:0][SLOT_W-1:0] s1_start;
   logic [POS_W-1:0]             s1_base;
-  logic [2:0]                   s1_width;
+  logic [3:0]                   s1_width;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -606,7 +678,7 @@ module ccu_wheel
   logic [LANES-1:0][GROUP_W-1:0] s2_group;
   logic [LANES-1:0][1:0]         s2_mode;
   logic [POS_W-1:0]              s2_base;
-  logic [2:0]                    s2_width;
+  logic [3:0]                    s2_width;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -656,6 +728,10 @@ module ccu_wheel
   end
 
   always_comb begin
+    logic [LANES-1:0]            found;
+    logic [LANES-1:0][POS_W-1:0] picked;
+    found  = '0;
+    picked = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [GROUP_SLOTS-1:0][2:0] group_counts;
       logic [GROUP_SLOTS-1:0]      mode_bits;
@@ -677,11 +753,23 @@ module ccu_wheel
       end
       open = open & mode_bits & ~window_bits(s2_group[lane], s2_base, s2_width);
 
+      // A slot in the macro that a lower lane writes in the same cycle is
+      // passed over, unless it is that lane's slot, whose write it shares.
+      // Left in, such an insert lost the macro and searched again, which
+      // took one search in 13 under full load.
+      for (int other = 0; other < lane; other++)
+        for (int index = 0; index < GROUP_SLOTS; index++)
+          if (found[other] && picked[other][MACRO_W-1:0] == MACRO_W'(index)
+              && picked[other] != {s2_group[lane], 4'(index)})
+            open[index] = 1'b0;
+
       offset         = lowest16(open);
-      s2_found[lane] = s2_candidate[lane] && open != '0;
-      s2_slot[lane]  = {s2_group[lane], offset};
+      found[lane]    = s2_candidate[lane] && open != '0;
+      picked[lane]   = {s2_group[lane], offset};
       s2_count[lane] = group_counts[offset];
     end
+    s2_found = found;
+    s2_slot  = picked;
   end
 
   // --------------------------------------------------------------------------
@@ -754,10 +842,14 @@ module ccu_wheel
 
   // A read of the slot being written waits a cycle
   always_comb begin
-    read_hold = 1'b0;
-    for (int lane = 0; lane < LANES; lane++)
+    read_hold   = 1'b0;
+    second_hold = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
       if (w_valid[lane] && w_found[lane] && w_slot[lane] == pointer[POS_W-1:0])
         read_hold = 1'b1;
+      if (w_valid[lane] && w_found[lane] && w_slot[lane] == pointer[POS_W-1:0] + 1'b1)
+        second_hold = 1'b1;
+    end
   end
 
   logic [LANES-1:0][2:0] write_count;
@@ -835,7 +927,7 @@ module ccu_wheel
     ccu_wheel_bank u_bank (
       .clk           (clk),
       .read_enable   (bank_read_enable[macro]),
-      .read_address  (pointer[POS_W-1:MACRO_W]),
+      .read_address  (bank_read_address[macro]),
       .read_data     (bank_read_data[macro]),
       .write_enable  (bank_write_enable[macro]),
       .write_address (bank_write_address[macro]),

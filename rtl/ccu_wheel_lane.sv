@@ -19,18 +19,11 @@ module ccu_wheel_lane
   output insert_t                       ins_entry,
   input  logic                          ins_ready,
 
-  input  logic [11:0]                   wake_queue,
-  input  logic [SLOT_W-1:0]             wake_target,
-  input  logic                          wake_urgent,
-  output logic                          wake_ready,
-  input  logic                          wake_take,
-
   output logic [WINDOW-1:0]             alloc_req,
   output logic [WINDOW-1:0][11:0]       alloc_queue,
   output logic [WINDOW-1:0][3:0]        alloc_bank,
   output logic [WINDOW-1:0][3:0]        alloc_late,
   output logic [WINDOW-1:0][WINDOW-1:0] alloc_older,
-  output logic [WINDOW-1:0]             alloc_wake,
   input  logic [WINDOW-1:0]             alloc_grant,
 
   output logic                          rd_valid,
@@ -39,7 +32,6 @@ module ccu_wheel_lane
   output logic                          sel_valid,
   output logic [3:0]                    sel_bank,
   input  record_t                       rd_record,
-  input  logic                          rd_bad,
   output logic                          wr_valid,
   output logic [3:0]                    wr_bank,
   output logic [7:0]                    wr_word,
@@ -60,7 +52,6 @@ module ccu_wheel_lane
   // Window
   // ==========================================================================
   logic [WINDOW-1:0]                  valid;
-  logic [WINDOW-1:0]                  wake;
   logic [WINDOW-1:0][11:0]            queue;
   logic [WINDOW-1:0][3:0]             bank;
   logic [WINDOW-1:0][3:0]             carried;
@@ -79,7 +70,6 @@ module ccu_wheel_lane
   logic                               spare_valid;
   release_t                           spare;
   release_t                           incoming;
-  logic                               incoming_wake;
 
   always_comb begin
     free_slot = '0;
@@ -98,28 +88,12 @@ module ccu_wheel_lane
   // allocator keeps seeing a full window while the lane is busy. The grant
   // only steers that move and never reaches rel_ready. Every entry taken
   // holds one request FIFO place until its visit ends.
-  assign rel_ready = ready && !spare_valid && req_credit != '0 && !wake_urgent;
+  assign rel_ready = ready && !spare_valid && req_credit != '0;
   assign accept    = rel_valid && rel_ready;
-  assign rel_load  = 3'($countones(valid & ~wake)) + 3'(spare_valid);
+  assign rel_load  = 3'($countones(valid)) + 3'(spare_valid);
   assign opening   = (&valid) ? leave_slot : free_slot;
-  assign entry_new = (spare_valid || accept || wake_take) ? opening : '0;
-
-  // A wake enters a free place in a cycle without a release offered, or in
-  // any cycle once it is urgent, and a window holds one wake at most, so
-  // that wakes never fill the places that releases need. Its due slot is
-  // the target that its peek read, which gives its rank.
-  assign wake_ready    = ready && !spare_valid && !(&valid) && (valid & wake) == '0
-                         && (!rel_valid || wake_urgent) && req_credit != '0;
-  assign incoming_wake = !spare_valid && wake_take;
-
-  always_comb begin
-    incoming = spare_valid ? spare : rel_entry;
-    if (incoming_wake) begin
-      incoming.queue    = wake_queue;
-      incoming.late     = '0;
-      incoming.due_slot = wake_target;
-    end
-  end
+  assign entry_new = (spare_valid || accept) ? opening : '0;
+  assign incoming  = spare_valid ? spare : rel_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -146,11 +120,9 @@ module ccu_wheel_lane
   always_comb begin
     for (int e = 0; e < WINDOW; e++) begin
       overdue[e]  = slot_now - due_slot[e];
-      is_due[e]   = wake[e] || !overdue[e][SLOT_W-1];
+      is_due[e]   = !overdue[e][SLOT_W-1];
       late_sum[e] = {1'b0, carried[e]} + {1'b0, overdue[e][3:0]};
-      if (wake[e] && overdue[e][SLOT_W-1])
-        lateness[e] = 4'd0;
-      else if (overdue[e][SLOT_W-1:4] != '0 || late_sum[e][4])
+      if (overdue[e][SLOT_W-1:4] != '0 || late_sum[e][4])
         lateness[e] = 4'd15;
       else
         lateness[e] = late_sum[e][3:0];
@@ -163,11 +135,9 @@ module ccu_wheel_lane
   // An entry is offered for DEFER_CYCLES due cycles and deferred in the
   // cycle after, so the deferral never waits on the grant. A grant needs two
   // insert credits so that a deferral in the same cycle still finds one.
-  // A wake that expires is dropped, since its queue is not in the wheel.
   logic [WINDOW-1:0] expired;
   logic              expire_now;
   logic              defer_now;
-  logic              defer_wake;
   logic [3:0]        defer_late;
   logic [11:0]       defer_queue;
 
@@ -185,21 +155,18 @@ module ccu_wheel_lane
 
     defer_late  = '0;
     defer_queue = '0;
-    defer_wake  = 1'b0;
     for (int e = 0; e < WINDOW; e++)
       if (defer_pick[e]) begin
         defer_late  = lateness[e];
         defer_queue = queue[e];
-        defer_wake  = wake[e];
       end
-    defer_now = expire_now && !defer_wake;
+    defer_now = expire_now;
   end
 
   assign alloc_queue = queue;
   assign alloc_bank  = bank;
   assign alloc_late  = lateness;
   assign alloc_older = older;
-  assign alloc_wake  = valid & wake;
   assign defer_event = defer_now;
 
   always_ff @(posedge clk) begin
@@ -207,12 +174,6 @@ module ccu_wheel_lane
       valid <= '0;
     else
       valid <= (valid & ~alloc_grant & ~defer_pick) | entry_new;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < WINDOW; e++)
-      if (entry_new[e])
-        wake[e] <= incoming_wake;
   end
 
   always_ff @(posedge clk) begin
@@ -237,7 +198,6 @@ module ccu_wheel_lane
   // Pipeline to the visit
   // ==========================================================================
   typedef struct packed {
-    logic              wake;
     logic [11:0]       queue;
     logic [3:0]        bank;
     logic [3:0]        late;
@@ -255,7 +215,6 @@ module ccu_wheel_lane
     granted_op.slot = slot_now;
     for (int e = 0; e < WINDOW; e++)
       if (alloc_grant[e]) begin
-        granted_op.wake  = wake[e];
         granted_op.queue = queue[e];
         granted_op.bank  = bank[e];
         granted_op.late  = lateness[e];
@@ -296,12 +255,10 @@ module ccu_wheel_lane
     .clk            (clk),
     .rst_n          (rst_n),
     .visit_valid    (stage_valid[4]),
-    .visit_wake     (stage[4].wake),
     .visit_queue    (stage[4].queue),
     .visit_late     (stage[4].late),
     .visit_slot     (stage[4].slot),
     .visit_record   (rd_record),
-    .visit_bad      (rd_bad),
     .cfg            (cfg),
     .request_valid  (request_valid),
     .request_data   (push_data),
@@ -392,7 +349,7 @@ module ccu_wheel_lane
       req_credit <= REQ_CREDIT_W'(REQ_FIFO_DEPTH);
       ins_credit <= INS_CREDIT_W'(INSERT_FIFO_DEPTH);
     end else begin
-      req_credit <= req_credit - REQ_CREDIT_W'(accept) - REQ_CREDIT_W'(wake_take)
+      req_credit <= req_credit - REQ_CREDIT_W'(accept)
                     + REQ_CREDIT_W'(entry_free) + REQ_CREDIT_W'(visit_silent)
                     + REQ_CREDIT_W'(expire_now);
       ins_credit <= granted ? ins_credit_kept - INS_CREDIT_W'(1) : ins_credit_kept;
