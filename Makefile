@@ -127,7 +127,7 @@ signoff:
 
 # Targets that the sign-off command does not judge, on the final layout, and
 # each of the project's checks on an input that must fail it
-own-checks: check-final four-state internal scan-shift checks-negative
+own-checks: check-final four-state internal intervals scan-shift checks-negative
 
 check-final: $(FINAL)
 	python3 flow/check_targets.py $(RESULTS_DIR)/6_final.def --lef $(CELL_LEFS)
@@ -218,7 +218,7 @@ clean-flow:
 BENCH_FILES = tb/ccu_tb_pkg.sv tb/ccu_tb.sv
 SIM_MODELS  = sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
 
-.PHONY: test model-test bench internal four-state mutants coverage eco-bench early-ci ci
+.PHONY: test model-test bench internal intervals intervals-ci four-state mutants coverage eco-bench early-ci ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -228,6 +228,14 @@ bench:
 
 internal:
 	bash tests/run_internal.sh
+
+# Interval loads in the internal bench: 8 seeds of each case, or one seed
+# of 4,096 queues at 1,138 slots in CI
+intervals:
+	bash tests/run_intervals.sh
+
+intervals-ci:
+	bash tests/run_intervals.sh --case queues=4096,slots=1138,slot_cycles=2 --seeds 1 --out build/intervals_ci
 
 # The testbench in four states: every output is checked for X once reset has
 # acted, so a control output left unknown fails the run.
@@ -252,7 +260,7 @@ eco-bench: eco-src
 early-ci: $(FIRST_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_1_scan.def --out build/signoff/early
 
-ci: test mutants coverage eco-bench eco-late-starve ci-flow early-ci check-targets-negative route-gate-negative
+ci: test intervals-ci mutants coverage eco-bench eco-late-starve ci-flow early-ci check-targets-negative route-gate-negative
 
 # ----------------------------------------------------------------------------
 # Scan shift on the final netlist

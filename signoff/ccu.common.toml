@@ -126,3 +126,15 @@ reason = "both resets are asynchronous pins, released through ccu_reset_sync in 
 scheme = "synchroniser"
 from   = ["u_time_sync.time_gray", "u_time_sync.running"]
 reason = "Gray-coded time and ts_running, each bit through a two-stage ccu_sync, bounded to one ts_clk period"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Throughput with every queue parked after every visit, from the parking run
+[[goal]]
+figure = "bench_parked_returns_per_cycle"
+min    = 1.8
+
+[[goal]]
+figure = "bench_parked_requests_per_cycle"
+min    = 1.8

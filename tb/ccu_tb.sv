@@ -2489,24 +2489,37 @@ module ccu_tb;
   // Test: uniform traffic at the parking distance
   // ==========================================================================
   // 2,048 queues at 569 slots and 4,096 queues at 1,138 slots offer 2,048 /
-  // 1,138 = 1.7996 releases per cycle at two cycles per slot, so requests
-  // are held to the 1.8 of the requirement at two decimals (1.795). At 569 slots every target lies
-  // in the wheel. At 1,138 slots every visit on time parks its queue and a
-  // wake inserts it again. Activation at one event per cycle spreads the
-  // queues unevenly over an interval, so warm-up and window are whole
-  // intervals. +queues=2048 or +queues=4096 runs one case alone.
+  // 1,138 = 1.7996 releases per cycle at two cycles per slot. At 569 slots
+  // every target lies in the wheel. At 1,138 slots every visit on time parks
+  // its queue and a wake inserts it again. +queues=, +slots= and
+  // +slot_cycles= run one case alone, for example 4,096 queues at 2,276
+  // slots of one cycle.
   task automatic test_intervals();
     int queues;
+    int slots;
+    int slot_cycles;
 
     queues = 0;
+    slots = 0;
+    slot_cycles = 2;
     void'($value$plusargs("queues=%d", queues));
+    void'($value$plusargs("slots=%d", slots));
+    void'($value$plusargs("slot_cycles=%d", slot_cycles));
+    if (slots > 0) begin
+      interval_load(queues, slots, slot_cycles, $sformatf("queues_%0d_at_%0d_by_%0d", queues, slots, slot_cycles));
+      return;
+    end
     if (queues != 4096)
-      interval_load(2048, 569, "queues_2048_at_569");
+      interval_load(2048, 569, 2, "queues_2048_at_569");
     if (queues != 2048)
-      interval_load(4096, 1138, "queues_4096_at_1138");
+      interval_load(4096, 1138, 2, "queues_4096_at_1138");
   endtask
 
-  task automatic interval_load(int count, int slots, string name);
+  // Figures of the last interval load, for a wrapping bench
+  real        load_returns_rate;
+  real        load_requests_rate;
+
+  task automatic interval_load(int count, int slots, int slot_cycles, string name);
     int queues [$];
     int period;
     int window;
@@ -2514,19 +2527,23 @@ module ccu_tb;
     longint start;
     longint returns0;
     longint requests0;
+    real offered;
+    real floor;
     real returns_rate;
     real requests_rate;
 
     full_reset();
+    set_slot_cycles(slot_cycles);
     set_all_classes(F_IMIN, 16'(slots * 16));
     set_all_classes(F_IMAX, 16'(slots * 16));
     for (int k = 0; k < count; k++)
       queues.push_back(spread_queue(k));
     mark_active(queues);
 
-    // Returns and events as in the workload
-    period = 2 * slots;
-    window = 4 * 1138;
+    // Activation at one event per cycle spreads the queues unevenly over an
+    // interval, so warm-up and window are whole intervals.
+    period = slot_cycles * slots;
+    window = period * ((4500 + period - 1) / period);
     return_traffic = 1'b1;
     enq_pool = queues;
     enq_traffic = 1'b1;
@@ -2539,6 +2556,8 @@ module ccu_tb;
     wait_cycles(window);
     returns_rate = per_cycle(returns_sent - returns0, cycle - start);
     requests_rate = per_cycle(requests_seen - requests0, cycle - start);
+    load_returns_rate = returns_rate;
+    load_requests_rate = requests_rate;
     $display("FIGURE %s_returns_per_cycle %0.3f", name, returns_rate);
     $display("FIGURE %s_requests_per_cycle %0.3f", name, requests_rate);
 
@@ -2546,12 +2565,19 @@ module ccu_tb;
     foreach (queues[i])
       if (request_count[queues[i]] == 0)
         starved++;
-    $display("INFO intervals: %0d queues at %0d slots, %0d without a request in %0d cycles, lateness 0 to 15: %p",
-             count, slots, starved, window, late_histogram);
+    $display("INFO intervals: %0d queues at %0d slots of %0d cycles, %0d without a request in %0d cycles, lateness 0 to 15: %p",
+             count, slots, slot_cycles, starved, window, late_histogram);
+
+    // A window of whole intervals shows no more requests than are offered,
+    // so a load of 1.7996 (1.8 at two decimals) is held to 1.795, and a load
+    // of 1.8 or more to 1.8.
+    offered = per_cycle(count, period);
+    floor = (offered < 1.8) ? 1.795 : 1.8;
     if (returns_rate < 1.8)
       fail($sformatf("%0d queues at %0d slots: returns per cycle %0.3f below 1.8", count, slots, returns_rate));
-    if (requests_rate < 1.795)
-      fail($sformatf("%0d queues at %0d slots: requests per cycle %0.3f below 1.8", count, slots, requests_rate));
+    if (requests_rate < floor)
+      fail($sformatf("%0d queues at %0d slots: requests per cycle %0.3f below %0.3f, with %0.4f offered",
+                     count, slots, requests_rate, floor, offered));
     if (starved > 0)
       fail($sformatf("%0d queues at %0d slots: %0d queues without a request in %0d cycles, two intervals or more",
                      count, slots, starved, window));
@@ -2678,6 +2704,12 @@ module ccu_tb;
     parking_alone();
     full_reset();
     parking_flag();
+
+    // Every queue active at 1,125 slots of two cycles, with returns at full
+    // rate, so that every visit on time parks its queue. This offers 4,096 /
+    // 2,250 = 1.820 requests per cycle, because the 1.7996 of 1,138 slots
+    // would leave no margin above the 1.8 that the figures must show.
+    interval_load(4096, 1125, 2, "parked");
   endtask
 
   // Returns at full rate into one bank, the same records every time

@@ -7,7 +7,10 @@
 //   are the intake lanes, 2 and up the wheel lanes; a write reaches the macro
 //   one cycle after it is on these nets, a read in the same cycle)
 //   act_valid, act_queue, act_ready, rel_valid, rel_entry, rel_ready,
-//   ins_valid, ins_entry, ins_ready (wake inserts included)
+//   ins_valid, ins_entry, ins_ready, offer_valid, offer_take, offer_queue,
+//   offer_target, offer_late
+// and wake_go, wake_repair, wake_word, force_clear of each bank port under
+// u_bank_array.g_bank[b].u_port,
 // and, for the parity run only, the memory array mem of the state-bank model
 // under u_bank_array.g_bank[b].u_port.u_bank.u_macro.
 `timescale 1ns/1ps
@@ -113,7 +116,35 @@ module ccu_internal_tb;
   int         return_judged;
   int         return_worst;
 
+  // Recent grants of each intake lane. A lane grants one operation in a
+  // cycle, so a return that waits behind older operations of its own lane
+  // meets contention outside its bank.
+  localparam int GRANTS = 16;
+
+  longint     lane_grant_cycle [2][GRANTS];
+  bit [11:0]  lane_grant_queue [2][GRANTS];
+  int         lane_grant_next [2];
+
+  task automatic note_lane_grants();
+    for (int l = 0; l < 2; l++)
+      for (int e = 0; e < 4; e++)
+        if (bench.dut.in_grant[l][e] === 1'b1) begin
+          lane_grant_cycle[l][lane_grant_next[l]] = cycle;
+          lane_grant_queue[l][lane_grant_next[l]] = bench.dut.in_queue[l][e];
+          lane_grant_next[l] = (lane_grant_next[l] + 1) % GRANTS;
+        end
+  endtask
+
+  function automatic bit lane_contended(int lane, bit [11:0] queue, longint since);
+    for (int k = 0; k < GRANTS; k++)
+      if (lane_grant_cycle[lane][k] >= since && lane_grant_cycle[lane][k] > 0
+          && lane_grant_queue[lane][k] != queue)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic check_returns();
+    note_lane_grants();
     // Capture at the port register happens at the coming edge (cycle 0)
     for (int l = 0; l < 2; l++) begin
       bit [63:0] word;
@@ -139,7 +170,7 @@ module ccu_internal_tb;
         queue = queue_at(bench.dut.wr_bank[r], bench.dut.wr_word[r]);
         if (captured[queue] > 0) begin
           latency = cycle + 1 - captured[queue];
-          if (capture_clean[queue] && latency < 40 &&
+          if (capture_clean[queue] && latency < 40 && !lane_contended(r, queue, captured[queue]) &&
               !bank_contended(bench.dut.wr_bank[r], r, bench.dut.wr_word[r], captured[queue])) begin
             return_judged++;
             if (latency > return_worst)
@@ -162,18 +193,28 @@ module ccu_internal_tb;
   longint     release_due [QUEUES];
   longint     released_at [QUEUES];
   bit         release_clean [QUEUES];
+  bit         release_fast [QUEUES];
   bit [LANES-1:0] seen_valid;
   longint     ready_low_at [LANES];
   longint     last_stall;
   longint     pushed_at [QUEUES];
   int         release_judged;
   int         release_worst;
+  int         release_fast_judged;
+  int         release_fast_worst;
+
+  // Slots since the start, so that a target can lie more than half the
+  // 14-bit ring behind the slot counter. A reset, which sends the counter
+  // back, adds nothing.
+  longint     slot_count;
 
   task automatic check_releases();
     int slot;
     slot = bench.dut.slot_now;
     if (slot != last_slot) begin
       due_cycle[slot] = cycle;
+      if (last_slot >= 0 && ring_diff(slot, last_slot, 14) > 0)
+        slot_count += ring_diff(slot, last_slot, 14);
       last_slot = slot;
     end
 
@@ -183,7 +224,8 @@ module ccu_internal_tb;
         queue = bench.dut.rel_entry[l].queue;
         release_due[queue] = bench.dut.rel_entry[l].due_slot;
         released_at[queue] = cycle;
-        release_clean[queue] = bench.dut.rel_entry[l].late == 4'd0 && bench.dut.cfg.slot_cycles >= 4'd2;
+        release_clean[queue] = bench.dut.rel_entry[l].late == 4'd0;
+        release_fast[queue] = bench.dut.cfg.slot_cycles < 4'd2;
       end
       if (bench.dut.u_req_out.push_valid[l] === 1'b1 && bench.dut.u_req_out.push_data[l][31:30] == 2'b01)
         pushed_at[bench.dut.u_req_out.push_data[l][29:18]] = cycle;
@@ -210,12 +252,20 @@ module ccu_internal_tb;
         if (release_clean[queue] && latency >= 0 && released_at[queue] <= due && last_stall < due &&
             cycle - pushed_at[queue] <= 1 &&
             !bank_contended(bank_of(queue), 2 + l, queue[11:4], due - 1)) begin
-          release_judged++;
-          if (latency > release_worst)
-            release_worst = latency;
-          if (latency > 7)
-            report($sformatf("queue %0d: request valid on lane %0d %0d cycles after slot %0d came due, released to the lane %0d cycles before, without bank contention",
-                             queue, l, latency, release_due[queue], due - released_at[queue]));
+          // The 7-cycle bound is stated from two cycles per slot, so one
+          // cycle per slot is reported without a bound
+          if (release_fast[queue]) begin
+            release_fast_judged++;
+            if (latency > release_fast_worst)
+              release_fast_worst = latency;
+          end else begin
+            release_judged++;
+            if (latency > release_worst)
+              release_worst = latency;
+            if (latency > 7)
+              report($sformatf("queue %0d: request valid on lane %0d %0d cycles after slot %0d came due, released to the lane %0d cycles before, without bank contention",
+                               queue, l, latency, release_due[queue], due - released_at[queue]));
+          end
         end
       end
       seen_valid[l] = bench.req_valid[l] === 1'b1 && bench.req_ready[l] !== 1'b1;
@@ -229,6 +279,7 @@ module ccu_internal_tb;
   localparam int WHEEL  = 1;
   localparam int LANE   = 2;
   localparam int PARKED = 3;
+  localparam int WOKEN  = 4;
 
   localparam int PARK_SLOTS = 512;
 
@@ -242,6 +293,11 @@ module ccu_internal_tb;
   int         wakes;
   int         wakes_late;
 
+  // Parked targets in slots since the start, with the wake bound at parking
+  longint     park_due [QUEUES];
+  int         park_bound [QUEUES];
+  int         wake_worst = -(1 << 30);
+
   // A queue found out of place is reported once and then no longer followed
   bit         lost_track [QUEUES];
 
@@ -252,6 +308,31 @@ module ccu_internal_tb;
     if (!lost_track[queue])
       report(message);
     lost_track[queue] = 1'b1;
+  endfunction
+
+  // Longest time from a parked queue's target to its wake, in slots. At one
+  // and two cycles per slot the limit on wakes per pass that goes with 8,191
+  // slots is not seen from here, so 8,191 applies whatever a pass writes.
+  // The wake is seen at its insert, which may follow the wake write by 26
+  // cycles, so those are added.
+  function automatic int wake_bound(int slot_cycles);
+    int bound;
+    if (slot_cycles <= 2)
+      bound = 8191;
+    else
+      bound = (19968 + slot_cycles - 1) / slot_cycles - 495;
+    return bound + (26 + slot_cycles - 1) / slot_cycles;
+  endfunction
+
+  // An intake write leaves NE as it is, so an unchanged target keeps its place
+  function automatic void set_park_target(bit [11:0] queue, bit [17:0] next_elig, bit keep);
+    int target;
+    target = int'((next_elig + 18'd15) >> 4) & 16'h3FFF;
+    if (keep && target == park_target[queue])
+      return;
+    park_target[queue] = target;
+    park_due[queue] = slot_count + ring_diff(target, last_slot, 14);
+    park_bound[queue] = wake_bound(bench.dut.cfg.slot_cycles);
   endfunction
 
   function automatic void enter_wheel(bit [11:0] queue, string how);
@@ -299,11 +380,42 @@ module ccu_internal_tb;
       if (bench.dut.ins_valid[l] === 1'b1 && bench.dut.ins_ready[l] === 1'b1) begin
         bit [11:0] queue;
         queue = bench.dut.ins_entry[l].queue;
-        if (place[queue] == PARKED)
-          check_wake(queue, bench.dut.ins_entry[l]);
-        else if (place[queue] != LANE)
+        if (place[queue] != LANE)
           wheel_fault(queue, $sformatf("queue %0d reinserted on lane %0d without being released", queue, l));
         enter_wheel(queue, "reinserted");
+      end
+    end
+
+    // Intake writes that set P where the queue is not parked, unless the
+    // port cleared it at the macro in the window of a wake
+    for (int b = 0; b < 16; b++) begin
+      if (p_pending[b] && !force_seen[b])
+        wheel_fault(p_queue[b], $sformatf("queue %0d: intake write sets P while the queue is not parked", p_queue[b]));
+      p_pending[b] = 1'b0;
+    end
+
+    // Wakes: written at the bank port, then inserted through an offer
+    for (int k = 0; k < 2; k++) begin
+      if (bench.dut.offer_valid[k] === 1'b1 && bench.dut.offer_take[k] === 1'b1) begin
+        bit [11:0] queue;
+        ccu_pkg::insert_t entry;
+        queue = bench.dut.offer_queue[k];
+        entry.queue = queue;
+        entry.late = bench.dut.offer_late[k];
+        entry.target = bench.dut.offer_target[k];
+        if (place[queue] != WOKEN)
+          wheel_fault(queue, $sformatf("queue %0d inserted by a wake without a wake write", queue));
+        check_wake(queue, entry);
+        enter_wheel(queue, "woken");
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (wake_written[b]) begin
+        bit [11:0] queue;
+        queue = queue_at(4'(b), wake_word[b]);
+        if (place[queue] != PARKED)
+          wheel_fault(queue, $sformatf("queue %0d woken while it is not parked", queue));
+        place[queue] = WOKEN;
       end
     end
 
@@ -328,12 +440,12 @@ module ccu_internal_tb;
         if (repaired) begin
           flipped[queue] = 1'b0;
           if (place[queue] == PARKED)
-            park_target[queue] = int'((data[49:32] + 18'd15) >> 4) & 16'h3FFF;
+            set_park_target(queue, data[49:32], 1'b0);
         end else if (r >= 2 && scheduled && data[62]) begin
           if (place[queue] != LANE)
             wheel_fault(queue, $sformatf("queue %0d parked without a release in flight", queue));
           place[queue] = PARKED;
-          park_target[queue] = int'((data[49:32] + 18'd15) >> 4) & 16'h3FFF;
+          set_park_target(queue, data[49:32], 1'b0);
           entered_slot[queue] = bench.dut.slot_now;
           parks++;
         end
@@ -342,26 +454,48 @@ module ccu_internal_tb;
         if (r < 2 && !scheduled && place[queue] != OUT)
           wheel_fault(queue, $sformatf("queue %0d: intake write clears scheduled while the queue is in the wheel", queue));
         if (r < 2 && place[queue] == PARKED)
-          park_target[queue] = int'((data[49:32] + 18'd15) >> 4) & 16'h3FFF;
+          set_park_target(queue, data[49:32], 1'b1);
         if (r < 2 && place[queue] == PARKED && !data[62])
           wheel_fault(queue, $sformatf("queue %0d: intake write clears P while the queue is parked", queue));
-        if (r < 2 && place[queue] != PARKED && scheduled && data[62] && !repaired)
-          wheel_fault(queue, $sformatf("queue %0d: intake write sets P while the queue is not parked", queue));
+        // The port may still clear P at the macro in the next cycle
+        if (r < 2 && place[queue] != PARKED && scheduled && data[62] && !repaired) begin
+          p_pending[bench.dut.wr_bank[r]] = 1'b1;
+          p_queue[bench.dut.wr_bank[r]] = queue;
+        end
       end
     end
   endtask
+
+  // Wake writes of the bank ports, and intake writes whose P the port
+  // clears in the window after a wake
+  bit        wake_written [16];
+  bit [7:0]  wake_word [16];
+  bit        force_seen [16];
+  bit        p_pending [16];
+  bit [11:0] p_queue [16];
+
+  for (genvar b = 0; b < 16; b++) begin : g_wake_probe
+    always @(negedge clk) begin
+      wake_written[b] = bench.dut.u_bank_array.g_bank[b].u_port.wake_go === 1'b1
+                        && bench.dut.u_bank_array.g_bank[b].u_port.wake_repair !== 1'b1;
+      wake_word[b]    = bench.dut.u_bank_array.g_bank[b].u_port.wake_word;
+      force_seen[b]   = bench.dut.u_bank_array.g_bank[b].u_port.force_clear === 1'b1;
+    end
+  end
 
   // A wake inserts at the target, or with the lateness of a passed target,
   // and only once the target is within PARK_SLOTS. A wake that read bad
   // parity inserts nothing, so a flipped record is not judged here.
   function automatic void check_wake(bit [11:0] queue, ccu_pkg::insert_t entry);
     int ahead;
-    ahead = ring_diff(park_target[queue], bench.dut.slot_now, 14);
+    ahead = int'(park_due[queue] - slot_count);
     wakes++;
     if (flipped[queue]) begin
       flipped[queue] = 1'b0;
       return;
     end
+    if (-ahead > wake_worst)
+      wake_worst = -ahead;
     if (ahead > PARK_SLOTS)
       wheel_fault(queue, $sformatf("queue %0d woken %0d slots before its target %0d", queue, ahead, park_target[queue]));
     if (ahead > 16 && (entry.target != 14'(park_target[queue]) || entry.late != 4'd0))
@@ -380,10 +514,17 @@ module ccu_internal_tb;
     int now;
     now = bench.dut.slot_now;
     for (int q = 0; q < QUEUES; q++) begin
-      if (place[q] == PARKED && ring_diff(now, park_target[q], 14) > 1100) begin
-        wheel_fault(12'(q), $sformatf("queue %0d parked at slot %0d for target %0d is not woken at slot %0d",
-                         q, entered_slot[q], park_target[q], now));
+      int bound;
+      bound = wake_bound(bench.dut.cfg.slot_cycles);
+      if (park_bound[q] > bound)
+        bound = park_bound[q];
+      if (place[q] == PARKED && slot_count - park_due[q] > bound) begin
+        if (slot_count - park_due[q] > wake_worst)
+          wake_worst = int'(slot_count - park_due[q]);
+        wheel_fault(12'(q), $sformatf("queue %0d parked at slot %0d for target %0d is not woken at slot %0d, %0d slots after its target, bound %0d",
+                         q, entered_slot[q], park_target[q], now, slot_count - park_due[q], bound));
         park_target[q] = now;
+        park_due[q] = slot_count;
       end
       if (place[q] == WHEEL && ring_diff(now, entered_slot[q], 14) > 1100) begin
         wheel_fault(12'(q), $sformatf("queue %0d entered the wheel at slot %0d and is not released at slot %0d",
@@ -622,5 +763,38 @@ module ccu_internal_tb;
   always @(bench.ending)
     $display("INFO internal: %0d returns judged, worst %0d cycles; %0d releases judged, worst %0d cycles; %0d bank conflicts; %0d wheel moves; %0d parks, %0d wakes, %0d after the target",
              return_judged, return_worst, release_judged, release_worst, bank_conflicts, wheel_moves, parks, wakes, wakes_late);
+
+  // Figures of an interval run
+  always @(bench.ending) begin
+    if (bench.test_name == "intervals") begin
+      int slot_cycles;
+      bit fast;
+      string wake_text;
+      string bound_text;
+      slot_cycles = bench.dut.cfg.slot_cycles;
+      fast = slot_cycles < 2;
+
+      // A queue still parked counts up to the end of the run
+      for (int q = 0; q < QUEUES; q++) begin
+        if (place[q] == PARKED && !flipped[q]) begin
+          int bound;
+          bound = wake_bound(slot_cycles);
+          if (park_bound[q] > bound)
+            bound = park_bound[q];
+          if (slot_count - park_due[q] > wake_worst)
+            wake_worst = int'(slot_count - park_due[q]);
+          if (slot_count - park_due[q] > bound)
+            wheel_fault(12'(q), $sformatf("queue %0d parked for target %0d is not woken at the end of the run, %0d slots after its target, bound %0d",
+                                          q, park_target[q], slot_count - park_due[q], bound));
+        end
+      end
+      wake_text = (wake_worst > -(1 << 30)) ? $sformatf("%0d", wake_worst) : "none";
+      bound_text = fast ? "none" : "7";
+      $display("INFO interval figures: slot_cycles=%0d returns_per_cycle=%0.3f requests_per_cycle=%0.3f parks=%0d wakes=%0d wake_after_target_slots=%s wake_bound_slots=%0d releases_judged=%0d release_latency_cycles=%0d release_bound_cycles=%s",
+               slot_cycles, bench.load_returns_rate, bench.load_requests_rate, parks, wakes, wake_text,
+               wake_bound(slot_cycles), fast ? release_fast_judged : release_judged,
+               fast ? release_fast_worst : release_worst, bound_text);
+    end
+  end
 
 endmodule

@@ -5,7 +5,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/internal
+# An output folder may be given, else build/internal
+out=${1:-build/internal}
 mkdir -p "$out"
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -28,8 +29,6 @@ runs=(
   "+test=wheel +seed=11"
   "+test=incast +seed=13"
   "+test=stalls +seed=17"
-  "+test=intervals +queues=2048"
-  "+test=intervals +queues=4096 +errors=10000"
   "+test=fullwheel"
   "+test=parking +seed=19"
   "+test=parking +seed=21"
