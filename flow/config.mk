@@ -101,10 +101,12 @@ export SCAN_CHAINS = 16
 # Placement
 # ----------------------------------------------------------------------------
 # Each bank's port registers are fenced into the channel that its macro
-# faces. The fence ends BANK_MOUTH um past the north edge of the array, so
-# that the channel mouth is left to the wires that enter it.
+# faces. The fence ends BANK_MOUTH um past the north edge of the array. With
+# the sweep's wake logic the fences hold 42% of their area in cells, and the
+# gates that only feed a port join its fence, so fewer wires cross the mouth
+# and the fence reaches into it to give those cells room (run L2).
 export BANK_MACRO       = fakeram_256x64
-export BANK_MOUTH       = 0.0
+export BANK_MOUTH       = 4.0
 
 export PLACE_DENSITY    = 0.65
 

@@ -123,6 +123,58 @@ while {[llength $frontier]} {
 }
 puts "fences: $local_gates gates join the fence of their bank"
 
+# ----------------------------------------------------------------------------
+# Gates that feed one bank only
+# ----------------------------------------------------------------------------
+# A gate whose outputs all go to one bank's port registers or local gates
+# joins that bank's fence too, whatever its inputs. These are the next-state
+# terms of the port and its sweep that also take the requestors' reads and
+# writes. Left free, they were placed past the channel mouth, and each
+# crossed it twice, which overflowed the mouth by a track once the sweep
+# wrote its wakes.
+proc feeds_one_bank {gate bank_of} {
+  set found ""
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return "" }
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set sink [[$other getInst] getName]
+      if {![dict exists $bank_of $sink]} { return "" }
+      set bank [dict get $bank_of $sink]
+      if {$found ne "" && $bank != $found} { return "" }
+      set found $bank
+    }
+  }
+  return $found
+}
+
+set frontier [dict keys $bank_of]
+set feeding_gates 0
+while {[llength $frontier]} {
+  set next {}
+  foreach name $frontier {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set gate [$source getInst]
+        set master [$gate getMaster]
+        if {[dict exists $bank_of [$gate getName]] || [$master isBlock] || [$master isSequential]} continue
+        set bank [feeds_one_bank $gate $bank_of]
+        if {$bank eq ""} continue
+        dict set bank_of [$gate getName] $bank
+        lappend next [$gate getName]
+        incr feeding_gates
+      }
+    }
+  }
+  set frontier $next
+}
+puts "fences: $feeding_gates gates that feed one bank join its fence"
+
 set member [dict create]
 dict for {name bank} $bank_of {
   if {[[[$block findInst $name] getMaster] isBlock]} continue
