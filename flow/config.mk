@@ -123,14 +123,18 @@ export PLACE_SEED       = 1
 # Clock wires are estimated on M5, where the trunk runs. The platform's own
 # clock estimate is 2.7 times its resistance. The tree is built of SLVT
 # buffers: with LVT ones, insertion at SS ended 1 to 4 ps over the plan's
-# 350 ps once the design had grown to 13,400 sinks.
+# 350 ps once the design had grown to 13,400 sinks. At 16,260 sinks, with
+# leaves of 24 sinks within 40 um and trunk buffers every 60 um, the tree
+# grew to 11 to 13 levels and 359 ps mean insertion (run L2). Leaves of 30
+# sinks within 50 um and trunk buffers every 80 um give 9 to 11 levels and
+# 312 ps, with 49 ps of clock slew at TT (run L3).
 export CLOCK_WIRE_LAYER     = M5
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE     = 24
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 50
 export CTS_MAX_SKEW         = 30
-export CTS_BUFFER_DISTANCE  = 60
+export CTS_BUFFER_DISTANCE  = 80
 
 # Clock check. The SDC sets no clock-path slew limit, so the sign-off limit
 # of 60 ps at TT applies. Insertion and port-register skew are the plan's.
