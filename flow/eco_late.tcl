@@ -86,7 +86,15 @@ proc point {key unit} {
     set inputs {}
     foreach {input source} $pairs {
       lassign $source name inverted
-      set net [find_net $name]
+      if {$name eq "tie_low" || $name eq "tie_high"} {
+        if {$name eq "tie_low"} {
+          set net [gate $unit TIELOx1 {} L]
+        } else {
+          set net [gate $unit TIEHIx1 {} H]
+        }
+      } else {
+        set net [find_net $name]
+      }
       if {$inverted} {
         set net [gate $unit INVx1 [list A $net]]
       }
