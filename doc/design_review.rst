@@ -697,3 +697,50 @@ was written.
      - The plan notes the replaced parts, plans 3,740 cells and counts
        retries.
      - Measured size in the run record
+
+The RTL was then written to the corrected rule, and measurement changed it
+in four places that no fresh reader has read. They are listed below with
+the runs and tests that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W12
+     - Wake offers that waited 16 cycles for a search: with the two searches
+       about 95% busy, 32 to 65 queues of the parked workload had no request
+       in two intervals.
+     - High
+     - An offer waits 4 cycles before it goes ahead of its lane's insert
+       (1 cycle cut the rate to 1.62).
+     - Parking run; interval sweeps (run P1)
+   * - W13
+     - Lane 1's insert lost a wheel macro to lane 0's and searched again in
+       one search of 13, which took the margin of the two searches.
+     - High
+     - Lane 1's slot search passes over the slots in lane 0's macro of the
+       same cycle (section 6.5 of the specification).
+     - Wheel and fullwheel runs; interval sweeps (run P1)
+   * - W14
+     - At SLOT_CYCLES 1 the release pointer, reading one slot a cycle, never
+       made up a cycle lost to a full slot, and N stood: 1.57 requests per
+       cycle at 2,276 slots.
+     - High
+     - The pointer reads the next slot of its group in the same cycle once
+       the lead counter has reached it, and the lanes take the next slot's
+       entries while the head is late and the pointer trails.
+     - Interval sweeps at SLOT_CYCLES 1 (run P1), release latency check
+   * - W15
+     - The wake logic's next-state gates take requestor inputs, stayed out
+       of the bank fences, and global routing overflowed the mouth of the
+       second bank channel by one track.
+     - Medium
+     - Each port keeps its own copy of N's group, wake bookkeeping follows a
+       cycle after the wake write, and gates that only feed one port join
+       its fence (run L2).
+     - Route gate of the flow (run L2)

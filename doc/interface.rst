@@ -336,8 +336,13 @@ The slot counter N is 14 bits wide and advances every SLOT_CYCLES core cycles.
 The wheel holds 1,024 slots of up to four entries, each a queue and a carried
 lateness. Slot s is the wheel position N mod 1,024 reached when N = s. A slot
 comes due in the cycle in which N first equals it. The release pointer takes
-due slots in order, as fast as the wheel lanes accept entries. N stops while
-the pointer trails it by 64 slots or more, so the wheel never laps itself.
+due slots in order, as fast as the wheel lanes accept entries, and takes two
+slots of one group of 16 in a cycle when the lead counter three cycles ahead
+of N has reached both, so that a pointer held back by a full slot catches
+up. N stops while the pointer trails it by 64 slots or more, so the wheel
+never laps itself. While the slot at the head of the release is late and
+the pointer trails the lead counter by 4 slots or more, the lanes also take
+the entries of the next slot once it has come due.
 
 A release reads and clears its slot when the slot's entries are fetched,
 three cycles before the slot comes due. The entries then wait in the wheel and
@@ -351,8 +356,10 @@ insertable from the start of its prefetch until its release has cleared it,
 and at most one turn lies between the pointer and an inserted entry. An insert
 that finds no free entry is kept and retried every cycle, so no queue is ever
 dropped. Two inserts into one slot in one cycle take consecutive entries in one
-masked write. A queue has at most one wheel entry. A scheduled queue has one
-unless it is parked (section 6.7).
+masked write. Each wheel macro takes one write in a cycle, so lane 1's insert
+passes over a slot that lies in the macro of lane 0's slot in that cycle. A
+queue has at most one wheel entry. A scheduled queue has one unless it is
+parked (section 6.7).
 
 6.6 Visits
 ----------
@@ -456,16 +463,17 @@ A bank holds one candidate, and a hold register keeps its record. The sweep
 goes on peeking while it holds one, and a peek that would raise a second
 candidate is dropped: the counter goes back to its word, and the peeks after
 it are read again. A requestor write into the candidate's word, or into the
-word of a peek in flight, replaces the held record by the written one, so
-the candidate always holds the newest record. A candidate raised for bad
-parity whose word a requestor writes is dropped without a new peek, since
-that write has parked the record again (section 6.3). The candidate is
-written in the bank's first cycle without an access (the sweep's cycle),
-ahead of any peek, once the bank's insert stage is free. For a parked word
-the sweep writes the record with P cleared, and the queue enters the insert
-stage. This is a wake. For a word with bad parity it writes the record given
-in section 6.3, and nothing is inserted. The sweep's write ends every peek
-of the same word still in flight, which raises nothing.
+word of a peek in flight, replaces the held record by the written one, so the
+candidate always holds the newest record. A candidate raised for bad parity
+whose word a requestor writes is dropped without a new peek, since that write
+has parked the record again (section 6.3). The candidate is written in the
+bank's first cycle without an access (the sweep's cycle), ahead of any peek,
+from the second cycle after its compare, once the bank's insert stage is free.
+For a parked word the sweep writes the record with P cleared, and the queue
+enters the insert stage. This is a wake. For a word with bad parity it writes
+the record given in section 6.3, and nothing is inserted. The candidate is
+held for one cycle after its write, so a peek of the same word that read it
+before the write is dropped and read again.
 
 A wake changes only P. An intake operation of the queue that is applied
 after the wake writes P as 0, even when it read the record, or took an
@@ -484,7 +492,7 @@ are offered to the wheel round robin over the banks through two offer
 registers, each reloaded in the cycle in which its offer is taken. Each
 offer takes one of the two insert searches of section 6.5 in a cycle in
 which that search has no retry, no lane insert and no enqueue activation to
-take, offer 0 trying lane 0's search first. An offer that has waited 16
+take, offer 0 trying lane 0's search first. An offer that has waited 4
 cycles takes the search of its own lane ahead of that lane's insert, after
 an enqueue activation that has waited 8 cycles. The queue is inserted at the
 first insertable slot at or after its target (section 6.5), with lateness 0,
@@ -499,23 +507,27 @@ and window.
 Under the uniform workload with every queue parked, at SLOT_CYCLES 1 or 2
 and 1.8 requests per cycle, each bank spends about 48% of its cycles on
 returns and visits and 11% on wake writes, and a pass takes about 650
-cycles. At SLOT_CYCLES 2 or more a parked queue is then woken before its
-target and visited on time, and at SLOT_CYCLES 1 it is woken up to about 150
-slots after its target. A late wake does not lower the rate, because the
-next target is counted from NE, not from the time of the visit. The CCU
-therefore sustains the same request rate with every queue parked as with
-every queue in the wheel: two per cycle at most, and at least 1.8 under
-uniform traffic (derived in the implementation specification, section 3.6).
+cycles. Every visit needs an insert, by its lane or by a wake, so the two
+insert searches are about 90% busy, and a woken queue can wait in its
+insert stage. A late wake does not lower the rate, because the next target
+is counted from NE, not from the time of the visit, and a queue visited late
+takes its next target in the wheel without parking. The CCU therefore
+sustains the same request rate with every queue parked as with every queue
+in the wheel: two per cycle at most, and at least 1.8 under uniform traffic
+(derived in the implementation specification, section 3.6). Most parked
+queues are woken before their targets. In the sweeps of run P1 the
+latest wake came 1,622 slots after its target at SLOT_CYCLES 2 and 1,041
+slots after it at SLOT_CYCLES 1.
 
-The time of a wake is free within the following bound. The sweep gets a
-cycle in every 26 at least, no window stays open for more than 26 cycles,
-and a woken queue leaves its insert stage within U cycles. U is a few cycles while the insert searches have room, and at most
-144 cycles when lane inserts take every search (8 offers of at most 18
-cycles each). A pass then lasts at most 26 x (256 + W) + W x U cycles, W
-being the number of wakes that it writes. A parked queue is woken at most
-one pass after its target comes within 495 slots. With U at most 26 its
-wake therefore follows its target by at most the number of slots in the
-table below.
+The time of a wake is free within the following bound. The sweep gets a cycle
+in every 26 at least, no window stays open for more than 26 cycles, and a
+woken queue leaves its insert stage within U cycles. U is a few cycles while
+the insert searches have room, and at most 48 cycles when lane inserts take
+every search and no retry stands in the way (8 offers of at most 6 cycles
+each). A pass then lasts at most 26 x (256 + W) + W x U cycles, W being the
+number of wakes that it writes. A parked queue is woken at most one pass after
+its target comes within 495 slots. With U at most 26 its wake therefore
+follows its target by at most the number of slots in the table below.
 
 ===========  ==========================================================
 SLOT_CYCLES  Longest time from a parked queue's target to its wake
@@ -581,8 +593,10 @@ for one intake lane                has waited 8 cycles goes next.
 Two inserts into one slot          Both are written, in consecutive entries,
                                    lane 0 first; with one free entry lane 1
                                    takes a later slot.
-Two inserts into one wheel macro   One write per macro per cycle; the other
-                                   insert retries in the next cycle.
+Two inserts into one wheel macro   One write per macro per cycle, so lane 1
+                                   takes the first insertable slot outside
+                                   lane 0's macro, or retries in the next
+                                   cycle if its group has none.
 Insert into a slot being released  Not allowed: the slot is not insertable.
 Peek and an access on one bank     The access takes the cycle and the peek
                                    waits, except that a bank with an access
@@ -606,7 +620,7 @@ Wakes of several banks             Offered round robin over the banks, up
                                    to two in a cycle.
 Wake and another insert for one    The retry, the lane's insert and an
 insert search                      enqueue activation go first, in that
-                                   order. A wake offer that has waited 16
+                                   order. A wake offer that has waited 4
                                    cycles goes ahead of its lane's insert.
 Request and response on one lane   The request goes first, except that a
                                    response waiting 16 cycles takes lane 0.
@@ -655,7 +669,9 @@ Under uniform traffic the CCU takes two returns and issues two requests per
 cycle, and at least 1.8 of each on average. Without bank contention, a record
 is written within 10 cycles of the cycle in which its return is captured, and
 a request is valid at its lane within 7 cycles of its slot coming due, with
-SLOT_CYCLES of 2 or more.
+SLOT_CYCLES of 2 or more. An intake lane grants one operation in a cycle, so
+a return that waits behind older operations of its lane for other banks is
+contended too.
 
 The rate holds whether the queues lie in the wheel or are parked. With every
 queue parked, each interval of a queue takes one visit and one wake, and

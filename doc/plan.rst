@@ -221,6 +221,30 @@ per lane while the slot is on time, so that the first two requests of a full
 slot leave in cycle 5 and the next two in cycle 6. Once the head slot is late
 the lanes fill their windows for throughput.
 
+At SLOT_CYCLES 1 a slot comes due in every cycle, and the release pointer
+must read one slot in every cycle to keep up. A slot of three or four
+entries holds the head for two cycles, since the two lanes take one entry
+each, and a pointer that reads one slot a cycle never makes the cycle up:
+it trails until N stops, and 4,096 queues at 2,276 slots gave 1.57
+requests per cycle. The pointer therefore reads the next slot of the same
+group in the same cycle once the lead counter has reached it. The two slots
+lie in different macros, their counts come from the one group of the map
+that the pointer already selects, and a read address per macro adds one to
+the word of the macros below the pointer's. Read words wait in a release
+buffer of four slots, and while the head is late and the pointer trails the
+lead counter by 4 slots or more, the lanes also take the entries of the next
+slot once it has come due, so that a head with one entry left leaves no
+lane idle. The condition on the pointer keeps a lane from filling with a
+later slot's entries in normal running, which made on-time requests wait 8
+to 11 cycles. Slots that may be read before an insert is written are closed
+to it as before, now up to 10 slots ahead of the pointer.
+
+Each wheel macro takes one write in a cycle. Lane 1's slot search passes over
+the slots that lie in the macro of lane 0's slot of the same cycle, except
+that slot itself, whose masked write the two share. Before, lane 1 lost the
+macro and searched again, which took one search in 13 under full load and
+left the two searches 95% busy at 1.8 requests per cycle.
+
 3.6 Park sweep and wakes
 ------------------------
 
@@ -347,21 +371,33 @@ needed 2v operations per cycle and the wakes capped v at 0.5 (run B2).
 3.6.2 Size of the change
 ------------------------
 
-The change is planned at about 3,800 cells more at synthesis, listed below,
-against the 80,038 of release 1.1 (run S9).
+The change was planned at about 3,740 cells. It measures 14,429 more cells
+at synthesis, listed by unit below against release 1.1 (run S9) and the
+build of run L2, because each of the 16 bank ports carries a copy of the
+wake logic and the wheel needed the release changes of section 3.5 as well.
 
-=================================================  ================
-Part                                               Cells
-=================================================  ================
-Hold registers, 16 x 63 flops and a clock gate     1,030
-Write data select before the parity tree, 16 x 63  1,010
-Word registers and compares of peeks and force     900
-Insert stages, 16 x 23 flops and control           450
-Wake select with two offers                        800
-Side input of the insert searches                  250
-Wake logic removed from lanes, rate law, allocator -700
-Total                                              3,740
-=================================================  ================
+=====================  ===========  ===========  ========  =================
+Unit                   Release 1.1  Run L2       Change    Main parts
+=====================  ===========  ===========  ========  =================
+ccu_bank_array         15,875       25,317       +9,442    per port: hold
+                                                           register (63),
+                                                           its two selects,
+                                                           word registers and
+                                                           compares, insert
+                                                           stage, own N group
+ccu_wheel              22,477       27,429       +4,952    second slot read,
+                                                           buffer of 4 words,
+                                                           macro pass-over
+ccu_wake_select        459          1,147        +688      two picks and
+                                                           offers
+ccu_wheel_lane (2)     12,967       12,697       -270      wake entries gone
+ccu_bank_alloc         9,562        9,172        -390      wake hold gone
+Other units            16,202       16,209       +7
+Total                  77,542       91,971       +14,429
+=====================  ===========  ===========  ========  =================
+
+The flops grow from 13,865 to 16,257, of which 2,190 are in the bank ports.
+Placement holds 100,599 cells against 85,669, with the outline unchanged.
 
 4 Memories
 ==========
