@@ -1796,6 +1796,45 @@ module ccu_tb;
     end
     mark_idle(list);
     wait_cycles(200);
+    ratelaw_fine_interval(probes);
+  endtask
+
+  // One queue in each bank at 16.125 slots. NE grows by the whole interval
+  // at each visit, its 1/16-slot bits included, so 48 visits take 774 slots,
+  // and a record that lost bit 1 of its interval would run 6 slots early.
+  task automatic ratelaw_fine_interval(int probes [8]);
+    localparam int C = 6;
+    localparam bit [15:0] INTERVAL = 16'h0102;
+    localparam int VISITS = 48;
+    int list [$];
+    longint start;
+
+    foreach (probes[c])
+      used_queues[probes[c]] = 1;
+    set_slot_cycles(2);
+    set_class(C, F_TARGET, 16'd0);
+    set_class(C, F_IMIN, INTERVAL);
+    set_class(C, F_IMAX, INTERVAL);
+    for (int b = 0; b < 16; b++) begin
+      int q;
+      q = fresh_queue(C, b);
+      list.push_back(q);
+      track_start(12'(q), INTERVAL, 1, 1'b0);
+    end
+    track_cycles = 2;
+    track_early = 3;
+    track_slack = 12;
+    track_miss = 64;
+    mark_active(list);
+    start = cycle;
+    wait_cycles(2 * ((VISITS * int'(INTERVAL) + 15) / 16) + 2 * 64 + 100);
+    foreach (list[i])
+      if (track_step[list[i]] < VISITS)
+        fail($sformatf("queue %0d (bank %0d, interval 0x%04h): %0d requests after the reference, expected %0d",
+                       list[i], bank_of(12'(list[i])), INTERVAL, track_step[list[i]], VISITS));
+    track_stop();
+    mark_idle(list);
+    wait_cycles(200);
   endtask
 
   task automatic check_burst_counts(int queue, int burst);
@@ -2029,6 +2068,56 @@ module ccu_tb;
     foreach (list[i])
       used_queues[list[i]] = 1;
     incast_parked();
+    incast_single();
+  endtask
+
+  // One queue alone in the wheel, in a bank that short bursts of returns
+  // hold busy. At two cycles per slot a request that reports lateness 8 or
+  // more had its release deferred, so CNT_DEFER counts at least one
+  // deferral for each, whichever wheel lane took the release.
+  task automatic incast_single();
+    localparam int BANK = 13;
+    localparam int C = 3;
+    int list [$];
+    int q;
+    int deferred_requests;
+    bit [15:0] value;
+
+    set_slot_cycles(2);
+    set_class(C, F_IMIN, 16'h0100);
+    set_class(C, F_IMAX, 16'h0100);
+    q = fresh_queue(C, BANK);
+    list = {q};
+    watch[q] = 1'b1;
+    mark_active(list);
+    wait_cycles(200);
+    config_write(CNT_DEFER, 16'd0);
+    request_log[q].delete();
+    late_log[q].delete();
+    for (int round = 0; round < 10; round++) begin
+      return_bank = BANK;
+      return_traffic = 1'b1;
+      wait_cycles(40);
+      return_traffic = 1'b0;
+      return_bank = -1;
+      wait_returns_drained();
+      wait_cycles(120);
+    end
+    wait_cycles(100);
+    config_read(CNT_DEFER, value);
+    deferred_requests = 0;
+    foreach (late_log[q][k])
+      if (late_log[q][k] >= 8)
+        deferred_requests++;
+    $display("INFO incast single: queue %0d of bank %0d, %0d of %0d requests report 8 or more, CNT_DEFER %0d",
+             q, BANK, deferred_requests, late_log[q].size(), value);
+    if (deferred_requests == 0)
+      fail($sformatf("queue %0d alone in busy bank %0d: no request reports a deferral", q, BANK));
+    else if (value < deferred_requests)
+      fail($sformatf("CNT_DEFER %0d with one queue in the wheel, below the %0d of its requests that report a deferral",
+                     value, deferred_requests));
+    watch[q] = 1'b0;
+    mark_idle(list);
   endtask
 
   // Short bursts at two cycles per slot. A visit that waited less than 16
