@@ -963,12 +963,13 @@ class WakePort:
 
     The candidate always holds the newest record of its word: a requestor
     write into the word of a peek in flight or of the candidate replaces the
-    held record, and one into a candidate raised for bad parity drops it.
-    The sweep's own write ends every peek of its word in flight. After a
-    wake, and after every intake write of the woken word that follows it
-    within FORCE_CYCLES cycles, an intake write of that word writes P as 0.
-    A bank keeps one such window, and a wake of another word waits until it
-    has closed.
+    held record, and one into a candidate raised for bad parity drops it. A
+    candidate is written from the second cycle after its compare, and is
+    held for one cycle after its write, so that a peek of its word that read
+    it before the write is dropped and read again. After a wake, and after
+    every intake write of the woken word that follows it within FORCE_CYCLES
+    cycles, an intake write of that word writes P as 0. A bank keeps one
+    such window, and a wake of another word waits until it has closed.
     """
 
     def __init__(self, words: list[int], force: bool = True) -> None:
@@ -981,6 +982,7 @@ class WakePort:
         self.force_word = -1
         self.force_left = 0
         self.writes = 0
+        self.written_last = False
 
     def _set_back(self, word: int) -> None:
         # every peek still in flight is younger than the dropped word
@@ -1009,19 +1011,19 @@ class WakePort:
                     self.candidate = None
                 else:
                     self.candidate[1] = pack(replace(unpack(data)[0], parked=0))
-        elif self.candidate is not None and self._may_write():
-            word, data, repair = self.candidate
+        elif self.candidate is not None and not self.written_last and self._may_write():
+            word, data, repair, _young = self.candidate
             self.words[word] = data
             self.writes += 1
-            self.flight = [peek for peek in self.flight if peek[0] != word]
             if not repair:
                 self.stage = (word, unpack(data)[0].next_eligible)
                 self.force_word, self.force_left = word, FORCE_CYCLES + 1
-            self.candidate = None
+            self.written_last = True
         else:
             self.flight.append([self.counter, self.words[self.counter], COMPARE_AGE])
             self.counter = (self.counter + 1) % BANK_WORDS
 
+        held_after_write = self.written_last and self.candidate is not None
         for peek in list(self.flight):
             if peek[2] != 0 or peek not in self.flight:
                 continue
@@ -1034,16 +1036,23 @@ class WakePort:
                 break
             record, good = unpack(data, slot)
             if good:
-                self.candidate = [word, pack(replace(record, parked=0)), False]
+                self.candidate = [word, pack(replace(record, parked=0)), False, 1]
             else:
-                self.candidate = [word, pack(wake_repair(record, slot)), True]
+                self.candidate = [word, pack(wake_repair(record, slot)), True, 1]
+        if held_after_write:
+            self.candidate = None
+            self.written_last = False
+        elif self.candidate is not None and self.candidate[3]:
+            self.candidate[3] -= 1
         if self.force_left:
             self.force_left -= 1
         return result
 
     def _may_write(self) -> bool:
         # one window per bank: a wake waits while another word's is open
-        word, _, repair = self.candidate
+        word, _, repair, young = self.candidate
+        if young:
+            return False
         if repair:
             return True
         return self.stage is None and (self.force_left == 0 or self.force_word == word)
