@@ -69,7 +69,7 @@
       "+test=fullwheel",
       "+test=fastqueue",
       "+test=parking +seed=19",
-      "+test=sharing +seed=29"
+      "+test=sharing +seed=29 +flip=6:64:57:941,6:64:57:1647,6:64:63:1647,10:180:3:3176,4:205:3:3176"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3188,6 +3188,221 @@ module ccu_tb;
   endtask
 
   // ==========================================================================
+  // Test: stored bits flipped by the state-bank model
+  // ==========================================================================
+  // +flip=BANK:WORD:BIT:NS,... makes the state-bank model invert a stored bit
+  // at a fixed time, so each case is set up just before its flips. The
+  // entries are taken in order: an active copy of a lone active queue, the
+  // same copy and one more bit of that queue at one later time, a bit of a
+  // parked queue left alone, and a bit of a parked queue that receives
+  // returns across the repair of its word.
+  typedef struct {
+    int         bank;
+    int         word;
+    int         index;
+    real        at;
+    bit [11:0]  queue;
+  } flip_t;
+
+  flip_t flips [$];
+
+  localparam int FLIP_SLOT_CYCLES = 2;
+
+  function automatic void read_flips();
+    string text;
+    string part;
+    if (!$value$plusargs("flip=%s", text))
+      return;
+    text = {text, ","};
+    part = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
+        flip_t f;
+        int ns;
+        if ($sscanf(part, "%d:%d:%d:%d", f.bank, f.word, f.index, ns) != 4 ||
+            f.bank > 15 || f.word > 255 || f.index > 63)
+          fail($sformatf("+flip entry '%s' is not BANK:WORD:BIT:NS", part));
+        f.at = ns;
+        f.queue = {8'(f.word), 4'(f.bank) ^ 4'(f.word) ^ 4'(f.word >> 4)};
+        flips.push_back(f);
+        part = "";
+      end else begin
+        part = {part, text.substr(i, i)};
+      end
+    end
+  endfunction
+
+  // Cycle of the clock edge at which the model applies the flip
+  task automatic wait_flip(flip_t f, string what, output longint at_cycle);
+    if ($realtime > f.at)
+      fail($sformatf("flip of %s at %0.0f ns comes before its setup, at %0.0f ns", what, f.at, $realtime));
+    while ($realtime < f.at)
+      @(negedge clk);
+    at_cycle = cycle;
+  endtask
+
+  task automatic wait_until_ns(real at);
+    while ($realtime < at)
+      @(posedge clk);
+  endtask
+
+  task automatic test_flips();
+    localparam bit [15:0] WHEEL_INTERVAL  = 16'h1000;
+    localparam bit [15:0] PARKED_INTERVAL = 16'h44C0;
+
+    if (flips.size() != 5 || !(flips[0].index inside {[56:58]}) || flips[1].index != flips[0].index
+        || flips[1].at != flips[2].at || flips[2].index inside {[56:61]}
+        || flips[1].queue != flips[0].queue || flips[2].queue != flips[0].queue
+        || flips[3].queue[2:0] != flips[4].queue[2:0] || flips[3].queue[2:0] == flips[0].queue[2:0]
+        || flips[3].bank == flips[4].bank) begin
+      fail("+flip needs an active copy, that copy and another bit together, then two parked queues of one class");
+      return;
+    end
+
+    full_reset();
+    set_slot_cycles(FLIP_SLOT_CYCLES);
+    set_class(flips[0].queue[2:0], F_IMIN, WHEEL_INTERVAL);
+    set_class(flips[0].queue[2:0], F_IMAX, WHEEL_INTERVAL);
+    set_class(flips[3].queue[2:0], F_IMIN, PARKED_INTERVAL);
+    set_class(flips[3].queue[2:0], F_IMAX, PARKED_INTERVAL);
+    flip_active_copy(flips[0], flips[1], WHEEL_INTERVAL);
+
+    counter_known[2] = 1'b0;
+    fork
+      flip_parked(flips[3], 1'b0);
+      flip_parked(flips[4], 1'b1);
+    join
+    foreach (flips[i]) begin
+      watch[flips[i].queue] = 1'b0;
+      request_log[flips[i].queue].delete();
+      count_log[flips[i].queue].delete();
+    end
+    full_reset();
+  endtask
+
+  // Wait for requests k and k + 1 of a watched queue. Request k is due at a
+  // cycle, with the count given, and request k + 1 follows after a gap.
+  task automatic check_next_requests(bit [11:0] queue, int k, longint due, int count, int gap, string what);
+    longint seen;
+    while (request_log[queue].size() < k + 2 && cycle < due + gap + 200)
+      @(posedge clk);
+    if (request_log[queue].size() < k + 1) begin
+      fail($sformatf("queue %0d: no request after %s, due at cycle %0d", queue, what, due));
+      return;
+    end
+    if (request_log[queue][k] < due - 4 || request_log[queue][k] > due + 12 || count_log[queue][k] != count)
+      fail($sformatf("queue %0d: request at cycle %0d with count %0d after %s, expected at %0d with count %0d",
+                     queue, request_log[queue][k], count_log[queue][k], what, due, count));
+    seen = (request_log[queue].size() < k + 2) ? -1 : request_log[queue][k + 1] - request_log[queue][k];
+    if (seen < gap - 8 || seen > gap + 12)
+      fail($sformatf("queue %0d: next request %0d cycles after the one after %s, expected %0d",
+                     queue, seen, what, gap));
+  endtask
+
+  // A lone active queue in the wheel, whose releases take wheel lane 0.
+  // Flips come between its visits. One flipped copy gives bad parity, so the
+  // visit goes on with the default record, active by vote: it requests with
+  // one token, and its next target lies 60 slots on (NE four slots back plus
+  // the default interval). A copy flipped with a second bit keeps parity
+  // good, and the vote alone keeps the queue active at its own interval.
+  task automatic flip_active_copy(flip_t single, flip_t pair, bit [15:0] interval);
+    int group [$];
+    longint flipped;
+    int spacing;
+    bit [15:0] value;
+
+    spacing = FLIP_SLOT_CYCLES * (interval / 16);
+    group = {single.queue};
+    watch[single.queue] = 1'b1;
+    request_log[single.queue].delete();
+    count_log[single.queue].delete();
+    wait_until_ns(single.at - 350 * clk_period);
+    mark_active(group);
+
+    wait_flip(single, "an active copy", flipped);
+    if (request_log[single.queue].size() != 2 || flipped - request_log[single.queue][1] < 40) begin
+      fail($sformatf("queue %0d: %0d requests before bit %0d flipped, expected two, the last at least 40 cycles before",
+                     single.queue, request_log[single.queue].size(), single.index));
+      return;
+    end
+    check_next_requests(single.queue, 2, request_log[single.queue][1] + spacing, 1, FLIP_SLOT_CYCLES * 60,
+                        $sformatf("bit %0d flipped alone", single.index));
+
+    wait_flip(pair, "an active copy and another bit", flipped);
+    if (request_log[single.queue].size() != 4 || flipped - request_log[single.queue][3] < 40) begin
+      fail($sformatf("queue %0d: %0d requests before bits %0d and %0d flipped, expected four, the last at least 40 cycles before",
+                     single.queue, request_log[single.queue].size(), pair.index, flips[2].index));
+      return;
+    end
+    check_next_requests(single.queue, 4, request_log[single.queue][3] + spacing, 1, spacing,
+                        $sformatf("bits %0d and %0d flipped", pair.index, flips[2].index));
+
+    // Only the first of the two read bad parity
+    counter[2] = 1;
+    counter_known[2] = 1'b1;
+    parity_flag = 1'b1;
+    config_read(CNT_PARITY, value);
+    config_read(STATUS, value);
+    mark_idle(group);
+  endtask
+
+  // A parked queue whose word turns bad is rewritten by its sweep, or by a
+  // return that reads it first, as parked with a target 1,521 to 1,536 slots
+  // after N, where N is taken at most one pass of the sweep after the flip.
+  // The queue is woken for that target and requests there. The rewrite of a
+  // bad word opens no window, so a return written just after it keeps P set.
+  // Each bank is quiet before, so its sweep starts from word 0 when the
+  // queue parks and peeks the queue's word about as many cycles later. The
+  // first return is sent 2 cycles after that, so that it reads the word after
+  // the peek and is written just after the rewrite.
+  task automatic flip_parked(flip_t f, bit returns);
+    localparam int PASS = 256 + 16;
+    int group [$];
+    longint flipped;
+    longint parked;
+    longint first;
+    longint last;
+
+    group = {f.queue};
+    watch[f.queue] = 1'b1;
+    request_log[f.queue].delete();
+    wait_until_ns(f.at - 200 * clk_period);
+    mark_active(group);
+    wait_flip(f, "a parked record", flipped);
+    if (request_log[f.queue].size() != 2 || flipped - request_log[f.queue][1] < 20) begin
+      fail($sformatf("queue %0d: %0d requests before its flip, expected two, the last at least 20 cycles before",
+                     f.queue, request_log[f.queue].size()));
+      return;
+    end
+    parked = request_log[f.queue][1];
+
+    if (returns) begin
+      int gaps [3] = '{3, 2, 4};
+      while (cycle < parked + f.word + 2)
+        @(posedge clk);
+      for (int k = 0; k < 16; k++) begin
+        send_q[k % 2].push_back(latency_item(f.queue, 200 + k));
+        wait_cycles(gaps[k % 3]);
+      end
+    end
+
+    first = flipped + FLIP_SLOT_CYCLES * 1521 - 2;
+    last = flipped + FLIP_SLOT_CYCLES * 1536 + (returns ? 2 * PASS + 200 : PASS) + 24;
+    while (request_log[f.queue].size() < 3 && cycle <= last)
+      @(posedge clk);
+    if (request_log[f.queue].size() < 3)
+      fail($sformatf("queue %0d: no request within %0d cycles after bit %0d of its parked record flipped%s",
+                     f.queue, last - flipped, f.index, returns ? " and returns met its repair" : ""));
+    else if (request_log[f.queue][2] < first)
+      fail($sformatf("queue %0d: request %0d cycles after bit %0d of its parked record flipped, expected %0d to %0d",
+                     f.queue, request_log[f.queue][2] - flipped, f.index, first - flipped, last - flipped));
+    else
+      $display("INFO flip: queue %0d requests %0d cycles after bit %0d of its parked record flipped",
+               f.queue, request_log[f.queue][2] - flipped, f.index);
+    mark_idle(group);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -3209,6 +3424,9 @@ module ccu_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("errors=%d", error_limit));
+    read_flips();
+    if (flips.size() > 0)
+      test_flips();
     run_test();
     finish_bench();
   end
