@@ -59,7 +59,7 @@
     "seconds": 33,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config +flip=6:64:57:941,6:64:57:1647,6:64:63:1647,10:180:3:3176,4:205:3:3176",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=average +seed=5",
       "+test=ratelaw +seed=7",
