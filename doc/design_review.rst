@@ -699,7 +699,7 @@ was written.
      - Measured size in the run record
 
 The RTL was then written to the corrected rule, and measurement changed it
-in four places that no fresh reader has read. They are listed below with
+in five places that no fresh reader has read. They are listed below with
 the runs and tests that cover them.
 
 .. list-table::
@@ -744,3 +744,14 @@ the runs and tests that cover them.
        cycle after the wake write, and gates that only feed one port join
        its fence (run L2).
      - Route gate of the flow (run L2)
+   * - W16
+     - Lane 1's pass-over (row W13) took lane 0's pick whether or not lane 0
+       had a search in that stage. An idle lane's search registers hold no
+       reset value, so lane 1 could pass over a slot for no insert, and in
+       the four-state simulation of the second stepping's synthesized
+       netlist its pick went unknown and the late run failed on every seed.
+     - Medium
+     - Only a valid search counts as found, so an idle lane 0 never moves
+       lane 1's pick.
+     - Late-run sweep on both netlists of the second stepping
+       (``make eco-late-sweep-netlists``)

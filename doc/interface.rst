@@ -357,9 +357,9 @@ and at most one turn lies between the pointer and an inserted entry. An insert
 that finds no free entry is kept and retried every cycle, so no queue is ever
 dropped. Two inserts into one slot in one cycle take consecutive entries in one
 masked write. Each wheel macro takes one write in a cycle, so lane 1's insert
-passes over a slot that lies in the macro of lane 0's slot in that cycle. A
-queue has at most one wheel entry. A scheduled queue has one unless it is
-parked (section 6.7).
+passes over a slot that lies in the macro of lane 0's slot when lane 0 has an
+insert in that cycle. A queue has at most one wheel entry. A scheduled queue
+has one unless it is parked (section 6.7).
 
 6.6 Visits
 ----------

@@ -241,7 +241,8 @@ to it as before, now up to 10 slots ahead of the pointer.
 
 Each wheel macro takes one write in a cycle. Lane 1's slot search passes over
 the slots that lie in the macro of lane 0's slot of the same cycle, except
-that slot itself, whose masked write the two share. Before, lane 1 lost the
+that slot itself, whose masked write the two share. Only a search that lane 0
+has in that cycle counts (review row W16). Before, lane 1 lost the
 macro and searched again, which took one search in 13 under full load and
 left the two searches 95% busy at 1.8 requests per cycle.
 

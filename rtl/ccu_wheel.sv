@@ -756,7 +756,9 @@ module ccu_wheel
       // A slot in the macro that a lower lane writes in the same cycle is
       // passed over, unless it is that lane's slot, whose write it shares.
       // Left in, such an insert lost the macro and searched again, which
-      // took one search in 13 under full load.
+      // took one search in 13 under full load. Only a valid search counts
+      // as found, so that an idle lower lane, whose search registers hold
+      // no reset value, never moves a higher lane's pick.
       for (int other = 0; other < lane; other++)
         for (int index = 0; index < GROUP_SLOTS; index++)
           if (found[other] && picked[other][MACRO_W-1:0] == MACRO_W'(index)
@@ -764,7 +766,7 @@ module ccu_wheel
             open[index] = 1'b0;
 
       offset         = lowest16(open);
-      found[lane]    = s2_candidate[lane] && open != '0;
+      found[lane]    = s2_valid[lane] && s2_candidate[lane] && open != '0;
       picked[lane]   = {s2_group[lane], offset};
       s2_count[lane] = group_counts[offset];
     end
