@@ -17,6 +17,37 @@ set below [[$tech findRoutingLayer [expr {$split - 1}]] getName]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$below $::env(ROUTING_ADJUSTMENT_LOW)
 set_global_routing_layer_adjustment $::env(ROUTING_SPLIT_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT_HIGH)
 
+# The two rows of the bank array leave a slot of about 1.2 um between the
+# macros of each column, whose only use is as a through route. Nets from one
+# bank channel to the next ran along it on M2 to M4, and the ends of the
+# slot overflowed by one track (run L4). The slot is closed to global routes
+# on the layers that the macros block, so such nets cross over the macros on
+# M6 and M7 or through the strip above the array, where tracks are free.
+set bank_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} { lappend bank_macros $inst }
+}
+set slots 0
+foreach upper $bank_macros {
+  set ub [$upper getBBox]
+  foreach lower $bank_macros {
+    set lb [$lower getBBox]
+    if {[$lb xMin] != [$ub xMin] || [$lb yMax] >= [$ub yMin]} continue
+    set dbu [$block getDbUnitsPerMicron]
+    set box [list [expr {[$lb xMin] / double($dbu)}] [expr {[$lb yMax] / double($dbu)}] \
+                  [expr {[$lb xMax] / double($dbu)}] [expr {[$ub yMin] / double($dbu)}]]
+    set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    for {set level $low} {$level <= $split} {incr level} {
+      set_global_routing_region_adjustment $box \
+        -layer [[$tech findRoutingLayer $level] getName] -adjustment 1.0
+    }
+    incr slots
+  }
+}
+if {$slots != 8} {
+  error "global route: found $slots slots between the bank rows, expected 8"
+}
+
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
