@@ -77,6 +77,7 @@ proc gate {unit kind inputs {output Y} {flavor L}} {
 
 # Net carrying a point of eco_points.py in true polarity
 set point_cache [dict create]
+set tie_nets    [dict create]
 proc point {key unit} {
   if {[dict exists $::point_cache $key]} {
     return [dict get $::point_cache $key]
@@ -87,11 +88,15 @@ proc point {key unit} {
     foreach {input source} $pairs {
       lassign $source name inverted
       if {$name eq "tie_low" || $name eq "tie_high"} {
-        if {$name eq "tie_low"} {
+        # One tie cell of each kind per unit serves all its constant inputs
+        if {[dict exists $::tie_nets $unit,$name]} {
+          set net [dict get $::tie_nets $unit,$name]
+        } elseif {$name eq "tie_low"} {
           set net [gate $unit TIELOx1 {} L]
         } else {
           set net [gate $unit TIEHIx1 {} H]
         }
+        dict set ::tie_nets $unit,$name $net
       } else {
         set net [find_net $name]
       }
@@ -382,31 +387,46 @@ for {set bank 0} {$bank < 16} {incr bank} {
 # The new registers join the chain of a register beside them, right after
 # it, so that chain lengths change by a few cells. A buffer after each new
 # register holds the shift path, since neighbouring registers of the change
-# sit on different clock leaves.
-proc splice {flops after} {
+# sit on different clock leaves. The first of the given registers whose
+# output reaches a scan input, directly or through hold buffers, is taken:
+# the last register of a chain, or one whose shift path the repair moved to
+# another buffer, reaches none.
+proc next_scan_input {after} {
   set net [[$after findITerm QN] getNet]
-  set next_si ""
-  for {set depth 0} {$depth < 8 && $next_si eq ""} {incr depth} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     set follow ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set pin    [[$iterm getMTerm] getName]
       set master [[[$iterm getInst] getMaster] getName]
       if {$pin eq "SI"} {
-        set next_si $iterm
+        return $iterm
       } elseif {[string match BUF* $master] && [string match hold* [[$iterm getInst] getName]]} {
         set follow [[[$iterm getInst] findITerm Y] getNet]
       }
     }
-    if {$next_si eq "" && $follow ne ""} {
-      set net $follow
-    } elseif {$next_si eq ""} {
+    if {$follow eq ""} break
+    set net $follow
+  }
+  return ""
+}
+
+proc splice {flops candidates} {
+  set after   ""
+  set next_si ""
+  foreach name $candidates {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    set next_si [next_scan_input $inst]
+    if {$next_si ne ""} {
+      set after $inst
       break
     }
   }
   if {$next_si eq ""} {
-    error "eco: [$after getName] drives no scan input"
+    error "eco: none of [llength $candidates] registers from [lindex $candidates 0] on drives a scan input"
   }
+  puts "eco: scan chain entered after [$after getName]"
   set previous [$next_si getNet]
   $next_si disconnect
   touch $previous
@@ -418,8 +438,17 @@ proc splice {flops after} {
   $next_si connect $previous
   touch $previous
 }
-splice $config_flops $anchor
-splice $alloc_flops $alloc_anchor
+
+set config_chain {}
+foreach bit {12 13 14 15 11 10 9 8} {
+  lappend config_chain [format {u_config/access_wdata[%d]$_DFFE_PP_} $bit]
+}
+set alloc_chain {}
+for {set index 0} {$index < 16} {incr index} {
+  lappend alloc_chain [format {u_bank_alloc/wh_flight_valid[%d]$_SDFF_PP0_} $index]
+}
+splice $config_flops $config_chain
+splice $alloc_flops $alloc_chain
 
 puts "eco: [llength $new_cells] cells added, [dict size $touched] nets touched"
 
