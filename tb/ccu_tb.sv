@@ -146,6 +146,7 @@ module ccu_tb;
   longint     idle_at [QUEUES];
   longint     idle_stall [QUEUES];
   longint     last_request [QUEUES];
+  longint     enq_cycle [QUEUES];     // last accepted enqueue event of each queue
   int         request_count [QUEUES];
   int         token_sum [QUEUES];
   int         max_late [QUEUES];
@@ -620,6 +621,7 @@ module ccu_tb;
     enq_data = enqueue_word(e.kind, e.queue);
     if (enq_ready === 1'b1) begin
       void'(enq_q.pop_front());
+      enq_cycle[e.queue] = cycle;
       accept_enqueue(e);
     end
   endtask
@@ -2247,12 +2249,21 @@ module ccu_tb;
     foreach (parked[i]) begin
       int q;
       int delay;
+      int early;
       q = parked[i];
       if (request_log[q].size() < 3)
         continue;
+      // The activation sets NE to N no earlier than the cycle in which its
+      // event was accepted, the first visit adds the reset interval of 64
+      // slots and the second the parked interval, so the third visit's slot
+      // starts more than (63 + PARKED_SLOTS) * SLOT_CYCLES cycles after that
+      // cycle. The second visit is no reference: the insert search may place
+      // it some slots after its target, and the third keeps to the target
+      // all the same (interface specification, sections 6.4 to 6.6).
+      early = int'(request_log[q][2] - enq_cycle[q]) / SLOT_CYCLES - (64 + PARKED_SLOTS);
+      if (early < -1)
+        fail($sformatf("parked queue %0d of bank %0d: visited %0d slots before its target", q, BANK, -early));
       delay = int'(request_log[q][2] - request_log[q][1]) / SLOT_CYCLES - PARKED_SLOTS;
-      if (delay < -1)
-        fail($sformatf("parked queue %0d of bank %0d: visited %0d slots before its target", q, BANK, -delay));
       if (late_log[q][2] < 15 && late_log[q][2] < delay - WAKE_TO_VISIT - stood)
         fail($sformatf("parked queue %0d of bank %0d: visited %0d slots after its target, reports lateness %0d",
                        q, BANK, delay, late_log[q][2]));
