@@ -78,35 +78,50 @@ proc gate {unit kind inputs {output Y} {flavor L}} {
 # Net carrying a point of eco_points.py in true polarity
 set point_cache [dict create]
 set tie_nets    [dict create]
+
+# A source of a rebuilt gate: {net inverted}, a tie, or {gate MASTER PIN
+# pairs} for a gate of synthesis rebuilt behind it
+proc build_source {unit source} {
+  if {[lindex $source 0] eq "gate"} {
+    lassign $source _ master pin pairs
+    return [rebuild $unit $master $pin $pairs]
+  }
+  lassign $source name inverted
+  if {$name eq "tie_low" || $name eq "tie_high"} {
+    # One tie cell of each kind per unit serves all its constant inputs
+    if {[dict exists $::tie_nets $unit,$name]} {
+      set net [dict get $::tie_nets $unit,$name]
+    } elseif {$name eq "tie_low"} {
+      set net [gate $unit TIELOx1 {} L]
+    } else {
+      set net [gate $unit TIEHIx1 {} H]
+    }
+    dict set ::tie_nets $unit,$name $net
+  } else {
+    set net [find_net $name]
+  }
+  if {$inverted} {
+    set net [gate $unit INVx1 [list A $net]]
+  }
+  return $net
+}
+
+proc rebuild {unit master pin pairs} {
+  set inputs {}
+  foreach {input source} $pairs {
+    lappend inputs $input [build_source $unit $source]
+  }
+  regexp {^(.*)_ASAP7_75t_\w+$} $master -> kind
+  return [gate $unit $kind $inputs $pin]
+}
+
 proc point {key unit} {
   if {[dict exists $::point_cache $key]} {
     return [dict get $::point_cache $key]
   }
   if {[info exists ::eco_rebuilt($key)]} {
     lassign $::eco_rebuilt($key) master pin pairs
-    set inputs {}
-    foreach {input source} $pairs {
-      lassign $source name inverted
-      if {$name eq "tie_low" || $name eq "tie_high"} {
-        # One tie cell of each kind per unit serves all its constant inputs
-        if {[dict exists $::tie_nets $unit,$name]} {
-          set net [dict get $::tie_nets $unit,$name]
-        } elseif {$name eq "tie_low"} {
-          set net [gate $unit TIELOx1 {} L]
-        } else {
-          set net [gate $unit TIEHIx1 {} H]
-        }
-        dict set ::tie_nets $unit,$name $net
-      } else {
-        set net [find_net $name]
-      }
-      if {$inverted} {
-        set net [gate $unit INVx1 [list A $net]]
-      }
-      lappend inputs $input $net
-    }
-    regexp {^(.*)_ASAP7_75t_\w+$} $master -> kind
-    set net [gate $unit $kind $inputs $pin]
+    set net [rebuild $unit $master $pin $pairs]
   } else {
     set net [find_net $::eco_net($key)]
     if {$::eco_inverted($key)} {
@@ -377,7 +392,23 @@ for {set bank 0} {$bank < 16} {incr bank} {
     set term [find_net [set eco_${side}_net($bank)]]
     set gated [gate $unit OA21x2 [list A1 $mark_n($bank) A2 $open B $term] Y SL]
     set inst [lindex $new_cells end]
-    dict set pinned $inst [move_pins [set eco_${side}_loads($bank)] $term $gated]
+    set near [move_pins [set eco_${side}_loads($bank)] $term $gated]
+    # Loads behind an inverter or buffer that the next state shares get a
+    # copy of it on the gated term.
+    if {$side eq "intake" && [info exists eco_intake_behind($bank)]} {
+      lassign $eco_intake_behind($bank) kind shared moved
+      set shared_inst [$block findInst $shared]
+      if {$shared_inst eq "NULL"} {
+        error "eco: no cell $shared"
+      }
+      set copy [gate $unit [expr {$kind eq "INV" ? "INVx1" : "BUFx2"}] [list A $gated] Y SL]
+      set copy_near [move_pins $moved [[$shared_inst findITerm Y] getNet] $copy]
+      dict set pinned [lindex $new_cells end] $copy_near
+      if {$near eq ""} {
+        set near $shared_inst
+      }
+    }
+    dict set pinned $inst $near
   }
 }
 

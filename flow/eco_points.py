@@ -198,6 +198,52 @@ class Signatures:
         return self.sources[key]
 
 
+class Support:
+    """The sources (registers, macro outputs and ports) that each net of one
+    netlist depends on, computed on demand. Two nets whose signatures agree
+    can still differ where a term is nearly constant under random sources,
+    such as a hold from a 12-bit queue compare; such nets then differ in
+    their sources."""
+
+    def __init__(self, liberty, netlist):
+        self.liberty = liberty
+        self.netlist = netlist
+        self.sets = {}
+
+    def _inputs(self, net):
+        driver = self.netlist.driver.get(net)
+        if not driver:
+            return None, f"net:{net}"
+        name, pin, index = driver
+        master, pins = self.netlist.cells[name]
+        if self.liberty.functions.get(master, {}).get(pin) is None:
+            return None, f"{name.replace(chr(92), '')}:{pin}[{index}]"
+        outputs = self.liberty.outputs.get(master, ())
+        return [nets[0] for other, nets in pins.items() if other not in outputs], None
+
+    def __call__(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.sets:
+                stack.pop()
+                continue
+            inputs, source = self._inputs(current)
+            if inputs is None:
+                self.sets[current] = frozenset([source])
+                stack.pop()
+                continue
+            missing = [input_net for input_net in inputs if input_net not in self.sets]
+            if missing:
+                if len(stack) > 200000:
+                    raise PointError(f"no end to the logic behind {net}")
+                stack.extend(missing)
+                continue
+            self.sets[current] = frozenset().union(*(self.sets[input_net] for input_net in inputs))
+            stack.pop()
+        return self.sets[net]
+
+
 class Values:
     """Signature of each net of one netlist, computed on demand."""
 
@@ -246,6 +292,10 @@ class Values:
 # ----------------------------------------------------------------------------
 # Points
 # ----------------------------------------------------------------------------
+# Gates of synthesis rebuilt in a row behind one point, at most
+REBUILD_DEPTH = 3
+
+
 class Matcher:
     """Finds the net of the layout that carries a net of synthesis, or its
     complement. Candidates come from names first; the signature decides."""
@@ -255,6 +305,8 @@ class Matcher:
         self.layout = layout
         self.design_values = Values(signatures, design)
         self.layout_values = Values(signatures, layout)
+        self.design_support = Support(signatures.liberty, design)
+        self.layout_support = Support(signatures.liberty, layout)
         self.ones = signatures.ones
         self.by_value = None
 
@@ -277,49 +329,77 @@ class Matcher:
             self.by_value.setdefault(self.layout_values(net), []).append(net)
 
     def find(self, net, unit):
+        # A net that is all zeros or all ones under random sources is nearly
+        # constant, and its signature tells nothing apart. It is matched only
+        # to the net of the same name or the same driver, or through an
+        # inverter or buffer on it, never by signature alone.
+        # A net of the layout is taken only where it depends on the same
+        # sources as the net of synthesis as well.
         wanted = self.design_values(net)
-        if wanted in (0, self.ones):
-            raise PointError(f"{net} is constant under random sources, so no net can be matched to it")
+        sources = self.design_support(net)
         for candidate in self._candidates(net):
             if candidate and self.layout.driven(candidate):
                 value = self.layout_values(candidate)
-                if value == wanted:
-                    return candidate, False
-                if value == wanted ^ self.ones:
-                    return candidate, True
+                if value not in (wanted, wanted ^ self.ones) or self.layout_support(candidate) != sources:
+                    continue
+                return candidate, value != wanted
+        if wanted in (0, self.ones):
+            raise PointError(f"{net} is constant under random sources, and no net of its name or driver carries it")
         if self.by_value is None:
             self._index()
         for inverted, value in ((False, wanted), (True, wanted ^ self.ones)):
             found = self.by_value.get(value, [])
             found.sort(key=lambda name: (not name.startswith(f"{unit}/"), "/" in name, name))
-            if found:
-                return found[0], inverted
-        raise PointError(f"no net of the layout carries {net} or its complement")
+            for candidate in found:
+                if self.layout_support(candidate) == sources:
+                    return candidate, inverted
+        raise PointError(f"no net of the layout carries {net} or its complement from the same sources")
 
-    def find_or_rebuild(self, net, unit):
+    def find_or_rebuild(self, net, unit, depth=0):
         """A net of the layout, or else the gate of synthesis that drives the
-        net, with a net of the layout for each input."""
+        net, with a net of the layout, a rebuilt gate or a tie for each
+        input, up to REBUILD_DEPTH gates deep."""
         try:
             return self.find(net, unit)
         except PointError:
             driver = self.design.driver.get(net)
-            if not driver:
+            if not driver or depth >= REBUILD_DEPTH:
                 raise
             master, pins = self.design.cells[driver[0]]
             outputs = self.design.liberty.outputs.get(master, ())
-            inputs = {pin: self.find_or_tie(nets[0], unit) for pin, nets in pins.items() if pin not in outputs}
+            inputs = {pin: self.find_or_tie(nets[0], unit, depth + 1)
+                      for pin, nets in pins.items() if pin not in outputs}
             return (master, driver[1], inputs), False
 
-    def find_or_tie(self, net, unit):
-        """An input of a rebuilt gate. Synthesis can leave a gate whose
-        inputs make it constant, which no layout net carries, and the
-        rebuilt gate then takes a tie cell for it."""
-        wanted = self.design_values(net)
-        if wanted == 0:
+    def find_or_tie(self, net, unit, depth):
+        """An input of a rebuilt gate. A tie cell stands only for a net that
+        synthesis ties, never for one that random sources leave constant,
+        since such a net may still change in some state."""
+        if net in ("1'b0", "1'h0"):
             return "tie_low", False
-        if wanted == self.ones:
+        if net in ("1'b1", "1'h1"):
             return "tie_high", False
-        return self.find(net, unit)
+        driver = self.design.driver.get(net)
+        if driver:
+            master = self.design.cells[driver[0]][0]
+            if master.startswith("TIELO"):
+                return "tie_low", False
+            if master.startswith("TIEHI"):
+                return "tie_high", False
+        return self.find_or_rebuild(net, unit, depth)
+
+
+def tcl_sources(inputs):
+    """Inputs of a rebuilt gate as Tcl pairs: a pin, then {net inverted} or
+    {gate MASTER PIN {pairs}} for a gate rebuilt behind it."""
+    pairs = []
+    for name, (value, flip) in sorted(inputs.items()):
+        if isinstance(value, tuple):
+            master, pin, inner = value
+            pairs.append(f"{name} {{gate {master} {pin} {{{tcl_sources(inner)}}}}}")
+        else:
+            pairs.append(f"{name} {{{value} {int(flip)}}}")
+    return " ".join(pairs)
 
 
 def unit_port(design, instance, port, bit, driver=None):
@@ -430,10 +510,27 @@ def bank_terms(layout, bank):
         net = inputs_of(layout, driver[0])["A"]
 
     intake_loads = []
+    behind = None
     for cell, pin in layout.loads.get(intake_net, []):
         master = layout.master(cell)
         if pin == "SI" or cell in next_state:
             continue
+        # An inverter or buffer that feeds the next state is left alone if
+        # that is all it feeds. One that feeds the intake side too gets a
+        # copy on the gated term, and the intake side's loads behind it move
+        # there.
+        if master.startswith(("INV", "BUF")):
+            out = output_of(layout, cell)
+            shared = [(load, load_pin) for load, load_pin in layout.loads.get(out, []) if load in next_state]
+            if shared:
+                moved = [(load, load_pin) for load, load_pin in layout.loads.get(out, [])
+                         if load not in next_state and load_pin != "SI"]
+                if not moved:
+                    continue
+                if behind is not None:
+                    raise PointError(f"bank {bank}: two cells on the intake register feed its next state")
+                behind = (master[:3], cell, moved)
+                continue
         if master.startswith("BUF") and scan_only(layout, output_of(layout, cell)):
             continue
         # A buffer or inverter here feeds the intake side's logic: the next
@@ -441,7 +538,7 @@ def bank_terms(layout, bank):
         if master.startswith("SDF"):
             raise PointError(f"bank {bank}: {cell} ({master}) on the intake register is neither logic nor scan")
         intake_loads.append((cell, pin))
-    if not intake_loads:
+    if not intake_loads and not (behind and behind[2]):
         raise PointError(f"bank {bank}: no intake-side load of {intake_net}")
 
     gates = [cell for cell, _pin in layout.loads.get(nearest_net, [])
@@ -456,7 +553,7 @@ def bank_terms(layout, bank):
     # second stepping judges the result.
     if not LANES * WINDOW <= len(wheel_loads) <= 2 * LANES * WINDOW:
         raise PointError(f"bank {bank}: {len(wheel_loads)} wheel-side loads of {wheel_net}, {LANES * WINDOW} expected")
-    return intake_net, intake_loads, wheel_net, wheel_loads
+    return intake_net, intake_loads, behind, wheel_net, wheel_loads
 
 
 def tcl_pairs(pairs):
@@ -500,8 +597,7 @@ def main():
     # Loads of wh_free that also read that register belong to the intake
     # side.
     for bank in range(BANKS):
-        intake_net, intake_loads, wheel_net, wheel_loads = bank_terms(layout, bank)
-        scoreboard.append((bank, intake_net, intake_loads, wheel_net, wheel_loads))
+        scoreboard.append((bank,) + bank_terms(layout, bank))
 
     # Register block
     # The core reset from its synchronizer. The units' own reset nets are not
@@ -523,14 +619,16 @@ def main():
         for key, net, inverted in points:
             if isinstance(net, tuple):
                 master, pin, inputs = net
-                pairs = " ".join(f"{name} {{{value} {int(flip)}}}" for name, (value, flip) in sorted(inputs.items()))
-                out.write(f"set eco_rebuilt({key}) [list {master} {pin} [list {pairs}]]\n")
+                out.write(f"set eco_rebuilt({key}) [list {master} {pin} [list {tcl_sources(inputs)}]]\n")
                 net = ""
             out.write(f"set eco_net({key}) {{{net}}}\n")
             out.write(f"set eco_inverted({key}) {int(inverted)}\n")
-        for bank, intake_net, intake_loads, wheel_net, wheel_loads in scoreboard:
+        for bank, intake_net, intake_loads, behind, wheel_net, wheel_loads in scoreboard:
             out.write(f"set eco_intake_net({bank}) {{{intake_net}}}\n")
             out.write(f"set eco_intake_loads({bank}) [list {tcl_pairs(intake_loads)}]\n")
+            if behind:
+                kind, cell, moved = behind
+                out.write(f"set eco_intake_behind({bank}) [list {kind} {{{cell}}} [list {tcl_pairs(moved)}]]\n")
             out.write(f"set eco_wheel_net({bank}) {{{wheel_net}}}\n")
             out.write(f"set eco_wheel_loads({bank}) [list {tcl_pairs(wheel_loads)}]\n")
     rebuilt = sum(isinstance(point[1], tuple) for point in points)
