@@ -1,20 +1,19 @@
 .. ============================================================================
-.. release.rst : contents and verdicts of release 1.1
+.. release.rst : contents and verdicts of release 1.2
 .. ============================================================================
 
 ===============================
-Manihiki-CCU release 1.1
+Manihiki-CCU release 1.2
 ===============================
 
 1 Contents
 ==========
 
-Release 1.1 is the hand-off of the CCU block to chip integration, at commit
-47e1494. It holds two steppings of one block, ``ccu``, built from the
+Release 1.2 is the hand-off of the CCU block to chip integration, at commit
+29cf02a. It holds two steppings of one block, ``ccu``, built from the
 same sources:
 
-* The base stepping, in which a return beats a release on a state bank. It
-  is the base of release 1.0, rebuilt to the same final layout.
+* The base stepping, in which a return beats a release on a state bank.
 * The second stepping, in which a release more than LATE_SLOTS slots late
   (RATE_CTRL[15:12]) marks its bank, which then takes returns in one cycle of
   four and keeps the other cycles for wheel operations. Its RTL and testbench
@@ -30,80 +29,95 @@ documents: the interface specification, the implementation specification,
 the integration notes, the design review and the run records. No generated
 view is committed; every one is rebuilt as section 6 describes.
 
-2 Changes from release 1.0
+2 Changes from release 1.1
 ==========================
 
-Only the second stepping changes, and with it only the second stepping's
-views (integration notes, section 7). The base's RTL, scripts and layout are
-those of release 1.0, and its final DEF is the same file.
+Both steppings change, and with them all views (integration notes,
+section 7).
 
-* A late wheel entry now marks its bank instead of withholding the intake
-  requests for it. A marked bank takes intake operations in phase 0 only and
-  wheel operations in phases 2 and 3 only, so wheel write-backs never take
-  the cycles of an intake operation, and lane 1's turn lasts across a
-  closing. A mark lasts to the end of its group of phases, so that late and
-  timely wheel operations mixed on one bank cannot shut intake out of it
-  (interface specification, section 10; design review, rows U1 to U3).
-* The rule's bounds are specified and derived (implementation
-  specification, section 9.3), and the reference model carries the rule.
-* The late run of the testbench holds the closed-bank cases at SLOT_CYCLES 2
-  and 1, with the LATE_SLOTS write behind the returns, and asserts the
-  bounds on RTL and both netlists. ``make signoff`` sweeps the late run over
-  32 seeds on each.
-* The late run's check of CNT_DEFER asked for more than the specification
-  states and now allows the deferrals that returns of a release's own queue
-  cause.
-* The change adds 269 cells instead of 272, and no existing cell moves.
-* The specification's figure for the sweep's peek spacing (section 6.7) was
-  24 cycles and is 26. The RTL is unchanged.
+* A parked queue is woken at its own bank (review row S6). The sweep that
+  finds it writes its record back with P clear in a cycle that the bank's
+  port leaves free and hands the queue to an insert stage, from which two
+  offer registers feed the wheel's insert searches, so a wake takes no
+  wheel-lane operation. With all 4,096 queues parked, the block now issues
+  1.8 requests per cycle (section 4). The rule, its window and its bounds
+  are in the interface specification, section 6.7, the budget in the
+  implementation specification, section 3.6, and the reference model
+  carries it (``WakePort``). A reading of the rule before the RTL found
+  the faults of design review rows W1 to W11, which were fixed in the
+  specification and the model first.
+* The wheel: an offer that has waited 4 cycles goes ahead of its lane's
+  insert (row W12); lane 1's slot search passes over the macro of lane 0's
+  insert of the same cycle (rows W13 and W16); and the release pointer reads
+  the next slot of its group in the same cycle once the lead counter has
+  reached it, with the lanes taking the next slot's entries while the head
+  is late and the pointer trails (row W14).
+* The layout: gates whose outputs all feed one bank's port join its fence,
+  and the fences reach 4 um past the array (row W15); the clock tree's
+  leaves hold up to 30 sinks within 50 um and its trunk is buffered every
+  80 um; and the slot between the two bank rows carries no global routes
+  below M5.
+* The second stepping: the same change, rebased onto the new sources; the
+  script enters the scan chain after the first of a list of registers that
+  reaches a scan input, and shares one tie cell of each kind per unit.
+* The testbench: the parked workload at 1,125 slots with its figures, the
+  interval sweeps over 8 seeds at SLOT_CYCLES 2 and 1 (``make intervals``),
+  a fine interval checked against NE in every bank, a single-queue incast,
+  bit flips in the state-bank model with checks of recovery, and the
+  incast run's check of a parked queue's visit counted from its
+  activation.
+* Size: 110,279 routed cells against 91,528 (implementation
+  specification, section 3.6.2).
 
 3 Verdicts
 ==========
 
-The release run S9 was ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of commit 47e1494, at 8 threads. It rebuilt both
-layouts from synthesis, ran the project's own checks and wrote the views,
-and applied the release bars of the sign-off command to both steppings. The
-verdicts are listed below.
+Run S11 took the steps of ``make signoff SIGNOFF_FLAGS=--record`` at 8
+threads on a clean checkout: the base layout from synthesis, its own checks
+and views at commit 850b53b, then, with the checkout moved to commit
+29cf02a, which changes only the late change's scripts, the base's sign-off
+and the whole second stepping. It rebuilt both layouts from synthesis, ran
+every one of the project's own checks, which passed, wrote the views, and
+recorded the figures in runs/signoff.csv. Its verdicts are listed below.
 
 =================  ======================  ==========================================
-Stepping           Configuration           Verdict under the release bars
+Stepping           Configuration           Verdict of run S11
 =================  ======================  ==========================================
-Base               signoff/ccu.toml        SIGNOFF PASS: 30 passed; not applicable:
-                                           frozen, antenna, rebuilt, levels
-Second stepping    signoff/ccu_eco.toml    SIGNOFF PASS: 30 passed; not applicable:
-                                           antenna, rebuilt, levels, faults
+Base               signoff/ccu.toml        SIGNOFF PASS: 29 passed;
+                                           not applicable: frozen, antenna, rebuilt, levels, record
+Second stepping    signoff/ccu_eco.toml    SIGNOFF PASS: 29 passed;
+                                           not applicable: antenna, rebuilt, levels, faults, record
 =================  ======================  ==========================================
 
-Every one of the project's own checks passed, with one run of the
-internal-check bench listed as a miss in signoff/pending (section 5). The run
-took 74 minutes. Its base DEF is the same file as release 1.0's (SHA-256
-930eec3ca22312be4b5e91d8a7eb4c4bc9ed70a24d38d4aff85d49ceeef3d513), and its
-base GDS is the same layout as release 1.0's by KLayout's comparison of
-cells, instances and shapes (flow/gds_same.py), since the file carries the
-date it was written. The base views other than the GDS, and the second
-stepping's abstract and constraint files, are the same files as release
-1.0's. CI passed on a fresh
-clone of the release commit with an empty HOME in 12 minutes.
+The run with the release bars, ``make signoff SIGNOFF_FLAGS=--release``, was
+not made for release 1.2. Two sign-off runs side by side took more memory
+than the machine has, twice, and each stopped run was then made alone; no
+time was left for the release run after them. One item stands in
+signoff/pending, the starting utilization of the frozen outline (section 5).
+CI was not yet run on these commits.
 
 4 Main figures
 ==============
 
-The main figures are listed below, from run S9. The record of runs
-S8 and S9 gives the rest, with the worst paths of the second stepping.
+The main figures are listed below, from run S11, which recorded them
+(runs/signoff.csv), and the interval sweep P2, whose least rates are given
+at 569, 1,138 and 2,276 slots. The record of runs P1, P2,
+L1 to L4, S10 and S11 (runs/parked_wake_rework.rst) gives the rest.
 
 ========================================  ========================  ========================
 Figure                                    Base                      Second stepping
 ========================================  ========================  ========================
-Setup slack at SS / TT / FF, func (ps)    +54.2 / +272.7 / +350.1   +47.1 / +271.7 / +349.4
-Hold slack at SS / TT / FF, func (ps)     +34.6 / +19.1 / +12.2     +34.6 / +19.1 / +12.2
-Returns / requests per cycle, workload    1.845 / 1.842             1.845 / 1.842
-Cells in the routed layout                91,528                    91,797
-Cells added / moved by the change         none                      269 / 0
-Static IR drop VDD / VSS                  1.05% / 1.16%             1.05% / 1.16%
-Power at TT, workload (mW)                158.7                     158.8
-Coverage, lines / branches                99.7% / 99.5%             99.7% / 99.5%
-Mutants caught, all / control             27 of 30 / 20 of 20       26 of 30 / 20 of 20
+Setup slack at SS / TT / FF, func (ps)    +63.6 / +260.3 / +340.2   +58.9 / +261.4 / +340.2
+Hold slack at SS / TT / FF, func (ps)     +30.6 / +19.4 / +12.5     +31.8 / +19.4 / +12.5
+Returns / requests per cycle, workload    1.842 / 1.842             1.842 / 1.842
+Returns / requests per cycle, parked      1.844 / 1.883             1.844 / 1.883
+Least requests per cycle, run P2          1.798 / 1.865 / 1.796     not run
+Cells in the routed layout                110,279                   110,549
+Cells added / moved by the change         none                      270 / 0
+Static IR drop, worst rail                1.16%                     1.16%
+Power at TT, workload (mW)                161.4                     161.5
+Coverage, lines / branches                99.9% / 99.8%             99.9% / 99.8%
+Mutants caught, all / control             27 of 30 / 19 of 20       26 of 30 / 19 of 20
 Router markers / DRC violations           0 / 0                     0 / 0
 Closed-bank credit gap / wait / write     none                      8 / 62 / 60 cycles, 32
 answered, worst of the sweeps                                       seeds on RTL and both
@@ -119,19 +133,35 @@ measured it.
 * The 24 SRAM macros have typical timing views only. Paths through them, the
   Liberty arcs of the block that pass through them, and the macros' power
   and IR drop are estimates.
-* Review row S6: with all 4,096 queues at 1,138 slots, every visit parks
-  its queue and wakes are offered at most one every two cycles, so the
-  block gives 1.167 requests per cycle against 1.8 (run B2). At 569 slots
-  it gives 1.799. The internal run is listed as a miss.
-* Mutant 22 of the base survives (27 of 30 caught). It changes only the
-  order of requests within a slot, which the specification leaves free.
-  Mutants 4 and 10 cannot act at the ports (run M1). The second stepping
-  keeps these three as its mutants 5, 10 and 22, and its mutant 24 survives
-  too (26 of 30 caught, run S9): a bank that marks itself in phases 3 and 1
-  with no late entry, which costs only the wheel's grants on that bank, and
-  for the wheel's rate no floor could be derived (runs E16 to E21 and S8).
-  The second stepping's mutant 2, a bank bit of the change's pick, which
-  release 1.0 left uncaught, is caught by the late run.
+* With all queues parked the rate is held by the offered load: the cases of
+  run P2 offer 1.8 and 1.7996 requests per cycle, and the block gives
+  1.798 to 1.800 at 569 slots and 1.796 to 1.805 at 2,276 slots at
+  SLOT_CYCLES 1 (the check holds the last to 1.795). At 1,138 slots it gives
+  1.865 to 1.875.
+* A woken queue reaches the wheel up to 1,629 slots after its target in
+  run P2 (specification bound 8,191), and a woken queue whose intake
+  operations come less than 5 cycles apart holds back the other wakes of its
+  bank; about 11,000 cycles of such a hold were seen in a bench probe.
+* Mutants: the base catches 27 of 30 and 19 of 20 (run S11). Mutant 5
+  cannot act at the ports. Mutants 23 (the lowest bit of the wheel's insert
+  floor) and 26 (a sweep's capture of a record written in the same cycle)
+  survive, and a reading of their logic found no effect at the ports that a
+  test reaches. Control mutant 102, the sweep's fresh flag of bank 6 stuck
+  at 0, survives too. None of the three has a better test yet. The second
+  stepping catches 26 of 30 and 19 of 20. Its survivors are the same three
+  and its mutant 27, late_mark[1] inverted in the hold of a mark.
+* The outline was frozen at RTL freeze for 50% starting utilization, and
+  release 1.2's synthesized cells fill 54.9% of its core at the floorplan.
+  The die is a locked limit, so the item stands in signoff/pending.
+* The testbench's check of a woken queue's visit in the incast run resolves
+  about 2 slots, the compute latency of the activation; a wake target moved
+  3 or 8 slots early was not seen by it (runs/parked_wake_rework.rst,
+  section 6). The internal bench's wake probe compares wake targets with
+  the parked records.
+* The check of a flipped bit in bank 4 depends on timing: the flip lands
+  1 to 4 cycles ahead of the read that it must meet.
+* The sign-off bench's time in design.json is 32 seconds; a run takes about
+  46.
 * Second stepping, review row U4: a late release whose own queue's returns
   keep arriving is held by each of them, so LATE_SLOTS does not help an
   incast into a single queue.
@@ -144,17 +174,20 @@ measured it.
 * The late run's CNT_DEFER limit rests on the returns' random choice of
   queue, so a correct design exceeds it in fewer than one run in 1,000.
 * The base testbench's incast run with parked queues waits 6,144 cycles for
-  a pass of the sweep, the specification's old figure; a pass can take 6,656
-  cycles. The run passes at its seed.
-* The placed size is 91,528 cells against the 50,000 of the requirements;
-  the implementation specification, section 3.4, corrects the planned size
-  to the count.
-* The mouth of the second bank channel is at its routing limit: 24 um and
-  26.4 um channels each left one gcell edge over capacity (runs R1 to R9).
-* 5,730 hold buffers, 6.3% of the cells, most of them on scan links.
+  a pass of the sweep; a pass can take 6,656 cycles. The run passes at its
+  seed.
+* The placed size is 99,907 cells against the 50,000 of the requirements;
+  the wake rule added 14,429 (implementation specification, section 3.6.2).
+* The routing between the bank rows and at the mouth of the second bank
+  channel is tight: global routing overflowed by one track there in runs L1
+  and L4 before the fence rule and the closed slot.
+* The late change's tap finder matches nets by random signatures and by
+  their sources. A match is proved only by the sign-off's equivalence check,
+  which found three faults of it in run S11 (runs/parked_wake_rework.rst,
+  section 7).
 * The sign-off deck ran on 101 of the die's 504 windows, a sample, and the
-  macros are black boxes in DRC and LVS. ASAP7 has no LVS deck, so LVS
-  traced the metal to the cells' pins and extracted no device.
+  macros are black boxes in DRC and LVS. ASAP7 has no LVS deck, so LVS traced the metal
+  to the cells' pins and extracted no device.
 * The RTL comparison of the sign-off command rests on random cycles for
   part of its compare points.
 * The flow is the team's own OpenROAD Tcl run by the router, not the

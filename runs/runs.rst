@@ -272,9 +272,79 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 91,528 / 91,797
      - 57 %
+   * - L1, wakes at the bank: global routes of the new base (fence, channel and
+       density settings tried)
+     - global route
+     - 28.8 to 53.7
+     - 0
+     - 10.0
+     - 2 to 1,158
+     - not run
+     - not run
+     - 100,599 placed
+     - not read
+   * - L2, gates that feed one port fenced, fences 4 um into the mouth
+       (clock insertion 384 ps at SS, over the plan's 350)
+     - final
+     - 57.3
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - not run
+     - 112,572
+     - 62 %
+   * - L3, clock leaves of 30 within 50 um, trunk buffers every 80 um
+     - final
+     - 41.4
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - not run
+     - 111,012
+     - 61 %
+   * - S10, make signoff with --record of commit ae6bb18 (L3's layout): base
+       SIGNOFF FAIL on mutants alone (24 of 30 with that testbench); the
+       second stepping's late run failed every seed on its synthesized
+       netlist (review row W16), and the run was stopped before its
+       sign-off
+     - sign-off
+     - 51.9
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 0
+     - 111,012
+     - 61 %
+   * - L4, lane 1's pass-over takes a valid lane 0 search only; the slot
+       between the bank rows closed to global routes on M2 to M4 (one track
+       over on 2 edges without it)
+     - final
+     - 49.7
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - not run
+     - 110,279
+     - 61 %
+   * - S11, make signoff steps with --record, base and second stepping
+       (SIGNOFF PASS for both after the tap finder's fix)
+     - sign-off
+     - 63.6 / 58.9
+     - 0
+     - 12.5 / 12.5
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 110,279 / 110,549
+     - 61 %
 
-The DRC count is the deck's judged violations. In runs S6 to S9 the deck ran
-on a sample of 101 of the die's 504 windows, and it also found 85,759 (base)
-and 86,174 (second stepping, 86,095 from run S8 on) markers in 15 rules that
-stock blocks break too, which it does not judge. The router's own check reported no marker in
+The DRC count is the deck's judged violations. In runs S6 to S11 the deck
+ran on a sample of 101 of the die's 504 windows, and it also found 85,759
+(base) and 86,174 (second stepping, 86,095 from run S8 on) markers in 15
+rules that stock blocks break too, which it does not judge; in run S11 it
+found 86,205 and 86,320 of them. The router's own check reported no marker in
 either layout.

@@ -1,0 +1,317 @@
+.. ============================================================================
+.. parked_wake_rework.rst : wakes at the bank, runs P1, P2, L1 to L4, S10
+.. ============================================================================
+
+==================================================================
+Runs P1, P2, L1 to L4 and S10: every queue parked at 1.8 per cycle
+==================================================================
+
+1 Cause
+=======
+
+Run B2 left review row S6 open. With all 4,096 queues active at 1.8
+requests per cycle, each interval is about 2,276 cycles, which lies beyond
+the 1,023-slot wheel at SLOT_CYCLES 1 and 2, so every visit parks its queue
+and every interval needs a visit and a wake. A wake was a whole wheel-lane
+operation, offered at most once in two cycles, so the lanes would have
+needed 3.6 operations per cycle and the wakes capped the rate. On release
+1.1 the interval sweeps of this record gave:
+
+==========================================  ===========  ===========  ===========
+Case                                        Returns      Requests     Latest wake
+==========================================  ===========  ===========  ===========
+2,048 queues at 569 slots, SLOT_CYCLES 2    1.841 least  1.797 least  no parking
+4,096 queues at 1,138 slots, 2              1.852 least  1.150-1.178  7,497 slots
+4,096 queues at 2,276 slots, 1              1.860 least  0.848-0.855  8,729 slots
+==========================================  ===========  ===========  ===========
+
+2 Rule
+======
+
+A parked queue is now woken at its own bank. The sweep that finds it writes
+its record back with P clear in a cycle that the bank's port leaves free, and
+hands the queue to an insert stage, from which two offer registers feed the
+wheel's insert searches. A wake takes no lane operation, so with every queue
+parked an interval costs one visit and one wake write, as it costs one visit
+with every queue in the wheel. The interface specification (section 6.7)
+states the rule, the window in which intake writes of a woken record keep P
+clear, the rates and the bounds. The implementation specification (section
+3.6) derives the budget, and the reference model carries the rule
+(``WakePort``) with tests at every offset of a return around a wake.
+
+A fresh reading of the rule before the RTL found two ways to insert a queue
+twice, one to lose it, one to stop a bank's sweep, and three wrong figures
+(design review rows W1 to W11). All were fixed in the specification and the
+model before the RTL was written.
+
+3 Measured changes
+==================
+
+The first RTL to the rule gave 1.824 requests per cycle at 1,138 slots but
+left 7 to 65 queues without a request in two intervals, and 1.56 at
+SLOT_CYCLES 1. The debug counters of the internal bench showed why.
+
+* The two insert searches were fully used: lane inserts 0.99, wakes 0.86 and
+  retries 0.16 per cycle. Most retries came from lane 1's insert losing a
+  wheel macro to lane 0's. Lane 1's search now passes over slots in lane 0's
+  macro (review row W13). An offer now goes ahead of its lane's insert after
+  4 cycles instead of 16 (row W12); after 1 cycle the rate fell to 1.62.
+* At SLOT_CYCLES 1 the release pointer was held 17% of the cycles by a full
+  buffer and read 0.82 slots per cycle, so N stood for 15% of the cycles.
+  Three attempts followed:
+
+  ========================================  ==========  =================
+  Attempt                                   Requests    Outcome
+  ========================================  ==========  =================
+  Head counted late while the pointer       1.538       no gain, dropped
+  trails                                                
+  Lanes take the next slot's entries when   1.572       release latency
+  the head is late                                      8 to 11 cycles at
+                                                        SLOT_CYCLES 2
+  Second slot read in the same cycle, next  1.802       kept (row W14)
+  slot offered only when it is due and the
+  pointer trails by 4 slots or more
+  ========================================  ==========  =================
+
+Run P1 is the interval sweep of commit 6a9590a (RTL of commit 1ee1ec6),
+seeds 1 to 8 of each case, in the internal bench:
+
+==========================================  ===========  ===========  ============  =========
+Case                                        Returns      Requests     Latest wake   Release
+                                                                      after target  latency
+==========================================  ===========  ===========  ============  =========
+2,048 queues at 569 slots, SLOT_CYCLES 2    1.843-1.849  1.799-1.801  no parking    7 cycles
+4,096 queues at 1,138 slots, 2              1.840-1.848  1.866-1.873  1,622 slots   7 cycles
+4,096 queues at 2,276 slots, 1              1.841-1.852  1.799-1.808  1,041 slots   7 cycles
+==========================================  ===========  ===========  ============  =========
+
+The offered load of the last two cases is 1.7996 per cycle, which the check
+holds to 1.795. The testbench's parking run, at 1,125 slots (1.820
+offered), gave 1.842 returns and 1.884 requests per cycle.
+
+4 Layout
+========
+
+Runs L1 rebuilt the base from synthesis with the new RTL. Global routing
+overflowed the mouth of the second bank channel by one track on 3 to 6
+edges. The nets through the overflowing edges ran from gates in the channel
+to gates just past its mouth: the sweep's next-state terms take the
+requestors' reads and writes, so the fence rule (a gate whose inputs all
+come from one bank) left them free, and they were placed north of the
+mouth and crossed it twice. A per-port copy of N's group and wake
+bookkeeping a cycle after the wake write took the compare and the stage
+loads back into the fences. Run L2 adds a second rule, under which a gate
+whose outputs all feed one bank's port joins its fence (4,855 gates), and
+lets the fences reach 4 um past the array:
+
+==================================  ==========  ============  ==========
+Figure at global route              S9          L1            L2
+==================================  ==========  ============  ==========
+Gates in the bank fences            5,873       12,274        17,129
+Fence fill                          18%         35%           42%
+Track use                           31%         34% to 44%    29%
+Overflowing edges                   0           2 to 1,158    0
+Worst setup at SS (ps)              not read    +28.8 to +53  +55.6
+==================================  ==========  ============  ==========
+
+Wider bank channels (26.4 and 27.6 um) and a lower placement density were
+tried in runs L1 and moved the overflow without removing it.
+
+Run L2's final stage then failed the plan's clock insertion target: 359 ps
+mean and 384 ps at most at SS against 350. The tree had grown from 9 to 11
+to 13 levels with 16,260 sinks, and its leaf clusters held 15 to 18 sinks
+against 24 before, bounded by their 40 um diameter.
+
+Run L3 builds larger leaf clusters, of up to 30 sinks within 50 um, and
+buffers the trunk every 80 um instead of every 60 um. The tree has 9 to 11
+levels again, and the run closes at the final stage:
+
+====================================  ==========  =============
+Figure at the final stage             L2          L3
+====================================  ==========  =============
+Setup at SS, flow's timing (ps)       +57.3       +41.4
+Hold at FF, flow's timing (ps)        +11.0       +12.1
+Clock insertion at SS, mean / worst   359 / 384   311.5 / 323.7
+Clock slew at TT (ps)                 not read    49.0
+Global-route overflow                 0           0
+Router markers                        0           0
+Routed cells                          112,572     111,012
+====================================  ==========  =============
+
+The synthesized netlist has 91,971 cells, the placed design 100,599 and the
+routed one 111,012, against 77,542, 85,669 and 91,528 in release 1.1; the
+implementation specification (section 3.6.2) lists where the 14,429 placed
+cells came from.
+
+5 The second stepping's netlist
+===============================
+
+Run S10 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ae6bb18, with L3's layout. The base ended SIGNOFF FAIL on mutants
+alone (24 of 30 with the testbench of that commit; the next commit's
+testbench catches 27 of 30). In the second stepping, the late run failed on
+all 32 seeds on the synthesized netlist, while it passed on RTL. The run
+was stopped there, before the second stepping's sign-off.
+
+The four-state simulation of seed 1 was probed on the netlist's registers.
+At about 6,460 ns lane 1's write stage held a valid insert whose found flag
+and slot were unknown; from there the release buffer, the landing words and
+the wheel macros' enables went unknown, and the request outputs after them.
+Lane 1's slot search passes over the slots in lane 0's macro (review row
+W13) and took lane 0's pick of the same stage whether or not lane 0 had a
+search there. Lane 0 was idle, and its search registers, which have no
+reset, held unknown values since reset. On silicon such a stale pick can
+only make lane 1 pass over a slot for no insert; in the RTL simulation an
+unknown condition takes the branch that passes over nothing, so no RTL run
+could show it. Only a valid
+search now counts as found (review row W16, commit cd09a50); seeds 1 and 2
+of the late run then passed on the new synthesized netlist.
+
+The change moved the interval figures by at most 0.003 (run P2, 8 seeds a
+case, release latency 7 cycles in all 24 runs):
+
+==========================================  ===========  ===========  ===========
+Case                                        Returns      Requests     Latest wake
+                                                                      after target
+==========================================  ===========  ===========  ===========
+2,048 queues at 569 slots, SLOT_CYCLES 2    1.843-1.848  1.798-1.800  no parking
+4,096 queues at 1,138 slots, 2              1.838-1.851  1.865-1.875  1,629 slots
+4,096 queues at 2,276 slots, 1              1.840-1.847  1.796-1.805  1,030 slots
+==========================================  ===========  ===========  ===========
+
+It also changed synthesis (90,585 cells against 91,971), and global routing
+of run L4 overflowed one track on 2 edges at the west end of the 1.2 um slot
+that the two bank rows leave between the macros of the second bank column.
+The nets through it, read from the failed database, carried read data of
+banks 10 and 11 from the third bank channel, buffered along the slot's
+height, to the read-data selects north of the second channel's mouth. The
+slot is now closed to global routes on M2 to M4, the layers that the macros
+block (flow/global_route.tcl), and run L4 then closed with no overflow:
+
+====================================  =============  =============
+Figure at the final stage             L3             L4
+====================================  =============  =============
+Setup at SS, flow's timing (ps)       +41.4          +49.7
+Hold at FF, flow's timing (ps)        +12.1          +11.9
+Clock insertion at SS, mean / worst   311.5 / 323.7  300.3 / 324.1
+Clock slew at TT (ps)                 49.0           49.9
+Global-route overflow                 0              0
+Router markers                        0              0
+Routed cells                          111,012        110,279
+====================================  =============  =============
+
+6 The second stepping on the new base
+=====================================
+
+The late change then stopped on the new base: the register after which it
+entered the allocator's scan chain, wh_flight_valid[0], drove no scan input
+there, directly or through hold buffers. The change now takes the first of
+a short list of registers whose output reaches a scan input (it took
+wh_flight_valid[1]). The change's rebuilt gates took a tie cell for each
+constant input, 12 of them, and the change added 303 cells against the goal
+of 300; one tie cell of each kind per unit now serves all of that unit's
+constant inputs, and the change adds 292 cells (commit e75e9a9).
+
+The second stepping's own checks on that layout passed but for one run of
+the internal bench: in the incast case at seed 13, two parked queues of
+bank 11 had their third request 2 slots short of the parked interval after
+their second. Internal probes of the run gave, for queue 199:
+
+==================  ==========  ==========  ==========
+Event               Cycle       Slot        Target
+==================  ==========  ==========  ==========
+Second visit        28,285      3,849       3,847
+Wake offer taken    36,487      4,813       4,877
+Third visit         37,006      4,877       4,877
+==================  ==========  ==========  ==========
+
+The insert search had put the second visit two slots past its target, past
+slots that the other queues of the case had filled, and the third visit
+kept to the NE chain (3,847 + 1,030), as specified. The testbench's check
+assumed the second visit on its target. It now counts from the cycle in
+which the queue's mark-active event was accepted, which bounds the third
+visit from below by 1,093 slots whatever the placement of the visits
+before it (commit 850b53b). Its resolution is the event's compute latency,
+about 2 slots in this run. With the parked interval cut by 6 slots in the
+rate law, the check fails on three queues, 2 slots early. A wake target
+moved 3 or 8 slots early is not seen by it: the third requests came no
+earlier (the visit's eligibility test against NE is the likely reason; it
+was not traced). The internal bench's wake probe compares a wake's insert
+target with the parked record's target; it was not run on these changes.
+
+On that layout the second stepping's late run passed all 32 seeds on RTL,
+on the synthesized netlist and on the final netlist.
+
+7 Run S11
+=========
+
+Run S11 took the steps of ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 850b53b, with the base and the second stepping side by
+side once the base layout was built (its final DEF is the same file as run
+L4's). The project's own checks passed on both steppings. The second
+stepping's sign-off failed two checks: its equivalence with the synthesized
+patched RTL and the sign-off's RTL comparison found 17 registers whose next
+states differ, the 16 late_mark registers and write_busy[68]. The base's
+sign-off was stopped by the machine's out-of-memory killer (11 GB resident)
+while another layout run and an equivalence check ran beside the two.
+
+The late run had passed all 32 seeds on both netlists, and signatures of
+4,096 random states, plain or biased, gave the same next states on both
+netlists: the faults lay in states that random values do not reach. They
+were in the tap finder (flow/eco_points.py):
+
+* A tapped net was matched to a layout net by its signature alone. Bit 0
+  of the bank of lane 1's window entry 1 (point wh_bank(20)) was matched to
+  a net inside the allocator that also depends on the intake lanes'
+  registers and carries the same value in every random state tried: the
+  cone of late_mark[0] depended on 828 sources in the layout against 286 in
+  synthesis. A net of the layout is now taken only where it depends on the
+  same sources as well, and wh_bank(20) is now taken from a top-level net
+  with the same sources.
+* Inputs of rebuilt gates that random sources leave constant were tied: the
+  lateness bits of the wheel window are one in nearly every random state.
+  Only nets that synthesis ties get a tie cell now, and a net that no layout
+  net carries is rebuilt from its driver, up to 3 gates deep. With the
+  first fix no gate needs rebuilding.
+* An inverter on bank 8's intake register that feeds only that register's
+  next state was taken for an intake-side load and moved onto the gated
+  term, which changed write_busy[68]. An inverter or buffer that feeds the
+  next state is now left alone, or copied where it feeds the intake side
+  too.
+
+With commit 29cf02a the equivalence check and the RTL comparison of the
+second stepping pass, and the change adds 270 cells. The base's sign-off
+and the second stepping from the change on were then run again on the same
+checkout and base build, which commit 29cf02a leaves as it was, one beside
+the other and with nothing else running.
+
+The two sign-off runs ended as listed below. Side by side they again took
+more memory than the machine has, and the second stepping's was stopped
+and then run alone.
+
+=================  ==========================================================
+Stepping           Verdict
+=================  ==========================================================
+Base               SIGNOFF PASS: 29 passed; not applicable: frozen, antenna,
+                   rebuilt, levels, record
+Second stepping    SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt,
+                   levels, faults, record
+=================  ==========================================================
+
+The main figures of the run are listed below; runs/signoff.csv holds the
+recorded ones.
+
+==================================  =========================  =========================
+Figure                              Base                       Second stepping
+==================================  =========================  =========================
+Setup slack at SS / TT / FF (ps)    +63.6 / +260.3 / +340.2    +58.9 / +261.4 / +340.2
+Hold slack at SS / TT / FF (ps)     +30.6 / +19.4 / +12.5      +31.8 / +19.4 / +12.5
+Workload returns / requests         1.842 / 1.842              1.842 / 1.842
+Parked returns / requests           1.844 / 1.883              1.844 / 1.883
+Cells synthesized / routed          90,585 / 110,279           90,612 / 110,549
+Cells added / moved                 none                       270 / 0
+Mutants, all / control              27 / 19                    26 / 19
+Power at TT (mW) / IR drop          161.4 / 1.16%              161.5 / 1.16%
+==================================  =========================  =========================
+
+The run with the release bars was not made for release 1.2.

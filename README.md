@@ -7,9 +7,9 @@ manager, keeps a moving average of fabric delay for each queue in sixteen
 single-port state banks, adjusts each queue's pacing interval by AIMD against
 a per-class delay target, and releases paced requests from a 1,024-slot rate
 wheel held in eight two-port macros. Queues whose next visit lies more than
-1,023 slots ahead are parked off the wheel and woken by a sweep of the state
-banks. It is one flat block, `ccu`, implemented on ASAP7 at 850 MHz with 24
-SRAM macros.
+1,023 slots ahead are parked off the wheel, found again by a sweep of the
+state banks and woken at their bank. It is one flat block, `ccu`,
+implemented on ASAP7 at 850 MHz with 24 SRAM macros.
 
 ![Floorplan of the final layout](doc/layout.png)
 
@@ -19,108 +19,122 @@ south edge and the eight rate-wheel macros (W0 to W7, yellow) in one row
 above them, each pair facing across a channel. Standard cells are drawn as
 grey outlines, and the markers on the north and west edges are the pins. It
 was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from the
-base layout of run S7, which run S9 rebuilt to the same file.
+base layout of run L4, which run S11 rebuilt to the same DEF file.
 
 ## Status
 
-This is **release 1.1**, at commit 47e1494. Both steppings are **signed
-off** under the release bars: run S9, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit, rebuilt both
-layouts from synthesis at 8 threads and ended with the verdicts below, and
-every one of the project's own checks passed, with the listed miss below.
-The [release notes](doc/release.rst) list what the release contains, what
-changed from release 1.0, its known limitations and how to rebuild every
-view.
+This is **release 1.2**, whose sources are those of commit 29cf02a. Both
+steppings are **signed off** by run S11 (SIGNOFF PASS for each), but the
+release has **not been run under the release bars**. Run S11 took the steps of
+`make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean checkout: the
+base layout from synthesis, its own checks and views at commit 850b53b,
+then, with the checkout moved to commit 29cf02a, which changes only the
+late change's scripts, the base's sign-off and the whole second stepping.
+Every one of the project's own checks passed on both steppings, and the
+sign-off ended with the verdicts below.
+Its figures are recorded in runs/signoff.csv. The run with the release bars
+(`make signoff SIGNOFF_FLAGS=--release`) was not made for release 1.2: two
+sign-off runs side by side took more memory than the machine has, twice,
+each stopped run was then made alone, and no time was left for the release
+run after them.
 
-| Stepping | Configuration | Verdict of run S9 |
+| Stepping | Configuration | Verdict of run S11 |
 |---|---|---|
-| Base | signoff/ccu.toml | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
-| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| Base | signoff/ccu.toml | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record |
 
-The figures that the sign-off command compares at a release
-(runs/signoff.csv) were written by runs of their own with `--record`: run S6
-for the base (commit a414c78, whose sources, constraints and flow are those
-of the release) and run S8 for the second stepping (commit 17e7f5f, the
-release's RTL and layout scripts with the testbench before its last check).
-Run S9 took 74 minutes. Its base DEF (build/flow/6_final.def) is the same
-file as release 1.0's (SHA-256 930eec3c...d513), its base GDS the same
-layout (flow/gds_same.py; the file differs only in its date), and its base
-views other than the GDS and the second stepping's abstract and constraints
-are the same files as release 1.0's. CI (`.ci/run`, which runs `make ci`) passed on a fresh
-clone of commit 47e1494 with an empty HOME in 12 minutes. The commits after
-47e1494 change only documents and run records, and add flow/gds_same.py,
-which made the GDS comparison.
+The commits after 29cf02a change only documents, run records, the recorded
+figures and the list of open items. CI (`.ci/run`, which runs `make ci`)
+was not yet run on these commits.
 
-Release 1.1 changes only the second stepping, and with it only the second
-stepping's views:
+Release 1.2 changes both steppings, and with them all views:
 
-- Release 1.0 withheld the intake requests of a bank that a late wheel
-  entry closed. Closing therefore ended lane 1's turn, and wheel write-backs
-  could take the one open cycle in four, so at LATE_SLOTS 0 with many fast
-  queues in one bank lane 1 got no credit for 190 cycles and more, and at
-  SLOT_CYCLES 1 the credit link stopped and a write of LATE_SLOTS behind the
-  returns was never answered (review rows L2 and T8).
-- A late wheel entry now marks its bank. A marked bank takes intake
-  operations in phase 0 and wheel operations in phases 2 and 3 only, whose
-  accesses never meet, and the intake requests that the turn reads are left
-  alone. A mark lasts to the end of its group of phases, so that late and
-  timely wheel operations mixed on one bank cannot shut intake out (review
-  row U3, found by a reading of the change before its sign-off build). The
-  rule and its bounds are in the interface specification, section 10, their
-  derivation in the implementation specification, section 9.3, and the
-  reference model carries the rule (`MarkedBank`).
-- The closed-bank cases run in the second stepping's testbench, on RTL and
-  both netlists, and `make signoff` sweeps the late run over 32 seeds on
-  each. The change adds 269 cells (272 before) and moves none.
+- Parked queues are woken at their own bank (review row S6). The sweep
+  that finds a parked queue writes its record back with P clear in a cycle
+  that the bank's port leaves free and hands the queue to an insert stage,
+  from which two offer registers feed the wheel's insert searches, so a
+  wake takes no wheel-lane operation. With all 4,096 queues parked the
+  block now keeps to 1.8 requests per cycle, where release 1.1 gave 1.167.
+  The rule is in the interface specification, section 6.7, its budget in
+  the implementation specification, section 3.6, and the reference model
+  carries it (`WakePort`).
+- The wheel: offers go ahead of their lane's insert after 4 cycles, lane
+  1's slot search passes over the macro of lane 0's insert of the same
+  cycle, and the release pointer reads a second slot in a cycle while it
+  trails (review rows W12 to W14 and W16).
+- The layout: gates that feed one bank's port join its fence, the clock
+  tree's leaves are larger, and the slot between the two bank rows carries
+  no global routes below M5 (row W15 and the record of runs P1, P2, L1 to
+  L4, S10 and S11, runs/parked_wake_rework.rst).
+- The second stepping is the same late change on the new base, by the same
+  script, which now picks its scan-chain entry and shares tie cells.
+- The testbench gained the parked workload, interval sweeps over 8 seeds at
+  SLOT_CYCLES 2 and 1 (`make intervals`), a fine interval checked against NE
+  in every bank, a single-queue incast and bit flips in the state-bank
+  model; the incast run's check of a woken queue's visit now counts from the
+  queue's activation.
 
-The second stepping has its RTL and testbench as the base sources with
+The [release notes](doc/release.rst) list what the release contains, what
+changed from release 1.1, its known limitations and how to rebuild every
+view. The second stepping has its RTL and testbench as the base sources with
 `eco/late_slots.patch`, and `make eco` makes it by script on the base's
 final database (implementation specification, section 9). Its supply-only
 layers (M8, M9 and their vias) are frozen in its sign-off configuration, and
 `make eco-checks` compares every wire and via of its supply nets with the
 base's.
 
-Closed in run S9:
-- Function: all 12 testbench runs on RTL and on both netlists from four
-  start states, coverage, mutants, equivalence with the RTL (scan held
-  off), the RTL comparison, crossings, structure, and the four-state run
-  with no control output unknown after reset, for both steppings. In the
-  second stepping the closed-bank cases keep every bound of section 10 over
-  32 seeds on RTL and both netlists (worst credit gap 8 cycles against 12,
-  credit wait 62 against 85, LATE_SLOTS write answered after 60 cycles
-  against 95).
+Closed in run S11, on both steppings where the item applies:
+- Function: the testbench's runs on RTL and on both netlists, coverage, the
+  equivalence of the final netlist with the synthesized one and the RTL
+  comparison (scan held off), crossings, structure, and the four-state run
+  with no control output unknown after reset. The parked workload gives
+  1.844 returns and 1.883 requests per cycle in the testbench, and the
+  interval sweeps pass all 24 runs with at least 1.865 requests per cycle
+  at 1,138 slots. In the second stepping the closed-bank cases keep every
+  bound of section 10 over 32 seeds on RTL and both netlists.
 - Timing in both modes at SS, TT and FF on extracted parasitics, clock slew,
   port skew and insertion, constraints, exceptions (each with its reason)
   and electrical limits.
 - Layout: placement, macros, grid, routing, DRC, LVS (macros as black
   boxes), parasitics, static IR drop, power and the outline goal; global
   routing with no overflow and no router markers. For the second stepping
-  also the frozen check against the base layout (ports, pins, outline,
-  placement, clock tree and the supply-only layers) and its goals of at most
+  also the frozen check against the base layout and its goals of at most
   300 cells added and 1,000 moved.
 - Own checks on the final layouts: floorplan, pins, macros, chains, layers,
   utilization and SLVT share, the scan shift through all 16 chains, both
-  latency limits, the clock checks at every corner, the second stepping's
-  supply grid against the base's, its late-run sweeps and the allocator's
-  unit bench under mixed wheel traffic, and the hand-off views (GDS, LEF,
-  netlists, SPEF, Liberty for SS, TT and FF, SDC for both modes), each check
-  also seen to fail on a bad input.
+  latency limits, the interval sweeps, the clock checks at every corner,
+  the second stepping's supply grid against the base's, its late-run sweeps
+  and the allocator's unit bench under mixed wheel traffic, and the hand-off
+  views, each check also seen to fail on a bad input.
 
-Open. One run of the internal-check bench is a listed miss in
-`signoff/pending`, with its figures, and the remaining weaknesses are kept
-in the documents:
-- Review row S6: with all 4,096 queues at 1,138 slots every visit parks its
-  queue, and wakes are offered at most one every two cycles, so the block
-  gives 1.167 requests per cycle against 1.8 (run B2). At 569 slots it gives
-  1.799.
-- Mutant 22 of the base survives: it changes only the order of requests
-  within a slot, which the specification leaves free. Mutants 4 and 10
-  cannot act at the ports (run M1 gives the reasons). The second stepping
-  keeps these three as its mutants 5, 10 and 22, and its mutant 24, a bank
-  that marks itself in phases 3 and 1, survives as well: it costs only the
-  wheel's grants, for which no floor could be derived (runs E16 to E21 and
-  S8, 26 of 30). Mutant 2 of release 1.0, a bank bit of the change's pick,
-  is now caught.
+Open. One item is listed in `signoff/pending`, and the remaining weaknesses
+are kept in the documents:
+- The run with the release bars was not made for release 1.2 (above).
+- The outline was frozen at RTL freeze for 50% starting utilization, and
+  release 1.2's synthesized cells fill 54.9% of its core at the floorplan
+  (51.4% in release 1.1). The die is a locked limit, so the item stands in
+  `signoff/pending`.
+- With all queues parked the rate is held by the offered load: 1.798 to
+  1.800 requests per cycle at 569 slots and 1.796 to 1.805 at 2,276 slots at
+  SLOT_CYCLES 1 (offered 1.8 and 1.7996; the interval check holds the last
+  to 1.795), and 1.865 to 1.875 at 1,138 slots (runs P2 and S11).
+- A woken queue reaches the wheel up to 1,629 slots after its target (the
+  specification's bound is 8,191), and a woken queue whose intake
+  operations come less than 5 cycles apart holds back the other wakes of
+  its bank; a bench probe saw about 11,000 cycles of such a hold.
+- Mutants: 27 of 30 and 19 of 20 caught in the base (run S11). Mutant 5
+  cannot act at the ports. Mutants 23 (the lowest bit of the wheel's
+  insert floor) and 26 (a sweep's capture of a record written in the same
+  cycle) survive, and a reading of their logic found no effect at the ports
+  that a test reaches. Control mutant 102, the sweep's fresh flag of bank 6
+  stuck at 0, survives too. None of the three has a better test yet. The
+  second stepping catches 26 of 30 and 19 of 20. Its survivors are the same
+  three and its mutant 27, late_mark[1] inverted in the hold of a mark.
+- The testbench's check of a woken queue's visit in the incast run
+  resolves about 2 slots; a wake target moved 3 or 8 slots early was not
+  seen by it (runs/parked_wake_rework.rst, section 6). The check of a
+  flipped bit in bank 4 depends on timing, and the bench time given in
+  design.json (32 s) is below the measured 46 s.
 - Second stepping, review rows U4, U5 and U15: a late release gains nothing
   against returns of its own queue; lane 0's bounds on a marked bank hold
   only while lane 1 has no older operation for another bank; and the
@@ -128,68 +142,78 @@ in the documents:
   those banks (the model's search covers the peeks).
 - The late run's CNT_DEFER limit rests on the returns' random choice of
   queue (fewer than one false failure in 1,000 runs), and the base's incast
-  run with parked queues waits 6,144 cycles for a sweep pass, the
-  specification's old figure, against a worst case of 6,656.
+  run with parked queues waits 6,144 cycles for a sweep pass against a
+  worst case of 6,656.
 - The macros have typical-only timing views, so paths through them, and the
   macros' power and IR drop, are estimates.
-- The placed size is about 91,500 cells against the planned 50,000 (the
-  implementation specification corrects the planned size to the count).
-- The mouth of the second bank channel is at its routing limit: a 26.4 um
-  channel left one edge one track over (run R9).
+- The placed size is 99,907 cells against the planned 50,000; the wake
+  rule added 14,429 (the implementation specification corrects the planned
+  size to the count).
+- Routing between the bank rows and at the mouth of the second bank channel
+  is tight: global routing overflowed by one track there in runs L1 and L4
+  before the fence rule and the closed slot.
+- The late change's tap finder matches nets by random signatures and by
+  their sources. A match is proved only by the sign-off's equivalence check,
+  which found three faults of it in run S11 (runs/parked_wake_rework.rst,
+  section 7).
 - The flow is the team's own OpenROAD Tcl run by the router, not the
   OpenROAD-flow-scripts Makefile.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
-results of run S9, which timed the layout on the sign-off command's own
-extraction. Run B is the internal-check bench of the same run (`make
-internal`, part of `make signoff`).
+results of run S11, which timed the layout on the sign-off command's own
+extraction. Run P2 is the interval sweep and run B the internal-check bench
+of the same sources (`make intervals` and `make internal`, both part of
+`make signoff`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Returns per cycle, uniform traffic | at least 1.8 | 1.845 | S9 |
-| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | S9 |
-| Record written after its return | within 10 cycles | 8 cycles worst (302 judged) | B |
-| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (12,619 judged; 8 cycles three times in the listed run of review row S6) | B |
-| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S9 |
-| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +54.2 / +272.7 / +350.1 ps | S9 |
-| Hold at SS / TT / FF, func | slack at least 0 | +34.6 / +19.1 / +12.2 ps | S9 |
-| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3,041 / +34.6 ps | S9 |
-| TNS, every mode and corner | 0 | 0 | S9 |
-| SLVT share | at most 35% | 3.7% | S9 |
-| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | S9 |
-| Utilization at the floorplan / final | 50% starting | 51.4% / 57.0% | S9 |
-| Routing layers | signals to M7, M8 and M9 power | met | S9 |
-| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | S9 |
-| Clock-pin slew at TT | at most 60 ps | 25.4 ps (sign-off), 29.4 ps at tree pins (own check) | S9 |
-| Port registers from the mean clock arrival | at most 30 ps | 4.9 ps | S9 |
-| Clock insertion at SS | at most 350 ps (own target) | 281.1 ps mean, 294.0 ps worst | S9 |
-| Global-route overflow between macros | none | 0 | S9 |
-| Router markers / DRC violations | none | 0 / 0 (85,759 markers of the 15 rules that stock blocks also break are not judged) | S9 |
-| Static IR drop VDD / VSS | at most 2% | 1.05% / 1.16% | S9 |
-| Power at TT, workload run | | 158.7 mW | S9 |
-| Coverage, lines / branches | at least 90% | 99.7% / 99.5% | S9 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 20 of 20 | S9 |
-| Cells at synthesis / placed / routed | about 50,000 | 77,542 / 85,669 / 91,528 | S9 |
+| Returns per cycle, uniform traffic | at least 1.8 | 1.842 | S11 |
+| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | S11 |
+| Returns / requests per cycle, every queue parked (1,125 slots) | at least 1.8 | 1.844 / 1.883 | S11 |
+| Requests per cycle, 4,096 queues parked at 1,138 slots (8 seeds) | at least 1.8 | 1.865 to 1.875 | P2 |
+| Record written after its return | within 10 cycles | 8 cycles worst (212 judged) | B |
+| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (13,300 judged; and in every interval run) | B, P2 |
+| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S11 |
+| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +63.6 / +260.3 / +340.2 ps | S11 |
+| Hold at SS / TT / FF, func | slack at least 0 | +30.6 / +19.4 / +12.5 ps | S11 |
+| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3040.8 / +30.6 ps | S11 |
+| TNS, every mode and corner | 0 | 0 | S11 |
+| SLVT share | at most 35% | 4.5% (5,007 of 110,279 cells) | S11 |
+| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | S11 |
+| Utilization at the floorplan / final | 50% starting | 54.9% (listed in signoff/pending) / 61.5% | S11 |
+| Routing layers | signals to M7, M8 and M9 power | met | S11 |
+| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | S11 |
+| Clock-pin slew at TT | at most 60 ps | 24.2 ps (sign-off), 49.9 ps at tree pins (own check) | S11 |
+| Port registers from the mean clock arrival | at most 30 ps | 9.5 ps | S11 |
+| Clock insertion at SS | at most 350 ps (own target) | 300.3 ps mean, 324.1 ps worst | S11 |
+| Global-route overflow between macros | none | 0 | S11 |
+| Router markers / DRC violations | none | 0 / 0 (86,205 markers of the rules that stock blocks also break are not judged) | S11 |
+| Static IR drop, worst rail | at most 2% | 1.16% | S11 |
+| Power at TT, workload run |  | 161.4 mW | S11 |
+| Coverage, lines / branches | at least 90% | 99.9% / 99.8% | S11 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 19 of 20 | S11 |
+| Cells at synthesis / placed / routed | about 50,000 | 90,585 / 99,907 / 110,279 | S11 |
 
 The second stepping's figures are listed below. Its other targets
 (throughput, coverage, IR drop, outline, pins, layers) are met as for the
-base; the record of runs E16 to E21, S8 and S9 lists them.
+base; the record of runs S10 and S11 lists them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added / moved | at most 300 / 1,000 | 269 / 0 (none resized or removed) | S9 |
-| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged, M8, M9 and their vias included; the 26 new registers are the only new clock sinks | S9 |
-| Supply nets against the base, wire by wire (own check) | identical | identical | S9 |
-| Setup at SS / TT / FF, func | slack at least 0 | +47.1 / +271.7 / +349.4 ps | S9 |
-| Hold at SS / TT / FF, func | slack at least 0 | +34.6 / +19.1 / +12.2 ps | S9 |
-| Equivalence with the resynthesized RTL | proved | every register next state, output and macro input proved | S9 |
-| Closed-bank cases, 32 seeds on RTL and both netlists: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles (bench's count, section 10) | 8 / 62 / 60 cycles | S9 |
-| Return under mixed late and timely wheel traffic, allocator unit bench | within 24 cycles | 8 cycles | S9 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S9 |
-| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 27.2 ps / 4.9 ps | S9 |
-| Router markers / DRC violations | none | 0 / 0 (86,095 markers of the 15 rules that stock blocks also break are not judged) | S9 |
+| Cells added / moved | at most 300 / 1,000 | 270 / 0 (none resized or removed) | S11 |
+| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged, M8, M9 and their vias included | S11 |
+| Supply nets against the base, wire by wire (own check) | identical | identical | S11 |
+| Setup at SS / TT / FF, func | slack at least 0 | +58.9 / +261.4 / +340.2 ps | S11 |
+| Hold at SS / TT / FF, func | slack at least 0 | +31.8 / +19.4 / +12.5 ps | S11 |
+| Equivalence with the resynthesized RTL, RTL comparison | proved | every register next state, output and macro input proved | S11 |
+| Closed-bank cases, 32 seeds on RTL and both netlists: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles (bench's count, section 10) | 8 / 62 / 60 cycles | S11 |
+| Return under mixed late and timely wheel traffic, allocator unit bench | within 24 cycles | 8 cycles | S11 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 19 of 20 | S11 |
+| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 26.1 ps / 9.6 ps | S11 |
+| Router markers / DRC violations | none | 0 / 0 (86,320 markers of the rules that stock blocks also break are not judged) | S11 |
+| Power at TT, workload run / static IR drop, worst rail | / at most 2% | 161.5 mW / 1.16% | S11 |
 
 ## Building and testing
 
@@ -203,6 +227,7 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 |---|---|
 | `make ci` | The test command: everything that continuous integration runs (below) |
 | `make test` | Model tests, the testbench through the sign-off command, the internal checks, the four-state run |
+| `make intervals` | The interval sweeps: 8 seeds of each interval case in the internal-check bench |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
 | `make final` | Clock tree, routing, repair on the routed layout, the GDS and the clock checks |
 | `make views` | Hand-off views of the final layout: GDS, LEF, netlists, SPEF, Liberty per corner, SDC per mode |
@@ -211,24 +236,26 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 | `make signoff` | From a clean checkout to GDS at 8 threads, the project's own checks, the views and the whole sign-off, for the base stepping and then the second |
 
 `make ci` runs the model's tests, `signoff run signoff/ccu.toml --only
-lock,design,bench`, the internal-check bench, the four-state simulation, the
-mutants, the coverage check (`make coverage`), the second stepping's bench on
-its patched sources (`make eco-bench`), the allocator's unit bench under mixed
-late and timely wheel traffic (`make eco-late-starve`), the flow through global placement
-with its constraint, macro, supply, floorplan and scan checks, the
-equivalence check of that netlist against the RTL, `signoff run --early` on
-the placed design, and the pin-order, SLVT and channel-overflow checks on
-inputs that must fail them. `make signoff` adds
-the checks that the sign-off command does not make: utilization, SLVT share,
-pin sides and order, macros, chains and layers on the final layout
-(flow/check_targets.py), the four-state run, both latency limits (internal
-bench), the scan shift simulation through every chain on the final netlist,
-channel overflow at the global-route gate, insertion, port skew and clock
-slew at every corner (flow/clock_check.tcl), the second stepping's supply
-grid against the base's, wire by wire (flow/check_grid.py), the second
-stepping's late run over 32 seeds on its RTL in the internal bench and on
-both netlists in the testbench (`make eco-late-sweep eco-late-sweep-netlists`,
-flow/netlist_bench.py), and each of these checks on a bad input. Build results go to `build/`, which may be a link to a cache folder.
+lock,design,bench`, the internal-check bench, one seed of the parked interval
+case, the mutants, the coverage check (`make coverage`), the second
+stepping's bench on its patched sources (`make eco-bench`), the allocator's
+unit bench under mixed late and timely wheel traffic (`make
+eco-late-starve`), the flow through global placement with its constraint,
+macro, supply, floorplan and scan checks, the equivalence check of that
+netlist against the RTL, `signoff run --early` on the placed design, and the
+pin-order, SLVT and channel-overflow checks on inputs that must fail them.
+`make signoff` adds the checks that the sign-off command does not make:
+utilization, SLVT share, pin sides and order, macros, chains and layers on
+the final layout (flow/check_targets.py), the four-state run, both latency
+limits (internal bench), the interval sweeps, the scan shift simulation
+through every chain on the final netlist, channel overflow at the
+global-route gate, insertion, port skew and clock slew at every corner
+(flow/clock_check.tcl), the second stepping's supply grid against the
+base's, wire by wire (flow/check_grid.py), the second stepping's late run
+over 32 seeds on its RTL in the internal bench and on both netlists in the
+testbench (`make eco-late-sweep eco-late-sweep-netlists`,
+flow/netlist_bench.py), and each of these checks on a bad input. Build
+results go to `build/`, which may be a link to a cache folder.
 
 ## Repository
 
