@@ -86,7 +86,10 @@ Case                                        Returns      Requests     Latest wak
 ==========================================  ===========  ===========  ============  =========
 
 The offered load of the last two cases is 1.7996 per cycle, which the check
-holds to 1.795. The testbench's parking run, at 1,125 slots (1.820
+holds to 1.795. Run B2 of release 1.1 had three requests valid 8 cycles
+after their slot came due. Their cause was not traced on the old release
+path; on the new one no request of runs P1, P2 or S11 took more than 7
+cycles. The testbench's parking run, at 1,125 slots (1.820
 offered), gave 1.842 returns and 1.884 requests per cycle.
 
 4 Layout
@@ -313,5 +316,29 @@ Cells added / moved                 none                       270 / 0
 Mutants, all / control              27 / 19                    26 / 19
 Power at TT (mW) / IR drop          161.4 / 1.16%              161.5 / 1.16%
 ==================================  =========================  =========================
+
+The base against release 1.1 (run S9) is listed below.
+
+=====================================  ===============  ===============
+Base figure                            Release 1.1, S9  Release 1.2, S11
+=====================================  ===============  ===============
+Cells at synthesis                     77,542           90,585
+Cells routed                           91,528           110,279
+Hold buffers (cells named hold)        5,730            5,514
+Setup slack at SS, func / shift (ps)   +54.2 / +3,041   +63.6 / +3,040.8
+Hold slack at FF, func (ps)            +12.2            +12.5
+Hold slack at SS, shift (ps)           +34.6            +30.6
+Power at TT, workload (mW)             158.7            161.4
+=====================================  ===============  ===============
+
+The worst setup path at SS now runs from a wheel lane's stage register
+(g_wheel_lane[1].u_lane/stage[4][23]) into the rate law's first stage
+(u_rate_law.first[5]), and the worst hold path at FF from a wheel lane's
+spare register into the release buffer (u_wheel/buffer_entry[56]). In the
+second stepping the worst setup path at SS starts at the change's
+late_intake_shut[0] register and ends at wheel lane 0's older[12], at
++58.9 ps. The change costs no setup margin against release 1.1, so no path
+was traced further. The layout picture in doc/layout.png is run L4's base,
+the same DEF as run S11's.
 
 The run with the release bars was not made for release 1.2.
