@@ -94,7 +94,7 @@ not made for release 1.2. Two sign-off runs side by side took more memory
 than the machine has, twice, and each stopped run was then made alone; no
 time was left for the release run after them. One item stands in
 signoff/pending, the starting utilization of the frozen outline (section 5).
-CI was not yet run on these commits.
+CI passed on a fresh clone of commit 575ae73 with an empty HOME in 18 minutes.
 
 4 Main figures
 ==============

@@ -24,8 +24,10 @@ base layout of run L4, which run S11 rebuilt to the same DEF file.
 ## Status
 
 This is **release 1.2**, whose sources are those of commit 29cf02a. Both
-steppings are **signed off** by run S11 (SIGNOFF PASS for each), but the
-release has **not been run under the release bars**. Run S11 took the steps of
+steppings reach **SIGNOFF PASS** in run S11, with one target of the
+requirements open (the starting utilization, below), and the release has
+**not been run under the release bars**, so it is not signed off as a
+release. Run S11 took the steps of
 `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean checkout: the
 base layout from synthesis, its own checks and views at commit 850b53b,
 then, with the checkout moved to commit 29cf02a, which changes only the
@@ -45,7 +47,7 @@ run after them.
 
 The commits after 29cf02a change only documents, run records, the recorded
 figures and the list of open items. CI (`.ci/run`, which runs `make ci`)
-was not yet run on these commits.
+passed on a fresh clone of commit 575ae73 with an empty HOME in 18 minutes.
 
 Release 1.2 changes both steppings, and with them all views:
 
