@@ -32,11 +32,16 @@ if ! verilator --binary --timing -Wno-fatal -j 4 --top-module ccu_internal_tb \
 fi
 
 # Cases: queues, slots and cycles per slot. The first lies in the wheel,
-# the others park every queue after every visit.
+# the others park every queue after every visit. The first two offer
+# 2,048 / 1,138 = 1.7996 requests per cycle, which their check holds to
+# 1.795. The last offers 4,096 / 2,260 = 1.8124, so that it is held to 1.8:
+# at 2,276 slots (1.7996 offered) the sweeps of runs P2 and S11 measured
+# 0.004 below and 0.005 above the offered load, from the visits that the
+# window's two ends cut.
 cases=(
   "2048 569 2"
   "4096 1138 2"
-  "4096 2276 1"
+  "4096 2260 1"
 )
 
 names=()
