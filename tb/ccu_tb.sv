@@ -2802,6 +2802,8 @@ module ccu_tb;
     parking_returns();
     parking_contention();
     parking_alone();
+    parking_peeked_returns();
+    parking_peeked_wakes();
     full_reset();
     parking_flag();
 
@@ -3169,6 +3171,331 @@ module ccu_tb;
     track_quiet = 1'b0;
     track_stop();
     mark_idle(list);
+  endtask
+
+  // ==========================================================================
+  // Test: intake writes behind the peek of a parked queue
+  // ==========================================================================
+  // A bank that takes one return in every third cycle, always on the same
+  // lane, is free in one cycle of three, and each free cycle is followed by
+  // a write. Its sweep then peeks one word in three cycles, and the peek
+  // that raises a parked queue has the write of a queue of its bank right
+  // behind it. A group lists up to six banks in lane order: entries 0 to 2
+  // take lane 0 in the first three cycles of a round, entries 3 to 5 lane 1
+  // (-1 for none).
+  localparam bit [15:0] PEEK_INTERVAL = 16'h4200;
+  localparam bit [15:0] PEEK_AVERAGE  = 16'h4000;
+  localparam bit [15:0] PEEK_TARGET   = 16'h3F7E;
+  localparam int        PEEK_TRIALS   = 3;
+  localparam int        PEEK_STAGGER  = 1010;
+  localparam int        PEEK_SPACING  = 15;
+
+  int         peek_first [16];
+  int         peek_second [16];
+  int         peek_filler [16];
+  bit [15:0]  peek_average [int][$];
+
+  function automatic bit [11:0] queue_at(int bank, bit [7:0] word);
+    return {word, 4'(bank) ^ word[3:0] ^ word[7:4]};
+  endfunction
+
+  // Return k of a bank goes to its first queue when k % 4 is phase, to its
+  // second queue two returns later, and to its filler otherwise. A bank
+  // without a filler sends every return to its first queue. Samples take
+  // an average up to PEEK_AVERAGE and then keep it within 64 of it.
+  function automatic ret_item_t peek_return(int bank, int k, int phase);
+    int queue;
+    int delay;
+    if (peek_filler[bank] < 0 || k % 4 == phase)
+      queue = peek_first[bank];
+    else if (k % 4 == (phase + 2) % 4)
+      queue = peek_second[bank];
+    else
+      return latency_item(12'(peek_filler[bank]), 500);
+    if (avg_model[queue] < PEEK_AVERAGE - 16'd1024)
+      delay = 4095;
+    else if (avg_model[queue] < PEEK_AVERAGE)
+      delay = 2048;
+    else
+      delay = 0;
+    return latency_item(12'(queue), delay);
+  endfunction
+
+  task automatic peek_stream(int group [6], int phase, int rounds);
+    for (int k = 0; k < rounds; k++)
+      for (int slot = 0; slot < 3; slot++) begin
+        @(posedge clk);
+        for (int l = 0; l < 2; l++)
+          if (group[3 * l + slot] >= 0)
+            send_q[l].push_back(peek_return(group[3 * l + slot], k, phase));
+      end
+  endtask
+
+  // Average of each queue at each of its visits. No return of these queues
+  // is near a visit, so a cycle late is exact.
+  task automatic peek_log(int queues [$], ref bit done);
+    while (!done) begin
+      @(posedge clk);
+      foreach (queues[i])
+        while (peek_average[queues[i]].size() < request_log[queues[i]].size())
+          peek_average[queues[i]].push_back(avg_model[queues[i]]);
+    end
+  endtask
+
+  function automatic int group_banks(int group [6]);
+    int n;
+    n = 0;
+    foreach (group[i])
+      if (group[i] >= 0)
+        n++;
+    return n;
+  endfunction
+
+  // One stream per interval, from before the first queue's target can be
+  // raised until one pass of 256 peeks after it, and 16 more peeks for the
+  // second queue. A bank stops sweeping at most two passes after its last
+  // wake, so every parking visit after the first finds its counter stopped
+  // at the same word. With every stream started at the same offset
+  // modulo 4 cycles from the lead's visit, the raising peek of the first
+  // queue falls on the same return of the pattern in each such interval.
+  // The second queue lies 15 words on, with its target 16 slots (16 rounds)
+  // later, so it is raised 16 rounds after the first, at the same place
+  // modulo 4, the first queue's wake taking one round. Had the first not
+  // been raised, the second's word would come one round early and not be
+  // near either. The phases of intervals 1 and 2 then put each of the four
+  // returns of a pattern behind the raising peek of one queue.
+  task automatic peek_trials(int group [6], longint at);
+    int lead;
+    int spread;
+    int queues [$];
+    bit [15:0] interval;
+
+    lead = peek_first[group[0]];
+    spread = 6 * (group_banks(group) - 1);
+    foreach (group[i])
+      if (group[i] >= 0) begin
+        queues.push_back(peek_first[group[i]]);
+        queues.push_back(peek_second[group[i]]);
+      end
+
+    // First queues two slots apart, each second queue 16 slots after its first
+    while (cycle < at)
+      @(posedge clk);
+    foreach (group[i])
+      if (group[i] >= 0) begin
+        enqueue(2'b01, peek_first[group[i]]);
+        wait_cycles(6);
+      end
+    while (cycle < at + 48)
+      @(posedge clk);
+    foreach (group[i])
+      if (group[i] >= 0) begin
+        enqueue(2'b01, peek_second[group[i]]);
+        wait_cycles(6);
+      end
+
+    interval = PEEK_INTERVAL;
+    for (int k = 0; k < PEEK_TRIALS; k++) begin
+      longint visit;
+      longint target;
+      longint start;
+      longint finish;
+      wait_requests('{lead}, k + 2, 20000);
+      @(posedge clk);
+      visit = request_log[lead][k + 1];
+      if (k >= 2)
+        interval = aimd(interval, peek_average[lead][k], PEEK_TARGET, 8'd0, 8'd16, PEEK_INTERVAL, 16'hFFFF, 20'd0);
+      target = visit + 3 * ((int'(interval) + 15) >> 4);
+      start = visit + ((target - 3 * 513 - 12 - visit) / 4) * 4;
+      finish = target + spread - 3 * 495 + 3 + 768 + 3 * (PEEK_SPACING + 1) + 20;
+      if (cycle > start)
+        fail($sformatf("returns to bank %0d could not start before cycle %0d", group[0], start));
+      while (cycle < start)
+        @(posedge clk);
+      peek_stream(group, k % 2, ((int'(finish - start) / 3 + 3) / 4) * 4);
+    end
+    wait_requests(queues, PEEK_TRIALS + 4, 30000);
+  endtask
+
+  // A return written in the cycle after the raising peek must reach the
+  // woken record. Lost, it leaves the average about 64 off the model's,
+  // which moves the interval set at the next visit by about 16 slots at
+  // DEC_GAIN 16, seen in the gap two visits later.
+  task automatic parking_peeked_returns();
+    int groups [3][6] = '{'{12, 13, -1, 14, 15, -1}, '{0, 1, 2, 3, 4, 5}, '{6, 7, 8, 9, 10, 11}};
+    int queues [$];
+    bit done;
+    longint start;
+
+    full_reset();
+    set_slot_cycles(3);
+    set_all_classes(F_WEIGHT, 16'd8);
+    set_all_classes(F_TARGET, PEEK_TARGET);
+    set_all_classes(F_ADD_STEP, 16'd0);
+    set_all_classes(F_DEC_GAIN, 16'd16);
+    set_all_classes(F_BURST, 16'd1);
+    set_all_classes(F_IMIN, PEEK_INTERVAL);
+
+    for (int b = 0; b < 16; b++) begin
+      bit [11:0] second;
+      do begin
+        peek_first[b] = fresh_queue($urandom_range(7), b);
+        second = queue_at(b, 8'(peek_first[b] >> 4) + 8'(PEEK_SPACING));
+      end while (used_queues.exists(int'(second)));
+      used_queues[int'(second)] = 1;
+      peek_second[b] = second;
+      peek_filler[b] = fresh_queue($urandom_range(7), b);
+      queues.push_back(peek_first[b]);
+      queues.push_back(peek_second[b]);
+    end
+    foreach (queues[i]) begin
+      watch[queues[i]] = 1'b1;
+      request_log[queues[i]].delete();
+      peek_average[queues[i]].delete();
+    end
+
+    // Groups PEEK_STAGGER cycles apart. The four-bank group goes first, and
+    // the free cycle that it leaves on each lane in every round carries the
+    // enqueue events of the last group.
+    start = cycle;
+    done = 1'b0;
+    fork
+      begin
+        fork
+          peek_trials(groups[0], start);
+          peek_trials(groups[1], start + PEEK_STAGGER);
+          peek_trials(groups[2], start + 2 * PEEK_STAGGER);
+        join
+        done = 1'b1;
+      end
+      peek_log(queues, done);
+    join
+
+    foreach (queues[i]) begin
+      int q;
+      bit [15:0] low;
+      bit [15:0] high;
+      q = queues[i];
+      if (request_log[q].size() < PEEK_TRIALS + 4)
+        continue;
+      low = PEEK_INTERVAL;
+      high = PEEK_INTERVAL;
+      for (int v = 2; v < PEEK_TRIALS + 2; v++) begin
+        longint gap;
+        low = aimd(low, peek_average[q][v], PEEK_TARGET, 8'd0, 8'd16, PEEK_INTERVAL, 16'hFFFF, 20'd0);
+        high = aimd(high, peek_average[q][v], PEEK_TARGET, 8'd0, 8'd16, PEEK_INTERVAL, 16'hFFFF, 20'hFFFFF);
+        gap = request_log[q][v + 2] - request_log[q][v + 1];
+        if (gap < 3 * (int'(low) >> 4) - 6 || gap > 3 * ((int'(high) + 15) >> 4) + 6) begin
+          fail($sformatf("queue %0d (bank %0d): gap %0d cycles after visit %0d, the model average 0x%04h at visit %0d gives %0d to %0d",
+                         q, bank_of(12'(q)), gap, v + 2, peek_average[q][v], v + 1,
+                         3 * (int'(low) >> 4), 3 * ((int'(high) + 15) >> 4)));
+          break;
+        end
+      end
+    end
+    $display("INFO peeked returns: %0d parked queues, %0d visits each", queues.size(), PEEK_TRIALS + 4);
+    mark_idle(queues);
+    foreach (queues[i])
+      watch[queues[i]] = 1'b0;
+  endtask
+
+  // Here the first queue of a bank takes every return, so every peek of its
+  // word, raising or repeated, has its write behind it. Once woken, its
+  // window holds the wake of a second parked queue of the bank until the
+  // returns stop. That queue lies just before the first in the order of the
+  // sweep, and its target comes 50 slots after the returns stop, so it is
+  // late unless the sweep went past the first queue's word while they ran.
+  // Each group has its own pair of classes, whose intervals put the groups'
+  // returns one after the other.
+  task automatic parking_peeked_wakes();
+    localparam int BEHIND = 448;
+    int groups [3][6] = '{'{0, 1, 2, 3, 4, 5}, '{6, 7, 8, 9, 10, 11}, '{12, 13, -1, 14, 15, -1}};
+    int slots [3] = '{1040, 2000, 2960};
+    int victims [16];
+    int queues [$];
+
+    full_reset();
+    set_slot_cycles(2);
+    for (int g = 0; g < 3; g++) begin
+      set_class(2 * g, F_IMIN, 16'(16 * slots[g]));
+      set_class(2 * g, F_IMAX, 16'(16 * slots[g]));
+      set_class(2 * g + 1, F_IMIN, 16'(16 * (slots[g] + BEHIND)));
+      set_class(2 * g + 1, F_IMAX, 16'(16 * (slots[g] + BEHIND)));
+    end
+    for (int g = 0; g < 3; g++)
+      for (int i = 0; i < 6; i++) begin
+        int b;
+        bit [11:0] q;
+        b = groups[g][i];
+        if (b < 0)
+          continue;
+        do begin
+          victims[b] = fresh_queue(2 * g + 1, b);
+          for (int d = 1; d <= 32; d++) begin
+            q = queue_at(b, 8'(victims[b] >> 4) + 8'(d));
+            if (q[2:0] == 3'(2 * g))
+              break;
+          end
+        end while (q[2:0] != 3'(2 * g) || used_queues.exists(int'(q)));
+        used_queues[int'(q)] = 1;
+        peek_first[b] = q;
+        peek_second[b] = -1;
+        peek_filler[b] = -1;
+      end
+    for (int b = 0; b < 16; b++) begin
+      queues.push_back(peek_first[b]);
+      queues.push_back(victims[b]);
+    end
+    foreach (queues[i]) begin
+      watch[queues[i]] = 1'b1;
+      request_log[queues[i]].delete();
+      late_log[queues[i]].delete();
+    end
+    for (int g = 0; g < 3; g++) begin
+      for (int i = 0; i < 6; i++)
+        if (groups[g][i] >= 0) begin
+          enqueue(2'b01, peek_first[groups[g][i]]);
+          wait_cycles(4);
+        end
+      for (int i = 0; i < 6; i++)
+        if (groups[g][i] >= 0) begin
+          enqueue(2'b01, victims[groups[g][i]]);
+          wait_cycles(4);
+        end
+    end
+
+    for (int g = 0; g < 3; g++) begin
+      longint start;
+      longint finish;
+      wait_requests(queues, 2, 2000);
+      start = request_log[peek_first[groups[g][0]]][1] + 2 * (slots[g] - 513) - 40;
+      finish = request_log[victims[groups[g][0]]][1] + 2 * (slots[g] + BEHIND) - 100;
+      if (cycle > start)
+        fail($sformatf("returns to bank %0d could not start before cycle %0d", groups[g][0], start));
+      while (cycle < start)
+        @(posedge clk);
+      peek_stream(groups[g], 0, int'(finish - start) / 3);
+    end
+
+    for (int g = 0; g < 3; g++)
+      for (int i = 0; i < 6; i++) begin
+        int q;
+        longint due;
+        if (groups[g][i] < 0)
+          continue;
+        q = victims[groups[g][i]];
+        wait_requests('{q}, 3, 3000);
+        if (request_log[q].size() < 3)
+          continue;
+        due = request_log[q][1] + 2 * (slots[g] + BEHIND);
+        if (late_log[q][2] != 0 || request_log[q][2] > due + 12)
+          fail($sformatf("queue %0d (bank %0d), parked behind a woken queue that takes returns: request %0d cycles after its target with lateness %0d",
+                         q, bank_of(12'(q)), request_log[q][2] - due, late_log[q][2]));
+      end
+    $display("INFO peeked wakes: 16 banks, each with a parked queue behind a woken one");
+    mark_idle(queues);
+    foreach (queues[i])
+      watch[queues[i]] = 1'b0;
   endtask
 
   // Time that the slot counter stood still, from SLOT_NOW read every 256 cycles.
