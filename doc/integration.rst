@@ -90,16 +90,16 @@ without their driving cells, so that the integrating level adds its own
 drive. The kit's extraction rules hold a single process model, so one SPEF
 serves all three corners.
 
-In release 1.2 the views of both steppings change. The RTL changes
-(parked queues are woken at their bank, the release pointer reads a second
-slot in a cycle when it trails, and lane 1's insert search passes over the
-macro of lane 0's insert), and the base is rebuilt from synthesis: about
-110,300 routed cells against 91,528 in release 1.1. The second stepping is
-the late change on the new base. The floorplan, pin, macro and grid
-scripts and the constraints are those of release 1.1, so the outline, the
-pin order and sides, the macro sites and the grid's rule are unchanged; the
-views of release 1.1 were not compared with the new ones file by file. The
-ports and registers are unchanged. What changes at the ports is when
+In release 1.2 (commit 860882a) the views of both steppings change. The RTL
+changes (parked queues are woken at their bank, the release pointer reads a
+second slot in a cycle when it trails, and lane 1's insert search passes
+over the macro of lane 0's insert), and the base is rebuilt from synthesis:
+about 110,300 routed cells against 91,528 in release 1.1. The second
+stepping is the late change on the new base. The floorplan, pin, macro and
+grid scripts and the constraints are those of release 1.1, so the outline,
+the pin order and sides, the macro sites and the grid's rule are unchanged;
+the views of release 1.1 were not compared with the new ones file by file.
+The ports and registers are unchanged. What changes at the ports is when
 requests leave: with many queues parked they now keep to 1.8 per cycle, a
 parked queue is woken under the rule of section 6.7 of the specification,
 and within a slot the order of requests and the slot that a lane 1 insert

@@ -10,7 +10,7 @@ Manihiki-CCU release 1.2
 ==========
 
 Release 1.2 is the hand-off of the CCU block to chip integration, at commit
-29cf02a. It holds two steppings of one block, ``ccu``, built from the
+860882a. It holds two steppings of one block, ``ccu``, built from the
 same sources:
 
 * The base stepping, in which a return beats a release on a state bank.
@@ -63,46 +63,46 @@ section 7).
 * The testbench: the parked workload at 1,125 slots with its figures, the
   interval sweeps over 8 seeds at SLOT_CYCLES 2 and 1 (``make intervals``),
   a fine interval checked against NE in every bank, a single-queue incast,
-  bit flips in the state-bank model with checks of recovery, and the
+  bit flips in the state-bank model with checks of recovery, intake writes
+  that land right behind the sweep's peek of a parked queue, and the
   incast run's check of a parked queue's visit counted from its
-  activation.
+  activation. The second stepping's late run compares every bank with
+  bank 0 at LATE_SLOTS 15.
 * Size: 110,279 routed cells against 91,528 (implementation
   specification, section 3.6.2).
 
 3 Verdicts
 ==========
 
-Run S11 took the steps of ``make signoff SIGNOFF_FLAGS=--record`` at 8
-threads on a clean checkout: the base layout from synthesis, its own checks
-and views at commit 850b53b, then, with the checkout moved to commit
-29cf02a, which changes only the late change's scripts, the base's sign-off
-and the whole second stepping. It rebuilt both layouts from synthesis, ran
-every one of the project's own checks, which passed, wrote the views, and
-recorded the figures in runs/signoff.csv. Its verdicts are listed below.
+Run R2 took ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a
+clean checkout of commit 860882a. It built both layouts from synthesis,
+ran every one of the project's own checks, which passed, wrote the views,
+and ran the sign-off of both steppings under the release bars. Its
+verdicts are listed below.
 
 =================  ======================  ==========================================
-Stepping           Configuration           Verdict of run S11
+Stepping           Configuration           Verdict of run R2, release bars
 =================  ======================  ==========================================
-Base               signoff/ccu.toml        SIGNOFF PASS: 29 passed;
-                                           not applicable: frozen, antenna, rebuilt, levels, record
-Second stepping    signoff/ccu_eco.toml    SIGNOFF PASS: 29 passed;
-                                           not applicable: antenna, rebuilt, levels, faults, record
+Base               signoff/ccu.toml        SIGNOFF PASS: 30 passed;
+                                           not applicable: frozen, antenna, rebuilt, levels
+Second stepping    signoff/ccu_eco.toml    SIGNOFF PASS: 30 passed;
+                                           not applicable: antenna, rebuilt, levels, faults
 =================  ======================  ==========================================
 
-The run with the release bars, ``make signoff SIGNOFF_FLAGS=--release``, was
-not made for release 1.2. Two sign-off runs side by side took more memory
-than the machine has, twice, and each stopped run was then made alone; no
-time was left for the release run after them. One item stands in
-signoff/pending, the starting utilization of the frozen outline (section 5).
-CI passed on a fresh clone of commit 575ae73 with an empty HOME in 18 minutes.
+Both layouts are the same files as those of run S11, which recorded the
+figures in runs/signoff.csv, and the record check of run R2 found every
+recorded figure within its tolerance. One item stands in signoff/pending,
+the starting utilization of the frozen outline (section 5). CI passed on a
+fresh clone of commit 860882a with an empty HOME in 15 minutes.
 
 4 Main figures
 ==============
 
-The main figures are listed below, from run S11, which recorded them
-(runs/signoff.csv), and the interval sweep P2, whose least rates are given
-at 569, 1,138 and 2,276 slots. The record of runs P1, P2,
-L1 to L4, S10 and S11 (runs/parked_wake_rework.rst) gives the rest.
+The main figures are listed below, from run R2, whose layouts and figures
+equal those that run S11 recorded (runs/signoff.csv), with the least rates
+of its interval sweeps at 569, 1,138 and 2,260 slots. The record of runs
+P1, P2, L1 to L4, S10, S11, R1 and R2 (runs/parked_wake_rework.rst) gives
+the rest.
 
 ========================================  ========================  ========================
 Figure                                    Base                      Second stepping
@@ -110,14 +110,14 @@ Figure                                    Base                      Second stepp
 Setup slack at SS / TT / FF, func (ps)    +63.6 / +260.3 / +340.2   +58.9 / +261.4 / +340.2
 Hold slack at SS / TT / FF, func (ps)     +30.6 / +19.4 / +12.5     +31.8 / +19.4 / +12.5
 Returns / requests per cycle, workload    1.842 / 1.842             1.842 / 1.842
-Returns / requests per cycle, parked      1.844 / 1.883             1.844 / 1.883
-Least requests per cycle, run P2          1.798 / 1.865 / 1.796     not run
+Returns / requests per cycle, parked      1.842 / 1.887             1.842 / 1.887
+Least requests per cycle, intervals       1.798 / 1.865 / 1.811     not run
 Cells in the routed layout                110,279                   110,549
 Cells added / moved by the change         none                      270 / 0
 Static IR drop, worst rail                1.16%                     1.16%
 Power at TT, workload (mW)                161.4                     161.5
 Coverage, lines / branches                99.9% / 99.8%             99.9% / 99.8%
-Mutants caught, all / control             27 of 30 / 19 of 20       26 of 30 / 19 of 20
+Mutants caught, all / control             28 of 30 / 20 of 20       28 of 30 / 20 of 20
 Router markers / DRC violations           0 / 0                     0 / 0
 Closed-bank credit gap / wait / write     none                      8 / 62 / 60 cycles, 32
 answered, worst of the sweeps                                       seeds on RTL and both
@@ -133,23 +133,22 @@ measured it.
 * The 24 SRAM macros have typical timing views only. Paths through them, the
   Liberty arcs of the block that pass through them, and the macros' power
   and IR drop are estimates.
-* With all queues parked the rate is held by the offered load: the cases of
-  run P2 offer 1.8 and 1.7996 requests per cycle, and the block gives
-  1.798 to 1.800 at 569 slots and 1.796 to 1.805 at 2,276 slots at
-  SLOT_CYCLES 1 (the check holds the last to 1.795). At 1,138 slots it gives
-  1.865 to 1.875.
+* The interval case of 2,048 queues at 569 slots offers 1.7996 requests
+  per cycle, so it cannot show 1.8 over whole intervals. It gives 1.798 to
+  1.800 in run R2, and its check holds it to 1.795. The parked cases give
+  1.865 to 1.875 at 1,138 slots and 1.811 to 1.819 at 2,260 slots of one
+  cycle, which offer 1.7996 and 1.8124.
 * A woken queue reaches the wheel up to 1,629 slots after its target in
-  run P2 (specification bound 8,191), and a woken queue whose intake
+  runs P2 and R2 (specification bound 8,191), and a woken queue whose intake
   operations come less than 5 cycles apart holds back the other wakes of its
   bank; about 11,000 cycles of such a hold were seen in a bench probe.
-* Mutants: the base catches 27 of 30 and 19 of 20 (run S11). Mutant 5
-  cannot act at the ports. Mutants 23 (the lowest bit of the wheel's insert
-  floor) and 26 (a sweep's capture of a record written in the same cycle)
-  survive, and a reading of their logic found no effect at the ports that a
-  test reaches. Control mutant 102, the sweep's fresh flag of bank 6 stuck
-  at 0, survives too. None of the three has a better test yet. The second
-  stepping catches 26 of 30 and 19 of 20. Its survivors are the same three
-  and its mutant 27, late_mark[1] inverted in the hold of a mark.
+* Mutants: the base and the second stepping each catch 28 of 30 and 20 of 20
+  (run R2). Mutant 5 (6 in the second stepping) cannot act at the ports.
+  Mutant 23, the lowest bit of the wheel's insert floor, survives; a reading
+  of its logic found no effect at the ports that a test reaches, and it has
+  no better test. The late run's comparison of the banks, which catches the
+  second stepping's mutant 27 of run S11, passes a fault that hits every
+  bank alike.
 * The outline was frozen at RTL freeze for 50% starting utilization, and
   release 1.2's synthesized cells fill 54.9% of its core at the floorplan.
   The die is a locked limit, so the item stands in signoff/pending.
@@ -161,7 +160,7 @@ measured it.
 * The check of a flipped bit in bank 4 depends on timing: the flip lands
   1 to 4 cycles ahead of the read that it must meet.
 * The sign-off bench's time in design.json is 32 seconds; a run takes about
-  46.
+  46, and the phases added to the parking and late runs add about 2.5.
 * Second stepping, review row U4: a late release whose own queue's returns
   keep arriving is held by each of them, so LATE_SLOTS does not help an
   incast into a single queue.

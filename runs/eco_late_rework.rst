@@ -190,7 +190,9 @@ requests per cycle against a floor of 0.42), but a correct bank gave 0.420
 in one bank, and the floor could not be derived: the model gives at least
 91 wheel grants in any 200 cycles, and requests fall below that for reasons
 that the bounds do not cover. The check was therefore not kept, and mutant
-24 survives; the internal bench's mark check fails on it.
+24 survives; the internal bench's mark check fails on it. In release 1.2
+the late run's comparison of every bank with bank 0 catches it (mutant 27
+of run S11, runs/parked_wake_rework.rst, section 8).
 
 5 Sign-off
 ==========

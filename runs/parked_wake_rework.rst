@@ -1,10 +1,10 @@
 .. ============================================================================
-.. parked_wake_rework.rst : wakes at the bank, runs P1, P2, L1 to L4, S10
+.. parked_wake_rework.rst : wakes at the bank, runs P1 to R2
 .. ============================================================================
 
-==================================================================
-Runs P1, P2, L1 to L4 and S10: every queue parked at 1.8 per cycle
-==================================================================
+=========================================================================
+Runs P1, P2, L1 to L4, S10, S11, R1 and R2: every queue parked at 1.8
+=========================================================================
 
 1 Cause
 =======
@@ -341,4 +341,113 @@ late_intake_shut[0] register and ends at wheel lane 0's older[12], at
 was traced further. The layout picture in doc/layout.png is run L4's base,
 the same DEF as run S11's.
 
-The run with the release bars was not made for release 1.2.
+The runs with the release bars followed (section 8).
+
+8 Release runs R1 and R2
+========================
+
+Three changes followed run S11. None touches the RTL, the constraints or the
+flow, so the layouts of both steppings are the same files as in run S11.
+
+* The interval case at SLOT_CYCLES 1 now runs 4,096 queues at 2,260 slots
+  instead of 2,276 (commit ed211fb). At 2,276 slots it offered 4,096 /
+  2,276 = 1.7996 requests per cycle, its check held it to 1.795, and runs P2
+  and S11 measured 1.796 to 1.805. At 2,260 slots it offers 1.8124 and is
+  held to 1.8. The case of 2,048 queues at 569 slots is kept as it stands.
+  It offers 1.7996 as well, so a window of whole intervals cannot show 1.8
+  there, and its check still holds it to 1.795.
+* The testbench's parking run gained two phases for intake writes that land
+  right behind the sweep's peek of a parked queue (commit 860882a). In the
+  first, each bank takes a return in every third cycle on a fixed lane, so
+  that the sweep peeks one word in three and each peek has a write behind
+  it, and the returns are placed so that in every bank one raising peek is
+  followed by a return of its own queue. A return lost by the wake leaves
+  the queue's average about 64 off, which moves its next interval by about
+  16 slots at DEC_GAIN 16, and each request gap is compared with the
+  model's AIMD within 6 cycles. In the second, a woken queue that takes
+  every return keeps its window open and holds back the wake of a second
+  parked queue of its bank, placed just before it in the sweep's order;
+  under the peek and window rules of section 6.7 of the interface
+  specification that queue is woken a few cycles after the returns stop and
+  must be visited within 12 cycles of its target with lateness 0. This
+  check rests on the exact rules of that section, not on its bound of 8,191
+  slots. The phases add 26,349 cycles to the run (106,445 against a
+  watchdog of 120,000).
+* The second stepping's late run first compares every bank with bank 0 at
+  LATE_SLOTS 15 (commit 674e6ae). No bank is marked then, and no rule
+  depends on the bank number, so each bank, from a core reset and given the
+  same 32 mark-active events, must issue bank 0's requests in the same
+  cycles with the same counts and lateness and end with the same CNT_DEFER.
+  The check compares banks with each other, not with a figure of the
+  specification, so a fault that hits every bank alike passes it.
+
+Each new check was seen to fail on the mutant that it was written for,
+applied by hand to the RTL. Mutants 102 and 26 were run in the simulator
+and in Verilator, in both steppings, and mutant 27 in the simulator:
+
+=================================================  ================================================
+Mutant of run S11                                  Failure
+=================================================  ================================================
+Control 102: bank 6's fresh flag stuck at 0        request gap 3,246 cycles after a visit, against
+                                                   3,219 to 3,222 from the model's average
+26: bank 2's capture of a write in flight          the parked queue behind a woken one visited 172
+inverted                                           cycles after its target, lateness 15
+27 (second stepping): bank 1's held mark           bank 1's CNT_DEFER 59 against bank 0's 38, and
+inverted                                           a request 118 cycles later with lateness 15
+=================================================  ================================================
+
+Run R1 took ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+of commit ed211fb, which holds the first change alone. It built the base's
+final DEF to the same file as run S11, every own check of both steppings
+passed, and the base reached SIGNOFF PASS under the release bars (30
+passed; not applicable: frozen, antenna, rebuilt, levels), its record check
+among them. The second stepping's sign-off found the disk full, filled by
+the build folders of earlier runs, and every check that exports its layout
+ended in an error; the run was not repeated at that commit.
+
+Run R2 took the same command on a clean checkout of commit 860882a, with the
+disk cleared first. It built both layouts to the same DEF files as run S11,
+every own check of both steppings passed, and both steppings reached SIGNOFF
+PASS under the release bars:
+
+=================  ==========================================================
+Stepping           Verdict of run R2, release bars
+=================  ==========================================================
+Base               SIGNOFF PASS: 30 passed; not applicable: frozen, antenna,
+                   rebuilt, levels
+Second stepping    SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt,
+                   levels, faults
+=================  ==========================================================
+
+The record check compared the figures with those of run S11 in
+runs/signoff.csv and found all within their tolerance. The figures that
+differ from run S11 are listed below; timing, power, IR drop, cells and
+DRC are the same.
+
+==================================  ====================  ====================
+Figure                              Run S11               Run R2
+==================================  ====================  ====================
+Parked returns / requests           1.844 / 1.883         1.842 / 1.887
+Mutants, base, all / control        27 / 19               28 / 20
+Mutants, second stepping            26 / 19               28 / 20
+Least requests at SLOT_CYCLES 1     1.796 (2,276 slots)   1.811 (2,260 slots)
+==================================  ====================  ====================
+
+The parked figures moved because the new phases draw random numbers ahead
+of the parked workload. Mutant 5 (6 in the second stepping) and mutant 23
+survive in both steppings, and mutant 13 was proved equivalent. The
+interval sweeps of run R2 gave:
+
+==========================================  ===========  ===========  ===========
+Case                                        Returns      Requests     Latest wake
+                                                                      after target
+==========================================  ===========  ===========  ===========
+2,048 queues at 569 slots, SLOT_CYCLES 2    1.843-1.848  1.798-1.800  no parking
+4,096 queues at 1,138 slots, 2              1.838-1.851  1.865-1.875  1,629 slots
+4,096 queues at 2,260 slots, 1              1.842-1.852  1.811-1.819  1,126 slots
+==========================================  ===========  ===========  ===========
+
+The release latency was 7 cycles at worst in all 24 runs. The second
+stepping's late run passed all 32 seeds on RTL and on both netlists, with
+the closed-bank figures of run S11 (credit gap 8, credit wait 62, LATE_SLOTS
+write answered in 60 cycles).

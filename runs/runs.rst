@@ -341,10 +341,33 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 110,279 / 110,549
      - 61 %
+   * - R1, make signoff with --release of commit ed211fb: base SIGNOFF
+       PASS under the release bars; the second stepping's own checks
+       passed and its sign-off found the disk full
+     - sign-off
+     - 63.6
+     - 0
+     - 12.5
+     - 0
+     - 0
+     - 0
+     - 110,279
+     - 61 %
+   * - R2, make signoff with --release of commit 860882a (release 1.2):
+       SIGNOFF PASS for both steppings under the release bars
+     - sign-off
+     - 63.6 / 58.9
+     - 0
+     - 12.5 / 12.5
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 110,279 / 110,549
+     - 61 %
 
-The DRC count is the deck's judged violations. In runs S6 to S11 the deck
-ran on a sample of 101 of the die's 504 windows, and it also found 85,759
-(base) and 86,174 (second stepping, 86,095 from run S8 on) markers in 15
-rules that stock blocks break too, which it does not judge; in run S11 it
-found 86,205 and 86,320 of them. The router's own check reported no marker in
-either layout.
+The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
+the deck ran on a sample of 101 of the die's 504 windows, and it also found
+85,759 (base) and 86,174 (second stepping, 86,095 from run S8 on) markers in
+15 rules that stock blocks break too, which it does not judge; in runs S11 and
+R2 it found 86,205 and 86,320 of them. The router's own check reported no
+marker in either layout.

@@ -19,35 +19,28 @@ south edge and the eight rate-wheel macros (W0 to W7, yellow) in one row
 above them, each pair facing across a channel. Standard cells are drawn as
 grey outlines, and the markers on the north and west edges are the pins. It
 was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from the
-base layout of run L4, which run S11 rebuilt to the same DEF file.
+base layout of run L4, which runs S11 and R2 rebuilt to the same DEF file.
 
 ## Status
 
-This is **release 1.2**, whose sources are those of commit 29cf02a. Both
-steppings reach **SIGNOFF PASS** in run S11, with one target of the
-requirements open (the starting utilization, below), and the release has
-**not been run under the release bars**, so it is not signed off as a
-release. Run S11 took the steps of
-`make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean checkout: the
-base layout from synthesis, its own checks and views at commit 850b53b,
-then, with the checkout moved to commit 29cf02a, which changes only the
-late change's scripts, the base's sign-off and the whole second stepping.
-Every one of the project's own checks passed on both steppings, and the
-sign-off ended with the verdicts below.
-Its figures are recorded in runs/signoff.csv. The run with the release bars
-(`make signoff SIGNOFF_FLAGS=--release`) was not made for release 1.2: two
-sign-off runs side by side took more memory than the machine has, twice,
-each stopped run was then made alone, and no time was left for the release
-run after them.
+This is **release 1.2**, at commit 860882a. Both steppings reach **SIGNOFF
+PASS under the release bars** in run R2, which was
+`make signoff SIGNOFF_FLAGS=--release` at 8 threads on a clean checkout of
+that commit. It built both layouts from synthesis, ran every one of the
+project's own checks, which passed on both steppings, wrote the hand-off
+views and ended with the verdicts below. One target of the requirements
+stays open, the starting utilization of the frozen outline (below).
 
-| Stepping | Configuration | Verdict of run S11 |
+| Stepping | Configuration | Verdict of run R2 (release bars) |
 |---|---|---|
-| Base | signoff/ccu.toml | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record |
-| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record |
+| Base | signoff/ccu.toml | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
-The commits after 29cf02a change only documents, run records, the recorded
-figures and the list of open items. CI (`.ci/run`, which runs `make ci`)
-passed on a fresh clone of commit 575ae73 with an empty HOME in 18 minutes.
+Run R2 rebuilt both layouts to the same files as run S11, whose figures
+runs/signoff.csv records, and its record check found every recorded figure
+within its tolerance. The commits after 860882a change only documents and
+run records. CI (`.ci/run`, which runs `make ci`) passed on a fresh clone
+of commit 860882a with an empty HOME in 15 minutes.
 
 Release 1.2 changes both steppings, and with them all views:
 
@@ -72,9 +65,11 @@ Release 1.2 changes both steppings, and with them all views:
   script, which now picks its scan-chain entry and shares tie cells.
 - The testbench gained the parked workload, interval sweeps over 8 seeds at
   SLOT_CYCLES 2 and 1 (`make intervals`), a fine interval checked against NE
-  in every bank, a single-queue incast and bit flips in the state-bank
-  model; the incast run's check of a woken queue's visit now counts from the
-  queue's activation.
+  in every bank, a single-queue incast, bit flips in the state-bank model
+  and intake writes that land right behind the sweep's peek of a parked
+  queue; the incast run's check of a woken queue's visit now counts from
+  the queue's activation. The second stepping's late run compares every
+  bank with bank 0 at LATE_SLOTS 15.
 
 The [release notes](doc/release.rst) list what the release contains, what
 changed from release 1.1, its known limitations and how to rebuild every
@@ -85,15 +80,16 @@ layers (M8, M9 and their vias) are frozen in its sign-off configuration, and
 `make eco-checks` compares every wire and via of its supply nets with the
 base's.
 
-Closed in run S11, on both steppings where the item applies:
+Closed in run R2, on both steppings where the item applies:
 - Function: the testbench's runs on RTL and on both netlists, coverage, the
   equivalence of the final netlist with the synthesized one and the RTL
   comparison (scan held off), crossings, structure, and the four-state run
   with no control output unknown after reset. The parked workload gives
-  1.844 returns and 1.883 requests per cycle in the testbench, and the
-  interval sweeps pass all 24 runs with at least 1.865 requests per cycle
-  at 1,138 slots. In the second stepping the closed-bank cases keep every
-  bound of section 10 over 32 seeds on RTL and both netlists.
+  1.842 returns and 1.887 requests per cycle in the testbench, and the
+  interval sweeps pass all 24 runs with at least 1.865 requests per cycle at
+  1,138 slots and 1.811 at 2,260 slots of one cycle. In the second stepping
+  the closed-bank cases keep every bound of section 10 over 32 seeds on RTL
+  and both netlists.
 - Timing in both modes at SS, TT and FF on extracted parasitics, clock slew,
   port skew and insertion, constraints, exceptions (each with its reason)
   and electrical limits.
@@ -111,32 +107,34 @@ Closed in run S11, on both steppings where the item applies:
 
 Open. One item is listed in `signoff/pending`, and the remaining weaknesses
 are kept in the documents:
-- The run with the release bars was not made for release 1.2 (above).
 - The outline was frozen at RTL freeze for 50% starting utilization, and
   release 1.2's synthesized cells fill 54.9% of its core at the floorplan
   (51.4% in release 1.1). The die is a locked limit, so the item stands in
   `signoff/pending`.
-- With all queues parked the rate is held by the offered load: 1.798 to
-  1.800 requests per cycle at 569 slots and 1.796 to 1.805 at 2,276 slots at
-  SLOT_CYCLES 1 (offered 1.8 and 1.7996; the interval check holds the last
-  to 1.795), and 1.865 to 1.875 at 1,138 slots (runs P2 and S11).
+- The interval case of 2,048 queues at 569 slots offers 1.7996 requests
+  per cycle, so it cannot show 1.8 over whole intervals; it gives 1.798 to
+  1.800, and its check holds it to 1.795 (run R2). The parked cases give
+  1.865 to 1.875 at 1,138 slots and 1.811 to 1.819 at 2,260 slots of one
+  cycle (1.8124 offered).
 - A woken queue reaches the wheel up to 1,629 slots after its target (the
   specification's bound is 8,191), and a woken queue whose intake
   operations come less than 5 cycles apart holds back the other wakes of
   its bank; a bench probe saw about 11,000 cycles of such a hold.
-- Mutants: 27 of 30 and 19 of 20 caught in the base (run S11). Mutant 5
-  cannot act at the ports. Mutants 23 (the lowest bit of the wheel's
-  insert floor) and 26 (a sweep's capture of a record written in the same
-  cycle) survive, and a reading of their logic found no effect at the ports
-  that a test reaches. Control mutant 102, the sweep's fresh flag of bank 6
-  stuck at 0, survives too. None of the three has a better test yet. The
-  second stepping catches 26 of 30 and 19 of 20. Its survivors are the same
-  three and its mutant 27, late_mark[1] inverted in the hold of a mark.
+- Mutants: 28 of 30 and 20 of 20 caught in the base, and the same in the
+  second stepping (run R2). Mutant 5 (6 in the second stepping) cannot act
+  at the ports. Mutant 23, the lowest bit of the wheel's insert floor,
+  survives, and a reading of its logic found no effect at the ports that a
+  test reaches; it has no better test. Mutants 26, control 102 and the
+  second stepping's 27, which survived run S11, are caught by the checks
+  added since (runs/parked_wake_rework.rst, section 8). The new check of the
+  late run compares the banks with each other, so a fault that hits every
+  bank alike passes it.
 - The testbench's check of a woken queue's visit in the incast run
   resolves about 2 slots; a wake target moved 3 or 8 slots early was not
   seen by it (runs/parked_wake_rework.rst, section 6). The check of a
   flipped bit in bank 4 depends on timing, and the bench time given in
-  design.json (32 s) is below the measured 46 s.
+  design.json (32 s) is below the measured 46 s, which the new phases of
+  the parking and late runs raise by about 2.5 s.
 - Second stepping, review rows U4, U5 and U15: a late release gains nothing
   against returns of its own queue; lane 0's bounds on a marked bank hold
   only while lane 1 has no older operation for another bank; and the
@@ -164,58 +162,59 @@ are kept in the documents:
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
-results of run S11, which timed the layout on the sign-off command's own
-extraction. Run P2 is the interval sweep and run B the internal-check bench
-of the same sources (`make intervals` and `make internal`, both part of
-`make signoff`).
+results of run R2, which timed the layout on the sign-off command's own
+extraction, and whose layouts and figures equal those of run S11, which
+recorded them. The interval sweep (`make intervals`) and the
+internal-check bench (`make internal`, run B) are part of `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Returns per cycle, uniform traffic | at least 1.8 | 1.842 | S11 |
-| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | S11 |
-| Returns / requests per cycle, every queue parked (1,125 slots) | at least 1.8 | 1.844 / 1.883 | S11 |
-| Requests per cycle, 4,096 queues parked at 1,138 slots (8 seeds) | at least 1.8 | 1.865 to 1.875 | P2 |
+| Returns per cycle, uniform traffic | at least 1.8 | 1.842 | R2 |
+| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | R2 |
+| Returns / requests per cycle, every queue parked (1,125 slots) | at least 1.8 | 1.842 / 1.887 | R2 |
+| Requests per cycle, 4,096 queues parked at 1,138 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.865 to 1.875 | R2 |
+| Requests per cycle, 4,096 queues parked at 2,260 slots, SLOT_CYCLES 1 (8 seeds) | at least 1.8 | 1.811 to 1.819 | R2 |
 | Record written after its return | within 10 cycles | 8 cycles worst (212 judged) | B |
-| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (13,300 judged; and in every interval run) | B, P2 |
-| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S11 |
-| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +63.6 / +260.3 / +340.2 ps | S11 |
-| Hold at SS / TT / FF, func | slack at least 0 | +30.6 / +19.4 / +12.5 ps | S11 |
-| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3040.8 / +30.6 ps | S11 |
-| TNS, every mode and corner | 0 | 0 | S11 |
-| SLVT share | at most 35% | 4.5% (5,007 of 110,279 cells) | S11 |
-| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | S11 |
-| Utilization at the floorplan / final | 50% starting | 54.9% (listed in signoff/pending) / 61.5% | S11 |
-| Routing layers | signals to M7, M8 and M9 power | met | S11 |
-| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | S11 |
-| Clock-pin slew at TT | at most 60 ps | 24.2 ps (sign-off), 49.9 ps at tree pins (own check) | S11 |
-| Port registers from the mean clock arrival | at most 30 ps | 9.5 ps | S11 |
-| Clock insertion at SS | at most 350 ps (own target) | 300.3 ps mean, 324.1 ps worst | S11 |
-| Global-route overflow between macros | none | 0 | S11 |
-| Router markers / DRC violations | none | 0 / 0 (86,205 markers of the rules that stock blocks also break are not judged) | S11 |
-| Static IR drop, worst rail | at most 2% | 1.16% | S11 |
-| Power at TT, workload run |  | 161.4 mW | S11 |
-| Coverage, lines / branches | at least 90% | 99.9% / 99.8% | S11 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 19 of 20 | S11 |
-| Cells at synthesis / placed / routed | about 50,000 | 90,585 / 99,907 / 110,279 | S11 |
+| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (13,300 judged; and in every interval run) | B, R2 |
+| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | R2 |
+| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +63.6 / +260.3 / +340.2 ps | R2 |
+| Hold at SS / TT / FF, func | slack at least 0 | +30.6 / +19.4 / +12.5 ps | R2 |
+| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3040.8 / +30.6 ps | R2 |
+| TNS, every mode and corner | 0 | 0 | R2 |
+| SLVT share | at most 35% | 4.5% (5,007 of 110,279 cells) | R2 |
+| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | R2 |
+| Utilization at the floorplan / final | 50% starting | 54.9% (listed in signoff/pending) / 61.5% | R2 |
+| Routing layers | signals to M7, M8 and M9 power | met | R2 |
+| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | R2 |
+| Clock-pin slew at TT | at most 60 ps | 24.2 ps (sign-off), 49.9 ps at tree pins (own check) | R2 |
+| Port registers from the mean clock arrival | at most 30 ps | 9.5 ps | R2 |
+| Clock insertion at SS | at most 350 ps (own target) | 300.3 ps mean, 324.1 ps worst | R2 |
+| Global-route overflow between macros | none | 0 | R2 |
+| Router markers / DRC violations | none | 0 / 0 (86,205 markers of the rules that stock blocks also break are not judged) | R2 |
+| Static IR drop, worst rail | at most 2% | 1.16% | R2 |
+| Power at TT, workload run |  | 161.4 mW | R2 |
+| Coverage, lines / branches | at least 90% | 99.9% / 99.8% | R2 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 28 of 30 / 20 of 20 | R2 |
+| Cells at synthesis / placed / routed | about 50,000 | 90,585 / 99,907 / 110,279 | R2 |
 
 The second stepping's figures are listed below. Its other targets
 (throughput, coverage, IR drop, outline, pins, layers) are met as for the
-base; the record of runs S10 and S11 lists them.
+base; the record of runs S10, S11, R1 and R2 lists them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added / moved | at most 300 / 1,000 | 270 / 0 (none resized or removed) | S11 |
-| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged, M8, M9 and their vias included | S11 |
-| Supply nets against the base, wire by wire (own check) | identical | identical | S11 |
-| Setup at SS / TT / FF, func | slack at least 0 | +58.9 / +261.4 / +340.2 ps | S11 |
-| Hold at SS / TT / FF, func | slack at least 0 | +31.8 / +19.4 / +12.5 ps | S11 |
-| Equivalence with the resynthesized RTL, RTL comparison | proved | every register next state, output and macro input proved | S11 |
-| Closed-bank cases, 32 seeds on RTL and both netlists: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles (bench's count, section 10) | 8 / 62 / 60 cycles | S11 |
-| Return under mixed late and timely wheel traffic, allocator unit bench | within 24 cycles | 8 cycles | S11 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 19 of 20 | S11 |
-| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 26.1 ps / 9.6 ps | S11 |
-| Router markers / DRC violations | none | 0 / 0 (86,320 markers of the rules that stock blocks also break are not judged) | S11 |
-| Power at TT, workload run / static IR drop, worst rail | / at most 2% | 161.5 mW / 1.16% | S11 |
+| Cells added / moved | at most 300 / 1,000 | 270 / 0 (none resized or removed) | R2 |
+| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged, M8, M9 and their vias included | R2 |
+| Supply nets against the base, wire by wire (own check) | identical | identical | R2 |
+| Setup at SS / TT / FF, func | slack at least 0 | +58.9 / +261.4 / +340.2 ps | R2 |
+| Hold at SS / TT / FF, func | slack at least 0 | +31.8 / +19.4 / +12.5 ps | R2 |
+| Equivalence with the resynthesized RTL, RTL comparison | proved | every register next state, output and macro input proved | R2 |
+| Closed-bank cases, 32 seeds on RTL and both netlists: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles (bench's count, section 10) | 8 / 62 / 60 cycles | R2 |
+| Return under mixed late and timely wheel traffic, allocator unit bench | within 24 cycles | 8 cycles | R2 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 28 of 30 / 20 of 20 | R2 |
+| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 26.1 ps / 9.6 ps | R2 |
+| Router markers / DRC violations | none | 0 / 0 (86,320 markers of the rules that stock blocks also break are not judged) | R2 |
+| Power at TT, workload run / static IR drop, worst rail | / at most 2% | 161.5 mW / 1.16% | R2 |
 
 ## Building and testing
 
