@@ -451,3 +451,15 @@ The release latency was 7 cycles at worst in all 24 runs. The second
 stepping's late run passed all 32 seeds on RTL and on both netlists, with
 the closed-bank figures of run S11 (credit gap 8, credit wait 62, LATE_SLOTS
 write answered in 60 cycles).
+
+The last lines of the two sign-off runs of R2, and the worst paths of the
+base's timing reports (timing/func/SS/setup.rpt and timing/func/FF/hold.rpt
+of its sign-off folder, slack in ns), read::
+
+  SIGNOFF PASS ccu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS ccu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  setup SS  clk     g_wheel_lane[1].u_lane/stage[4][23] -> g_wheel_lane[1].u_lane/u_rate_law.first[5]   0.0636
+  setup SS  clk     u_intake/port_data[66] -> u_intake/g_lane[1].owed[1]                                0.0638
+  hold  FF  ts_clk  ts_time[2] (input) -> u_time_sync/time_gray[2]                                     0.0125
+  hold  FF  clk     g_wheel_lane[0].u_lane/spare[15] -> u_wheel/buffer_entry[56]                        0.0126
