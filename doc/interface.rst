@@ -479,13 +479,17 @@ A wake changes only P. An intake operation of the queue that is applied
 after the wake writes P as 0, even when it read the record, or took an
 unwritten result of another intake operation, from before the wake. The
 record is therefore the same as if the operations had been applied one
-after the other in either order. The port keeps this window open for 5
-cycles after the wake and after every intake write of the woken record in
-it. A bank keeps one window, and a wake of another word waits until it has
-closed, so a woken queue that goes on receiving intake operations less than
-5 cycles apart holds back the other wakes of its bank while that lasts. A
-wake is not held against other operations and holds none. The write
-of a word with bad parity is not a wake and opens no window.
+after the other in either order. An intake operation takes P from its own
+read of the record, never from the unwritten result of another operation,
+and writes the record exactly 5 cycles after that read. Only an operation
+that read the record before the wake can therefore carry P from before it,
+and it writes within 4 cycles after the wake. The port keeps a window on
+the woken word for the 5 cycles after the wake, in which an intake write of
+that word writes P as 0, and the window is never extended. A bank keeps one
+window, and a wake of another word waits until it has closed, so a wake is
+held back by another for at most 5 cycles. A wake is not held against other
+operations and holds none. The write of a word with bad parity is not a
+wake and opens no window.
 
 The insert stage of a bank holds one woken queue and its target. The stages
 are offered to the wheel round robin over the banks through two offer
@@ -520,7 +524,7 @@ latest wake came 1,622 slots after its target at SLOT_CYCLES 2 and 1,041
 slots after it at SLOT_CYCLES 1.
 
 The time of a wake is free within the following bound. The sweep gets a cycle
-in every 26 at least, no window stays open for more than 26 cycles, and a
+in every 26 at least, no window stays open for more than 5 cycles, and a
 woken queue leaves its insert stage within U cycles. U is a few cycles while
 the insert searches have room, and at most 48 cycles when lane inserts take
 every search and no retry stands in the way (8 offers of at most 6 cycles

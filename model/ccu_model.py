@@ -966,10 +966,12 @@ class WakePort:
     held record, and one into a candidate raised for bad parity drops it. A
     candidate is written from the second cycle after its compare, and is
     held for one cycle after its write, so that a peek of its word that read
-    it before the write is dropped and read again. After a wake, and after
-    every intake write of the woken word that follows it within FORCE_CYCLES
-    cycles, an intake write of that word writes P as 0. A bank keeps one
-    such window, and a wake of another word waits until it has closed.
+    it before the write is dropped and read again. For FORCE_CYCLES cycles
+    after a wake, an intake write of the woken word writes P as 0. An intake
+    operation takes P from its own read and writes INTAKE_READ_TO_WRITE
+    cycles after it, so no later write can carry P from before the wake. A
+    bank keeps one such window, and a wake of another word waits until it
+    has closed.
     """
 
     def __init__(self, words: list[int], force: bool = True) -> None:
@@ -1001,7 +1003,6 @@ class WakePort:
             if intake and self.force_left and word == self.force_word:
                 if self.force_enabled:
                     data = pack(replace(unpack(data)[0], parked=0))
-                self.force_left = FORCE_CYCLES + 1
             self.words[word] = data
             for peek in self.flight:
                 if peek[0] == word:

@@ -30,8 +30,9 @@ def run(port, reads, cycles, slot=SLOT, take_from=0):
     """Intake returns on the given words: each reads in its cycle and writes
     INTAKE_READ_TO_WRITE cycles later, adding 1 to the average of what it
     read, or of the unwritten result of an earlier return of its word, as
-    the intake lanes forward it. The sweep takes every other cycle. The
-    insert stage is emptied from cycle take_from on. Gives the inserts."""
+    the intake lanes forward it. P always comes from the return's own read,
+    since forwarded results carry no P. The sweep takes every other cycle.
+    The insert stage is emptied from cycle take_from on. Gives the inserts."""
     writes = {}
     inserts = []
     for cycle in range(cycles):
@@ -44,7 +45,7 @@ def run(port, reads, cycles, slot=SLOT, take_from=0):
         if access is not None and access[0] == "read":
             pending = [w for c, w in sorted(writes.items()) if w[1] == access[1]]
             source = pending[-1][2] if pending else data
-            record = unpack(source)[0]
+            record = replace(unpack(source)[0], parked=unpack(data)[0].parked)
             written = pack(replace(record, average=record.average + 1))
             assert cycle + INTAKE_READ_TO_WRITE not in writes
             writes[cycle + INTAKE_READ_TO_WRITE] = ("write", access[1], written, True)
@@ -147,12 +148,22 @@ def test_forwarded_returns_around_the_wake():
 def test_returns_every_four_cycles():
     # a stream of returns into WORD, one every 4 cycles, writes the
     # candidate's word between its peek and its write; the candidate takes
-    # the written record. Each return takes the unwritten result of the one
-    # before, so the window stays open while the stream lasts, and the other
-    # wakes of the bank wait for its end
+    # the written record
     reads = {cycle: WORD for cycle in range(3, 1600, 4)}
     port = WakePort(bank(far_words=(3, 90, 200)))
     inserts = run(port, reads, 2400, slot=SLOT + 3000 - WAKE_SURE)
+    assert [word for word, _ in inserts] == [3, WORD, 90, 200]
+    record = unpack(port.words[WORD])[0]
+    assert record.parked == 0 and record.average == 0x100 + len(reads)
+
+
+def test_a_stream_into_a_woken_word_holds_back_no_other_wake():
+    # each return takes the unwritten result of the one before for as long
+    # as the stream lasts, yet the window closes 5 cycles after the wake, so
+    # the other parked words of the bank are woken within the stream
+    reads = {cycle: WORD for cycle in range(3, 1192, 4)}
+    port = WakePort(bank(far_words=(3, 90, 200)))
+    inserts = run(port, reads, 1200, slot=SLOT + 3000 - WAKE_SURE)
     assert [word for word, _ in inserts] == [3, WORD, 90, 200]
     record = unpack(port.words[WORD])[0]
     assert record.parked == 0 and record.average == 0x100 + len(reads)

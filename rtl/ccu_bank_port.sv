@@ -135,10 +135,11 @@ module ccu_bank_port
   // --------------------------------------------------------------------------
   // Window of a wake
   // --------------------------------------------------------------------------
-  // An intake write of the woken word that comes within WINDOW_CYCLES of the
-  // wake carries P from before it, read from the macro or forwarded from an
-  // older intake result. Its P is cleared at the macro, and the window opens
-  // again for the intake writes that may have taken its result.
+  // An intake operation takes P from its own read and writes INTAKE_D cycles
+  // after it, so only one that read the woken word before the wake can write
+  // P from before it, and it writes within WINDOW_CYCLES of the wake. Its P
+  // is cleared at the macro. Forwarded results carry no P, so the window is
+  // never extended.
   localparam int WINDOW_CYCLES = INTAKE_D;
 
   logic       write_intake;
@@ -157,14 +158,12 @@ module ccu_bank_port
     window_word_next = window_word;
     if (wake_opens)
       window_word_next = wake_word;
-    window_open_next = force_clear || wake_opens || window_left > 3'd1;
+    window_open_next = wake_opens || window_left > 3'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       window_left <= '0;
-    else if (force_clear)
-      window_left <= 3'(WINDOW_CYCLES);
     else if (wake_opens)
       window_left <= 3'(WINDOW_CYCLES - 1);
     else if (window_left != '0)
