@@ -95,6 +95,8 @@ def main():
     count = collections.Counter()
     flops = collections.Counter()
     area = collections.Counter()
+    flop_area = collections.Counter()
+    gate_area = collections.Counter()
     slvt = total = macros = physical = 0
     for module, master in cells:
         if master.startswith(PHYSICAL):
@@ -106,16 +108,27 @@ def main():
         count[module] += 1
         area[module] += sizes.get(master, 0.0)
         flops[module] += bool(re.match(r"(DFF|SDF)", master))
+        if re.match(r"(DFF|SDF)", master):
+            flop_area[module] += sizes.get(master, 0.0)
+        elif master.startswith("ICG"):
+            gate_area[module] += sizes.get(master, 0.0)
         slvt += master.endswith("_SL")
         total += 1
 
     copies = collections.Counter(units.values())
     print("Cells by unit, %s" % (args.layout or args.netlist))
     print()
-    print("%-24s %6s %8s %8s %10s" % ("Module", "Copies", "Cells", "Flops", "Area um2"))
+    print("%-24s %6s %8s %8s %10s %10s %10s %10s" % ("Module", "Copies", "Cells", "Flops", "Area um2",
+                                                    "Flops um2", "Gates um2", "Logic um2"))
     for module in sorted(count, key=lambda m: -count[m]):
-        print("%-24s %6s %8d %8d %10.1f" % (module, copies.get(module, ""), count[module], flops[module], area[module]))
-    print("%-24s %6s %8d %8d %10.1f" % ("Total", "", total, sum(flops.values()), sum(area.values())))
+        logic = area[module] - flop_area[module] - gate_area[module]
+        print("%-24s %6s %8d %8d %10.1f %10.1f %10.1f %10.1f" % (
+            module, copies.get(module, ""), count[module], flops[module], area[module],
+            flop_area[module], gate_area[module], logic))
+    logic = sum(area.values()) - sum(flop_area.values()) - sum(gate_area.values())
+    print("%-24s %6s %8d %8d %10.1f %10.1f %10.1f %10.1f" % (
+        "Total", "", total, sum(flops.values()), sum(area.values()),
+        sum(flop_area.values()), sum(gate_area.values()), logic))
     print()
     print("SLVT cells    %6d of %d (%.1f%%)" % (slvt, total, 100.0 * slvt / max(total, 1)))
     print("Macros        %6d" % macros)
