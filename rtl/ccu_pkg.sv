@@ -73,6 +73,21 @@ package ccu_pkg;
   } intake_op_t;
 
   // --------------------------------------------------------------------------
+  // Request words
+  // --------------------------------------------------------------------------
+  // A request word is {2'b01, queue, 2'b00, tokens, lateness, 6'b000000}.
+  // The request FIFO keeps only its variable fields.
+  localparam int REQUEST_FIELDS_W = 22;
+
+  function automatic logic [REQUEST_FIELDS_W-1:0] request_fields(input logic [31:0] word);
+    return {word[29:18], word[15:6]};
+  endfunction
+
+  function automatic logic [31:0] request_word(input logic [REQUEST_FIELDS_W-1:0] fields);
+    return {2'b01, fields[21:10], 2'b00, fields[9:0], 6'b000000};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Wheel entries and inserts
   // --------------------------------------------------------------------------
   typedef struct packed {

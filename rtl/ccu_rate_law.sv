@@ -68,7 +68,7 @@ module ccu_rate_law
   end
 
   assign request_valid = visit_valid && request;
-  assign request_data  = {2'b01, visit_queue, 2'b00, tokens_refill, visit_late, 6'b000000};
+  assign request_data  = request_word({visit_queue, tokens_refill, visit_late});
 
   // ==========================================================================
   // Stage 1: next eligible time and first product

@@ -82,7 +82,7 @@ module ccu_req_out
   // Lanes
   // --------------------------------------------------------------------------
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [DEPTH-1:0][31:0] entry;
+    logic [DEPTH-1:0][REQUEST_FIELDS_W-1:0] entry;
     logic [INDEX_W-1:0]     write_index;
     logic [INDEX_W-1:0]     read_index;
     logic [COUNT_W-1:0]     count;
@@ -99,7 +99,7 @@ module ccu_req_out
     // the port register in the same cycle.
     always_ff @(posedge clk) begin
       if (push_valid[lane])
-        entry[write_index] <= push_data[lane];
+        entry[write_index] <= request_fields(push_data[lane]);
     end
 
     assign taken        = out_valid && req_ready[lane];
@@ -110,7 +110,7 @@ module ccu_req_out
     end
     assign load_request = ready && (count != '0 || push_valid[lane]) && !resp_load[lane];
     assign pop          = out_free && load_request;
-    assign next_request = (count != '0) ? entry[read_index] : push_data[lane];
+    assign next_request = (count != '0) ? request_word(entry[read_index]) : push_data[lane];
 
     // A lane with nothing to send takes the response. After the response
     // has waited RESP_WAIT cycles, lane 0 takes it ahead of its requests.
