@@ -476,12 +476,14 @@ held for one cycle after its write, so a peek of the same word that read it
 before the write is dropped and read again.
 
 A wake changes only P. An intake operation of the queue that is applied
-after the wake writes P as 0, even when it read the record, or took an
-unwritten result of another intake operation, from before the wake. The
-record is therefore the same as if the operations had been applied one
-after the other in either order. An intake operation takes P from its own
-read of the record, never from the unwritten result of another operation,
-and writes the record exactly 5 cycles after that read. Only an operation
+after the wake writes P as 0, even when it read the record before the wake
+or took the unwritten result of an operation that did. The record is
+therefore the same as if the operations had been applied one after the
+other in either order. An intake operation takes P from its own read of the
+record, never from the unwritten result of another operation, and one whose
+own read has bad parity writes the record parked (section 6.3) whatever it
+takes from another operation. Every intake operation writes the record
+exactly 5 cycles after its read. Only an operation
 that read the record before the wake can therefore carry P from before it,
 and it writes within 4 cycles after the wake. The port keeps a window on
 the woken word for the 5 cycles after the wake, in which an intake write of
@@ -529,7 +531,7 @@ woken queue leaves its insert stage within U cycles. U is a few cycles while
 the insert searches have room, and at most 48 cycles when lane inserts take
 every search and no retry stands in the way (8 offers of at most 6 cycles
 each). A pass then lasts at most 26 x (256 + W) + W x U cycles, W being the
-number of wakes that it writes. A parked queue is woken at most one pass after
+number of wakes and bad-parity rewrites that it writes. A parked queue is woken at most one pass after
 its target comes within 495 slots. With U at most 26 its wake therefore
 follows its target by at most the number of slots in the table below.
 
@@ -574,7 +576,8 @@ Intake operations of one queue     Applied in arrival order, lane 0 before lane
                                    operations.
 Intake operations of one queue     The younger uses the newest unwritten result
 in flight together                 of either intake lane, so the result equals
-                                   applying them one after another.
+                                   applying them one after another. P comes
+                                   from its own read (section 6.7).
 Intake and wheel operation on one  The later one waits until the earlier one is
 queue                              written. Which goes first is free.
 Intake and wheel operation on one  The intake operation wins, unless the bank

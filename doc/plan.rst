@@ -268,17 +268,19 @@ Cycle  Wake path
 1      Macro read into the read register, shared with the requestors' reads
 2      Compare of the target group with the group of N, candidate hold
        register loaded with the record and P cleared
-3+     Candidate written in the port's first cycle without an access, once
+4+     Candidate written in the port's first cycle without an access, once
        the insert stage is free and no other word's window is open, then
-       held in the insert stage
+       held in the insert stage. A candidate raised for bad parity waits
+       for neither, and nothing is inserted
 +1     Wake select: the first two insert stages at or after the start bank
 +2     Offer registers, reloaded in the cycle in which their offer is taken
 +3     Side input of a free insert search, then the search of section 3.3
 =====  ======================================================================
 
 The read register can be shared because read data is selected in the cycle
-after it lands, before a later peek can land. N reaches the sweeps from one
-register beside the array, a cycle late. Each stage of the peek pipeline
+after it lands, before a later peek can land. Each port keeps its own copy
+of N's group, a cycle late, so that the compare stays inside its fence
+(review row W15). Each stage of the peek pipeline
 keeps its word. A requestor write into the word of the captured peek or of
 the candidate loads the hold register from the port's write register, so
 the candidate holds the newest record. A raised peek whose word was written
@@ -291,14 +293,17 @@ through a clock gate, because the port's write register is taken by every
 requestor write and the candidate may wait for a cycle without an access.
 The macro's write data selects the hold register in the sweep's cycle, before
 the parity tree, so parity is formed once. After a wake the port opens a
-window on the woken word for 5 cycles, and every intake write of that word
-in the window clears P in the write register and opens it for 5 cycles
-more. An intake operation writes D = 5 access cycles after its read, and
-one that takes the unwritten result of another writes at most 4 cycles
-after that one, so every intake write that carries P from before the wake
-falls in the window. A wheel write is never changed: a parked queue has
-none in flight, and its visit comes after the insert. The write of a word
-with bad parity opens no window.
+window on the woken word for 5 cycles, in which an intake write of that
+word has P cleared in the write register. An intake lane takes P from its
+own read, because the forwarded fields (average, NE, active and scheduled)
+carry no P, and a lane whose own read has bad parity writes the record
+parked whatever it forwards. An intake operation writes exactly D = 5
+cycles after its read, so only one that read the word before the wake can
+carry P from before it, and it writes in one of the 4 cycles after the
+wake. The window is never extended, so it holds back another word's wake
+for at most 5 cycles (review row W17). A wheel write is never changed: a
+parked queue has none in flight, and its visit comes after the insert. The
+write of a word with bad parity opens no window.
 
 With the compare in groups of 16 slots, the group difference from N is
 taken modulo 1,024 groups, and a parked word is raised when it is below 32
@@ -314,7 +319,7 @@ the queue number formed from the bank and word, and the target and lateness
 taken against N there. A picked stage is cleared at its bank by a
 registered pulse, and the banks picked in one cycle are left out of the next
 pick. In the wheel, each insert search takes, in order, its retry, its
-lane's insert, an activation and an offer. An offer that has waited 16
+lane's insert, an activation and an offer. An offer that has waited 4
 cycles holds its lane's insert back for one search, after an activation
 that has waited 8 cycles, which holds lane 1's, so neither can starve.
 
@@ -350,11 +355,12 @@ Wake writes                    v                   16          1.8
 Insert searches                v, deferrals and    2           1.8 and the
                                retries                         retries
 Wake offers                    v                   2           1.8
-Wake path of one bank          v / 16              1/3         0.11
+Wake path of one bank          v / 16              1/6         0.11
 =============================  ==================  ==========  ===============
 
-The wake path of a bank takes at least three cycles per wake (compare, write,
-insert stage), so it caps nothing. The lanes and the insert searches cap the
+A bank writes at most one wake in 6 cycles, because a wake of another word
+waits for the 5-cycle window of the last one, so at 0.11 wakes per cycle
+the wake path caps nothing. The lanes and the insert searches cap the
 rate at 2 per cycle, as for queues in the wheel. What is left of each bank is
 1 - (2r + 3v) / 16 = 0.41 of its cycles for peeks, so a pass of 256 words
 takes about 620 cycles, plus the words read again after drops, about 650.
