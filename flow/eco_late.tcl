@@ -365,6 +365,24 @@ for {set bank 0} {$bank < 16} {incr bank} {
 # A marked bank takes no intake op outside phase 0 and no wheel op in
 # phases 0 and 1. Both terms enter the scoreboard's per-bank terms, which
 # come from registers, so the intake requests keep their paths.
+# A load may sit behind buffers that timing repair put on the net.
+proc behind_buffers {net from} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {$net eq $from} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc move_pins {pairs from to} {
   set first ""
   foreach {name pin} $pairs {
@@ -373,9 +391,11 @@ proc move_pins {pairs from to} {
       error "eco: no cell $name"
     }
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne $from} {
+    set net [$iterm getNet]
+    if {![behind_buffers $net $from]} {
       error "eco: $name/$pin is not on [$from getName]"
     }
+    touch $net
     $iterm disconnect
     $iterm connect $to
     if {$first eq ""} {

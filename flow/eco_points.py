@@ -430,25 +430,36 @@ def register_output(layout, pattern):
 
 
 def read_value_net(layout, bit):
-    """Read value of bit 'bit', the one data net common to every response entry."""
+    """Read value of bit 'bit', the one data net common to every response
+    entry. Buffers and inverters that synthesis or timing repair put on the
+    net are looked through, since an entry's multiplexer may take the value
+    in either sense; the net is then the one that entry 0 reads."""
+    def root(net):
+        for _depth in range(4):
+            driver = layout.driver.get(net)
+            if not driver or not layout.master(driver[0]).startswith(("BUF", "INV")):
+                break
+            net = inputs_of(layout, driver[0])["A"]
+        return net
+
     def inputs(entry, value_bit):
         name = f"u_config/resp_entry[{entry * RESP_WIDTH + value_bit}]$_DFFE_PP_"
         d_net = layout.net_of(name, "D")
         if not d_net or d_net not in layout.driver:
             raise PointError(f"no data input of {name}")
         cell = layout.driver[d_net][0]
-        return {nets[0] for pin, nets in layout.cells[cell][1].items() if nets[0] != d_net}
+        return {nets[0]: root(nets[0]) for pin, nets in layout.cells[cell][1].items() if nets[0] != d_net}
 
-    common = inputs(0, bit)
+    first = inputs(0, bit)
+    common = set(first.values())
     for entry in range(1, RESP_DEPTH):
-        common &= inputs(entry, bit)
-    other = inputs(0, bit - 1)
-    for entry in range(1, RESP_DEPTH):
-        other &= inputs(entry, bit - 1)
-    common -= other
+        common &= set(inputs(entry, bit).values())
+    for entry in range(RESP_DEPTH):
+        common -= set(inputs(entry, bit - 1).values())
     if len(common) != 1:
         raise PointError(f"read value bit {bit}: {len(common)} candidate nets {sorted(common)}")
-    return common.pop()
+    found = common.pop()
+    return next(net for net, source in first.items() if source == found)
 
 
 def register_cell(layout, pattern):
@@ -546,7 +557,19 @@ def bank_terms(layout, bank):
     if len(gates) != 1:
         raise PointError(f"bank {bank}: {len(gates)} gates of wh_free")
     wheel_net = output_of(layout, gates[0])
-    wheel_loads = [(cell, pin) for cell, pin in layout.loads.get(wheel_net, [])
+
+    # Buffers that timing repair put on the net are followed, and the loads
+    # behind them that are on the wheel side move one by one.
+    def loads_behind(net, depth=0):
+        found = []
+        for cell, pin in layout.loads.get(net, []):
+            if layout.master(cell).startswith("BUF") and depth < 3:
+                found += loads_behind(output_of(layout, cell), depth + 1)
+            else:
+                found.append((cell, pin))
+        return found
+
+    wheel_loads = [(cell, pin) for cell, pin in loads_behind(wheel_net)
                    if intake_net not in inputs_of(layout, cell).values()]
     # One load for each window entry of each wheel lane, or a few more where
     # synthesis shares a term between entries; the equivalence check of the
