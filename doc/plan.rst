@@ -406,6 +406,90 @@ Total                  77,542       91,971       +14,429
 The flops grow from 13,865 to 16,257, of which 2,190 are in the bank ports.
 Placement holds 100,599 cells against 85,669, with the outline unchanged.
 
+3.7 Area of release 1.3
+-----------------------
+
+The starting utilization counts the cells of the synthesized netlist, before
+the scan flops replace the plain ones, against the frozen core of
+47,486.9 um2. In release 1.2 (runs S11 and R2, the same netlist) the cells
+took 12,561.6 um2 and filled the core to 54.85% with the macros. Their area
+is listed below by unit, from ``flow/cell_counts.py`` on that netlist. The
+flops are the plain flops that become scan flops after the floorplan, and
+the clock gates are the instantiated ones.
+
+=====================  ==========  ==========  ==========  ==========
+Unit                   Flops       Clock       Logic       Total
+                       (um2)       gates       (um2)       (um2)
+                                   (um2)
+=====================  ==========  ==========  ==========  ==========
+ccu_wheel              1,128.9     16.8        2,482.8     3,628.4
+ccu_bank_array         1,500.4     4.2         2,101.8     3,606.4
+ccu_wheel_lane (2)     710.5       0.0         1,103.8     1,814.2
+ccu_bank_alloc         168.5       0.0         880.7       1,049.3
+ccu_intake_lane (2)    351.1       0.0         300.4       651.6
+ccu_config             293.6       0.0         285.0       578.6
+ccu_intake             261.6       0.0         293.0       554.5
+ccu_req_out            262.4       0.0         201.3       463.8
+ccu_wake_select        30.3        0.0         113.7       144.0
+Other                  34.1        0.0         36.6        70.7
+Total                  4,741.5     21.0        7,799.1     12,561.6
+=====================  ==========  ==========  ==========  ==========
+
+At 50% the cells may take at most 0.5 x 47,486.9 - 13,483.0 = 10,260 um2.
+The second stepping adds about 270 cells, or some 35 um2, and synthesis
+moves the area of nearly the same text by about 1%, so the plan for the
+base is 10,100 um2 at most. That is 2,460 um2, or 20%, below release 1.2.
+
+The changes considered are listed below with their estimated saving. The
+first three are made in this release, and their measured savings follow
+them.
+
+=========================================  ==========  =====================
+Change                                     Saving      Status
+                                           (um2)
+=========================================  ==========  =====================
+Clock gates in place of the enable         about 600   Made
+multiplexers of registers of 8 bits or
+more, outside the allocator and the
+register block, which the second
+stepping patches
+Synthesis at high effort                   about 320   Made
+Request FIFO holds the 22 variable bits    about 80    Made
+of a request word
+One wake path for the two banks of a       300 to 700  Not made
+fence pair
+Occupancy map of one full flag per slot,   about 900   Not possible in the
+with valid bits in the wheel words                     64-bit word
+Fractional cell sizes                      not         Not made
+                                           measured
+=========================================  ==========  =====================
+
+The enable of a register is a 2:1 multiplexer on every bit, because no
+ASAP7 flop has an enable pin, and 7,754 register bits have enables that are
+shared by eight bits or more. A clock gate replaces the multiplexers of each
+such set, at the cost of a deeper clock tree and of setup on the enable.
+The allocator and the register block keep their multiplexers, because the
+second stepping copies the fan-in cones of their changed registers into the
+routed base and a gate would have to be patched with them.
+
+A fence pair of banks could share one sweep, hold register and insert stage,
+since one bank's wake path is used at 0.11 wakes per cycle against its
+capacity of one in 6. That saves about 200 flops per pair, but the pair's
+wake path would then run at 0.22 against one in 6, so peeks that meet a
+held candidate would be dropped more often and a pass would take longer.
+The change needs its own review and its own measurement of the parked
+workload, and was not made in this release. The occupancy map keeps a count
+of 3 bits for each of the 1,024 slots, 3,072 flops. The plan's fallback of
+a full flag per slot needs valid bits in the wheel words, and a word holds
+exactly four entries of 16 bits (queue and lateness), so it has no room for
+them without a narrower entry. The platform's fractional cell sizes are
+barred because their pins crowd the router, and were not tried.
+
+With the three changes the cells take 11,463.6 um2 at synthesis, and the
+core is filled to 52.53% at the floorplan. The budget of 10,260 um2 is not
+met, and the planned size is corrected to this figure. The attempts and
+their figures are recorded in runs/area_hold_recovery.rst.
+
 4 Memories
 ==========
 
