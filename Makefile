@@ -55,7 +55,7 @@ $(PLACED): $(FIRST_PLACE) flow/place.tcl flow/report.tcl
 	python3 flow/cell_counts.py --netlist $(NETLIST) --def $(RESULTS_DIR)/3_2_place.def --top $(DESIGN) > $(RESULTS_DIR)/cells_place.txt
 
 # Stages after placement are timed at the slow and the fast corner.
-$(CLOCKED): $(PLACED) flow/cts.tcl flow/report.tcl $(PNR_HOOK)
+$(CLOCKED): $(PLACED) flow/cts.tcl flow/scan_order.tcl flow/report.tcl $(PNR_HOOK)
 	STAGE_CORNERS="$(LATE_CORNERS)" STAGE_IN=$< STAGE_OUT=$@ \
 	  $(PNR_RUN) -log $(RESULTS_DIR)/4_cts.log flow/cts.tcl > /dev/null
 

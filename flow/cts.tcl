@@ -20,6 +20,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 build_clock_trees
 
 # ----------------------------------------------------------------------------
+# Scan chains along the trees
+# ----------------------------------------------------------------------------
+source flow/scan_order.tcl
+
+# ----------------------------------------------------------------------------
 # Timing repair with the trees
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again once it is
