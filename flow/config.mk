@@ -154,6 +154,11 @@ export SETUP_MARGIN  = 10
 export HOLD_MARGIN   = 10
 export SLEW_MARGIN   = 5
 
+# Hold repair alone may use the kit's delay cells, which the *xp* pattern of
+# DONT_USE_CELLS bars. At FF an HB4xp67 gives about 30 ps, as much as a
+# chain of three BUFx2, in half their area.
+export HOLD_CELLS    = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

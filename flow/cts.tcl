@@ -36,7 +36,9 @@ read_sdc $::env(SDC_FILE)
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 
 detailed_placement
 check_placement -verbose

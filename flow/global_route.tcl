@@ -70,7 +70,9 @@ read_sdc $::env(SDC_FILE)
 # scan enable leaves ended 0.1 ps over the limit without a margin here.
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 
 global_route -start_incremental
 detailed_placement
