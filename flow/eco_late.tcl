@@ -432,7 +432,7 @@ proc next_scan_input {after} {
       set master [[[$iterm getInst] getMaster] getName]
       if {$pin eq "SI"} {
         return $iterm
-      } elseif {[string match BUF* $master] && [string match hold* [[$iterm getInst] getName]]} {
+      } elseif {[regexp {^(BUF|HB)} $master] && [string match hold* [[$iterm getInst] getName]]} {
         set follow [[[$iterm getInst] findITerm Y] getNet]
       }
     }

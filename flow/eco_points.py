@@ -479,7 +479,7 @@ def scan_only(layout, net, depth=0):
         master = layout.master(cell)
         if pin == "SI":
             continue
-        if master.startswith("BUF") and depth < 4 and scan_only(layout, output_of(layout, cell), depth + 1):
+        if master.startswith(("BUF", "HB")) and depth < 4 and scan_only(layout, output_of(layout, cell), depth + 1):
             continue
         return False
     return True
@@ -505,7 +505,7 @@ def bank_terms(layout, bank):
         if not driver:
             break
         next_state.add(driver[0])
-        if not layout.master(driver[0]).startswith(("INV", "BUF")):
+        if not layout.master(driver[0]).startswith(("INV", "BUF", "HB")):
             break
         net = inputs_of(layout, driver[0])["A"]
 
@@ -519,7 +519,7 @@ def bank_terms(layout, bank):
         # that is all it feeds. One that feeds the intake side too gets a
         # copy on the gated term, and the intake side's loads behind it move
         # there.
-        if master.startswith(("INV", "BUF")):
+        if master.startswith(("INV", "BUF", "HB")):
             out = output_of(layout, cell)
             shared = [(load, load_pin) for load, load_pin in layout.loads.get(out, []) if load in next_state]
             if shared:
@@ -531,7 +531,7 @@ def bank_terms(layout, bank):
                     raise PointError(f"bank {bank}: two cells on the intake register feed its next state")
                 behind = (master[:3], cell, moved)
                 continue
-        if master.startswith("BUF") and scan_only(layout, output_of(layout, cell)):
+        if master.startswith(("BUF", "HB")) and scan_only(layout, output_of(layout, cell)):
             continue
         # A buffer or inverter here feeds the intake side's logic: the next
         # state of the shift register and the scan path are left out above.
