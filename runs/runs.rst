@@ -364,6 +364,18 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 110,279 / 110,549
      - 61 %
+   * - H1, chains stitched again by clock leaf after the tree, delay cells
+       for hold repair (1,559 hold buffers); sign-off slack and
+       electrical checks only
+     - final
+     - 42.4
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - not run
+     - 103,129
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found
