@@ -25,7 +25,7 @@ export SYNTH_DIR NETLIST PNR_HOOK
 
 .PHONY: synth floorplan place cts route final signoff signoff-partial ci-flow equiv equiv-negative \
         picture picture-routed picture-floorplan check-targets early clean-flow own-checks check-final checks-negative \
-        check-targets-negative route-gate-negative
+        check-targets-negative route-gate-negative hold-classes
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -131,6 +131,10 @@ own-checks: check-final four-state internal intervals scan-shift checks-negative
 
 check-final: $(FINAL)
 	python3 flow/check_targets.py $(RESULTS_DIR)/6_final.def --lef $(CELL_LEFS)
+
+# Hold buffers of the final layout by the path they pad
+hold-classes: $(FINAL)
+	python3 flow/hold_classes.py $(RESULTS_DIR)/6_final.def --lef $(CELL_LEFS)
 
 checks-negative: check-targets-negative route-gate-negative scan-shift-negative equiv-negative
 

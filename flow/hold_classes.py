@@ -82,7 +82,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF of the layout")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
-    parser.add_argument("--limit", type=int, help="fail above this many hold buffers")
     args = parser.parse_args()
 
     masters = lef_pins(args.lef)
@@ -165,10 +164,6 @@ def main():
         print(f"{title:<{width}}  {counts[kind]:>8,}  {chained[kind]:>19,}")
     print(f"{'All hold buffers':<{width}}  {len(holds):>8,}  {sum(chained.values()):>19,}")
     print("cells   " + ", ".join(f"{m} {n:,}" for m, n in sorted(masters_used.items())))
-
-    if args.limit is not None and len(holds) > args.limit:
-        print(f"FAIL hold buffers: {len(holds):,} over the limit of {args.limit:,}")
-        return 1
     return 0
 
 

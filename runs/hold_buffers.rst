@@ -11,8 +11,9 @@ Runs H0 and H1: hold buffers
 
 The layout of run R2 carries 5,514 hold buffers. ``flow/hold_classes.py``
 follows each of them forward through other hold buffers to the pins that
-its path ends at, and back to an input port where the path starts at one.
-Its count on the final DEF of R2 is given below.
+its path ends at, and back to an input port where the path starts at one
+(``make hold-classes`` runs it on the final layout). Its count on the final
+DEF of R2 is given below.
 
 =========================================  =======  ===================
 Class                                      Buffers  Drive a hold buffer
