@@ -607,18 +607,19 @@ chain 15 alone, so that no chain mixes clocks. Synchronizer stages stay
 consecutive in their chain, and no chain ends on a first stage. scan_en is
 buffered as a tree.
 
-The chains are stitched by location after global placement, so that
-placement sees them, and stitched again once the clock trees are built.
 Each core chain takes one band of the die by cell count and runs east
 through the upper half of its band and back west through the lower half, so
-both of its ends lie near the scan pins on the west edge. In the second
-stitch the registers of one clock leaf follow each other within the band. A
-shift link between two leaves sees their skew and the derate on the tree
-cells that the two clock paths do not share, up to 30 ps at FF against the
-12 ps that a link has in hand, so it needs hold buffers. A link within a
-leaf needs none. Hold repair before detailed routing pads the remaining
-links, the ports and the functional paths with the kit's HB delay cells,
-which no other repair may use.
+both of its ends lie near the scan pins on the west edge. The chains are
+stitched by location after global placement, and ordered again once the
+clock trees are built. A shift link between two clock leaves sees their
+skew and the derate on the tree cells that the two clock paths do not
+share, up to 30 ps at FF against the 12 ps that a link has in hand, so it
+needs hold buffers. A link within a leaf needs none. Walking along each
+chain, the later registers of a leaf that lie at most 24 places ahead are
+therefore drawn up behind the first. Chain membership and lengths stay, and
+most links stay where placement put their cells. Hold repair before
+detailed routing pads the remaining links, the ports and the functional
+paths with the kit's HB delay cells, which no other repair may use.
 
 The chains are checked on the netlist that the router writes at the final
 stage (``make scan-shift``). Each chain is traced back from its scan_out port

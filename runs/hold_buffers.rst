@@ -1,9 +1,9 @@
 .. ============================================================================
-.. hold_buffers.rst : runs H0 and H1, hold buffers
+.. hold_buffers.rst : runs H0 to H2, hold buffers
 .. ============================================================================
 
 =====================================
-Runs H0 and H1: hold buffers
+Runs H0 to H2: hold buffers
 =====================================
 
 1 Cause
@@ -35,8 +35,8 @@ A shift link between two registers of one clock leaf has about 12 ps in
 hand at FF (27.5 ps clock to output against 8 ps of uncertainty, 6.7 ps of
 hold time and under 1 ps of skew). Between two leaves it also sees their
 skew and the derate on every tree cell that the two clock paths do not
-share. With the chains stitched by location before the tree exists, the
-worst such link missed by 37 ps after the tree was built::
+share. The chains are stitched by location before the tree exists, and the
+worst such link of R2 missed by 37 ps once the tree was built::
 
   Found 2615 endpoints with hold violations.
   0 | ... | -37.227 | -4217.062 | u_config/cfg\[236\]$_SDFFE_PP1P_/SI
@@ -44,12 +44,12 @@ worst such link missed by 37 ps after the tree was built::
 2 Changes
 =========
 
-``flow/scan_order.tcl`` stitches the chains again right after the clock
-trees are built. Each core chain keeps the band of the first stitch, its
-length within one cell, and its run east through the upper half of the band
-and back west through the lower half, but the registers of one clock leaf
-now follow each other within the band. Buffers and inverters that fed the
-old links alone are removed (243 in run H1).
+``flow/scan_order.tcl`` runs right after the clock trees are built. It
+traces each chain of the first stitch from its scan input and, walking
+along it, draws the later registers of the same clock leaf that lie at most
+24 places ahead up behind the first one. Chain membership, lengths, ports
+and synchronizer pairs stay as they are. Buffers and inverters that fed the
+old links alone are removed (243 in run H2).
 
 Hold repair at CTS and at global route may use the HB1xp67 to HB4xp67 delay
 cells, which DONT_USE_CELLS bars through its ``*xp*`` pattern. They are
@@ -61,90 +61,99 @@ a buffer when they trace the chain and the intake register's loads.
 3 Trials
 ========
 
-Each ordering was judged at the global-route gate. The first trials cut
-one depth-first walk of the clock tree into 15 chains. They left 38
-scan-link hold buffers at CTS and 56 to 61 at global route, but their chain
-ends lay inside the die, and every one of them left one to four gcell edges
-over capacity: at the east end of the slot between the bank rows (x = 195
-um, y = 45 um), east of the bank array, or in the channel between wheel
-macros 6 and 7. The unchanged flow passed the gate at the same placement.
-The figures at the global route are listed below.
+Each ordering was judged at the global-route gate, most of them at the
+placement seeds 1 to 3. The unchanged flow passed at all three. The first
+trials cut one depth-first walk of the clock tree into 15 chains. They left
+38 scan-link hold buffers at CTS and 56 to 61 at global route, but their
+chain ends lay inside the die. Run H1 ordered each band of the first stitch
+afresh, leaf by leaf. Every order that moved many links left gcell edges
+over capacity at one seed or more: at the east end of the slot between the bank rows (x =
+195 um, y = 45 um), east of the bank array, or in the wheel channels. Kept
+in the first stitch's order, the chains routed clean, so the moved links,
+not the removal of the old link buffers, push the routes over. The figures
+at the global route are listed below.
 
-====  ==========================================  =======  ========  =========
-Run   Chains                                      Hold     Overflow  SS setup
-                                                  buffers  (edges)   (ps)
-====  ==========================================  =======  ========  =========
-H0    location, as before                           3,085  0         +32.2
-H0d   location, delay cells                         3,118  0         +26.1
-T1    tree walk                                       555  4         +25.3
-T2    tree walk, delay cells                          386  3         \-
-T3    T2 from the south-west corner                    \-  1         \-
-T4    T3, leaf paths shortened                        390  4         +33.3
-T5    T4, vertical steps priced 3 times               \-  1         \-
-T6    bands, leaves in runs, delay cells            1,036  0         +29.0
-T7    T6, bands cut between leaves                    711  5         \-
-T8    T6, leaves drawn into runs over 24 cells      1,377  2         \-
-====  ==========================================  =======  ========  =========
+====  ============================================  ================  ===================
+Run   Chains                                        Hold buffers      Overflow (edges),
+                                                    (seed 1)          seeds 1 / 2 / 3
+====  ============================================  ================  ===================
+H0    location, as before                           3,085             0 / 0 / 0
+H0d   location, delay cells                         3,118             0 / \- / \-
+T1    tree walk                                     555               4 / \- / \-
+T2    tree walk, delay cells                        386               3 / \- / \-
+T3    T2 from the south-west corner                 \-                1 / \- / \-
+T4    T3, leaf paths shortened                      390               4 / \- / \-
+T5    T4, vertical steps priced 3 times             \-                1 / \- / \-
+H1    bands afresh, leaves in runs, delay cells     1,036             0 / 1 / 1
+T6    H1, vertical steps priced alike               \-                \- / 2 / 8
+T7    H1, register order by x within a leaf         884               4 / 1 / 1
+T8    H1, placement annealed after the stitch       1,036             9 / 0 / 1
+T9    H1, bands cut between leaves                  711               5 / \- / \-
+T10   bands afresh, pulls within 24 places          1,377             2 / \- / \-
+T11   first stitch kept as it is                    \-                \- / \- / 0
+H2    first stitch, pulls within 24 places          1,319             0 / 0 / 0
+T12   first stitch, pulls within 48 places          1,170             1 / 0 / 1
+====  ============================================  ================  ===================
 
-Run H1 is T6 built to the end. Delay cells alone (H0d) hardly change the
-count, because a single BUFx2 becomes a single HB1xp67. They shorten the
-chains of buffers, mainly at the input ports.
+At seeds 2 and 3, H2 left 1,537 and 1,678 hold buffers at the global route.
+Delay cells alone (H0d) hardly change the count, because a single BUFx2
+becomes a single HB1xp67. They shorten the chains of buffers, mainly at the
+input ports.
 
 4 Results
 =========
 
-Run H0 is the unchanged flow and run H1 the flow with both changes, each
-``make final`` at 8 threads on the RTL of commit bc055df. H1's final
-layout was also judged by ``signoff run --only slack,electrical`` (both
-passed). The figures of R2 are those of its sign-off run, and those of H0
-and H1 come from the flow's own final extraction unless marked (s).
+Runs H0, H1 and H2 were each built by ``make final`` at 8 threads on the RTL
+of commit bc055df, H0 with the unchanged flow. The final layouts of H1 and
+H2 were also judged by ``signoff run --only slack,electrical``, and both
+checks passed on each. The figures of R2 are those of its sign-off run, and
+those of H0 to H2 come from the flow's own final extraction unless marked
+(s).
 
-=========================================  ==========  ==========  ==============
-Figure                                     R2          H0          H1
-=========================================  ==========  ==========  ==============
-Hold buffers in the final layout           5,514       5,359       1,559
-Setup slack at SS, func (ps)               +63.6       +38.7       +34.4, +42.4 (s)
-Hold slack at FF, func and shift (ps)      +12.5       +12.1       +12.2, +11.9 (s)
-Cells in the routed layout                 110,279     109,138     103,129
-Cell area (um2)                            15,522.9    15,344.9    14,871.3
-Global-route overflow (edges)              0           0           0
-Router markers                             0           0           0
-=========================================  ==========  ==========  ==============
+=====================================  ========  ========  ==============  ==============
+Figure                                 R2        H0        H1              H2
+=====================================  ========  ========  ==============  ==============
+Hold buffers in the final layout       5,514     5,359     1,559           2,176
+Setup slack at SS, func (ps)           +63.6     +38.7     +34.4, +42.4 s  +32.2, +37.3 s
+Hold slack at FF, func and shift (ps)  +12.5     +12.1     +12.2, +11.9 s  +12.3, +12.1 s
+Cells in the routed layout             110,279   109,138   103,129         103,781
+Cell area (um2)                        15,522.9  15,344.9  14,871.3        14,880.4
+Global-route overflow (edges)          0         0         0               0
+Router markers                         0         0         0               0
+=====================================  ========  ========  ==============  ==============
 
-The classes of H1's final layout are listed below.
+Run H2 is the flow as committed. The classes of its final layout are listed
+below.
 
 =========================================  =======  ===================
 Class                                      Buffers  Drive a hold buffer
 =========================================  =======  ===================
-From an input port                             229                   79
-Scan links, ending at SI                     1,149                  156
-Functional, ending at a register's D           176                   29
+From an input port                             241                   92
+Scan links, ending at SI                     1,745                  219
+Functional, ending at a register's D           184                   35
 Functional, ending at a macro pin                0                    0
-Functional, ending in logic                      5                    0
+Functional, ending in logic                      6                    2
 Ending at an output port                         0                    0
-All hold buffers                             1,559                  264
+All hold buffers                             2,176                  348
 =========================================  =======  ===================
 
-Of H1's hold buffers, 518 were placed at CTS, 518 more at global route and
-523 (all BUFx2) by the routed-layout repair, which pads every end to its
-10 ps margin. ``make scan-shift`` passed on all 16 chains (1,081 to 1,082
+Of H2's hold buffers, 678 were placed at CTS, 641 more at global route and
+857 by the routed-layout repair, which pads every end to its 10 ps margin
+with BUFx2. ``make scan-shift`` passed on all 16 chains (1,081 to 1,082
 cells each, 27 in chain 15), and ``check_targets.py`` passed its 8 checks.
-The second stepping was built on H1 (``make eco``): its scan entry points
+The second stepping was built on H2 (``make eco``): its scan entry points
 were found behind the first candidates, it added 273 cells, its setup slack
-at SS is +26.1 ps and its hold slack at FF +12.0 ps in the flow's report,
+at SS is +24.7 ps and its hold slack at FF +11.0 ps in the flow's report,
 and its scan shift and target checks passed.
 
 5 Open points
 =============
 
-The congestion margin is thin. H1 passes the gate at PLACE_SEED 1, but at
-seeds 2 and 3 the same flow left one gcell edge one track over capacity,
-where the unchanged flow passed at both. Stitching again in the same order
-as the first stitch passed at seed 3, so the new order, not the removal of
-the old link buffers, moves the routes over the limit.
-
-The input ports keep about 230 hold buffers, since their budget counts from
-the mean clock arrival and the constraints stay as they are. Setup at SS is
-21 ps below R2 on the sign-off timer, and H0 on the same RTL is about 4 ps
-above H1 in the flow's report. The full sign-off command, the second
-stepping's sign-off and the record check were not run.
+The routed-layout repair adds the largest share of H2's hold buffers, most
+of them on shift links that meet hold by under its 10 ps margin. The input
+ports keep about 240 hold buffers, since their budget counts from the mean
+clock arrival and the constraints stay as they are. Setup at SS is 26.3 ps
+below R2 on the sign-off timer, and H0 on the same RTL is 6.5 ps above H2
+in the flow's report. Three placement seeds are a small sample of the congestion margin,
+which stays thin at the bank slot and the wheel channels. The full sign-off
+command, the second stepping's sign-off and the record check were not run.

@@ -364,17 +364,17 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 110,279 / 110,549
      - 61 %
-   * - H1, chains stitched again by clock leaf after the tree, delay cells
-       for hold repair (1,559 hold buffers); sign-off slack and
-       electrical checks only
+   * - H2, chains ordered by clock leaf after the tree, delay cells for
+       hold repair (2,176 hold buffers against 5,359 in H0); sign-off
+       slack and electrical checks only
      - final
-     - 42.4
+     - 37.3
      - 0
-     - 11.9
+     - 12.1
      - 0
      - 0
      - not run
-     - 103,129
+     - 103,781
      - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
