@@ -20,6 +20,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 build_clock_trees
 
 # ----------------------------------------------------------------------------
+# Scan chains along the trees
+# ----------------------------------------------------------------------------
+source flow/scan_order.tcl
+
+# ----------------------------------------------------------------------------
 # Timing repair with the trees
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again once it is
@@ -31,7 +36,9 @@ read_sdc $::env(SDC_FILE)
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 
 detailed_placement
 check_placement -verbose

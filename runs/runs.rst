@@ -364,6 +364,18 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 110,279 / 110,549
      - 61 %
+   * - H2, chains ordered by clock leaf after the tree, delay cells for
+       hold repair (2,176 hold buffers against 5,359 in H0); sign-off
+       slack and electrical checks only
+     - final
+     - 37.3
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - not run
+     - 103,781
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found
