@@ -7,7 +7,7 @@ import collections
 import re
 import sys
 
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 CLASSES = (
     ("port", "From an input port"),
     ("scan", "Scan links, ending at SI"),
@@ -103,7 +103,7 @@ def main():
         return None, None
 
     def is_hold(component):
-        return bool(HOLD_NAME.match(component))
+        return bool(HOLD_NAME.search(component))
 
     def is_buffer(component):
         return components.get(component, "").startswith(("BUF", "HB"))
