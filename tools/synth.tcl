@@ -34,6 +34,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ts_rst_n}
 
+# Enables of eight or more register bits become clock gates in place of a
+# multiplexer on every bit. The allocator and the register file keep their
+# multiplexers, because the second stepping's change patches their cones
+# into the routed base.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {u_bank_alloc u_config}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -44,7 +50,7 @@ read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
 link_design
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------
 # Results
