@@ -755,3 +755,103 @@ the runs and tests that cover them.
        lane 1's pick.
      - Late-run sweep on both netlists of the second stepping
        (``make eco-late-sweep-netlists``)
+
+8 Review of the wake window
+===========================
+
+Release 1.2's review found that a woken queue whose intake operations come
+less than 5 cycles apart held back every other wake of its bank without
+limit (row W17). The rule of interface section 6.7 was changed so that the
+window lasts 5 cycles and is never extended, and a reader who had no part in
+it got only the requirements, the two specifications and the change. The
+reader worked the incast of row W17 at SLOT_CYCLES 1, row S6 at SLOT_CYCLES
+1 and 2, wakes and intake operations on two banks, bad parity on a parked
+word and a core reset during a wake. The window held: no intake write puts
+P back on a woken queue, and no wake is held back by another for more than 5
+cycles. The reset case held, and nothing couples two banks' windows. The
+change's RTL had already been written when the reader read it, and the
+findings below changed the specification afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W17
+     - Every intake write of the woken word in the window opened it for 5
+       more cycles, and a bank keeps one window, so a woken queue under
+       returns less than 5 cycles apart held back every other wake of its
+       bank for as long as they lasted (12,067 cycles in run B4 on release
+       1.2). At SLOT_CYCLES 1 the other parked queues of the bank passed the
+       8,191-slot bound.
+     - High
+     - An intake operation takes P from its own read, since forwarded
+       results carry no P, and writes exactly 5 cycles after it. The window
+       covers the 5 cycles after the wake and is never extended.
+     - Internal run wake_hold (fails on release 1.2); model
+       test_a_stream_into_a_woken_word_holds_back_no_other_wake
+   * - W18
+     - A bank kept busy in every cycle by returns to one queue gives its
+       sweep one cycle in about 18, so a pass that writes all 255 other
+       wakes lasts about 9,200 cycles, and at SLOT_CYCLES 1 a target can
+       pass by more than 8,191 slots and read as ahead. The table of section
+       6.7 only promises 8,191 slots up to 39 wakes a pass.
+     - Medium
+     - None in this release. The text already gives the premise and what
+       happens beyond it. Booking the sweep's cycle after fewer accesses
+       would change the second stepping's bounds (implementation
+       specification, section 9.3), and moving the split between ahead and
+       passed would change the visit's eligibility.
+     - Internal run wake_hold wakes 255 queues that come due within about
+       1,500 slots, and its latest wake was 4,024 slots late
+   * - W19
+     - With the lane taking P from its own read, a parked queue whose P has
+       flipped (parity bad) could be written back unparked by a second
+       return that forwards the first one's result.
+     - High
+     - None in the RTL: a lane whose own read has bad parity writes the
+       record parked whatever it forwards. The specification now says so
+       in sections 6.3, 6.7 and 7.
+     - No test drives this sequence (listed as open)
+   * - W20
+     - The implementation specification still described the window that
+       every intake write re-opened, one register of N for all sweeps, and
+       offers that wait 16 cycles before they go ahead of their lane's
+       insert.
+     - Medium
+     - Section 3.6 gives the 5-cycle window, the per-port copies of N (row
+       W15) and the 4-cycle offer wait of row W12.
+     - Review of the text
+   * - W21
+     - The rate table gave one bank's wake path a capacity of one wake in 3
+       cycles, but another word's wake waits for the 5-cycle window.
+     - Low
+     - The table gives one wake in 6 cycles against 0.11 used.
+     - Review of the text
+   * - W22
+     - The wake path table wrote the candidate from cycle 3, where the
+       specification says from the second cycle after the compare, and made
+       a candidate raised for bad parity wait for the insert stage.
+     - Low
+     - From cycle 4, and a bad-parity candidate waits for neither the
+       insert stage nor a window.
+     - Review of the text
+   * - W23
+     - The pass formula of section 6.7 counted only wakes, not the sweep's
+       rewrites of bad words.
+     - Low
+     - W counts both.
+     - Review of the text
+   * - W24
+     - Run P1's latest wake at SLOT_CYCLES 2 (1,622 slots after its
+       target) does not fit the derivation that queues are woken before
+       their targets there.
+     - Low
+     - None. The derivation gives a mean pass, and the latest wakes come
+       from passes that drops and booked cycles make longer. The interval
+       sweeps of this release measure them again.
+     - Interval sweeps (latest wake per case)
