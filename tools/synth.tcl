@@ -34,12 +34,6 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ts_rst_n}
 
-# Enables of eight or more register bits become clock gates in place of a
-# multiplexer on every bit. The allocator and the register file keep their
-# multiplexers, because the second stepping's change patches their cones
-# into the routed base.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {u_bank_alloc u_config}
-
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
