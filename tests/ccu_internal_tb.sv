@@ -496,6 +496,10 @@ module ccu_internal_tb;
     end
     if (-ahead > wake_worst)
       wake_worst = -ahead;
+    note_hold_wake(queue, -ahead);
+    if (-ahead > park_bound[queue])
+      wheel_fault(queue, $sformatf("queue %0d woken %0d slots after its target %0d, bound %0d",
+                                   queue, -ahead, park_target[queue], park_bound[queue]));
     if (ahead > PARK_SLOTS)
       wheel_fault(queue, $sformatf("queue %0d woken %0d slots before its target %0d", queue, ahead, park_target[queue]));
     if (ahead > 16 && (entry.target != 14'(park_target[queue]) || entry.late != 4'd0))
@@ -741,6 +745,152 @@ module ccu_internal_tb;
   endtask
 
   // ==========================================================================
+  // Wake hold: a stream of returns into a woken queue
+  // ==========================================================================
+  // Every queue of one bank is parked, and one of them is woken while
+  // returns to it come every 4 cycles. They go on every 4 cycles for
+  // another 12,000 cycles, then every 2 cycles for 12,000 more, which keeps
+  // the bank busy in nearly every cycle. Each other parked queue of the bank
+  // must be woken within the wake bound. Classes 1 to 7 park for 2,600 to
+  // 4,040 slots, so that their first targets come after the chosen queue's
+  // wake, and class 0, which holds the chosen queue, for 1,100.
+  //
+  // At 2 cycles the intake reads of the stream queue up behind the sweep's
+  // own cycles and then go out back to back, so that its writes can come 6
+  // or more cycles apart. The 4-cycle part keeps them less than 5 cycles
+  // apart throughout.
+  localparam int HOLD_BANK     = 9;
+  localparam int STREAM_CYCLES = 24000;
+  localparam int STREAM_SLOW   = 12000;
+
+  int     hold_queue = -1;
+  bit     hold_streaming;
+  int     hold_wakes;
+  int     hold_worst = -(1 << 30);
+  longint hold_first_wake;
+
+  // Wakes of the bank's other queues while the stream runs
+  function automatic void note_hold_wake(bit [11:0] queue, int after_target);
+    if (!hold_streaming || bank_of(queue) != 4'(HOLD_BANK) || int'(queue) == hold_queue)
+      return;
+    hold_wakes++;
+    if (after_target > hold_worst)
+      hold_worst = after_target;
+    if (hold_first_wake == 0)
+      hold_first_wake = cycle;
+  endfunction
+
+  function automatic int hold_parked(int first_class);
+    int count;
+    count = 0;
+    for (int word = 0; word < 256; word++) begin
+      bit [11:0] queue;
+      queue = queue_at(4'(HOLD_BANK), 8'(word));
+      if (int'(queue[2:0]) >= first_class && place[queue] == PARKED)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // One lane, so that the returns reach the bank in the order sent
+  task automatic hold_send(int gap);
+    if (bench.send_q[0].size() < 2)
+      bench.send_q[0].push_back(bench.latency_item(12'(hold_queue), 400));
+    bench.wait_cycles(gap);
+  endtask
+
+  task automatic test_wake_hold();
+    int others [$];
+    int chosen [$];
+    int still_parked;
+    longint start;
+    longint returns0;
+    longint waited;
+
+    bench.full_reset();
+    bench.set_slot_cycles(1);
+    bench.set_class(0, F_IMIN, 16'(1100 * 16));
+    bench.set_class(0, F_IMAX, 16'(1100 * 16));
+    for (int c = 1; c < 8; c++) begin
+      bench.set_class(c, F_IMIN, 16'((2600 + 240 * (c - 1)) * 16));
+      bench.set_class(c, F_IMAX, 16'((2600 + 240 * (c - 1)) * 16));
+    end
+
+    // Every queue of the bank parked after its second visit, the chosen
+    // one last
+    for (int word = 0; word < 256; word++) begin
+      bit [11:0] queue;
+      queue = queue_at(4'(HOLD_BANK), 8'(word));
+      if (hold_queue < 0 && queue[2:0] == 3'd0 && word >= 128)
+        hold_queue = queue;
+      else
+        others.push_back(queue);
+    end
+    bench.mark_active(others);
+    waited = 0;
+    while (hold_parked(1) < 224 && waited < 4000) begin
+      bench.wait_cycles(16);
+      waited += 16;
+    end
+    chosen.push_back(hold_queue);
+    bench.mark_active(chosen);
+    while (place[hold_queue] != PARKED && waited < 4000) begin
+      bench.wait_cycles(1);
+      waited++;
+    end
+    if (hold_parked(1) < 224 || place[hold_queue] != PARKED) begin
+      report($sformatf("wake hold: %0d of 224 queues of classes 1 to 7 parked, and queue %0d %s, %0d cycles after activation",
+                       hold_parked(1), hold_queue, place[hold_queue] == PARKED ? "parked" : "not parked", waited));
+      return;
+    end
+
+    // Returns every 4 cycles from before the wake
+    waited = 0;
+    while (place[hold_queue] == PARKED && waited < 4000) begin
+      hold_send(4);
+      waited += 4;
+    end
+    if (place[hold_queue] == PARKED) begin
+      report($sformatf("wake hold: queue %0d not woken within 4,000 cycles", hold_queue));
+      return;
+    end
+    if (hold_parked(1) < 224)
+      report($sformatf("wake hold: %0d of 224 queues of classes 1 to 7 parked at the wake of queue %0d",
+                       hold_parked(1), hold_queue));
+    hold_streaming = 1'b1;
+    start = cycle;
+    returns0 = bench.returns_sent;
+    while (cycle - start < STREAM_CYCLES)
+      hold_send(cycle - start < STREAM_SLOW ? 4 : 2);
+    hold_streaming = 1'b0;
+    bench.wait_returns_drained();
+
+    // After the stream every queue of the bank has been woken, or is
+    // parked for a target that has not passed the bound
+    bench.wait_cycles(3000);
+    still_parked = 0;
+    for (int word = 0; word < 256; word++) begin
+      bit [11:0] queue;
+      queue = queue_at(4'(HOLD_BANK), 8'(word));
+      if (place[queue] == PARKED) begin
+        still_parked++;
+        if (slot_count - park_due[queue] > park_bound[queue])
+          wheel_fault(queue, $sformatf("wake hold: queue %0d parked for target %0d is not woken %0d slots after it, bound %0d",
+                                       queue, park_target[queue], slot_count - park_due[queue], park_bound[queue]));
+      end
+    end
+    $display("INFO wake hold: queue %0d of bank %0d took %0d returns in the %0d cycles from its wake; %0d wakes of the bank's other queues in that time, the first %0d cycles after it, the latest %0d slots after its target (bound %0d); %0d queues of the bank parked at the end",
+             hold_queue, HOLD_BANK, bench.returns_sent - returns0, STREAM_CYCLES, hold_wakes,
+             hold_wakes > 0 ? hold_first_wake - start : -1, hold_worst, wake_bound(1), still_parked);
+    if (hold_wakes < 224)
+      report($sformatf("wake hold: %0d wakes of bank %0d's other queues during the stream, below the 224 of classes 1 to 7",
+                       hold_wakes, HOLD_BANK));
+    bench.mark_idle(others);
+    bench.mark_idle(chosen);
+    bench.wait_cycles(200);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -756,6 +906,10 @@ module ccu_internal_tb;
     end
     if (mode == "returns") begin
       test_returns();
+      bench.external_done = 1'b1;
+    end
+    if (mode == "wake_hold") begin
+      test_wake_hold();
       bench.external_done = 1'b1;
     end
   end

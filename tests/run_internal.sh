@@ -25,6 +25,7 @@ runs=(
   "+test=external +inject=parity"
   "+test=external +inject=parked_bit"
   "+test=external +inject=returns"
+  "+test=external +inject=wake_hold"
   "+test=workload"
   "+test=wheel +seed=11"
   "+test=incast +seed=13"
