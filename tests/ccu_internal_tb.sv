@@ -483,6 +483,9 @@ module ccu_internal_tb;
     end
   end
 
+  int        wake_targets_judged;
+  int        wake_target_mismatches;
+
   // A wake inserts at the target, or with the lateness of a passed target,
   // and only once the target is within PARK_SLOTS. A wake that read bad
   // parity inserts nothing, so a flipped record is not judged here.
@@ -502,9 +505,14 @@ module ccu_internal_tb;
                                    queue, -ahead, park_target[queue], park_bound[queue]));
     if (ahead > PARK_SLOTS)
       wheel_fault(queue, $sformatf("queue %0d woken %0d slots before its target %0d", queue, ahead, park_target[queue]));
-    if (ahead > 16 && (entry.target != 14'(park_target[queue]) || entry.late != 4'd0))
-      wheel_fault(queue, $sformatf("queue %0d woken %0d slots ahead: insert at %0d with lateness %0d, target %0d",
-                       queue, ahead, entry.target, entry.late, park_target[queue]));
+    if (ahead > 16) begin
+      wake_targets_judged++;
+      if (entry.target != 14'(park_target[queue]) || entry.late != 4'd0) begin
+        wake_target_mismatches++;
+        wheel_fault(queue, $sformatf("queue %0d woken %0d slots ahead: insert at %0d with lateness %0d, target %0d",
+                         queue, ahead, entry.target, entry.late, park_target[queue]));
+      end
+    end
     if (ahead < -32 && entry.late < (-ahead - 32 > 15 ? 15 : -ahead - 32))
       wheel_fault(queue, $sformatf("queue %0d woken %0d slots after its target with lateness %0d", queue, -ahead, entry.late));
     if (int'(entry.late) > (ahead < 0 ? -ahead : 0))
@@ -944,10 +952,10 @@ module ccu_internal_tb;
       end
       wake_text = (wake_worst > -(1 << 30)) ? $sformatf("%0d", wake_worst) : "none";
       bound_text = fast ? "none" : "7";
-      $display("INFO interval figures: slot_cycles=%0d returns_per_cycle=%0.3f requests_per_cycle=%0.3f parks=%0d wakes=%0d wake_after_target_slots=%s wake_bound_slots=%0d releases_judged=%0d release_latency_cycles=%0d release_bound_cycles=%s",
+      $display("INFO interval figures: slot_cycles=%0d returns_per_cycle=%0.3f requests_per_cycle=%0.3f parks=%0d wakes=%0d wake_after_target_slots=%s wake_bound_slots=%0d wake_targets_judged=%0d wake_target_mismatches=%0d releases_judged=%0d release_latency_cycles=%0d release_bound_cycles=%s",
                slot_cycles, bench.load_returns_rate, bench.load_requests_rate, parks, wakes, wake_text,
-               wake_bound(slot_cycles), fast ? release_fast_judged : release_judged,
-               fast ? release_fast_worst : release_worst, bound_text);
+               wake_bound(slot_cycles), wake_targets_judged, wake_target_mismatches,
+               fast ? release_fast_judged : release_judged, fast ? release_fast_worst : release_worst, bound_text);
     end
   end
 

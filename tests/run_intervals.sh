@@ -89,6 +89,10 @@ for name in "${names[@]}"; do
     if [ -z "$line" ]; then
       verdict=FAIL
       why="no figures"
+    elif [ "$(field wake_target_mismatches "$line")" != 0 ] || \
+         { [ "$slots" -gt 1023 ] && [ "$(field wake_targets_judged "$line")" = 0 ]; }; then
+      verdict=FAIL
+      why="wake targets: $(field wake_target_mismatches "$line") of $(field wake_targets_judged "$line") judged differ from the parked record"
     elif ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
       verdict=FAIL
       why="$(grep -c '^ERROR' "$log") errors"
@@ -97,9 +101,9 @@ for name in "${names[@]}"; do
       why="fewer wakes than queues"
     fi
     [ "$verdict" = pass ] || case_failed=$((case_failed + 1))
-    printf '%-4s  %s,seed=%s  returns %s  requests %s  wake after target %s slots (bound %s)  release latency %s cycles (bound %s, %s judged)  %s\n' \
+    printf '%-4s  %s,seed=%s  returns %s  requests %s  wake after target %s slots (bound %s)  wake targets %s judged  release latency %s cycles (bound %s, %s judged)  %s\n' \
       "$verdict" "$name" "$seed" "$(field returns_per_cycle "$line")" "$(field requests_per_cycle "$line")" \
-      "$(field wake_after_target_slots "$line")" "$(field wake_bound_slots "$line")" \
+      "$(field wake_after_target_slots "$line")" "$(field wake_bound_slots "$line")" "$(field wake_targets_judged "$line")" \
       "$(field release_latency_cycles "$line")" "$(field release_bound_cycles "$line")" \
       "$(field releases_judged "$line")" "$why"
     [ "$verdict" = pass ] || grep -m 3 '^ERROR' "$log"
