@@ -32,14 +32,17 @@ if ! verilator --binary --timing -Wno-fatal -j 4 --top-module ccu_internal_tb \
 fi
 
 # Cases: queues, slots and cycles per slot. The first lies in the wheel,
-# the others park every queue after every visit. The first two offer
-# 2,048 / 1,138 = 1.7996 requests per cycle, which their check holds to
-# 1.795. The last offers 4,096 / 2,260 = 1.8124, so that it is held to 1.8:
-# at 2,276 slots (1.7996 offered) the sweeps of runs P2 and S11 measured
-# 0.004 below and 0.005 above the offered load, from the visits that the
-# window's two ends cut.
+# the others park every queue after every visit. Every case is held to 1.8
+# requests per cycle below, since the testbench holds a case that offers
+# less than 1.8 only to 1.795. A window of whole intervals cannot show more
+# than is offered, and at 1.7996 offered (2,048 queues at 569 slots, 4,096
+# at 2,276 slots of one cycle) runs P2 and S11 measured up to 0.004 below
+# it, from the visits that the window's two ends cut. The first case
+# therefore runs at 568 slots (2,048 / 1,136 = 1.8028) and the last at
+# 2,260 (4,096 / 2,260 = 1.8124). The second offers 1.7996, but its parked
+# queues measure above 1.86.
 cases=(
-  "2048 569 2"
+  "2048 568 2"
   "4096 1138 2"
   "4096 2260 1"
 )
@@ -99,6 +102,9 @@ for name in "${names[@]}"; do
     elif [ "$slots" -gt 1023 ] && [ "$(field wakes "$line")" -lt "$queues" ]; then
       verdict=FAIL
       why="fewer wakes than queues"
+    elif awk -v rate="$(field requests_per_cycle "$line")" 'BEGIN { exit !(rate < 1.8) }'; then
+      verdict=FAIL
+      why="requests below 1.8 per cycle"
     fi
     [ "$verdict" = pass ] || case_failed=$((case_failed + 1))
     printf '%-4s  %s,seed=%s  returns %s  requests %s  wake after target %s slots (bound %s)  wake targets %s judged  release latency %s cycles (bound %s, %s judged)  %s\n' \
