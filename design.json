@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 32,
+    "seconds": 44,
     "plusargs": [
       "+test=workload",
       "+test=config",
