@@ -569,6 +569,58 @@ module ccu_internal_tb;
   end
 
   // ==========================================================================
+  // Insert window
+  // ==========================================================================
+  // The slots closed to an insert begin at the release pointer, since a
+  // slot that the pointer has passed takes entries for its next turn at
+  // once. The window's base and its end are separate registers, so they
+  // are compared. A base held below the pointer closes a released slot,
+  // and an insert into it is only retried, which no port shows.
+  int window_faults;
+
+  always @(negedge clk) begin
+    #0.05;
+    if (bench.dut.ready === 1'b1 &&
+        bench.dut.u_wheel.floor_base !== 10'(bench.dut.u_wheel.floor_slot - 14'(bench.dut.u_wheel.floor_width))) begin
+      if (window_faults == 0)
+        report($sformatf("insert window: base %0d is not its end %0d less its width %0d",
+                         bench.dut.u_wheel.floor_base, bench.dut.u_wheel.floor_slot, bench.dut.u_wheel.floor_width));
+      window_faults++;
+    end
+  end
+
+  // ==========================================================================
+  // Wake windows
+  // ==========================================================================
+  // A port's window is open only for the 5 cycles after a wake of its word.
+  // The rewrite of a word with bad parity is not a wake and opens none.
+  longint   window_cycle [16];
+  longint   woken_at [16];
+  bit [7:0] woken_word [16];
+  int       stray_windows;
+
+  for (genvar b = 0; b < 16; b++) begin : g_window_probe
+    always @(negedge clk) begin
+      #0.05;
+      window_cycle[b]++;
+      if (bench.dut.u_bank_array.g_bank[b].u_port.wake_go === 1'b1
+          && bench.dut.u_bank_array.g_bank[b].u_port.wake_repair !== 1'b1) begin
+        woken_at[b] = window_cycle[b];
+        woken_word[b] = bench.dut.u_bank_array.g_bank[b].u_port.wake_word;
+      end
+      if (bench.dut.ready === 1'b1 && bench.dut.u_bank_array.g_bank[b].u_port.window_left !== 3'd0
+          && (woken_at[b] == 0 || window_cycle[b] - woken_at[b] > 5
+              || bench.dut.u_bank_array.g_bank[b].u_port.window_word !== woken_word[b])) begin
+        if (stray_windows == 0)
+          report($sformatf("bank %0d: window open on word %0d, %0d cycles after the last wake, of word %0d",
+                           b, bench.dut.u_bank_array.g_bank[b].u_port.window_word, window_cycle[b] - woken_at[b],
+                           woken_word[b]));
+        stray_windows++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Parity recovery (R10): bit flips in stored records
   // ==========================================================================
   task automatic flip_bit(int bank, int word, int bit_index);
