@@ -29,6 +29,7 @@ TIMER_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 # ----------------------------------------------------------------------------
 EQUIV_PREPARE = tools/equiv_prepare.sh
 EQUIV_RUN     = eqcheck --config
+MUTANT_EQUIV  = tools/mutant_equiv.sh
 
 # ----------------------------------------------------------------------------
 # Simulation
