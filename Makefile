@@ -218,7 +218,7 @@ clean-flow:
 BENCH_FILES = tb/ccu_tb_pkg.sv tb/ccu_tb.sv
 SIM_MODELS  = sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
 
-.PHONY: test model-test bench internal intervals intervals-ci four-state mutants coverage eco-bench early-ci ci
+.PHONY: test model-test bench internal intervals intervals-ci four-state mutants mutant-equiv coverage eco-bench early-ci ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -249,6 +249,12 @@ test: model-test bench internal four-state
 
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants --out build/signoff/mutants
+
+# A mutant's copy of rtl/ against the RTL, at the ports from the reset:
+# make mutant-equiv MUTANT_COPY=folder
+mutant-equiv:
+	test -n "$(MUTANT_COPY)"
+	$(MUTANT_EQUIV) $(MUTANT_COPY) build/mutant_equiv/$(notdir $(MUTANT_COPY))
 
 coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage
