@@ -1,5 +1,5 @@
 .. ============================================================================
-.. bench_mutants.rst : the four surviving mutants of the base stepping
+.. bench_mutants.rst : surviving mutants of the sign-off draw
 .. ============================================================================
 
 =======================================================
@@ -151,3 +151,98 @@ applies. ``make internal`` passed 10 of 10.
 Not run: gatesim and coverage with the new incast phase, and the mutants
 of the second stepping. The arguments for mutants 4 and 10 rest on reading
 the RTL and were not checked by a proof.
+
+=========================================================
+Run M2: the survivors of release 1.3, in both steppings
+=========================================================
+
+The mutants check ran on release 1.3's RTL (the wake window closes 5
+cycles after the wake) with the same draw, once for each stepping::
+
+  signoff run signoff/ccu.toml --only mutants --out build/signoff/mutants_h1 -j 4
+  signoff run signoff/ccu_eco.toml --only mutants --out build/signoff/mutants_h1_eco -j 4
+
+Both passed, the base in 432 s and the second stepping in 455 s::
+
+  PASS  mutants      2 of 2 items passed, 432 s
+        note: survivor 5 (all): rtl/ccu_req_out.sv:165: u_init_sweep.ready stuck at 1 in 'hold_valid && ready', in the logic of u_req_out.resp_load
+        note: survivor 23 (all): rtl/ccu_wheel.sv:489: u_wheel.floor_base[0] stuck at 0 (Yosys's $dff, pin Q, bit 0 of 10)
+        note: survivor 24 (all): rtl/ccu_bank_port.sv:152: '!wake_repair' stuck at 1, in the logic of u_bank_array.g_bank[4].u_port.wake_opens
+
+  all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+  control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The second stepping gave the same figures, with survivor 6 in place of 5.
+The checker itself proved mutant 13 equivalent in both (the enable of one
+occupancy-map clock gate, u_wheel.g_map[50], stuck at 1). Mutant 24 is new
+in release 1.3. Its line, the window's opening, is the one that the
+release changed.
+
+The outcome for each survivor is given below. The internal bench is not a
+bench of the sign-off command, so the command's figures stay at 27 of 30.
+A mutant killed there is caught by make internal and make eco-internal,
+which make signoff runs.
+
+======  ================================  =======================================
+Number  Change                            Outcome
+======  ================================  =======================================
+5 (6)   init ready taken as 1 in the      open: cannot act after a reset (run
+        urgent response load              M1, then mutant 4), and the proof
+                                          gave no answer
+23      bit 0 of the insert window's      killed by the internal bench's insert
+        base held at 0                    window check
+24      a rewrite of a word with bad      killed by the internal bench's wake
+        parity opens bank 4's window      window check
+======  ================================  =======================================
+
+Mutant 23
+---------
+
+As run M1 found for it (then number 22), the mutant changes only what the
+specification leaves free. It closes the slot that the pointer has just
+released, so that an insert whose first free slot it is waits one slot
+period and then lands in the same slot. The internal bench now compares
+the window's base with its end less its width in every cycle, which holds
+the base at the release pointer. The mutant, applied by hand to a scratch
+copy of the RTL, fails the workload run of the internal bench::
+
+  ERROR at 310.5 ns, cycle 264: internal: insert window: base 0 is not its end 3 less its width 2
+
+The check compares registers of the design with each other, not with a
+figure of the specification.
+
+Mutant 24
+---------
+
+With the mutant, bank 4 opens a wake window after rewriting a parked word
+with bad parity. Section 6.7 of the interface specification rules this out,
+since an intake write landing in such a window would clear the P that it
+has just set and lose the queue. The testbench never lands an intake write
+there, so nothing showed at the ports. The internal bench now allows a
+port's window to be open only within 5 cycles of a wake of the window's
+word. The parity run flips a bit of a parked queue in bank 4, and with the
+mutant it fails::
+
+  ERROR at 5186.2 ns, cycle 4410: internal: bank 4: window open on word 83, 4410 cycles after the last wake, of word 0
+
+Mutant 5
+--------
+
+The mutant is run M1's mutant 4, and the argument given there still holds:
+after a core reset hold_valid implies ready, so the mutated condition
+equals the original in every reachable state. No test can catch it, so a
+proof was tried. make mutant-equiv (tools/mutant_equiv.sh) synthesizes a
+changed copy of rtl/ and runs the equivalence checker on it against the
+RTL's reference, from the reset, with scan_en and test_mode at 0. Both
+claims that the checker offers for this gave no answer within 900 s::
+
+  mode reset:   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 687 s; no-proof no relation between the registers was found
+  mode replace: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 684 s; no-proof no relation between the registers was found
+
+The checker pointed at u_req_out.hold_wait, whose next value differs only
+in states with hold_valid set and ready clear. Without the invariant that
+excludes them it cannot pair the registers. Only exit 0 counts, so the
+mutant stays a survivor, without a proof.
+
+Not run: the two new internal checks on the second stepping's RTL with the
+mutants applied, and a sign-off mutants run with another seed.
