@@ -28,26 +28,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Clock gates that synthesis inferred come with their test enable tied off.
-# They take scan_en like the instantiated ones, so that every register
-# shifts in shift mode. Tie cells left without a load go.
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set test_pin [$inst findITerm SE]
-  set tie_net [$test_pin getNet]
-  if {$tie_net eq $scan_en} continue
-  $test_pin disconnect
-  $test_pin connect $scan_en
-  incr gates
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
-  }
-}
-puts "scan: $gates inferred clock gates take scan_en"
-
 set left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
