@@ -440,22 +440,21 @@ The second stepping adds about 270 cells, or some 35 um2, and synthesis
 moves the area of nearly the same text by about 1%, so the plan for the
 base is 10,100 um2 at most. That is 2,460 um2, or 20%, below release 1.2.
 
-The changes considered are listed below with their estimated saving. The
-first three are made in this release, and their measured savings follow
-them.
+The changes considered are listed below with their saving, measured where
+they were tried (the record of runs A1 to A3).
 
 =========================================  ==========  =====================
 Change                                     Saving      Status
                                            (um2)
 =========================================  ==========  =====================
-Clock gates in place of the enable         about 600   Made
-multiplexers of registers of 8 bits or
+Synthesis at high effort                   about 320   Made
+Request FIFO holds the 22 variable bits    about 140   Made
+of a request word
+Clock gates in place of the enable         619         Tried, not kept: 2,480
+multiplexers of registers of 8 bits or                 more hold buffers
 more, outside the allocator and the
 register block, which the second
 stepping patches
-Synthesis at high effort                   about 320   Made
-Request FIFO holds the 22 variable bits    about 80    Made
-of a request word
 One wake path for the two banks of a       300 to 700  Not made
 fence pair
 Occupancy map of one full flag per slot,   about 900   Not possible in the
@@ -467,10 +466,9 @@ Fractional cell sizes                      not         Not made
 The enable of a register is a 2:1 multiplexer on every bit, because no
 ASAP7 flop has an enable pin, and 7,754 register bits have enables that are
 shared by eight bits or more. A clock gate replaces the multiplexers of each
-such set, at the cost of a deeper clock tree and of setup on the enable.
-The allocator and the register block keep their multiplexers, because the
-second stepping copies the fan-in cones of their changed registers into the
-routed base and a gate would have to be patched with them.
+such set, at the cost of a deeper clock tree. With 982 gates the tree's skew
+at CTS doubled, and the final layout carried 6,005 hold buffers against
+3,526 without them, so the gates were not kept.
 
 A fence pair of banks could share one sweep, hold register and insert stage,
 since one bank's wake path is used at 0.11 wakes per cycle against its
@@ -485,10 +483,10 @@ exactly four entries of 16 bits (queue and lateness), so it has no room for
 them without a narrower entry. The platform's fractional cell sizes are
 barred because their pins crowd the router, and were not tried.
 
-With the three changes the cells take 11,463.6 um2 at synthesis, and the
-core is filled to 52.53% at the floorplan. The budget of 10,260 um2 is not
-met, and the planned size is corrected to this figure. The attempts and
-their figures are recorded in runs/area_hold_recovery.rst.
+With the two changes that were kept, the cells take 12,108.0 um2 at
+synthesis, and the core is filled to 53.89% at the floorplan. With the clock
+gates as well it would be 52.53%. The budget of 10,260 um2 is not met, and
+the planned size is corrected to 12,108 um2.
 
 4 Memories
 ==========

@@ -15,8 +15,9 @@ macros against the frozen core of 47,486.9 um2. In run S11 the cells took
 them 10,260 um2. The implementation specification (section 3.7) splits that
 area by unit. Flops are 4,741.5 um2 of it and logic 7,799.1 um2, and the
 wheel and the bank array hold more than half. The attempts below were each
-measured at the floorplan (``build/flow/outline.txt``), and those that were
-kept were then built to the final layout.
+measured at the floorplan (``build/flow/outline.txt``). The synthesis
+settings of A2 and A3 were then built to the final layout with and without
+the clock gates (runs I1 and I2), and the gates were left out.
 
 2 Attempts
 ==========
@@ -38,6 +39,7 @@ A2a    A1 with clock gates for enables of 32 bits   11,754.7     53.15%
        or more
 A3     A2 on the RTL with the request FIFO of 22    11,463.6     52.53%
        bits
+I2     A3 without the clock gates, as released      12,108.0     53.89%
 =====  ===========================================  ===========  ============
 
 A1 rebuilds the logic at a higher search effort. It takes 2.6% off the
@@ -56,22 +58,42 @@ multiplexers, because the second stepping copies the fan-in cones of their
 changed registers into the routed base. Gates of 32 bits or more (A2a) save
 137 um2 less and gave no fewer hold buffers. What limits it is the clock
 tree behind the gates. It is deeper, the tree builder's skew at CTS rose
-from 15.7 to 31.5 ps, and the final layout has about 1,500 more hold buffers
-than without gates, mostly on paths from ungated into gated registers of
-the wheel lanes, the intake lanes and the bank ports (runs/hold_buffers.rst).
-A tighter skew limit at CTS (15 ps in place of 30) made the tree later and
-gave more hold buffers, not fewer.
+from 15.7 to 31.5 ps. The final layouts of the same RTL and flow are
+compared below, from the flow's own final report (``make final`` at 8
+threads, commit 15db15a with and without the gates).
+
+=========================================  ==========  ==========
+Figure                                     I1, gates   I2, none
+=========================================  ==========  ==========
+Starting utilization                       52.53%      53.89%
+Cell area of the routed layout (um2)       14,271      14,855
+Hold buffers                               6,005       3,526
+  of them at scan inputs                   3,487       1,765
+  of them at register D pins               1,129       251
+Setup slack at SS (ps)                     +39.2       +50.8
+Hold slack at FF (ps)                      +12.2       +12.2
+=========================================  ==========  ==========
+
+The hold buffers that the gates add sit on paths from ungated into gated
+registers, mostly in the bank ports and the wheel and intake lanes. Leaving
+the lanes ungated took only 162 of the 2,479 away (5,843 hold buffers, at
+53.08%). A
+tighter skew limit at CTS (15 ps in place of 30) made the tree later and
+gave more hold buffers, not fewer. Since the hold target of this release is
+half of release 1.2's count, and the gates would have given back most of
+what the chain order gained, they were left out.
 
 A3 stores only the 22 variable bits of each request word in the two
-request FIFOs, since ten bits are constant, and removes 240 flops. The
-other registers that copy another one are the per-port copies of N's group,
-which review row W15 put there so that the sweep's compare stays inside the
-port's fence, and about 50 bits elsewhere.
+request FIFOs, since ten bits are constant, and removes 240 flops. It
+took about 140 um2 off. The other registers that copy another one are the
+per-port copies of N's group, which review row W15 put there so that the
+sweep's compare stays inside the port's fence, and about 50 bits elsewhere.
 
 3 What the budget would need
 ============================
 
-A3 is 1,204 um2 above the budget of 10,260 um2. The two changes of the
+I2 is 1,848 um2 above the budget of 10,260 um2, and A3 with the gates
+1,204 um2. The two changes of the
 architecture that could give that much are listed in the implementation
 specification (section 3.7). One wake path for the two banks of a fence
 pair saves about 200 flops a pair, but runs the pair's wake path at 0.22
@@ -80,7 +102,7 @@ a new measurement of the parked workload. A full flag per slot in place of
 the occupancy map's 3-bit counts needs valid bits in the wheel words, which
 hold four entries of exactly 16 bits. Neither was attempted in this release.
 The target is missed, signoff/pending keeps its row with the figure of run
-A3, and the planned size is corrected to it.
+I2, and the planned size is corrected to it.
 
 4 Second stepping
 =================
