@@ -9,7 +9,7 @@ Runs H0 to H2: hold buffers
 1 Cause
 =======
 
-The layout of run R2 carries 5,514 hold buffers. ``flow/hold_classes.py``
+The layout of run R2 carries 8,974 hold buffers. ``flow/hold_classes.py``
 follows each of them forward through other hold buffers to the pins that
 its path ends at, and back to an input port where the path starts at one
 (``make hold-classes`` runs it on the final layout). Its count on the final
@@ -19,13 +19,20 @@ DEF of R2 is given below.
 Class                                      Buffers  Drive a hold buffer
 =========================================  =======  ===================
 From an input port                             380                  227
-Scan links, ending at SI                     4,871                  616
+Scan links, ending at SI                     4,902                  647
 Functional, ending at a register's D           240                   45
-Functional, ending at a macro pin                0                    0
-Functional, ending in logic                     22                    8
+Functional, ending at a macro pin            3,175                2,125
+Functional, ending in logic                    276                   95
 Ending at an output port                         1                    0
-All hold buffers                             5,514                  896
+All hold buffers                             8,974                3,139
 =========================================  =======  ===================
+
+Repair names a hold buffer hold<N> at the top level and <unit>/hold<N> where
+it puts it inside a unit. The earlier count of 5,514 took only the first
+kind and left out the 3,321 buffers under the bank array, nearly all on the
+state banks' data, address and enable pins. The macros' views give a hold
+time of 50 ps at every corner, so each of those pins needs about 35 ps of
+delay at FF, which took chains of two or three BUFx2.
 
 The input ports are ret_data (283), enq_data (49) and scan_in (48). Their
 input delay counts from the mean clock arrival, which the port registers'
@@ -96,6 +103,9 @@ T12   first stitch, pulls within 48 places          1,170             1 / 0 / 1
 ====  ============================================  ================  ===================
 
 At seeds 2 and 3, H2 left 1,537 and 1,678 hold buffers at the global route.
+The counts of this table were taken before the count script followed the
+names inside units, so they leave out the buffers on the macro pins. They
+compare the orderings with each other only.
 Delay cells alone (H0d) hardly change the count, because a single BUFx2
 becomes a single HB1xp67. They shorten the chains of buffers, mainly at the
 input ports.
@@ -113,7 +123,7 @@ those of H0 to H2 come from the flow's own final extraction unless marked
 =====================================  ========  ========  ==============  ==============
 Figure                                 R2        H0        H1              H2
 =====================================  ========  ========  ==============  ==============
-Hold buffers in the final layout       5,514     5,359     1,559           2,176
+Hold buffers in the final layout       8,974     not kept  2,877           3,509
 Setup slack at SS, func (ps)           +63.6     +38.7     +34.4, +42.4 s  +32.2, +37.3 s
 Hold slack at FF, func and shift (ps)  +12.5     +12.1     +12.2, +11.9 s  +12.3, +12.1 s
 Cells in the routed layout             110,279   109,138   103,129         103,781
@@ -122,24 +132,28 @@ Global-route overflow (edges)          0         0         0               0
 Router markers                         0         0         0               0
 =====================================  ========  ========  ==============  ==============
 
-Run H2 is the flow as committed. The classes of its final layout are listed
-below.
+H0's layout was not kept, and its count of 5,359 left out the buffers
+inside units. Run H2 is the flow as committed. The classes of its final
+layout are listed below.
 
 =========================================  =======  ===================
 Class                                      Buffers  Drive a hold buffer
 =========================================  =======  ===================
 From an input port                             241                   92
-Scan links, ending at SI                     1,745                  219
+Scan links, ending at SI                     1,746                  220
 Functional, ending at a register's D           184                   35
-Functional, ending at a macro pin                0                    0
-Functional, ending in logic                      6                    2
+Functional, ending at a macro pin            1,268                  130
+Functional, ending in logic                     70                   12
 Ending at an output port                         0                    0
-All hold buffers                             2,176                  348
+All hold buffers                             3,509                  489
 =========================================  =======  ===================
 
-Of H2's hold buffers, 678 were placed at CTS, 641 more at global route and
-857 by the routed-layout repair, which pads every end to its 10 ps margin
-with BUFx2. ``make scan-shift`` passed on all 16 chains (1,081 to 1,082
+On the macro pins the delay cells of the repair before routing replace the
+chains of BUFx2 with one HB cell, which takes that class from 3,175 to
+1,268. H2's hold buffers are 1,313 HB1xp67, 691 HB2xp67, 346 HB3xp67, 60
+HB4xp67, 952 BUFx2 and 147 BUFx4; the BUFx2 come from the routed-layout
+repair, which pads every end to its 10 ps margin and may not use the delay
+cells. ``make scan-shift`` passed on all 16 chains (1,081 to 1,082
 cells each, 27 in chain 15), and ``check_targets.py`` passed its 8 checks.
 The second stepping was built on H2 (``make eco``): its scan entry points
 were found behind the first candidates, it added 273 cells, its setup slack
@@ -149,8 +163,14 @@ and its scan shift and target checks passed.
 5 Open points
 =============
 
-The routed-layout repair adds the largest share of H2's hold buffers, most
-of them on shift links that meet hold by under its 10 ps margin. The input
+The target of this release was half of R2's count, stated as 2,757 from
+the count of 5,514. Against the full count of 8,974 the half is 4,487. H2
+has 3,509 and the released layout of run I2 has 3,526 (record of runs A1
+to A3), below 4,487 and above 2,757. What is left is about 1,270 on the
+macro pins, whose 50 ps hold time stays, about 1,750 on shift links between
+leaves, about 240 from the input ports and about 250 on functional paths.
+The routed-layout repair adds many of the BUFx2, most of them on shift
+links that meet hold by under its 10 ps margin. The input
 ports keep about 240 hold buffers, since their budget counts from the mean
 clock arrival and the constraints stay as they are. Setup at SS is 26.3 ps
 below R2 on the sign-off timer, and H0 on the same RTL is 6.5 ps above H2
