@@ -131,7 +131,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS) - 1} {incr chain} {
 # Chain ends
 # ----------------------------------------------------------------------------
 # The net that reaches the first scan input of each chain, behind the port
-# buffer, and the pin on the way to scan_out that the last register drives
+# buffer, and the pin on the way to scan_out that the last register drives.
+# Placement repair may put a buffer on the last register's output that
+# feeds its functional loads as well as scan_out. The tail is then the first
+# pin, from scan_out back, whose net also feeds other logic, so that moving
+# it to the new last register leaves the functional loads where they were.
 proc chain_head {index} {
   set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -155,8 +159,12 @@ proc chain_tail {index} {
   set load NULL
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver NULL
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$load ne "NULL" && $loads > 1} {
+      return $load
     }
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
