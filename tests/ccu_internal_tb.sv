@@ -951,6 +951,260 @@ module ccu_internal_tb;
   endtask
 
   // ==========================================================================
+  // Bad parity under forwarding: two returns into a flipped parked record
+  // ==========================================================================
+  // Queues of one bank are parked with 4,000-slot intervals. In each case
+  // one of them gets a flipped bit, P or another, and two returns whose
+  // reads lie 1 to 4 cycles apart, so that the second reads the record
+  // before the first writes it and takes its result by forwarding. The
+  // returns are sent when the sweep's word counter lies a chosen number of
+  // words before the queue's word, which puts a peek of the word before,
+  // between or after the two reads. Besides the nets listed at the top and
+  // the memory array, the run probes the sweep's next_word, peek_go and
+  // back_pending and the compute stage (stage_valid, op_now, rd_bad) of each
+  // intake lane.
+  localparam int FORWARD_BANK   = 6;
+  localparam int FORWARD_QUEUES = 36;
+  localparam int RECOVER_AHEAD  = 1536;
+
+  int        forward_queue = -1;
+  bit [7:0]  forward_word;
+  longint    forward_cycle;
+  longint    forward_reads [$];
+  longint    forward_writes [$];
+  bit        forward_written_p [$];
+  bit        forward_bad [$];
+  bit        forward_taken [$];
+  longint    forward_peeks [$];
+  int        forward_repairs;
+
+  always @(negedge clk) begin
+    #0.05;
+    forward_cycle++;
+    if (forward_queue >= 0) begin
+      for (int r = 0; r < 2; r++) begin
+        if (bench.dut.rd_valid[r] === 1'b1 && bench.dut.rd_bank[r] == 4'(FORWARD_BANK)
+            && bench.dut.rd_word[r] == forward_word)
+          forward_reads.push_back(forward_cycle);
+        if (bench.dut.wr_valid[r] === 1'b1 && bench.dut.wr_bank[r] == 4'(FORWARD_BANK)
+            && bench.dut.wr_word[r] == forward_word) begin
+          forward_writes.push_back(forward_cycle);
+          forward_written_p.push_back(bench.dut.wr_data[r][62]);
+        end
+      end
+
+      // Compute stage of each lane: own read bad, result taken by forwarding
+      if (bench.dut.g_intake_lane[0].u_lane.stage_valid[4] === 1'b1
+          && bench.dut.g_intake_lane[0].u_lane.op_now.queue == 12'(forward_queue)) begin
+        forward_bad.push_back(bench.dut.g_intake_lane[0].u_lane.rd_bad === 1'b1);
+        forward_taken.push_back(bench.dut.g_intake_lane[0].u_lane.op_now.forward != '0);
+      end
+      if (bench.dut.g_intake_lane[1].u_lane.stage_valid[4] === 1'b1
+          && bench.dut.g_intake_lane[1].u_lane.op_now.queue == 12'(forward_queue)) begin
+        forward_bad.push_back(bench.dut.g_intake_lane[1].u_lane.rd_bad === 1'b1);
+        forward_taken.push_back(bench.dut.g_intake_lane[1].u_lane.op_now.forward != '0);
+      end
+
+      // Peeks and bad-parity rewrites of the word by the sweep
+      if (bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.u_sweep.peek_go === 1'b1
+          && bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.u_sweep.back_pending !== 1'b1
+          && bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.u_sweep.next_word == forward_word)
+        forward_peeks.push_back(forward_cycle);
+      if (bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.wake_go === 1'b1
+          && bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.wake_repair === 1'b1
+          && bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.wake_word == forward_word)
+        forward_repairs++;
+    end
+  end
+
+  function automatic bit [63:0] forward_record(bit [7:0] word);
+    return bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.u_bank.u_macro.mem[word];
+  endfunction
+
+  function automatic int forward_distance(bit [7:0] word);
+    return int'(8'(word - bench.dut.u_bank_array.g_bank[FORWARD_BANK].u_port.u_sweep.next_word));
+  endfunction
+
+  // Coverage: second read bad and forwarded, by flip kind and read gap, and
+  // peeks before the first read, up to the second write and after it, by
+  // flip kind
+  int forward_covered [2][5];
+  int forward_peeked [2][3];
+  int forward_requests [int];
+
+  task automatic forward_case(int index, ref int pool [$], input int flip, int gap, int lane, int lead);
+    int pick;
+    int queue;
+    int waited;
+    int read_gap;
+    string peeks;
+    bit [63:0] record;
+    int target;
+    int ahead;
+    bit kind;
+
+    // The queue whose word the sweep reaches next, at least lead + 2 words on
+    pick = -1;
+    foreach (pool[i]) begin
+      int distance;
+      distance = forward_distance(8'(pool[i] >> 4));
+      if (distance >= lead + 2 && (pick < 0 || distance < forward_distance(8'(pool[pick] >> 4))))
+        pick = i;
+    end
+    queue = pool[pick];
+    pool.delete(pick);
+    if (place[queue] != PARKED) begin
+      report($sformatf("parity forward case %0d: queue %0d is not parked before its flip", index, queue));
+      return;
+    end
+
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #0.1;
+      waited++;
+    end while (forward_distance(8'(queue >> 4)) != lead && waited < 2000);
+    if (waited >= 2000) begin
+      report($sformatf("parity forward case %0d: sweep of bank %0d never came %0d words before word %0d",
+                       index, FORWARD_BANK, lead, queue >> 4));
+      return;
+    end
+
+    forward_reads.delete();
+    forward_writes.delete();
+    forward_written_p.delete();
+    forward_bad.delete();
+    forward_taken.delete();
+    forward_peeks.delete();
+    forward_repairs = 0;
+    forward_word = 8'(queue >> 4);
+    forward_queue = queue;
+    flip_bit(FORWARD_BANK, queue >> 4, flip);
+    bench.send_q[0].push_back(bench.latency_item(12'(queue), 300));
+    repeat (gap) @(negedge clk);
+    #0.1;
+    bench.send_q[lane].push_back(bench.latency_item(12'(queue), 300));
+
+    waited = 0;
+    while (forward_writes.size() < 2 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (16) @(negedge clk);
+    #0.1;
+    forward_queue = -1;
+    forward_requests[queue] = bench.request_count[queue];
+
+    // Both operations read and wrote the record, the second read before
+    // the first write
+    if (forward_reads.size() != 2 || forward_writes.size() != 2 || forward_bad.size() != 2) begin
+      report($sformatf("parity forward case %0d: queue %0d made %0d reads, %0d writes and %0d computes, expected 2 of each",
+                       index, queue, forward_reads.size(), forward_writes.size(), forward_bad.size()));
+      return;
+    end
+    read_gap = int'(forward_reads[1] - forward_reads[0]);
+    kind = flip != 62;
+    if (read_gap >= 1 && read_gap <= 4 && forward_bad[1] && forward_taken[1])
+      forward_covered[kind][read_gap]++;
+    peeks = "";
+    foreach (forward_peeks[i]) begin
+      peeks = {peeks, $sformatf(" %0d", forward_peeks[i] - forward_reads[0])};
+      if (forward_peeks[i] < forward_reads[0])
+        forward_peeked[kind][0]++;
+      else if (forward_peeks[i] <= forward_writes[1])
+        forward_peeked[kind][1]++;
+      else
+        forward_peeked[kind][2]++;
+    end
+
+    // Parked with good parity and a target about 1,536 slots ahead, and
+    // no write left P clear
+    record = forward_record(8'(queue >> 4));
+    target = int'((record[49:32] + 18'd15) >> 4) & 16'h3FFF;
+    ahead = ring_diff(target, bench.dut.slot_now, 14);
+    $display("INFO parity forward case %0d: queue %0d bit %0d, second on lane %0d sent %0d cycles later, reads %0d apart, bad reads %0d%0d, forwarded %0d%0d, written P %0d%0d, writes at %0d and %0d, peeks at%s, %0d rewrites; target %0d slots ahead",
+             index, queue, flip, lane, gap, read_gap, forward_bad[0], forward_bad[1],
+             forward_taken[0], forward_taken[1], forward_written_p[0], forward_written_p[1],
+             forward_writes[0] - forward_reads[0], forward_writes[1] - forward_reads[0],
+             peeks == "" ? " none" : peeks, forward_repairs, ahead);
+    if (^record !== 1'b0 || record[62] !== 1'b1 || !majority3(record[61:59]) || !majority3(record[58:56]))
+      report($sformatf("parity forward case %0d: queue %0d left with record 0x%016h, expected active, scheduled and P set with good parity",
+                       index, queue, record));
+    if (ahead < RECOVER_AHEAD - 64 || ahead > RECOVER_AHEAD)
+      report($sformatf("parity forward case %0d: queue %0d parked for a target %0d slots ahead, expected %0d to %0d",
+                       index, queue, ahead, RECOVER_AHEAD - 64, RECOVER_AHEAD));
+    if (place[queue] != PARKED || lost_track[queue])
+      report($sformatf("parity forward case %0d: queue %0d is not followed as parked after its returns", index, queue));
+  endtask
+
+
+  int other_flip_bits [4] = '{3, 40, 57, 60};
+
+  task automatic test_parity_forward();
+    int queues [$];
+    int pool [$];
+    int index;
+    int waited;
+    int limit;
+    int missing;
+
+    bench.full_reset();
+    bench.set_slot_cycles(1);
+    bench.counter_known[2] = 1'b0;
+    bench.set_all_classes(F_IMIN, 16'hFA00);
+    bench.set_all_classes(F_IMAX, 16'hFA00);
+    for (int k = 0; k < FORWARD_QUEUES; k++)
+      queues.push_back(queue_at(4'(FORWARD_BANK), 8'(7 * k + 4)));
+    park_queues(queues);
+    pool = queues;
+    bench.parity_flag = 1'b1;
+
+    // Flip kind, read gap and lead of the sweep, each return pair on one
+    // lane or on both
+    index = 0;
+    for (int lead = 0; lead < 4; lead++)
+      for (int gap = 1; gap <= 4; gap++)
+        for (int kind = 0; kind < 2; kind++) begin
+          forward_case(index, pool, kind == 0 ? 62 : other_flip_bits[(gap + lead) % 4], gap,
+                       (gap + lead + kind) % 2, 2 + 4 * lead);
+          index++;
+        end
+
+    // Every case queue is woken and visited again
+    limit = RECOVER_AHEAD + wake_bound(1) + 400;
+    waited = 0;
+    do begin
+      missing = 0;
+      foreach (forward_requests[q])
+        if (bench.request_count[q] == forward_requests[q])
+          missing++;
+      bench.wait_cycles(64);
+      waited += 64;
+    end while (missing > 0 && waited < limit);
+    foreach (forward_requests[q])
+      if (bench.request_count[q] == forward_requests[q])
+        report($sformatf("parity forward: queue %0d not visited in %0d cycles after its returns", q, waited));
+    $display("INFO parity forward: all case queues visited within %0d cycles of the last case", waited);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int gap = 1; gap <= 4; gap++)
+        if (forward_covered[kind][gap] == 0)
+          report($sformatf("parity forward: no case with a flip %s and reads %0d apart in which the second read bad parity and forwarded",
+                           kind == 0 ? "of P" : "of another bit", gap));
+      for (int position = 0; position < 3; position++)
+        if (forward_peeked[kind][position] == 0)
+          report($sformatf("parity forward: no case with a flip %s and a peek %s",
+                           kind == 0 ? "of P" : "of another bit",
+                           position == 0 ? "before the first read" :
+                           position == 1 ? "from the first read to the second write" : "after the second write"));
+    end
+    $display("INFO parity forward: second read bad and forwarded, by read gap 0 to 4, %p with P flipped, %p with another bit; peeks before, within and after the returns %p and %p",
+             forward_covered[0], forward_covered[1], forward_peeked[0], forward_peeked[1]);
+    bench.mark_idle(queues);
+    bench.wait_cycles(200);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -970,6 +1224,10 @@ module ccu_internal_tb;
     end
     if (mode == "wake_hold") begin
       test_wake_hold();
+      bench.external_done = 1'b1;
+    end
+    if (mode == "parity_forward") begin
+      test_parity_forward();
       bench.external_done = 1'b1;
     end
   end

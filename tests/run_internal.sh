@@ -26,6 +26,7 @@ runs=(
   "+test=external +inject=parked_bit"
   "+test=external +inject=returns"
   "+test=external +inject=wake_hold"
+  "+test=external +inject=parity_forward"
   "+test=workload"
   "+test=wheel +seed=11"
   "+test=incast +seed=13"
