@@ -816,7 +816,9 @@ findings below changed the specification afterwards.
      - None in the RTL: a lane whose own read has bad parity writes the
        record parked whatever it forwards. The specification now says so
        in sections 6.3, 6.7 and 7.
-     - No test drives this sequence (listed as open)
+     - Internal run parity_forward flips P or another bit in 32 cases,
+       with reads 1 to 4 cycles apart and a peek before, within or after
+       the returns, and every queue is parked again and woken in time
    * - W20
      - The implementation specification still described the window that
        every intake write re-opened, one register of N for all sweeps, and
