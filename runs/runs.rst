@@ -365,7 +365,7 @@ the standard-cell and macro area over the core.
      - 110,279 / 110,549
      - 61 %
    * - H2, chains ordered by clock leaf after the tree, delay cells for
-       hold repair (2,176 hold buffers against 5,359 in H0); sign-off
+       hold repair (3,509 hold buffers against 8,974 in R2); sign-off
        slack and electrical checks only
      - final
      - 37.3
@@ -375,6 +375,28 @@ the standard-cell and macro area over the core.
      - 0
      - not run
      - 103,781
+     - 60 %
+   * - I1, release 1.3 candidate with clock gates from synthesis (run
+       A2): 52.53% at the floorplan, 6,005 hold buffers; flow's own report
+     - final
+     - 39.2
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - not run
+     - not kept
+     - 58 %
+   * - I2, the same without clock gates (run A3 as released): 53.89% at
+       the floorplan, 3,526 hold buffers; flow's own report
+     - final
+     - 50.8
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - not run
+     - 100,569
      - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
