@@ -240,15 +240,16 @@ class Checker:
                     pins_of[component][pin] = net
         components = self.layout.components
 
-        # The next scan input behind a net. Repair may have put buffers or
-        # inverter pairs on the way.
+        # The next scan input behind a net. Repair may have put buffers,
+        # delay cells or inverter pairs on the way, the clock-style
+        # inverters among them.
         def next_cell(net, depth=0):
             found = []
             for component, pin in self.layout.nets.get(net, []):
                 master = components.get(component, ("",))[0]
                 if pin == "SI":
                     found.append(component)
-                elif pin == "A" and master.startswith(("BUF", "HB", "INV")) and depth < 16:
+                elif pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")) and depth < 16:
                     found += next_cell(pins_of[component].get("Y"), depth + 1)
             return found
 
@@ -256,7 +257,7 @@ class Checker:
             if net == port_net.get(port):
                 return True
             for component, pin in self.layout.nets.get(net, []):
-                if pin == "A" and components.get(component, ("",))[0].startswith(("BUF", "HB", "INV")) and depth < 16:
+                if pin == "A" and components.get(component, ("",))[0].startswith(("BUF", "HB", "INV", "CKINV")) and depth < 16:
                     if reaches(pins_of[component].get("Y"), port, depth + 1):
                         return True
             return False
