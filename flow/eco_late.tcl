@@ -227,12 +227,21 @@ set high   [gate $unit AND4x1 [list A $reply_n(9) B $reply_n(10) C $reply_n(11) 
 set six    [gate $unit INVx1 [list A $reply_n(6)]]
 set select [gate $unit AND4x1 [list A $low B $middle C $high D $six]]
 set select_n [gate $unit INVx1 [list A $select]]
+# Where the response entries read the read value's complement, that net's
+# loads take the complement of the merge instead.
 foreach bit {12 13 14 15} {
-  set value [point "read_value($bit)" $unit]
+  set key "read_value($bit)"
+  set value [point $key $unit]
   set field [gate $unit NOR2x1 [list A $select_n B [lindex $late_n [expr {$bit - 12}]]]]
   set merged [new_net $unit]
-  set load [move_loads $value $unit $merged]
-  set inst [odb::dbInst_create $block [master_of OR2x2_ASAP7_75t_L] "$unit/eco_late_[incr serial]"]
+  if {$eco_inverted($key) && ![info exists eco_rebuilt($key)]} {
+    set load [move_loads [find_net $eco_net($key)] $unit $merged]
+    set merge_master NOR2x1_ASAP7_75t_L
+  } else {
+    set load [move_loads $value $unit $merged]
+    set merge_master OR2x2_ASAP7_75t_L
+  }
+  set inst [odb::dbInst_create $block [master_of $merge_master] "$unit/eco_late_[incr serial]"]
   lappend new_cells $inst
   dict set pinned $inst $load
   attach $inst A $value
