@@ -534,17 +534,20 @@ def bank_terms(layout, bank):
     intake_net = layout.net_of(intake, "QN")
     peek_net = layout.net_of(peek, "QN")
 
-    # Next state of the shift register behind the intake register
+    # Next state of the shift register behind the intake register: the logic
+    # in front of its D, a few gates deep, where synthesis may have merged
+    # the shift with its reset and the bookings
     next_state = set()
-    net = layout.net_of(shifted, "D")
-    for _depth in range(3):
+    pending = [(layout.net_of(shifted, "D"), 0)]
+    while pending:
+        net, depth = pending.pop()
         driver = layout.driver.get(net)
-        if not driver:
-            break
+        if not driver or depth > 3 or driver[0] in next_state:
+            continue
+        if not layout.liberty.functions.get(layout.master(driver[0])):
+            continue
         next_state.add(driver[0])
-        if not layout.master(driver[0]).startswith(("INV", "BUF", "HB")):
-            break
-        net = inputs_of(layout, driver[0])["A"]
+        pending += [(source, depth + 1) for source in inputs_of(layout, driver[0]).values()]
 
     intake_loads = []
     behind = None
