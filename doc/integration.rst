@@ -90,20 +90,22 @@ without their driving cells, so that the integrating level adds its own
 drive. The kit's extraction rules hold a single process model, so one SPEF
 serves all three corners.
 
-In release 1.2 (commit 860882a) the views of both steppings change. The RTL
-changes (parked queues are woken at their bank, the release pointer reads a
-second slot in a cycle when it trails, and lane 1's insert search passes
-over the macro of lane 0's insert), and the base is rebuilt from synthesis:
-about 110,300 routed cells against 91,528 in release 1.1. The second
-stepping is the late change on the new base. The floorplan, pin, macro and
-grid scripts and the constraints are those of release 1.1, so the outline,
-the pin order and sides, the macro sites and the grid's rule are unchanged;
-the views of release 1.1 were not compared with the new ones file by file.
-The ports and registers are unchanged. What changes at the ports is when
-requests leave: with many queues parked they now keep to 1.8 per cycle, a
-parked queue is woken under the rule of section 6.7 of the specification,
-and within a slot the order of requests and the slot that a lane 1 insert
-takes may differ, which the specification leaves free.
+In release 1.3 the views of both steppings change again. The base is
+rebuilt from synthesis at high effort, with a request FIFO that keeps only
+the variable fields of a request word, and with the scan chains ordered by
+clock leaf after the tree and hold repair that uses delay cells: about
+100,500 routed cells against 110,279 in release 1.2, and 3,452 hold buffers
+against 8,974. The second stepping is the late change on the new base. The
+floorplan, pin, macro and grid scripts and the constraints are unchanged, so
+the outline, the pin order and sides, the macro sites and the grid's rule
+are those of release 1.2. The ports, registers and register map are
+unchanged. What changes at the ports is the wake rule of section 6.7 of the
+specification: the window that a wake opens on its word lasts 5 cycles and
+is no longer extended by the queue's intake writes, so a woken queue under a
+stream of returns no longer holds back the other wakes of its bank. The scan
+chains keep their ports and lengths (1,081 or 1,082 registers, 27 in chain
+15), but the order of registers within a chain changes, so scan patterns
+must be generated again from ccu_pg.v.
 Software that writes RATE_CTRL must keep the rule of section 10 of the
 specification: write LATE_SLOTS back as read, and set it low only for the
 behaviour that section describes.

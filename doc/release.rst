@@ -1,17 +1,17 @@
 .. ============================================================================
-.. release.rst : contents and verdicts of release 1.2
+.. release.rst : contents and verdicts of release 1.3
 .. ============================================================================
 
 ===============================
-Manihiki-CCU release 1.2
+Manihiki-CCU release 1.3
 ===============================
 
 1 Contents
 ==========
 
-Release 1.2 is the hand-off of the CCU block to chip integration, at commit
-860882a. It holds two steppings of one block, ``ccu``, built from the
-same sources:
+Release 1.3 is the hand-off of the CCU block to chip integration, at commit
+RELEASE_COMMIT. It holds two steppings of one block, ``ccu``, built from
+the same sources:
 
 * The base stepping, in which a return beats a release on a state bank.
 * The second stepping, in which a release more than LATE_SLOTS slots late
@@ -29,47 +29,40 @@ documents: the interface specification, the implementation specification,
 the integration notes, the design review and the run records. No generated
 view is committed; every one is rebuilt as section 6 describes.
 
-2 Changes from release 1.1
+2 Changes from release 1.2
 ==========================
 
 Both steppings change, and with them all views (integration notes,
 section 7).
 
-* A parked queue is woken at its own bank (review row S6). The sweep that
-  finds it writes its record back with P clear in a cycle that the bank's
-  port leaves free and hands the queue to an insert stage, from which two
-  offer registers feed the wheel's insert searches, so a wake takes no
-  wheel-lane operation. With all 4,096 queues parked, the block now issues
-  1.8 requests per cycle (section 4). The rule, its window and its bounds
-  are in the interface specification, section 6.7, the budget in the
-  implementation specification, section 3.6, and the reference model
-  carries it (``WakePort``). A reading of the rule before the RTL found
-  the faults of design review rows W1 to W11, which were fixed in the
-  specification and the model first.
-* The wheel: an offer that has waited 4 cycles goes ahead of its lane's
-  insert (row W12); lane 1's slot search passes over the macro of lane 0's
-  insert of the same cycle (rows W13 and W16); and the release pointer reads
-  the next slot of its group in the same cycle once the lead counter has
-  reached it, with the lanes taking the next slot's entries while the head
-  is late and the pointer trails (row W14).
-* The layout: gates whose outputs all feed one bank's port join its fence,
-  and the fences reach 4 um past the array (row W15); the clock tree's
-  leaves hold up to 30 sinks within 50 um and its trunk is buffered every
-  80 um; and the slot between the two bank rows carries no global routes
-  below M5.
-* The second stepping: the same change, rebased onto the new sources; the
-  script enters the scan chain after the first of a list of registers that
-  reaches a scan input, and shares one tie cell of each kind per unit.
-* The testbench: the parked workload at 1,125 slots with its figures, the
-  interval sweeps over 8 seeds at SLOT_CYCLES 2 and 1 (``make intervals``),
-  a fine interval checked against NE in every bank, a single-queue incast,
-  bit flips in the state-bank model with checks of recovery, intake writes
-  that land right behind the sweep's peek of a parked queue, and the
-  incast run's check of a parked queue's visit counted from its
-  activation. The second stepping's late run compares every bank with
-  bank 0 at LATE_SLOTS 15.
-* Size: 110,279 routed cells against 91,528 (implementation
-  specification, section 3.6.2).
+* The wake window (design review row W17). The window that a wake opens on
+  its word lasts 5 cycles and is never extended. An intake operation takes
+  P from its own read and writes exactly 5 cycles after it, so only one
+  that read the word before the wake can carry P from before it. A woken
+  queue under a stream of returns no longer holds back the other wakes of
+  its bank: the internal bench's wake hold run saw the first other wake
+  120 cycles after the stream's wake, against 12,067 in release 1.2 (run
+  B4). A fresh reading of the change gave rows W18 to W24.
+* Area. Synthesis runs at high effort, and the request FIFO keeps only the
+  22 variable bits of a request word. The cells at the floorplan fall from
+  12,561.6 to 12,108.0 um2, 53.89% of the frozen core (runs A1 to A3).
+  Clock gates from synthesis would have reached 52.53% and were not kept,
+  because they left 6,005 hold buffers (implementation specification,
+  section 3.7).
+* Hold repair. The scan chains are ordered again by clock leaf once the
+  tree is built, and hold repair before routing pads with the kit's delay
+  cells. The base carries 3,452 hold buffers against 8,974 (runs H0 to H2
+  and S12).
+* The second stepping's tap finder and layout script follow the buffers and
+  inverters that repair and synthesis now put on the tapped nets, and take
+  the response FIFO's read value in the sense its entries read it.
+* The testbench: the locked testbench is unchanged. The internal bench
+  gained the wake hold run, a run of two forwarded returns on a parked
+  record with a flipped bit (row W19), checks that kill mutants 23 and 24,
+  and a count of the wake probe over the interval sweeps. The interval case
+  of 2,048 queues runs at 568 slots and is held to 1.8 requests per cycle
+  like the others, and the bench's time in design.json is 44 seconds.
+* Size: 100,488 routed cells against 110,279.
 
 3 Verdicts
 ==========
@@ -133,34 +126,40 @@ measured it.
 * The 24 SRAM macros have typical timing views only. Paths through them, the
   Liberty arcs of the block that pass through them, and the macros' power
   and IR drop are estimates.
-* The interval case of 2,048 queues at 569 slots offers 1.7996 requests
-  per cycle, so it cannot show 1.8 over whole intervals. It gives 1.798 to
-  1.800 in run R2, and its check holds it to 1.795. The parked cases give
-  1.865 to 1.875 at 1,138 slots and 1.811 to 1.819 at 2,260 slots of one
-  cycle, which offer 1.7996 and 1.8124.
-* A woken queue reaches the wheel up to 1,629 slots after its target in
-  runs P2 and R2 (specification bound 8,191), and a woken queue whose intake
-  operations come less than 5 cycles apart holds back the other wakes of its
-  bank; about 11,000 cycles of such a hold were seen in a bench probe.
-* Mutants: the base and the second stepping each catch 28 of 30 and 20 of 20
-  (run R2). Mutant 5 (6 in the second stepping) cannot act at the ports.
-  Mutant 23, the lowest bit of the wheel's insert floor, survives; a reading
-  of its logic found no effect at the ports that a test reaches, and it has
-  no better test. The late run's comparison of the banks, which catches the
-  second stepping's mutant 27 of run S11, passes a fault that hits every
-  bank alike.
 * The outline was frozen at RTL freeze for 50% starting utilization, and
-  release 1.2's synthesized cells fill 54.9% of its core at the floorplan.
-  The die is a locked limit, so the item stands in signoff/pending.
+  release 1.3's synthesized cells fill 53.89% of its core at the floorplan
+  (run S12). The die is a locked limit, so the item stands in
+  signoff/pending, behind the three attempts of runs A1 to A3. Reaching 50%
+  needs a change of the wake path or of the wheel's occupancy map
+  (implementation specification, section 3.7).
+* The base carries 3,452 hold buffers (run S12), below half of release
+  1.2's 8,974 but above the 2,757 that the target named from a count of
+  top-level names only. About 1,120 pad the macros' pins, whose views give
+  50 ps of hold at every corner.
+* The wake bound of section 6.7 holds at SLOT_CYCLES 1 only while a pass
+  of the sweep writes at most 39 wakes (design review row W18). In a bank
+  kept busy in every cycle by returns to one queue, a pass that wakes every
+  other queue of the bank can last longer. The wake hold run wakes 255
+  queues within such a stream, and the latest came 4,024 slots after its
+  target (run B4). The interval sweeps of run S12 gave latest wakes of
+  1,629 slots at 1,138 slots and 1,126 at 2,260 slots of one cycle.
+* Mutants: the sign-off command's check catches 27 of 30 and 20 of 20 in
+  the base (run S12). Mutants 23 and 24 are caught only by checks of the
+  internal bench, which the locked testbench cannot take. Mutant 5 (6 in
+  the second stepping) was neither proved equivalent nor killed: the
+  equivalence checker gave no answer within 900 s (record of run M2). The
+  late run's comparison of the banks passes a fault that hits every bank
+  alike.
+* The run of two forwarded returns on a flipped parked record (row W19)
+  covers one bank at one cycle per slot with no other traffic, and no wake
+  falls between its two returns.
 * The testbench's check of a woken queue's visit in the incast run resolves
-  about 2 slots, the compute latency of the activation; a wake target moved
-  3 or 8 slots early was not seen by it (runs/parked_wake_rework.rst,
-  section 6). The internal bench's wake probe compares wake targets with
-  the parked records.
+  about 2 slots, the compute latency of the activation, and a wake target
+  moved 3 slots early passes it. The internal bench's wake probe, which now
+  runs over the interval sweeps of ``make signoff``, fails on such a fault
+  (commit 89da3d3).
 * The check of a flipped bit in bank 4 depends on timing: the flip lands
   1 to 4 cycles ahead of the read that it must meet.
-* The sign-off bench's time in design.json is 32 seconds; a run takes about
-  46, and the phases added to the parking and late runs add about 2.5.
 * Second stepping, review row U4: a late release whose own queue's returns
   keep arriving is held by each of them, so LATE_SLOTS does not help an
   incast into a single queue.
@@ -175,15 +174,19 @@ measured it.
 * The base testbench's incast run with parked queues waits 6,144 cycles for
   a pass of the sweep; a pass can take 6,656 cycles. The run passes at its
   seed.
-* The placed size is 99,907 cells against the 50,000 of the requirements;
-  the wake rule added 14,429 (implementation specification, section 3.6.2).
+* The placed size is 96,443 cells against the 50,000 of the requirements
+  (run S12); the wake rule of release 1.2 added 14,429 (implementation
+  specification, section 3.6.2).
 * The routing between the bank rows and at the mouth of the second bank
   channel is tight: global routing overflowed by one track there in runs L1
-  and L4 before the fence rule and the closed slot.
+  and L4 before the fence rule and the closed slot, and chain orders that
+  moved more shift links overflowed there at other placement seeds (record
+  of runs H0 to H2).
 * The late change's tap finder matches nets by random signatures and by
   their sources. A match is proved only by the sign-off's equivalence check,
-  which found three faults of it in run S11 (runs/parked_wake_rework.rst,
-  section 7).
+  which found three faults of it in run S11 and, on the base of release 1.3,
+  two more that the late sweep on the final netlist also showed (record of
+  runs S12 and R3).
 * The sign-off deck ran on 101 of the die's 504 windows, a sample, and the
   macros are black boxes in DRC and LVS. ASAP7 has no LVS deck, so LVS traced the metal
   to the cells' pins and extracted no device.
