@@ -9,9 +9,9 @@ Manihiki-CCU release 1.3
 1 Contents
 ==========
 
-Release 1.3 is the hand-off of the CCU block to chip integration, at commit
-RELEASE_COMMIT. It holds two steppings of one block, ``ccu``, built from
-the same sources:
+Release 1.3 is the hand-off of the CCU block to chip integration, at the
+commit that section 3 names. It holds two steppings of one block, ``ccu``,
+built from the same sources:
 
 * The base stepping, in which a return beats a release on a state bank.
 * The second stepping, in which a release more than LATE_SLOTS slots late
