@@ -4,39 +4,39 @@ ccu,bench_incast_parked_slots_late,812
 ccu,bench_lane1_contested_share,0.5
 ccu,bench_lane1_longest_wait,26
 ccu,bench_lane1_other_bank_longest_wait,26
-ccu,bench_parked_requests_per_cycle,1.883
-ccu,bench_parked_returns_per_cycle,1.844
+ccu,bench_parked_requests_per_cycle,1.887
+ccu,bench_parked_returns_per_cycle,1.842
 ccu,bench_requests_per_cycle,1.842
 ccu,bench_returns_per_cycle,1.842
-ccu,cell_area_um2,15522.9
+ccu,cell_area_um2,14654
 ccu,core_area_um2,47486.9
 ccu,die_area_um2,49440.6
 ccu,excepted_endpoints,112
 ccu,exceptions,14
-ccu,hold_slack_ns,0.01253
+ccu,hold_slack_ns,0.011799
 ccu,max_delays_ns,4.37647
 ccu,period_ns,1.17647
-ccu,power_mw,161.392
-ccu,setup_slack_ns,0.063635
-ccu,synth_cells,90585
-ccu,timed_endpoints,70013
-ccu,wire_length_um,1.11634e+06
+ccu,power_mw,160.592
+ccu,setup_slack_ns,0.042052
+ccu,synth_cells,85786
+ccu,timed_endpoints,69053
+ccu,wire_length_um,1.13369e+06
 ccu_eco,bench_cycles,12062
 ccu_eco,bench_incast_parked_slots_late,4
-ccu_eco,bench_parked_requests_per_cycle,1.883
-ccu_eco,bench_parked_returns_per_cycle,1.844
+ccu_eco,bench_parked_requests_per_cycle,1.887
+ccu_eco,bench_parked_returns_per_cycle,1.842
 ccu_eco,bench_requests_per_cycle,1.842
 ccu_eco,bench_returns_per_cycle,1.842
-ccu_eco,cell_area_um2,15558.1
+ccu_eco,cell_area_um2,14689.4
 ccu_eco,core_area_um2,47486.9
 ccu_eco,die_area_um2,49440.6
 ccu_eco,excepted_endpoints,112
 ccu_eco,exceptions,14
-ccu_eco,hold_slack_ns,0.01253
+ccu_eco,hold_slack_ns,0.011799
 ccu_eco,max_delays_ns,4.37647
 ccu_eco,period_ns,1.17647
-ccu_eco,power_mw,161.496
-ccu_eco,setup_slack_ns,0.058878
-ccu_eco,synth_cells,90612
-ccu_eco,timed_endpoints,70117
-ccu_eco,wire_length_um,1.12025e+06
+ccu_eco,power_mw,160.694
+ccu_eco,setup_slack_ns,0.041442
+ccu_eco,synth_cells,86332
+ccu_eco,timed_endpoints,69157
+ccu_eco,wire_length_um,1.13708e+06
