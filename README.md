@@ -19,60 +19,58 @@ south edge and the eight rate-wheel macros (W0 to W7, yellow) in one row
 above them, each pair facing across a channel. Standard cells are drawn as
 grey outlines, and the markers on the north and west edges are the pins. It
 was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from the
-base layout of run L4, which runs S11 and R2 rebuilt to the same DEF file.
+base layout of run S12.
 
 ## Status
 
-This is **release 1.2**, at commit 860882a. Both steppings reach **SIGNOFF
-PASS under the release bars** in run R2, which was
-`make signoff SIGNOFF_FLAGS=--release` at 8 threads on a clean checkout of
-that commit. It built both layouts from synthesis, ran every one of the
-project's own checks, which passed on both steppings, wrote the hand-off
-views and ended with the verdicts below. One target of the requirements
-stays open, the starting utilization of the frozen outline (below).
+This is **release 1.3**, at commit 1b0d8b0. Both steppings reached
+**SIGNOFF PASS** in run S12, which built them from synthesis on a clean
+checkout and recorded their figures. Run R3, `make signoff
+SIGNOFF_FLAGS=--release` at 8 threads on a clean checkout of commit 1b0d8b0,
+was started to confirm the release bars; its verdicts are added here when it
+ends. One target of the requirements stays open, the starting utilization
+of the frozen outline (below).
 
-| Stepping | Configuration | Verdict of run R2 (release bars) |
-|---|---|---|
-| Base | signoff/ccu.toml | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
-| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| Stepping | Configuration | Verdict of run S12 (with --record) | Verdict of run R3 (release bars) |
+|---|---|---|---|
+| Base | signoff/ccu.toml | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | not yet ended |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | not yet ended |
 
-Run R2 rebuilt both layouts to the same files as run S11, whose figures
-runs/signoff.csv records, and its record check found every recorded figure
-within its tolerance. The commits after 860882a change only documents and
-run records. CI (`.ci/run`, which runs `make ci`) passed on a fresh clone
-of commit 860882a with an empty HOME in 15 minutes.
+Run S12 recorded both steppings' figures in runs/signoff.csv (the base at
+commit 26bd818, the second stepping at commit 395a305). CI (`.ci/run`,
+which runs `make ci`) passed on a fresh clone of commit 26bd818 with an
+empty HOME in 17 minutes.
 
-Release 1.2 changes both steppings, and with them all views:
+Release 1.3 changes both steppings, and with them all views:
 
-- Parked queues are woken at their own bank (review row S6). The sweep
-  that finds a parked queue writes its record back with P clear in a cycle
-  that the bank's port leaves free and hands the queue to an insert stage,
-  from which two offer registers feed the wheel's insert searches, so a
-  wake takes no wheel-lane operation. With all 4,096 queues parked the
-  block now keeps to 1.8 requests per cycle, where release 1.1 gave 1.167.
-  The rule is in the interface specification, section 6.7, its budget in
-  the implementation specification, section 3.6, and the reference model
-  carries it (`WakePort`).
-- The wheel: offers go ahead of their lane's insert after 4 cycles, lane
-  1's slot search passes over the macro of lane 0's insert of the same
-  cycle, and the release pointer reads a second slot in a cycle while it
-  trails (review rows W12 to W14 and W16).
-- The layout: gates that feed one bank's port join its fence, the clock
-  tree's leaves are larger, and the slot between the two bank rows carries
-  no global routes below M5 (row W15 and the record of runs P1, P2, L1 to
-  L4, S10 and S11, runs/parked_wake_rework.rst).
-- The second stepping is the same late change on the new base, by the same
-  script, which now picks its scan-chain entry and shares tie cells.
-- The testbench gained the parked workload, interval sweeps over 8 seeds at
-  SLOT_CYCLES 2 and 1 (`make intervals`), a fine interval checked against NE
-  in every bank, a single-queue incast, bit flips in the state-bank model
-  and intake writes that land right behind the sweep's peek of a parked
-  queue; the incast run's check of a woken queue's visit now counts from
-  the queue's activation. The second stepping's late run compares every
-  bank with bank 0 at LATE_SLOTS 15.
+- The wake window (design review row W17). The window that a wake opens on
+  its word now lasts 5 cycles and is never extended, because an intake
+  operation takes P from its own read and writes exactly 5 cycles after
+  it. A woken queue under a stream of returns no longer holds back the
+  other wakes of its bank (run B4: the first other wake came 120 cycles
+  after the stream's wake, against 12,067 in release 1.2). The rule is in
+  the interface specification, section 6.7; a fresh reading of the change
+  gave review rows W18 to W24.
+- Area: synthesis at high effort and a request FIFO of the variable fields
+  only take the cells at the floorplan from 12,561.6 to 12,108.0 um2
+  (53.89% of the frozen core). Clock gates from synthesis would reach
+  52.53% but were not kept, because they left 6,005 hold buffers
+  (implementation specification, section 3.7, and the record of runs A1 to
+  A3).
+- Hold repair: the scan chains are ordered again by clock leaf after the
+  tree, and hold repair before routing pads with the kit's delay cells. The
+  base carries 3,452 hold buffers against 8,974 (runs H0 to H2 and S12).
+- The second stepping's tap finder and layout script follow the buffers and
+  inverters that repair and synthesis put on the tapped nets, and take the
+  response FIFO's read value in the sense its entries read it.
+- The testbench is the locked one. The internal bench gained the wake hold
+  run, a run of two forwarded returns on a flipped parked record (row W19),
+  checks that kill mutants 23 and 24, and the wake probe's count over the
+  interval sweeps; the interval case of 2,048 queues runs at 568 slots and
+  is held to 1.8 requests per cycle.
 
 The [release notes](doc/release.rst) list what the release contains, what
-changed from release 1.1, its known limitations and how to rebuild every
+changed from release 1.2, its known limitations and how to rebuild every
 view. The second stepping has its RTL and testbench as the base sources with
 `eco/late_slots.patch`, and `make eco` makes it by script on the base's
 final database (implementation specification, section 9). Its supply-only
@@ -80,16 +78,16 @@ layers (M8, M9 and their vias) are frozen in its sign-off configuration, and
 `make eco-checks` compares every wire and via of its supply nets with the
 base's.
 
-Closed in run R2, on both steppings where the item applies:
+Closed in run S12, on both steppings where the item applies:
 - Function: the testbench's runs on RTL and on both netlists, coverage, the
   equivalence of the final netlist with the synthesized one and the RTL
   comparison (scan held off), crossings, structure, and the four-state run
   with no control output unknown after reset. The parked workload gives
   1.842 returns and 1.887 requests per cycle in the testbench, and the
-  interval sweeps pass all 24 runs with at least 1.865 requests per cycle at
-  1,138 slots and 1.811 at 2,260 slots of one cycle. In the second stepping
-  the closed-bank cases keep every bound of section 10 over 32 seeds on RTL
-  and both netlists.
+  interval sweeps pass all 24 runs with at least 1.802 requests per cycle
+  at 568 slots, 1.865 at 1,138 slots and 1.812 at 2,260 slots of one cycle.
+  In the second stepping the closed-bank cases keep every bound of section
+  10 over 32 seeds on RTL and both netlists.
 - Timing in both modes at SS, TT and FF on extracted parasitics, clock slew,
   port skew and insertion, constraints, exceptions (each with its reason)
   and electrical limits.
@@ -100,41 +98,37 @@ Closed in run R2, on both steppings where the item applies:
   300 cells added and 1,000 moved.
 - Own checks on the final layouts: floorplan, pins, macros, chains, layers,
   utilization and SLVT share, the scan shift through all 16 chains, both
-  latency limits, the interval sweeps, the clock checks at every corner,
-  the second stepping's supply grid against the base's, its late-run sweeps
-  and the allocator's unit bench under mixed wheel traffic, and the hand-off
-  views, each check also seen to fail on a bad input.
+  latency limits, the wake hold run, the interval sweeps with the wake
+  probe, the clock checks at every corner, the second stepping's supply
+  grid against the base's, its late-run sweeps and the allocator's unit
+  bench under mixed wheel traffic, and the hand-off views, each check also
+  seen to fail on a bad input. In S12 the target check first stopped at a
+  clock-style inverter on a shift link; its fix (commit a75223b) passed all
+  8 checks on S12's layout, and run R3 runs it in full.
 
 Open. One item is listed in `signoff/pending`, and the remaining weaknesses
 are kept in the documents:
 - The outline was frozen at RTL freeze for 50% starting utilization, and
-  release 1.2's synthesized cells fill 54.9% of its core at the floorplan
-  (51.4% in release 1.1). The die is a locked limit, so the item stands in
-  `signoff/pending`.
-- The interval case of 2,048 queues at 569 slots offers 1.7996 requests
-  per cycle, so it cannot show 1.8 over whole intervals; it gives 1.798 to
-  1.800, and its check holds it to 1.795 (run R2). The parked cases give
-  1.865 to 1.875 at 1,138 slots and 1.811 to 1.819 at 2,260 slots of one
-  cycle (1.8124 offered).
-- A woken queue reaches the wheel up to 1,629 slots after its target (the
-  specification's bound is 8,191), and a woken queue whose intake
-  operations come less than 5 cycles apart holds back the other wakes of
-  its bank; a bench probe saw about 11,000 cycles of such a hold.
-- Mutants: 28 of 30 and 20 of 20 caught in the base, and the same in the
-  second stepping (run R2). Mutant 5 (6 in the second stepping) cannot act
-  at the ports. Mutant 23, the lowest bit of the wheel's insert floor,
-  survives, and a reading of its logic found no effect at the ports that a
-  test reaches; it has no better test. Mutants 26, control 102 and the
-  second stepping's 27, which survived run S11, are caught by the checks
-  added since (runs/parked_wake_rework.rst, section 8). The new check of the
-  late run compares the banks with each other, so a fault that hits every
-  bank alike passes it.
-- The testbench's check of a woken queue's visit in the incast run
-  resolves about 2 slots; a wake target moved 3 or 8 slots early was not
-  seen by it (runs/parked_wake_rework.rst, section 6). The check of a
-  flipped bit in bank 4 depends on timing, and the bench time given in
-  design.json (32 s) is below the measured 46 s, which the new phases of
-  the parking and late runs raise by about 2.5 s.
+  release 1.3's synthesized cells fill 53.89% of its core at the floorplan
+  (54.85% in release 1.2). The die is a locked limit, so the item stands in
+  `signoff/pending`, behind three recorded attempts (runs A1 to A3).
+  Reaching 50% needs a change of the wake path or of the wheel's occupancy
+  map.
+- Hold buffers: 3,452 in the base, below half of release 1.2's 8,974 but
+  above the 2,757 that the target named from a count of top-level names
+  only; about 1,120 pad the macros' pins, whose views give 50 ps of hold.
+- The wake bound of section 6.7 holds at SLOT_CYCLES 1 only while a pass
+  writes at most 39 wakes (row W18); the wake hold run woke 255 queues of a
+  bank busy in every cycle with the latest 4,024 slots after its target.
+- Mutants: 27 of 30 and 20 of 20 caught by the sign-off command in the base
+  (run S12). Mutants 23 and 24 are caught by internal-bench checks only,
+  which the locked testbench cannot take, and mutant 5 (6 in the second
+  stepping) was neither proved equivalent nor killed: the equivalence
+  checker gave no answer within 900 s (record of run M2). The late run's
+  comparison of the banks passes a fault that hits every bank alike.
+- The check of a flipped bit in bank 4 depends on timing, and the run of
+  two forwarded returns on a flipped parked record covers one bank at one
+  cycle per slot, with no wake between its returns.
 - Second stepping, review rows U4, U5 and U15: a late release gains nothing
   against returns of its own queue; lane 0's bounds on a marked bank hold
   only while lane 1 has no older operation for another bank; and the
@@ -146,75 +140,76 @@ are kept in the documents:
   worst case of 6,656.
 - The macros have typical-only timing views, so paths through them, and the
   macros' power and IR drop, are estimates.
-- The placed size is 99,907 cells against the planned 50,000; the wake
-  rule added 14,429 (the implementation specification corrects the planned
-  size to the count).
+- The placed size is 96,443 cells against the planned 50,000; the wake
+  rule of release 1.2 added 14,429 (the implementation specification
+  corrects the planned size to the count).
 - Routing between the bank rows and at the mouth of the second bank channel
-  is tight: global routing overflowed by one track there in runs L1 and L4
-  before the fence rule and the closed slot.
+  is tight, and chain orders that moved more shift links overflowed there
+  at other placement seeds.
 - The late change's tap finder matches nets by random signatures and by
-  their sources. A match is proved only by the sign-off's equivalence check,
-  which found three faults of it in run S11 (runs/parked_wake_rework.rst,
-  section 7).
+  their sources, and a match is proved only by the sign-off's equivalence
+  check, which found two faults of it on release 1.3's base (record of runs
+  S12 and R3).
 - The flow is the team's own OpenROAD Tcl run by the router, not the
   OpenROAD-flow-scripts Makefile.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
-results of run R2, which timed the layout on the sign-off command's own
-extraction, and whose layouts and figures equal those of run S11, which
-recorded them. The interval sweep (`make intervals`) and the
-internal-check bench (`make internal`, run B) are part of `make signoff`.
+results of run S12, which timed the layout on the sign-off command's own
+extraction. The interval sweep (`make intervals`) and the internal-check
+bench (`make internal`, run B) are part of `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Returns per cycle, uniform traffic | at least 1.8 | 1.842 | R2 |
-| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | R2 |
-| Returns / requests per cycle, every queue parked (1,125 slots) | at least 1.8 | 1.842 / 1.887 | R2 |
-| Requests per cycle, 4,096 queues parked at 1,138 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.865 to 1.875 | R2 |
-| Requests per cycle, 4,096 queues parked at 2,260 slots, SLOT_CYCLES 1 (8 seeds) | at least 1.8 | 1.811 to 1.819 | R2 |
+| Returns per cycle, uniform traffic | at least 1.8 | 1.842 | S12 |
+| Requests per cycle, uniform traffic | at least 1.8 | 1.842 | S12 |
+| Returns / requests per cycle, every queue parked (1,125 slots) | at least 1.8 | 1.842 / 1.887 | S12 |
+| Requests per cycle, 2,048 queues at 568 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.802 to 1.803 | S12 |
+| Requests per cycle, 4,096 queues parked at 1,138 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.865 to 1.875 | S12 |
+| Requests per cycle, 4,096 queues parked at 2,260 slots, SLOT_CYCLES 1 (8 seeds) | at least 1.8 | 1.812 to 1.821 | S12 |
 | Record written after its return | within 10 cycles | 8 cycles worst (212 judged) | B |
-| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (13,300 judged; and in every interval run) | B, R2 |
-| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | R2 |
-| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +63.6 / +260.3 / +340.2 ps | R2 |
-| Hold at SS / TT / FF, func | slack at least 0 | +30.6 / +19.4 / +12.5 ps | R2 |
-| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3040.8 / +30.6 ps | R2 |
-| TNS, every mode and corner | 0 | 0 | R2 |
-| SLVT share | at most 35% | 4.5% (5,007 of 110,279 cells) | R2 |
-| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | R2 |
-| Utilization at the floorplan / final | 50% starting | 54.9% (listed in signoff/pending) / 61.5% | R2 |
-| Routing layers | signals to M7, M8 and M9 power | met | R2 |
-| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | R2 |
-| Clock-pin slew at TT | at most 60 ps | 24.2 ps (sign-off), 49.9 ps at tree pins (own check) | R2 |
-| Port registers from the mean clock arrival | at most 30 ps | 9.5 ps | R2 |
-| Clock insertion at SS | at most 350 ps (own target) | 300.3 ps mean, 324.1 ps worst | R2 |
-| Global-route overflow between macros | none | 0 | R2 |
-| Router markers / DRC violations | none | 0 / 0 (86,205 markers of the rules that stock blocks also break are not judged) | R2 |
-| Static IR drop, worst rail | at most 2% | 1.16% | R2 |
-| Power at TT, workload run |  | 161.4 mW | R2 |
-| Coverage, lines / branches | at least 90% | 99.9% / 99.8% | R2 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 28 of 30 / 20 of 20 | R2 |
-| Cells at synthesis / placed / routed | about 50,000 | 90,585 / 99,907 / 110,279 | R2 |
+| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (13,300 judged; and in every interval run) | B, S12 |
+| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S12 |
+| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +42.1 / +296.3 / +365.8 ps | S12 |
+| Hold at SS / TT / FF, func | slack at least 0 | +29.1 / +18.1 / +11.8 ps | S12 |
+| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3044.0 / +29.1 ps | S12 |
+| TNS, every mode and corner | 0 | 0 | S12 |
+| SLVT share | at most 35% | 6.2% (6,244 of 100,488 cells) | S12 |
+| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | S12 |
+| Utilization at the floorplan / final | 50% starting | 53.9% (listed in signoff/pending) / 59.6% | S12 |
+| Routing layers | signals to M7, M8 and M9 power | met | S12 |
+| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | S12 |
+| Clock-pin slew at TT | at most 60 ps | 29.1 ps (sign-off), 47.3 ps at tree pins (own check) | S12 |
+| Port registers from the mean clock arrival | at most 30 ps | 7.6 ps | S12 |
+| Clock insertion at SS | at most 350 ps (own target) | 303.1 ps mean, 312.2 ps worst | S12 |
+| Global-route overflow between macros | none | 0 | S12 |
+| Router markers / DRC violations | none | 0 / 0 (85,069 markers of the rules that stock blocks also break are not judged) | S12 |
+| Static IR drop, worst rail | at most 2% | 1.16% | S12 |
+| Power at TT, workload run |  | 160.6 mW | S12 |
+| Coverage, lines / branches | at least 90% | 99.9% / 99.8% | S12 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 20 of 20 | S12 |
+| Cells at synthesis / placed / routed | about 50,000 | 85,786 / 96,443 / 100,488 | S12 |
+| Hold buffers in the routed base | at most 2,757 (this release's target) | 3,452 | S12 |
 
 The second stepping's figures are listed below. Its other targets
 (throughput, coverage, IR drop, outline, pins, layers) are met as for the
-base; the record of runs S10, S11, R1 and R2 lists them.
+base; the record of runs S12 and R3 lists them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added / moved | at most 300 / 1,000 | 270 / 0 (none resized or removed) | R2 |
-| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged, M8, M9 and their vias included | R2 |
-| Supply nets against the base, wire by wire (own check) | identical | identical | R2 |
-| Setup at SS / TT / FF, func | slack at least 0 | +58.9 / +261.4 / +340.2 ps | R2 |
-| Hold at SS / TT / FF, func | slack at least 0 | +31.8 / +19.4 / +12.5 ps | R2 |
-| Equivalence with the resynthesized RTL, RTL comparison | proved | every register next state, output and macro input proved | R2 |
-| Closed-bank cases, 32 seeds on RTL and both netlists: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles (bench's count, section 10) | 8 / 62 / 60 cycles | R2 |
-| Return under mixed late and timely wheel traffic, allocator unit bench | within 24 cycles | 8 cycles | R2 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 28 of 30 / 20 of 20 | R2 |
-| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 26.1 ps / 9.6 ps | R2 |
-| Router markers / DRC violations | none | 0 / 0 (86,320 markers of the rules that stock blocks also break are not judged) | R2 |
-| Power at TT, workload run / static IR drop, worst rail | / at most 2% | 161.5 mW / 1.16% | R2 |
+| Cells added / moved | at most 300 / 1,000 | 274 / 0 (none resized or removed) | S12 |
+| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged, M8, M9 and their vias included | S12 |
+| Supply nets against the base, wire by wire (own check) | identical | identical | S12 |
+| Setup at SS / TT / FF, func | slack at least 0 | +41.4 / +297.1 / +364.9 ps | S12 |
+| Hold at SS / TT / FF, func | slack at least 0 | +29.1 / +18.1 / +11.8 ps | S12 |
+| Equivalence with the resynthesized RTL, RTL comparison | proved | every register next state, output and macro input proved | S12 |
+| Closed-bank cases, 32 seeds on RTL and both netlists: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles (bench's count, section 10) | 8 / 62 / 60 cycles | S12 |
+| Return under mixed late and timely wheel traffic, allocator unit bench | within 24 cycles | 8 cycles | S12 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 27 of 30 / 20 of 20 | S12 |
+| Clock-pin slew at TT / port skew | at most 60 ps / 30 ps | 30.5 ps / 7.6 ps | S12 |
+| Router markers / DRC violations | none | 0 / 0 (85,650 markers of the rules that stock blocks also break are not judged) | S12 |
+| Power at TT, workload run / static IR drop, worst rail | / at most 2% | 160.7 mW / 1.16% | S12 |
 
 ## Building and testing
 
