@@ -90,8 +90,34 @@ S12's base.
 3 Second stepping
 =================
 
-The second stepping's figures of run S12 are added in section 4 once its
-sign-off has ended.
+``eco/late_slots.patch`` applied to the new sources without a change of
+content (its hunks of the internal bench were renumbered). The change
+script, run on S12's final base database, added 274 cells and moved,
+resized and removed none, within the 300 and 1,000 of the specification.
+Its figures are listed below against release 1.2.
+
+==============================================  ==============  ==============
+Figure                                          S11, R2         S12
+==============================================  ==============  ==============
+Cells added / moved by the change               270 / 0         274 / 0
+Setup slack at SS / TT / FF, func (ps)          +58.9 / +261.4  +41.4 / +297.1
+                                                / +340.2        / +364.9
+Hold slack at SS / TT / FF, func (ps)           +31.8 / +19.4   +29.1 / +18.1
+                                                / +12.5         / +11.8
+Routed cells                                    110,549         100,762
+Power at TT, workload (mW)                      161.5           160.7
+Static IR drop, worst rail                      1.16%           1.16%
+Equivalence with the patched RTL                proved          proved
+Frozen layers and clock tree, supply nets       unchanged       unchanged
+Late sweeps, 32 seeds on RTL and both           32 / 32         32 / 32
+netlists
+==============================================  ==============  ==============
+
+The sign-off of the second stepping gave SIGNOFF PASS (29 passed; not
+applicable: antenna, rebuilt, levels, faults, record). Its closed-bank
+cases gave a credit gap of 8 cycles, a credit wait of 62 and a LATE_SLOTS
+write answered in 60, on every seed, and the allocator's unit bench a
+longest return wait of 8 cycles.
 
 4 Open points
 =============
