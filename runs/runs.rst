@@ -398,10 +398,21 @@ the standard-cell and macro area over the core.
      - not run
      - 100,569
      - 60 %
+   * - S12, make signoff steps with --record, base (commit 26bd818) and
+       second stepping (commit 395a305): SIGNOFF PASS for both
+     - sign-off
+     - 42.1 / 41.4
+     - 0
+     - 11.8 / 11.8
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 100,488 / 100,762
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found
 85,759 (base) and 86,174 (second stepping, 86,095 from run S8 on) markers in
 15 rules that stock blocks break too, which it does not judge; in runs S11 and
-R2 it found 86,205 and 86,320 of them. The router's own check reported no
-marker in either layout.
+R2 it found 86,205 and 86,320 of them, and in run S12 85,069 and 85,650 in 14
+rules. The router's own check reported no marker in either layout.
