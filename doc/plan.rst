@@ -542,6 +542,14 @@ Change                     Reason                                      Unit
 Turn of intake lane 1 on   Review row L6: with both intake lanes       Bank
 a contested bank           saturating one bank, lane 0 always won it   allocator
                            and lane 1 could wait without limit.
+Wakes at the bank          Review row S6: with every queue parked the  Bank ports,
+                           wakes capped the rate at 1.167 requests     wake select,
+                           per cycle.                                  wheel
+Wake window of 5 cycles    Review row W17: a woken queue under a       Bank ports
+                           stream of returns held back every other
+                           wake of its bank (run B4).
+Request FIFO of the        Starting utilization above 50% (runs A1 to  Request
+variable fields only       A3).                                        output
 =========================  ==========================================  ============
 
 5.2 Macro placement
