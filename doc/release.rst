@@ -52,7 +52,8 @@ section 7).
 * Hold repair. The scan chains are ordered again by clock leaf once the
   tree is built, and hold repair before routing pads with the kit's delay
   cells. The base carries 3,452 hold buffers against 8,974 (runs H0 to H2
-  and S12).
+  and S12), or 2,305 against 5,514 counted by top-level names only, as the
+  target of 2,757 was.
 * The second stepping's tap finder and layout script follow the buffers and
   inverters that repair and synthesis now put on the tapped nets, and take
   the response FIFO's read value in the sense its entries read it.
@@ -132,10 +133,8 @@ measured it.
   signoff/pending, behind the three attempts of runs A1 to A3. Reaching 50%
   needs a change of the wake path or of the wheel's occupancy map
   (implementation specification, section 3.7).
-* The base carries 3,452 hold buffers (run S12), below half of release
-  1.2's 8,974 but above the 2,757 that the target named from a count of
-  top-level names only. About 1,120 pad the macros' pins, whose views give
-  50 ps of hold at every corner.
+* About 1,120 of the base's 3,452 hold buffers pad the macros' pins, whose
+  views give 50 ps of hold at every corner (run S12).
 * The wake bound of section 6.7 holds at SLOT_CYCLES 1 only while a pass
   of the sweep writes at most 39 wakes (design review row W18). In a bank
   kept busy in every cycle by returns to one queue, a pass that wakes every

@@ -164,9 +164,9 @@ and its scan shift and target checks passed.
 =============
 
 The target of this release was half of R2's count, stated as 2,757 from
-the count of 5,514. Against the full count of 8,974 the half is 4,487. H2
-has 3,509 and the released layout of run I2 has 3,526 (record of runs A1
-to A3), below 4,487 and above 2,757. What is left is about 1,270 on the
+the count of 5,514 top-level names. Against the full count of 8,974 the
+half is 4,487. H2 has 3,509 and the base of run S12 3,452, below 4,487; by
+top-level names S12 has 2,305, below 2,757. What is left is about 1,270 on the
 macro pins, whose 50 ps hold time stays, about 1,750 on shift links between
 leaves, about 240 from the input ports and about 250 on functional paths.
 The routed-layout repair adds many of the BUFx2, most of them on shift

@@ -124,6 +124,7 @@ longest return wait of 8 cycles.
 
 * The starting utilization is 53.89% against 50% (record of runs A1 to
   A3).
-* The hold buffers are 3,452, below half of release 1.2's 8,974 and above
-  the 2,757 that the target named from the count of top-level names only
-  (record of runs H0 to H2).
+* The hold buffers are 3,452, below half of release 1.2's 8,974. Counted by
+  top-level names only, as the target of 2,757 (half of 5,514) was, they
+  are 2,305. About 1,120 of them pad the macros' pins (record of runs H0 to
+  H2).
