@@ -38,8 +38,8 @@ of the frozen outline (below).
 
 Run S12 recorded both steppings' figures in runs/signoff.csv (the base at
 commit 26bd818, the second stepping at commit 395a305). CI (`.ci/run`,
-which runs `make ci`) passed on a fresh clone of commit 26bd818 with an
-empty HOME in 17 minutes.
+which runs `make ci`) passed on fresh clones of commits 26bd818 and 1b0d8b0
+with an empty HOME, in 17 minutes each.
 
 Release 1.3 changes both steppings, and with them all views:
 
