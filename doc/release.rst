@@ -68,14 +68,14 @@ section 7).
 3 Verdicts
 ==========
 
-Run R2 took ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a
-clean checkout of commit 860882a. It built both layouts from synthesis,
-ran every one of the project's own checks, which passed, wrote the views,
-and ran the sign-off of both steppings under the release bars. Its
-verdicts are listed below.
+The release commit is 1b0d8b0. Run R3 took ``make signoff
+SIGNOFF_FLAGS=--release`` at 8 threads on a clean checkout of it. It built
+both layouts from synthesis, ran every one of the project's own checks,
+wrote the views, and ran the sign-off of both steppings under the release
+bars. Its verdicts are listed below.
 
 =================  ======================  ==========================================
-Stepping           Configuration           Verdict of run R2, release bars
+Stepping           Configuration           Verdict of run R3, release bars
 =================  ======================  ==========================================
 Base               signoff/ccu.toml        SIGNOFF PASS: 30 passed;
                                            not applicable: frozen, antenna, rebuilt, levels
@@ -83,35 +83,36 @@ Second stepping    signoff/ccu_eco.toml    SIGNOFF PASS: 30 passed;
                                            not applicable: antenna, rebuilt, levels, faults
 =================  ======================  ==========================================
 
-Both layouts are the same files as those of run S11, which recorded the
-figures in runs/signoff.csv, and the record check of run R2 found every
+Both layouts are the same files as those of run S12, which recorded the
+figures in runs/signoff.csv, and the record check of run R3 found every
 recorded figure within its tolerance. One item stands in signoff/pending,
 the starting utilization of the frozen outline (section 5). CI passed on a
-fresh clone of commit 860882a with an empty HOME in 15 minutes.
+fresh clone of commit 1b0d8b0 with an empty HOME in 17 minutes.
 
 4 Main figures
 ==============
 
-The main figures are listed below, from run R2, whose layouts and figures
-equal those that run S11 recorded (runs/signoff.csv), with the least rates
-of its interval sweeps at 569, 1,138 and 2,260 slots. The record of runs
-P1, P2, L1 to L4, S10, S11, R1 and R2 (runs/parked_wake_rework.rst) gives
-the rest.
+The main figures are listed below, from run R3, whose layouts and figures
+equal those that run S12 recorded (runs/signoff.csv), with the least rates
+of its interval sweeps at 568, 1,138 and 2,260 slots. The record of runs
+S12 and R3 (runs/release_recovery.rst) gives the rest.
 
 ========================================  ========================  ========================
 Figure                                    Base                      Second stepping
 ========================================  ========================  ========================
-Setup slack at SS / TT / FF, func (ps)    +63.6 / +260.3 / +340.2   +58.9 / +261.4 / +340.2
-Hold slack at SS / TT / FF, func (ps)     +30.6 / +19.4 / +12.5     +31.8 / +19.4 / +12.5
+Setup slack at SS / TT / FF, func (ps)    +42.1 / +296.3 / +365.8   +41.4 / +297.1 / +364.9
+Hold slack at SS / TT / FF, func (ps)     +29.1 / +18.1 / +11.8     +29.1 / +18.1 / +11.8
 Returns / requests per cycle, workload    1.842 / 1.842             1.842 / 1.842
 Returns / requests per cycle, parked      1.842 / 1.887             1.842 / 1.887
-Least requests per cycle, intervals       1.798 / 1.865 / 1.811     not run
-Cells in the routed layout                110,279                   110,549
-Cells added / moved by the change         none                      270 / 0
+Least requests per cycle, intervals       1.802 / 1.865 / 1.812     not run
+Starting utilization                      53.89%                    as the base
+Cells in the routed layout                100,488                   100,762
+Hold buffers                              3,452                     as the base
+Cells added / moved by the change         none                      274 / 0
 Static IR drop, worst rail                1.16%                     1.16%
-Power at TT, workload (mW)                161.4                     161.5
+Power at TT, workload (mW)                160.6                     160.7
 Coverage, lines / branches                99.9% / 99.8%             99.9% / 99.8%
-Mutants caught, all / control             28 of 30 / 20 of 20       28 of 30 / 20 of 20
+Mutants caught, all / control             27 of 30 / 20 of 20       27 of 30 / 20 of 20
 Router markers / DRC violations           0 / 0                     0 / 0
 Closed-bank credit gap / wait / write     none                      8 / 62 / 60 cycles, 32
 answered, worst of the sweeps                                       seeds on RTL and both

@@ -13,8 +13,11 @@ Run S12 built both steppings from synthesis on a clean checkout, at 8
 threads, and ran the sign-off of each with ``--record``: the base at commit
 26bd818 and the second stepping at commit 395a305, whose changes after
 26bd818 lie only in the second stepping's tap finder and layout script and
-in the target check. Run R3 is ``make signoff SIGNOFF_FLAGS=--release`` on
-a clean checkout of the release commit.
+in the target check. Run R3 is ``make signoff SIGNOFF_FLAGS=--release`` at 8
+threads on a clean checkout of the release commit, 1b0d8b0. It rebuilt both
+layouts to the same DEF files as S12 (checked by md5), every own check
+passed, and the sign-off gave SIGNOFF PASS for both steppings under the
+release bars (30 passed each, the record check among them).
 
 Two faults of the flow came out on the way and were fixed before S12 was
 complete.

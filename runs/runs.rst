@@ -409,6 +409,18 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 100,488 / 100,762
      - 60 %
+   * - R3, make signoff with --release of commit 1b0d8b0 (release 1.3):
+       SIGNOFF PASS for both steppings under the release bars; layouts
+       the same files as S12's
+     - sign-off
+     - 42.1 / 41.4
+     - 0
+     - 11.8 / 11.8
+     - 0
+     - 0 / 0
+     - 0 / 0
+     - 100,488 / 100,762
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found

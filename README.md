@@ -23,18 +23,19 @@ base layout of run S12.
 
 ## Status
 
-This is **release 1.3**, at commit 1b0d8b0. Both steppings reached
-**SIGNOFF PASS** in run S12, which built them from synthesis on a clean
-checkout and recorded their figures. Run R3, `make signoff
-SIGNOFF_FLAGS=--release` at 8 threads on a clean checkout of commit 1b0d8b0,
-was started to confirm the release bars; its verdicts are added here when it
-ends. One target of the requirements stays open, the starting utilization
-of the frozen outline (below).
+This is **release 1.3**, at commit 1b0d8b0. Both steppings reach **SIGNOFF
+PASS under the release bars** in run R3, which was `make signoff
+SIGNOFF_FLAGS=--release` at 8 threads on a clean checkout of that commit.
+R3 built both layouts from synthesis, to the same files as run S12, which
+recorded their figures, ran every one of the project's own checks, which
+passed, wrote the hand-off views and ended with the verdicts below. One
+target of the requirements stays open, the starting utilization of the
+frozen outline (below).
 
 | Stepping | Configuration | Verdict of run S12 (with --record) | Verdict of run R3 (release bars) |
 |---|---|---|---|
-| Base | signoff/ccu.toml | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | not yet ended |
-| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | not yet ended |
+| Base | signoff/ccu.toml | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
 Run S12 recorded both steppings' figures in runs/signoff.csv (the base at
 commit 26bd818, the second stepping at commit 395a305). CI (`.ci/run`,
@@ -80,7 +81,7 @@ layers (M8, M9 and their vias) are frozen in its sign-off configuration, and
 `make eco-checks` compares every wire and via of its supply nets with the
 base's.
 
-Closed in run S12, on both steppings where the item applies:
+Closed in runs S12 and R3, on both steppings where the item applies:
 - Function: the testbench's runs on RTL and on both netlists, coverage, the
   equivalence of the final netlist with the synthesized one and the RTL
   comparison (scan held off), crossings, structure, and the four-state run
@@ -105,8 +106,8 @@ Closed in run S12, on both steppings where the item applies:
   grid against the base's, its late-run sweeps and the allocator's unit
   bench under mixed wheel traffic, and the hand-off views, each check also
   seen to fail on a bad input. In S12 the target check first stopped at a
-  clock-style inverter on a shift link; its fix (commit a75223b) passed all
-  8 checks on S12's layout, and run R3 runs it in full.
+  clock-style inverter on a shift link; with its fix (commit a75223b) it
+  passed all 8 checks in run R3.
 
 Open. One item is listed in `signoff/pending`, and the remaining weaknesses
 are kept in the documents:
