@@ -122,7 +122,38 @@ cases gave a credit gap of 8 cycles, a credit wait of 62 and a LATE_SLOTS
 write answered in 60, on every seed, and the allocator's unit bench a
 longest return wait of 8 cycles.
 
-4 Open points
+4 Verdicts of run R3
+====================
+
+The lines below are from the log of run R3, base first.
+
+::
+
+  PASS  equiv        6 of 6 items passed, 166 s
+  PASS  slack        39 of 39 items passed, 769 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS ccu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  equiv        6 of 6 items passed, 315 s
+  PASS  frozen       11 of 11 items passed, 394 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS ccu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  make signoff status 0
+
+The worst setup path of the base at SS ends at a clock gate's enable::
+
+  Startpoint: u_wheel/pointer[7]$_SDFFE_PP0P_
+  Endpoint: u_wheel/g_map[27].u_gate.u_icg
+            (rising clock gating-check end-point clocked by clk)
+                                          0.0421   slack (MET)
+
+and the worst hold path at FF runs inside the wheel::
+
+  Startpoint: u_wheel/s2_group[8]$_DFF_P_
+  Endpoint: u_wheel/lead_gap[0]$_SDFF_PP0_
+                                          0.0118   slack (MET)
+
+5 Open points
 =============
 
 * The starting utilization is 53.89% against 50% (record of runs A1 to
