@@ -24,7 +24,8 @@ lives in state bank q[3:0] ^ q[7:4] ^ q[11:8] at word q[11:4].
 =======
 
 The ports are listed below. Every port is a scalar or packed vector. Inputs are
-sampled and outputs launched on the rising edge of the clock shown.
+sampled and outputs launched on the rising edge of the clock shown. A word on a
+request lane stays valid and unchanged until the lane takes it.
 
 ===========  ===  =====  =======  ==========================================
 Port         Dir  Width  Clock    Function
