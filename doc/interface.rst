@@ -142,7 +142,8 @@ A null, reserved or stale record captured in cycle t returns its credit in
 cycle t + 2, and a record handed to its intake lane at once returns it in
 t + 3. Two credits freed in one cycle leave on consecutive cycles. Config
 records wait in the intake while the response FIFO (8 entries) is full, and
-hold the returns behind them on their lane.
+hold the returns behind them on their lane. Null, reserved and stale records
+are dropped at capture, also behind config records that wait.
 
 Enqueue events pass through a 4-entry FIFO. enq_ready is low while that FIFO
 cannot take a transfer. An event goes to an intake lane that has no return to
