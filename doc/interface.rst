@@ -219,7 +219,10 @@ Bits       Field             Function
 =========  ================  ==========================================
 
 Each counter saturates at 0xFFFF and is cleared by any write. An event in the
-cycle of the clearing write may or may not be counted.
+cycle of the clearing write may or may not be counted. A response shows the
+register in the cycle after its access. Events are counted when they occur,
+so the acknowledge of a clearing write can include events of records that
+arrived after it.
 
 5.2 Legal ranges
 ----------------
