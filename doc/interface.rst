@@ -243,6 +243,15 @@ TARGET          0 to 0xFFFF
 SLOT_CYCLES     1 to 15
 ==============  =========================================
 
+Two visits of one queue lie at least 15 cycles apart at SLOT_CYCLES 1. The
+reinsert of a visit granted at slot counter N enters the insert search 8
+cycles after the grant, when the first insertable slot lies 7 slots ahead,
+so the next visit is granted at N + 15 at the earliest. An interval shorter
+than 15 slots (I below 0x00F0) at SLOT_CYCLES 1 lets NE fall behind until
+the clamp of section 6.6, and each visit then adds one token, so the queue
+gets one request of count 1 in 15 cycles. At SLOT_CYCLES 2 the shortest
+spacing is 16 cycles, which is 8 slots.
+
 6 Operation
 ===========
 
