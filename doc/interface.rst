@@ -568,10 +568,12 @@ later still. No queue is lost or doubled.
 ------------------
 
 Every config record gets exactly one response, in arrival order, lane 0 before
-lane 1 within a cycle. When two responses leave in one cycle, lane 0 carries
-the older. A response takes a request lane in a cycle in which that
-lane has no request ready, or lane 0 after it has waited 16 cycles. A register
-write takes effect for operations whose compute stage follows it.
+lane 1 within a cycle. A response takes a request lane in a cycle in which that
+lane has no request ready, or lane 0 after it has waited 16 cycles. Only one
+response stands on the request lanes at a time, so responses leave at most one
+in two cycles. Records beyond the response FIFO then wait in the intake as
+section 4 describes. A register write takes effect for operations whose
+compute stage follows it.
 
 7 Ordering
 ==========
