@@ -32,7 +32,11 @@ register, because the CCU synchronizes each bit on its own.
 
 rst_n and ts_rst_n are asynchronous, active low, and may be asserted and
 released independently. rst_n must stay low for at least 4 clk cycles and
-ts_rst_n for at least 4 ts_clk cycles. The traffic manager must clear its
+ts_rst_n for at least 4 ts_clk cycles. ts_clk must run while ts_rst_n is low,
+because the time-sync reset clears the time register and TS_RUNNING at ts_clk
+edges. Until a time-sync reset has seen two ts_clk edges, which at power-up
+means after ts_clk has started, the time and TS_RUNNING are random and
+returns can be dropped as stale. The traffic manager must clear its
 credit counters for the return link on the same rst_n, because the CCU
 returns all 8 credits of each lane after every core reset. test_mode is held
 at 0 in functional operation, since it bypasses both reset synchronizers.

@@ -259,10 +259,13 @@ spacing is 16 cycles, which is 8 slots.
 --------
 
 ts_time is registered in the ts_clk domain, passes to clk through a two-stage
-synchronizer on each bit, and is converted from Gray to binary. The result is
-the time T (24 bits) used by the stale check and shown in TIME_LO and TIME_HI.
-A TS_RUNNING flag rises two ts_clk cycles after the first capture that follows
-the end of a time-sync reset and reaches clk through a two-stage synchronizer.
+synchronizer on each bit, is converted from Gray to binary and is registered
+on clk. The result is the time T (24 bits) used by the stale check and shown
+in TIME_LO and TIME_HI. A TS_RUNNING flag rises two ts_clk cycles after the
+first capture that follows the end of a time-sync reset and reaches clk the
+same way. A change of either ts_clk register is therefore seen by the core
+from the third rising clk edge after it, or the fourth when the first
+synchronizer stage misses that edge.
 
 6.2 Returns
 -----------
@@ -673,11 +676,22 @@ sweep is over.
 -------------------
 
 ts_rst_n asserts asynchronously and deasserts through a two-stage synchronizer
-on ts_clk. It must stay low for at least 4 ts_clk cycles. It clears the ts_time
-input register and TS_RUNNING. The core carries on, and while it sees
-TS_RUNNING low the stale check is off and returns still update averages, since
-their latency uses the two stamps alone. TS_RUNNING rises again two ts_clk
-cycles after the first capture that follows the reset.
+on ts_clk. It must stay low for at least 4 ts_clk cycles, and ts_clk must run
+while it is low, because only the synchronizer acts without a clock. The reset
+clears TS_RUNNING at the first ts_clk edge and the ts_time input register at
+the second (at the first when TS_RUNNING is already low). The core sees
+TS_RUNNING low from the third rising clk edge after the first of these edges,
+so within three clk cycles of it, and T at zero from the third rising clk edge
+after the second, with one edge more when a synchronizer stage misses (section
+6.1). The core carries on, and while it sees TS_RUNNING low the stale check is
+off and returns still update averages, since their latency uses the two stamps
+alone. TS_RUNNING rises again two ts_clk cycles after the first capture that
+follows the reset.
+
+With ts_clk stopped, including at power-up before it starts, T and TS_RUNNING
+keep their values, which are random after power-up. TS_RUNNING can then read 1,
+and returns can be dropped as stale against a random T. T and TS_RUNNING are
+defined only once a time-sync reset has seen those two ts_clk edges.
 
 8.3 Both resets
 ---------------
