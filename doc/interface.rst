@@ -650,6 +650,9 @@ insert search                      enqueue activation go first, in that
                                    cycles goes ahead of its lane's insert.
 Request and response on one lane   The request goes first, except that a
                                    response waiting 16 cycles takes lane 0.
+Requests of one queue on           Free. A stalled lane can hold a request
+different request lanes            while later ones of the same queue leave
+                                   on the other lane.
 Config write and an operation      The operation uses the register values at
                                    its compute stage.
 Two config records, one cycle      Lane 0 first, for both effect and response.
