@@ -712,9 +712,12 @@ Under uniform traffic the CCU takes two returns and issues two requests per
 cycle, and at least 1.8 of each on average. Without bank contention, a record
 is written within 10 cycles of the cycle in which its return is captured, and
 a request is valid at its lane within 7 cycles of its slot coming due, with
-SLOT_CYCLES of 2 or more. An intake lane grants one operation in a cycle, so
-a return that waits behind older operations of its lane for other banks is
-contended too.
+SLOT_CYCLES of 2 or more. Under contention a visit's request is valid 5 cycles
+after its grant, behind the words already waiting on its lane. The grant comes
+in one of the first 16 cycles in which the release is due and in its wheel
+window, or else the release is deferred (section 6.6). An intake lane grants
+one operation in a cycle, so a return that waits behind older operations of its
+lane for other banks is contended too.
 
 The rate holds whether the queues lie in the wheel or are parked. With every
 queue parked, each interval of a queue takes one visit and one wake, and
