@@ -24,7 +24,8 @@ lives in state bank q[3:0] ^ q[7:4] ^ q[11:8] at word q[11:4].
 =======
 
 The ports are listed below. Every port is a scalar or packed vector. Inputs are
-sampled and outputs launched on the rising edge of the clock shown.
+sampled and outputs launched on the rising edge of the clock shown. A word on a
+request lane stays valid and unchanged until the lane takes it.
 
 ===========  ===  =====  =======  ==========================================
 Port         Dir  Width  Clock    Function
@@ -141,7 +142,8 @@ A null, reserved or stale record captured in cycle t returns its credit in
 cycle t + 2, and a record handed to its intake lane at once returns it in
 t + 3. Two credits freed in one cycle leave on consecutive cycles. Config
 records wait in the intake while the response FIFO (8 entries) is full, and
-hold the returns behind them on their lane.
+hold the returns behind them on their lane. Null, reserved and stale records
+are dropped at capture, also behind config records that wait.
 
 Enqueue events pass through a 4-entry FIFO. enq_ready is low while that FIFO
 cannot take a transfer. An event goes to an intake lane that has no return to
@@ -217,7 +219,10 @@ Bits       Field             Function
 =========  ================  ==========================================
 
 Each counter saturates at 0xFFFF and is cleared by any write. An event in the
-cycle of the clearing write may or may not be counted.
+cycle of the clearing write may or may not be counted. A response shows the
+register in the cycle after its access. Events are counted when they occur,
+so the acknowledge of a clearing write can include events of records that
+arrived after it.
 
 5.2 Legal ranges
 ----------------
@@ -238,6 +243,15 @@ TARGET          0 to 0xFFFF
 SLOT_CYCLES     1 to 15
 ==============  =========================================
 
+Two visits of one queue lie at least 15 cycles apart at SLOT_CYCLES 1. The
+reinsert of a visit granted at slot counter N enters the insert search 8
+cycles after the grant, when the first insertable slot lies 7 slots ahead,
+so the next visit is granted at N + 15 at the earliest. An interval shorter
+than 15 slots (I below 0x00F0) at SLOT_CYCLES 1 lets NE fall behind until
+the clamp of section 6.6, and each visit then adds one token, so the queue
+gets one request of count 1 in 15 cycles. At SLOT_CYCLES 2 the shortest
+spacing is 16 cycles, which is 8 slots.
+
 6 Operation
 ===========
 
@@ -245,10 +259,13 @@ SLOT_CYCLES     1 to 15
 --------
 
 ts_time is registered in the ts_clk domain, passes to clk through a two-stage
-synchronizer on each bit, and is converted from Gray to binary. The result is
-the time T (24 bits) used by the stale check and shown in TIME_LO and TIME_HI.
-A TS_RUNNING flag rises two ts_clk cycles after the first capture that follows
-the end of a time-sync reset and reaches clk through a two-stage synchronizer.
+synchronizer on each bit, is converted from Gray to binary and is registered
+on clk. The result is the time T (24 bits) used by the stale check and shown
+in TIME_LO and TIME_HI. A TS_RUNNING flag rises two ts_clk cycles after the
+first capture that follows the end of a time-sync reset and reaches clk the
+same way. A change of either ts_clk register is therefore seen by the core
+from the third rising clk edge after it, or the fourth when the first
+synchronizer stage misses that edge.
 
 6.2 Returns
 -----------
@@ -554,10 +571,12 @@ later still. No queue is lost or doubled.
 ------------------
 
 Every config record gets exactly one response, in arrival order, lane 0 before
-lane 1 within a cycle. When two responses leave in one cycle, lane 0 carries
-the older. A response takes a request lane in a cycle in which that
-lane has no request ready, or lane 0 after it has waited 16 cycles. A register
-write takes effect for operations whose compute stage follows it.
+lane 1 within a cycle. A response takes a request lane in a cycle in which that
+lane has no request ready, or lane 0 after it has waited 16 cycles. Only one
+response stands on the request lanes at a time, so responses leave at most one
+in two cycles. Records beyond the response FIFO then wait in the intake as
+section 4 describes. A register write takes effect for operations whose
+compute stage follows it.
 
 7 Ordering
 ==========
@@ -631,6 +650,9 @@ insert search                      enqueue activation go first, in that
                                    cycles goes ahead of its lane's insert.
 Request and response on one lane   The request goes first, except that a
                                    response waiting 16 cycles takes lane 0.
+Requests of one queue on           Free. A stalled lane can hold a request
+different request lanes            while later ones of the same queue leave
+                                   on the other lane.
 Config write and an operation      The operation uses the register values at
                                    its compute stage.
 Two config records, one cycle      Lane 0 first, for both effect and response.
@@ -646,8 +668,11 @@ rst_n asserts asynchronously and deasserts through a two-stage synchronizer on
 clk. It must stay low for at least 4 clk cycles. While it is low, and during the
 initialization sweep that follows it (256 cycles), ret_credit, enq_ready and
 req_valid are low and no port accepts a transfer. The sweep writes the default
-record into all 16 banks. The CCU then pulses 8 credits on each lane, raises
-enq_ready and STATUS.READY, and every register, counter and the wheel are at
+record into all 16 banks. The first of 8 credit pulses on each lane is launched
+by the 259th rising clk edge after rst_n rises, or by the 260th when the first
+synchronizer stage misses the first edge (two synchronizer stages, the
+256-cycle sweep and the credit register). The same edge raises enq_ready.
+STATUS.READY is then set, and every register, counter and the wheel are at
 their reset values, so every queue is idle and unscheduled. The time-sync
 domain is not disturbed. T and TS_RUNNING read as zero while the core reset is
 asserted and return within three clk cycles after it ends, well before the
@@ -657,11 +682,22 @@ sweep is over.
 -------------------
 
 ts_rst_n asserts asynchronously and deasserts through a two-stage synchronizer
-on ts_clk. It must stay low for at least 4 ts_clk cycles. It clears the ts_time
-input register and TS_RUNNING. The core carries on, and while it sees
-TS_RUNNING low the stale check is off and returns still update averages, since
-their latency uses the two stamps alone. TS_RUNNING rises again two ts_clk
-cycles after the first capture that follows the reset.
+on ts_clk. It must stay low for at least 4 ts_clk cycles, and ts_clk must run
+while it is low, because only the synchronizer acts without a clock. The reset
+clears TS_RUNNING at the first ts_clk edge and the ts_time input register at
+the second (at the first when TS_RUNNING is already low). The core sees
+TS_RUNNING low from the third rising clk edge after the first of these edges,
+so within three clk cycles of it, and T at zero from the third rising clk edge
+after the second, with one edge more when a synchronizer stage misses (section
+6.1). The core carries on, and while it sees TS_RUNNING low the stale check is
+off and returns still update averages, since their latency uses the two stamps
+alone. TS_RUNNING rises again two ts_clk cycles after the first capture that
+follows the reset.
+
+With ts_clk stopped, including at power-up before it starts, T and TS_RUNNING
+keep their values, which are random after power-up. TS_RUNNING can then read 1,
+and returns can be dropped as stale against a random T. T and TS_RUNNING are
+defined only once a time-sync reset has seen those two ts_clk edges.
 
 8.3 Both resets
 ---------------
@@ -676,9 +712,12 @@ Under uniform traffic the CCU takes two returns and issues two requests per
 cycle, and at least 1.8 of each on average. Without bank contention, a record
 is written within 10 cycles of the cycle in which its return is captured, and
 a request is valid at its lane within 7 cycles of its slot coming due, with
-SLOT_CYCLES of 2 or more. An intake lane grants one operation in a cycle, so
-a return that waits behind older operations of its lane for other banks is
-contended too.
+SLOT_CYCLES of 2 or more. Under contention a visit's request is valid 5 cycles
+after its grant, behind the words already waiting on its lane. The grant comes
+in one of the first 16 cycles in which the release is due and in its wheel
+window, or else the release is deferred (section 6.6). An intake lane grants
+one operation in a cycle, so a return that waits behind older operations of its
+lane for other banks is contended too.
 
 The rate holds whether the queues lie in the wheel or are parked. With every
 queue parked, each interval of a queue takes one visit and one wake, and
