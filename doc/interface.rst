@@ -665,18 +665,20 @@ Two config records, one cycle      Lane 0 first, for both effect and response.
 --------------
 
 rst_n asserts asynchronously and deasserts through a two-stage synchronizer on
-clk. It must stay low for at least 4 clk cycles. While it is low, and during the
-initialization sweep that follows it (256 cycles), ret_credit, enq_ready and
-req_valid are low and no port accepts a transfer. The sweep writes the default
-record into all 16 banks. The first of 8 credit pulses on each lane is launched
-by the 259th rising clk edge after rst_n rises, or by the 260th when the first
-synchronizer stage misses the first edge (two synchronizer stages, the
-256-cycle sweep and the credit register). The same edge raises enq_ready.
-STATUS.READY is then set, and every register, counter and the wheel are at
-their reset values, so every queue is idle and unscheduled. The time-sync
-domain is not disturbed. T and TS_RUNNING read as zero while the core reset is
-asserted and return within three clk cycles after it ends, well before the
-sweep is over.
+clk. It must stay low for at least 4 clk cycles. While it is low, and during
+the initialization sweep that follows it (256 cycles), ret_credit, enq_ready
+and req_valid are low and no port accepts a transfer. The three outputs are
+gated by the synchronized reset, which asserts with the pin, so they go low
+as soon as rst_n falls, whether or not clk runs, and stay low at power-up
+while rst_n is low. The sweep writes the default record into all 16 banks.
+The first of 8 credit pulses on each lane is launched by the 259th rising clk
+edge after rst_n rises, or by the 260th when the first synchronizer stage
+misses the first edge (two synchronizer stages, the 256-cycle sweep and the
+credit register). The same edge raises enq_ready. STATUS.READY is then set,
+and every register, counter and the wheel are at their reset values, so
+every queue is idle and unscheduled. The time-sync domain is not disturbed.
+T and TS_RUNNING read as zero while the core reset is asserted and return
+within three clk cycles after it ends, well before the sweep is over.
 
 8.2 Time-sync reset
 -------------------

@@ -98,6 +98,7 @@ module ccu_intake
   logic [LANES-1:0]             return_pop;
   logic [LANES-1:0]             config_pop;
   logic [LANES-1:0]             credit_pulse;
+  logic [LANES-1:0]             credit_q;
   logic [LANES-1:0]             lane_push;
   logic [LANES-1:0][11:0]       lane_push_queue;
   logic [LANES-1:0][FIFO_INDEX_W-1:0] lane_write_index;
@@ -233,11 +234,11 @@ module ccu_intake
       if (!rst_n) begin
         owed             <= CREDIT_W'(CREDITS);
         held             <= '0;
-        ret_credit[lane] <= 1'b0;
+        credit_q[lane]   <= 1'b0;
       end else begin
         owed             <= owed_total - CREDIT_W'(credit_pulse[lane]);
-        held             <= held + CREDIT_W'(ret_credit[lane]) - CREDIT_W'(accepted[lane]);
-        ret_credit[lane] <= credit_pulse[lane];
+        held             <= held + CREDIT_W'(credit_q[lane]) - CREDIT_W'(accepted[lane]);
+        credit_q[lane]   <= credit_pulse[lane];
       end
     end
   end
@@ -293,6 +294,7 @@ module ccu_intake
   // Enqueue port and FIFO
   // --------------------------------------------------------------------------
   logic                     enq_port_valid;
+  logic                     enq_ready_q;
   logic [1:0]               enq_port_kind;
   logic [11:0]              enq_port_queue;
   logic                     enq_kind_known;
@@ -312,7 +314,7 @@ module ccu_intake
     if (!rst_n)
       enq_port_valid <= 1'b0;
     else
-      enq_port_valid <= enq_valid && enq_ready;
+      enq_port_valid <= enq_valid && enq_ready_q;
   end
 
   always_ff @(posedge clk) begin
@@ -332,16 +334,22 @@ module ccu_intake
       enq_write_index <= '0;
       enq_read_index  <= '0;
       enq_count       <= '0;
-      enq_ready       <= 1'b0;
+      enq_ready_q     <= 1'b0;
     end else begin
       if (enq_push)
         enq_write_index <= enq_write_index + 1'b1;
       if (enq_pop)
         enq_read_index <= enq_read_index + 1'b1;
       enq_count <= enq_count_next;
-      enq_ready <= ready && (enq_count_next + ENQ_COUNT_W'(enq_ready)) < ENQ_COUNT_W'(ENQ_DEPTH);
+      enq_ready_q <= ready && (enq_count_next + ENQ_COUNT_W'(enq_ready_q)) < ENQ_COUNT_W'(ENQ_DEPTH);
     end
   end
+
+  // Handshake outputs
+  // The port registers clear at the next clock edge, so the synchronized
+  // reset, which falls with the pin, holds the outputs low in the meantime.
+  assign ret_credit = credit_q & {INTAKE_LANES{rst_n}};
+  assign enq_ready  = enq_ready_q & rst_n;
 
   always_ff @(posedge clk) begin
     if (enq_push) begin

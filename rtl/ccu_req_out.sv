@@ -153,7 +153,9 @@ module ccu_req_out
         out_data <= next_request;
     end
 
-    assign req_valid[lane]          = out_valid;
+    // The synchronized reset falls with the pin, so a word stops standing
+    // on the lane at once, before the port register clears.
+    assign req_valid[lane]          = out_valid && rst_n;
     assign req_data[32*lane +: 32]  = out_data;
   end
 
