@@ -370,7 +370,28 @@ lateness given in section 6.7.
 An insert names a target slot. It takes a free entry of the first slot at or
 after the target, searching circularly, that is insertable. A slot is not
 insertable from the start of its prefetch until its release has cleared it,
-and at most one turn lies between the pointer and an inserted entry. An insert
+and at most one turn lies between the pointer and an inserted entry. The
+first insertable slot lies 0 to 10 slots after the release pointer (4 to 10
+at SLOT_CYCLES 1). The pointer runs at most 4 slots ahead of N and trails it
+by up to 64 slots under load, so the first insertable slot lies from 64
+slots before N to 14 slots after it. The inserts and their targets are:
+
+=====================  =====================================================
+Insert                 Target
+=====================  =====================================================
+Reschedule of a visit  The target of section 6.6, step 4: N of the visit
+                       when the target has passed, else at most 959 slots
+                       after N
+Deferral               N in the cycle of the deferral (section 6.6)
+Wake                   N of the offer when the target has passed, else at
+                       most 1,024 slots after it (section 6.7)
+Mark-active event      The first insertable slot (section 6.4)
+=====================  =====================================================
+
+A target before the first insertable slot starts the search there. Every
+target therefore lies less than 1,024 slots after the release pointer, and
+an entry is released in the turn of its target, never one turn early. An
+insert
 that finds no free entry is kept and retried every cycle, so no queue is ever
 dropped. Two inserts into one slot in one cycle take consecutive entries in one
 masked write. Each wheel macro takes one write in a cycle, so lane 1's insert
@@ -388,11 +409,18 @@ all use it. At a visit at slot counter value N, with c the queue's class and N16
 the following, in order.
 
 1. Eligibility. The visit is eligible when NE - N16, taken modulo 2^18 as a
-   signed number, is at most 0. An eligible visit sets
-   tokens = min(BURST[c], tokens + 1) and NE = NE + I. If NE then lies more
-   than 1,024 slots behind N16 (N16 - NE, signed modulo 2^18, above 16,384), NE
-   becomes N16 - 16,384. This keeps a queue that is served slower than its
-   interval from wrapping NE into the future.
+   signed number, is at most 0 or at least 32,768 (2,048 slots). No visit
+   meets a true NE that far ahead (at most 959 slots after a reschedule and
+   1,536 after a parity repair), so such a value is a target passed by more
+   than 8,192 slots, as after a release deferred that long. An eligible visit
+   sets tokens = min(BURST[c], tokens + 1) and NE = NE + I. If NE then lies
+   more than 1,024 slots behind N16 (N16 - NE, signed modulo 2^18, above
+   16,384), or if NE was read 2,048 slots or more ahead, NE becomes
+   N16 - 16,384. This keeps a queue that is served slower than its interval,
+   or whose release was deferred for a long time, from wrapping NE into the
+   future. A target passed by more than 14,336 slots can still read as up
+   to 2,047 slots ahead, and then delays the queue by at most that many
+   slots.
 2. Request. If the queue is active and tokens is at least 1, a request leaves
    with count = tokens and tokens becomes 0.
 3. AIMD. If the queue is active and AIMD_EN is 1, the interval is adjusted
@@ -413,12 +441,14 @@ the following, in order.
 4. Reschedule. If the queue is active, or tokens is below BURST[c], it stays
    scheduled. Its target slot is ceil(NE / 16) modulo 16,384, and the target
    is placed against N as a signed difference modulo 16,384 (-8,192 to
-   8,191). A target at or before N sends the queue to the first insertable
-   slot, and a target up to 1,023 slots after N sends it to the target, with
-   P written as 0. A target further ahead parks the queue: P is set,
-   scheduled stays set, and the queue is not inserted (section 6.7). If the
-   queue is neither active nor short of tokens, scheduled is cleared in all
-   three copies, P is cleared, and the queue leaves the wheel.
+   8,191). A target at or before N is replaced by N, and a target up to 959
+   slots after N is kept, and the queue is inserted (section 6.5) with P
+   written as 0. The release pointer trails N by up to 64 slots, so 959
+   keeps every target within one turn of the pointer. A target further
+   ahead parks the queue: P is set, scheduled stays set, and the queue is
+   not inserted (section 6.7). If the queue is neither active nor short of
+   tokens, scheduled is cleared in all three copies, P is cleared, and the
+   queue leaves the wheel.
 
 All sums and products of a visit are computed at full width, so that no step
 wraps before its clamp. AIMD runs once at every visit of an active queue,
@@ -433,13 +463,15 @@ request. A deferred release carries N minus its due slot plus its carried
 lateness, saturated at 15.
 
 A release that gets no bank within 16 cycles of coming due, while it waits in
-its wheel window, is deferred. It leaves the window without a visit and is inserted at the first
-insertable slot with its lateness carried, and CNT_DEFER counts it.
+its wheel window, is deferred. It leaves the window without a visit and is
+inserted with target N (section 6.5) with its lateness carried, and
+CNT_DEFER counts it. A deferral reads no record, so NE stays where it was
+however long the release is deferred (step 1).
 
 6.7 Parking and the sweep
 -------------------------
 
-A queue whose next target lies more than 1,023 slots ahead, where a hop would
+A queue whose next target lies more than 959 slots ahead, where a hop would
 otherwise be needed, is kept off the wheel, so that a fast queue finds free
 entries near its target even when every queue is scheduled. Such a queue is
 parked: its record has scheduled and P set and it has no wheel entry. A
@@ -468,13 +500,15 @@ least one cycle in every 26.
 
 A peeked word raises a wake candidate for its queue when its parity is bad,
 or when it is scheduled (majority of the copies), P is set, and its target
-lies at most 512 slots after N or has passed by up to 8,191 slots. The sweep
-compares the target and N in groups of 16 slots, with N taken up to one
-cycle late. It always raises the candidate once the target is at most 495
-slots after N, may raise it from 496 to 512 slots, and never raises a target
-that lies from 513 to 4,096 slots ahead, which is as far as a parked target
-can lie (section 6.6, with I at most 0xFFFF). A target that has passed by
-more than 8,191 slots reads as ahead, as it does for a visit.
+lies at most 512 slots after N or has passed. The sweep compares the target
+and N in groups of 16 slots, with N taken up to one cycle late. It always
+raises the candidate once the target is at most 495 slots after N, may raise
+it from 496 to 512 slots, and never raises a target that lies from 513 to
+4,096 slots ahead, which is as far as a parked target can lie (section 6.6,
+with I at most 0xFFFF). A target that reads 288 groups (4,593 slots) or more
+ahead can only have passed, and is raised as passed. Every target passed by
+up to 11,776 slots is therefore raised, and a target passed by more than
+11,791 slots can read as ahead.
 
 A bank holds one candidate, and a hold register keeps its record. The sweep
 goes on peeking while it holds one, and a peek that would raise a second
@@ -519,9 +553,11 @@ take, offer 0 trying lane 0's search first. An offer that has waited 4
 cycles takes the search of its own lane ahead of that lane's insert, after
 an enqueue activation that has waited 8 cycles. The queue is inserted at the
 first insertable slot at or after its target (section 6.5), with lateness 0,
-when the target lies 1 to 8,192 slots after N (the slot counter when the
-offer is loaded). Otherwise the target has passed, and the queue goes to the
-first insertable slot with lateness min(15, N - target). A wake issues no
+when the target lies 1 to 1,024 slots after N (the slot counter when the
+offer is loaded). Otherwise the target has passed, since a woken target lies
+at most 512 slots ahead, and the queue is inserted with target N and
+lateness min(15, N - target), saturated at 15 where the difference modulo
+16,384 reads negative. A wake issues no
 request, adds no tokens, applies no AIMD, writes no NE and is not counted in
 CNT_DEFER. A woken queue stays in its insert stage until the wheel takes it,
 so no wake is lost. A core reset clears every candidate, insert stage, offer
@@ -555,17 +591,17 @@ follows its target by at most the number of slots in the table below.
 ===========  ==========================================================
 SLOT_CYCLES  Longest time from a parked queue's target to its wake
 ===========  ==========================================================
-1            8,191 slots while a pass writes at most 39 wakes
-2            8,191 slots while a pass writes at most 206 wakes
-3 or more    19,968 / SLOT_CYCLES - 495 slots, 6,161 at 3
+1            11,776 slots while a pass writes at most 107 wakes
+2 or more    19,968 / SLOT_CYCLES - 495 slots, 9,489 at 2
 ===========  ==========================================================
 
-A pass that is longer than 8,686 slots, which needs a bank accessed in
-nearly every cycle for that long with more wakes than the table allows, can
-let a target pass by more than 8,191 slots. That target then reads as ahead,
-and the queue is not woken until the sweep finds it with its target at most
-512 slots ahead again, 16,384 slots later or, while passes that long go on,
-later still. No queue is lost or doubled.
+A pass that is longer than 12,271 slots, which needs a bank at SLOT_CYCLES 1
+accessed in nearly every cycle for that long with more than 107 wakes, can
+let a target pass by more than 11,776 slots. That target can then read as up
+to 287 groups (about 4,600 slots) ahead, and the queue is woken once it
+reads at most 512 slots ahead, up to about 4,100 slots later than the table
+gives. No queue is lost or
+doubled.
 
 6.8 Config records
 ------------------

@@ -27,12 +27,14 @@ SLOT_MODULUS    = 1 << 14
 NE_MODULUS      = 1 << 18
 TIME_MODULUS    = 1 << 24
 MAX_SAMPLE      = 4095
-PARK_SLOTS      = 1023
+TRAIL_SLOTS     = 64
+PARK_SLOTS      = WHEEL_SLOTS - 1 - TRAIL_SLOTS
 WAKE_SLOTS      = 512
 RECOVER_SLOTS   = 1536
 MAX_LATENESS    = 15
 MAX_WEIGHT      = 8
 CLAMP_BEHIND    = 1024 * 16
+WRAPPED_LEAD      = 2048 * 16
 DITHER_STRIDE   = 10125
 
 # ----------------------------------------------------------------------------
@@ -221,14 +223,21 @@ def dither(slot: int, queue: int) -> int:
     return (((slot * DITHER_STRIDE) % SLOT_MODULUS) << 6) | (queue & 0x3F)
 
 
+def has_wrapped(next_eligible: int, slot: int) -> bool:
+    """NE read 2,048 slots or more ahead of a visit, which no target in the
+    wheel can be: it has passed by more than 8,192 slots and wrapped."""
+    return signed(next_eligible - (slot << 4), 18) >= WRAPPED_LEAD
+
+
 def is_eligible(next_eligible: int, slot: int) -> bool:
-    return signed(next_eligible - (slot << 4), 18) <= 0
+    lead = signed(next_eligible - (slot << 4), 18)
+    return lead <= 0 or lead >= WRAPPED_LEAD
 
 
 def advance_next_eligible(next_eligible: int, interval: int, slot: int) -> int:
     slot16 = slot << 4
     value = (next_eligible + interval) % NE_MODULUS
-    if signed(slot16 - value, 18) > CLAMP_BEHIND:
+    if has_wrapped(next_eligible, slot) or signed(slot16 - value, 18) > CLAMP_BEHIND:
         value = (slot16 - CLAMP_BEHIND) % NE_MODULUS
     return value
 
@@ -269,7 +278,9 @@ def target_ahead(next_eligible: int, slot: int) -> int:
 
 
 def parks(next_eligible: int, slot: int) -> bool:
-    """A target more than PARK_SLOTS after N keeps the queue off the wheel."""
+    """A target more than PARK_SLOTS after N keeps the queue off the wheel.
+    The release pointer trails N by up to TRAIL_SLOTS, so every kept target
+    lies less than one turn after the pointer."""
     return target_ahead(next_eligible, slot) > PARK_SLOTS
 
 
@@ -497,9 +508,9 @@ def visit_record(record: Record, registers: Registers, queue: int,
 
 WAKE_GROUPS     = 32
 WAKE_SURE       = WAKE_SLOTS - 17
-PASSED_GROUPS   = 512
+PASSED_GROUPS   = 288
 GROUP_COUNT     = 1024
-MAX_AHEAD       = 8192
+MAX_AHEAD       = 1024
 
 
 def wake_group_difference(next_eligible: int, slot: int) -> int:
@@ -512,8 +523,9 @@ def wake_due(record: Record, slot: int) -> bool:
 
     The record must be scheduled and parked, and its target near or passed.
     The compare is in groups of 16 slots: differences of 0 to 31 groups are
-    near, and 512 to 1,023 are targets that have passed, by up to 8,191
-    slots at least.
+    near, and 288 to 1,023 are targets that have passed. No parked target
+    lies more than 4,096 slots ahead, so 288 to 511 groups ahead can only be
+    a target passed by more than 8,192 slots.
     """
     difference = wake_group_difference(record.next_eligible, slot)
     near = difference < WAKE_GROUPS or difference >= PASSED_GROUPS

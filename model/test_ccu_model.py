@@ -245,6 +245,24 @@ def test_eligibility_boundary():
     assert is_eligible(0x3FFF0, 2)
     assert not is_eligible(0x00010, 16383)
 
+    # NE 2,048 slots or more ahead has wrapped from a target passed by more
+    # than 8,192 slots
+    assert not is_eligible((100 + 2047) << 4, 100)
+    assert is_eligible((100 + 2048) << 4, 100)
+    assert is_eligible(((100 - 9000) % 16384) << 4, 100)
+    assert not is_eligible(((100 - 15000) % 16384) << 4, 100)
+
+
+def test_wrapped_target_clamps():
+    registers = Registers()
+    for behind in (8193, 9000, 12000, 14336):
+        record = Record(interval=0x500, next_eligible=((5000 - behind) % 16384) << 4,
+                        active=1, scheduled=1)
+        result = visit_alone(registers, record, 0, 5000)
+        assert result.eligible and result.request is not None
+        assert result.record.next_eligible == (5000 - 1024) << 4
+        assert result.insert == Insert(0, FIRST_INSERTABLE, 0)
+
 
 def test_ne_clamp():
     registers = Registers()
@@ -363,36 +381,37 @@ def test_reschedule_targets():
 
 
 def test_park_threshold():
-    assert PARK_SLOTS == 1023
-    assert not parks(1123 << 4, 100)
-    assert parks((1123 << 4) + 1, 100)
-    assert parks(1124 << 4, 100)
+    assert PARK_SLOTS == 959
+    assert not parks(1059 << 4, 100)
+    assert parks((1059 << 4) + 1, 100)
+    assert parks(1060 << 4, 100)
     assert parks((100 + 8191) << 4, 100)
     assert not parks((100 + 8192) << 4, 100)
     assert not parks(90 << 4, 100)
 
-    # targets up to 1,023 slots ahead are inserted, as the base revision hopped
+    # targets up to 959 slots ahead are inserted, since the pointer trails N
+    # by up to 64 slots
     assert not parks(612 << 4, 100)
-    assert reschedule_target(1123 << 4, 100) == 1123
+    assert reschedule_target(1059 << 4, 100) == 1059
 
     # across the wrap of the slot counter
-    assert not parks(((16380 + 1023) % 16384) << 4, 16380)
-    assert parks(((16380 + 1024) % 16384) << 4, 16380)
+    assert not parks(((16380 + 959) % 16384) << 4, 16380)
+    assert parks(((16380 + 960) % 16384) << 4, 16380)
 
 
 def test_visit_parks_a_far_queue():
     registers = Registers()
     registers.write(ADDR_RATE_CTRL, 0x0020)
-    record = Record(interval=0x3FF1, next_eligible=100 << 4, tokens=0, active=1, scheduled=1)
+    record = Record(interval=0x3BF1, next_eligible=100 << 4, tokens=0, active=1, scheduled=1)
     result = visit_alone(registers, record, 0, 100)
     assert result.request is not None
     assert result.insert is None
-    assert result.record.next_eligible == (100 << 4) + 0x3FF1
+    assert result.record.next_eligible == (100 << 4) + 0x3BF1
     assert (result.record.scheduled, result.record.parked) == (1, 1)
 
     # one slot nearer is inserted at its target, and so is a queue at 569
     # slots, which parked under the old limit of 512
-    for interval, target in ((0x3FF0, 1123), (0x2390, 669)):
+    for interval, target in ((0x3BF0, 1059), (0x2390, 669)):
         record = replace_active(Record(interval=interval, next_eligible=100 << 4,
                                        active=1, scheduled=1), 1)
         result = visit_alone(registers, record, 0, 100)
@@ -428,13 +447,13 @@ def test_wake_rule():
         assert insert == Insert(5, 1001, 0)
 
     # passed: the first insertable slot, with the lateness saturated at 15,
-    # back to 8,191 slots before N
+    # back to 11,776 slots before N, which reads as 4,608 slots ahead
     assert wake_record(parked, 5, 1001)[1] == Insert(5, FIRST_INSERTABLE, 0)
     assert wake_record(parked, 5, 1007)[1] == Insert(5, FIRST_INSERTABLE, 6)
     assert wake_record(parked, 5, 1001 + 400)[1] == Insert(5, FIRST_INSERTABLE, 15)
-    for passed in (4000, 8000, 8191):
+    for passed in (4000, 8000, 8191, 8224, 11000, 11776):
         assert wake_record(parked, 5, (1001 + passed) % 16384)[1] == Insert(5, FIRST_INSERTABLE, 15)
-    assert not wake_due(parked, 1001 + 8224)
+    assert not wake_due(parked, (1001 + 12304) % 16384)
 
     # neither an unparked nor an unscheduled record wakes
     assert wake_record(Record(next_eligible=1000 << 4, scheduled=1), 5, 1000) is None

@@ -64,7 +64,9 @@ module ccu_park_sweep
   // --------------------------------------------------------------------------
   // Target and N are compared in groups of 16 slots. A group difference of
   // -512 to 31 puts the target at most WAKE_SLOTS after N, and every target
-  // up to WAKE_SLOTS - 17 after N is found. The difference is formed in two
+  // up to WAKE_SLOTS - 17 after N is found. No parked target lies more than
+  // 4,096 slots ahead, so a difference of 288 to 511 is a target passed by
+  // more than 8,192 slots, and is near too. The difference is formed in two
   // halves of five bits, the upper one both with and without the borrow of
   // the lower, so that the halves can be formed side by side.
   record_t    peeked;
@@ -85,7 +87,7 @@ module ccu_park_sweep
   assign high_plain    = target_high - slot_group[9:5];
   assign high_borrowed = target_high - slot_group[9:5] - 5'd1;
   assign high          = borrow ? high_borrowed : high_plain;
-  assign near          = high[4] || high == '0;
+  assign near          = high == '0 || high > 5'd8;
 
   // A word with bad parity may be a parked queue whose P flipped, so it is
   // raised as well and its rewrite repairs it.

@@ -49,9 +49,15 @@ module ccu_rate_law
   assign slot_fixed   = {visit_slot, 4'b0000};
 
   // Eligibility and token refill
+  // No target in the wheel lies 2,048 slots ahead of its visit, so NE read
+  // that far ahead has passed by more than 8,192 slots and wrapped, as after
+  // a long run of deferrals. Such a visit is eligible and clamps NE.
+  logic wrapped;
+
   always_comb begin
     lead          = visit_record.next_elig - slot_fixed;
-    eligible      = lead[17] || lead == '0;
+    wrapped       = !lead[17] && lead[16:15] != '0;
+    eligible      = lead[17] || lead == '0 || wrapped;
     tokens_up     = {1'b0, visit_record.tokens} + 7'd1;
     tokens_refill = visit_record.tokens;
     if (eligible)
@@ -80,6 +86,7 @@ module ccu_rate_law
     logic [15:0]       interval;
     logic [17:0]       next_elig;
     logic              eligible;
+    logic              wrapped;
     logic [5:0]        tokens;
     logic              active;
     logic              stays;
@@ -108,6 +115,7 @@ module ccu_rate_law
       first.interval  <= visit_record.interval;
       first.next_elig <= visit_record.next_elig;
       first.eligible  <= eligible;
+      first.wrapped   <= wrapped;
       first.tokens    <= tokens_left;
       first.active    <= active;
       first.stays     <= stays;
@@ -134,7 +142,7 @@ module ccu_rate_law
     next_elig        = first.next_elig;
     if (first.eligible) begin
       next_elig = advanced;
-      if (!behind[17] && behind > 18'd16384)
+      if (first.wrapped || (!behind[17] && behind > 18'd16384))
         next_elig = first_slot_fixed - 18'd16384;
     end
   end
@@ -193,7 +201,8 @@ module ccu_rate_law
 
   // Reschedule target: ceil(NE / 16). A target at or before the visit slot
   // asks the wheel for its first insertable slot, and one more than
-  // PARK_SLOTS ahead parks the queue.
+  // PARK_SLOTS ahead parks the queue. The release pointer trails N by up to
+  // TRAIL_SLOTS, so a kept target lies less than one turn after it.
   logic [SLOT_W-1:0] due_slot;
   logic [SLOT_W-1:0] ahead;
   logic              passed;

@@ -93,9 +93,10 @@ module ccu_wake_select
   // --------------------------------------------------------------------------
   // Offers
   // --------------------------------------------------------------------------
-  // The target is ceil(NE / 16). Against N it either lies 1 to 8,192 slots
+  // The target is ceil(NE / 16). Against N it either lies 1 to 1,024 slots
   // ahead, and is kept, or has passed, and the queue goes to the first
-  // insertable slot with the lateness saturated at 15.
+  // insertable slot with the lateness saturated at 15. A woken target lies
+  // at most 512 slots ahead, so one read further ahead has wrapped.
   always_ff @(posedge clk) begin
     if (!rst_n)
       offer_valid <= '0;
@@ -118,7 +119,7 @@ module ccu_wake_select
     assign stored = stage_target[picked_bank[k]];
     assign target = stored[SLOT_W:1] + SLOT_W'(stored[0]);
     assign behind = slot_now - target;
-    assign passed = !behind[SLOT_W-1];
+    assign passed = behind[SLOT_W-1:10] != '1;
 
     always_ff @(posedge clk) begin
       if (load[k]) begin

@@ -47,7 +47,7 @@ module ccu_wheel
   localparam int LANE_W       = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int ON_TIME_LOAD = 2;
 
-  localparam logic signed [7:0] TRAIL_LIMIT = 8'sd64;
+  localparam logic signed [7:0] TRAIL_LIMIT = 8'(TRAIL_SLOTS);
 
   localparam logic [1:0] MODE_WHOLE = 2'd0;
   localparam logic [1:0] MODE_UPPER = 2'd1;
