@@ -637,9 +637,15 @@ Intake and wheel operation on one  The later one waits until the earlier one is
 queue                              written. Which goes first is free.
 Intake and wheel operation on one  The intake operation wins, unless the bank
 bank in one cycle                  is closed to intake operations in that cycle
-                                   (second stepping, section 10). Among wheel
-                                   operations the one with the larger lateness
-                                   wins, lane 0 on a tie.
+                                   (second stepping, section 10).
+Wheel operations of the two lanes  The oldest eligible operation of each lane
+on one bank in one cycle           is its first pick. Where the first picks
+                                   meet on a bank, a lane that is owed the
+                                   bank wins, and otherwise the larger
+                                   lateness, lane 0 on a tie. The loser
+                                   becomes owed the bank until it is granted
+                                   it, and takes its oldest eligible operation
+                                   for a bank that no other first pick wants.
 Intake operations of the two       Lane 0 wins, unless the bank is lane 1's
 lanes on one bank in one cycle     turn. A bank becomes lane 1's turn when
                                    lane 0 takes it while lane 1 holds an
@@ -769,6 +775,24 @@ never takes a bank twice while lane 1 holds an eligible operation for it, so
 an operation of lane 1 that stays the oldest eligible operation of its lane is
 granted no later than the second cycle in which its bank can take an intake
 operation.
+
+The two wheel lanes share a bank in the same way. The oldest eligible
+operation of a lane is its first pick, and a lane takes another bank when
+its first pick loses. Where the first picks of both lanes meet on a bank,
+the loser is owed the bank and wins their next meeting on it, whatever the
+lateness, and the other lane can take that bank only through its own first
+pick. A release that stays the oldest eligible operation of its lane is
+therefore granted no later than the second cycle in which its bank can take
+a wheel operation. A release is granted or deferred within 16 cycles in
+which it is due and in its window, and a visit of an active queue with a
+token issues its request (section 6.6), so such a queue goes without a
+request for at most 16 cycles after its release enters a window, plus 5
+cycles to the lane, unless the release is deferred. A deferred release is
+inserted with target N (section 6.5) and comes due again within 14 slots.
+A release is deferred only when its bank is taken for 16 of its cycles by
+intake operations, the sweep, older releases of its own lane or the other
+lane at every second meeting, which needs more operations for that bank
+than it can serve.
 
 10 Second stepping
 ==================

@@ -197,8 +197,14 @@ module ccu_bank_alloc
   // --------------------------------------------------------------------------
   // Wheel picks
   // --------------------------------------------------------------------------
-  // Bank matches and lateness ranks between window entries of two lanes come
-  // from registers, so the clash test after the first picks is one AND-OR.
+  // Bank matches and ranks between window entries of two lanes come from
+  // registers, so the clash test after the first picks is one AND-OR. A
+  // lane owed a bank wins it, and otherwise the later release wins, the
+  // lower lane on a tie.
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
+
+  logic [BANKS-1:0]                                    owed;
+  logic [BANKS-1:0][LANE_W-1:0]                        owed_lane;
   logic [LANES-1:0][LANES-1:0][WINDOW-1:0][WINDOW-1:0] same_bank;
   logic [LANES-1:0][LANES-1:0][WINDOW-1:0][WINDOW-1:0] beaten;
 
@@ -207,9 +213,18 @@ module ccu_bank_alloc
       for (int m = 0; m < LANES; m++)
         for (int e = 0; e < WINDOW; e++)
           for (int f = 0; f < WINDOW; f++) begin
+            logic             debt;
+            logic [LANE_W-1:0] creditor;
+            debt                  = owed[wh_bank[l][e]];
+            creditor              = owed_lane[wh_bank[l][e]];
             same_bank[l][m][e][f] = wh_bank[l][e] == wh_bank[m][f];
-            beaten[l][m][e][f]    = wh_late[m][f] > wh_late[l][e]
-                                    || (wh_late[m][f] == wh_late[l][e] && m < l);
+            if (debt && creditor == LANE_W'(m))
+              beaten[l][m][e][f] = 1'b1;
+            else if (debt && creditor == LANE_W'(l))
+              beaten[l][m][e][f] = 1'b0;
+            else
+              beaten[l][m][e][f] = wh_late[m][f] > wh_late[l][e]
+                                   || (wh_late[m][f] == wh_late[l][e] && m < l);
           end
   end
 
@@ -264,6 +279,43 @@ module ccu_bank_alloc
         wh_grant[l] = wh_second[l];
       else
         wh_grant[l] = '0;
+    end
+  end
+
+  // Banks owed
+  // A lane whose first pick loses a bank to another lane's first pick is
+  // owed that bank until it is granted it. Under lateness alone the lower
+  // lane wins every meeting once lateness saturates at 15, and the other
+  // lane's entries for that bank would only ever be deferred.
+  logic [LANES-1:0][BANKS-1:0] first_bank;
+  logic [LANES-1:0][BANKS-1:0] granted_bank;
+
+  always_comb begin
+    first_bank   = '0;
+    granted_bank = '0;
+    for (int l = 0; l < LANES; l++)
+      for (int e = 0; e < WINDOW; e++) begin
+        if (wh_first[l][e])
+          first_bank[l][wh_bank[l][e]] = 1'b1;
+        if (wh_grant[l][e])
+          granted_bank[l][wh_bank[l][e]] = 1'b1;
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed      <= '0;
+      owed_lane <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (owed[b] && granted_bank[owed_lane[b]][b])
+          owed[b] <= 1'b0;
+        for (int l = 0; l < LANES; l++)
+          if (first_loses[l] && first_bank[l][b]) begin
+            owed[b]      <= 1'b1;
+            owed_lane[b] <= LANE_W'(l);
+          end
+      end
     end
   end
 
