@@ -190,3 +190,12 @@ foreach {west east} $columns {
     [expr {round($east * $dbu)}] [expr {round(($wheel_y + $wheel_h) * $dbu)}]]
   $gap setMaxDensity $::env(WHEEL_CHANNEL_DENSITY)
 }
+
+# South of the wheel row the wheel logic has only the column east of the
+# bank array, and its nets to the logic north of the array's top edge cross
+# that column where it is narrowest, just above the edge. Held to a lower
+# density there, the gates leave more of M3 to those nets.
+set gap [odb::dbBlockage_create $block \
+  [expr {round($bank_x1 * $dbu)}] [expr {round(($bank_top - $::env(EAST_NECK_DEPTH)) * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($wheel_y * $dbu)}]]
+$gap setMaxDensity $::env(EAST_NECK_DENSITY)
