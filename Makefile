@@ -222,7 +222,7 @@ clean-flow:
 BENCH_FILES = tb/ccu_tb_pkg.sv tb/ccu_tb.sv
 SIM_MODELS  = sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
 
-.PHONY: test model-test bench internal intervals intervals-ci four-state mutants mutant-equiv coverage eco-bench early-ci ci
+.PHONY: test model-test bench internal corner intervals intervals-ci four-state mutants mutant-equiv coverage eco-bench early-ci ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -232,6 +232,10 @@ bench:
 
 internal:
 	bash tests/run_internal.sh
+
+# The corner-case runs of the internal check alone
+corner:
+	bash tests/run_corner.sh
 
 # Interval loads in the internal bench: 8 seeds of each case, or one seed
 # of 4,096 queues at 1,138 slots in CI
@@ -326,11 +330,12 @@ ECO_GDS      = $(ECO_DIR)/6_final.gds
 ECO_REPORTS  = $(ECO_DIR)/reports
 
 .PHONY: eco eco-src eco-checks eco-check-final eco-check-grid check-grid-negative eco-scan-shift eco-four-state \
-        eco-internal eco-views eco-late-sweep eco-late-sweep-netlists late-sweep-negative eco-late-starve
+        eco-internal eco-corner eco-views eco-late-sweep eco-late-sweep-netlists late-sweep-negative eco-late-starve
 
 eco-src: $(ECO_STAMP)
 
-$(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES) tests/ccu_internal_tb.sv tests/run_internal.sh
+$(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES) tests/ccu_internal_tb.sv tests/run_internal.sh \
+              tests/ccu_corner_tb.sv tests/run_corner.sh
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/signoff
 	cp -r rtl tb tests sim design.json $(ECO_SRC)/
@@ -399,6 +404,9 @@ eco-four-state: $(ECO_STAMP)
 
 eco-internal: $(ECO_STAMP)
 	bash $(ECO_SRC)/tests/run_internal.sh
+
+eco-corner: $(ECO_STAMP)
+	bash $(ECO_SRC)/tests/run_corner.sh
 
 # The late run over 32 seeds: on the RTL in the internal bench, and in the
 # testbench on the synthesized and the final netlist. Each sweep prints the

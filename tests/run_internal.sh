@@ -67,4 +67,9 @@ for run in "${runs[@]}"; do
 done
 
 echo "internal: $passed passed, $failed failed, $listed listed misses"
-[ "$failed" = 0 ]
+
+# Resets, overload, deferral and lane sharing, in a bench of their own
+bash tests/run_corner.sh "$out/corner"
+corner=$?
+
+[ "$failed" = 0 ] && [ "$corner" = 0 ]
