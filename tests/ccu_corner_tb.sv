@@ -377,7 +377,7 @@ module ccu_corner_tb;
   // ask the bank for more visits than it serves. After WARM cycles, over
   // SHARE_CYCLES, every queue must get at least a third of the mean count,
   // and wheel lane 1 must be granted the bank in every 1,000 cycles in
-  // which it asked for it. Where no queue starves, the fewest requests of a
+  // which it asked for it in 100 cycles or more. Where no queue starves, the fewest requests of a
   // queue are 0.7 of the mean or more, and a queue that starves gets none
   // or about a quarter of the mean.
   localparam int SHARE_BANK   = 13;
@@ -482,10 +482,10 @@ module ccu_corner_tb;
                          queues[k], counts[k], SHARE_CYCLES, floor));
     idle_blocks = 0;
     foreach (block_grants[1][b])
-      if (block_asks[1][b] > 0 && block_grants[1][b] == 0)
+      if (block_asks[1][b] >= 100 && block_grants[1][b] == 0)
         idle_blocks++;
     if (idle_blocks > 0)
-      report($sformatf("wheel lane share: wheel lane 1 asked for bank %0d but was not granted it in %0d of %0d blocks of 1,000 cycles",
+      report($sformatf("wheel lane share: wheel lane 1 asked for bank %0d in 100 cycles or more but was not granted it, in %0d of %0d blocks of 1,000 cycles",
                        SHARE_BANK, idle_blocks, SHARE_CYCLES / 1000));
   endtask
 

@@ -14,6 +14,10 @@ out=${out:-$PWD/build/corner}
 tree=${tree:-$PWD}
 mkdir -p "$out"
 
+if [ ! -f "$tree/design.json" ]; then
+  echo "corner bench: no design.json in $tree"
+  exit 1
+fi
 rtl=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$tree")
 models="sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v"
 bench="tb/ccu_tb_pkg.sv tb/ccu_tb.sv tests/ccu_corner_tb.sv"
