@@ -15,4 +15,4 @@ gds   = "build/flow/6_final.gds"
 [[fault]]
 patch   = "tests/cases/four_state_enq_ready_unreset.patch"
 command = "make four-state"
-says    = "port open in reset"
+says    = "port open in the initialization sweep"
