@@ -805,12 +805,16 @@ ordering rules are unchanged.
 In every cycle each wheel lane picks the oldest entry of its window that asks
 the allocator for a grant. An entry asks in every cycle in which it is due,
 has waited fewer than 16 cycles and its lane holds at least two insert
-credits. A held entry still asks. If
-that oldest asking entry is more than LATE_SLOTS slots late, its bank is
-marked from the next cycle on, whether or not the entry or another entry of
-its lane is granted in the cycle in which it was picked. The lateness is the
-one reported in the request word (section 3.3). Each lane marks at most one
-bank in a cycle.
+credits. A held entry still asks. If that oldest asking entry is more than
+LATE_SLOTS slots late, and an intake operation is granted its bank in the
+same cycle, the bank is marked from the next cycle on, whether or not the
+entry or another entry of its lane is granted in the cycle in which it was
+picked. A marked bank takes intake operations in phase 0 alone, so in phase
+1 a marked bank counts as granted where a write is booked 5 cycles ahead,
+as the write of an intake operation granted in phase 0 is. A bank that no
+intake operation is granted is never marked, and its wheel operations are
+granted as in the base. The lateness is the one reported in the request
+word (section 3.3). Each lane marks at most one bank in a cycle.
 
 Cycles are numbered in phases 0 to 3, from phase 0 in the first cycle after
 the core reset. A mark lasts until the next cycle of phase 2, so a bank
@@ -884,20 +888,22 @@ Response to a config record behind such  88 cycles later than for a config
 returns                                  record that meets no wait
 =======================================  ====================================
 
-When late and timely wheel operations for one bank mix, the bank is marked
-in some groups of phases and not in others. Intake operations then keep the
-bounds below, for the same conditions otherwise.
+When late and timely wheel operations for one bank mix, or when the returns
+leave a phase 0 without an intake operation, so that the bank is free from
+the next group until its next intake grant, the bank is marked in some
+groups of phases and not in others. Intake operations then keep the bounds
+below, for the same conditions otherwise.
 
 =======================================  ====================================
 Figure                                   Bound, marks in any pattern
 =======================================  ====================================
-Wait of an intake operation that stays   24 cycles for lane 0, 31 for lane 1
+Wait of an intake operation that stays   20 cycles for lane 0, 28 for lane 1
 the oldest ready one of its lane
-Gap between two grants of a lane that    25 cycles
+Gap between two grants of a lane that    21 cycles
 always holds a ready operation
-Credit of a return                       199 cycles later than for a return
+Credit of a return                       143 cycles later than for a return
                                          handed to its lane at once
-Response to a config record behind such  192 cycles later than for a config
+Response to a config record behind such  144 cycles later than for a config
 returns                                  record that meets no wait
 =======================================  ====================================
 

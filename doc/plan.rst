@@ -889,19 +889,27 @@ usable phase-0 cycle, at most 3 + 68 = 71 cycles after it arrived (4 peeks in
 response. Its answer therefore takes the uncontended config latency plus
 71 + 1 + 16 = 88 cycles.
 
+A pick marks the bank only in a cycle in which an intake operation is
+granted it, or, in phase 1, where the write of the intake operation granted
+in phase 0 is booked. Marks therefore come only while intake operations use
+the bank, and a bank whose returns leave a phase 0 unused is free from the
+next group. The steps above assume the bank marked in every cycle of the
+wait; where a mark ends, the bounds for marks in any pattern apply.
+
 The reference model's MarkedBank carries the rule for one bank, cycle by
 cycle, with the pick of each cycle, the readiness of each lane's oldest
 operation, the wheel's ask and the sweep's wish as free inputs. Its tests
-search every state that it can reach from reset. For a bank marked in every
-cycle the search gives a wait of 11 cycles, a gap of 12 and the 7th and 8th
-grants of a lane at most 67 and 79 cycles after an arbitrary start, within
-the figures above. With the pick free in every cycle, which covers any mix of
-late and timely wheel operations, no reachable cycle of states keeps an
-always-ready intake operation waiting, and the worst figures are a wait of
-24 cycles for lane 0 and 31 for lane 1, a gap of 25 cycles between grants of
-a lane, and a lane's 7th and 8th grants at most 175 and 199 cycles after an
-arbitrary start. These are the specification's bounds for marks in any
-pattern, with the config record's answer at 175 + 1 + 16 = 192 cycles over
-the uncontended figure. With marks of one cycle the same search finds a
-16-cycle loop in which intake is never granted.
+search every state that it can reach from reset. For a bank that stays
+marked in every cycle the search gives a wait of 11 cycles, a gap of 12 and
+the 7th and 8th grants of a lane at most 67 and 79 cycles after an arbitrary
+start, within the figures above. With the pick free in every cycle, which
+covers any mix of late and timely wheel operations, no reachable cycle of
+states keeps an always-ready intake operation waiting, and the worst figures
+are a wait of 20 cycles for lane 0 and 28 for lane 1 (18 for a lane alone on
+the bank), a gap of 21 cycles between grants of a lane, and a lane's 7th and
+8th grants at most 127 and 143 cycles after an arbitrary start. These are
+the specification's bounds for marks in any pattern, with the config
+record's answer at 127 + 1 + 16 = 144 cycles over the uncontended figure.
+With marks of one cycle the same search finds a 16-cycle loop in which
+intake is never granted.
 

@@ -254,8 +254,7 @@ foreach bit {12 13 14 15} {
 # ----------------------------------------------------------------------------
 set unit u_bank_alloc
 
-# Lateness above LATE_SLOTS: the carry out of lateness plus the inverted
-# threshold. Each threshold bit reaches the allocator's eight compare gates
+# The inverted threshold. Each bit reaches the allocator's compare gates
 # through a buffer of its own, which keeps the long net from the register
 # block within the slew limit.
 set threshold_n {}
@@ -263,17 +262,43 @@ foreach net $late_n {
   lappend threshold_n [gate $unit BUFx4f [list A $net]]
 }
 for {set index 0} {$index < 8} {incr index} {
-  set late {}
-  foreach bit {0 1 2 3} {
-    lappend late [point "wh_late([expr {$index * 4 + $bit}])" $unit]
-  }
-  set carry [gate $unit AND2x2 [list A [lindex $late 0] B [lindex $threshold_n 0]]]
-  foreach bit {1 2 3} {
-    set carry [gate $unit MAJx2 [list A [lindex $late $bit] B [lindex $threshold_n $bit] C $carry]]
-  }
-  set over($index)      $carry
   set asking($index)    [point "wh_req($index)" $unit]
   set asking_n($index)  [gate $unit INVx1 [list A $asking($index)] Y SL]
+}
+
+# A field bit of the picked entry of a lane, from the one-hot picks, as
+# {true complement}. Where most entries' points are complements of the bit,
+# the complements are picked and one inverter gives the bit, so that fewer
+# inverters are needed. With no entry picked both results are meaningless,
+# and the caller gates them.
+proc picked_bit {unit lane field width bit} {
+  set nets {}
+  set inverted 0
+  foreach entry {0 1 2 3} {
+    set key "${field}([expr {($lane * 4 + $entry) * $width + $bit}])"
+    lappend nets $key
+    if {$::eco_inverted($key) && ![info exists ::eco_rebuilt($key)]} {
+      incr inverted
+    }
+  }
+  set sources {}
+  foreach key $nets {
+    if {$inverted >= 2 && $::eco_inverted($key) && ![info exists ::eco_rebuilt($key)]} {
+      lappend sources [find_net $::eco_net($key)]
+    } elseif {$inverted >= 2} {
+      lappend sources [gate $unit INVx1 [list A [point $key $unit]]]
+    } else {
+      lappend sources [point $key $unit]
+    }
+  }
+  set first [gate $unit AO222x2 [list A1 $::pick(0) A2 [lindex $sources 0] B1 $::pick(1) B2 [lindex $sources 1] \
+                                      C1 $::pick(2) C2 [lindex $sources 2]] Y SL]
+  set value [gate $unit AO21x2 [list A1 $::pick(3) A2 [lindex $sources 3] B $first] Y SL]
+  set other [gate $unit INVx1 [list A $value] Y SL]
+  if {$inverted >= 2} {
+    return [list $other $value]
+  }
+  return [list $value $other]
 }
 
 # Registers of the change
@@ -329,21 +354,27 @@ for {set lane 0} {$lane < 2} {incr lane} {
     set pick($entry) [gate $unit NOR3x1 [list A $asking_n($index) B $before C $self] Y SL]
   }
 
-  set base [expr {$lane * 4}]
-  set first [gate $unit AO222x2 [list A1 $pick(0) A2 $over($base) B1 $pick(1) B2 $over([expr {$base + 1}]) \
-                                      C1 $pick(2) C2 $over([expr {$base + 2}])] Y SL]
-  set found [gate $unit AO21x2 [list A1 $pick(3) A2 $over([expr {$base + 3}]) B $first] Y SL]
-  set found_live [gate $unit AND2x2 [list A $reset B $found] Y SL]
+  # Lateness of the picked entry above LATE_SLOTS: the carry out of its
+  # lateness plus the inverted threshold. No pick selects a lateness of 0,
+  # which is never above it.
+  set late {}
+  foreach bit {0 1 2 3} {
+    set sources {}
+    foreach entry {0 1 2 3} {
+      lappend sources [point "wh_late([expr {($lane * 4 + $entry) * 4 + $bit}])" $unit]
+    }
+    set first [gate $unit AO222x2 [list A1 $pick(0) A2 [lindex $sources 0] B1 $pick(1) B2 [lindex $sources 1] \
+                                        C1 $pick(2) C2 [lindex $sources 2]] Y SL]
+    lappend late [gate $unit AO21x2 [list A1 $pick(3) A2 [lindex $sources 3] B $first] Y SL]
+  }
+  set carry [gate $unit AND2x2 [list A [lindex $late 0] B [lindex $threshold_n 0]] Y SL]
+  foreach bit {1 2 3} {
+    set carry [gate $unit MAJx2 [list A [lindex $late $bit] B [lindex $threshold_n $bit] C $carry] Y SL]
+  }
+  set found_live [gate $unit AND2x2 [list A $reset B $carry] Y SL]
 
   foreach bit {0 1 2 3} {
-    set bank {}
-    foreach entry {0 1 2 3} {
-      lappend bank [point "wh_bank([expr {($lane * 4 + $entry) * 4 + $bit}])" $unit]
-    }
-    set first [gate $unit AO222x2 [list A1 $pick(0) A2 [lindex $bank 0] B1 $pick(1) B2 [lindex $bank 1] \
-                                        C1 $pick(2) C2 [lindex $bank 2]] Y SL]
-    set chosen(1,$bit) [gate $unit AO21x2 [list A1 $pick(3) A2 [lindex $bank 3] B $first] Y SL]
-    set chosen(0,$bit) [gate $unit INVx1 [list A $chosen(1,$bit)] Y SL]
+    lassign [picked_bit $unit $lane wh_bank 4 $bit] chosen(1,$bit) chosen(0,$bit)
   }
   for {set value 0} {$value < 4} {incr value} {
     set low  [list $chosen([expr {$value & 1}],0) $chosen([expr {$value >> 1}],1)]
@@ -353,7 +384,9 @@ for {set lane 0} {$lane < 2} {incr lane} {
   }
 }
 
-# Mark of each bank for the next cycle. A mark is held through phases 3, 0
+# Mark of each bank for the next cycle. A late op marks its bank where an
+# intake op is granted the bank in the same cycle, or, for a marked bank, a
+# write is booked INTAKE_D cycles ahead. A mark is held through phases 3, 0
 # and 1, so it is dropped after phase 1, the one cycle in which both flags
 # are set and both flag outputs are low, and in reset.
 foreach half {0 1} {
@@ -364,10 +397,12 @@ for {set bank 0} {$bank < 16} {incr bank} {
   set flop [register [format {u_bank_alloc/late_mark\[%d\]$_SDFF_PP0_} $bank] "" $alloc_anchor]
   set mark_n($bank) [[$flop findITerm QN] getNet]
   set held [gate $unit NOR2x1 [list A $mark_n($bank) B $drop($half)]]
+  set granted [gate $unit OAI21x1 [list A1 $mark_n($bank) A2 [point "write_busy_n($bank)" $unit] \
+                                        B [point "intake_booked_n($bank)" $unit]]]
   set low  [expr {$bank & 3}]
   set high [expr {$bank >> 2}]
-  attach $flop D [gate $unit AO221x1 [list A1 $low_half(0,$low) A2 $high_half(0,$high) \
-                                           B1 $low_half(1,$low) B2 $high_half(1,$high) C $held] Y SL]
+  attach $flop D [gate $unit AO331x1 [list A1 $low_half(0,$low) A2 $high_half(0,$high) A3 $granted \
+                                           B1 $low_half(1,$low) B2 $high_half(1,$high) B3 $granted C $held] Y SL]
   lappend alloc_flops $flop
 }
 

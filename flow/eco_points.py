@@ -355,6 +355,21 @@ class Matcher:
                     return candidate, inverted
         raise PointError(f"no net of the layout carries {net} or its complement from the same sources")
 
+    def find_value(self, wanted, sources, unit, what):
+        """The net of the layout that carries a signature computed from nets
+        of synthesis, or its complement, from the same sources."""
+        if wanted in (0, self.ones):
+            raise PointError(f"{what} is constant under random sources")
+        if self.by_value is None:
+            self._index()
+        for inverted, value in ((False, wanted), (True, wanted ^ self.ones)):
+            found = self.by_value.get(value, [])
+            found.sort(key=lambda name: (not name.startswith(f"{unit}/"), "/" in name, name))
+            for candidate in found:
+                if self.layout_support(candidate) == sources:
+                    return candidate, inverted
+        raise PointError(f"no net of the layout carries {what} or its complement from the same sources")
+
     def find_or_rebuild(self, net, unit, depth=0):
         """A net of the layout, or else the gate of synthesis that drives the
         net, with a net of the layout, a rebuilt gate or a tie for each
@@ -442,13 +457,26 @@ def read_value_net(layout, bit):
             net = inputs_of(layout, driver[0])["A"]
         return net
 
+    # A buffer, hold cell or inverter in front of an entry's D is looked
+    # through to the entry's multiplexer, and an inverter turns the sense
+    def data_cell(name):
+        net = layout.net_of(name, "D")
+        sense = 1
+        for _depth in range(4):
+            if not net or net not in layout.driver:
+                raise PointError(f"no data input of {name}")
+            cell = layout.driver[net][0]
+            master = layout.master(cell)
+            if not master.startswith(("BUF", "HB", "INV")):
+                return cell, net, sense
+            if master.startswith("INV"):
+                sense = -sense
+            net = inputs_of(layout, cell)["A"]
+        raise PointError(f"no multiplexer in front of {name}")
+
     def inputs(entry, value_bit):
-        name = f"u_config/resp_entry[{entry * RESP_WIDTH + value_bit}]$_DFFE_PP_"
-        d_net = layout.net_of(name, "D")
-        if not d_net or d_net not in layout.driver:
-            raise PointError(f"no data input of {name}")
-        cell = layout.driver[d_net][0]
-        return {nets[0]: root(nets[0]) for pin, nets in layout.cells[cell][1].items() if nets[0] != d_net}
+        cell, out, _sense = data_cell(f"u_config/resp_entry[{entry * RESP_WIDTH + value_bit}]$_DFFE_PP_")
+        return {nets[0]: root(nets[0]) for pin, nets in layout.cells[cell][1].items() if nets[0] != out}
 
     first = inputs(0, bit)
     common = set(first.values())
@@ -460,8 +488,8 @@ def read_value_net(layout, bit):
         raise PointError(f"read value bit {bit}: {len(common)} candidate nets {sorted(common)}")
     found = common.pop()
     net = next(net for net, source in first.items() if source == found)
-    cell = layout.driver[layout.net_of(f"u_config/resp_entry[{bit}]$_DFFE_PP_", "D")][0]
-    return net, sense_of(layout, cell, net) < 0
+    cell, _out, sense = data_cell(f"u_config/resp_entry[{bit}]$_DFFE_PP_")
+    return net, sense * sense_of(layout, cell, net) < 0
 
 
 def sense_of(layout, cell, net):
@@ -600,12 +628,47 @@ def bank_terms(layout, bank):
 
     wheel_loads = [(cell, pin) for cell, pin in loads_behind(wheel_net)
                    if intake_net not in inputs_of(layout, cell).values()]
-    # One load for each window entry of each wheel lane, or a few more where
-    # synthesis shares a term between entries; the equivalence check of the
-    # second stepping judges the result.
-    if not LANES * WINDOW <= len(wheel_loads) <= 2 * LANES * WINDOW:
+    # One load for each window entry of each wheel lane, a few more where
+    # synthesis shares a term between entries, or a single one where it first
+    # joins the term with the bank's other per-bank terms; the equivalence
+    # check of the second stepping judges the result.
+    if not 1 <= len(wheel_loads) <= 2 * LANES * WINDOW:
         raise PointError(f"bank {bank}: {len(wheel_loads)} wheel-side loads of {wheel_net}, {LANES * WINDOW} expected")
     return intake_net, intake_loads, behind, wheel_net, wheel_loads
+
+
+def booked_term(layout, support, reset_sources, bank):
+    """The complement of the intake grant of one bank, as the scoreboard
+    books it into the register of the write INTAKE_D cycles ahead: the
+    inputs of that register's next-state gate that carry more than the shift
+    from the register after it and the reset. Synthesis gives the grant as
+    one net or as two terms, one of each intake lane. The next state rises
+    with the grant, so a term that it follows is part of the grant and one
+    that it follows inverted is part of the complement. Returns a net and
+    whether it is inverted, or a gate to rebuild that joins two terms."""
+    shifted = register_cell(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON + INTAKE_D - 1}\]\$\w+")
+    after = register_cell(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON + INTAKE_D}\]\$\w+")
+    known = support(layout.net_of(after, "QN")) | reset_sources
+    net = layout.net_of(shifted, "D")
+    sense = 1
+    for _depth in range(4):
+        driver = layout.driver.get(net)
+        if not driver:
+            break
+        inputs = list(inputs_of(layout, driver[0]).values())
+        # A buffer, hold cell or inverter in front of D is followed
+        if len(inputs) == 1:
+            sense *= sense_of(layout, driver[0], inputs[0])
+            net = inputs[0]
+            continue
+        terms = [(source, sense * sense_of(layout, driver[0], source) > 0)
+                 for source in inputs if support(source) - known]
+        if len(terms) == 1:
+            return terms[0]
+        if len(terms) == 2:
+            return ("AND2x2_ASAP7_75t_L", "Y", {"A": terms[0], "B": terms[1]}), False
+        raise PointError(f"bank {bank}: {len(terms)} terms of the intake grant at {driver[0]}")
+    raise PointError(f"bank {bank}: no next-state gate in front of {shifted}")
 
 
 def tcl_pairs(pairs):
@@ -650,6 +713,17 @@ def main():
     # side.
     for bank in range(BANKS):
         scoreboard.append((bank,) + bank_terms(layout, bank))
+
+    # Intake grant of each bank as the scoreboard books it, and the register
+    # of the write booked INTAKE_D cycles ahead
+    reset_net, _ = matcher.find(unit_port(design, "u_core_reset", "rst_n_sync", 0), "u_bank_alloc")
+    reset_sources = matcher.layout_support(reset_net)
+    for bank in range(BANKS):
+        points.append((f"intake_booked_n({bank})",) +
+                      booked_term(layout, matcher.layout_support, reset_sources, bank))
+        points.append((f"write_busy_n({bank})",
+                       register_output(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON + INTAKE_D - 1}\]\$\w+"),
+                       False))
 
     # Register block
     # The core reset from its synchronizer. The units' own reset nets are not

@@ -875,10 +875,13 @@ class MarkedBank(NamedTuple):
 
     Cycles are numbered in phases 0 to 3 from phase 0 in the first cycle after
     the core reset. A cycle's pick is set when the oldest asking entry of some
-    wheel lane is for the bank and more than LATE_SLOTS late. The bank is
-    marked from the cycle after a pick up to the next cycle of phase 2, so a
-    mark set in a group of cycles in phases 2, 3, 0 and 1 lasts to the end of
-    the group. A marked bank takes intake operations in phase 0 only and wheel
+    wheel lane is for the bank and more than LATE_SLOTS late. A pick marks the
+    bank in a cycle in which an intake operation is granted it, or, for a
+    marked bank, in which a write is booked INTAKE_D cycles ahead, as the one
+    of an intake operation granted in phase 0 is in phase 1. The bank is
+    marked from the cycle after such a pick up to the next cycle of phase 2,
+    so a mark set in a group of cycles in phases 2, 3, 0 and 1 lasts to the
+    end of the group. A marked bank takes intake operations in phase 0 only and wheel
     operations in phases 2 and 3 only. An unmarked bank follows the base
     rules.
 
@@ -913,8 +916,9 @@ class MarkedBank(NamedTuple):
             return False
         return self.port[1] is None and self.port[WHEEL_WRITE] is None
 
-    def next_mark(self, pick: bool) -> bool:
-        return pick or (self.mark and self.phase != 1)
+    def next_mark(self, pick: bool, grant: Optional[str]) -> bool:
+        claimed = grant in (LANE0, LANE1) or (self.mark and self.port[INTAKE_WRITE - 1] == WRITE)
+        return (pick and claimed) or (self.mark and self.phase != 1)
 
     def step(self, pick: bool, ready0: bool, ready1: bool, wheel_asks: bool,
              sweep_wants: bool) -> tuple["MarkedBank", Optional[str]]:
@@ -949,7 +953,7 @@ class MarkedBank(NamedTuple):
             port[write] = WRITE
 
         bank = self._replace(phase=(self.phase + 1) % PHASES, port=tuple(port[1:]) + (None,),
-                             run=run, turn=next_turn, mark=self.next_mark(pick))
+                             run=run, turn=next_turn, mark=self.next_mark(pick, grant))
         return bank, grant
 
 

@@ -45,11 +45,11 @@ SWEEP_GAP     = 26
 SEARCH_LIMIT  = 300
 
 # any mix of picks, by lane (lane 0, lane 1)
-MIXED_OP_WAIT          = (24, 31)
-MIXED_ONE_LANE_OP_WAIT = (24, 24)
-MIXED_LANE_GAP         = (25, 24)
-MIXED_SEVENTH_GRANT    = (168, 175)
-MIXED_EIGHTH_GRANT     = (192, 199)
+MIXED_OP_WAIT          = (20, 28)
+MIXED_ONE_LANE_OP_WAIT = (18, 18)
+MIXED_LANE_GAP         = (21, 21)
+MIXED_SEVENTH_GRANT    = (119, 127)
+MIXED_EIGHTH_GRANT     = (135, 143)
 
 # Wheel traffic that shuts intake out of a bank with one-cycle marks, as
 # offsets in a repeating pattern whose offset 0 falls in a cycle of phase 3
@@ -64,7 +64,7 @@ class OneCycleBank(MarkedBank):
 
     __slots__ = ()
 
-    def next_mark(self, pick: bool) -> bool:
+    def next_mark(self, pick: bool, grant) -> bool:
         return pick
 
 
@@ -102,6 +102,9 @@ def worst_waits(starts):
         bank, age0, age1, granted0, granted1 = todo.pop()
         for cycle in SATURATED:
             following, grant = bank.step(*cycle)
+            # the bound is for a bank marked in every cycle
+            if not following.mark:
+                continue
             ages = [age0, age1]
             granted = [granted0, granted1]
             for lane, name in enumerate(LANES):
@@ -133,6 +136,8 @@ def worst_grant_cycles(starts, count):
         for bank, count0, count1 in frontier:
             for cycle in SATURATED:
                 following, grant = bank.step(*cycle)
+                if not following.mark:
+                    continue
                 counts = [count0, count1]
                 for lane, name in enumerate(LANES):
                     if grant == name:
@@ -149,8 +154,10 @@ def worst_grant_cycles(starts, count):
 
 def has_cycle_above(banks, inputs, weight):
     # Longest-path relaxation finds a cycle of positive weight.
+    # Edges that leave the set, such as those of a bank whose mark ends,
+    # are not followed.
     edges = [(bank, following, weight(grant))
-             for bank, _, following, grant in transitions(banks, inputs)]
+             for bank, _, following, grant in transitions(banks, inputs) if following in banks]
     distance = dict.fromkeys(banks, 0)
     for _ in range(len(banks) + 1):
         changed = False
@@ -286,7 +293,8 @@ def settled(graph):
     numbers = range(len(graph.banks))
     choices = [INPUTS.index(cycle) for cycle in PICKED]
     for _ in range(9):
-        numbers = {graph.following[choice][number] for number in numbers for choice in choices}
+        numbers = {graph.following[choice][number] for number in numbers for choice in choices
+                   if graph.banks[graph.following[choice][number]].mark}
     return {graph.banks[number] for number in numbers}
 
 
@@ -316,9 +324,39 @@ def test_mark_lasts_to_next_phase_2(phase):
     marks = []
     for cycle_number in range(12):
         marks.append(bank.mark)
-        bank, _ = bank.step(cycle_number == phase, False, False, False, False)
+        bank, _ = bank.step(cycle_number == phase, cycle_number == phase, False, False, False)
     last = next(number for number in range(phase + 1, 12) if number % PHASES == 1)
     assert marks == [phase < cycle_number <= last for cycle_number in range(12)]
+
+
+@pytest.mark.parametrize("phase", range(PHASES))
+def test_pick_marks_only_with_an_intake_grant(phase):
+    # A pick with only wheel operations for the bank leaves it unmarked, and
+    # one in a cycle of an intake grant marks it
+    bank = MarkedBank()
+    for cycle_number in range(8):
+        bank, _ = bank.step(True, False, False, True, False)
+        assert not bank.mark
+    while bank.phase != phase or bank.port[1] is not None or bank.port[INTAKE_WRITE] is not None:
+        bank, _ = bank.step(False, False, False, False, False)
+    bank, grant = bank.step(True, True, False, False, False)
+    assert grant == LANE0 and bank.mark
+
+
+def test_mark_held_by_phase_0_intake():
+    # A bank kept busy by intake operations and a late pick stays marked
+    # across the ends of its groups; without the intake operations it is
+    # free from the next group
+    bank = MarkedBank()
+    bank, _ = bank.step(True, True, False, False, False)
+    for cycle_number in range(24):
+        bank, _ = bank.step(True, True, False, False, False)
+        assert bank.mark
+    marks = []
+    for cycle_number in range(8):
+        bank, _ = bank.step(True, False, False, False, False)
+        marks.append(bank.mark)
+    assert not any(marks[4:])
 
 
 def test_marked_bank_separates_intake_and_wheel(graph):
