@@ -857,3 +857,68 @@ findings below changed the specification afterwards.
        from passes that drops and booked cycles make longer. The interval
        sweeps of this release measure them again.
      - Interval sweeps (latest wake per case)
+
+9 Defects of release 1.3
+========================
+
+Five defects of release 1.3 were found by cases run at the ports and traced
+with counters in the RTL. Each case is now a run of the corner bench, which
+failed on release 1.3 and passes on release 1.4 (record of runs C1 to R4).
+The bound of row W18 moved with row D3: the split between ahead and passed
+now lies at 4,593 slots ahead in the sweep, and the table of section 6.7
+holds at SLOT_CYCLES 1 up to 107 wakes a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ret_credit, enq_ready and req_valid stayed high after rst_n fell,
+       until the next clk edge, and held random values at power-up, so
+       the traffic manager could take a transfer in reset.
+     - High
+     - The three outputs are gated by the synchronized reset, which
+       asserts with the pin.
+     - Corner run reset_outputs; four-state run with its fault
+   * - D2
+     - With every queue parked at SLOT_CYCLES 2 and 1.95 requests per cycle
+       offered, targets 960 to 1,023 slots after N lay more than a turn
+       after the trailing release pointer and came round a turn early. The
+       silent visits took the lanes and searches, and the rate fell to 1.3.
+     - High
+     - A visit parks a target more than 959 slots after N, so every insert
+       lies within one turn of the pointer (interface section 6.5).
+     - Corner run parked_overload
+   * - D3
+     - A release deferred for more than 8,192 slots found its NE ahead of N
+       under the signed compare, added no token and parked the queue until
+       the target came round again, 14,769 cycles at SLOT_CYCLES 2.
+     - High
+     - NE read 2,048 or more slots ahead counts as passed and is clamped;
+       the sweep and the wake offer split ahead and passed at the largest
+       distance their targets can lie.
+     - Corner run deferral_wrap; model tests of the wrapped NE and the wake
+   * - D4
+     - Lateness saturates at 15 and lane 0 won every tie, so under overload
+       of one bank wheel lane 1 was never granted it and its queues starved.
+     - High
+     - A lane whose first pick loses a bank is owed it and wins the next
+       meeting there (interface sections 7 and 9).
+     - Corner run wheel_lane_share in both steppings
+   * - D5
+     - In the second stepping a marked bank refused wheel operations in
+       phases 0 and 1 with no intake operation waiting, and stayed marked
+       while its entries stayed late, at a quarter of its wheel rate; with
+       uniform traffic LATE_SLOTS 0 to 12 gave 1.69 to 1.75 requests per
+       cycle.
+     - High
+     - A late entry marks its bank only against an intake grant, and a
+       mark is held into the next group only by the intake operation of
+       phase 0 (interface section 10).
+     - Corner runs late_marks and late_uniform; internal bench late runs;
+       model search of the bank

@@ -1,0 +1,250 @@
+.. ============================================================================
+.. release_defects.rst : runs C1, C2, N1, N2, E22, E23, S13 and R4
+.. ============================================================================
+
+=====================================================
+Runs C1 to R4: five defects of release 1.3, release 1.4
+=====================================================
+
+1 Runs
+======
+
+Run C1 is the corner bench (``tests/ccu_corner_tb.sv``, ``make corner`` and
+``make eco-corner``) on the RTL of release 1.3, where each of its runs for
+the five defects failed. Run C2 is the same bench on the mended RTL of both
+steppings, where all of them passed. Runs N1 and N2 lay out the mended base,
+runs E22 and E23 make the second stepping on N2's final database by its
+script, run S13 is the sign-off of both with ``--record``, and run R4 is
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release
+commit. Every layout run used 8 threads, and the corner runs 4 simulator
+processes side by side.
+
+2 Defects, mends and tests
+==========================
+
+2.1 Outputs during a core reset
+-------------------------------
+
+ret_credit, enq_ready and req_valid came from registers that clear only at a
+clk edge on the synchronized reset. After rst_n fell, and at power-up until
+the first edge, they could stand high while the block was in reset. The
+three outputs are now gated by the synchronized reset, which asserts with the
+pin through the two asynchronous flops of the synchronizer (commit 27d1b9d).
+
+The corner run ``reset_outputs`` starts from random register values and
+judges the three outputs at 7 points with rst_n low: before the first clk
+edge, 100 and 700 ps after a fall 300 ps past a rising edge, and with the
+clock stopped for 90 ns. In C1 every point had a port open (for example
+enq_ready 1 and req_valid 01, 100 ps after the fall). In C2 none had. The
+four-state run's fault, which took the reset off enq_ready, now takes it off
+the register behind the gate; the run still fails on it, in the
+initialization sweep (commit 6c7371e).
+
+2.2 Targets against the release pointer
+---------------------------------------
+
+Under load the release pointer trails N by up to 64 slots, and a visit kept
+any target up to 1,023 slots after its own N. A target 960 to 1,023 slots
+ahead could lie more than a turn after the pointer and was released a turn
+early, and the visit found NE ahead and issued no request. A visit now parks
+a target more than 959 slots after N, which puts every insert less than one
+turn after the pointer (commit d45fce5). The wake's target is at most 512
+slots ahead, a deferral's is N and a mark-active event's is the first
+insertable slot, so none of them needed a change. The interface
+specification, section 6.5, lists where each insert goes.
+
+The corner run ``parked_overload`` sets every class to IMIN = IMAX = 1,050
+slots at SLOT_CYCLES 2 (1.95 requests per cycle offered), marks all 4,096
+queues active and keeps both return lanes busy. It judges every window of
+three intervals from one interval after the last event.
+
+==========================  ==============  ==============
+Lowest 3-interval rate      C1 (1.3)        C2
+==========================  ==============  ==============
+Seed 1                      1.297           1.876
+Seed 2                      1.284           1.886
+==========================  ==============  ==============
+
+2.3 NE past the wrap after long deferrals
+-----------------------------------------
+
+A deferral reads no record, and a visit took NE - N16 signed modulo 2^18, so
+a target passed by more than 8,192 slots read as ahead. No visit meets a
+true NE 2,048 or more slots ahead (959 after a reschedule, 1,536 after a
+parity repair), so such a reading now counts as passed, and the visit clamps
+NE to 1,024 slots behind N. The same compare in the sweep now counts a
+target read 288 groups or more ahead as passed, since no parked target lies
+more than 4,096 slots ahead, and a wake offer keeps a target only up to
+1,024 slots ahead (commit d45fce5). The wake bound at SLOT_CYCLES 1 in
+section 6.7 of the interface specification now holds with up to 107 wakes
+in a pass (39 before), and at SLOT_CYCLES 2 with any number.
+
+The corner run ``deferral_wrap`` keeps one queue at 80 slots in rhythm at
+SLOT_CYCLES 2, floods its bank with returns until N is past its target by
+the given number of slots, and judges its next request: within 300 cycles
+of the flood's end, at lateness 15.
+
+==================================  =======================  ====================
+Flood                               C1 (1.3)                 C2
+==================================  =======================  ====================
+9,000 slots of other queues         14,769 cycles, late 0    53 cycles, late 15
+9,000 slots of its own returns      14,769 cycles, late 0    58 cycles, late 15
+12,000 slots of other queues        8,769 cycles, late 0     53 cycles, late 15
+4,000 slots of other queues         53 cycles, late 15       53 cycles, late 15
+==================================  =======================  ====================
+
+A target passed by more than 14,336 slots can still read as up to 2,047
+slots ahead and then delays the queue by at most that much. No run reached
+such a deferral.
+
+2.4 Wheel lanes on one bank
+---------------------------
+
+Among wheel operations for one bank the later release won, lane 0 on a tie,
+and lateness saturates at 15, so under overload lane 0 won every meeting and
+lane 1's entries for that bank were only deferred. A lane whose first pick
+loses a bank to the other lane's first pick is now owed the bank, and wins
+their next meeting there (commit f9487ed). The allocator keeps an owed flag
+and lane for each bank, 32 flops.
+
+The corner run ``wheel_lane_share`` gives 25 queues of one bank intervals of
+8 to 31 slots at SLOT_CYCLES 1 (1.54 visits per cycle offered) and judges
+over 20,000 cycles that every queue gets at least a third of the mean and
+that wheel lane 1 is granted the bank in every block of 1,000 cycles in
+which it asks.
+
+==============================  ==========================  ==================
+Case                            C1 (1.3)                    C2
+==============================  ==========================  ==================
+Base                            394 to 442 a queue, lane    400 a queue, lanes
+                                1 never granted             249 / 250 a block
+Second stepping, LATE_SLOTS 12  nine queues below 67 (0     400 a queue, lane
+                                to 49), lane 1 never        1 248 to 252
+Second stepping, LATE_SLOTS 4   three queues at 0, lane 1   400 a queue
+                                never granted
+Second stepping, LATE_SLOTS 15  293 to 441 a queue, lane    400 a queue
+                                1 never granted
+==============================  ==========================  ==================
+
+2.5 Marks of the second stepping
+--------------------------------
+
+A marked bank refused wheel operations in phases 0 and 1 whether or not an
+intake operation wanted it, and any asking entry more than LATE_SLOTS late
+marked it again, so a bank whose entries had become late stayed marked at
+a quarter of its wheel rate. A late entry now marks its bank only in a cycle
+in which an intake operation is granted the bank. In phase 1, where a mark
+ends, the write of the intake operation granted in phase 0 stands for that
+grant (commit ce66c20). A bank stays marked while intake operations use it
+and is free from the next group once they stop.
+
+Three forms were tried on the internal bench's late runs and the corner
+runs. A rule that let a marked bank take wheel operations in phase 1 after
+a phase 0 without an intake grant kept intake out of one phase 0 in three
+(20 errors of the bench's phase-0 check). A rule that took the intake
+operation's read of the bank, one cycle after its grant, missed the returns
+that take a forwarded record and read nothing: the bursts gave 69 and 256
+deferrals against 5 and 7. The rule above passed every run.
+
+The corner run ``late_marks`` serves 14 queues of one bank at 40 slots
+(0.350 requests per cycle offered), floods the bank with returns of its other
+queues for 2,000 cycles and judges the 10,000 cycles from 4,000 cycles
+after the flood. ``late_uniform`` runs all 4,096 queues at 2,100 slots and
+SLOT_CYCLES 1 (1.95 offered) with a return on both lanes in every cycle and
+judges every window of three intervals.
+
+===========================================  ===============  ===============
+Case                                         C1 (1.3)         C2
+===========================================  ===============  ===============
+late_marks, LATE_SLOTS 6, after the flood    0.250, all 2,500  0.350, none at
+                                             at lateness 15    lateness 15
+late_marks, LATE_SLOTS 0, after the flood    0.250             0.350
+late_marks, LATE_SLOTS 15                    0.350             0.350
+late_uniform, LATE_SLOTS 0                   1.701             1.895
+late_uniform, LATE_SLOTS 6                   1.708             1.887
+late_uniform, LATE_SLOTS 15                  1.934             1.931
+late_uniform, base                           1.932             1.918
+===========================================  ===============  ===============
+
+The bounds of section 10 of the interface specification for a bank marked
+in every cycle hold unchanged while a bank stays marked. The model's search
+over every reachable state gave tighter bounds for marks in any pattern, and
+section 10 now gives them:
+
+=============================================  ==============  ==============
+Figure, marks in any pattern                   Release 1.3     Release 1.4
+=============================================  ==============  ==============
+Wait of the oldest ready op, lane 0 / lane 1   24 / 31         20 / 28
+Wait of a lane alone on the bank               24              18
+Gap between two grants of a lane               25              21
+7th / 8th grant of a lane                      175 / 199       127 / 143
+Config answer over the uncontended figure      192             144
+=============================================  ==============  ==============
+
+In the closed-bank case of the late test, a group after a phase 0 without an
+intake operation starts unmarked until the next intake grant. The internal
+bench now allows unmarked cycles only there (500 of 4,000 judged cycles in
+the case at SLOT_CYCLES 2), and the testbench's floor for the wheel in that
+case is 0.18 requests per cycle (3 operations in 16 cycles, measured
+0.188) against 0.20 before. The unit bench of the allocator judges the
+return's wait against 18 cycles (24 before) and measured 8.
+
+3 Layout
+========
+
+Run N1 laid out the mended base with the flow of release 1.3. Global routing
+kept one M3 edge one track over its adjusted capacity, at (255.4, 88.9) um,
+in the column east of the bank array just above its top edge. Of the nets
+with a pin in x = 250 to 261 um, 743 crossed y = 89 um, 602 of them wholly
+inside the wheel. South of the wheel row the wheel logic has only that
+column, and its nets to the logic north of the array cross it where it is
+narrowest. Run N2 holds a strip from 8 um below the array's top edge to the
+wheel row, east of the array, to 35% placement density during global
+placement (commit 198209e). The report lines are below.
+
+::
+
+   N1  gate: FAIL 1 gcell edges overflow by 1 tracks
+       comment: capacity:29 usage:30 congestion:1
+       bbox = (255.3600, 88.9200) - (255.9300, 89.4900) on Layer -
+   N2  gate: 0 overflowing edges, overflow 0
+
+=====================================  ==============  ==============
+Figure                                 N1              N2
+=====================================  ==============  ==============
+Global-route overflow (edges)          1               0
+Setup / hold at global route (ps)      +28.7 / +10.0   +45.1 / +10.1
+Setup / hold, final (ps)               not reached     +50.4 / +12.3
+Router's markers                       not reached     0
+=====================================  ==============  ==============
+
+4 Second stepping
+=================
+
+The change script needed three fixes on the new base. Its finder of the
+response FIFO's read value now looks through inverters and hold cells in
+front of the entries, a wheel-side scoreboard term with a single load is
+accepted, and each bank's mark takes the intake grant from the next state of
+the scoreboard register that books it, one net or two lane terms joined.
+Run E22 added 314 cells, over the limit of 300. Run E23 selects the picked
+entry's lateness first and compares it once for each lane, and picks the
+bank bits in the polarity that most entries' nets carry: 294 cells added,
+none moved, with setup +7.6 ps at SS and hold +7.0 ps at FF on the flow's
+own report. The worst path runs from a phase flag through the gated intake
+term and the wheel grant to a sweep counter.
+
+5 Sign-off
+==========
+
+Run S13 is filled in below from its reports.
+
+6 Unchecked
+===========
+
+The deferral of more than 14,336 slots and the wake bound's premise at
+SLOT_CYCLES 1 (at most 107 wakes in a pass) were not driven by any run. The
+bound on how long an active queue with a token goes without a request
+(interface specification, section 9) holds while its release is not
+deferred; under overload of a bank the corner run gives the measured
+shares, and no run drove a bank into deferrals for longer than the floods
+of section 2.3.
