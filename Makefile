@@ -330,7 +330,7 @@ ECO_GDS      = $(ECO_DIR)/6_final.gds
 ECO_REPORTS  = $(ECO_DIR)/reports
 
 .PHONY: eco eco-src eco-checks eco-check-final eco-check-grid check-grid-negative eco-scan-shift eco-four-state \
-        eco-internal eco-corner eco-views eco-late-sweep eco-late-sweep-netlists late-sweep-negative eco-late-starve
+        eco-internal eco-corner eco-late-loads eco-views eco-late-sweep eco-late-sweep-netlists late-sweep-negative eco-late-starve
 
 eco-src: $(ECO_STAMP)
 
@@ -407,6 +407,22 @@ eco-internal: $(ECO_STAMP)
 
 eco-corner: $(ECO_STAMP)
 	bash $(ECO_SRC)/tests/run_corner.sh
+
+# The interval cases and the workload of the second stepping at LATE_SLOTS 0
+# and 6, two seeds of each interval case, beside the base's figures
+ECO_LATE_LOADS = 0 6
+
+eco-late-loads: $(ECO_STAMP)
+	mkdir -p $(ECO_DIR)/late_loads
+	status=0; \
+	for late in $(ECO_LATE_LOADS); do \
+	  bash $(ECO_SRC)/tests/run_intervals.sh --seeds 2 --late-slots $$late --out $(CURDIR)/$(ECO_DIR)/late_loads/intervals_$$late \
+	    || status=1; \
+	  $(SIM_RUN) $(ECO_RTL) $(SIM_MODELS) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)) --top ccu_tb +test=workload \
+	    +late_slots=$$late +period_ns=1.17647 > $(ECO_DIR)/late_loads/workload_$$late.log 2>&1 || status=1; \
+	  grep 'INFO load\|INFO workload\|BENCH' $(ECO_DIR)/late_loads/workload_$$late.log; \
+	done; \
+	test $$status = 0
 
 # The late run over 32 seeds: on the RTL in the internal bench, and in the
 # testbench on the synthesized and the final netlist. Each sweep prints the

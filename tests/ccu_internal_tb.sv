@@ -311,14 +311,14 @@ module ccu_internal_tb;
   endfunction
 
   // Longest time from a parked queue's target to its wake, in slots. At one
-  // and two cycles per slot the limit on wakes per pass that goes with 8,191
-  // slots is not seen from here, so 8,191 applies whatever a pass writes.
-  // The wake is seen at its insert, which may follow the wake write by 26
+  // cycle per slot the limit on wakes per pass that goes with 11,776 slots
+  // is not seen from here, so 11,776 applies whatever a pass writes. The
+  // wake is seen at its insert, which may follow the wake write by 26
   // cycles, so those are added.
   function automatic int wake_bound(int slot_cycles);
     int bound;
-    if (slot_cycles <= 2)
-      bound = 8191;
+    if (slot_cycles <= 1)
+      bound = 11776;
     else
       bound = (19968 + slot_cycles - 1) / slot_cycles - 495;
     return bound + (26 + slot_cycles - 1) / slot_cycles;

@@ -8,11 +8,13 @@ cd "$(dirname "$0")/.."
 seeds=8
 only=
 out=build/intervals
+late=
 while [ $# -gt 0 ]; do
   case $1 in
     --seeds) seeds=$2; shift 2 ;;
     --case)  only=$2; shift 2 ;;
     --out)   out=$2; shift 2 ;;
+    --late-slots) late="+late_slots=$2"; shift 2 ;;
     *)       echo "run_intervals.sh: unknown option $1"; exit 2 ;;
   esac
 done
@@ -56,7 +58,7 @@ for entry in "${cases[@]}"; do
   fi
   names+=("$name")
   for seed in $(seq 1 "$seeds"); do
-    echo "$name,seed=$seed +test=intervals +queues=$queues +slots=$slots +slot_cycles=$slot_cycles +seed=$seed"
+    echo "$name,seed=$seed +test=intervals +queues=$queues +slots=$slots +slot_cycles=$slot_cycles +seed=$seed $late"
   done
 done > "$out/runs/list"
 
