@@ -36,9 +36,11 @@ ts_rst_n for at least 4 ts_clk cycles. ts_clk must run while ts_rst_n is low,
 because the time-sync reset clears the time register and TS_RUNNING at ts_clk
 edges. Until a time-sync reset has seen two ts_clk edges, which at power-up
 means after ts_clk has started, the time and TS_RUNNING are random and
-returns can be dropped as stale. The traffic manager must clear its
-credit counters for the return link on the same rst_n, because the CCU
-returns all 8 credits of each lane after every core reset. test_mode is held
+returns can be dropped as stale. ret_credit, enq_ready and req_valid are
+low from the moment rst_n falls, also before clk starts. The traffic
+manager must clear its credit counters for the return link on the same
+rst_n, because the CCU returns all 8 credits of each lane after every core
+reset. test_mode is held
 at 0 in functional operation, since it bypasses both reset synchronizers.
 
 4 Return link
@@ -94,22 +96,20 @@ without their driving cells, so that the integrating level adds its own
 drive. The kit's extraction rules hold a single process model, so one SPEF
 serves all three corners.
 
-In release 1.3 the views of both steppings change again. The base is
-rebuilt from synthesis at high effort, with a request FIFO that keeps only
-the variable fields of a request word, and with the scan chains ordered by
-clock leaf after the tree and hold repair that uses delay cells: about
-100,500 routed cells against 110,279 in release 1.2, and 3,452 hold buffers
-against 8,974. The second stepping is the late change on the new base. The
-floorplan, pin, macro and grid scripts and the constraints are unchanged, so
-the outline, the pin order and sides, the macro sites and the grid's rule
-are those of release 1.2. The ports, registers and register map are
-unchanged. What changes at the ports is the wake rule of section 6.7 of the
-specification: the window that a wake opens on its word lasts 5 cycles and
-is no longer extended by the queue's intake writes, so a woken queue under a
-stream of returns no longer holds back the other wakes of its bank. The scan
-chains keep their ports and lengths (1,081 or 1,082 registers, 27 in chain
-15), but the order of registers within a chain changes, so scan patterns
-must be generated again from ccu_pg.v.
+In release 1.4 the views of both steppings change again. The base is
+rebuilt from synthesis with the mends of the release: the handshake outputs
+gated by the synchronized reset, the park threshold of 959 slots, the
+wrapped-NE test, and the owed banks of the wheel lanes. The placement holds
+a strip east of the bank array to a lower density, so the cells move, but
+the floorplan, pin, macro and grid scripts and the constraints otherwise
+stay, and the outline, the pin order and sides, the macro sites and the
+grid's rule are those of release 1.2. The ports, registers and register map
+are unchanged. At the ports, ret_credit, enq_ready and req_valid now go low
+as soon as rst_n falls, with or without a clock (section 3). The second
+stepping is the late change on the new base, with its new marking rule
+(section 10 of the specification). The scan chains keep their ports and
+lengths, but the order of registers within a chain changes, so scan
+patterns must be generated again from ccu_pg.v.
 Software that writes RATE_CTRL must keep the rule of section 10 of the
 specification: write LATE_SLOTS back as read, and set it low only for the
 behaviour that section describes.

@@ -207,9 +207,15 @@ words, would save about 4,000 cells and is not used.
 Each requestor offers a window of four entries, and the allocator grants at
 most one per requestor in each cycle. A window refills the place freed by a
 grant in the same cycle, so that four candidates are offered in steady state.
-Each wheel lane holds one spare entry behind its window. When two wheel lanes
-want one bank, the one with the larger lateness wins (lane 0 on a tie) and
-the other takes its oldest entry in a bank that no other requestor picked.
+Each wheel lane holds one spare entry behind its window. When the first
+picks of two wheel lanes want one bank, a lane that is owed the bank wins,
+and otherwise the one with the larger lateness (lane 0 on a tie); the loser
+is owed the bank until it is granted it, and takes its oldest entry in a
+bank that no other requestor picked. The owed flag and lane of each bank
+are registers, looked up by the window's bank registers beside the
+lateness ranks, so the clash test after the first picks stays one AND-OR.
+Without them lane 0 won every meeting once lateness saturated, and lane 1's
+entries for an overloaded bank were only ever deferred.
 The intake lanes pick in turn: lane 0 first, lane 1 in a bank that lane 0 did
 not take. A register bit per bank marks a bank that lane 0 took while lane 1
 held an eligible entry for it. The bit clears the bank's free flag for lane 0
@@ -306,11 +312,15 @@ parked queue has none in flight, and its visit comes after the insert. The
 write of a word with bad parity opens no window.
 
 With the compare in groups of 16 slots, the group difference from N is
-taken modulo 1,024 groups, and a parked word is raised when it is below 32
-or at least 512, as in the release. An eligible visit leaves NE at most
-N + I with I at most 0xFFFF in 1/16 slots, and every other write of NE puts
-it at most 1,536 slots ahead, so a parked target never lies more than 4,096
-slots ahead.
+taken modulo 1,024 groups. An eligible visit leaves NE at most N + I with I
+at most 0xFFFF in 1/16 slots, and every other write of NE puts it at most
+1,536 slots ahead, so a parked target never lies more than 4,096 slots
+ahead (257 groups). A parked word is therefore raised when the difference is
+below 32 or at least 288: from 288 to 511 it can only be a target passed by
+more than 8,192 slots, which the signed compare would read as ahead. A
+target passed by up to 11,776 slots is raised, so the wake bound of the
+interface specification, section 6.7, holds at SLOT_CYCLES 1 with up to 107
+wakes in a pass.
 
 Each insert stage holds the woken queue's word (8 bits) and target (14
 bits). The wake select keeps a start bank, picks the first two stages at or
@@ -487,6 +497,11 @@ With the two changes that were kept, the cells take 12,108.0 um2 at
 synthesis, and the core is filled to 53.89% at the floorplan. With the clock
 gates as well it would be 52.53%. The budget of 10,260 um2 is not met, and
 the planned size is corrected to 12,108 um2.
+
+Release 1.4 adds 80.4 um2 for its mends (run N2): 32 flops of owed banks
+and their lookups in the allocator, the gates of the three handshake
+outputs, and the wrapped-NE test of the visit. The cells take 12,188.4 um2
+at synthesis, 54.06% of the core at the floorplan.
 
 4 Memories
 ==========

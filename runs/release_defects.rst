@@ -2,9 +2,9 @@
 .. release_defects.rst : runs C1, C2, N1, N2, E22, E23, S13 and R4
 .. ============================================================================
 
-=====================================================
+=========================================================
 Runs C1 to R4: five defects of release 1.3, release 1.4
-=====================================================
+=========================================================
 
 1 Runs
 ======
@@ -153,18 +153,18 @@ after the flood. ``late_uniform`` runs all 4,096 queues at 2,100 slots and
 SLOT_CYCLES 1 (1.95 offered) with a return on both lanes in every cycle and
 judges every window of three intervals.
 
-===========================================  ===============  ===============
-Case                                         C1 (1.3)         C2
-===========================================  ===============  ===============
-late_marks, LATE_SLOTS 6, after the flood    0.250, all 2,500  0.350, none at
-                                             at lateness 15    lateness 15
-late_marks, LATE_SLOTS 0, after the flood    0.250             0.350
-late_marks, LATE_SLOTS 15                    0.350             0.350
-late_uniform, LATE_SLOTS 0                   1.701             1.895
-late_uniform, LATE_SLOTS 6                   1.708             1.887
-late_uniform, LATE_SLOTS 15                  1.934             1.931
-late_uniform, base                           1.932             1.918
-===========================================  ===============  ===============
+===========================================  ==================  ================
+Case                                         C1 (1.3)            C2
+===========================================  ==================  ================
+late_marks, LATE_SLOTS 6, after the flood    0.250, all 2,500    0.350, none at
+                                             at lateness 15      lateness 15
+late_marks, LATE_SLOTS 0, after the flood    0.250               0.350
+late_marks, LATE_SLOTS 15                    0.350               0.350
+late_uniform, LATE_SLOTS 0                   1.701               1.895
+late_uniform, LATE_SLOTS 6                   1.708               1.887
+late_uniform, LATE_SLOTS 15                  1.934               1.931
+late_uniform, base                           1.932               1.918
+===========================================  ==================  ================
 
 The bounds of section 10 of the interface specification for a bank marked
 in every cycle hold unchanged while a bank stays marked. The model's search
@@ -188,6 +188,35 @@ the case at SLOT_CYCLES 2), and the testbench's floor for the wheel in that
 case is 0.18 requests per cycle (3 operations in 16 cycles, measured
 0.188) against 0.20 before. The unit bench of the allocator judges the
 return's wait against 18 cycles (24 before) and measured 8.
+
+2.6 Second stepping's loads
+---------------------------
+
+``make eco-late-loads`` runs two seeds of each interval case of ``make
+intervals`` and the workload of the testbench on the second stepping, with
+LATE_SLOTS written after the reset. The base's figures are those of the
+interval sweeps of ``make signoff`` (8 seeds) and of its sign-off bench.
+
+==============================================  ===============  ===============  ===============
+Least requests per cycle                        Base             LATE_SLOTS 0     LATE_SLOTS 6
+==============================================  ===============  ===============  ===============
+2,048 queues at 568 slots, SLOT_CYCLES 2        see section 5    1.801            1.802
+4,096 queues at 1,138 slots, SLOT_CYCLES 2      see section 5    1.869            1.870
+4,096 queues at 2,260 slots, SLOT_CYCLES 1      see section 5    1.810            1.814
+Workload, returns / requests                    1.839 / 1.847    1.819 / 1.831    1.825 / 1.837
+==============================================  ===============  ===============  ===============
+
+2.7 Mutants
+-----------
+
+With the outputs gated, mutant 20 of the sign-off command (the second
+flop of the reset synchronizer without its reset) survives its bench: the
+outputs close at the first clk edge after rst_n falls either way, and the
+bench samples them only at edges. The sign-off command's figure is 26 of 30,
+with mutants 5, 20, 23 and 24 left, against 27 of 30 in release 1.3. The
+corner run ``reset_outputs``, which judges the outputs between edges, fails
+on mutant 20 on both of its seeds (power-up with rst_n low: ret_credit 11,
+enq_ready 1).
 
 3 Layout
 ========

@@ -421,6 +421,39 @@ the standard-cell and macro area over the core.
      - 0 / 0
      - 100,488 / 100,762
      - 60 %
+   * - N1, release 1.4 RTL (the five mends), flow of release 1.3
+     - global route
+     - 28.7
+     - 0
+     - 10.0
+     - 1
+     - not run
+     - not run
+     - 86,614 at synthesis
+     - not run
+   * - N2, strip east of the bank array held to 35% density in global
+       placement; flow's own report
+     - final
+     - 50.4
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - not run
+     - 97,406 placed
+     - 60 %
+   * - E22 and E23, second stepping on N2 by its script: 314 cells added
+       (E22), then 294 with the lateness picked before its compare and bank
+       bits in the nets' polarity (E23); flow's own report of E23
+     - final
+     - 7.6
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - not run
+     - 294 added
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found
