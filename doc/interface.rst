@@ -383,17 +383,18 @@ Reschedule of a visit  The target of section 6.6, step 4: N of the visit
                        when the target has passed, else at most 959 slots
                        after N
 Deferral               N in the cycle of the deferral (section 6.6)
-Wake                   N of the offer when the target has passed, else at
-                       most 1,024 slots after it (section 6.7)
+Wake                   N of the offer when the target has passed, else its
+                       target, which the sweep raises at most 512 slots
+                       after N (section 6.7)
 Mark-active event      The first insertable slot (section 6.4)
 =====================  =====================================================
 
 A target before the first insertable slot starts the search there. Every
 target therefore lies less than 1,024 slots after the release pointer, and
-an entry is released in the turn of its target, never one turn early. An
-insert
-that finds no free entry is kept and retried every cycle, so no queue is ever
-dropped. Two inserts into one slot in one cycle take consecutive entries in one
+an entry is released in the turn of its target, unless every slot from its
+target to the end of that turn is full and the search goes past it. An
+insert that finds no free entry is kept and retried every cycle, so no queue
+is ever dropped. Two inserts into one slot in one cycle take consecutive entries in one
 masked write. Each wheel macro takes one write in a cycle, so lane 1's insert
 passes over a slot that lies in the macro of lane 0's slot when lane 0 has an
 insert in that cycle. A queue has at most one wheel entry. A scheduled queue
