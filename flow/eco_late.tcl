@@ -254,51 +254,12 @@ foreach bit {12 13 14 15} {
 # ----------------------------------------------------------------------------
 set unit u_bank_alloc
 
-# The inverted threshold. Each bit reaches the allocator's compare gates
-# through a buffer of its own, which keeps the long net from the register
-# block within the slew limit.
-set threshold_n {}
-foreach net $late_n {
-  lappend threshold_n [gate $unit BUFx4f [list A $net]]
-}
+# The inverted threshold, straight from the registers: each bit has a
+# compare gate in each of the two lanes.
+set threshold_n $late_n
 for {set index 0} {$index < 8} {incr index} {
   set asking($index)    [point "wh_req($index)" $unit]
   set asking_n($index)  [gate $unit INVx1 [list A $asking($index)] Y SL]
-}
-
-# A field bit of the picked entry of a lane, from the one-hot picks, as
-# {true complement}. Where most entries' points are complements of the bit,
-# the complements are picked and one inverter gives the bit, so that fewer
-# inverters are needed. With no entry picked both results are meaningless,
-# and the caller gates them.
-proc picked_bit {unit lane field width bit} {
-  set nets {}
-  set inverted 0
-  foreach entry {0 1 2 3} {
-    set key "${field}([expr {($lane * 4 + $entry) * $width + $bit}])"
-    lappend nets $key
-    if {$::eco_inverted($key) && ![info exists ::eco_rebuilt($key)]} {
-      incr inverted
-    }
-  }
-  set sources {}
-  foreach key $nets {
-    if {$inverted >= 2 && $::eco_inverted($key) && ![info exists ::eco_rebuilt($key)]} {
-      lappend sources [find_net $::eco_net($key)]
-    } elseif {$inverted >= 2} {
-      lappend sources [gate $unit INVx1 [list A [point $key $unit]]]
-    } else {
-      lappend sources [point $key $unit]
-    }
-  }
-  set first [gate $unit AO222x2 [list A1 $::pick(0) A2 [lindex $sources 0] B1 $::pick(1) B2 [lindex $sources 1] \
-                                      C1 $::pick(2) C2 [lindex $sources 2]] Y SL]
-  set value [gate $unit AO21x2 [list A1 $::pick(3) A2 [lindex $sources 3] B $first] Y SL]
-  set other [gate $unit INVx1 [list A $value] Y SL]
-  if {$inverted >= 2} {
-    return [list $other $value]
-  }
-  return [list $value $other]
 }
 
 # Registers of the change
@@ -374,7 +335,14 @@ for {set lane 0} {$lane < 2} {incr lane} {
   set found_live [gate $unit AND2x2 [list A $reset B $carry] Y SL]
 
   foreach bit {0 1 2 3} {
-    lassign [picked_bit $unit $lane wh_bank 4 $bit] chosen(1,$bit) chosen(0,$bit)
+    set bank {}
+    foreach entry {0 1 2 3} {
+      lappend bank [point "wh_bank([expr {($lane * 4 + $entry) * 4 + $bit}])" $unit]
+    }
+    set first [gate $unit AO222x2 [list A1 $pick(0) A2 [lindex $bank 0] B1 $pick(1) B2 [lindex $bank 1] \
+                                        C1 $pick(2) C2 [lindex $bank 2]] Y SL]
+    set chosen(1,$bit) [gate $unit AO21x2 [list A1 $pick(3) A2 [lindex $bank 3] B $first] Y SL]
+    set chosen(0,$bit) [gate $unit INVx1 [list A $chosen(1,$bit)] Y SL]
   }
   for {set value 0} {$value < 4} {incr value} {
     set low  [list $chosen([expr {$value & 1}],0) $chosen([expr {$value >> 1}],1)]
