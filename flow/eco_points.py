@@ -642,13 +642,42 @@ def booked_term(layout, support, reset_sources, bank):
     books it into the register of the write INTAKE_D cycles ahead: the
     inputs of that register's next-state gate that carry more than the shift
     from the register after it and the reset. Synthesis gives the grant as
-    one net or as two terms, one of each intake lane. The next state rises
-    with the grant, so a term that it follows is part of the grant and one
-    that it follows inverted is part of the complement. Returns a net and
-    whether it is inverted, or a gate to rebuild that joins two terms."""
+    one net or as two terms, one of each intake lane, and may join a term
+    with the shift in a gate of its own, which is then looked into. The next
+    state rises with the grant, so a term that it follows is part of the
+    grant and one that it follows inverted is part of the complement.
+    Returns a net and whether it is inverted, or a gate to rebuild that
+    joins two terms."""
     shifted = register_cell(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON + INTAKE_D - 1}\]\$\w+")
     after = register_cell(layout, rf"u_bank_alloc/write_busy\[{bank * HORIZON + INTAKE_D}\]\$\w+")
-    known = support(layout.net_of(after, "QN")) | reset_sources
+    shift_net = layout.net_of(after, "QN")
+    known = support(shift_net) | reset_sources
+
+    # The shift itself, through buffers and inverters
+    def is_shift(net):
+        for _depth in range(3):
+            if net == shift_net:
+                return True
+            driver = layout.driver.get(net)
+            if not driver or not layout.master(driver[0]).startswith(("BUF", "INV", "HB")):
+                return False
+            net = inputs_of(layout, driver[0])["A"]
+        return False
+
+    def terms_of(cell, sense, depth):
+        found = []
+        for source in inputs_of(layout, cell).values():
+            if is_shift(source) or not support(source) - known:
+                continue
+            source_sense = sense * sense_of(layout, cell, source)
+            driver = layout.driver.get(source)
+            joined = driver and any(is_shift(net) for net in inputs_of(layout, driver[0]).values())
+            if joined and depth < 3:
+                found += terms_of(driver[0], source_sense, depth + 1)
+            else:
+                found.append((source, source_sense > 0))
+        return found
+
     net = layout.net_of(shifted, "D")
     sense = 1
     for _depth in range(4):
@@ -661,8 +690,7 @@ def booked_term(layout, support, reset_sources, bank):
             sense *= sense_of(layout, driver[0], inputs[0])
             net = inputs[0]
             continue
-        terms = [(source, sense * sense_of(layout, driver[0], source) > 0)
-                 for source in inputs if support(source) - known]
+        terms = terms_of(driver[0], sense, 0)
         if len(terms) == 1:
             return terms[0]
         if len(terms) == 2:
