@@ -262,10 +262,72 @@ none moved, with setup +7.6 ps at SS and hold +7.0 ps at FF on the flow's
 own report. The worst path runs from a phase flag through the gated intake
 term and the wheel grant to a sweep counter.
 
+Run S13's sign-off of E23 failed its equivalence and RTL checks: the next
+state of all 16 marks differed from the synthesized netlist and the RTL.
+Selecting the lateness first and comparing once is the same as comparing
+each entry only while at most one entry is picked, which holds in every
+state the design reaches but not in every state the checkers try, and so
+is the pick of bank bits in the complement. The late run gave the same
+figures on both netlists, seed by seed. Run E24 states the lateness of the
+picked entry in the RTL as the script builds it (the OR of the picked
+entries' lateness, then one compare), picks the bank bits in their true
+sense again, and takes the threshold bits straight from the registers, now
+that each feeds two compare gates instead of eight: 298 cells added, none
+moved (commit 2bf42a0).
+
+Run S14, the sign-off of E24 with ``--record``, proved 15 of the 16 marks
+and found bank 15's next state unequal to the synthesized netlist. In bank
+15 synthesis had joined one lane's term of the intake grant with the shift
+from the scoreboard register after it, in a NAND2 in front of the next-state
+gate, and the finder took that gate's output as a term of the grant, so the
+mark also rose with a wheel write booked 6 cycles ahead. The finder now
+follows a term into its gate where the shift itself is one of that gate's
+inputs (commit 6490691). S14 was stopped after that result. Run E25, the
+change on the same base with the mended finder: 297 cells added, none
+moved, setup +8.8 ps at SS and hold +7.1 ps at FF on the flow's own report.
+
 5 Sign-off
 ==========
 
-Run S13 is filled in below from its reports.
+Run S13 is ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads on a clean
+checkout of commit 4390b64, which took 147 minutes. It built the base from
+synthesis to the same DEF as run N2 and the second stepping to the same DEF
+as run E23 (checked by md5), ran the project's own checks, wrote the views
+and signed off both steppings. The base gave SIGNOFF PASS (29 passed) and
+its figures were committed (commit 0d7d79a). The second stepping gave
+SIGNOFF FAIL on its equivalence and RTL checks (27 passed; section 4), and
+the second stepping's late run failed on 15 of 32 seeds (signoff/pending).
+Run R4 is the sign-off of the base with ``--release`` on S13's build, from a
+clean checkout of commit 0d7d79a: SIGNOFF PASS, 30 passed, the record check
+among them. Runs S14 and S15 are the sign-off of the second stepping with
+``--record`` on the layouts of runs E24 (commit 2bf42a0) and E25 (commit
+6490691), on the working build, whose base is S13's DEF.
+
+==========================================  ==================  ==================
+Figure                                      S12, R3 (1.3)       S13
+==========================================  ==================  ==================
+Setup slack at SS / TT / FF, func (ps)      +42.1 / +296.3 /    +60.0 / +277.5 /
+                                            +365.8              +348.1
+Hold slack at SS / TT / FF, func (ps)       +29.1 / +18.1 /     +28.4 / +17.7 /
+                                            +11.8               +12.2
+Cells at synthesis / placed / routed        85,786 / 96,443 /   86,614 / 97,406 /
+                                            100,488             100,963
+Starting utilization                        53.89%              54.06%
+Hold buffers (top-level names / all)        2,305 / 3,452       2,123 / 3,478
+Static IR drop, worst rail                  1.16%               1.16%
+Power at TT, workload (mW)                  160.6               160.4
+Mutants caught, all / control               27 of 30 / 20       26 of 30 / 20
+Least requests per cycle at 568 / 1,138 /   1.802 / 1.865 /     1.801 / 1.863 /
+2,260 slots (8 seeds)                       1.812               1.813
+==========================================  ==================  ==================
+
+The base's worst setup path at SS runs inside the rate law of wheel lane 1
+(``third`` to the new interval), and its worst hold path at FF is a scan
+link in the allocator (``wh_flight_queue[5]`` to ``in_flight_queue[41]``,
++12.2 ps). Both steppings' verdicts are given in the README and the release
+notes.
+
+Run S15 was running when this record was committed; its verdict follows.
 
 6 Unchecked
 ===========

@@ -454,6 +454,50 @@ the standard-cell and macro area over the core.
      - not run
      - 294 added
      - 60 %
+   * - S13, make signoff with --record of commit 4390b64 on a clean
+       checkout: base SIGNOFF PASS (same DEF as N2); second stepping
+       (E23) SIGNOFF FAIL on its equivalence and RTL checks
+     - sign-off
+     - 60.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 0
+     - 100,963
+     - 60 %
+   * - R4, sign-off of the base with --release on S13's build, clean
+       checkout of commit 0d7d79a: SIGNOFF PASS, 30 passed
+     - sign-off
+     - 60.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 0
+     - 100,963
+     - 60 %
+   * - E24 and E25, the change script mended (298 and 297 cells added,
+       none moved); flow's own report of E25
+     - final
+     - 8.8
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - not run
+     - 297 added
+     - 60 %
+   * - S14, sign-off of E24 with --record: bank 15's mark unequal, stopped
+     - sign-off
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not reached
+     - 298 added
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found
