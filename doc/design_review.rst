@@ -863,7 +863,7 @@ findings below changed the specification afterwards.
 
 Five defects of release 1.3 were found by cases run at the ports and traced
 with counters in the RTL. Each case is now a run of the corner bench, which
-failed on release 1.3 and passes on release 1.4 (record of runs C1 to R4).
+failed on release 1.3 and passes on release 1.4 (record of runs C1 to R5).
 The bound of row W18 moved with row D3: the split between ahead and passed
 now lies at 4,593 slots ahead in the sweep, and the table of section 6.7
 holds at SLOT_CYCLES 1 up to 107 wakes a pass.
@@ -921,4 +921,8 @@ holds at SLOT_CYCLES 1 up to 107 wakes a pass.
        mark is held into the next group only by the intake operation of
        phase 0 (interface section 10).
      - Corner runs late_marks and late_uniform; internal bench late runs;
-       model search of the bank
+       model search of the bank. Open: where a bank is first marked, writes
+       booked before the mark can keep intake out of its first phase 0s, so
+       the mark ends and late entries are deferred; the late run's limits
+       for release 1.3's rule fail on 15 of 32 seeds (run L1,
+       signoff/pending)

@@ -77,62 +77,69 @@ change, and with them all views (integration notes, section 7).
 3 Verdicts
 ==========
 
-The release commit is the one that will hold run S15's figures; this text was committed while S15 ran. Run S13 took ``make signoff
+The release commit is a8292bd. Run S13 took ``make signoff
 SIGNOFF_FLAGS=--record`` at 8 threads on a clean checkout of commit
 4390b64: it built both layouts from synthesis, ran the project's own
 checks, wrote the views, and signed off both steppings. Its base passed and
-its figures were committed (0d7d79a). Run R4 signed off the base under the
-release bars on S13's build, from a clean checkout of 0d7d79a. S13's
-sign-off of the second stepping failed its equivalence and RTL checks on
-the change script's layout of run E23. Runs E24 and E25 mended the script
-(commits 2bf42a0 and 6490691), run S14 found the fault that E25 mends, and
-run S15 signed off E25's layout with ``--record`` on the working build,
-whose base is S13's DEF. The second stepping's sign-off under the release
-bars was not run for this release. The verdicts are listed below.
+its figures were committed (0d7d79a). S13's sign-off of the second stepping
+failed its equivalence and RTL checks on the change script's layout of run
+E23. Runs E24 and E25 mended the script (commits 2bf42a0 and 6490691), run
+S14 found the fault that E25 mends, and run S15 signed off E25's layout
+with ``--record`` on the working build, whose base is S13's DEF. The commit
+of its figures is the release commit. Run R5 is ``make signoff
+SIGNOFF_FLAGS=--release`` at 8 threads on a clean checkout of the release
+commit, which builds both layouts again from synthesis and signs off both
+steppings under the release bars. The verdicts are listed below.
 
 =================  ======================  ====================================  ====================================
 Stepping           Configuration           With --record                         Release bars
 =================  ======================  ====================================  ====================================
-Base               signoff/ccu.toml        Run S13: SIGNOFF PASS, 29 passed;     Run R4: SIGNOFF PASS, 30 passed;
-                                           not applicable: frozen, antenna,      not applicable: frozen, antenna,
-                                           rebuilt, levels, record               rebuilt, levels
-Second stepping    signoff/ccu_eco.toml    running at this commit                not run
+Base               signoff/ccu.toml        Run S13: SIGNOFF PASS, 29 passed;     Run R4 (S13's build): SIGNOFF
+                                                                                 PASS, 30 passed. Run R5: running
+                                           not applicable: frozen, antenna,
+                                           rebuilt, levels, record
+Second stepping    signoff/ccu_eco.toml    Run S15: SIGNOFF PASS, 29 passed;     Run R5: running
+                                           not applicable: antenna, rebuilt,
+                                           levels, faults, record
 =================  ======================  ====================================  ====================================
 
 The own checks of run S13 passed but the second stepping's late run over
 32 seeds, which failed on 15 seeds on its RTL and on 15 on each netlist, so
 S13's ``make signoff`` ended with an error (signoff/pending, and section
 5). On E25's layout the target check, the supply grid against the base's
-and the scan shift through all 16 chains passed; its late run on the final
-netlist was running at this commit. CI passed on a fresh
-clone of commit 2bf42a0 with an empty HOME in 26 minutes; the commit after
-it changes only the second stepping's tap finder, which CI does not run.
+and the scan shift through all 16 chains passed, and its late run on both
+netlists passed on 17 of 32 seeds, as on E23. CI passed on a fresh clone of
+commit 2bf42a0 with an empty HOME in 26 minutes; the commits after it change
+only the second stepping's tap finder, which CI does not run, documents and
+run records. Run R5 was running when this text was committed.
 
 4 Main figures
 ==============
 
-The main figures are listed below, from run S13, with the least rates of
-its interval sweeps at 568, 1,138 and 2,260 slots. The record of runs C1 to
-R4 (runs/release_defects.rst) gives the rest.
+The main figures are listed below, from runs S13 and S15, with the least
+rates of the interval sweeps at 568, 1,138 and 2,260 slots. The second
+stepping's rates at LATE_SLOTS 0 come from ``make eco-late-loads`` (2
+seeds); its sign-off bench runs at the reset value 15. The record of runs
+C1 to R5 (runs/release_defects.rst) gives the rest.
 
-========================================  ========================  ========================
-Figure                                    Base (S13)                Second stepping (E25)
-========================================  ========================  ========================
-Setup slack at SS / TT / FF, func (ps)    +60.0 / +277.5 / +348.1   +8.8 at SS (flow's report)
-Hold slack at SS / TT / FF, func (ps)     +28.4 / +17.7 / +12.2     +7.1 at FF (flow's report)
-Returns / requests per cycle, workload    1.839 / 1.847             1.819 / 1.831 at LATE_SLOTS 0
-Returns / requests per cycle, parked      1.838 / 1.882             not run
+========================================  ========================  ==========================
+Figure                                    Base (S13)                Second stepping (S15)
+========================================  ========================  ==========================
+Setup slack at SS / TT / FF, func (ps)    +60.0 / +277.5 / +348.1   +19.7 / +277.3 / +348.1
+Hold slack at SS / TT / FF, func (ps)     +28.4 / +17.7 / +12.2     +21.8 / +12.4 / +7.3
+Returns / requests per cycle, workload    1.839 / 1.847             1.839 / 1.847; 1.819 / 1.831 at 0
+Returns / requests per cycle, parked      1.838 / 1.882             1.838 / 1.882
 Least requests per cycle, intervals       1.801 / 1.863 / 1.813     1.801 / 1.869 / 1.810 at 0
 Starting utilization                      54.06%                    as the base
-Cells in the routed layout                100,963                   297 added
+Cells in the routed layout                100,963                   101,260
 Hold buffers                              3,478                     as the base
 Cells added / moved by the change         none                      297 / 0
-Static IR drop, worst rail                1.16%                     with run S15
-Power at TT, workload (mW)                160.4                     with run S15
-Coverage, lines / branches                99.9% / 99.8%             with run S15
-Mutants caught, all / control             26 of 30 / 20 of 20       with run S15
-Router markers / DRC violations           0 / 0                     with run S15
-========================================  ========================  ========================
+Static IR drop, worst rail                1.16%                     1.16%
+Power at TT, workload (mW)                160.4                     160.6
+Coverage, lines / branches                99.9% / 99.8%             99.9% / 99.8%
+Mutants caught, all / control             26 of 30 / 20 of 20       26 of 30 / 20 of 20
+Router markers / DRC violations           0 / 0                     0 / 0
+========================================  ========================  ==========================
 
 5 Known limitations
 ===================
@@ -176,8 +183,17 @@ measured it.
   interval sweeps, stands in for it.
 * The check of a flipped bit in bank 4 depends on timing: the flip lands
   1 to 4 cycles ahead of the read that it must meet.
-* Second stepping: the change takes 294 of the 300 cells allowed, and its
+* Second stepping: the change takes 297 of the 300 cells allowed, and its
   setup slack at SS is the smaller one of the two steppings (section 4).
+* Second stepping: the late run over 32 seeds fails on 15 seeds on its RTL
+  and on 15 on each netlist (runs S13 and E25), mostly on 12 to 16
+  deferrals in the burst into bank 6 at LATE_SLOTS 2 against a limit of 7
+  derived for release 1.3's rule. Where a bank is first marked, intake
+  writes booked before the mark keep intake out of its first phase 0s, the
+  mark then ends at phase 2, and the late entries lose up to three groups
+  (run L1). Keeping the mark through a phase 1 in which the bank is written
+  passed 31 of 32 seeds on the RTL, but needs a register per bank beyond
+  the 300 cells allowed, and was not made (signoff/pending).
 * Second stepping: in the closed-bank case at SLOT_CYCLES 2 a group can
   start unmarked after a phase 0 without a return, and the wheel then gets
   0.188 requests per cycle there, held to 0.18 by the testbench.

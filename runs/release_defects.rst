@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_defects.rst : runs C1, C2, N1, N2, E22, E23, S13 and R4
+.. release_defects.rst : runs C1 to R5 of release 1.4
 .. ============================================================================
 
 =========================================================
-Runs C1 to R4: five defects of release 1.3, release 1.4
+Runs C1 to R5: five defects of release 1.3, release 1.4
 =========================================================
 
 1 Runs
@@ -13,11 +13,14 @@ Run C1 is the corner bench (``tests/ccu_corner_tb.sv``, ``make corner`` and
 ``make eco-corner``) on the RTL of release 1.3, where each of its runs for
 the five defects failed. Run C2 is the same bench on the mended RTL of both
 steppings, where all of them passed. Runs N1 and N2 lay out the mended base,
-runs E22 and E23 make the second stepping on N2's final database by its
-script, run S13 is the sign-off of both with ``--record``, and run R4 is
-``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release
-commit. Every layout run used 8 threads, and the corner runs 4 simulator
-processes side by side.
+runs E22 to E25 make the second stepping on N2's final database by its
+script, and run S13 is the sign-off of both with ``--record``. Run R4 signs
+off the base with ``--release`` on S13's build, and runs S14 and S15 sign
+off the second stepping of runs E24 and E25 with ``--record``. Run L1
+traces the second stepping's late run and tries a change of its marks on
+the RTL. Run R5 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of the release commit. Every layout run used 8 threads, and the
+corner runs 4 simulator processes side by side.
 
 2 Defects, mends and tests
 ==========================
@@ -195,7 +198,8 @@ return's wait against 18 cycles (24 before) and measured 8.
 ``make eco-late-loads`` runs two seeds of each interval case of ``make
 intervals`` and the workload of the testbench on the second stepping, with
 LATE_SLOTS written after the reset. The base's figures are those of the
-interval sweeps of ``make signoff`` (8 seeds) and of its sign-off bench.
+interval sweeps of ``make signoff`` (8 seeds) and of its sign-off bench. The run was repeated on the
+release's RTL after the restatement of run E24 and gave the same figures.
 
 ==============================================  ===============  ===============  ===============
 Least requests per cycle                        Base             LATE_SLOTS 0     LATE_SLOTS 6
@@ -217,6 +221,60 @@ with mutants 5, 20, 23 and 24 left, against 27 of 30 in release 1.3. The
 corner run ``reset_outputs``, which judges the outputs between edges, fails
 on mutant 20 on both of its seeds (power-up with rst_n low: ret_credit 11,
 enq_ready 1).
+
+2.8 The second stepping's late run
+-----------------------------------
+
+The late run of the second stepping over 32 seeds (``make eco-late-sweep
+eco-late-sweep-netlists``) fails on 15 seeds on the RTL and on 15 on each
+netlist (runs S13 and E25). Most failures are the burst into bank 6 with
+one wheel lane at LATE_SLOTS 2, where 12 to 16 deferrals meet a limit of 7
+that the testbench derives from release 1.3's rule: there a bank closed at
+the latest 7 cycles after a release came due, and only an intake operation
+of the release's own queue could hold it after that.
+
+Run L1 traced seeds 3 and 21 on the RTL with probes of the allocator. In the
+16 cycles below (seed 3, bank 6, from 29,236 ns) the intake operations
+granted in phase 3 before the mark write the bank in a phase 1, so each of
+the first two marked phase-0 cycles has a write booked in its read cycle
+(``wbusy`` bit 1) and takes no intake operation. With no phase-0 grant the
+mark ends at phase 2, intake takes that cycle, its write shuts the wheel's
+phase 3, and the bank is marked again. The wheel is granted the bank only in
+the fourth group after the entry became late, and the entries due with it
+are deferred after their 16 cycles.
+
+::
+
+   ph=3 mark=0 asks=1 in_bk=1 wh_bk=0 in_free=1 wbusy=00010010
+   ph=0 mark=1 asks=1 in_bk=0 wh_bk=0 in_free=0 wbusy=00011001
+   ph=1 mark=1 asks=1 in_bk=0 wh_bk=0 in_free=0 wbusy=00001100
+   ph=2 mark=0 asks=1 in_bk=1 wh_bk=0 in_free=1 wbusy=00000110
+   ph=3 mark=1 asks=1 in_bk=0 wh_bk=0 in_free=0 wbusy=00010011
+   ph=0 mark=1 asks=1 in_bk=0 wh_bk=0 in_free=0 wbusy=00001001
+   ph=1 mark=1 asks=1 in_bk=0 wh_bk=0 in_free=0 wbusy=00000100
+   ph=2 mark=0 asks=1 in_bk=1 wh_bk=0 in_free=1 wbusy=00000010
+   ph=3 mark=1 asks=1 in_bk=0 wh_bk=0 in_free=0 wbusy=00010001
+   ph=0 mark=1 asks=1 in_bk=1 wh_bk=0 in_free=1 wbusy=00001000
+   ph=1 mark=1 asks=1 in_bk=0 wh_bk=0 in_free=0 wbusy=00010100
+   ph=2 mark=1 asks=1 in_bk=0 wh_bk=1 in_free=0 wbusy=00001010
+
+L1 then kept a mark through phase 1 also where the bank is written in that
+cycle, which is what keeps intake out of the phase 0 before it. On the RTL,
+with the internal bench's model changed to match, the late run passed on 31
+of 32 seeds, with 0 to 2 deferrals in bank 6. Seed 21 still fails: 4
+requests of bank 9 report lateness 8 or more against a limit of 3, and each
+comes from one of that case's 4 deferrals, which its own deferral limit of 5
+allows. The interval cases at LATE_SLOTS 0 gave 1.803, 1.865 and 1.809
+requests per cycle on 2 seeds, against 1.801, 1.869 and 1.810 without the
+change.
+
+The change was not made. The allocator does not keep the write of the
+current cycle: its scoreboard holds writes 1 to 8 cycles ahead. The only
+register of it is at each bank's port, 95 to 237 um from the marks in the
+base layout, on 14 of 16 banks from an x1 or x2 flop. A copy in the
+allocator takes 16 registers with their scan links, and the change already
+adds 297 of the 300 cells allowed. The failures stay listed in
+signoff/pending.
 
 3 Layout
 ========
@@ -327,7 +385,37 @@ link in the allocator (``wh_flight_queue[5]`` to ``in_flight_queue[41]``,
 +12.2 ps). Both steppings' verdicts are given in the README and the release
 notes.
 
-Run S15 was running when this record was committed; its verdict follows.
+Run S15 gave the second stepping of run E25 SIGNOFF PASS (29 passed; not
+applicable: antenna, rebuilt, levels, faults, record), and its figures were
+committed with the release commit a8292bd. The equivalence and RTL checks
+passed with scan held off (the RTL check rests 220 of 50,668 compare points,
+all at macro pins, on 20,000 random cycles), and the frozen check found 297
+cells added and none moved, resized or removed. The late run on E25's synthesized and final netlists
+passed on 17 of 32 seeds each, with the same failures as on E23 (section
+2.8).
+
+==========================================  ==================  ==================
+Second stepping                             S12, R3 (1.3)       S15
+==========================================  ==================  ==================
+Setup slack at SS / TT / FF, func (ps)      +41.4 at SS         +19.7 / +277.3 /
+                                                                +348.1
+Hold slack at SS / TT / FF, func (ps)       +11.8 at FF         +21.8 / +12.4 /
+                                                                +7.3
+Cells added / moved                         274 / 0             297 / 0
+Cells routed                                100,762             101,260
+Static IR drop, worst rail                  1.16%               1.16%
+Power at TT, workload (mW)                  160.7               160.6
+==========================================  ==================  ==================
+
+S15's mutants are 26 of 30 caught and all 20 control mutants, with mutants
+6, 20, 23 and 24 left. The second stepping's worst setup path at SS runs
+from the intake phase flag of the late change (``late_intake_shut[0]``) to a
+sweep counter of the allocator (``busy_run[52]``), and its worst hold path
+at FF is the scan link into ``late_phase[0]`` (+7.3 ps).
+
+Run R5 is ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a clean
+checkout of the release commit a8292bd. It was running when this record was
+committed; its verdict follows.
 
 6 Unchecked
 ===========

@@ -498,6 +498,16 @@ the standard-cell and macro area over the core.
      - not reached
      - 298 added
      - 60 %
+   * - S15, sign-off of E25 with --record: SIGNOFF PASS, 29 passed
+     - sign-off
+     - 19.7
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 0
+     - 101,260
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found

@@ -23,24 +23,23 @@ base layout of run S13.
 
 ## Status
 
-This is the **release 1.4 candidate**, at the commit that holds this text. The base reaches
-**SIGNOFF PASS under the release bars** in run R4. The second stepping's
-sign-off with --record is run S15, on the layout of run E25 (verdict in the
-table); its sign-off under the release bars was not run for this release.
+This is **release 1.4**, at commit a8292bd; the commits after it change
+only documents, run records and the text of `signoff/pending`. Run S15 signed off the second stepping with --record (SIGNOFF PASS), and run R5, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit, was running when this text was committed.
 Run S13 was `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean
 checkout of commit 4390b64: it built both layouts from synthesis, ran the
 project's own checks, wrote the hand-off views and recorded the base's
 figures. Its sign-off of the second stepping failed the equivalence and RTL
 checks on the change script's layout of run E23. Runs E24 and E25 mended
-the script (commits 2bf42a0 and 6490691), and run S14 found the last fault
-that E25 mends. Open: the starting utilization of the frozen outline, a
-target of the requirements, and the second stepping's late run over 32
-seeds, one of the project's own checks (below).
+the script (commits 2bf42a0 and 6490691), run S14 found the last fault that
+E25 mends, and run S15 signed off E25's layout and recorded its figures,
+which the release commit holds. Open: the starting utilization of the
+frozen outline, a target of the requirements, and the second stepping's
+late run over 32 seeds, one of the project's own checks (below).
 
 | Stepping | Configuration | Verdict with --record | Verdict under the release bars |
 |---|---|---|---|
-| Base | signoff/ccu.toml | Run S13: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | Run R4: SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels |
-| Second (late change) | signoff/ccu_eco.toml | Run S13 (layout E23): SIGNOFF FAIL, 27 passed; failed: equiv, rtl. Run S15 (layout E25): running when this commit was made | not run |
+| Base | signoff/ccu.toml | Run S13: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | Run R4 (S13's build): SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels. Run R5: running |
+| Second (late change) | signoff/ccu_eco.toml | Run S15 (layout E25): SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record | Run R5: running |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
 2bf42a0 with an empty HOME, in 26 minutes; the commits after it change the
@@ -122,14 +121,18 @@ Closed in runs S13 and R4, on both steppings where the item applies:
 Open. Two items are listed in `signoff/pending`, and the remaining
 weaknesses are kept in the documents:
 - The second stepping's late run, over 32 seeds, fails on 15 seeds on its
-  RTL and on 15 on each netlist (run S13), so `make eco-checks` and with it
-  `make signoff` end with an error although both sign-off verdicts pass.
-  Most failures are the burst into bank 6 with one wheel lane at LATE_SLOTS
-  2, with 12 to 16 deferrals against a limit of 7 that was derived for
-  release 1.3's marking rule; two seeds judge fewer open cycles than the
-  bench's floor of 100, and one seed has 4 late requests of bank 9 against
-  3. Under the new rule a mark lapses for a group after a phase 0 without
-  an intake grant; the limits were not derived again for it.
+  RTL and on 15 on each netlist (runs S13 and E25), so `make eco-checks`
+  and with it `make signoff` end with an error although both sign-off
+  verdicts pass. Most failures are the burst into bank 6 with one wheel
+  lane at LATE_SLOTS 2, with 12 to 16 deferrals against a limit of 7 that
+  was derived for release 1.3's marking rule; two seeds judge fewer open
+  cycles than the bench's floor of 100, and one seed has 4 late requests of
+  bank 9 against 3. Run L1 traced the cause: where a bank is first marked,
+  intake writes booked before the mark keep intake out of its first phase
+  0s, the mark ends at phase 2, and the late entries lose up to three
+  groups. Keeping the mark through a phase 1 in which the bank is written
+  passed 31 of 32 seeds on the RTL, but needs a register per bank beyond
+  the 300 cells allowed, and was not made.
 - The outline was frozen at RTL freeze for 50% starting utilization, and
   release 1.4's synthesized cells fill 54.06% of its core at the floorplan
   (53.89% in release 1.3; the mends added 80.4 um2). The die is a locked
@@ -150,7 +153,7 @@ weaknesses are kept in the documents:
 - The bound on how long an active queue with a token goes without a
   request (interface specification, section 9) holds while its release is
   not deferred; under overload of one bank the corner run gives the shares.
-- The second stepping's change takes 294 of the 300 cells allowed, and its
+- The second stepping's change takes 297 of the 300 cells allowed, and its
   setup slack at SS is the smaller one (table below). In the closed-bank
   case at SLOT_CYCLES 2 a group can start unmarked after a phase 0 without
   a return, and the wheel then gets 0.188 requests per cycle there, held
@@ -222,20 +225,20 @@ bench (`make internal`, its runs B and the corner runs C2) are part of
 | Cells at synthesis / placed / routed | about 50,000 | 86,614 / 97,406 / 100,963 | S13 |
 | Hold buffers in the routed base | at most 2,757, half of release 1.2's 5,514 top-level names (release 1.3's target) | 2,123 top-level names; 3,478 with those inside units (release 1.3: 2,305 and 3,452) | S13 |
 
-The second stepping's figures are listed below. Its other targets
-(coverage, IR drop, outline, pins, layers) are met as for the base; the
-record of runs C1 to R4 lists them.
-
-The second stepping's figures on the flow's own report of run E25 are
-listed below; its sign-off figures come with run S15.
+The second stepping's figures are listed below, from run S15 where the
+sign-off command measures them. Its other targets (coverage, IR drop,
+outline, pins, layers) are met as for the base; the record of runs C1 to
+R5 lists them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added / moved | at most 300 / 1,000 | 297 / 0 (none resized or removed) | E25 |
-| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged (sign-off frozen check passed in S15) | S15 |
+| Cells added / moved | at most 300 / 1,000 | 297 / 0 (none resized or removed) | S15 |
+| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged | S15 |
 | Supply nets against the base, wire by wire (own check) | identical | identical | E25 |
-| Equivalence with the resynthesized RTL | proved | proved (S15) | S15 |
-| Setup / hold on the flow's report, func | slack at least 0 | +8.8 ps at SS / +7.1 ps at FF | E25 |
+| Equivalence with the resynthesized RTL | proved | proved (scan held off) | S15 |
+| Core clock, setup at SS / TT / FF, func | slack at least 0 | +19.7 / +277.3 / +348.1 ps | S15 |
+| Hold at SS / TT / FF, func | slack at least 0 | +21.8 / +12.4 / +7.3 ps | S15 |
+| Returns / requests per cycle, uniform traffic, LATE_SLOTS 15 (sign-off bench) | at least 1.8 | 1.839 / 1.847 | S15 |
 | Closed-bank cases, 32 seeds on RTL: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles | 8 / 62 / 60 cycles | S13 |
 | Return under mixed late and timely wheel traffic, allocator unit bench | within 18 cycles | 6 cycles | S13 |
 | Requests per cycle, uniform traffic at LATE_SLOTS 0 / 6 / 15 (corner run) | at least 1.8 | 1.895 / 1.887 / 1.931 | C2 |
