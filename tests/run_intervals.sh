@@ -58,7 +58,7 @@ for entry in "${cases[@]}"; do
   fi
   names+=("$name")
   for seed in $(seq 1 "$seeds"); do
-    echo "$name,seed=$seed +test=intervals +queues=$queues +slots=$slots +slot_cycles=$slot_cycles +seed=$seed $late"
+    echo "$name,seed=$seed +test=intervals +queues=$queues +slots=$slots +slot_cycles=$slot_cycles +seed=$seed${late:+ $late}"
   done
 done > "$out/runs/list"
 
