@@ -77,7 +77,7 @@ change, and with them all views (integration notes, section 7).
 3 Verdicts
 ==========
 
-The release commit is a8292bd. Run S13 took ``make signoff
+The release commit is 36c22ba. Run S13 took ``make signoff
 SIGNOFF_FLAGS=--record`` at 8 threads on a clean checkout of commit
 4390b64: it built both layouts from synthesis, ran the project's own
 checks, wrote the views, and signed off both steppings. Its base passed and
@@ -85,20 +85,24 @@ its figures were committed (0d7d79a). S13's sign-off of the second stepping
 failed its equivalence and RTL checks on the change script's layout of run
 E23. Runs E24 and E25 mended the script (commits 2bf42a0 and 6490691), run
 S14 found the fault that E25 mends, and run S15 signed off E25's layout
-with ``--record`` on the working build, whose base is S13's DEF. The commit
-of its figures is the release commit. Run R5 is ``make signoff
-SIGNOFF_FLAGS=--release`` at 8 threads on a clean checkout of the release
-commit, which builds both layouts again from synthesis and signs off both
-steppings under the release bars. The verdicts are listed below.
+with ``--record`` on the working build, whose base is S13's DEF; its figures were committed in a8292bd. Run R5
+was ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a clean
+checkout of a8292bd. It signed off the base under the release bars and was
+stopped when the interval sweep failed on a fault of its runner: every line
+of the run list ended in a blank, which xargs reads as a continued line, so
+only one of its 24 runs was made. Commit 36c22ba mends the runner, and run
+R6 is the same command on a clean checkout of 36c22ba, which builds both
+layouts again from synthesis and signs off both steppings under the release
+bars. The verdicts are listed below.
 
 =================  ======================  ====================================  ====================================
 Stepping           Configuration           With --record                         Release bars
 =================  ======================  ====================================  ====================================
-Base               signoff/ccu.toml        Run S13: SIGNOFF PASS, 29 passed;     Run R4 (S13's build): SIGNOFF
-                                                                                 PASS, 30 passed. Run R5: running
+Base               signoff/ccu.toml        Run S13: SIGNOFF PASS, 29 passed;     Run R5 (a8292bd): SIGNOFF PASS,
+                                                                                 30 passed. Run R6: running
                                            not applicable: frozen, antenna,
                                            rebuilt, levels, record
-Second stepping    signoff/ccu_eco.toml    Run S15: SIGNOFF PASS, 29 passed;     Run R5: running
+Second stepping    signoff/ccu_eco.toml    Run S15: SIGNOFF PASS, 29 passed;     Run R6: running
                                            not applicable: antenna, rebuilt,
                                            levels, faults, record
 =================  ======================  ====================================  ====================================
@@ -109,9 +113,9 @@ S13's ``make signoff`` ended with an error (signoff/pending, and section
 5). On E25's layout the target check, the supply grid against the base's
 and the scan shift through all 16 chains passed, and its late run on both
 netlists passed on 17 of 32 seeds, as on E23. CI passed on a fresh clone of
-commit 2bf42a0 with an empty HOME in 26 minutes; the commits after it change
-only the second stepping's tap finder, which CI does not run, documents and
-run records. Run R5 was running when this text was committed.
+commit 95796be with an empty HOME in 24 minutes; the commit after it mends
+the interval runner, whose one-case run in CI gave a single run line
+before and after the mend. Run R6 was running when this text was committed.
 
 4 Main figures
 ==============
@@ -120,7 +124,7 @@ The main figures are listed below, from runs S13 and S15, with the least
 rates of the interval sweeps at 568, 1,138 and 2,260 slots. The second
 stepping's rates at LATE_SLOTS 0 come from ``make eco-late-loads`` (2
 seeds); its sign-off bench runs at the reset value 15. The record of runs
-C1 to R5 (runs/release_defects.rst) gives the rest.
+C1 to R6 (runs/release_defects.rst) gives the rest.
 
 ========================================  ========================  ==========================
 Figure                                    Base (S13)                Second stepping (S15)

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_defects.rst : runs C1 to R5 of release 1.4
+.. release_defects.rst : runs C1 to R6 of release 1.4
 .. ============================================================================
 
 =========================================================
-Runs C1 to R5: five defects of release 1.3, release 1.4
+Runs C1 to R6: five defects of release 1.3, release 1.4
 =========================================================
 
 1 Runs
@@ -18,8 +18,8 @@ script, and run S13 is the sign-off of both with ``--record``. Run R4 signs
 off the base with ``--release`` on S13's build, and runs S14 and S15 sign
 off the second stepping of runs E24 and E25 with ``--record``. Run L1
 traces the second stepping's late run and tries a change of its marks on
-the RTL. Run R5 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of the release commit. Every layout run used 8 threads, and the
+the RTL. Runs R5 and R6 are ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commits a8292bd and 36c22ba, the release commit. Every layout run used 8 threads, and the
 corner runs 4 simulator processes side by side.
 
 2 Defects, mends and tests
@@ -387,7 +387,7 @@ notes.
 
 Run S15 gave the second stepping of run E25 SIGNOFF PASS (29 passed; not
 applicable: antenna, rebuilt, levels, faults, record), and its figures were
-committed with the release commit a8292bd. The equivalence and RTL checks
+committed in commit a8292bd. The equivalence and RTL checks
 passed with scan held off (the RTL check rests 220 of 50,668 compare points,
 all at macro pins, on 20,000 random cycles), and the frozen check found 297
 cells added and none moved, resized or removed. The late run on E25's synthesized and final netlists
@@ -413,9 +413,28 @@ from the intake phase flag of the late change (``late_intake_shut[0]``) to a
 sweep counter of the allocator (``busy_run[52]``), and its worst hold path
 at FF is the scan link into ``late_phase[0]`` (+7.3 ps).
 
-Run R5 is ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a clean
-checkout of the release commit a8292bd. It was running when this record was
-committed; its verdict follows.
+Run R5 was ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a
+clean checkout of commit a8292bd. It built the base from synthesis in 4
+minutes, its own checks passed but the interval sweep, and the sign-off
+under the release bars gave SIGNOFF PASS (30 passed). The sweep had run one
+simulation of its 24. Since the runner took a LATE_SLOTS option (commit
+3516596), every line of its run list ended in a blank when none was given,
+and ``xargs -L 1`` reads such a line as continued on the next, so all 24
+lines became one run with seed 1's figures first. The other 23 left no log
+and failed as "no figures":
+
+::
+
+   FAIL  queues=2048,slots=568,slot_cycles=2: 7 of 8 seeds failed
+   FAIL  queues=4096,slots=1138,slot_cycles=2: 8 of 8 seeds failed
+   FAIL  queues=4096,slots=2260,slot_cycles=1: 8 of 8 seeds failed
+
+R5 was stopped there. The runner now adds the option only when given
+(commit 36c22ba), and ``make intervals`` on the same RTL then passed all 24
+runs with the least rates of S13 (1.801, 1.863 and 1.813). The second
+stepping's load runs pass the option and were not affected. Run R6 is the
+same command on a clean checkout of 36c22ba, the release commit. It was
+running when this record was committed; its verdict follows.
 
 6 Unchecked
 ===========

@@ -508,6 +508,18 @@ the standard-cell and macro area over the core.
      - 0
      - 101,260
      - 60 %
+   * - R5, make signoff with --release of commit a8292bd: base SIGNOFF
+       PASS, 30 passed (same DEF as S13); stopped at the interval sweep's
+       runner fault
+     - sign-off
+     - 60.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 0
+     - 100,963
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found

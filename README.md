@@ -23,8 +23,14 @@ base layout of run S13.
 
 ## Status
 
-This is **release 1.4**, at commit a8292bd; the commits after it change
-only documents, run records and the text of `signoff/pending`. Run S15 signed off the second stepping with --record (SIGNOFF PASS), and run R5, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the release commit, was running when this text was committed.
+This is **release 1.4**, at commit 36c22ba; the commits after it change
+only documents and run records. Run S15 signed off the second stepping
+with --record (SIGNOFF PASS). Run R5, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit a8292bd, signed off
+the base under the release bars (SIGNOFF PASS, 30 passed) and was stopped
+when the interval sweep, one of the project's own checks, failed on a fault
+of its runner, which commit 36c22ba mends. Run R6, the same on a clean
+checkout of 36c22ba, was running when this text was committed.
 Run S13 was `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean
 checkout of commit 4390b64: it built both layouts from synthesis, ran the
 project's own checks, wrote the hand-off views and recorded the base's
@@ -38,13 +44,13 @@ late run over 32 seeds, one of the project's own checks (below).
 
 | Stepping | Configuration | Verdict with --record | Verdict under the release bars |
 |---|---|---|---|
-| Base | signoff/ccu.toml | Run S13: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | Run R4 (S13's build): SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels. Run R5: running |
-| Second (late change) | signoff/ccu_eco.toml | Run S15 (layout E25): SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record | Run R5: running |
+| Base | signoff/ccu.toml | Run S13: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | Run R5 (commit a8292bd): SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels. Run R6: running |
+| Second (late change) | signoff/ccu_eco.toml | Run S15 (layout E25): SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record | Run R6: running |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-2bf42a0 with an empty HOME, in 26 minutes; the commits after it change the
-second stepping's tap finder, which CI does not run, documents and run
-records.
+95796be with an empty HOME, in 24 minutes; the commit after it mends the
+interval runner, whose one-case run in CI gave a single run line before
+and after the mend.
 
 Release 1.4 mends five functional defects of release 1.3, four in the base
 and one in the late change (design review, section 9; record of runs C1 to
@@ -228,7 +234,7 @@ bench (`make internal`, its runs B and the corner runs C2) are part of
 The second stepping's figures are listed below, from run S15 where the
 sign-off command measures them. Its other targets (coverage, IR drop,
 outline, pins, layers) are met as for the base; the record of runs C1 to
-R5 lists them.
+R6 lists them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
