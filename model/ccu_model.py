@@ -34,7 +34,9 @@ RECOVER_SLOTS   = 1536
 MAX_LATENESS    = 15
 MAX_WEIGHT      = 8
 CLAMP_BEHIND    = 1024 * 16
-WRAPPED_LEAD      = 2048 * 16
+WRAPPED_LEAD    = 2048 * 16
+HOP_SLOTS       = 1024
+DRIFT_SLOTS     = 5120
 DITHER_STRIDE   = 10125
 
 # ----------------------------------------------------------------------------
@@ -223,23 +225,48 @@ def dither(slot: int, queue: int) -> int:
     return (((slot * DITHER_STRIDE) % SLOT_MODULUS) << 6) | (queue & 0x3F)
 
 
-def has_wrapped(next_eligible: int, slot: int) -> bool:
-    """NE read 2,048 slots or more ahead of a visit, which no target in the
-    wheel can be: it has passed by more than 8,192 slots and wrapped."""
-    return signed(next_eligible - (slot << 4), 18) >= WRAPPED_LEAD
+def has_wrapped(next_eligible: int, slot: int, parked: int) -> bool:
+    """NE read ahead of a visit further than any target in the wheel lies.
 
-
-def is_eligible(next_eligible: int, slot: int) -> bool:
+    A visit comes at or after its target, or up to HOP_SLOTS early when the
+    insert search went round the wheel, and a parity repair, which sets P,
+    puts NE at most 1,536 slots ahead. NE more than HOP_SLOTS ahead with P
+    clear, or 2,048 slots or more ahead with P set, has wrapped from a target
+    passed long ago."""
     lead = signed(next_eligible - (slot << 4), 18)
-    return lead <= 0 or lead >= WRAPPED_LEAD
+    return lead >= WRAPPED_LEAD or (not parked and lead > HOP_SLOTS * 16)
 
 
-def advance_next_eligible(next_eligible: int, interval: int, slot: int) -> int:
+def is_eligible(next_eligible: int, slot: int, parked: int) -> bool:
+    lead = signed(next_eligible - (slot << 4), 18)
+    return lead <= 0 or has_wrapped(next_eligible, slot, parked)
+
+
+def advance_next_eligible(next_eligible: int, interval: int, slot: int,
+                          parked: int) -> int:
     slot16 = slot << 4
     value = (next_eligible + interval) % NE_MODULUS
-    if has_wrapped(next_eligible, slot) or signed(slot16 - value, 18) > CLAMP_BEHIND:
+    if has_wrapped(next_eligible, slot, parked) or signed(slot16 - value, 18) > CLAMP_BEHIND:
         value = (slot16 - CLAMP_BEHIND) % NE_MODULUS
     return value
+
+
+def ne_drifted(next_eligible: int, slot: int) -> bool:
+    """NE of a scheduled queue with P clear more than HOP_SLOTS ahead of N or
+    more than DRIFT_SLOTS behind it, as after a release deferred again and
+    again. An intake operation brings it up to DRIFT_SLOTS behind N."""
+    lag = signed((slot << 4) - next_eligible, 18)
+    return lag < -HOP_SLOTS * 16 or lag > DRIFT_SLOTS * 16
+
+
+def bring_up(record: Record, slot: int) -> Record:
+    """The record that an intake operation writes: a drifted NE of a scheduled
+    queue with P clear is set DRIFT_SLOTS behind N. A visit then clamps it
+    as it would have clamped the old NE."""
+    slot %= SLOT_MODULUS
+    if record.scheduled and not record.parked and ne_drifted(record.next_eligible, slot):
+        return replace(record, next_eligible=((slot - DRIFT_SLOTS) % SLOT_MODULUS) << 4)
+    return record
 
 
 def increase_step(add_step: int, interval: int, r: int) -> int:
@@ -472,10 +499,10 @@ def visit_record(record: Record, registers: Registers, queue: int,
     interval = record.interval
 
     # eligibility
-    eligible = is_eligible(next_eligible, slot)
+    eligible = is_eligible(next_eligible, slot, record.parked)
     if eligible:
         tokens = min(burst, tokens + 1)
-        next_eligible = advance_next_eligible(next_eligible, interval, slot)
+        next_eligible = advance_next_eligible(next_eligible, interval, slot, record.parked)
 
     # request
     request = None
@@ -532,12 +559,31 @@ def wake_due(record: Record, slot: int) -> bool:
     return bool(record.scheduled) and bool(record.parked) and near
 
 
+DRIFT_FIRST_GROUP = 66
+DRIFT_LAST_GROUP  = 702
+
+
+def sweep_drifted(record: Record, slot: int) -> bool:
+    """Whether the sweep finds a scheduled word with P clear drifted: its NE
+    reads 66 to 702 groups ahead of N, more than HOP_SLOTS slots ahead or
+    more than DRIFT_SLOTS behind, with N taken up to one slot late."""
+    difference = wake_group_difference(record.next_eligible, slot)
+    return (bool(record.scheduled) and not record.parked
+            and DRIFT_FIRST_GROUP <= difference <= DRIFT_LAST_GROUP)
+
+
+def sweep_bring_up(record: Record, slot: int) -> Record:
+    """The record that the sweep writes for a drifted word: NE DRIFT_SLOTS
+    behind N, with N taken as its group of 16 slots."""
+    return replace(record, next_eligible=(((slot >> 4) - DRIFT_SLOTS // 16) % GROUP_COUNT) << 8)
+
+
 def sweep_raises(word: int, slot: int) -> bool:
-    """Whether a peek of a stored word raises a wake candidate at N. A word
-    with bad parity is raised whatever it holds, so that its wake repairs
-    it."""
+    """Whether a peek of a stored word raises a candidate at N. A word with
+    bad parity is raised whatever it holds, so that its rewrite repairs it,
+    and a drifted word so that its rewrite brings NE up."""
     record, good = unpack(word, slot)
-    return not good or wake_due(record, slot)
+    return not good or wake_due(record, slot) or sweep_drifted(record, slot)
 
 
 def wake_insert(queue: int, next_eligible: int, slot: int) -> Insert:
@@ -684,7 +730,7 @@ class CcuModel:
             record, good = self.read_checked(queue)
             average = ewma(record.average, latency_sample(send, arrival),
                            registers.weight(queue_class(queue)))
-            record = replace(record, average=average)
+            record = bring_up(replace(record, average=average), registers.slot_now)
             if not good:
                 record = recover(record, registers.slot_now)
             self.write_record(queue, record)
@@ -717,6 +763,7 @@ class CcuModel:
             record = replace(record, active=1, scheduled=1, next_eligible=slot16,
                              parked=0)
             insert = Insert(queue, FIRST_INSERTABLE, 0)
+        record = bring_up(record, self.registers.slot_now)
         if not good:
             record = recover(record, self.registers.slot_now)
         self.write_record(queue, record)
@@ -733,11 +780,14 @@ class CcuModel:
     def wake(self, queue: int, slot: int) -> Optional[Insert]:
         """Wake a parked queue whose word the sweep peeks at slot counter
         ``slot``; None if the wake inserts nothing. A word with bad parity is
-        written back parked with a far target, and a peek is not counted in
-        CNT_PARITY."""
+        written back parked with a far target, a drifted word with NE brought
+        up, and a peek is not counted in CNT_PARITY."""
         record, good = unpack(self.stored_word(queue), slot)
         if not good:
             self.write_record(queue, wake_repair(record, slot))
+            return None
+        if sweep_drifted(record, slot % SLOT_MODULUS):
+            self.write_record(queue, sweep_bring_up(record, slot % SLOT_MODULUS))
             return None
         result = wake_record(record, queue, slot)
         if result is None:
@@ -979,7 +1029,8 @@ class WakePort:
 
     The candidate always holds the newest record of its word: a requestor
     write into the word of a peek in flight or of the candidate replaces the
-    held record, and one into a candidate raised for bad parity drops it. A
+    held record, and one into a candidate raised for bad parity or a drifted
+    NE drops it. A
     candidate is written from the second cycle after its compare, and is
     held for one cycle after its write, so that a peek of its word that read
     it before the write is dropped and read again. For FORCE_CYCLES cycles
@@ -1052,10 +1103,12 @@ class WakePort:
                 self._set_back(word)
                 break
             record, good = unpack(data, slot)
-            if good:
-                self.candidate = [word, pack(replace(record, parked=0)), False, 1]
-            else:
+            if not good:
                 self.candidate = [word, pack(wake_repair(record, slot)), True, 1]
+            elif sweep_drifted(record, slot % SLOT_MODULUS):
+                self.candidate = [word, pack(sweep_bring_up(record, slot % SLOT_MODULUS)), True, 1]
+            else:
+                self.candidate = [word, pack(replace(record, parked=0)), False, 1]
         if held_after_write:
             self.candidate = None
             self.written_last = False

@@ -17,6 +17,7 @@ from ccu_model import (
     dither, due_slot, enqueue_word, ewma, increase_step, is_eligible, is_stale,
     latency_record, latency_sample, lateness, majority, pack, parity_ok, parks,
     request_word, reschedule_target, response_word, signed, sweep_raises,
+    bring_up, sweep_drifted, DRIFT_SLOTS,
     unpack, visit_record, wake_due, wake_record, word_of,
 )
 
@@ -239,29 +240,95 @@ def test_null_and_reserved_records():
 # Visits
 # ----------------------------------------------------------------------------
 def test_eligibility_boundary():
-    assert is_eligible(100 << 4, 100)
-    assert not is_eligible((100 << 4) + 1, 100)
-    assert is_eligible((100 << 4) - 1, 100)
-    assert is_eligible(0x3FFF0, 2)
-    assert not is_eligible(0x00010, 16383)
+    # P set, as after a parity repair, the only record that a visit can meet
+    # with NE ahead
+    assert is_eligible(100 << 4, 100, 1)
+    assert not is_eligible((100 << 4) + 1, 100, 1)
+    assert is_eligible((100 << 4) - 1, 100, 1)
+    assert is_eligible(0x3FFF0, 2, 1)
+    assert not is_eligible(0x00010, 16383, 1)
 
     # NE 2,048 slots or more ahead has wrapped from a target passed by more
     # than 8,192 slots
-    assert not is_eligible((100 + 2047) << 4, 100)
-    assert is_eligible((100 + 2048) << 4, 100)
-    assert is_eligible(((100 - 9000) % 16384) << 4, 100)
-    assert not is_eligible(((100 - 15000) % 16384) << 4, 100)
+    assert not is_eligible((100 + 2047) << 4, 100, 1)
+    assert is_eligible((100 + 2048) << 4, 100, 1)
+    assert is_eligible(((100 - 9000) % 16384) << 4, 100, 1)
+    assert not is_eligible(((100 - 15000) % 16384) << 4, 100, 1)
+
+    # P clear: NE up to 1,024 slots ahead is an entry placed early by a
+    # search that went round the wheel, and more than that has wrapped
+    assert not is_eligible((100 << 4) + 1, 100, 0)
+    assert not is_eligible((100 + 1024) << 4, 100, 0)
+    assert is_eligible(((100 + 1024) << 4) + 1, 100, 0)
+    assert is_eligible((100 + 2047) << 4, 100, 0)
+    assert is_eligible(((100 - 15000) % 16384) << 4, 100, 0)
+    assert not is_eligible(((100 - 15360) % 16384) << 4, 100, 0)
 
 
 def test_wrapped_target_clamps():
     registers = Registers()
-    for behind in (8193, 9000, 12000, 14336):
+    for behind in (8193, 9000, 12000, 14336, 14337, 14400, 15263, 15359):
         record = Record(interval=0x500, next_eligible=((5000 - behind) % 16384) << 4,
                         active=1, scheduled=1)
         result = visit_alone(registers, record, 0, 5000)
         assert result.eligible and result.request is not None
         assert result.record.next_eligible == (5000 - 1024) << 4
         assert result.insert == Insert(0, FIRST_INSERTABLE, 0)
+
+    # with P set, NE up to 2,047 slots ahead is a repaired target, and the
+    # visit parks the queue without a request
+    record = Record(interval=0x500, next_eligible=(5000 + 1536) << 4,
+                    active=1, scheduled=1, parked=1)
+    result = visit_alone(registers, record, 0, 5000)
+    assert not result.eligible and result.request is None
+    assert result.record.parked == 1 and result.insert is None
+
+
+def test_drifted_ne_brought_up():
+    # an intake operation holds NE of a scheduled queue with P clear no
+    # more than DRIFT_SLOTS behind N, and the visit then clamps it as it
+    # would have clamped the old NE
+    registers = Registers()
+    for behind in (5121, 6000, 9000, 14000):
+        record = Record(interval=0xFFFF, next_eligible=((5000 - behind) % 16384) << 4,
+                        active=1, scheduled=1)
+        raised = bring_up(record, 5000)
+        assert raised.next_eligible == ((5000 - DRIFT_SLOTS) % 16384) << 4
+        for later in (5000, 5100, 6000):
+            before = visit_alone(registers, record, 0, later)
+            after = visit_alone(registers, raised, 0, later)
+            assert before.record.next_eligible == after.record.next_eligible == (later - 1024) << 4
+            assert before.request == after.request
+
+    # lags up to DRIFT_SLOTS, NE up to HOP_SLOTS ahead, parked and
+    # unscheduled records are kept
+    for lag, parked, scheduled in ((5120, 0, 1), (-1024, 0, 1), (9000, 1, 1), (9000, 0, 0)):
+        record = Record(next_eligible=((5000 - lag) % 16384) << 4, scheduled=scheduled, parked=parked)
+        assert bring_up(record, 5000) == record
+
+    # a return to a queue deferred for 15,000 slots brings NE up
+    model = CcuModel()
+    model.registers.slot_now = 15100
+    model.write_record(3, Record(interval=0x400, next_eligible=100 << 4, active=1, scheduled=1))
+    model.return_record(latency_record(3, 0, 100))
+    assert model.peek(3).next_eligible == (15100 - DRIFT_SLOTS) << 4
+
+
+def test_sweep_brings_up_drifted_words():
+    # the sweep finds a drifted word 66 to 702 groups ahead of N: for sure at
+    # 5,167 to 15,312 slots behind, never at 5,120 behind to 1,024 ahead.
+    # It writes NE DRIFT_SLOTS behind N's group.
+    for lag in (5167, 8000, 12000, 15312):
+        record = Record(next_eligible=((9000 - lag) % 16384) << 4, active=1, scheduled=1)
+        assert sweep_drifted(record, 9000)
+        assert sweep_raises(pack(record), 9000)
+    for lag in (0, 2200, 5120, 15360, -1024):
+        record = Record(next_eligible=((9000 - lag) % 16384) << 4, active=1, scheduled=1)
+        assert not sweep_drifted(record, 9000)
+    model = CcuModel()
+    model.write_record(5, Record(next_eligible=100 << 4, active=1, scheduled=1))
+    assert model.wake(5, 9000) is None
+    assert model.peek(5).next_eligible == ((9000 >> 4) * 16 - DRIFT_SLOTS) << 4
 
 
 def test_ne_clamp():

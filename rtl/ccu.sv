@@ -256,6 +256,7 @@ module ccu
   logic [LANES-1:0][31:0]  push_data;
   logic [LANES-1:0]        entry_free;
   logic [LANES-1:0]        defer_event;
+  logic [LANES-1:0][3:0]   defer_bank;
   logic [1:0]              offer_valid;
   logic [1:0]              offer_urgent;
   logic [1:0][11:0]        offer_queue;
@@ -325,7 +326,8 @@ module ccu
       .push_valid  (push_valid[l]),
       .push_data   (push_data[l]),
       .entry_free  (entry_free[l]),
-      .defer_event (defer_event[l])
+      .defer_event (defer_event[l]),
+      .defer_bank  (defer_bank[l])
     );
   end
 
@@ -333,6 +335,54 @@ module ccu
     ev_defer = '0;
     for (int l = 0; l < LANES; l++)
       ev_defer = ev_defer + 2'(defer_event[l]);
+  end
+
+  // A bank whose releases have been deferred in DEFER_RUN windows of 256
+  // slots in a row has its sweep run by each further deferral, so that the
+  // sweep holds the NE of a queue whose release is deferred again and again
+  // (interface specification, section 6.7). A release deferred again and
+  // again is deferred at least once in every 91 slots, while a burst of
+  // deferrals shorter than the run leaves the sweep alone. The banks learn
+  // it a cycle late.
+  localparam int DEFER_RUN = 9;
+
+  logic [BANKS-1:0]      defer_banks;
+  logic [BANKS-1:0]      defer_window;
+  logic [BANKS-1:0][3:0] defer_run;
+  logic [BANKS-1:0]      defer_seen;
+  logic [5:0]            window_last;
+  logic                  window_end;
+
+  always_comb begin
+    defer_banks = '0;
+    for (int l = 0; l < LANES; l++)
+      if (defer_event[l])
+        defer_banks[defer_bank[l]] = 1'b1;
+  end
+
+  assign window_end = slot_now[SLOT_W-1:8] != window_last;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      window_last  <= '0;
+      defer_window <= '0;
+      defer_run    <= '0;
+      defer_seen   <= '0;
+    end else begin
+      window_last <= slot_now[SLOT_W-1:8];
+      for (int b = 0; b < BANKS; b++) begin
+        if (window_end) begin
+          defer_window[b] <= defer_banks[b];
+          if (!defer_window[b])
+            defer_run[b] <= '0;
+          else if (defer_run[b] != 4'(DEFER_RUN))
+            defer_run[b] <= defer_run[b] + 4'd1;
+        end else begin
+          defer_window[b] <= defer_window[b] || defer_banks[b];
+        end
+        defer_seen[b] <= defer_banks[b] && defer_run[b] == 4'(DEFER_RUN);
+      end
+    end
   end
 
   // ==========================================================================
@@ -389,6 +439,7 @@ module ccu
     .stage_word    (stage_word),
     .stage_target  (stage_target),
     .stage_taken   (stage_taken),
+    .defer_seen    (defer_seen),
     .sweep_want    (sweep_want)
   );
 

@@ -34,6 +34,7 @@ module ccu_bank_array
   output logic [BANKS-1:0][7:0]        stage_word,
   output logic [BANKS-1:0][SLOT_W:0]   stage_target,
   input  logic [BANKS-1:0]             stage_taken,
+  input  logic [BANKS-1:0]             defer_seen,
   output logic [BANKS-1:0]             sweep_want
 );
 
@@ -67,6 +68,7 @@ module ccu_bank_array
       .stage_word         (stage_word[b]),
       .stage_target       (stage_target[b]),
       .stage_taken        (stage_taken[b]),
+      .defer_seen         (defer_seen[b]),
       .sweep_want         (sweep_want[b])
     );
   end

@@ -31,6 +31,7 @@ module ccu_bank_port
   output logic [7:0]                  stage_word,
   output logic [SLOT_W:0]             stage_target,
   input  logic                        stage_taken,
+  input  logic                        defer_seen,
   output logic                        sweep_want
 );
 
@@ -77,7 +78,9 @@ module ccu_bank_port
   logic        park_written;
   logic        wake_go;
   logic        wake_done;
+  logic        wake_quiet;
   logic        wake_repair;
+  logic        peek_drift;
   logic [7:0]  wake_word;
   logic        hold_from_read;
   logic        hold_from_write;
@@ -100,6 +103,7 @@ module ccu_bank_port
     .run              (!sweep_valid),
     .slot_group       (slot_group),
     .park_written     (park_written),
+    .defer_seen       (defer_seen),
     .port_free        (port_free),
     .write_now        (write_pending),
     .write_word       (held_word),
@@ -111,9 +115,11 @@ module ccu_bank_port
     .peek_capture     (peek_capture),
     .peek_data        (rd_data),
     .peek_ok          (rd_parity_ok),
+    .peek_drift       (peek_drift),
     .hold_next_elig   (hold_data[49:32]),
     .wake_go          (wake_go),
     .wake_done        (wake_done),
+    .wake_quiet       (wake_quiet),
     .wake_repair      (wake_repair),
     .wake_word        (wake_word),
     .hold_from_read   (hold_from_read),
@@ -149,7 +155,7 @@ module ccu_bank_port
   logic       wake_opens;
 
   // The wake's word opens the window in the cycle after the wake.
-  assign wake_opens  = wake_done && !wake_repair;
+  assign wake_opens  = wake_done && !wake_quiet;
   assign force_clear = write_pending && write_intake
                        && (wake_opens ? held_word == wake_word
                                       : window_left != '0 && held_word == window_word);
@@ -209,8 +215,10 @@ module ccu_bank_port
   // --------------------------------------------------------------------------
   // The candidate's record, P cleared, from the peek or from the newest
   // requestor write of its word. A word with bad parity is held as the
-  // record that parks it again, with N taken as its group of 16 slots.
+  // record that parks it again, and a drifted word with NE DRIFT_SLOTS
+  // behind N, with N taken as its group of 16 slots in both.
   record_t     repaired;
+  record_t     clamped;
   logic [62:0] hold_next;
   logic        hold_clk;
 
@@ -221,12 +229,18 @@ module ccu_bank_port
     repaired.scheduled = {3{majority(rd_data[61:59])}};
     repaired.parked    = 1'b1;
 
+    clamped            = record_t'(rd_data);
+    clamped.parity     = 1'b0;
+    clamped.next_elig  = {slot_group - 10'(DRIFT_SLOTS / 16), 8'd0};
+
     if (hold_from_write)
       hold_next = {1'b0, write_data[61:0]};
-    else if (rd_parity_ok)
-      hold_next = {1'b0, rd_data[61:0]};
-    else
+    else if (!rd_parity_ok)
       hold_next = repaired[62:0];
+    else if (peek_drift)
+      hold_next = clamped[62:0];
+    else
+      hold_next = {1'b0, rd_data[61:0]};
   end
 
   ccu_clock_gate u_hold_gate (

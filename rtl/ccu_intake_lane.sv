@@ -202,6 +202,8 @@ module ccu_intake_lane
   logic [16:0] step;
   record_t     updated;
   logic        activation;
+  logic [17:0] lag;
+  logic        drifted;
 
   assign op_now   = stage[4];
   assign class_id = op_now.queue[2:0];
@@ -252,6 +254,17 @@ module ccu_intake_lane
       end
       default: ;
     endcase
+
+    // NE of a scheduled queue with P clear more than HOP_SLOTS ahead of N,
+    // or more than DRIFT_SLOTS behind it, has drifted, as after a release
+    // deferred again and again, and is brought up to DRIFT_SLOTS behind N.
+    // A visit then clamps it as it would have done, and its lag never
+    // reaches the wrap of NE.
+    lag     = {slot_now, 4'b0000} - base.next_elig;
+    drifted = base.scheduled && !rd_record.parked
+              && (lag[17] ? lag < 18'(2 ** 18 - HOP_SLOTS * 16) : lag > 18'(DRIFT_SLOTS * 16));
+    if (drifted)
+      updated.next_elig = {slot_now, 4'b0000} - 18'(DRIFT_SLOTS * 16);
 
     // A record read with bad parity may belong to a parked queue or to one
     // in the wheel. Parking it with a far target is safe in both cases: a

@@ -9,6 +9,7 @@ module ccu_park_sweep
   input  logic              run,
   input  logic [9:0]        slot_group,
   input  logic              park_written,
+  input  logic              defer_seen,
 
   input  logic              port_free,
   input  logic              write_now,
@@ -22,10 +23,12 @@ module ccu_park_sweep
   output logic              peek_capture,
   input  logic [63:0]       peek_data,
   input  logic              peek_ok,
+  output logic              peek_drift,
   input  logic [17:0]       hold_next_elig,
 
   output logic              wake_go,
   output logic              wake_done,
+  output logic              wake_quiet,
   output logic              wake_repair,
   output logic [7:0]        wake_word,
   output logic              hold_from_read,
@@ -55,6 +58,7 @@ module ccu_park_sweep
   logic              candidate;
   logic [7:0]        candidate_word;
   logic              candidate_repair;
+  logic              candidate_quiet;
   logic              armed;
   logic              back_pending;
   logic [7:0]        back_word;
@@ -89,10 +93,25 @@ module ccu_park_sweep
   assign high          = borrow ? high_borrowed : high_plain;
   assign near          = high == '0 || high > 5'd8;
 
+  // A scheduled word with P clear has drifted when its NE reads 66 to 702
+  // groups ahead of N: more than HOP_SLOTS slots ahead, which no target in
+  // the wheel lies, or more than DRIFT_SLOTS slots behind, as after a
+  // release deferred again and again. Its rewrite puts NE DRIFT_SLOTS
+  // behind N, so that the lag never reaches the wrap of NE.
+  logic [4:0] low;
+  logic       drift_far;
+  logic       drift_word;
+
+  assign low           = target_low - slot_group[4:0];
+  assign drift_far     = (high > 5'd2 || (high == 5'd2 && low >= 5'd2))
+                         && (high < 5'd21 || (high == 5'd21 && low <= 5'd30));
+  assign drift_word    = peek_ok && majority(peeked.scheduled) && !peeked.parked && drift_far;
+  assign peek_drift    = drift_word;
+
   // A word with bad parity may be a parked queue whose P flipped, so it is
   // raised as well and its rewrite repairs it.
   assign parked_word   = !peek_ok || (majority(peeked.scheduled) && peeked.parked);
-  assign match         = !peek_ok || (parked_word && near);
+  assign match         = !peek_ok || (parked_word && near) || drift_word;
 
   // --------------------------------------------------------------------------
   // Port cycle
@@ -111,6 +130,7 @@ module ccu_park_sweep
   assign peek_want       = run && armed;
   assign wake_go         = wake_next && port_free;
   assign peek_go         = peek_want && port_free && !wake_next;
+  assign wake_quiet      = candidate_quiet;
   assign wake_repair     = candidate_repair;
   assign wake_word       = candidate_word;
   assign peek_capture    = captured;
@@ -122,9 +142,9 @@ module ccu_park_sweep
   // A raised word becomes the candidate when none is held. With one held,
   // or when its word was written after the peek and the hold register could
   // not take the write, it is dropped and the counter goes back to it in the
-  // next cycle, which also drops the younger peeks in flight. A bad word
-  // that a requestor has rewritten since is dropped for good, since the
-  // rewrite parked it again.
+  // next cycle, which also drops the younger peeks in flight. A bad or
+  // drifted word that a requestor has rewritten since is dropped for good,
+  // since the rewrite parked it again or brought its NE up.
   logic candidate_written;
   logic loaded_written;
   logic fresh_hit;
@@ -138,14 +158,14 @@ module ccu_park_sweep
   assign loaded_written    = write_now && write_word == loaded_word;
   assign fresh_hit         = fresh && fresh_word == loaded_word;
   assign raise             = loaded && !back_pending && match;
-  assign drop_quiet        = raise && !peek_ok && (fresh_hit || loaded_written || loaded_stale);
+  assign drop_quiet        = raise && (!peek_ok || drift_word) && (fresh_hit || loaded_written || loaded_stale);
   assign drop_back         = raise && !drop_quiet && (candidate || (loaded_stale && !fresh_hit));
   assign accept            = raise && !drop_quiet && !drop_back;
   assign capture_fresh     = captured && write_now && write_word == captured_word
                              && !candidate && !accept;
 
   // Hold register: the newest record of the candidate's word
-  assign hold_from_write = (candidate_written && !candidate_repair)
+  assign hold_from_write = (candidate_written && !candidate_quiet)
                            || (accept && loaded_written)
                            || capture_fresh;
   assign hold_from_read  = accept && !loaded_written && !fresh_hit;
@@ -200,7 +220,7 @@ module ccu_park_sweep
   logic candidate_next;
   logic candidate_dropped;
 
-  assign candidate_dropped = candidate_written && candidate_repair;
+  assign candidate_dropped = candidate_written && candidate_quiet;
 
   always_comb begin
     candidate_next = candidate;
@@ -218,7 +238,7 @@ module ccu_park_sweep
     end else begin
       candidate <= candidate_next;
       wake_done <= wake_go;
-      if (wake_done && !candidate_repair)
+      if (wake_done && !candidate_quiet)
         stage_valid <= 1'b1;
       else if (stage_taken)
         stage_valid <= 1'b0;
@@ -229,6 +249,7 @@ module ccu_park_sweep
     if (accept) begin
       candidate_word   <= loaded_word;
       candidate_repair <= !peek_ok;
+      candidate_quiet  <= !peek_ok || drift_word;
     end
     if (wake_done) begin
       stage_word   <= candidate_word;
@@ -242,9 +263,9 @@ module ccu_park_sweep
   logic stage_next;
   logic wake_ready_next;
 
-  assign stage_next       = (stage_valid && !stage_taken) || (wake_done && !candidate_repair);
+  assign stage_next       = (stage_valid && !stage_taken) || (wake_done && !candidate_quiet);
   assign wake_ready_next  = candidate && !wake_go && !wake_done && !candidate_dropped
-                            && (candidate_repair
+                            && (candidate_quiet
                                 || (!stage_next
                                     && !(window_open_next && window_word_next != candidate_word)));
   assign access_word_next = wake_ready_next ? candidate_word : word_next;
@@ -259,10 +280,11 @@ module ccu_park_sweep
   // --------------------------------------------------------------------------
   // Parked flag
   // --------------------------------------------------------------------------
-  // The bank is swept only while it may hold a parked queue. A write with P
-  // set arms it, and a pass over words 0 to 255 that finds no parked word
-  // disarms it. A write during a pass counts as found, because the pass may
-  // already have read that word.
+  // The bank is swept only while it may hold a parked queue or a drifted
+  // word. A write with P set or a deferral arms it, and a pass over words 0
+  // to 255 that finds no parked or drifted word disarms it. A write or a
+  // deferral during a pass counts as found, because the pass may already
+  // have read that word.
   logic pass_found;
   logic pass_end;
 
@@ -273,16 +295,16 @@ module ccu_park_sweep
       armed      <= 1'b0;
       pass_found <= 1'b0;
     end else begin
-      if (park_written)
+      if (park_written || defer_seen)
         armed <= 1'b1;
-      else if (pass_end && !pass_found && !parked_word)
+      else if (pass_end && !pass_found && !parked_word && !drift_word)
         armed <= 1'b0;
 
-      if (park_written)
+      if (park_written || defer_seen)
         pass_found <= 1'b1;
       else if (pass_end)
         pass_found <= 1'b0;
-      else if (loaded && !back_pending && parked_word)
+      else if (loaded && !back_pending && (parked_word || drift_word))
         pass_found <= 1'b1;
     end
   end

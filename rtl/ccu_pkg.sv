@@ -33,6 +33,8 @@ package ccu_pkg;
   localparam int PARK_SLOTS        = SLOTS - 1 - TRAIL_SLOTS;
   localparam int WAKE_SLOTS        = 512;
   localparam int RECOVER_SLOTS     = 1536;
+  localparam int HOP_SLOTS         = 1024;
+  localparam int DRIFT_SLOTS       = 5120;
   localparam int SWEEP_BUSY_LIMIT  = 16;
   localparam int WAKE_URGENT       = 4;
 

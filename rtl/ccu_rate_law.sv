@@ -49,15 +49,22 @@ module ccu_rate_law
   assign slot_fixed   = {visit_slot, 4'b0000};
 
   // Eligibility and token refill
-  // No target in the wheel lies 2,048 slots ahead of its visit, so NE read
-  // that far ahead has passed by more than 8,192 slots and wrapped, as after
-  // a long run of deferrals. Such a visit is eligible and clamps NE.
+  // An entry is released at or after its target slot, ceil(NE / 16), unless
+  // the insert search went round the wheel and placed it up to 1,024 slots
+  // early, and the intake ops and the sweep hold the NE of a scheduled
+  // queue with P clear no more than 5,120 slots behind N. A parity repair
+  // sets P and puts NE at most 1,536 slots ahead. NE read more than 1,024
+  // slots ahead with P clear, or 2,048 slots or more ahead with P set, is
+  // therefore a target passed long ago whose lag has wrapped modulo 16,384
+  // slots. Such a visit is eligible and clamps NE.
+  logic forward;
   logic wrapped;
 
   always_comb begin
     lead          = visit_record.next_elig - slot_fixed;
-    wrapped       = !lead[17] && lead[16:15] != '0;
-    eligible      = lead[17] || lead == '0 || wrapped;
+    forward       = !lead[17] && lead != '0;
+    wrapped       = forward && (lead[16:15] != '0 || (!visit_record.parked && lead > 18'd16384));
+    eligible      = !forward || wrapped;
     tokens_up     = {1'b0, visit_record.tokens} + 7'd1;
     tokens_refill = visit_record.tokens;
     if (eligible)

@@ -41,7 +41,8 @@ module ccu_wheel_lane
   output logic [31:0]                   push_data,
   input  logic                          entry_free,
 
-  output logic                          defer_event
+  output logic                          defer_event,
+  output logic [3:0]                    defer_bank
 );
 
   localparam int REQ_CREDIT_W = $clog2(REQ_FIFO_DEPTH + 1);
@@ -140,6 +141,7 @@ module ccu_wheel_lane
   logic              defer_now;
   logic [3:0]        defer_late;
   logic [11:0]       defer_queue;
+  logic [3:0]        defer_bank_now;
 
   always_comb begin
     for (int e = 0; e < WINDOW; e++) begin
@@ -153,12 +155,14 @@ module ccu_wheel_lane
         defer_pick = WINDOW'(1) << e;
     expire_now = |defer_pick;
 
-    defer_late  = '0;
-    defer_queue = '0;
+    defer_late     = '0;
+    defer_queue    = '0;
+    defer_bank_now = '0;
     for (int e = 0; e < WINDOW; e++)
       if (defer_pick[e]) begin
-        defer_late  = lateness[e];
-        defer_queue = queue[e];
+        defer_late     = lateness[e];
+        defer_queue    = queue[e];
+        defer_bank_now = bank[e];
       end
     defer_now = expire_now;
   end
@@ -168,6 +172,7 @@ module ccu_wheel_lane
   assign alloc_late  = lateness;
   assign alloc_older = older;
   assign defer_event = defer_now;
+  assign defer_bank  = defer_bank_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

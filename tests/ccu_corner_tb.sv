@@ -271,12 +271,16 @@ module ccu_corner_tb;
   // ==========================================================================
   // Release deferred past the range of NE
   // ==========================================================================
-  // One queue at 80 slots runs in rhythm at SLOT_CYCLES 2. Just after one
-  // of its requests both return lanes flood its bank until the slot counter
-  // lies flood_slots past the queue's next target, with returns of the
-  // bank's other queues or of the queue itself. The release is deferred all
-  // along. Once the returns stop, the queue must request again within
-  // WRAP_BOUND cycles, with lateness 15.
+  // One queue at 80 slots (or +interval_slots) runs in rhythm at
+  // SLOT_CYCLES 2 (or +slot_cycles). Just after one of its requests both
+  // return lanes flood its bank until the slot counter lies flood_slots past
+  // the queue's next target, with returns of the bank's other queues or of
+  // the queue itself. The release is deferred all along. Once the returns
+  // stop, the queue must request again within WRAP_BOUND cycles, with
+  // lateness 15, and the visit that makes the request must write NE
+  // clamped to 1,024 slots behind its slot counter value (interface
+  // specification, section 6.6, step 1). Floods of 14,337 to 16,383 slots
+  // leave a lag that reads as 1 to 2,047 slots ahead modulo 16,384 slots.
   //
   // The bound: at most 16 returns are outstanding when the flood stops, and
   // the bank takes an intake op in every second cycle at most, so they are
@@ -288,6 +292,30 @@ module ccu_corner_tb;
   // after 53 cycles.
   localparam int WRAP_BANK  = 5;
   localparam int WRAP_BOUND = 300;
+
+  // Visits of the watched queue on either wheel lane: the cycle, the slot
+  // counter value and whether a request left, and the NE that the visit
+  // writes, taken from the rate law's write-back three cycles later
+  int        visit_queue = -1;
+  longint    visit_cycle [$];
+  int        visit_slot [$];
+  bit        visit_request [$];
+  bit [17:0] visit_written [$];
+
+  for (genvar l = 0; l < 2; l++) begin : g_visit_watch
+    always @(negedge clk) begin
+      #0.05;
+      if (bench.dut.g_wheel_lane[l].u_lane.u_rate_law.visit_valid === 1'b1
+          && int'(bench.dut.g_wheel_lane[l].u_lane.u_rate_law.visit_queue) == visit_queue) begin
+        visit_cycle.push_back(bench.cycle);
+        visit_slot.push_back(int'(bench.dut.g_wheel_lane[l].u_lane.u_rate_law.visit_slot));
+        visit_request.push_back(bench.dut.g_wheel_lane[l].u_lane.u_rate_law.request_valid);
+      end
+      if (bench.dut.g_wheel_lane[l].u_lane.u_rate_law.done_valid === 1'b1
+          && int'(bench.dut.g_wheel_lane[l].u_lane.u_rate_law.done_queue) == visit_queue)
+        visit_written.push_back(bench.dut.g_wheel_lane[l].u_lane.u_rate_law.done_record.next_elig);
+    end
+  end
 
   task automatic deferral_wrap();
     int     flood_slots;
@@ -304,17 +332,26 @@ module ccu_corner_tb;
     string  source;
     bit [15:0] deferred0;
     bit [15:0] deferred1;
+    int     slot_cycles;
+    int     interval;
+    int     made;
+    bit [17:0] clamped;
 
     flood_slots = 9000;
     void'($value$plusargs("flood_slots=%d", flood_slots));
     own = 1'b0;
     void'($value$plusargs("own_returns=%d", own));
+    slot_cycles = 2;
+    void'($value$plusargs("slot_cycles=%d", slot_cycles));
+    interval = 80;
+    void'($value$plusargs("interval_slots=%d", interval));
 
     bench.full_reset();
-    bench.set_slot_cycles(2);
-    bench.set_class(2, F_IMIN, 16'(80 * 16));
-    bench.set_class(2, F_IMAX, 16'(80 * 16));
+    bench.set_slot_cycles(slot_cycles);
+    bench.set_class(2, F_IMIN, 16'(interval * 16));
+    bench.set_class(2, F_IMAX, 16'(interval * 16));
     queue = bench.fresh_queue(2, WRAP_BANK);
+    visit_queue = queue;
     bench.watch[queue] = 1'b1;
     bench.request_log[queue].delete();
     bench.late_log[queue].delete();
@@ -323,9 +360,9 @@ module ccu_corner_tb;
     bench.wait_requests(single, 6, 2000);
     bench.config_read(CNT_DEFER, deferred0);
 
-    // The next target lies at most 80 slots after the slot of a request
+    // The next target lies at most one interval after the slot of a request
     bench.first_request_wait(queue, 400, waited);
-    target = slots + 80;
+    target = slots + interval;
     feed_pool.delete();
     if (own)
       feed_pool.push_back(queue);
@@ -355,10 +392,23 @@ module ccu_corner_tb;
       gap = int'(bench.request_log[queue][$] - flood_end);
       late = bench.late_log[queue][$];
     end
+    // The visit that made the request: the last one with a request at or
+    // before it, whose write-back has been seen
+    repeat (8) @(posedge clk);
+    made = -1;
+    if (gap >= 0)
+      foreach (visit_cycle[i])
+        if (visit_request[i] && visit_cycle[i] <= bench.request_log[queue][$] && i < visit_written.size())
+          made = i;
     source = own ? "its own" : "other queues'";
-    $display("INFO deferral wrap: queue %0d of bank %0d at 80 slots, flood of %s returns for %0d cycles to %0d slots past its target, %0d deferrals counted, next request %0d cycles after the flood with lateness %0d",
-             queue, WRAP_BANK, source, flood_end - flood_start, past,
+    $display("INFO deferral wrap: queue %0d of bank %0d at %0d slots, SLOT_CYCLES %0d, flood of %s returns for %0d cycles to %0d slots past its target, %0d deferrals counted, next request %0d cycles after the flood with lateness %0d",
+             queue, WRAP_BANK, interval, slot_cycles, source, flood_end - flood_start, past,
              16'(deferred1 - deferred0), gap, late);
+    if (made >= 0) begin
+      clamped = 18'(visit_slot[made] * 16 - 16384);
+      $display("INFO deferral wrap: the request's visit at slot counter value %0d wrote NE 0x%05h, clamped value 0x%05h",
+               visit_slot[made], visit_written[made], clamped);
+    end
     if (gap < 0)
       report($sformatf("deferral wrap: queue %0d made no request in %0d cycles after a flood of %0d slots past its target",
                        queue, waited, flood_slots));
@@ -368,6 +418,12 @@ module ccu_corner_tb;
     else if (late != 15)
       report($sformatf("deferral wrap: queue %0d requested %0d cycles after the flood with lateness %0d, expected 15",
                        queue, gap, late));
+    else if (made < 0)
+      report($sformatf("deferral wrap: no visit of queue %0d with a request was seen before its request after the flood",
+                       queue));
+    else if (visit_written[made] != clamped)
+      report($sformatf("deferral wrap: the visit of queue %0d at slot counter value %0d wrote NE 0x%05h, not clamped to 0x%05h",
+                       queue, visit_slot[made], visit_written[made], clamped));
   endtask
 
   // ==========================================================================

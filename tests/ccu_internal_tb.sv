@@ -9,7 +9,7 @@
 //   act_valid, act_queue, act_ready, rel_valid, rel_entry, rel_ready,
 //   ins_valid, ins_entry, ins_ready, offer_valid, offer_take, offer_queue,
 //   offer_target, offer_late
-// and wake_go, wake_repair, wake_word, force_clear of each bank port under
+// and wake_go, wake_quiet, wake_repair, wake_word, force_clear of each bank port under
 // u_bank_array.g_bank[b].u_port,
 // and, for the parity run only, the memory array mem of the state-bank model
 // under u_bank_array.g_bank[b].u_port.u_bank.u_macro.
@@ -477,7 +477,7 @@ module ccu_internal_tb;
   for (genvar b = 0; b < 16; b++) begin : g_wake_probe
     always @(negedge clk) begin
       wake_written[b] = bench.dut.u_bank_array.g_bank[b].u_port.wake_go === 1'b1
-                        && bench.dut.u_bank_array.g_bank[b].u_port.wake_repair !== 1'b1;
+                        && bench.dut.u_bank_array.g_bank[b].u_port.wake_quiet !== 1'b1;
       wake_word[b]    = bench.dut.u_bank_array.g_bank[b].u_port.wake_word;
       force_seen[b]   = bench.dut.u_bank_array.g_bank[b].u_port.force_clear === 1'b1;
     end
@@ -604,7 +604,7 @@ module ccu_internal_tb;
       #0.05;
       window_cycle[b]++;
       if (bench.dut.u_bank_array.g_bank[b].u_port.wake_go === 1'b1
-          && bench.dut.u_bank_array.g_bank[b].u_port.wake_repair !== 1'b1) begin
+          && bench.dut.u_bank_array.g_bank[b].u_port.wake_quiet !== 1'b1) begin
         woken_at[b] = window_cycle[b];
         woken_word[b] = bench.dut.u_bank_array.g_bank[b].u_port.wake_word;
       end

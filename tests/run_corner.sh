@@ -41,6 +41,9 @@ runs=(
   "+corner=deferral_wrap +flood_slots=9000 +own_returns=1"
   "+corner=deferral_wrap +flood_slots=12000"
   "+corner=deferral_wrap +flood_slots=4000"
+  "+corner=deferral_wrap +flood_slots=14400"
+  "+corner=deferral_wrap +flood_slots=15263 +slot_cycles=1 +interval_slots=64"
+  "+corner=deferral_wrap +flood_slots=16000 +own_returns=1"
   "+corner=wheel_lane_share +seed=5"
   "+corner=late_uniform +seed=3"
 )
