@@ -37,6 +37,7 @@ CLAMP_BEHIND    = 1024 * 16
 WRAPPED_LEAD    = 2048 * 16
 HOP_SLOTS       = 1024
 DRIFT_SLOTS     = 5120
+PASSED_AHEAD    = 4608
 DITHER_STRIDE   = 10125
 
 # ----------------------------------------------------------------------------
@@ -251,20 +252,22 @@ def advance_next_eligible(next_eligible: int, interval: int, slot: int,
     return value
 
 
-def ne_drifted(next_eligible: int, slot: int) -> bool:
-    """NE of a scheduled queue with P clear more than HOP_SLOTS ahead of N or
-    more than DRIFT_SLOTS behind it, as after a release deferred again and
-    again. An intake operation brings it up to DRIFT_SLOTS behind N."""
+def ne_drifted(next_eligible: int, slot: int, parked: int = 0) -> bool:
+    """NE of a scheduled queue more than DRIFT_SLOTS behind N, or further
+    ahead than its target can lie (HOP_SLOTS with P clear, PASSED_AHEAD with
+    P set), as after a release deferred again and again. An intake
+    operation brings it up to DRIFT_SLOTS behind N."""
     lag = signed((slot << 4) - next_eligible, 18)
-    return lag < -HOP_SLOTS * 16 or lag > DRIFT_SLOTS * 16
+    ahead = PASSED_AHEAD if parked else HOP_SLOTS
+    return lag < -ahead * 16 or lag > DRIFT_SLOTS * 16
 
 
 def bring_up(record: Record, slot: int) -> Record:
     """The record that an intake operation writes: a drifted NE of a scheduled
-    queue with P clear is set DRIFT_SLOTS behind N. A visit then clamps it
-    as it would have clamped the old NE."""
+    queue is set DRIFT_SLOTS behind N. A visit then clamps it as it would
+    have clamped the old NE, and a parked queue is woken as passed."""
     slot %= SLOT_MODULUS
-    if record.scheduled and not record.parked and ne_drifted(record.next_eligible, slot):
+    if record.scheduled and ne_drifted(record.next_eligible, slot, record.parked):
         return replace(record, next_eligible=((slot - DRIFT_SLOTS) % SLOT_MODULUS) << 4)
     return record
 
@@ -572,6 +575,13 @@ def sweep_drifted(record: Record, slot: int) -> bool:
             and DRIFT_FIRST_GROUP <= difference <= DRIFT_LAST_GROUP)
 
 
+def wake_brings_up(record: Record, slot: int) -> bool:
+    """Whether a wake writes NE DRIFT_SLOTS behind N: its target reads 288 to
+    702 groups ahead, so it has passed by more than DRIFT_SLOTS slots."""
+    difference = wake_group_difference(record.next_eligible, slot)
+    return PASSED_GROUPS <= difference <= DRIFT_LAST_GROUP
+
+
 def sweep_bring_up(record: Record, slot: int) -> Record:
     """The record that the sweep writes for a drifted word: NE DRIFT_SLOTS
     behind N, with N taken as its group of 16 slots."""
@@ -610,7 +620,9 @@ def wake_record(record: Record, queue: int, slot: int) -> Optional[tuple[Record,
     slot %= SLOT_MODULUS
     if not wake_due(record, slot):
         return None
-    return replace(record, parked=0), wake_insert(queue, record.next_eligible, slot)
+    record = replace(sweep_bring_up(record, slot) if wake_brings_up(record, slot) else record,
+                     parked=0)
+    return record, wake_insert(queue, record.next_eligible, slot)
 
 
 def wake_repair(record: Record, slot: int) -> Record:
@@ -1108,6 +1120,8 @@ class WakePort:
             elif sweep_drifted(record, slot % SLOT_MODULUS):
                 self.candidate = [word, pack(sweep_bring_up(record, slot % SLOT_MODULUS)), True, 1]
             else:
+                if wake_brings_up(record, slot % SLOT_MODULUS):
+                    record = sweep_bring_up(record, slot % SLOT_MODULUS)
                 self.candidate = [word, pack(replace(record, parked=0)), False, 1]
         if held_after_write:
             self.candidate = None

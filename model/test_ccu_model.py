@@ -300,11 +300,17 @@ def test_drifted_ne_brought_up():
             assert before.record.next_eligible == after.record.next_eligible == (later - 1024) << 4
             assert before.request == after.request
 
-    # lags up to DRIFT_SLOTS, NE up to HOP_SLOTS ahead, parked and
-    # unscheduled records are kept
-    for lag, parked, scheduled in ((5120, 0, 1), (-1024, 0, 1), (9000, 1, 1), (9000, 0, 0)):
+    # lags up to DRIFT_SLOTS, NE up to HOP_SLOTS ahead (up to PASSED_AHEAD
+    # when parked) and unscheduled records are kept
+    for lag, parked, scheduled in ((5120, 0, 1), (-1024, 0, 1), (5120, 1, 1), (-4608, 1, 1),
+                                   (-2000, 1, 1), (9000, 0, 0)):
         record = Record(next_eligible=((5000 - lag) % 16384) << 4, scheduled=scheduled, parked=parked)
         assert bring_up(record, 5000) == record
+    # a parked target passed by more than DRIFT_SLOTS is brought up and
+    # stays parked
+    for lag in (5121, 9000, 11775):
+        record = Record(next_eligible=((5000 - lag) % 16384) << 4, scheduled=1, parked=1)
+        assert bring_up(record, 5000) == replace(record, next_eligible=((5000 - DRIFT_SLOTS) % 16384) << 4)
 
     # a return to a queue deferred for 15,000 slots brings NE up
     model = CcuModel()
@@ -329,6 +335,18 @@ def test_sweep_brings_up_drifted_words():
     model.write_record(5, Record(next_eligible=100 << 4, active=1, scheduled=1))
     assert model.wake(5, 9000) is None
     assert model.peek(5).next_eligible == ((9000 >> 4) * 16 - DRIFT_SLOTS) << 4
+
+    # a wake of a target passed by more than DRIFT_SLOTS writes NE the same
+    # way, and the queue goes in with lateness 15
+    model.write_record(6, Record(next_eligible=100 << 4, active=1, scheduled=1, parked=1))
+    insert = model.wake(6, 9000)
+    assert insert == Insert(6, FIRST_INSERTABLE, 15)
+    assert model.peek(6).next_eligible == ((9000 >> 4) * 16 - DRIFT_SLOTS) << 4
+    assert model.peek(6).parked == 0
+    # one passed by less keeps its NE
+    model.write_record(7, Record(next_eligible=5000 << 4, active=1, scheduled=1, parked=1))
+    assert model.wake(7, 9000) == Insert(7, FIRST_INSERTABLE, 15)
+    assert model.peek(7).next_eligible == 5000 << 4
 
 
 def test_ne_clamp():

@@ -337,21 +337,13 @@ module ccu
       ev_defer = ev_defer + 2'(defer_event[l]);
   end
 
-  // A bank whose releases have been deferred in DEFER_RUN windows of 256
-  // slots in a row has its sweep run by each further deferral, so that the
-  // sweep holds the NE of a queue whose release is deferred again and again
-  // (interface specification, section 6.7). A release deferred again and
-  // again is deferred at least once in every 91 slots, while a burst of
-  // deferrals shorter than the run leaves the sweep alone. The banks learn
-  // it a cycle late.
-  localparam int DEFER_RUN = 9;
-
-  logic [BANKS-1:0]      defer_banks;
-  logic [BANKS-1:0]      defer_window;
-  logic [BANKS-1:0][3:0] defer_run;
-  logic [BANKS-1:0]      defer_seen;
-  logic [5:0]            window_last;
-  logic                  window_end;
+  // Each bank's sweep learns of the deferrals of its releases, a cycle
+  // late, and of each new window of 256 slots, and runs once they have gone
+  // on for a while (ccu_park_sweep).
+  logic [BANKS-1:0] defer_banks;
+  logic [BANKS-1:0] defer_seen;
+  logic [5:0]       window_last;
+  logic             window_end;
 
   always_comb begin
     defer_banks = '0;
@@ -360,28 +352,15 @@ module ccu
         defer_banks[defer_bank[l]] = 1'b1;
   end
 
-  assign window_end = slot_now[SLOT_W-1:8] != window_last;
-
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      window_last  <= '0;
-      defer_window <= '0;
-      defer_run    <= '0;
-      defer_seen   <= '0;
+      window_last <= '0;
+      window_end  <= 1'b0;
+      defer_seen  <= '0;
     end else begin
       window_last <= slot_now[SLOT_W-1:8];
-      for (int b = 0; b < BANKS; b++) begin
-        if (window_end) begin
-          defer_window[b] <= defer_banks[b];
-          if (!defer_window[b])
-            defer_run[b] <= '0;
-          else if (defer_run[b] != 4'(DEFER_RUN))
-            defer_run[b] <= defer_run[b] + 4'd1;
-        end else begin
-          defer_window[b] <= defer_window[b] || defer_banks[b];
-        end
-        defer_seen[b] <= defer_banks[b] && defer_run[b] == 4'(DEFER_RUN);
-      end
+      window_end  <= slot_now[SLOT_W-1:8] != window_last;
+      defer_seen  <= defer_banks;
     end
   end
 
@@ -440,6 +419,7 @@ module ccu
     .stage_target  (stage_target),
     .stage_taken   (stage_taken),
     .defer_seen    (defer_seen),
+    .window_end    (window_end),
     .sweep_want    (sweep_want)
   );
 

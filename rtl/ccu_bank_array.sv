@@ -35,6 +35,7 @@ module ccu_bank_array
   output logic [BANKS-1:0][SLOT_W:0]   stage_target,
   input  logic [BANKS-1:0]             stage_taken,
   input  logic [BANKS-1:0]             defer_seen,
+  input  logic                         window_end,
   output logic [BANKS-1:0]             sweep_want
 );
 
@@ -69,6 +70,7 @@ module ccu_bank_array
       .stage_target       (stage_target[b]),
       .stage_taken        (stage_taken[b]),
       .defer_seen         (defer_seen[b]),
+      .window_end         (window_end),
       .sweep_want         (sweep_want[b])
     );
   end

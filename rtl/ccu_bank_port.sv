@@ -32,6 +32,7 @@ module ccu_bank_port
   output logic [SLOT_W:0]             stage_target,
   input  logic                        stage_taken,
   input  logic                        defer_seen,
+  input  logic                        window_end,
   output logic                        sweep_want
 );
 
@@ -104,6 +105,7 @@ module ccu_bank_port
     .slot_group       (slot_group),
     .park_written     (park_written),
     .defer_seen       (defer_seen),
+    .window_end       (window_end),
     .port_free        (port_free),
     .write_now        (write_pending),
     .write_word       (held_word),
@@ -215,8 +217,9 @@ module ccu_bank_port
   // --------------------------------------------------------------------------
   // The candidate's record, P cleared, from the peek or from the newest
   // requestor write of its word. A word with bad parity is held as the
-  // record that parks it again, and a drifted word with NE DRIFT_SLOTS
-  // behind N, with N taken as its group of 16 slots in both.
+  // record that parks it again, and a drifted word, or a parked one whose
+  // target has passed by more than DRIFT_SLOTS, with NE DRIFT_SLOTS behind
+  // N, with N taken as its group of 16 slots in both.
   record_t     repaired;
   record_t     clamped;
   logic [62:0] hold_next;
@@ -231,6 +234,7 @@ module ccu_bank_port
 
     clamped            = record_t'(rd_data);
     clamped.parity     = 1'b0;
+    clamped.parked     = 1'b0;
     clamped.next_elig  = {slot_group - 10'(DRIFT_SLOTS / 16), 8'd0};
 
     if (hold_from_write)

@@ -255,14 +255,17 @@ module ccu_intake_lane
       default: ;
     endcase
 
-    // NE of a scheduled queue with P clear more than HOP_SLOTS ahead of N,
-    // or more than DRIFT_SLOTS behind it, has drifted, as after a release
-    // deferred again and again, and is brought up to DRIFT_SLOTS behind N.
-    // A visit then clamps it as it would have done, and its lag never
-    // reaches the wrap of NE.
+    // NE of a scheduled queue more than DRIFT_SLOTS behind N, or further
+    // ahead than its target can lie (HOP_SLOTS with P clear, PASSED_AHEAD
+    // with P set), has drifted, as after a release deferred again and
+    // again, and is brought up to DRIFT_SLOTS behind N. A visit or a wake
+    // then goes on as it would have done, and the lag never reaches the
+    // wrap of NE.
     lag     = {slot_now, 4'b0000} - base.next_elig;
-    drifted = base.scheduled && !rd_record.parked
-              && (lag[17] ? lag < 18'(2 ** 18 - HOP_SLOTS * 16) : lag > 18'(DRIFT_SLOTS * 16));
+    drifted = base.scheduled
+              && (lag[17] ? lag < (rd_record.parked ? 18'(2 ** 18 - PASSED_AHEAD * 16)
+                                                    : 18'(2 ** 18 - HOP_SLOTS * 16))
+                          : lag > 18'(DRIFT_SLOTS * 16));
     if (drifted)
       updated.next_elig = {slot_now, 4'b0000} - 18'(DRIFT_SLOTS * 16);
 

@@ -10,6 +10,7 @@ module ccu_park_sweep
   input  logic [9:0]        slot_group,
   input  logic              park_written,
   input  logic              defer_seen,
+  input  logic              window_end,
 
   input  logic              port_free,
   input  logic              write_now,
@@ -97,16 +98,20 @@ module ccu_park_sweep
   // groups ahead of N: more than HOP_SLOTS slots ahead, which no target in
   // the wheel lies, or more than DRIFT_SLOTS slots behind, as after a
   // release deferred again and again. Its rewrite puts NE DRIFT_SLOTS
-  // behind N, so that the lag never reaches the wrap of NE.
+  // behind N, so that the lag never reaches the wrap of NE. A parked target
+  // that reads 288 to 702 groups ahead has passed by more than DRIFT_SLOTS
+  // slots, and its wake brings NE up the same way.
   logic [4:0] low;
-  logic       drift_far;
+  logic       drift_early;
+  logic       drift_late;
   logic       drift_word;
 
   assign low           = target_low - slot_group[4:0];
-  assign drift_far     = (high > 5'd2 || (high == 5'd2 && low >= 5'd2))
-                         && (high < 5'd21 || (high == 5'd21 && low <= 5'd30));
-  assign drift_word    = peek_ok && majority(peeked.scheduled) && !peeked.parked && drift_far;
-  assign peek_drift    = drift_word;
+  assign drift_early   = (high > 5'd2 || (high == 5'd2 && low >= 5'd2)) && high < 5'd9;
+  assign drift_late    = high > 5'd8 && (high < 5'd21 || (high == 5'd21 && low <= 5'd30));
+  assign drift_word    = peek_ok && majority(peeked.scheduled) && !peeked.parked
+                         && (drift_early || drift_late);
+  assign peek_drift    = drift_word || (peek_ok && majority(peeked.scheduled) && peeked.parked && drift_late);
 
   // A word with bad parity may be a parked queue whose P flipped, so it is
   // raised as well and its rewrite repairs it.
@@ -278,13 +283,45 @@ module ccu_park_sweep
   end
 
   // --------------------------------------------------------------------------
+  // Deferral runs
+  // --------------------------------------------------------------------------
+  // A bank whose releases have been deferred in each of DEFER_RUN windows of
+  // 256 slots in a row has its sweep run by each further deferral, so that
+  // the sweep holds the NE of a queue whose release is deferred again and
+  // again. Such a release is deferred again within 91 slots, while a burst
+  // of deferrals shorter than the run leaves an idle sweep alone. Any
+  // deferral keeps a running sweep on for another pass.
+  localparam int DEFER_RUN = 9;
+
+  logic       defer_window;
+  logic [3:0] defer_run;
+  logic       defer_arm;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_window <= 1'b0;
+      defer_run    <= '0;
+    end else if (window_end) begin
+      defer_window <= defer_seen;
+      if (!defer_window)
+        defer_run <= '0;
+      else if (defer_run != 4'(DEFER_RUN))
+        defer_run <= defer_run + 4'd1;
+    end else if (defer_seen) begin
+      defer_window <= 1'b1;
+    end
+  end
+
+  assign defer_arm = defer_seen && defer_run == 4'(DEFER_RUN);
+
+  // --------------------------------------------------------------------------
   // Parked flag
   // --------------------------------------------------------------------------
   // The bank is swept only while it may hold a parked queue or a drifted
-  // word. A write with P set or a deferral arms it, and a pass over words 0
-  // to 255 that finds no parked or drifted word disarms it. A write or a
-  // deferral during a pass counts as found, because the pass may already
-  // have read that word.
+  // word. A write with P set or a deferral after a run arms it, and a pass
+  // over words 0 to 255 that finds no parked or drifted word disarms it. A
+  // write or any deferral during a pass counts as found, because the pass
+  // may already have read that word.
   logic pass_found;
   logic pass_end;
 
@@ -295,7 +332,7 @@ module ccu_park_sweep
       armed      <= 1'b0;
       pass_found <= 1'b0;
     end else begin
-      if (park_written || defer_seen)
+      if (park_written || defer_arm)
         armed <= 1'b1;
       else if (pass_end && !pass_found && !parked_word && !drift_word)
         armed <= 1'b0;

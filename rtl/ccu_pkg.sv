@@ -35,6 +35,7 @@ package ccu_pkg;
   localparam int RECOVER_SLOTS     = 1536;
   localparam int HOP_SLOTS         = 1024;
   localparam int DRIFT_SLOTS       = 5120;
+  localparam int PASSED_AHEAD      = 4608;
   localparam int SWEEP_BUSY_LIMIT  = 16;
   localparam int WAKE_URGENT       = 4;
 
