@@ -897,12 +897,23 @@ holds at SLOT_CYCLES 1 up to 107 wakes a pass.
    * - D3
      - A release deferred for more than 8,192 slots found its NE ahead of N
        under the signed compare, added no token and parked the queue until
-       the target came round again, 14,769 cycles at SLOT_CYCLES 2.
+       the target came round again, 14,769 cycles at SLOT_CYCLES 2. With NE
+       read 2,048 or more slots ahead taken as passed, a deferral of 14,337
+       to 16,383 slots still read NE 1 to 2,047 slots ahead, and the queue
+       waited up to 3,969 cycles.
      - High
-     - NE read 2,048 or more slots ahead counts as passed and is clamped;
-       the sweep and the wake offer split ahead and passed at the largest
+     - A visit takes NE read more than 1,024 slots ahead with P clear, or
+       2,048 slots with P set, as passed and clamps it; intake operations,
+       and the sweep of a bank whose releases have been deferred for 2,304
+       slots, write a drifted NE 5,120 slots behind N, so the lag stays
+       where the visit reads it correctly (interface section 6.6). The
+       sweep and the wake offer split ahead and passed at the largest
        distance their targets can lie.
-     - Corner run deferral_wrap; model tests of the wrapped NE and the wake
+     - Corner run deferral_wrap, floods of 4,000 to 16,000 slots in both
+       steppings; model tests of the wrapped and drifted NE and the wake.
+       Open: a bank whose sweep passes last more than 10,146 slots (at
+       SLOT_CYCLES 1, more than 67 wakes a pass) can still leave a lag that
+       reads up to 1,024 slots ahead
    * - D4
      - Lateness saturates at 15 and lane 0 won every tie, so under overload
        of one bank wheel lane 1 was never granted it and its queues starved.

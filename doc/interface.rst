@@ -279,7 +279,8 @@ and counted in CNT_STALE. Otherwise the average A of its queue becomes
     A = A + ((sample - A) >>> w)
 
 with w = min(WEIGHT[c], 8) and an arithmetic shift (rounding towards minus
-infinity). Returns change no other field.
+infinity). Returns change no other field, except that a return brings up a
+drifted NE (section 6.6).
 
 6.3 Records
 -----------
@@ -344,7 +345,8 @@ scheduled, writes P = 0, sets NE to N (the slot counter in the event's compute
 cycle, as 14.4), and inserts the queue into the wheel at the first insertable
 slot with lateness 0. A parked queue is scheduled, so a mark-active event
 leaves it parked. A mark-idle event clears active. A queue that is active but
-unscheduled cannot occur.
+unscheduled cannot occur. Both events bring up a drifted NE as a return does
+(section 6.6).
 
 6.5 Slots and the wheel
 -----------------------
@@ -410,18 +412,22 @@ all use it. At a visit at slot counter value N, with c the queue's class and N16
 the following, in order.
 
 1. Eligibility. The visit is eligible when NE - N16, taken modulo 2^18 as a
-   signed number, is at most 0 or at least 32,768 (2,048 slots). No visit
-   meets a true NE that far ahead (at most 959 slots after a reschedule and
-   1,536 after a parity repair), so such a value is a target passed by more
-   than 8,192 slots, as after a release deferred that long. An eligible visit
-   sets tokens = min(BURST[c], tokens + 1) and NE = NE + I. If NE then lies
-   more than 1,024 slots behind N16 (N16 - NE, signed modulo 2^18, above
-   16,384), or if NE was read 2,048 slots or more ahead, NE becomes
-   N16 - 16,384. This keeps a queue that is served slower than its interval,
-   or whose release was deferred for a long time, from wrapping NE into the
-   future. A target passed by more than 14,336 slots can still read as up
-   to 2,047 slots ahead, and then delays the queue by at most that many
-   slots.
+   signed number (the lead), is at most 0. It is also eligible when the
+   lead is above 16,384 (1,024 slots) with P clear, or at least 32,768
+   (2,048 slots) with P set. No visit meets a true NE that far ahead: an
+   entry is released at or after its target slot, ceil(NE / 16), or up to
+   1,024 slots before it when every slot from the target to the end of its
+   turn is full and the search goes round the wheel (section 6.5), and a
+   parity repair sets P and puts NE at most 1,536 slots ahead (section 6.3).
+   Such a lead is therefore a target that has passed and whose lag has
+   wrapped modulo 16,384 slots. An eligible visit sets
+   tokens = min(BURST[c], tokens + 1) and NE = NE + I. If NE then lies more
+   than 1,024 slots behind N16 (N16 - NE, signed modulo 2^18, above 16,384),
+   or if the lead was read as wrapped, NE becomes N16 - 16,384. This keeps a
+   queue that is served slower than its interval from wrapping NE into the
+   future. A queue whose release is deferred again and again has its NE held
+   within the range that this step reads correctly (below), so a visit
+   after a deferral of any length is eligible and clamps NE.
 2. Request. If the queue is active and tokens is at least 1, a request leaves
    with count = tokens and tokens becomes 0.
 3. AIMD. If the queue is active and AIMD_EN is 1, the interval is adjusted
@@ -466,8 +472,48 @@ lateness, saturated at 15.
 A release that gets no bank within 16 cycles of coming due, while it waits in
 its wheel window, is deferred. It leaves the window without a visit and is
 inserted with target N (section 6.5) with its lateness carried, and
-CNT_DEFER counts it. A deferral reads no record, so NE stays where it was
+CNT_DEFER counts it. A deferral reads no record. Instead, the other accesses
+of the record hold its NE as follows, so that a visit reads it correctly
 however long the release is deferred (step 1).
+
+NE of a scheduled queue has drifted when it lies more than 5,120 slots
+behind N, or further ahead than its target can lie: more than 1,024 slots
+with P clear, more than 4,608 with P set (N16 - NE, signed modulo 2^18,
+above 81,920, or below -16,384 or -73,728). No visit leaves a drifted NE,
+and only a release deferred for thousands of slots, or a parked target
+woken late, lets NE drift. An intake operation that reads such a record,
+from its own read or from the unwritten result of another and with P from
+its own read, writes NE as N16 - 81,920, 5,120 slots behind N, where N is
+the slot counter of its compute cycle, and leaves P as it is. The sweep of
+the queue's bank writes a drifted NE with P clear the same way, and so does
+the wake of a parked target that has passed by more than 5,120 slots
+(section 6.7). The sweep runs
+while the bank's releases are being deferred: once they have been deferred
+in each of nine windows of 256 slots in a row (N / 256 taking nine new
+values), each further deferral sets the bank's parked flag, and any
+deferral keeps a set flag for another pass. A visit after such a write is
+eligible, and NE + I then lies more than 1,024 slots behind N for any I, so
+the visit clamps NE to N16 - 16,384 as it would have clamped the old NE. A
+burst of deferrals shorter than the nine windows leaves an idle sweep
+alone.
+
+The bound: a release that is deferred again and again starts with NE at
+most about 1,100 slots behind N after a visit, or 5,168 slots after a wake,
+whose sweep is then running. Its entry is released again within 91 slots of
+each deferral (the pointer trails N by up to 64 slots, the first insertable
+slot lies up to 10 slots after it, and a release is offered for 16
+cycles), so its bank's sweep runs from at most 2,560 slots after the first
+deferral. The sweep finds a drifted NE for sure from 5,168 slots behind N
+up to 15,314 slots behind (1,070 slots ahead), and writes it 5,120 to 5,136
+slots behind N. The lag of NE therefore stays below 15,314 slots, where
+step 1 reads it as behind or as wrapped, while the sweep peeks each word of
+the bank at least once in every 10,146 slots. By the pass bound of section
+6.7 (with U at most 26) that holds at SLOT_CYCLES 2 or more, and at
+SLOT_CYCLES 1 while a pass writes at most 67 wakes, or up to 134 rewrites
+of drifted or bad words and no wake. A release deferred again and again in
+a bank whose passes last longer than 10,146 slots can still reach a lag
+that reads as up to 1,024 slots ahead, which delays the queue by at most
+that many slots.
 
 6.7 Parking and the sweep
 -------------------------
@@ -483,9 +529,10 @@ queue costs one visit per interval, as a queue in the wheel does.
 
 Each state bank has its own sweep with a word counter and a parked flag. The
 flag is clear after a core reset, is set by every write of a record with P
-set into that bank, and is cleared when a pass over words 0 to 255 in order
-finds no parked word (one with scheduled and P set, or with bad parity). A
-write with P set during a pass counts as found. While the flag is set, in
+set into that bank and by the deferrals of section 6.6, and is cleared when
+a pass over words 0 to 255 in order finds no parked word (one with scheduled
+and P set, or with bad parity) and no drifted word (section 6.6). A write
+with P set or such a deferral during a pass counts as found. While the flag is set, in
 every cycle in which the bank's port has no read or write of any requestor
 and no wake to write, the sweep reads the word that its counter names (a
 peek), and the counter advances, wrapping after word 255. While the flag is
@@ -511,6 +558,12 @@ ahead can only have passed, and is raised as passed. Every target passed by
 up to 11,776 slots is therefore raised, and a target passed by more than
 11,791 slots can read as ahead.
 
+A peeked word with good parity that is scheduled, with P clear, raises a
+candidate when its NE has drifted (section 6.6). In groups of 16 slots, the
+sweep finds NE 66 to 702 groups ahead of N: for sure when NE lies 5,168 to
+15,314 slots behind N, and never when it lies at most 5,120 slots behind N
+or at most 1,024 ahead.
+
 A bank holds one candidate, and a hold register keeps its record. The sweep
 goes on peeking while it holds one, and a peek that would raise a second
 candidate is dropped: the counter goes back to its word, and the peeks after
@@ -518,12 +571,18 @@ it are read again. A requestor write into the candidate's word, or into the
 word of a peek in flight, replaces the held record by the written one, so the
 candidate always holds the newest record. A candidate raised for bad parity
 whose word a requestor writes is dropped without a new peek, since that write
-has parked the record again (section 6.3). The candidate is written in the
-bank's first cycle without an access (the sweep's cycle), ahead of any peek,
-from the second cycle after its compare, once the bank's insert stage is free.
-For a parked word the sweep writes the record with P cleared, and the queue
-enters the insert stage. This is a wake. For a word with bad parity it writes
-the record given in section 6.3, and nothing is inserted. The candidate is
+has parked the record again (section 6.3), and so is a candidate raised for
+a drifted NE, since that write brought NE up or clamped it. The candidate is
+written in the bank's first cycle without an access (the sweep's cycle),
+ahead of any peek, from the second cycle after its compare, for a wake once
+the bank's insert stage is free. For a parked word the sweep writes the
+record with P cleared, and the queue enters the insert stage. This is a
+wake. For a word with bad parity it writes the record given in section 6.3,
+and for a drifted word the record as peeked with NE 5,120 slots behind N
+(N taken as 16 x floor(N / 16)), and nothing is inserted. A wake of a
+target that reads 288 to 702 groups ahead, one passed by more than 5,120
+slots, writes NE the same way (section 6.6), and the queue is inserted as
+for any passed target. The candidate is
 held for one cycle after its write, so a peek of the same word that read it
 before the write is dropped and read again.
 
@@ -542,8 +601,8 @@ the woken word for the 5 cycles after the wake, in which an intake write of
 that word writes P as 0, and the window is never extended. A bank keeps one
 window, and a wake of another word waits until it has closed, so a wake is
 held back by another for at most 5 cycles. A wake is not held against other
-operations and holds none. The write of a word with bad parity is not a
-wake and opens no window.
+operations and holds none. The write of a word with bad parity or a drifted
+NE is not a wake and opens no window.
 
 The insert stage of a bank holds one woken queue and its target. The stages
 are offered to the wheel round robin over the banks through two offer
@@ -584,9 +643,10 @@ in every 26 at least, no window stays open for more than 5 cycles, and a
 woken queue leaves its insert stage within U cycles. U is a few cycles while
 the insert searches have room, and at most 48 cycles when lane inserts take
 every search and no retry stands in the way (8 offers of at most 6 cycles
-each). A pass then lasts at most 26 x (256 + W) + W x U cycles, W being the
-number of wakes and bad-parity rewrites that it writes. A parked queue is woken at most one pass after
-its target comes within 495 slots. With U at most 26 its wake therefore
+each). A pass then lasts at most 26 x (256 + W) + V x U cycles, W being the
+number of wakes and rewrites of bad or drifted words that it writes, and V
+the number of wakes among them. A parked queue is woken at most one pass
+after its target comes within 495 slots. With U at most 26 its wake therefore
 follows its target by at most the number of slots in the table below.
 
 ===========  ==========================================================
@@ -685,6 +745,12 @@ queue                              entry, and the insert follows the wake's
                                    write. A word with bad parity is raised
                                    whatever it holds, and its rewrite parks
                                    it as an intake operation would.
+Rewrite of a drifted NE and an     Either order. A requestor write of the
+operation on its queue             word before the rewrite drops it. An
+                                   intake operation that read the word
+                                   before the rewrite and writes after it
+                                   brings NE up itself, and a visit clamps
+                                   it (section 6.6).
 Wakes of several banks             Offered round robin over the banks, up
                                    to two in a cycle.
 Wake and another insert for one    The retry, the lane's insert and an
