@@ -114,8 +114,14 @@ export PLACE_DENSITY    = 0.65
 
 # Cells swell where the global routes of a placement would fill more than
 # this share of the tracks. At 1.0 the mouth of the second bank channel was
-# left one track short in global routing after the allocator change.
-export PLACE_ROUTE_DEMAND = 0.9
+# left one track short in global routing after the allocator change. With
+# the release 1.4 RTL that holds NE, 0.9 left two gcell edges one track
+# over after the repair at global routing, one in the channel of banks 0
+# to 3 beside the bank array's read select and one in the band between the
+# bank array and the wheel row above bank 5, and 0.85 left one on the pin
+# edge of bank 14, whose channel fences grew by 1.5 points of cells (run
+# N3). The overflows are single tracks that move with the netlist.
+export PLACE_ROUTE_DEMAND = 0.8
 export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export PLACE_SEED       = 1
 
