@@ -99,7 +99,7 @@ serves all three corners.
 In release 1.4 the views of both steppings change again. The base is
 rebuilt from synthesis with the mends of the release: the handshake outputs
 gated by the synchronized reset, the park threshold of 959 slots, the
-wrapped-NE test, and the owed banks of the wheel lanes. The placement holds
+wrapped-NE test and the held NE, and the owed banks of the wheel lanes. The placement holds
 a strip east of the bank array to a lower density, so the cells move, but
 the floorplan, pin, macro and grid scripts and the constraints otherwise
 stay, and the outline, the pin order and sides, the macro sites and the

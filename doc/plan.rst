@@ -259,10 +259,11 @@ Each bank port holds its own sweep, fenced with the port beside its macro,
 and the sweep both finds parked queues and wakes them, so a wake needs
 neither a wheel lane nor the allocator. A peek takes the cycles in which the
 port has neither a read nor a write, and only while the bank's parked flag
-is set. The port sets the flag when it writes a record with P set, so the
-flag needs no wire from the lanes, and the sweep clears it at the end of a
-pass that found no parked word. An idle block with nothing parked therefore
-makes no macro reads. The sweep's address needs no third input at the macro,
+is set. The port sets the flag when it writes a record with P set, and on
+a deferral of the bank's releases once they have been deferred in nine
+windows of 256 slots in a row (section 3.6.3). The sweep clears the flag at
+the end of a pass that found no parked or drifted word. An idle block with
+nothing parked and no run of deferrals therefore makes no macro reads. The sweep's address needs no third input at the macro,
 because the port's write-word register loads the candidate's word or the
 sweep's next word whenever no write comes in, and the macro takes that
 register unless a read is granted. The wake path is listed below.
@@ -273,11 +274,12 @@ Cycle  Wake path
 0      Address of the word that the counter names at the macro
 1      Macro read into the read register, shared with the requestors' reads
 2      Compare of the target group with the group of N, candidate hold
-       register loaded with the record and P cleared
+       register loaded with the record, P cleared and, for a drifted NE
+       or a target passed by more than 5,120 slots, NE brought up
 4+     Candidate written in the port's first cycle without an access, once
        the insert stage is free and no other word's window is open, then
-       held in the insert stage. A candidate raised for bad parity waits
-       for neither, and nothing is inserted
+       held in the insert stage. A candidate raised for bad parity or a
+       drifted NE waits for neither, and nothing is inserted
 +1     Wake select: the first two insert stages at or after the start bank
 +2     Offer registers, reloaded in the cycle in which their offer is taken
 +3     Side input of a free insert search, then the search of section 3.3
@@ -309,7 +311,7 @@ carry P from before it, and it writes in one of the 4 cycles after the
 wake. The window is never extended, so it holds back another word's wake
 for at most 5 cycles (review row W17). A wheel write is never changed: a
 parked queue has none in flight, and its visit comes after the insert. The
-write of a word with bad parity opens no window.
+write of a word with bad parity or a drifted NE opens no window.
 
 With the compare in groups of 16 slots, the group difference from N is
 taken modulo 1,024 groups. An eligible visit leaves NE at most N + I with I
@@ -320,7 +322,9 @@ below 32 or at least 288: from 288 to 511 it can only be a target passed by
 more than 8,192 slots, which the signed compare would read as ahead. A
 target passed by up to 11,776 slots is raised, so the wake bound of the
 interface specification, section 6.7, holds at SLOT_CYCLES 1 with up to 107
-wakes in a pass.
+wakes in a pass. A scheduled word with P clear is raised as drifted when
+the difference lies from 66 to 702, and the wake of a parked word whose
+difference lies from 288 to 702 brings NE up (section 3.6.3).
 
 Each insert stage holds the woken queue's word (8 bits) and target (14
 bits). The wake select keeps a start bank, picks the first two stages at or
@@ -416,6 +420,46 @@ Total                  77,542       91,971       +14,429
 The flops grow from 13,865 to 16,257, of which 2,190 are in the bank ports.
 Placement holds 100,599 cells against 85,669, with the outline unchanged.
 
+3.6.3 Drifted NE
+----------------
+
+A release that is deferred again and again reads no record, so its NE would
+fall behind N until the lag wrapped modulo 16,384 slots and read as ahead.
+Three accesses that the record gets anyway hold it instead (interface
+specification, section 6.6):
+
+* The compute stage of each intake lane compares N16 with the NE that it
+  uses, read or forwarded, and writes a drifted NE as N16 - 81,920, 5,120
+  slots behind N. With P from its own read, the limit ahead is 1,024 slots
+  with P clear and 4,608 with P set. This adds an 18-bit subtract, two
+  compares and a select to the NE field of the lane's result.
+* The sweep raises a scheduled word with P clear whose NE lies 66 to 702
+  groups ahead of N's group, and the port's hold register takes it with NE
+  set to the group of N less 320 groups. Its write is quiet like a
+  bad-parity rewrite: no insert stage, no window, and dropped when a
+  requestor writes the word first, since that write brought NE up itself or
+  was a visit's. The wake of a parked word 288 to 702 groups ahead takes NE
+  from the same select.
+* Each port counts the windows of 256 slots in a row in which its bank's
+  releases were deferred (a flag and a 4-bit count), from a registered
+  deferral flag per bank that the top level forms from the two lanes'
+  deferrals and their banks, and one registered window pulse. From the
+  ninth window each deferral sets the parked flag, and any deferral marks
+  the pass as found. The run keeps bursts of deferrals, such as the second
+  stepping's 2,000-cycle burst of its late run, from waking an idle sweep.
+
+5,120 slots is 1,024 plus the largest interval, so a visit after the
+bring-up clamps NE to 1,024 slots behind N exactly as it would have clamped
+the old NE. The visit takes NE more than 1,024 slots ahead with P clear as
+wrapped, since an entry comes at most that early, when a search went round
+the wheel.
+
+The change adds 1,336 cells, 105 of them flops, and 125.9 um2 at synthesis
+(run N3 against N2): 858 cells and 82 flops in the bank array (the runs and
+the quiet flags, less the bad-parity flags, which only the internal bench
+reads now and synthesis drops), 94 cells and 23 flops at the top level, 116
+cells in the intake lanes and 42 in the wheel lanes.
+
 3.7 Area of release 1.3
 -----------------------
 
@@ -498,10 +542,11 @@ synthesis, and the core is filled to 53.89% at the floorplan. With the clock
 gates as well it would be 52.53%. The budget of 10,260 um2 is not met, and
 the planned size is corrected to 12,108 um2.
 
-Release 1.4 adds 80.4 um2 for its mends (run N2): 32 flops of owed banks
-and their lookups in the allocator, the gates of the three handshake
-outputs, and the wrapped-NE test of the visit. The cells take 12,188.4 um2
-at synthesis, 54.06% of the core at the floorplan.
+Release 1.4 adds 206.3 um2 for its mends: 80.4 um2 in run N2 (32 flops of
+owed banks and their lookups in the allocator, the gates of the three
+handshake outputs, and the wrapped-NE test of the visit) and 125.9 um2 in
+run N3 for the drifted NE (section 3.6.3). The cells take 12,314.3 um2 at
+synthesis, 54.33% of the core at the floorplan.
 
 4 Memories
 ==========
