@@ -44,6 +44,8 @@ runs=(
   "+corner=deferral_wrap +flood_slots=14400"
   "+corner=deferral_wrap +flood_slots=15263 +slot_cycles=1 +interval_slots=64"
   "+corner=deferral_wrap +flood_slots=16000 +own_returns=1"
+  "+corner=deferral_wrap +flood_slots=16000"
+  "+corner=deferral_wrap +flood_slots=16000 +slot_cycles=1 +interval_slots=64"
   "+corner=wheel_lane_share +seed=5"
   "+corner=late_uniform +seed=3"
 )
