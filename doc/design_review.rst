@@ -863,7 +863,8 @@ findings below changed the specification afterwards.
 
 Five defects of release 1.3 were found by cases run at the ports and traced
 with counters in the RTL. Each case is now a run of the corner bench, which
-failed on release 1.3 and passes on release 1.4 (record of runs C1 to R6).
+failed on release 1.3 and passes on release 1.4 (records of runs C1 to R6
+and C3 to R7).
 The bound of row W18 moved with row D3: the split between ahead and passed
 now lies at 4,593 slots ahead in the sweep, and the table of section 6.7
 holds at SLOT_CYCLES 1 up to 107 wakes a pass.

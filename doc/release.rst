@@ -46,12 +46,19 @@ change, and with them all views (integration notes, section 7).
   after the release pointer, which trails N by up to 64 slots. With every
   queue parked at SLOT_CYCLES 2 and 1.95 requests per cycle offered, the
   lowest rate over three intervals rose from 1.28 to 1.88 (runs C1, C2).
-* NE past the wrap (row D3). A visit reads NE 2,048 or more slots ahead as
-  a target passed long ago and clamps it, the sweep reads a target 288
-  groups or more ahead as passed, and a wake offer keeps a target only up
-  to 1,024 slots ahead. A queue whose release was deferred for 9,000 slots
-  requests 53 cycles after the flood instead of 14,769, and the wake bound
-  of section 6.7 holds at SLOT_CYCLES 1 up to 107 wakes a pass.
+* NE past the wrap (row D3). A visit takes NE read more than 1,024 slots
+  ahead with P clear, or 2,048 with P set, as a target passed long ago and
+  clamps it. Intake operations, the sweep of a bank whose releases have
+  been deferred in nine windows of 256 slots in a row, and the wake of a
+  target passed by more than 5,120 slots bring a drifted NE up to 5,120
+  slots behind N, so that a visit after a deferral of any length reads it
+  as passed (interface specification, section 6.6). The sweep reads a
+  target 288 groups or more ahead as passed, and a wake offer keeps a
+  target only up to 1,024 slots ahead. A queue whose release was deferred
+  for 9,000 slots requests 52 cycles after the flood instead of 14,769, and
+  one deferred for 14,400 to 16,000 slots 55 to 65 cycles after it instead
+  of 769 to 3,969 (runs C1 to C3). The wake bound of section 6.7 holds at
+  SLOT_CYCLES 1 up to 107 wakes a pass.
 * Wheel lanes on one bank (row D4). A wheel lane whose first pick loses a
   bank to the other lane's is owed the bank and wins their next meeting
   there. Under overload of one bank every queue is served and both lanes
@@ -64,84 +71,83 @@ change, and with them all views (integration notes, section 7).
   the bounds for marks in any pattern are tighter (section 10).
 * Layout: a strip east of the bank array, above its top edge, is held to
   35% placement density during global placement, where the wheel's nets
-  cross the narrowest part of its column (run N2).
+  cross the narrowest part of its column (run N2), and cells swell from 80%
+  route demand instead of 90%, which the denser bank fences of the held NE
+  needed (run N3).
 * Interface specification: ten statements and gaps of release 1.3 are
   closed (time-sync reset and latency, write acknowledges, request-lane
   handshake, order across lanes, first credit, rate of responses, visits
   under contention, drops behind config records, spacing of visits).
 * Tests: the corner bench (``make corner``, ``make eco-corner``, also in
   ``make internal``) holds a run for each defect, each seen to fail on
-  release 1.3. ``make eco-late-loads`` runs the second stepping's interval
-  cases and workload at LATE_SLOTS 0 and 6.
+  release 1.3, and floods of 14,400 to 16,000 slots that failed on the
+  first mend of row D3. ``make eco-late-loads`` runs the second stepping's
+  interval cases and workload at LATE_SLOTS 0 and 6.
 
 3 Verdicts
 ==========
 
-The release commit is 36c22ba. Run S13 took ``make signoff
-SIGNOFF_FLAGS=--record`` at 8 threads on a clean checkout of commit
-4390b64: it built both layouts from synthesis, ran the project's own
-checks, wrote the views, and signed off both steppings. Its base passed and
-its figures were committed (0d7d79a). S13's sign-off of the second stepping
-failed its equivalence and RTL checks on the change script's layout of run
-E23. Runs E24 and E25 mended the script (commits 2bf42a0 and 6490691), run
-S14 found the fault that E25 mends, and run S15 signed off E25's layout
-with ``--record`` on the working build, whose base is S13's DEF; its figures were committed in a8292bd. Run R5
-was ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a clean
-checkout of a8292bd. It signed off the base under the release bars and was
-stopped when the interval sweep failed on a fault of its runner: every line
-of the run list ended in a blank, which xargs reads as a continued line, so
-only one of its 24 runs was made. Commit 36c22ba mends the runner, and run
-R6 is the same command on a clean checkout of 36c22ba, which builds both
-layouts again from synthesis and signs off both steppings under the release
-bars. The verdicts are listed below.
+The release commit is 0c0a426. Release 1.4 is not signed off under
+the release bars: the sign-off command's mutant check catches 24 of 30 in
+the base, against a bar of 26, since the mend of row D3 moved its draw into
+logic that only floods of thousands of slots reach, and the testbench,
+which is locked, floods a bank for 900 cycles at most (section 5 and
+signoff/pending). The second stepping's check catches 24 of 30 as well.
+Every other check passes in both steppings.
+
+Run S16 took ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads on a
+clean checkout of commit d6a2984: it built both layouts from synthesis, ran
+the project's own checks, wrote the views, signed off both steppings and
+recorded their figures, which the release commit holds. Run R7 is ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit.
+Run R6 had signed off the base of commit 36c22ba, before the last mend,
+under the release bars (SIGNOFF PASS, 30 passed). The verdicts are listed
+below.
 
 =================  ======================  ====================================  ====================================
-Stepping           Configuration           With --record                         Release bars
+Stepping           Configuration           With --record (S16)                   Release bars (R7)
 =================  ======================  ====================================  ====================================
-Base               signoff/ccu.toml        Run S13: SIGNOFF PASS, 29 passed;     Run R5 (a8292bd): SIGNOFF PASS,
-                                                                                 30 passed. Run R6: running
-                                           not applicable: frozen, antenna,
-                                           rebuilt, levels, record
-Second stepping    signoff/ccu_eco.toml    Run S15: SIGNOFF PASS, 29 passed;     Run R6: running
-                                           not applicable: antenna, rebuilt,
-                                           levels, faults, record
+Base               signoff/ccu.toml        SIGNOFF FAIL, 28 passed; failed:      R7: running
+                                           mutants; not applicable: frozen,
+                                           antenna, rebuilt, levels, record
+Second stepping    signoff/ccu_eco.toml    SIGNOFF FAIL, 28 passed; failed:      R7: running
+                                           mutants; not applicable: antenna,
+                                           rebuilt, levels, faults, record
 =================  ======================  ====================================  ====================================
 
-The own checks of run S13 passed but the second stepping's late run over
-32 seeds, which failed on 15 seeds on its RTL and on 15 on each netlist, so
-S13's ``make signoff`` ended with an error (signoff/pending, and section
-5). On E25's layout the target check, the supply grid against the base's
-and the scan shift through all 16 chains passed, and its late run on both
-netlists passed on 17 of 32 seeds, as on E23. CI passed on a fresh clone of
-commit 95796be with an empty HOME in 24 minutes; the commit after it mends
-the interval runner, whose one-case run in CI gave a single run line
-before and after the mend. Run R6 was running when this text was committed.
+The own checks of run S16 passed but the second stepping's late run over
+32 seeds, which failed on 15 seeds on its RTL and on 15 on each netlist as
+before, so S16's ``make signoff`` ended with an error (signoff/pending, and
+section 5). S16's sign-off verdicts above were given before the mutant rows
+stood in signoff/pending. CI passed on a fresh clone of commit d2b08e8 with
+an empty HOME in 23 minutes, with its mutant check open on the pending row.
+Run R7 was running when this text was committed.
 
 4 Main figures
 ==============
 
-The main figures are listed below, from runs S13 and S15, with the least
-rates of the interval sweeps at 568, 1,138 and 2,260 slots. The second
-stepping's rates at LATE_SLOTS 0 come from ``make eco-late-loads`` (2
-seeds); its sign-off bench runs at the reset value 15. The record of runs
-C1 to R6 (runs/release_defects.rst) gives the rest.
+The main figures are listed below, from run S16, with the least rates of
+the interval sweeps at 568, 1,138 and 2,260 slots. The second stepping's
+rates at LATE_SLOTS 0 come from ``make eco-late-loads`` (2 seeds, run C3);
+its sign-off bench runs at the reset value 15. The records of runs C1 to R6
+and C3 to R7 give the rest.
 
 ========================================  ========================  ==========================
-Figure                                    Base (S13)                Second stepping (S15)
+Figure                                    Base (S16)                Second stepping (S16)
 ========================================  ========================  ==========================
-Setup slack at SS / TT / FF, func (ps)    +60.0 / +277.5 / +348.1   +19.7 / +277.3 / +348.1
-Hold slack at SS / TT / FF, func (ps)     +28.4 / +17.7 / +12.2     +21.8 / +12.4 / +7.3
-Returns / requests per cycle, workload    1.839 / 1.847             1.839 / 1.847; 1.819 / 1.831 at 0
+Setup slack at SS / TT / FF, func (ps)    +51.0 / +280.5 / +354.5   +30.9 / +280.2 / +354.5
+Hold slack at SS / TT / FF, func (ps)     +30.7 / +18.0 / +12.1     +30.7 / +17.9 / +11.7
+Returns / requests per cycle, workload    1.842 / 1.844             1.842 / 1.844; 1.823 / 1.833 at 0
 Returns / requests per cycle, parked      1.838 / 1.882             1.838 / 1.882
 Least requests per cycle, intervals       1.801 / 1.863 / 1.813     1.801 / 1.869 / 1.810 at 0
-Starting utilization                      54.06%                    as the base
-Cells in the routed layout                100,963                   101,260
-Hold buffers                              3,478                     as the base
-Cells added / moved by the change         none                      297 / 0
+Starting utilization                      54.33%                    as the base
+Cells in the routed layout                103,428                   103,724
+Hold buffers                              3,668                     as the base
+Cells added / moved by the change         none                      296 / 0
 Static IR drop, worst rail                1.16%                     1.16%
-Power at TT, workload (mW)                160.4                     160.6
+Power at TT, workload (mW)                161.2                     161.3
 Coverage, lines / branches                99.9% / 99.8%             99.9% / 99.8%
-Mutants caught, all / control             26 of 30 / 20 of 20       26 of 30 / 20 of 20
+Mutants caught, all / control             24 of 30 / 19 of 20       24 of 30 / 19 of 20
 Router markers / DRC violations           0 / 0                     0 / 0
 ========================================  ========================  ==========================
 
@@ -155,30 +161,41 @@ measured it.
   Liberty arcs of the block that pass through them, and the macros' power
   and IR drop are estimates.
 * The outline was frozen at RTL freeze for 50% starting utilization, and
-  release 1.4's synthesized cells fill 54.06% of its core at the floorplan
-  (run S13; 53.89% in release 1.3). The die is a locked limit, so the item
+  release 1.4's synthesized cells fill 54.33% of its core at the floorplan
+  (run S16; 53.89% in release 1.3). The die is a locked limit, so the item
   stands in signoff/pending, behind the three attempts of runs A1 to A3.
   Reaching 50% needs a change of the wake path or of the wheel's occupancy
   map (implementation specification, section 3.7).
-* About 1,280 of the base's 3,478 hold buffers pad the macros' pins, whose
-  views give 50 ps of hold at every corner (run S13).
-* The wake bound of section 6.7 holds at SLOT_CYCLES 1 while a pass of the
-  sweep writes at most 107 wakes (design review row W18). A target passed
-  by more than 14,336 slots after deferrals that long can still read as up
-  to 2,047 slots ahead at its visit and delay the queue by that much. No
-  run drove either case.
+* About 1,280 of the base's 3,668 hold buffers pad the macros' pins, whose
+  views give 50 ps of hold at every corner (run S16).
+* A release deferred again and again keeps an NE that its visit reads
+  correctly while the sweep of its bank peeks each word at least once in
+  every 10,146 slots, which at SLOT_CYCLES 1 holds while a pass writes at
+  most 67 wakes; the wake bound of section 6.7 holds at SLOT_CYCLES 1 while
+  a pass writes at most 107 wakes (design review rows D3 and W18). Beyond
+  those, a deferred queue can be delayed by up to 1,024 slots and a parked
+  queue woken up to about 4,100 slots later than the bound. No run drove a
+  pass that long (record of runs C3 to R7).
 * The bound of section 9 on how long an active queue with a token goes
   without a request holds while its release is not deferred. Under
   overload of one bank the corner run gives the shares (400 requests a
   queue in 20,000 cycles, run C2), and no bound is given for deferrals.
-* Mutants: the sign-off command's check catches 26 of 30 and 20 of 20 in
-  the base (run S13). Mutant 20 (the second synchronizer flop without its
-  reset) now changes the outputs only between clk edges; the corner run
-  reset_outputs catches it, the sign-off bench does not. Mutants 23 and 24
-  are caught only by checks of the internal bench, and mutant 5 (6 in the
-  second stepping) was neither proved equivalent nor killed (record of run
-  M2). The late run's comparison of the banks passes a fault that hits
-  every bank alike.
+* Mutants: the sign-off command's check catches 24 of 30 and 19 of 20 in
+  the base (run S16), against 26 and 14, so neither stepping is signed off
+  under the release bars. Mutants 6, 16 and 27 and control mutant 99 lie in
+  the logic that holds NE (the bank of a deferral in wheel lane 0, the
+  window pulse and flag of the deferral runs, and the sweep's test for an
+  NE drifted ahead). They change the outputs only in floods of more than
+  2,300 slots or in passes of the sweep longer than about 6,650 slots. The
+  testbench, which is locked, floods a bank for 900 cycles at most, and the
+  check counts no other bench at a release. The corner runs of 16,000-slot
+  floods catch mutants 6 and 16; floods of up to 30,000 slots did not catch
+  mutant 27 (record of runs C3 to R7). Mutant 20 (the second synchronizer
+  flop without its reset) changes the outputs only between clk edges; the
+  corner run reset_outputs catches it, the testbench does not. Mutant 23 is
+  caught only by a check of the internal bench, and mutant 5 was neither
+  proved equivalent nor killed (record of run M2). The late run's
+  comparison of the banks passes a fault that hits every bank alike.
 * The run of two forwarded returns on a flipped parked record (row W19)
   covers one bank at one cycle per slot with no other traffic, and no wake
   falls between its two returns.
@@ -187,10 +204,10 @@ measured it.
   interval sweeps, stands in for it.
 * The check of a flipped bit in bank 4 depends on timing: the flip lands
   1 to 4 cycles ahead of the read that it must meet.
-* Second stepping: the change takes 297 of the 300 cells allowed, and its
+* Second stepping: the change takes 296 of the 300 cells allowed, and its
   setup slack at SS is the smaller one of the two steppings (section 4).
 * Second stepping: the late run over 32 seeds fails on 15 seeds on its RTL
-  and on 15 on each netlist (runs S13 and E25), mostly on 12 to 16
+  and on 15 on each netlist (runs S13, E25 and S16), mostly on 12 to 16
   deferrals in the burst into bank 6 at LATE_SLOTS 2 against a limit of 7
   derived for release 1.3's rule. Where a bank is first marked, intake
   writes booked before the mark keep intake out of its first phase 0s, the
@@ -217,12 +234,13 @@ measured it.
 * The base testbench's incast run with parked queues waits 6,144 cycles for
   a pass of the sweep; a pass can take 6,656 cycles. The run passes at its
   seed.
-* The placed size is 97,406 cells against the 50,000 of the requirements
-  (run S13); the wake rule of release 1.2 added 14,429 (implementation
+* The placed size is 99,107 cells against the 50,000 of the requirements
+  (run N3); the wake rule of release 1.2 added 14,429 (implementation
   specification, section 3.6.2).
-* The routing in the wheel's column east of the bank array is tight:
-  without the density limit of run N2 global routing kept one edge one
-  track over there.
+* The routing is tight: without the density limit of run N2 global routing
+  kept one edge one track over in the wheel's column east of the bank
+  array, and with the held NE single tracks stayed over at route demands
+  of 0.9, 0.85 and 0.75, in places that moved with the netlist (run N3).
 * The late change's tap finder matches nets by random signatures, by their
   sources and, for the intake grant of each bank, by the structure of the
   scoreboard register's next state. A match is proved only by the

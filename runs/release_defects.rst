@@ -19,7 +19,7 @@ off the base with ``--release`` on S13's build, and runs S14 and S15 sign
 off the second stepping of runs E24 and E25 with ``--record``. Run L1
 traces the second stepping's late run and tries a change of its marks on
 the RTL. Runs R5 and R6 are ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean checkout of commits a8292bd and 36c22ba, the release commit. Every layout run used 8 threads, and the
+clean checkout of commits a8292bd and 36c22ba. Every layout run used 8 threads, and the
 corner runs 4 simulator processes side by side.
 
 2 Defects, mends and tests
@@ -96,9 +96,9 @@ Flood                               C1 (1.3)                 C2
 4,000 slots of other queues         53 cycles, late 15       53 cycles, late 15
 ==================================  =======================  ====================
 
-A target passed by more than 14,336 slots can still read as up to 2,047
-slots ahead and then delays the queue by at most that much. No run reached
-such a deferral.
+A target passed by more than 14,336 slots could still read as up to 2,047
+slots ahead at this commit. The record of runs C3 to R7 holds the mend of
+that case and the floods of 14,400 to 16,000 slots that now test it.
 
 2.4 Wheel lanes on one bank
 ---------------------------
@@ -433,14 +433,21 @@ R5 was stopped there. The runner now adds the option only when given
 (commit 36c22ba), and ``make intervals`` on the same RTL then passed all 24
 runs with the least rates of S13 (1.801, 1.863 and 1.813). The second
 stepping's load runs pass the option and were not affected. Run R6 is the
-same command on a clean checkout of 36c22ba, the release commit. It was
-running when this record was committed; its verdict follows.
+same command on a clean checkout of 36c22ba. Its own checks passed (the
+internal bench's 12 runs, the corner bench's 10 and the interval sweep's
+24), the base gave SIGNOFF PASS under the release bars (30 passed; not
+applicable: frozen, antenna, rebuilt, levels), and the change script added
+297 cells. A restart of the machine's environment then ended it during the
+second stepping's own checks, before its sign-off. The record of runs C3
+to R7 holds the release's later mend and its sign-off, which take its
+place.
 
 6 Unchecked
 ===========
 
-The deferral of more than 14,336 slots and the wake bound's premise at
-SLOT_CYCLES 1 (at most 107 wakes in a pass) were not driven by any run. The
+The wake bound's premise at SLOT_CYCLES 1 (at most 107 wakes in a pass)
+was not driven by any run; the deferral of more than 14,336 slots is driven
+in the record of runs C3 to R7. The
 bound on how long an active queue with a token goes without a request
 (interface specification, section 9) holds while its release is not
 deferred; under overload of a bank the corner run gives the measured

@@ -520,6 +520,64 @@ the standard-cell and macro area over the core.
      - 0
      - 100,963
      - 60 %
+   * - R6, make signoff with --release of commit 36c22ba: base SIGNOFF
+       PASS, 30 passed (same layout as R5); ended by a restart of the
+       environment during the second stepping's own checks
+     - sign-off
+     - 60.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 0
+     - 100,963
+     - 60 %
+   * - N3, release 1.4 RTL with the held NE; cells swell from 80% route
+       demand (0.9, 0.85 and 0.75 left one or two edges one track over);
+       flow's own report
+     - final
+     - 39.5
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - not run
+     - 99,107 placed
+     - 60 %
+   * - E26, second stepping on N3 by its script: 296 cells added, none
+       moved; flow's own report
+     - final
+     - 17.7
+     - 0
+     - 11.7
+     - 0
+     - 0
+     - not run
+     - 296 added
+     - 60 %
+   * - S16, make signoff with --record of commit d6a2984 on a clean
+       checkout: base SIGNOFF FAIL on the mutant check alone, 28 passed
+       (same DEF as N3)
+     - sign-off
+     - 51.0
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 0
+     - 103,428
+     - 60 %
+   * - S16, second stepping (same DEF as E26): SIGNOFF FAIL on the mutant
+       check alone, 28 passed
+     - sign-off
+     - 30.9
+     - 0
+     - 11.7
+     - 0
+     - 0
+     - 0
+     - 103,724
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found

@@ -19,42 +19,42 @@ south edge and the eight rate-wheel macros (W0 to W7, yellow) in one row
 above them, each pair facing across a channel. Standard cells are drawn as
 grey outlines, and the markers on the north and west edges are the pins. It
 was drawn by `make picture-floorplan` (flow/picture_floorplan.tcl) from the
-base layout of run S13.
+base layout of run S16.
 
 ## Status
 
-This is **release 1.4**, at commit 36c22ba; the commits after it change
-only documents and run records. Run S15 signed off the second stepping
-with --record (SIGNOFF PASS). Run R5, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit a8292bd, signed off
-the base under the release bars (SIGNOFF PASS, 30 passed) and was stopped
-when the interval sweep, one of the project's own checks, failed on a fault
-of its runner, which commit 36c22ba mends. Run R6, the same on a clean
-checkout of 36c22ba, was running when this text was committed.
-Run S13 was `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean
-checkout of commit 4390b64: it built both layouts from synthesis, ran the
-project's own checks, wrote the hand-off views and recorded the base's
-figures. Its sign-off of the second stepping failed the equivalence and RTL
-checks on the change script's layout of run E23. Runs E24 and E25 mended
-the script (commits 2bf42a0 and 6490691), run S14 found the last fault that
-E25 mends, and run S15 signed off E25's layout and recorded its figures,
-which the release commit holds. Open: the starting utilization of the
+This is **release 1.4**, at commit 0c0a426; the commits after it
+change only documents and run records. It is **not signed off under the
+release bars**. The sign-off command's mutant check catches 24 of 30 in the
+base (80% against a bar of 85%) since the mend of row D3 moved its draw into
+logic that only floods of thousands of slots reach, and the testbench,
+which is locked, floods a bank for 900 cycles at most (`signoff/pending`,
+row ccu:mutants), and 24 of 30 in the second stepping (row
+ccu_eco:mutants). Every other check of the command passes in both
+steppings.
+
+Run S16 was `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean
+checkout of commit d6a2984: it built both layouts from synthesis, ran the
+project's own checks, wrote the hand-off views and recorded the figures of
+both steppings, which the release commit holds. Run R7 is `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of the release commit. Run R6
+(commit 36c22ba, before the last mend) had signed off the base under the
+release bars. Open besides the mutants: the starting utilization of the
 frozen outline, a target of the requirements, and the second stepping's
 late run over 32 seeds, one of the project's own checks (below).
 
-| Stepping | Configuration | Verdict with --record | Verdict under the release bars |
+| Stepping | Configuration | Verdict with --record (S16) | Verdict under the release bars (R7) |
 |---|---|---|---|
-| Base | signoff/ccu.toml | Run S13: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, record | Run R5 (commit a8292bd): SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels. Run R6: running |
-| Second (late change) | signoff/ccu_eco.toml | Run S15 (layout E25): SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record | Run R6: running |
+| Base | signoff/ccu.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu:mutants was added after S16); not applicable: frozen, antenna, rebuilt, levels, record | Run R7: running when this text was committed |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu_eco:mutants was added after S16); not applicable: antenna, rebuilt, levels, faults, record | Run R7: running |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-95796be with an empty HOME, in 24 minutes; the commit after it mends the
-interval runner, whose one-case run in CI gave a single run line before
-and after the mend.
+d2b08e8 with an empty HOME, in 23 minutes, with its mutant check open on
+the pending row.
 
 Release 1.4 mends five functional defects of release 1.3, four in the base
-and one in the late change (design review, section 9; record of runs C1 to
-R4). Each has a run of the corner bench (`make corner`, `make eco-corner`,
+and one in the late change (design review, section 9; records of runs C1 to
+R6 and C3 to R7). Each has a run of the corner bench (`make corner`, `make eco-corner`,
 also run by `make internal`) that failed on release 1.3 and passes now:
 
 - Handshake outputs in a core reset (row D1): ret_credit, enq_ready and
@@ -65,11 +65,14 @@ also run by `make internal`) that failed on release 1.3 and passes now:
   pointer. Every queue parked at SLOT_CYCLES 2 with 1.95 requests per cycle
   offered now runs at 1.876 to 1.886 at its worst window of three
   intervals, against 1.284 to 1.297.
-- NE past the wrap (row D3): NE read 2,048 or more slots ahead of a visit
-  counts as passed and is clamped, and the sweep and the wake offer split
-  ahead and passed where their targets can lie. A queue whose release was
-  deferred for 9,000 slots asks again 53 cycles after the flood, against
-  14,769.
+- NE past the wrap (row D3): a visit takes NE read more than 1,024 slots
+  ahead with P clear, or 2,048 with P set, as passed and clamps it; intake
+  operations, the sweep of a bank whose releases keep being deferred, and
+  late wakes hold a drifted NE 5,120 slots behind N; and the sweep and the
+  wake offer split ahead and passed where their targets can lie. A queue
+  whose release was deferred for 9,000 slots asks again 52 cycles after the
+  flood, against 14,769, and one deferred for 14,400 to 16,000 slots 55 to
+  65 cycles after it, against 769 to 3,969 with the first mend of this row.
 - Wheel lanes on one bank (row D4): a lane whose first pick loses a bank is
   owed it and wins their next meeting there. With 25 queues of one bank
   offering 1.54 visits per cycle, every queue gets 400 requests in 20,000
@@ -89,15 +92,18 @@ also run by `make internal`) that failed on release 1.3 and passes now:
   spacing of visits).
 
 The [release notes](doc/release.rst) list what the release contains, what
-changed from release 1.2, its known limitations and how to rebuild every
+changed from release 1.3, its known limitations and how to rebuild every
 view. The second stepping has its RTL and testbench as the base sources with
 `eco/late_slots.patch`, and `make eco` makes it by script on the base's
 final database (implementation specification, section 9). Its supply-only
 layers (M8, M9 and their vias) are frozen in its sign-off configuration, and
 `make eco-checks` compares every wire and via of its supply nets with the
-base's.
+base's. Both change scripts run on the release's layout: the repair of the
+routed base (flow/eco.tcl, in `make final`) and the late change
+(flow/eco_late.tcl, in `make eco`); no script or patch of an earlier layout
+is left unused.
 
-Closed in runs S13 and R4, on both steppings where the item applies:
+Closed in runs S16 and R7, on both steppings where the item applies:
 - Function: the testbench's runs on RTL and on both netlists, coverage, the
   equivalence of the final netlist with the synthesized one and the RTL
   comparison (scan held off), crossings, structure, and the four-state run
@@ -124,12 +130,22 @@ Closed in runs S13 and R4, on both steppings where the item applies:
   allocator's unit bench under mixed wheel traffic, and the hand-off views,
   each check also seen to fail on a bad input.
 
-Open. Two items are listed in `signoff/pending`, and the remaining
+Open. Three items are listed in `signoff/pending`, and the remaining
 weaknesses are kept in the documents:
+- Mutants: the sign-off command's check catches 24 of 30 in the base (80%,
+  bar 85%) and 19 of 20 in control logic (run S16). The mend of row D3
+  moved the draw: mutants 6, 16 and 27 and control mutant 99 sit in its new
+  logic (the bank of a deferral, the window pulse and flag of the deferral
+  runs, the sweep's test for an NE drifted ahead), which changes the
+  outputs only in floods of more than 2,300 slots or passes of the sweep
+  longer than about 6,650 slots. The testbench is locked and floods a bank
+  for 900 cycles at most, and the check counts no other bench at a
+  release. The corner runs of 16,000-slot floods catch mutants 6 and 16;
+  mutant 27 was not caught by floods of up to 30,000 slots. Mutants 5, 20
+  and 23 survive as in release 1.3.
 - The second stepping's late run, over 32 seeds, fails on 15 seeds on its
-  RTL and on 15 on each netlist (runs S13 and E25), so `make eco-checks`
-  and with it `make signoff` end with an error although both sign-off
-  verdicts pass. Most failures are the burst into bank 6 with one wheel
+  RTL and on 15 on each netlist (runs S13, E25 and S16), so `make
+  eco-checks` and with it `make signoff` end with an error. Most failures are the burst into bank 6 with one wheel
   lane at LATE_SLOTS 2, with 12 to 16 deferrals against a limit of 7 that
   was derived for release 1.3's marking rule; two seeds judge fewer open
   cycles than the bench's floor of 100, and one seed has 4 late requests of
@@ -140,26 +156,29 @@ weaknesses are kept in the documents:
   passed 31 of 32 seeds on the RTL, but needs a register per bank beyond
   the 300 cells allowed, and was not made.
 - The outline was frozen at RTL freeze for 50% starting utilization, and
-  release 1.4's synthesized cells fill 54.06% of its core at the floorplan
-  (53.89% in release 1.3; the mends added 80.4 um2). The die is a locked
+  release 1.4's synthesized cells fill 54.33% of its core at the floorplan
+  (53.89% in release 1.3; the mends added 206.3 um2, 125.9 of them for the
+  held NE of row D3). The die is a locked
   limit, so the item stands in `signoff/pending`, behind three recorded
   attempts (runs A1 to A3). Reaching 50% needs a change of the wake path or
   of the wheel's occupancy map.
-- Mutants: 26 of 30 and 20 of 20 caught by the sign-off command in the base
-  (run S13). Mutant 20, the second flop of the reset synchronizer without
-  its reset, is new among the survivors: with the outputs gated it changes
-  them only between clk edges, where the corner run reset_outputs catches
-  it and the sign-off bench does not look. Mutants 23 and 24 are caught by
-  internal-bench checks only, and mutant 5 (6 in the second stepping) was
-  neither proved equivalent nor killed (record of run M2).
-- A target passed by more than 14,336 slots, after deferrals that long, can
-  still read as up to 2,047 slots ahead and delay its queue by that much.
-  The wake bound of section 6.7 holds at SLOT_CYCLES 1 while a pass writes
-  at most 107 wakes (row W18, 39 before). No run drove either case.
+- Of the older survivors, mutant 20, the second flop of the reset
+  synchronizer without its reset, changes the outputs only between clk
+  edges, where the corner run reset_outputs catches it and the testbench
+  does not look. Mutant 23 is caught by an internal-bench check only, and
+  mutant 5 was neither proved equivalent nor killed (record of run M2).
+- A release deferred again and again keeps an NE that its visit reads
+  correctly while the sweep of its bank peeks each word at least once in
+  every 10,146 slots, which at SLOT_CYCLES 1 holds while a pass writes at
+  most 67 wakes; the wake bound of section 6.7 holds at SLOT_CYCLES 1 while
+  a pass writes at most 107 wakes (rows D3 and W18). Beyond those, a
+  deferred queue can be delayed by up to 1,024 slots and a parked queue
+  woken up to about 4,100 slots later than the bound. No run drove a pass
+  that long.
 - The bound on how long an active queue with a token goes without a
   request (interface specification, section 9) holds while its release is
   not deferred; under overload of one bank the corner run gives the shares.
-- The second stepping's change takes 297 of the 300 cells allowed, and its
+- The second stepping's change takes 296 of the 300 cells allowed, and its
   setup slack at SS is the smaller one (table below). In the closed-bank
   case at SLOT_CYCLES 2 a group can start unmarked after a phase 0 without
   a return, and the wheel then gets 0.188 requests per cycle there, held
@@ -180,8 +199,10 @@ weaknesses are kept in the documents:
 - The placed size is 97,406 cells against the planned 50,000; the wake
   rule of release 1.2 added 14,429 (the implementation specification
   corrects the planned size to the count).
-- Routing in the wheel's column east of the bank array is tight: without
-  the density limit of run N2 one edge overflowed by one track there.
+- Routing is tight: without the density limit of run N2 one edge in the
+  wheel's column east of the bank array overflowed by one track, and with
+  the held NE global routing kept single tracks over at route demands of
+  0.9, 0.85 and 0.75, in places that moved with the netlist (run N3).
 - The late change's tap finder matches nets by random signatures, by their
   sources and, for the intake grant of each bank, by the structure of the
   scoreboard's next state; a match is proved only by the sign-off's
@@ -192,63 +213,66 @@ weaknesses are kept in the documents:
 ## Targets and results
 
 The targets of the requirements are listed below against the measured
-results of run S13, which timed the layout on the sign-off command's own
+results of run S16, which timed the layout on the sign-off command's own
 extraction. The interval sweep (`make intervals`) and the internal-check
 bench (`make internal`, its runs B and the corner runs C2) are part of
 `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Returns per cycle, uniform traffic | at least 1.8 | 1.839 | S13 |
-| Requests per cycle, uniform traffic | at least 1.8 | 1.847 | S13 |
-| Returns / requests per cycle, every queue parked (1,125 slots) | at least 1.8 | 1.838 / 1.882 | S13 |
-| Requests per cycle, 2,048 queues at 568 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.801 to 1.806 | S13 |
-| Requests per cycle, 4,096 queues parked at 1,138 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.863 to 1.873 | S13 |
-| Requests per cycle, 4,096 queues parked at 2,260 slots, SLOT_CYCLES 1 (8 seeds) | at least 1.8 | 1.813 to 1.818 | S13 |
-| Requests per cycle, 4,096 queues parked at 1,050 slots, 1.95 offered, SLOT_CYCLES 2 (2 seeds) | at least 1.8 | 1.876 to 1.886 | C2 |
-| Record written after its return | within 10 cycles | 8 cycles worst (211 judged) | S13 |
-| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (3,013 judged in one run; and in every interval run) | S13 |
-| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S13 |
-| Both wheel lanes on an overloaded bank (row D4) | every queue served, both lanes granted | 400 requests a queue, 249 to 251 grants a lane per 1,000 cycles | C2 |
-| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +60.0 / +277.5 / +348.1 ps | S13 |
-| Hold at SS / TT / FF, func | slack at least 0 | +28.4 / +17.7 / +12.2 ps | S13 |
-| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3048.4 / +28.4 ps | S13 |
-| TNS, every mode and corner | 0 | 0 | S13 |
-| SLVT share | at most 35% | 4.2% (4,287 of 100,963 cells) | S13 |
-| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | S13 |
-| Utilization at the floorplan / final | 50% starting | 54.1% (listed in signoff/pending) / 59.8% | S13 |
-| Routing layers | signals to M7, M8 and M9 power | met | S13 |
-| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | S13 |
-| Clock-pin slew at TT | at most 60 ps | 31.4 ps (sign-off), 45.0 ps at tree pins (own check) | S13 |
-| Port registers from the mean clock arrival | at most 30 ps | 6.7 ps | S13 |
-| Clock insertion at SS | at most 350 ps (own target) | 277.2 ps mean, 292.2 ps worst | S13 |
-| Global-route overflow between macros | none | 0 | S13 |
-| Router markers / DRC violations | none | 0 / 0 (85,785 markers of the rules that stock blocks also break are not judged) | S13 |
-| Static IR drop, worst rail | at most 2% | 1.16% | S13 |
-| Power at TT, workload run |  | 160.4 mW | S13 |
-| Coverage, lines / branches | at least 90% | 99.9% / 99.8% | S13 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 20 of 20 | S13 |
-| Cells at synthesis / placed / routed | about 50,000 | 86,614 / 97,406 / 100,963 | S13 |
-| Hold buffers in the routed base | at most 2,757, half of release 1.2's 5,514 top-level names (release 1.3's target) | 2,123 top-level names; 3,478 with those inside units (release 1.3: 2,305 and 3,452) | S13 |
+| Returns per cycle, uniform traffic | at least 1.8 | 1.842 | S16 |
+| Requests per cycle, uniform traffic | at least 1.8 | 1.844 | S16 |
+| Returns / requests per cycle, every queue parked (1,125 slots) | at least 1.8 | 1.838 / 1.882 | S16 |
+| Requests per cycle, 2,048 queues at 568 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.801 to 1.806 | S16 |
+| Requests per cycle, 4,096 queues parked at 1,138 slots, SLOT_CYCLES 2 (8 seeds) | at least 1.8 | 1.863 to 1.873 | S16 |
+| Requests per cycle, 4,096 queues parked at 2,260 slots, SLOT_CYCLES 1 (8 seeds) | at least 1.8 | 1.813 to 1.818 | S16 |
+| Requests per cycle, 4,096 queues parked at 1,050 slots, 1.95 offered, SLOT_CYCLES 2 (2 seeds) | at least 1.8 | 1.876 to 1.886 | S16 |
+| Record written after its return | within 10 cycles | 8 cycles worst (211 judged) | S16 |
+| Request valid after its slot comes due | within 7 cycles | 7 cycles worst (2,997 judged in one run; and in every interval run) | S16 |
+| Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S16 |
+| Both wheel lanes on an overloaded bank (row D4) | every queue served, both lanes granted | 400 requests a queue, 249 to 251 grants a lane per 1,000 cycles | S16 |
+| Request after a flood of a queue's bank (row D3), 4,000 to 16,000 slots | within 300 cycles, lateness 15, NE clamped | 52 to 65 cycles | C3 |
+| Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +51.0 / +280.5 / +354.5 ps | S16 |
+| Hold at SS / TT / FF, func | slack at least 0 | +30.7 / +18.0 / +12.1 ps | S16 |
+| Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3057.9 / +30.7 ps | S16 |
+| TNS, every mode and corner | 0 | 0 | S16 |
+| SLVT share | at most 35% | 6.7% (6,887 of 103,428 cells) | S16 |
+| Die and core | 1.6:1, long edge north; die at most 49,441 um2 | die 279.99 x 176.58 um (49,441 um2), core 275.67 x 172.26 um | S16 |
+| Utilization at the floorplan / final | 50% starting | 54.3% (listed in signoff/pending) / 60.2% | S16 |
+| Routing layers | signals to M7, M8 and M9 power | met | S16 |
+| Pins | wide interfaces north in frozen order, time sync and scan west | met (234 north, 62 west) | S16 |
+| Clock-pin slew at TT | at most 60 ps | 23.8 ps (sign-off), 42.4 ps at tree pins (own check) | S16 |
+| Port registers from the mean clock arrival | at most 30 ps | 10.0 ps | S16 |
+| Clock insertion at SS | at most 350 ps (own target) | 268.8 ps mean, 281.1 ps worst | S16 |
+| Global-route overflow between macros | none | 0 | S16 |
+| Router markers / DRC violations | none | 0 / 0 (85,185 markers of the rules that stock blocks also break are not judged) | S16 |
+| Static IR drop, worst rail | at most 2% | 1.16% | S16 |
+| Power at TT, workload run |  | 161.2 mW | S16 |
+| Coverage, lines / branches | at least 90% | 99.9% / 99.8% | S16 |
+| Mutants, all / control | 26 of 30, 14 of 20 | **24 of 30** (not met, signoff/pending) / 19 of 20 | S16 |
+| Cells at synthesis / placed / routed | about 50,000 | 87,950 / 99,107 / 103,428 | S16 |
+| Hold buffers in the routed base | at most 2,757, half of release 1.2's 5,514 top-level names (release 1.3's target) | 2,303 top-level names; 3,668 with those inside units (release 1.3: 2,305 and 3,452) | S16 |
 
-The second stepping's figures are listed below, from run S15 where the
+The second stepping's figures are listed below, from run S16 where the
 sign-off command measures them. Its other targets (coverage, IR drop,
-outline, pins, layers) are met as for the base; the record of runs C1 to
-R6 lists them.
+outline, pins, layers) are met as for the base; the records of runs C1 to
+R6 and C3 to R7 list them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added / moved | at most 300 / 1,000 | 297 / 0 (none resized or removed) | S15 |
-| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged | S15 |
-| Supply nets against the base, wire by wire (own check) | identical | identical | E25 |
-| Equivalence with the resynthesized RTL | proved | proved (scan held off) | S15 |
-| Core clock, setup at SS / TT / FF, func | slack at least 0 | +19.7 / +277.3 / +348.1 ps | S15 |
-| Hold at SS / TT / FF, func | slack at least 0 | +21.8 / +12.4 / +7.3 ps | S15 |
-| Returns / requests per cycle, uniform traffic, LATE_SLOTS 15 (sign-off bench) | at least 1.8 | 1.839 / 1.847 | S15 |
-| Closed-bank cases, 32 seeds on RTL: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles | 8 / 62 / 60 cycles | S13 |
-| Return under mixed late and timely wheel traffic, allocator unit bench | within 18 cycles | 6 cycles | S13 |
-| Requests per cycle, uniform traffic at LATE_SLOTS 0 / 6 / 15 (corner run) | at least 1.8 | 1.895 / 1.887 / 1.931 | C2 |
-| Interval cases at LATE_SLOTS 0 / 6, least of 2 seeds (568, 1,138, 2,260 slots) | at least 1.8 | 1.801, 1.869, 1.810 / 1.802, 1.870, 1.814 | eco-late-loads |
+| Cells added / moved | at most 300 / 1,000 | 296 / 0 (none resized or removed) | S16 |
+| Frozen macros, grid, clock tree, pins, outline | unchanged | unchanged | S16 |
+| Supply nets against the base, wire by wire (own check) | identical | identical | S16 |
+| Equivalence with the resynthesized RTL | proved | proved (scan held off) | S16 |
+| Core clock, setup at SS / TT / FF, func | slack at least 0 | +30.9 / +280.2 / +354.5 ps | S16 |
+| Hold at SS / TT / FF, func | slack at least 0 | +30.7 / +17.9 / +11.7 ps | S16 |
+| Returns / requests per cycle, uniform traffic, LATE_SLOTS 15 (sign-off bench) | at least 1.8 | 1.842 / 1.844 | S16 |
+| Mutants, all / control | 26 of 30, 14 of 20 | **24 of 30** (not met, signoff/pending) / 19 of 20 | S16 |
+| Closed-bank cases, 32 seeds on RTL: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles | 8 / 62 / 64 cycles | S16 |
+| Return under mixed late and timely wheel traffic, allocator unit bench | within 18 cycles | 6 cycles | S16 |
+| Request after a flood of a queue's bank for 14,400 to 16,000 slots, LATE_SLOTS 15 | within 300 cycles, lateness 15 | 55 and 56 cycles | C3 |
+| Requests per cycle, uniform traffic at LATE_SLOTS 0 / 6 / 15 (corner run) | at least 1.8 | 1.895 / 1.887 / 1.931 | S16 |
+| Interval cases at LATE_SLOTS 0 / 6, least of 2 seeds (568, 1,138, 2,260 slots) | at least 1.8 | 1.801, 1.869, 1.810 / 1.802, 1.870, 1.814 | C3 |
 
 ## Building and testing
 
