@@ -487,11 +487,11 @@ its own read, writes NE as N16 - 81,920, 5,120 slots behind N, where N is
 the slot counter of its compute cycle, and leaves P as it is. The sweep of
 the queue's bank writes a drifted NE with P clear the same way, and so does
 the wake of a parked target that has passed by more than 5,120 slots
-(section 6.7). The sweep runs
-while the bank's releases are being deferred: once they have been deferred
-in each of nine windows of 256 slots in a row (N / 256 taking nine new
-values), each further deferral sets the bank's parked flag, and any
-deferral keeps a set flag for another pass. A visit after such a write is
+(section 6.7). The sweep runs while the bank's releases are being
+deferred: once they have been deferred in each of nine windows of 256
+slots in a row (N / 256 taking nine new values), each further deferral
+sets the bank's parked flag, and any deferral keeps a set flag for another
+pass. A visit after such a write is
 eligible, and NE + I then lies more than 1,024 slots behind N for any I, so
 the visit clamps NE to N16 - 16,384 as it would have clamped the old NE. A
 burst of deferrals shorter than the nine windows leaves an idle sweep

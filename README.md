@@ -23,15 +23,14 @@ base layout of run S16.
 
 ## Status
 
-This is **release 1.4**, at commit 0c0a426; the commits after it
-change only documents and run records. It is **not signed off under the
-release bars**. The sign-off command's mutant check catches 24 of 30 in the
-base (80% against a bar of 85%) since the mend of row D3 moved its draw into
-logic that only floods of thousands of slots reach, and the testbench,
-which is locked, floods a bank for 900 cycles at most (`signoff/pending`,
-row ccu:mutants), and 24 of 30 in the second stepping (row
-ccu_eco:mutants). Every other check of the command passes in both
-steppings.
+This is **release 1.4**, at commit 0c0a426; the commits after it change
+only documents and run records. It is **not signed off under the release
+bars**: the sign-off command's mutant check catches 24 of 30 in each
+stepping, against a bar of 26 (rows ccu:mutants and ccu_eco:mutants in
+`signoff/pending`). The mend of row D3 moved the check's draw into logic
+that only floods of thousands of slots reach, and the testbench, which is
+locked, floods a bank for 900 cycles at most. Every other check of the
+command passes in both steppings.
 
 Run S16 was `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean
 checkout of commit d6a2984: it built both layouts from synthesis, ran the
@@ -54,8 +53,9 @@ the pending row.
 
 Release 1.4 mends five functional defects of release 1.3, four in the base
 and one in the late change (design review, section 9; records of runs C1 to
-R6 and C3 to R7). Each has a run of the corner bench (`make corner`, `make eco-corner`,
-also run by `make internal`) that failed on release 1.3 and passes now:
+R6 and C3 to R7). Each has a run of the corner bench (`make corner`, `make
+eco-corner`, also run by `make internal`) that failed on release 1.3 and
+passes now:
 
 - Handshake outputs in a core reset (row D1): ret_credit, enq_ready and
   req_valid are gated by the synchronized reset, so they are low from the
@@ -85,7 +85,9 @@ also run by `make internal`) that failed on release 1.3 and passes now:
   the returns stop.
 - Layout: a strip east of the bank array, above its top edge, is held to
   35% placement density during global placement, where the wheel's nets
-  cross its column (run N2); global routing then has no overflow.
+  cross its column (run N2), and cells swell from 80% route demand, which
+  the denser bank fences of the held NE needed (run N3); global routing
+  then has no overflow.
 - Interface specification: ten statements and gaps closed (time-sync reset
   and latency, acknowledges, handshake, order across lanes, first credit,
   response rate, visits under contention, drops behind config records,
