@@ -271,16 +271,18 @@ module ccu_corner_tb;
   // ==========================================================================
   // Release deferred past the range of NE
   // ==========================================================================
-  // One queue at 80 slots (or +interval_slots) runs in rhythm at
-  // SLOT_CYCLES 2 (or +slot_cycles). Just after one of its requests both
-  // return lanes flood its bank until the slot counter lies flood_slots past
-  // the queue's next target, with returns of the bank's other queues or of
-  // the queue itself. The release is deferred all along. Once the returns
-  // stop, the queue must request again within WRAP_BOUND cycles, with
-  // lateness 15, and the visit that makes the request must write NE
-  // clamped to 1,024 slots behind its slot counter value (interface
-  // specification, section 6.6, step 1). Floods of 14,337 to 16,383 slots
-  // leave a lag that reads as 1 to 2,047 slots ahead modulo 16,384 slots.
+  // One queue of bank 5 (or +bank) at 80 slots (or +interval_slots) runs
+  // in rhythm at SLOT_CYCLES 2 (or +slot_cycles). Just after one of its
+  // requests both return lanes flood its bank until the slot counter lies
+  // flood_slots past the queue's next target, with returns of the bank's
+  // other queues or of the queue itself. The release is deferred all
+  // along. Once the returns stop, the queue must request again within
+  // WRAP_BOUND cycles, with lateness 15, and the visit that makes the
+  // request must write NE clamped to 1,024 slots behind its slot counter
+  // value (interface specification, section 6.6, step 1). Floods of 14,337
+  // to 16,383 slots leave a lag that reads as 1 to 2,047 slots ahead modulo
+  // 16,384 slots, and from 15,360 slots on only the sweep's rewrite of the
+  // drifted NE keeps the visit from reading it as ahead.
   //
   // The bound: at most 16 returns are outstanding when the flood stops, and
   // the bank takes an intake op in every second cycle at most, so they are
@@ -290,7 +292,6 @@ module ccu_corner_tb;
   // later. That is about 100 cycles, and the bound leaves three times that.
   // A flood of 4,000 slots, short of the wrap, is followed by a request
   // after 53 cycles.
-  localparam int WRAP_BANK  = 5;
   localparam int WRAP_BOUND = 300;
 
   // Visits of the watched queue on either wheel lane: the cycle, the slot
@@ -334,6 +335,7 @@ module ccu_corner_tb;
     bit [15:0] deferred1;
     int     slot_cycles;
     int     interval;
+    int     bank;
     int     made;
     bit [17:0] clamped;
 
@@ -343,6 +345,8 @@ module ccu_corner_tb;
     void'($value$plusargs("own_returns=%d", own));
     slot_cycles = 2;
     void'($value$plusargs("slot_cycles=%d", slot_cycles));
+    bank = 5;
+    void'($value$plusargs("bank=%d", bank));
     interval = 80;
     void'($value$plusargs("interval_slots=%d", interval));
 
@@ -350,7 +354,7 @@ module ccu_corner_tb;
     bench.set_slot_cycles(slot_cycles);
     bench.set_class(2, F_IMIN, 16'(interval * 16));
     bench.set_class(2, F_IMAX, 16'(interval * 16));
-    queue = bench.fresh_queue(2, WRAP_BANK);
+    queue = bench.fresh_queue(2, bank);
     visit_queue = queue;
     bench.watch[queue] = 1'b1;
     bench.request_log[queue].delete();
@@ -368,8 +372,8 @@ module ccu_corner_tb;
       feed_pool.push_back(queue);
     else
       for (int word = 0; word < 256; word++)
-        if (queue_at(WRAP_BANK, 8'(word)) != 12'(queue))
-          feed_pool.push_back(queue_at(WRAP_BANK, 8'(word)));
+        if (queue_at(bank, 8'(word)) != 12'(queue))
+          feed_pool.push_back(queue_at(bank, 8'(word)));
     flood_start = bench.cycle;
     feeding = 1'b1;
     while (slots < target + flood_slots)
@@ -402,7 +406,7 @@ module ccu_corner_tb;
           made = i;
     source = own ? "its own" : "other queues'";
     $display("INFO deferral wrap: queue %0d of bank %0d at %0d slots, SLOT_CYCLES %0d, flood of %s returns for %0d cycles to %0d slots past its target, %0d deferrals counted, next request %0d cycles after the flood with lateness %0d",
-             queue, WRAP_BANK, interval, slot_cycles, source, flood_end - flood_start, past,
+             queue, bank, interval, slot_cycles, source, flood_end - flood_start, past,
              16'(deferred1 - deferred0), gap, late);
     if (made >= 0) begin
       clamped = 18'(visit_slot[made] * 16 - 16384);

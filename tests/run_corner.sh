@@ -46,6 +46,7 @@ runs=(
   "+corner=deferral_wrap +flood_slots=16000 +own_returns=1"
   "+corner=deferral_wrap +flood_slots=16000"
   "+corner=deferral_wrap +flood_slots=16000 +slot_cycles=1 +interval_slots=64"
+  "+corner=deferral_wrap +flood_slots=16000 +bank=9"
   "+corner=wheel_lane_share +seed=5"
   "+corner=late_uniform +seed=3"
 )
