@@ -87,7 +87,9 @@ change, and with them all views (integration notes, section 7).
 3 Verdicts
 ==========
 
-The release commit is 0c0a426. Release 1.4 is not signed off under
+The release commit is 0c0a426, and the commits after it change only
+documents, run records and one corner run (commit 71e06fb). Release 1.4 is
+not signed off under
 the release bars: the sign-off command's mutant check catches 24 of 30 in
 the base, against a bar of 26, since the mend of row D3 moved its draw into
 logic that only floods of thousands of slots reach, and the testbench,
@@ -189,8 +191,9 @@ measured it.
   2,300 slots or in passes of the sweep longer than about 6,650 slots. The
   testbench, which is locked, floods a bank for 900 cycles at most, and the
   check counts no other bench at a release. The corner runs of 16,000-slot
-  floods catch mutants 6 and 16; floods of up to 30,000 slots did not catch
-  mutant 27 (record of runs C3 to R7). Mutant 20 (the second synchronizer
+  floods catch mutants 6 and 16, and a flood of bank 9 control mutant 99;
+  floods of up to 30,000 slots did not catch mutant 27, which acts only in
+  passes longer than about 6,650 slots (record of runs C3 to R7). Mutant 20 (the second synchronizer
   flop without its reset) changes the outputs only between clk edges; the
   corner run reset_outputs catches it, the testbench does not. Mutant 23 is
   caught only by a check of the internal bench, and mutant 5 was neither

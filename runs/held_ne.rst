@@ -190,8 +190,14 @@ and at a release the check counts no other bench. Scratch copies of the RTL
 with mutants 6, 16 and 27 applied by hand passed all 13 corner runs of
 commit d6a2984; the two floods of 16,000 slots of other queues' returns
 then added (section 2.3) fail on mutants 6 and 16 (next request after 769
-and 384 cycles) and pass on the design, and floods of 16,000 to 30,000
-slots at SLOT_CYCLES 1 passed on mutant 27. The item stands in
+and 384 cycles) and pass on the design. Mutant 99 lies in bank 9's sweep
+and passed all 15 runs of bank 5; a flood of 16,000 slots of bank 9, added
+after R7 had started (commit 71e06fb), fails on it (769 cycles) and
+passes on the design (56 cycles). Floods of 16,000 to 30,000 slots at
+SLOT_CYCLES 1 passed on mutant 27: in them a pass lasts about 6,650 slots,
+so a rewritten NE is found again in the range that the mutant keeps. Only
+a bank flooded while tens of its queues are woken in one pass would reach
+it, and no run was written for that. The item stands in
 signoff/pending (ccu:mutants) with its figure.
 
 ==========================================  ==================  ==================

@@ -24,7 +24,7 @@ base layout of run S16.
 ## Status
 
 This is **release 1.4**, at commit 0c0a426; the commits after it change
-only documents and run records. It is **not signed off under the release
+only documents, run records and, in commit 71e06fb, one corner run. It is **not signed off under the release
 bars**: the sign-off command's mutant check catches 24 of 30 in each
 stepping, against a bar of 26 (rows ccu:mutants and ccu_eco:mutants in
 `signoff/pending`). The mend of row D3 moved the check's draw into logic
@@ -142,9 +142,11 @@ weaknesses are kept in the documents:
   outputs only in floods of more than 2,300 slots or passes of the sweep
   longer than about 6,650 slots. The testbench is locked and floods a bank
   for 900 cycles at most, and the check counts no other bench at a
-  release. The corner runs of 16,000-slot floods catch mutants 6 and 16;
-  mutant 27 was not caught by floods of up to 30,000 slots. Mutants 5, 20
-  and 23 survive as in release 1.3.
+  release. The corner runs of 16,000-slot floods catch mutants 6 and 16,
+  and a flood of bank 9 (commit 71e06fb) control mutant 99; mutant 27,
+  which acts only in passes longer than about 6,650 slots, was not caught
+  by floods of up to 30,000 slots. Mutants 5, 20 and 23 survive as in
+  release 1.3.
 - The second stepping's late run, over 32 seeds, fails on 15 seeds on its
   RTL and on 15 on each netlist (runs S13, E25 and S16), so `make
   eco-checks` and with it `make signoff` end with an error. Most failures are the burst into bank 6 with one wheel
