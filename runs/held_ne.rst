@@ -10,8 +10,9 @@ Runs C3 to R7: NE held within the range that a visit reads
 ======
 
 Run C3 is the corner bench (``tests/ccu_corner_tb.sv``, ``make corner`` and
-``make eco-corner``) with three new floods, on the RTL of commit 7aeb9d6,
-where they failed, and on the mended RTL of commit 5042a6a, where they pass.
+``make eco-corner``) with new floods of 14,400 to 16,000 slots, on the RTL
+of commit 7aeb9d6, where they failed, and on the mended RTL of commit
+5042a6a, where they pass.
 Run N3 lays out the mended base, after three placements whose global routes
 kept single tracks over (section 3). Run E26 makes the second stepping on
 N3's final database by its script. Run S16 is ``make signoff
@@ -88,12 +89,12 @@ with returns until N is past its target by the given number of slots, and
 judges its next request: within 300 cycles of the flood's end, at lateness
 15, and now also with the NE that the visit making the request writes,
 which must be clamped to 1,024 slots behind its slot counter value. The
-five floods of 14,400 to 16,000 slots are new. The bound of 300 cycles is
+six floods of 14,400 to 16,000 slots are new. The bound of 300 cycles is
 derived in the bench (returns in flight, the deferred entry's next release
 and the request's path, about 100 cycles).
 
 ==========================================  =========================  ==========================
-Flood (queue of bank 5)                     C3 on 7aeb9d6              C3 on 5042a6a
+Flood (queue of bank 5 unless named)        C3 on 7aeb9d6              C3 on 5042a6a
 ==========================================  =========================  ==========================
 14,400 slots of other queues, 80 slots,     3,969 cycles, late 0,      55 cycles, late 15,
 SLOT_CYCLES 2                               NE not clamped             NE clamped
@@ -105,6 +106,8 @@ slots, SLOT_CYCLES 2                        NE not clamped             NE clampe
 SLOT_CYCLES 2                                                          NE clamped
 16,000 slots of other queues, 64 slots,     384 cycles, late 0         58 cycles, late 15,
 SLOT_CYCLES 1                                                          NE clamped
+16,000 slots of other queues of bank 9,     769 cycles, late 0         56 cycles, late 15,
+80 slots, SLOT_CYCLES 2                                                NE clamped
 9,000 slots of other queues                 53 cycles, late 15         52 cycles, late 15
 9,000 slots of its own returns              58 cycles, late 15         57 cycles, late 15
 12,000 slots of other queues                53 cycles, late 15         56 cycles, late 15
@@ -119,10 +122,12 @@ nothing. The final form was not run with the prints.
 
 The floods of 14,400 and 15,263 slots leave a lag that the visit alone
 reads as passed, and in the flood of its own returns the returns bring NE
-up, so none of them needs the sweep. The two floods of 16,000 slots of
+up, so none of them needs the sweep. The three floods of 16,000 slots of
 other queues' returns do: they read as up to 1,024 slots ahead unless the
 sweep has rewritten NE. They were added after the mutants of section 4 had
-passed the others (commit d2b08e8). The second stepping's corner list runs
+passed the others (commits d2b08e8 and 71e06fb). The whole corner bench of
+commit 71e06fb on the RTL of 7aeb9d6 passes 10 runs and fails the 6 new
+ones. The second stepping's corner list runs
 the 14,400, 15,263 and 16,000-slot floods at LATE_SLOTS 15, and all pass.
 
 On the mended RTL the internal bench passes its 12 runs and the corner bench
