@@ -100,8 +100,10 @@ Every other check passes in both steppings.
 Run S16 took ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads on a
 clean checkout of commit d6a2984: it built both layouts from synthesis, ran
 the project's own checks, wrote the views, signed off both steppings and
-recorded their figures, which the release commit holds. Run R7 is ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit.
+recorded their figures, which the release commit holds. Run R7 took ``make
+signoff SIGNOFF_FLAGS=--release`` at 8 threads on a clean checkout of the
+release commit in 108 minutes, and built both layouts to the same DEFs as
+S16.
 Run R6 had signed off the base of commit 36c22ba, before the last mend,
 under the release bars (SIGNOFF PASS, 30 passed). The verdicts are listed
 below.
@@ -109,21 +111,26 @@ below.
 =================  ======================  ====================================  ====================================
 Stepping           Configuration           With --record (S16)                   Release bars (R7)
 =================  ======================  ====================================  ====================================
-Base               signoff/ccu.toml        SIGNOFF FAIL, 28 passed; failed:      R7: running
-                                           mutants; not applicable: frozen,
-                                           antenna, rebuilt, levels, record
-Second stepping    signoff/ccu_eco.toml    SIGNOFF FAIL, 28 passed; failed:      R7: running
-                                           mutants; not applicable: antenna,
-                                           rebuilt, levels, faults, record
+Base               signoff/ccu.toml        SIGNOFF FAIL, 28 passed; failed:      SIGNOFF FAIL, 29 passed; failed:
+                                           mutants; not applicable: frozen,      mutants (open); not applicable:
+                                           antenna, rebuilt, levels, record      frozen, antenna, rebuilt, levels
+Second stepping    signoff/ccu_eco.toml    SIGNOFF FAIL, 28 passed; failed:      SIGNOFF FAIL, 29 passed; failed:
+                                           mutants; not applicable: antenna,     mutants (open); not applicable:
+                                           rebuilt, levels, faults, record       antenna, rebuilt, levels, faults
 =================  ======================  ====================================  ====================================
 
 The own checks of run S16 passed but the second stepping's late run over
 32 seeds, which failed on 15 seeds on its RTL and on 15 on each netlist as
 before, so S16's ``make signoff`` ended with an error (signoff/pending, and
 section 5). S16's sign-off verdicts above were given before the mutant rows
-stood in signoff/pending. CI passed on a fresh clone of commit d2b08e8 with
-an empty HOME in 23 minutes, with its mutant check open on the pending row.
-Run R7 was running when this text was committed.
+stood in signoff/pending. Under the release bars of R7 the open rows fail,
+and the record check, which compares with S16's figures, passes. R7's own
+checks passed but the same late run (17 of 32 seeds on the RTL and on each
+netlist): the internal bench's 12 runs and 14 of the second stepping, the
+corner bench's 15 in each stepping, the interval sweeps, the scan shift
+through all 16 chains, the target, grid and clock checks and each check on
+its bad input. CI passed on a fresh clone of commit bae0c86 with an empty
+HOME in 22 minutes, with its mutant check open on the pending row.
 
 4 Main figures
 ==============

@@ -130,9 +130,9 @@ commit 71e06fb on the RTL of 7aeb9d6 passes 10 runs and fails the 6 new
 ones. The second stepping's corner list runs
 the 14,400, 15,263 and 16,000-slot floods at LATE_SLOTS 15, and all pass.
 
-On the mended RTL the internal bench passes its 12 runs and the corner bench
-its 13, the second stepping's internal bench its 14 (its late run at seed 23
-among them) and its corner bench its 14. The interval sweeps give the least
+On the mended RTL the internal bench passes its 12 runs and the second
+stepping's its 14 (its late run at seed 23 among them), and the corner
+bench of commit 71e06fb passes its 16 runs in each stepping. The interval sweeps give the least
 rates of run S13 again: 1.801, 1.863 and 1.813 requests per cycle at 568,
 1,138 and 2,260 slots (8 seeds each). The second stepping's late run over
 32 seeds passes on 17 of 32 seeds on the RTL, as before (signoff/pending).
@@ -253,9 +253,25 @@ The second stepping's interval cases at LATE_SLOTS 0 and 6 (``make
 eco-late-loads``, run C3 on the mended RTL) gave the same least rates as
 before: 1.801, 1.869 and 1.810 at 0, and 1.802, 1.870 and 1.814 at 6.
 
-Run R7 is ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a clean
-checkout of commit 0c0a426, the release commit. It was running when this
-record was committed; its verdict follows.
+Run R7 took ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a
+clean checkout of commit 0c0a426, the release commit, in 108 minutes. It
+built both layouts to the same DEFs as S16 (md5). Its own checks passed
+but the second stepping's late run (17 of 32 seeds on the RTL and on each
+netlist): the internal bench's 12 runs and 14 of the second stepping, the
+corner bench's 15 runs in each stepping, the interval sweeps (least rates
+1.801, 1.863 and 1.813), the scan shift through all 16 chains, and the
+target, grid and clock checks. Under the release bars both verdicts failed
+on the open mutant rows alone, and the record check passed against S16's
+figures:
+
+::
+
+  SIGNOFF FAIL ccu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF FAIL ccu_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The corner runs of bank 9 (commit 71e06fb) came after the release commit
+and were not part of R7; on that commit the corner bench passes 16 runs in
+each stepping.
 
 5 Unchecked
 ===========

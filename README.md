@@ -35,8 +35,11 @@ command passes in both steppings.
 Run S16 was `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean
 checkout of commit d6a2984: it built both layouts from synthesis, ran the
 project's own checks, wrote the hand-off views and recorded the figures of
-both steppings, which the release commit holds. Run R7 is `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of the release commit. Run R6
+both steppings, which the release commit holds. Run R7 was `make signoff
+SIGNOFF_FLAGS=--release` at 8 threads on a clean checkout of the release
+commit (108 minutes): it built both layouts again to the same DEFs as S16,
+its own checks passed but the second stepping's late run, and both
+verdicts failed on the open mutant check alone. Run R6
 (commit 36c22ba, before the last mend) had signed off the base under the
 release bars. Open besides the mutants: the starting utilization of the
 frozen outline, a target of the requirements, and the second stepping's
@@ -44,11 +47,11 @@ late run over 32 seeds, one of the project's own checks (below).
 
 | Stepping | Configuration | Verdict with --record (S16) | Verdict under the release bars (R7) |
 |---|---|---|---|
-| Base | signoff/ccu.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu:mutants was added after S16); not applicable: frozen, antenna, rebuilt, levels, record | Run R7: running when this text was committed |
-| Second (late change) | signoff/ccu_eco.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu_eco:mutants was added after S16); not applicable: antenna, rebuilt, levels, faults, record | Run R7: running |
+| Base | signoff/ccu.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu:mutants was added after S16); not applicable: frozen, antenna, rebuilt, levels, record | SIGNOFF FAIL, 29 passed; failed: mutants (open in `signoff/pending`, which the release bars do not accept); not applicable: frozen, antenna, rebuilt, levels |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu_eco:mutants was added after S16); not applicable: antenna, rebuilt, levels, faults, record | SIGNOFF FAIL, 29 passed; failed: mutants (open); not applicable: antenna, rebuilt, levels, faults |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-d2b08e8 with an empty HOME, in 23 minutes, with its mutant check open on
+bae0c86 with an empty HOME, in 22 minutes, with its mutant check open on
 the pending row.
 
 Release 1.4 mends five functional defects of release 1.3, four in the base
