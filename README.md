@@ -135,8 +135,8 @@ Closed in runs S16 and R7, on both steppings where the item applies:
   allocator's unit bench under mixed wheel traffic, and the hand-off views,
   each check also seen to fail on a bad input.
 
-Open. Three items are listed in `signoff/pending`, and the remaining
-weaknesses are kept in the documents:
+Open. Three items stand in `signoff/pending` (the mutants in a row for
+each stepping), and the remaining weaknesses are kept in the documents:
 - Mutants: the sign-off command's check catches 24 of 30 in the base (80%,
   bar 85%) and 19 of 20 in control logic (run S16). The mend of row D3
   moved the draw: mutants 6, 16 and 27 and control mutant 99 sit in its new
