@@ -1964,6 +1964,82 @@ module ccu_tb;
       mark_idle(group);
     end
     wait_cycles(200);
+    wheel_long_deferral(used);
+  endtask
+
+  // One queue alone in the wheel at one cycle per slot, in a bank that both
+  // return lanes flood with returns of the bank's other queues in every
+  // cycle that the credits allow. Its release is deferred again and again
+  // until its NE lags N by about 15,700 slots, where NE read modulo 16,384
+  // slots would lie ahead. The interface specification (section 6.6) holds
+  // a drifted NE, so that a visit after a deferral of any length is
+  // eligible and clamps NE: the release is offered again within 91 slots of
+  // the flood's end and requests within 7 cycles of its visit, so the queue
+  // must request within 300 cycles of the flood's end, with lateness 15.
+  task automatic wheel_long_deferral(int used [int]);
+    localparam int BANK = 5;
+    localparam int C = 2;
+    localparam int FLOOD_CYCLES = 15800;
+    localparam int BOUND = 300;
+    int single [$];
+    int pool [$];
+    int q;
+    int waited;
+    int slot0;
+    int slot1;
+    int first;
+    longint flood_end;
+    bit [15:0] deferred0;
+    bit [15:0] deferred1;
+
+    set_slot_cycles(1);
+    set_class(C, F_BURST, 16'd8);
+    set_class(C, F_IMIN, 16'h0400);
+    set_class(C, F_IMAX, 16'h0400);
+    do q = int'(queue_at(BANK, 8'($urandom_range(255)))); while (used.exists(q) || q[2:0] != 3'(C));
+    used[q] = 1;
+    for (int word = 0; word < 256; word++)
+      if (int'(queue_at(BANK, 8'(word))) != q)
+        pool.push_back(int'(queue_at(BANK, 8'(word))));
+    single = {q};
+    watch[q] = 1'b1;
+    request_log[q].delete();
+    late_log[q].delete();
+    mark_active(single);
+    wait_requests(single, 4, 1000);
+    config_read(CNT_DEFER, deferred0);
+    read_slot(slot0);
+    first_request_wait(q, 200, waited);
+    if (waited < 0)
+      fail($sformatf("queue %0d at 64 slots: no request within 200 cycles before the flood", q));
+
+    for (int k = 0; k < FLOOD_CYCLES; k++) begin
+      for (int l = 0; l < 2; l++)
+        while (send_q[l].size() < 3)
+          send_q[l].push_back(latency_item(12'(pool[$urandom_range(pool.size() - 1)]), $urandom_range(400, 100)));
+      @(posedge clk);
+    end
+    flood_end = cycle;
+    first = request_log[q].size();
+    waited = 0;
+    while (request_log[q].size() == first && waited < 4 * BOUND + 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    read_slot(slot1);
+    config_read(CNT_DEFER, deferred1);
+    $display("INFO long deferral: queue %0d of bank %0d at 64 slots, flood of %0d cycles, slot counter %0d to %0d, %0d deferrals, next request %0d cycles after the flood with lateness %0d",
+             q, BANK, FLOOD_CYCLES, slot0, slot1, 16'(deferred1 - deferred0), waited,
+             request_log[q].size() > first ? late_log[q][first] : -1);
+    if (request_log[q].size() == first || waited > BOUND)
+      fail($sformatf("queue %0d: no request within %0d cycles after its release was deferred for about 15,700 slots (%0d cycles)",
+                     q, BOUND, waited));
+    else if (late_log[q][first] != 15)
+      fail($sformatf("queue %0d: first request after a deferral of about 15,700 slots reports lateness %0d, expected 15",
+                     q, late_log[q][first]));
+    watch[q] = 1'b0;
+    mark_idle(single);
+    wait_cycles(200);
   endtask
 
   // ==========================================================================
