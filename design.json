@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 44,
+    "seconds": 53,
     "plusargs": [
       "+test=workload",
       "+test=config",

@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 33,
+    "seconds": 57,
     "plusargs": [
       "+test=workload",
       "+test=config +flip=6:64:57:941,6:64:57:1647,6:64:63:1647,10:180:3:3176,4:205:3:3176",
