@@ -910,8 +910,9 @@ holds at SLOT_CYCLES 1 up to 107 wakes a pass.
        where the visit reads it correctly (interface section 6.6). The
        sweep and the wake offer split ahead and passed at the largest
        distance their targets can lie.
-     - Corner run deferral_wrap, floods of 4,000 to 16,000 slots in both
-       steppings; model tests of the wrapped and drifted NE and the wake.
+     - Testbench wheel run, a flood of bank 5 for 15,800 cycles at
+       SLOT_CYCLES 1; corner run deferral_wrap, floods of 4,000 to 16,000
+       slots in both steppings and of bank 9; model tests of the wrapped and drifted NE and the wake.
        Open: a bank whose sweep passes last more than 10,146 slots (at
        SLOT_CYCLES 1, more than 67 wakes a pass) can still leave a lag that
        reads up to 1,024 slots ahead

@@ -17,8 +17,8 @@ Run N3 lays out the mended base, after three placements whose global routes
 kept single tracks over (section 3). Run E26 makes the second stepping on
 N3's final database by its script. Run S16 is ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of commit d6a2984, and run R7
-is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of the
-release commit. Every layout run used 8 threads, and the corner runs 4
+is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+0c0a426. Every layout run used 8 threads, and the corner runs 4
 simulator processes side by side.
 
 Run R6 of the record of runs C1 to R6 signed off the base of commit
@@ -135,7 +135,8 @@ stepping's its 14 (its late run at seed 23 among them), and the corner
 bench of commit 71e06fb passes its 16 runs in each stepping. The interval sweeps give the least
 rates of run S13 again: 1.801, 1.863 and 1.813 requests per cycle at 568,
 1,138 and 2,260 slots (8 seeds each). The second stepping's late run over
-32 seeds passes on 17 of 32 seeds on the RTL, as before (signoff/pending).
+32 seeds fails on 15 of 32 seeds on the RTL (17 pass), as before
+(signoff/pending).
 
 3 Layout
 ========
@@ -228,8 +229,8 @@ The second stepping of S16 passed every check but the mutants as well (28
 passed; not applicable: antenna, rebuilt, levels, faults, record), with the
 same survivors under its own numbers (6, 7, 16, 20, 23, 28 and control 99).
 The frozen check found 296 cells added and none moved, resized or removed.
-Its own checks passed but the late run over 32 seeds, which passed on 17 of
-32 seeds on its RTL and on each netlist, with the failures of the record of
+Its own checks passed but the late run over 32 seeds, which failed on 15 of
+32 seeds (17 passed) on its RTL and on each netlist, with the failures of the record of
 runs C1 to R6 (12 or 13 deferrals in the burst into bank 6 on 12 seeds of
 the RTL, up to 16 on the netlists).
 
@@ -254,13 +255,14 @@ eco-late-loads``, run C3 on the mended RTL) gave the same least rates as
 before: 1.801, 1.869 and 1.810 at 0, and 1.802, 1.870 and 1.814 at 6.
 
 Run R7 took ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads on a
-clean checkout of commit 0c0a426, the release commit, in 108 minutes. It
-built both layouts to the same DEFs as S16 (md5). Its own checks passed
-but the second stepping's late run (17 of 32 seeds on the RTL and on each
-netlist): the internal bench's 12 runs and 14 of the second stepping, the
-corner bench's 15 runs in each stepping, the interval sweeps (least rates
-1.801, 1.863 and 1.813), the scan shift through all 16 chains, and the
-target, grid and clock checks. Under the release bars both verdicts failed
+clean checkout of commit 0c0a426, then the release commit, in 108 minutes. It
+built both layouts to the same DEFs as S16 (md5). Its own checks passed,
+the internal bench's 12 runs and 14 of the second stepping, the corner
+bench's 15 runs in each stepping, the interval sweeps (least rates 1.801,
+1.863 and 1.813), the scan shift through all 16 chains and the
+target, grid and clock checks, but the second stepping's late run, which
+failed on 15 of 32 seeds (17 passed) on the RTL and on each netlist.
+Under the release bars both verdicts failed
 on the open mutant rows alone, and the record check passed against S16's
 figures:
 
@@ -269,7 +271,7 @@ figures:
   SIGNOFF FAIL ccu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF FAIL ccu_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
 
-The corner runs of bank 9 (commit 71e06fb) came after the release commit
+The corner runs of bank 9 (commit 71e06fb) came after commit 0c0a426
 and were not part of R7; on that commit the corner bench passes 16 runs in
 each stepping.
 

@@ -591,6 +591,18 @@ the standard-cell and macro area over the core.
      - 0
      - 103,428
      - 60 %
+   * - S17, make signoff with --release of commit 0e765b4 on a clean
+       checkout: both steppings SIGNOFF PASS, 30 passed each (same DEFs as
+       S16); second stepping shown in S16's row
+     - sign-off
+     - 51.0
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 0
+     - 103,428
+     - 60 %
 
 The DRC count is the deck's judged violations. In runs S6 to S11, R1 and R2
 the deck ran on a sample of 101 of the die's 504 windows, and it also found

@@ -23,42 +23,37 @@ base layout of run S16.
 
 ## Status
 
-This is **release 1.4**, at commit 0c0a426; the commits after it change
-only documents, run records and, in commit 71e06fb, one corner run. It is **not signed off under the release
-bars**: the sign-off command's mutant check catches 24 of 30 in each
-stepping, against a bar of 26 (rows ccu:mutants and ccu_eco:mutants in
-`signoff/pending`). The mend of row D3 moved the check's draw into logic
-that only floods of thousands of slots reach, and the testbench, which is
-locked, floods a bank for 900 cycles at most. Every other check of the
-command passes in both steppings.
+This is **release 1.4**, at commit 0e765b4; the commits after it change
+only documents and run records. Both steppings are **signed off under the
+release bars**: run S17, `make signoff SIGNOFF_FLAGS=--release` at 8
+threads on a clean checkout of the release commit (136 minutes), gave
+SIGNOFF PASS for the base and for the second stepping. It built both
+layouts from synthesis to the same DEFs as run S16, ran the project's own
+checks and wrote the hand-off views. The sign-off command's mutant check
+catches 26 of 30 (bar 26) and 19 of 20 in control logic (bar 14) in each
+stepping.
 
 Run S16 was `make signoff SIGNOFF_FLAGS=--record` at 8 threads on a clean
-checkout of commit d6a2984: it built both layouts from synthesis, ran the
-project's own checks, wrote the hand-off views and recorded the figures of
-both steppings, which the release commit holds. Run R7 was `make signoff
-SIGNOFF_FLAGS=--release` at 8 threads on a clean checkout of the release
-commit (108 minutes): it built both layouts again to the same DEFs as S16,
-its own checks passed but the second stepping's late run, and both
-verdicts failed on the open mutant check alone. Run R6
-(commit 36c22ba, before the last mend) had signed off the base under the
-release bars. Open besides the mutants: the starting utilization of the
-frozen outline, a target of the requirements, and the second stepping's
-late run over 32 seeds, one of the project's own checks (below).
+checkout of commit d6a2984: it recorded the figures of both steppings
+(runs/signoff.csv), against which S17's record check compared its own.
+Open: the starting utilization of the frozen outline, a target of the
+requirements, and the second stepping's late run over 32 seeds, one of the
+project's own checks, which fails on 15 of 32 seeds in S17, so S17's
+`make signoff` ended with an error (below).
 
-| Stepping | Configuration | Verdict with --record (S16) | Verdict under the release bars (R7) |
-|---|---|---|---|
-| Base | signoff/ccu.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu:mutants was added after S16); not applicable: frozen, antenna, rebuilt, levels, record | SIGNOFF FAIL, 29 passed; failed: mutants (open in `signoff/pending`, which the release bars do not accept); not applicable: frozen, antenna, rebuilt, levels |
-| Second (late change) | signoff/ccu_eco.toml | SIGNOFF FAIL, 28 passed; failed: mutants (row ccu_eco:mutants was added after S16); not applicable: antenna, rebuilt, levels, faults, record | SIGNOFF FAIL, 29 passed; failed: mutants (open); not applicable: antenna, rebuilt, levels, faults |
+| Stepping | Configuration | Verdict under the release bars (S17) |
+|---|---|---|
+| Base | signoff/ccu.toml | SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels |
+| Second (late change) | signoff/ccu_eco.toml | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults |
 
-CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-bae0c86 with an empty HOME, in 22 minutes, with its mutant check open on
-the pending row.
+CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of the release
+commit with an empty HOME, in 25 minutes.
 
 Release 1.4 mends five functional defects of release 1.3, four in the base
 and one in the late change (design review, section 9; records of runs C1 to
-R6 and C3 to R7). Each has a run of the corner bench (`make corner`, `make
-eco-corner`, also run by `make internal`) that failed on release 1.3 and
-passes now:
+R6, C3 to R7, and M3 and S17). Each has a run of the corner bench (`make
+corner`, `make eco-corner`, also run by `make internal`) that failed on
+release 1.3 and passes now:
 
 - Handshake outputs in a core reset (row D1): ret_credit, enq_ready and
   req_valid are gated by the synchronized reset, so they are low from the
@@ -108,12 +103,16 @@ routed base (flow/eco.tcl, in `make final`) and the late change
 (flow/eco_late.tcl, in `make eco`); no script or patch of an earlier layout
 is left unused.
 
-Closed in runs S16 and R7, on both steppings where the item applies:
+Closed in run S17, on both steppings where the item applies:
 - Function: the testbench's runs on RTL and on both netlists, coverage, the
-  equivalence of the final netlist with the synthesized one and the RTL
-  comparison (scan held off), crossings, structure, and the four-state run
-  with no control output unknown after reset. The parked workload gives
-  1.838 returns and 1.882 requests per cycle in the testbench, and the
+  mutant check (26 of 30, bar 26, and 19 of 20 in control logic, bar 14,
+  in each stepping), the equivalence of the final netlist with the
+  synthesized one and the RTL comparison (scan held off), crossings, structure, and the four-state run
+  with no control output unknown after reset. In the testbench's wheel
+  run, a queue of bank 5 at 64 slots whose release both return lanes defer
+  for 15,800 cycles at SLOT_CYCLES 1 (658 deferrals) requests 66 cycles
+  after the flood with lateness 15, against a bound of 300. The parked
+  workload gives 1.838 returns and 1.882 requests per cycle in the testbench, and the
   interval sweeps pass all 24 runs with at least 1.8 requests per cycle. In
   the second stepping the closed-bank cases keep every bound of section 10
   over 32 seeds on RTL and both netlists (the late run that holds them
@@ -133,28 +132,17 @@ Closed in runs S16 and R7, on both steppings where the item applies:
   the interval sweeps with the wake probe, the clock checks at every
   corner, the second stepping's supply grid against the base's and the
   allocator's unit bench under mixed wheel traffic, and the hand-off views,
-  each check also seen to fail on a bad input.
+  each check also seen to fail on a bad input (the late run's report by
+  hand, below).
 
-Open. Three items stand in `signoff/pending` (the mutants in a row for
-each stepping), and the remaining weaknesses are kept in the documents:
-- Mutants: the sign-off command's check catches 24 of 30 in the base (80%,
-  bar 85%) and 19 of 20 in control logic (run S16). The mend of row D3
-  moved the draw: mutants 6, 16 and 27 and control mutant 99 sit in its new
-  logic (the bank of a deferral, the window pulse and flag of the deferral
-  runs, the sweep's test for an NE drifted ahead), which changes the
-  outputs only in floods of more than 2,300 slots or passes of the sweep
-  longer than about 6,650 slots. The testbench is locked and floods a bank
-  for 900 cycles at most, and the check counts no other bench at a
-  release. The corner runs of 16,000-slot floods catch mutants 6 and 16,
-  and a flood of bank 9 (commit 71e06fb) control mutant 99; mutant 27,
-  which acts only in passes longer than about 6,650 slots, was not caught
-  by floods of up to 30,000 slots. Mutants 5, 20 and 23 survive as in
-  release 1.3.
+Open. Two items stand in `signoff/pending`, and the remaining weaknesses
+are kept in the documents:
 - The second stepping's late run, over 32 seeds, fails on 15 seeds on its
-  RTL and on 15 on each netlist (runs S13, E25 and S16), so `make
-  eco-checks` and with it `make signoff` end with an error. Most failures are the burst into bank 6 with one wheel
-  lane at LATE_SLOTS 2, with 12 to 16 deferrals against a limit of 7 that
-  was derived for release 1.3's marking rule; two seeds judge fewer open
+  RTL and on 15 on each netlist in run S17, as in runs S13, E25, S16
+  and R7, so `make eco-checks` and with it `make signoff` end with an error.
+  Most failures are the burst into bank 6 with one wheel lane at
+  LATE_SLOTS 2, with 12 to 16 deferrals against a limit of 7 that was
+  derived for release 1.3's marking rule; two seeds judge fewer open
   cycles than the bench's floor of 100, and one seed has 4 late requests of
   bank 9 against 3. Run L1 traced the cause: where a bank is first marked,
   intake writes booked before the mark keep intake out of its first phase
@@ -162,6 +150,12 @@ each stepping), and the remaining weaknesses are kept in the documents:
   groups. Keeping the mark through a phase 1 in which the bank is written
   passed 31 of 32 seeds on the RTL, but needs a register per bank beyond
   the 300 cells allowed, and was not made.
+- The run of the late run's report on a bad input (`make
+  late-sweep-negative`) depends on the late run, so `make signoff` does not
+  run it. Run by hand on run S17's folder, the report failed as it must
+  ("no figures of case b" for seed 7), but the target's own test expects
+  the line that a passing seed 7 prints, so the target fails while seed 7
+  fails the late run (record of runs M3 and S17).
 - The outline was frozen at RTL freeze for 50% starting utilization, and
   release 1.4's synthesized cells fill 54.33% of its core at the floorplan
   (53.89% in release 1.3; the mends added 206.3 um2, 125.9 of them for the
@@ -169,11 +163,18 @@ each stepping), and the remaining weaknesses are kept in the documents:
   limit, so the item stands in `signoff/pending`, behind three recorded
   attempts (runs A1 to A3). Reaching 50% needs a change of the wake path or
   of the wheel's occupancy map.
-- Of the older survivors, mutant 20, the second flop of the reset
-  synchronizer without its reset, changes the outputs only between clk
-  edges, where the corner run reset_outputs catches it and the testbench
-  does not look. Mutant 23 is caught by an internal-bench check only, and
-  mutant 5 was neither proved equivalent nor killed (record of run M2).
+- Mutants that the testbench does not catch (run S17; the second
+  stepping's numbers in brackets): mutant 27 (28), the sweep's test for an
+  NE drifted ahead held at 0 in bank 5, acts only in passes of the sweep
+  longer than about 6,650 slots, and no run catches it (corner floods of up
+  to 30,000 slots did not). Control mutant 99, bank 9's window flag held at
+  0 where it resets the run count of its deferrals, acts only in floods of
+  bank 9; the corner run deferral_wrap of bank 9 catches it, the testbench
+  floods bank 5 only. Mutant 20, the second flop of the reset synchronizer
+  without its reset, changes the outputs only between clk edges, where the
+  corner run reset_outputs catches it and the testbench does not look.
+  Mutant 23 is caught by an internal-bench check only, and mutant 5 (6) was
+  neither proved equivalent nor killed (record of run M2).
 - A release deferred again and again keeps an NE that its visit reads
   correctly while the sweep of its bank peeks each word at least once in
   every 10,146 slots, which at SLOT_CYCLES 1 holds while a pass writes at
@@ -239,6 +240,7 @@ bench (`make internal`, its runs B and the corner runs C2) are part of
 | Lane 1 on a bank saturated by both intake lanes (review L6) | 40% to 60% of the grants | 50%, longest wait 26 cycles | S16 |
 | Both wheel lanes on an overloaded bank (row D4) | every queue served, both lanes granted | 400 requests a queue, 249 to 251 grants a lane per 1,000 cycles | S16 |
 | Request after a flood of a queue's bank (row D3), 4,000 to 16,000 slots | within 300 cycles, lateness 15, NE clamped | 52 to 65 cycles | C3 |
+| Request after a flood of a queue's bank for 15,800 cycles at SLOT_CYCLES 1, testbench | within 300 cycles, lateness 15 | 66 cycles | S17 |
 | Core clock, setup at SS / TT / FF, func | 850 MHz, slack at least 0 | +51.0 / +280.5 / +354.5 ps | S16 |
 | Hold at SS / TT / FF, func | slack at least 0 | +30.7 / +18.0 / +12.1 ps | S16 |
 | Scan shift at 100 MHz, setup / hold at SS | slack at least 0 | +3057.9 / +30.7 ps | S16 |
@@ -256,7 +258,7 @@ bench (`make internal`, its runs B and the corner runs C2) are part of
 | Static IR drop, worst rail | at most 2% | 1.16% | S16 |
 | Power at TT, workload run |  | 161.2 mW | S16 |
 | Coverage, lines / branches | at least 90% | 99.9% / 99.8% | S16 |
-| Mutants, all / control | 26 of 30, 14 of 20 | **24 of 30** (not met, signoff/pending) / 19 of 20 | S16 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 19 of 20 | S17 |
 | Cells at synthesis / placed / routed | about 50,000 | 87,950 / 99,107 / 103,428 | S16 |
 | Hold buffers in the routed base | at most 2,757, half of release 1.2's 5,514 top-level names (release 1.3's target) | 2,303 top-level names; 3,668 with those inside units (release 1.3: 2,305 and 3,452) | S16 |
 
@@ -274,7 +276,7 @@ R6 and C3 to R7 list them.
 | Core clock, setup at SS / TT / FF, func | slack at least 0 | +30.9 / +280.2 / +354.5 ps | S16 |
 | Hold at SS / TT / FF, func | slack at least 0 | +30.7 / +17.9 / +11.7 ps | S16 |
 | Returns / requests per cycle, uniform traffic, LATE_SLOTS 15 (sign-off bench) | at least 1.8 | 1.842 / 1.844 | S16 |
-| Mutants, all / control | 26 of 30, 14 of 20 | **24 of 30** (not met, signoff/pending) / 19 of 20 | S16 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 26 of 30 / 19 of 20 | S17 |
 | Closed-bank cases, 32 seeds on RTL: credit gap / credit wait / LATE_SLOTS write answered | at most 12 / 85 / 95 cycles | 8 / 62 / 64 cycles | S16 |
 | Return under mixed late and timely wheel traffic, allocator unit bench | within 18 cycles | 6 cycles | S16 |
 | Request after a flood of a queue's bank for 14,400 to 16,000 slots, LATE_SLOTS 15 | within 300 cycles, lateness 15 | 55 and 56 cycles | C3 |
@@ -300,6 +302,11 @@ sign-off and is needed for `make bench`, `make ci` and `make signoff`.
 | `make eco` | Second stepping: patched sources, their synthesis for the equivalence check, the change on the final layout, its GDS and clock checks |
 | `make eco-checks`, `make eco-views` | The project's own checks and the hand-off views of the second stepping |
 | `make signoff` | From a clean checkout to GDS at 8 threads, the project's own checks, the views and the whole sign-off, for the base stepping and then the second |
+
+The testbench's declared time in design.json is 53 seconds (57 in
+eco/design.json for the second stepping), the larger of two bench steps of
+`make bench` (`make eco-bench`) on a fresh clone of the release commit; its
+twelve runs take 23 seconds together (26 in the second stepping).
 
 `make ci` runs the model's tests, `signoff run signoff/ccu.toml --only
 lock,design,bench`, the internal-check bench, one seed of the parked interval
